@@ -330,3 +330,110 @@ Issue grid
 ~~~~~~~~~~
 
 A lane issues at most one update every 3 lane clocks, on the cycles where the datapath phase is 0. An update issued in cycle t returns its new state in cycle t + 6, and the same context may issue again in that cycle, so one context updates every 6 lane clocks and two contexts share a lane at full rate. Among the contexts that may issue in a slot (open, with a queued request, and not issued in the previous slot) the lane takes the oldest event first (``evt`` compared modulo 2\ :sup:`16`), then the vertex with the most tracks still to issue, then the lowest context number.
+
+Event flow
+----------
+
+1. Each receiver lane aligns to the commas of its 8b/10b stream, decodes it and parses frames. A frame header is committed to the lane FIFO once its CRC-8 passes, and each track once its own CRC-8 passes, so unpacking starts while the frame is still arriving.
+2. The event builder joins the 16 lane frames of one event number and gives the event one of six slots. It time-stamps the event's last input word, referred back to the pins by the fixed receiver latency. A group whose start of frame has not arrived within the missing window (0.5 µs by default) after the other group's is marked missing. A group that started but does not finish within the longest frame time is marked incomplete and its committed tracks are kept.
+3. Two unpack units, one per group, read the resolution table and form the UPDATE payload of each track. The tracks go into the track store, one bank per group, and into the pT-weighted z0 histogram.
+4. When the event is complete, the peak search gives up to eight seeds, and each track is assigned to its nearest seed and, inside the assignment window, to the second-nearest as well. A vertex takes at most 48 tracks.
+5. The lane binder binds each vertex to a free lane context and streams OPEN, one UPDATE per track and CLOSE into its queue. The lanes return one result per update and the final state at CLOSE.
+6. The smoothers refit the momenta of the used tracks to their final vertex, and the formatter sends vertex packets, deferred packets and the event trailer.
+7. At 9.0 µs (programmable) after the event's last input word at the pins, the formatter drops the event's unsent packets and deferred entries, the scheduler aborts its unfinished fits, and a trailer flagged timed out goes next.
+
+Fit and seeding parameters (beam spot, χ² cut, seed threshold, assignment window) are captured when an event opens and travel with its work. They are written by the host into a staging set, and a write to ``PARAM_COMMIT`` copies the whole set into the active set between two event openings, so no event starts from a half-written beam spot.
+
+Derived sizes and margins
+-------------------------
+
+Input links
+~~~~~~~~~~~
+
+At 56 Msymbol/s a lane carries 179 symbols per 3.2 µs event period. A full frame of 9 tracks is 1 + 5 + 9·17 + 1 = 160 symbols, so at least 19 idle commas keep every lane aligned between frames. The 16 lanes carry the 144-track maximum. The receiver gearbox gives a 10-bit symbol every 2.5 group clocks at 140 MHz, and the parser takes one symbol per clock, so it runs at 40 % of its capacity.
+
+Core throughput
+~~~~~~~~~~~~~~~
+
+An event period is 307 core clocks at 96 MHz. Each unpack unit takes the 72 tracks of its group, one every 4.3 clocks on average. Each track-store bank takes 72 writes on port A. Port B serves up to 144 dispatch reads (every track in two windows) and 72 smoother reads, 70 % of the period. Dispatch streams up to 288 UPDATE requests and 16 OPEN and CLOSE requests at one per core clock, 99 % of the period at the 288-update maximum, so its rate is the first throughput limit after the lanes. The schedule model runs with this rate.
+
+Event slots
+~~~~~~~~~~~
+
+An event holds its slot from its first input word until its trailer has left, at most 3.0 µs of arrival plus 10 µs. That spans ⌈13.0/3.2⌉ = 5 event periods, so six slots leave one spare and the pool cannot run out while the deadline holds.
+
+Update lanes
+~~~~~~~~~~~~
+
+One lane issues an update every 3 lane clocks, 25 M updates per second, and four lanes give 320 updates per event period against the 288 maximum (90 %). A context issues every 6 lane clocks, so a 48-track vertex takes 48·6 = 288 lane clocks, 3.84 µs. Two contexts of a lane run at full rate together, and the other two hold fits that overlap the next event.
+
+The requirements estimate 64 multipliers for the four lanes. At 75 MHz those give 64·240 = 15,360 multiplier-cycles per event period, 53 per update at 288 updates, while one gain-form update needs 63 products and the form with the inverse applied last about 70. The external load of 288 updates per event is kept, so the lanes need about 24 multipliers each, 96 in all, and the multiplier table in the requirements cannot be met as written. The whole design stays under 140 of the device's 156 multipliers.
+
+Output link
+~~~~~~~~~~~
+
+One 64-bit word leaves every 17.86 ns, 179 words per event period. With every entry in its vertex packet the worst event (8 vertices, 144 entries, rounding in every packet) is 8·4 + 108 + 6 + 2 = 148 words. With every vertex also sending a deferred packet it is 8·4 + 8·2 + 2 + 108 + 12 = 170 words (3.04 µs, 95 % of the period). The longest packet is a 48-entry vertex packet of 40 words (0.71 µs), so a flagged trailer queued at the deadline leaves at most 0.71 + 0.04 + 0.10 µs later, by 9.85 µs.
+
+Latency
+~~~~~~~
+
+Worst case at full load, from the event's last input word at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget
+   * - receiver, track check, FIFO crossing
+     - 0.15 µs
+   * - unpack of the last track, histogram close
+     - 0.25 µs
+   * - peak search
+     - 0.50 µs
+   * - assignment to first dispatch
+     - 0.20 µs
+   * - fit of a 48-track vertex, 48 updates × 6 lane clocks
+     - 3.84 µs
+   * - lanes shared with the previous event's last fits
+     - 0.75 µs
+   * - smoothing
+     - 0.20 µs
+   * - output queue, all of the event's packets ahead (170 words)
+     - 3.04 µs
+   * - serializer and pins
+     - 0.10 µs
+   * - total
+     - 9.03 µs
+
+The total exceeds the 9.0 µs deadline only when every vertex of an event also sends a deferred packet and everything else is at its worst too. Such an event leaves flagged as timed out by 9.85 µs. The sharing and queue rows are bounds, and the schedule model gives the distribution and the time-out rate.
+
+Scrub sweep
+~~~~~~~~~~~
+
+Each block RAM has its own scrubber on its core-side port (for lane queues the core writes, for receiver FIFOs the core reads), which reads one word in every idle cycle of that port. The largest RAM has 1,024 words. With the busiest port idle 1 % of the time the sweep takes 1,024 / (0.01·96 MHz) = 1.1 ms, under the 10 ms limit of the requirements.
+
+Relock
+~~~~~~
+
+From a group clock's return: 5 µs of stable clock, 2 µs for the group domain's reset and edge-clock alignment, 60 µs of DELAYF eye training, 10 µs for frame lock and 6.4 µs (two events) to the rejoin number, 83.4 µs against the 100 µs limit.
+
+Resets
+------
+
+Each clock domain has its own reset, released alone by a register write or by its own cause (PLL lock, clock loss and return). Each reset is synchronized by three copies of the synchronizer. Each copy of a triplicated unit takes its own copy of the reset, and untriplicated logic takes the vote of the three, so an upset in one reset flop never resets more than one copy. No port accepts a transfer while the logic behind it is in reset, and the other side of each crossing sees that reset through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - Effect
+   * - group (``rx0_clk`` or ``rx1_clk``)
+     - The group's receivers restart alignment and eye training. The group is marked down, its lane FIFOs are flushed as a whole, and its tracks in open events are reported missing. The core side empties the FIFOs and holds their read pointers, and the group side leaves reset only after the core side acknowledges the flush. The group rejoins at the rejoin number.
+   * - core (``core_clk``)
+     - Open events, the track store and the output queue are lost and no trailer is sent for them. The receiver FIFOs' write ports accept nothing until the core leaves reset. The lanes drop their open contexts and hold their queue pointers. The register file keeps its contents, because it has its own reset, released only at power-up or by a full reset.
+   * - lane (``lane_clk``)
+     - The lane contexts are lost. The binder accepts no vertex for a lane in reset, flushes its queues, and reports the vertices bound to it with the lane time-out flag.
+   * - transmit (``tx_clk``)
+     - The output lanes send nothing. The formatter discards packets while the transmit domain is in reset, counts them, and never stalls the core.
+   * - Ethernet (``eth_rx_clk``, ``eth_tx_clk``)
+     - Register access stops. The data path is not affected.
