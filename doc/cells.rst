@@ -1,0 +1,322 @@
+Common cells and the input receiver lane
+========================================
+
+The shared cells live in ``rtl/common`` and the receiver lane behind each input lane's I/O cells lives in ``rtl/rx``. Every block RAM of the design goes through the SECDED wrapper, every clock crossing uses one of the synchronizers below, and the triplicated units take their resets from ``tmr_reset_sync``. Resets are active high, asserted asynchronously and released on the clock (the output of ``rst_sync``), and every flip-flop with a reset uses it asynchronously.
+
+SECDED RAM
+----------
+
+``secded_ram`` is a block RAM with a read and write port A, a read-only port B on its own clock, and a scrubber that uses the idle cycles of port A. Port A must be on the core side, whose clock never stops. Both ports return data two clocks after the request (``a_rvalid`` and ``b_rvalid``), with ``*_single`` for a corrected word and ``*_double`` for an uncorrectable one. ``secded_tdp`` is the same RAM with a writable port B, a ``b_rst`` and a ``scrub_rd_ok`` input, and is what ``dcfifo`` uses.
+
+The code is a Hsiao code built by ``secded_pkg`` for any ``DATA_W``. The check width is the smallest r whose odd-weight columns of weight 3 and up cover the data bits, and the columns are taken in order of weight, then value. Check bits are stored above the data bits. A zero syndrome is clean, a syndrome equal to a data column or of weight one is corrected, and any other syndrome is flagged double.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DATA_W``
+     - Check bits
+     - Stored width
+     - DP16KD (``synth_ecp5``)
+   * - 11 (lane FIFO beat and drop flag)
+     - 5
+     - 16
+     - 1 at 1024 words
+   * - 12
+     - 6
+     - 18
+     - 1 at 1024 words
+   * - 36 (default, 512 words)
+     - 7
+     - 43
+     - 3
+
+The array infers true dual-port DP16KD in ``synth_ecp5``, which is limited to 18 bits per port, so 18 stored bits per block RAM is the most a dual-port instance can use.
+
+Scrubber
+~~~~~~~~
+
+While ``scrub_en`` is high, the scrubber reads ``scrub_addr`` in a cycle where ``a_en`` is low, waits for the decoded word, and moves on to the next address. On a single error it writes the corrected word back in the next cycle where ``a_en`` is low, but only when ``scrub_wb_ok`` is high in that cycle and port A has not written that address since the scrub read. Otherwise the write-back is dropped and the next sweep finds the word again. ``scrub_addr`` holds the address of the word being read or written back, so the owner can derive ``scrub_wb_ok`` from it combinationally. The owner must hold ``scrub_wb_ok`` low wherever port B may read that address during the write-back, because a DP16KD read that meets a write on the other port returns undefined data.
+
+Each address costs at least two idle port A clocks, so a sweep of 512 words takes at least 1,024 clocks. ``scrub_sweep_done`` pulses after the last address.
+
+``err_double`` pulses for one ``a_clk`` cycle with ``err_addr`` for every double error found by a port A read, a scrub read or a port B read. Port B errors cross to ``a_clk`` through a handshake. A port B error found while the previous one is still crossing is flagged on ``b_double`` but not logged by address. Single errors found by the scrubber are corrected without being reported, because the interface has no port for them.
+
+Upset injection
+~~~~~~~~~~~~~~~
+
+The array is the instance ``u_array`` (module ``secded_mem``) and the stored words are its variable ``mem``, with the check bits above the data bits. In simulation a testbench flips a stored bit with a task, and reads a stored word with ``peek``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Array
+     - Hook
+   * - ``secded_ram``
+     - ``<instance>.u_tdp.u_array.mem``
+     - ``<instance>.flip_bit(addr, bit)``
+   * - ``secded_tdp``
+     - ``<instance>.u_array.mem``
+     - ``<instance>.u_array.flip_bit(addr, bit)``
+   * - ``dcfifo``
+     - ``<instance>.u_ram.u_array.mem``
+     - ``<instance>.u_ram.u_array.flip_bit(addr, bit)``
+   * - ``rx_lane``
+     - ``<instance>.u_fifo.u_ram.u_array.mem``
+     - ``<instance>.u_fifo.u_ram.u_array.flip_bit(addr, bit)``
+
+The flip uses a non-blocking assignment, so it lands at the end of the time step. The tasks are left out of synthesis (``SYNTHESIS`` is defined by ``read_slang``).
+
+Dual-clock FIFO
+---------------
+
+``dcfifo`` carries words of ``BEATS`` beats of ``BEAT_W`` bits through one ``secded_tdp``. Each beat is one RAM entry, so a word of 160 bits fits one block RAM as 16 beats of 10 bits. Pointers count entries and cross as Gray codes through two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``BEAT_W``
+     - 10
+     - bits per beat
+   * - ``BEATS``
+     - 1
+     - beats per word, beat 0 in the top bits of ``r_data``
+   * - ``ADDR_W``
+     - 9
+     - entries, 2\ :sup:`ADDR_W`
+   * - ``DROP``
+     - 0
+     - the last beat carries ``w_drop``, and a dropped word never reaches the reader
+   * - ``CORE_READ``
+     - 1
+     - the read side is the core side, whose clock never stops
+
+The writer offers beats one at a time. ``w_ready`` for the first beat of a word needs room for the whole word, and once a word has started ``w_ready`` stays high for its remaining beats unless the FIFO is flushed. The writer must always complete a word. The reader reads every entry as soon as its write pointer has crossed, so the reads of a word overlap its writes, and ``r_valid`` rises about four read clocks after the last beat crosses. The reader holds one word in ``r_data`` and assembles the next behind it, so up to two words sit outside the RAM.
+
+The scrubber runs on port A, which sits on the core side:
+
+- With ``CORE_READ`` set, port A reads and scrubs and port B only writes. Scrub reads and write-backs are allowed only on entries written and not yet read, which the writer cannot reach before the read pointer passes them. Every other entry is rewritten before use.
+- With ``CORE_READ`` clear, port A writes and scrubs and port B reads. The reader may be reading any committed entry, so the scrubber only checks and logs, and singles are corrected on the read path. A FIFO whose read clock never stops should take the core side on the read side so that its entries are also written back.
+
+Either side's reset flushes both sides. Each reset reaches the other side through a reset synchronizer, so it is applied there asynchronously and released on that side's clock. Neither port moves a beat until both sides have left reset, which keeps the rule that no port accepts a transfer while the logic behind it is in reset.
+
+Synchronizers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Rule
+   * - ``sync_bit``
+     - level, ``WIDTH`` independent bits
+     - two flops, bits are not coherent with each other
+   * - ``sync_pulse``
+     - single-cycle pulse
+     - toggle and two flops, pulses must be at least three destination clocks apart
+   * - ``sync_gray``
+     - Gray pointer
+     - two flops, with the binary value of the synchronized code
+   * - ``sync_handshake``
+     - multi-bit value
+     - toggle request and acknowledge, ``dst_data`` is held from the request until the acknowledge returns
+   * - ``rst_sync``
+     - reset
+     - asynchronous assert, release after ``STAGES`` clocks
+
+The data path of ``sync_handshake`` is not synchronized and needs a maximum-delay constraint of one destination clock period. A reset of only one side of a ``sync_handshake`` can deliver one stale or repeated value. The synchronizer flops carry ``async_reg`` and are named ``meta`` and ``chain`` (``stage`` in ``sync_pulse``) for the crossing list.
+
+Triplication
+------------
+
+``tmr_vote`` is a bitwise two-of-three vote with a ``mismatch`` flag for the disagreement counters. ``tmr_reset_sync`` holds three reset synchronizers, ``u_copy0``, ``u_copy1`` and ``u_copy2``, each driving the reset of one copy of a triplicated unit on ``rst_copy[i]``, and a voted branch ``rst_voted`` for untriplicated logic. An upset in one chain resets only its own copy, which then reloads from the vote of the other two. The chains release on the same edge and the vote is monotone, so the voted branch does not glitch on release.
+
+The three copies carry ``(* keep_hierarchy *)`` and ``(* keep *)``. Note that ``read_slang`` flattens the design by default and the attributes are then lost, so the three chains merge into one. The synthesis script must read the sources with ``read_slang --keep-hierarchy`` (or ``--best-effort-hierarchy``). With it, ``synth_ecp5`` keeps six flip-flops for the default two-stage cell, and without it we saw the copies merge.
+
+CRC
+---
+
+``crc8`` is the CRC-8 of the input lane frame (0x07, preset 0xFF, no reflection, no final inversion), one byte per clock. Because there is no final inversion, running a message and then its CRC byte through the cell leaves zero, which the frame parser uses as its check. ``crc32`` is the IEEE 802.3 CRC-32 without reflection (preset all ones, output inverted, most significant bit first), taking up to eight bytes per clock from bits 63:56 down. ``bytes`` gives the number of leading bytes used in a partial last word. Both restart from the preset with ``clear``, and with ``clear`` and ``en`` together the byte or word is the first of the message.
+
+8b/10b
+------
+
+``enc8b10b`` and ``dec8b10b`` take one symbol per clock. Bit 0 of a code is ``a`` and is sent first, so a code is abcdei fghj from bit 0 to bit 9. The encoder accepts the twelve control codes K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7, and a K request for any other byte sends that byte's data code. Both disparities are encoded ahead of the running disparity register, so only a select sits in that loop.
+
+The decoder inverts the 6b and 4b sub-blocks, re-encodes the candidate byte from both disparities and compares. It therefore accepts exactly the encoder's output set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received code
+     - ``out_code_err``
+     - ``out_disp_err``
+     - Next running disparity
+   * - produced from the present disparity
+     - 0
+     - 0
+     - from the code
+   * - produced only from the other disparity
+     - 0
+     - 1
+     - from the code
+   * - not produced from either
+     - 1
+     - 0
+     - by the code's weight, unchanged if balanced
+
+The decoder output is two clocks behind its input.
+
+Receiver lane
+-------------
+
+``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO, a ``dcfifo`` of 16 beats of 10 bits with the drop flag and 1,024 entries (64 words) in one DP16KD, with the core on the read side.
+
+Alignment
+~~~~~~~~~
+
+The gearbox packs the 4-bit groups into 10-bit chunks, one every 2.5 clocks. The aligner looks for K28.5 of either disparity at all ten bit offsets of the last two chunks. In the hunt it takes the first offset where K28.5 appears, and it declares lock after three more K28.5 at that offset. Once locked it keeps its offset until it is told to relock, so a stray comma in corrupted data cannot move it. Lock is dropped when the lane sees 8 symbol errors in a window of 64 symbols (``LOSS_ERRORS``, ``LOSS_WINDOW``), and the lane then retrains.
+
+Eye training
+~~~~~~~~~~~~
+
+Training runs on the live stream. The DELAYF is loaded with ``delay_loadn`` (its tap is then ``LOAD_TAP``, which must equal the DELAYF ``DEL_VALUE``) and moved one tap per four clocks to the last good tap, or to ``FIRST_TAP`` before any training has succeeded. At each tap the lane waits for comma lock, and if none comes within ``ALIGN_TIMEOUT`` symbols it moves ``STEP`` taps up and tries again. Once locked, the alignment is held and the lane counts code and disparity errors over ``WINDOW`` symbols at each tap after ignoring ``SETTLE`` symbols. It steps down until a tap shows an error, then up from the starting tap until a tap shows an error, and moves to the middle of the clean taps. A last window at the middle must be clean, or training starts again at the lock step.
+
+The chosen tap is kept in a register without reset, so training after a group reset starts from it. With 45 taps in the eye the training takes about 45 × 40 symbols, or 33 µs at 56 Msymbol/s, plus the moves. We assumed that ``delay_direction`` high decreases the delay and that one MOVE pulse moves one tap. The I/O wrapper must confirm both.
+
+Frame parser
+~~~~~~~~~~~~
+
+The parser runs only while the lane is trained and locked. It follows the specification's input lane frame. K28.5 outside a frame is ignored.
+
+- K27.7 starts a header. The five header bytes must be data symbols without error and must leave the CRC at zero. A good header writes a frame start word. A bad header is counted as a CRC error, and the whole frame is ignored up to the next K27.7, so the event builder sees no words of that frame from this lane.
+- Each track is 16 bytes and its CRC. A track with a CRC failure, a code or disparity error, or any K symbol inside it is dropped, and the tracks around it are kept. Positions count every track sent, so a dropped track leaves a gap.
+- A track count above 9 is clipped to 9 and flagged in the start word. The symbols of further tracks, and any data between the last track and K29.7, are skipped and flag the end word.
+- K29.7 writes the frame end word. A K27.7 or K29.7 inside a track drops that track and ends the frame, and losing lock inside a frame also writes an end word with its drop flag.
+- The lane number in the header is compared with the ``LANE`` parameter, and a mismatch is counted in ``status_lane_errors``. The frame is kept.
+
+Every word is written beat by beat as its bytes arrive, and the last beat of a track carries its verdict, so a track is visible to the core within a few clocks of its CRC byte and a dropped track is discarded inside the FIFO. A word starts only if the FIFO has room for all 16 beats. A word that finds no room is left out and counted, a track left out sets the end word's drop flag, and a frame whose start word was left out loses all its words. Since nothing upstream can wait, the lane never pushes back on the link.
+
+A clock that stops inside a track leaves that track's beats without their last beat, so the core never sees the partial track. The group reset that follows flushes the FIFO.
+
+FIFO words
+~~~~~~~~~~
+
+The words are those of the specification's receiver FIFO word, in ``fifo_word`` with bits 159:0. For the event builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``kind``
+     - Written
+     - ``evt``
+     - ``pos``
+     - ``flags``
+     - ``track``
+   * - 1, frame start
+     - after a good header
+     - header event number
+     - 0
+     - bit 0 lane flag (track-finder overflow), bit 1 count clipped to 9
+     - zero
+   * - 0, track
+     - for each track that passed, in order
+     - of its frame
+     - position 0 to 8 in the frame
+     - zero
+     - the track word
+   * - 2, frame end
+     - at K29.7, or when the frame is cut off
+     - of its frame
+     - tracks written for this frame
+     - bit 2 a track was dropped or cut off, or the frame was cut off
+     - zero
+
+A frame start is always followed by that frame's tracks and then its end, except when the lane's clock stops or the FIFO is flushed, in which case the end is missing. The word arrives with ``fifo_single`` when a beat was corrected and ``fifo_double`` when a beat was uncorrectable. The builder must treat a word with ``fifo_double`` as lost.
+
+Status
+~~~~~~
+
+The status is collected in ``rx_clk`` and carried to ``core_clk`` through a handshake, so it lags by a few clocks. The counters saturate and clear with ``rx_rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Width
+     - Meaning
+   * - ``status_locked``
+     - 1
+     - comma lock
+   * - ``status_trained``
+     - 1
+     - training finished, frames are accepted
+   * - ``status_tap``
+     - 7
+     - chosen DELAYF tap
+   * - ``status_code_errors``
+     - 16
+     - code and disparity errors while trained
+   * - ``status_crc_errors``
+     - 16
+     - header and track CRC failures
+   * - ``status_dropped``
+     - 16
+     - tracks dropped for any cause, including tracks above 9 and tracks left out of a full FIFO
+   * - ``status_lane_errors``
+     - 16
+     - headers naming another lane
+
+The lane's FIFO also gives ``scrub_sweep_done``, ``err_double`` and ``err_addr`` (entry address) in ``core_clk``, with ``scrub_en`` as input.
+
+Latency
+~~~~~~~
+
+From the CRC byte of the last track at the lane's cells to ``fifo_valid``, we estimate about 8 ``rx_clk`` cycles (gearbox, aligner, decoder, check and last beat) and 6 ``core_clk`` cycles (pointer crossing, read and assembly), or about 0.12 µs. This figure has not been measured in simulation yet.
+
+Verification
+------------
+
+The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator with timing, and each has a planted run (``+plant``) that must be caught by its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+     - Planted fault
+   * - ``secded_tb``
+     - widths 36 and 12: column weights and uniqueness, every single-bit error corrected on both ports, every pair of bits flagged double on both ports and logged with its address, scrub write-back, no write-back without ``scrub_wb_ok``, no write-back over a newer write, double errors found by the scrubber
+     - a third bit flipped beside a single error
+   * - ``code8b10b_tb``
+     - a stream sending all 256 data codes and the twelve control codes from both disparities through encoder and decoder, and the decoder's verdict on all 1,024 codes from both disparities against an independent Python table (1,848 single-bit flips of valid codes leave the code set)
+     - one line bit flipped on the way to the decoder
+   * - ``crc_tb``
+     - 203 messages for each CRC against a Python reference, the published check value 0xFC891918 of "123456789", partial last words, and a zero CRC-8 after the check byte
+     - one message bit flipped
+   * - ``dcfifo_tb``
+     - the lane configuration (16 beats of 10 bits, core on the read side) and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO
+     - two bits flipped in one stored entry
+   * - ``rx_lane_tb``
+     - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, and relock after a group reset
+     - one track byte spoiled without the testbench expecting the drop
+   * - ``lint.sh``
+     - ``verilator --lint-only -Wall`` of every cell and of ``rx_lane``, and ``read_slang`` of all cells
+     -
+   * - ``synth_check.sh``
+     - ``synth_ecp5`` of ``secded_ram`` (3 DP16KD), ``rx_lane`` (1 DP16KD) and ``tmr_reset_sync`` with ``--keep-hierarchy`` (6 flip-flops)
+     -
+
+The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUSEDSIGNAL`` on the port B write inputs of a read-only array and on a handshake ready that is not needed, and ``PROCASSINIT`` on the training register kept through reset.
+
+Not yet done
+~~~~~~~~~~~~
+
+- ``rx_lane`` takes 1,939 LUT4 and 1,309 flip-flops in ``synth_ecp5``, against 650 LUTs per lane in the requirements' estimate. The frame parser and writer take 878 of them, the FIFO about 590, and the decoder, aligner and training about 240 each.
+- The receiver latency above is an estimate, and no timing run of the cells has been made.
+- The eye model in ``rx_lane_tb`` flips bits at random outside the eye and does not shift bits, so a training that slides into the next bit is not exercised.
+- ``sync_pulse``, ``sync_handshake`` and ``tmr_vote`` have no unit test of their own. They are exercised only inside the FIFO, RAM and lane tests.
