@@ -5,6 +5,10 @@ archerfish-vtx fits up to eight vertices per event on one LFE5U-85F (grade 7, CA
 
 A new event arrives every 3.2 µs with up to 144 tracks, and its results must leave within 10 µs of its last input word at the pins.
 
+The units are specified in their own documents, which form part of this specification: numerics and fixed-point formats (doc/numerics.rst), the reference model's seeding, assignment, fit and reporting rules (doc/model.rst), the update lane and binder (doc/lane.rst), the event builder (doc/event_builder.rst), unpack and parameters (doc/unpack.rst), seeding, track store and dispatch (doc/seeding.rst), smoothers, formatter and transmitters (doc/output.rst), common cells and receivers (doc/cells.rst), the schedule model (doc/schedule.rst), the pin and bank plan (doc/pins.rst), the clock and reset plan (doc/clocks.rst) and the host interface and registers (doc/interface.rst).
+
+The 40 MHz reference enters on C25/C26 (URC_GPLL0T_IN) in bank 2, not in bank 1 as first planned, because the top banks of this package offer no LVDS input with 100 Ω termination. It is a board clock and carries no track data, so the rule that inputs sit on the left edge is kept for every track input.
+
 Units and clocks
 ----------------
 
@@ -23,13 +27,13 @@ Units and clocks
      - 140 MHz
      - CLKDIVF /2 of each edge clock
      - receivers of each group
-   * - ``tx_eclk``
+   * - ``tx_eclk`` (one per output bank)
      - 280 MHz
-     - PLL from ``ref_clk``, ECLKSYNCB
+     - PLL from ``ref_clk``, an ECLKSYNCB in each of banks 2 and 3
      - ODDRX2F of the output lanes and forwarded clocks
    * - ``tx_clk``
      - 140 MHz
-     - CLKDIVF /2
+     - CLKDIVF /2 of the bank 2 edge clock
      - transmitters
    * - ``core_clk``
      - 96 MHz
