@@ -1,0 +1,195 @@
+// One update lane with its request and result queues.
+module update_lane
+  import lane_queue_pkg::*;
+  import lane_fmt_pkg::*;
+(
+  input  logic                core_clk,
+  // The RAM wrapper resets asynchronously, the link samples the same reset
+  // synchronously, and both are released on a core_clk edge.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                core_rst,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                lane_clk,
+  input  logic                lane_rst,
+
+  // Requests
+  input  logic                req_valid,
+  output logic                req_ready,
+  input  lane_req_t           req,
+
+  // Abort
+  input  logic                abort_valid,
+  output logic                abort_ready,
+  input  logic [1:0]          abort_ctx,
+  input  logic [3:0]          abort_gen,
+
+  // Results
+  output logic                res_valid,
+  input  logic                res_ready,
+  output lane_res_t           res,
+
+  // Status
+  output logic                up,
+  output logic [CONTEXTS-1:0] ctx_full,
+  output logic [CONTEXTS-1:0] ctx_empty,
+  input  logic                scrub_en,
+  output logic                scrub_sweep_done,
+  output logic                err_double,
+  output logic [QUEUE_AW+1:0] err_addr,
+  output logic                result_resync,
+
+
+  // Observation, lane clock
+  output logic                obs_slot,
+  output logic                obs_issue,
+  output logic [1:0]          obs_ctx,
+  output logic                queue_resync
+);
+
+  // LINK
+  logic core_up;
+  logic core_up_at_lane;
+  logic lane_up;
+  logic lane_up_at_core;
+  logic core_active;
+  logic lane_active;
+
+  lane_queue_link core_link (
+    .own_clk(core_clk), .own_rst(core_rst), .own_up(core_up),
+    .peer_clk(lane_clk), .peer_sees_up(core_up_at_lane));
+
+  lane_queue_link lane_link (
+    .own_clk(lane_clk), .own_rst(lane_rst), .own_up(lane_up),
+    .peer_clk(core_clk), .peer_sees_up(lane_up_at_core));
+
+  assign core_active = core_up && lane_up_at_core;
+  assign lane_active = lane_up && core_up_at_lane;
+  assign up = core_active;
+
+  // CORE SIDE ABORTS
+  logic [CONTEXTS-1:0] abort_toggle;
+  logic [CONTEXTS-1:0] abort_busy;
+  logic [3:0]          abort_gen_held [CONTEXTS];
+
+  assign abort_ready = core_active && !abort_busy[abort_ctx];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_active) begin
+      abort_toggle <= '0;
+      abort_busy <= '0;
+    end else begin
+      if (res_valid && res_ready && res.kind == RES_ABORTED) abort_busy[res.ctx] <= 1'b0;
+      if (abort_valid && abort_ready) begin
+        abort_toggle[abort_ctx] <= !abort_toggle[abort_ctx];
+        abort_busy[abort_ctx] <= 1'b1;
+        abort_gen_held[abort_ctx] <= abort_gen;
+      end
+    end
+  end
+
+  // The generation is held from the toggle until ABORTED, so the lane samples it
+  // without a synchronizer once its toggle has crossed.
+  (* ASYNC_REG = "TRUE" *) logic [CONTEXTS-1:0] toggle_meta, toggle_sync;
+
+  always_ff @(posedge lane_clk) begin
+    toggle_meta <= abort_toggle;
+    toggle_sync <= toggle_meta;
+  end
+
+  // REQUEST QUEUE
+  lane_qword_t         write_word;
+  logic [CONTEXTS-1:0] pop;
+  logic                issue;
+  logic [1:0]          issue_ctx;
+  logic [CONTEXTS-1:0] head_valid;
+  lane_qword_t         head_word [CONTEXTS];
+  logic [CONTEXTS-1:0] head_ecc;
+  logic [CONTEXTS-1:0] pending;
+
+  assign req_ready = core_active && !ctx_full[req.ctx];
+
+  always_comb begin
+    write_word.kind = req.kind;
+    write_word.gen = req.gen;
+    write_word.slot = req.slot;
+    write_word.evt = req.evt;
+    write_word.vtx = req.vtx;
+    write_word.trk = req.trk;
+    write_word.payload = req.payload;
+  end
+
+  lane_queue queue (
+    .core_clk, .core_rst, .core_active,
+    .write(req_valid && req_ready), .write_ctx(req.ctx), .write_word,
+    .ctx_full, .ctx_empty, .scrub_en, .scrub_sweep_done, .err_double, .err_addr,
+    .lane_clk, .lane_active, .pop, .urgent_valid(issue), .urgent_ctx(issue_ctx),
+    .head_valid, .head_word, .head_ecc, .pending, .resync(queue_resync));
+
+  // CONTROL
+  logic [1:0]          phase;
+  logic                done;
+  logic [CONTEXTS-1:0] load;
+  logic                forward;
+  logic                retire;
+  logic [1:0]          retire_ctx;
+  logic                res_write;
+  lane_res_t           res_header;
+  logic [1:0]          res_source;
+  logic [RESULT_AW:0]  result_used;
+
+  lane_issue control (
+    .clk(lane_clk), .rst(lane_rst), .active(lane_active), .phase, .done, .result_used,
+    .head_valid, .head_word, .head_ecc, .pending,
+    .abort_toggle(toggle_sync), .abort_gen(abort_gen_held),
+    .pop, .load, .issue, .issue_ctx, .forward, .retire, .retire_ctx,
+    .res_write, .res_header, .res_source);
+
+  // CONTEXT STATES
+  lane_state_t context_state [CONTEXTS];
+  lane_state_t state_in;
+  lane_state_t state_out;
+  lane_upd_t   upd_in;
+  logic        accepted;
+  logic [CHI2_W-1:0] chi2_inc;
+
+  always_ff @(posedge lane_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (load[c]) context_state[c] <= payload_state(head_word[c].payload);
+      else if (retire && retire_ctx == c[1:0]) context_state[c] <= state_out;
+    end
+  end
+
+  assign state_in = forward ? state_out : context_state[issue_ctx];
+  assign upd_in = payload_upd(head_word[issue_ctx].payload);
+
+  // DATAPATH
+  lane_math math (
+    .clk(lane_clk), .rst(lane_rst), .phase, .issue, .state_in, .upd_in,
+    .done, .state_out, .accepted, .chi2_inc);
+
+  // RESULT QUEUE
+  lane_res_t write_result;
+
+  always_comb begin
+    write_result = res_header;
+    case (res_source)
+      2'd1: begin
+        write_result.accepted = accepted;
+        write_result.chi2_inc = chi2_inc;
+        write_result.state = state_out;
+      end
+      2'd2: write_result.state = context_state[res_header.ctx];
+      default: ;
+    endcase
+  end
+
+  lane_result results (
+    .lane_clk, .write(res_write), .write_word(write_result), .lane_used(result_used),
+    .core_clk, .core_active, .res_valid, .res_ready, .res, .resync(result_resync));
+
+  // OBSERVATION
+  assign obs_slot = lane_active && phase == 2'd0;
+  assign obs_issue = issue;
+  assign obs_ctx = issue_ctx;
+
+endmodule
