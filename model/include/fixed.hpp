@@ -21,8 +21,9 @@ constexpr int chi2_width = 14;   // CHI2_W, LSB 2^-6, saturating
 constexpr int chi2_fraction = 6;
 
 // LANE STATE (lane_state_t)
-// C = D Chat D with D = diag(2^scale_t, 2^scale_t, 2^scale_z) in L. The lane keeps the
-// larger of chat xx, yy and the value of chat zz in [0.5, 2) after every accepted update.
+// C = D Chat D with D = diag(2^scale_t, 2^scale_t, 2^scale_z) in L. After an accepted update
+// the larger of chat xx, yy and the value of chat zz lie in [0.5, 2), unless a block shrank
+// by more than 4^8 in one update, which leaves it smaller until the next one.
 struct LaneState {
     int32_t x = 0;                 // 18 bits, L
     int32_t y = 0;                 // 18 bits, L
@@ -124,8 +125,8 @@ uint16_t quantize_cut(double cut);
 UpdatePayload linearize(const TrackWord& track, const FixedResolutionTable& table, uint16_t cut);
 
 // BEAM SPOT AND OPEN
-// Beam-spot registers. Position x(z) = x + slope_x z, covariance from the widths and the
-// slopes: Cxx = sx^2 + tx^2 sz^2, Cxz = tx sz^2, Czz = sz^2 and so on.
+// Beam-spot registers. OPEN uses the position and the widths only. The slopes are kept for a
+// tilted beam spot, which the lane cannot take yet because it needs Cxz = Cyz = 0 at OPEN.
 struct BeamSpotRegisters {
     int16_t x = 0;                 // LSB 0.5 um
     int16_t y = 0;                 // LSB 0.5 um

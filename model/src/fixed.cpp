@@ -167,12 +167,11 @@ UpdateResult update(LaneState& state, const UpdatePayload& u, FixedTrace* trace)
     i64 dxh[3];
     for (int i = 0; i < 3; ++i)
         dxh[i] = pun[i] * inv;
-    i64 x_new = state.x + round_shift(dxh[0], 28 - a);
-    i64 y_new = state.y + round_shift(dxh[1], 28 - a);
-    i64 z_new = state.z + round_shift(dxh[2], 28 - b);
-    saturate(x_new, 18, bad);
-    saturate(y_new, 18, bad);
-    saturate(z_new, 22, bad);
+    // The position saturates rather than refusing the update, to keep the decision off this path
+    bool clamped = false;
+    i64 x_new = saturate(state.x + round_shift(dxh[0], 28 - a), 18, clamped);
+    i64 y_new = saturate(state.y + round_shift(dxh[1], 28 - a), 18, clamped);
+    i64 z_new = saturate(state.z + round_shift(dxh[2], 28 - b), 22, clamped);
 
     i64 transverse = std::max(cp[cxx], cp[cyy]);
     if (transverse <= 0 || cp[czz] <= 0) {
@@ -182,8 +181,8 @@ UpdateResult update(LaneState& state, const UpdatePayload& u, FixedTrace* trace)
     }
     int sa = floor_div2(34 - msb_index(transverse));
     int sb = floor_div2(34 - msb_index(cp[czz]));
-    sa = std::clamp(sa, -1, std::min(14, a));
-    sb = std::clamp(sb, -1, std::min(14, b));
+    sa = std::clamp(sa, -1, std::min(8, a));
+    sb = std::clamp(sb, -1, std::min(8, b));
     std::array<int32_t, 6> nc;
     bool ignored = false;
     nc[cxx] = int32_t(saturate(round_shift(cp[cxx], 18 - 2 * sa), 18, ignored));
