@@ -1,0 +1,213 @@
+Output side
+===========
+
+The output side turns lane results into the packets of the specification. ``report`` keeps, per event slot, the tracks each vertex accepted and the nearest seed's decision on every track. When a fit ends, ``formatter`` builds the vertex packet at once, with the momenta smoothed by two ``smoother`` units, and stores it in a packet RAM. A sender takes finished packets oldest event first and hands their words to ``tx_link``, which crosses to ``tx_clk`` and drives the eight bonded lanes.
+
+- ``report``, ``formatter`` and both smoothers run on ``core_clk``.
+- ``tx_link`` holds the word FIFO (``dcfifo`` on the SECDED RAM), the 8b/10b encoders and the 10:4 gearboxes, one ``tx_lane`` per lane.
+- Packets are built store-and-forward. A vertex packet is complete in the packet RAM before its first word leaves.
+
+Reporting rule
+--------------
+
+We follow the rule of the model. A track is reported by its nearest-seed vertex if that fit accepted it, and otherwise by its second-seed vertex if that fit accepted it. A vertex that ends with TIMED_OUT or a lost ABORTED counts as having accepted nothing, and its packet carries its record with the lane time-out flag and no entries.
+
+An entry reported by the second seed's vertex V goes in V's vertex packet when its nearest seed's fit ended before V's. Otherwise it waits for a deferred packet under V's index. "Ended before" is the order in which the results reach ``report``, so the hardware's completion order is the one to give ``format_event`` when its words are compared.
+
+Each UPDATE_DONE looks up the track in the assignment's vertex table. The result then goes through a two-clock pipeline.
+
+- A result of the track's nearest seed writes the decision to the acceptance RAM, tagged with the slot's generation.
+- An accepted result is appended to the vertex's list. Nearest-seed tracks fill the list from index 0 upward and second-seed tracks from index 63 downward, each with the track's nearest seed. Both parts are in track order because the lane returns results in the order they were offered.
+- The end of a fit (CLOSED, TIMED_OUT, lost ABORTED) takes the next rank of the slot and enters a 16-word queue. It is made visible to the formatter three clocks later, after the updates ahead of it have left the pipeline.
+
+Building
+--------
+
+For a vertex packet the builder merges the two parts of the list in track order. A second-seed track is kept when its nearest seed ended earlier and did not accept it. Deferred packets are built once every vertex of the event has been built. They walk the second-seed parts again and keep the tracks whose nearest seed ended later and did not accept them. Deferred packets go in vertex index order.
+
+The kept tracks are handed to the two smoothers in turn. Each smoother reads the track store and the G entry of the resolution table and accepts one track every second clock, so the pair smooths one track a clock when the track store grants every read. Entries are packed back to back into 64-bit words and written behind the start word and the record. The start word, with the entry count, is written last and the packet is then committed to its slot.
+
+Each slot owns 160 words of the packet RAM. The largest event needs 8·3 + 8·1 + 108 + 12 = 152 words there, because the end words are not stored. A packet that would not fit its region (only after an upset) is dropped and flagged on ``build_drop``.
+
+The vertex record is ``to_vertex_record`` in integers. z is ⌊(z + 20)/40⌋, worked out as ⌊⌊(z + 20)/8⌋/5⌋ by a divider that takes five clocks. A variance of m·2\ :sup:`2s−22` µm² has the exponent max(0, msb(m) + 2s − 28), the mantissa rounded down, and saturates at exponent 31.
+
+Sending
+-------
+
+At each packet boundary the sender picks, in this order:
+
+1. The trailer of the oldest event past its deadline.
+2. The oldest event with a committed packet or a finished trailer. Its packets leave in the order they were committed, and its trailer after the last of them.
+
+Events are ordered by the order in which they opened. The sender adds the CRC-32 and the end word as the words leave, so the packet RAM holds neither. The trailer status is the scheduler's bits 14:9, the candidate overflow of any vertex, any ECC double error seen on the event's data (bit 9), the vertex count, and at a deadline bit 15 and bit 8 when fewer vertex packets left than the event has vertices.
+
+At the deadline the event's unsent packets and unbuilt vertices are dropped. A packet already leaving is finished. The sender keeps at most ``INFLIGHT_LIMIT`` (6) words between itself and the encoders, counted with a Gray count returned from ``tx_clk``, so a trailer queued at the deadline is behind at most those words and the packet in progress. After the trailer the slot is released to the scheduler, once the builder has left it.
+
+While the transmit domain is in reset the sender discards its words at full rate and pulses ``tx_drop`` per packet, so the core never stalls.
+
+Link
+----
+
+A word leaves every 2.5 ``tx_clk`` cycles. A five-phase counter shared by the lanes presents a symbol to the encoders in phases 4 and 1, and the gearboxes load it in phases 0 and 2. The lanes send K28.5 when the FIFO is empty. A start word carries K27.7 on lane 0 and an end word K29.7 on lanes 4 to 7, from the 2-bit kind that travels with each word.
+
+Ports
+-----
+
+``report``. Status and scrub ports are left out of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``open_valid``, ``open_ready``, ``open_slot``, ``open_evt``, ``open_count``, ``open_offered``, ``open_overflow``, ``open_status``
+     - in, out
+     - an event's vertex count, candidates offered and overflow per vertex, and trailer status bits 14:9, given before its first OPEN. The slot takes 11 clocks to clear, and results wait meanwhile.
+   * - ``deadline_valid``, ``deadline_slot``
+     - in
+     - the scheduler's deadline of a slot
+   * - ``release_valid``, ``release_slot``
+     - in
+     - from the formatter, the slot's trailer has left
+   * - ``res_valid``, ``res_ready``, ``res``
+     - in, out
+     - every ``lane_tagged_t`` result passed by the binder. ``res_ready`` is low while a slot opens and while the end queue is nearly full.
+   * - ``table_en``, ``table_slot``, ``table_trk``, ``table_valid``, ``table_nearest``, ``table_second``
+     - out, in
+     - the assignment's vertex table, data two clocks after ``table_en``
+   * - ``end_valid``, ``end_ready``, ``end_data``, ``slot_view``, ``info``, ``list_*``, ``acc_*``
+     - out, in
+     - the formatter's view of ends, slots, counts and RAMs
+
+``formatter``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``sm_valid``, ``sm_ready``, ``sm_slot``, ``sm_trk``, ``sm_x``, ``sm_y``, ``sm_z``
+     - out, in
+     - tracks to the two smoothers, with the reporting vertex's position
+   * - ``sm_out_valid``, ``sm_out_entry``, ``sm_out_bad``
+     - in
+     - momentum entries, in request order per smoother, never stalled
+   * - ``link_valid``, ``link_ready``, ``link_data``, ``link_down``, ``link_inflight``
+     - out, in
+     - words to ``tx_link``, with the transmit reset and the words in flight
+   * - ``release_valid``, ``release_slot``
+     - out
+     - the trailer has left and the slot may be reused
+   * - ``tx_drop``, ``build_drop``
+     - out
+     - a packet discarded while the link was down, or one that did not fit its region
+
+``smoother``. The track store port is the ``sm_*`` port of ``track_store`` and the G port is the ``g_*`` port of ``restable``, both with data two clocks after the request. The position inputs are held by the formatter while the vertex's tracks are in flight.
+
+``tx_link``. The core side takes 66-bit words (kind in bits 65:64, 0 data, 1 start, 2 end) and returns ``down`` and ``inflight``. The transmit side drives ``data[group][lane]`` of ``tx_io`` with the first bit to leave in bit 0, byte 7 of a word on lane 0 of group 0.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Words
+     - Data and check bits
+     - Blocks
+   * - vertex lists
+     - 3,072
+     - 11 + 5
+     - 3
+   * - acceptance of the nearest seed
+     - 864
+     - 5 + 4
+     - 1
+   * - packet RAM
+     - 960
+     - 64 + 8
+     - 4
+   * - word FIFO to ``tx_clk``
+     - 512
+     - 66 + 8
+     - 5
+
+Each smoother has seven 18×18 multipliers, four for H·x and three that take the two gain columns in turn.
+
+Each unit was synthesized alone with ``synth_ecp5`` (``make -f Makefile -f sim/output/output.mk output-synth``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - Flip-flops
+     - Distributed RAM (16×4)
+     - Block RAMs
+     - Multipliers
+   * - ``smoother`` (one of two)
+     - 3,576
+     - 1,256
+     - 0
+     - 0
+     - 7
+   * - ``report``
+     - 1,297
+     - 773
+     - 83
+     - 4
+     - 0
+   * - ``formatter``
+     - 4,226
+     - 1,129
+     - 92
+     - 4
+     - 0
+   * - ``tx_link``
+     - 2,961
+     - 627
+     - 0
+     - 5
+     - 1
+
+With two smoothers that is about 15,600 LUT4 and 13 block RAMs against the requirements' 8,000 LUTs and 16 blocks for the smoothers, formatter and transmitters. The LUT figure is about twice the estimate. Most of it is in the smoothers' variable shifts and 40-bit sums, the builder's merge and FIFOs, and the eight encoders with the SECDED coder of the word FIFO. The multiplier in ``tx_link`` is inferred inside the FIFO cells and has not been traced.
+
+Verification
+------------
+
+The testbench (``sim/output``) drives ``report``, both smoothers, the formatter and ``tx_link`` together. The C++ side generates events with the model's generator, seeding and bit-exact fit, feeds their lane results with the vertices ending in a random order and interleaved across events, and plays the vertex table, the track store (with random refusals of reads) and the resolution table from the model. Every event's words are compared with ``format_event`` given the order in which the fits ended. The lanes are decoded back to words with the model's 8b/10b decoder and compared with the words written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``events``, 12 full-load events
+     - every word of every event, every used track exactly once, packet order within an event, lane decode
+   * - ``events-stalled-store``
+     - as above with the track store granting 30 % of reads
+   * - ``two-seed``, 8 paired events
+     - every third track in two windows names its far seed as nearest, so that seed rejects it and the other accepts it. The vertices end so that deferred packets are needed (14 in the run).
+   * - ``deadline``, ``deadline-late``
+     - one event is left unfinished behind another's packets and its deadline is given. At most one packet may start between the deadline and its trailer, the trailer status is checked, and the other event's words are compared.
+
+Each check has a planted run that corrupts one expected value and must fail with that check's message. In a sweep of the deadline over 43 points the trailer's end word left the lanes at most 655 ns after the deadline. The bound by construction is the words in flight, one 40-word packet and the trailer, 48 words or 0.86 µs, against the specification's 0.85 µs after 9.0 µs.
+
+What was not run:
+
+- Resets of the core or transmit domain, in mid-traffic or otherwise, and the ``tx_drop`` path.
+- Lane time-outs and lost contexts, ECC errors and upsets.
+- A check that older events go first across events. Only the order within an event is checked.
+- The track store, assignment and resolution table themselves. The testbench plays their ports from the model.
+
+Open points
+-----------
+
+- Vertex packets do not start while their entries are still being smoothed. Cut-through would need the track store to grant the smoothers a fixed share of its read port, since ``track_store`` serves dispatch first and a stalled smoother would leave a gap inside a packet. By count a 48-entry vertex can leave about 60 core clocks (0.6 µs) after its CLOSED, one track a clock and the smoother latency. This was not measured.
+- The deferral rule follows ``doc/model.rst`` (the nearest seed's fit has ended). The schedule model defers only until the decision on the track has arrived, which is earlier.
+- The word FIFO uses 5 blocks for the few words it ever holds, because ``dcfifo`` is true dual port. A distributed-RAM FIFO would free them.
+- The link phase counter and the sender's state are not triplicated.
+- The deadline bound of 48 words is one word-time over the specification's 0.85 µs.

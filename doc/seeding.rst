@@ -1,0 +1,310 @@
+Seeding, assignment, track store and dispatch
+=============================================
+
+The core middle takes the unpacked tracks of each event, fills its z0 histogram and track store while the event arrives, finds up to eight seeds when the event is complete, assigns every track to its nearest and second seeds, and streams the event's OPEN, UPDATE and CLOSE requests into the lane binder. The scheduler keeps the six event slots, the core time and the deadline of every event. Everything runs on ``core_clk``.
+
+``seeding_top`` holds these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - File
+     - Job
+   * - scheduler
+     - ``scheduler.sv``
+     - slot life cycle, core time, deadlines, captured parameters
+   * - histogram
+     - ``histogram.sv``
+     - pT-weighted z0 histogram of every open slot
+   * - peak search
+     - ``seeding.sv``
+     - up to eight seeds of one event
+   * - assignment
+     - ``assign_tracks.sv``
+     - nearest and second seed of every track, candidate lists, vertex table
+   * - track store
+     - ``track_store.sv``
+     - ``track_rec_t`` of every (slot, track), dispatch and smoother reads
+   * - dispatch
+     - ``dispatch.sv``
+     - request stream of one event into the binder's ``lane_work_t`` port
+   * - block RAM
+     - ``seeding_ram.sv``
+     - SECDED simple dual-port RAM with its scrubber
+
+An event moves through three stages that each hold one event at a time: peak search, assignment scan and dispatch. A stage hands its result on with a valid and ready pair, so the scan of one event runs while the event before it is dispatched, as the schedule model assumes. The slot number travels with every result, and each stage drops its work at once when the scheduler cancels the slot.
+
+Event slots
+-----------
+
+A slot is free, arriving, closing, seeding, fitting or draining. The scheduler keeps all of its control state in one packed struct (``sched_state_t``), and the next state is one function of that state and the inputs (``sched_step``), so the register can be instantiated three times and voted as the lane binder is. The captured parameters are datapath registers outside the struct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered on
+     - Left on
+   * - free
+     - reset, or trailer sent and both clears done
+     - ``open_valid`` for the slot
+   * - arriving
+     - open, with ``evt_params_t`` and the deadline captured
+     - ``complete_valid`` for the slot, or 1,024 clocks without it
+   * - closing
+     - complete, deadline set to the stamp plus the captured deadline
+     - 16 clocks later, when the last unpacked track is written
+   * - seeding
+     - end of closing
+     - dispatch takes the event's candidate lists
+   * - fitting
+     - dispatch start
+     - dispatch has written the event's last CLOSE
+   * - draining
+     - dispatch end, deadline, or an early trailer
+     - trailer sent and both clears done, or 8,191 clocks
+
+The scheduler accepts tracks for a slot only while it is arriving or closing (``accept``). The 16-clock closing wait assumes that the unpack units write every track of an event within 16 core clocks of the builder's ``complete``, which holds for their 12-clock pipeline. A track for a slot that does not accept tracks, a slot above 5, or an index outside its group is dropped and ``track_dropped`` pulses.
+
+The core time ``now`` is a free-running 16-bit count of core clocks. The builder stamps the event's last input word in this time, referred back to the pins, and the deadline falls at stamp plus ``deadline_clocks``. Times are compared modulo 2\ :sup:`16`, so the deadline must stay below 32,768 clocks (the default is 864, 9.0 µs). In the first clock with ``now`` at or past the deadline of a slot that is not free or arriving, the scheduler pulses ``abort_valid`` with the slot, once per event and one slot per clock. The pulse goes to the binder's abort input and to the formatter as the time-out. The slot goes to draining, and every stage working on it stops. Dispatch flushes its unsent requests in the same clock, so nothing of the slot reaches the binder after its abort.
+
+An event that stays arriving for 1,024 clocks takes the current time as its deadline and is aborted in the next clock (``arrive_timeout``). A draining slot whose trailer never comes is freed after 8,191 clocks (``drain_timeout``). An open of a slot that is not free, a complete of a slot that is not arriving, and a trailer of a free or arriving slot are ignored and pulse ``bad_request``.
+
+Entering draining requests the clearing of the slot's histogram and z0 table. The slot is freed only when both clears are done, which takes about 40 clocks in the idle cycles of the write ports.
+
+``capture_hold`` of ``param_regs`` should be driven by ``open_valid``, because the parameters are captured in the clock of the open.
+
+Histogram
+---------
+
+Each group has its own histogram in one SECDED RAM of 8 bins per word (88 data bits), 32 words per slot and 192 words in all. A bin of one group holds at most 72 × 15 = 1,080, so 11 bits are enough, and the two groups are added when the histogram is read. A track's bin is (z0 >> 8) + 128, which is z0 bits 15:8 with bit 15 inverted, and its weight comes from the unpack unit.
+
+Each track is a read-modify-write. The word is read in the clock the track arrives, the weight is added two clocks later, and the word is written back in that clock. The two latest writes of the group are forwarded into the addition, because a word read up to two clocks after the write to it gives the old value. Fills can arrive in every clock and always take the read port.
+
+Peak search
+-----------
+
+The peak search reads one word of both groups per clock in the clocks without a fill, so it sees 8 bins of the summed histogram per clock. It searches a word for candidates once the first two bins of the next word are in, using the rule and keys of the model (``K = 4096·S + H``, candidate when ``S`` is at least the threshold, ``K(b) > K(b−1)`` and ``K(b) ≥ K(b+1)``). A threshold of 0 is taken as 1.
+
+Candidates go one per clock into a shortlist of the 22 largest keys. Because candidates arrive in rising bin order, a new candidate goes behind the listed entries of equal key, which is the model's lower-bin-first rule. Each chosen seed removes at most two other candidates (two adjacent bins can't both be candidates), so the first eight choices of the model always lie in the top 3·8 − 2 = 22. The list is then walked two entries per clock, and an entry is taken when no seed already taken lies within two bins, until eight are taken.
+
+Measured from the start handshake to ``seeds_valid``, the search took 43 to 46 clocks on the generated full and paired loads and up to 61 clocks on the random load, against the 48-clock budget. The time is 32 words plus about 12 clocks when tracks do not compete for the read port. A word with more than one candidate holds the search for one clock per extra candidate, and each fill during the search delays it by one clock, so the bound is 44 plus the number of candidates beyond one per word plus the fills of other events during the search.
+
+Assignment
+----------
+
+The scan reads four tracks per clock from four z0 RAMs (group 0 and 1, even and odd local index), each word holding a present bit and z0. The scan runs from the highest pair of local indices down to 0, two tracks of each group per clock, and ends 41 clocks after the seeds are taken.
+
+For every track the seed distances ``|z0 − z_seed|`` are formed with ``z_seed`` = (b − 128)·256 + 128, and a tree of sorted pairs gives the first two seeds in the order of distance, then vertex index. This is the model's rule for the nearest and the second seed. The track is assigned to the nearest seed when that distance is within the near window, and to the second as well when that distance is within the second window.
+
+The candidate lists are held as successor chains, because up to eight list entries are made per clock. Each vertex has four chains in offer order: nearest-seed tracks of group 0, then of group 1, then second-seed tracks of group 0, then of group 1. Since the scan runs downwards, the current heads of a chain are the tracks that follow a new track in it. Each track stores its next three tracks in both of its chains, and the scan ends with the first three tracks of every chain. The nearest and second counts of each vertex give the tracks offered (at most 48) and the overflow flag, as in the model.
+
+Vertex table
+~~~~~~~~~~~~
+
+The scan also writes the nearest and second vertex of every track, before the 48-candidate limit, exactly as the model's ``nearest`` and ``second`` arrays. The formatter and the smoothers read it through one port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir.
+     - Width
+     - Meaning
+   * - ``table_en``
+     - in
+     - 1
+     - read request, taken in every clock
+   * - ``table_slot``, ``table_trk``
+     - in
+     - 3, 8
+     - slot and track index
+   * - ``table_valid``
+     - out
+     - 1
+     - data two clocks after ``table_en``
+   * - ``table_nearest``, ``table_second``
+     - out
+     - 4, 4
+     - bit 3 set when the track has that vertex, bits 2:0 the vertex index. Zero for an index outside 0 to 143 or a slot above 5
+   * - ``table_double``
+     - out
+     - 1
+     - the word had an uncorrectable error
+
+An entry is valid from the end of the slot's scan until the slot is opened again.
+
+Track store
+-----------
+
+The store has one bank per group, each 432 words (6 slots × 72 tracks), addressed by slot·72 + local index. A word holds 232 data bits and 9 check bits: the update payload without its cut (178 bits), q/pT, φ0, cotθ and the resolution bin. The cut is filled from the event's captured parameters at dispatch. The z0 and weight fields of ``track_rec_t`` are not stored and read back as zero.
+
+Each bank is written by its unpack unit on the write port and read on the read port. Dispatch takes the read port of a bank in every clock it asks. A smoother takes a bank that dispatch leaves free, and the two smoothers alternate on a bank that both want. The scrubber reads in the remaining idle clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir.
+     - Width
+     - Meaning
+   * - ``sm_valid[i]``, ``sm_ready[i]``
+     - in, out
+     - 1, 1
+     - request handshake of smoother i
+   * - ``sm_slot[i]``, ``sm_trk[i]``
+     - in
+     - 3, 8
+     - slot and track index
+   * - ``sm_rsp_valid[i]``
+     - out
+     - 1
+     - response two clocks after the transfer
+   * - ``sm_rsp[i]``
+     - out
+     - ``track_rec_t``
+     - the stored record, with ``slot`` and ``trk`` of the request, cut, z0 and weight zero
+   * - ``sm_rsp_bad[i]``
+     - out
+     - 1
+     - uncorrectable error, or an index outside the store (the record is then zero)
+
+A smoother read has a fixed latency of two clocks and a rate of one per clock per smoother while dispatch reads the other bank. Dispatch reads the tracks of a vertex in offer order, group 0 before group 1, so it can hold one bank for up to 48 clocks at a time. At the full rate of 304 requests per event period a bank is free in at least 30 % of the clocks, which covers the 72 smoother reads a bank needs per event.
+
+The plan puts the store in true dual-port RAM through ``secded_ram``. We use the simple dual-port wrapper ``seeding_ram`` instead, because its read-only and write-only ports let each block be 36 bits wide (PDPW16KD) rather than 18, which halves the store from 28 blocks to 14. Its scrubber reads on the read port and writes back on the write port in their idle clocks, and skips the write-back when the word was written after the scrub read.
+
+Dispatch
+--------
+
+Dispatch takes an event's candidate lists when it is idle and sends, in this order, as the schedule model does:
+
+- the OPENs, most tracks offered first, lower vertex index on a tie, each with the event's beam-spot state and ``trk`` set to the tracks offered,
+- then in every clock the CLOSE of the lowest vertex that has sent all its UPDATEs, or else an UPDATE of the vertex with most UPDATEs left, lower index on a tie.
+
+A vertex with no tracks offered gets its OPEN and CLOSE. An OPEN that the binder does not take holds the work port, and everything behind it waits, which is the model's default (``open_blocks``). The order therefore depends only on the candidate lists, and not on when the binder takes each request. The next event starts when the last CLOSE of the event before it has been taken.
+
+Each vertex has an 8-entry queue of its next tracks, fed from its chains. A vertex takes its first three tracks from the chain heads, and every successor read (one per group per clock, two clocks of latency) gives the next three, so one vertex alone can send an UPDATE in every clock. An UPDATE reads its track from the store in the clock it is issued and enters a 4-entry output queue two clocks later. An event of the paired 288-update load (304 requests) was dispatched in 316 clocks with a binder that refuses 20 % of the OPENs it sees and takes every other request.
+
+A successor that lies outside its group, does not rise, or comes from a word with an uncorrectable error ends the chain. If a vertex's chains end before its offered count, its remaining UPDATEs are dropped, its CLOSE follows, and ``vertex_error_valid`` pulses with the slot and vertex, as it does for an UPDATE whose store read had an uncorrectable error. A histogram or z0 read with an uncorrectable error pulses ``event_error_valid`` for the slot.
+
+Block RAMs
+----------
+
+Every block RAM is a ``seeding_ram``, with SECDED over each word and a scrubber that reads one word in every idle clock of the read port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Count
+     - Data bits
+     - Words
+     - PDPW16KD each
+   * - histogram
+     - 2
+     - 88
+     - 192
+     - 3
+   * - z0 table
+     - 4
+     - 17
+     - 216
+     - 1
+   * - chain links
+     - 2
+     - 96
+     - 216
+     - 3
+   * - vertex table
+     - 2
+     - 16
+     - 216
+     - 1
+   * - track store
+     - 2
+     - 232
+     - 432
+     - 7
+
+That is 32 blocks. The busiest read port is a store bank at up to 70 % use, so a sweep of its 432 words takes at most 432 / (0.3 · 96 MHz) = 15 µs, far inside the 10 ms limit. ``scrub_sweep_done`` pulses when every RAM has finished a sweep since the last pulse. ``ram_error`` gives the RAM number (histogram 0 and 1, z0 2 to 5, links 6 and 7, vertex table 8 and 9, store 10 and 11) and address of an uncorrectable error found by a port read or the scrubber.
+
+Resources
+---------
+
+``sim/seeding/synth.sh`` synthesizes ``seeding_top`` alone with ``synth_ecp5`` and checks the block RAM count. It runs outside CI, because technology mapping (ABC9) of this design took longer than 35 minutes on the shared machine and did not finish in the run recorded here. The figures below are from the netlist before technology mapping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirements (seeding, assignment, track store)
+     - ``seeding_top``
+   * - block RAM
+     - 24
+     - 32 (DP16KD)
+   * - flip-flops
+     -
+     - 10,162
+   * - carry cells (CCU2C, two LUTs each)
+     -
+     - 2,690
+   * - distributed RAM (TRELLIS_DPR16X4)
+     -
+     - 137
+   * - LUT4
+     - 3,000
+     - not obtained
+
+The requirements' block RAM estimate is exceeded by 8. The depth used is small (192 to 432 of 512 words), so the blocks are set by width. The scan's four tracks per clock need the four z0 RAMs, and the 3-step successor links need 96 bits per pair. The carry cells alone are about 5,400 LUTs, so the 3,000-LUT estimate is exceeded well before the logic is mapped. The largest users are the 32 seed distances and the pair trees of the assignment scan, the 22 comparators of the shortlist, and the per-vertex track queues and successor logic of dispatch. The distributed RAM holds the captured parameters of the six slots (read by three units), the track queues and the output queue of dispatch, and the word FIFO of the peak search. It carries no ECC, like a datapath register.
+
+Verification
+------------
+
+The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilator and links the model library. It plays builder, unpack units, binder and formatter: it opens each event on the next free slot in turn, writes its tracks in random order with gaps on both groups, completes it, takes requests with random refusals (20 % of the OPENs, and a given share of all requests), reads the vertex table of every track once the event is dispatched, and then sends the trailer. Events cross the 16-bit event-number wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compared with the model
+   * - ``seeds``
+     - seed count and bins of every event, in vertex order
+   * - ``overflow``
+     - tracks offered and overflow flag of every vertex
+   * - ``stream``
+     - every request in order: kind, vertex, track, event number and the whole payload (``fixed::linearize`` with the cut, ``fixed::open_state``)
+   * - ``list``
+     - the UPDATE tracks of each vertex against its candidate list
+   * - ``table``
+     - nearest and second vertex of all 144 tracks
+   * - ``deadline``
+     - abort in the exact clock of stamp plus 864 for an event the binder never takes, nothing else aborted, requests before it in the expected order
+   * - ``reuse``
+     - every event leaves its slot, all six slots used, all free at the end
+
+Each check has a planted fault (``--plant``), a corrupted expected value that must make that check fail. The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault in about 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Events
+     - Result
+   * - full load (generator, default settings)
+     - 200
+     - pass
+   * - paired load (288 updates, binder takes every request but 20 % of OPENs)
+     - 200
+     - pass
+   * - random tracks (up to 40 peaks, every weight)
+     - 200
+     - pass
+   * - overflow (tracks on two positions, lists above 48)
+     - 200
+     - pass
+   * - deadline abort of event 3
+     - 12
+     - pass
+
+Not run: upset injection into the scheduler register or the RAMs, resets in mid-traffic, cancellation during the peak search or the scan, the arrive and drain time-outs, smoother reads of the store, and any run with the real builder, unpack units or binder. The paired load with a binder taking 90 % of requests builds a backlog of dispatch work and aborts events at their deadlines, which the testbench reports as failures of ``deadline``. That is a limit of the binder's rate and not of these units.

@@ -1,0 +1,884 @@
+// Packet builder and sender: vertex, deferred and trailer packets with CRC-32, oldest event first.
+module formatter
+  import vtx_pkg::*;
+  import lane_fmt_pkg::*;
+  import report_pkg::*;
+#(
+  parameter int INFLIGHT_LIMIT = 6           // words between the formatter and the lane encoders
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+
+  // Reporting rule
+  input  logic                              end_valid,
+  output logic                              end_ready,
+  input  vertex_end_t                       end_data,
+  input  slot_view_t [NUM_SLOTS-1:0]        slot_view,
+  output logic [SLOT_W-1:0]                 info_slot,
+  output logic [VTX_W-1:0]                  info_vtx,
+  input  vertex_info_t                      info,
+  output logic                              list_en,
+  output logic [LIST_AW-1:0]                list_raddr,
+  input  list_entry_t                       list_data,
+  input  logic                              list_double,
+  output logic                              acc_en,
+  output logic [ACC_AW-1:0]                 acc_raddr,
+  input  acc_entry_t                        acc_data,
+  input  logic                              acc_double,
+  input  logic                              ecc_seen,
+  input  logic [SLOT_W-1:0]                 ecc_slot,
+
+  // Trailer sent, the slot may be reused
+  output logic                              release_valid,
+  output logic [SLOT_W-1:0]                 release_slot,
+
+  // Smoothers
+  output logic [1:0]                        sm_valid,
+  input  logic [1:0]                        sm_ready,
+  output logic [SLOT_W-1:0]                 sm_slot,
+  output logic [TRK_W-1:0]                  sm_trk,
+  output logic signed [POS_W-1:0]           sm_x,
+  output logic signed [POS_W-1:0]           sm_y,
+  output logic signed [POS_Z_W-1:0]         sm_z,
+  input  logic [1:0]                        sm_out_valid,
+  input  logic [47:0]                       sm_out_entry [2],
+  input  logic [1:0]                        sm_out_bad,
+
+  // Output words to the transmit side
+  output logic                              link_valid,
+  input  logic                              link_ready,
+  output logic [65:0]                       link_data,     // kind (0 data, 1 start, 2 end), word
+  input  logic                              link_down,     // transmit domain in reset
+  input  logic [7:0]                        link_inflight,
+
+  // Status
+  output logic                              tx_drop,       // packet discarded while the link is down
+  output logic                              build_drop,    // packet that did not fit its slot region
+  input  logic                              scrub_en,
+  output logic                              scrub_sweep_done,
+  output logic                              err_double,
+  output logic [9:0]                        err_addr
+);
+
+  localparam int REGION     = 160;            // packet words per slot
+  localparam int PKT_AW     = 10;
+  localparam int PKT_DEPTH  = NUM_SLOTS * REGION;
+  localparam int OFF_W      = 8;
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [31:0] K29_7X4 = 32'hFDFD_FDFD;
+
+  typedef enum logic [1:0] {
+    KIND_DATA  = 2'd0,
+    KIND_START = 2'd1,
+    KIND_END   = 2'd2
+  } kind_t;
+
+  function automatic logic [PKT_AW-1:0] region_base(logic [SLOT_W-1:0] slot);
+    return PKT_AW'({slot, 7'b0}) + PKT_AW'({slot, 5'b0});
+  endfunction
+
+  // Variance m 2^(2 scale - 22) um^2 as a 5-bit exponent and a 7-bit mantissa, rounding down.
+  // The exponent is chosen so that the mantissa fits its seven bits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [11:0] encode_variance(logic signed [COV_W-1:0] m, logic [SCALE_W-1:0] scale);
+    int msb;
+    int k;
+    int e;
+    int shift;
+    logic [COV_W-1:0] magnitude;
+    logic [COV_W+8:0] mantissa;
+    if (m <= 0) return '0;
+    magnitude = m;
+    msb = 0;
+    for (int i = 0; i < COV_W; i++) if (magnitude[i]) msb = i;
+    k = 2 * int'(scale) - 22;
+    e = msb + k - 6;
+    if (e < 0) e = 0;
+    if (e > 31) return 12'hFFF;
+    shift = k - e;
+    if (shift >= 0) mantissa = (COV_W+9)'(magnitude) << shift;
+    else mantissa = (COV_W+9)'(magnitude) >> (-shift);
+    return {5'(e), mantissa[6:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Words taken by n momentum entries
+  function automatic logic [5:0] entry_words(logic [6:0] count);
+    return 6'(({1'b0, count, 1'b0} + 9'(count) + 9'd3) >> 2);
+  endfunction
+
+  function automatic logic [15:0] saturate_position(logic signed [POS_W-1:0] value);
+    logic signed [POS_W:0] rounded;
+    rounded = (POS_W+1)'(value) + 2;
+    rounded = rounded >>> 2;
+    if (rounded > 32767) return 16'sd32767;
+    if (rounded < -32767) return -16'sd32767;
+    return rounded[15:0];
+  endfunction
+
+  // SLOT BOOKKEEPING
+  logic [NUM_SLOTS-1:0][GEN_W-1:0]  seen_gen;
+  logic [NUM_SLOTS-1:0]             seen;
+  logic [NUM_SLOTS-1:0]             fresh;
+  logic [NUM_SLOTS-1:0][OFF_W-1:0]  commit;
+  logic [NUM_SLOTS-1:0][OFF_W-1:0]  rptr;
+  logic [NUM_SLOTS-1:0][3:0]        built;
+  logic [NUM_SLOTS-1:0][3:0]        sent_vertex;
+  logic [NUM_SLOTS-1:0]             deferred_done;
+  logic [NUM_SLOTS-1:0]             slot_ecc;
+  logic [NUM_SLOTS-1:0][NUM_SLOTS-1:0] older;   // older[i][j], slot i opened before slot j
+
+  always_comb
+    for (int s = 0; s < NUM_SLOTS; s++)
+      fresh[s] = slot_view[s].active && (!seen[s] || seen_gen[s] != slot_view[s].gen);
+
+  // BUILDER STATE
+  typedef enum logic [3:0] {
+    B_IDLE,
+    B_VERTEX,
+    B_WALK,
+    B_RECORD0,
+    B_RECORD1,
+    B_START,
+    B_DEFERRED,
+    B_DEFERRED_WALK,
+    B_DEFERRED_START
+  } build_state_t;
+
+  build_state_t        bstate;
+  vertex_end_t         cur;
+  logic [SLOT_W-1:0]   b_slot;
+  logic [VTX_W-1:0]    b_vtx;
+  logic                b_last;       // deferred scan past the last vertex
+  logic                b_deferred;
+  logic [OFF_W-1:0]    b_base;
+  logic [5:0]          b_words;
+  logic [11:0]         b_cov [3];
+  logic                b_commit;
+
+  // Positions of the reporting vertices, kept for deferred packets
+  logic [POS_W+POS_W+POS_Z_W-1:0] position [NUM_SLOTS * NUM_VERTICES];
+  logic                            position_we;
+
+  always_ff @(posedge clk)
+    if (position_we) position[6'({cur.slot, cur.vtx})] <= {cur.state.x, cur.state.y, cur.state.z};
+
+  // WALKER
+  logic             w_start;
+  logic             w_mode_deferred;
+  logic [5:0]       a_left, b_left;
+  logic [5:0]       a_next, b_next;
+  logic [2:0]       a_flight;
+  logic [3:0]       b_flight;
+  logic [1:0]       list_tag [2];       // valid, second list
+  logic             list_back_a, list_back_b;
+  logic             acc_tag [2];
+  list_entry_t      acc_entry [2];
+  logic             decide;
+  logic             keep_entry;
+  logic [2:0]       a_count;
+  logic [3:0]       b_count;
+  logic [TRK_W-1:0] a_head, b_head;
+  logic             a_pop, b_pop;
+  logic             a_done, b_done;
+  logic             walk_busy;
+  logic [2:0]       b_rank;
+
+  assign list_back_a = list_tag[1][1] && !list_tag[1][0];
+  assign list_back_b = list_tag[1][1] && list_tag[1][0];
+
+  // List reads, at most one a clock, to whichever list has room
+  logic want_a, want_b, read_a, read_b;
+
+  assign want_a = walk_busy && a_left != 0 && 32'(a_count) + 32'(a_flight) < 4;
+  assign want_b = walk_busy && b_left != 0 && 32'(b_count) + 32'(b_flight) < 8;
+  assign read_a = want_a && (!want_b || 32'(a_count) <= 32'(b_count));
+  assign read_b = want_b && !read_a;
+
+  assign list_en    = read_a || read_b;
+  assign list_raddr = list_addr(b_slot, b_vtx, read_a ? a_next : b_next);
+
+  // Acceptance of the nearest seed for a second-seed track
+  assign acc_en    = list_back_b;
+  assign acc_raddr = acc_addr(b_slot, list_data.trk);
+
+  slot_view_t view;
+  assign view = slot_view[b_slot];
+
+  always_comb begin
+    logic [VTX_W-1:0] n;
+    logic near_accepted;
+    n = acc_entry[1].nearest;
+    near_accepted = view.ok[n] && acc_data.gen == view.gen && acc_data.accepted;
+    if ({1'b0, n} >= view.count || n == b_vtx) keep_entry = 1'b0;
+    else if (w_mode_deferred) keep_entry = view.rank[n] > b_rank && !near_accepted;
+    else keep_entry = view.ended[n] && view.rank[n] < b_rank && !near_accepted;
+  end
+
+  assign decide = acc_tag[1];
+
+  formatter_fifo #(.WIDTH(TRK_W), .DEPTH_W(2)) u_a_fifo (
+    .clk, .rst(rst || w_start), .push(list_back_a), .push_data(list_data.trk),
+    .pop(a_pop), .head(a_head), .count(a_count)
+  );
+
+  formatter_fifo #(.WIDTH(TRK_W), .DEPTH_W(3)) u_b_fifo (
+    .clk, .rst(rst || w_start), .push(decide && keep_entry), .push_data(acc_entry[1].trk),
+    .pop(b_pop), .head(b_head), .count(b_count)
+  );
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      list_tag  <= '{default: '0};
+      acc_tag   <= '{default: '0};
+      a_flight  <= '0;
+      b_flight  <= '0;
+      a_left    <= '0;
+      b_left    <= '0;
+    end else if (w_start) begin
+      list_tag  <= '{default: '0};
+      acc_tag   <= '{default: '0};
+      a_flight  <= '0;
+      b_flight  <= '0;
+      a_left    <= (w_mode_deferred || !cur.ok) ? '0 : info.near_count;
+      b_left    <= (!w_mode_deferred && !cur.ok) ? '0 : info.second_count;
+      a_next    <= '0;
+      b_next    <= 6'd63;
+    end else begin
+      list_tag[0] <= {list_en, read_b};
+      list_tag[1] <= list_tag[0];
+      acc_tag[0]  <= list_back_b;
+      acc_tag[1]  <= acc_tag[0];
+      acc_entry[0] <= list_data;
+      acc_entry[1] <= acc_entry[0];
+      if (read_a) begin
+        a_left <= a_left - 1'b1;
+        a_next <= a_next + 1'b1;
+      end
+      if (read_b) begin
+        b_left <= b_left - 1'b1;
+        b_next <= b_next - 1'b1;
+      end
+      a_flight <= a_flight + 3'(read_a) - 3'(list_back_a);
+      b_flight <= b_flight + 4'(read_b) - 4'(decide);
+    end
+
+  assign a_done = a_left == 0 && a_flight == 0 && a_count == 0;
+  assign b_done = b_left == 0 && b_flight == 0 && b_count == 0;
+
+  // MERGE AND ISSUE
+  logic             take_a, take_b;
+  logic             merged_valid;
+  logic [TRK_W-1:0] merged_trk;
+  logic [6:0]       issued, packed_count;
+  logic             target;
+  logic [3:0]       out_count [2];
+  logic [3:0]       out_flight [2];
+  logic [1:0]       out_room;
+  logic             issue;
+
+  assign take_a = a_count != 0 && (b_done || (b_count != 0 && a_head < b_head));
+  assign take_b = b_count != 0 && (a_done || (a_count != 0 && b_head < a_head));
+  assign merged_valid = walk_busy && (take_a || take_b);
+  assign merged_trk   = take_a ? a_head : b_head;
+  assign target       = issued[0];
+
+  always_comb
+    for (int i = 0; i < 2; i++) out_room[i] = 32'(out_count[i]) + 32'(out_flight[i]) < 8;
+
+  assign sm_valid[0] = merged_valid && !target && out_room[0];
+  assign sm_valid[1] = merged_valid && target && out_room[1];
+  assign sm_slot     = b_slot;
+  assign sm_trk      = merged_trk;
+  assign issue       = (sm_valid[0] && sm_ready[0]) || (sm_valid[1] && sm_ready[1]);
+  assign a_pop       = issue && take_a;
+  assign b_pop       = issue && take_b;
+
+  always_ff @(posedge clk)
+    if (rst || w_start) issued <= '0;
+    else if (issue) issued <= issued + 1'b1;
+
+  // Vertex position for the smoothers
+  always_comb
+    if (b_deferred) {sm_x, sm_y, sm_z} = position[6'({b_slot, b_vtx})];
+    else {sm_x, sm_y, sm_z} = {cur.state.x, cur.state.y, cur.state.z};
+
+  // SMOOTHED ENTRIES
+  logic [48:0] out_head [2];
+  logic [1:0]  out_pop;
+  logic        pack_sel;
+  logic        pack_take;
+  logic [47:0] pack_entry;
+
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    formatter_fifo #(.WIDTH(49), .DEPTH_W(3)) u_out (
+      .clk, .rst, .push(sm_out_valid[i]), .push_data({sm_out_bad[i], sm_out_entry[i]}),
+      .pop(out_pop[i]), .head(out_head[i]), .count(out_count[i])
+    );
+
+    always_ff @(posedge clk)
+      if (rst) out_flight[i] <= '0;
+      else out_flight[i] <= out_flight[i] + 4'(sm_valid[i] && sm_ready[i]) - 4'(sm_out_valid[i]);
+  end
+
+  assign pack_sel   = packed_count[0];
+  assign pack_take  = walk_busy && packed_count != issued && out_count[pack_sel] != 0;
+  assign out_pop[0] = pack_take && !pack_sel;
+  assign out_pop[1] = pack_take && pack_sel;
+  assign pack_entry = out_head[pack_sel][47:0];
+
+  // PACKER
+  // Entries are packed back to back, most significant byte first, four entries in three words.
+  logic [63:0] hold;
+  logic [1:0]  fill;           // 16-bit units held
+  logic        pack_write;
+  logic [63:0] pack_word;
+  logic        flush;
+  logic        walk_end;
+
+  always_comb begin
+    pack_write = 1'b0;
+    pack_word  = '0;
+    if (pack_take) begin
+      case (fill)
+        2'd1: begin pack_write = 1'b1; pack_word = {hold[63:48], pack_entry}; end
+        2'd2: begin pack_write = 1'b1; pack_word = {hold[63:32], pack_entry[47:16]}; end
+        2'd3: begin pack_write = 1'b1; pack_word = {hold[63:16], pack_entry[47:32]}; end
+        default: ;
+      endcase
+    end else if (flush) begin
+      pack_write = 1'b1;
+      pack_word  = hold;
+    end
+  end
+
+  assign walk_end = walk_busy && a_done && b_done && packed_count == issued && !pack_take;
+  assign flush    = walk_end && fill != 0;
+
+  always_ff @(posedge clk)
+    if (rst || w_start) begin
+      hold         <= '0;
+      fill         <= '0;
+      packed_count <= '0;
+    end else if (pack_take) begin
+      packed_count <= packed_count + 1'b1;
+      case (fill)
+        2'd0: begin hold <= {pack_entry, 16'b0}; fill <= 2'd3; end
+        2'd1: begin hold <= '0; fill <= 2'd0; end
+        2'd2: begin hold <= {pack_entry[15:0], 48'b0}; fill <= 2'd1; end
+        default: begin hold <= {pack_entry[31:0], 32'b0}; fill <= 2'd2; end
+      endcase
+    end else if (flush) begin
+      hold <= '0;
+      fill <= '0;
+    end
+
+  // Z OF THE RECORD
+  // floor((z + 20) / 40) as floor(floor((z + 20) / 8) / 5), four quotient bits a clock.
+  logic        div_busy;
+  logic [2:0]  div_step;
+  logic [19:0] div_value;
+  logic [19:0] div_quotient;
+  logic [2:0]  div_rem;
+  logic        div_neg;
+  logic [15:0] z_record;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      div_busy <= 1'b0;
+      div_step <= '0;
+    end else if (bstate == B_VERTEX) begin
+      logic signed [POS_Z_W:0] biased;
+      logic signed [POS_Z_W-3:0] eighths;
+      biased  = (POS_Z_W+1)'(cur.state.z) + 20;
+      eighths = (POS_Z_W-2)'(biased >>> 3);
+      div_neg <= eighths < 0;
+      div_value <= (eighths < 0) ? 20'(-(21'(eighths)) + 21'sd4) : 20'(eighths);
+      div_quotient <= '0;
+      div_rem <= '0;
+      div_busy <= 1'b1;
+      div_step <= '0;
+    end else if (div_busy) begin
+      logic [6:0] t;
+      logic [3:0] digit;
+      t = {div_rem, 4'b0} + 7'(div_value[19:16]);
+      digit = 4'(t / 7'd5);
+      div_rem <= 3'(t - {1'b0, digit, 2'b0} - 7'(digit));
+      div_quotient <= {div_quotient[15:0], digit};
+      div_value <= {div_value[15:0], 4'b0};
+      div_step <= div_step + 1'b1;
+      if (div_step == 3'd4) div_busy <= 1'b0;
+    end
+
+  always_comb begin
+    logic signed [20:0] q;
+    q = div_neg ? -$signed({1'b0, div_quotient}) : $signed({1'b0, div_quotient});
+    if (q > 21'sd32767) z_record = 16'h7FFF;
+    else if (q < -21'sd32768) z_record = 16'h8000;
+    else z_record = q[15:0];
+  end
+
+  // RECORD WORDS
+  logic        ecc_build;
+  logic [63:0] record0, record1;
+  logic [11:0] chi2_record;
+
+  assign chi2_record = (cur.state.chi2[15:3] > 13'd4095) ? 12'hFFF : cur.state.chi2[14:3];
+  assign record0 = {saturate_position(cur.state.x), saturate_position(cur.state.y), z_record, b_cov[0],
+                    b_cov[1][11:8]};
+  assign record1 = {b_cov[1][7:0], b_cov[2], chi2_record, cur.state.naccepted, info.offered,
+                    info.overflow, 1'b0, cur.ecc | ecc_build, cur.lane_timeout, 16'b0};
+
+  // START WORD
+  logic [63:0] start_word;
+
+  assign start_word = {K27_7, b_deferred ? 8'h02 : 8'h01, view.evt, 5'b0, b_vtx, 1'b0, issued, 16'b0};
+
+  // PACKET RAM WRITES
+  logic              pkt_we;
+  logic [PKT_AW-1:0] pkt_waddr;
+  logic [63:0]       pkt_wdata;
+  logic [OFF_W-1:0]  header_words;
+  logic [OFF_W-1:0]  entry_word;
+
+  assign header_words = b_deferred ? OFF_W'(1) : OFF_W'(3);
+
+  always_comb begin
+    pkt_we    = 1'b0;
+    pkt_waddr = region_base(b_slot) + PKT_AW'(b_base) + PKT_AW'(header_words) + PKT_AW'(b_words);
+    pkt_wdata = pack_word;
+    if (pack_write) begin
+      pkt_we = 1'b1;
+    end else if (bstate == B_RECORD0) begin
+      pkt_we    = 1'b1;
+      pkt_waddr = region_base(b_slot) + PKT_AW'(b_base) + PKT_AW'(1);
+      pkt_wdata = record0;
+    end else if (bstate == B_RECORD1) begin
+      pkt_we    = 1'b1;
+      pkt_waddr = region_base(b_slot) + PKT_AW'(b_base) + PKT_AW'(2);
+      pkt_wdata = record1;
+    end else if ((bstate == B_START || bstate == B_DEFERRED_START) && b_commit) begin
+      pkt_we    = 1'b1;
+      pkt_waddr = region_base(b_slot) + PKT_AW'(b_base);
+      pkt_wdata = start_word;
+    end
+  end
+
+  assign entry_word = OFF_W'(b_words);
+
+  // BUILD CONTROL
+  logic [NUM_SLOTS-1:0] deferred_due;
+  logic [SLOT_W-1:0]    deferred_slot;
+  logic                 end_usable;
+
+  always_comb begin
+    deferred_due  = '0;
+    deferred_slot = '0;
+    for (int s = NUM_SLOTS - 1; s >= 0; s--) begin
+      deferred_due[s] = slot_view[s].active && seen[s] && !fresh[s] && !slot_view[s].timed_out &&
+                        !deferred_done[s] && built[s] == slot_view[s].count;
+      if (deferred_due[s]) deferred_slot = SLOT_W'(s);
+    end
+  end
+
+  // Room in the slot region for the packet at its largest, from the list counts
+  logic vertex_fits, deferred_fits;
+
+  assign vertex_fits   = 32'(commit[end_data.slot]) + 3 +
+                         32'(entry_words(7'(info.near_count) + 7'(info.second_count))) <= REGION;
+  assign deferred_fits = 32'(commit[b_slot]) + 1 + 32'(entry_words(7'(info.second_count))) <= REGION;
+
+  assign end_usable = 32'(end_data.slot) < NUM_SLOTS && slot_view[end_data.slot].active &&
+                      !slot_view[end_data.slot].timed_out && slot_view[end_data.slot].gen == end_data.gen &&
+                      !fresh[end_data.slot];
+  assign end_ready  = bstate == B_IDLE && deferred_due == '0;
+
+  assign info_slot = (bstate == B_IDLE) ? end_data.slot : b_slot;
+  assign info_vtx  = (bstate == B_IDLE) ? end_data.vtx : b_vtx;
+
+  assign w_mode_deferred = b_deferred;
+  assign walk_busy = (bstate == B_WALK || bstate == B_DEFERRED_WALK) && !w_start;
+  assign position_we = bstate == B_VERTEX;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      bstate     <= B_IDLE;
+      b_deferred <= 1'b0;
+      b_words    <= '0;
+      b_commit   <= 1'b0;
+      w_start    <= 1'b0;
+      build_drop <= 1'b0;
+      ecc_build  <= 1'b0;
+    end else begin
+      w_start    <= 1'b0;
+      build_drop <= 1'b0;
+      if (pack_write) b_words <= b_words + 1'b1;
+      if (walk_busy && pack_take && out_head[pack_sel][48]) ecc_build <= 1'b1;
+
+      case (bstate)
+        B_IDLE: begin
+          b_words   <= '0;
+          ecc_build <= 1'b0;
+          if (deferred_due != '0) begin
+            b_slot     <= deferred_slot;
+            b_vtx      <= '0;
+            b_last     <= 1'b0;
+            b_deferred <= 1'b1;
+            bstate     <= B_DEFERRED;
+          end else if (end_valid) begin
+            cur        <= end_data;
+            b_slot     <= end_data.slot;
+            b_vtx      <= end_data.vtx;
+            b_deferred <= 1'b0;
+            b_base     <= commit[end_data.slot];
+            b_rank     <= slot_view[end_data.slot].rank[end_data.vtx];
+            if (end_usable) begin
+              bstate <= B_VERTEX;
+              if (!vertex_fits) begin
+                bstate     <= B_IDLE;
+                build_drop <= 1'b1;
+              end
+            end
+          end
+        end
+
+        B_VERTEX: begin
+          for (int i = 0; i < 3; i++) b_cov[i] <= '0;
+          b_cov[0] <= encode_variance(cur.state.cxx, cur.state.scale_t);
+          b_cov[1] <= encode_variance(cur.state.cyy, cur.state.scale_t);
+          b_cov[2] <= encode_variance(cur.state.czz, cur.state.scale_z);
+          w_start <= 1'b1;
+          bstate  <= B_WALK;
+        end
+
+        B_WALK:
+          if (!w_start && walk_end && !flush) bstate <= B_RECORD0;
+
+        B_RECORD0:
+          if (!div_busy) bstate <= B_RECORD1;
+
+        B_RECORD1: begin
+          bstate   <= B_START;
+          b_commit <= 1'b1;
+        end
+
+        B_START: begin
+          b_commit <= 1'b0;
+          bstate   <= B_IDLE;
+        end
+
+        B_DEFERRED:
+          if (b_last || {1'b0, b_vtx} >= view.count) begin
+            bstate <= B_IDLE;
+          end else if (view.ok[b_vtx] && info.second_count != 0) begin
+            b_base  <= commit[b_slot];
+            b_rank  <= view.rank[b_vtx];
+            b_words <= '0;
+            w_start <= 1'b1;
+            bstate  <= B_DEFERRED_WALK;
+            if (!deferred_fits) begin
+              w_start    <= 1'b0;
+              {b_last, b_vtx} <= {1'b0, b_vtx} + 1'b1;
+              bstate     <= B_DEFERRED;
+              build_drop <= 1'b1;
+            end
+          end else begin
+            {b_last, b_vtx} <= {1'b0, b_vtx} + 1'b1;
+          end
+
+        B_DEFERRED_WALK:
+          if (!w_start && walk_end && !flush) begin
+            bstate   <= B_DEFERRED_START;
+            b_commit <= issued != 0;
+          end
+
+        B_DEFERRED_START: begin
+          b_commit <= 1'b0;
+          {b_last, b_vtx} <= {1'b0, b_vtx} + 1'b1;
+          bstate   <= B_DEFERRED;
+        end
+
+        default: bstate <= B_IDLE;
+      endcase
+    end
+
+  // SLOT COMMITS
+  logic             commit_now;
+  logic [OFF_W-1:0] commit_to;
+
+  assign commit_now = (bstate == B_START || bstate == B_DEFERRED_START) && b_commit &&
+                      !slot_view[b_slot].timed_out;
+  assign commit_to  = b_base + header_words + entry_word;
+
+  // SENDER
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_HEAD,
+    S_STREAM,
+    S_END,
+    S_TRAILER,
+    S_TRAILER_END,
+    S_RELEASE
+  } send_state_t;
+
+  send_state_t       sstate;
+  logic [SLOT_W-1:0] s_slot;
+  logic [5:0]        s_left;        // words still to read after the start word
+  logic [5:0]        s_emit;        // words still to emit
+  logic [OFF_W-1:0]  s_next;
+  logic              s_vertex_packet;
+  logic              s_dropping;
+  logic              pkt_re;
+  logic [PKT_AW-1:0] pkt_raddr;
+  logic [63:0]       pkt_rdata;
+  logic              pkt_rdouble;
+  logic              pkt_rvalid;
+  logic [1:0]        read_flight;
+  logic [1:0]        read_tag;
+  logic [64:0]       skid_head;
+  logic [2:0]        skid_count;
+  logic              skid_pop;
+
+  // Candidate slots, oldest first
+  logic [NUM_SLOTS-1:0] due, ready_slot, has_packet;
+  logic [SLOT_W-1:0]    pick;
+  logic                 pick_any;
+  logic                 pick_trailer;
+
+  function automatic logic [SLOT_W-1:0] oldest(logic [NUM_SLOTS-1:0] candidates,
+                                               logic [NUM_SLOTS-1:0][NUM_SLOTS-1:0] age);
+    logic [SLOT_W-1:0] result;
+    result = '0;
+    for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int j = 0; j < NUM_SLOTS; j++) if (candidates[j] && age[j][i]) beaten = 1'b1;
+      if (candidates[i] && !beaten) result = SLOT_W'(i);
+    end
+    return result;
+  endfunction
+
+  always_comb
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      due[s]        = slot_view[s].active && seen[s] && !fresh[s] && slot_view[s].timed_out;
+      has_packet[s] = commit[s] != rptr[s];
+      ready_slot[s] = slot_view[s].active && seen[s] && !fresh[s] && !slot_view[s].timed_out &&
+                      (has_packet[s] || deferred_done[s]);
+    end
+
+  assign pick_trailer = due != '0 || !has_packet[oldest(ready_slot, older)];
+  assign pick         = (due != '0) ? oldest(due, older) : oldest(ready_slot, older);
+  assign pick_any     = (due | ready_slot) != '0;
+
+  // Output register
+  logic        emit_valid;
+  logic        emit_go;
+  kind_t       emit_kind;
+  logic [63:0] emit_data;
+  logic        inflight_ok;
+
+  assign inflight_ok = 32'(link_inflight) < INFLIGHT_LIMIT;
+  assign emit_go     = emit_valid && (link_down || (link_ready && inflight_ok));
+  assign link_valid  = emit_valid && !link_down && inflight_ok;
+  assign link_data   = {emit_kind, emit_data};
+
+  // CRC over the bytes after the start symbol
+  logic        crc_clear;
+  logic        crc_en;
+  logic [63:0] crc_data;
+  logic [3:0]  crc_bytes;
+  logic [31:0] crc;
+
+  assign crc_clear = emit_go && emit_kind == KIND_START;
+  assign crc_en    = emit_go && emit_kind != KIND_END;
+  assign crc_data  = (emit_kind == KIND_START) ? {emit_data[55:0], 8'b0} : emit_data;
+  assign crc_bytes = (emit_kind == KIND_START) ? 4'd7 : 4'd8;
+
+  crc32 u_crc (
+    .clk, .rst, .clear(crc_clear), .en(crc_en), .data(crc_data), .bytes(crc_bytes), .crc
+  );
+
+  // Packet reads, two clocks, into a four-word skid buffer
+  assign pkt_re    = (sstate == S_HEAD && read_flight == 0 && !read_tag[0] && !read_tag[1] && skid_count == 0) ||
+                     (sstate == S_STREAM && s_left != 0 && 32'(skid_count) + 32'(read_flight) < 4);
+  assign pkt_raddr = region_base(s_slot) + PKT_AW'(s_next);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      read_flight <= '0;
+      read_tag    <= '0;
+    end else begin
+      read_tag    <= {read_tag[0], pkt_re};
+      read_flight <= read_flight + 2'(pkt_re) - 2'(read_tag[1]);
+    end
+
+  formatter_fifo #(.WIDTH(65), .DEPTH_W(2)) u_skid (
+    .clk, .rst, .push(read_tag[1]), .push_data({pkt_rdouble, pkt_rdata}),
+    .pop(skid_pop), .head(skid_head), .count(skid_count)
+  );
+
+
+  logic [5:0] head_words;
+  assign head_words = (skid_head[55:48] == 8'h01 ? 6'd2 : 6'd0) + entry_words(skid_head[22:16]);
+
+  logic [15:0] trailer_status;
+  assign trailer_status = {slot_view[s_slot].timed_out, slot_view[s_slot].status[5:2],
+                           slot_view[s_slot].status[1] | slot_view[s_slot].overflow,
+                           slot_view[s_slot].status[0] | slot_ecc[s_slot],
+                           slot_view[s_slot].timed_out && sent_vertex[s_slot] != slot_view[s_slot].count,
+                           4'b0, slot_view[s_slot].count};
+
+  assign skid_pop = (sstate == S_HEAD || sstate == S_STREAM) && skid_count != 0 && (!emit_valid || emit_go);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sstate        <= S_IDLE;
+      emit_valid    <= 1'b0;
+      release_valid <= 1'b0;
+      tx_drop       <= 1'b0;
+      s_left        <= '0;
+      s_emit        <= '0;
+    end else begin
+      release_valid <= 1'b0;
+      tx_drop       <= 1'b0;
+      if (emit_go) emit_valid <= 1'b0;
+      if (pkt_re) s_next <= s_next + 1'b1;
+      if (pkt_re && sstate == S_STREAM) s_left <= s_left - 1'b1;
+
+      case (sstate)
+        S_IDLE:
+          if (pick_any && !emit_valid && !release_valid) begin
+            s_slot     <= pick;
+            s_next     <= rptr[pick];
+            s_dropping <= link_down;
+            sstate     <= pick_trailer ? S_TRAILER : S_HEAD;
+          end
+
+        S_HEAD:
+          if (skid_pop) begin
+            emit_valid      <= 1'b1;
+            emit_kind       <= KIND_START;
+            emit_data       <= skid_head[63:0];
+            s_left          <= head_words;
+            s_emit          <= head_words;
+            s_vertex_packet <= skid_head[55:48] == 8'h01;
+            sstate          <= S_STREAM;
+          end
+
+        S_STREAM:
+          if (s_emit == 0) begin
+            if (!emit_valid || emit_go) sstate <= S_END;
+          end else if (skid_pop) begin
+            emit_valid <= 1'b1;
+            emit_kind  <= KIND_DATA;
+            emit_data  <= skid_head[63:0];
+            s_emit     <= s_emit - 1'b1;
+          end
+
+        S_END:
+          if (!emit_valid) begin
+            emit_valid <= 1'b1;
+            emit_kind  <= KIND_END;
+            emit_data  <= {crc, K29_7X4};
+            sstate     <= S_IDLE;
+            if (s_dropping || link_down) tx_drop <= 1'b1;
+          end
+
+        S_TRAILER:
+          if (!emit_valid) begin
+            emit_valid <= 1'b1;
+            emit_kind  <= KIND_START;
+            emit_data  <= {K27_7, 8'h03, slot_view[s_slot].evt, 16'b0, trailer_status};
+            sstate     <= S_TRAILER_END;
+          end
+
+        S_TRAILER_END:
+          if (!emit_valid) begin
+            emit_valid <= 1'b1;
+            emit_kind  <= KIND_END;
+            emit_data  <= {crc, K29_7X4};
+            sstate     <= S_RELEASE;
+          end
+
+        S_RELEASE:
+          // The slot is handed back only when the builder has left it
+          if (!emit_valid && !(bstate != B_IDLE && b_slot == s_slot)) begin
+            release_valid <= 1'b1;
+            sstate        <= S_IDLE;
+          end
+
+        default: sstate <= S_IDLE;
+      endcase
+    end
+
+  assign release_slot = s_slot;
+
+  // SLOT REGISTERS
+  logic packet_sent;
+  assign packet_sent = sstate == S_END && !emit_valid;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      seen          <= '0;
+      seen_gen      <= '0;
+      commit        <= '0;
+      rptr          <= '0;
+      built         <= '0;
+      sent_vertex   <= '0;
+      deferred_done <= '0;
+      slot_ecc      <= '0;
+      older         <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (fresh[s]) begin
+          seen[s]          <= 1'b1;
+          seen_gen[s]      <= slot_view[s].gen;
+          commit[s]        <= '0;
+          rptr[s]          <= '0;
+          built[s]         <= '0;
+          sent_vertex[s]   <= '0;
+          deferred_done[s] <= 1'b0;
+          slot_ecc[s]      <= 1'b0;
+          for (int j = 0; j < NUM_SLOTS; j++) begin
+            older[s][j] <= 1'b0;
+            older[j][s] <= j != s && slot_view[j].active;
+          end
+        end
+
+      if (commit_now) commit[b_slot] <= commit_to;
+      if (bstate == B_START) built[b_slot] <= built[b_slot] + 1'b1;
+      if (bstate == B_IDLE && end_valid && end_ready && end_usable && !vertex_fits)
+        built[end_data.slot] <= built[end_data.slot] + 1'b1;
+      if (bstate == B_DEFERRED && (b_last || {1'b0, b_vtx} >= view.count)) deferred_done[b_slot] <= 1'b1;
+      if (packet_sent) begin
+        rptr[s_slot] <= s_next;
+        if (s_vertex_packet) sent_vertex[s_slot] <= sent_vertex[s_slot] + 1'b1;
+      end
+      if (ecc_seen && 32'(ecc_slot) < NUM_SLOTS) slot_ecc[ecc_slot] <= 1'b1;
+      if (walk_busy && (list_double || acc_double || ecc_build)) slot_ecc[b_slot] <= 1'b1;
+      if (sstate == S_STREAM && skid_pop && skid_head[64]) slot_ecc[s_slot] <= 1'b1;
+      if (release_valid) seen[s_slot] <= 1'b0;
+    end
+
+  // PACKET RAM
+  seeding_ram #(.DATA_W(64), .ADDR_W(PKT_AW), .DEPTH(PKT_DEPTH)) u_packets (
+    .clk, .rst,
+    .w_en     (pkt_we),
+    .w_addr   (pkt_waddr),
+    .w_data   (pkt_wdata),
+    .r_en     (pkt_re),
+    .r_addr   (pkt_raddr),
+    .r_data   (pkt_rdata),
+    .r_valid  (pkt_rvalid),
+    .r_double (pkt_rdouble),
+    .scrub_en,
+    .scrub_sweep_done,
+    .err_double,
+    .err_addr
+  );
+
+  logic unused;
+  assign unused = ^{cur.state.cxy, cur.state.cxz, cur.state.cyz, cur.slot, cur.gen, s_dropping, pkt_rvalid,
+                    view, skid_head[23]};
+
+endmodule

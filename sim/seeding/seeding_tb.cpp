@@ -1,0 +1,701 @@
+#include <algorithm>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "Vseeding_top.h"
+#include "Vseeding_top___024root.h"
+#include "verilated.h"
+
+#include "event.hpp"
+#include "fit.hpp"
+#include "fixed.hpp"
+#include "seeding.hpp"
+
+using namespace vtx;
+
+namespace {
+
+// BIT VECTORS
+struct Bits {
+    std::vector<uint32_t> words;
+    explicit Bits(int width = 0) : words((width + 31) / 32, 0u) {}
+
+    bool bit(int i) const { return (words[i / 32] >> (i % 32)) & 1u; }
+    void set_bit(int i, bool v)
+    {
+        if (v)
+            words[i / 32] |= 1u << (i % 32);
+        else
+            words[i / 32] &= ~(1u << (i % 32));
+    }
+    uint64_t get(int low, int count) const
+    {
+        uint64_t value = 0;
+        for (int i = 0; i < count; ++i)
+            if (bit(low + i))
+                value |= uint64_t(1) << i;
+        return value;
+    }
+    void set(int low, int count, uint64_t value)
+    {
+        for (int i = 0; i < count; ++i)
+            set_bit(low + i, (value >> i) & 1u);
+    }
+    template <size_t N>
+    void set_words(int low, int count, const std::array<uint32_t, N>& source)
+    {
+        for (int i = 0; i < count; ++i)
+            set_bit(low + i, (source[i / 32] >> (i % 32)) & 1u);
+    }
+    bool operator==(const Bits& o) const { return words == o.words; }
+    bool operator!=(const Bits& o) const { return words != o.words; }
+};
+
+template <typename Wide>
+void load(Wide& target, const Bits& bits)
+{
+    for (size_t i = 0; i < bits.words.size(); ++i)
+        target[i] = bits.words[i];
+}
+
+template <typename Wide>
+Bits read(const Wide& source, int width)
+{
+    Bits bits(width);
+    for (size_t i = 0; i < bits.words.size(); ++i)
+        bits.words[i] = source[i];
+    return bits;
+}
+
+// LAYOUTS
+constexpr int state_w = fixed::state_bits;    // 198
+constexpr int upd_w = fixed::update_bits;     // 192
+constexpr int cut_w = 14;
+constexpr int pay_w = state_w;
+constexpr int rec_w = 3 + 8 + upd_w + 16 + 4 + 16 + 16 + 16 + 6;
+constexpr int params_w = state_w + cut_w + 48;
+constexpr int work_w = 2 + 3 + 16 + 3 + 8 + pay_w;
+
+enum Kind { OPEN = 0, UPDATE = 1, CLOSE = 2 };
+
+struct Work {
+    int kind = 0, slot = 0, evt = 0, vtx = 0, trk = 0;
+    Bits payload{pay_w};
+};
+
+Work unpack_work(const Bits& b)
+{
+    Work w;
+    w.payload = Bits(pay_w);
+    for (int i = 0; i < pay_w; ++i)
+        w.payload.set_bit(i, b.bit(i));
+    w.trk = int(b.get(pay_w, 8));
+    w.vtx = int(b.get(pay_w + 8, 3));
+    w.evt = int(b.get(pay_w + 11, 16));
+    w.slot = int(b.get(pay_w + 27, 3));
+    w.kind = int(b.get(pay_w + 30, 2));
+    return w;
+}
+
+// OPTIONS
+struct Options {
+    int events = 24;
+    uint64_t seed = 1;
+    std::string load = "full";   // full, paired, random, overflow
+    std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing
+    int deadline_event = -1;     // event whose work the binder never takes
+    double ready = 0.9;
+    int spacing = 320;           // core clocks between event openings
+};
+
+Options parse(int argc, char** argv)
+{
+    Options o;
+    for (int i = 1; i < argc; ++i) {
+        std::string a = argv[i];
+        auto value = [&](const char* name) -> const char* {
+            size_t n = std::string(name).size();
+            return a.compare(0, n, name) == 0 ? a.c_str() + n : nullptr;
+        };
+        if (const char* v = value("--events="))
+            o.events = std::atoi(v);
+        else if (const char* v = value("--seed="))
+            o.seed = std::strtoull(v, nullptr, 10);
+        else if (const char* v = value("--load="))
+            o.load = v;
+        else if (const char* v = value("--plant="))
+            o.plant = v;
+        else if (const char* v = value("--deadline-event="))
+            o.deadline_event = std::atoi(v);
+        else if (const char* v = value("--ready="))
+            o.ready = std::atof(v);
+        else if (const char* v = value("--spacing="))
+            o.spacing = std::atoi(v);
+        else {
+            std::fprintf(stderr, "unknown option %s\n", a.c_str());
+            std::exit(2);
+        }
+    }
+    return o;
+}
+
+// EXPECTED EVENT
+struct Expected {
+    uint16_t number = 0;
+    std::vector<InputTrack> tracks;
+    Assignment assignment;
+    std::vector<Work> stream;
+};
+
+// Tracks built to give many peaks, ties and candidate overflow
+std::vector<InputTrack> random_tracks(Random& random, bool overflow)
+{
+    std::vector<InputTrack> tracks;
+    int count = 60 + random.below(85);
+    int positions = overflow ? 2 : 4 + random.below(40);
+    std::vector<int> centre(positions);
+    for (int& c : centre)
+        c = random.below(256);
+    std::vector<int> index(max_tracks);
+    for (int i = 0; i < max_tracks; ++i)
+        index[i] = i;
+    for (int i = max_tracks - 1; i > 0; --i)
+        std::swap(index[i], index[random.below(i + 1)]);
+    for (int i = 0; i < count; ++i) {
+        InputTrack t;
+        t.index = index[i];
+        int bin = std::clamp(centre[random.below(positions)] + random.below(5) - 2, 0, 255);
+        t.word.z0 = int16_t(((bin - 128) << 8) + random.below(256));
+        t.word.qinvpt = int16_t(random.below(65536) - 32768);
+        if (random.below(4) == 0)
+            t.word.qinvpt = int16_t(random.below(4000) - 2000);
+        t.word.phi0 = uint16_t(random.below(65536));
+        t.word.cot = int16_t(random.below(16384) - 8192);
+        t.word.d0 = int16_t(random.below(400) - 200);
+        t.word.rbin = uint8_t(random.below(64));
+        tracks.push_back(t);
+    }
+    std::sort(tracks.begin(), tracks.end(), [](const InputTrack& a, const InputTrack& b) { return a.index < b.index; });
+    return tracks;
+}
+
+// Dispatch order of the schedule model with the OPEN holding the work port
+std::vector<Work> expected_stream(const Expected& e, const Bits& open_payload, const fixed::FixedResolutionTable& table,
+                                  uint16_t cut)
+{
+    std::vector<Work> out;
+    const auto& vertices = e.assignment.vertices;
+    int count = int(vertices.size());
+    std::vector<int> order(count);
+    for (int v = 0; v < count; ++v)
+        order[v] = v;
+    std::stable_sort(order.begin(), order.end(),
+                     [&](int a, int b) { return vertices[a].tracks.size() > vertices[b].tracks.size(); });
+    std::vector<const TrackWord*> by_index(max_tracks, nullptr);
+    for (const InputTrack& t : e.tracks)
+        by_index[t.index] = &t.word;
+
+    for (int v : order) {
+        Work w;
+        w.kind = OPEN;
+        w.evt = e.number;
+        w.vtx = v;
+        w.trk = int(vertices[v].tracks.size());
+        w.payload = open_payload;
+        out.push_back(w);
+    }
+    std::vector<size_t> sent(count, 0);
+    std::vector<bool> closed(count, false);
+    while (true) {
+        int pick = -1;
+        Kind kind = UPDATE;
+        for (int v = 0; v < count && pick < 0; ++v)
+            if (!closed[v] && sent[v] == vertices[v].tracks.size()) {
+                pick = v;
+                kind = CLOSE;
+            }
+        if (pick < 0)
+            for (int v = 0; v < count; ++v) {
+                size_t left = vertices[v].tracks.size() - sent[v];
+                if (left > 0 && (pick < 0 || left > vertices[pick].tracks.size() - sent[pick]))
+                    pick = v;
+            }
+        if (pick < 0)
+            break;
+        Work w;
+        w.kind = kind;
+        w.evt = e.number;
+        w.vtx = pick;
+        if (kind == CLOSE) {
+            closed[pick] = true;
+        } else {
+            int track = vertices[pick].tracks[sent[pick]++];
+            w.trk = track;
+            fixed::UpdatePayload payload = fixed::linearize(*by_index[track], table, cut);
+            w.payload.set_words(0, upd_w, fixed::pack_update(payload));
+        }
+        out.push_back(w);
+    }
+    return out;
+}
+
+Bits track_record(int slot, const InputTrack& t, const fixed::FixedResolutionTable& table)
+{
+    Bits b(rec_w);
+    fixed::UpdatePayload payload = fixed::linearize(t.word, table, 0);
+    int at = 0;
+    b.set(at, 6, t.word.rbin); at += 6;
+    b.set(at, 16, uint16_t(t.word.cot)); at += 16;
+    b.set(at, 16, t.word.phi0); at += 16;
+    b.set(at, 16, uint16_t(t.word.qinvpt)); at += 16;
+    b.set(at, 4, uint64_t(track_weight(t.word.qinvpt))); at += 4;
+    b.set(at, 16, uint16_t(t.word.z0)); at += 16;
+    b.set_words(at, upd_w, fixed::pack_update(payload)); at += upd_w;
+    b.set(at, 8, uint64_t(t.index)); at += 8;
+    b.set(at, 3, uint64_t(slot));
+    return b;
+}
+
+// CHECK LOG
+struct Log {
+    std::map<std::string, int> failures;
+    std::map<std::string, int> passes;
+    void check(bool ok, const std::string& name, const char* what = "")
+    {
+        if (ok) {
+            passes[name]++;
+        } else {
+            if (failures[name]++ < 5)
+                std::printf("FAIL %s: %s\n", name.c_str(), what);
+        }
+    }
+};
+
+struct Running {
+    int slot = -1;
+    int event = -1;
+    uint64_t stamp_cycle = 0;
+    uint16_t stamp = 0;
+    std::vector<Work> got;
+    bool stream_done = false;
+    bool table_done = false;
+    bool aborted = false;
+    uint64_t abort_cycle = 0;
+    int table_next = 0;
+    int table_returned = 0;
+    bool seeds_checked = false;
+    bool result_checked = false;
+};
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    Options opt = parse(argc, argv);
+    Verilated::commandArgs(argc, argv);
+    auto top = std::make_unique<Vseeding_top>();
+    auto* root = top->rootp;
+    Log log;
+
+    // MODEL SETUP
+    static const fixed::FixedResolutionTable table = fixed::quantize_resolution(resolution_table());
+    fixed::BeamSpotRegisters beam = fixed::beam_spot_registers(BeamSpot{});
+    fixed::LaneState open = fixed::open_state(beam);
+    uint16_t cut = fixed::quantize_cut(default_chi2_cut);
+    SeedConfig config = opt.load == "paired" ? double_assign_seed_config() : SeedConfig{};
+
+    Bits open_payload(pay_w);
+    open_payload.set_words(0, state_w, fixed::pack_state(open));
+
+    Bits params(params_w);
+    params.set(0, 16, config.second_window);
+    params.set(16, 16, config.near_window);
+    params.set(32, 16, config.threshold);
+    params.set(48, cut_w, cut);
+    params.set_words(48 + cut_w, state_w, fixed::pack_state(open));
+
+    // EVENTS
+    std::vector<Expected> events(opt.events);
+    {
+        GeneratorConfig g;
+        g.seed = opt.seed;
+        g.load = opt.load == "paired" ? Load::double_assign : Load::full;
+        Generator generator(g);
+        Random random(opt.seed * 7919 + 3);
+        for (int e = 0; e < opt.events; ++e) {
+            Expected& x = events[e];
+            x.number = uint16_t(0xfff0 + e);   // crosses the 16-bit wrap
+            if (opt.load == "random" || opt.load == "overflow") {
+                x.tracks = random_tracks(random, opt.load == "overflow");
+            } else {
+                Event event = generator.next();
+                x.tracks = inputs_of(event);
+            }
+            x.assignment = assign(x.tracks, config);
+            x.stream = expected_stream(x, open_payload, table, cut);
+        }
+    }
+
+    // Planted faults in the expectation
+    if (opt.plant == "seeds" && !events[0].assignment.vertices.empty())
+        events[0].assignment.vertices[0].seed.bin ^= 1;
+    if (opt.plant == "table")
+        events[0].assignment.nearest[events[0].tracks[0].index] ^= 1;
+    if (opt.plant == "stream") {
+        for (Work& w : events[0].stream)
+            if (w.kind == UPDATE) {
+                w.payload.set_bit(5, !w.payload.bit(5));
+                break;
+            }
+    }
+    if (opt.plant == "list") {
+        for (auto& v : events[0].assignment.vertices)
+            if (v.tracks.size() >= 2) {
+                std::swap(v.tracks[0], v.tracks[1]);
+                break;
+            }
+    }
+    if (opt.plant == "overflow")
+        for (auto& e : events)
+            for (auto& v : e.assignment.vertices)
+                if (v.dropped > 0) {
+                    v.dropped = 0;
+                    goto planted;
+                }
+planted:
+
+    // RESET
+    uint64_t cycle = 0;
+    auto tick = [&]() {
+        top->clk = 1;
+        top->eval();
+        top->clk = 0;
+        top->eval();
+        ++cycle;
+    };
+    top->rst = 1;
+    top->clk = 0;
+    top->scrub_en = 1;
+    load(top->params, params);
+    top->deadline_clocks = 864;
+    for (int i = 0; i < 8; ++i)
+        tick();
+    top->rst = 0;
+
+    // RUN
+    Random random(opt.seed + 17);
+    std::deque<std::pair<int, Bits>> feed[2];
+    std::map<int, Running> running;   // by slot
+    std::set<int> used_slots;
+    int next_event = 0;
+    int last_slot = 5;
+    int finished_events = 0;
+    uint64_t next_open = 10;
+    int pending_complete = -1;        // slot waiting for its last track
+    int table_slot = -1;
+    std::deque<int> table_queue;
+    int trailer_slot = -1;
+    uint64_t seed_start = 0, assign_start = 0;
+    int seed_slot = -1;
+    bool seeds_seen = true, result_seen = true;
+    int most_requests = 0;
+    int worst_seed = 0, worst_assign = 0, worst_dispatch = 0;
+    std::map<int, uint64_t> dispatch_start;
+    std::map<int, int> dispatch_requests;
+    int stall_open_clocks = 0;
+    int max_slots_used = 0;
+    uint64_t limit = 2000 + uint64_t(opt.events) * (opt.spacing + 900);
+
+    while (finished_events < opt.events && cycle < limit) {
+        // Inputs for this clock
+        top->open_valid = 0;
+        top->complete_valid = 0;
+        top->trailer_valid = 0;
+        top->table_en = 0;
+        top->trk_valid = 0;
+
+        // Open the next event on the lowest free slot
+        if (next_event < opt.events && cycle >= next_open && pending_complete < 0) {
+            int free = top->free;
+            int slot = -1;
+            for (int k = 1; k <= 6 && slot < 0; ++k) {
+                int s = (last_slot + k) % 6;
+                if (((free >> s) & 1) && !running.count(s))
+                    slot = s;
+            }
+            if (slot >= 0) {
+                top->open_valid = 1;
+                top->open_slot = slot;
+                top->open_evt = events[next_event].number;
+                Running r;
+                r.slot = slot;
+                r.event = next_event;
+                running[slot] = r;
+                last_slot = slot;
+                used_slots.insert(slot);
+                for (const InputTrack& t : events[next_event].tracks)
+                    feed[t.index / 72].push_back({slot, track_record(slot, t, table)});
+                for (int g = 0; g < 2; ++g)
+                    std::shuffle(feed[g].begin(), feed[g].end(), std::mt19937(uint32_t(opt.seed + next_event + g)));
+                pending_complete = slot;
+                ++next_event;
+                next_open = cycle + opt.spacing;
+                max_slots_used = std::max(max_slots_used, int(running.size()));
+            }
+        }
+
+        // Tracks, at most one per group and clock
+        uint8_t valid = 0;
+        if (!top->open_valid)
+            for (int g = 0; g < 2; ++g)
+                if (!feed[g].empty() && random.uniform() < 0.6) {
+                    load(top->trk[g], feed[g].front().second);
+                    feed[g].pop_front();
+                    valid |= uint8_t(1u << g);
+                }
+        top->trk_valid = valid;
+        if (pending_complete >= 0 && feed[0].empty() && feed[1].empty() && valid == 0 && !top->open_valid) {
+            top->complete_valid = 1;
+            top->complete_slot = pending_complete;
+            top->complete_status = 0;
+            top->complete_stamp = top->now;
+            running[pending_complete].stamp = top->now;
+            running[pending_complete].stamp_cycle = cycle;
+            pending_complete = -1;
+        }
+
+        // Binder: the planted deadline event is never taken
+        bool ready = random.uniform() < opt.ready;
+        if (top->work_valid) {
+            Bits word = read(top->work, work_w);
+            Work w = unpack_work(word);
+            if (running.count(w.slot) && running[w.slot].event == opt.deadline_event)
+                ready = false;
+            if (w.kind == OPEN && random.uniform() < 0.2)
+                ready = false;
+        }
+        top->work_ready = ready;
+
+        // Vertex table reads, one per clock
+        if (table_slot < 0 && !table_queue.empty()) {
+            table_slot = table_queue.front();
+            table_queue.pop_front();
+        }
+        if (table_slot >= 0 && running[table_slot].table_next < max_tracks) {
+            top->table_en = 1;
+            top->table_slot = table_slot;
+            top->table_trk = running[table_slot].table_next++;
+        }
+
+        // Trailer
+        if (trailer_slot >= 0) {
+            top->trailer_valid = 1;
+            top->trailer_slot = trailer_slot;
+        }
+
+        top->eval();
+
+        // OBSERVE
+        if (top->trailer_valid) {
+            running.erase(trailer_slot);
+            ++finished_events;
+            trailer_slot = -1;
+        }
+
+        if (root->seeding_top__DOT__seed_valid && root->seeding_top__DOT__seed_ready) {
+            seed_start = cycle;
+            seeds_seen = false;
+            seed_slot = root->seeding_top__DOT__seed_slot;
+        }
+        if (root->seeding_top__DOT__seeds_valid && !seeds_seen) {
+            seeds_seen = true;
+            worst_seed = std::max(worst_seed, int(cycle - seed_start));
+        }
+        if (root->seeding_top__DOT__result_valid && !result_seen) {
+            result_seen = true;
+            worst_assign = std::max(worst_assign, int(cycle - assign_start));
+        }
+        if (root->seeding_top__DOT__seeds_valid && root->seeding_top__DOT__seeds_ready) {
+            int slot = root->seeding_top__DOT__seeds_slot;
+            assign_start = cycle;
+            result_seen = false;
+            if (running.count(slot) && slot == seed_slot) {
+                Running& r = running[slot];
+                const Assignment& a = events[r.event].assignment;
+                int count = root->seeding_top__DOT__seeds_count;
+                bool ok = count == int(a.vertices.size());
+                for (int v = 0; v < count && ok; ++v) {
+                    int bin = int((root->seeding_top__DOT__seeds_bin >> (8 * v)) & 0xff);
+                    ok = bin == a.vertices[v].seed.bin;
+                }
+                log.check(ok, "seeds", "seed count or bins differ from the model");
+                r.seeds_checked = true;
+            }
+        }
+        if (root->seeding_top__DOT__result_valid && root->seeding_top__DOT__result_ready) {
+            Bits result = read(root->seeding_top__DOT__result, 3 + 4 + 48 + 8 + 8 * 4 * 3 * 8);
+            int slot = int(result.get(8 * 4 * 3 * 8 + 8 + 48 + 4, 3));
+            if (running.count(slot)) {
+                Running& r = running[slot];
+                const Assignment& a = events[r.event].assignment;
+                bool ok = true;
+                for (size_t v = 0; v < a.vertices.size(); ++v) {
+                    int offered = int(result.get(8 * 4 * 3 * 8 + 8 + 6 * int(v), 6));
+                    bool overflow = result.bit(8 * 4 * 3 * 8 + int(v));
+                    ok = ok && offered == int(a.vertices[v].tracks.size()) && overflow == a.vertices[v].overflow();
+                }
+                log.check(ok, "overflow", "offered count or overflow flag differs from the model");
+                r.result_checked = true;
+                dispatch_start[slot] = cycle;
+                dispatch_requests[slot] = 0;
+            }
+        }
+
+        if (top->work_valid && top->work_ready) {
+            Work w = unpack_work(read(top->work, work_w));
+            if (running.count(w.slot)) {
+                Running& r = running[w.slot];
+                r.got.push_back(w);
+                dispatch_requests[w.slot]++;
+            } else {
+                log.check(false, "stream", "request for a slot with no open event");
+            }
+        }
+        if (top->work_valid && !top->work_ready) {
+            Work w = unpack_work(read(top->work, work_w));
+            if (w.kind == OPEN)
+                ++stall_open_clocks;
+        }
+
+        if (top->abort_valid) {
+            int slot = top->abort_slot;
+            if (running.count(slot) && !running[slot].stream_done) {
+                Running& r = running[slot];
+                r.aborted = true;
+                r.abort_cycle = cycle;
+                bool planned = r.event == opt.deadline_event;
+                uint64_t expected = r.stamp_cycle + 864 + (opt.plant == "deadline" ? 1 : 0);
+                log.check(planned, "deadline", "abort of an event that was not held back");
+                log.check(cycle == expected, "deadline", "abort not in the clock the deadline falls");
+                // Everything sent must be a prefix of the expected stream
+                const auto& exp = events[r.event].stream;
+                bool prefix = r.got.size() <= exp.size();
+                for (size_t i = 0; prefix && i < r.got.size(); ++i)
+                    prefix = r.got[i].kind == exp[i].kind && r.got[i].vtx == exp[i].vtx;
+                log.check(prefix, "deadline", "requests before the abort differ from the expected order");
+                r.stream_done = true;
+                trailer_slot = -1;
+                table_queue.push_back(slot);
+            }
+        }
+
+        // Stream complete when the event leaves the dispatcher
+        if (top->rootp->seeding_top__DOT__dispatch_finished) {
+            int slot = root->seeding_top__DOT__dispatch_slot;
+            if (running.count(slot) && !running[slot].stream_done) {
+                Running& r = running[slot];
+                const auto& exp = events[r.event].stream;
+                bool ok = r.got.size() == exp.size();
+                size_t first = exp.size();
+                for (size_t i = 0; i < std::min(exp.size(), r.got.size()); ++i) {
+                    const Work& a = r.got[i];
+                    const Work& b = exp[i];
+                    if (a.kind != b.kind || a.vtx != b.vtx || a.trk != b.trk || a.evt != b.evt ||
+                        a.payload != b.payload) {
+                        ok = false;
+                        first = std::min(first, i);
+                    }
+                }
+                if (!ok)
+                    std::printf("event %d: %zu requests, %zu expected, first difference at %zu\n", r.event,
+                                r.got.size(), exp.size(), first);
+                log.check(ok, "stream", "dispatched requests differ from the model");
+
+                // Candidate lists, from the UPDATEs of each vertex
+                const Assignment& a = events[r.event].assignment;
+                bool lists = true;
+                for (size_t v = 0; v < a.vertices.size(); ++v) {
+                    std::vector<int> tracks;
+                    for (const Work& w : r.got)
+                        if (w.kind == UPDATE && w.vtx == int(v))
+                            tracks.push_back(w.trk);
+                    lists = lists && tracks == a.vertices[v].tracks;
+                }
+                log.check(lists, "list", "candidate list differs from the model");
+                log.check(r.seeds_checked && r.result_checked, "seeds", "event passed without its seeds");
+                if (int(r.got.size()) > most_requests || (int(r.got.size()) == most_requests &&
+                                                         int(cycle - dispatch_start[slot]) > worst_dispatch)) {
+                    most_requests = int(r.got.size());
+                    worst_dispatch = int(cycle - dispatch_start[slot]);
+                }
+                r.stream_done = true;
+                table_queue.push_back(slot);
+            }
+        }
+
+        if (top->table_valid && table_slot >= 0) {
+            Running& r = running[table_slot];
+            int track = r.table_returned++;
+            const Assignment& a = events[r.event].assignment;
+            int nearest = top->table_nearest & 8 ? (top->table_nearest & 7) : -1;
+            int second = top->table_second & 8 ? (top->table_second & 7) : -1;
+            bool ok = nearest == a.nearest[track] && second == a.second[track];
+            if (!ok)
+                std::printf("event %d track %d: table %d %d, model %d %d\n", r.event, track, nearest, second,
+                            a.nearest[track], a.second[track]);
+            log.check(ok, "table", "vertex table differs from the model");
+            if (r.table_returned == max_tracks) {
+                r.table_done = true;
+                trailer_slot = table_slot;
+                table_slot = -1;
+            }
+        }
+
+        top->clk = 1;
+        top->eval();
+        top->clk = 0;
+        top->eval();
+        ++cycle;
+    }
+
+    // Clears finish and the last slots come free
+    top->open_valid = 0;
+    top->complete_valid = 0;
+    top->trailer_valid = 0;
+    top->table_en = 0;
+    top->trk_valid = 0;
+    for (int i = 0; i < 200; ++i)
+        tick();
+
+    // SUMMARY
+    log.check(finished_events == opt.events, "reuse", "not every event left its slot");
+    log.check(top->free == (opt.plant == "reuse" ? 0x1f : 0x3f), "reuse", "slots not all free at the end");
+    log.check(opt.events <= 6 || used_slots.size() == 6, "reuse", "the pool was not cycled");
+    if (opt.deadline_event >= 0) {
+        bool seen = false;
+        for (int e = 0; e < opt.events; ++e)
+            seen = seen || e == opt.deadline_event;
+        log.check(seen && log.passes["deadline"] >= 3, "deadline", "planned deadline abort never came");
+    }
+    std::printf("events %d, clocks %llu, slots used %zu, most open %d\n", finished_events,
+                (unsigned long long)cycle, used_slots.size(), max_slots_used);
+    std::printf("peak search worst %d clocks, assignment scan worst %d clocks\n", worst_seed, worst_assign);
+    std::printf("largest event %d requests dispatched in %d clocks\n", most_requests, worst_dispatch);
+    std::printf("work port clocks held by a waiting OPEN %d\n", stall_open_clocks);
+    bool failed = false;
+    for (auto& [name, n] : log.passes)
+        std::printf("check %-10s %d passed\n", name.c_str(), n);
+    for (auto& [name, n] : log.failures) {
+        std::printf("check %-10s %d FAILED\n", name.c_str(), n);
+        failed = true;
+    }
+    std::printf(failed ? "RESULT FAIL\n" : "RESULT PASS\n");
+    return failed ? 1 : 0;
+}
