@@ -1,0 +1,262 @@
+// Spy buffers: input tracks and output words of selected events, read back by address.
+module spy
+  import host_pkg::*;
+(
+  input  logic                    clk,           // core_clk
+  input  logic                    rst,
+
+  // Control from the register file
+  input  logic [15:0]             run,           // a new value starts a capture
+  input  logic                    mode,          // 0 event number match, 1 every Nth event
+  input  logic [15:0]             event_number,
+  input  logic [15:0]             prescale,
+
+  // Event openings and input tracks, one stream per group
+  input  logic                    open_valid,
+  input  logic [15:0]             open_evt,
+  input  logic [1:0]              trk_valid,
+  input  logic [1:0][15:0]        trk_evt,
+  input  logic [1:0][7:0]         trk_index,
+  input  logic [1:0][127:0]       trk_word,
+
+  // Output words as they leave the formatter
+  input  logic                    out_valid,
+  input  logic [1:0]              out_kind,      // 0 data, 1 start, 2 end
+  input  logic [63:0]             out_word,
+
+  // Host reads
+  input  logic                    rd_valid,
+  output logic                    rd_ready,
+  input  logic [13:0]             rd_addr,       // bit 13 selects the output buffer
+  output logic                    rd_rvalid,
+  output logic [31:0]             rd_rdata,
+
+  // Status
+  output logic                    armed,
+  output logic [2:0]              regions,
+  output logic [3:0][16:0]        region_evt,    // valid, event number
+  output logic [3:0]              tag,
+  output logic                    overrun,
+  output logic                    truncated,
+  output logic [10:0]             out_words,
+
+  output logic [1:0]              err_single,
+  output logic [1:0]              err_double,
+  output logic [1:0][9:0]         err_addr
+);
+
+  localparam int IN_W = 132;     // track word and capture tag
+
+  // ARMING AND SELECTION
+  logic [15:0] run_seen;
+  logic [15:0] countdown;
+  logic        arm;
+  logic        selected;
+
+  assign arm      = run != run_seen;
+  assign selected = mode ? countdown == '0 : open_evt == event_number;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      run_seen   <= '0;
+      countdown  <= '0;
+      armed      <= 1'b0;
+      regions    <= '0;
+      region_evt <= '0;
+      tag        <= '0;
+    end else if (arm) begin
+      run_seen   <= run;
+      countdown  <= '0;
+      armed      <= 1'b1;
+      regions    <= '0;
+      region_evt <= '0;
+      tag        <= tag + 4'd1;
+    end else if (open_valid && armed && regions < 3'd4) begin
+      countdown <= countdown == '0 ? prescale - 16'(prescale != '0) : countdown - 16'd1;
+      if (selected) begin
+        region_evt[regions[1:0]] <= {1'b1, open_evt};
+        regions <= regions + 3'd1;
+      end
+    end
+
+  // INPUT HOLDING REGISTERS
+  // One track per group waits here, and the RAM takes one track per clock
+  logic [1:0]                hold_valid;
+  logic [1:0][9:0]           hold_addr;
+  logic [1:0][127:0]         hold_word;
+  logic [1:0]                hit;
+  logic [1:0][1:0]           hit_region;
+  logic                      turn;
+  logic                      in_write;
+  logic                      in_group;
+  logic [1:0]                taken;
+
+  always_comb
+    for (int g = 0; g < 2; g++) begin
+      hit[g]        = 1'b0;
+      hit_region[g] = '0;
+      for (int r = 0; r < 4; r++)
+        if (region_evt[r][16] && region_evt[r][15:0] == trk_evt[g]) begin
+          hit[g]        = 1'b1;
+          hit_region[g] = 2'(r);
+        end
+      hit[g] = hit[g] && trk_valid[g] && trk_index[g] < 8'd144 && !arm;
+    end
+
+  assign in_group = hold_valid[1] && (!hold_valid[0] || turn);
+  assign in_write = |hold_valid;
+  assign taken    = in_write ? (in_group ? 2'b10 : 2'b01) : 2'b00;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hold_valid <= '0;
+      turn       <= 1'b0;
+      overrun    <= 1'b0;
+    end else begin
+      if (in_write) turn <= ~in_group;
+      for (int g = 0; g < 2; g++) begin
+        if (taken[g]) hold_valid[g] <= 1'b0;
+        if (hit[g]) begin
+          if (hold_valid[g] && !taken[g]) overrun <= 1'b1;
+          else hold_valid[g] <= 1'b1;
+        end
+      end
+      if (arm) begin
+        hold_valid <= '0;
+        overrun    <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < 2; g++)
+      if (hit[g] && (!hold_valid[g] || taken[g])) begin
+        hold_addr[g] <= {hit_region[g], trk_index[g]};
+        hold_word[g] <= trk_word[g];
+      end
+
+  // OUTPUT CAPTURE
+  logic       out_hit;
+  logic       capturing;
+  logic       out_write;
+
+  always_comb begin
+    out_hit = 1'b0;
+    for (int r = 0; r < 4; r++)
+      if (region_evt[r][16] && region_evt[r][15:0] == out_word[47:32]) out_hit = 1'b1;
+  end
+
+  assign out_write = out_valid && !arm && !out_words[10]
+                  && (out_kind == 2'd1 ? out_hit : capturing);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      capturing <= 1'b0;
+      out_words <= '0;
+      truncated <= 1'b0;
+    end else if (arm) begin
+      capturing <= 1'b0;
+      out_words <= '0;
+      truncated <= 1'b0;
+    end else if (out_valid) begin
+      if (out_kind == 2'd1) capturing <= out_hit && !out_words[10];
+      else if (out_kind == 2'd2) capturing <= 1'b0;
+      if (out_write) out_words <= out_words + 11'd1;
+      else if (capturing && out_words[10]) truncated <= 1'b1;
+    end
+
+  // HOST READ PORT
+  logic       rd_out;
+  logic       in_read, out_read;
+  logic [2:0] rd_word_1, rd_word_2;
+  logic       rd_out_1, rd_out_2;
+
+  assign rd_out   = rd_addr[13];
+  assign rd_ready = rd_out ? !out_write : !in_write;
+  assign in_read  = rd_valid && !rd_out && !in_write;
+  assign out_read = rd_valid && rd_out && !out_write;
+
+  always_ff @(posedge clk) begin
+    rd_word_1 <= rd_addr[2:0];
+    rd_word_2 <= rd_word_1;
+    rd_out_1  <= rd_out;
+    rd_out_2  <= rd_out_1;
+  end
+
+  // RAMS
+  logic [IN_W-1:0] in_rdata;
+  logic [63:0]     out_rdata;
+  logic            in_rvalid, out_rvalid;
+  logic [1:0]      single_a;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  secded_ram #(.DATA_W(IN_W), .ADDR_W(10)) u_input (
+    .a_clk            (clk),
+    .a_rst            (rst),
+    .a_en             (in_write | in_read),
+    .a_we             (in_write),
+    .a_addr           (in_write ? hold_addr[in_group] : rd_addr[12:3]),
+    .a_wdata          ({tag, hold_word[in_group]}),
+    .a_rdata          (in_rdata),
+    .a_rvalid         (in_rvalid),
+    .a_single         (single_a[0]),
+    .a_double         (),
+    .b_clk            (clk),
+    .b_en             (1'b0),
+    .b_addr           ('0),
+    .b_rdata          (),
+    .b_rvalid         (),
+    .b_single         (),
+    .b_double         (),
+    .scrub_en         (1'b1),
+    .scrub_addr       (),
+    .scrub_wb_ok      (1'b1),
+    .scrub_sweep_done (),
+    .err_double       (err_double[0]),
+    .err_addr         (err_addr[0])
+  );
+
+  secded_ram #(.DATA_W(64), .ADDR_W(10)) u_output (
+    .a_clk            (clk),
+    .a_rst            (rst),
+    .a_en             (out_write | out_read),
+    .a_we             (out_write),
+    .a_addr           (out_write ? out_words[9:0] : rd_addr[10:1]),
+    .a_wdata          (out_word),
+    .a_rdata          (out_rdata),
+    .a_rvalid         (out_rvalid),
+    .a_single         (single_a[1]),
+    .a_double         (),
+    .b_clk            (clk),
+    .b_en             (1'b0),
+    .b_addr           ('0),
+    .b_rdata          (),
+    .b_rvalid         (),
+    .b_single         (),
+    .b_double         (),
+    .scrub_en         (1'b1),
+    .scrub_addr       (),
+    .scrub_wb_ok      (1'b1),
+    .scrub_sweep_done (),
+    .err_double       (err_double[1]),
+    .err_addr         (err_addr[1])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign err_single = single_a;
+
+  // READ DATA
+  assign rd_rvalid = rd_out_2 ? out_rvalid : in_rvalid;
+
+  always_comb
+    if (rd_out_2) rd_rdata = rd_word_2[0] ? out_rdata[31:0] : out_rdata[63:32];
+    else
+      case (rd_word_2)
+        3'd0: rd_rdata = in_rdata[127:96];
+        3'd1: rd_rdata = in_rdata[95:64];
+        3'd2: rd_rdata = in_rdata[63:32];
+        3'd3: rd_rdata = in_rdata[31:0];
+        3'd4: rd_rdata = {28'd0, in_rdata[131:128]};
+        default: rd_rdata = '0;
+      endcase
+
+endmodule

@@ -1,0 +1,514 @@
+// Host side testbench: request frames at the RGMII pins, replies checked at the transmit pins.
+`timescale 1ns/1ps
+module host_tb;
+  import host_pkg::*;
+
+  // CLOCKS
+  // RXC runs 100 ppm fast against the board's PLL clocks
+  logic eth_tx_clk = 0, eth_tx_clk90 = 0, core_clk = 0, rxc = 0;
+
+  always #4.000 eth_tx_clk = ~eth_tx_clk;
+  initial begin
+    #2.0;
+    forever #4.000 eth_tx_clk90 = ~eth_tx_clk90;
+  end
+  always #5.2083 core_clk = ~core_clk;
+  always #3.9996 rxc = ~rxc;
+
+  // RESETS
+  logic regs_rst = 1, eth_tx_rst = 1, eth_rx_rst = 1;
+
+  // PINS
+  logic       rx_ctl = 0;
+  logic [3:0] rxd = '0;
+  logic       txc, tx_ctl;
+  logic [3:0] txd;
+
+  // DEVICE
+  logic [7:0] rx_data, tx_data;
+  logic       rx_dv, rx_er, tx_en, tx_er, eth_rx_clk;
+
+  rgmii_io u_io (
+    .rxc_pin(rxc), .rx_ctl_pin(rx_ctl), .rxd_pin(rxd),
+    .txc_pin(txc), .tx_ctl_pin(tx_ctl), .txd_pin(txd),
+    .rx_clk(eth_rx_clk), .rx_data, .rx_dv, .rx_er,
+    .tx_clk(eth_tx_clk), .tx_clk90(eth_tx_clk90), .tx_data, .tx_en, .tx_er
+  );
+
+  logic        par_valid, par_ready, par_we, par_rvalid;
+  logic [4:0]  par_addr;
+  logic [31:0] par_wdata, par_rdata;
+  logic        res_valid, res_ready, res_we, res_rvalid;
+  logic [3:0]  res_addr;
+  logic [31:0] res_wdata, res_rdata;
+
+  logic                                   spy_open_valid = 0;
+  logic [15:0]                            spy_open_evt = '0;
+  logic [1:0]                             spy_trk_valid = '0;
+  logic [1:0][15:0]                       spy_trk_evt = '0;
+  logic [1:0][7:0]                        spy_trk_index = '0;
+  logic [1:0][127:0]                      spy_trk_word = '0;
+  logic                                   spy_out_valid = 0;
+  logic [1:0]                             spy_out_kind = '0;
+  logic [63:0]                            spy_out_word = '0;
+  logic [EVENT_COUNTERS-1:0]              event_pulse = '0;
+  logic [TMR_EXTERNAL-1:0]                tmr_mismatch = '0;
+  logic [ECC_SOURCES-1:0]                 ecc_single = '0;
+  logic [ECC_SOURCES-1:0]                 ecc_double = '0;
+  logic [ECC_SOURCES-1:0][3:0]            ecc_ram = '0;
+  logic [ECC_SOURCES-1:0][ECC_ADDR_W-1:0] ecc_addr = '0;
+  lane_status_t [15:0]                    lane_status;
+  logic mdc, mdio_out, mdio_enable, phy_reset, eth_reset, full_reset;
+  logic [4:0] reset_hold;
+
+  host_top dut (
+    .eth_rx_clk, .eth_rx_rst_copy({3{eth_rx_rst}}), .eth_rx_rst,
+    .eth_tx_clk, .eth_tx_rst_copy({3{eth_tx_rst}}), .eth_tx_rst,
+    .core_clk, .regs_rst_copy({3{regs_rst}}), .regs_rst,
+    .rx_data, .rx_dv, .rx_er, .tx_data, .tx_en, .tx_er,
+    .mdc, .mdio_out, .mdio_enable, .mdio_in(1'b1), .phy_reset,
+    .par_valid, .par_ready, .par_we, .par_addr, .par_wdata, .par_rdata, .par_rvalid,
+    .res_valid, .res_ready, .res_we, .res_addr, .res_wdata, .res_rdata, .res_rvalid,
+    .spy_open_valid, .spy_open_evt, .spy_trk_valid, .spy_trk_evt, .spy_trk_index, .spy_trk_word,
+    .spy_out_valid, .spy_out_kind, .spy_out_word,
+    .event_pulse, .tmr_mismatch, .ecc_single, .ecc_double, .ecc_ram, .ecc_addr,
+    .pll_locked(3'b111), .group_up(2'b11), .lane_status, .domain_reset(6'd0),
+    .reset_hold, .eth_reset, .full_reset
+  );
+
+  // Parameter set and resolution table, on the register-file reset
+  vtx_pkg::evt_params_t params;
+  logic [15:0] output_deadline, missing_window, incomplete_time;
+  logic        commit_busy, table_loaded;
+
+  param_regs u_params (
+    .clk(core_clk), .rst(regs_rst),
+    .host_valid(par_valid), .host_ready(par_ready), .host_we(par_we), .host_addr(par_addr),
+    .host_wdata(par_wdata), .host_rdata(par_rdata), .host_rvalid(par_rvalid),
+    .capture_hold(1'b0), .params, .output_deadline, .missing_window, .incomplete_time, .commit_busy
+  );
+
+  restable_pkg::res_v_t v_data [2];
+  restable_pkg::res_g_t g_data [2];
+  logic [1:0] v_double, g_double, sweep_done, table_err;
+  logic [5:0] table_err_addr [2];
+
+  restable u_table (
+    .clk(core_clk), .rst(regs_rst),
+    .v_en(2'b00), .v_addr('{6'd0, 6'd0}), .v_data, .v_double,
+    .g_en(2'b00), .g_addr('{6'd0, 6'd0}), .g_data, .g_double,
+    .host_valid(res_valid), .host_ready(res_ready), .host_we(res_we), .host_addr(res_addr),
+    .host_wdata(res_wdata), .host_rdata(res_rdata), .host_rvalid(res_rvalid),
+    .loaded(table_loaded), .sweep_done, .err_double(table_err), .err_addr(table_err_addr)
+  );
+
+  // CHECK BOOKKEEPING
+  string plant;
+  int    errors = 0;
+
+  task automatic fail(string check, string what);
+    $display("FAIL %s: %s", check, what);
+    errors++;
+  endtask
+
+  // ETHERNET FCS
+  function automatic logic [31:0] crc_step(logic [31:0] crc, byte unsigned data);
+    for (int i = 0; i < 8; i++)
+      crc = (crc >> 1) ^ (((crc[0] ^ data[i]) == 1'b1) ? 32'hEDB88320 : 32'h0);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] fcs_of(byte unsigned bytes[$]);
+    logic [31:0] crc = '1;
+    foreach (bytes[i]) crc = crc_step(crc, bytes[i]);
+    return ~crc;
+  endfunction
+
+  // FRAMES
+  localparam logic [47:0] HOST_MAC = 48'h0A00_0000_0007;
+
+  typedef struct {
+    byte unsigned cmd;
+    byte unsigned status;
+    logic [15:0]  addr;
+    logic [31:0]  data;
+  } op_t;
+
+  function automatic void put16(ref byte unsigned q[$], input logic [15:0] value);
+    q.push_back(value[15:8]);
+    q.push_back(value[7:0]);
+  endfunction
+
+  function automatic void put32(ref byte unsigned q[$], input logic [31:0] value);
+    put16(q, value[31:16]);
+    put16(q, value[15:0]);
+  endfunction
+
+  function automatic void put48(ref byte unsigned q[$], input logic [47:0] value);
+    put16(q, value[47:32]);
+    put32(q, value[31:0]);
+  endfunction
+
+  // Frame without preamble, FCS appended. A bad FCS has its last byte inverted.
+  function automatic void request_frame(ref byte unsigned q[$], input logic [15:0] tag, input op_t ops[$],
+                                        input logic [47:0] destination, input logic [15:0] ethertype,
+                                        input bit bad_fcs);
+    logic [31:0] fcs;
+    q = {};
+    put48(q, destination);
+    put48(q, HOST_MAC);
+    put16(q, ethertype);
+    q.push_back(PROTOCOL_VERSION);
+    q.push_back(TYPE_REQUEST);
+    put16(q, tag);
+    put16(q, 16'(ops.size()));
+    put16(q, 16'd0);
+    foreach (ops[i]) begin
+      q.push_back(ops[i].cmd);
+      q.push_back(8'd0);
+      put16(q, ops[i].addr);
+      put32(q, ops[i].data);
+    end
+    while (q.size() < 60) q.push_back(8'd0);
+    fcs = fcs_of(q);
+    for (int i = 0; i < 4; i++) q.push_back(fcs[8*i +: 8]);
+    if (bad_fcs) q[q.size() - 1] = ~q[q.size() - 1];
+  endfunction
+
+  // PHY RECEIVE SIDE
+  // The PHY delays RXC by 2 ns (RGMII-ID), so each nibble is set up 2 ns before its clock edge
+  task automatic send_bytes(byte unsigned q[$]);
+    byte unsigned wire_bytes[$];
+    wire_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+    foreach (q[i]) wire_bytes.push_back(q[i]);
+    foreach (wire_bytes[i]) begin
+      @(negedge rxc);
+      #(2.0);
+      rxd = wire_bytes[i][3:0];
+      rx_ctl = 1'b1;
+      @(posedge rxc);
+      #(2.0);
+      rxd = wire_bytes[i][7:4];
+      rx_ctl = 1'b1;
+    end
+    @(negedge rxc);
+    #(2.0);
+    rx_ctl = 1'b0;
+    rxd = '0;
+    repeat (12) @(posedge rxc);
+  endtask
+
+  // TRANSMIT MONITOR
+  byte unsigned replies[$][$];
+  byte unsigned current[$];
+  logic [3:0]   low_nibble;
+  logic         low_ctl;
+
+  always @(posedge txc) begin
+    low_nibble <= txd;
+    low_ctl    <= tx_ctl;
+  end
+
+  always @(negedge txc) begin
+    if (low_ctl) current.push_back({txd, low_nibble});
+    else if (current.size() != 0) begin
+      replies.push_back(current);
+      current = {};
+    end
+  end
+
+  // Wait for a reply and check its framing, addresses and FCS. Returns the payload.
+  task automatic take_reply(string check, output bit got, output byte unsigned payload[$]);
+    byte unsigned frame[$];
+    logic [31:0]  fcs;
+    got = 0;
+    payload = {};
+    for (int t = 0; t < 40000 && replies.size() == 0; t++) @(posedge eth_tx_clk);
+    if (replies.size() == 0) return;
+    frame = replies.pop_front();
+    got = 1;
+    if (frame.size() < 72) begin
+      fail(check, $sformatf("reply of %0d bytes with preamble, below the minimum", frame.size()));
+      return;
+    end
+    for (int i = 0; i < 7; i++)
+      if (frame[i] != 8'h55) fail(check, "reply preamble");
+    if (frame[7] != 8'hD5) fail(check, "reply SFD");
+    frame = frame[8:$];
+    fcs = fcs_of(frame[0:frame.size() - 5]);
+    for (int i = 0; i < 4; i++)
+      if (frame[frame.size() - 4 + i] != fcs[8*i +: 8]) fail(check, "reply FCS");
+    if ({frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} != HOST_MAC) fail(check, "reply destination");
+    if ({frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} != dut.mac) fail(check, "reply source");
+    if ({frame[12], frame[13]} != ETHERTYPE) fail(check, "reply EtherType");
+    payload = frame[14:frame.size() - 5];
+  endtask
+
+  // One request and its reply, with every field of the reply compared against expect
+  task automatic transact(string check, logic [15:0] tag, op_t ops[$], op_t expect_ops[$]);
+    byte unsigned q[$], payload[$];
+    bit got;
+    request_frame(q, tag, ops, dut.mac, ETHERTYPE, 0);
+    send_bytes(q);
+    take_reply(check, got, payload);
+    if (!got) begin
+      fail(check, "no reply");
+      return;
+    end
+    if (payload[0] != PROTOCOL_VERSION || payload[1] != TYPE_REPLY) fail(check, "reply header type");
+    if ({payload[2], payload[3]} != tag) fail(check, "tag not echoed");
+    if ({payload[4], payload[5]} != 16'(ops.size())) fail(check, "operation count");
+    foreach (expect_ops[i]) begin
+      int base = 8 + 8 * i;
+      op_t got_op;
+      got_op.cmd    = payload[base];
+      got_op.status = payload[base + 1];
+      got_op.addr   = {payload[base + 2], payload[base + 3]};
+      got_op.data   = {payload[base + 4], payload[base + 5], payload[base + 6], payload[base + 7]};
+      if (got_op != expect_ops[i])
+        fail(check, $sformatf("op %0d: got cmd %02x status %02x addr %04x data %08x, expected %02x %02x %04x %08x",
+                              i, got_op.cmd, got_op.status, got_op.addr, got_op.data,
+                              expect_ops[i].cmd, expect_ops[i].status, expect_ops[i].addr, expect_ops[i].data));
+    end
+  endtask
+
+  function automatic op_t make_op(byte unsigned cmd, byte unsigned status, logic [15:0] addr, logic [31:0] data);
+    op_t result;
+    result.cmd    = cmd;
+    result.status = status;
+    result.addr   = addr;
+    result.data   = data;
+    return result;
+  endfunction
+
+  function automatic op_t rd(logic [15:0] addr, logic [31:0] data = '0, byte unsigned status = OP_OK);
+    return make_op(CMD_READ, status, addr, data);
+  endfunction
+
+  function automatic op_t wr(logic [15:0] addr, logic [31:0] data, byte unsigned status = OP_OK);
+    return make_op(CMD_WRITE, status, addr, data);
+  endfunction
+
+  // Send a frame that must not be answered
+  task automatic expect_silence(string check, byte unsigned q[$]);
+    byte unsigned payload[$];
+    bit got;
+    send_bytes(q);
+    for (int t = 0; t < 3000 && replies.size() == 0; t++) @(posedge eth_tx_clk);
+    if (replies.size() != 0) begin
+      take_reply(check, got, payload);
+      fail(check, "a frame that must be dropped was answered");
+    end
+  endtask
+
+  // Register read through the protocol, for counters and status
+  task automatic read_reg(string check, logic [15:0] addr, output logic [31:0] value);
+    byte unsigned q[$], payload[$];
+    bit got;
+    op_t ops[$];
+    ops = {rd(addr)};
+    request_frame(q, 16'hBEEF, ops, dut.mac, ETHERTYPE, 0);
+    send_bytes(q);
+    take_reply(check, got, payload);
+    value = '0;
+    if (!got) fail(check, $sformatf("no reply to a read of %04x", addr));
+    else value = {payload[12], payload[13], payload[14], payload[15]};
+  endtask
+
+  task automatic write_reg(string check, logic [15:0] addr, logic [31:0] value);
+    op_t ops[$];
+    ops = {wr(addr, value)};
+    transact(check, 16'h0001, ops, ops);
+  endtask
+
+  // TESTS
+  task automatic test_basic();
+    op_t ops[$], expect_ops[$];
+    logic [31:0] scratch = plant == "same_frame" ? 32'h0 : 32'h1234_5678;
+    ops = {rd(REG_ID), rd(REG_VERSION), wr(REG_SCRATCH, 32'h1234_5678), rd(REG_SCRATCH),
+           rd(16'h7000), wr(REG_ID, 32'h0), rd(REG_MAC_LOW), make_op(8'h09, 8'h00, 16'h0, 32'h0)};
+    expect_ops = {rd(REG_ID, plant == "reply" ? ID_VALUE ^ 1 : ID_VALUE), rd(REG_VERSION, VERSION_VALUE),
+                  wr(REG_SCRATCH, 32'h1234_5678), rd(REG_SCRATCH, scratch),
+                  rd(16'h7000, 0, OP_NO_REGISTER), wr(REG_ID, 32'h0, OP_READ_ONLY),
+                  rd(REG_MAC_LOW, MAC_RESET[31:0]), make_op(8'h09, OP_BAD_COMMAND, 16'h0, 32'h0)};
+    transact(plant == "same_frame" ? "same_frame" : "reply", 16'h1001, ops, expect_ops);
+  endtask
+
+  task automatic test_drops();
+    byte unsigned q[$];
+    op_t ops[$];
+    logic [31:0] fcs_count, foreign_count;
+    ops = {wr(REG_SCRATCH, 32'hDEAD_0001)};
+
+    request_frame(q, 16'h2001, ops, dut.mac, ETHERTYPE, plant != "fcs");
+    expect_silence("fcs", q);
+    request_frame(q, 16'h2002, ops, dut.mac, plant == "ethertype" ? ETHERTYPE : 16'h0800, 0);
+    expect_silence("ethertype", q);
+    request_frame(q, 16'h2003, ops, 48'h02AF_5658_0002, ETHERTYPE, 0);
+    expect_silence("address", q);
+
+    read_reg("fcs", ETH_COUNT_BASE + ETH_RX_FCS, fcs_count);
+    if (fcs_count != 1) fail("fcs", $sformatf("FCS error count %0d, expected 1", fcs_count));
+    read_reg("ethertype", ETH_COUNT_BASE + ETH_RX_FOREIGN, foreign_count);
+    if (foreign_count != 2) fail("ethertype", $sformatf("foreign frame count %0d, expected 2", foreign_count));
+    ops = {rd(REG_SCRATCH, 32'h1234_5678)};
+    transact("fcs", 16'h2004, {rd(REG_SCRATCH)}, ops);
+  endtask
+
+  task automatic test_repeat();
+    op_t ops[$], expect_ops[$];
+    ops = {wr(REG_SCRATCH, 32'h5555_AAAA), rd(REG_SCRATCH), wr(REG_SPY_EVENT, 32'h42), rd(REG_SPY_EVENT)};
+    expect_ops = {wr(REG_SCRATCH, 32'h5555_AAAA), rd(REG_SCRATCH, 32'h5555_AAAA),
+                  wr(REG_SPY_EVENT, 32'h42), rd(REG_SPY_EVENT, 32'h42)};
+    transact("repeat", 16'h3001, ops, expect_ops);
+    if (plant == "repeat") expect_ops[1].data = 32'h0;
+    transact("repeat", 16'h3001, ops, expect_ops);
+  endtask
+
+  task automatic test_commit();
+    op_t ops[$], expect_ops[$];
+    logic [15:0] cut = 16'd700;
+    // Staging writes and the commit in one frame, in that order, then the active set read back
+    ops = {wr(PARAM_BASE + 16'd8, 32'(cut)), wr(PARAM_BASE + 16'd9, 32'd21)};
+    if (plant != "commit") ops.push_back(wr(PARAM_BASE + 16'd15, 32'd1));
+    ops.push_back(rd(PARAM_BASE + 16'd24));
+    ops.push_back(rd(PARAM_BASE + 16'd25));
+    expect_ops = ops;
+    expect_ops[expect_ops.size() - 2].data = 32'(cut);
+    expect_ops[expect_ops.size() - 1].data = 32'd21;
+    transact("commit", 16'h4001, ops, expect_ops);
+    if (params.cut != lane_fmt_pkg::CUT_W'(cut) || params.seed_threshold != 16'd21)
+      fail("commit", $sformatf("param_regs active cut %0d threshold %0d after commit", params.cut, params.seed_threshold));
+
+    // Resolution table: a read command and the holding register through the window
+    ops = {wr(RESTABLE_BASE + 16'hA, 32'h0000_0400 | 32'd5), rd(RESTABLE_BASE + 16'hB)};
+    expect_ops = {ops[0], rd(RESTABLE_BASE + 16'hB, 32'd1)};
+    transact("commit", 16'h4002, ops, expect_ops);
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] value;
+    logic [8:0]  first_id = 9'(5 * 16 + 2);
+    logic [8:0]  second_id = 9'(7 * 16 + 3);
+
+    // Two sources report in the same clock, then one source twice in a row
+    @(negedge core_clk);
+    ecc_double[5] = plant != "ecc";
+    ecc_single[5] = plant == "ecc";
+    ecc_ram[5] = 4'd2;  ecc_addr[5] = 12'h123;
+    ecc_double[7] = 1;  ecc_ram[7] = 4'd3;  ecc_addr[7] = 12'h456;
+    @(negedge core_clk);
+    ecc_double = '0;
+    ecc_single = '0;
+    repeat (4) @(negedge core_clk);
+
+    read_reg("ecc", REG_ECC_DOUBLE, value);
+    if (value != 2) fail("ecc", $sformatf("double error count %0d, expected 2", value));
+    read_reg("ecc", ECC_LOG_BASE, value);
+    if (value != {1'b1, 3'd0, 3'd0, first_id, 4'd0, 12'h123})
+      fail("ecc", $sformatf("log entry 0 is %08x", value));
+    read_reg("ecc", ECC_LOG_BASE + 1, value);
+    if (value != {1'b1, 3'd0, 3'd0, second_id, 4'd0, 12'h456})
+      fail("ecc", $sformatf("log entry 1 is %08x", value));
+  endtask
+
+  task automatic test_spy();
+    logic [31:0]  value;
+    logic [127:0] track = 128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210;
+    logic [63:0]  words [5];
+    op_t ops[$], expect_ops[$];
+
+    write_reg("spy", REG_SPY_MODE, 32'd0);
+    write_reg("spy", REG_SPY_EVENT, 32'h0042);
+    write_reg("spy", REG_SPY_RUN, 32'd1);
+
+    // Three events open, the middle one is selected, and both groups deliver in the same clock
+    for (int e = 0; e < 3; e++) begin
+      @(negedge core_clk);
+      spy_open_valid = 1;
+      spy_open_evt = 16'h0041 + 16'(e);
+      @(negedge core_clk);
+      spy_open_valid = 0;
+      @(negedge core_clk);
+      spy_trk_valid = 2'b11;
+      spy_trk_evt = {16'h0041 + 16'(e), 16'h0041 + 16'(e)};
+      spy_trk_index = {8'd77, 8'd5};
+      spy_trk_word = {~track ^ 128'(e), track ^ 128'(e)};
+      @(negedge core_clk);
+      spy_trk_valid = 2'b00;
+    end
+
+    // One vertex packet of each event on the output
+    for (int e = 0; e < 3; e++) begin
+      words[0] = {8'hFB, 8'h01, 16'h0041 + 16'(e), 32'h0100_0000};
+      words[1] = 64'h1111_2222_3333_4444 + 64'(e);
+      words[2] = 64'h5555_6666_7777_8888;
+      words[3] = 64'h9999_AAAA_BBBB_CCCC;
+      words[4] = 64'h1234_5678_FDFD_FDFD;
+      for (int w = 0; w < 5; w++) begin
+        @(negedge core_clk);
+        spy_out_valid = 1;
+        spy_out_kind = w == 0 ? 2'd1 : w == 4 ? 2'd2 : 2'd0;
+        spy_out_word = words[w];
+      end
+      @(negedge core_clk);
+      spy_out_valid = 0;
+    end
+    repeat (4) @(negedge core_clk);
+
+    ops = {rd(SPY_IN_BASE + 16'd5 * 8), rd(SPY_IN_BASE + 16'd5 * 8 + 3), rd(SPY_IN_BASE + 16'd5 * 8 + 4),
+           rd(SPY_IN_BASE + 16'd77 * 8 + 1), rd(SPY_OUT_BASE), rd(SPY_OUT_BASE + 3), rd(SPY_OUT_BASE + 9),
+           rd(REG_SPY_STATUS), rd(REG_SPY_REGION), wr(SPY_OUT_BASE, 32'h0)};
+    track = track ^ 128'd1;
+    expect_ops = {rd(SPY_IN_BASE + 16'd5 * 8, track[127:96]), rd(SPY_IN_BASE + 16'd5 * 8 + 3, track[31:0]),
+                  rd(SPY_IN_BASE + 16'd5 * 8 + 4, 32'd1), rd(SPY_IN_BASE + 16'd77 * 8 + 1, ~track[95:64]),
+                  rd(SPY_OUT_BASE, {8'hFB, 8'h01, 16'h0042}), rd(SPY_OUT_BASE + 3, 32'h3333_4445),
+                  rd(SPY_OUT_BASE + 9, 32'hFDFD_FDFD),
+                  rd(REG_SPY_STATUS, {5'd0, 11'd5, 4'd0, 4'd1, 2'd0, 1'b0, 1'b0, 1'b1, 3'd1}),
+                  rd(REG_SPY_REGION, {15'd0, 1'b1, 16'h0042}), wr(SPY_OUT_BASE, 32'h0, OP_READ_ONLY)};
+    if (plant == "spy") expect_ops[1].data ^= 32'h100;
+    transact("spy", 16'h5001, ops, expect_ops);
+
+    // A double error planted in the captured track is logged against the input spy
+    dut.u_spy.u_input.flip_bit(10'd5, 8'd3);
+    dut.u_spy.u_input.flip_bit(10'd5, 8'd60);
+    read_reg("spy", SPY_IN_BASE + 16'd5 * 8, value);
+    read_reg("spy", ECC_LOG_BASE + 2, value);
+    if (value[24:16] != 9'((HOST_ECC_SOURCE + 1) * 16) || value[11:0] != 12'd5)
+      fail("spy", $sformatf("log entry of the spy RAM double error is %08x", value));
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    foreach (lane_status[i]) lane_status[i] = '{locked: 1'b1, trained: i[0], tap: 7'(i), code_errors: 16'(i),
+                                                crc_errors: 16'(2 * i), dropped: 16'(3 * i), lane_errors: 0};
+    if (fcs_of({8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}) != 32'hCBF4_3926)
+      fail("reply", "testbench CRC-32 check value");
+
+    repeat (20) @(posedge core_clk);
+    regs_rst = 0;
+    eth_tx_rst = 0;
+    eth_rx_rst = 0;
+    wait (table_loaded);
+    repeat (20) @(posedge core_clk);
+
+    test_basic();
+    test_drops();
+    test_repeat();
+    test_commit();
+    test_ecc();
+    test_spy();
+
+    if (errors == 0) $display("PASS host_tb");
+    else $display("host_tb: %0d failures", errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL timeout: testbench did not finish");
+    $finish;
+  end
+
+endmodule
