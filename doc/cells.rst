@@ -17,9 +17,9 @@ The code is a Hsiao code built by ``secded_pkg`` for any ``DATA_W``. The check w
      - Check bits
      - Stored width
      - DP16KD (``synth_ecp5``)
-   * - 11 (lane FIFO beat and drop flag)
+   * - 9 (lane FIFO beat and drop flag)
      - 5
-     - 16
+     - 14
      - 1 at 1024 words
    * - 12
      - 6
@@ -70,7 +70,7 @@ The flip uses a non-blocking assignment, so it lands at the end of the time step
 Dual-clock FIFO
 ---------------
 
-``dcfifo`` carries words of ``BEATS`` beats of ``BEAT_W`` bits through one ``secded_tdp``. Each beat is one RAM entry, so a word of 160 bits fits one block RAM as 16 beats of 10 bits. Pointers count entries and cross as Gray codes through two-flop synchronizers.
+``dcfifo`` carries words of ``BEATS`` beats of ``BEAT_W`` bits through one ``secded_tdp``. Each beat is one RAM entry, so a word of 160 bits fits one block RAM as 20 beats of 8 bits. Pointers count entries and cross as Gray codes through two-flop synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ CRC
 
 ``enc8b10b`` and ``dec8b10b`` take one symbol per clock. Bit 0 of a code is ``a`` and is sent first, so a code is abcdei fghj from bit 0 to bit 9. The encoder accepts the twelve control codes K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7, and a K request for any other byte sends that byte's data code. Both disparities are encoded ahead of the running disparity register, so only a select sits in that loop.
 
-The decoder inverts the 6b and 4b sub-blocks, re-encodes the candidate byte from both disparities and compares. It therefore accepts exactly the encoder's output set.
+The decoder looks up the 6b and 4b sub-blocks in constant tables that give the decoded bits, the disparity of each sub-block and whether it is valid for the running disparity. Its verdicts on all 2,048 codes and disparities are those of the encoder's output set.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +174,12 @@ The decoder output is two clocks behind its input.
 Receiver lane
 -------------
 
-``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO, a ``dcfifo`` of 16 beats of 10 bits with the drop flag and 1,024 entries (64 words) in one DP16KD, with the core on the read side.
+``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO, a ``dcfifo`` of 20 beats of 8 bits with the drop flag and 1,024 entries (51 words) in one DP16KD, with the core on the read side.
 
 Alignment
 ~~~~~~~~~
 
-The gearbox packs the 4-bit groups into 10-bit chunks, one every 2.5 clocks. The aligner looks for K28.5 of either disparity at all ten bit offsets of the last two chunks. In the hunt it takes the first offset where K28.5 appears, and it declares lock after three more K28.5 at that offset. Once locked it keeps its offset until it is told to relock, so a stray comma in corrupted data cannot move it. Lock is dropped when the lane sees 8 symbol errors in a window of 64 symbols (``LOSS_ERRORS``, ``LOSS_WINDOW``), and the lane then retrains.
+The gearbox packs the 4-bit groups into 10-bit chunks, one every 2.5 clocks. The aligner shifts the incoming bits through a 13-bit register and tests four comma positions per clock for K28.5 of either disparity. In the hunt it takes the first offset where K28.5 appears, and it declares lock after three more K28.5 at that offset. Once locked it keeps its offset until it is told to relock, so a stray comma in corrupted data cannot move it. Lock is dropped when the lane sees 8 symbol errors in a window of 64 symbols (``LOSS_ERRORS``, ``LOSS_WINDOW``), and the lane then retrains.
 
 Eye training
 ~~~~~~~~~~~~
@@ -199,9 +199,9 @@ The parser runs only while the lane is trained and locked. It follows the specif
 - K29.7 writes the frame end word. A K27.7 or K29.7 inside a track drops that track and ends the frame, and losing lock inside a frame also writes an end word with its drop flag.
 - The lane number in the header is compared with the ``LANE`` parameter, and a mismatch is counted in ``status_lane_errors``. The frame is kept.
 
-Every word is written beat by beat as its bytes arrive, and the last beat of a track carries its verdict, so a track is visible to the core within a few clocks of its CRC byte and a dropped track is discarded inside the FIFO. A word starts only if the FIFO has room for all 16 beats. A word that finds no room is left out and counted, a track left out sets the end word's drop flag, and a frame whose start word was left out loses all its words. Since nothing upstream can wait, the lane never pushes back on the link.
+Every word is written beat by beat as its bytes arrive, and the last beat of a track carries its verdict, so a track is visible to the core within a few clocks of its CRC byte and a dropped track is discarded inside the FIFO. A word starts only if the FIFO has room for all 20 beats. A frame that the parser's 16-entry token queue cannot hold whole is dropped and its tracks are counted. A word that finds no room is left out and counted, a track left out sets the end word's drop flag, and a frame whose start word was left out loses all its words. Since nothing upstream can wait, the lane never pushes back on the link.
 
-A clock that stops inside a track leaves that track's beats without their last beat, so the core never sees the partial track. The group reset that follows flushes the FIFO.
+A clock that stops inside a track leaves that track's beats without their last beat, so the core never sees the partial track. The group reset that follows flushes the FIFO. A core reset reaches the lane through a synchronizer, and the writer then drops the rest of the open frame, so that frame's end word is missing.
 
 FIFO words
 ~~~~~~~~~~
@@ -276,7 +276,7 @@ The lane's FIFO also gives ``scrub_sweep_done``, ``err_double`` and ``err_addr``
 Latency
 ~~~~~~~
 
-From the CRC byte of the last track at the lane's cells to ``fifo_valid``, we estimate about 8 ``rx_clk`` cycles (gearbox, aligner, decoder, check and last beat) and 6 ``core_clk`` cycles (pointer crossing, read and assembly), or about 0.12 µs. This figure has not been measured in simulation yet.
+From the CRC byte of the last track at the lane's cells to ``fifo_valid``, we estimate about 12 ``rx_clk`` cycles (gearbox, aligner, decoder, check and last beat) and 6 ``core_clk`` cycles (pointer crossing, read and assembly), or about 0.15 µs. This figure has not been measured in simulation yet.
 
 Verification
 ------------
@@ -299,7 +299,7 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - 203 messages for each CRC against a Python reference, the published check value 0xFC891918 of "123456789", partial last words, and a zero CRC-8 after the check byte
      - one message bit flipped
    * - ``dcfifo_tb``
-     - the lane configuration (16 beats of 10 bits, core on the read side) and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO
+     - the lane configuration (20 beats of 8 bits, core on the read side) and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO
      - two bits flipped in one stored entry
    * - ``rx_lane_tb``
      - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, and relock after a group reset
@@ -316,7 +316,7 @@ The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUS
 Not yet done
 ~~~~~~~~~~~~
 
-- ``rx_lane`` takes 1,939 LUT4 and 1,309 flip-flops in ``synth_ecp5``, against 650 LUTs per lane in the requirements' estimate. The frame parser and writer take 878 of them, the FIFO about 590, and the decoder, aligner and training about 240 each.
+- ``rx_lane`` takes 961 LUT4 and 1,138 flip-flops in ``synth_ecp5``, against 650 LUTs per lane in the requirements' estimate, of which about 370 are in the FIFO cells (runs/rx-lane-ooc.md).
 - The receiver latency above is an estimate, and no timing run of the cells has been made.
 - The eye model in ``rx_lane_tb`` flips bits at random outside the eye and does not shift bits, so a training that slides into the next bit is not exercised.
 - ``sync_pulse``, ``sync_handshake`` and ``tmr_vote`` have no unit test of their own. They are exercised only inside the FIFO, RAM and lane tests.

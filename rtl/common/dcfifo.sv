@@ -57,9 +57,19 @@ module dcfifo #(
   logic              w_last;
   logic [MEM_W-1:0]  w_entry;
 
-  assign w_used  = w_ptr - r_ptr_in_w;
+  logic [ADDR_W:0] r_ptr_seen;
+  logic            w_room;
+  assign w_used  = w_ptr - r_ptr_seen;
   assign w_last  = (BEATS == 1) || (w_beat == BEAT_I'(BEATS - 1));
-  assign w_ready = !w_flush && (w_beat != '0 || w_used <= (ADDR_W+1)'(DEPTH - BEATS));
+  assign w_ready = !w_flush && (w_beat != '0 || w_room);
+  always_ff @(posedge w_clk or posedge w_flush)
+    if (w_flush) begin
+      r_ptr_seen <= '0;
+      w_room     <= 1'b0;
+    end else begin
+      r_ptr_seen <= r_ptr_in_w;
+      w_room     <= w_used <= (ADDR_W+1)'(DEPTH - BEATS - 1);
+    end
   assign w_push  = w_valid && w_ready;
 
   if (DROP) begin : g_drop_entry
@@ -114,7 +124,11 @@ module dcfifo #(
     .binary_out (w_ptr_in_r)
   );
 
-  assign r_pull = !r_flush && r_issued != (BEAT_I+1)'(BEATS) && r_ptr != w_ptr_in_r;
+  logic [ADDR_W:0] w_ptr_seen;
+  always_ff @(posedge r_clk or posedge r_flush)
+    if (r_flush) w_ptr_seen <= '0;
+    else w_ptr_seen <= w_ptr_in_r;
+  assign r_pull = !r_flush && r_issued != (BEAT_I+1)'(BEATS) && r_ptr != w_ptr_seen;
   assign r_move = r_received == (BEAT_I+1)'(BEATS) && (!r_valid || r_ready || r_assembly_drop);
 
   always_ff @(posedge r_clk or posedge r_flush)
@@ -205,7 +219,7 @@ module dcfifo #(
   // From the write side the reader may be reading any committed entry, so the
   // scrubber there only checks and logs, and the read path corrects.
   assign scrub_offset = {1'b0, scrub_addr - r_ptr[ADDR_W-1:0]};
-  assign scrub_ok     = CORE_READ && !r_flush && scrub_offset < (w_ptr_in_r - r_ptr);
+  assign scrub_ok     = CORE_READ && !r_flush && scrub_offset < (w_ptr_seen - r_ptr);
 
   secded_tdp #(.DATA_W(MEM_W), .ADDR_W(ADDR_W), .B_WRITE(CORE_READ)) u_ram (
     .a_clk            (a_clk),

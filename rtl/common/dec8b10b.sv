@@ -11,76 +11,70 @@ module dec8b10b (
   output logic       out_disp_err  // valid code, but only from the other disparity
 );
 
-  logic [5:0]  six;
-  logic [3:0]  four;
-  logic [4:0]  x;
-  logic [2:0]  y;
-  logic        k28;
-  logic        control;
-  logic [7:0]  candidate;
-  logic [10:0] from_negative;
-  logic [10:0] from_positive;
-  logic        heavy;
-  logic        light;
-  logic [5:0]  negative_six;
-  logic [3:0]  negative_four;
-  logic [3:0]  alternate_four;
+  import code8b10b_pkg::*;
 
-  logic        valid_1;
-  logic [7:0]  candidate_1;
-  logic        control_1;
-  logic        match_negative_1;
-  logic        match_positive_1;
-  logic        rd_negative_1;
-  logic        rd_positive_1;
-  logic        heavy_1;
-  logic        light_1;
-  logic        rd;
+  localparam six_view_t  [63:0]      SIX_TABLE  = six_table();
+  localparam four_view_t [15:0]      FOUR_TABLE = four_table();
+  localparam logic       [63:0][2:0] Y_TABLE    = y_table();
 
-  // SUB-BLOCK INVERSE
-  // The candidate byte is re-encoded from both disparities and compared with the
-  // received code, so exactly the encoder's output set is accepted.
+  logic [5:0] six;
+  logic [3:0] four;
+  six_view_t  six_info;
+  four_view_t four_info;
+  logic [2:0] y;
+  logic       control;
+  logic       six_rd_negative;         // RD after the 6b sub-block, sent from RD negative
+  logic       six_rd_positive;
+  logic       four_ok_after_negative;  // 4b data sub-block legal after RD negative
+  logic       four_ok_after_positive;
+  logic       four_ok_negative;        // 4b sub-block legal in each column
+  logic       four_ok_positive;
+  logic       match_negative;
+  logic       match_positive;
+
+  logic       valid_1;
+  logic [7:0] candidate_1;
+  logic       control_1;
+  logic       match_negative_1;
+  logic       match_positive_1;
+  logic       rd_negative_1;
+  logic       rd_positive_1;
+  logic       heavy_1;
+  logic       light_1;
+  logic       rd;
+
+  // SUB-BLOCK LOOKUP
+  // A code is legal from one disparity exactly when its 6b sub-block is legal from
+  // it and its 4b sub-block is legal after the 6b sub-block, with the A7 and K
+  // columns chosen by the 5b value. This accepts the encoder's output set.
   always_comb begin
     for (int i = 0; i < 6; i++) six[5-i] = in_code[i];
     for (int i = 0; i < 4; i++) four[3-i] = in_code[6+i];
 
-    negative_six   = '0;
-    negative_four  = '0;
-    alternate_four = '0;
+    six_info  = SIX_TABLE[six];
+    four_info = FOUR_TABLE[four];
+    y         = Y_TABLE[{six_info.k28, in_code[5], four}];
 
-    x = 5'd0;
-    for (int v = 0; v < 32; v++) begin
-      negative_six = code8b10b_pkg::six_negative(5'(v));
-      if (six == negative_six
-          || (six == ~negative_six && ($countones(negative_six) != 3 || v == 7))) x = 5'(v);
-    end
-    k28 = (six == 6'b001111 || six == 6'b110000);
-    if (k28) x = 5'd28;
+    control = six_info.k28
+           || ((four_info.alternate_negative || four_info.alternate_positive) && six_info.control_alternate);
 
-    y = 3'd0;
-    for (int v = 0; v < 8; v++) begin
-      if (k28) begin
-        // After 001111 the disparity is positive, so the complemented column applies
-        negative_four = code8b10b_pkg::four_k28_negative(3'(v));
-        if (four == (six[0] ? ~negative_four : negative_four)) y = 3'(v);
-      end else begin
-        negative_four = code8b10b_pkg::four_negative(3'(v), 1'b0);
-        alternate_four = code8b10b_pkg::four_negative(3'(v), 1'b1);
-        if (four == negative_four || four == alternate_four
-            || (four == ~negative_four && ($countones(negative_four) != 2 || v == 3))
-            || (four == ~alternate_four && v == 7)) y = 3'(v);
-      end
-    end
+    six_rd_negative = six_info.heavy;
+    six_rd_positive = !six_info.light;
 
-    candidate = {y, x};
-    control = k28 || ((four == 4'b0111 || four == 4'b1000)
-                      && (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30));
+    four_ok_after_negative = four_info.data_negative
+        || (four_info.primary_negative && !six_info.alternate_negative)
+        || (four_info.alternate_negative && (six_info.alternate_negative || six_info.control_alternate));
+    four_ok_after_positive = four_info.data_positive
+        || (four_info.primary_positive && !six_info.alternate_positive)
+        || (four_info.alternate_positive && (six_info.alternate_positive || six_info.control_alternate));
 
-    from_negative = code8b10b_pkg::encode(candidate, control, 1'b0);
-    from_positive = code8b10b_pkg::encode(candidate, control, 1'b1);
+    four_ok_negative = six_info.k28 ? (six_rd_negative ? four_info.k28_positive : four_info.k28_negative)
+                     : (six_rd_negative ? four_ok_after_positive : four_ok_after_negative);
+    four_ok_positive = six_info.k28 ? (six_rd_positive ? four_info.k28_positive : four_info.k28_negative)
+                     : (six_rd_positive ? four_ok_after_positive : four_ok_after_negative);
 
-    heavy = $countones(in_code) > 5;
-    light = $countones(in_code) < 5;
+    match_negative = six_info.from_negative && four_ok_negative;
+    match_positive = six_info.from_positive && four_ok_positive;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -91,14 +85,14 @@ module dec8b10b (
     end
 
   always_ff @(posedge clk) begin
-    candidate_1      <= candidate;
+    candidate_1      <= {y, six_info.x};
     control_1        <= control;
-    match_negative_1 <= from_negative[9:0] == in_code;
-    match_positive_1 <= from_positive[9:0] == in_code;
-    rd_negative_1    <= from_negative[10];
-    rd_positive_1    <= from_positive[10];
-    heavy_1          <= heavy;
-    light_1          <= light;
+    match_negative_1 <= match_negative;
+    match_positive_1 <= match_positive;
+    rd_negative_1    <= four_info.heavy || (six_rd_negative && !four_info.light);
+    rd_positive_1    <= four_info.heavy || (six_rd_positive && !four_info.light);
+    heavy_1          <= 4'(six_info.ones) + 4'(four_info.ones) > 4'd5;
+    light_1          <= 4'(six_info.ones) + 4'(four_info.ones) < 4'd5;
   end
 
   // DISPARITY CHECK

@@ -1,4 +1,4 @@
-// Receive gearbox from 4 to 10 bits and K28.5 comma alignment.
+// Receive gearbox from 4 to 10 bits with K28.5 comma alignment.
 module rx_align (
   input  logic       clk,
   input  logic       rst,
@@ -7,98 +7,146 @@ module rx_align (
   input  logic       relock,     // drop lock and hunt for a comma
   output logic       sym_valid,
   output logic [9:0] sym,        // bit 0 received first
-  output logic       locked,
-  output logic [3:0] offset
+  output logic       locked
 );
 
-  localparam logic [9:0] COMMA_NEGATIVE = 10'h17C;  // K28.5 from negative disparity
-  localparam logic [9:0] COMMA_POSITIVE = 10'h283;
+  localparam logic [9:0] COMMA_NEGATIVE = 10'h17C;  // K28.5 from negative disparity, inverted from positive
   localparam int         LOCK_COMMAS    = 3;
 
   typedef enum logic [1:0] {HUNT, CHECK, LOCKED} state_t;
 
-  logic [13:0] buffer;
-  logic [3:0]  count;
-  logic [16:0] merged;
-  logic [9:0]  chunk;
-  logic        chunk_valid;
-  logic [9:0]  previous;
-  logic [19:0] window;
-  logic [9:0]  comma;
-  logic        comma_any;
-  logic [3:0]  comma_first;
+  logic [12:0] window;          // newest bit on top
+  logic [12:0] window_next;
+  logic [3:0]  pending;         // bits received after the last symbol boundary
+  logic        emit;
+  logic [1:0]  depth;           // bits received after the symbol being emitted
+  logic [11:0] shifted;         // window moved by the low bit of the depth
+  logic        emit_kept_1;
+  logic        emit_kept_2;
+  logic [9:0]  sym_ready;
+  logic        depth_high_1;
+  logic [3:0]  span_low;        // window bits 0 to 3 equal to the comma or its inverse
+  logic [3:0]  span_middle;     // bits 3 to 6
+  logic [3:0]  span_high;       // bits 6 to 9
+  logic [3:0]  span_low_next;
+  logic [3:0]  span_middle_next;
+  logic [3:0]  span_high_next;
+  logic [3:0]  comma;           // K28.5 ending 0 to 3 bits below the top of the window
+  logic        comma_any_1;
+  logic        comma_in_step_1;  // the symbol that left was a comma
+  logic [1:0]  comma_depth;
+  logic [1:0]  comma_depth_1;
+  logic        realign;
   state_t      state;
   logic [1:0]  good;
 
-  // GEARBOX
-  assign merged = {3'b0, buffer} | (17'(bits) << count);
+  // SHIFT REGISTER
+  assign window_next = {bits, window[12:4]};
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      buffer      <= '0;
-      count       <= '0;
-      chunk       <= '0;
-      chunk_valid <= 1'b0;
-    end else if (count >= 4'd6) begin
-      chunk       <= merged[9:0];
-      buffer      <= 14'(merged >> 10);
-      count       <= count - 4'd6;
-      chunk_valid <= 1'b1;
-    end else begin
-      buffer      <= merged[13:0];
-      count       <= count + 4'd4;
-      chunk_valid <= 1'b0;
-    end
+    if (rst) window <= '0;
+    else window <= window_next;
 
   // COMMA SEARCH
-  assign window = {chunk, previous};
-
-  always_comb begin
-    comma_any   = 1'b0;
-    comma_first = '0;
-    for (int k = 9; k >= 0; k--) begin
-      comma[k] = window[k +: 10] == COMMA_NEGATIVE || window[k +: 10] == COMMA_POSITIVE;
-      if (comma[k]) begin
-        comma_any   = 1'b1;
-        comma_first = 4'(k);
-      end
+  // Each clock tests the four windows that end in the newest four bits, so every
+  // bit offset is tested once as the bits pass. A window matches when its bits
+  // differ from the comma all in the same way, which three overlapping spans of
+  // four bits show, and the spans are registered a clock ahead.
+  always_comb
+    for (int j = 0; j < 4; j++) begin
+      logic [9:0] difference;
+      difference          = window_next[12-j -: 10] ^ COMMA_NEGATIVE;
+      span_low_next[j]    = difference[3:0] == 4'h0 || difference[3:0] == 4'hF;
+      span_middle_next[j] = difference[6:3] == 4'h0 || difference[6:3] == 4'hF;
+      span_high_next[j]   = difference[9:6] == 4'h0 || difference[9:6] == 4'hF;
     end
+
+  always_ff @(posedge clk) begin
+    span_low    <= span_low_next;
+    span_middle <= span_middle_next;
+    span_high   <= span_high_next;
+  end
+
+  assign comma = span_low & span_middle & span_high;
+
+  // SYMBOL OUTPUT
+  // The symbol ends depth bits below the top of the window. The mux is split over
+  // two clocks, with the low bit of the depth in the first.
+  assign emit  = pending >= 4'd6;
+  assign depth = 2'(pending - 4'd6);
+
+  // The symbol passes one plain register, without an enable, before the output.
+  // Synthesis folds the decoder's first registers into its table lookups, which
+  // then start from this register, and any logic here would join the tables.
+  always_ff @(posedge clk) begin
+    shifted      <= depth[0] ? window[11:0] : window[12:1];
+    depth_high_1 <= depth[1];
+    if (emit_kept_1) sym_ready <= depth_high_1 ? shifted[9:0] : shifted[11:2];
+    sym <= sym_ready;
   end
 
   // LOCK
+  // A comma found in one clock lies 4 + comma_depth bits back in the next, so the
+  // pending count restarts from there.
+  always_comb begin
+    comma_depth = 2'd0;
+    for (int j = 3; j >= 0; j--)
+      if (comma[j]) comma_depth = 2'(j);
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      previous  <= '0;
-      sym       <= '0;
-      sym_valid <= 1'b0;
-      state     <= HUNT;
-      offset    <= '0;
-      good      <= '0;
+      comma_any_1     <= 1'b0;
+      comma_in_step_1 <= 1'b0;
+      comma_depth_1   <= '0;
     end else begin
-      sym_valid <= chunk_valid;
-      if (chunk_valid) begin
-        previous <= chunk;
-        sym      <= window[{1'b0, offset} +: 10];
-      end
+      comma_any_1     <= comma != 4'd0;
+      comma_in_step_1 <= emit && comma[depth];
+      comma_depth_1   <= comma_depth;
+    end
+
+  always_comb begin
+    realign = 1'b0;
+    if (!relock && !hold)
+      case (state)
+        HUNT:    realign = comma_any_1;
+        CHECK:   realign = comma_any_1 && !comma_in_step_1;
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending     <= '0;
+      sym_valid   <= 1'b0;
+      emit_kept_1 <= 1'b0;
+      emit_kept_2 <= 1'b0;
+      state       <= HUNT;
+      good        <= '0;
+    end else begin
+      emit_kept_1 <= emit && !realign;
+      emit_kept_2 <= emit_kept_1;
+      sym_valid   <= emit_kept_2;
+      if (realign) pending <= 4'd4 + 4'(comma_depth_1);
+      else if (emit) pending <= pending - 4'd6;
+      else pending <= pending + 4'd4;
 
       if (relock) begin
         state <= HUNT;
         good  <= '0;
-      end else if (chunk_valid && !hold) begin
+      end else if (!hold) begin
         case (state)
           HUNT:
-            if (comma_any) begin
-              offset <= comma_first;
-              state  <= CHECK;
-              good   <= '0;
+            if (realign) begin
+              state <= CHECK;
+              good  <= '0;
             end
           CHECK:
-            if (comma[offset]) begin
+            if (comma_in_step_1) begin
               good <= good + 1'b1;
               if (good == 2'(LOCK_COMMAS - 1)) state <= LOCKED;
-            end else if (comma_any) begin
-              offset <= comma_first;
-              good   <= '0;
+            end else if (realign) begin
+              good <= '0;
             end
           default: ;
         endcase

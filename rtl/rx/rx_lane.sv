@@ -18,7 +18,10 @@ module rx_lane #(
   output logic         delay_loadn,
 
   input  logic         core_clk,
+  // The core reset also crosses into rx_clk as a level, through a synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         core_rst,
+  /* verilator lint_on SYNCASYNCNET */
   output logic         fifo_valid,
   input  logic         fifo_ready,
   output logic [159:0] fifo_word,
@@ -41,7 +44,6 @@ module rx_lane #(
   logic       sym_valid;
   logic [9:0] sym;
   logic       aligned;
-  logic [3:0] unused_offset;
   logic       align_hold;
   logic       align_relock;
   logic       dec_valid;
@@ -57,10 +59,10 @@ module rx_lane #(
   logic       lock_lost;
   logic       w_valid;
   logic       w_ready;
-  logic [9:0] w_data;
+  logic [7:0] w_data;
   logic       w_drop;
   logic       crc_error;
-  logic [3:0] tracks_dropped;
+  logic       track_dropped;
   logic       lane_error;
   logic       unused_overflow;
 
@@ -73,8 +75,7 @@ module rx_lane #(
     .relock    (align_relock),
     .sym_valid (sym_valid),
     .sym       (sym),
-    .locked    (aligned),
-    .offset    (unused_offset)
+    .locked    (aligned)
   );
 
   dec8b10b u_decode (
@@ -117,8 +118,8 @@ module rx_lane #(
   );
 
   // LOCK MONITOR
-  logic [$clog2(LOSS_WINDOW)-1:0] loss_symbols;
-  logic [$clog2(LOSS_WINDOW):0]   loss_errors;
+  logic [$clog2(LOSS_WINDOW)-1:0]   loss_symbols;
+  logic [$clog2(LOSS_ERRORS+1)-1:0] loss_errors;
 
   always_ff @(posedge rx_clk or posedge rx_rst)
     if (rx_rst) begin
@@ -132,18 +133,28 @@ module rx_lane #(
         loss_errors  <= '0;
       end else if (dec_valid) begin
         loss_symbols <= loss_symbols + 1'b1;
-        loss_errors  <= loss_errors + dec_error;
-        if (int'(loss_errors) + int'(dec_error) >= LOSS_ERRORS) begin
+        if (dec_error && loss_errors == $bits(loss_errors)'(LOSS_ERRORS - 1)) begin
           lock_lost    <= 1'b1;
           loss_symbols <= '0;
           loss_errors  <= '0;
         end else if (&loss_symbols) begin
           loss_errors <= '0;
+        end else if (dec_error) begin
+          loss_errors <= loss_errors + 1'b1;
         end
       end
     end
 
   // FRAME PARSER
+  logic core_rst_in_rx;
+
+  sync_bit u_core_rst_sync (
+    .clk (rx_clk),
+    .rst (rx_rst),
+    .d   (core_rst),
+    .q   (core_rst_in_rx)
+  );
+
   rx_frame #(.LANE(LANE)) u_frame (
     .clk            (rx_clk),
     .rst            (rx_rst),
@@ -152,20 +163,24 @@ module rx_lane #(
     .sym_data       (dec_data),
     .sym_k          (dec_k),
     .sym_error      (dec_error),
+    .flush          (core_rst_in_rx),
     .w_valid        (w_valid),
     .w_ready        (w_ready),
     .w_data         (w_data),
     .w_drop         (w_drop),
     .crc_error      (crc_error),
-    .tracks_dropped (tracks_dropped),
+    .track_dropped  (track_dropped),
     .lane_error     (lane_error),
     .overflow       (unused_overflow)
   );
 
   // LANE FIFO
+  // One byte per beat, so a track byte goes to the FIFO as it arrives and the
+  // read side assembles a word without a multiplier in its index. The 1,024
+  // entries hold 51 words.
   dcfifo #(
-    .BEAT_W    (10),
-    .BEATS     (16),
+    .BEAT_W    (8),
+    .BEATS     (20),
     .ADDR_W    (10),
     .DROP      (1'b1),
     .CORE_READ (1'b1)
@@ -190,26 +205,23 @@ module rx_lane #(
   );
 
   // STATUS COUNTERS
-  logic [15:0] code_errors;
-  logic [15:0] crc_errors;
-  logic [15:0] dropped;
-  logic [15:0] lane_errors;
+  // Each counter steps by one and stops at all ones, taking its enable from the
+  // carry out of its own increment.
+  logic [3:0]       count_event;
+  logic [3:0][15:0] counts;
+  logic [3:0][16:0] counts_next;
 
-  function automatic logic [15:0] saturate(logic [15:0] count, logic [3:0] add);
-    return (17'(count) + 17'(add) > 17'hFFFF) ? 16'hFFFF : count + 16'(add);
-  endfunction
+  assign count_event = {trained & dec_valid & dec_error, crc_error, track_dropped, lane_error};
+
+  always_comb
+    for (int i = 0; i < 4; i++) counts_next[i] = {1'b0, counts[i]} + 17'd1;
 
   always_ff @(posedge rx_clk or posedge rx_rst)
     if (rx_rst) begin
-      code_errors <= '0;
-      crc_errors  <= '0;
-      dropped     <= '0;
-      lane_errors <= '0;
+      counts <= '0;
     end else begin
-      code_errors <= saturate(code_errors, {3'd0, trained & dec_valid & dec_error});
-      crc_errors  <= saturate(crc_errors, {3'd0, crc_error});
-      dropped     <= saturate(dropped, tracks_dropped);
-      lane_errors <= saturate(lane_errors, {3'd0, lane_error});
+      for (int i = 0; i < 4; i++)
+        if (count_event[i] && !counts_next[i][16]) counts[i] <= counts_next[i][15:0];
     end
 
   // STATUS CROSSING
@@ -220,7 +232,7 @@ module rx_lane #(
   logic [STATUS_W-1:0] status_rx;
   logic [STATUS_W-1:0] status_core;
 
-  assign status_rx = {aligned, trained, tap, code_errors, crc_errors, dropped, lane_errors};
+  assign status_rx = {aligned, trained, tap, counts};
 
   sync_handshake #(.WIDTH(STATUS_W)) u_status (
     .src_clk   (rx_clk),

@@ -25,11 +25,15 @@ module rx_train #(
   output logic [6:0] eye_high
 );
 
+  localparam int COUNT_W = $clog2(ALIGN_TIMEOUT > SETTLE + WINDOW ? ALIGN_TIMEOUT : SETTLE + WINDOW);
+
   typedef enum logic [2:0] {
     LOAD,
     GOTO,
     ALIGN,
     MEASURE,
+    DECIDE,
+    CENTER,
     DONE
   } state_t;
 
@@ -39,16 +43,36 @@ module rx_train #(
     VERIFY
   } phase_t;
 
-  state_t      state;
-  state_t      after_goto;
-  phase_t      phase;
-  logic [6:0]  target;
-  logic [6:0]  start_tap;
-  logic [1:0]  move_step;
-  logic [2:0]  load_count;
-  logic [10:0] symbols;
-  logic        dirty;
-  logic        first;
+  state_t             state;
+  logic               after_align;  // a move ends in ALIGN, otherwise in MEASURE
+  phase_t             phase;
+  logic [6:0]         target;
+  logic [6:0]         start_tap;
+  logic [6:0]         start_next;   // one above the starting tap, or the top tap
+  logic [1:0]         move_step;
+  logic               single;       // move one tap in the direction already set
+  logic [COUNT_W-1:0] symbols;
+  logic               dirty;
+  logic               first;
+  logic               clean;        // the window just ended without an error
+  logic               in_valid;
+  logic               in_error;
+  logic               window_end;   // the symbol count has reached the end of a window
+  logic               align_end;    // and of the wait for comma lock
+  logic               settled;      // and the settling symbols after a move
+  logic               count_clear;
+  logic               count_step;
+  logic               arrive;       // the move ends in this step 0
+  logic               verify_fail;  // the check at the middle of the eye failed
+  logic               tap_at_target;   // tap compares, registered
+  logic               tap_above_target;
+  logic               tap_bottom;
+  logic               tap_top;
+  logic               tap_at_eye_high;
+  logic [6:0]         tap_up;
+  logic [6:0]         tap_down;
+  logic [6:0]         tap_wrapped;
+  logic [6:0]         eye_middle;
 
   // Kept through a group reset, so that training resumes from the last good tap.
   // The power-up value stands in for a reset.
@@ -56,22 +80,84 @@ module rx_train #(
   logic [6:0]  last_good = 7'(FIRST_TAP);
   /* verilator lint_on PROCASSINIT */
 
-  function automatic logic [6:0] wrap_up(logic [6:0] from);
-    return (int'(from) + STEP >= TAPS) ? 7'(int'(from) + STEP - TAPS) : 7'(int'(from) + STEP);
-  endfunction
+  assign tap_up      = tap + 1'b1;
+  assign tap_down    = tap - 1'b1;
+  assign tap_wrapped = 7'((int'(tap) + STEP) % TAPS);
+  assign eye_middle  = 7'(({1'b0, eye_low} + {1'b0, eye_high}) >> 1);
+
+  // INPUT
+  // The decoder flags are registered once more, and the compares of the symbol
+  // count are kept in flip-flops beside it, so that the training decisions start
+  // from registers. Symbols come at most every other clock.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_error <= 1'b0;
+    end else begin
+      in_valid <= sym_valid;
+      in_error <= sym_error;
+    end
+
+  // TAP COMPARES
+  // A move changes the tap in step 1, the compares settle in step 2 and the
+  // arrival is decided in step 3 for use in step 0, so all are registered.
+  always_ff @(posedge clk) begin
+    tap_at_target    <= tap == target;
+    tap_above_target <= tap > target;
+    tap_bottom       <= tap == 7'd0;
+    tap_top          <= int'(tap) == TAPS - 1;
+    tap_at_eye_high  <= tap == eye_high;
+  end
+
+  // SYMBOL COUNT
+  // The clear conditions are registered a clock ahead. The end of a move is
+  // decided in step 3 from compares that settled in step 2.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      arrive      <= 1'b0;
+      verify_fail <= 1'b0;
+    end else begin
+      arrive      <= state == GOTO && move_step == 2'd3 && (single ? first : tap_at_target);
+      verify_fail <= state == MEASURE && in_valid && window_end && phase == VERIFY && (dirty || in_error);
+    end
+
+  always_comb begin
+    count_clear = arrive || verify_fail || (state == ALIGN && aligned && !align_relock);
+    count_step  = state == LOAD || (in_valid && (state == ALIGN || state == MEASURE));
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      symbols    <= '0;
+      window_end <= 1'b0;
+      align_end  <= 1'b0;
+      settled    <= 1'b0;
+    end else if (count_clear) begin
+      symbols    <= '0;
+      window_end <= SETTLE + WINDOW == 1;
+      align_end  <= ALIGN_TIMEOUT == 1;
+      settled    <= SETTLE == 0;
+    end else if (count_step) begin
+      symbols    <= symbols + 1'b1;
+      window_end <= symbols == COUNT_W'(SETTLE + WINDOW - 2);
+      align_end  <= symbols == COUNT_W'(ALIGN_TIMEOUT - 2);
+      settled    <= symbols >= COUNT_W'(SETTLE - 1);
+    end
+
+  // TRAINING
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       state           <= LOAD;
-      after_goto      <= ALIGN;
+      after_align     <= 1'b1;
       phase           <= SCAN_DOWN;
       target          <= '0;
       start_tap       <= '0;
+      start_next      <= '0;
       tap             <= 7'(LOAD_TAP);
       move_step       <= '0;
-      load_count      <= '0;
-      symbols         <= '0;
+      single          <= 1'b0;
       dirty           <= 1'b0;
+      clean           <= 1'b0;
       first           <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
@@ -88,33 +174,40 @@ module rx_train #(
         // DELAY RELOAD
         LOAD: begin
           delay_loadn <= 1'b0;
-          load_count  <= load_count + 1'b1;
-          if (&load_count) begin
+          if (&symbols[2:0]) begin
             delay_loadn <= 1'b1;
             tap         <= 7'(LOAD_TAP);
             target      <= last_good;
-            after_goto  <= ALIGN;
+            single      <= 1'b0;
+            after_align <= 1'b1;
             state       <= GOTO;
+            move_step   <= 2'd2;
           end
         end
 
         // ONE TAP PER FOUR CLOCKS
+        // Entry is at step 2, so that the registered tap compares have settled
+        // by step 0
         GOTO: begin
           move_step <= move_step + 1'b1;
           case (move_step)
-            2'd0: begin
-              if (tap == target) begin
-                move_step <= '0;
-                symbols   <= '0;
+            2'd0:
+              if (arrive) begin
                 dirty     <= 1'b0;
-                state     <= after_goto;
-                if (after_goto == ALIGN) align_relock <= 1'b1;
+                first     <= 1'b0;
+                state     <= after_align ? ALIGN : MEASURE;
+                if (after_align) align_relock <= 1'b1;
+              end else begin
+                // A single move marks itself in first, which DECIDE has cleared
+                first <= single;
+                if (!single) delay_direction <= tap_above_target;
               end
-              delay_direction <= tap > target;
+            2'd1: begin
+              delay_move <= 1'b1;
+              tap        <= delay_direction ? tap_down : tap_up;
             end
-            2'd1: delay_move <= 1'b1;
             2'd2: delay_move <= 1'b0;
-            default: tap <= delay_direction ? tap - 1'b1 : tap + 1'b1;
+            default: ;
           endcase
         end
 
@@ -126,82 +219,96 @@ module rx_train #(
           if (aligned && !align_relock) begin
             align_hold <= 1'b1;
             start_tap  <= tap;
+            start_next <= tap_top ? tap : tap_up;
             phase      <= SCAN_DOWN;
             first      <= 1'b1;
-            symbols    <= '0;
             dirty      <= 1'b0;
             state      <= MEASURE;
-          end else if (sym_valid) begin
-            symbols <= symbols + 1'b1;
-            if (symbols == 11'(ALIGN_TIMEOUT - 1)) begin
-              target     <= wrap_up(tap);
-              after_goto <= ALIGN;
-              state      <= GOTO;
+          end else if (in_valid) begin
+            if (align_end) begin
+              target      <= tap_wrapped;
+              single      <= 1'b0;
+              after_align <= 1'b1;
+              state       <= GOTO;
+              move_step   <= 2'd2;
             end
           end
         end
 
         // ERROR COUNT AT THIS TAP
         MEASURE:
-          if (sym_valid) begin
-            symbols <= symbols + 1'b1;
-            if (int'(symbols) >= SETTLE && sym_error) dirty <= 1'b1;
-            if (symbols == 11'(SETTLE + WINDOW - 1)) begin
-              logic clean;
-              clean      = !dirty && !(sym_error);
-              first      <= 1'b0;
-              after_goto <= MEASURE;
-              state      <= GOTO;
-              case (phase)
-                SCAN_DOWN:
-                  if (clean) begin
-                    eye_low <= tap;
-                    if (tap == 7'd0) begin
-                      eye_high <= start_tap;
-                      phase    <= SCAN_UP;
-                      target   <= (int'(start_tap) == TAPS - 1) ? start_tap : start_tap + 1'b1;
-                    end else begin
-                      target <= tap - 1'b1;
-                    end
-                  end else if (first) begin
-                    align_hold <= 1'b0;
-                    target     <= wrap_up(tap);
-                    after_goto <= ALIGN;
-                  end else begin
-                    eye_high <= start_tap;
-                    phase    <= SCAN_UP;
-                    target   <= (int'(start_tap) == TAPS - 1) ? start_tap : start_tap + 1'b1;
-                  end
-                SCAN_UP:
-                  if (clean && int'(tap) < TAPS - 1 && tap != eye_high) begin
-                    eye_high <= tap;
-                    target   <= tap + 1'b1;
-                  end else begin
-                    if (clean) eye_high <= tap;
-                    phase  <= VERIFY;
-                    target <= 7'((int'(eye_low) + (clean ? int'(tap) : int'(eye_high))) / 2);
-                  end
-                default:
-                  if (clean) begin
-                    state      <= DONE;
-                    trained    <= 1'b1;
-                    align_hold <= 1'b0;
-                  end else begin
-                    align_hold <= 1'b0;
-                    after_goto <= ALIGN;
-                    target     <= tap;
-                  end
-              endcase
+          if (in_valid) begin
+            if (settled && in_error) dirty <= 1'b1;
+            if (window_end) begin
+              clean <= !dirty && !in_error;
+              state <= DECIDE;
             end
           end
+
+        // NEXT TAP
+        DECIDE: begin
+          first       <= 1'b0;
+          single      <= 1'b0;
+          after_align <= 1'b0;
+          state       <= GOTO;
+          move_step   <= 2'd2;
+          case (phase)
+            SCAN_DOWN:
+              if (clean && !tap_bottom) begin
+                eye_low         <= tap;
+                single          <= 1'b1;
+                delay_direction <= 1'b1;
+              end else if (!clean && first) begin
+                align_hold  <= 1'b0;
+                target      <= tap_wrapped;
+                after_align <= 1'b1;
+              end else begin
+                if (clean) eye_low <= tap;
+                eye_high <= start_tap;
+                phase    <= SCAN_UP;
+                target   <= start_next;
+              end
+            SCAN_UP:
+              if (clean && !tap_top && !tap_at_eye_high) begin
+                eye_high        <= tap;
+                single          <= 1'b1;
+                delay_direction <= 1'b0;
+              end else begin
+                if (clean) eye_high <= tap;
+                phase <= VERIFY;
+                state <= CENTER;
+              end
+            default:
+              if (clean) begin
+                state      <= DONE;
+                trained    <= 1'b1;
+                align_hold <= 1'b0;
+              end else begin
+                // Retrain from the lock step at this tap
+                align_hold   <= 1'b0;
+                align_relock <= 1'b1;
+                dirty        <= 1'b0;
+                state        <= ALIGN;
+              end
+          endcase
+        end
+
+        // MIDDLE OF THE CLEAN TAPS
+        CENTER: begin
+          target    <= eye_middle;
+          state     <= GOTO;
+          move_step <= 2'd2;
+        end
 
         // TRAINED
         default:
           if (start) begin
-            trained    <= 1'b0;
-            target     <= last_good;
-            after_goto <= ALIGN;
-            state      <= GOTO;
+            trained     <= 1'b0;
+            target      <= last_good;
+            single      <= 1'b0;
+            after_align <= 1'b1;
+            state       <= GOTO;
+            move_step   <= 2'd2;
           end
       endcase
     end

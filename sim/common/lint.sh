@@ -24,7 +24,7 @@ lint secded_ram $secded $c/secded_ram.sv
 lint secded_tdp $secded
 lint dcfifo $fifo
 lint dcfifo -GCORE_READ=0 $fifo
-lint dcfifo -GBEATS=16 -GBEAT_W=10 -GADDR_W=10 -GDROP=1 $fifo
+lint dcfifo -GBEATS=20 -GBEAT_W=8 -GADDR_W=10 -GDROP=1 $fifo
 lint sync_bit $c/sync_bit.sv
 lint sync_pulse $c/sync_pulse.sv
 lint sync_gray $c/sync_gray.sv

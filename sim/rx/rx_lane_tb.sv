@@ -2,6 +2,7 @@ module rx_lane_tb;
 
   localparam int EYE_LOW  = 38;
   localparam int EYE_HIGH = 81;
+  localparam int RESET_POINTS [2] = '{160, 229};  // symbols still to send at a core reset
 
   logic rx_clk = 0, core_clk = 0, rx_rst = 1, core_rst = 1;
   logic rx_run = 1;
@@ -77,6 +78,8 @@ module rx_lane_tb;
   // FRAMES AND EXPECTED WORDS
   logic [159:0] expected [$];
   int           frames_sent = 0;
+  int           idles = 20;      // K28.5 after each end of frame
+  int           tracks_sent = 0;
 
   function automatic logic [159:0] fifo_entry(logic [1:0] kind, logic [15:0] evt, logic [3:0] pos,
                                               logic [7:0] flags, logic [127:0] track);
@@ -127,19 +130,96 @@ module rx_lane_tb;
       end
     end
     put(1'b1, 8'hFD);
-    for (int i = 0; i < 20; i++) put(1'b1, 8'hBC);
+    for (int i = 0; i < idles; i++) put(1'b1, 8'hBC);
     expected.push_back(fifo_entry(2'd2, evt, 4'(kept), {5'd0, dropped, 2'd0}, '0));
     frames_sent++;
+    tracks_sent += kept;
+  endfunction
+
+  // A frame cut off by the next start of frame after whole tracks and some bytes
+  // of one more. The cut track is dropped and the end word carries the drop flag.
+  function automatic void send_cut_frame(logic [15:0] evt, int count_field, int whole, int bytes);
+    logic [7:0]   crc;
+    logic [7:0]   header [4];
+    logic [127:0] track;
+
+    header[0] = evt[15:8];
+    header[1] = evt[7:0];
+    header[2] = {4'(count_field), 4'd0};
+    header[3] = 8'h05;
+    crc = 8'hFF;
+    put(1'b1, 8'hFB);
+    for (int i = 0; i < 4; i++) begin
+      put(1'b0, header[i]);
+      crc = crc_pkg::crc8_byte(crc, header[i]);
+    end
+    put(1'b0, crc);
+    expected.push_back(fifo_entry(2'd1, evt, 4'd0, 8'd0, '0));
+
+    for (int t = 0; t <= whole; t++) begin
+      for (int i = 0; i < 4; i++) track[127 - 32*i -: 32] = $urandom;
+      crc = 8'hFF;
+      for (int i = 0; i < ((t < whole) ? 16 : bytes); i++) begin
+        put(1'b0, track[127 - 8*i -: 8]);
+        crc = crc_pkg::crc8_byte(crc, track[127 - 8*i -: 8]);
+      end
+      if (t < whole) begin
+        put(1'b0, crc);
+        expected.push_back(fifo_entry(2'd0, evt, 4'(t), 8'd0, track));
+      end
+    end
+    expected.push_back(fifo_entry(2'd2, evt, 4'(whole), 8'h04, '0));
+    frames_sent++;
+    tracks_sent += whole;
   endfunction
 
   // CORE-SIDE READER
+  // In lossy mode words may be missing. A missing start word takes its whole frame
+  // with it, and an end word then counts the tracks read and flags any missing.
   int words_read = 0;
+  int tracks_read = 0;
+  bit lossy = 0;
   logic [159:0] last_word;
+
+  int lossy_kept = 0;   // tracks read in the open frame
+  bit lossy_gap = 0;    // a track of the open frame is missing
+
+  task automatic check_lossy(logic [159:0] word);
+    bit frame_gone = 0;
+    while (expected.size() != 0) begin
+      automatic logic [159:0] want = expected.pop_front();
+      case (want[159:158])
+        2'd1:
+          if (word === want) begin
+            lossy_kept = 0;
+            lossy_gap  = 0;
+            return;
+          end else frame_gone = 1;
+        2'd0:
+          if (word === want) begin
+            if (frame_gone) fail($sformatf("track %h of a frame without its start", word));
+            lossy_kept++;
+            return;
+          end else lossy_gap = 1;
+        default:
+          if (word[159:158] == 2'd2 && word[157:142] == want[157:142]) begin
+            if (frame_gone) fail($sformatf("end %h of a frame without its start", word));
+            if (word[141:138] != 4'(lossy_kept) || word[132] != (want[132] | lossy_gap))
+              fail($sformatf("end word %h after %0d tracks, gap %0d", word, lossy_kept, lossy_gap));
+            return;
+          end
+      endcase
+    end
+    fail($sformatf("word %h matches nothing expected", word));
+  endtask
+
   always @(posedge core_clk)
     if (fifo_valid && fifo_ready) begin
       last_word <= fifo_word;
       words_read++;
+      if (fifo_word[159:158] == 2'd0) tracks_read++;
       if (expected.size() == 0) fail($sformatf("unexpected word %h", fifo_word));
+      else if (lossy) check_lossy(fifo_word);
       else begin
         automatic logic [159:0] want = expected.pop_front();
         if (fifo_word !== want) fail($sformatf("word %0d: %h, expected %h", words_read, fifo_word, want));
@@ -176,8 +256,7 @@ module rx_lane_tb;
     // TRAINING FROM AN ARBITRARY BIT PHASE
     wait_trained(400);
     #200;
-    $display("trained at tap %0d, eye %0d to %0d, bit offset %0d",
-             dut.tap, dut.u_train.eye_low, dut.u_train.eye_high, dut.u_align.offset);
+    $display("trained at tap %0d, eye %0d to %0d", dut.tap, dut.u_train.eye_low, dut.u_train.eye_high);
     if (dut.tap < EYE_LOW + 5 || dut.tap > EYE_HIGH - 5) fail($sformatf("tap %0d off centre", dut.tap));
     if (status_tap != dut.tap || !status_trained || !status_locked) fail("status not carried to the core side");
 
@@ -196,9 +275,69 @@ module rx_lane_tb;
     slip = 3;
     #2000;
     wait_trained(400);
-    $display("relocked at tap %0d, bit offset %0d", dut.tap, dut.u_align.offset);
+    $display("relocked at tap %0d", dut.tap);
     for (int f = 0; f < 5; f++) send_frame(16'(1100 + f), 9, -1, -1);
     wait_drained(200);
+
+    // FRAMES BACK TO BACK, EMPTY FRAMES AND A FRAME CUT BY THE NEXT START
+    begin
+      automatic int dropped_before = status_dropped;
+      automatic int crc_before = status_crc_errors;
+      idles = 0;
+      send_frame(16'd1150, 3, -1, -1);
+      send_frame(16'd1151, 0, -1, -1);
+      send_cut_frame(16'd1152, 5, 2, 7);
+      send_frame(16'd1153, 2, -1, -1);
+      send_frame(16'd1154, 0, -1, -1);
+      idles = 20;
+      send_frame(16'd1155, 9, -1, -1);
+      wait_drained(200);
+      #2000;
+      if (status_dropped != dropped_before + 1) fail($sformatf("%0d tracks dropped for the cut frame", status_dropped - dropped_before));
+      if (status_crc_errors != crc_before) fail("CRC error counted for a cut track");
+    end
+
+    // CORE SIDE STALLED UNTIL THE FIFO OVERFLOWS
+    begin
+      automatic int dropped_before = status_dropped;
+      automatic int read_before = tracks_read;
+      automatic int sent_before = tracks_sent;
+      automatic int lost;
+      fifo_ready = 0;
+      lossy = 1;
+      for (int f = 0; f < 7; f++) send_frame(16'(1400 + f), 9, -1, -1);
+      while (symbols.size() != 0) #100;
+      #2000;
+      fifo_ready = 1;
+      #20000;
+      expected.delete();
+      lossy = 0;
+      lost = (tracks_sent - sent_before) - (tracks_read - read_before);
+      $display("FIFO overflow: %0d of %0d tracks read, %0d counted dropped", tracks_read - read_before,
+               tracks_sent - sent_before, status_dropped - dropped_before);
+      if (lost < 9) fail($sformatf("only %0d tracks lost in the overflow", lost));
+      if (status_dropped != dropped_before + lost) fail($sformatf("%0d tracks lost, %0d counted", lost, status_dropped - dropped_before));
+      for (int f = 0; f < 2; f++) send_frame(16'(1420 + f), 4, -1, -1);
+      wait_drained(200);
+    end
+
+    // CORE RESET IN MID-TRAFFIC
+    // Words in flight are lost, but no track may appear without its frame start.
+    // The two points hit a frame between words and inside a word.
+    foreach (RESET_POINTS[p]) begin
+      lossy = 1;
+      for (int f = 0; f < 4; f++) send_frame(16'(1430 + 10 * p + f), 9, -1, -1);
+      while (symbols.size() > RESET_POINTS[p]) @(posedge rx_clk);
+      core_rst = 1;
+      #300;
+      core_rst = 0;
+      while (symbols.size() != 0) #100;
+      #5000;
+      expected.delete();
+      lossy = 0;
+      for (int f = 0; f < 2; f++) send_frame(16'(1460 + 10 * p + f), 3, -1, -1);
+      wait_drained(200);
+    end
 
     // CLOCK STOPPED IN MID-TRACK
     send_frame(16'd1200, 6, -1, -1);
