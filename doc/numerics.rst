@@ -13,7 +13,7 @@ The track covariance comes the same way, V = E·V̂·E with E = diag(2\ :sup:`e0
 - p = max(a, e0) for the d0 row,
 - q = max(b, e1, a + 3) for the z0 row,
 
-so that every entry of Ĝ = diag(2\ :sup:`-p`, 2\ :sup:`-q`)·H·D has magnitude at most 1 (|cotθ| < 8 gives the a + 3). In this space P̂ = Ĉ·Ĝ\ :sup:`T`, R̂ = V̂' + Ĝ·P̂, the residual r̂ and the weighted residual ũ = adj(R̂)·r̂ are all of order one, and the update is
+so that every entry of Ĝ = diag(2\ :sup:`-p`, 2\ :sup:`-q`)·H·D has magnitude at most 1 (cotθ stays within ±8, which gives the a + 3). In this space P̂ = Ĉ·Ĝ\ :sup:`T`, R̂ = V̂' + Ĝ·P̂, the residual r̂ and the weighted residual ũ = adj(R̂)·r̂ are all of order one, and the update is
 
 - x' = x + D·P̂·ũ / det R̂,
 - Ĉ' = Ĉ − K̃·P̂\ :sup:`T` / det R̂ with K̃ = P̂·adj(R̂), then renormalized,
@@ -246,7 +246,7 @@ All multiplier operands are 18-bit signed. A quantity marked "sat" that leaves i
      - 0 to 255.98, saturating
      -
 
-Operands with little headroom in use were given wide ranges on purpose. P̂, R̂ and K̃ use at most a half of theirs, so a fit with a wider beam spot or resolution table is refused only well outside the generator's ranges. The residual r̂ is sized so that its saturation alone proves rejection: with R̂\ :sub:`ii` < 8, |r̂\ :sub:`i`| = 64 gives χ² ≥ 64²/8 = 512, above the largest cut.
+Operands with little headroom in use were given wide ranges on purpose. P̂, R̂ and K̃ use at most a half of theirs, so a fit with a wider beam spot or resolution table is refused only well outside the generator's ranges. The residual r̂ is sized so that its saturation alone proves rejection: with R̂\ :sub:`ii` < 8, a component r̂\ :sub:`i` of ±64 gives χ² ≥ 64²/8 = 512, above the largest cut.
 
 Rounding is half up (add half an LSB, shift right) at every narrowing, and floor at every widening shift that aligns two terms. The position saturates instead of refusing the update, so the accept decision does not wait for the new position.
 
@@ -338,7 +338,7 @@ A difference of 0.014 σ adds 0.01 % to the resolution in quadrature, far inside
 Limits and open points
 ----------------------
 
-- The lane does not yet meet the lane clock out of context. The routed figures and the cause are in runs/lane-ooc.md.
+- The lane does not yet meet the lane clock out of context, and at about 12,700 LUT-equivalents per lane it is near three times the requirements' estimate. The routed figures and the cause are in runs/lane-ooc.md. By a rough count of the shifters, about half of the LUTs and most of the delay sit in the alignment shifts after the multipliers.
 - At the first update from the beam spot, r̂\ :sub:`1` and the z row of P̂ are quantized on the scale of the beam spot (2\ :sup:`18` L), so the new z carries up to 0.12 σ of error, which later updates dilute. Carrying the first update in the posterior scale would remove it.
 - Updates outside the envelope p − a, q − b, p − e0, q − e1 ≤ 15, q − a ≤ 18 and a, b ≤ 27 are refused. The default generator never comes near it.
 - A beam spot with x–z or y–z correlation is not supported (see above).

@@ -51,6 +51,7 @@ ooc-lane-math:
 LANE_RTL := $(sort $(wildcard rtl/common/*_pkg.sv)) rtl/lane/lane_fmt_pkg.sv rtl/lane/lane_queue_pkg.sv \
   $(filter-out %_pkg.sv rtl/lane/lane_array.sv,$(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv)))
 
+# LUT mapping of the whole lane has not yet finished within 35 minutes.
 ooc-lane:
 	@mkdir -p $(OOC_BUILD)
 	yosys -l $(OOC_BUILD)/lane_syn.log -p "read_slang $(LANE_RTL) --top update_lane; \
