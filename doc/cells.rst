@@ -8,7 +8,7 @@ SECDED RAM
 
 ``secded_ram`` is a block RAM with a read and write port A, a read-only port B on its own clock, and a scrubber that uses the idle cycles of port A. Port A must be on the core side, whose clock never stops. Both ports return data two clocks after the request (``a_rvalid`` and ``b_rvalid``), with ``*_single`` for a corrected word and ``*_double`` for an uncorrectable one. ``secded_tdp`` is the same RAM with a writable port B, a ``b_rst`` and a ``scrub_rd_ok`` input, and is what ``dcfifo`` uses.
 
-The code is a Hsiao code built by ``secded_pkg`` for any ``DATA_W``. The check width is the smallest r whose odd-weight columns of weight 3 and up cover the data bits, and the columns are taken in order of weight, then value. Check bits are stored above the data bits. A zero syndrome is clean, a syndrome equal to a data column or of weight one is corrected, and any other syndrome is flagged double.
+The code is a Hsiao code built by ``secded_pkg`` for any ``DATA_W``. The check width is the smallest r whose odd-weight columns of weight 3 and up cover the data bits, and the columns are taken in order of weight, then value. Check bits are stored above the data bits. A zero syndrome is clean, a syndrome equal to a data column or of weight one is corrected, and any other syndrome is flagged double. The decoder looks both flags up from the syndrome in a constant table, and the encoder and decoder form each check bit with a reduction XOR, so synthesis starts from balanced trees.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +35,20 @@ The array infers true dual-port DP16KD in ``synth_ecp5``, which is limited to 18
 Scrubber
 ~~~~~~~~
 
-While ``scrub_en`` is high, the scrubber reads ``scrub_addr`` in a cycle where ``a_en`` is low, waits for the decoded word, and moves on to the next address. On a single error it writes the corrected word back in the next cycle where ``a_en`` is low, but only when ``scrub_wb_ok`` is high in that cycle and port A has not written that address since the scrub read. Otherwise the write-back is dropped and the next sweep finds the word again. ``scrub_addr`` holds the address of the word being read or written back, so the owner can derive ``scrub_wb_ok`` from it combinationally. The owner must hold ``scrub_wb_ok`` low wherever port B may read that address during the write-back, because a DP16KD read that meets a write on the other port returns undefined data.
+While ``scrub_en`` is high, the scrubber reads ``scrub_addr`` in a cycle where ``a_en`` is low. The decoded word and its flags are registered in the next clock, and the scrubber decides one clock after that, so its state and the error log never hang on the block RAM output. Without an error it moves on to the next address. On a single error it writes the corrected word back in the next cycle where ``a_en`` is low, but only when ``scrub_wb_ok`` is high in that cycle and port A has not written that address since the scrub read. Otherwise the write-back is dropped and the next sweep finds the word again. ``scrub_addr`` holds the address of the word being read or written back, so the owner can derive ``scrub_wb_ok`` from it combinationally. The owner must hold ``scrub_wb_ok`` low wherever port B may read that address during the write-back, because a DP16KD read that meets a write on the other port returns undefined data.
 
-Each address costs at least two idle port A clocks, so a sweep of 512 words takes at least 1,024 clocks. ``scrub_sweep_done`` pulses after the last address.
+A scrub read needs one idle port A clock and an address takes at least three clocks, so a sweep of 512 words takes at least 1,536 clocks. ``scrub_sweep_done`` pulses after the last address.
 
-``err_double`` pulses for one ``a_clk`` cycle with ``err_addr`` for every double error found by a port A read, a scrub read or a port B read. Port B errors cross to ``a_clk`` through a handshake. A port B error found while the previous one is still crossing is flagged on ``b_double`` but not logged by address. Single errors found by the scrubber are corrected without being reported, because the interface has no port for them.
+``scrub_single`` pulses for one ``a_clk`` cycle in the clock after each write-back of a corrected word. A dropped write-back is not reported, so a word that the scrubber may not write back (``scrub_wb_ok`` held low) is counted only by the read that corrects it, and a word is never counted twice by the scrubber.
+
+``err_double`` pulses for one ``a_clk`` cycle with ``err_addr`` for every double error found by a port A read, a scrub read or a port B read. For a port A read it comes one clock after ``a_double``, three clocks after the request. Port B errors are taken from ``b_double`` and cross to ``a_clk`` through a handshake. A port B error found while the previous one is still crossing is flagged on ``b_double`` but not logged by address.
+
+Timing
+~~~~~~
+
+The block RAM output has no output register, and the DP16KD clock-to-output is then 4.85 ns at grade 7 (0.84 ns with ``REGMODE`` set to ``OUTREG``). Because both ports return registered, corrected data two clocks after the request, that 4.85 ns and the whole decoder share the second clock. The decoder is a syndrome tree of up to 120 inputs per check bit at 243 stored bits, the compare against each column and the final XOR, and each LUT level costs about 0.9 ns with its routing. This path does not meet 96 MHz out of context at 43 or 243 stored bits (runs/secded-timing.md).
+
+The output register of the DP16KD cannot help within two clocks, because it adds a clock in front of the decoder, and ``synth_ecp5`` does not set ``REGMODE`` when it infers the RAM. Splitting the decoder around the output flip-flops leaves the correction in front of the user's own logic. In a trial with the raw word registered and the decoder in a clock of its own, the decoder met 128 MHz at 43 stored bits but reached only 98 MHz at 243, so the widest RAMs would need a fourth clock with the syndrome registered.
 
 Upset injection
 ~~~~~~~~~~~~~~~
@@ -290,7 +299,7 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - What it checks
      - Planted fault
    * - ``secded_tb``
-     - widths 36 and 12: column weights and uniqueness, every single-bit error corrected on both ports, every pair of bits flagged double on both ports and logged with its address, scrub write-back, no write-back without ``scrub_wb_ok``, no write-back over a newer write, double errors found by the scrubber
+     - widths 36 and 12: column weights and uniqueness, every single-bit error corrected on both ports, every pair of bits flagged double on both ports and logged with its address, scrub write-back of 16 planted errors with one ``scrub_single`` pulse each, no write-back and no pulse without ``scrub_wb_ok``, no write-back over a write that lands on the scrubber's verdict or while its write-back waits, double errors found by the scrubber
      - a third bit flipped beside a single error
    * - ``code8b10b_tb``
      - a stream sending all 256 data codes and the twelve control codes from both disparities through encoder and decoder, and the decoder's verdict on all 1,024 codes from both disparities against an independent Python table (1,848 single-bit flips of valid codes leave the code set)

@@ -23,6 +23,7 @@ module dcfifo #(
 
   input  logic                    scrub_en,  // core-side clock
   output logic                    scrub_sweep_done,
+  output logic                    scrub_single,
   output logic                    err_double,
   output logic [ADDR_W-1:0]       err_addr
 );
@@ -247,6 +248,7 @@ module dcfifo #(
     .scrub_rd_ok      (scrub_ok || !CORE_READ),
     .scrub_wb_ok      (scrub_ok),
     .scrub_sweep_done (scrub_sweep_done),
+    .scrub_single     (scrub_single),
     .err_double       (err_double),
     .err_addr         (err_addr)
   );

@@ -9,29 +9,37 @@ module secded_dec #(
   output logic                      double   // uncorrectable, data not valid
 );
 
+  // Syndromes of a data column or a lone check bit
+  function automatic logic [2**CHECK_W-1:0] correctable_table();
+    logic [2**CHECK_W-1:0] result = '0;
+    for (int i = 0; i < CHECK_W; i++) result[1 << i] = 1'b1;
+    for (int i = 0; i < DATA_W; i++) result[secded_pkg::column(DATA_W, i)] = 1'b1;
+    return result;
+  endfunction
+
+  localparam logic [2**CHECK_W-1:0] CORRECTABLE = correctable_table();
+
+  // Data bits that feed check bit j
+  function automatic logic [DATA_W-1:0] row_mask(int j);
+    logic [DATA_W-1:0] result;
+    for (int i = 0; i < DATA_W; i++) result[i] = 1'(secded_pkg::column(DATA_W, i) >> j);
+    return result;
+  endfunction
+
   logic [DATA_W-1:0]  data_in;
   logic [CHECK_W-1:0] check_in;
-  logic [CHECK_W-1:0] masked [DATA_W];
-  logic [CHECK_W-1:0] recheck;
   logic [CHECK_W-1:0] syndrome;
   logic [DATA_W-1:0]  flip;
-  logic               check_hit;
 
   assign data_in  = code[DATA_W-1:0];
   assign check_in = code[DATA_W+CHECK_W-1:DATA_W];
 
   // SYNDROME
-  for (genvar i = 0; i < DATA_W; i++) begin : g_column
-    localparam logic [CHECK_W-1:0] COLUMN = CHECK_W'(secded_pkg::column(DATA_W, i));
-    assign masked[i] = COLUMN & {CHECK_W{data_in[i]}};
+  // Reduction operators keep the tree balanced, as in the encoder
+  for (genvar j = 0; j < CHECK_W; j++) begin : g_syndrome
+    localparam logic [DATA_W-1:0] ROW = row_mask(j);
+    assign syndrome[j] = ^(data_in & ROW) ^ check_in[j];
   end
-
-  always_comb begin
-    recheck = '0;
-    for (int i = 0; i < DATA_W; i++) recheck ^= masked[i];
-  end
-
-  assign syndrome = recheck ^ check_in;
 
   // CORRECTION
   for (genvar i = 0; i < DATA_W; i++) begin : g_match
@@ -39,11 +47,12 @@ module secded_dec #(
     assign flip[i] = (syndrome == COLUMN);
   end
 
-  // A weight-one syndrome is a flipped check bit
-  assign check_hit = (syndrome != '0) && ((syndrome & (syndrome - 1'b1)) == '0);
+  assign data = data_in ^ flip;
 
-  assign data   = data_in ^ flip;
-  assign single = (|flip) | check_hit;
+  // VERDICT
+  // The flags are looked up from the syndrome alone rather than ORed from the bit
+  // comparators, which keeps them as shallow as the correction.
+  assign single = CORRECTABLE[syndrome];
   assign double = (syndrome != '0) & ~single;
 
 endmodule

@@ -21,6 +21,7 @@ module secded_ram #(parameter int DATA_W = 36, parameter int ADDR_W = 9) (
   output logic [ADDR_W-1:0] scrub_addr,
   input  logic              scrub_wb_ok,
   output logic              scrub_sweep_done,
+  output logic              scrub_single,
   output logic              err_double,
   output logic [ADDR_W-1:0] err_addr
 );
@@ -55,6 +56,7 @@ module secded_ram #(parameter int DATA_W = 36, parameter int ADDR_W = 9) (
     .scrub_rd_ok      (1'b1),
     .scrub_wb_ok      (scrub_wb_ok),
     .scrub_sweep_done (scrub_sweep_done),
+    .scrub_single     (scrub_single),
     .err_double       (err_double),
     .err_addr         (err_addr)
   );

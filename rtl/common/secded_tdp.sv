@@ -31,6 +31,7 @@ module secded_tdp #(
   input  logic              scrub_rd_ok,
   input  logic              scrub_wb_ok,
   output logic              scrub_sweep_done,
+  output logic              scrub_single,
   output logic              err_double,
   output logic [ADDR_W-1:0] err_addr
 );
@@ -41,6 +42,7 @@ module secded_tdp #(
   typedef enum logic [1:0] {
     SCRUB_ISSUE,
     SCRUB_WAIT,
+    SCRUB_CHECK,
     SCRUB_WRITEBACK
   } scrub_state_t;
 
@@ -65,12 +67,16 @@ module secded_tdp #(
   logic              a_read_1;
   logic              scrub_read_1;
   logic [ADDR_W-1:0] a_addr_1;
+  logic [ADDR_W-1:0] a_addr_2;
   logic [DATA_W-1:0] a_fixed;
   logic              a_fix_single;
   logic              a_fix_double;
+  logic              scrub_found_single;
+  logic              scrub_found_double;
 
   logic              b_read_1;
   logic [ADDR_W-1:0] b_addr_1;
+  logic [ADDR_W-1:0] b_addr_2;
   logic [DATA_W-1:0] b_fixed;
   logic              b_fix_single;
   logic              b_fix_double;
@@ -126,28 +132,35 @@ module secded_tdp #(
 
   always_ff @(posedge a_clk or posedge a_rst)
     if (a_rst) begin
-      a_read_1     <= 1'b0;
-      scrub_read_1 <= 1'b0;
-      a_rvalid     <= 1'b0;
-      a_single     <= 1'b0;
-      a_double     <= 1'b0;
+      a_read_1           <= 1'b0;
+      scrub_read_1       <= 1'b0;
+      a_rvalid           <= 1'b0;
+      a_single           <= 1'b0;
+      a_double           <= 1'b0;
+      scrub_found_single <= 1'b0;
+      scrub_found_double <= 1'b0;
     end else begin
-      a_read_1     <= a_en & ~a_we;
-      scrub_read_1 <= scrub_read;
-      a_rvalid     <= a_read_1;
-      a_single     <= a_read_1 & a_fix_single;
-      a_double     <= a_read_1 & a_fix_double;
+      a_read_1           <= a_en & ~a_we;
+      scrub_read_1       <= scrub_read;
+      a_rvalid           <= a_read_1;
+      a_single           <= a_read_1 & a_fix_single;
+      a_double           <= a_read_1 & a_fix_double;
+      scrub_found_single <= scrub_read_1 & a_fix_single;
+      scrub_found_double <= scrub_read_1 & a_fix_double;
     end
 
   always_ff @(posedge a_clk) begin
     a_addr_1 <= a_addr;
+    a_addr_2 <= a_addr_1;
     if (a_read_1) a_rdata <= a_fixed;
     if (scrub_read_1) scrub_data <= a_fixed;
   end
 
   // SCRUBBER
+  // The verdict on a scrub read is taken from the registered flags a clock after the
+  // data, so the scrub state and the error log stay off the block RAM output path.
   assign scrub_advance = scrub_skip
-                       | (scrub_state == SCRUB_WAIT && !a_fix_single)
+                       | (scrub_state == SCRUB_CHECK && !scrub_found_single)
                        | (scrub_state == SCRUB_WRITEBACK && !a_en);
 
   always_ff @(posedge a_clk or posedge a_rst)
@@ -156,8 +169,10 @@ module secded_tdp #(
       scrub_ptr        <= '0;
       scrub_stale      <= 1'b0;
       scrub_sweep_done <= 1'b0;
+      scrub_single     <= 1'b0;
     end else begin
       scrub_sweep_done <= 1'b0;
+      scrub_single     <= scrub_write;
 
       case (scrub_state)
         SCRUB_ISSUE:
@@ -166,7 +181,9 @@ module secded_tdp #(
             scrub_stale <= 1'b0;
           end
         SCRUB_WAIT:
-          if (a_fix_single) scrub_state <= SCRUB_WRITEBACK;
+          scrub_state <= SCRUB_CHECK;
+        SCRUB_CHECK:
+          if (scrub_found_single) scrub_state <= SCRUB_WRITEBACK;
           else scrub_state <= SCRUB_ISSUE;
         SCRUB_WRITEBACK:
           if (!a_en) scrub_state <= SCRUB_ISSUE;
@@ -207,6 +224,7 @@ module secded_tdp #(
 
   always_ff @(posedge b_clk) begin
     b_addr_1 <= b_addr;
+    b_addr_2 <= b_addr_1;
     if (b_read_1) b_rdata <= b_fixed;
   end
 
@@ -216,9 +234,9 @@ module secded_tdp #(
   sync_handshake #(.WIDTH(ADDR_W)) u_b_err (
     .src_clk   (b_clk),
     .src_rst   (b_rst),
-    .src_valid (b_read_1 & b_fix_double),
+    .src_valid (b_double),
     .src_ready (b_err_ready),
-    .src_data  (b_addr_1),
+    .src_data  (b_addr_2),
     .dst_clk   (a_clk),
     .dst_rst   (a_rst),
     .dst_valid (b_err_valid),
@@ -226,7 +244,7 @@ module secded_tdp #(
     .dst_data  (b_err_addr)
   );
 
-  assign a_err_now  = (a_read_1 | scrub_read_1) & a_fix_double;
+  assign a_err_now  = a_double | scrub_found_double;
   assign b_err_take = b_err_valid & ~a_err_now;
 
   always_ff @(posedge a_clk or posedge a_rst)
@@ -235,7 +253,7 @@ module secded_tdp #(
       err_addr   <= '0;
     end else begin
       err_double <= a_err_now | b_err_valid;
-      if (a_err_now) err_addr <= scrub_read_1 ? scrub_ptr : a_addr_1;
+      if (a_err_now) err_addr <= scrub_found_double ? scrub_ptr : a_addr_2;
       else if (b_err_valid) err_addr <= b_err_addr;
     end
 

@@ -118,6 +118,7 @@ module restable
     .scrub_addr       (),
     .scrub_wb_ok      (1'b1),
     .scrub_sweep_done (sweep_done[0]),
+    .scrub_single     (),
     .err_double       (err_double[0]),
     .err_addr         (err_addr[0])
   );
@@ -144,6 +145,7 @@ module restable
     .scrub_addr       (),
     .scrub_wb_ok      (1'b1),
     .scrub_sweep_done (sweep_done[1]),
+    .scrub_single     (),
     .err_double       (err_double[1]),
     .err_addr         (err_addr[1])
   );

@@ -130,6 +130,7 @@ module reg_engine
     .scrub_rd_ok      (owned),
     .scrub_wb_ok      (owned),
     .scrub_sweep_done (),
+    .scrub_single     (),
     .err_double       (err_double),
     .err_addr         (err_addr)
   );

@@ -211,6 +211,7 @@ module spy
     .scrub_addr       (),
     .scrub_wb_ok      (1'b1),
     .scrub_sweep_done (),
+    .scrub_single     (),
     .err_double       (err_double[0]),
     .err_addr         (err_addr[0])
   );
@@ -237,6 +238,7 @@ module spy
     .scrub_addr       (),
     .scrub_wb_ok      (1'b1),
     .scrub_sweep_done (),
+    .scrub_single     (),
     .err_double       (err_double[1]),
     .err_addr         (err_addr[1])
   );

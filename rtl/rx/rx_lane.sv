@@ -29,6 +29,7 @@ module rx_lane #(
   output logic         fifo_double,
   input  logic         scrub_en,
   output logic         scrub_sweep_done,
+  output logic         scrub_single,
   output logic         err_double,
   output logic [9:0]   err_addr,
 
@@ -200,6 +201,7 @@ module rx_lane #(
     .r_double         (fifo_double),
     .scrub_en         (scrub_en),
     .scrub_sweep_done (scrub_sweep_done),
+    .scrub_single     (scrub_single),
     .err_double       (err_double),
     .err_addr         (err_addr)
   );

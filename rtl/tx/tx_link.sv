@@ -12,6 +12,7 @@ module tx_link #(
   output logic [7:0]            inflight,    // words written and not yet taken by the encoders
   input  logic                  scrub_en,
   output logic                  scrub_sweep_done,
+  output logic                  scrub_single,
   output logic                  err_double,
   output logic [ADDR_W-1:0]     err_addr,
 
@@ -43,7 +44,7 @@ module tx_link #(
     .w_clk (core_clk), .w_rst (core_rst), .w_valid, .w_ready, .w_data, .w_drop (1'b0),
     .r_clk (tx_clk), .r_rst (tx_rst), .r_valid, .r_ready, .r_data,
     .r_single (unused_single), .r_double (unused_double),
-    .scrub_en, .scrub_sweep_done, .err_double, .err_addr
+    .scrub_en, .scrub_sweep_done, .scrub_single, .err_double, .err_addr
   );
 
   // WORDS IN FLIGHT

@@ -19,7 +19,7 @@ module dcfifo_check #(
   logic [BEAT_W-1:0] w_data = '0;
   logic r_valid, r_ready = 0, r_single, r_double;
   logic [WORD_W-1:0] r_data;
-  logic scrub_en = 1, scrub_sweep_done, err_double;
+  logic scrub_en = 1, scrub_sweep_done, scrub_single, err_double;
   logic [ADDR_W-1:0] err_addr;
 
   dcfifo #(

@@ -12,10 +12,11 @@ module secded_check #(parameter int DATA_W = 36, parameter int EXPECT_CHECK_W = 
   logic [ADDR_W-1:0] a_addr = '0, b_addr = '0;
   logic [DATA_W-1:0] a_wdata = '0, a_rdata, b_rdata;
   logic a_rvalid, a_single, a_double, b_rvalid, b_single, b_double;
-  logic scrub_en = 0, scrub_wb_ok = 1, scrub_sweep_done, err_double;
+  logic scrub_en = 0, scrub_wb_ok = 1, scrub_sweep_done, scrub_single, err_double;
   logic [ADDR_W-1:0] scrub_addr, err_addr;
   bit   plant;
   int   err_count;
+  int   fix_count;
   logic [ADDR_W-1:0] last_err_addr;
 
   always #5 a_clk = ~a_clk;
@@ -24,11 +25,13 @@ module secded_check #(parameter int DATA_W = 36, parameter int EXPECT_CHECK_W = 
   secded_ram #(.DATA_W(DATA_W), .ADDR_W(ADDR_W)) dut (.*);
 
   // ERROR LOG MONITOR
-  always @(posedge a_clk)
+  always @(posedge a_clk) begin
     if (err_double) begin
       err_count <= err_count + 1;
       last_err_addr <= err_addr;
     end
+    if (scrub_single) fix_count <= fix_count + 1;
+  end
 
   function automatic logic [CODE_W-1:0] encode(logic [DATA_W-1:0] data);
     logic [CHECK_W-1:0] check = '0;
@@ -92,6 +95,7 @@ module secded_check #(parameter int DATA_W = 36, parameter int EXPECT_CHECK_W = 
     done = 0;
     errors = 0;
     err_count = 0;
+    fix_count = 0;
     plant = $test$plusargs("plant");
 
     // CODE CONSTRUCTION
@@ -133,7 +137,7 @@ module secded_check #(parameter int DATA_W = 36, parameter int EXPECT_CHECK_W = 
         read_a(4'd2, data, single, double);
         if (single !== 1'b0 || double !== 1'b1)
           fail($sformatf("port A double error at bits %0d and %0d not flagged", p, q));
-        wait_a(1);
+        wait_a(2);
         if (err_count != logged + 1 || last_err_addr != 4'd2) fail("port A double error not logged");
         read_b(4'd2, data, single, double);
         if (single !== 1'b0 || double !== 1'b1)
@@ -144,33 +148,45 @@ module secded_check #(parameter int DATA_W = 36, parameter int EXPECT_CHECK_W = 
 
     // SCRUB WRITE-BACK
     for (int a = 0; a < 16; a++) begin
+      automatic int position = a * 3 % CODE_W;
       write_a(a[ADDR_W-1:0], DATA_W'({$urandom, $urandom}) ^ DATA_W'(a));
-      dut.flip_bit(a[ADDR_W-1:0], 5'(a * 3 % CODE_W));
+      dut.flip_bit(a[ADDR_W-1:0], position[$clog2(CODE_W)-1:0]);
+      #1 if (dut.u_tdp.u_array.peek(a[ADDR_W-1:0]) === encode(DATA_W'(dut.u_tdp.u_array.peek(a[ADDR_W-1:0]))))
+        fail($sformatf("no error planted at address %0d", a));
     end
+    logged = fix_count;
     scrub_en = 1;
     sweeps(2);
     for (int a = 0; a < 16; a++) begin
       automatic logic [CODE_W-1:0] stored = dut.u_tdp.u_array.peek(a[ADDR_W-1:0]);
       if (stored !== encode(stored[DATA_W-1:0])) fail($sformatf("scrub left address %0d uncorrected", a));
     end
+    if (fix_count != logged + 16) fail($sformatf("%0d scrub corrections reported, 16 made", fix_count - logged));
 
     // NO WRITE-BACK WITHOUT PERMISSION
     scrub_wb_ok = 0;
     write_a(4'd3, DATA_W'(12'h5a5));
     dut.flip_bit(4'd3, 0);
+    logged = fix_count;
     sweeps(2);
     if (dut.u_tdp.u_array.peek(4'd3) === encode(DATA_W'(12'h5a5))) fail("write-back without scrub_wb_ok");
+    if (fix_count != logged) fail("scrub correction reported without a write-back");
     scrub_wb_ok = 1;
     sweeps(2);
     if (dut.u_tdp.u_array.peek(4'd3) !== encode(DATA_W'(12'h5a5))) fail("write-back missing after scrub_wb_ok");
+    if (fix_count != logged + 1) fail("scrub correction not reported once");
 
     // NO WRITE-BACK OVER A NEWER WRITE
+    // A read keeps port A busy in the clock after the scrub read, and the write lands on the verdict
     scrub_en = 0;
     write_a(4'd5, DATA_W'(12'h111));
     dut.flip_bit(4'd5, 1);
     @(negedge a_clk);
     scrub_en = 1;
+    logged = fix_count;
     while (!(dut.u_tdp.scrub_read && dut.u_tdp.scrub_ptr == 4'd5)) @(negedge a_clk);
+    @(negedge a_clk);
+    if (!dut.u_tdp.scrub_read_1) fail("scrub read of address 5 not issued");
     a_en = 1; a_we = 0; a_addr = 4'd9;
     @(negedge a_clk);
     a_we = 1; a_addr = 4'd5; a_wdata = DATA_W'(12'h222);
@@ -178,6 +194,27 @@ module secded_check #(parameter int DATA_W = 36, parameter int EXPECT_CHECK_W = 
     a_en = 0; a_we = 0;
     sweeps(1);
     if (dut.u_tdp.u_array.peek(4'd5) !== encode(DATA_W'(12'h222))) fail("write-back overwrote a newer write");
+    if (fix_count != logged) fail("dropped write-back reported as a correction");
+
+    // NO WRITE-BACK OVER A WRITE WHILE IT WAITS
+    scrub_en = 0;
+    write_a(4'd6, DATA_W'(12'h333));
+    dut.flip_bit(4'd6, 2);
+    @(negedge a_clk);
+    scrub_en = 1;
+    logged = fix_count;
+    while (!(dut.u_tdp.scrub_read && dut.u_tdp.scrub_ptr == 4'd6)) @(negedge a_clk);
+    @(negedge a_clk);
+    a_en = 1; a_we = 0; a_addr = 4'd9;
+    @(negedge a_clk);
+    if (dut.u_tdp.scrub_found_single !== 1'b1) fail("scrub read of address 6 found no single error");
+    @(negedge a_clk);
+    a_we = 1; a_addr = 4'd6; a_wdata = DATA_W'(12'h444);
+    @(negedge a_clk);
+    a_en = 0; a_we = 0;
+    sweeps(1);
+    if (dut.u_tdp.u_array.peek(4'd6) !== encode(DATA_W'(12'h444))) fail("waiting write-back overwrote a newer write");
+    if (fix_count != logged) fail("dropped write-back reported as a correction");
 
     // DOUBLE ERROR FOUND BY THE SCRUBBER
     logged = err_count;

@@ -171,7 +171,7 @@ module output_tb
     .core_clk, .core_rst,
     .w_valid (link_valid), .w_ready (link_ready), .w_data (link_data),
     .down (link_down), .inflight (link_inflight),
-    .scrub_en (1'b1), .scrub_sweep_done (), .err_double (), .err_addr (),
+    .scrub_en (1'b1), .scrub_sweep_done (), .scrub_single (), .err_double (), .err_addr (),
     .tx_clk, .tx_rst, .data, .word_taken ()
   );
 

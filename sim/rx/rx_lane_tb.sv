@@ -14,7 +14,7 @@ module rx_lane_tb;
   logic         delay_move, delay_direction, delay_loadn;
   logic         fifo_valid, fifo_ready = 1, fifo_single, fifo_double;
   logic [159:0] fifo_word;
-  logic         scrub_en = 1, scrub_sweep_done, err_double;
+  logic         scrub_en = 1, scrub_sweep_done, scrub_single, err_double;
   logic [9:0]   err_addr;
   logic         status_locked, status_trained;
   logic [6:0]   status_tap;
