@@ -96,9 +96,11 @@ Assignment
 
 The scan reads four tracks per clock from four z0 RAMs (group 0 and 1, even and odd local index), each word holding a present bit and z0. The scan runs from the highest pair of local indices down to 0, two tracks of each group per clock, and ends 41 clocks after the seeds are taken.
 
-For every track the seed distances ``|z0 − z_seed|`` are formed with ``z_seed`` = (b − 128)·256 + 128, and a tree of sorted pairs gives the first two seeds in the order of distance, then vertex index. This is the model's rule for the nearest and the second seed. The track is assigned to the nearest seed when that distance is within the near window, and to the second as well when that distance is within the second window.
+The distance of a track to a seed is ``|z0 − z_seed|`` with ``z_seed`` = (b − 128)·256 + 128, and a tree of sorted pairs gives the first two seeds in the order of distance, then vertex index. This is the model's rule for the nearest and the second seed. The track is assigned to the nearest seed when that distance is within the near window, and to the second as well when that distance is within the second window.
 
-The candidate lists are held as successor chains, because up to eight list entries are made per clock. Each vertex has four chains in offer order: nearest-seed tracks of group 0, then of group 1, then second-seed tracks of group 0, then of group 1. Since the scan runs downwards, the current heads of a chain are the tracks that follow a new track in it. Each track stores its next three tracks in both of its chains, and the scan ends with the first three tracks of every chain. The nearest and second counts of each vertex give the tracks offered (at most 48) and the overflow flag, as in the model.
+Because every seed sits on a bin centre, the full 17-bit distances are not needed for the ranking. With x = z0 − 128 = 256·X + r (0 ≤ r < 256) and B = b − 128, the distance is 256·a + c, where a is X − B for a seed at or below the track and its complement for a seed above it (plus one when r = 0), and c is r below and −r mod 256 above. The tree compares a 9-bit a and one bit that tells which of the two offsets applies, so each of its 13 comparators per track is 11 bits wide. The full distance is formed for the two winners only, for the window tests. The mapping was checked against the direct distance for every z0 and every seed bin, including the ranking of ties, with a throwaway C program that is not part of the repository.
+
+The candidate lists are held as successor chains, because up to eight list entries are made per clock. Each vertex has four chains in offer order: nearest-seed tracks of group 0, then of group 1, then second-seed tracks of group 0, then of group 1. Since the scan runs downwards, the current heads of a chain are the tracks that follow a new track in it. Each chain keeps its latest three tracks and how many it holds, up to three. A track stores, for both of its chains, how many tracks follow it there (up to three) and the third of them, which is all that dispatch needs (see below). The scan ends with the first three tracks of every chain. The nearest and second counts of each vertex give the tracks offered (at most 48) and the overflow flag, as in the model.
 
 Vertex table
 ~~~~~~~~~~~~
@@ -184,14 +186,16 @@ Dispatch takes an event's candidate lists when it is idle and sends, in this ord
 
 A vertex with no tracks offered gets its OPEN and CLOSE. An OPEN that the binder does not take holds the work port, and everything behind it waits, which is the model's default (``open_blocks``). The order therefore depends only on the candidate lists, and not on when the binder takes each request. The next event starts when the last CLOSE of the event before it has been taken.
 
-Each vertex has an 8-entry queue of its next tracks, fed from its chains. A vertex takes its first three tracks from the chain heads, and every successor read (one per group per clock, two clocks of latency) gives the next three, so one vertex alone can send an UPDATE in every clock. An UPDATE reads its track from the store in the clock it is issued and enters a 4-entry output queue two clocks later. An event of the paired 288-update load (304 requests) was dispatched in 316 clocks with a binder that refuses 20 % of the OPENs it sees and takes every other request.
+Each vertex holds a window of its next three list entries, each a track and its chain. At the start of an event the windows are filled from the chain heads, one vertex per clock, while the OPENs go out. Issuing an UPDATE reads the link of its track in the clock of the issue, and two clocks later the entry three places on joins the window. That entry is the link's third track when the chain goes on that far, and otherwise the first, second or third entry of the later chains' heads, so one vertex alone can send an UPDATE in every clock. The head lookup is a single shared unit, because only one link returns per clock. An UPDATE reads its track from the store in the clock it is issued and enters a 4-entry output queue two clocks later. An event of the paired 288-update load (304 requests) was dispatched in 316 clocks with a binder that refuses 20 % of the OPENs it sees and takes every other request.
 
-A successor that lies outside its group, does not rise, or comes from a word with an uncorrectable error ends the chain. If a vertex's chains end before its offered count, its remaining UPDATEs are dropped, its CLOSE follows, and ``vertex_error_valid`` pulses with the slot and vertex, as it does for an UPDATE whose store read had an uncorrectable error. A histogram or z0 read with an uncorrectable error pulses ``event_error_valid`` for the slot.
+A head or linked track that lies outside its group or does not rise, and a link word with an uncorrectable error, end the chain at that point, and the list goes on with the next chain. A spoiled entry of a later chain can pulse ``vertex_error_valid`` again on each return that looks past it. If a vertex's chains end before its offered count, its remaining UPDATEs are dropped, its CLOSE follows, and ``vertex_error_valid`` pulses with the slot and vertex, as it does for an UPDATE whose store read had an uncorrectable error. A histogram or z0 read with an uncorrectable error pulses ``event_error_valid`` for the slot.
 
 Block RAMs
 ----------
 
 Every block RAM is a ``seeding_ram``, with SECDED over each word and a scrubber that reads one word in every idle clock of the read port.
+
+The array carries the ``no_rw_check`` attribute. Without it Yosys keeps the read-old-data behaviour of the RTL with a registered copy of every write and a bypass multiplexer, about one flip-flop and one LUT per code bit. A port read of the word written in the same clock therefore returns undefined data on the device. The histogram forwards its last two writes over such reads, no other user reads a word while it is written, and the wrapper ignores a double error on a read that met a write. A scrub write-back waits for a clock in which the read port does not take the same word. The corrected word is held in the read data register, so a port read that arrives before the write-back makes it stale and the write-back is skipped. The next sweep then corrects the word.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +217,9 @@ Every block RAM is a ``seeding_ram``, with SECDED over each word and a scrubber 
      - 1
    * - chain links
      - 2
-     - 96
+     - 40
      - 216
-     - 3
+     - 2
    * - vertex table
      - 2
      - 16
@@ -227,12 +231,12 @@ Every block RAM is a ``seeding_ram``, with SECDED over each word and a scrubber 
      - 432
      - 7
 
-That is 32 blocks. The busiest read port is a store bank at up to 70 % use, so a sweep of its 432 words takes at most 432 / (0.3 · 96 MHz) = 15 µs, far inside the 10 ms limit. ``scrub_sweep_done`` pulses when every RAM has finished a sweep since the last pulse. ``ram_error`` gives the RAM number (histogram 0 and 1, z0 2 to 5, links 6 and 7, vertex table 8 and 9, store 10 and 11) and address of an uncorrectable error found by a port read or the scrubber.
+That is 30 blocks. The busiest read port is a store bank at up to 70 % use, so a sweep of its 432 words takes at most 432 / (0.3 · 96 MHz) = 15 µs, far inside the 10 ms limit. ``scrub_sweep_done`` pulses when every RAM has finished a sweep since the last pulse. ``ram_error`` gives the RAM number (histogram 0 and 1, z0 2 to 5, links 6 and 7, vertex table 8 and 9, store 10 and 11) and address of an uncorrectable error found by a port read or the scrubber.
 
 Resources
 ---------
 
-``sim/seeding/synth.sh`` synthesizes ``seeding_top`` alone with ``synth_ecp5`` and checks the block RAM count. It runs outside CI, because technology mapping (ABC9) of this design took longer than 35 minutes on the shared machine and did not finish in the run recorded here. The figures below are from the netlist before technology mapping.
+``sim/seeding/synth.sh`` synthesizes ``seeding_top`` alone with ``synth_ecp5`` and checks the block RAM count. It runs outside CI, because technology mapping with the default ABC9 script took longer than 35 minutes on the shared machine. The figures below come from a run with the hierarchy kept and the lighter ABC9 script ``&st; &if -W 300 -K 4; &mfs``, which maps to LUT4 only and so reports no PFUMX or L6MUX21. The run and the figures of each unit are recorded in ``runs/seeding-size.md``.
 
 .. list-table::
    :header-rows: 1
@@ -242,21 +246,21 @@ Resources
      - ``seeding_top``
    * - block RAM
      - 24
-     - 32 (DP16KD)
-   * - flip-flops
-     -
-     - 10,162
+     - 30 (DP16KD)
+   * - LUT4
+     - 3,000
+     - 19,617
    * - carry cells (CCU2C, two LUTs each)
      -
-     - 2,690
+     - 1,934
+   * - flip-flops
+     -
+     - 6,411
    * - distributed RAM (TRELLIS_DPR16X4)
      -
      - 137
-   * - LUT4
-     - 3,000
-     - not obtained
 
-The requirements' block RAM estimate is exceeded by 8. The depth used is small (192 to 432 of 512 words), so the blocks are set by width. The scan's four tracks per clock need the four z0 RAMs, and the 3-step successor links need 96 bits per pair. The carry cells alone are about 5,400 LUTs, so the 3,000-LUT estimate is exceeded well before the logic is mapped. The largest users are the 32 seed distances and the pair trees of the assignment scan, the 22 comparators of the shortlist, and the per-vertex track queues and successor logic of dispatch. The distributed RAM holds the captured parameters of the six slots (read by three units), the track queues and the output queue of dispatch, and the word FIFO of the peak search. It carries no ECC, like a datapath register.
+Neither requirements estimate is met. The block RAMs are set by width, not depth (192 to 432 of 512 words): the scan's four tracks per clock need the four z0 RAMs, and the two store banks need 7 blocks each for 241-bit words. The SECDED encoders and decoders of the 12 RAMs take about 4,400 LUTs, and the wrapper ports and scrubbers another 1,650, so ECC alone is twice the LUT estimate. Of the rest, the assignment scan takes 5,650 (list heads and their link multiplexers, the 32 seed ranks and the pair trees), dispatch 2,800, the peak search 2,000 with its 22-entry shortlist, the scheduler 1,260, the histogram 960 and the store's response multiplexers 750. The distributed RAM holds the captured parameters of the six slots (read by three units), the output queue of dispatch and the word FIFO of the peak search. It carries no ECC, like a datapath register.
 
 Verification
 ------------

@@ -32,7 +32,7 @@ module assign_tracks
   input  logic [NUM_GROUPS-1:0]           next_en,
   input  logic [SLOT_W-1:0]               next_slot [NUM_GROUPS],
   input  logic [TRK_W-1:0]                next_trk [NUM_GROUPS],
-  output logic [1:0][STEPS-1:0][TRK_W-1:0] next_trk_out [NUM_GROUPS],  // nearest, second
+  output link_t [1:0]                     next_trk_out [NUM_GROUPS],  // nearest, second
   output logic [NUM_GROUPS-1:0]           next_double,
 
   // Vertex table, for the smoothers and the formatter
@@ -56,10 +56,10 @@ module assign_tracks
 );
 
   localparam int Z0_W   = 17;                   // present, z0
-  localparam int LINK_W = 2 * STEPS * TRK_W;    // successors in both lists
+  localparam int LINK_W = 2 * $bits(link_t);    // links in both lists
   localparam int DEPTH  = NUM_SLOTS * PAIRS;
 
-  typedef logic [1:0][STEPS-1:0][TRK_W-1:0] links_t;
+  typedef link_t [1:0] links_t;
   typedef logic [NUM_VERTICES-1:0][STEPS-1:0][TRK_W-1:0] heads_t;
 
   function automatic logic [PAIR_AW-1:0] pair_addr(logic [SLOT_W-1:0] slot, logic [5:0] pair);
@@ -138,7 +138,7 @@ module assign_tracks
   logic [SLOT_W-1:0]             slot;
   logic [5:0]                    scan_pair;
   logic [3:0]                    count;
-  logic [NUM_VERTICES-1:0][15:0] seed_z;
+  logic [NUM_VERTICES-1:0][7:0]  seed_bin;
   logic [15:0]                   near_limit;
   logic [15:0]                   second_limit;
   logic                          cancelled;
@@ -178,19 +178,48 @@ module assign_tracks
   end
 
   // DISTANCES
+  // A seed sits on a bin centre, so with x = z0 - 128 = 256·X + r the distance to the seed of
+  // bin B is |256·(X - B) + r| = 256·a + b. Here a comes from a 9-bit difference of bins, and
+  // b is r for a seed below the track and -r mod 256 for one above it. Seeds are ranked on a
+  // and on which of the two offsets is larger, which gives the order of distance exactly,
+  // ties included. The full distance is formed for the two winners only.
+  typedef struct packed {
+    logic       absent;
+    logic [8:0] coarse;    // a
+    logic       larger;    // this side has the larger offset
+  } key_t;
+
   // Tracks in the order hi0, lo0, hi1, lo1 (group 0 then group 1, odd local index first)
-  logic [3:0][NUM_VERTICES-1:0][17:0] distance;   // bit 17 set for an absent seed
-  logic [3:0]                         present;
+  key_t [3:0][NUM_VERTICES-1:0] key;
+  logic [3:0][NUM_VERTICES-1:0] above;            // seed above the track
+  logic [3:0][7:0]              offset;           // r
+  logic [3:0]                   present;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      logic [Z0_W-1:0] word;
+      logic [Z0_W-1:0]   word;
+      logic signed [8:0] track_bin;
+      logic [7:0]        rest;
+      logic              on_centre;
+      logic              over;
+      logic              under;
       word = z0_read[(t / 2) * 2 + (t % 2 == 0 ? 1 : 0)];
+      track_bin = signed'({word[15], word[15:8]}) - 9'(!word[7]);
+      rest = {~word[7], word[6:0]};
+      on_centre = rest == '0;
+      over = rest > 8'd128;
+      under = rest != '0 && rest < 8'd128;
       present[t] <= word[16];
+      offset[t] <= rest;
       for (int v = 0; v < NUM_VERTICES; v++) begin
-        logic signed [16:0] diff;
-        diff = 17'(signed'(word[15:0])) - 17'(signed'(seed_z[v]));
-        distance[t][v] <= {4'(v) >= count, diff[16] ? 17'(-diff) : 17'(diff)};
+        logic signed [8:0] diff;
+        logic              negative;
+        diff = track_bin - signed'({~seed_bin[v][7], ~seed_bin[v][7], seed_bin[v][6:0]});
+        negative = diff[8];
+        key[t][v].absent <= 4'(v) >= count;
+        key[t][v].coarse <= (diff ^ {9{negative}}) + 9'(negative && on_centre);
+        key[t][v].larger <= negative ? under : over;
+        above[t][v] <= negative;
       end
     end
   end
@@ -199,8 +228,9 @@ module assign_tracks
   // The first two seeds in the order of distance, then vertex index, from a tree of
   // sorted pairs. The left side of every merge has the lower indices.
   typedef struct packed {
-    logic [17:0] d;
-    logic [2:0]  v;
+    key_t       k;
+    logic [2:0] v;
+    logic       above;
   } rank_t;
 
   typedef struct packed {
@@ -210,14 +240,18 @@ module assign_tracks
 
   function automatic pair_t merge(pair_t a, pair_t b);
     pair_t merged;
-    if (a.first.d <= b.first.d) begin
+    if (a.first.k <= b.first.k) begin
       merged.first = a.first;
-      merged.second = (a.second.d <= b.first.d) ? a.second : b.first;
+      merged.second = (a.second.k <= b.first.k) ? a.second : b.first;
     end else begin
       merged.first = b.first;
-      merged.second = (a.first.d <= b.second.d) ? a.first : b.second;
+      merged.second = (a.first.k <= b.second.k) ? a.first : b.second;
     end
     return merged;
+  endfunction
+
+  function automatic logic [16:0] full_distance(logic [8:0] coarse, logic upper, logic [7:0] rest);
+    return {coarse, upper ? 8'(-rest) : rest};
   endfunction
 
   vtx_ref_t [3:0] nearest;
@@ -231,10 +265,10 @@ module assign_tracks
       for (int i = 0; i < 4; i++) begin
         pair_t a;
         pair_t b;
-        a.first = '{d: distance[t][2*i], v: 3'(2*i)};
-        a.second = '{d: '1, v: 3'(2*i)};
-        b.first = '{d: distance[t][2*i+1], v: 3'(2*i+1)};
-        b.second = '{d: '1, v: 3'(2*i+1)};
+        a.first = '{k: key[t][2*i], v: 3'(2*i), above: above[t][2*i]};
+        a.second = '{k: '1, v: 3'(2*i), above: 1'b0};
+        b.first = '{k: key[t][2*i+1], v: 3'(2*i+1), above: above[t][2*i+1]};
+        b.second = '{k: '1, v: 3'(2*i+1), above: 1'b0};
         level1[i] = merge(a, b);
       end
       level2[0] = merge(level1[0], level1[1]);
@@ -243,37 +277,63 @@ module assign_tracks
 
       nearest[t] <= '0;
       second[t] <= '0;
-      if (present[t] && !top.first.d[17] && top.first.d[16:0] <= 17'(near_limit)) begin
+      if (present[t] && !top.first.k.absent && full_distance(top.first.k.coarse, top.first.above, offset[t]) <= 17'(near_limit)) begin
         nearest[t] <= {1'b1, top.first.v};
-        if (!top.second.d[17] && top.second.d[16:0] <= 17'(second_limit))
+        if (!top.second.k.absent && full_distance(top.second.k.coarse, top.second.above, offset[t]) <= 17'(second_limit))
           second[t] <= {1'b1, top.second.v};
       end
     end
   end
 
   // LIST HEADS
-  // Each list keeps its next three tracks per group, and a track takes the heads of its
-  // lists as its successors before it becomes the new head.
+  // Each list keeps its latest three tracks per group and how many it has, up to three. A
+  // track takes the third head and the count as its link before it becomes the new head.
   heads_t [NUM_GROUPS-1:0][1:0] heads;         // group, nearest or second
-  logic [NUM_VERTICES-1:0][7:0] near_count;
-  logic [NUM_VERTICES-1:0][7:0] second_count;
+  logic [NUM_GROUPS-1:0][1:0][NUM_VERTICES-1:0][1:0] depth;
+  logic [NUM_VERTICES-1:0][7:0] listed;        // nearest and second tracks, at most 144
   links_t [3:0]                 links;
   heads_t [NUM_GROUPS-1:0][1:0] heads_next;
+  logic [NUM_GROUPS-1:0][1:0][NUM_VERTICES-1:0][1:0] depth_next;
 
+  function automatic logic [1:0] deeper(logic [1:0] d, logic [1:0] added);
+    return (3'(d) + 3'(added) > 3'd3) ? 2'd3 : d + added;
+  endfunction
+
+  // Per group and list, the odd track of the pair goes in first and the even one after it.
+  // Each head takes at most both, so its next value is one of four shifts.
   always_comb begin
-    heads_next = heads;
     links = '0;
-    for (int t = 0; t < 4; t++) begin
-      int g;
-      logic [TRK_W-1:0] index;
-      g = t / 2;
-      index = TRK_W'(g * GROUP_TRACKS) + TRK_W'({stage_pair[4], 1'b0}) + TRK_W'(t % 2 == 0 ? 1 : 0);
-      links[t][0] = heads_next[g][0][nearest[t][2:0]];
-      links[t][1] = heads_next[g][1][second[t][2:0]];
-      if (nearest[t][3])
-        heads_next[g][0][nearest[t][2:0]] = {heads_next[g][0][nearest[t][2:0]][STEPS-2:0], index};
-      if (second[t][3])
-        heads_next[g][1][second[t][2:0]] = {heads_next[g][1][second[t][2:0]][STEPS-2:0], index};
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      logic [TRK_W-1:0] index_hi;
+      logic [TRK_W-1:0] index_lo;
+      index_lo = TRK_W'(g * GROUP_TRACKS) + TRK_W'({stage_pair[4], 1'b0});
+      index_hi = index_lo | TRK_W'(1);
+      for (int l = 0; l < 2; l++) begin
+        vtx_ref_t ref_hi;
+        vtx_ref_t ref_lo;
+        ref_hi = (l == 0) ? nearest[2*g] : second[2*g];
+        ref_lo = (l == 0) ? nearest[2*g+1] : second[2*g+1];
+        links[2*g][l] = '{follow: depth[g][l][ref_hi[2:0]], third: heads[g][l][ref_hi[2:0]][STEPS-1]};
+        if (ref_hi[3] && ref_lo == ref_hi)
+          links[2*g+1][l] = '{follow: deeper(depth[g][l][ref_hi[2:0]], 2'd1),
+                              third: heads[g][l][ref_hi[2:0]][STEPS-2]};
+        else
+          links[2*g+1][l] = '{follow: depth[g][l][ref_lo[2:0]], third: heads[g][l][ref_lo[2:0]][STEPS-1]};
+
+        for (int v = 0; v < NUM_VERTICES; v++) begin
+          logic hit_hi;
+          logic hit_lo;
+          hit_hi = ref_hi == {1'b1, 3'(v)};
+          hit_lo = ref_lo == {1'b1, 3'(v)};
+          depth_next[g][l][v] = deeper(depth[g][l][v], 2'(hit_hi) + 2'(hit_lo));
+          case ({hit_hi, hit_lo})
+            2'b11:   heads_next[g][l][v] = {heads[g][l][v][STEPS-3:0], index_hi, index_lo};
+            2'b10:   heads_next[g][l][v] = {heads[g][l][v][STEPS-2:0], index_hi};
+            2'b01:   heads_next[g][l][v] = {heads[g][l][v][STEPS-2:0], index_lo};
+            default: heads_next[g][l][v] = heads[g][l][v];
+          endcase
+        end
+      end
     end
   end
 
@@ -315,9 +375,9 @@ module assign_tracks
         second_limit <= second_window;
         z0_double    <= 1'b0;
         heads        <= '1;
-        near_count   <= '0;
-        second_count <= '0;
-        for (int v = 0; v < NUM_VERTICES; v++) seed_z[v] <= {seeds_bin[v] ^ 8'h80, 8'h80};
+        depth        <= '0;
+        listed       <= '0;
+        seed_bin     <= seeds_bin;
       end
 
       if (scanning) begin
@@ -330,17 +390,13 @@ module assign_tracks
 
         if (stage[4]) begin
           heads <= heads_next;
+          depth <= depth_next;
           for (int v = 0; v < NUM_VERTICES; v++) begin
-            logic [2:0] near_add;
-            logic [2:0] second_add;
-            near_add = '0;
-            second_add = '0;
-            for (int t = 0; t < 4; t++) begin
-              near_add += 3'(nearest[t] == {1'b1, 3'(v)});
-              second_add += 3'(second[t] == {1'b1, 3'(v)});
-            end
-            near_count[v] <= near_count[v] + 8'(near_add);
-            second_count[v] <= second_count[v] + 8'(second_add);
+            logic [2:0] added;
+            added = '0;
+            for (int t = 0; t < 4; t++)
+              added += 3'(nearest[t] == {1'b1, 3'(v)}) + 3'(second[t] == {1'b1, 3'(v)});
+            listed[v] <= listed[v] + 8'(added);
           end
         end
 
@@ -365,10 +421,8 @@ module assign_tracks
     result.slot = slot;
     result.count = count;
     for (int v = 0; v < NUM_VERTICES; v++) begin
-      logic [8:0] total;
-      total = 9'(near_count[v]) + 9'(second_count[v]);
-      result.offered[v] = (total > 9'(MAX_CANDIDATE)) ? 6'(MAX_CANDIDATE) : 6'(total);
-      result.overflow[v] = total > 9'(MAX_CANDIDATE);
+      result.offered[v] = (listed[v] > 8'(MAX_CANDIDATE)) ? 6'(MAX_CANDIDATE) : 6'(listed[v]);
+      result.overflow[v] = listed[v] > 8'(MAX_CANDIDATE);
       for (int c = 0; c < CHAINS; c++)
         result.head[v][c] = heads[c % 2][c / 2][v];
     end

@@ -21,7 +21,7 @@ module dispatch
   output logic [NUM_GROUPS-1:0]             next_en,
   output logic [SLOT_W-1:0]                 next_slot [NUM_GROUPS],
   output logic [TRK_W-1:0]                  next_trk [NUM_GROUPS],
-  input  logic [1:0][STEPS-1:0][TRK_W-1:0]  next_trk_in [NUM_GROUPS],
+  input  link_t [1:0]                       next_trk_in [NUM_GROUPS],
   input  logic [NUM_GROUPS-1:0]             next_double,
 
   // Track store
@@ -46,172 +46,144 @@ module dispatch
   output logic [VTX_W-1:0]                  error_vtx
 );
 
-  localparam int QUEUE  = 8;
+  localparam int WINDOW    = STEPS;
   localparam int OUT_DEPTH = 4;
+
+  // A list entry, the track and the chain it came from
+  typedef struct packed {
+    logic [TRK_W-1:0] trk;
+    logic [1:0]       chain;
+  } entry_t;
 
   // EVENT REGISTERS
   logic                                  active;
   logic [SLOT_W-1:0]                     slot;
   logic [EVT_W-1:0]                      evt;
-  lane_fmt_pkg::lane_state_t             open_state;
+  lane_fmt_pkg::lane_state_t             beam_state;
   logic [lane_fmt_pkg::CUT_W-1:0]        cut;
   logic [3:0]                            count;
   logic [NUM_VERTICES-1:0][5:0]          offered;
   logic [NUM_VERTICES-1:0][CHAINS-1:0][STEPS-1:0][TRK_W-1:0] head;
-  logic [NUM_VERTICES-1:0][2:0]          open_order;
   logic [3:0]                            opens;         // OPENs issued
+  logic [NUM_VERTICES-1:0]               opened;
   logic [NUM_VERTICES-1:0][5:0]          left;          // UPDATEs still to issue
   logic [NUM_VERTICES-1:0]               closed;        // CLOSE issued
   logic                                  cancelled;
 
   assign cancelled = active && cancel[slot];
 
-  // OPEN ORDER
-  // Most tracks offered first, lower vertex index on a tie
-  logic [NUM_VERTICES-1:0][2:0] rank;
+  // TRACK WINDOWS
+  // Each vertex holds its next three list entries. Issuing an entry reads that track's
+  // successors, and two clocks later the entry three places on joins the window, so one
+  // vertex alone can issue in every clock.
+  entry_t [NUM_VERTICES-1:0][WINDOW-1:0] window;
+  logic [NUM_VERTICES-1:0][1:0]          fill;
+  logic [NUM_VERTICES-1:0][1:0]          pending;       // successor reads in flight
+  logic [3:0]                            setup;         // next vertex to take its heads
+
+  // Successor reads in flight, one a clock
+  logic [1:0]        read_stage;
+  logic [2:0]        read_vtx [2];
+  entry_t            read_entry [2];
+
+  // LIST CONTINUATION
+  // The first entries of the chains from a given one on, taken from the heads. A chain
+  // entry must lie in the chain's group and above the entry before it.
+  function automatic logic in_group(logic [TRK_W-1:0] track, logic group);
+    return group ? (track >= 8'(GROUP_TRACKS) && track < 8'(MAX_TRACKS)) : track < 8'(GROUP_TRACKS);
+  endfunction
+
+  logic [2:0]                              cont_vtx;
+  logic [2:0]                              cont_from;     // first chain, 4 for none
+  logic [CHAINS-1:0][STEPS-1:0][TRK_W-1:0] cont_heads;
+  entry_t [WINDOW-1:0]                     cont;
+  logic [1:0]                              cont_count;
+  logic                                    cont_error;
 
   always_comb begin
-    for (int v = 0; v < NUM_VERTICES; v++) begin
-      rank[v] = '0;
-      for (int u = 0; u < NUM_VERTICES; u++)
-        if (u != v && 4'(u) < result.count &&
-            (result.offered[u] > result.offered[v] || (result.offered[u] == result.offered[v] && u < v)))
-          rank[v] = rank[v] + 3'd1;
+    cont_heads = head[cont_vtx];
+    cont = '0;
+    cont_count = '0;
+    cont_error = 1'b0;
+    for (int c = 0; c < CHAINS; c++) begin
+      logic ended;
+      ended = 32'(cont_from) > c;
+      for (int s = 0; s < STEPS; s++) begin
+        logic [TRK_W-1:0] track;
+        track = cont_heads[c][s];
+        if (!ended && cont_count != 2'(WINDOW) && track != NO_TRACK &&
+            (!in_group(track, 1'(c % 2)) || (s > 0 && track <= cont_heads[c][s-1]))) begin
+          cont_error = 1'b1;
+          ended = 1'b1;
+        end
+        if (track == NO_TRACK) ended = 1'b1;
+        if (!ended && cont_count != 2'(WINDOW)) begin
+          cont[cont_count] = '{trk: track, chain: 2'(c)};
+          cont_count = cont_count + 2'd1;
+        end
+      end
     end
   end
 
-  // TRACK QUEUES
-  logic [NUM_VERTICES-1:0][QUEUE-1:0][TRK_W-1:0] queue;
-  logic [NUM_VERTICES-1:0][2:0]                  queue_head;
-  logic [NUM_VERTICES-1:0][3:0]                  queue_count;
+  // SUCCESSOR RETURN
+  // The link of an issued entry tells how far its own chain goes on. Where it stops short
+  // of three, the list goes on with the heads of the later chains.
+  logic                    returned;
+  logic [2:0]              return_vtx;
+  entry_t                  return_entry;
+  link_t                   link;
+  logic [1:0]              own;             // entries after it in its own chain, up to three
+  logic                    return_error;
+  logic                    extend;          // a new entry joins the window
+  entry_t                  extension;
 
-  // Fetch state of each vertex: chain in offer order, whether its heads have been taken,
-  // the last track queued, tracks queued, and a successor read in flight
-  logic [NUM_VERTICES-1:0][2:0]       chain;
-  logic [NUM_VERTICES-1:0]            chain_started;
-  logic [NUM_VERTICES-1:0][TRK_W-1:0] last;
-  logic [NUM_VERTICES-1:0][5:0]       queued;
-  logic [NUM_VERTICES-1:0]            waiting;
-
-  // Successor reads in flight, per group
-  logic [NUM_GROUPS-1:0][1:0]         read_stage;
-  logic [NUM_GROUPS-1:0][1:0][2:0]    read_vtx;
-
-  // FETCH STEP
-  logic [NUM_VERTICES-1:0][1:0]       push_count;
-  logic [NUM_VERTICES-1:0][2:0][TRK_W-1:0] push_trk;
-  logic [NUM_VERTICES-1:0][2:0]       chain_new;
-  logic [NUM_VERTICES-1:0]            started_new;
-  logic [NUM_VERTICES-1:0][TRK_W-1:0] last_new;
-  logic [NUM_VERTICES-1:0]            error_new;
-  logic [NUM_VERTICES-1:0]            wants_read;
-  logic [NUM_VERTICES-1:0]            returned;
-  logic [NUM_GROUPS-1:0]              read_go;
-  logic [NUM_GROUPS-1:0][2:0]         read_pick;
-
-  // The chain's group is its low bit, and bit 1 chooses the second-seed links
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic chain_group(logic [2:0] c);
-    return c[0];
-  endfunction
-
-  // A successor must lie in the chain's group and above the track before it
-  function automatic logic plausible(logic [TRK_W-1:0] track, logic [2:0] c, logic [TRK_W-1:0] prior,
-                                     logic first);
-    logic in_group;
-    in_group = c[0] ? (track >= 8'(GROUP_TRACKS) && track < 8'(MAX_TRACKS)) : track < 8'(GROUP_TRACKS);
-    return in_group && (first || track > prior);
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign returned     = read_stage[1];
+  assign return_vtx   = read_vtx[1];
+  assign return_entry = read_entry[1];
 
   always_comb begin
-    read_go = '0;
-    read_pick = '0;
-    for (int v = 0; v < NUM_VERTICES; v++) begin
-      logic [STEPS-1:0][TRK_W-1:0] found;
-      logic                        have_found;
-      logic [5:0]                  room;
-      logic                        ended;
-      logic [TRK_W-1:0]            previous;
-      room = offered[v] - queued[v];
-      ended = 1'b0;
-      previous = last[v];
-      push_count[v] = '0;
-      push_trk[v] = '0;
-      chain_new[v] = chain[v];
-      started_new[v] = chain_started[v];
-      last_new[v] = last[v];
-      error_new[v] = 1'b0;
-      wants_read[v] = 1'b0;
-      returned[v] = 1'b0;
-      have_found = 1'b0;
-      found = '1;
-
-      for (int g = 0; g < NUM_GROUPS; g++)
-        if (read_stage[g][1] && read_vtx[g][1] == 3'(v)) begin
-          returned[v] = 1'b1;
-          have_found = 1'b1;
-          found = next_trk_in[g][chain[v][1]];
-          if (next_double[g]) begin
-            error_new[v] = 1'b1;
-            found = '1;
-          end
-        end
-
-      if (active && 4'(v) < count && chain[v] < 3'(CHAINS) && queued[v] < offered[v]) begin
-        if (!chain_started[v]) begin
-          have_found = queue_count[v] <= 4'(QUEUE - STEPS);
-          found = head[v][chain[v][1:0]];
-        end else if (!waiting[v] && queue_count[v] <= 4'(QUEUE - STEPS)) begin
-          wants_read[v] = 1'b1;
-        end
-      end
-
-      // Queue the tracks found, up to the number offered. The chain ends at the first
-      // missing track.
-      if (have_found && active && chain[v] < 3'(CHAINS)) begin
-        for (int s = 0; s < STEPS; s++) begin
-          if (!ended && found[s] != NO_TRACK &&
-              !plausible(found[s], chain[v], previous, !chain_started[v] && s == 0))
-            error_new[v] = 1'b1;
-          if (!ended && found[s] != NO_TRACK && plausible(found[s], chain[v], previous, !chain_started[v] && s == 0) &&
-              6'(push_count[v]) < room) begin
-            push_trk[v][push_count[v]] = found[s];
-            push_count[v] = push_count[v] + 2'd1;
-            previous = found[s];
-          end else begin
-            ended = 1'b1;
-          end
-        end
-        last_new[v] = previous;
-        if (ended) begin
-          chain_new[v] = chain[v] + 3'd1;
-          started_new[v] = 1'b0;
-        end else begin
-          started_new[v] = 1'b1;
-        end
-      end
+    link = next_trk_in[return_entry.chain[0]][return_entry.chain[1]];
+    own = link.follow;
+    return_error = 1'b0;
+    if (next_double[return_entry.chain[0]]) begin
+      own = '0;
+      return_error = 1'b1;
+    end else if (own == 2'(STEPS) &&
+                 (!in_group(link.third, return_entry.chain[0]) || link.third <= return_entry.trk)) begin
+      own = 2'(STEPS - 1);
+      return_error = 1'b1;
     end
 
-    // One successor read per group, lowest vertex first
-    for (int v = NUM_VERTICES - 1; v >= 0; v--)
-      if (wants_read[v]) begin
-        read_go[chain_group(chain[v])] = 1'b1;
-        read_pick[chain_group(chain[v])] = 3'(v);
-      end
+    extend = 1'b0;
+    extension = '0;
+    if (own == 2'(STEPS)) begin
+      extend = 1'b1;
+      extension = '{trk: link.third, chain: return_entry.chain};
+    end else if (cont_count > 2'(STEPS - 1) - own) begin
+      extend = 1'b1;
+      extension = cont[2'(STEPS - 1) - own];
+    end
   end
 
+  // The continuation logic serves the window setup at the start of an event and the returns
+  // after it, which never meet because no UPDATE is issued before every vertex is set up.
+  logic setting_up;
+  assign setting_up = active && setup < count;
+
   always_comb begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      next_en[g] = read_go[g];
-      next_slot[g] = slot;
-      next_trk[g] = last[read_pick[g]];
+    if (setting_up) begin
+      cont_vtx  = setup[2:0];
+      cont_from = '0;
+    end else begin
+      cont_vtx  = return_vtx;
+      cont_from = 3'(return_entry.chain) + 3'd1;
     end
   end
 
   // SEQUENCER
-  // OPENs in order, then in every clock the CLOSE of the lowest vertex with nothing left
-  // to send, or else an UPDATE of the vertex with most left, lower index on a tie.
+  // OPENs first, most tracks offered first, then in every clock the CLOSE of the lowest
+  // vertex with nothing left to send, or else an UPDATE of the vertex with most left. A
+  // lower vertex index wins every tie.
   typedef struct packed {
     req_kind_t  kind;
     logic [2:0] vtx;
@@ -223,20 +195,21 @@ module dispatch
   logic        room_out;
   logic        issue;
   item_t       item;
+  logic        opening;
   logic        any_close;
   logic [2:0]  close_vtx;
-  logic [2:0]  busiest;
-  logic        any_left;
+  logic        any_pick;
+  logic [2:0]  pick;
   logic        all_closed;
-  logic [NUM_VERTICES-1:0] starved;   // nothing more can be fetched
+  logic [NUM_VERTICES-1:0] starved;   // list ran out before its offered count
 
   assign room_out = 32'(inflight) + 32'(out_count) < OUT_DEPTH;
+  assign opening  = opens < count;
 
   always_comb begin
+    logic [5:0] best;
     any_close = 1'b0;
     close_vtx = '0;
-    any_left = 1'b0;
-    busiest = '0;
     all_closed = 1'b1;
     for (int v = NUM_VERTICES - 1; v >= 0; v--) begin
       if (4'(v) < count) begin
@@ -247,39 +220,61 @@ module dispatch
         end
       end
     end
-    for (int v = 0; v < NUM_VERTICES; v++)
-      if (4'(v) < count && left[v] != '0 && (!any_left || left[v] > left[busiest])) begin
-        any_left = 1'b1;
-        busiest = 3'(v);
+
+    any_pick = 1'b0;
+    pick = '0;
+    best = '0;
+    for (int v = 0; v < NUM_VERTICES; v++) begin
+      logic       wanted;
+      logic [5:0] amount;
+      wanted = 4'(v) < count && (opening ? !opened[v] : left[v] != '0);
+      amount = opening ? offered[v] : left[v];
+      if (wanted && (!any_pick || amount > best)) begin
+        any_pick = 1'b1;
+        pick = 3'(v);
+        best = amount;
       end
+    end
+
     for (int v = 0; v < NUM_VERTICES; v++)
-      starved[v] = queue_count[v] == '0 && !waiting[v] &&
-                   (chain[v] >= 3'(CHAINS) || queued[v] >= offered[v]) && push_count[v] == '0;
+      starved[v] = active && !setting_up && 4'(v) < count && left[v] != '0 &&
+                   fill[v] == '0 && pending[v] == '0;
 
     issue = 1'b0;
     item = '0;
     if (active && room_out) begin
-      if (opens < count) begin
+      if (opening) begin
         issue = 1'b1;
         item.kind = REQ_OPEN;
-        item.vtx = open_order[opens[2:0]];
-        item.trk = 8'(offered[open_order[opens[2:0]]]);
+        item.vtx = pick;
+        item.trk = 8'(offered[pick]);
       end else if (any_close) begin
         issue = 1'b1;
         item.kind = REQ_CLOSE;
         item.vtx = close_vtx;
-      end else if (any_left && queue_count[busiest] != '0) begin
+      end else if (any_pick && !setting_up && fill[pick] != '0) begin
         issue = 1'b1;
         item.kind = REQ_UPDATE;
-        item.vtx = busiest;
-        item.trk = queue[busiest][queue_head[busiest]];
+        item.vtx = pick;
+        item.trk = window[pick][0].trk;
       end
     end
   end
 
-  assign store_en   = issue && item.kind == REQ_UPDATE;
+  logic update;
+  assign update = issue && item.kind == REQ_UPDATE;
+
+  assign store_en   = update;
   assign store_slot = slot;
   assign store_trk  = item.trk;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      next_en[g]   = update && window[pick][0].chain[0] == 1'(g);
+      next_slot[g] = slot;
+      next_trk[g]  = item.trk;
+    end
+  end
 
   // OUTPUT QUEUE
   // Requests wait two clocks for their track, then queue in issue order for the binder
@@ -305,7 +300,6 @@ module dispatch
     out_next.item = pipe[1];
     out_next.upd  = store_upd[lane_fmt_pkg::UPD_W-1:lane_fmt_pkg::CUT_W];
     out_next.bad  = pipe[1].kind == REQ_UPDATE && store_valid && store_bad;
-    if (pipe[1].kind != REQ_UPDATE) out_next.upd = '0;
   end
 
   assign out_word = out_queue[out_head];
@@ -320,7 +314,7 @@ module dispatch
     work.vtx  = out_word.item.vtx;
     work.trk  = out_word.item.trk;
     case (out_word.item.kind)
-      REQ_OPEN:   work.payload = state_payload(open_state);
+      REQ_OPEN:   work.payload = state_payload(beam_state);
       REQ_UPDATE: work.payload = upd_payload(upd);
       default:    work.payload = '0;
     endcase
@@ -341,8 +335,16 @@ module dispatch
       error_valid = 1'b1;
       error_vtx = out_word.item.vtx;
     end
+    if (setting_up && cont_error) begin
+      error_valid = 1'b1;
+      error_vtx = setup[2:0];
+    end
+    if (returned && (return_error || (own != 2'(STEPS) && cont_error))) begin
+      error_valid = 1'b1;
+      error_vtx = return_vtx;
+    end
     for (int v = NUM_VERTICES - 1; v >= 0; v--)
-      if (active && (error_new[v] || (starved[v] && left[v] != '0 && 4'(v) < count))) begin
+      if (starved[v]) begin
         error_valid = 1'b1;
         error_vtx = 3'(v);
       end
@@ -355,14 +357,12 @@ module dispatch
       slot        <= '0;
       count       <= '0;
       opens       <= '0;
+      opened      <= '0;
       left        <= '0;
       closed      <= '0;
-      queue_head  <= '0;
-      queue_count <= '0;
-      chain       <= '0;
-      chain_started <= '0;
-      queued      <= '0;
-      waiting     <= '0;
+      fill        <= '0;
+      pending     <= '0;
+      setup       <= '0;
       read_stage  <= '0;
       pipe_valid  <= '0;
       inflight    <= '0;
@@ -374,59 +374,69 @@ module dispatch
         active     <= 1'b1;
         slot       <= result.slot;
         evt        <= result_evt;
-        open_state <= result_open_state;
+        beam_state <= result_open_state;
         cut        <= result_cut;
         count      <= result.count;
         offered    <= result.offered;
         head       <= result.head;
         opens      <= '0;
+        opened     <= '0;
         closed     <= '0;
-        chain      <= '0;
-        chain_started <= '0;
-        queued     <= '0;
-        waiting    <= '0;
-          queue_head <= '0;
-        queue_count <= '0;
-        for (int v = 0; v < NUM_VERTICES; v++) begin
-          open_order[rank[v]] <= 3'(v);
+        fill       <= '0;
+        pending    <= '0;
+        setup      <= '0;
+        for (int v = 0; v < NUM_VERTICES; v++)
           left[v] <= (4'(v) < result.count) ? result.offered[v] : '0;
-        end
       end
 
       // Successor reads
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        read_stage[g] <= {read_stage[g][0], read_go[g]};
-        read_vtx[g] <= {read_vtx[g][0], read_pick[g]};
-      end
+      read_stage  <= {read_stage[0], update};
+      read_vtx[0] <= pick;
+      read_vtx[1] <= read_vtx[0];
+      read_entry[0] <= window[pick][0];
+      read_entry[1] <= read_entry[0];
 
       if (active) begin
+        // Window of one vertex set up a clock, then issues and returns
+        if (setting_up) begin
+          setup <= setup + 4'd1;
+          window[setup[2:0]] <= cont;
+          fill[setup[2:0]] <= cont_count;
+        end
+
         for (int v = 0; v < NUM_VERTICES; v++) begin
-          logic [3:0] count_next;
-          logic [2:0] tail;
-          tail = queue_head[v] + 3'(queue_count[v]);
-          for (int s = 0; s < STEPS; s++)
-            if (2'(s) < push_count[v]) queue[v][3'(tail + 3'(s))] <= push_trk[v][s];
-          count_next = queue_count[v] + 4'(push_count[v]);
-          if (issue && item.kind == REQ_UPDATE && item.vtx == 3'(v)) begin
-            queue_head[v] <= queue_head[v] + 3'd1;
-            count_next = count_next - 4'd1;
+          logic                  pop;
+          logic                  push;
+          logic [1:0]            kept;
+          entry_t [WINDOW-1:0]   next_window;
+          pop  = update && pick == 3'(v);
+          push = returned && extend && return_vtx == 3'(v);
+          next_window = window[v];
+          kept = fill[v];
+          if (pop) begin
+            next_window = {entry_t'('0), window[v][WINDOW-1:1]};
+            kept = kept - 2'd1;
           end
-          queue_count[v] <= count_next;
-          queued[v] <= queued[v] + 6'(push_count[v]);
-          chain[v] <= chain_new[v];
-          chain_started[v] <= started_new[v];
-          last[v] <= last_new[v];
-          if (returned[v]) waiting[v] <= 1'b0;
-          if (read_go[chain_group(chain[v])] && read_pick[chain_group(chain[v])] == 3'(v) && wants_read[v])
-            waiting[v] <= 1'b1;
+          if (push) begin
+            next_window[kept] = extension;
+            kept = kept + 2'd1;
+          end
+          if (pop || push) begin
+            window[v] <= next_window;
+            fill[v] <= kept;
+          end
+          pending[v] <= pending[v] + 2'(pop) - 2'(returned && return_vtx == 3'(v));
 
           // A vertex whose lists ran short gives up its remaining updates
-          if (starved[v] && left[v] != '0 && 4'(v) < count) left[v] <= '0;
+          if (starved[v]) left[v] <= '0;
         end
 
         if (issue) begin
           case (item.kind)
-            REQ_OPEN:   opens <= opens + 4'd1;
+            REQ_OPEN: begin
+              opens <= opens + 4'd1;
+              opened[item.vtx] <= 1'b1;
+            end
             REQ_CLOSE:  closed[item.vtx] <= 1'b1;
             default:    left[item.vtx] <= left[item.vtx] - 6'd1;
           endcase

@@ -28,7 +28,7 @@ package seeding_pkg;
   localparam int PAIRS          = GROUP_TRACKS / 2;                    // 36 per slot
   localparam int PAIR_AW        = 8;
   localparam int CHAINS         = 4;      // nearest g0, nearest g1, second g0, second g1
-  localparam int STEPS          = 3;      // successors held per track and chain
+  localparam int STEPS          = 3;      // heads held per chain, entries per dispatch window
   localparam logic [TRK_W-1:0] NO_TRACK = '1;
 
   // TRACK STORE
@@ -48,6 +48,13 @@ package seeding_pkg;
 
   // Vertex of a track in the vertex table, bit 3 set when there is one
   typedef logic [3:0] vtx_ref_t;
+
+  // Link of a track in one list: how many tracks follow it in its chain, up to three, and
+  // the third of them
+  typedef struct packed {
+    logic [1:0]       follow;
+    logic [TRK_W-1:0] third;
+  } link_t;
 
   // Result of the assignment scan for one event
   typedef struct packed {

@@ -27,8 +27,11 @@ module seeding_ram #(
   localparam int CODE_W  = DATA_W + CHECK_W;
 
   // ARRAY
-  // Write-only and read-only ports, so the array maps to PDPW16KD at up to 36 bits a block
-  logic [CODE_W-1:0] mem [DEPTH];
+  // Write-only and read-only ports, so the array maps to PDPW16KD at up to 36 bits a block.
+  // The array is marked no_rw_check so that synthesis builds no read-first bypass around the
+  // block. A read of the word written in the same clock then returns undefined data, which
+  // the read path flags as a collision and every user either avoids or forwards around.
+  (* no_rw_check *) logic [CODE_W-1:0] mem [DEPTH];
   logic [CODE_W-1:0] mem_rcode;
   logic [CODE_W-1:0] mem_wcode;
   logic              mem_we;
@@ -37,12 +40,15 @@ module seeding_ram #(
   logic              mem_re;
   logic [ADDR_W-1:0] mem_raddr;
 
-  initial for (int i = 0; i < DEPTH; i++) mem[i] = '0;
+  initial for (int word = 0; word < DEPTH; word++) mem[word] = '0;
 
   secded_enc #(.DATA_W(DATA_W)) u_enc (.data(mem_wdata), .code(mem_wcode));
 
   always_ff @(posedge clk) begin
     if (mem_we) mem[mem_waddr] <= mem_wcode;
+  end
+
+  always_ff @(posedge clk) begin
     if (mem_re) mem_rcode <= mem[mem_raddr];
   end
 
@@ -55,18 +61,20 @@ module seeding_ram #(
 
   scrub_state_t      scrub_state;
   logic [ADDR_W-1:0] scrub_ptr;
-  logic [DATA_W-1:0] scrub_data;
   logic              scrub_stale;
   logic              scrub_read;
   logic              scrub_write;
+  logic              scrub_blocked;
 
-  assign scrub_read  = scrub_state == SCRUB_ISSUE && scrub_en && !r_en;
-  assign scrub_write = scrub_state == SCRUB_WRITEBACK && !w_en && !scrub_stale;
+  // A write-back never lands on the word that a port read takes in the same clock
+  assign scrub_read    = scrub_state == SCRUB_ISSUE && scrub_en && !r_en;
+  assign scrub_blocked = w_en || (r_en && r_addr == scrub_ptr);
+  assign scrub_write   = scrub_state == SCRUB_WRITEBACK && !scrub_blocked && !scrub_stale;
 
   // PORT MUX
   assign mem_we    = w_en | scrub_write;
   assign mem_waddr = w_en ? w_addr : scrub_ptr;
-  assign mem_wdata = w_en ? w_data : scrub_data;
+  assign mem_wdata = w_en ? w_data : r_data;
   assign mem_re    = r_en | scrub_read;
   assign mem_raddr = r_en ? r_addr : scrub_ptr;
 
@@ -75,6 +83,7 @@ module seeding_ram #(
   logic              fix_single;
   logic              fix_double;
   logic              read_1;
+  logic              collide_1;       // port read met a write to its word
   logic [ADDR_W-1:0] r_addr_1;
   logic              scrub_done;
 
@@ -94,17 +103,19 @@ module seeding_ram #(
     end
   end
 
+  // The scrubbed word shares the output register with port reads. It is loaded in the clock
+  // after the scrub read, when no port read is due, and r_valid stays low in the clock it shows.
   always_ff @(posedge clk) begin
-    r_addr_1 <= r_addr;
-    if (read_1) r_data <= fixed;
+    r_addr_1  <= r_addr;
+    collide_1 <= r_en && mem_we && mem_waddr == r_addr;
+    if (read_1 || scrub_state == SCRUB_CHECK) r_data <= fixed;
   end
 
   // SCRUBBER
-  // The scrubbed word is checked in the clock after its read, before a port read can replace
-  // the array output. A write to the word from its read on makes the corrected copy stale,
-  // and the write-back is then skipped.
-  assign scrub_done = (scrub_state == SCRUB_CHECK && !fix_single) ||
-                      (scrub_state == SCRUB_WRITEBACK && (!w_en || scrub_stale));
+  // A write to the word from its read on makes the corrected copy stale, and so does a port
+  // read that replaces the held copy. The write-back is then skipped.
+  assign scrub_done = (scrub_state == SCRUB_CHECK && (!fix_single || scrub_stale)) ||
+                      (scrub_state == SCRUB_WRITEBACK && (!scrub_blocked || scrub_stale));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,15 +131,14 @@ module seeding_ram #(
 
       case (scrub_state)
         SCRUB_ISSUE:     if (scrub_read) scrub_state <= SCRUB_CHECK;
-        SCRUB_CHECK:     scrub_state <= fix_single ? SCRUB_WRITEBACK : SCRUB_ISSUE;
-        SCRUB_WRITEBACK: if (!w_en || scrub_stale) scrub_state <= SCRUB_ISSUE;
+        SCRUB_CHECK:     scrub_state <= (fix_single && !scrub_stale) ? SCRUB_WRITEBACK : SCRUB_ISSUE;
+        SCRUB_WRITEBACK: if (!scrub_blocked || scrub_stale) scrub_state <= SCRUB_ISSUE;
         default:         scrub_state <= SCRUB_ISSUE;
       endcase
 
       if (scrub_read) scrub_stale <= w_en && w_addr == scrub_ptr;
-      else if (w_en && w_addr == scrub_ptr) scrub_stale <= 1'b1;
-
-      if (scrub_state == SCRUB_CHECK) scrub_data <= fixed;
+      else if ((w_en && w_addr == scrub_ptr) || (scrub_state == SCRUB_WRITEBACK && read_1))
+        scrub_stale <= 1'b1;
 
       if (scrub_done) begin
         if (32'(scrub_ptr) == DEPTH - 1) begin
@@ -139,10 +149,10 @@ module seeding_ram #(
         end
       end
 
-      if (scrub_state == SCRUB_CHECK && fix_double) begin
+      if (scrub_state == SCRUB_CHECK && fix_double && !scrub_stale) begin
         err_double <= 1'b1;
         err_addr   <= scrub_ptr;
-      end else if (read_1 && fix_double) begin
+      end else if (read_1 && fix_double && !collide_1) begin
         err_double <= 1'b1;
         err_addr   <= r_addr_1;
       end

@@ -92,7 +92,7 @@ module seeding_top
   logic [15:0]          seed_threshold;
   logic [15:0]          near_window;
   logic [15:0]          second_window;
-  lane_fmt_pkg::lane_state_t open_state;
+  lane_fmt_pkg::lane_state_t beam_state;
   logic [lane_fmt_pkg::CUT_W-1:0] cut;
   logic [EVT_W-1:0]     dispatch_evt;
   logic                 seeds_valid;
@@ -116,7 +116,7 @@ module seeding_top
     .clear_request, .clear_pending(hist_pending | assign_pending),
     .seed_param_slot(seed_slot), .seed_threshold,
     .assign_param_slot(seeds_slot), .near_window, .second_window,
-    .dispatch_param_slot(result.slot), .open_state, .cut, .dispatch_evt,
+    .dispatch_param_slot(result.slot), .open_state(beam_state), .cut, .dispatch_evt,
     .abort_valid, .abort_slot,
     .trailer_valid, .trailer_slot, .slot_state, .slot_evt, .slot_status,
     .bad_request, .arrive_timeout, .drain_timeout
@@ -156,7 +156,7 @@ module seeding_top
   logic [NUM_GROUPS-1:0]                  next_en;
   logic [SLOT_W-1:0]                      next_slot [NUM_GROUPS];
   logic [TRK_W-1:0]                       next_trk [NUM_GROUPS];
-  logic [1:0][STEPS-1:0][TRK_W-1:0]       next_links [NUM_GROUPS];
+  link_t [1:0]                            next_links [NUM_GROUPS];
   logic [NUM_GROUPS-1:0]                  next_double;
   logic [7:0]                             assign_sweep;
   logic [7:0]                             assign_err;
@@ -204,7 +204,7 @@ module seeding_top
   dispatch u_dispatch (
     .clk, .rst,
     .result_valid, .result_ready, .result,
-    .result_evt(dispatch_evt), .result_open_state(open_state), .result_cut(cut), .cancel,
+    .result_evt(dispatch_evt), .result_open_state(beam_state), .result_cut(cut), .cancel,
     .next_en, .next_slot, .next_trk, .next_trk_in(next_links), .next_double,
     .store_en, .store_slot, .store_trk, .store_valid, .store_upd, .store_bad,
     .work_valid, .work_ready, .work,
