@@ -78,7 +78,7 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - When no other group is active, the rejoin number is taken from the returning group's first valid header.
      - Murphi model with the fix removed finds the fault. Builder testbench case with a number jump above 32,768.
-     - unit level: make model finds the fault with the fix removed, and the builder tests rejoin after a 46,875-event jump. The sequence-break flag on that event is a listed miss.
+     - unit level: make model finds the fault with the fix removed, and the builder testbench rejoins after a 46,875-event jump with the sequence-break flag set. The top-level case fails.
    * - 12
      - One flip of the last flop of a shared reset synchronizer resets all three copies of the scheduler and register file together. The voters see agreement, open events are lost and the beam spot and cuts return to their defaults.
      - serious

@@ -36,21 +36,21 @@ A group frame start with event number *e* is resolved against the slots and the 
      - join, the group becomes active in that slot
    * - a slot not free holds *e* otherwise
      - discard the frame as late
-   * - *d* = 0 or *d* ≥ 2\ :sup:`16` − 8
+   * - *d* = 0 or *d* ≥ 2\ :sup:`16` − 8, and the group is not taking its first header as it comes
      - discard the frame as late
    * - otherwise, a slot is free
      - open *e* in the lowest free slot, and flag a sequence break when *d* ≠ 1
    * - otherwise, no slot is free
      - discard the frame, count an overflow, and still take *e* as the newest
 
-On an open, the other group waits in the slot when it is up, or when it is rejoining and *e* is not before its rejoin number. Otherwise it is marked down for that event. A number far behind the newest opens as a sequence break, so a restart of the track finders' numbering or an upset in the newest number costs at most one event.
+On an open, the other group waits in the slot when it is up, or when it is rejoining and *e* is not before its rejoin number. Otherwise it is marked down for that event. A number far behind the newest opens as a sequence break, so a restart of the track finders' numbering or an upset in the newest number costs at most one event. The first open after reset has no newest number and is never flagged.
 
 The missing window starts when the slot opens. A group still waiting when the window expires is marked missing, and its frame for that number is discarded as late if it comes after. A join in the clock of the expiry wins. A slot freed in a clock can be opened from the next clock on, because the allocation sees the slots as they were before that clock's release. Events close in opening order, one per clock, once both groups are done, missing, incomplete or down. A closed slot is freed when the scheduler's ``slot_free`` bit for it is set.
 
 Time stamp
 ~~~~~~~~~~
 
-Each word carries the clock at which it reached the head of its lane FIFO, less ``RX_LATENCY``. The slot keeps the stamp of the last word taken for it, and that stamp goes with the close. Taking the head time rather than the clock of the pop matters at the end of a frame, when 16 words of one group can arrive within a few clocks and the last one waits up to 8 clocks for the round robin. The stamp is still late by the time a word spends behind earlier words of its own lane, which is at most a few clocks.
+Each word carries the clock at which it reached the head of its lane FIFO, less ``RX_LATENCY``. The slot keeps the stamp of the last word taken for it, and that stamp goes with the close. Taking the head time rather than the clock of the pop matters at the end of a frame, when 16 words of one group can arrive within a few clocks and the last one waits up to 8 clocks for the round robin. The stamp is still late by the time a word spends behind earlier words of its own lane, which is at most a few clocks. When both groups take a word for one event in the same clock, group 1's word sets the stamp.
 
 Lane frames that disagree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,7 +110,7 @@ Rejoin number
 The monitor names the rejoin number from the builder's newest opened number.
 
 - If an event opened within ``cfg_fresh`` (two event periods), the rejoin number is the newest opened plus two. The group's frames before it are discarded, and events opened before it do not wait for the group.
-- Otherwise no group is active and the newest number may be any age, so the group's first valid header is taken as it comes.
+- Otherwise no group is active and the newest number may be any age, so the group's first valid header is taken as it comes. It opens an event even when its number looks late against the stale newest number, and it is flagged as a sequence break unless *d* = 1. The flag follows the number and not the way the header was accepted, because it tells the trigger that events were skipped while no group delivered.
 - A rejoin number lapses after ``cfg_rejoin_lapse`` (three event periods). By then the number has passed, and the group is treated as up.
 
 The plan's rule, the newest opened plus two in every case, fails when both groups lose their clocks for longer than 2\ :sup:`15` event periods. For 150 ms of crate restart the number advances by 46,875, the returning group's numbers compare as earlier than the rejoin number, and its frames are discarded for up to 60 ms. The same happens when the other group's clock runs but it sends no headers, which is why activity is judged by the age of the newest open and not by the other group's state. It also happens without the lapse when a group rejoins and then sends no headers for half the number range.
@@ -329,8 +329,12 @@ Checks and their status
 -----------------------
 
 - ``make model`` runs the three checks and the five planted faults, and fails when rumur is missing, a run takes longer than 300 s, or a check ends without "No error found". It was run once in full, and every run gave the result in the table above.
-- The smoke test (``sim/builder_smoke``, Verilator) drives both groups with eight lanes each and checks every track, close order, status and stamp for normal events with 0.3 µs of skew, a missing group, a late group, a cut lane, a lost track, group 1 swept across the clock of the window expiry, a track-finder overflow flag that must not outlive its event, a sequence break, the number wrap, loss and rejoin of group 1 at the newest plus two with group 0 never stalled, the long stop of both clocks with rejoin from the first header, and a slot overflow. It passes with 5,187 checks. With ``+plant=1`` group 1 is skewed past the window and the test fails, as it must.
+- The smoke test (``sim/builder_smoke``, Verilator) drives both groups with eight lanes each and checks every track, close order, status and stamp for normal events with 0.3 µs of skew, a missing group, a late group, a cut lane, a lost track, group 1 swept across the clock of the window expiry, a track-finder overflow flag that must not outlive its event, a sequence break, the number wrap, loss and rejoin of group 1 at the newest plus two with group 0 never stalled, the long stop of both clocks with rejoin from the first header and a sequence break on its first event, and a slot overflow. It passes with 5,187 checks. With ``+plant=1`` group 1 is skewed past the window and the test fails, as it must. The builder as it was before the sequence-break fix below fails one check, on the first event after the long stop.
+- The independent testbench (``sim/builder``, ``tests/ci.d/buildertb.txt``) was written from this document and the specification, with the RTL read only for its port lists. A C++ harness models the lanes, FIFOs, group clocks and scheduler around both modules, and a reference replays the event table. It runs 12 cases (one of them with three seeds), each check has a planted twin (33 in all), and every twin is caught. It found two misses.
+
+  - After a rejoin from the first header (cases ``stop`` and ``silent``), the first event was 46,895 numbers past the newest but was not flagged as a sequence break. The builder left the flag off whenever the late test was skipped. The event table is right, since a number that breaks the sequence must be flagged however it was accepted, so the RTL was changed and both cases now pass for seeds 1 to 8.
+  - In ``normal`` and ``unbalanced`` the stamp check fails when a group's last end word is taken more than 4 clocks after it reached its head. The builder is right here and the testbench's reference is not. The reference keeps only words taken within 4 clocks of the latest end-word head time, so the last word taken drops out and the stamp of an earlier word is expected. In event 65,500 the builder gave 172, the head time of lane 9's end word, which reached its head at clock 186 behind a FIFO bubble and was taken at 191. The reference expected 169, the stamp of lane 15's end word taken a clock earlier. A copy of the reference that applies the cut only to frames ended by a time-out or a group loss passes both cases for seeds 1 to 8, and still fails ``normal``, ``unbalanced`` and ``skew`` on the stamp when the builder stamps the clock of the pop. The two cases stay listed as known misses until the testbench is corrected.
 - Both modules pass ``verilator --lint-only -Wall``. The monitor is linted with ``-Wno-UNUSEDPARAM`` because it uses only two constants of the builder package.
-- Yosys ``read_slang`` and ``synth_ecp5`` of the builder alone give 10,136 LUT4, 3,957 PFUMX, 1,331 L6MUX21, 254 CCU2C and 1,557 flip-flops, and of one monitor 85 LUT4 and 30 flip-flops. About 2,000 of the builder's LUT4 are the two 160-bit lane word muxes. The count moved between 7,300 and 10,500 LUT4 over small changes of the RTL, and its size has not been worked on.
-- An out-of-context place and route of the builder alone (nextpnr-ecp5, grade 7, seed 1) reaches 71.9 MHz against the 96 MHz target, so **timing is not met**. The critical path runs from the control state through the stall, the lane eligibility and the round-robin grant into the word mux and the stage 2 register, with 3.1 ns of logic and 10.8 ns of routing. The unplaced ports of an out-of-context run spread the logic, so the routing share is pessimistic. The intended fix is to register the eligibility as a request vector and pick from it a clock later. That adds a read-before-write hazard between the two stage 1 clocks, so the pipeline model must be extended with it first.
+- Yosys ``read_slang`` and ``synth_ecp5`` of the builder alone give 10,113 LUT4, 3,838 PFUMX, 1,717 L6MUX21, 254 CCU2C and 1,557 flip-flops (10,136 LUT4 before the sequence-break fix), and of one monitor 85 LUT4 and 30 flip-flops. About 2,000 of the builder's LUT4 are the two 160-bit lane word muxes. The count moved between 7,300 and 10,500 LUT4 over small changes of the RTL, and its size has not been worked on.
+- An out-of-context place and route of the builder alone (nextpnr-ecp5, grade 7, seed 1) reaches 71.9 MHz against the 96 MHz target, so **timing is not met**. The critical path runs from the control state through the stall, the lane eligibility and the round-robin grant into the word mux and the stage 2 register, with 3.1 ns of logic and 10.8 ns of routing. The unplaced ports of an out-of-context run spread the logic, so the routing share is pessimistic. The intended fix is to register the eligibility as a request vector and pick from it a clock later. That adds a read-before-write hazard between the two stage 1 clocks, so the pipeline model must be extended with it first. This run was not repeated after the sequence-break fix.
 - Not run: the top-level testbench cases above, upset injection, a four-state run, and the group monitor with real receivers and I/O models.

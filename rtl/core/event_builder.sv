@@ -301,7 +301,9 @@ module event_builder
                      && (d == '0 || d >= EVT_W'(-LATE_SPAN))) begin
           stats_now.late_frame = 1'b1;
         end else if (accept) begin
-          sequence_break_now       = state.newest_valid && !any && d != EVT_W'(1);
+          // A first header taken as it comes skips the late test because the newest
+          // number is stale, but it still breaks the sequence and is flagged.
+          sequence_break_now       = state.newest_valid && d != EVT_W'(1);
           stats_now.sequence_break = sequence_break_now;
           next.newest              = e;
           next.newest_valid        = 1'b1;

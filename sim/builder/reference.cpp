@@ -668,8 +668,8 @@ void Reference::check_stamps() {
         if (lane.end >= 0) words.push_back(lane.end);
         for (int word : words) {
           int64_t pop = r_.words[word].pop;
-          if (pop < 0 || pop > until + MARGIN) continue;
           bool bounded = joined.end.timeout || joined.down >= 0;
+          if (pop < 0 || (bounded && pop > until + MARGIN)) continue;
           bool certain = !r_.words[word].lost && (!bounded || pop < until - MARGIN) &&
                          (r_.words[word].kind != KIND_TRACK || classify(event, g, word) == MUST);
           (certain ? sure : open).push_back({pop, word});

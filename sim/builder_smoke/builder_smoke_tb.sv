@@ -455,7 +455,7 @@ module builder_smoke_tb;
     for (evt = 16'h0008 + 46875; evt < 16'h0008 + 46875 + 3; evt++) begin
       expected.push_back(make_expect(evt, 24));
       expected[$].missing_1 = 1'b1;
-      expected[$].sequence_break = 1'b0;
+      expected[$].sequence_break = evt == 16'h0008 + 46875;
       send_group(0, evt & 16'hffff, 3, 0);
       repeat (PERIOD) @(negedge clk);
     end

@@ -97,3 +97,7 @@ Some parts of a named check have no twin of their own: the close order and the n
 - The monitor's retry path, its flush time-out, and training or lock at their phase limits.
 - A reset of the core domain in mid-traffic, a four-state run and line coverage.
 - The real receiver lanes and FIFOs. The lane model follows the documents, and the 150 ms stop is compressed as described above.
+
+## Follow-up
+
+The two misses were then traced. The stamp miss of `normal` and `unbalanced` was in the testbench's reference: its stamp check left out any end word taken more than 4 clocks after the frame's last end word reached its head, so it expected an earlier word's stamp while the builder stamps the last word taken, as documented. The cut now applies only to frames ended by a time-out or a group loss. The sequence-break miss of `stop` and `silent` was in the builder, which left the flag off the first event after a rejoin taken from any header. The flag now follows the number. After both changes every line of tests/ci.d/buildertb.txt and tests/ci.d/builder.txt passes (52 of 52), with all planted twins failing as they must.
