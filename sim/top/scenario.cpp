@@ -1,0 +1,550 @@
+// Test cases: input streams from the model's events and the results expected of them.
+#include "scenario.hpp"
+
+#include <fstream>
+#include <map>
+#include <random>
+#include <set>
+#include <sstream>
+#include <stdexcept>
+
+#include "bitexact.hpp"
+#include "event.hpp"
+
+namespace toptb {
+
+namespace {
+
+constexpr double relock_limit_ps = 100.0 * microsecond;
+constexpr double pll_lock_filter_ps = 6.4 * microsecond;
+constexpr double event_limit_ps = 10.0 * microsecond;
+constexpr int header_symbols = 6;
+constexpr int track_symbols = 17;
+
+struct TrackLimit {
+    int event = -1;   // -1 for every checked event
+    int lane = 0;
+    int count = 0;
+};
+
+struct Corruption {
+    int event = 0;
+    int lane = 0;
+    int position = 0;
+    int byte = 0;
+    int mask = 0;
+};
+
+struct Model {
+    vtx::SeedConfig seeds;
+    vtx::BitExactConfig fit = vtx::bit_exact_config(vtx::FitConfig());
+    vtx::fixed::FixedResolutionTable table = vtx::fixed::quantize_resolution(vtx::resolution_table());
+};
+
+// PARAMETER WINDOW
+// Staging registers from 0x0100, PARAM_COMMIT at 0x010F
+struct ParameterChange {
+    double at_ps = 0.0;
+    std::vector<RegisterAccess> writes;
+    std::map<std::string, long> values;
+};
+
+constexpr uint16_t parameter_base = 0x0100;
+constexpr uint16_t parameter_commit = 0x010f;
+constexpr uint16_t reset_hold = 0x0008;
+constexpr uint16_t reset_status = 0x0013;
+constexpr double core_clock_ps = 1.0e6 / 96.0;
+constexpr double bound_after_deadline_ps = 0.85 * microsecond;
+
+const std::map<std::string, uint16_t>& parameter_offsets()
+{
+    static const std::map<std::string, uint16_t> offsets = {
+        {"beam_x", 0}, {"beam_y", 1}, {"beam_z", 2}, {"sigma_x", 3}, {"sigma_y", 4}, {"sigma_z", 5},
+        {"cut", 8}, {"threshold", 9}, {"near", 10}, {"second", 11}, {"deadline", 12}, {"missing", 13},
+        {"incomplete", 14}};
+    return offsets;
+}
+
+void apply(Model& model, const std::map<std::string, long>& values)
+{
+    for (const auto& [name, value] : values) {
+        if (name == "beam_x") model.fit.beam_spot.x = int16_t(value);
+        else if (name == "beam_y") model.fit.beam_spot.y = int16_t(value);
+        else if (name == "beam_z") model.fit.beam_spot.z = int16_t(value);
+        else if (name == "sigma_x") model.fit.beam_spot.sigma_x = uint16_t(value);
+        else if (name == "sigma_y") model.fit.beam_spot.sigma_y = uint16_t(value);
+        else if (name == "sigma_z") model.fit.beam_spot.sigma_z = uint16_t(value);
+        else if (name == "cut") model.fit.cut = uint16_t(value);
+        else if (name == "threshold") model.seeds.threshold = uint16_t(value);
+        else if (name == "near") model.seeds.near_window = uint16_t(value);
+        else if (name == "second") model.seeds.second_window = uint16_t(value);
+    }
+}
+
+RegisterAccess write_of(uint16_t address, uint32_t data)
+{
+    RegisterAccess access;
+    access.write = true;
+    access.address = address;
+    access.data = data;
+    return access;
+}
+
+RegisterAccess read_of(uint16_t address, uint32_t expected)
+{
+    RegisterAccess access;
+    access.address = address;
+    access.data = expected;
+    access.check = true;
+    return access;
+}
+
+ExpectedVariant expect(const Model& model, const std::string& name, uint16_t number,
+                       const std::vector<vtx::InputTrack>& received, uint16_t status_bits)
+{
+    vtx::Assignment assignment = vtx::assign(received, model.seeds);
+    vtx::BitExactEvent fit = vtx::fit_event_bit_exact(number, received, assignment, model.fit, model.table);
+    ExpectedVariant variant;
+    variant.name = name;
+    for (const vtx::BitExactVertex& vertex : fit.vertices)
+        variant.records.push_back(vertex.record);
+    variant.tracks = fit.momenta;
+    variant.status = uint16_t(fit.status | status_bits);
+    return variant;
+}
+
+std::vector<vtx::InputTrack> without_group(const std::vector<vtx::InputTrack>& tracks, int group, int keep)
+{
+    std::vector<vtx::InputTrack> out;
+    for (const vtx::InputTrack& track : tracks)
+        if (track.index / 72 != group || track.index % vtx::tracks_per_lane < keep)
+            out.push_back(track);
+    return out;
+}
+
+uint16_t missing_bit(int group)
+{
+    return group == 0 ? vtx::status::group0_missing : vtx::status::group1_missing;
+}
+
+uint16_t incomplete_bit(int group)
+{
+    return group == 0 ? vtx::status::group0_incomplete : vtx::status::group1_incomplete;
+}
+
+int parse_event(const std::string& text)
+{
+    return text == "all" ? -1 : std::stoi(text);
+}
+
+}  // namespace
+
+Case build_case(const std::string& path, const CaseOptions& options)
+{
+    std::ifstream in(path);
+    if (!in)
+        throw std::runtime_error("cannot read case file " + path);
+    Case c;
+    c.name = path.substr(path.find_last_of('/') + 1);
+    c.name = c.name.substr(0, c.name.find('.'));
+    c.drift[0] = {250.0, 150.0, 37.0 * microsecond, 0.0};
+    c.drift[1] = {250.0, 150.0, 53.0 * microsecond, 1.0};
+    double tail_ps = 12.0 * microsecond;
+    std::vector<TrackLimit> limits;
+    std::vector<Corruption> corruptions;
+    std::array<bool, 2> expect_missing{false, false};
+    std::vector<std::array<double, 3>> stop_lines;   // group, from, to in us
+    std::vector<ParameterChange> changes;
+    struct Timed {
+        double at_us;
+        HostRequest request;
+    };
+    std::vector<Timed> host_lines;
+
+    // CASE FILE
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        line = line.substr(0, line.find('#'));
+        std::istringstream words(line);
+        std::string key;
+        if (!(words >> key))
+            continue;
+        auto fail = [&]() {
+            throw std::runtime_error(path + ":" + std::to_string(number) + ": cannot read '" + line + "'");
+        };
+        auto real = [&]() {
+            double value;
+            if (!(words >> value)) fail();
+            return value;
+        };
+        auto integer = [&]() {
+            long value;
+            if (!(words >> value)) fail();
+            return value;
+        };
+        auto text = [&]() {
+            std::string value;
+            if (!(words >> value)) fail();
+            return value;
+        };
+        if (key == "seed") c.seed = uint64_t(integer());
+        else if (key == "load") c.load = text();
+        else if (key == "warmup") c.warmup = int(integer());
+        else if (key == "events") c.events = int(integer());
+        else if (key == "first_event") c.first_event = uint16_t(integer());
+        else if (key == "group_skew") c.group_skew_ps = real() * microsecond;
+        else if (key == "lane_skew") { c.lane_skew_min_bits = real(); c.lane_skew_max_bits = real(); }
+        else if (key == "drift") {
+            int group = int(integer());
+            if (group < 0 || group > 1) fail();
+            c.drift[group].offset_ppm = real();
+            c.drift[group].wander_ppm = real();
+            c.drift[group].wander_period_ps = real() * microsecond;
+        } else if (key == "tracks") {
+            TrackLimit limit;
+            limit.event = parse_event(text());
+            limit.lane = int(integer());
+            limit.count = int(integer());
+            if (limit.lane < 0 || limit.lane >= vtx::lanes || limit.count < 0 || limit.count > 9) fail();
+            limits.push_back(limit);
+        } else if (key == "group_tracks") {
+            int event = parse_event(text());
+            int group = int(integer());
+            int count = int(integer());
+            if (group < 0 || group > 1 || count < 0 || count > 9) fail();
+            for (int lane = 0; lane < group_lanes; ++lane)
+                limits.push_back({event, 8 * group + lane, count});
+        } else if (key == "corrupt") {
+            Corruption corruption;
+            corruption.event = int(integer());
+            corruption.lane = int(integer());
+            corruption.position = int(integer());
+            corruption.byte = int(integer());
+            corruption.mask = int(integer());
+            if (corruption.byte < 0 || corruption.byte > 16 || corruption.mask <= 0 || corruption.mask > 255) fail();
+            corruptions.push_back(corruption);
+        } else if (key == "stop") {
+            double group = double(integer());
+            double from = real();
+            double to = real();
+            stop_lines.push_back({group, from, to});
+        } else if (key == "reset") {
+            std::string domain = text();
+            DomainReset reset;
+            if (domain == "tx") reset.domain = Domain::tx;
+            else if (domain == "core") reset.domain = Domain::core;
+            else if (domain == "lane") reset.domain = Domain::lane;
+            else fail();
+            reset.at_ps = real() * microsecond;
+            reset.length_ps = real() * microsecond;
+            c.resets.push_back(reset);
+        } else if (key == "write" || key == "read") {
+            Timed timed;
+            timed.at_us = real();
+            std::string pair;
+            while (words >> pair) {
+                size_t equals = pair.find('=');
+                if (equals == std::string::npos) fail();
+                uint16_t address = uint16_t(std::stoul(pair.substr(0, equals), nullptr, 0));
+                uint32_t data = uint32_t(std::stoul(pair.substr(equals + 1), nullptr, 0));
+                timed.request.accesses.push_back(key == "write" ? write_of(address, data) : read_of(address, data));
+            }
+            if (timed.request.accesses.empty()) fail();
+            timed.request.label = line;
+            host_lines.push_back(timed);
+        } else if (key == "probe") {
+            Timed timed;
+            timed.at_us = real();
+            std::string address;
+            while (words >> address) {
+                RegisterAccess access;
+                access.address = uint16_t(std::stoul(address, nullptr, 0));
+                timed.request.accesses.push_back(access);
+            }
+            if (timed.request.accesses.empty()) fail();
+            timed.request.label = line;
+            host_lines.push_back(timed);
+        } else if (key == "hold") {
+            std::string domain = text();
+            DomainReset reset;
+            reset.by_register = true;
+            if (domain == "tx") reset.domain = Domain::tx;
+            else if (domain == "core") reset.domain = Domain::core;
+            else if (domain == "lane") reset.domain = Domain::lane;
+            else if (domain == "rx0") reset.domain = Domain::rx0;
+            else if (domain == "rx1") reset.domain = Domain::rx1;
+            else fail();
+            reset.at_ps = real() * microsecond;
+            reset.length_ps = real() * microsecond;
+            c.resets.push_back(reset);
+            uint32_t bit = 1u << int(reset.domain);
+            Timed set;
+            set.at_us = reset.at_ps / microsecond;
+            set.request.accesses = {write_of(reset_hold, bit), read_of(reset_status, bit)};
+            set.request.label = "hold " + domain;
+            Timed clear;
+            clear.at_us = (reset.at_ps + reset.length_ps) / microsecond;
+            clear.request.accesses = {write_of(reset_hold, 0)};
+            clear.request.label = "release " + domain;
+            host_lines.push_back(set);
+            host_lines.push_back(clear);
+        } else if (key == "params") {
+            ParameterChange change;
+            change.at_ps = real() * microsecond;
+            std::string pair;
+            while (words >> pair) {
+                size_t equals = pair.find('=');
+                if (equals == std::string::npos) fail();
+                std::string name = pair.substr(0, equals);
+                auto offset = parameter_offsets().find(name);
+                if (offset == parameter_offsets().end()) fail();
+                long value = std::stol(pair.substr(equals + 1), nullptr, 0);
+                change.values[name] = value;
+                change.writes.push_back(write_of(uint16_t(parameter_base + offset->second), uint32_t(value) & 0xffff));
+            }
+            if (change.writes.empty()) fail();
+            change.writes.push_back(write_of(parameter_commit, 1));
+            Timed timed;
+            timed.at_us = change.at_ps / microsecond;
+            timed.request.accesses = change.writes;
+            timed.request.label = line;
+            host_lines.push_back(timed);
+            changes.push_back(change);
+        } else if (key == "expect_timeouts") {
+            c.timeouts_expected = integer();
+        } else if (key == "expect_missing") {
+            int group = int(integer());
+            if (group < 0 || group > 1) fail();
+            expect_missing[group] = true;
+        } else if (key == "tail") tail_ps = real() * microsecond;
+        else fail();
+        std::string extra;
+        if (words >> extra)
+            fail();
+    }
+    if (options.events >= 0)
+        c.events = int(options.events);
+    if (options.plant_skew)
+        c.group_skew_ps = 0.6 * microsecond;
+    if (c.events <= 0)
+        throw std::runtime_error(path + ": no events");
+
+    // TIMING
+    std::mt19937_64 random(c.seed ^ 0x70b7e57ull);
+    std::uniform_real_distribution<double> skew(c.lane_skew_min_bits, c.lane_skew_max_bits);
+    for (auto& group : c.lane_skew_ps)
+        for (double& lane : group)
+            lane = skew(random) * bit_period_ps;
+    c.group_start_ps[0] = 0.1 * microsecond;
+    c.group_start_ps[1] = c.group_start_ps[0] + c.group_skew_ps;
+    c.checked_start_ps = c.group_start_ps[0] + (lead_symbols + symbols_per_event * c.warmup) * symbol_period_ps;
+    for (const auto& line_values : stop_lines)
+        c.stops[int(line_values[0])].push_back(
+            {c.checked_start_ps + line_values[1] * microsecond, c.checked_start_ps + line_values[2] * microsecond});
+    for (DomainReset& reset : c.resets)
+        reset.at_ps += c.checked_start_ps;
+    for (ParameterChange& change : changes)
+        change.at_ps += c.checked_start_ps;
+    for (Timed& timed : host_lines) {
+        timed.request.at_ps = c.checked_start_ps + timed.at_us * microsecond;
+        c.requests.push_back(timed.request);
+    }
+    std::stable_sort(c.requests.begin(), c.requests.end(),
+                     [](const HostRequest& a, const HostRequest& b) { return a.at_ps < b.at_ps; });
+    for (int g = 0; g < 2; ++g)
+        c.outages[g] = c.stops[g];
+    for (DomainReset& reset : c.resets)
+        if (reset.domain == Domain::rx0 || reset.domain == Domain::rx1)
+            c.outages[reset.domain == Domain::rx0 ? 0 : 1].push_back({reset.at_ps, reset.at_ps + reset.length_ps});
+    c.quiet_windows.push_back({0.0, c.checked_start_ps});
+    for (const DomainReset& reset : c.resets)
+        if (reset.domain == Domain::tx)
+            c.quiet_windows.push_back(
+                {reset.at_ps, reset.at_ps + reset.length_ps + pll_lock_filter_ps + 3.0 * microsecond});
+
+    // EVENTS
+    vtx::GeneratorConfig generator_config;
+    generator_config.seed = c.seed;
+    generator_config.first_event = c.first_event;
+    std::vector<Model> models(1);
+    std::vector<double> deadlines(1, 864.0 * core_clock_ps);
+    if (c.load == "full")
+        generator_config.load = vtx::Load::full;
+    else if (c.load == "poisson")
+        generator_config.load = vtx::Load::poisson;
+    else if (c.load == "paired") {
+        generator_config.load = vtx::Load::double_assign;
+        models[0].seeds = vtx::double_assign_seed_config();
+    } else
+        throw std::runtime_error(path + ": unknown load " + c.load);
+    vtx::Generator generator(generator_config);
+
+    // One parameter set per change, each applied on top of the one before
+    std::sort(changes.begin(), changes.end(),
+              [](const ParameterChange& a, const ParameterChange& b) { return a.at_ps < b.at_ps; });
+    for (const ParameterChange& change : changes) {
+        models.push_back(models.back());
+        apply(models.back(), change.values);
+        deadlines.push_back(change.values.count("deadline") ? change.values.at("deadline") * core_clock_ps
+                                                            : deadlines.back());
+    }
+
+    for (int g = 0; g < 2; ++g)
+        for (int lane = 0; lane < group_lanes; ++lane)
+            c.streams[g][lane].symbols.assign(lead_symbols, LineSymbol{k28_5, true});
+
+    int total = c.warmup + c.events;
+    for (int index = 0; index < total; ++index) {
+        PlannedEvent planned;
+        planned.index = index;
+        planned.warmup = index < c.warmup;
+        int checked = index - c.warmup;
+        std::vector<vtx::InputTrack> sent;
+        if (planned.warmup) {
+            planned.number = uint16_t(c.first_event - c.warmup + index);
+        } else {
+            vtx::Event event = generator.next();
+            planned.number = event.number;
+            std::array<int, vtx::lanes> keep;
+            keep.fill(vtx::tracks_per_lane);
+            for (const TrackLimit& limit : limits)
+                if (limit.event < 0 || limit.event == checked)
+                    keep[limit.lane] = limit.count;
+            for (const vtx::InputTrack& track : vtx::inputs_of(event))
+                if (track.index % vtx::tracks_per_lane < keep[track.index / vtx::tracks_per_lane])
+                    sent.push_back(track);
+        }
+        planned.sent_tracks = int(sent.size());
+        for (int g = 0; g < 2; ++g)
+            planned.frame_start_ps[g] =
+                c.group_start_ps[g] + (lead_symbols + symbols_per_event * index) * symbol_period_ps;
+
+        // LANE STREAMS
+        std::set<int> lost;
+        std::vector<vtx::LaneFrame> frames = vtx::lane_frames_of(planned.number, sent);
+        for (int lane = 0; lane < vtx::lanes; ++lane) {
+            LaneStream& stream = c.streams[lane / 8][lane % 8];
+            int64_t base = int64_t(stream.symbols.size());
+            std::vector<vtx::Symbol> symbols = vtx::encode_lane_frame(frames[lane]);
+            if (int(symbols.size()) != symbols_per_event)
+                throw std::runtime_error("lane frame is not one event period long");
+            for (const Corruption& corruption : corruptions) {
+                if (planned.warmup || corruption.event != checked || corruption.lane != lane)
+                    continue;
+                if (corruption.position >= int(frames[lane].tracks.size()))
+                    throw std::runtime_error(path + ": corrupted track is not sent");
+                symbols[header_symbols + track_symbols * corruption.position + corruption.byte].value ^=
+                    uint8_t(corruption.mask);
+                lost.insert(9 * lane + corruption.position);
+                c.corrupted.push_back({index, 9 * lane + corruption.position});
+            }
+            for (int s = 0; s < symbols_per_event; ++s) {
+                stream.symbols.push_back({symbols[s].value, symbols[s].k});
+                if (symbols[s].k && symbols[s].value == k29_7)
+                    stream.frame_ends[base + s] = index;
+            }
+        }
+
+        // EXPECTED RESULTS
+        std::vector<vtx::InputTrack> received;
+        for (const vtx::InputTrack& track : sent)
+            if (!lost.count(track.index))
+                received.push_back(track);
+        uint16_t fixed_bits = 0;
+        for (int g = 0; g < 2; ++g)
+            if (expect_missing[g]) {
+                received = without_group(received, g, 0);
+                fixed_bits |= missing_bit(g);
+            }
+        if (planned.warmup) {
+            planned.required = false;
+            planned.variants.push_back(expect(models[0], "warm-up", planned.number, received, fixed_bits));
+            c.events_planned.push_back(planned);
+            continue;
+        }
+
+        // The commit lands a few microseconds after its request, so an event that opens near it
+        // may take either parameter set
+        double opens = std::min(planned.frame_start_ps[0], planned.frame_start_ps[1]);
+        size_t sure = 0, possible = 0;
+        for (const ParameterChange& change : changes) {
+            sure += change.at_ps + 10.0 * microsecond <= opens;
+            possible += change.at_ps <= opens + symbols_per_event * symbol_period_ps;
+        }
+        for (size_t set = sure; set <= possible; ++set) {
+            const Model& model = models[set];
+            std::string suffix = set == 0 ? "" : ", parameter set " + std::to_string(set);
+            if (set > 0 && deadlines[set] != deadlines[0]) {
+                planned.timeout_allowed = true;
+                planned.timeout_bound_ps =
+                    std::max(planned.timeout_bound_ps, deadlines[set] + bound_after_deadline_ps);
+            }
+
+            bool full_allowed = true;
+            bool stopped = false;
+            std::vector<ExpectedVariant> extra;
+            for (int g = 0; g < 2; ++g)
+                for (const Stop& stop : c.outages[g]) {
+                    double start = planned.frame_start_ps[g];
+                    double end = start + (header_symbols + 1 + track_symbols * 9) * symbol_period_ps;
+                    if (end <= stop.from_ps - 0.3 * microsecond || start >= stop.to_ps + relock_limit_ps)
+                        continue;
+                    stopped = true;
+                    std::string group = "group " + std::to_string(g);
+                    if (start < stop.from_ps) {
+                        // Tracks that ended up to 0.3 us before the stop may still sit in the receiver.
+                        // A group reset reports the group's tracks in open events as missing, and the
+                        // specification does not say which events are still open, so missing is allowed.
+                        full_allowed = end <= stop.from_ps;
+                        extra.push_back(expect(model, group + " missing" + suffix, planned.number,
+                                               without_group(received, g, 0), uint16_t(fixed_bits | missing_bit(g))));
+                        for (int keep = 0; keep < 9; ++keep) {
+                            double track_end =
+                                start + (header_symbols + track_symbols * (keep + 1)) * symbol_period_ps;
+                            double next_end = track_end + track_symbols * symbol_period_ps;
+                            if (track_end <= stop.from_ps && next_end > stop.from_ps - 0.3 * microsecond)
+                                extra.push_back(expect(
+                                    model, group + " incomplete, cut before position " + std::to_string(keep + 1) + suffix,
+                                    planned.number, without_group(received, g, keep + 1),
+                                    uint16_t(fixed_bits | incomplete_bit(g))));
+                        }
+                        double first_track_end = start + (header_symbols + track_symbols) * symbol_period_ps;
+                        if (first_track_end > stop.from_ps - 0.3 * microsecond)
+                            extra.push_back(expect(model, group + " incomplete, cut before position 0" + suffix,
+                                                   planned.number, without_group(received, g, 0),
+                                                   uint16_t(fixed_bits | incomplete_bit(g))));
+                    } else {
+                        full_allowed = start >= stop.to_ps;
+                        extra.push_back(expect(model, group + " missing" + suffix, planned.number,
+                                               without_group(received, g, 0), uint16_t(fixed_bits | missing_bit(g))));
+                    }
+                }
+            if (full_allowed)
+                planned.variants.push_back(expect(model, (stopped ? "full" : "expected") + suffix, planned.number,
+                                                  received, fixed_bits));
+            for (ExpectedVariant& variant : extra)
+                planned.variants.push_back(std::move(variant));
+        }
+
+        double first_start = std::min(planned.frame_start_ps[0], planned.frame_start_ps[1]);
+        for (const DomainReset& reset : c.resets) {
+            if (reset.domain == Domain::rx0 || reset.domain == Domain::rx1)
+                continue;
+            double disturbed_to = reset.at_ps + reset.length_ps + pll_lock_filter_ps + 1.0 * microsecond;
+            if (first_start + event_limit_ps > reset.at_ps &&
+                first_start < disturbed_to + symbols_per_event * symbol_period_ps) {
+                planned.required = false;
+                planned.content_checked = false;
+            }
+        }
+        c.events_planned.push_back(planned);
+    }
+
+    double last_start = std::max(c.events_planned.back().frame_start_ps[0], c.events_planned.back().frame_start_ps[1]);
+    c.end_ps = last_start + symbols_per_event * symbol_period_ps + tail_ps;
+    return c;
+}
+
+}  // namespace toptb

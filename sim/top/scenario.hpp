@@ -1,0 +1,87 @@
+// Test cases: input streams from the model's events and the results expected of them.
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "input_driver.hpp"
+#include "link.hpp"
+#include "rgmii_host.hpp"
+#include "seeding.hpp"
+
+namespace toptb {
+
+struct ExpectedVariant {
+    std::string name;
+    std::vector<vtx::VertexRecord> records;
+    std::vector<vtx::ReportedTrack> tracks;
+    uint16_t status = 0;   // without the vertex count
+};
+
+struct PlannedEvent {
+    uint16_t number = 0;
+    int index = 0;                    // position in the stream, warm-up events first
+    bool warmup = false;
+    bool required = true;             // must leave with a trailer
+    bool content_checked = true;      // false inside a reset window, where only framing is checked
+    std::vector<ExpectedVariant> variants;
+    std::array<double, 2> frame_start_ps{};   // nominal start of frame on each group
+    double last_input_ps = -1.0;
+    bool timeout_allowed = false;     // after a shortened deadline
+    double timeout_bound_ps = 0.0;    // a flagged trailer must leave by then after the last input word
+    int sent_tracks = 0;
+};
+
+enum class Domain { tx = 0, core = 1, lane = 2, rx0 = 3, rx1 = 4 };
+
+struct DomainReset {
+    Domain domain = Domain::core;
+    double at_ps = 0.0;
+    double length_ps = 0.0;
+    bool by_register = false;         // RESET_HOLD, otherwise the PLL's lock held low
+};
+
+struct Window {
+    double from_ps = 0.0;
+    double to_ps = 0.0;
+    bool contains(double time_ps) const { return time_ps >= from_ps && time_ps < to_ps; }
+};
+
+struct CaseOptions {
+    bool plant_skew = false;          // group skew past the window, expectation unchanged
+    long events = -1;                 // overrides the case file
+};
+
+struct Case {
+    std::string name;
+    uint64_t seed = 1;
+    std::string load = "full";
+    int warmup = 0;
+    int events = 0;
+    uint16_t first_event = 0;
+    double group_skew_ps = 100.0e3;
+    double lane_skew_min_bits = 0.2, lane_skew_max_bits = 3.5;
+    std::array<Drift, 2> drift;
+    std::array<std::array<double, group_lanes>, 2> lane_skew_ps{};
+    std::array<double, 2> group_start_ps{};
+    double checked_start_ps = 0.0;    // nominal start of the first checked frame on group 0
+    std::array<std::vector<Stop>, 2> stops;
+    std::array<std::vector<Stop>, 2> outages;   // clock stops and group resets, for the expectation
+    std::vector<DomainReset> resets;
+    std::vector<HostRequest> requests;
+    long timeouts_expected = 0;
+    std::vector<Window> quiet_windows;   // link errors allowed here
+    double end_ps = 0.0;
+    std::vector<PlannedEvent> events_planned;
+    std::array<std::array<LaneStream, group_lanes>, 2> streams;
+    std::vector<std::pair<int, int>> corrupted;   // event index, track index
+};
+
+constexpr int lead_symbols = 24;
+constexpr double microsecond = 1.0e6;   // in ps
+
+Case build_case(const std::string& path, const CaseOptions& options);
+
+}  // namespace toptb

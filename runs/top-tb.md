@@ -1,0 +1,78 @@
+# Top-level testbench bring-up
+
+The pin-level testbench in sim/top was built and run first on its own loopback and then on `archerfish_top` as it stood, with the receivers, clocking and transmit link in place but no packet reaching the output lanes yet. Every board case fails for that reason. The failures are listed below as misses and none of the cases was eased.
+
+## Loopback
+
+The loopback replaces the board with a behavioural serializer fed by the model's words (see sim/top/README.md), which sends one of the accepted variants of each event at random. Every case except deadline passes on it, which checks the drivers, the output monitor, the variant logic and the register host against each other.
+
+| Case | Required events | Passed | Matched variants |
+|---|---|---|---|
+| full_load | 4 | 4 | expected |
+| corrupt_track | 3 | 3 | expected, 2 planted CRC-8 failures seen on the pins |
+| lane_counts | 3 | 3 | expected |
+| unbalanced_0, unbalanced_2 | 3, 4 | 3, 4 | expected |
+| skew_inside, skew_outside | 3, 3 | 3, 3 | expected (group 1 missing in skew_outside) |
+| reset_core, reset_lane, reset_tx | 4 each | 4 each | expected, 5 events in the window |
+| hold_core, hold_lane, hold_tx | 5 each | 5 each | expected, 6 events in the window |
+| group_stop | 40 | 40 | 8 frames cut by the stop, missing and full forms matched |
+| hold_rx0, hold_rx1 | 40 each | 40 each | incomplete, missing and full forms matched |
+| params_change | 8 | 8 | 4 with the old set and 4 with the new one, the last 3 allowed only the new one |
+| long | 300 | 300 | expected, 3 deferred packets |
+
+The deadline case fails on the loopback with "0 events timed out, the case expects at least 3", as it must, because the loopback has no deadline.
+
+Every planted fault was caught by its own check with its own message (flip, drop, latency, missing, crc, code, lane, input, register on the loopback, and the model encoder comparison). The testbench's 8b/10b encoder agrees with the model's for all 536 symbol and disparity combinations and re-encodes the 11,456 symbols of tests/cases/model exactly.
+
+## Board top
+
+The Verilator build of the top with the primitive models takes about 75 s. On the top with the event builder and the host side in place, the CI list (tests/ci.d/toptb.txt) ran in 361 s with the build already done, so about 7.3 minutes with it. The board cases take 9 to 23 s each.
+
+No packet has left the output lanes in any run, so every event case fails with "no trailer". The output link itself comes up: every lane carries aligned K28.5 from about 8 µs on, with no eye violation, code error or unpaired symbol. The register port answers, and the ID register reads 0x41465658 during traffic.
+
+The status registers, read over RGMII at 100.7 µs (4 µs into the checked events of full_load), show where the events stop:
+
+```
+register at 100.7 us 0x0010 reads 0x00000007    PLL_STATUS, all three locked
+register at 100.7 us 0x0011 reads 0x00000000    GROUP_STATUS, neither group up
+register at 100.7 us 0x0012 reads 0xf77bf77b    LANE_STATUS, lanes 2, 7 and 11 neither locked nor trained
+register at 100.7 us 0x0013 reads 0x00000000    RESET_STATUS, no domain in reset
+```
+
+The three lanes that do not lock are those whose data edge at the pins falls just after the forwarded clock's edge. We reran full_load with the lane skew drawn from narrow ranges to find the band (these runs are not in CI).
+
+| Lane skew drawn from (bits) | LANE_STATUS | Lanes not locked, with their skew |
+|---|---|---|
+| 0.2 to 3.5 (case default) | 0xf77bf77b | 2 (3.07), 7 (3.11), 11 (1.09) |
+| 0.0 to 0.1 | 0xf93bf93b | 2 (0.09), 6 (0.10), 7 (0.09), 9 (0.07), 10 (0.10) |
+| 0.1 to 0.2 | 0x7fed7fed | 1 (0.11), 4 (0.10), 15 (0.11) |
+| 0.3 to 0.7 | 0xffffffff | none |
+| 0.85 to 1.0 | 0xffffffff | none |
+
+A lane whose data edge lies 0.07 to 0.11 bit (125 to 200 ps) after the clock edge at the pins is not locked 100 µs after power-up, while lanes at 0.00 to 0.05 and from 0.13 bit on lock.
+
+With every lane locked (0.3 to 0.7 bits) both groups still read down. The receiver registers of lanes 0 and 8, read at 104.4 µs, show no code, disparity or CRC error but count 4 and 9 dropped tracks, against 9 to 18 tracks received on each lane by then, and the event counters read zero at 117 µs. The tracks reach the receivers intact, some are dropped without an error count, and neither group is declared up. Why is not visible from the pins and registers.
+
+```
+register at 104.4 us 0x0400 reads 0x000000d3    lane 0 locked, trained, DELAYF tap 52
+register at 104.4 us 0x0401 reads 0x00000000    no code or disparity error
+register at 104.4 us 0x0402 reads 0x00000000    no header or track CRC error
+register at 104.4 us 0x0403 reads 0x00000004    4 tracks dropped
+register at 104.4 us 0x0443 reads 0x00000009    lane 8, 9 tracks dropped
+```
+
+| Case | Result | Seen at the pins |
+|---|---|---|
+| every event case | fail | no packet starts on the output lanes |
+| hold_core, hold_lane, hold_tx, hold_rx0, hold_rx1 | register part passes | every request answered with status 0, and the domain's `RESET_STATUS` bit reads set while held |
+| params_change, deadline | register part passes | the staging writes and `PARAM_COMMIT` answered with status 0, with no event to show their effect |
+| board-plant-skew, board-plant-flip | fail | the planted message cannot appear while no packet leaves |
+
+The input side was captured back from the driven pins in every board run (544 frames in full_load, 1,096 in group_stop with 8 cut by the stop), so the stimulus itself is as planned. The long run (1,067 µs, 300 events) took 120 s on an earlier top without the event builder and gave no packet. The speed with the whole core in place is not known, and the short set may then exceed its 8-minute share of CI.
+
+## Not run or not covered
+
+- Review 5 (a track rejected by its nearest seed and reported by the other) has no top-level case. With the default and the paired seeding settings the model's generator gives about one such track in 40 events, and we found no input that forces it with a few changed tracks.
+- Review 10 and the upset requirements (single-bit errors in FIFO words, flips in triplicated registers) are not driven, because the top gives no pin-level way to inject them.
+- The long run was started on the present top only to prove the target, and its latency figures mean nothing until packets leave.
+- Order between events is not checked, and the first cycle after a domain's release is not known at the pins.
