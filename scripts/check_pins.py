@@ -25,6 +25,11 @@ CLOCK_PINS = {
     "rx1_clk_p": r"PCLKT6_\d",
     "rgmii_rxc": r"PCLKT0_\d",
 }
+# I/O standard of every port group: the links and the reference are LVDS at 2.5 V
+STANDARD_RULES = [
+    (r"(ref_clk_p|rx[01]_.*|tx[01]_.*)", "LVDS"),
+    (r"(rgmii_.*|mdc|mdio|phy_reset_n)", "LVCMOS25"),
+]
 VOLTAGE = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS25D": 2.5, "LVCMOS33": 3.3, "LVCMOS18": 1.8,
            "LVCMOS15": 1.5, "LVCMOS12": 1.2, "LVTTL33": 3.3}
 COMMAND = re.compile(r'^(LOCATE\s+COMP|IOBUF\s+PORT|FREQUENCY\s+PORT|FREQUENCY\s+NET)\s+"([^"]+)"\s*(.*)$')
@@ -161,6 +166,12 @@ def main():
             errors.append(f"{port} has no LOCATE")
         if io_type is None:
             errors.append(f"{port} has no IO_TYPE")
+        else:
+            standard = next((s for pattern, s in STANDARD_RULES if re.fullmatch(pattern, port.split("[")[0])), None)
+            if standard is None:
+                errors.append(f"{port} has no I/O standard rule")
+            elif io_type != standard:
+                errors.append(f"{port} is {io_type}, its group needs {standard}")
         if site is None:
             continue
         pin = pins.get(site)
