@@ -3,6 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 BUILD=build/lanectl/smoke
+mkdir -p "$BUILD"
 
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_lanectl -Mdir "$BUILD" -CFLAGS -O2 \
