@@ -193,9 +193,9 @@ The gearbox packs the 4-bit groups into 10-bit chunks, one every 2.5 clocks. The
 Eye training
 ~~~~~~~~~~~~
 
-Training runs on the live stream. The DELAYF is loaded with ``delay_loadn`` (its tap is then ``LOAD_TAP``, which must equal the DELAYF ``DEL_VALUE``) and moved one tap per four clocks to the last good tap, or to ``FIRST_TAP`` before any training has succeeded. At each tap the lane waits for comma lock, and if none comes within ``ALIGN_TIMEOUT`` symbols it moves ``STEP`` taps up and tries again. Once locked, the alignment is held and the lane counts code and disparity errors over ``WINDOW`` symbols at each tap after ignoring ``SETTLE`` symbols. It steps down until a tap shows an error, then up from the starting tap until a tap shows an error, and moves to the middle of the clean taps. A last window at the middle must be clean, or training starts again at the lock step.
+Training runs on the live stream. The DELAYF is loaded with ``delay_loadn`` (its tap is then ``LOAD_TAP``, which must equal the DELAYF ``DEL_VALUE``) and moved one tap per four clocks to the last good tap, or to ``FIRST_TAP`` before any training has succeeded. At each tap the lane waits for comma lock, and if none comes within ``ALIGN_TIMEOUT`` symbols it moves ``STEP`` taps up and tries again. Once locked, the alignment is held and the lane counts code and disparity errors over ``WINDOW`` symbols at each tap after ignoring ``SETTLE`` symbols. From the tap where lock came it probes outward ``STRIDE`` taps (8) at a time in each direction until a probe shows errors, then halves the gap down to one tap to find each edge of the eye, and moves to the middle of the clean taps. The alignment is held throughout, so a probe that jumps past the edge into the next bit still shows errors. A last window at the middle must be clean, or training starts again at the lock step.
 
-The chosen tap is kept in a register without reset, so training after a group reset starts from it. With 45 taps in the eye the training takes about 45 × 40 symbols, or 33 µs at 56 Msymbol/s, plus the moves. We assumed that ``delay_direction`` high decreases the delay and that one MOVE pulse moves one tap. The I/O wrapper must confirm both.
+The chosen tap is kept in a register without reset, so training after a group reset starts from it. A sweep of the data-to-clock phase over one bit in steps of 0.01 bit through ``rx_io`` and the primitive models (``sim/rx/rx_sweep_tb.sv``, runs/rx-lock.md) locks every phase within 34.5 µs, and within 21.9 µs after a group hold, with at least 0.44 bit of margin to a data edge. We assumed that ``delay_direction`` high decreases the delay and that one MOVE pulse moves one tap. The I/O wrapper must confirm both.
 
 Frame parser
 ~~~~~~~~~~~~

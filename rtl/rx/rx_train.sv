@@ -6,7 +6,8 @@ module rx_train #(
   parameter int SETTLE        = 8,     // symbols ignored after each move
   parameter int WINDOW        = 32,    // symbols counted per tap
   parameter int ALIGN_TIMEOUT = 1024,  // symbols to wait for comma lock at one tap
-  parameter int STEP          = 8      // taps moved when no lock is found
+  parameter int STEP          = 8,     // taps moved when no lock is found
+  parameter int STRIDE        = 8      // taps between probes until an eye edge is bracketed
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -48,12 +49,10 @@ module rx_train #(
   phase_t             phase;
   logic [6:0]         target;
   logic [6:0]         start_tap;
-  logic [6:0]         start_next;   // one above the starting tap, or the top tap
   logic [1:0]         move_step;
-  logic               single;       // move one tap in the direction already set
   logic [COUNT_W-1:0] symbols;
   logic               dirty;
-  logic               first;
+  logic               first;        // the window was taken at the tap where comma lock came
   logic               clean;        // the window just ended without an error
   logic               in_valid;
   logic               in_error;
@@ -64,14 +63,21 @@ module rx_train #(
   logic               count_step;
   logic               arrive;       // the move ends in this step 0
   logic               verify_fail;  // the check at the middle of the eye failed
+  logic [6:0]         bound;        // nearest tap outside the eye in the scan direction
+  logic               bounded;      // and whether one has been seen
   logic               tap_at_target;   // tap compares, registered
   logic               tap_above_target;
   logic               tap_bottom;
   logic               tap_top;
-  logic               tap_at_eye_high;
-  logic [6:0]         tap_up;
-  logic [6:0]         tap_down;
+  logic               start_top;
+  logic               bound_next;      // the bound is one tap further out than the tap
+  logic               edge_next;       // the eye edge is one tap further in than the tap
+  logic [6:0]         stride_tap;      // one stride further out, clipped to the range
+  logic [6:0]         start_stride;    // one stride above the starting tap, clipped
+  logic [6:0]         split_bound;     // halfway between the tap and the bound
+  logic [6:0]         split_edge;      // halfway between the tap and the eye edge
   logic [6:0]         tap_wrapped;
+  logic [6:0]         eye_edge;
   logic [6:0]         eye_middle;
 
   // Kept through a group reset, so that training resumes from the last good tap.
@@ -80,10 +86,9 @@ module rx_train #(
   logic [6:0]  last_good = 7'(FIRST_TAP);
   /* verilator lint_on PROCASSINIT */
 
-  assign tap_up      = tap + 1'b1;
-  assign tap_down    = tap - 1'b1;
   assign tap_wrapped = 7'((int'(tap) + STEP) % TAPS);
   assign eye_middle  = 7'(({1'b0, eye_low} + {1'b0, eye_high}) >> 1);
+  assign eye_edge    = phase == SCAN_UP ? eye_high : eye_low;
 
   // INPUT
   // The decoder flags are registered once more, and the compares of the symbol
@@ -100,13 +105,29 @@ module rx_train #(
 
   // TAP COMPARES
   // A move changes the tap in step 1, the compares settle in step 2 and the
-  // arrival is decided in step 3 for use in step 0, so all are registered.
+  // arrival is decided in step 3 for use in step 0, so all are registered. The
+  // scan compares and probe taps are read only in DECIDE, after a whole window
+  // in which the tap and the bounds held still.
   always_ff @(posedge clk) begin
     tap_at_target    <= tap == target;
     tap_above_target <= tap > target;
     tap_bottom       <= tap == 7'd0;
     tap_top          <= int'(tap) == TAPS - 1;
-    tap_at_eye_high  <= tap == eye_high;
+    start_top        <= int'(start_tap) == TAPS - 1;
+
+    if (phase == SCAN_UP) begin
+      bound_next <= bound == 7'(tap + 1'b1);
+      edge_next  <= eye_high == 7'(tap - 1'b1);
+      stride_tap <= int'(tap) >= TAPS - 1 - STRIDE ? 7'(TAPS - 1) : 7'(int'(tap) + STRIDE);
+    end else begin
+      bound_next <= bound == 7'(tap - 1'b1);
+      edge_next  <= eye_low == 7'(tap + 1'b1);
+      stride_tap <= int'(tap) <= STRIDE ? 7'd0 : 7'(int'(tap) - STRIDE);
+    end
+
+    start_stride <= int'(start_tap) >= TAPS - 1 - STRIDE ? 7'(TAPS - 1) : 7'(int'(start_tap) + STRIDE);
+    split_bound  <= 7'(({1'b0, tap} + {1'b0, bound}) >> 1);
+    split_edge   <= 7'(({1'b0, tap} + {1'b0, eye_edge}) >> 1);
   end
 
   // SYMBOL COUNT
@@ -117,7 +138,7 @@ module rx_train #(
       arrive      <= 1'b0;
       verify_fail <= 1'b0;
     end else begin
-      arrive      <= state == GOTO && move_step == 2'd3 && (single ? first : tap_at_target);
+      arrive      <= state == GOTO && move_step == 2'd3 && tap_at_target;
       verify_fail <= state == MEASURE && in_valid && window_end && phase == VERIFY && (dirty || in_error);
     end
 
@@ -152,13 +173,13 @@ module rx_train #(
       phase           <= SCAN_DOWN;
       target          <= '0;
       start_tap       <= '0;
-      start_next      <= '0;
       tap             <= 7'(LOAD_TAP);
       move_step       <= '0;
-      single          <= 1'b0;
       dirty           <= 1'b0;
       clean           <= 1'b0;
       first           <= 1'b0;
+      bound           <= '0;
+      bounded         <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
       delay_loadn     <= 1'b1;
@@ -178,7 +199,6 @@ module rx_train #(
             delay_loadn <= 1'b1;
             tap         <= 7'(LOAD_TAP);
             target      <= last_good;
-            single      <= 1'b0;
             after_align <= 1'b1;
             state       <= GOTO;
             move_step   <= 2'd2;
@@ -193,18 +213,15 @@ module rx_train #(
           case (move_step)
             2'd0:
               if (arrive) begin
-                dirty     <= 1'b0;
-                first     <= 1'b0;
-                state     <= after_align ? ALIGN : MEASURE;
+                dirty <= 1'b0;
+                state <= after_align ? ALIGN : MEASURE;
                 if (after_align) align_relock <= 1'b1;
               end else begin
-                // A single move marks itself in first, which DECIDE has cleared
-                first <= single;
-                if (!single) delay_direction <= tap_above_target;
+                delay_direction <= tap_above_target;
               end
             2'd1: begin
               delay_move <= 1'b1;
-              tap        <= delay_direction ? tap_down : tap_up;
+              tap        <= delay_direction ? tap - 1'b1 : tap + 1'b1;
             end
             2'd2: delay_move <= 1'b0;
             default: ;
@@ -219,15 +236,14 @@ module rx_train #(
           if (aligned && !align_relock) begin
             align_hold <= 1'b1;
             start_tap  <= tap;
-            start_next <= tap_top ? tap : tap_up;
             phase      <= SCAN_DOWN;
+            bounded    <= 1'b0;
             first      <= 1'b1;
             dirty      <= 1'b0;
             state      <= MEASURE;
           end else if (in_valid) begin
             if (align_end) begin
               target      <= tap_wrapped;
-              single      <= 1'b0;
               after_align <= 1'b1;
               state       <= GOTO;
               move_step   <= 2'd2;
@@ -246,51 +262,60 @@ module rx_train #(
           end
 
         // NEXT TAP
+        // Each edge of the eye is approached a stride at a time from the
+        // starting tap and then split in halves between the last clean tap and
+        // the first tap with errors. The alignment is held, so a probe that has
+        // jumped past the edge into the next bit shows errors as well.
         DECIDE: begin
           first       <= 1'b0;
-          single      <= 1'b0;
           after_align <= 1'b0;
           state       <= GOTO;
           move_step   <= 2'd2;
-          case (phase)
-            SCAN_DOWN:
-              if (clean && !tap_bottom) begin
-                eye_low         <= tap;
-                single          <= 1'b1;
-                delay_direction <= 1'b1;
-              end else if (!clean && first) begin
-                align_hold  <= 1'b0;
-                target      <= tap_wrapped;
-                after_align <= 1'b1;
-              end else begin
-                if (clean) eye_low <= tap;
-                eye_high <= start_tap;
-                phase    <= SCAN_UP;
-                target   <= start_next;
-              end
-            SCAN_UP:
-              if (clean && !tap_top && !tap_at_eye_high) begin
-                eye_high        <= tap;
-                single          <= 1'b1;
-                delay_direction <= 1'b0;
-              end else begin
-                if (clean) eye_high <= tap;
-                phase <= VERIFY;
-                state <= CENTER;
-              end
-            default:
-              if (clean) begin
-                state      <= DONE;
-                trained    <= 1'b1;
-                align_hold <= 1'b0;
-              end else begin
-                // Retrain from the lock step at this tap
-                align_hold   <= 1'b0;
-                align_relock <= 1'b1;
-                dirty        <= 1'b0;
-                state        <= ALIGN;
-              end
-          endcase
+          if (phase == VERIFY) begin
+            if (clean) begin
+              state      <= DONE;
+              trained    <= 1'b1;
+              align_hold <= 1'b0;
+            end else begin
+              // Retrain from the lock step at this tap
+              align_hold   <= 1'b0;
+              align_relock <= 1'b1;
+              dirty        <= 1'b0;
+              state        <= ALIGN;
+            end
+          end else if (first && !clean) begin
+            align_hold  <= 1'b0;
+            target      <= tap_wrapped;
+            after_align <= 1'b1;
+          end else begin
+            logic       edge_found;
+            logic [6:0] probe;
+
+            if (clean) begin
+              if (phase == SCAN_UP) eye_high <= tap;
+              else eye_low <= tap;
+              edge_found = bounded ? bound_next : (phase == SCAN_UP ? tap_top : tap_bottom);
+              probe      = bounded ? split_bound : stride_tap;
+            end else begin
+              bound      <= tap;
+              bounded    <= 1'b1;
+              edge_found = edge_next;
+              probe      = split_edge;
+            end
+
+            if (!edge_found) begin
+              target <= probe;
+            end else if (phase == SCAN_DOWN && !start_top) begin
+              phase    <= SCAN_UP;
+              bounded  <= 1'b0;
+              eye_high <= start_tap;
+              target   <= start_stride;
+            end else begin
+              if (phase == SCAN_DOWN) eye_high <= start_tap;
+              phase <= VERIFY;
+              state <= CENTER;
+            end
+          end
         end
 
         // MIDDLE OF THE CLEAN TAPS
@@ -305,7 +330,6 @@ module rx_train #(
           if (start) begin
             trained     <= 1'b0;
             target      <= last_good;
-            single      <= 1'b0;
             after_align <= 1'b1;
             state       <= GOTO;
             move_step   <= 2'd2;

@@ -37,8 +37,16 @@ module DELAYF #(
   assign CFLAG = DIRECTION ? tap == 0 : tap == LastTap;
 
   // Transport delay, every edge of A is kept. Tap 0 is a zero delay.
-  /* verilator lint_off ZERODLY */
-  always @(A) Z <= #(tap * TapDelay) A;
-  /* verilator lint_on ZERODLY */
+  // Each edge is forked into its own process, because Verilator runs an intra-assignment delay
+  // in an always block as a wait and loses every edge that comes during it, which corrupted the
+  // data at delays over one bit. The edge list is spelt out, because a fork under a plain @(A)
+  // does not converge in Verilator.
+  task automatic launch(input logic value, input int latency);
+    /* verilator lint_off ZERODLY */
+    #(latency) Z = value;
+    /* verilator lint_on ZERODLY */
+  endtask
+
+  always @(posedge A or negedge A) fork launch(A, tap * TapDelay); join_none
 
 endmodule
