@@ -8,7 +8,6 @@ The lane logic runs on ``lane_clk`` (75 MHz) and the binder on ``core_clk`` (96 
 - ``lane_array`` holds the binder and four ``update_lane`` instances.
 - ``update_lane`` holds the request queue (``lane_queue``), the context control and issue selector (``lane_issue``), ``lane_math`` and the result queue (``lane_result``).
 - The request queue of a lane is one SECDED block RAM (``secded_ram``) split into four regions of 64 words, one per context, each with its own Gray-coded write and read pointers. Port A is written by the core and scrubbed, port B is read by the lane.
-- The four context states are held in distributed RAM, and the lane keeps only the header of each queue head in registers.
 - The result queue is a 16-word dual-clock FIFO in distributed RAM.
 
 Words
@@ -35,9 +34,7 @@ The control header follows the specification's core-to-lane table. The kind code
      - none (dropped by the lane)
      - TIMED_OUT
 
-A request (``lane_req_t``) holds, from the most significant end, ``kind`` (2), ``ctx`` (2), ``gen`` (4), ``slot`` (3), ``evt`` (16), ``vtx`` (3), ``trk`` (8) and ``payload``. The payload is ``PAY_W`` bits wide, the larger of ``$bits(lane_state_t)`` and ``$bits(lane_upd_t)``. OPEN carries a ``lane_state_t`` and UPDATE a ``lane_upd_t``, each in the low bits of the payload with the remaining bits zero. The payload of CLOSE is ignored.
-
-The queue stores a shorter word (``lane_qword_t``, 212 bits) with ``kind``, ``gen``, ``trk`` and a body of ``PAY_W`` bits. ``ctx`` is implied by the queue region. The body is the payload, except that an OPEN puts its ``slot``, ``evt`` and ``vtx`` (22 bits) in place of the state's ``chi2`` and ``naccepted`` (22 bits). An OPEN therefore always loads a state with χ² and the accepted count at zero, whatever its payload holds in those fields. The ``slot``, ``evt`` and ``vtx`` of an UPDATE or CLOSE are not stored, because the lane takes them from the OPEN.
+A request (``lane_req_t``) holds, from the most significant end, ``kind`` (2), ``ctx`` (2), ``gen`` (4), ``slot`` (3), ``evt`` (16), ``vtx`` (3), ``trk`` (8) and ``payload``. The payload is ``PAY_W`` bits wide, the larger of ``$bits(lane_state_t)`` and ``$bits(lane_upd_t)``. OPEN carries a ``lane_state_t`` and UPDATE a ``lane_upd_t``, each in the low bits of the payload with the remaining bits zero. The payload of CLOSE is ignored. The queue stores the request without ``ctx``, which is implied by the queue region.
 
 A result (``lane_res_t``) holds these fields, from the most significant end.
 
@@ -167,7 +164,7 @@ All resets are synchronous and active high. Every valid and ready pair transfers
      - out
      - 4, 4
      - core
-     - per context, the queue holds 64 words that the lane has not used or dropped, or none
+     - per context, the queue holds 64 unread words, or none
    * - ``scrub_en``
      - in
      - 1
@@ -243,8 +240,6 @@ Issue
 ``lane_math`` runs a phase of 0, 1, 2 and issues only in phase 0, so there is one issue slot every 3 lane clocks. An update issued in clock t returns in clock t + 6, and its context may issue again in that clock with the returned state forwarded into ``state_in``.
 
 A context may issue in a slot when it is open, the head of its queue is an UPDATE of its generation, it has no update in flight other than one returning in this clock, and the result queue has room (see Results). Among those the lane takes the oldest event first (``evt`` compared modulo 2\ :sup:`16`, a older than b when (a − b) mod 2\ :sup:`16` ≥ 2\ :sup:`15`), then the most tracks still to issue (``trk`` of the OPEN minus the UPDATEs issued so far, held at zero when more arrive), then the lowest context number.
-
-The lane holds only the header of each queue head, so the winner of a slot is chosen two clocks ahead, in phase 1, and its UPDATE is read from the request RAM in time for phase 0. The choice counts a context whose update returns in the slot as free, and it uses the rule above on the heads known in phase 1, including one that arrives from the RAM in that clock. In phase 0 the chosen update issues if its context still waits for it, its update in flight has returned and the result queue has room. Otherwise the slot stays empty. An abort that reaches the lane after the choice does not stop the issue, and that update runs and is discarded like one already in flight.
 
 The issue is visible at ``obs_issue`` and ``obs_ctx`` in the issue clock. We use these figures for verification.
 
@@ -333,7 +328,7 @@ ECC
 
 The request RAM is protected by the SECDED wrapper. Single errors are corrected on every read. The scrubber runs on port A in clocks without a core write, and its write-back is always safe, because port A is the only writer.
 
-A request word read by the lane with an uncorrectable error is dropped, and its context records the error. The lane reads an UPDATE twice, once to learn its header and once to issue it, and an error found on either read drops it. The ``ecc`` bit is set in every result of that context until its next final result (CLOSED, ABORTED or TIMED_OUT) has carried it. The core learns of a lost OPEN or CLOSE only through the missing results, and its deadline abort ends the fit.
+A request word read by the lane with an uncorrectable error is dropped, and its context records the error. The ``ecc`` bit is set in every result of that context until its next final result (CLOSED, ABORTED or TIMED_OUT) has carried it. The core learns of a lost OPEN or CLOSE only through the missing results, and its deadline abort ends the fit.
 
 The result queue is distributed RAM, which the SECDED rule does not cover. An upset there can spoil one result, and the binder's generation check stops a spoiled result from freeing another fit's context.
 
@@ -422,13 +417,11 @@ Triplication
 
 The binder keeps all of its control state in one packed struct (``binder_state_t``), and the issue selector keeps all the context control of a lane in another (``issue_state_t``). Each module computes its next state with one function of the current state and its inputs, and registers it in one place. To triplicate either, the register is instantiated three times, the three outputs are voted bit by bit, and the voted value feeds the function in each copy. The function and the datapath around it need no change.
 
-The following are not in the structs and are left to the datapath rules: the queue pointers and their synchronizers, the context states (``lane_state_t``, in distributed RAM), the headers held at the queue heads, the result word registers, the abort toggles and held generations on the core side of each lane, and the link state of each side. An upset in a queue pointer is caught by a range check (an apparent fill above the depth), after which the reader takes over the writer's pointer. The link state flops and the abort toggles should be triplicated with the selector, because a flipped link state can leave one side flushed and the other not, and a flipped toggle aborts a fit.
+The following are not in the structs and are left to the datapath rules: the queue pointers and their synchronizers, the context states (``lane_state_t``), the request words held at the queue heads, the result word registers, the abort toggles and held generations on the core side of each lane, and the link state of each side. An upset in a queue pointer is caught by a range check (an apparent fill above the depth), after which the reader takes over the writer's pointer. The link state flops and the abort toggles should be triplicated with the selector, because a flipped link state can leave one side flushed and the other not, and a flipped toggle aborts a fit.
 
 Resources
 ---------
 
-The request RAM has a port A that reads and writes and a port B that reads, so it maps to DP16KD blocks in true dual-port mode, which are at most 18 bits wide. A queue word is 14 header bits plus ``PAY_W`` (198 with the present ``lane_state_t``), 212 bits, and the Hsiao code adds 9 check bits. The 221-bit word takes 13 blocks per lane, so four lanes need 52 of the 208 blocks, against 24 in the requirements' estimate for the whole update lane. The depth used is 256 of 1,024 words, so a narrower word with several words per request would save blocks, but one request per core clock into one lane then needs several write ports. We record this as an open point.
-
-The lane side keeps a 14-bit header per context queue head (``queue_head_t``) and reads the whole word again from the RAM when it issues an UPDATE or loads an OPEN. The read pointer of a context stays on its head until the head is used or dropped, so the core never overwrites a word the lane may still read. The four context states share one distributed RAM with one write port (a loaded OPEN or a returning update) and one read port (``state_in`` in phase 0, the final result in phases 1 and 2). An OPEN is loaded only from a word fetched in phase 1 or 2, when no update returns, so the two writers never meet.
+The request RAM has a port A that reads and writes and a port B that reads, so it maps to DP16KD blocks in true dual-port mode, which are at most 18 bits wide. A queue word is 36 header bits plus ``PAY_W`` (198 with the present ``lane_state_t``), 234 bits, and the Hsiao code adds 9 check bits. The 243-bit word takes 14 blocks per lane, so four lanes need 56 of the 208 blocks, against 24 in the requirements' estimate for the whole update lane. The depth used is 256 of 1,024 words, so a narrower word with several words per request would save blocks, but one request per core clock into one lane then needs several write ports. We record this as an open point.
 
 The result queue is 16 words of ``RES_W`` bits in distributed RAM. We chose distributed RAM because the queue is short and wide, a block RAM version would cost one block per 18 bits of width for 16 words, and its reads are combinational on the core side.

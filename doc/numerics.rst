@@ -100,7 +100,7 @@ The datapath holds no state of its own besides the updates in flight.
 Formats
 -------
 
-All multiplier operands are 18-bit signed. A quantity marked "sat" that leaves its range marks the update bad, and a bad update is refused with the largest χ² increment, whatever the cut. Ranges are from ``build/model/fixed_study --events 2000`` (12,496 vertices, 258,291 updates of the default generator), as the largest magnitude over updates that the double-precision fit accepts, and over all updates where that differs.
+All multiplier operands are 18-bit signed. A quantity marked "sat" that leaves its range marks the update bad, and a bad update is refused with the largest χ² increment, whatever the cut. The model saturates such a quantity, while the RTL lets it wrap and only raises the flag. A refused update returns its state unchanged, so the two agree at every output and differ only in the trace of a refused update. r̂\ :sup:`T`·ũ/2\ :sup:`E` and the renormalized Ĉ' saturate in both. Ranges are from ``build/model/fixed_study --events 2000`` (12,496 vertices, 258,291 updates of the default generator), as the largest magnitude over updates that the double-precision fit accepts, and over all updates where that differs.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ det R̂ is normalized by a leading-one search to m·2\ :sup:`E` with m in [1, 2)
 Stage schedule
 --------------
 
-The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage S\ *k* in clock t + k − 1 and returns its state in clock t + 6. Stages S1 and S4 run in phase 0, S2 and S5 in phase 1, S3 and S6 in phase 2, so each multiplier serves one stage in each phase. The operands of S2 to S6 are selected and registered a clock ahead from the results of the stage before. Those of S1 come straight from the ports in the issue clock, and those of the reciprocal's interpolation from the leading-one search inside S4.
+The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage S\ *k* in clock t + k − 1 and returns its state in clock t + 6. Stages S1 and S4 run in phase 0, S2 and S5 in phase 1, S3 and S6 in phase 2, so each multiplier serves one stage in each phase. The operands of S2 to S6 are selected and registered a clock ahead from the results of the stage before. Those of S1 come straight from the ports in the issue clock, and those of the reciprocal's interpolation from the leading-one search inside S4. The overflow flags of each stage are registered with its results and ORed into the refusal in the next stage, which is still before the decision in S6.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,8 @@ A difference of 0.014 σ adds 0.01 % to the resolution in quadrature, far inside
 Limits and open points
 ----------------------
 
-- The lane does not yet meet the lane clock out of context, and at about 12,700 LUT-equivalents per lane it is near three times the requirements' estimate. The routed figures and the cause are in runs/lane-ooc.md. By a rough count of the shifters, about half of the LUTs and most of the delay sit in the alignment shifts after the multipliers.
+- The lane does not yet meet the lane clock out of context. It routes at 38 to 40 MHz, and at about 13,200 LUT-equivalents per lane it is near three times the requirements' estimate. The routed figures and the cause are in runs/lane-ooc.md. About half of the LUTs sit in the alignment shifts after the multipliers, and on the worst path routing across the multiplier row now takes 60 % of the delay.
+- The lane_math testbench does not drive every overflow check on its own (three of five planted faults in the checks were missed, see runs/lane-ooc.md). Where the RTL wraps, such a check is not backed by saturation.
 - At the first update from the beam spot, r̂\ :sub:`1` and the z row of P̂ are quantized on the scale of the beam spot (2\ :sup:`18` L), so the new z carries up to 0.12 σ of error, which later updates dilute. Carrying the first update in the posterior scale would remove it.
 - Updates outside the envelope p − a, q − b, p − e0, q − e1 ≤ 15, q − a ≤ 18 and a, b ≤ 27 are refused. The default generator never comes near it.
 - A beam spot with x–z or y–z correlation is not supported (see above).

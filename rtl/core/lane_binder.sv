@@ -134,16 +134,12 @@ module lane_binder
   endfunction
 
   // NEXT STATE
-  // Entries are written through index compares in loops. A write through a variable
-  // index into the packed state becomes a shifter over the whole state.
   function automatic binder_out_t binder_step(binder_state_t s, binder_in_t given);
     binder_out_t   o;
     binder_state_t n;
+    logic          can_load;
     logic          found;
     logic [3:0]    target;
-    logic [3:0]    result_entry;
-    result_tag_t   r;
-    entry_t        e;
     logic [7:0]    best_work;
     logic [5:0]    size;
 
@@ -156,11 +152,11 @@ module lane_binder
         n.entry[i].mode = LOST;
 
     // RESULTS
+    can_load = !s.out_valid || given.out_ready;
     if (s.out_valid && given.out_ready) n.out_valid = 1'b0;
 
-    if (!s.out_valid || given.out_ready) begin
+    if (can_load) begin
       found = 1'b0;
-      target = '0;
       for (int i = ENTRIES - 1; i >= 0; i--) begin
         if (s.entry[i].mode == LOST) begin
           found = 1'b1;
@@ -172,43 +168,34 @@ module lane_binder
         o.load = 1'b1;
         o.load_lost = 1'b1;
         o.load_entry = target;
+        n.entry[target].mode = FREE;
         n.out_valid = 1'b1;
-        for (int i = 0; i < ENTRIES; i++)
-          if (target == 4'(i)) n.entry[i].mode = FREE;
       end else begin
-        result_entry = '0;
         for (int k = LANES - 1; k >= 0; k--) begin
           logic [1:0] lane;
           lane = s.turn + 2'(k);
           if (given.res_valid[lane]) begin
             found = 1'b1;
-            result_entry = {lane, given.res[lane].ctx};
+            target = {lane, given.res[lane].ctx};
           end
         end
 
-        r = '0;
-        e = '0;
-        for (int lane = 0; lane < LANES; lane++)
-          if (result_entry[3:2] == 2'(lane)) r = given.res[lane];
-        for (int i = 0; i < ENTRIES; i++)
-          if (result_entry == 4'(i)) e = s.entry[i];
-
         if (found) begin
-          o.res_ready[result_entry[3:2]] = 1'b1;
-          n.turn = result_entry[3:2] + 2'd1;
+          result_tag_t r;
+          entry_t      e;
+          r = given.res[target[3:2]];
+          e = s.entry[target];
+          o.res_ready[target[3:2]] = 1'b1;
+          n.turn = target[3:2] + 2'd1;
           if ((e.mode == BOUND || e.mode == ABORTING) && e.gen == r.gen) begin
             o.load = 1'b1;
-            o.load_entry = result_entry;
+            o.load_entry = target;
             n.out_valid = 1'b1;
-            for (int i = 0; i < ENTRIES; i++) begin
-              if (result_entry == 4'(i)) begin
-                case (r.kind)
-                  RES_UPDATE_DONE: if (e.left != '0) n.entry[i].left = e.left - 6'd1;
-                  RES_ABORTED:     n.entry[i].mode = FREE;
-                  default:         if (e.mode == BOUND) n.entry[i].mode = FREE;
-                endcase
-              end
-            end
+            case (r.kind)
+              RES_UPDATE_DONE: if (e.left != '0) n.entry[target].left = e.left - 6'd1;
+              RES_ABORTED:     n.entry[target].mode = FREE;
+              default:         if (e.mode == BOUND) n.entry[target].mode = FREE;
+            endcase
           end else begin
             o.drop_result = 1'b1;
           end
@@ -219,7 +206,6 @@ module lane_binder
     // WORK
     if (given.in_valid) begin
       found = 1'b0;
-      target = '0;
       for (int i = ENTRIES - 1; i >= 0; i--) begin
         if (s.entry[i].mode == BOUND && s.entry[i].slot == given.slot && s.entry[i].vtx == given.vtx) begin
           found = 1'b1;
@@ -259,17 +245,13 @@ module lane_binder
             o.in_ready = 1'b1;
             o.write[target[3:2]] = 1'b1;
             o.write_ctx = target[1:0];
-            for (int i = 0; i < ENTRIES; i++) begin
-              if (target == 4'(i)) begin
-                o.write_gen = s.entry[i].gen + 4'd1;
-                n.entry[i].mode = BOUND;
-                n.entry[i].sent = 1'b0;
-                n.entry[i].gen = s.entry[i].gen + 4'd1;
-                n.entry[i].slot = given.slot;
-                n.entry[i].vtx = given.vtx;
-                n.entry[i].left = size;
-              end
-            end
+            o.write_gen = s.entry[target].gen + 4'd1;
+            n.entry[target].mode = BOUND;
+            n.entry[target].sent = 1'b0;
+            n.entry[target].gen = s.entry[target].gen + 4'd1;
+            n.entry[target].slot = given.slot;
+            n.entry[target].vtx = given.vtx;
+            n.entry[target].left = size;
           end
         end
 
@@ -277,8 +259,7 @@ module lane_binder
         o.in_ready = given.up[target[3:2]] && !given.ctx_full[target[3:2]][target[1:0]];
         o.write[target[3:2]] = o.in_ready;
         o.write_ctx = target[1:0];
-        for (int i = 0; i < ENTRIES; i++)
-          if (target == 4'(i)) o.write_gen = s.entry[i].gen;
+        o.write_gen = s.entry[target].gen;
 
       end else begin
         o.in_ready = 1'b1;
@@ -297,9 +278,8 @@ module lane_binder
     for (int lane = 0; lane < LANES; lane++) begin
       logic [2:0] pick;
       pick = abort_pick(s, lane);
-      for (int c = 0; c < CONTEXTS; c++)
-        if (pick == {1'b1, 2'(c)} && given.up[lane] && given.abort_ready[lane])
-          n.entry[lane * CONTEXTS + c].sent = 1'b1;
+      if (pick[2] && given.up[lane] && given.abort_ready[lane])
+        n.entry[lane * CONTEXTS + 32'(pick[1:0])].sent = 1'b1;
     end
 
     o.next = n;

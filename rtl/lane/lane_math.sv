@@ -16,7 +16,8 @@ module lane_math
 
   // ARITHMETIC HELPERS
   // Every shift that drops bits is floored to one bit above the result LSB and then rounded
-  // half up by rnd18, so the carry chain is only 19 bits long whatever the source width.
+  // half up by wrap18 or rnd18, so the carry chain is only 19 bits long whatever the source
+  // width.
   typedef logic signed [47:0] wide_t;
   typedef logic signed [35:0] prod_t;
   typedef logic signed [17:0] op_t;
@@ -29,6 +30,36 @@ module lane_math
     logic fits19;
     fits19 = (&floored[47:18]) || !(|floored[47:18]);
     return !fits19 || floored[18:0] == 19'h3ffff || floored[18:0] == 19'h40000;
+  endfunction
+
+  // Rounding without the saturation, for a value whose overflow refuses the update anyway.
+  // A refused update leaves the state unchanged and reports the largest increment, so the
+  // wrapped value never reaches an output.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic op_t wrap18(input wide_t floored);
+    logic signed [18:0] sum;
+    sum = floored[18:0] + 19'sd1;
+    return op_t'(sum >>> 1);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Overflow of value >>> (first - 18) before its rounding, from a mask on the unshifted
+  // value, so that the check does not wait for the shifter. The one case that only the
+  // rounding overflows is caught by is_min18 on the wrapped result.
+  function automatic logic high_bits_over(input logic signed [55:0] value, input logic [5:0] first);
+    return |((value ^ {56{value[55]}}) & ({56{1'b1}} << first));
+  endfunction
+
+  function automatic logic is_min18(input op_t value);
+    return value == 18'sh20000;
+  endfunction
+
+  // Overflow of a value already rounded, the symmetric 18-bit range
+  function automatic logic over_rounded(input wide_t rounded);
+    logic upper_ones, upper_zeros;
+    upper_ones  = &rounded[47:17];
+    upper_zeros = !(|rounded[47:17]);
+    return !(upper_ones || upper_zeros) || (upper_ones && !(|rounded[16:0]));
   endfunction
 
   function automatic op_t rnd18(input wide_t floored);
@@ -56,26 +87,26 @@ module lane_math
     return upper_zeros || (upper_ones && !lower_zeros);
   endfunction
 
-  function automatic logic [5:0] msb_index(input logic [43:0] value);
-    logic [5:0] index = '0;
-    for (int bit_index = 1; bit_index < 44; bit_index++)
-      if (value[bit_index]) index = 6'(bit_index);
-    return index;
+  // floor((34 - msb) / 2) of a non-negative value, limited to [-1, 8], from pairs of bits
+  function automatic logic signed [6:0] block_shift(input logic [43:0] value);
+    logic signed [6:0] shift;
+    shift = 7'sd8;
+    for (int k = 8; k >= 0; k--)
+      if (|value[34-2*k -: 2]) shift = 7'(k);
+    if (|value[43:35]) shift = -7'sd1;
+    return shift;
   endfunction
 
   // PHASE AND VALID
   logic [4:0] valid;      // valid[k] marks stage register k+1
-  logic [2:0] phase_hot;  // one-hot copy of phase for the operand selects
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase     <= 2'd0;
-      phase_hot <= 3'b001;
       valid     <= '0;
       done      <= 1'b0;
     end else begin
       phase     <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-      phase_hot <= {phase_hot[1:0], phase_hot[2]};
       done      <= 1'b0;
       case (phase)
         2'd0: begin
@@ -112,22 +143,31 @@ module lane_math
   // follow a leading-one search inside S4.
   op_t op_a [NMUL], op_b [NMUL];
 
+  // Each multiplier has its own one-hot copy of the phase, kept apart in synthesis. A single
+  // phase register drives about 2,000 select inputs spread along the multiplier row.
+  (* keep *) logic [2:0] phase_copy [NMUL];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < NMUL; k++) begin
-      case (phase)
-        2'd0: begin
-          op_a[k] <= (k < 10) ? s2_a[k] : s5_a[k-10];
-          op_b[k] <= (k < 10) ? s2_b[k] : s5_b[k-10];
-        end
-        2'd1: begin
-          op_a[k] <= (k < 20) ? s3_a[k] : ((k < 24) ? s6_a[k-20] : '0);
-          op_b[k] <= (k < 20) ? s3_b[k] : ((k < 24) ? s6_b[k-20] : '0);
-        end
-        default: begin
-          op_a[k] <= (k >= 12 && k < 25) ? s4_a[k-12] : '0;
-          op_b[k] <= (k >= 12 && k < 25) ? s4_b[k-12] : '0;
-        end
-      endcase
+      if (rst)
+        phase_copy[k] <= 3'b001;
+      else
+        phase_copy[k] <= {phase_copy[k][1:0], phase_copy[k][2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NMUL; k++) begin
+      if (phase_copy[k][0]) begin
+        op_a[k] <= (k < 10) ? s2_a[k] : s5_a[k-10];
+        op_b[k] <= (k < 10) ? s2_b[k] : s5_b[k-10];
+      end else if (phase_copy[k][1]) begin
+        op_a[k] <= (k < 20) ? s3_a[k] : ((k < 24) ? s6_a[k-20] : '0);
+        op_b[k] <= (k < 20) ? s3_b[k] : ((k < 24) ? s6_b[k-20] : '0);
+      end else begin
+        op_a[k] <= (k >= 12 && k < 25) ? s4_a[k-12] : '0;
+        op_b[k] <= (k >= 12 && k < 25) ? s4_b[k-12] : '0;
+      end
     end
   end
 
@@ -135,11 +175,11 @@ module lane_math
     for (int k = 0; k < NMUL; k++) begin
       bank_a[k] = op_a[k];
       bank_b[k] = op_b[k];
-      if (k < 12 && phase_hot[0]) begin
+      if (k < 12 && phase_copy[k][0]) begin
         bank_a[k] = s1_a[k];
         bank_b[k] = s1_b[k];
       end
-      if (k == 25 && phase_hot[0]) begin
+      if (k == 25 && phase_copy[k][0]) begin
         bank_a[k] = recip_a;
         bank_b[k] = recip_b;
       end
@@ -162,9 +202,11 @@ module lane_math
     logic [3:0]       dqb;
     logic [3:0]       dpe;
     logic [3:0]       dqe;
+    logic signed [34:0] ve00, ve01, ve11;  // V terms of R, aligned
     op_t [2:0]        p0;
     op_t [2:0]        p1;
     op_t              wz;
+    logic [6:0]       over;  // overflow flags, ORed into bad a stage later
     logic             bad;
   } s1_t;
 
@@ -178,6 +220,7 @@ module lane_math
     op_t              rh0, rh1;
     op_t              rr00, rr01, rr11;
     op_t              s11s, s10s, r01s;
+    logic [7:0]       over;
     logic             bad;
   } s2_t;
 
@@ -194,6 +237,7 @@ module lane_math
     op_t [2:0]        k1;
     op_t              u0, u1;
     op_t              nzs;
+    logic [8:0]       over;
     logic             bad;
   } s3_t;
 
@@ -210,6 +254,7 @@ module lane_math
     op_t              inv;
     op_t [5:0]        mn;
     op_t              z1n;
+    logic [6:0]       over;
     logic             bad;
   } s4_t;
 
@@ -221,6 +266,7 @@ module lane_math
     op_t              rtun;
     logic             chi2_over;
     cov_wide_t [5:0]  cp;
+    logic [2:0]       over;
     logic             bad;
   } s5_t;
 
@@ -284,7 +330,7 @@ module lane_math
     logic signed [36:0] t0, t1;
     logic signed [22:0] w1;
     logic signed [19:0] w2;
-    logic signed [23:0] w12, f1;
+    logic signed [24:0] w2_round, w12_round;
     logic signed [36:0] f0;
     logic signed [22:0] fz;
     logic bad;
@@ -312,21 +358,26 @@ module lane_math
     next1.dqb   = 4'(q - b);
     next1.dpe   = 4'(p - e0);
     next1.dqe   = 4'(q - e1);
+    next1.ve00  = (35'(upd_in.v00) <<< 16) >>> {next1.dpe, 1'b0};
+    next1.ve01  = (35'(upd_in.v01) <<< 16) >>> (5'(next1.dpe) + 5'(next1.dqe));
+    next1.ve11  = (35'(upd_in.v11) <<< 16) >>> {next1.dqe, 1'b0};
     for (int i = 0; i < 3; i++) begin
       t0  = 37'(product[4*i+0]) - 37'(product[4*i+1]);
       t1  = -(37'(product[4*i+2]) + 37'(product[4*i+3]));
       w1  = 23'((t1 >>> 14) >>> next1.dqa3);
       w2  = 20'((20'(s1_row[i][2]) <<< 2) >>> next1.dqb);
-      w12 = 24'(w1) + 24'(w2);
+      // The rounding half goes to the z-column term, which is ready before the products
+      w2_round = 25'(w2) + 25'sd8;
+      w12_round = 25'(w1) + w2_round;
       f0 = (t0 >>> 17) >>> next1.dpa;
-      f1 = w12 >>> 3;
-      next1.p0[i] = rnd18(wide_t'(f0));
-      next1.p1[i] = rnd18(wide_t'(f1));
-      bad = bad | over18(wide_t'(f0)) | over18(wide_t'(f1));
+      next1.p0[i] = wrap18(wide_t'(f0));
+      next1.p1[i] = op_t'(w12_round >>> 4);
+      next1.over[2*i]   = over18(wide_t'(f0));
+      next1.over[2*i+1] = over_rounded(wide_t'(w12_round) >>> 4);
     end
     fz = w1 >>> 3;
-    next1.wz = rnd18(wide_t'(fz));
-    bad = bad | over18(wide_t'(fz));
+    next1.wz = wrap18(wide_t'(fz));
+    next1.over[6] = over18(wide_t'(fz));
     next1.bad = bad;
   end
 
@@ -364,9 +415,9 @@ module lane_math
     q10  = -(37'(product[6]) + 37'(product[7]));
     q11  = -(37'(product[8]) + 37'(product[9]));
 
-    ve00 = (35'(stage1.upd.v00) <<< 16) >>> {stage1.dpe, 1'b0};
-    ve01 = (35'(stage1.upd.v01) <<< 16) >>> (5'(stage1.dpe) + 5'(stage1.dqe));
-    ve11 = (35'(stage1.upd.v11) <<< 16) >>> {stage1.dqe, 1'b0};
+    ve00 = stage1.ve00;
+    ve01 = stage1.ve01;
+    ve11 = stage1.ve11;
     t00  = (40'(q00) <<< 2) >>> stage1.dpa;
     t10  = (40'(q10) <<< 2) >>> stage1.dqa3;
     t11  = (40'(q11) <<< 2) >>> stage1.dqa3;
@@ -375,11 +426,11 @@ module lane_math
     r00w = 42'(ve00) + 42'(t00);
     s10w = 42'(ve01) + 42'(t10);
     s11w = 42'(ve11) + 42'(t11);
-    r01w = s10w + 42'(tz0);
-    r11w = s11w + 42'(tz1);
+    r01w = (42'(ve01) + 42'(tz0)) + 42'(t10);
+    r11w = (42'(ve11) + 42'(tz1)) + 42'(t11);
     half_ks = 6'(stage1.ks >> 1);
 
-    bad = stage1.bad;
+    bad = stage1.bad | (|stage1.over);
     next2 = '0;
     next2.state = stage1.state;
     next2.cut   = stage1.upd.cut;
@@ -395,17 +446,20 @@ module lane_math
     f_s11 = (s11w >>> 1) >>> (5'd16 - stage1.ks);
     f_s10 = (s10w >>> 9) >>> (6'd8 - half_ks);
     f_r01s = (r01w >>> 9) >>> (6'd8 - half_ks);
-    next2.rh0   = rnd18(wide_t'(f_rh0));
-    next2.rh1   = rnd18(wide_t'(f_rh1));
-    next2.rr00  = rnd18(wide_t'(f_r00));
-    next2.rr01  = rnd18(wide_t'(f_r01));
-    next2.rr11  = rnd18(wide_t'(f_r11));
-    next2.s11s  = rnd18(wide_t'(f_s11));
-    next2.s10s  = rnd18(wide_t'(f_s10));
-    next2.r01s  = rnd18(wide_t'(f_r01s));
-    bad = bad | over18(wide_t'(f_rh0)) | over18(wide_t'(f_rh1));
-    bad = bad | over18(wide_t'(f_r00)) | over18(wide_t'(f_r01)) | over18(wide_t'(f_r11));
-    bad = bad | over18(wide_t'(f_s11)) | over18(wide_t'(f_s10)) | over18(wide_t'(f_r01s));
+    next2.rh0   = wrap18(wide_t'(f_rh0));
+    next2.rh1   = wrap18(wide_t'(f_rh1));
+    next2.rr00  = wrap18(wide_t'(f_r00));
+    next2.rr01  = wrap18(wide_t'(f_r01));
+    next2.rr11  = wrap18(wide_t'(f_r11));
+    next2.s11s  = wrap18(wide_t'(f_s11));
+    next2.s10s  = wrap18(wide_t'(f_s10));
+    next2.r01s  = wrap18(wide_t'(f_r01s));
+    next2.over = {high_bits_over(56'(res0), 6'd22 + 6'(stage1.p)) | is_min18(next2.rh0),
+                  high_bits_over(56'(res1), 6'd22 + 6'(stage1.q3)) | is_min18(next2.rh1),
+                  over18(wide_t'(f_r00)), over18(wide_t'(f_r01)), over18(wide_t'(f_r11)),
+                  high_bits_over(56'(s11w), 6'd35 - 6'(stage1.ks)) | is_min18(next2.s11s),
+                  high_bits_over(56'(s10w), 6'd35 - 6'(half_ks)) | is_min18(next2.s10s),
+                  high_bits_over(56'(r01w), 6'd35 - 6'(half_ks)) | is_min18(next2.r01s)};
     next2.bad = bad;
   end
 
@@ -440,7 +494,7 @@ module lane_math
     u1w = 37'(product[16]) - 37'(product[17]);
     nzw = 37'(product[18]) - 37'(product[19]);
 
-    bad = stage2.bad;
+    bad = stage2.bad | (|stage2.over);
     next3 = '0;
     next3.state = stage2.state;
     next3.cut   = stage2.cut;
@@ -454,17 +508,18 @@ module lane_math
     for (int i = 0; i < 3; i++) begin
       f0 = k0w[i] >>> 14;
       f1 = k1w[i] >>> 14;
-      next3.k0[i] = rnd18(wide_t'(f0));
-      next3.k1[i] = rnd18(wide_t'(f1));
-      bad = bad | over18(wide_t'(f0)) | over18(wide_t'(f1));
+      next3.k0[i] = wrap18(wide_t'(f0));
+      next3.k1[i] = wrap18(wide_t'(f1));
+      next3.over[2*i]   = over18(wide_t'(f0));
+      next3.over[2*i+1] = over18(wide_t'(f1));
     end
     f0 = u0w >>> 15;
     f1 = u1w >>> 15;
     f2 = nzw >>> 15;
-    next3.u0  = rnd18(wide_t'(f0));
-    next3.u1  = rnd18(wide_t'(f1));
-    next3.nzs = rnd18(wide_t'(f2));
-    bad = bad | over18(wide_t'(f0)) | over18(wide_t'(f1)) | over18(wide_t'(f2));
+    next3.u0  = wrap18(wide_t'(f0));
+    next3.u1  = wrap18(wide_t'(f1));
+    next3.nzs = wrap18(wide_t'(f2));
+    next3.over[8:6] = {over18(wide_t'(f0)), over18(wide_t'(f1)), over18(wide_t'(f2))};
     next3.bad = bad;
   end
 
@@ -479,20 +534,25 @@ module lane_math
     .slope (recip_slope)
   );
 
-  // The det of an update that passes the checks lies in [2^22, 2^35), so its exponent
-  // plus 6 fits four bits.
+  // The det of an update that passes the checks lies in [2^22, 2^34), so its exponent
+  // plus 6 fits four bits. A smaller det refuses the update, so the leading one is only
+  // searched above bit 22 and the floor of the model is not built.
   logic        det_small;
-  logic [36:0] det_floor;
   logic [3:0]  ee;
   logic [16:0] dm;     // det mantissa below its leading one
 
   always_comb begin
-    logic [5:0] msb;
-    det_small = stage3.det < 37'sd4194304;
-    det_floor = det_small ? 37'd4194304 : 37'(stage3.det);
-    msb = msb_index(44'(det_floor));
-    ee  = 4'(msb - 6'd22);
-    dm  = 17'((det_floor >> 5) >> ee);
+    logic [12:0] lead;
+
+    det_small = stage3.det[36] || !(|stage3.det[35:22]);
+    for (int k = 0; k < 13; k++)
+      lead[k] = stage3.det[22+k] && !(|(stage3.det[35:22] >> (k + 1)));
+    ee = '0;
+    dm = '0;
+    for (int k = 1; k < 13; k++)
+      if (lead[k]) ee = 4'(k);
+    for (int k = 0; k < 13; k++)
+      dm = dm | ({17{lead[k]}} & stage3.det[21+k -: 17]);
     recip_index = dm[16:11];
 
     recip_a = op_t'({2'b0, recip_slope});
@@ -519,10 +579,9 @@ module lane_math
     logic signed [36:0] mm;
     logic signed [30:0] mm_floor;
     logic signed [26:0] z1_floor;
-    logic [13:0] step;
     logic bad;
 
-    bad = stage3.bad | det_small;
+    bad = stage3.bad | (|stage3.over) | det_small;
     next4 = '0;
     next4.state = stage3.state;
     next4.cut   = stage3.cut;
@@ -535,17 +594,17 @@ module lane_math
     next4.u1    = stage3.u1;
     next4.ee    = ee;
     next4.dm_fraction = dm;
-    step = 14'((product[25][27:14] + 14'd1) >> 1);
-    next4.inv = op_t'({1'b0, recip_base} - {4'b0, step});
+    // base - round(slope fraction / 2^15) as one subtraction
+    next4.inv = op_t'(({1'b0, recip_base, 1'b0, 14'h3fff} - 33'(product[25][27:0])) >>> 15);
     for (int k = 0; k < 6; k++) begin
       mm = 37'(product[12+2*k]) + 37'(product[13+2*k]);
       mm_floor = 31'((mm >>> 6) >>> ee);
-      next4.mn[k] = rnd18(wide_t'(mm_floor));
-      bad = bad | over18(wide_t'(mm_floor));
+      next4.mn[k] = wrap18(wide_t'(mm_floor));
+      next4.over[k] = over18(wide_t'(mm_floor));
     end
     z1_floor = 27'((product[24] >>> 9) >>> ee);
-    next4.z1n = rnd18(wide_t'(z1_floor));
-    bad = bad | over18(wide_t'(z1_floor));
+    next4.z1n = wrap18(wide_t'(z1_floor));
+    next4.over[6] = over18(wide_t'(z1_floor));
     next4.bad = bad;
   end
 
@@ -576,7 +635,7 @@ module lane_math
     c[0] = stage4.state.cxx; c[1] = stage4.state.cxy; c[2] = stage4.state.cxz;
     c[3] = stage4.state.cyy; c[4] = stage4.state.cyz; c[5] = stage4.state.czz;
 
-    bad  = stage4.bad;
+    bad  = stage4.bad | (|stage4.over);
     over = 1'b0;
     next5 = '0;
     next5.state = stage4.state;
@@ -585,8 +644,8 @@ module lane_math
     for (int i = 0; i < 3; i++) begin
       sum = 37'(product[10+2*i]) + 37'(product[11+2*i]);
       sum_floor = 32'((sum >>> 5) >>> stage4.ee);
-      next5.pun[i] = rnd18(wide_t'(sum_floor));
-      bad = bad | over18(wide_t'(sum_floor));
+      next5.pun[i] = wrap18(wide_t'(sum_floor));
+      next5.over[i] = over18(wide_t'(sum_floor));
     end
     sum = 37'(product[16]) + 37'(product[17]);
     sum_floor = 32'((sum >>> 5) >>> stage4.ee);
@@ -621,7 +680,7 @@ module lane_math
     logic signed [36:0] rtun_scaled;
     logic [17:0] chi2;
     cov_wide_t transverse, zz;
-    logic signed [6:0] a, b, sa, sb, limit_a, limit_b, gap_a, gap_b;
+    logic signed [6:0] a, b, sa, sb, limit_a, limit_b;
     logic [4:0] amount_t, amount_x, amount_z;
     logic bad;
     lane_state_t s;
@@ -629,7 +688,7 @@ module lane_math
     s = stage5.state;
     a = 7'(s.scale_t);
     b = 7'(s.scale_z);
-    bad = stage5.bad;
+    bad = stage5.bad | (|stage5.over);
 
     // x + round(step) as one adder, (2x + 1 + floor(2 step)) / 2
     x_new = (38'($signed({s.x, 1'b1})) + 38'(product[20] >>> (7'sd27 - a))) >>> 1;
@@ -639,21 +698,18 @@ module lane_math
     if (!fits_symmetric(y_new, 18)) y_new = y_new[37] ? -38'sd131071 : 38'sd131071;
     if (!fits_symmetric(z_new, 22)) z_new = z_new[37] ? -38'sd2097151 : 38'sd2097151;
 
-    transverse = (stage5.cp[0] > stage5.cp[3]) ? stage5.cp[0] : stage5.cp[3];
-    zz = stage5.cp[5];
-    if (transverse <= 0 || zz <= 0) bad = 1'b1;
-    if (transverse <= 0) transverse = 44'sd1;
-    if (zz <= 0) zz = 44'sd1;
+    // The leading one of the larger transverse diagonal is that of the OR of the positive ones
+    transverse = (stage5.cp[0][43] ? '0 : stage5.cp[0]) | (stage5.cp[3][43] ? '0 : stage5.cp[3]);
+    zz = stage5.cp[5][43] ? '0 : stage5.cp[5];
+    if (!(|transverse) || !(|zz)) bad = 1'b1;
 
     // Shift of each block, floor((34 - msb) / 2), clamped to [-1, min(8, scale)]
-    gap_a = 7'sd34 - 7'(msb_index(transverse));
-    gap_b = 7'sd34 - 7'(msb_index(zz));
-    sa = gap_a >>> 1;
-    sb = gap_b >>> 1;
+    sa = block_shift(transverse);
+    sb = block_shift(zz);
     limit_a = (a < 7'sd8) ? a : 7'sd8;
     limit_b = (b < 7'sd8) ? b : 7'sd8;
-    sa = (sa < -7'sd1) ? -7'sd1 : (sa > limit_a ? limit_a : sa);
-    sb = (sb < -7'sd1) ? -7'sd1 : (sb > limit_b ? limit_b : sb);
+    sa = (sa > limit_a) ? limit_a : sa;
+    sb = (sb > limit_b) ? limit_b : sb;
     amount_t = 5'(7'sd18 - (sa <<< 1));
     amount_x = 5'(7'sd18 - sa - sb);
     amount_z = 5'(7'sd18 - (sb <<< 1));

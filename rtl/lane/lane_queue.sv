@@ -19,20 +19,12 @@ module lane_queue
   // Lane side
   input  logic                    lane_clk,
   input  logic                    lane_active,
-  input  logic                    fetch_ok,         // a head may be fetched, never with a claim
-  input  logic                    claim,            // read the head of claim_ctx for issue
-  input  logic [1:0]              claim_ctx,
+  input  logic [CONTEXTS-1:0]     pop,
   input  logic                    urgent_valid,     // context issued, refill it first
   input  logic [1:0]              urgent_ctx,
-  input  logic [CONTEXTS-1:0]     pop,
-  input  logic [CONTEXTS-1:0]     refetch,          // forget the held head and read it again
   output logic [CONTEXTS-1:0]     head_valid,
-  output queue_head_t             head [CONTEXTS],
-  output logic                    arrive,           // a fetched head is on word
-  output logic                    arrive_claim,     // a claimed head is on word
-  output logic [1:0]              arrive_ctx,
-  output lane_qword_t             word,
-  output logic                    word_ecc,
+  output lane_qword_t             head_word [CONTEXTS],
+  output logic [CONTEXTS-1:0]     head_ecc,
   output logic [CONTEXTS-1:0]     pending,
   output logic                    resync
 );
@@ -101,8 +93,6 @@ module lane_queue
   assign unused = ^{a_rdata, a_rvalid, a_single, a_double, scrub_addr, scrub_single, b_single};
 
   // LANE SIDE POINTERS
-  // The read pointer stays on the head until it is popped, so the core never
-  // overwrites a word that the lane may read again.
   (* ASYNC_REG = "TRUE" *) logic [PW-1:0] write_meta [CONTEXTS];
   (* ASYNC_REG = "TRUE" *) logic [PW-1:0] write_sync [CONTEXTS];
   logic [PW-1:0] write_seen [CONTEXTS];
@@ -121,39 +111,35 @@ module lane_queue
   logic [CONTEXTS-1:0] in_flight;
   logic [CONTEXTS-1:0] wanted;
   logic [1:0]          turn;
-  logic                fetch;
-  logic [1:0]          fetch_ctx;
-  logic                urgent_held;
-  logic [1:0]          urgent_held_ctx;
-  logic [1:0]          read_ctx;
+  logic                grant_valid;
+  logic [1:0]          grant_ctx;
+  logic                urgent_q;
+  logic [1:0]          urgent_ctx_q;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++)
       wanted[c] = lane_active && !head_valid[c] && !in_flight[c] && lane_used[c] != '0 && !broken[c];
-    fetch = 1'b0;
-    fetch_ctx = '0;
+    grant_valid = 1'b0;
+    grant_ctx = '0;
     for (int k = CONTEXTS - 1; k >= 0; k--) begin
       logic [1:0] c;
       c = turn + k[1:0];
       if (wanted[c]) begin
-        fetch = 1'b1;
-        fetch_ctx = c;
+        grant_valid = 1'b1;
+        grant_ctx = c;
       end
     end
-    if (urgent_held && wanted[urgent_held_ctx]) begin
-      fetch = 1'b1;
-      fetch_ctx = urgent_held_ctx;
+    if (urgent_q && wanted[urgent_ctx_q]) begin
+      grant_valid = 1'b1;
+      grant_ctx = urgent_ctx_q;
     end
-    fetch = fetch && fetch_ok;
   end
 
-  assign read_ctx = claim ? claim_ctx : fetch_ctx;
-  assign b_en = fetch || (claim && lane_active);
-  assign b_addr = {read_ctx, read_ptr[read_ctx][QUEUE_AW-1:0]};
+  assign b_en = grant_valid;
+  assign b_addr = {grant_ctx, read_ptr[grant_ctx][QUEUE_AW-1:0]};
 
   // READ PIPE
-  logic [1:0] pipe_fetch;
-  logic [1:0] pipe_claim;
+  logic [1:0] pipe_valid;
   logic [1:0] pipe_ctx [2];
 
   always_ff @(posedge lane_clk) begin
@@ -162,56 +148,41 @@ module lane_queue
       write_sync[c] <= write_meta[c];
     end
 
-    if (urgent_valid) begin
-      urgent_held <= 1'b1;
-      urgent_held_ctx <= urgent_ctx;
-    end else if (fetch && fetch_ctx == urgent_held_ctx) begin
-      urgent_held <= 1'b0;
-    end
+    urgent_q <= urgent_valid;
+    urgent_ctx_q <= urgent_ctx;
 
     if (!lane_active) begin
-      pipe_fetch <= '0;
-      pipe_claim <= '0;
+      pipe_valid <= '0;
       in_flight <= '0;
       head_valid <= '0;
       turn <= '0;
-      urgent_held <= 1'b0;
       for (int c = 0; c < CONTEXTS; c++) read_ptr[c] <= write_seen[c];
     end else begin
-      pipe_fetch <= {pipe_fetch[0], fetch};
-      pipe_claim <= {pipe_claim[0], claim};
-      pipe_ctx[0] <= read_ctx;
+      pipe_valid <= {pipe_valid[0], grant_valid};
+      pipe_ctx[0] <= grant_ctx;
       pipe_ctx[1] <= pipe_ctx[0];
 
-      if (fetch) begin
-        turn <= fetch_ctx + 1'b1;
-        in_flight[fetch_ctx] <= 1'b1;
-      end
-
-      if (arrive) begin
-        in_flight[arrive_ctx] <= 1'b0;
-        head_valid[arrive_ctx] <= 1'b1;
-        head[arrive_ctx].kind <= word.kind;
-        head[arrive_ctx].gen <= word.gen;
-        head[arrive_ctx].trk <= word.trk;
-        head[arrive_ctx].ecc <= word_ecc;
+      if (grant_valid) begin
+        turn <= grant_ctx + 1'b1;
+        in_flight[grant_ctx] <= 1'b1;
+        read_ptr[grant_ctx] <= read_ptr[grant_ctx] + 1'b1;
       end
 
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (pop[c] || refetch[c]) head_valid[c] <= 1'b0;
-        if (pop[c]) read_ptr[c] <= read_ptr[c] + 1'b1;
+        if (pop[c]) head_valid[c] <= 1'b0;
         if (broken[c]) read_ptr[c] <= write_seen[c];
+      end
+
+      if (pipe_valid[1]) begin
+        in_flight[pipe_ctx[1]] <= 1'b0;
+        head_valid[pipe_ctx[1]] <= b_rvalid;
+        head_word[pipe_ctx[1]] <= lane_qword_t'(b_rdata);
+        head_ecc[pipe_ctx[1]] <= b_double;
       end
     end
 
     for (int c = 0; c < CONTEXTS; c++) read_gray[c] <= queue_gray(read_ptr[c]);
   end
-
-  assign arrive = pipe_fetch[1] && b_rvalid;
-  assign arrive_claim = pipe_claim[1] && b_rvalid;
-  assign arrive_ctx = pipe_ctx[1];
-  assign word = lane_qword_t'(b_rdata);
-  assign word_ecc = b_double;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++)

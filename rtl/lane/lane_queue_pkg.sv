@@ -52,37 +52,18 @@ package lane_queue_pkg;
     logic [PAY_W-1:0] payload;
   } lane_req_t;
 
-  // QUEUE WORD
-  // The queue keeps only what the lane reads. The body is the payload, except that an
-  // OPEN puts its slot, event and vertex (22 bits) over chi2 and naccepted (22 bits),
-  // which start at zero. A body is then a plain copy of the payload for every kind.
-  localparam int TAG_W = CHI2_SUM_W + NACC_W;
-  localparam int OPEN_STATE_W = $bits(lane_state_t) - TAG_W;
-  localparam int BODY_W = PAY_W;
-
+  // Queue word, the request without its context
   typedef struct packed {
-    req_kind_t             kind;
-    logic [3:0]            gen;
-    logic [7:0]            trk;
-    logic [BODY_W-1:0]     body;
+    req_kind_t        kind;
+    logic [3:0]       gen;
+    logic [2:0]       slot;
+    logic [15:0]      evt;
+    logic [2:0]       vtx;
+    logic [7:0]       trk;
+    logic [PAY_W-1:0] payload;
   } lane_qword_t;
 
-  typedef struct packed {
-    logic [OPEN_STATE_W-1:0] state;
-    logic [2:0]              slot;
-    logic [15:0]             evt;
-    logic [2:0]              vtx;
-  } open_body_t;
-
   localparam int QWORD_W = $bits(lane_qword_t);
-
-  // Header of a queue head held on the lane side
-  typedef struct packed {
-    req_kind_t  kind;
-    logic [3:0] gen;
-    logic [7:0] trk;
-    logic       ecc;
-  } queue_head_t;
 
   // LANE TO CORE
   typedef struct packed {
@@ -108,25 +89,14 @@ package lane_queue_pkg;
   } lane_tagged_t;
 
   // PAYLOAD VIEWS
-  // A body is sized for the larger view, so the smaller one leaves bits unread
+  // The payload is sized for the larger view, so the smaller one leaves bits unread
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic lane_upd_t body_upd(logic [BODY_W-1:0] body);
-    return lane_upd_t'(body[$bits(lane_upd_t)-1:0]);
+  function automatic lane_state_t payload_state(logic [PAY_W-1:0] payload);
+    return lane_state_t'(payload[$bits(lane_state_t)-1:0]);
   endfunction
 
-  function automatic open_body_t body_open(logic [BODY_W-1:0] body);
-    return open_body_t'(body[$bits(open_body_t)-1:0]);
-  endfunction
-
-  // The context is implied by the queue region
-  function automatic lane_qword_t queue_word(lane_req_t req);
-    lane_qword_t word;
-    word.kind = req.kind;
-    word.gen = req.gen;
-    word.trk = req.trk;
-    word.body = req.payload;
-    if (req.kind == REQ_OPEN) word.body[TAG_W-1:0] = TAG_W'({req.slot, req.evt, req.vtx});
-    return word;
+  function automatic lane_upd_t payload_upd(logic [PAY_W-1:0] payload);
+    return lane_upd_t'(payload[$bits(lane_upd_t)-1:0]);
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
@@ -137,11 +107,6 @@ package lane_queue_pkg;
 
   function automatic logic [PAY_W-1:0] upd_payload(lane_upd_t upd);
     return PAY_W'(upd);
-  endfunction
-
-  // State loaded by an OPEN
-  function automatic lane_state_t open_state(logic [OPEN_STATE_W-1:0] state);
-    return lane_state_t'({state, (CHI2_SUM_W + NACC_W)'(0)});
   endfunction
 
   // POINTERS

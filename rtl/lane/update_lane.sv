@@ -97,51 +97,41 @@ module update_lane
   end
 
   // REQUEST QUEUE
-  logic                write;
   lane_qword_t         write_word;
-  logic                fetch_ok;
-  logic                claim;
-  logic [1:0]          claim_ctx;
   logic [CONTEXTS-1:0] pop;
-  logic [CONTEXTS-1:0] refetch;
   logic                issue;
   logic [1:0]          issue_ctx;
   logic [CONTEXTS-1:0] head_valid;
-  queue_head_t         head [CONTEXTS];
-  logic                arrive;
-  logic                arrive_claim;
-  logic [1:0]          arrive_ctx;
-  lane_qword_t         word;
-  logic                word_ecc;
-  queue_head_t         word_head;
-  open_body_t          word_open;
+  lane_qword_t         head_word [CONTEXTS];
+  logic [CONTEXTS-1:0] head_ecc;
   logic [CONTEXTS-1:0] pending;
 
   assign req_ready = core_active && !ctx_full[req.ctx];
-  assign write = req_valid && req_ready;
-  assign write_word = queue_word(req);
+
+  always_comb begin
+    write_word.kind = req.kind;
+    write_word.gen = req.gen;
+    write_word.slot = req.slot;
+    write_word.evt = req.evt;
+    write_word.vtx = req.vtx;
+    write_word.trk = req.trk;
+    write_word.payload = req.payload;
+  end
 
   lane_queue queue (
     .core_clk, .core_rst, .core_active,
-    .write, .write_ctx(req.ctx), .write_word,
+    .write(req_valid && req_ready), .write_ctx(req.ctx), .write_word,
     .ctx_full, .ctx_empty, .scrub_en, .scrub_sweep_done, .err_double, .err_addr,
-    .lane_clk, .lane_active, .fetch_ok, .claim, .claim_ctx,
-    .urgent_valid(issue), .urgent_ctx(issue_ctx), .pop, .refetch,
-    .head_valid, .head, .arrive, .arrive_claim, .arrive_ctx, .word, .word_ecc,
-    .pending, .resync(queue_resync));
-
-  assign word_head = '{kind: word.kind, gen: word.gen, trk: word.trk, ecc: word_ecc};
-  assign word_open = body_open(word.body);
+    .lane_clk, .lane_active, .pop, .urgent_valid(issue), .urgent_ctx(issue_ctx),
+    .head_valid, .head_word, .head_ecc, .pending, .resync(queue_resync));
 
   // CONTROL
   logic [1:0]          phase;
   logic                done;
-  logic                load;
-  logic [1:0]          load_ctx;
+  logic [CONTEXTS-1:0] load;
   logic                forward;
   logic                retire;
   logic [1:0]          retire_ctx;
-  logic [1:0]          state_ctx;
   logic                res_write;
   lane_res_t           res_header;
   logic [1:0]          res_source;
@@ -149,37 +139,28 @@ module update_lane
 
   lane_issue control (
     .clk(lane_clk), .rst(lane_rst), .active(lane_active), .phase, .done, .result_used,
-    .head_valid, .head, .arrive, .arrive_claim, .arrive_ctx, .word_head,
-    .word_slot(word_open.slot), .word_evt(word_open.evt), .word_vtx(word_open.vtx), .pending,
+    .head_valid, .head_word, .head_ecc, .pending,
     .abort_toggle(toggle_sync), .abort_gen(abort_gen_held),
-    .pop, .refetch, .claim, .claim_ctx, .fetch_ok, .load, .load_ctx,
-    .issue, .issue_ctx, .forward, .retire, .retire_ctx, .state_ctx,
+    .pop, .load, .issue, .issue_ctx, .forward, .retire, .retire_ctx,
     .res_write, .res_header, .res_source);
 
   // CONTEXT STATES
-  // One write and one read per clock, so the four states fit distributed RAM.
-  // The datapath reads in phase 0, final results in phases 1 and 2.
   lane_state_t context_state [CONTEXTS];
-  logic        store_write;
-  logic [1:0]  store_ctx;
-  lane_state_t store_data;
-  lane_state_t stored;
   lane_state_t state_in;
   lane_state_t state_out;
   lane_upd_t   upd_in;
   logic        accepted;
   logic [CHI2_W-1:0] chi2_inc;
 
-  assign store_write = load || retire;
-  assign store_ctx = load ? load_ctx : retire_ctx;
-  assign store_data = load ? open_state(word_open.state) : state_out;
+  always_ff @(posedge lane_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (load[c]) context_state[c] <= payload_state(head_word[c].payload);
+      else if (retire && retire_ctx == c[1:0]) context_state[c] <= state_out;
+    end
+  end
 
-  always_ff @(posedge lane_clk)
-    if (store_write) context_state[store_ctx] <= store_data;
-
-  assign stored = context_state[state_ctx];
-  assign state_in = forward ? state_out : stored;
-  assign upd_in = body_upd(word.body);
+  assign state_in = forward ? state_out : context_state[issue_ctx];
+  assign upd_in = payload_upd(head_word[issue_ctx].payload);
 
   // DATAPATH
   lane_math math (
@@ -197,7 +178,7 @@ module update_lane
         write_result.chi2_inc = chi2_inc;
         write_result.state = state_out;
       end
-      2'd2: write_result.state = stored;
+      2'd2: write_result.state = context_state[res_header.ctx];
       default: ;
     endcase
   end

@@ -9,7 +9,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 
 ## Result
 
-The lane does not close. The version in the repository routes at 32.3 to 32.9 MHz on three seeds against the 75 MHz lane clock, so the 6-clock recursion is more than twice too slow. A lane takes 26 MULT18X18D, as planned, no block RAM, 10,079 LUT4 and 1,324 carry cells (about 12,700 LUT-equivalents) and 3,075 registers. Four lanes would need about 51,000 LUT-equivalents, against 17,600 in the requirements' estimate for the lanes and 83,640 on the device.
+The lane does not close. The version described in this section routes at 32.3 to 32.9 MHz on three seeds against the 75 MHz lane clock, so the 6-clock recursion is more than twice too slow. A lane takes 26 MULT18X18D, as planned, no block RAM, 10,079 LUT4 and 1,324 carry cells (about 12,700 LUT-equivalents) and 3,075 registers. Four lanes would need about 51,000 LUT-equivalents, against 17,600 in the requirements' estimate for the lanes and 83,640 on the device.
 
 | Version | LUT4 | CCU2C | FF | MULT18X18D | Fmax, seeds 1 / 2 / 3 (MHz) |
 |---|---|---|---|---|---|
@@ -18,7 +18,7 @@ The lane does not close. The version in the repository routes at 32.3 to 32.9 MH
 | position saturates instead of refusing, cut·m moved to S5, one-hot phase | 9,969 | 1,475 | 2,934 | 26 | stopped / stopped / 29.7 |
 | AND-OR operand select, position update as one adder | 10,198 | 1,324 | 2,934 | 26 | 28.4 / 30.0 / 30.1 |
 | operands of S2 to S6 registered a clock ahead | 10,137 | 1,321 | 3,075 | 26 | 33.5 / 30.6 / 32.9 |
-| outputs held between results (the version in the repository) | 10,079 | 1,324 | 3,075 | 26 | 32.5 / 32.3 / 32.9 |
+| outputs held between results | 10,079 | 1,324 | 3,075 | 26 | 32.5 / 32.3 / 32.9 |
 
 Seed 2 of the second row left no routed figure in its log. The first two seeds of the third row were stopped when the fourth version superseded them.
 
@@ -55,7 +55,7 @@ A context issues again only a whole number of 3-clock slots after its last issue
 
 ## Whole lane
 
-`make ooc-lane` runs the same flow on `update_lane` (queues, issue, datapath and results with both clocks). LUT mapping did not finish. ABC9 ran for more than 35 minutes on the flattened lane, and again for 34 minutes with `synth_ecp5 -noflatten` (which still left one module of 73,093 AND gates). Both runs were stopped, and the target keeps the plain flow. Before mapping the lane held:
+`make ooc-lane` runs the same flow on `update_lane` (queues, issue, datapath and results with both clocks). In the first runs LUT mapping did not finish. ABC9 ran for more than 35 minutes on the flattened lane, and again for 34 minutes with `synth_ecp5 -noflatten` (which still left one module of 73,093 AND gates). Both runs were stopped. Before mapping the lane held:
 
 ```
     6,067 TRELLIS_FF
@@ -65,10 +65,61 @@ A context issues again only a whole number of 3-clock slots after its last issue
     1,544 CCU2C
 ```
 
-So the control around the datapath adds about 3,000 registers, and the lane takes 14 block RAMs, 56 for four lanes against the requirements' 24. No Fmax was obtained for the whole lane.
+So the control around the datapath adds about 3,000 registers, and the lane takes 14 block RAMs, 56 for four lanes against the requirements' 24.
+
+With the scratchpad `abc9.verify` at 0 the whole lane (with the v8 datapath and the lane control then in the working tree) maps in 86 s. We placed and routed it on seed 1 only:
+
+```
+    13,362 LUT4, 1,427 CCU2C, 4,526 TRELLIS_FF, 26 MULT18X18D, 13 DP16KD, 109 TRELLIS_DPR16X4
+Info: Max frequency for clock 'lane_clk': 24.49 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock 'core_clk': 56.75 MHz (FAIL at 100.00 MHz)
+```
+
+The worst lane_clk path (40.8 ns, 13.5 ns logic and 27.3 ns routing) starts at the context state of the lane control and runs through the selection of the issued state into S1 and on to an S2 overflow flag. In the whole lane S1 therefore also carries the context read and the forwarding of the last result, which the out-of-context datapath does not see because its ports are unconstrained there.
+
+## Bit-exact restructuring
+
+A change to the arithmetic of the model changes the committed test cases (tests/cases/model) and needs the fit study again, so we first took what the RTL can gain while computing exactly the model's integers. The model, the test cases and the fit study are unchanged. The datapath in the repository is the last row of the table below (v8). Each version passed the lane_math testbench with no mismatch (3,916 updates of 196 vertices and 20,000 fuzzed updates), and v7 and v8 also passed every line of the fixed, lanetb, model, unpack and output lists.
+
+- v1. Intermediates whose overflow refuses the update wrap instead of saturating. A refused update returns its state unchanged with the largest increment, so a wrapped value never reaches an output. r̂ᵀ·ũ/2^E, which decides acceptance, and the renormalized Ĉ' keep their saturation. The leading one of det is searched only over bits 22 to 34 (a smaller det is refused), and the renormalization takes the leading one of the OR of the positive transverse diagonals, by pairs of bits, instead of a 44-bit compare and a full leading-one search. The V terms of R are formed in S1.
+- v2 and v3. The alignment shift of the S2 products and the ks scaling after the sum folded into one floor, with the V and z-column terms shifted beside the multipliers. The 56-bit sums and their shifters cost 1,900 to 2,700 LUT4 and gained nothing. Dropped.
+- v4. v1 with the rounding halves of S2 added to the terms that are ready early, so that no increment follows a sum. Slower than v1. Dropped.
+- v5. v1 with one phase register copy per multiplier, the rounding half of P̂ row 1 added to its z-column term, the V and z-column terms of R̂01 and R̂11 added beside the multipliers, and the reciprocal's base minus rounded step taken as one subtraction.
+- v6. v5 with every overflow check done by a mask on the unshifted value. 1,760 LUT4 more and slower. Dropped.
+- v7. v5 with the overflow flags registered beside the stage results and ORed into the refusal a stage later, so the refusal no longer gathers flags from across the multiplier row in one clock.
+- v8. v7 with the mask checks in S2 only, where the flags follow two variable shifts.
+- v9. v8 with the rounding-only overflow of the S2 results checked on the registered values a stage later. Same speed within the spread of seeds, 770 LUT4 fewer. Not taken, because v8 had already passed every list.
+
+| Version | LUT4 | CCU2C | FF | MULT18X18D | Fmax, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|
+| outputs held between results (before) | 10,079 | 1,324 | 3,075 | 26 | 32.5 / 32.3 / 32.9 |
+| v1 | 9,926 | 1,290 | 3,115 | 26 | 36.1 / 36.0 / 35.1 |
+| v2 | 12,676 | 1,316 | 3,168 | 26 | 33.2 / 35.1 / not run |
+| v3 | 11,855 | 1,322 | 3,169 | 26 | 36.4 / 35.5 / not run |
+| v4 | 11,364 | 1,291 | 3,230 | 26 | 35.2 / 34.6 / 35.1 |
+| v5 | 10,375 | 1,253 | 3,263 | 26 | 36.9 / 35.7 / 36.0 |
+| v6 | 12,135 | 1,267 | 3,263 | 26 | 34.3 / 34.7 / 35.3 |
+| v7 | 10,379 | 1,254 | 3,297 | 26 | 36.9 / 36.9 / 35.9 |
+| v8 (in the repository) | 10,638 | 1,259 | 3,297 | 26 | 38.6 / 39.6 / 38.2 |
+| v9 | 9,871 | 1,260 | 3,351 | 26 | 37.4 / 39.5 / 38.9 |
+
+The synthesis of these runs set the Yosys scratchpad `abc9.verify` to 0, as `make ooc-lane-math` now does. The "before" row is the earlier run without it. The gain is 18 % at 5 % more LUT-equivalents (13,156 against 12,727), and the lane is still at half of the 75 MHz lane clock.
+
+The worst path of v8 is in S2 on every seed. It starts at a phase copy or an operand register, runs through the multiplier, the sum of two products, the alignment shift and the V term into the overflow check of S10·2^(ks/2), and ends at its flag register:
+
+```
+v8 seed 1: Info: 9.92 ns logic, 15.95 ns routing    (25.87 ns)
+v8 seed 2: Info: 9.96 ns logic, 15.27 ns routing    (25.23 ns)
+v8 seed 3: Info: 10.04 ns logic, 16.11 ns routing   (26.15 ns)
+```
+
+Routing is now 60 % of the path. The 26 multipliers of a lane spread along a DSP row, and every stage gathers products from across it and sends operands back across it, so a stage pays two or three long routes besides the 3.5 ns of the multiplier. The logic alone of the worst path (about 10 ns) already fills three quarters of the 13.3 ns lane period, so retiming the same arithmetic cannot be expected to close the lane. The routes that change the arithmetic, listed above, remain, and each needs new test cases from the model.
+
+The lane_math testbench did not catch three of five faults planted in copies of v8's overflow flags: the flag of P̂ row 0 in S1 forced to zero, the flag of S10·2^(ks/2) forced to zero, and the rounding-only overflow of r̂0 left out. The flags of M̃ and of R̂01·2^(ks/2) forced to zero were caught by the fuzzed updates. Because the RTL now wraps where the model saturates, an overflow check that the testbench does not reach is no longer backed by the saturation, so these checks rest on review until the testbench drives each overflow on its own. We tried a directed run that pushes one field of a real update toward the end of its range and keeps the updates refused through one overflow alone. It reached the residual, R̂01·2^(ks/2), M̃, n_z·Ĉzz, P̂·ũ and r̂ᵀ·ũ (and S11·2^ks once), but not P̂, w_z, R̂, S10, K̃, ũ or n_z, and it caught none of the three missed faults, so it is not in the repository.
 
 ## Not done
 
-- The last two routes above.
-- Mapped and routed figures of the whole lane.
+- The routes that change the arithmetic (moving the shifts known at issue onto values ready a stage early, R in one multiply level, fixed scaling from the range study).
+- A testbench run that drives every overflow check of the datapath on its own.
+- Routed figures of the whole lane on more than one seed.
 - A timing report per stage. nextpnr reports only the worst path, so the other stages were judged from that path and the logic they hold.

@@ -71,3 +71,7 @@ The abort test first failed with "idle slot ... while ctx 1 could issue": a cont
 - The binder did not shrink in the stock mapping. Most of it is the 4-way result mux into its 239-bit output register and the per-lane work sums.
 - Nothing was placed or timed. The phase-1 choice takes the priority logic off the `upd_in` path, and the context-state RAM puts an asynchronous read in front of `state_in`. The effect on the lane's timing is not known.
 - The lane testbench's margin of 12 lane clocks plus 3 core clocks from a request to its head was not measured on the new RTL. It was used by the testbench's priority checker in every test and no slot was flagged.
+
+## Withdrawn
+
+The long run of the lane testbench (`make lane-tb-long`, seeds 7 to 10) failed on this version with 39 priority failures, such as "ctx 2 (evt 12317, 12 left) issued ahead of ctx 1 (evt 12317, 14 left)" and idle slots while a context could issue. The short CI runs had passed. The same long run passes with 0 failures on the lane control before this change, so the early winner choice loses the priority rule in some slots. The lane control was returned to its earlier version, and the size figures of this record are those of a version not in the repository. The reduction has to be redone with the priority rule kept.
