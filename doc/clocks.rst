@@ -158,6 +158,9 @@ Every domain has its own reset, asserted asynchronously and released on its own 
    * - ``rx0_clk``, ``rx1_clk``
      - the group's ``hold`` input
      - the edge-clock start sequence
+   * - receivers of each group (``rx*_clk``)
+     - the group's reset above, or the group monitor while the group is lost or its clock is settling
+     - the monitor's release phase, through a ``tmr_reset_sync`` on the group clock
    * - register file (``core_clk``)
      - configuration or a full reset
      - the first steady lock of the core PLL, and never again until the next full reset
@@ -166,7 +169,11 @@ Every domain has its own reset, asserted asynchronously and released on its own 
 
 The register file, the parameter registers and the resolution table take ``regs_rst``, which has its own ``tmr_reset_sync`` on ``core_clk``. Its hold is a sticky bit in each ``reset_copy``. The bit is set by the power-on count and by ``full_reset``, and it clears when that copy's core PLL hold first falls. A later loss of lock resets the core domain but not the registers, so the host's settings survive it.
 
-Each domain also takes a hold request from the register file, ORed into the ``rst_in`` of its synchronizer copies (``reset_hold`` bits 0 and 1 for core and lane) or into the ``hold`` input of ``tx_io`` and each ``rx_io`` (bits 2, 3 and 4), which restarts the edge-clock sequence. The Ethernet domains take ``eth_reset``. ``full_reset`` crosses into ``ref_clk`` through two flops in each ``reset_copy`` and restarts every lock filter as well, so every domain is reset with the registers. Until the host block is connected these requests are tied low in the top level, and the group monitor's request is not yet ORed into the group holds.
+Each domain also takes a hold request from the register file, ORed into the ``rst_in`` of its synchronizer copies (``reset_hold`` bits 0 and 1 for core and lane) or into the ``hold`` input of ``tx_io`` and each ``rx_io`` (bits 2, 3 and 4), which restarts the edge-clock sequence. The Ethernet domains take ``eth_reset``. ``full_reset`` crosses into ``ref_clk`` through two flops in each ``reset_copy`` and restarts every lock filter as well, so every domain is reset with the registers.
+
+The group monitor does not use the ``hold`` input. That input restarts the edge-clock sequence and stops the divided clock, which is the clock the monitor watches, so a monitor that held it would never see the clock return. The monitor's ``group_reset`` is registered in ``core_clk`` and ORed into a second ``tmr_reset_sync`` per group on the group clock (``rx0_receiver_reset``, ``rx1_receiver_reset``), whose voted output resets the group's 16 receivers. The lane FIFOs are flushed by that reset. The monitor's ``flush_done`` is the receiver reset seen in ``core_clk`` with no lane of the group showing a word, and its ``fifo_flush`` output is not used. The receivers start their eye training by themselves when they leave reset, so ``train_start`` is not used either.
+
+The monitors take the register-file reset and keep their phase through a core reset. The builder leaves a core reset with both groups down, so a group whose monitor is up is given a rejoin in the first clock after the core reset ends, and the builder then takes its first header as it comes.
 
 Clock crossings
 ---------------
@@ -311,8 +318,23 @@ The crossings of the integrated design below were collected by reading the RTL o
      - double error found on port B
      - ``sync_handshake``, inside ``secded_tdp``
      - every dual-clock ``secded_tdp``
+   * - ``rx0_clk``, ``rx1_clk``
+     - ``core_clk``
+     - group clock watch, the top bit of a free-running divide-by-four counter
+     - two flops, sampled as a toggle and never as data
+     - 2, ``gen_monitor[g].monitor.toggle_sync``
+   * - ``core_clk``
+     - ``rx0_clk``, ``rx1_clk``
+     - receiver reset requested by the group monitor
+     - flop in ``core_clk``, then ``tmr_reset_sync``, two stages per copy
+     - 2, ``rx0_receiver_reset``, ``rx1_receiver_reset``
+   * - ``rx0_clk``, ``rx1_clk``
+     - ``core_clk``
+     - receiver reset level, for the monitor's flush acknowledge and ``RESET_STATUS``
+     - ``sync_bit``
+     - ``group_reset_sync``, ``domain_reset_sync``
 
-The event builder and the group monitor are not yet part of the top level, so the group clock watch (a toggle synchronized into ``core_clk``) and the group hold requests are not in this list.
+The event builder itself runs entirely in ``core_clk`` and reads the lane FIFOs on their core side, so it adds no crossing of its own.
 
 Routed delay bounds
 ~~~~~~~~~~~~~~~~~~~

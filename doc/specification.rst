@@ -432,7 +432,7 @@ Each clock domain has its own reset, released alone by a register write or by it
    * - Domain reset alone
      - Effect
    * - group (``rx0_clk`` or ``rx1_clk``)
-     - The group's receivers restart alignment and eye training. The group is marked down, its lane FIFOs are flushed as a whole, and its tracks in open events are reported missing. The core side empties the FIFOs and holds their read pointers, and the group side leaves reset only after the core side acknowledges the flush. The group rejoins at the rejoin number.
+     - The group's receivers restart alignment and eye training. The group is marked down and its lane FIFOs are flushed as a whole. An event whose frame from that group was in progress closes with the group incomplete and keeps the tracks already committed, and later events report the group missing until it rejoins. The core side empties the FIFOs and holds their read pointers, and the group side leaves reset only after the core side acknowledges the flush. The group rejoins at the rejoin number.
    * - core (``core_clk``)
      - Open events, the track store and the output queue are lost and no trailer is sent for them. The receiver FIFOs' write ports accept nothing until the core leaves reset. The lanes drop their open contexts and hold their queue pointers. The register file keeps its contents, because it has its own reset, released only at power-up or by a full reset.
    * - lane (``lane_clk``)

@@ -33,6 +33,15 @@ module seeding_top
   output logic                            abort_valid,
   output logic [SLOT_W-1:0]               abort_slot,
 
+  // Reporting rule, one pulse per assignment result taken by the dispatcher
+  output logic                            report_valid,
+  output logic [SLOT_W-1:0]               report_slot,
+  output logic [EVT_W-1:0]                report_evt,
+  output logic [3:0]                      report_count,
+  output logic [NUM_VERTICES-1:0][5:0]    report_offered,
+  output logic [NUM_VERTICES-1:0]         report_overflow,
+  output logic [STATUS_W-1:0]             report_status,
+
   // Formatter
   input  logic                            trailer_valid,
   input  logic [SLOT_W-1:0]               trailer_slot,
@@ -198,8 +207,19 @@ module seeding_top
   assign track_dropped = hist_dropped | assign_dropped | store_dropped;
 
   // DISPATCH
+  // The reporting rule sees the assignment result in the clock the dispatcher takes it, so it
+  // has the event's vertex counts before the first OPEN leaves. It has no ready, because its
+  // 11-clock open sequence is shorter than the 41-clock scan that makes the next result.
   logic              error_valid;
   logic [VTX_W-1:0]  error_vtx;
+
+  assign report_valid    = result_valid && result_ready;
+  assign report_slot     = result.slot;
+  assign report_evt      = dispatch_evt;
+  assign report_count    = result.count;
+  assign report_offered  = result.offered;
+  assign report_overflow = result.overflow;
+  assign report_status   = 32'(result.slot) < NUM_SLOTS ? slot_status[result.slot] : '0;
 
   dispatch u_dispatch (
     .clk, .rst,

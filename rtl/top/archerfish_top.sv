@@ -138,6 +138,8 @@ module archerfish_top
   logic [1:0][7:0]      rx_delay_direction;
   logic [1:0][7:0]      rx_delay_limit;
 
+  assign group_hold = reset_hold[4:3];
+
   rx_io #(.LANES(8), .BRIDGE(1'b0)) rx0_io (
     .ref_clk(ref_clk_p), .ref_rst, .hold(group_hold[0]),
     .clk_pin(rx0_clk_p), .data_pin(rx0_data_p),
@@ -152,6 +154,21 @@ module archerfish_top
     .eclk(rx1_eclk), .clk(rx1_clk), .rst(rx1_rst), .rst_copy(rx1_rst_copy),
     .data(rx_data[1]), .delay_loadn(rx_delay_loadn[1]), .delay_move(rx_delay_move[1]),
     .delay_direction(rx_delay_direction[1]), .delay_limit(rx_delay_limit[1])
+  );
+
+  // The receivers of a group are also reset by the group monitor, which leaves the clock running
+  logic [1:0]      group_reset_held;
+  logic [1:0]      group_rst;
+  logic [1:0][2:0] group_rst_copy;
+
+  tmr_reset_sync rx0_receiver_reset (
+    .clk(rx0_clk), .rst_in(rx0_rst_copy | {3{group_reset_held[0]}}),
+    .rst_copy(group_rst_copy[0]), .rst_voted(group_rst[0])
+  );
+
+  tmr_reset_sync rx1_receiver_reset (
+    .clk(rx1_clk), .rst_in(rx1_rst_copy | {3{group_reset_held[1]}}),
+    .rst_copy(group_rst_copy[1]), .rst_voted(group_rst[1])
   );
 
   // Lane FIFOs and status, core_clk
@@ -176,7 +193,7 @@ module archerfish_top
   for (genvar group = 0; group < 2; group++) begin : gen_rx
     for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
       rx_lane #(.LANE(4'(8 * group + lane))) receiver (
-        .rx_clk(group == 0 ? rx0_clk : rx1_clk), .rx_rst(group == 0 ? rx0_rst : rx1_rst),
+        .rx_clk(group == 0 ? rx0_clk : rx1_clk), .rx_rst(group_rst[group]),
         .rx_bits(rx_data[group][lane]),
         .rx_train(1'b0),
         .delay_move(rx_delay_move[group][lane]), .delay_direction(rx_delay_direction[group][lane]),
@@ -208,6 +225,22 @@ module archerfish_top
   logic [NUM_GROUPS-1:0][SLOT_W-1:0] unpack_slot;
   logic [NUM_GROUPS-1:0][TRK_W-1:0]  unpack_trk;
   track_word_t                    unpack_word [NUM_GROUPS];
+  logic [1:0]                     trk_valid;
+  logic [1:0][2:0]                trk_slot;
+  logic [1:0][7:0]                trk_index;
+  logic [1:0][127:0]              trk_word;
+  logic [1:0][1:0]                trk_flags;
+  logic                           close_valid;
+  logic [EVT_W-1:0]               close_evt;
+  event_builder_pkg::close_status_t  close_status;
+  event_builder_pkg::builder_stats_t builder_stats;
+  logic [1:0]                     group_down;
+  logic [1:0]                     rejoin_valid;
+  logic [1:0]                     monitor_rejoin;
+  logic [1:0]                     rejoin_any;
+  logic [1:0][EVT_W-1:0]          rejoin_evt;
+  logic [EVT_W-1:0]               newest_evt;
+  logic                           newest_fresh;
 
   // PARAMETER REGISTERS
   logic                                par_valid;
@@ -319,6 +352,16 @@ module archerfish_top
   logic                              arrive_timeout;
   logic                              drain_timeout;
   logic                              track_dropped;
+  logic                              report_valid;
+  logic [STATUS_W-1:0]               report_status;
+  logic                              report_open_valid;
+  logic                              report_open_ready;
+  logic [SLOT_W-1:0]                 report_open_slot;
+  logic [EVT_W-1:0]                  report_open_evt;
+  logic [3:0]                        report_open_count;
+  logic [NUM_VERTICES-1:0][5:0]      report_open_offered;
+  logic [NUM_VERTICES-1:0]           report_open_overflow;
+  logic [EVT_STATUS_W-1:0]           report_open_status;
 
   seeding_top middle (
     .clk(core_clk), .rst(core_rst),
@@ -328,6 +371,9 @@ module archerfish_top
     .params, .deadline_clocks(output_deadline),
     .trk_valid(unpacked_valid), .trk(unpacked),
     .work_valid, .work_ready, .work, .abort_valid, .abort_slot,
+    .report_valid, .report_slot(report_open_slot), .report_evt(report_open_evt),
+    .report_count(report_open_count), .report_offered(report_open_offered),
+    .report_overflow(report_open_overflow), .report_status,
     .trailer_valid(release_valid), .trailer_slot(release_slot),
     .slot_state, .slot_evt, .slot_status,
     .vertex_error_valid, .vertex_error_slot, .vertex_error_vtx,
@@ -368,14 +414,6 @@ module archerfish_top
   );
 
   // REPORTING RULE
-  logic                               report_open_valid;
-  logic                               report_open_ready;
-  logic [SLOT_W-1:0]                  report_open_slot;
-  logic [EVT_W-1:0]                   report_open_evt;
-  logic [3:0]                         report_open_count;
-  logic [NUM_VERTICES-1:0][5:0]       report_open_offered;
-  logic [NUM_VERTICES-1:0]            report_open_overflow;
-  logic [EVT_STATUS_W-1:0]            report_open_status;
   logic                               end_valid;
   logic                               end_ready;
   vertex_end_t                        end_data;
@@ -567,13 +605,16 @@ module archerfish_top
   // Reset levels of the other domains, read by the host in core_clk
   sync_bit #(.WIDTH(5), .RESET_VALUE('1)) domain_reset_sync (
     .clk(core_clk), .rst(regs_rst),
-    .d({eth_tx_rst || eth_rx_rst, rx1_rst, rx0_rst, tx_rst, lane_rst}), .q(domain_reset_core)
+    .d({eth_tx_rst || eth_rx_rst, group_rst, tx_rst, lane_rst}), .q(domain_reset_core)
   );
 
   // Event counters
-  assign event_pulse[3:0] = '0;
+  assign event_pulse[0] = close_valid && close_status.missing_0;
+  assign event_pulse[1] = close_valid && close_status.missing_1;
+  assign event_pulse[2] = close_valid && close_status.incomplete_0;
+  assign event_pulse[3] = close_valid && close_status.incomplete_1;
   assign event_pulse[4] = abort_valid;
-  assign event_pulse[5] = 1'b0;
+  assign event_pulse[5] = report_open_valid && report_open_ready && report_open_overflow != '0;
   assign event_pulse[6] = tx_drop;
   assign event_pulse[7] = track_dropped;
 
@@ -641,41 +682,100 @@ module archerfish_top
   assign ecc_ram[31:25] = '0;
   assign ecc_addr[31:25] = '0;
 
-  // EVENT BUILDER AND GROUP MONITOR NOT YET CONNECTED
-  // Nothing reads the lane FIFOs, opens an event or feeds the unpack units. Synthesis therefore
-  // removes the unpack units and any logic that only tracks can reach.
-  logic unused_builder_inputs;
+  // EVENT BUILDER
+  // The rejoin age and lapse have no parameter registers, so they are fixed at their defaults
+  // of two and three event periods.
+  localparam logic [event_builder_pkg::CFG_W-1:0] REJOIN_FRESH = 614;
+  localparam logic [event_builder_pkg::CFG_W-1:0] REJOIN_LAPSE = 922;
 
-  assign unused_builder_inputs = ^{rx_fifo_word, rx_fifo_double, slot_free, core_time,
-                                   missing_window, incomplete_time, rx0_eclk, rx1_eclk,
-                                   rx0_rst_copy, rx1_rst_copy, unpack_slot};
-  assign group_hold = reset_hold[4:3];
-  assign rx_fifo_ready = '0;
-  assign open_valid = 1'b0;
-  assign open_slot = '0;
-  assign open_evt = '0;
-  assign complete_valid = 1'b0;
-  assign complete_slot = '0;
-  assign complete_status = '0;
-  assign complete_stamp = '0;
-  assign unpack_valid = '0;
-  assign unpack_slot = '0;
-  assign unpack_trk = '0;
-  assign unpack_word = '{default: '0};
+  event_builder #(.RX_LATENCY(14)) builder (
+    .clk(core_clk), .rst(core_rst),
+    .cfg_window(missing_window), .cfg_frame_time(incomplete_time),
+    .cfg_fresh(REJOIN_FRESH), .cfg_rejoin_lapse(REJOIN_LAPSE), .time_now(core_time),
+    .lane_valid(rx_fifo_valid), .lane_word(rx_fifo_word), .lane_double(rx_fifo_double),
+    .lane_pop(rx_fifo_ready),
+    .group_down, .rejoin_valid, .rejoin_any, .rejoin_evt, .newest_evt, .newest_fresh,
+    .trk_valid, .trk_slot, .trk_index, .trk_word, .trk_flags,
+    .open_valid, .open_slot, .open_evt,
+    .close_valid, .close_slot(complete_slot), .close_evt, .close_status,
+    .close_stamp(complete_stamp), .slot_free,
+    .stats(builder_stats)
+  );
+
+  // The scheduler keeps the close status as it comes, and bits 7 to 4 are trailer bits 14 to 11
+  assign complete_valid  = close_valid;
+  assign complete_status = close_status;
+
+  for (genvar group = 0; group < NUM_GROUPS; group++) begin : gen_unpack_in
+    assign unpack_valid[group] = trk_valid[group];
+    assign unpack_slot[group]  = trk_slot[group];
+    assign unpack_trk[group]   = trk_index[group];
+    assign unpack_word[group]  = trk_word[group];
+  end
+
+  // GROUP MONITORS
+  // A monitor holds only the receivers of its group in reset, never the edge-clock start, because
+  // the divided clock it watches stops while the start sequence is held. The lane FIFOs are
+  // flushed by that reset, so the flush is done once the reset has reached the core side and
+  // the group shows no word. The receivers train by themselves on leaving reset, so train_start
+  // is left open.
+  logic [1:0]       group_reset;
+  logic [1:0]       group_up_core;
+  logic [1:0][2:0]  monitor_phase;
+  logic [1:0]       monitor_lost;
+  logic [1:0]       monitor_retry;
+  logic [1:0]       monitor_flush_timeout;
+  logic [1:0]       unused_train_start;
+  logic [1:0]       unused_fifo_flush;
+  logic [1:0]       flush_done;
+  logic [1:0]       group_rst_core;
+
+  sync_bit #(.WIDTH(2), .RESET_VALUE('1)) group_reset_sync (
+    .clk(core_clk), .rst(regs_rst), .d(group_rst), .q(group_rst_core)
+  );
+
+  for (genvar group = 0; group < NUM_GROUPS; group++) begin : gen_monitor
+    group_monitor monitor (
+      .clk(core_clk), .rst(regs_rst),
+      .group_clk(group == 0 ? rx0_clk : rx1_clk),
+      .lane_trained(rx_trained[group]), .lane_locked(rx_locked[group]),
+      .flush_done(flush_done[group]), .newest_evt, .newest_fresh,
+      .group_reset(group_reset[group]), .fifo_flush(unused_fifo_flush[group]),
+      .train_start(unused_train_start[group]),
+      .group_down(group_down[group]), .group_up(group_up_core[group]),
+      .rejoin_valid(monitor_rejoin[group]), .rejoin_any(rejoin_any[group]),
+      .rejoin_evt(rejoin_evt[group]),
+      .phase(monitor_phase[group]), .lost_pulse(monitor_lost[group]),
+      .retry_pulse(monitor_retry[group]), .flush_timeout_pulse(monitor_flush_timeout[group])
+    );
+
+    assign flush_done[group] = group_rst_core[group] && rx_fifo_valid[group] == '0;
+  end
+
+  // Registered so that the asynchronous group reset never sees a decode glitch of the phase
+  always_ff @(posedge core_clk) group_reset_held <= group_reset;
+
+  // The monitors keep their phase through a core reset, which leaves the builder with both
+  // groups down. A group that is up rejoins from its first header when the core reset ends.
+  logic core_rst_last;
+
+  always_ff @(posedge core_clk) core_rst_last <= core_rst;
+
+  assign rejoin_valid = monitor_rejoin | ({2{core_rst_last && !core_rst}} & group_up_core);
+  assign group_up     = group_up_core;
+
   assign spy_open_valid = open_valid;
-  assign spy_open_evt = open_evt;
-  assign spy_trk_valid = unpack_valid;
-  assign spy_trk_evt = '0;
-  assign group_up = '0;
+  assign spy_open_evt   = open_evt;
+  assign spy_trk_valid  = trk_valid;
 
-  // The assignment result is not yet offered to the reporting rule, so no slot opens there
-  assign report_open_valid = 1'b0;
-  assign report_open_slot = '0;
-  assign report_open_evt = '0;
-  assign report_open_count = '0;
-  assign report_open_offered = '0;
-  assign report_open_overflow = '0;
-  assign report_open_status = '0;
+  for (genvar group = 0; group < NUM_GROUPS; group++) begin : gen_spy_evt
+    assign spy_trk_evt[group] = 32'(trk_slot[group]) < NUM_SLOTS ? slot_evt[trk_slot[group]] : '0;
+  end
+
+  // REPORTING RULE OPEN
+  // Trailer bits 10 and 9 are set by the formatter from the vertices and the ECC reports
+  assign report_open_valid  = report_valid;
+  assign report_open_status = {report_status[7:4], 2'b00};
 
   // TRIPLICATED UNITS NOT YET IN PLACE
   // The scheduler, binder, issue selectors and link state machines are single copies so far
@@ -685,15 +785,18 @@ module archerfish_top
   logic unused_status;
 
   assign unused_status = ^{core_rst_copy, lane_rst_copy, tx_rst_copy, rx_delay_limit,
+                           rx0_eclk, rx1_eclk, rx0_rst, rx1_rst, group_rst_copy,
                            rx_scrub_sweep_done, commit_busy, table_loaded, tbl_sweep_done,
-                           unpacked_ecc, slot_state, slot_evt, slot_status, vertex_error_valid,
+                           unpacked_ecc, slot_state, slot_status, vertex_error_valid,
                            vertex_error_slot, vertex_error_vtx, event_error_valid,
                            event_error_slot, seeding_sweep_done, seeding_ram_error_id[4],
                            bad_request, arrive_timeout, drain_timeout, lane_up, drop_work,
                            drop_lane_result, lane_sweep_done, lane_result_resync,
-                           lane_queue_resync, report_open_ready, drop_report_result,
+                           lane_queue_resync, drop_report_result, report_status[3:0],
                            report_sweep_done, build_drop, formatter_sweep_done, tx_word_taken,
-                           tx_sweep_done};
+                           tx_sweep_done, trk_flags, close_evt, builder_stats, monitor_phase,
+                           monitor_lost, monitor_retry, monitor_flush_timeout,
+                           unused_train_start, unused_fifo_flush};
   assign scrub_en = 1'b1;
 
 endmodule

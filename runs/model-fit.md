@@ -1,6 +1,6 @@
 # Fit study: resolution, pulls and χ² of the vertex fit
 
-We fitted 10,000 full-load events (144 tracks each) and 10,000 paired-vertex events (288 updates each) in double precision and through the bit-exact fixed-point lane arithmetic, and compared both with the generated vertices. The matching, the resolution and pull measures and the χ² comparison are defined in doc/model.rst under Figures of merit. The commit of this run will be added by the lead.
+We fitted 10,000 full-load events (144 tracks each) and 10,000 paired-vertex events (288 updates each) in double precision and through the bit-exact fixed-point lane arithmetic, and compared both with the generated vertices. The matching, the resolution and pull measures and the χ² comparison are defined in doc/model.rst under Figures of merit. The run was made on the model of commit 213f5ff and repeated with the same figures on the fixed-point sources of commit 925d142.
 
 Command, from the top of the repository:
 

@@ -1,6 +1,6 @@
 # Main path in the top level: synthesis, pack and place and route
 
-`archerfish_top` now holds the whole main path that exists so far: the 16 receiver lanes, the parameter registers and resolution table, both unpack units, `seeding_top` (scheduler, histogram, peak search, assignment, track store, dispatch), `lane_array` (binder and four update lanes), `report`, both smoothers, the formatter, `tx_link` and `tx_io`, and the host block (`host_top`). The event builder and the group monitor are not connected, so nothing reads the receiver FIFOs or opens an event. Tools were Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, on the LFE5U-85F, grade 7, CABGA554. Commit: to be added by the lead.
+`archerfish_top` now holds the whole main path that exists so far: the 16 receiver lanes, the parameter registers and resolution table, both unpack units, `seeding_top` (scheduler, histogram, peak search, assignment, track store, dispatch), `lane_array` (binder and four update lanes), `report`, both smoothers, the formatter, `tx_link` and `tx_io`, and the host block (`host_top`). The event builder and the group monitor are not connected, so nothing reads the receiver FIFOs or opens an event. Tools were Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, on the LFE5U-85F, grade 7, CABGA554. The sources are those of commit 03a1083.
 
 ## Synthesis time
 

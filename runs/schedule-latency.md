@@ -1,6 +1,6 @@
 # Schedule latency
 
-We ran the cycle-level schedule model on 10,000 events per run, at full load and at 288 updates per event, with the 6-clock recursion and with 7 and 8 clocks. The model and its settings are described in doc/schedule.rst. The lane settings follow doc/lane.rst (queue crossing, first issue after OPEN, 16-word result queues read one result per core clock, binding by max(S, 2·M), OPEN stalling the binder). The generated loads use the model's generator (seed 1), seeding and double-precision fit. The synthetic 288-update load has uneven vertices of up to 48 candidates, which the generator does not produce.
+We ran the cycle-level schedule model on 10,000 events per run, at full load and at 288 updates per event, with the 6-clock recursion and with 7 and 8 clocks. The model and its settings are described in doc/schedule.rst, and the runs were made on the sources of commit 25d014f. The lane settings follow doc/lane.rst (queue crossing, first issue after OPEN, 16-word result queues read one result per core clock, binding by max(S, 2·M), OPEN stalling the binder). The generated loads use the model's generator (seed 1), seeding and double-precision fit. The synthetic 288-update load has uneven vertices of up to 48 candidates, which the generator does not produce.
 
 ```
 make build/model/schedule_main
