@@ -76,3 +76,17 @@ The input side was captured back from the driven pins in every board run (544 fr
 - Review 10 and the upset requirements (single-bit errors in FIFO words, flips in triplicated registers) are not driven, because the top gives no pin-level way to inject them.
 - The long run was started on the present top only to prove the target, and its latency figures mean nothing until packets leave.
 - Order between events is not checked, and the first cycle after a domain's release is not known at the pins.
+
+## Board top with the event builder connected
+
+With the event builder and group monitors wired into the top level (commit edd3e91) and the receiver training fix, every lane locks (LANE_STATUS 0xffffffff) and packets reach the output pins. The board cases were run twice with the same results.
+
+| Result | Cases |
+|---|---|
+| pass, every packet bit for bit against the model | full_load (latency 8.06 to 8.71 µs), corrupt_track, lane_counts, unbalanced_0, unbalanced_2, skew_inside, skew_outside, reset_core, reset_tx, group_stop, hold_core, hold_lane, hold_tx, params_change, deadline |
+| fail | reset_lane, hold_rx0, hold_rx1 |
+
+- `reset_lane` fails because losing the lane PLL lock holds the lane domain in reset for 7.4 µs. At full load the lanes run at about 90 % of their capacity, so the two events of backlog never clear and every later event is aborted at its deadline. `hold_lane`, with a 2 µs hold, recovers.
+- `hold_rx0` and `hold_rx1` fail on the testbench's expectation. It takes the group hold to act when the register request starts, while the design applies it about 0.77 µs later, once the request has crossed the RGMII port, so more tracks are committed than any cut the testbench allows. It also models only a cut at the same track position on every lane, while in `hold_rx1` the reset lands as the lanes commit their fourth track. The design closes that event with group 1 incomplete, as doc/event_builder.rst and the specification's reset table say.
+
+The three cases are listed in tests/known_misses.txt.
