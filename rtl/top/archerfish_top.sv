@@ -138,7 +138,16 @@ module archerfish_top
   logic [1:0][7:0]      rx_delay_direction;
   logic [1:0][7:0]      rx_delay_limit;
 
-  assign group_hold = reset_hold[4:3];
+  // A full reset restarts both input groups too
+  logic regs_hold_voted;
+  logic unused_regs_hold_mismatch;
+
+  tmr_vote #(.WIDTH(1)) regs_hold_vote (
+    .a(regs_hold[0]), .b(regs_hold[1]), .c(regs_hold[2]), .q(regs_hold_voted),
+    .mismatch(unused_regs_hold_mismatch)
+  );
+
+  assign group_hold = reset_hold[4:3] | {2{regs_hold_voted}};
 
   rx_io #(.LANES(8), .BRIDGE(1'b0)) rx0_io (
     .ref_clk(ref_clk_p), .ref_rst, .hold(group_hold[0]),

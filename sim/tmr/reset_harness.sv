@@ -112,8 +112,17 @@ module reset_harness (
     .clk(tx_clk), .rst_in({3{!tx_ready}}), .rst_copy(tx_rst_copy), .rst_voted(tx_rst)
   );
 
+  // As in the top level, a full reset holds the input groups through the voted register-file hold
+  logic regs_hold_voted;
+  logic unused_regs_hold_mismatch;
+
+  tmr_vote #(.WIDTH(1)) regs_hold_vote (
+    .a(regs_hold[0]), .b(regs_hold[1]), .c(regs_hold[2]), .q(regs_hold_voted),
+    .mismatch(unused_regs_hold_mismatch)
+  );
+
   eclk_start rx_start (
-    .ref_clk, .ref_rst, .hold(1'b0),
+    .ref_clk, .ref_rst, .hold(regs_hold_voted),
     .eclk_stop(rx_stop), .divider_reset(rx_divider_reset), .ready(rx_ready)
   );
 
