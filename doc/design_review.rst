@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before design work by reviews that had no part in it, each working concrete cases through it. Every fault below was shown by a failing case. A second reading of the plan added rows 11 to 14. A row stays open until the test or run named beside it exists and passes. Where a unit-level test passes but the top-level case cannot pass yet, because no packet reaches the output pins of the integrated top (README, known issues), the status says so.
+The plan was read against the requirements before design work by reviews that had no part in it, each working concrete cases through it. Every fault below was shown by a failing case. A second reading of the plan added rows 11 to 14. A row stays open until the test or run named beside it exists and passes. Where only a unit-level test covers a finding, the status says so.
 
 .. list-table::
    :header-rows: 1
@@ -24,25 +24,25 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - Deadline applied at the output 9.0 µs after the last input word at the pins. Unsent packets are dropped and the flagged trailer goes next, behind at most one packet. Oldest event first.
      - Schedule model latency maximum. Top-level case forcing an event past its deadline.
-     - unit level: the schedule model's worst latency is 7.29 µs at full load and the formatter's deadline test passes (tests/ci.d/output.txt). The top-level deadline case fails.
+     - closed: the schedule model's worst latency is 7.29 µs at full load, and the top-level deadline case passes at the pins (tests/ci.d/toptb.txt).
    * - 3
      - A frame-level CRC held all 144 tracks until the frame ended, and an event of vertices (48, 48, 48, 36, 36, 36, 24, 12) left at 10.04 µs.
      - serious
      - Each track and each frame header carry their own CRC-8, and a track is committed as soon as it passes. At most 9 tracks per lane.
      - Receiver unit test with a corrupted track. Top-level run measuring last word to last track stored.
-     - unit level: rx_lane test passes (tests/ci.d/common.txt). The top-level measurement is not made.
+     - closed in part: the rx_lane test and the top-level corrupted-track case pass. The top-level measurement from the last input word to the last track stored is not made.
    * - 4
      - A missing-group window measured between frame commits marked group 0 missing at 1.71 µs when it carried 9 tracks per lane against 2 on group 1.
      - serious
      - The window runs between the groups' start-of-frame symbols. A group that started but did not finish within the longest frame time is marked incomplete.
      - Top-level cases with unbalanced groups and group skews of 0.4 and 0.6 µs.
-     - unit level: the independent builder testbench never marks group 0 missing and splits the skew at the window (runs/builder-tb.md). Top-level cases fail.
+     - closed: the builder testbench and the top-level unbalanced and skew cases pass (runs/builder-tb.md, runs/top-tb.md).
    * - 5
      - A track nearest seed A, rejected by A and accepted by B, was used but never reported.
      - serious
      - Every used track is reported exactly once, with the nearest-seed vertex that accepted it, in a deferred packet if that vertex is undecided when the packet leaves.
      - Model test with two close seeds. Top-level case of the same.
-     - unit level: model test and output two-seed test pass. No top-level case forces it.
+     - closed at unit level: the model test and the formatter's two-seed test pass. No top-level case forces it.
    * - 6
      - One block exponent per vertex cannot hold C from the beam spot (C_zz/C_xx ≈ 2\ :sup:`23`), so x and y never move.
      - serious
@@ -54,19 +54,19 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - The rejoin number is two past the newest opened, compared modulo 2\ :sup:`16`. Earlier fragments are discarded.
      - Murphi model of the merge. Top-level case stopping group 1's clock mid-frame near and across the number wrap.
-     - unit level: make model and the builder testbench's loss case across the wrap pass. The top-level case fails.
+     - closed: make model, the builder testbench's loss case across the wrap and the top-level group-stop case pass.
    * - 8
      - A context freed at the deadline was bound to a later event and a stale update wrote the old event's state over it. A core reset alone left contexts with nobody to abort them.
      - serious
      - Requests and results carry the event slot and a context generation. Aborted contexts drain before reuse, stale results are discarded, and the lane times out its own contexts.
      - Lane testbench aborting at every recursion stage. Top-level core reset in mid-traffic.
-     - unit level: the lane testbench's abort at every stage and core-reset tests pass (tests/ci.d/lanetb.txt). The top-level core reset fails.
+     - closed: the lane testbench's abort at every stage and the top-level core-reset cases pass. The top-level lane-reset case fails on lane capacity after a 7.4 µs lane reset and is listed as a miss.
    * - 9
      - A χ² cut written mid-traffic switched part-way through a vertex at a time set by the crossing, and a lane reset returned its copy to the default.
      - moderate
      - Fit and seeding parameters are captured when an event opens and travel with its work. The lane holds no configuration.
      - Top-level case writing the cut in mid-traffic. Lane reset test.
-     - unit level: the commit test (tests/ci.d/unpack.txt) and the lane-reset test pass. The top-level case fails.
+     - closed: the commit test, the lane-reset test and the top-level parameter-change case pass.
    * - 10
      - A scrub write-back restored a stale word over a track the group side had just written, and a FIFO behind a dead clock went unswept.
      - moderate
@@ -78,13 +78,13 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - When no other group is active, the rejoin number is taken from the returning group's first valid header.
      - Murphi model with the fix removed finds the fault. Builder testbench case with a number jump above 32,768.
-     - unit level: make model finds the fault with the fix removed, and the builder testbench rejoins after a 46,875-event jump with the sequence-break flag set. The top-level case fails.
+     - closed at unit level: make model finds the fault with the fix removed, and the builder testbench rejoins after a 46,875-event jump with the sequence-break flag set. No top-level case stops both groups.
    * - 12
      - One flip of the last flop of a shared reset synchronizer resets all three copies of the scheduler and register file together. The voters see agreement, open events are lost and the beam spot and cuts return to their defaults.
      - serious
      - Reset synchronizers are triplicated, each control copy has its own reset branch, and untriplicated logic takes the voted reset. Their flops are included in upset injection and in the netlist and placement checks.
      - Upset injection into each reset synchronizer flop. Netlist check of three copies.
-     - open: the reset upset tests (runs/tmr-reset.md) pass for the synchronizer chains but find three weaknesses, listed as misses.
+     - open: the reset upset tests (runs/tmr-reset.md) pass for the synchronizer chains. Of the weaknesses they found, the full reset that missed the input groups is fixed, and two stay listed as misses.
    * - 13
      - A trailer carrying 96 deferred entries is 76 words (1.36 µs). Started at 8.95 µs it cannot be cut by the deadline and ends near 10.4 µs, and an event timing out behind it waits too.
      - serious
@@ -96,4 +96,4 @@ The plan was read against the requirements before design work by reviews that ha
      - moderate
      - Fit and seeding parameters are written to a staging set, and a commit register makes the whole set active between event openings.
      - Register-file test committing during full traffic.
-     - unit level: 4,000 openings under random commits see no mixed set (tests/ci.d/unpack.txt). The top-level case fails.
+     - closed: 4,000 openings under random commits see no mixed set (tests/ci.d/unpack.txt), and the top-level parameter-change case passes.
