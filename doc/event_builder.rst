@@ -337,4 +337,4 @@ Checks and their status
 - Both modules pass ``verilator --lint-only -Wall``. The monitor is linted with ``-Wno-UNUSEDPARAM`` because it uses only two constants of the builder package.
 - Yosys ``read_slang`` and ``synth_ecp5`` of the builder alone give 10,113 LUT4, 3,838 PFUMX, 1,717 L6MUX21, 254 CCU2C and 1,557 flip-flops (10,136 LUT4 before the sequence-break fix), and of one monitor 85 LUT4 and 30 flip-flops. About 2,000 of the builder's LUT4 are the two 160-bit lane word muxes. The count moved between 7,300 and 10,500 LUT4 over small changes of the RTL, and its size has not been worked on.
 - An out-of-context place and route of the builder alone (nextpnr-ecp5, grade 7, seed 1) reaches 71.9 MHz against the 96 MHz target, so **timing is not met**. The critical path runs from the control state through the stall, the lane eligibility and the round-robin grant into the word mux and the stage 2 register, with 3.1 ns of logic and 10.8 ns of routing. The unplaced ports of an out-of-context run spread the logic, so the routing share is pessimistic. The intended fix is to register the eligibility as a request vector and pick from it a clock later. That adds a read-before-write hazard between the two stage 1 clocks, so the pipeline model must be extended with it first. This run was not repeated after the sequence-break fix.
-- Not run: the top-level testbench cases above, upset injection, a four-state run, and the group monitor with real receivers and I/O models.
+- In the top-level testbench (runs/top-tb.md) the unbalanced-group, skew and group-stop cases pass at the pins with the real receivers and I/O models. The cases listed above that stop both groups or silence one are not run at the top level. Upset injection and a four-state run are not run.

@@ -202,7 +202,7 @@ General registers
      - ``RESET_STATUS``
      - R
      -
-     - domain in reset: bit 0 core, 1 lane, 2 tx, 3 rx0, 4 rx1, 5 Ethernet
+     - domain in reset: bit 0 core, 1 lane, 2 tx, 3 rx0, 4 rx1, 5 Ethernet. Bits 3 and 4 include the receiver reset that the group monitor applies during relock
    * - 0x0020
      - ``SPY_RUN``
      - RW, C
