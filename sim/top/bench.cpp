@@ -21,7 +21,7 @@ namespace {
 constexpr double reference_half_ps = 12500.0;   // 40 MHz
 
 const char* plants[] = {"none", "flip", "drop", "latency", "missing", "crc",
-                        "code", "lane", "skew", "input", "register"};
+                        "code", "lane", "skew", "input", "register", "hold"};
 
 MonitorPlant monitor_plant(const std::string& plant)
 {
@@ -37,6 +37,7 @@ CheckPlant check_plant(const std::string& plant)
     if (plant == "drop") return CheckPlant::drop;
     if (plant == "latency") return CheckPlant::latency;
     if (plant == "missing") return CheckPlant::missing;
+    if (plant == "hold") return CheckPlant::hold;
     return CheckPlant::none;
 }
 
@@ -117,6 +118,11 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
             PlannedEvent& event = planned.events_planned[tag];
             event.last_input_ps = std::max(event.last_input_ps, end_ps);
         });
+        groups[g]->on_word_end([&](int group, int lane, int tag, int word, double end_ps) {
+            std::vector<double>& ends = planned.events_planned[tag].word_end_ps[group_lanes * group + lane];
+            if (word < int(ends.size()))
+                ends[word] = end_ps;
+        });
     }
 
     CheckSettings settings;
@@ -154,10 +160,14 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
     long link_errors = 0;
     std::vector<std::string> link_messages;
     size_t link_seen = 0;
+    size_t exchanges_taken = 0;
+    std::vector<std::string> hold_notes;
 
     long sent_tracks = 0, second_seed = 0;
     for (const PlannedEvent& event : planned.events_planned) {
         sent_tracks += event.sent_tracks;
+        if (event.variants.empty())
+            continue;
         for (const vtx::ReportedTrack& track : event.variants.front().tracks)
             second_seed += track.vertex != track.nearest;
     }
@@ -208,6 +218,17 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
         monitor.observe(time, out.tx_clk[0], out.tx_data[0], out.tx_clk[1], out.tx_data[1]);
         input_check.observe(time, pins.rx_clk[0], pins.rx_data[0], pins.rx_clk[1], pins.rx_data[1]);
         host.observe(time, out.rgmii_txc, out.rgmii_tx_ctl, out.rgmii_txd);
+        for (; exchanges_taken < host.exchanges().size(); ++exchanges_taken) {
+            const HostExchange& exchange = host.exchanges()[exchanges_taken];
+            const HostRequest& request = host.request(exchange.request);
+            if (request.hold < 0)
+                continue;
+            checker.hold_seen(request.hold, exchange.sent_end_ps, exchange.reply_start_ps);
+            char text[160];
+            std::snprintf(text, sizeof text, "%s took effect between %.3f and %.3f us", request.label.c_str(),
+                          exchange.sent_end_ps / microsecond, exchange.reply_start_ps / microsecond);
+            hold_notes.push_back(text);
+        }
 
         // CHECKS
         auto& packets = monitor.packets();
@@ -263,6 +284,8 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
                 f.out_of_order_trailers);
     for (const auto& variant : f.variants)
         std::printf("  matched as %s: %ld\n", variant.first.c_str(), variant.second);
+    for (const std::string& cut : f.hold_cuts)
+        std::printf("  %s\n", cut.c_str());
     if (!f.latency_ps.empty()) {
         std::vector<double> sorted = f.latency_ps;
         std::sort(sorted.begin(), sorted.end());
@@ -279,6 +302,8 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
                 host.figures().replies, host.figures().longest_reply_ps / microsecond);
     for (const std::string& probe : host.probes())
         std::printf("  register %s\n", probe.c_str());
+    for (const std::string& note : hold_notes)
+        std::printf("  register %s\n", note.c_str());
 
     std::vector<std::string> failures;
     for (const std::string& e : host.errors())

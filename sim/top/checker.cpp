@@ -3,6 +3,8 @@
 
 #include <algorithm>
 #include <cstdio>
+#include <functional>
+#include <limits>
 #include <set>
 
 namespace toptb {
@@ -59,6 +61,15 @@ Checker::Checker(Case& planned, const CheckSettings& settings) : case_(planned),
 
     if (settings_.plant == CheckPlant::missing)
         ++figures_.events_required;
+}
+
+void Checker::hold_seen(int hold, double from_ps, double to_ps)
+{
+    if (settings_.plant == CheckPlant::hold) {
+        from_ps -= 1.0 * microsecond;
+        to_ps -= 1.0 * microsecond;
+    }
+    holds_[hold] = {from_ps, to_ps};
 }
 
 void Checker::error(const std::string& text)
@@ -126,6 +137,62 @@ std::string Checker::compare(const PlannedEvent& event, const ExpectedVariant& v
     return "";
 }
 
+// HOLD CUTS
+// A word that ends at the pins at w is committed when w + d + e <= T, with T the time the hold
+// acts, d up to the receiver latency and common to the group, and e up to the receiver spread on
+// each lane. Every set of per-lane word counts that leaves some T - d is one form.
+std::vector<ExpectedVariant> Checker::cut_forms(const PlannedEvent& event, const HoldCut& cut,
+                                                const Window& window) const
+{
+    std::map<std::string, std::pair<std::array<int, group_lanes>, uint16_t>> forms;
+    std::array<int, group_lanes> counts{};
+    std::string group = "group " + std::to_string(cut.group);
+    uint16_t missing = cut.group == 0 ? vtx::status::group0_missing : vtx::status::group1_missing;
+    uint16_t incomplete = cut.group == 0 ? vtx::status::group0_incomplete : vtx::status::group1_incomplete;
+    constexpr double infinity = std::numeric_limits<double>::infinity();
+
+    std::function<void(int, double, double)> walk = [&](int lane, double from_ps, double to_ps) {
+        if (from_ps >= to_ps)
+            return;
+        if (lane < group_lanes) {
+            const std::vector<double>& ends = event.word_end_ps[group_lanes * cut.group + lane];
+            for (size_t count = 0; count <= ends.size(); ++count) {
+                double earliest = count == 0 ? -infinity : ends[count - 1];
+                double latest = count == ends.size() ? infinity : ends[count] + receiver_spread_ps;
+                counts[lane] = int(count);
+                walk(lane + 1, std::max(from_ps, earliest), std::min(to_ps, latest));
+            }
+            return;
+        }
+
+        // Words are the header, the tracks and the frame end
+        std::array<int, group_lanes> kept{};
+        bool started = false, done = true;
+        std::string name = group + " incomplete, kept";
+        for (int l = 0; l < group_lanes; ++l) {
+            int words = int(event.word_end_ps[group_lanes * cut.group + l].size());
+            kept[l] = std::max(0, std::min(counts[l] - 1, words - 2));
+            started = started || counts[l] > 0;
+            done = done && counts[l] == words;
+            name += " " + std::to_string(kept[l]);
+        }
+        // As for a clock stop, a finished frame may still be reported missing, because which
+        // events count as open at the hold is not defined
+        if (!started || done)
+            forms[group + " missing"] = {std::array<int, group_lanes>{}, missing};
+        if (done)
+            forms[group + " full"] = {kept, 0};
+        if (started && !done)
+            forms[name] = {kept, incomplete};
+    };
+    walk(0, window.from_ps - receiver_latency_ps, window.to_ps);
+
+    std::vector<ExpectedVariant> variants;
+    for (const auto& [name, form] : forms)
+        variants.push_back(cut.expect(name + cut.suffix, form.first, form.second));
+    return variants;
+}
+
 void Checker::evaluate(PlannedEvent& event, const Seen& seen)
 {
     const ObservedPacket& trailer = seen.packets.back();
@@ -177,8 +244,32 @@ void Checker::evaluate(PlannedEvent& event, const Seen& seen)
         if (packet.type == 1)
             order.push_back(packet.vertex);
 
+    std::vector<ExpectedVariant> variants = event.variants;
+    std::string cut_note;
+    size_t cut_forms_total = 0;
+    for (const HoldCut& cut : event.hold_cuts) {
+        auto window = holds_.find(cut.hold);
+        if (window == holds_.end()) {
+            if (!event.warmup) {
+                ++figures_.events_failed;
+                error("event " + std::to_string(event.number) + ": the hold of group " + std::to_string(cut.group) +
+                      " was never seen to take effect");
+            }
+            return;
+        }
+        std::vector<ExpectedVariant> forms = cut_forms(event, cut, window->second);
+        char text[160];
+        std::snprintf(text, sizeof text,
+                      "no form of group %d cut by a hold between %.3f and %.3f us matches (%zu forms), ", cut.group,
+                      window->second.from_ps / microsecond, window->second.to_ps / microsecond, forms.size());
+        cut_note += text;
+        cut_forms_total += forms.size();
+        for (ExpectedVariant& form : forms)
+            variants.push_back(std::move(form));
+    }
+
     std::string first_miss;
-    for (const ExpectedVariant& variant : event.variants) {
+    for (const ExpectedVariant& variant : variants) {
         std::vector<int> sorted = order;
         std::sort(sorted.begin(), sorted.end());
         bool permutation = sorted.size() == variant.records.size();
@@ -197,6 +288,10 @@ void Checker::evaluate(PlannedEvent& event, const Seen& seen)
             if (event.required)
                 ++figures_.events_passed;
             ++figures_.variants[variant.name];
+            if (!event.hold_cuts.empty() && !event.warmup)
+                figures_.hold_cuts.push_back("event " + std::to_string(event.number) + ": " +
+                                             std::to_string(cut_forms_total) + " forms of the hold cut, matched as " +
+                                             variant.name);
             return;
         }
         if (first_miss.empty())
@@ -205,6 +300,8 @@ void Checker::evaluate(PlannedEvent& event, const Seen& seen)
     if (event.warmup)
         return;
     ++figures_.events_failed;
+    if (!cut_note.empty())
+        first_miss = "event " + std::to_string(event.number) + ": " + cut_note + "first miss " + first_miss;
     error(first_miss);
 }
 

@@ -10,7 +10,7 @@
 
 namespace toptb {
 
-enum class CheckPlant { none, flip, drop, latency, missing };
+enum class CheckPlant { none, flip, drop, latency, missing, hold };
 
 struct CheckSettings {
     bool allow_timeouts = false;
@@ -28,6 +28,7 @@ struct CheckFigures {
     long deferred_packets = 0;
     long out_of_order_trailers = 0;
     std::map<std::string, long> variants;
+    std::vector<std::string> hold_cuts;   // forms allowed and matched for each event cut by a hold
     std::vector<double> latency_ps;
 };
 
@@ -36,6 +37,8 @@ public:
     Checker(Case& planned, const CheckSettings& settings);
 
     void take(const ObservedPacket& packet);
+    // The hold request's frame ended at from_ps and its reply, with the reset read back, began at to_ps
+    void hold_seen(int hold, double from_ps, double to_ps);
     void finish();
 
     const std::vector<std::string>& errors() const { return errors_; }
@@ -48,6 +51,7 @@ private:
     };
 
     void evaluate(PlannedEvent& event, const Seen& seen);
+    std::vector<ExpectedVariant> cut_forms(const PlannedEvent& event, const HoldCut& cut, const Window& window) const;
     std::string compare(const PlannedEvent& event, const ExpectedVariant& variant, const std::vector<int>& order,
                         const std::vector<ObservedPacket>& packets) const;
     void error(const std::string& text);
@@ -56,6 +60,7 @@ private:
     CheckSettings settings_;
     std::map<uint16_t, int> by_number_;
     std::map<uint16_t, Seen> seen_;
+    std::map<int, Window> holds_;
     int newest_trailer_ = -1;
     int planted_event_ = -1;
     std::vector<std::string> errors_;

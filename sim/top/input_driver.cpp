@@ -67,6 +67,11 @@ void InputGroup::emit_bit(int index, Lane& lane, bool visible, double time_ps)
             if (end != lane.stream.frame_ends.end())
                 frame_end_(group_, index, end->second, time_ps);
         }
+        if (symbol > 0 && word_end_ && visible) {
+            auto end = lane.stream.word_ends.find(symbol - 1);
+            if (end != lane.stream.word_ends.end())
+                word_end_(group_, index, end->second.first, end->second.second, time_ps);
+        }
         LineSymbol next{k28_5, true};
         if (symbol < int64_t(lane.stream.symbols.size()))
             next = lane.stream.symbols[symbol];

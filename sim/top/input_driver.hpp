@@ -6,6 +6,7 @@
 #include <deque>
 #include <functional>
 #include <map>
+#include <utility>
 #include <vector>
 
 #include "line_code.hpp"
@@ -36,17 +37,20 @@ struct LaneStream {
     std::vector<LineSymbol> symbols;
     std::map<int64_t, uint16_t> code_flips;   // symbol index to a mask flipped after encoding
     std::map<int64_t, int> frame_ends;        // symbol index of a K29.7 to its event tag
+    std::map<int64_t, std::pair<int, int>> word_ends;   // last symbol of a lane word to its event tag and word
 };
 
 class InputGroup {
 public:
     using EndCallback = std::function<void(int group, int lane, int tag, double end_ps)>;
+    using WordCallback = std::function<void(int group, int lane, int tag, int word, double end_ps)>;
 
     InputGroup(int group, double start_ps, const Drift& drift, const std::array<double, group_lanes>& skew_ps);
 
     void set_stream(int lane, LaneStream stream) { lanes_[lane].stream = std::move(stream); }
     void add_stop(const Stop& stop) { stops_.push_back(stop); }
     void on_frame_end(EndCallback callback) { frame_end_ = std::move(callback); }
+    void on_word_end(WordCallback callback) { word_end_ = std::move(callback); }
 
     // Time of the next pin change, in whole picoseconds
     int64_t next_time();
@@ -74,6 +78,7 @@ private:
     std::vector<Stop> stops_;
     std::array<Lane, group_lanes> lanes_;
     EndCallback frame_end_;
+    WordCallback word_end_;
 
     std::deque<double> edges_;    // edge times from edge index edge_base_
     int64_t edge_base_ = 0;

@@ -1,7 +1,9 @@
 // Loopback of the model's output words through a behavioural serializer, to test the monitor.
 #include <algorithm>
+#include <array>
 #include <cstdio>
 #include <deque>
+#include <limits>
 #include <map>
 #include <random>
 #include <stdexcept>
@@ -33,6 +35,7 @@ public:
 
     void step(int64_t time_ps, const InputPins& pins) override
     {
+        now_ps_ = double(time_ps);
         for (int stream = 0; stream < 4; ++stream)
             while (stream_time(stream) <= time_ps)
                 emit(stream);
@@ -46,8 +49,13 @@ public:
     void event_sent(const PlannedEvent& event, double time_ps) override
     {
         // Any variant the checks accept may come out of the board, so pick one at random
+        std::vector<ExpectedVariant> variants = event.variants;
+        for (const HoldCut& cut : event.hold_cuts)
+            variants.push_back(cut_form(event, cut));
+        if (variants.empty())
+            throw std::runtime_error("event " + std::to_string(event.number) + " has no expected form");
         const ExpectedVariant& variant =
-            event.variants[std::uniform_int_distribution<size_t>(0, event.variants.size() - 1)(random_)];
+            variants[std::uniform_int_distribution<size_t>(0, variants.size() - 1)(random_)];
         std::vector<int> order(variant.records.size());
         for (size_t i = 0; i < order.size(); ++i)
             order[i] = int(i);
@@ -61,6 +69,27 @@ public:
     }
 
 private:
+    // GROUP HOLD
+    // A held group keeps the words that ended at the pins before the hold was last written
+    ExpectedVariant cut_form(const PlannedEvent& event, const HoldCut& cut) const
+    {
+        double hold = held_ps_[cut.group];
+        std::array<int, group_lanes> kept{};
+        bool started = false, done = true;
+        for (int lane = 0; lane < group_lanes; ++lane) {
+            const std::vector<double>& ends = event.word_end_ps[group_lanes * cut.group + lane];
+            int count = int(std::count_if(ends.begin(), ends.end(), [&](double end) { return end <= hold; }));
+            kept[lane] = std::max(0, std::min(count - 1, int(ends.size()) - 2));
+            started = started || count > 0;
+            done = done && count == int(ends.size());
+        }
+        uint16_t missing = cut.group == 0 ? vtx::status::group0_missing : vtx::status::group1_missing;
+        uint16_t incomplete = cut.group == 0 ? vtx::status::group0_incomplete : vtx::status::group1_incomplete;
+        if (!started)
+            return cut.expect("missing", {}, missing);
+        return cut.expect("cut", kept, done ? 0 : incomplete);
+    }
+
     // REGISTER PORT
     // Answers requests from a small register set: ID, SCRATCH, RESET_HOLD mirrored in RESET_STATUS
     // and the parameter window. Every other address is accepted and echoed.
@@ -108,8 +137,12 @@ private:
                             uint32_t(operation[6]) << 8 | operation[7];
             if (operation[0] == 0x02) {
                 registers_[address] = data;
-                if (address == 0x0008)
+                if (address == 0x0008) {
+                    for (int g = 0; g < 2; ++g)
+                        if ((data >> (3 + g)) & 1 && !((registers_[0x0013] >> (3 + g)) & 1))
+                            held_ps_[g] = now_ps_;
                     registers_[0x0013] = data;
+                }
             } else {
                 data = address == 0x0000 ? 0x41465658u : registers_[address];
                 for (int i = 0; i < 4; ++i)
@@ -216,6 +249,8 @@ private:
     uint8_t rx_low_ = 0;
     std::vector<uint8_t> request_;
     std::map<uint16_t, uint32_t> registers_;
+    double now_ps_ = 0.0;
+    std::array<double, 2> held_ps_{std::numeric_limits<double>::infinity(), std::numeric_limits<double>::infinity()};
     std::deque<std::pair<uint8_t, bool>> tx_line_;
     std::pair<uint8_t, bool> tx_byte_{0, false};
     int64_t rgmii_step_ = 0;

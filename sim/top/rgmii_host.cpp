@@ -75,6 +75,7 @@ void RgmiiHost::start_request(double time_ps)
     }
     waiting_ = true;
     sent_ps_ = time_ps;
+    bytes_left_ = 8 + frame.size();
     ++figures_.requests;
 }
 
@@ -106,6 +107,8 @@ void RgmiiHost::advance(int64_t time_ps)
             rxd_ = byte_ & 0xf;
         } else {
             rxd_ = byte_ >> 4;
+            if (byte_valid_ && bytes_left_ > 0 && --bytes_left_ == 0)
+                sent_end_ps_ = double(next_time() - int64_t(half_period_ps / 2));
         }
         rx_ctl_ = byte_valid_;
     }
@@ -138,6 +141,8 @@ void RgmiiHost::observe(double time_ps, bool txc, bool tx_ctl, uint8_t txd)
     }
     if (!nibble_high_)
         return;
+    if (!in_frame_)
+        reply_start_ps_ = time_ps;
     in_frame_ = true;
     frame_.push_back(uint8_t(low_ | (txd & 0xf) << 4));
 }
@@ -182,7 +187,8 @@ void RgmiiHost::reply(const std::vector<uint8_t>& bytes, double time_ps)
         errors_.push_back(where + "reply header wrong");
     else if (tag != tag_ || count != request.accesses.size() || frame.size() < 14 + 8 + 8 * count + 4)
         errors_.push_back(where + "reply tag or count wrong");
-    else
+    else {
+        size_t errors_before = errors_.size();
         for (size_t k = 0; k < count; ++k) {
             const uint8_t* operation = payload + 8 + 8 * k;
             const RegisterAccess& access = request.accesses[k];
@@ -202,6 +208,9 @@ void RgmiiHost::reply(const std::vector<uint8_t>& bytes, double time_ps)
                 probes_.push_back(text);
             }
         }
+        if (errors_.size() == errors_before)
+            exchanges_.push_back({next_request_, sent_end_ps_, reply_start_ps_});
+    }
     figures_.longest_reply_ps = std::max(figures_.longest_reply_ps, time_ps - sent_ps_);
     ++figures_.replies;
     waiting_ = false;

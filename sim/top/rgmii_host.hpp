@@ -19,6 +19,14 @@ struct HostRequest {
     double at_ps = 0.0;
     std::vector<RegisterAccess> accesses;
     std::string label;
+    int hold = -1;             // index of the domain hold this request sets
+};
+
+// A request answered without error: the end of its frame at RXD and the start of the reply at TXD
+struct HostExchange {
+    size_t request = 0;
+    double sent_end_ps = 0.0;
+    double reply_start_ps = 0.0;
 };
 
 struct HostFigures {
@@ -44,6 +52,8 @@ public:
 
     const std::vector<std::string>& errors() const { return errors_; }
     const std::vector<std::string>& probes() const { return probes_; }
+    const std::vector<HostExchange>& exchanges() const { return exchanges_; }
+    const HostRequest& request(size_t index) const { return requests_[index]; }
     const HostFigures& figures() const { return figures_; }
 
 private:
@@ -54,6 +64,9 @@ private:
     size_t next_request_ = 0;
     bool waiting_ = false;
     double sent_ps_ = 0.0;
+    size_t bytes_left_ = 0;          // of the request frame, preamble to FCS
+    double sent_end_ps_ = 0.0;
+    double reply_start_ps_ = 0.0;
     uint16_t tag_ = 0x5a00;
 
     std::deque<uint8_t> line_;       // bytes to send, preamble to FCS and gap
@@ -74,6 +87,7 @@ private:
 
     std::vector<std::string> errors_;
     std::vector<std::string> probes_;   // reads without an expected value, for the report
+    std::vector<HostExchange> exchanges_;
     HostFigures figures_;
 };
 

@@ -2,7 +2,9 @@
 #include "scenario.hpp"
 
 #include <fstream>
+#include <limits>
 #include <map>
+#include <memory>
 #include <random>
 #include <set>
 #include <sstream>
@@ -53,7 +55,6 @@ constexpr uint16_t parameter_base = 0x0100;
 constexpr uint16_t parameter_commit = 0x010f;
 constexpr uint16_t reset_hold = 0x0008;
 constexpr uint16_t reset_status = 0x0013;
-constexpr double core_clock_ps = 1.0e6 / 96.0;
 constexpr double bound_after_deadline_ps = 0.85 * microsecond;
 
 const std::map<std::string, uint16_t>& parameter_offsets()
@@ -284,6 +285,7 @@ Case build_case(const std::string& path, const CaseOptions& options)
             set.at_us = reset.at_ps / microsecond;
             set.request.accesses = {write_of(reset_hold, bit), read_of(reset_status, bit)};
             set.request.label = "hold " + domain;
+            set.request.hold = int(c.resets.size()) - 1;
             Timed clear;
             clear.at_us = (reset.at_ps + reset.length_ps) / microsecond;
             clear.request.accesses = {write_of(reset_hold, 0)};
@@ -353,11 +355,19 @@ Case build_case(const std::string& path, const CaseOptions& options)
     }
     std::stable_sort(c.requests.begin(), c.requests.end(),
                      [](const HostRequest& a, const HostRequest& b) { return a.at_ps < b.at_ps; });
-    for (int g = 0; g < 2; ++g)
+    std::array<std::vector<int>, 2> outage_holds;   // index into c.resets, or -1 for a clock stop
+    for (int g = 0; g < 2; ++g) {
         c.outages[g] = c.stops[g];
-    for (DomainReset& reset : c.resets)
-        if (reset.domain == Domain::rx0 || reset.domain == Domain::rx1)
-            c.outages[reset.domain == Domain::rx0 ? 0 : 1].push_back({reset.at_ps, reset.at_ps + reset.length_ps});
+        outage_holds[g].assign(c.stops[g].size(), -1);
+    }
+    for (size_t r = 0; r < c.resets.size(); ++r) {
+        const DomainReset& reset = c.resets[r];
+        if (reset.domain != Domain::rx0 && reset.domain != Domain::rx1)
+            continue;
+        int g = reset.domain == Domain::rx0 ? 0 : 1;
+        c.outages[g].push_back({reset.at_ps, reset.at_ps + reset.length_ps});
+        outage_holds[g].push_back(int(r));
+    }
     c.quiet_windows.push_back({0.0, c.checked_start_ps});
     for (const DomainReset& reset : c.resets)
         if (reset.domain == Domain::tx)
@@ -430,6 +440,17 @@ Case build_case(const std::string& path, const CaseOptions& options)
             std::vector<vtx::Symbol> symbols = vtx::encode_lane_frame(frames[lane]);
             if (int(symbols.size()) != symbols_per_event)
                 throw std::runtime_error("lane frame is not one event period long");
+
+            // Last symbol of the header, of each track and the frame end
+            int count = int(frames[lane].tracks.size());
+            int end_symbol = header_symbols + track_symbols * count;
+            if (!symbols[end_symbol].k || symbols[end_symbol].value != k29_7)
+                throw std::runtime_error("lane frame end is not where the word count puts it");
+            stream.word_ends[base + header_symbols - 1] = {index, 0};
+            for (int t = 0; t < count; ++t)
+                stream.word_ends[base + header_symbols + track_symbols * (t + 1) - 1] = {index, t + 1};
+            stream.word_ends[base + end_symbol] = {index, count + 1};
+            planned.word_end_ps[lane].assign(count + 2, std::numeric_limits<double>::infinity());
             for (const Corruption& corruption : corruptions) {
                 if (planned.warmup || corruption.event != checked || corruption.lane != lane)
                     continue;
@@ -486,13 +507,40 @@ Case build_case(const std::string& path, const CaseOptions& options)
             bool stopped = false;
             std::vector<ExpectedVariant> extra;
             for (int g = 0; g < 2; ++g)
-                for (const Stop& stop : c.outages[g]) {
+                for (size_t o = 0; o < c.outages[g].size(); ++o) {
+                    const Stop& stop = c.outages[g][o];
                     double start = planned.frame_start_ps[g];
                     double end = start + (header_symbols + 1 + track_symbols * 9) * symbol_period_ps;
                     if (end <= stop.from_ps - 0.3 * microsecond || start >= stop.to_ps + relock_limit_ps)
                         continue;
                     stopped = true;
                     std::string group = "group " + std::to_string(g);
+
+                    // A hold acts only once its request has crossed the register port, so a frame
+                    // sent before the release may be cut anywhere and is judged after the reply
+                    if (outage_holds[g][o] >= 0 && start < stop.to_ps) {
+                        full_allowed = false;
+                        auto shared = std::make_shared<Model>(model);
+                        uint16_t event_number = planned.number;
+                        HoldCut cut;
+                        cut.group = g;
+                        cut.hold = outage_holds[g][o];
+                        cut.suffix = suffix;
+                        cut.expect = [shared, received, fixed_bits, event_number, g](
+                                         const std::string& name, const std::array<int, group_lanes>& kept,
+                                         uint16_t status) {
+                            std::vector<vtx::InputTrack> tracks;
+                            for (const vtx::InputTrack& track : received) {
+                                int lane = track.index / vtx::tracks_per_lane;
+                                bool held = lane / group_lanes == g;
+                                if (!held || track.index % vtx::tracks_per_lane < kept[lane % group_lanes])
+                                    tracks.push_back(track);
+                            }
+                            return expect(*shared, name, event_number, tracks, uint16_t(fixed_bits | status));
+                        };
+                        planned.hold_cuts.push_back(std::move(cut));
+                        continue;
+                    }
                     if (start < stop.from_ps) {
                         // Tracks that ended up to 0.3 us before the stop may still sit in the receiver.
                         // A group reset reports the group's tracks in open events as missing, and the

@@ -3,6 +3,7 @@
 
 #include <array>
 #include <cstdint>
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -20,6 +21,17 @@ struct ExpectedVariant {
     uint16_t status = 0;   // without the vertex count
 };
 
+// An event whose frame on a held group may have been cut. Its expected forms depend on when
+// the hold took effect, which is known only once the hold request has been answered.
+struct HoldCut {
+    int group = 0;
+    int hold = 0;                     // index into Case::resets
+    std::string suffix;
+    // Kept tracks per lane of the group, and the status bits of the group's form
+    std::function<ExpectedVariant(const std::string& name, const std::array<int, group_lanes>& kept, uint16_t status)>
+        expect;
+};
+
 struct PlannedEvent {
     uint16_t number = 0;
     int index = 0;                    // position in the stream, warm-up events first
@@ -32,6 +44,9 @@ struct PlannedEvent {
     bool timeout_allowed = false;     // after a shortened deadline
     double timeout_bound_ps = 0.0;    // a flagged trailer must leave by then after the last input word
     int sent_tracks = 0;
+    std::vector<HoldCut> hold_cuts;
+    // End at the pins of each lane word (header, tracks, frame end), filled in as the words are sent
+    std::array<std::vector<double>, vtx::lanes> word_end_ps;
 };
 
 enum class Domain { tx = 0, core = 1, lane = 2, rx0 = 3, rx1 = 4 };
@@ -81,6 +96,11 @@ struct Case {
 
 constexpr int lead_symbols = 24;
 constexpr double microsecond = 1.0e6;   // in ps
+constexpr double core_clock_ps = 1.0e6 / 96.0;
+constexpr double receiver_latency_ps = 14.0 * core_clock_ps;   // a symbol at the pins to its FIFO word
+// The lanes of a group share one 140 MHz receiver clock, but each gearbox gives a symbol every
+// 2.5 clocks at its own phase, so a word can be ready up to 3.5 clocks later on one lane than another.
+constexpr double receiver_spread_ps = 3.5 * 1.0e6 / 140.0;
 
 Case build_case(const std::string& path, const CaseOptions& options);
 

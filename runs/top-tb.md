@@ -90,3 +90,34 @@ With the event builder and group monitors wired into the top level (commit edd3e
 - `hold_rx0` and `hold_rx1` fail on the testbench's expectation. It takes the group hold to act when the register request starts, while the design applies it about 0.77 µs later, once the request has crossed the RGMII port, so more tracks are committed than any cut the testbench allows. It also models only a cut at the same track position on every lane, while in `hold_rx1` the reset lands as the lanes commit their fourth track. The design closes that event with group 1 incomplete, as doc/event_builder.rst and the specification's reset table say.
 
 The three cases are listed in tests/known_misses.txt.
+
+## Group hold expectation
+
+The `hold_rx0` and `hold_rx1` failures above came from the testbench. It took the hold to act when the register request started, and it cut every lane of the held group at the same track position. We changed how sim/top finds the time the hold acts and how it cuts the lanes, and kept the expectation strict.
+
+- The time the hold acts is bounded at the RGMII pins. It is after the last byte of the request frame and before the first byte of the reply, whose `RESET_STATUS` read must return the group's bit set. Both cases give 100.998 to 101.433 µs.
+- The input driver records when every header, track and frame end leaves the pins. An event sent on the held group before the release is judged once the reply is in, against every per-lane cut that one hold time allows, with a receiver latency of 0 to 146 ns common to the group and up to 25 ns between lanes. A frame in progress must come out with the group incomplete and exactly the tracks its lanes had committed. A frame not yet started must come out with the group missing. Each cut is run through the model and compared bit for bit.
+- The loopback applies a hold when it decodes the `RESET_HOLD` write, so it produces the new forms and passes against them.
+- A new planted fault (`hold`) moves the hold window 1 µs earlier. It fails on the loopback and on the board top with its own message.
+
+```
+  register hold rx1 took effect between 100.998 and 101.433 us
+  event 13001: 511 forms of the hold cut, matched as group 1 incomplete, kept 3 4 4 4 3 3 3 3
+  event 13002: 1 forms of the hold cut, matched as group 1 missing
+PASS hold_rx1: 0 failures
+FAIL event 13001: no form of group 1 cut by a hold between 99.998 and 100.433 us matches (511 forms), ...
+```
+
+| Case | Before | After |
+|---|---|---|
+| hold_rx0 | fail, 39 of 40, event 16001 matched no form | pass, 40 of 40, event 16001 with group 0 incomplete and 3 4 4 3 4 3 4 4 tracks kept on lanes 0 to 7 |
+| hold_rx1 | fail, 39 of 40, event 13001 matched no form | pass, 40 of 40, event 13001 with group 1 incomplete and 3 4 4 4 3 3 3 3 tracks kept |
+
+The design keeps the tracks committed before the hold and reports the group incomplete, and later events report it missing until it rejoins, as the specification's reset table says. Both cases are removed from tests/known_misses.txt.
+
+Some points remain open.
+
+- The 146 ns latency and the 25 ns lane spread come from the design documents and were not measured.
+- The k-th tracks of the eight lanes end within a few nanoseconds of each other, so near a cut every mix of k and k + 1 kept tracks is accepted. The window spans two track boundaries, so the cut event of each case has 511 allowed forms.
+- A frame that was complete when the hold acted may still match the group missing, because which events count as open is not defined.
+- `group_stop` still cuts every lane at the same track position within 0.3 µs of the clock stop. It passes, but it was not changed.

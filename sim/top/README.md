@@ -38,7 +38,7 @@ An event is checked when its trailer arrives.
 | Check | Rule |
 |---|---|
 | Content | The completion order is read from the event's vertex packets, which must name every vertex once. The model formats the event in that order (`format_event`), and every packet must equal it bit for bit, start word, data words and CRC-32. Order between events is not checked, because the sender may pick a younger event when the oldest has nothing ready. |
-| Variants | Where the expected result depends on timing the pins cannot show (which tracks a stopped group committed, when a group rejoins), the event may match any of a short list, each computed by the model. The report counts the matches per variant. |
+| Variants | Where the expected result depends on timing the pins cannot show (which tracks a stopped or held group committed, when a group rejoins), the event may match any of a list of forms, each computed by the model. The report counts the matches per variant. |
 | Presence | Every required event must leave a trailer. Packets of an event that was never sent, or after its trailer, are failures. |
 | Latency | From the end of the last K29.7 of the event on any input lane to the last end-word symbol of its trailer, at most 10 µs. |
 | Time-out | A trailer flagged timed out fails a short case, unless the case shortened the deadline. Then it must leave within 0.85 µs of the deadline, and the case may require a number of time-outs. The long run counts them and fails above 0.5 % of its events. |
@@ -62,7 +62,7 @@ Each case is a file in tests/cases/top/. Unless a case says otherwise the events
 | reset_lane | lane PLL lock held low for 1 µs in traffic | as reset_core | 9 in part |
 | reset_tx | tx PLL lock held low for 1 µs in traffic | as reset_core, link errors allowed in the window | |
 | group_stop | group 1 clock stopped mid-track for 6 µs, event number wrapping through 0, Poisson load | 40 events all required: the cut event as incomplete, later ones as missing, then missing or complete until 100 µs after the return, complete from then on | 7 |
-| hold_rx0, hold_rx1 | the group domain held in reset by `RESET_HOLD` for 5 µs, Poisson load | as group_stop, for the held group, and the `RESET_STATUS` bit read back while held | 7 in part |
+| hold_rx0, hold_rx1 | the group domain held in reset by `RESET_HOLD` for 5 µs, Poisson load | as group_stop, for the held group, with the cut taken at the time the hold acted (see Resets), and the `RESET_STATUS` bit read back while held | 7 in part |
 | hold_core, hold_lane, hold_tx | the domain held in reset by `RESET_HOLD` for 2 µs | as reset_core, and the `RESET_STATUS` bit read back while held | 8, 9 in part |
 | params_change | χ² cut 4.0 and `BEAM_X` 220 written with `PARAM_COMMIT` in traffic | each event equal to the model with the old or the new set, the new set required from 10 µs after the request | 9 |
 | deadline | `OUTPUT_DEADLINE` cut to 200 core clocks (2.08 µs) ahead of the checked events | each trailer flagged timed out within 0.85 µs of the deadline, at least 3 time-outs | 2 |
@@ -78,6 +78,18 @@ The top has no reset pin, so each domain is reset in two ways where it can be:
 - By register. A write of one bit of `RESET_HOLD` holds that domain alone, and a second write releases it.
 
 The inputs carry symbols in every cycle, so the first cycle after each release sees traffic, but the harness cannot tell that cycle exactly from the pins.
+
+### Group hold
+
+A group hold acts only after its request has crossed the register port, so the time it acts is bounded from the RGMII pins. It cannot act before the last byte of the request frame is on RXD. It has acted before the reply starts on TXD, because the same request reads the group's `RESET_STATUS` bit back and the read must return it set. In hold_rx0 and hold_rx1 this window is 0.44 µs wide.
+
+The held group's receivers stop committing words at one time T inside the window. A lane word (header, track or frame end) that ends at the pins at time w is committed when w + d + e ≤ T. The receiver latency d lies between 0 and 14 core clocks (146 ns) and is the same for the whole group. The lane term e lies between 0 and 3.5 receiver clocks (25 ns), because each lane's gearbox gives a symbol every 2.5 clocks at its own phase. The harness records w for every word as it drives it. An event whose frame on the held group was sent before the release is judged after the reply has arrived, and every combination of per-lane word counts that some T, d and e allow is one form:
+
+- no header committed: the group missing;
+- some words committed but not every frame end: the group incomplete, with exactly the committed tracks of each lane;
+- every word committed: the frame in full, or the group missing (see Open points).
+
+Each form is computed by the model and compared bit for bit, so a reported track must lie before the cut on its own lane and every committed track must be reported. An event that needs these forms fails when the hold request was never answered without error.
 
 ## Planted faults
 
@@ -96,11 +108,12 @@ Each check is run once on a bad input and must fail with its own message. The lo
 | codes | one code of the model's encoder changed before the comparison | `FAIL D26.2` |
 | register | the expected ID value changed in one bit | `read 0x41465658, expected 0x41465659` |
 | skew (board) | group skew of 0.6 µs on skew_inside with the expectation unchanged | `event 600x (expected):` |
+| hold (loopback and board) | the hold window of hold_rx1 moved 1 µs earlier | `no form of group` |
 | flip (board) | as flip, on the board top | `data word 0` |
 
 ## Loopback
 
-`build/toptb/loopback` runs the same drivers, monitor and checks without the design. A behavioural serializer stands in for the board. It sends each event's words from the model 3 to 6 µs after its inputs, with the vertices completing in a random order, on two forwarded-clock groups whose data lag their clocks by 0 and 439 ps. It answers register requests from a small register set. This is how the harness itself was brought up and how the planted faults are shown. The loopback has no deadline, so the deadline case fails on it by design.
+`build/toptb/loopback` runs the same drivers, monitor and checks without the design. A behavioural serializer stands in for the board. It sends each event's words from the model 3 to 6 µs after its inputs, with the vertices completing in a random order, on two forwarded-clock groups whose data lag their clocks by 0 and 439 ps. It answers register requests from a small register set. A group hold takes effect when the loopback decodes the `RESET_HOLD` write, and the held group keeps the words that ended at the pins before then. This is how the harness itself was brought up and how the planted faults are shown. The loopback has no deadline, so the deadline case fails on it by design.
 
 ## Commands
 
@@ -136,6 +149,8 @@ The harness options are `--case=FILE`, `--events=N`, `--plant=NAME` and `--allow
 ## Open points
 
 - The specification does not say whether idle words may appear inside a packet. The monitor accepts them and counts them per packet.
-- A group reset reports the group's tracks in open events as missing, but which events count as open is not defined. An event whose frame on that group had started before the stop or hold may therefore match the group missing, besides the incomplete forms.
+- A group reset reports the group's tracks in open events as missing, but which events count as open is not defined. An event whose frame on that group had started before a clock stop may therefore match the group missing, besides the incomplete forms. For a hold this is allowed only for a frame that was complete when the hold acted.
+- A clock stop is still modelled as a cut at the same track position on every lane, within 0.3 µs of the stop.
+- The 146 ns receiver latency and the 25 ns lane spread of the group hold model are taken from the design documents and have not been measured. Because the k-th tracks of the eight lanes end within a few nanoseconds of each other, every mix of k and k + 1 kept tracks is accepted near each cut, so the 0.58 µs span of T − d gives 511 forms for the cut event of each hold case.
 - The cycle in which a domain leaves reset is not visible at the pins, so the access in the first cycle after a reset is covered only by the continuous input traffic.
 - Order between events is not checked (see Checks).
