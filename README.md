@@ -57,7 +57,7 @@ The figures below come from the run records in `runs/`, each of which names its 
 | Event builder protocol model-checked | three rumur runs under 3 minutes each, five planted faults found | doc/event_builder.rst |
 | Every port has its pin and I/O standard | pin check passes, and fails on a planted bad LPF | doc/pins.rst |
 | Multipliers under 140 | 120 in the synthesized design | runs/pnr-main-path.md |
-| Self-checking top-level testbench against the model | 15 of 18 board cases pass at the pins, bit for bit, with lane skew and drifting clocks (full-load latency 8.06 to 8.71 µs) | runs/top-tb.md |
+| Self-checking top-level testbench against the model | 17 of 18 board cases pass at the pins, bit for bit, with lane skew and drifting clocks (full-load latency 8.06 to 8.71 µs) | runs/top-tb.md |
 | Receiver eye training over any data-to-clock phase | 101 of 101 phases lock within 34.5 µs | runs/rx-lock.md |
 
 ### Known issues
@@ -67,7 +67,7 @@ Each item is open, with its reason. Tests that fail for these reasons run in CI 
 - **The design does not fit the device.** It packs to about 175,500 logic cells on 83,640 sites (runs/pnr-main-path.md), so no place and route of the whole design has been made and `make pack` fails. The update lanes take about 85,500 LUT-equivalents against the requirements' 17,600 (each lane datapath about 12,700, of which about 6,300 LUT4 are shifters), the seeding block 19,600 LUT4 after one reduction (runs/seeding-size.md) against 3,000, the host 9,800 against 4,500, and the smoothers 8,500 against 4,000. The receivers were halved to 961 LUT4 per lane (runs/rx-lane-ooc.md). A reduction of the lane control to 4,478 LUT4 was withdrawn because its long testbench run broke the issue priority (runs/lane-size.md).
 - **The lane recursion does not close in 6 clocks at 75 MHz.** The datapath routes at 38 to 40 MHz out of context, because each stage carries about 20 ns of alignment shifts, sums and rounding after its multiplier and routing along the multiplier row takes most of the rest (runs/lane-ooc.md). A faster datapath needs a change of the arithmetic and so of the model. Three of five faults planted in the datapath's overflow checks are not caught by its testbench. A 9-clock recursion would take a 48-track vertex to 5.76 µs and miss the 10 µs limit.
 - **Every clock misses in the partial place and route** (lanes and seeding block left empty, two of four seeds routed): receivers 66 to 68 MHz against 140, tx 57 to 59 against 140, core 34 against 96, Ethernet 65 and 95 to 108 against 125 (runs/pnr-main-path.md). Out of context the receiver lane reaches 106 to 116 MHz, the SECDED read path 66 to 86 MHz against 96 (runs/secded-timing.md), and the event builder 71.9 MHz against 96 (doc/event_builder.rst).
-- **Three of 18 top-level board cases fail** (runs/top-tb.md). A 7.4 µs lane-domain reset leaves a backlog that the lanes, at about 90 % load, never clear, so later events time out. The two group-hold cases fail on the testbench's expectation of when the hold acts and of a cut at one track position on every lane.
+- **One of 18 top-level board cases fails** (runs/top-tb.md). A 7.4 µs lane-domain reset leaves a backlog that the lanes, at about 90 % load, never clear, so later events time out.
 - **The z pull width on every matched vertex is 1.23 at full load**, outside 0.9 to 1.1, from vertices that absorb tracks of an unresolved neighbour (runs/model-fit.md). The target is met on vertices at least 90 % pure, which is the measure doc/model.rst defines.
 - **The multiplier estimate of the requirements cannot carry the load.** 64 multipliers give 53 multiplier-cycles per update at 288 updates per event, against 76 products per update. The lanes use 26 each, 104 in all (doc/numerics.rst). The external load is kept.
 - **Block RAMs exceed the estimate**: 143 against 128 (device 208), mostly the lane queues (13 per lane) and the seeding block (30).
