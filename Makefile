@@ -12,3 +12,6 @@ include $(sort $(wildcard mk/*.mk))
 
 ci:
 	$(PYTHON) scripts/run_ci.py tests/ci.d
+
+# Full-size runs, outside CI
+release: model-range model-fit model lane-tb-long ooc-lane-math synth pins pnr-seeds top-tb-long

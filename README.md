@@ -39,6 +39,7 @@ Other targets, outside CI:
 | `make synth`, `make pack`, `make pins` | whole-design synthesis, packing and pin check (also in CI) |
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, or four seeds side by side |
 | `make top-tb-long` | long run of the top-level testbench |
+| `make -k release` | every full-size run above, from committed files |
 
 ## Status
 
