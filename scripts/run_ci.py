@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Run the CI test list and print the closing count."""
+"""Run the CI test lists and print the closing count."""
+import argparse
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 
 def read_tests(folder):
-    tests = []
+    lists = {}
     files = sorted(Path(folder).glob("*.txt"))
     if not files:
         raise SystemExit(f"no test lists in {folder}")
     for path in files:
+        tests = lists.setdefault(path.stem, [])
         for number, line in enumerate(path.read_text().splitlines(), 1):
             line = line.strip()
             if not line or line.startswith("#"):
@@ -20,7 +23,7 @@ def read_tests(folder):
             if not sep or not command.strip():
                 raise SystemExit(f"{path}:{number}: expected 'name: command'")
             tests.append((f"{path.stem}/{name.strip()}", command.strip()))
-    return tests
+    return lists
 
 
 def read_misses(path):
@@ -38,42 +41,101 @@ def read_misses(path):
     return misses
 
 
-def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else "tests/ci.d"
-    tests = read_tests(folder)
-    misses = read_misses(Path(folder).parent / "known_misses.txt")
-    unknown = sorted(set(misses) - {name for name, _ in tests})
-    if unknown and folder == "tests/ci.d":
-        raise SystemExit(f"known misses name no test: {', '.join(unknown)}")
-    passed, failed, missed = [], [], []
-    log_dir = Path("build/ci")
-    log_dir.mkdir(parents=True, exist_ok=True)
+class Results:
+    def __init__(self, misses):
+        self.misses = misses
+        self.passed, self.failed, self.missed = [], [], []
+        self.lock = threading.Lock()
+
+    def record(self, name, returncode, seconds, log, message=""):
+        with self.lock:
+            if name in self.misses:
+                # A known miss still runs. It is reported apart, and a pass fails the run
+                # so that the list is kept true.
+                if returncode == 0:
+                    print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss but passed", flush=True)
+                    self.failed.append(name)
+                else:
+                    print(f"MISS {name} ({seconds:.0f} s): {self.misses[name]}", flush=True)
+                    self.missed.append(name)
+                return
+            status = "PASS" if returncode == 0 else "FAIL"
+            print(f"{status} {name} ({seconds:.0f} s)", flush=True)
+            if returncode == 0:
+                self.passed.append(name)
+            else:
+                self.failed.append(name)
+                tail = log.read_text().splitlines(keepends=True)[-30:] if log else [message + "\n"]
+                print("".join(tail), flush=True)
+
+
+def run_list(tests, results, log_dir):
     for name, command in tests:
         start = time.time()
         log = log_dir / (name.replace("/", "__") + ".log")
         with log.open("w") as out:
             result = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT)
-        seconds = time.time() - start
-        if name in misses:
-            # A known miss still runs. It is reported apart, and a pass fails the run
-            # so that the list is kept true.
-            if result.returncode == 0:
-                print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss but passed", flush=True)
-                failed.append(name)
-            else:
-                print(f"MISS {name} ({seconds:.0f} s): {misses[name]}", flush=True)
-                missed.append(name)
-            continue
-        status = "PASS" if result.returncode == 0 else "FAIL"
-        print(f"{status} {name} ({seconds:.0f} s)", flush=True)
-        if result.returncode == 0:
-            passed.append(name)
-        else:
-            failed.append(name)
-            print("".join(log.read_text().splitlines(keepends=True)[-30:]), flush=True)
-    print(f"{len(missed)} known misses (tests/known_misses.txt), not counted below")
-    print(f"{len(passed)} passed, {len(failed)} failed")
-    return 0 if not failed else 1
+        results.record(name, result.returncode, time.time() - start, log)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", nargs="?", default="tests/ci.d")
+    parser.add_argument("--jobs", type=int, default=1, help="lists run side by side")
+    parser.add_argument("--after", action="append", default=[], metavar="LIST=EARLIER",
+                        help="LIST starts only when EARLIER has finished")
+    parser.add_argument("--early", action="append", default=[], metavar="LIST",
+                        help="long lists that take the first free slots")
+    args = parser.parse_args()
+
+    lists = read_tests(args.folder)
+    misses = read_misses(Path(args.folder).parent / "known_misses.txt")
+    names = {name for tests in lists.values() for name, _ in tests}
+    unknown = sorted(set(misses) - names)
+    if unknown and args.folder == "tests/ci.d":
+        raise SystemExit(f"known misses name no test: {', '.join(unknown)}")
+    after = {}
+    for pair in args.after:
+        later, sep, earlier = pair.partition("=")
+        if not sep or later not in lists or earlier not in lists:
+            raise SystemExit(f"--after {pair}: expected LIST=EARLIER with two test lists")
+        after.setdefault(later, []).append(earlier)
+
+    results = Results(misses)
+    log_dir = Path("build/ci")
+    log_dir.mkdir(parents=True, exist_ok=True)
+
+    # The prepare list builds what several lists share, so it runs alone and first. The other
+    # lists write only their own build folders and run side by side, in the order of --after.
+    if "prepare" in lists:
+        run_list(lists.pop("prepare"), results, log_dir)
+    finished = {name: threading.Event() for name in lists}
+    slots = threading.Semaphore(max(1, args.jobs))
+
+    def worker(name):
+        try:
+            for earlier in after.get(name, []):
+                finished[earlier].wait()
+            with slots:
+                run_list(lists[name], results, log_dir)
+        except Exception as error:
+            results.record(f"{name}/(runner)", 1, 0.0, None, str(error))
+        finally:
+            finished[name].set()
+
+    # Threads queue on the slots in the order they start
+    order = [name for name in args.early if name in lists]
+    order += sorted(set(lists) - set(order), key=lambda name: -len(lists[name]))
+    threads = [threading.Thread(target=worker, args=(name,)) for name in order]
+    for thread in threads:
+        thread.start()
+        time.sleep(0.05)
+    for thread in threads:
+        thread.join()
+
+    print(f"{len(results.missed)} known misses (tests/known_misses.txt), not counted below")
+    print(f"{len(results.passed)} passed, {len(results.failed)} failed")
+    return 0 if not results.failed else 1
 
 
 if __name__ == "__main__":
