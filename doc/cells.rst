@@ -183,7 +183,7 @@ The decoder output is two clocks behind its input.
 Receiver lane
 -------------
 
-``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO, a ``dcfifo`` of 20 beats of 8 bits with the drop flag and 1,024 entries (51 words) in one DP16KD, with the core on the read side.
+``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO of 20 beats of 8 bits with the drop flag and 1,024 entries (51 words) in one DP16KD, with the core on the read side. The lane builds this FIFO itself on ``secded_tdp``, ``sync_gray`` and ``rst_sync`` with the pointer, reset, room and scrub rules of ``dcfifo``, and assembles the read word in a shift register, because the indexed beat write of ``dcfifo`` maps to a barrel shifter across the 160-bit word.
 
 Alignment
 ~~~~~~~~~
@@ -311,7 +311,7 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - the lane configuration (20 beats of 8 bits, core on the read side) and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO
      - two bits flipped in one stored entry
    * - ``rx_lane_tb``
-     - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, and relock after a group reset
+     - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, relock after a group reset, scrubbing of a stalled FIFO including a window that wraps past the top address, and random reader stalls while tracks are dropped
      - one track byte spoiled without the testbench expecting the drop
    * - ``lint.sh``
      - ``verilator --lint-only -Wall`` of every cell and of ``rx_lane``, and ``read_slang`` of all cells
@@ -320,12 +320,12 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - ``synth_ecp5`` of ``secded_ram`` (3 DP16KD), ``rx_lane`` (1 DP16KD) and ``tmr_reset_sync`` with ``--keep-hierarchy`` (6 flip-flops)
      -
 
-The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUSEDSIGNAL`` on the port B write inputs of a read-only array and on a handshake ready that is not needed, and ``PROCASSINIT`` on the training register kept through reset.
+The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUSEDSIGNAL`` on the port B write inputs of a read-only array and on a handshake ready that is not needed, ``PROCASSINIT`` on the training register kept through reset, and ``SYNCASYNCNET`` on the lane FIFO's flush.
 
 Not yet done
 ~~~~~~~~~~~~
 
-- ``rx_lane`` takes 961 LUT4 and 1,138 flip-flops in ``synth_ecp5``, against 650 LUTs per lane in the requirements' estimate, of which about 370 are in the FIFO cells (runs/rx-lane-ooc.md).
+- ``rx_lane`` takes 855 LUT4, 100 CCU2C and 1,179 flip-flops in ``synth_ecp5`` (1,105 logic cells with the hierarchy kept), against 650 LUTs per lane in the requirements' estimate. The SECDED RAM with its coders and the pointer synchronizers take about 313 logic cells of it (runs/rx-lane-ooc.md).
 - The receiver latency above is an estimate, and no timing run of the cells has been made.
 - The eye model in ``rx_lane_tb`` flips bits at random outside the eye and does not shift bits, so a training that slides into the next bit is not exercised.
 - ``sync_pulse``, ``sync_handshake`` and ``tmr_vote`` have no unit test of their own. They are exercised only inside the FIFO, RAM and lane tests.

@@ -191,8 +191,8 @@ The crossings of the integrated design below were collected by reading the RTL o
    * - ``rx0_clk``, ``rx1_clk``
      - ``core_clk``
      - receiver lane FIFO, track and frame words
-     - ``dcfifo``, Gray pointers, core side reads
-     - 16, ``gen_rx[g].gen_lane[l].receiver.u_fifo``
+     - FIFO built in ``rx_lane`` on ``secded_tdp``, Gray pointers, core side reads
+     - 16, ``gen_rx[g].gen_lane[l].receiver.u_w_ptr_sync``, ``receiver.u_r_ptr_sync``
    * - ``rx0_clk``, ``rx1_clk``
      - ``core_clk``
      - receiver lane status (lock, tap, counters)
@@ -202,7 +202,7 @@ The crossings of the integrated design below were collected by reading the RTL o
      - each other
      - each side's reset into the other side of a lane FIFO
      - ``rst_sync``
-     - 32, ``u_fifo.u_r_rst_in_w``, ``u_fifo.u_w_rst_in_r``
+     - 32, ``receiver.u_core_flush_in_rx``, ``receiver.u_rx_flush_in_core``
    * - ``core_clk``
      - ``lane_clk``
      - request queue of each context

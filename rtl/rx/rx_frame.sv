@@ -13,6 +13,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
   input  logic       w_ready,
   output logic [7:0] w_data,
   output logic       w_drop,
+  output logic       w_first,         // the beat on the port opens a word
 
   output logic       crc_error,       // pulse per failed header or track CRC
   output logic       track_dropped,   // pulse per lost track, possibly some clocks late
@@ -43,12 +44,9 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
   // flip-flops.
   logic       in_byte;        // a symbol other than a frame delimiter
   logic       in_delimiter;
-  logic [7:0] in_data;
-  logic       in_error;
   logic       in_enable;
   logic       in_sof;
   logic       in_idle;
-  logic       in_k;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -61,10 +59,9 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       in_enable    <= enable;
     end
 
+  // The decoder holds each symbol for at least two clocks, so its data, K flag
+  // and error are still valid in the clock after they were classified.
   always_ff @(posedge clk) begin
-    in_data  <= sym_data;
-    in_k     <= sym_k;
-    in_error <= sym_error;
     in_sof   <= sym_k && sym_data == SOF;
     in_idle  <= sym_k && sym_data == IDLE;
   end
@@ -85,8 +82,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
   logic [3:0]  count;
   logic        lane_flag;
   logic [3:0]  lane;
-  logic [3:0]  expected;
-  logic [3:0]  pos;
+  logic [3:0]  tracks_left;     // announced tracks not yet checked
   logic        junk;
   logic        frame_open;      // this frame's tokens are queued
   logic [1:0]  frame_number;    // counts queued frames
@@ -117,7 +113,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
 
   always_ff @(posedge clk)
     if (take && parse == P_TRACK && !track_index[4] && frame_open)
-      track_bytes[{track_slot ^ track_first, track_index[3:0]}] <= in_data;
+      track_bytes[{track_slot ^ track_first, track_index[3:0]}] <= sym_data;
 
   // CRC
   // The CRC is preset in the clock after a delimiter or a check, where no byte
@@ -127,10 +123,10 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
   always_ff @(posedge clk or posedge rst)
     if (rst) crc <= 8'hFF;
     else if (crc_preset) crc <= 8'hFF;
-    else if (crc_en) crc <= crc_pkg::crc8_byte(crc, in_data);
+    else if (crc_en) crc <= crc_pkg::crc8_byte(crc, sym_data);
 
   always_ff @(posedge clk)
-    crc_match <= crc == in_data;
+    crc_match <= crc == sym_data;
 
   always_ff @(posedge clk)
     if (header_good && queue_space && in_enable) begin
@@ -163,7 +159,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
   assign push_track  = track_start && frame_open;
 
   always_ff @(posedge clk)
-    last_track <= pos + 1'b1 == expected;
+    last_track <= tracks_left == 4'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -178,8 +174,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       count         <= '0;
       lane_flag     <= 1'b0;
       lane          <= '0;
-      expected      <= '0;
-      pos           <= '0;
+      tracks_left   <= '0;
       junk          <= 1'b0;
       frame_open    <= 1'b0;
       frame_number  <= '0;
@@ -211,24 +206,23 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       end
 
       if (close) bad <= 1'b0;
-      else if (header_byte || track_byte) bad <= (bad && !(track_byte && track_first)) || in_k || in_error;
+      else if (header_byte || track_byte) bad <= (bad && !(track_byte && track_first)) || sym_k || sym_error;
 
       check_header <= header_byte && header_index == 3'd4;
       check_track  <= track_byte && track_index[4];
 
       // Header fields
-      if (header_byte && header_index == 3'd0) header_evt[15:8] <= in_data;
-      if (header_byte && header_index == 3'd1) header_evt[7:0] <= in_data;
-      if (header_byte && header_index == 3'd2) {count, lane_flag} <= {in_data[7:4], in_data[0]};
-      if (header_byte && header_index == 3'd3) lane <= in_data[3:0];
+      if (header_byte && header_index == 3'd0) header_evt[15:8] <= sym_data;
+      if (header_byte && header_index == 3'd1) header_evt[7:0] <= sym_data;
+      if (header_byte && header_index == 3'd2) {count, lane_flag} <= {sym_data[7:4], sym_data[0]};
+      if (header_byte && header_index == 3'd3) lane <= sym_data[3:0];
 
       // Frame
       if (header_good) begin
-        expected   <= clipped ? 4'(MAX_TRACKS) : count;
-        pos        <= '0;
-        frame_open <= queue_space && in_enable;
+        tracks_left <= clipped ? 4'(MAX_TRACKS) : count;
+        frame_open  <= queue_space && in_enable;
       end else if (check_track) begin
-        pos <= pos + 1'b1;
+        tracks_left <= tracks_left - 1'b1;
       end
 
       if (header_good) junk <= 1'b0;
@@ -282,12 +276,16 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
   token_t     queue [16];   // distributed RAM
   logic [3:0] queue_write;
   logic [3:0] queue_read;
-  logic [4:0] queue_count;
   logic       queue_empty;
   logic       pop;
   token_t     head;
 
-  assign head = queue[queue_read];
+  // A frame is queued only while at most four tokens wait, so the queue never
+  // holds more than 15 and the pointer difference is its fill.
+  logic [3:0] queue_used;
+
+  assign head       = queue[queue_read];
+  assign queue_used = queue_write - queue_read;
 
   always_ff @(posedge clk)
     if (push) queue[queue_write] <= token_in;
@@ -296,15 +294,13 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
-      queue_count <= '0;
       queue_empty <= 1'b1;
       queue_space <= 1'b1;
     end else begin
-      queue_empty <= !push && (queue_count == 5'd0 || (queue_count == 5'd1 && pop));
+      queue_empty <= !push && queue_used == 4'(pop);
       if (push) queue_write <= queue_write + 1'b1;
       if (pop) queue_read <= queue_read + 1'b1;
-      queue_count <= queue_count + 5'(push) - 5'(pop);
-      queue_space <= queue_count < 5'(QUEUE_ROOM);
+      queue_space <= queue_used < 4'(QUEUE_ROOM);
     end
 
   // WORD WRITER
@@ -327,9 +323,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
   logic        frame_lost;
   logic [3:0]  frame_kept;
   logic        frame_dropped;
-  logic        out_first;     // the beat on the port opens a word
-  logic        write_lost;
-  logic        skip_lost;
+  logic        write_lost;    // a track word left out or dropped by the writer
   logic        byte_ready;    // the byte at beat has arrived
   logic        data_beat;     // beat is a byte of a track word
   logic        last_beat;     // beat is 31
@@ -425,12 +419,10 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       w_valid       <= 1'b0;
       w_data        <= '0;
       w_drop        <= 1'b0;
-      out_first     <= 1'b0;
+      w_first       <= 1'b0;
       write_lost    <= 1'b0;
-      skip_lost     <= 1'b0;
     end else begin
       write_lost <= 1'b0;
-      skip_lost  <= 1'b0;
 
       if (pop) begin
         word_kind    <= head.kind;
@@ -457,8 +449,8 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
             track_pos  <= track_pos + 1'b1;
             word_slot  <= ~word_slot;
             if (frame_lost) begin
-              write     <= W_IDLE;
-              skip_lost <= 1'b1;
+              write      <= W_IDLE;
+              write_lost <= 1'b1;
             end
           end
           default: begin
@@ -473,7 +465,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       if (present) begin
         w_data       <= beat_data;
         w_drop       <= track_drop;
-        out_first    <= beat == 5'd12;
+        w_first      <= beat == 5'd12;
         word_overrun <= word_overrun | (data_beat && overrun);
         beat         <= beat + 1'b1;
         data_beat    <= word_kind == KIND_TRACK && (beat[4] || beat == 5'd15);
@@ -494,9 +486,9 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       if (refused) begin
         // No room for the first beat leaves the word out, a later refusal is a flush
         write <= W_IDLE;
-        if (!out_first) frame_lost <= 1'b1;
-        if (out_first && word_kind == KIND_START) frame_lost <= 1'b1;
-        if (out_first && word_kind == KIND_TRACK) begin
+        if (!w_first) frame_lost <= 1'b1;
+        if (w_first && word_kind == KIND_START) frame_lost <= 1'b1;
+        if (w_first && word_kind == KIND_TRACK) begin
           frame_dropped <= 1'b1;
           write_lost    <= 1'b1;
         end
@@ -519,8 +511,8 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) lost_pending <= '0;
-    else lost_pending <= lost_pending + 4'(parse_lost) + 4'(write_lost) + 4'(skip_lost) - 4'(track_dropped);
+    else lost_pending <= lost_pending + 4'(parse_lost) + 4'(write_lost) - 4'(track_dropped);
 
-  assign overflow = (header_good && !queue_space) || (refused && out_first);
+  assign overflow = (header_good && !queue_space) || (refused && w_first);
 
 endmodule

@@ -62,10 +62,29 @@ module rx_lane #(
   logic       w_ready;
   logic [7:0] w_data;
   logic       w_drop;
+  logic       w_first;
   logic       crc_error;
   logic       track_dropped;
   logic       lane_error;
   logic       unused_overflow;
+
+  // The small counts below are 7-bit LFSRs, because they are only compared with
+  // constants.
+  localparam logic [6:0] COUNT_START = 7'd1;
+
+  function automatic logic [6:0] count_next(logic [6:0] count);
+    return {count[5:0], count[6] ^ count[5]};
+  endfunction
+
+  function automatic logic [6:0] count_after(int steps);
+    logic [6:0] count = COUNT_START;
+    for (int i = 0; i < steps; i++) count = count_next(count);
+    return count;
+  endfunction
+
+  if (LOSS_WINDOW > 127 || LOSS_ERRORS > 127) begin : gen_count_check
+    $error("rx_lane: LOSS_WINDOW and LOSS_ERRORS must fit the 7-bit counts");
+  end
 
   // ALIGNMENT AND DECODE
   rx_align u_align (
@@ -119,32 +138,28 @@ module rx_lane #(
   );
 
   // LOCK MONITOR
-  logic [$clog2(LOSS_WINDOW)-1:0]   loss_symbols;
-  logic [$clog2(LOSS_ERRORS+1)-1:0] loss_errors;
+  logic [6:0] loss_symbols;
+  logic [6:0] loss_errors;
+  logic       loss_window_end;
+  logic       loss_limit;
+  logic       loss_clear;
+
+  assign loss_window_end = loss_symbols == count_after(LOSS_WINDOW - 1);
+  assign loss_limit      = dec_error && loss_errors == count_after(LOSS_ERRORS - 1);
+  assign loss_clear      = rx_rst || !trained || (dec_valid && (loss_limit || loss_window_end));
+
+  always_ff @(posedge rx_clk)
+    if (loss_clear) begin
+      loss_symbols <= COUNT_START;
+      loss_errors  <= COUNT_START;
+    end else if (dec_valid) begin
+      loss_symbols <= count_next(loss_symbols);
+      if (dec_error) loss_errors <= count_next(loss_errors);
+    end
 
   always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
-      loss_symbols <= '0;
-      loss_errors  <= '0;
-      lock_lost    <= 1'b0;
-    end else begin
-      lock_lost <= 1'b0;
-      if (!trained) begin
-        loss_symbols <= '0;
-        loss_errors  <= '0;
-      end else if (dec_valid) begin
-        loss_symbols <= loss_symbols + 1'b1;
-        if (dec_error && loss_errors == $bits(loss_errors)'(LOSS_ERRORS - 1)) begin
-          lock_lost    <= 1'b1;
-          loss_symbols <= '0;
-          loss_errors  <= '0;
-        end else if (&loss_symbols) begin
-          loss_errors <= '0;
-        end else if (dec_error) begin
-          loss_errors <= loss_errors + 1'b1;
-        end
-      end
-    end
+    if (rx_rst) lock_lost <= 1'b0;
+    else lock_lost <= trained && dec_valid && loss_limit;
 
   // FRAME PARSER
   logic core_rst_in_rx;
@@ -167,6 +182,7 @@ module rx_lane #(
     .flush          (core_rst_in_rx),
     .w_valid        (w_valid),
     .w_ready        (w_ready),
+    .w_first        (w_first),
     .w_data         (w_data),
     .w_drop         (w_drop),
     .crc_error      (crc_error),
@@ -176,30 +192,195 @@ module rx_lane #(
   );
 
   // LANE FIFO
-  // One byte per beat, so a track byte goes to the FIFO as it arrives and the
-  // read side assembles a word without a multiplier in its index. The 1,024
-  // entries hold 51 words.
-  dcfifo #(
-    .BEAT_W    (8),
-    .BEATS     (20),
-    .ADDR_W    (10),
-    .DROP      (1'b1),
-    .CORE_READ (1'b1)
-  ) u_fifo (
-    .w_clk            (rx_clk),
-    .w_rst            (rx_rst),
-    .w_valid          (w_valid),
-    .w_ready          (w_ready),
-    .w_data           (w_data),
-    .w_drop           (w_drop),
-    .r_clk            (core_clk),
-    .r_rst            (core_rst),
-    .r_valid          (fifo_valid),
-    .r_ready          (fifo_ready),
-    .r_data           (fifo_word),
-    .r_single         (fifo_single),
-    .r_double         (fifo_double),
+  // The FIFO is built here on the SECDED RAM instead of a dcfifo, whose indexed
+  // write of each read beat into the word synthesizes as a wide shifter. Here the
+  // word is assembled in a shift register. Entries are one byte with the drop
+  // flag, and 1,024 entries hold 51 words.
+  localparam int BEATS = 20;
+  localparam int DEPTH = 1024;
+
+  logic core_flush_in_rx;   // asynchronous assertion, for the FIFO write side
+  logic rx_flush_in_core;
+  logic w_flush;
+  // The read beat counts take the flush synchronously, together with their clear
+  /* verilator lint_off SYNCASYNCNET */
+  logic r_flush;
+  /* verilator lint_on SYNCASYNCNET */
+
+  rst_sync u_core_flush_in_rx (.clk(rx_clk), .rst_in(core_rst), .rst_out(core_flush_in_rx));
+  rst_sync u_rx_flush_in_core (.clk(core_clk), .rst_in(rx_rst), .rst_out(rx_flush_in_core));
+
+  assign w_flush = rx_rst | core_flush_in_rx;
+  assign r_flush = core_rst | rx_flush_in_core;
+
+  // Write side
+  // The writer flags the first beat of each word, and only that beat needs room
+  // for the whole word. It sets the drop flag only on the last beat.
+  logic [10:0] w_ptr;
+  logic [10:0] w_gray;
+  logic [10:0] r_gray;
+  logic [10:0] unused_r_gray_in_w;
+  logic [10:0] r_ptr_in_w;
+  logic [10:0] r_ptr_seen;
+  logic        w_room;
+  logic        w_push;
+
+  assign w_ready = !w_flush && (!w_first || w_room);
+  assign w_push  = w_valid && w_ready;
+
+  always_ff @(posedge rx_clk or posedge w_flush)
+    if (w_flush) begin
+      r_ptr_seen <= '0;
+      w_room     <= 1'b0;
+      w_ptr      <= '0;
+      w_gray     <= '0;
+    end else begin
+      r_ptr_seen <= r_ptr_in_w;
+      w_room     <= 11'(w_ptr - r_ptr_seen) <= 11'(DEPTH - BEATS - 1);
+      if (w_push) begin
+        w_ptr  <= w_ptr + 1'b1;
+        w_gray <= 11'(w_ptr + 1'b1) ^ (11'(w_ptr + 1'b1) >> 1);
+      end
+    end
+
+  sync_gray #(.WIDTH(11)) u_r_ptr_sync (
+    .dst_clk    (rx_clk),
+    .dst_rst    (w_flush),
+    .gray_in    (r_gray),
+    .gray_out   (unused_r_gray_in_w),
+    .binary_out (r_ptr_in_w)
+  );
+
+  // Read side
+  localparam logic [6:0] COUNT_WORD = count_after(BEATS);
+
+  logic [10:0]  r_ptr;
+  logic [10:0]  unused_w_gray_in_r;
+  logic [10:0]  w_ptr_in_r;
+  logic [10:0]  w_ptr_seen;
+  logic [6:0]   r_issued;
+  logic [6:0]   r_received;
+  logic         r_pull;
+  logic         r_move;
+  logic         r_return;
+  logic [8:0]   r_entry;
+  logic         r_entry_single;
+  logic         r_entry_double;
+  logic [159:0] r_assembly;
+  logic         r_assembly_single;
+  logic         r_assembly_double;
+  logic         r_assembly_drop;
+
+  sync_gray #(.WIDTH(11)) u_w_ptr_sync (
+    .dst_clk    (core_clk),
+    .dst_rst    (r_flush),
+    .gray_in    (w_gray),
+    .gray_out   (unused_w_gray_in_r),
+    .binary_out (w_ptr_in_r)
+  );
+
+  assign r_pull = !r_flush && r_issued != COUNT_WORD && r_ptr != w_ptr_seen;
+  assign r_move = r_received == COUNT_WORD && (!fifo_valid || fifo_ready || r_assembly_drop);
+
+  always_ff @(posedge core_clk)
+    if (r_flush || r_move) begin
+      r_issued   <= COUNT_START;
+      r_received <= COUNT_START;
+    end else begin
+      if (r_pull) r_issued <= count_next(r_issued);
+      if (r_return) r_received <= count_next(r_received);
+    end
+
+  always_ff @(posedge core_clk or posedge r_flush)
+    if (r_flush) begin
+      w_ptr_seen        <= '0;
+      r_ptr             <= '0;
+      r_gray            <= '0;
+      r_assembly_single <= 1'b0;
+      r_assembly_double <= 1'b0;
+      r_assembly_drop   <= 1'b0;
+      fifo_valid        <= 1'b0;
+      fifo_single       <= 1'b0;
+      fifo_double       <= 1'b0;
+    end else begin
+      w_ptr_seen <= w_ptr_in_r;
+
+      if (r_pull) begin
+        r_ptr  <= r_ptr + 1'b1;
+        r_gray <= 11'(r_ptr + 1'b1) ^ (11'(r_ptr + 1'b1) >> 1);
+      end
+
+      if (fifo_valid && fifo_ready) fifo_valid <= 1'b0;
+
+      if (r_move) begin
+        r_assembly_single <= 1'b0;
+        r_assembly_double <= 1'b0;
+        r_assembly_drop   <= 1'b0;
+        if (!r_assembly_drop) begin
+          fifo_valid  <= 1'b1;
+          fifo_single <= r_assembly_single;
+          fifo_double <= r_assembly_double;
+        end
+      end else if (r_return) begin
+        r_assembly_single <= r_assembly_single | r_entry_single;
+        r_assembly_double <= r_assembly_double | r_entry_double;
+        r_assembly_drop   <= r_assembly_drop | r_entry[8];
+      end
+    end
+
+  // Beat 0 ends in the top bits
+  always_ff @(posedge core_clk) begin
+    if (r_return && !r_move) r_assembly <= {r_assembly[151:0], r_entry[7:0]};
+    if (r_move && !r_assembly_drop) fifo_word <= r_assembly;
+  end
+
+  // RAM
+  // Port A reads on the core side and carries the scrubber, port B only writes.
+  // Only committed entries not yet read are scrubbed, because the writer cannot
+  // reach them before the read pointer passes.
+  logic [9:0]  scrub_addr;
+  logic        scrub_ok;
+  logic [8:0]  unused_b_rdata;
+  logic        unused_b_rvalid;
+  logic        unused_b_single;
+  logic        unused_b_double;
+
+  // The window runs from the read pointer up to the write pointer, around the
+  // end of the address range when the pointers differ in their top bit.
+  always_comb begin
+    logic above_read;
+    logic below_write;
+    above_read  = scrub_addr >= r_ptr[9:0];
+    below_write = scrub_addr < w_ptr_seen[9:0];
+    if (w_ptr_seen[10] != r_ptr[10]) scrub_ok = !r_flush && (above_read || below_write);
+    else scrub_ok = !r_flush && above_read && below_write;
+  end
+
+  secded_tdp #(.DATA_W(9), .ADDR_W(10), .B_WRITE(1'b1)) u_ram (
+    .a_clk            (core_clk),
+    .a_rst            (r_flush),
+    .a_en             (r_pull),
+    .a_we             (1'b0),
+    .a_addr           (r_ptr[9:0]),
+    .a_wdata          ('0),
+    .a_rdata          (r_entry),
+    .a_rvalid         (r_return),
+    .a_single         (r_entry_single),
+    .a_double         (r_entry_double),
+    .b_clk            (rx_clk),
+    .b_rst            (w_flush),
+    .b_en             (w_push),
+    .b_we             (1'b1),
+    .b_addr           (w_ptr[9:0]),
+    .b_wdata          ({w_drop, w_data}),
+    .b_rdata          (unused_b_rdata),
+    .b_rvalid         (unused_b_rvalid),
+    .b_single         (unused_b_single),
+    .b_double         (unused_b_double),
     .scrub_en         (scrub_en),
+    .scrub_addr       (scrub_addr),
+    .scrub_rd_ok      (scrub_ok),
+    .scrub_wb_ok      (scrub_ok),
     .scrub_sweep_done (scrub_sweep_done),
     .scrub_single     (scrub_single),
     .err_double       (err_double),

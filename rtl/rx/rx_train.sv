@@ -34,7 +34,8 @@ module rx_train #(
     ALIGN,
     MEASURE,
     DECIDE,
-    CENTER,
+    SPLIT,
+    NEXT,
     DONE
   } state_t;
 
@@ -70,25 +71,20 @@ module rx_train #(
   logic               tap_bottom;
   logic               tap_top;
   logic               start_top;
-  logic               bound_next;      // the bound is one tap further out than the tap
-  logic               edge_next;       // the eye edge is one tap further in than the tap
-  logic [6:0]         stride_tap;      // one stride further out, clipped to the range
-  logic [6:0]         start_stride;    // one stride above the starting tap, clipped
-  logic [6:0]         split_bound;     // halfway between the tap and the bound
-  logic [6:0]         split_edge;      // halfway between the tap and the eye edge
-  logic [6:0]         tap_wrapped;
-  logic [6:0]         eye_edge;
-  logic [6:0]         eye_middle;
+  logic               turn;            // the scan down has found its edge
+  logic [6:0]         step_base;
+  logic               step_up;
+  logic [6:0]         step_tap;        // the next probe a stride away, or the retry tap
+  logic [6:0]         split_low;
+  logic [6:0]         split_high;
+  logic [6:0]         split;           // halfway between the eye edge and the bound
+  logic               adjacent;        // the eye edge and the bound are neighbours
 
   // Kept through a group reset, so that training resumes from the last good tap.
   // The power-up value stands in for a reset.
   /* verilator lint_off PROCASSINIT */
   logic [6:0]  last_good = 7'(FIRST_TAP);
   /* verilator lint_on PROCASSINIT */
-
-  assign tap_wrapped = 7'((int'(tap) + STEP) % TAPS);
-  assign eye_middle  = 7'(({1'b0, eye_low} + {1'b0, eye_high}) >> 1);
-  assign eye_edge    = phase == SCAN_UP ? eye_high : eye_low;
 
   // INPUT
   // The decoder flags are registered once more, and the compares of the symbol
@@ -106,29 +102,44 @@ module rx_train #(
   // TAP COMPARES
   // A move changes the tap in step 1, the compares settle in step 2 and the
   // arrival is decided in step 3 for use in step 0, so all are registered. The
-  // scan compares and probe taps are read only in DECIDE, after a whole window
-  // in which the tap and the bounds held still.
+  // scan compares and probe taps are read only after a whole window in which
+  // the tap and the bounds held still.
   always_ff @(posedge clk) begin
     tap_at_target    <= tap == target;
     tap_above_target <= tap > target;
     tap_bottom       <= tap == 7'd0;
     tap_top          <= int'(tap) == TAPS - 1;
     start_top        <= int'(start_tap) == TAPS - 1;
-
-    if (phase == SCAN_UP) begin
-      bound_next <= bound == 7'(tap + 1'b1);
-      edge_next  <= eye_high == 7'(tap - 1'b1);
-      stride_tap <= int'(tap) >= TAPS - 1 - STRIDE ? 7'(TAPS - 1) : 7'(int'(tap) + STRIDE);
-    end else begin
-      bound_next <= bound == 7'(tap - 1'b1);
-      edge_next  <= eye_low == 7'(tap + 1'b1);
-      stride_tap <= int'(tap) <= STRIDE ? 7'd0 : 7'(int'(tap) - STRIDE);
-    end
-
-    start_stride <= int'(start_tap) >= TAPS - 1 - STRIDE ? 7'(TAPS - 1) : 7'(int'(start_tap) + STRIDE);
-    split_bound  <= 7'(({1'b0, tap} + {1'b0, bound}) >> 1);
-    split_edge   <= 7'(({1'b0, tap} + {1'b0, eye_edge}) >> 1);
   end
+
+  // PROBE TAPS
+  // While the lane waits for lock or measures, the step is the retry tap. In a
+  // scan it is the next stride, except where the scan down has found its edge
+  // and the step is the first stride up from the starting tap. The base is
+  // registered in DECIDE, with the bound that DECIDE is setting, and the step
+  // in SPLIT.
+  assign turn = phase == SCAN_DOWN && (bounded || tap_bottom || (state == DECIDE && !clean));
+
+  always_ff @(posedge clk) begin
+    step_base <= turn ? start_tap : tap;
+    step_up   <= turn || phase == SCAN_UP;
+  end
+
+  always_ff @(posedge clk)
+    if (state == ALIGN || state == MEASURE) step_tap <= 7'((int'(tap) + STEP) % TAPS);
+    else if (step_up) step_tap <= int'(step_base) >= TAPS - 1 - STRIDE ? 7'(TAPS - 1) : 7'(int'(step_base) + STRIDE);
+    else step_tap <= int'(step_base) <= STRIDE ? 7'd0 : 7'(int'(step_base) - STRIDE);
+
+  // The split is between the eye edge and the bound of the scan, and between the
+  // two eye edges once both are known. The midpoint of neighbouring taps is the
+  // lower of the two.
+  assign split_low  = phase == SCAN_DOWN ? eye_low : eye_high;
+  assign split_high = phase == VERIFY ? eye_low : bound;
+
+  always_ff @(posedge clk)
+    split <= 7'(({1'b0, split_low} + {1'b0, split_high}) >> 1);
+
+  assign adjacent = split == (phase == SCAN_UP ? eye_high : bound);
 
   // SYMBOL COUNT
   // The clear conditions are registered a clock ahead. The end of a move is
@@ -147,22 +158,39 @@ module rx_train #(
     count_step  = state == LOAD || (in_valid && (state == ALIGN || state == MEASURE));
   end
 
-  always_ff @(posedge clk or posedge rst)
+  // The count is an LFSR, because it is only ever compared with constants
+  localparam logic [15:0] FEEDBACK [3:16] = '{16'h0006, 16'h000C, 16'h0014, 16'h0030, 16'h0060, 16'h00B8,
+                                             16'h0110, 16'h0240, 16'h0500, 16'h0829, 16'h100D, 16'h2015,
+                                             16'h6000, 16'hD008};
+  localparam logic [COUNT_W-1:0] COUNT_START = COUNT_W'(1);
+
+  function automatic logic [COUNT_W-1:0] count_next(logic [COUNT_W-1:0] count);
+    return {count[COUNT_W-2:0], ^(count & FEEDBACK[COUNT_W][COUNT_W-1:0])};
+  endfunction
+
+  function automatic logic [COUNT_W-1:0] count_after(int steps);
+    logic [COUNT_W-1:0] count = COUNT_START;
+    for (int i = 0; i < steps; i++) count = count_next(count);
+    return count;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (rst || count_clear) symbols <= COUNT_START;
+    else if (count_step) symbols <= count_next(symbols);
+
+  always_ff @(posedge clk)
     if (rst) begin
-      symbols    <= '0;
       window_end <= 1'b0;
       align_end  <= 1'b0;
       settled    <= 1'b0;
     end else if (count_clear) begin
-      symbols    <= '0;
       window_end <= SETTLE + WINDOW == 1;
       align_end  <= ALIGN_TIMEOUT == 1;
       settled    <= SETTLE == 0;
     end else if (count_step) begin
-      symbols    <= symbols + 1'b1;
-      window_end <= symbols == COUNT_W'(SETTLE + WINDOW - 2);
-      align_end  <= symbols == COUNT_W'(ALIGN_TIMEOUT - 2);
-      settled    <= symbols >= COUNT_W'(SETTLE - 1);
+      window_end <= symbols == count_after(SETTLE + WINDOW - 2);
+      align_end  <= symbols == count_after(ALIGN_TIMEOUT - 2);
+      settled    <= settled || symbols == count_after(SETTLE - 1);
     end
 
   // TRAINING
@@ -195,7 +223,7 @@ module rx_train #(
         // DELAY RELOAD
         LOAD: begin
           delay_loadn <= 1'b0;
-          if (&symbols[2:0]) begin
+          if (symbols == count_after(7)) begin
             delay_loadn <= 1'b1;
             tap         <= 7'(LOAD_TAP);
             target      <= last_good;
@@ -236,6 +264,7 @@ module rx_train #(
           if (aligned && !align_relock) begin
             align_hold <= 1'b1;
             start_tap  <= tap;
+            eye_high   <= tap;
             phase      <= SCAN_DOWN;
             bounded    <= 1'b0;
             first      <= 1'b1;
@@ -243,7 +272,7 @@ module rx_train #(
             state      <= MEASURE;
           end else if (in_valid) begin
             if (align_end) begin
-              target      <= tap_wrapped;
+              target      <= step_tap;
               after_align <= 1'b1;
               state       <= GOTO;
               move_step   <= 2'd2;
@@ -265,13 +294,16 @@ module rx_train #(
         // Each edge of the eye is approached a stride at a time from the
         // starting tap and then split in halves between the last clean tap and
         // the first tap with errors. The alignment is held, so a probe that has
-        // jumped past the edge into the next bit shows errors as well.
+        // jumped past the edge into the next bit shows errors as well. The
+        // verdict is recorded first, and the midpoint of the eye edge and the
+        // bound is registered in SPLIT before NEXT uses it.
         DECIDE: begin
-          first       <= 1'b0;
-          after_align <= 1'b0;
-          state       <= GOTO;
-          move_step   <= 2'd2;
+          first <= 1'b0;
+          state <= SPLIT;
           if (phase == VERIFY) begin
+            after_align <= 1'b0;
+            state       <= GOTO;
+            move_step   <= 2'd2;
             if (clean) begin
               state      <= DONE;
               trained    <= 1'b1;
@@ -285,44 +317,42 @@ module rx_train #(
             end
           end else if (first && !clean) begin
             align_hold  <= 1'b0;
-            target      <= tap_wrapped;
+            target      <= step_tap;
             after_align <= 1'b1;
+            state       <= GOTO;
+            move_step   <= 2'd2;
+          end else if (clean) begin
+            if (phase == SCAN_UP) eye_high <= tap;
+            else eye_low <= tap;
           end else begin
-            logic       edge_found;
-            logic [6:0] probe;
-
-            if (clean) begin
-              if (phase == SCAN_UP) eye_high <= tap;
-              else eye_low <= tap;
-              edge_found = bounded ? bound_next : (phase == SCAN_UP ? tap_top : tap_bottom);
-              probe      = bounded ? split_bound : stride_tap;
-            end else begin
-              bound      <= tap;
-              bounded    <= 1'b1;
-              edge_found = edge_next;
-              probe      = split_edge;
-            end
-
-            if (!edge_found) begin
-              target <= probe;
-            end else if (phase == SCAN_DOWN && !start_top) begin
-              phase    <= SCAN_UP;
-              bounded  <= 1'b0;
-              eye_high <= start_tap;
-              target   <= start_stride;
-            end else begin
-              if (phase == SCAN_DOWN) eye_high <= start_tap;
-              phase <= VERIFY;
-              state <= CENTER;
-            end
+            bound   <= tap;
+            bounded <= 1'b1;
           end
         end
 
-        // MIDDLE OF THE CLEAN TAPS
-        CENTER: begin
-          target    <= eye_middle;
-          state     <= GOTO;
-          move_step <= 2'd2;
+        SPLIT:
+          state <= NEXT;
+
+        // The eye middle is taken in the NEXT after VERIFY began
+        NEXT: begin
+          logic edge_found;
+
+          edge_found  = bounded ? adjacent : (phase == SCAN_UP ? tap_top : tap_bottom);
+          after_align <= 1'b0;
+          state       <= GOTO;
+          move_step   <= 2'd2;
+          if (phase == VERIFY) begin
+            target <= split;
+          end else if (!edge_found) begin
+            target <= bounded ? split : step_tap;
+          end else if (phase == SCAN_DOWN && !start_top) begin
+            phase   <= SCAN_UP;
+            bounded <= 1'b0;
+            target  <= step_tap;
+          end else begin
+            phase <= VERIFY;
+            state <= SPLIT;
+          end
         end
 
         // TRAINED

@@ -227,6 +227,23 @@ module rx_lane_tb;
       if (fifo_double) fail("uncorrectable FIFO word");
     end
 
+  bit random_ready = 0;
+
+  // Stalls last 40 clocks on average, longer than a word takes to assemble
+  always @(posedge core_clk) if (random_ready && $urandom_range(39) == 0) fifo_ready <= !fifo_ready;
+
+  // SCRUB CHECKS
+  int scrub_singles = 0;
+
+  always @(posedge core_clk) if (scrub_single) scrub_singles++;
+
+  function automatic bit stored_clean(logic [13:0] stored);
+    logic [4:0] check = '0;
+    for (int i = 0; i < 9; i++)
+      if (stored[i]) check ^= 5'(secded_pkg::column(9, i));
+    return check == stored[13:9];
+  endfunction
+
   task automatic wait_trained(int limit_us);
     int waited = 0;
     @(posedge rx_clk);
@@ -270,6 +287,16 @@ module rx_lane_tb;
     if (status_dropped != 16'd5) fail($sformatf("%0d dropped tracks counted", status_dropped));
     if (status_code_errors == 16'd0) fail("code error not counted");
     if (status_lane_errors != 16'd0) fail("lane number mismatch reported");
+
+    // RANDOM READ STALLS
+    // The reader stalls for random stretches while dropped tracks are discarded
+    // inside the FIFO, so complete words, dropped ones among them, meet a full
+    // output register.
+    random_ready = 1;
+    for (int f = 0; f < 6; f++) send_frame(16'(1050 + f), 9, (f % 2 == 0) ? f : -1, (f == 3) ? 5 : -1);
+    wait_drained(400);
+    random_ready = 0;
+    fifo_ready   = 1;
 
     // BIT SLIP WHILE LOCKED
     slip = 3;
@@ -337,6 +364,47 @@ module rx_lane_tb;
       lossy = 0;
       for (int f = 0; f < 2; f++) send_frame(16'(1460 + 10 * p + f), 3, -1, -1);
       wait_drained(200);
+    end
+
+    // SCRUB OF A STALLED FIFO
+    // Only the entries between the read and the write pointer are committed, so
+    // only they are scrubbed. The reader holds two words in its registers. The
+    // window of the second pass runs past the top address.
+    for (int pass = 0; pass < 2; pass++) begin
+      automatic int read_at;
+      automatic int write_at;
+      automatic int committed [2];
+      automatic int free [2];
+      fifo_ready = 0;
+      lossy = 1;
+      for (int f = 0; f < (pass == 0 ? 1 : 5); f++) send_frame(16'(1480 + 10 * pass + f), pass == 0 ? 3 : 9, -1, -1);
+      while (symbols.size() != 0) #100;
+      #2000;
+      read_at  = int'(dut.r_ptr);
+      write_at = int'(dut.w_ptr_seen);
+      if ((read_at / 1024 != write_at / 1024) != (pass == 1))
+        fail($sformatf("scrub pass %0d: window from %0d to %0d has the wrong shape", pass, read_at, write_at));
+      committed = '{(read_at + 5) % 1024, (write_at + 1021) % 1024};
+      free      = '{(read_at + 1023) % 1024, write_at % 1024};
+      foreach (committed[i]) dut.u_ram.u_array.flip_bit(10'(committed[i]), 4'(3 + 5 * i));
+      foreach (free[i]) dut.u_ram.u_array.flip_bit(10'(free[i]), 4'(2 + 5 * i));
+      scrub_singles = 0;
+      repeat (2) begin
+        @(posedge core_clk);
+        while (!scrub_sweep_done) @(posedge core_clk);
+      end
+      foreach (committed[i])
+        if (!stored_clean(dut.u_ram.u_array.peek(10'(committed[i]))))
+          fail($sformatf("scrub pass %0d: committed entry %0d not scrubbed", pass, committed[i]));
+      foreach (free[i])
+        if (stored_clean(dut.u_ram.u_array.peek(10'(free[i]))))
+          fail($sformatf("scrub pass %0d: free entry %0d written back", pass, free[i]));
+      if (scrub_singles != 2) fail($sformatf("scrub pass %0d: %0d write-backs", pass, scrub_singles));
+      $display("scrub pass %0d: window %0d to %0d, %0d write-backs", pass, read_at, write_at, scrub_singles);
+      fifo_ready = 1;
+      #20000;
+      expected.delete();
+      lossy = 0;
     end
 
     // CLOCK STOPPED IN MID-TRACK

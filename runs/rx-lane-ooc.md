@@ -6,7 +6,7 @@ One receiver lane (`rx_lane` with its aligner, decoder, eye training, frame pars
 sh sim/rx/ooc.sh 1 2 3 4
 ```
 
-The script writes to `build/rxopt/ooc` and exits non-zero when a seed misses a clock or a log lacks its figures. The figures before the changes came from the same commands on the sources of the first lane commit, with three seeds.
+The script writes to `build/rx/ooc`, or to `OOC_DIR` when that is set, and exits non-zero when a seed misses a clock or a log lacks its figures. The figures before the changes came from the same commands on the sources of the first lane commit, with three seeds.
 
 ## Cause
 
@@ -90,3 +90,84 @@ To see what the lane gives once those two cells are changed, we placed a trial b
 - The lane meets neither clock with the committed FIFO cells, and the trial build misses on two of four seeds, inside those cells.
 - 961 LUT4 and 149 carry cells per lane is above the estimate of 650. The FIFO cells take about 370 LUT4 in the per-module figures, less the port B decoder that flattening removes, and `synth_ecp5 -nowidelut` gives 919 LUT4.
 - The full device was not placed again, and no gate-level simulation was run.
+
+## Size cut for the full device
+
+The whole design packed to about 150,000 logic cells against the device's 83,640, so every large unit was cut in size. The lane's share of the fit is 750 logic cells and 700 flip-flops, and the requirements estimate 650 LUTs per lane. A logic cell here is a LUT4, and a CCU2C or a TRELLIS_DPR16X4 counts as two. We counted them with the hierarchy kept and the fast abc9 LUT mapping, which `sim/rx/ooc.sh` now prints as `size_stat`. Its `synth_stat` lines are the flat default `synth_ecp5` netlist that is placed.
+
+### Cause
+
+- `dcfifo` writes each beat it reads into its 160-bit word with an indexed part select, which synthesis builds as a barrel shifter of the byte and of its write mask. With the fast mapping `dcfifo` alone took 576 LUT4 and 65 CCU2C. The default mapping hides much of the shifter in PFUMX and L6MUX21 cells, which is why the two counts below differ by about 480 cells before the change.
+- The eye training computed every probe tap, two midpoints and two adjacency tests in every clock, in 36 CCU2C.
+- Counts that are only compared with constants (the training's symbol count, the lock monitor, the FIFO read beats) were binary, with a clear mux in front of every bit.
+
+### Fix
+
+- The lane FIFO is now built in `rx_lane` on the same `secded_tdp`, `sync_gray` and `rst_sync` cells. Its pointers, resets, room check, drop flag and scrub window behave as in `dcfifo`, and the read word is assembled in a shift register with beat 0 ending in the top byte. The writer flags the first beat of each word (`w_first`), so the write side keeps no beat count. The scrub window takes two compares instead of two subtractions and a compare.
+- The training records each verdict in DECIDE and picks the next probe two clocks later in NEXT. One registered midpoint of the eye edge and the bound serves both halving cases, and the two are neighbours when the midpoint equals the lower one. The stride, the first stride up from the starting tap and the retry tap share one registered step, and the eye middle comes from the midpoint adder once VERIFY begins.
+- The training's symbol count, the lock monitor counts and the FIFO read beat counts are LFSRs. They are cleared synchronously, so the clear maps onto the flip-flops' own set and reset input. The FIFO read side's flush is then taken both ways, which needs a `SYNCASYNCNET` waiver in `rx_lane`.
+- The parser reads the decoder outputs directly, because the decoder holds each symbol for at least two clocks. The token queue fill is its pointer difference, a down count of the announced tracks replaces the track position and the expected count, and the writer's two loss flags are one.
+
+### Results
+
+| Per lane | Before | After |
+|---|---|---|
+| Logic cells, hierarchy kept, fast mapping | 1,816 | 1,105 |
+| LUT4 | 1,490 | 901 |
+| CCU2C | 158 | 97 |
+| PFUMX, L6MUX21 | 0, 0 | 0, 0 |
+| Flip-flops | 1,231 | 1,205 |
+| TRELLIS_DPR16X4 | 5 | 5 |
+| DP16KD | 1 | 1 |
+| MULT18X18D | 0 | 0 |
+| Flat `synth_ecp5`: LUT4, CCU2C, flip-flops | 1,005, 161, 1,205 | 855, 100, 1,179 |
+| Flat `synth_ecp5`: logic cells | 1,337 | 1,065 |
+
+| Part, hierarchy kept, fast mapping | Logic cells before | after | Flip-flops before | after |
+|---|---|---|---|---|
+| `rx_lane` with the FIFO control (`dcfifo` before) | 811 | 207 | 556 | 557 |
+| `secded_tdp` with its coders, `sync_gray`, `rst_sync` | 195 | 195 | 170 | 170 |
+| `rx_frame` | 298 | 281 | 197 | 177 |
+| `rx_train` | 321 | 231 | 124 | 117 |
+| `dec8b10b` | 118 | 118 | 29 | 29 |
+| `rx_align` | 67 | 67 | 74 | 74 |
+| status handshake, core reset synchronizer | 6 | 6 | 81 | 81 |
+
+Both versions were placed with `sim/rx/ooc.sh` on seeds 1 to 8, four side by side at a time.
+
+| Seed | `rx_clk` before (MHz) | after | `core_clk` before (MHz) | after |
+|---|---|---|---|---|
+| 1 | 172.9 | 192.2 | 108.7 | 104.2 |
+| 2 | 167.5 | 191.1 | 107.7 | 108.1 |
+| 3 | 164.1 | 187.0 | 108.5 | 103.4 |
+| 4 | 169.7 | 194.7 | 108.6 | 107.5 |
+| 5 | 160.8 | 185.4 | 108.1 | 105.1 |
+| 6 | 162.5 | 180.6 | 110.9 | 104.3 |
+| 7 | 157.8 | 198.9 | 106.3 | 103.5 |
+| 8 | 158.4 | 174.3 | 110.8 | 101.7 |
+
+The worst `rx_clk` path was mostly the training's old adjacency test and is now the FIFO room check or the training's tap compare. The worst `core_clk` path is the same before and after and lies in `secded_tdp`, which was not changed. The logic is four LUTs after the block RAM output, and the difference is routing.
+
+```
+before rx_clk: u_train.tap -> +1 -> bound_next                         6.09 ns, 8 LUT levels (seed 3)
+after  rx_clk: r_ptr_seen, w_ptr -> w_ptr - r_ptr_seen (carry chain) -> room compare -> w_room   5.35 ns (seed 3)
+core_clk: u_ram.u_array.mem (DP16KD, 4.85 ns clock to output) -> a_fixed -> a_rdata   9.2 ns before, 9.7 ns after (seed 3)
+```
+
+The eye sweep of runs/rx-lock.md locks every phase as before (power-up slowest 34.6 µs against 34.5, after a group hold 22.1 µs against 21.9, smallest margin 0.44 bit in both).
+
+### Checks run
+
+- `rx_lane_tb` gained a scrub phase. With the core side stalled it flips one bit in two committed entries and in two free entries (one just read, one at the write pointer) and waits two scrub sweeps. The committed entries must come back corrected with exactly two write-backs, and the free ones must stay untouched. The second pass has the window running past the top address. With the wrap branch of the scrub window removed the test failed with 3 errors, and with every address scrubbed it failed with 6.
+- `rx_lane_tb` also gained a phase in which the reader stalls for random stretches of about 40 clocks while tracks with bad CRCs and code errors are dropped inside the FIFO. With the output word overwritten whether or not it was taken, the test failed in this phase from word 79 on. Without the phase only the overflow phase caught that fault.
+- `rx_lane_tb` with its planted run, `rx_sweep_tb` with its planted run, `verilator --lint-only -Wall` of `rx_lane`, `read_slang` of all cells and the DP16KD count of `synth_ecp5` pass on the new sources.
+- The size report of `ooc.sh` fails when the kept-hierarchy report lacks its totals or is empty.
+
+### Open
+
+- Neither share is met, 1,105 logic cells and 1,205 flip-flops against 750 and 700. Of the logic cells, the common cells take 313 (`secded_tdp` with its coders 175, `dec8b10b` 118, `sync_gray` 20), the four saturating 16-bit status counters 72, the training 231 and the parser 281. Of the flip-flops, 320 hold the two 160-bit words of the FIFO read side, 210 the status counters with the handshake hold and its core-side copy, and 170 the FIFO RAM cells and pointer synchronizers.
+- The kept-hierarchy count includes 48 logic cells of `secded_tdp` that the lane never uses (port B decoder, port A encoder, port B error handshake), which the flat netlist drops.
+- `core_clk` is about 4 % slower out of context over eight seeds, in the unchanged `secded_tdp` path. It still meets its 96 MHz target and misses the 128 MHz margin, as before.
+- `dcfifo_tb` no longer covers the lane FIFO. `rx_lane_tb` covers overflow, random read stalls, a core reset at two points, a stopped clock with a group reset and the scrub window, but not drifting clock ratios or upsets seen by the reader.
+- The training takes two more clocks per probe, and the pipeline from the pins is unchanged. The latency was not measured.
+- The full device, the top-level testbench and a gate-level simulation were not run.

@@ -76,3 +76,16 @@ The worst `rx_clk` path is now in the training, from the tap through the ±1 add
 - The core-side lane status keeps its last value while the group is in reset. The sweep therefore times lock from the `rx_clk` side, and a register read during a group hold can still show the lane locked.
 - Only the power-up stage was run on the three older combinations.
 - No other top-level case was rerun, and runs/top-tb.md still gives the results from before.
+
+## After the size cut
+
+The training was made smaller (runs/rx-lane-ooc.md). It makes the same decisions, but records each verdict first and picks the next probe two clocks later, so every probe takes two more clocks. The sweep was run again on the new sources.
+
+| Sources | Locked within 60 µs | Slowest lock | Mean lock | Smallest margin |
+|---|---|---|---|---|
+| before, power-up | 101 of 101 | 34.5 µs | 20.6 µs | 0.44 bit |
+| after, power-up | 101 of 101 | 34.6 µs | 21.0 µs | 0.44 bit |
+| before, after a group hold | 101 of 101 | 21.9 µs | 20.6 µs | 0.44 bit |
+| after, after a group hold | 101 of 101 | 22.1 µs | 20.4 µs | 0.44 bit |
+
+The phases 0.10 and 0.11 bit now lock after 34.6 µs instead of 30.5 and 24.1 µs, like their neighbours 0.08 to 0.12 that wait out one lock time-out at tap 64. The probes fall on slightly different stretches of the random stream, and the chosen taps are the same apart from one phase that moved by one tap. `rx_lane_tb` still trains to tap 59. The planted twin still fails.
