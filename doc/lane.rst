@@ -8,6 +8,8 @@ The lane logic runs on ``lane_clk`` (75 MHz) and the binder on ``core_clk`` (96 
 - ``lane_array`` holds the binder and four ``update_lane`` instances.
 - ``update_lane`` holds the request queue (``lane_queue``), the context control and issue selector (``lane_issue``), ``lane_math`` and the result queue (``lane_result``).
 - The request queue of a lane is one SECDED block RAM (``secded_ram``) split into four regions of 64 words, one per context, each with its own Gray-coded write and read pointers. Port A is written by the core and scrubbed, port B is read by the lane.
+- The lane keeps the kind, generation and ECC flag of each context's oldest request in registers, and its ``trk`` and payload in a four-word distributed RAM beside the queue, which is read by context.
+- The four context states are in a distributed RAM with one write and one read port.
 - The result queue is a 16-word dual-clock FIFO in distributed RAM.
 
 Words
@@ -34,7 +36,9 @@ The control header follows the specification's core-to-lane table. The kind code
      - none (dropped by the lane)
      - TIMED_OUT
 
-A request (``lane_req_t``) holds, from the most significant end, ``kind`` (2), ``ctx`` (2), ``gen`` (4), ``slot`` (3), ``evt`` (16), ``vtx`` (3), ``trk`` (8) and ``payload``. The payload is ``PAY_W`` bits wide, the larger of ``$bits(lane_state_t)`` and ``$bits(lane_upd_t)``. OPEN carries a ``lane_state_t`` and UPDATE a ``lane_upd_t``, each in the low bits of the payload with the remaining bits zero. The payload of CLOSE is ignored. The queue stores the request without ``ctx``, which is implied by the queue region.
+A request (``lane_req_t``) holds, from the most significant end, ``kind`` (2), ``ctx`` (2), ``gen`` (4), ``slot`` (3), ``evt`` (16), ``vtx`` (3), ``trk`` (8) and ``payload``. The payload is ``PAY_W`` bits wide, the larger of ``$bits(lane_state_t)`` and ``$bits(lane_upd_t)``. OPEN carries a ``lane_state_t`` and UPDATE a ``lane_upd_t``, each in the low bits of the payload with the remaining bits zero. The payload of CLOSE is ignored.
+
+The queue stores the request without ``ctx``, which is implied by the queue region, and without the ``slot``, ``evt`` and ``vtx`` of an UPDATE or CLOSE, which the lane takes from the OPEN. An OPEN keeps its ``slot``, ``evt`` and ``vtx`` in the low 22 bits of the payload, in place of the state's ``chi2`` and ``naccepted``, and the lane loads those two fields as zero. A queue word (``lane_qword_t``) therefore holds ``kind`` (2), ``gen`` (4), ``trk`` (8) and the 198-bit payload, 212 bits in all.
 
 A result (``lane_res_t``) holds these fields, from the most significant end.
 
@@ -215,7 +219,7 @@ A context is idle, open, or ending (its final result is waiting to be written). 
      - Idle context
      - Open context of generation g
    * - OPEN, gen g' ≠ aborted generation
-     - loads the state, opens the context with g', χ² and counts cleared
+     - loads the state with ``chi2`` and ``naccepted`` zero, opens the context with g', counts cleared
      - if g' = g, dropped. Otherwise the fit of g ends without a result once its update in flight has returned, and OPEN is handled as on an idle context
    * - OPEN, gen = aborted generation
      - dropped
@@ -231,6 +235,8 @@ A context is idle, open, or ending (its final result is waiting to be written). 
      - dropped
 
 A dropped request leaves no result and is gone from the queue. An ending context handles no request until its final result is written and it is idle again.
+
+One OPEN is loaded per lane clock, and never in phase 0, where the context-state RAM takes the returning state. When several contexts wait to load, the lowest context goes first.
 
 The aborted generation of a context is the generation of its latest abort. It is forgotten when an OPEN of another generation is loaded and at every reset.
 
@@ -251,7 +257,7 @@ The issue is visible at ``obs_issue`` and ``obs_ctx`` in the issue clock. We use
 Results
 ~~~~~~~
 
-Results of one context appear at ``res`` in the order the lane produced them. The order between contexts is the order of production, which a testbench should treat as free.
+Results of one context appear at ``res`` in the order the lane produced them. The order between contexts is the order of production, which a testbench should treat as free. An UPDATE_DONE is written in the clock its update returns (phase 0). CLOSED and TIMED_OUT read the context state, so they are written outside phase 0 in a clock without an UPDATE_DONE. ABORTED carries no state and may be written in any clock without an UPDATE_DONE.
 
 - Every issued update of an open context gives one UPDATE_DONE, unless the context is aborted, times out or loses the core link while it is in flight.
 - CLOSED follows the UPDATE_DONE of the fit's last update.
@@ -415,13 +421,15 @@ Lane array
 Triplication
 ------------
 
-The binder keeps all of its control state in one packed struct (``binder_state_t``), and the issue selector keeps all the context control of a lane in another (``issue_state_t``). Each module computes its next state with one function of the current state and its inputs, and registers it in one place. To triplicate either, the register is instantiated three times, the three outputs are voted bit by bit, and the voted value feeds the function in each copy. The function and the datapath around it need no change.
+The binder keeps all of its control state in one packed struct (``binder_state_t``), and the issue selector keeps all the context control of a lane in another (``issue_state_t``), which also holds the two entries for the updates in flight. Each module computes its next state with one function of the current state and its inputs, and registers it in one place. The issue selector makes its choices of the clock (load, issue and final result) in a separate function of the same state and inputs, because the head body read that follows the choice feeds the step function. To triplicate either, the register is instantiated three times, the three outputs are voted bit by bit, and the voted value feeds the function in each copy. The function and the datapath around it need no change.
 
-The following are not in the structs and are left to the datapath rules: the queue pointers and their synchronizers, the context states (``lane_state_t``), the request words held at the queue heads, the result word registers, the abort toggles and held generations on the core side of each lane, and the link state of each side. An upset in a queue pointer is caught by a range check (an apparent fill above the depth), after which the reader takes over the writer's pointer. The link state flops and the abort toggles should be triplicated with the selector, because a flipped link state can leave one side flushed and the other not, and a flipped toggle aborts a fit.
+The following are not in the structs and are left to the datapath rules: the queue pointers and their synchronizers, the context-state RAM, the head registers and head-body RAM of the queue, the result word registers, the abort toggles and held generations on the core side of each lane, and the link state of each side. An upset in a queue pointer is caught by a range check (an apparent fill above the depth), after which the reader takes over the writer's pointer. The link state flops and the abort toggles should be triplicated with the selector, because a flipped link state can leave one side flushed and the other not, and a flipped toggle aborts a fit.
 
 Resources
 ---------
 
-The request RAM has a port A that reads and writes and a port B that reads, so it maps to DP16KD blocks in true dual-port mode, which are at most 18 bits wide. A queue word is 36 header bits plus ``PAY_W`` (198 with the present ``lane_state_t``), 234 bits, and the Hsiao code adds 9 check bits. The 243-bit word takes 14 blocks per lane, so four lanes need 56 of the 208 blocks, against 24 in the requirements' estimate for the whole update lane. The depth used is 256 of 1,024 words, so a narrower word with several words per request would save blocks, but one request per core clock into one lane then needs several write ports. We record this as an open point.
+The request RAM has a port A that reads and writes and a port B that reads, so it maps to DP16KD blocks in true dual-port mode, which are at most 18 bits wide. A queue word is 14 header bits plus ``PAY_W`` (198 with the present ``lane_state_t``), 212 bits, and the Hsiao code adds 9 check bits. The 221-bit word takes 13 blocks per lane, so four lanes need 52 of the 208 blocks, against 24 in the requirements' estimate for the whole update lane. The depth used is 256 of 1,024 words, so a narrower word with several words per request would save blocks, but one request per core clock into one lane then needs several write ports. We record this as an open point.
+
+The head-body RAM (4 words of 206 bits) and the context-state RAM (4 words of 198 bits) take 52 and 50 TRELLIS_DPR16X4 cells, and the result queue 59.
 
 The result queue is 16 words of ``RES_W`` bits in distributed RAM. We chose distributed RAM because the queue is short and wide, a block RAM version would cost one block per 18 bits of width for 16 words, and its reads are combinational on the core side.

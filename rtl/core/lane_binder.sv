@@ -94,7 +94,11 @@ module lane_binder
     logic [LANES-1:0]       res_ready;
     logic                   load;
     logic                   load_lost;
-    logic [3:0]             load_entry;   // lane and context of the result
+    logic [1:0]             load_lane;
+    logic [1:0]             load_ctx;
+    logic [3:0]             load_gen;
+    logic [2:0]             load_slot;
+    logic [2:0]             load_vtx;
     logic                   drop_work;
     logic                   drop_result;
   } binder_out_t;
@@ -114,152 +118,200 @@ module lane_binder
     return 3'b000;
   endfunction
 
-  // Issue slots a lane would need with a new vertex of the given size added,
-  // max(sum, 2 x largest), because one context can use at most every second slot
-  function automatic logic [7:0] lane_work(binder_state_t s, int lane, logic [5:0] size);
-    logic [7:0] sum;
-    logic [7:0] largest;
-    sum = 8'(size);
-    largest = 8'(size);
-    for (int c = 0; c < CONTEXTS; c++) begin
-      entry_t e;
-      e = s.entry[lane * CONTEXTS + c];
-      if (e.mode == BOUND) begin
-        sum = sum + 8'(e.left);
-        if (8'(e.left) > largest) largest = 8'(e.left);
-      end
+  // Lowest set bit, as a one-hot vector
+  function automatic logic [ENTRIES-1:0] lowest(logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] result;
+    logic               seen;
+    result = '0;
+    seen = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = bits[i] && !seen;
+      seen = seen || bits[i];
     end
-    largest = largest << 1;
-    return (sum > largest) ? sum : largest;
+    return result;
   endfunction
 
   // NEXT STATE
+  // Entries are picked by one-hot vectors, so that every entry has its own update logic
+  // and the fields of a picked entry are gathered by an AND-OR over the entries.
   function automatic binder_out_t binder_step(binder_state_t s, binder_in_t given);
-    binder_out_t   o;
-    binder_state_t n;
-    logic          can_load;
-    logic          found;
-    logic [3:0]    target;
-    logic [7:0]    best_work;
-    logic [5:0]    size;
+    binder_out_t        o;
+    binder_state_t      n;
+    logic [ENTRIES-1:0] lost;
+    logic [ENTRIES-1:0] lost_pick;
+    logic [LANES-1:0]   lane_pick;
+    logic [ENTRIES-1:0] result_pick;
+    logic [ENTRIES-1:0] match;
+    logic [ENTRIES-1:0] bind_pick;
+    logic [ENTRIES-1:0] bindable;
+    logic [LANES-1:0]   has_free;
+    logic [7:0]         work [LANES];
+    logic               can_load;
+    logic               found;
+    logic [1:0]         pick;
+    logic [7:0]         best_work;
+    logic [5:0]         size;
+    logic [3:0]         bind_gen;
+    entry_t             hit;
+    result_tag_t        r;
 
     o = '0;
     n = s;
 
     // Lanes that went down
-    for (int i = 0; i < ENTRIES; i++)
+    for (int i = 0; i < ENTRIES; i++) begin
+      lost[i] = s.entry[i].mode == LOST;
       if (!given.up[i / CONTEXTS] && (s.entry[i].mode == BOUND || s.entry[i].mode == ABORTING))
         n.entry[i].mode = LOST;
+    end
 
     // RESULTS
     can_load = !s.out_valid || given.out_ready;
     if (s.out_valid && given.out_ready) n.out_valid = 1'b0;
 
-    if (can_load) begin
-      found = 1'b0;
-      for (int i = ENTRIES - 1; i >= 0; i--) begin
-        if (s.entry[i].mode == LOST) begin
-          found = 1'b1;
-          target = 4'(i);
-        end
-      end
+    lost_pick = can_load ? lowest(lost) : '0;
 
-      if (found) begin
-        o.load = 1'b1;
-        o.load_lost = 1'b1;
-        o.load_entry = target;
-        n.entry[target].mode = FREE;
-        n.out_valid = 1'b1;
-      end else begin
-        for (int k = LANES - 1; k >= 0; k--) begin
-          logic [1:0] lane;
-          lane = s.turn + 2'(k);
-          if (given.res_valid[lane]) begin
-            found = 1'b1;
-            target = {lane, given.res[lane].ctx};
-          end
-        end
-
-        if (found) begin
-          result_tag_t r;
-          entry_t      e;
-          r = given.res[target[3:2]];
-          e = s.entry[target];
-          o.res_ready[target[3:2]] = 1'b1;
-          n.turn = target[3:2] + 2'd1;
-          if ((e.mode == BOUND || e.mode == ABORTING) && e.gen == r.gen) begin
-            o.load = 1'b1;
-            o.load_entry = target;
-            n.out_valid = 1'b1;
-            case (r.kind)
-              RES_UPDATE_DONE: if (e.left != '0) n.entry[target].left = e.left - 6'd1;
-              RES_ABORTED:     n.entry[target].mode = FREE;
-              default:         if (e.mode == BOUND) n.entry[target].mode = FREE;
-            endcase
-          end else begin
-            o.drop_result = 1'b1;
-          end
-        end
+    found = 1'b0;
+    pick = '0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      logic [1:0] lane;
+      lane = s.turn + 2'(k);
+      if (given.res_valid[lane]) begin
+        found = 1'b1;
+        pick = lane;
       end
     end
+    lane_pick = '0;
+    if (can_load && lost == '0 && found) lane_pick[pick] = 1'b1;
+
+    r = given.res[pick];
+    for (int i = 0; i < ENTRIES; i++)
+      result_pick[i] = lane_pick[i / CONTEXTS] && r.ctx == 2'(i % CONTEXTS);
+
+    hit = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (result_pick[i] || lost_pick[i]) hit = hit | s.entry[i];
+
+    if (lost_pick != '0) begin
+      o.load = 1'b1;
+      o.load_lost = 1'b1;
+      n.out_valid = 1'b1;
+      for (int i = 0; i < ENTRIES; i++)
+        if (lost_pick[i]) begin
+          o.load_lane = 2'(i / CONTEXTS);
+          o.load_ctx = 2'(i % CONTEXTS);
+          n.entry[i].mode = FREE;
+        end
+    end else if (lane_pick != '0) begin
+      o.res_ready = lane_pick;
+      n.turn = pick + 2'd1;
+      o.load_lane = pick;
+      o.load_ctx = r.ctx;
+      if ((hit.mode == BOUND || hit.mode == ABORTING) && hit.gen == r.gen) begin
+        o.load = 1'b1;
+        n.out_valid = 1'b1;
+        for (int i = 0; i < ENTRIES; i++)
+          if (result_pick[i])
+            case (r.kind)
+              RES_UPDATE_DONE: if (hit.left != '0) n.entry[i].left = hit.left - 6'd1;
+              RES_ABORTED:     n.entry[i].mode = FREE;
+              default:         if (hit.mode == BOUND) n.entry[i].mode = FREE;
+            endcase
+      end else begin
+        o.drop_result = 1'b1;
+      end
+    end
+    o.load_gen = hit.gen;
+    o.load_slot = hit.slot;
+    o.load_vtx = hit.vtx;
 
     // WORK
-    if (given.in_valid) begin
-      found = 1'b0;
-      for (int i = ENTRIES - 1; i >= 0; i--) begin
-        if (s.entry[i].mode == BOUND && s.entry[i].slot == given.slot && s.entry[i].vtx == given.vtx) begin
-          found = 1'b1;
-          target = 4'(i);
-        end
+    // At most one bound entry holds a slot and vertex, because an OPEN of a bound pair
+    // is dropped
+    for (int i = 0; i < ENTRIES; i++)
+      match[i] = s.entry[i].mode == BOUND && s.entry[i].slot == given.slot && s.entry[i].vtx == given.vtx;
+
+    hit = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (match[i]) hit = hit | s.entry[i];
+
+    size = (given.trk > 8'd63) ? 6'd63 : 6'(given.trk);
+
+    // Issue slots a lane would need with the new vertex added, max(sum, 2 x largest),
+    // because one context can use at most every second slot. The sum wraps at 8 bits.
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [5:0] part [CONTEXTS];
+      logic [5:0] upper [2];
+      logic [5:0] largest;
+      logic [7:0] sum;
+      for (int c = 0; c < CONTEXTS; c++)
+        part[c] = (s.entry[lane * CONTEXTS + c].mode == BOUND) ? s.entry[lane * CONTEXTS + c].left : '0;
+      sum = 8'(size) + ((8'(part[0]) + 8'(part[1])) + (8'(part[2]) + 8'(part[3])));
+      upper[0] = (part[0] > part[1]) ? part[0] : part[1];
+      upper[1] = (part[2] > part[3]) ? part[2] : part[3];
+      largest = (upper[0] > upper[1]) ? upper[0] : upper[1];
+      if (size > largest) largest = size;
+      work[lane] = (sum > {1'b0, largest, 1'b0}) ? sum : {1'b0, largest, 1'b0};
+    end
+
+    for (int i = 0; i < ENTRIES; i++)
+      bindable[i] = s.entry[i].mode == FREE && given.up[i / CONTEXTS] && given.ctx_empty[i / CONTEXTS][i % CONTEXTS];
+    for (int lane = 0; lane < LANES; lane++)
+      has_free[lane] = bindable[lane * CONTEXTS +: CONTEXTS] != '0;
+
+    found = 1'b0;
+    pick = '0;
+    best_work = '1;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (has_free[lane] && (!found || work[lane] <= best_work)) begin
+        found = 1'b1;
+        best_work = work[lane];
+        pick = 2'(lane);
       end
+    end
+    bind_pick = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        bind_pick[lane * CONTEXTS + c] = found && pick == 2'(lane) && bindable[lane * CONTEXTS + c] && !seen;
+        seen = seen || bindable[lane * CONTEXTS + c];
+      end
+    end
+    bind_gen = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (bind_pick[i]) bind_gen = bind_gen | s.entry[i].gen;
+    bind_gen = bind_gen + 4'd1;
 
-      size = (given.trk > 8'd63) ? 6'd63 : 6'(given.trk);
-
+    if (given.in_valid) begin
       if (given.kind == REQ_OPEN) begin
-        if (found) begin
+        if (match != '0) begin
           o.in_ready = 1'b1;
           o.drop_work = 1'b1;
-        end else begin
-          best_work = '1;
-          for (int lane = LANES - 1; lane >= 0; lane--) begin
-            logic [7:0] work;
-            logic       has_free;
-            logic [1:0] free_ctx;
-            work = lane_work(s, lane, size);
-            has_free = 1'b0;
-            free_ctx = '0;
-            for (int c = CONTEXTS - 1; c >= 0; c--) begin
-              if (s.entry[lane * CONTEXTS + c].mode == FREE && given.up[lane] && given.ctx_empty[lane][c]) begin
-                has_free = 1'b1;
-                free_ctx = 2'(c);
-              end
+        end else if (found) begin
+          o.in_ready = 1'b1;
+          o.write[pick] = 1'b1;
+          for (int i = 0; i < ENTRIES; i++)
+            if (bind_pick[i]) begin
+              o.write_ctx = 2'(i % CONTEXTS);
+              o.write_gen = bind_gen;
+              n.entry[i].mode = BOUND;
+              n.entry[i].sent = 1'b0;
+              n.entry[i].gen = bind_gen;
+              n.entry[i].slot = given.slot;
+              n.entry[i].vtx = given.vtx;
+              n.entry[i].left = size;
             end
-            if (has_free && (!found || work <= best_work)) begin
-              found = 1'b1;
-              best_work = work;
-              target = {2'(lane), free_ctx};
-            end
-          end
-
-          if (found) begin
-            o.in_ready = 1'b1;
-            o.write[target[3:2]] = 1'b1;
-            o.write_ctx = target[1:0];
-            o.write_gen = s.entry[target].gen + 4'd1;
-            n.entry[target].mode = BOUND;
-            n.entry[target].sent = 1'b0;
-            n.entry[target].gen = s.entry[target].gen + 4'd1;
-            n.entry[target].slot = given.slot;
-            n.entry[target].vtx = given.vtx;
-            n.entry[target].left = size;
-          end
         end
 
-      end else if (found && given.kind != REQ_NONE) begin
-        o.in_ready = given.up[target[3:2]] && !given.ctx_full[target[3:2]][target[1:0]];
-        o.write[target[3:2]] = o.in_ready;
-        o.write_ctx = target[1:0];
-        o.write_gen = s.entry[target].gen;
+      end else if (match != '0 && given.kind != REQ_NONE) begin
+        for (int i = 0; i < ENTRIES; i++)
+          if (match[i]) begin
+            o.in_ready = given.up[i / CONTEXTS] && !given.ctx_full[i / CONTEXTS][i % CONTEXTS];
+            o.write[i / CONTEXTS] = o.in_ready;
+            o.write_ctx = 2'(i % CONTEXTS);
+          end
+        o.write_gen = hit.gen;
 
       end else begin
         o.in_ready = 1'b1;
@@ -276,10 +328,10 @@ module lane_binder
         end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] pick;
-      pick = abort_pick(s, lane);
-      if (pick[2] && given.up[lane] && given.abort_ready[lane])
-        n.entry[lane * CONTEXTS + 32'(pick[1:0])].sent = 1'b1;
+      logic [2:0] next_abort;
+      next_abort = abort_pick(s, lane);
+      if (next_abort[2] && given.up[lane] && given.abort_ready[lane])
+        n.entry[lane * CONTEXTS + 32'(next_abort[1:0])].sent = 1'b1;
     end
 
     o.next = n;
@@ -350,36 +402,45 @@ module lane_binder
   assign res_ready = step.res_ready;
 
   // RESULT REGISTER
-  lane_tagged_t out_word;
+  // Context, generation, slot and vertex come from the binding table, and a lost report
+  // clears the result fields.
+  lane_res_t  picked;
+  lane_res_t  out_res;
+  res_kind_t  out_kind;
+  logic [1:0] out_lane;
+  logic       out_lost;
+  logic [1:0] out_ctx;
+  logic [3:0] out_gen;
+  logic [2:0] out_slot;
+  logic [2:0] out_vtx;
 
-  logic [3:0] loaded_gen;
-  logic [2:0] loaded_slot;
-  logic [2:0] loaded_vtx;
-
-  assign loaded_gen = state.entry[step.load_entry].gen;
-  assign loaded_slot = state.entry[step.load_entry].slot;
-  assign loaded_vtx = state.entry[step.load_entry].vtx;
+  assign picked = res[step.load_lane];
 
   always_ff @(posedge clk) begin
     if (step.load) begin
-      if (step.load_lost) begin
-        out_word <= '0;
-        out_word.res.kind <= RES_ABORTED;
-        out_word.res.gen <= loaded_gen;
-        out_word.lost <= 1'b1;
-      end else begin
-        out_word.res <= res[step.load_entry[3:2]];
-        out_word.lost <= 1'b0;
-      end
-      out_word.lane <= step.load_entry[3:2];
-      out_word.res.ctx <= step.load_entry[1:0];
-      out_word.res.slot <= loaded_slot;
-      out_word.res.vtx <= loaded_vtx;
+      out_res <= step.load_lost ? '0 : picked;
+      out_kind <= step.load_lost ? RES_ABORTED : picked.kind;
+      out_lane <= step.load_lane;
+      out_lost <= step.load_lost;
+      out_ctx <= step.load_ctx;
+      out_gen <= step.load_gen;
+      out_slot <= step.load_slot;
+      out_vtx <= step.load_vtx;
     end
   end
 
+  always_comb begin
+    out.lane = out_lane;
+    out.lost = out_lost;
+    out.res = out_res;
+    out.res.kind = out_kind;
+    out.res.ctx = out_ctx;
+    out.res.gen = out_gen;
+    out.res.slot = out_slot;
+    out.res.vtx = out_vtx;
+  end
+
   assign out_valid = state.out_valid;
-  assign out = out_word;
   assign lane_up = up;
   assign drop_work = step.drop_work;
   assign drop_result = step.drop_result;

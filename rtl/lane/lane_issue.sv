@@ -9,19 +9,24 @@ module lane_issue
   input  logic                 done,
   input  logic [RESULT_AW:0]   result_used,
   input  logic [CONTEXTS-1:0]  head_valid,
-  input  lane_qword_t          head_word [CONTEXTS],
+  input  req_kind_t            head_kind [CONTEXTS],
+  input  logic [3:0]           head_gen [CONTEXTS],
   input  logic [CONTEXTS-1:0]  head_ecc,
+  input  logic [7:0]           head_trk,    // head of body_ctx
+  input  open_tag_t            head_tag,
   input  logic [CONTEXTS-1:0]  pending,
   input  logic [CONTEXTS-1:0]  abort_toggle,
   input  logic [3:0]           abort_gen [CONTEXTS],
 
   output logic [CONTEXTS-1:0]  pop,
-  output logic [CONTEXTS-1:0]  load,
+  output logic [1:0]           body_ctx,    // head body read, issue in phase 0, load otherwise
+  output logic                 load,
   output logic                 issue,
   output logic [1:0]           issue_ctx,
   output logic                 forward,
   output logic                 retire,
   output logic [1:0]           retire_ctx,
+  output logic [1:0]           state_ctx,   // context state read, issue in phase 0, result otherwise
   output logic                 res_write,
   output lane_res_t            res_header,  // everything but chi2_inc, accepted and state
   output logic [1:0]           res_source   // 0 zero state, 1 datapath, 2 context state
@@ -45,12 +50,13 @@ module lane_issue
     logic [2:0]  vtx;
     logic [7:0]  left;        // tracks still to issue
     logic [7:0]  completed;
-    logic        busy;
     logic [9:0]  quiet;       // clocks in a row with an empty queue
     logic        ecc;
     logic        toggle_seen;
   } context_t;
 
+  // An update issued in one slot returns two slots later, so two entries, used in
+  // turn from slot to slot, hold every update in flight.
   typedef struct packed {
     logic       valid;
     logic       kill;
@@ -58,21 +64,11 @@ module lane_issue
     logic [7:0] trk;
   } flight_t;
 
-  localparam int LATENCY = 6;
-
   typedef struct packed {
     context_t [CONTEXTS-1:0] ctx;
-    flight_t  [LATENCY-1:0]  flight;
+    flight_t  [1:0]          flight;
+    logic                    turn;
   } issue_state_t;
-
-  typedef struct packed {
-    req_kind_t   kind;
-    logic [3:0]  gen;
-    logic [2:0]  slot;
-    logic [15:0] evt;
-    logic [2:0]  vtx;
-    logic [7:0]  trk;
-  } head_t;
 
   typedef struct packed {
     logic                        active;
@@ -81,16 +77,16 @@ module lane_issue
     logic [RESULT_AW:0]          result_used;
     logic [CONTEXTS-1:0]         head_valid;
     logic [CONTEXTS-1:0]         head_ecc;
+    logic [CONTEXTS-1:0][1:0]    head_kind;
+    logic [CONTEXTS-1:0][3:0]    head_gen;
     logic [CONTEXTS-1:0]         pending;
     logic [CONTEXTS-1:0]         abort_toggle;
     logic [CONTEXTS-1:0][3:0]    abort_gen;
-    head_t [CONTEXTS-1:0]        head;
   } issue_in_t;
 
   typedef struct packed {
     issue_state_t        next;
     logic [CONTEXTS-1:0] pop;
-    logic [CONTEXTS-1:0] load;
     logic                issue;
     logic [1:0]          issue_ctx;
     logic                forward;
@@ -107,33 +103,117 @@ module lane_issue
     logic [1:0]          res_source;
   } issue_out_t;
 
+  // Choices of one clock, made ahead of the step so that the head body read, which
+  // follows them, does not feed back into them
+  typedef struct packed {
+    logic [CONTEXTS-1:0] busy;
+    logic [CONTEXTS-1:0] captured;
+    logic [CONTEXTS-1:0] fresh_open;
+    logic [CONTEXTS-1:0] wants_load;
+    logic [CONTEXTS-1:0] eligible;
+    logic                room;
+    logic                returns;       // a live update returns with its result
+    logic                load;
+    logic [1:0]          load_ctx;
+    logic                issue;
+    logic [1:0]          issue_ctx;
+    logic                final_write;   // CLOSED, TIMED_OUT or ABORTED
+    logic [1:0]          final_ctx;
+  } choice_t;
+
   // PRIORITY
-  // Context a goes before context b: older event, then more tracks left, then the
-  // lower number, which the caller gives as a.
+  // Context a goes before context b: older event, then more tracks left. The caller
+  // gives the lower context number as a.
   function automatic logic goes_first(logic [15:0] a_evt, logic [7:0] a_left,
                                       logic [15:0] b_evt, logic [7:0] b_left);
     if (a_evt != b_evt) return evt_older(a_evt, b_evt);
     return a_left >= b_left;
   endfunction
 
+  // Both functions take the whole state and inputs and read only part of them
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // CHOICES
+  function automatic choice_t issue_choice(issue_state_t s, issue_in_t in);
+    choice_t             k;
+    flight_t             returning;
+    logic [CONTEXTS-1:0] busy_now;
+    logic [CONTEXTS-1:0][CONTEXTS-1:0] first;
+    logic [4:0]          reserved;
+
+    k = '0;
+    returning = in.phase_zero ? s.flight[s.turn] : '0;
+    k.returns = returning.valid && !returning.kill && in.done;
+
+    reserved = 5'(in.result_used);
+    for (int i = 0; i < 2; i++)
+      if (s.flight[i].valid && !s.flight[i].kill) reserved = reserved + 5'd1;
+    k.room = reserved + 5'd2 <= 5'(RESULT_DEPTH);
+
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic open_update;
+      k.busy[c] = (s.flight[0].valid && s.flight[0].ctx == c[1:0]) ||
+                  (s.flight[1].valid && s.flight[1].ctx == c[1:0]);
+      busy_now[c] = s.flight[!s.turn].valid && s.flight[!s.turn].ctx == c[1:0];
+      k.captured[c] = in.abort_toggle[c] != s.ctx[c].toggle_seen;
+      k.fresh_open[c] = in.head_kind[c] == REQ_OPEN && !s.ctx[c].aborted[in.head_gen[c]];
+      k.wants_load[c] = !k.captured[c] && in.head_valid[c] && !in.head_ecc[c] && k.fresh_open[c] &&
+                        (s.ctx[c].mode == IDLE ||
+                         (s.ctx[c].mode == OPEN && in.head_gen[c] != s.ctx[c].gen && !k.busy[c]));
+      open_update = s.ctx[c].mode == OPEN && in.head_valid[c] && !in.head_ecc[c] &&
+                    in.head_kind[c] == REQ_UPDATE && in.head_gen[c] == s.ctx[c].gen;
+      k.eligible[c] = in.active && in.phase_zero && k.room && !k.captured[c] && !busy_now[c] &&
+                      open_update;
+    end
+
+    // One load per clock, outside phase 0, where the state RAM takes the returning state
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (in.active && !in.phase_zero && k.wants_load[c]) begin
+        k.load = 1'b1;
+        k.load_ctx = c[1:0];
+      end
+    end
+
+    // Each pair is compared once. The choice then runs from the highest context down,
+    // as a chain of comparisons with the best so far would.
+    first = '0;
+    for (int a = 0; a < CONTEXTS; a++)
+      for (int b = a + 1; b < CONTEXTS; b++)
+        first[a][b] = goes_first(s.ctx[a].evt, s.ctx[a].left, s.ctx[b].evt, s.ctx[b].left);
+
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      logic beats;
+      beats = !k.issue;
+      for (int b = c + 1; b < CONTEXTS; b++)
+        if (k.issue && k.issue_ctx == b[1:0]) beats = first[c][b];
+      if (k.eligible[c] && beats) begin
+        k.issue = 1'b1;
+        k.issue_ctx = c[1:0];
+      end
+    end
+
+    // Final results, lowest context first, in clocks without an UPDATE_DONE. One that
+    // carries the context state waits for a clock outside phase 0.
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (in.active && !k.returns && k.room && s.ctx[c].mode == ENDING && !k.busy[c] &&
+          !k.captured[c] && (s.ctx[c].end_kind == RES_ABORTED || !in.phase_zero)) begin
+        k.final_write = 1'b1;
+        k.final_ctx = c[1:0];
+      end
+    end
+
+    return k;
+  endfunction
+
   // NEXT STATE
-  function automatic issue_out_t issue_step(issue_state_t s, issue_in_t in);
+  function automatic issue_out_t issue_step(issue_state_t s, issue_in_t in, choice_t k,
+                                            logic [7:0] body_trk, open_tag_t tag);
     issue_out_t   o;
     issue_state_t n;
     flight_t      returning;
-    logic [CONTEXTS-1:0] busy_now;
-    logic [CONTEXTS-1:0] captured;
-    logic [CONTEXTS-1:0] eligible;
-    logic [4:0]   reserved;
-    logic         room;
-    logic         best_valid;
-    logic [1:0]   best;
 
     o = '0;
     n = s;
-    returning = s.flight[LATENCY-1];
-    for (int i = LATENCY - 1; i > 0; i--) n.flight[i] = s.flight[i-1];
-    n.flight[0] = '0;
 
     // Link down
     if (!in.active) begin
@@ -142,68 +222,61 @@ module lane_issue
       return o;
     end
 
-    // Result queue room, counting every live update in flight
-    reserved = 5'(in.result_used);
-    for (int i = 0; i < LATENCY; i++)
-      if (s.flight[i].valid && !s.flight[i].kill) reserved = reserved + 5'd1;
-    room = reserved + 5'd2 <= 5'(RESULT_DEPTH);
+    returning = s.flight[s.turn];
+    if (in.phase_zero) begin
+      n.flight[s.turn] = '0;
+      n.turn = !s.turn;
+    end
 
     // Returning update
-    for (int c = 0; c < CONTEXTS; c++)
-      busy_now[c] = s.ctx[c].busy && !(returning.valid && returning.ctx == c[1:0]);
-    if (returning.valid) begin
-      n.ctx[returning.ctx].busy = 1'b0;
-      if (!returning.kill && in.done) begin
-        o.retire = 1'b1;
-        o.retire_ctx = returning.ctx;
-        n.ctx[returning.ctx].completed = s.ctx[returning.ctx].completed + 8'd1;
-        o.res_write = 1'b1;
-        o.res_kind = RES_UPDATE_DONE;
-        o.res_ctx = returning.ctx;
-        o.res_gen = s.ctx[returning.ctx].gen;
-        o.res_slot = s.ctx[returning.ctx].slot;
-        o.res_vtx = s.ctx[returning.ctx].vtx;
-        o.res_trk = returning.trk;
-        o.res_ecc = s.ctx[returning.ctx].ecc;
-        o.res_source = 2'd1;
+    if (k.returns) begin
+      o.retire = 1'b1;
+      o.retire_ctx = returning.ctx;
+      o.res_write = 1'b1;
+      o.res_kind = RES_UPDATE_DONE;
+      o.res_ctx = returning.ctx;
+      o.res_trk = returning.trk;
+      o.res_source = 2'd1;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (returning.ctx == c[1:0]) begin
+          n.ctx[c].completed = s.ctx[c].completed + 8'd1;
+          o.res_gen = s.ctx[c].gen;
+          o.res_slot = s.ctx[c].slot;
+          o.res_vtx = s.ctx[c].vtx;
+          o.res_ecc = s.ctx[c].ecc;
+        end
       end
     end
 
     // Per context
     for (int c = 0; c < CONTEXTS; c++) begin
-      head_t h;
-      logic  fresh_open;
-      h = in.head[c];
-      captured[c] = in.abort_toggle[c] != s.ctx[c].toggle_seen;
-      eligible[c] = 1'b0;
-      fresh_open = h.kind == REQ_OPEN && !s.ctx[c].aborted[h.gen];
-
-      if (captured[c]) begin
+      if (k.captured[c]) begin
         n.ctx[c].toggle_seen = in.abort_toggle[c];
         n.ctx[c].aborted[in.abort_gen[c]] = 1'b1;
         n.ctx[c].mode = ENDING;
         n.ctx[c].end_kind = RES_ABORTED;
         n.ctx[c].end_gen = in.abort_gen[c];
-        for (int i = 0; i < LATENCY; i++)
+        for (int i = 0; i < 2; i++)
           if (n.flight[i].valid && n.flight[i].ctx == c[1:0]) n.flight[i].kill = 1'b1;
+
+      end else if (k.wants_load[c]) begin
+        n.ctx[c].quiet = '0;
+        if (k.load && k.load_ctx == c[1:0]) begin
+          o.pop[c] = 1'b1;
+          n.ctx[c].mode = OPEN;
+          n.ctx[c].gen = in.head_gen[c];
+          n.ctx[c].evt = tag.evt;
+          n.ctx[c].slot = tag.slot;
+          n.ctx[c].vtx = tag.vtx;
+          n.ctx[c].left = body_trk;
+          n.ctx[c].completed = '0;
+          n.ctx[c].aborted = '0;
+        end
 
       end else if (s.ctx[c].mode == IDLE) begin
         if (in.head_valid[c]) begin
           o.pop[c] = 1'b1;
-          if (in.head_ecc[c]) begin
-            n.ctx[c].ecc = 1'b1;
-          end else if (fresh_open) begin
-            o.load[c] = 1'b1;
-            n.ctx[c].mode = OPEN;
-            n.ctx[c].gen = h.gen;
-            n.ctx[c].evt = h.evt;
-            n.ctx[c].slot = h.slot;
-            n.ctx[c].vtx = h.vtx;
-            n.ctx[c].left = h.trk;
-            n.ctx[c].completed = '0;
-            n.ctx[c].quiet = '0;
-            n.ctx[c].aborted = '0;
-          end
+          if (in.head_ecc[c]) n.ctx[c].ecc = 1'b1;
         end
 
       end else if (s.ctx[c].mode == OPEN) begin
@@ -213,33 +286,16 @@ module lane_issue
           if (in.head_ecc[c]) begin
             o.pop[c] = 1'b1;
             n.ctx[c].ecc = 1'b1;
-          end else if (h.kind == REQ_OPEN && h.gen == s.ctx[c].gen) begin
+          end else if (in.head_kind[c] == REQ_OPEN) begin
+            // A new generation waits until the old one has nothing in flight
+            if (!k.fresh_open[c] || in.head_gen[c] == s.ctx[c].gen) o.pop[c] = 1'b1;
+          end else if (in.head_gen[c] != s.ctx[c].gen || in.head_kind[c] == REQ_NONE) begin
             o.pop[c] = 1'b1;
-          end else if (h.kind == REQ_OPEN) begin
-            // A new generation takes over only when the old one has nothing in flight
-            if (!fresh_open) begin
-              o.pop[c] = 1'b1;
-            end else if (!s.ctx[c].busy) begin
-              o.pop[c] = 1'b1;
-              o.load[c] = 1'b1;
-              n.ctx[c].gen = h.gen;
-              n.ctx[c].evt = h.evt;
-              n.ctx[c].slot = h.slot;
-              n.ctx[c].vtx = h.vtx;
-              n.ctx[c].left = h.trk;
-              n.ctx[c].completed = '0;
-              n.ctx[c].quiet = '0;
-              n.ctx[c].aborted = '0;
-            end
-          end else if (h.gen != s.ctx[c].gen || h.kind == REQ_NONE) begin
-            o.pop[c] = 1'b1;
-          end else if (h.kind == REQ_CLOSE) begin
+          end else if (in.head_kind[c] == REQ_CLOSE) begin
             o.pop[c] = 1'b1;
             n.ctx[c].mode = ENDING;
             n.ctx[c].end_kind = RES_CLOSED;
             n.ctx[c].end_gen = s.ctx[c].gen;
-          end else begin
-            eligible[c] = in.phase_zero && room && !busy_now[c];
           end
         end
 
@@ -247,72 +303,57 @@ module lane_issue
           n.ctx[c].mode = ENDING;
           n.ctx[c].end_kind = RES_TIMED_OUT;
           n.ctx[c].end_gen = s.ctx[c].gen;
-          for (int i = 0; i < LATENCY; i++)
+          for (int i = 0; i < 2; i++)
             if (n.flight[i].valid && n.flight[i].ctx == c[1:0]) n.flight[i].kill = 1'b1;
         end
       end
     end
 
-    // Issue selection
-    best_valid = 1'b0;
-    best = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (eligible[c] && (!best_valid ||
-          goes_first(s.ctx[c].evt, s.ctx[c].left, s.ctx[best].evt, s.ctx[best].left))) begin
-        best_valid = 1'b1;
-        best = c[1:0];
-      end
-    end
-    if (best_valid) begin
+    // Issue
+    if (k.issue) begin
       o.issue = 1'b1;
-      o.issue_ctx = best;
-      o.forward = o.retire && o.retire_ctx == best;
-      o.pop[best] = 1'b1;
-      n.ctx[best].busy = 1'b1;
-      n.ctx[best].left = (s.ctx[best].left == '0) ? '0 : s.ctx[best].left - 8'd1;
-      n.flight[0].valid = 1'b1;
-      n.flight[0].kill = 1'b0;
-      n.flight[0].ctx = best;
-      n.flight[0].trk = in.head[best].trk;
+      o.issue_ctx = k.issue_ctx;
+      o.forward = k.returns && returning.ctx == k.issue_ctx;
+      n.flight[s.turn].valid = 1'b1;
+      n.flight[s.turn].kill = 1'b0;
+      n.flight[s.turn].ctx = k.issue_ctx;
+      n.flight[s.turn].trk = body_trk;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (k.issue_ctx == c[1:0]) begin
+          o.pop[c] = 1'b1;
+          n.ctx[c].left = (s.ctx[c].left == '0) ? '0 : s.ctx[c].left - 8'd1;
+        end
+      end
     end
 
-    // Final results, lowest context first, in clocks without an UPDATE_DONE
-    if (!o.res_write && room) begin
-      for (int c = CONTEXTS - 1; c >= 0; c--) begin
-        if (s.ctx[c].mode == ENDING && !s.ctx[c].busy && !captured[c]) begin
-          o.res_write = 1'b1;
-          o.res_kind = s.ctx[c].end_kind;
-          o.res_ctx = c[1:0];
-          o.res_gen = s.ctx[c].end_gen;
-          o.res_ecc = s.ctx[c].ecc;
-          if (s.ctx[c].end_kind == RES_ABORTED) begin
-            o.res_slot = '0;
-            o.res_vtx = '0;
-            o.res_trk = '0;
-            o.res_source = 2'd0;
-          end else begin
-            o.res_slot = s.ctx[c].slot;
-            o.res_vtx = s.ctx[c].vtx;
-            o.res_trk = s.ctx[c].completed;
-            o.res_source = 2'd2;
-          end
+    // Final result
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (k.final_write && k.final_ctx == c[1:0]) begin
+        o.res_write = 1'b1;
+        o.res_kind = s.ctx[c].end_kind;
+        o.res_ctx = c[1:0];
+        o.res_gen = s.ctx[c].end_gen;
+        o.res_ecc = s.ctx[c].ecc;
+        if (s.ctx[c].end_kind != RES_ABORTED) begin
+          o.res_slot = s.ctx[c].slot;
+          o.res_vtx = s.ctx[c].vtx;
+          o.res_trk = s.ctx[c].completed;
+          o.res_source = 2'd2;
         end
-      end
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (o.res_write && o.res_kind != RES_UPDATE_DONE && o.res_ctx == c[1:0]) begin
-          n.ctx[c].mode = IDLE;
-          n.ctx[c].ecc = 1'b0;
-        end
+        n.ctx[c].mode = IDLE;
+        n.ctx[c].ecc = 1'b0;
       end
     end
 
     o.next = n;
     return o;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // STATE
   issue_state_t state;
   issue_in_t    inputs;
+  choice_t      choice;
   issue_out_t   step;
 
   always_comb begin
@@ -326,16 +367,14 @@ module lane_issue
     inputs.pending = pending;
     inputs.abort_toggle = abort_toggle;
     for (int c = 0; c < CONTEXTS; c++) begin
+      inputs.head_kind[c] = head_kind[c];
+      inputs.head_gen[c] = head_gen[c];
       inputs.abort_gen[c] = abort_gen[c];
-      inputs.head[c].kind = head_word[c].kind;
-      inputs.head[c].gen = head_word[c].gen;
-      inputs.head[c].slot = head_word[c].slot;
-      inputs.head[c].evt = head_word[c].evt;
-      inputs.head[c].vtx = head_word[c].vtx;
-      inputs.head[c].trk = head_word[c].trk;
     end
-    step = issue_step(state, inputs);
   end
+
+  assign choice = issue_choice(state, inputs);
+  assign step = issue_step(state, inputs, choice, head_trk, head_tag);
 
   always_ff @(posedge clk) begin
     if (rst) state <= '0;
@@ -343,8 +382,10 @@ module lane_issue
   end
 
   // OUTPUTS
+  assign body_ctx = inputs.phase_zero ? choice.issue_ctx : choice.load_ctx;
+  assign state_ctx = inputs.phase_zero ? choice.issue_ctx : choice.final_ctx;
+  assign load = choice.load;
   assign pop = step.pop;
-  assign load = step.load;
   assign issue = step.issue;
   assign issue_ctx = step.issue_ctx;
   assign forward = step.forward;

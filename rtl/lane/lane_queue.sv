@@ -23,8 +23,11 @@ module lane_queue
   input  logic                    urgent_valid,     // context issued, refill it first
   input  logic [1:0]              urgent_ctx,
   output logic [CONTEXTS-1:0]     head_valid,
-  output lane_qword_t             head_word [CONTEXTS],
+  output req_kind_t               head_kind [CONTEXTS],
+  output logic [3:0]              head_gen [CONTEXTS],
   output logic [CONTEXTS-1:0]     head_ecc,
+  input  logic [1:0]              body_ctx,
+  output logic [HEAD_W-1:0]       head_body,        // trk and body of the head of body_ctx
   output logic [CONTEXTS-1:0]     pending,
   output logic                    resync
 );
@@ -141,6 +144,17 @@ module lane_queue
   // READ PIPE
   logic [1:0] pipe_valid;
   logic [1:0] pipe_ctx [2];
+  lane_qword_t read_word;
+
+  assign read_word = lane_qword_t'(b_rdata);
+
+  // The bodies of the four heads are kept in distributed RAM, read by context
+  logic [HEAD_W-1:0] body_memory [CONTEXTS];
+
+  always_ff @(posedge lane_clk)
+    if (pipe_valid[1]) body_memory[pipe_ctx[1]] <= {read_word.trk, read_word.body};
+
+  assign head_body = body_memory[body_ctx];
 
   always_ff @(posedge lane_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -176,7 +190,8 @@ module lane_queue
       if (pipe_valid[1]) begin
         in_flight[pipe_ctx[1]] <= 1'b0;
         head_valid[pipe_ctx[1]] <= b_rvalid;
-        head_word[pipe_ctx[1]] <= lane_qword_t'(b_rdata);
+        head_kind[pipe_ctx[1]] <= read_word.kind;
+        head_gen[pipe_ctx[1]] <= read_word.gen;
         head_ecc[pipe_ctx[1]] <= b_double;
       end
     end

@@ -52,18 +52,27 @@ package lane_queue_pkg;
     logic [PAY_W-1:0] payload;
   } lane_req_t;
 
-  // Queue word, the request without its context
+  // QUEUE WORD
+  // The queue keeps the request without its context, and an OPEN carries its slot, event
+  // and vertex in place of the state's chi-square and accepted count, which OPEN clears.
+  localparam int TAG_W = 3 + 16 + 3;
+  localparam int CLEARED_W = CHI2_SUM_W + NACC_W;
+
   typedef struct packed {
     req_kind_t        kind;
     logic [3:0]       gen;
-    logic [2:0]       slot;
-    logic [15:0]      evt;
-    logic [2:0]       vtx;
     logic [7:0]       trk;
-    logic [PAY_W-1:0] payload;
+    logic [PAY_W-1:0] body;
   } lane_qword_t;
 
   localparam int QWORD_W = $bits(lane_qword_t);
+  localparam int HEAD_W = 8 + PAY_W;   // trk and body, kept beside the queue head
+
+  typedef struct packed {
+    logic [2:0]  slot;
+    logic [15:0] evt;
+    logic [2:0]  vtx;
+  } open_tag_t;
 
   // LANE TO CORE
   typedef struct packed {
@@ -108,6 +117,28 @@ package lane_queue_pkg;
   function automatic logic [PAY_W-1:0] upd_payload(lane_upd_t upd);
     return PAY_W'(upd);
   endfunction
+
+  // The queue word drops the context and the tags of UPDATE and CLOSE, and each body view
+  // reads only its own fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic lane_qword_t queue_word(lane_req_t req);
+    lane_qword_t word;
+    word.kind = req.kind;
+    word.gen = req.gen;
+    word.trk = req.trk;
+    word.body = req.payload;
+    if (req.kind == REQ_OPEN) word.body[TAG_W-1:0] = {req.slot, req.evt, req.vtx};
+    return word;
+  endfunction
+
+  function automatic lane_state_t body_state(logic [PAY_W-1:0] body);
+    return lane_state_t'({body[$bits(lane_state_t)-1:CLEARED_W], CLEARED_W'(0)});
+  endfunction
+
+  function automatic open_tag_t body_tag(logic [PAY_W-1:0] body);
+    return open_tag_t'(body[TAG_W-1:0]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // POINTERS
   function automatic logic [QUEUE_AW:0] queue_gray(logic [QUEUE_AW:0] count);

@@ -97,41 +97,44 @@ module update_lane
   end
 
   // REQUEST QUEUE
-  lane_qword_t         write_word;
   logic [CONTEXTS-1:0] pop;
   logic                issue;
   logic [1:0]          issue_ctx;
   logic [CONTEXTS-1:0] head_valid;
-  lane_qword_t         head_word [CONTEXTS];
+  req_kind_t           head_kind [CONTEXTS];
+  logic [3:0]          head_gen [CONTEXTS];
   logic [CONTEXTS-1:0] head_ecc;
+  logic [1:0]          body_ctx;
+  logic [HEAD_W-1:0]   head_body;
   logic [CONTEXTS-1:0] pending;
+  logic [7:0]          head_trk;
+  logic [PAY_W-1:0]    head_payload;
 
   assign req_ready = core_active && !ctx_full[req.ctx];
 
-  always_comb begin
-    write_word.kind = req.kind;
-    write_word.gen = req.gen;
-    write_word.slot = req.slot;
-    write_word.evt = req.evt;
-    write_word.vtx = req.vtx;
-    write_word.trk = req.trk;
-    write_word.payload = req.payload;
-  end
-
   lane_queue queue (
     .core_clk, .core_rst, .core_active,
-    .write(req_valid && req_ready), .write_ctx(req.ctx), .write_word,
+    .write(req_valid && req_ready), .write_ctx(req.ctx), .write_word(queue_word(req)),
     .ctx_full, .ctx_empty, .scrub_en, .scrub_sweep_done, .err_double, .err_addr,
     .lane_clk, .lane_active, .pop, .urgent_valid(issue), .urgent_ctx(issue_ctx),
-    .head_valid, .head_word, .head_ecc, .pending, .resync(queue_resync));
+    .head_valid, .head_kind, .head_gen, .head_ecc, .body_ctx, .head_body, .pending,
+    .resync(queue_resync));
+
+  assign {head_trk, head_payload} = head_body;
+
+  // The OPEN tag must fit in the state bits that OPEN clears
+  if (TAG_W > CLEARED_W) begin : g_tag_fits
+    $error("open tag wider than the cleared state bits");
+  end
 
   // CONTROL
   logic [1:0]          phase;
   logic                done;
-  logic [CONTEXTS-1:0] load;
+  logic                load;
   logic                forward;
   logic                retire;
   logic [1:0]          retire_ctx;
+  logic [1:0]          state_ctx;
   logic                res_write;
   lane_res_t           res_header;
   logic [1:0]          res_source;
@@ -139,28 +142,30 @@ module update_lane
 
   lane_issue control (
     .clk(lane_clk), .rst(lane_rst), .active(lane_active), .phase, .done, .result_used,
-    .head_valid, .head_word, .head_ecc, .pending,
+    .head_valid, .head_kind, .head_gen, .head_ecc,
+    .head_trk, .head_tag(body_tag(head_payload)), .pending,
     .abort_toggle(toggle_sync), .abort_gen(abort_gen_held),
-    .pop, .load, .issue, .issue_ctx, .forward, .retire, .retire_ctx,
+    .pop, .body_ctx, .load, .issue, .issue_ctx, .forward, .retire, .retire_ctx, .state_ctx,
     .res_write, .res_header, .res_source);
 
   // CONTEXT STATES
+  // Distributed RAM with one write and one read port. The returning state is written
+  // in phase 0 and an OPEN is loaded in the other phases.
   lane_state_t context_state [CONTEXTS];
+  lane_state_t state_read;
   lane_state_t state_in;
   lane_state_t state_out;
   lane_upd_t   upd_in;
   logic        accepted;
   logic [CHI2_W-1:0] chi2_inc;
 
-  always_ff @(posedge lane_clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (load[c]) context_state[c] <= payload_state(head_word[c].payload);
-      else if (retire && retire_ctx == c[1:0]) context_state[c] <= state_out;
-    end
-  end
+  always_ff @(posedge lane_clk)
+    if (retire) context_state[retire_ctx] <= state_out;
+    else if (load) context_state[body_ctx] <= body_state(head_payload);
 
-  assign state_in = forward ? state_out : context_state[issue_ctx];
-  assign upd_in = payload_upd(head_word[issue_ctx].payload);
+  assign state_read = context_state[state_ctx];
+  assign state_in = forward ? state_out : state_read;
+  assign upd_in = payload_upd(head_payload);
 
   // DATAPATH
   lane_math math (
@@ -178,7 +183,7 @@ module update_lane
         write_result.chi2_inc = chi2_inc;
         write_result.state = state_out;
       end
-      2'd2: write_result.state = context_state[res_header.ctx];
+      2'd2: write_result.state = state_read;
       default: ;
     endcase
   end

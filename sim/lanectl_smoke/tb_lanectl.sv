@@ -76,8 +76,14 @@ module tb_lanectl;
   result_entry_t results[$];
   issue_entry_t  issues[$];
 
+  // The loss plant drops the first result of the back-pressure fit from the log
+  logic loss_planted = 1'b0;
+
   always @(negedge core_clk)
-    if (res_valid && res_ready) results.push_back('{res, lane_cycle});
+    if (res_valid && res_ready) begin
+      if (plant == "loss" && !loss_planted && res.ctx == 2'd3 && res.gen == 4'd15) loss_planted = 1'b1;
+      else results.push_back('{res, lane_cycle});
+    end
 
   always @(negedge lane_clk)
     if (obs_issue) issues.push_back('{lane_cycle, int'(obs_ctx)});
@@ -438,11 +444,16 @@ module tb_lanectl;
     lane_fit(3, 15, 800, 30, 1'b1);
     repeat (600) @(negedge lane_clk);
     stalled = issues.size();
+    // Released just after a rising core edge, so the log sees the first transfer at the
+    // falling edge ahead of the rising edge that takes it
+    @(posedge core_clk);
+    #1;
     res_ready = 1'b1;
     wait_result(RES_CLOSED, 3, 15, 2000, "back-pressure");
     if (stalled > RESULT_DEPTH) fail($sformatf("back-pressure: %0d issues with the result port held", stalled));
     if (count_results(RES_UPDATE_DONE, 3, 15) != 30) fail("back-pressure: results lost");
-    $display("back-pressure: %0d issues while held, all 30 results after release", stalled);
+    $display("back-pressure: %0d issues while held, %0d of 30 results after release", stalled,
+             count_results(RES_UPDATE_DONE, 3, 15));
   endtask
 
   // ARRAY UNDER TEST

@@ -1,10 +1,10 @@
 # Update-lane control, queues and binder: size
 
-We measured `update_lane` with `lane_math` as a black box, and `lane_binder` on its own, before and after reworking the lane's queue heads, context states, issue selector and queue word. The datapath is not part of these figures.
+We reworked the lane's queue heads, context states, issue selector and queue word, and the binder's entry logic, with the issue rule and the behaviour at the ports of `update_lane` and `lane_array` kept. A lane without its datapath went from 9,181 to 5,465 logic cells (LUT4 + 2·CCU2C + 2·DPR16X4) with the hierarchy kept, and from 7,322 to 4,648 flattened with the stock mapping. The binder went from 3,780 to 3,382 and from 3,179 to 2,839. Neither the lane's aim of 2,000 nor the binder's of 1,500 is met.
 
 ## Commands
 
-Per module, with the hierarchy kept and ABC9 mapping to 4-input LUTs only (so PFUMX and L6MUX21 are always zero in this view):
+Per module, with the hierarchy kept and ABC9 mapping to 4-input LUTs only (PFUMX and L6MUX21 are then always zero):
 
 ```
 yosys -p "read_slang <packages> <rtl/common/*.sv> rtl/lane/*.sv rtl/core/lane_binder.sv --top update_lane --keep-hierarchy; \
@@ -13,65 +13,91 @@ yosys -p "read_slang <packages> <rtl/common/*.sv> rtl/lane/*.sv rtl/core/lane_bi
   abc9 -W 300 -script \"+&st;&if,-W,300,-K,4;&mfs\"; clean; synth_ecp5 -noflatten -top update_lane -run map_cells:; stat"
 ```
 
-Whole module, flattened, with the stock `synth_ecp5` mapping that the image flow uses: the same read and black box, then `scratchpad -set abc9.verify 0; synth_ecp5 -top update_lane; stat`. The binder was run the same way with `--top lane_binder`.
+Whole module, flattened, with the stock mapping of the image flow: the same read and black box, then `scratchpad -set abc9.verify 0; synth_ecp5 -top update_lane; stat`. The binder was run the same way with `--top lane_binder`. `rtl/common` is the committed one in both columns. The before column is the lane and binder RTL of commit 11cad9a, and the datapath is a black box in every lane figure.
 
-`blackbox lane_math*` is used instead of `read_slang --blackboxed-module lane_math`, because ABC9 stopped on the latter with "Module `lane_math' is used with parameters but is not parametric". The SECDED cells in `rtl/common` were being reworked by another change while this was done, so both columns were synthesized against one copy of `rtl/common` taken mid-way (with the shallower decoder flags). The before column is the lane and binder RTL of the last commit.
+## Causes
 
-## Cause
+- Each context's queue head was held whole in registers (4 × 234 bits) and multiplexed into `upd_in` and into the OPEN load.
+- The four context states were registers (4 × 198 bits) behind a 4-way multiplexer for `state_in` and another for the final results.
+- The issue selector compared the contexts in a chain through a variable index, wrote its state through variable indexes, and kept six flight entries.
+- The queue word carried the OPEN's χ² and accepted count, which OPEN clears, and the UPDATE's slot, event and vertex, which the lane never reads.
+- The binder wrote its 16 entries through computed indexes from three places in a clock, and gave every entry its own generation incrementer.
 
-- Each context's queue head was held whole in registers (4 × 234 bits) and muxed into `upd_in` and the OPEN load.
-- The four context states were registers (4 × 198 bits) behind two 4-way muxes, one for `state_in` and one for the final results.
-- The issue selector compared contexts in a chain through a variable index, and wrote its state through variable indexes, which become shifters over the whole packed state.
-- The queue word carried the OPEN's χ² and accepted count and the UPDATE's slot, event and vertex, none of which the lane uses.
+## Fixes
 
-## Fix
-
-- The lane keeps only a 14-bit header per queue head. The read pointer stays on the head, and the lane reads the word again when it needs the body. The winner of a slot is chosen in phase 1 and its UPDATE is read for phase 0, so `upd_in` comes straight from the RAM's output register.
-- The context states are in distributed RAM with one write and one read port, scheduled by phase.
-- The issue selector uses a two-round comparison, two flight entries instead of six, and index compares in place of variable-index writes. The binder got the same index compares.
-- The queue word is 212 bits (221 with ECC), so it fits 13 blocks instead of 14. An OPEN's slot, event and vertex overlay its χ² and accepted count, which are loaded as zero.
+- The lane keeps kind, generation and ECC flag of each queue head in registers, and its `trk` and payload in a 4-word distributed RAM written by the queue's read pipe. The issued context's payload is read from it straight into `upd_in`. The heads arrive as before, so the issue rule sees the same contexts in every slot.
+- The context states are in a distributed RAM with one write and one read port. The returning state is written in phase 0, and an OPEN is loaded in phase 1 or 2, one context a clock. CLOSED and TIMED_OUT read the state outside phase 0.
+- The issue decision stays in phase 0, from the state of that clock. The six pairs of contexts are compared once each, and the choice runs over the pair results in the order of the former chain, so it takes the same winner as the chain, wrapped events included. Two flight entries, used in turn from slot to slot, replace the six, and the busy flag is read from them.
+- The choices of a clock (load, issue, final result) are made in their own function ahead of the step function, because the head-body read that follows them feeds the step.
+- The queue word is 212 bits (221 with the Hsiao code, 13 blocks instead of 14). An OPEN's slot, event and vertex take the place of its χ² and accepted count, which the lane loads as zero.
+- The binder picks entries with one-hot vectors and gathers a picked entry's fields with an AND-OR, so every entry has its own update logic. A bound slot and vertex pair is unique, so the work match needs no priority encoder, and the new generation is formed once.
 
 ## Results
 
-Per module, hierarchy kept, 4-input LUTs:
+Per module, hierarchy kept, 4-input LUTs. Logic cells (LC) are LUT4 + 2·CCU2C + 2·DPR16X4.
 
-| Module | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after | DP16KD before | DP16KD after | DPR16X4 before | DPR16X4 after |
+| Module | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after | DPR16X4 before | DPR16X4 after | LC before | LC after |
 |---|---|---|---|---|---|---|---|---|---|---|
-| `lane_issue` | 3,209 | 1,741 | 82 | 91 | 387 | 339 | 0 | 0 | 0 | 0 |
-| `lane_queue` (own logic) | 275 | 274 | 52 | 64 | 1,183 | 305 | 0 | 0 | 0 | 0 |
-| `secded_ram` with its decoders and encoders | 2,219 | 1,983 | 4 | 4 | 783 | 717 | 14 | 13 | 0 | 0 |
-| `lane_result` | 27 | 27 | 12 | 12 | 40 | 40 | 0 | 0 | 59 | 59 |
-| `lane_queue_link` (two) | 24 | 24 | 0 | 0 | 30 | 30 | 0 | 0 | 0 | 0 |
-| `update_lane` (own logic) | 3,009 | 865 | 0 | 0 | 824 | 32 | 0 | 0 | 0 | 50 |
-| **Total** | **8,763** | **4,914** | **150** | **171** | **3,247** | **1,463** | **14** | **13** | **59** | **109** |
+| `lane_issue` | 3,209 | 1,572 | 82 | 130 | 387 | 337 | 0 | 0 | 3,373 | 1,832 |
+| `lane_queue` (own logic) | 275 | 275 | 52 | 52 | 1,183 | 271 | 0 | 52 | 379 | 483 |
+| `secded_ram` with its decoders and encoders | 2,219 | 1,983 | 4 | 4 | 783 | 717 | 0 | 0 | 2,227 | 1,991 |
+| `lane_result` | 27 | 27 | 12 | 12 | 40 | 40 | 59 | 59 | 169 | 169 |
+| `lane_queue_link` (two) | 24 | 24 | 0 | 0 | 30 | 30 | 0 | 0 | 24 | 24 |
+| `update_lane` (own logic) | 3,009 | 866 | 0 | 0 | 824 | 32 | 0 | 50 | 3,009 | 966 |
+| **`update_lane`** | **8,763** | **4,747** | **150** | **198** | **3,247** | **1,427** | **59** | **161** | **9,181** | **5,465** |
+| **`lane_binder`** | **3,470** | **3,192** | **155** | **95** | **546** | **546** | **0** | **0** | **3,780** | **3,382** |
 
-This view keeps the port-B encoder of the RAM wrapper, whose input is a constant (331 and 285 LUT4), and the unused port-A read register (234 and 212 FF). Flattening removes both.
+DP16KD went from 14 to 13 per lane. This view keeps the port-B encoder of the RAM wrapper, whose input is a constant (285 LUT4 after), and the unused port-A read register (212 FF after). Flattening removes both.
 
 Flattened, stock mapping:
 
-| Unit | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | DP16KD | DPR16X4 |
-|---|---|---|---|---|---|---|---|
-| `update_lane` before | 6,331 | 147 | 791 | 74 | 2,991 | 14 | 59 |
-| `update_lane` after | 4,478 | 168 | 756 | 169 | 1,229 | 13 | 109 |
-| `lane_binder` before | 2,877 | 151 | 706 | 173 | 546 | 0 | 0 |
-| `lane_binder` after | 2,890 | 151 | 737 | 201 | 546 | 0 | 0 |
+| Unit | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | DP16KD | DPR16X4 | LC |
+|---|---|---|---|---|---|---|---|---|
+| `update_lane` before | 6,910 | 147 | 887 | 137 | 2,991 | 14 | 59 | 7,322 |
+| `update_lane` after | 3,936 | 195 | 365 | 89 | 1,193 | 13 | 161 | 4,648 |
+| `lane_binder` before | 2,877 | 151 | 706 | 173 | 546 | 0 | 0 | 3,179 |
+| `lane_binder` after | 2,657 | 91 | 563 | 76 | 546 | 0 | 0 | 2,839 |
 
-The 50 new DPR16X4 cells hold the context states. They are not in the LUT4 count, and in nextpnr's packing each takes two slices in RAM mode and a share of a write-control slice. We have not placed the lane to count the slices.
+Four lanes and the binder come to 32,467 logic cells before and 21,431 after in the stock view.
+
+The stock figures move by up to 10 % with small edits of the same logic. Removing the time-out counters of `lane_issue`, for example, raised the lane by 86 cells in this view. Differences below that are not meaningful here.
+
+## Why the aims are missed
+
+The SECDED RAM sets a floor for the lane. `secded_ram` alone with a 212-bit word, flattened with the stock mapping, is 1,940 LUT4, 4 CCU2C and 483 FF (1,948 cells), and 2,326 cells with the former 234-bit word. Its two decoders (one for port B, one for the scrubber on port A) are about 570 LUT4 each in the 4-input view. The rest of the lane is about 2,700 cells in the stock view, of which the three 198-bit multiplexers around the context-state RAM (write data, `state_in` forwarding, result state) are about 570 and the 161 DPR16X4 cells 322.
+
+In the binder, the 4-way result multiplexer into the 236-bit output register is about 550 cells (stock) and the per-lane work sums with their comparisons about 730. Both are needed for the binding rule and the result rate as they stand.
+
+## Timing
+
+We did not place the lane with its datapath. To check that the control did not get slower, we placed `update_lane` in a pin-limited wrapper with a stand-in datapath that registers `state_in` and `upd_in` and returns them six clocks later, on one seed (`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --freq 75 --placer heap --seed 1`):
+
+| Clock | Before (MHz) | After (MHz) |
+|---|---|---|
+| `lane_clk` | 25.3 | 59.2 |
+| `core_clk` | 53.2 | 56.7 |
+
+Before, the worst `lane_clk` path ran from the result queue's synchronized read pointer through the room count and the issue selection (12.2 ns logic, 27.4 ns routing). After, it is the port-B decoder of the SECDED RAM, from the block RAM output into `b_rdata` (7.7 ns logic, 9.2 ns routing). The stand-in datapath hides the paths inside `lane_math`, so these figures bound the control only.
+
+The binder was placed the same way in its own wrapper at 96 MHz on seed 1. It went from 31.6 to 35.3 MHz, both far below the 96 MHz core clock. Before, the worst path ran from an input of the binder through the step function to the wrapper's output register (10.9 ns logic, 20.7 ns routing). After, it runs from the binder state through the step function back into the state (10.3 ns logic, 18.0 ns routing). The binder does not meet the core clock in either version.
 
 ## Checks
 
-All lines of `tests/ci.d/lanetb.txt` (12 tests, 21 planted faults) passed on the final RTL, built with `make BUILD=build/laneopt/mk lane-tb-build`. The smoke test of `tests/ci.d/lanectl.txt` passed, and each of its six planted runs printed the failure its line looks for. Lint (`verilator --lint-only -Wall`) and the `read_slang` elaboration of `lane_array` are clean. In the `load` test the lane filled the same slots as before (432 issues in 482 slots, against 481 before).
+- `make lane-tb-long` (seeds 7 to 10, 25,000 load updates and 192 aborts each) passed with 0 failures on every seed, with 140,325 to 142,424 priority checks per seed. The load test issued as many updates on every seed as with the old control, in slot counts within two of the old ones (for example 25,018 issues in 26,009 slots on seed 7, against 26,010 slots before).
+- Every line of `tests/ci.d/lanetb.txt` passed (12 tests, and each of the 21 planted faults was reported by its checker).
+- Every line of `tests/ci.d/lanectl.txt` passed: lint, the `read_slang` elaboration of `lane_array`, the smoke test and its six planted runs, with the smoke test built by the Verilator command of `sim/lanectl_smoke/run.sh` into a private build folder.
+- The top-level cases `full_load`, `lane_counts`, `hold_lane`, `unbalanced_0` and `deadline` passed on the working tree with these files. `reset_lane` failed as listed in tests/known_misses.txt.
+- The new binder was run against the old one in one testbench, with random work, aborts, lane drops, ready and result traffic, for 400,000 clocks on each of six seeds, and every output agreed in every clock. The comparison was seen to fail from the fifth clock on a copy with the tie of the lane choice reversed. This testbench is not in the repository.
 
-The abort test first failed with "idle slot ... while ctx 1 could issue": a context chosen in phase 1 and aborted before phase 0 left its slot empty. The claimed update now issues and is discarded, as for an abort of an update in flight.
+The smoke test's back-pressure step now raises `res_ready` just after a rising core-clock edge, so the result log sees the first transfer after the release. A planted run (`+plant=loss`, which drops the first logged result of that fit) fails with "FAIL back-pressure: results lost".
 
 ## Open
 
-- The smoke test's back-pressure step raises `res_ready` on a lane-clock edge and logs results on core-clock falling edges, so the first result after the release is missed whenever no falling core edge lies between the two. An intermediate version failed it with "FAIL back-pressure: results lost" for this reason alone, and the final version passes by timing. The testbench should raise `res_ready` on a core-clock edge.
-- `lane_issue` is still about 1,700 LUT4 for 339 registers. An experiment without the time-out counters dropped it by 260 to 680 LUT4 depending on how the change was written, which shows how far ABC's result moves with the form of this logic.
-- The binder did not shrink in the stock mapping. Most of it is the 4-way result mux into its 239-bit output register and the per-lane work sums.
-- Nothing was placed or timed. The phase-1 choice takes the priority logic off the `upd_in` path, and the context-state RAM puts an asynchronous read in front of `state_in`. The effect on the lane's timing is not known.
-- The lane testbench's margin of 12 lane clocks plus 3 core clocks from a request to its head was not measured on the new RTL. It was used by the testbench's priority checker in every test and no slot was flagged.
+- The lane misses its aim by about a factor of 2.3 and the binder by about 1.9 in the stock view. A further cut of the lane needs a change in `rtl/common`. The scrubber's own decoder on port A alone is about 570 LUT4 per lane in the 4-input view.
+- The lane was not placed with its datapath, and the figures above are those of a stand-in.
+- An OPEN that carries a nonzero χ² or accepted count at the lane's port now opens the context with both at zero, as the specification's request table asks. The binder and the core send zero in both fields.
+- The binder's work sum wraps at 8 bits, as before. When the tracks left on a lane's bound vertices and the new vertex add up to more than 255, the lane looks lightly loaded. That needs five vertices of more than 51 tracks, and a vertex takes at most 48 by the specification.
 
 ## Withdrawn
 
-The long run of the lane testbench (`make lane-tb-long`, seeds 7 to 10) failed on this version with 39 priority failures, such as "ctx 2 (evt 12317, 12 left) issued ahead of ctx 1 (evt 12317, 14 left)" and idle slots while a context could issue. The short CI runs had passed. The same long run passes with 0 failures on the lane control before this change, so the early winner choice loses the priority rule in some slots. The lane control was returned to its earlier version, and the size figures of this record are those of a version not in the repository. The reduction has to be redone with the priority rule kept.
+An earlier reduction chose the winner of a slot in phase 1 and read its UPDATE again from the block RAM for phase 0. The short CI runs passed, but the long run failed with 39 priority failures, such as "ctx 2 (evt 12317, 12 left) issued ahead of ctx 1 (evt 12317, 14 left)", and idle slots while a context could issue. A likely cause, which we did not reproduce, is that the body read of each phase-1 choice took the read port in the clock where the context that had just issued would have had its head refilled, so that context missed the choice of its next slot. That version was not committed, and its figures are not repeated here.
