@@ -89,23 +89,46 @@ The peak search reads one word of both groups per clock in the clocks without a 
 
 Candidates go one per clock into a shortlist of the 22 largest keys. Because candidates arrive in rising bin order, a new candidate goes behind the listed entries of equal key, which is the model's lower-bin-first rule. Each chosen seed removes at most two other candidates (two adjacent bins can't both be candidates), so the first eight choices of the model always lie in the top 3·8 − 2 = 22. The list is then walked two entries per clock, and an entry is taken when no seed already taken lies within two bins, until eight are taken.
 
-Measured from the start handshake to ``seeds_valid``, the search took 43 to 46 clocks on the generated full and paired loads and up to 61 clocks on the random load, against the 48-clock budget. The time is 32 words plus about 12 clocks when tracks do not compete for the read port. A word with more than one candidate holds the search for one clock per extra candidate, and each fill during the search delays it by one clock, so the bound is 44 plus the number of candidates beyond one per word plus the fills of other events during the search.
+Measured from the start handshake to ``seeds_valid``, the search took 43 to 46 clocks on the generated full and paired loads, up to 61 clocks on the random load and up to 64 on the crowded load, against the 48-clock budget. The time is 32 words plus about 12 clocks when tracks do not compete for the read port. A word with more than one candidate holds the search for one clock per extra candidate, and each fill during the search delays it by one clock, so the bound is 44 plus the number of candidates beyond one per word plus the fills of other events during the search.
 
 Assignment
 ----------
 
-The scan reads four tracks per clock from four z0 RAMs (group 0 and 1, even and odd local index), each word holding a present bit and z0. The scan runs from the highest pair of local indices down to 0, two tracks of each group per clock, and ends 41 clocks after the seeds are taken.
+The scan reads four tracks per clock from four z0 RAMs, one for each group and each half of the local index (0 to 35 and 36 to 71). A word holds a present bit and z0, at the row of the track in its half. The scan runs from row 35 down to 0, one row of all four RAMs per clock, and ends 41 clocks after the seeds are taken.
 
-The distance of a track to a seed is ``|z0 − z_seed|`` with ``z_seed`` = (b − 128)·256 + 128, and a tree of sorted pairs gives the first two seeds in the order of distance, then vertex index. This is the model's rule for the nearest and the second seed. The track is assigned to the nearest seed when that distance is within the near window, and to the second as well when that distance is within the second window.
+The distance of a track to a seed is ``|z0 − z_seed|`` with ``z_seed`` = (b − 128)·256 + 128. The model takes the nearest seed and the second seed in the order of distance, the lower vertex index first on a tie. The track is assigned to the nearest seed when that distance is within the near window, and to the second as well when that distance is within the second window.
 
-Because every seed sits on a bin centre, the full 17-bit distances are not needed for the ranking. With x = z0 − 128 = 256·X + r (0 ≤ r < 256) and B = b − 128, the distance is 256·a + c, where a is X − B for a seed at or below the track and its complement for a seed above it (plus one when r = 0), and c is r below and −r mod 256 above. The tree compares a 9-bit a and one bit that tells which of the two offsets applies, so each of its 13 comparators per track is 11 bits wide. The full distance is formed for the two winners only, for the window tests. The mapping was checked against the direct distance for every z0 and every seed bin, including the ranking of ties, with a throwaway C program that is not part of the repository.
+The ranking uses the order of the seeds along z. In the three clocks before the first z0 word leaves its RAM, a merge network of 19 comparators sorts the seeds by bin, two levels per clock. In bin order the nearest seed of a track is next to it, and the second seed is the nearer of the two seeds on either side of the nearest. Which of two seeds is nearer follows from the side of their midpoint on which the track lies. With x = z0 − 128 = 256·X + r (0 ≤ r < 256) and the seed bins a and b counted from 128, the track is nearer to the upper seed when 256·(2X − a − b) + 2r > 0. For m = (a + b) >> 1 that is X > m, or X = m together with a test on r. The test depends on the parity of a + b and on which seed wins a tie.
 
-The candidate lists are held as successor chains, because up to eight list entries are made per clock. Each vertex has four chains in offer order: nearest-seed tracks of group 0, then of group 1, then second-seed tracks of group 0, then of group 1. Since the scan runs downwards, the current heads of a chain are the tracks that follow a new track in it. Each chain keeps its latest three tracks and how many it holds, up to three. A track stores, for both of its chains, how many tracks follow it there (up to three) and the third of them, which is all that dispatch needs (see below). The scan ends with the first three tracks of every chain. The nearest and second counts of each vertex give the tracks offered (at most 48) and the overflow flag, as in the model.
+.. list-table::
+   :header-rows: 1
+
+   * - a + b
+     - Tie goes to
+     - Track stays with the lower seed at X = m when
+   * - even
+     - upper seed
+     - never
+   * - even
+     - lower seed
+     - r = 0
+   * - odd
+     - upper seed
+     - r < 128
+   * - odd
+     - lower seed
+     - r ≤ 128
+
+Each track is tested against the 7 midpoints of neighbouring seeds and the 6 midpoints of seeds one apart, each a 9-bit comparison. The count of neighbour midpoints passed gives the nearest seed, and the midpoint of the two seeds around it gives the second. The windows are tested for these two seeds only. With c = X − B for the seed's bin B counted from 128, and a = c for c ≥ 0 or a = −c − 1 for c < 0, the distance |256·c + r| is within W = 256·h + l when a < h, or when a = h and r ≤ l (c ≥ 0) or r ≥ 256 − l (c < 0).
+
+The candidate lists are held as successor chains. A chain holds the tracks of one list (nearest or second), one group and one half, so the four tracks of a row go to four different chains of each list, and a chain takes at most one track per clock. A vertex has eight chains, in offer order: nearest-seed tracks of group 0 half 0, group 0 half 1, group 1 half 0, group 1 half 1, then second-seed tracks in the same order. Since the scan runs downwards, the current heads of a chain are the tracks that follow a new track in it. Each chain keeps its latest three rows and how many tracks it holds, up to three. These heads sit in distributed RAM, one 16-word memory of 20 bits per chain, addressed by buffer and vertex, and each track reads and writes the heads of its two chains in one clock. A track stores, for both of its chains, how many tracks follow it there (up to three) and the row of the third of them, which is all that dispatch needs (see below).
+
+Dispatch reads the heads of one vertex through a second read port of the same memories. The two buffers alternate between events, so the scan of an event writes one buffer while dispatch reads the other. A flag per chain and vertex marks the heads written by the scan, and a copy of the flags is taken when dispatch takes the result. The nearest and second counts of each vertex give the tracks offered (at most 48) and the overflow flag, as in the model.
 
 Vertex table
 ~~~~~~~~~~~~
 
-The scan also writes the nearest and second vertex of every track, before the 48-candidate limit, exactly as the model's ``nearest`` and ``second`` arrays. The formatter and the smoothers read it through one port.
+The scan also writes the nearest and second vertex of every track, before the 48-candidate limit, as the model's ``nearest`` and ``second`` arrays. One RAM word holds the four tracks of a row. The formatter and the smoothers read the table through one port.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +209,9 @@ Dispatch takes an event's candidate lists when it is idle and sends, in this ord
 
 A vertex with no tracks offered gets its OPEN and CLOSE. An OPEN that the binder does not take holds the work port, and everything behind it waits, which is the model's default (``open_blocks``). The order therefore depends only on the candidate lists, and not on when the binder takes each request. The next event starts when the last CLOSE of the event before it has been taken.
 
-Each vertex holds a window of its next three list entries, each a track and its chain. At the start of an event the windows are filled from the chain heads, one vertex per clock, while the OPENs go out. Issuing an UPDATE reads the link of its track in the clock of the issue, and two clocks later the entry three places on joins the window. That entry is the link's third track when the chain goes on that far, and otherwise the first, second or third entry of the later chains' heads, so one vertex alone can send an UPDATE in every clock. The head lookup is a single shared unit, because only one link returns per clock. An UPDATE reads its track from the store in the clock it is issued and enters a 4-entry output queue two clocks later. An event of the paired 288-update load (304 requests) was dispatched in 316 clocks with a binder that refuses 20 % of the OPENs it sees and takes every other request.
+Each vertex holds a window of its next three list entries, each a chain and a row. The windows sit in four slot memories of distributed RAM, addressed by vertex, and a vertex's entries run from its head slot on, modulo four. At the start of an event the windows are filled from the chain heads, one vertex per clock, while the OPENs go out. Issuing an UPDATE reads the link of its track in the clock of the issue, and two clocks later the entry three places on joins the window. That entry is the link's third row when the chain goes on that far, and otherwise the first, second or third entry of the later chains' heads, so one vertex alone can send an UPDATE in every clock. The heads are read through the assignment's head port, for the vertex being set up or the one whose link returns, because only one link returns per clock. The links of all four tracks of a row are in one RAM word. An UPDATE reads its track from the store in the clock it is issued and enters a 4-entry output queue two clocks later. An event of the paired 288-update load (304 requests) was dispatched in 316 clocks with a binder that refuses 20 % of the OPENs it sees and takes every other request.
 
-A head or linked track that lies outside its group or does not rise, and a link word with an uncorrectable error, end the chain at that point, and the list goes on with the next chain. A spoiled entry of a later chain can pulse ``vertex_error_valid`` again on each return that looks past it. If a vertex's chains end before its offered count, its remaining UPDATEs are dropped, its CLOSE follows, and ``vertex_error_valid`` pulses with the slot and vertex, as it does for an UPDATE whose store read had an uncorrectable error. A histogram or z0 read with an uncorrectable error pulses ``event_error_valid`` for the slot.
+A linked row that lies outside its half or does not rise, and a link word with an uncorrectable error, end the chain at that point, and the list goes on with the next chain. A head row outside its half pulses ``vertex_error_valid`` and is used as it is. A spoiled entry of a later chain can pulse ``vertex_error_valid`` again on each return that looks past it. If a vertex's chains end before its offered count, its remaining UPDATEs are dropped, its CLOSE follows, and ``vertex_error_valid`` pulses with the slot and vertex, as it does for an UPDATE whose store read had an uncorrectable error. A histogram or z0 read with an uncorrectable error pulses ``event_error_valid`` for the slot.
 
 Block RAMs
 ----------
@@ -216,27 +239,27 @@ The array carries the ``no_rw_check`` attribute. Without it Yosys keeps the read
      - 216
      - 1
    * - chain links
-     - 2
-     - 40
+     - 1
+     - 64
      - 216
      - 2
    * - vertex table
-     - 2
-     - 16
-     - 216
      - 1
+     - 32
+     - 216
+     - 2
    * - track store
      - 2
      - 232
      - 432
      - 7
 
-That is 30 blocks. The busiest read port is a store bank at up to 70 % use, so a sweep of its 432 words takes at most 432 / (0.3 · 96 MHz) = 15 µs, far inside the 10 ms limit. ``scrub_sweep_done`` pulses when every RAM has finished a sweep since the last pulse. ``ram_error`` gives the RAM number (histogram 0 and 1, z0 2 to 5, links 6 and 7, vertex table 8 and 9, store 10 and 11) and address of an uncorrectable error found by a port read or the scrubber.
+That is 28 blocks. The busiest read port is a store bank at up to 70 % use, so a sweep of its 432 words takes at most 432 / (0.3 · 96 MHz) = 15 µs, far inside the 10 ms limit. ``scrub_sweep_done`` pulses when every RAM has finished a sweep since the last pulse. ``ram_error`` gives the RAM number (histogram 0 and 1, z0 2 to 5, links 6, vertex table 8, store 10 and 11, with 7 and 9 unused) and address of an uncorrectable error found by a port read or the scrubber.
 
 Resources
 ---------
 
-``sim/seeding/synth.sh`` synthesizes ``seeding_top`` alone with ``synth_ecp5`` and checks the block RAM count. It runs outside CI, because technology mapping with the default ABC9 script took longer than 35 minutes on the shared machine. The figures below come from a run with the hierarchy kept and the lighter ABC9 script ``&st; &if -W 300 -K 4; &mfs``, which maps to LUT4 only and so reports no PFUMX or L6MUX21. The run and the figures of each unit are recorded in ``runs/seeding-size.md``.
+``sim/seeding/synth.sh`` synthesizes ``seeding_top`` alone with ``synth_ecp5`` and checks the block RAM count. It runs outside CI, because technology mapping with the default ABC9 script took longer than 35 minutes on the shared machine. The figures below come from a run with the hierarchy kept and the lighter ABC9 script ``&st; &if -W 300 -K 4; &mfs``, which maps to LUT4 only and so reports no PFUMX or L6MUX21. A logic cell is a LUT4, and a CCU2C or a TRELLIS_DPR16X4 counts as two. The run and the figures of each unit are recorded in ``runs/seeding-size.md``.
 
 .. list-table::
    :header-rows: 1
@@ -246,26 +269,29 @@ Resources
      - ``seeding_top``
    * - block RAM
      - 24
-     - 30 (DP16KD)
+     - 28 (DP16KD)
    * - LUT4
      - 3,000
-     - 19,617
-   * - carry cells (CCU2C, two LUTs each)
+     - 14,167
+   * - carry cells (CCU2C)
      -
-     - 1,934
-   * - flip-flops
-     -
-     - 6,411
+     - 1,770
    * - distributed RAM (TRELLIS_DPR16X4)
      -
-     - 137
+     - 229
+   * - logic cells
+     -
+     - 18,165
+   * - flip-flops
+     -
+     - 4,561
 
-Neither requirements estimate is met. The block RAMs are set by width, not depth (192 to 432 of 512 words): the scan's four tracks per clock need the four z0 RAMs, and the two store banks need 7 blocks each for 241-bit words. The SECDED encoders and decoders of the 12 RAMs take about 4,400 LUTs, and the wrapper ports and scrubbers another 1,650, so ECC alone is twice the LUT estimate. Of the rest, the assignment scan takes 5,650 (list heads and their link multiplexers, the 32 seed ranks and the pair trees), dispatch 2,800, the peak search 2,000 with its 22-entry shortlist, the scheduler 1,260, the histogram 960 and the store's response multiplexers 750. The distributed RAM holds the captured parameters of the six slots (read by three units), the output queue of dispatch and the word FIFO of the peak search. It carries no ECC, like a datapath register.
+Neither requirements estimate is met. The block RAMs are set by width, not depth (192 to 432 of 512 words): the scan's four tracks per clock need the four z0 RAMs, and the two store banks need 7 blocks each for 241-bit words. Of the 18,165 logic cells, the SECDED encoders and decoders of the 10 RAMs take 3,430 and the wrapper ports and scrubbers 1,584, so ECC alone is more than the whole LUT estimate. The scheduler takes 1,897, the peak search 3,324 (most of it the 22-entry shortlist), the assignment 4,138 besides its RAMs, dispatch 1,789, the histogram 992 and the store's response multiplexers 824. The distributed RAM holds the captured parameters of the six slots (read by three units), the chain heads, the dispatch windows and output queue, and the word FIFO of the peak search. It carries no ECC, like a datapath register.
 
 Verification
 ------------
 
-The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilator and links the model library. It plays builder, unpack units, binder and formatter: it opens each event on the next free slot in turn, writes its tracks in random order with gaps on both groups, completes it, takes requests with random refusals (20 % of the OPENs, and a given share of all requests), reads the vertex table of every track once the event is dispatched, and then sends the trailer. Events cross the 16-bit event-number wrap.
+The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilator and links the model library. It plays builder, unpack units, binder and formatter: it opens each event on the next free slot in turn, writes its tracks in random order with gaps on both groups, completes it, takes requests with random refusals (20 % of the OPENs, and a given share of all requests), reads the vertex table of every track once the event is dispatched, and then sends the trailer. Events cross the 16-bit event-number wrap. The windows can be set with ``--near-window`` and ``--second-window``, and ``--trace`` prints every request taken with its clock, so two versions of the RTL can be compared clock by clock.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +313,7 @@ The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilat
    * - ``reuse``
      - every event leaves its slot, all six slots used, all free at the end
 
-Each check has a planted fault (``--plant``), a corrupted expected value that must make that check fail. The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault in about 45 s.
+Each check has a planted fault (``--plant``), a corrupted expected value that must make that check fail. The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then.
 
 .. list-table::
    :header-rows: 1
@@ -310,5 +336,11 @@ Each check has a planted fault (``--plant``), a corrupted expected value that mu
    * - deadline abort of event 3
      - 12
      - pass
+   * - ties (heavy seeds, light tracks on the midpoints and window edges, windows 2,100 and 700)
+     - 200
+     - pass
+   * - crowded (40 to 80 peak positions, shortlist full)
+     - 200
+     - pass
 
-Not run: upset injection into the scheduler register or the RAMs, resets in mid-traffic, cancellation during the peak search or the scan, the arrive and drain time-outs, smoother reads of the store, and any run with the real builder, unpack units or binder. The paired load with a binder taking 90 % of requests builds a backlog of dispatch work and aborts events at their deadlines, which the testbench reports as failures of ``deadline``. That is a limit of the binder's rate and not of these units.
+Not run: upset injection into the scheduler register, the block RAMs or the distributed RAM of the chain heads and dispatch windows, resets in mid-traffic, cancellation during the peak search or the scan, the arrive and drain time-outs, smoother reads of the store, and any run with the real builder, unpack units or binder. The paired load with a binder taking 90 % of requests builds a backlog of dispatch work and aborts events at their deadlines, which the testbench reports as failures of ``deadline``. That is a limit of the binder's rate and not of these units.

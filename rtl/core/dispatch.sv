@@ -18,11 +18,17 @@ module dispatch
   input  logic [NUM_SLOTS-1:0]              cancel,
 
   // Successors of a track
-  output logic [NUM_GROUPS-1:0]             next_en,
-  output logic [SLOT_W-1:0]                 next_slot [NUM_GROUPS],
-  output logic [TRK_W-1:0]                  next_trk [NUM_GROUPS],
-  input  link_t [1:0]                       next_trk_in [NUM_GROUPS],
-  input  logic [NUM_GROUPS-1:0]             next_double,
+  output logic                              next_en,
+  output logic [SLOT_W-1:0]                 next_slot,
+  output logic [1:0]                        next_track,     // group, half
+  output logic [ROW_W-1:0]                  next_row,
+  input  link_t [1:0]                       next_trk_in,    // nearest, second
+  input  logic                              next_double,
+
+  // Chain heads
+  output logic                              head_buffer,
+  output logic [VTX_W-1:0]                  head_vtx,
+  input  head_t [CHAINS-1:0]                head,
 
   // Track store
   output logic                              store_en,
@@ -49,11 +55,16 @@ module dispatch
   localparam int WINDOW    = STEPS;
   localparam int OUT_DEPTH = 4;
 
-  // A list entry, the track and the chain it came from
+  // A list entry, the chain (list, group, half) and the row of its track
   typedef struct packed {
-    logic [TRK_W-1:0] trk;
-    logic [1:0]       chain;
+    logic [2:0]       chain;
+    logic [ROW_W-1:0] row;
   } entry_t;
+
+  function automatic logic [TRK_W-1:0] track_of(entry_t item);
+    return TRK_W'(item.row) + (item.chain[1] ? TRK_W'(GROUP_TRACKS) : '0) +
+           (item.chain[0] ? TRK_W'(HALF_TRACKS) : '0);
+  endfunction
 
   // EVENT REGISTERS
   logic                                  active;
@@ -63,7 +74,7 @@ module dispatch
   logic [lane_fmt_pkg::CUT_W-1:0]        cut;
   logic [3:0]                            count;
   logic [NUM_VERTICES-1:0][5:0]          offered;
-  logic [NUM_VERTICES-1:0][CHAINS-1:0][STEPS-1:0][TRK_W-1:0] head;
+  logic                                  buffer;
   logic [3:0]                            opens;         // OPENs issued
   logic [NUM_VERTICES-1:0]               opened;
   logic [NUM_VERTICES-1:0][5:0]          left;          // UPDATEs still to issue
@@ -75,11 +86,14 @@ module dispatch
   // TRACK WINDOWS
   // Each vertex holds its next three list entries. Issuing an entry reads that track's
   // successors, and two clocks later the entry three places on joins the window, so one
-  // vertex alone can issue in every clock.
-  entry_t [NUM_VERTICES-1:0][WINDOW-1:0] window;
+  // vertex alone can issue in every clock. The entries sit in four slot memories by vertex,
+  // and a vertex's entries run from its head slot on, modulo four.
+  entry_t [3:0]                          slot_read;
+  logic [NUM_VERTICES-1:0][1:0]          front;         // head slot
   logic [NUM_VERTICES-1:0][1:0]          fill;
   logic [NUM_VERTICES-1:0][1:0]          pending;       // successor reads in flight
   logic [3:0]                            setup;         // next vertex to take its heads
+  entry_t                                first;         // head entry of the picked vertex
 
   // Successor reads in flight, one a clock
   logic [1:0]        read_stage;
@@ -87,42 +101,34 @@ module dispatch
   entry_t            read_entry [2];
 
   // LIST CONTINUATION
-  // The first entries of the chains from a given one on, taken from the heads. A chain
-  // entry must lie in the chain's group and above the entry before it.
-  function automatic logic in_group(logic [TRK_W-1:0] track, logic group);
-    return group ? (track >= 8'(GROUP_TRACKS) && track < 8'(MAX_TRACKS)) : track < 8'(GROUP_TRACKS);
-  endfunction
-
+  // The first entries of the chains from a given one on, taken from the heads. A head row
+  // outside its half is reported and used as it is.
   logic [2:0]                              cont_vtx;
-  logic [2:0]                              cont_from;     // first chain, 4 for none
-  logic [CHAINS-1:0][STEPS-1:0][TRK_W-1:0] cont_heads;
+  logic [3:0]                              cont_from;     // first chain, 8 for none
   entry_t [WINDOW-1:0]                     cont;
   logic [1:0]                              cont_count;
   logic                                    cont_error;
 
+  assign head_buffer = buffer;
+  assign head_vtx    = cont_vtx;
+
+  // Each chain's entries go to the window slots after the entries of the chains before it
   always_comb begin
-    cont_heads = head[cont_vtx];
+    logic [1:0] taken;
     cont = '0;
-    cont_count = '0;
     cont_error = 1'b0;
+    taken = '0;
     for (int c = 0; c < CHAINS; c++) begin
-      logic ended;
-      ended = 32'(cont_from) > c;
-      for (int s = 0; s < STEPS; s++) begin
-        logic [TRK_W-1:0] track;
-        track = cont_heads[c][s];
-        if (!ended && cont_count != 2'(WINDOW) && track != NO_TRACK &&
-            (!in_group(track, 1'(c % 2)) || (s > 0 && track <= cont_heads[c][s-1]))) begin
-          cont_error = 1'b1;
-          ended = 1'b1;
-        end
-        if (track == NO_TRACK) ended = 1'b1;
-        if (!ended && cont_count != 2'(WINDOW)) begin
-          cont[cont_count] = '{trk: track, chain: 2'(c)};
-          cont_count = cont_count + 2'd1;
-        end
-      end
+      logic [1:0] depth;
+      depth = (4'(c) >= cont_from) ? head[c].depth : '0;
+      for (int q = 0; q < STEPS; q++)
+        if (2'(q) < depth && head[c].row[q] >= ROW_W'(HALF_TRACKS)) cont_error = 1'b1;
+      for (int s = 0; s < WINDOW; s++)
+        for (int q = 0; q <= s; q++)
+          if (taken == 2'(s - q) && depth > 2'(q)) cont[s] |= {3'(c), head[c].row[q]};
+      taken = (3'(taken) + 3'(depth) > 3'd3) ? 2'd3 : taken + depth;
     end
+    cont_count = taken;
   end
 
   // SUCCESSOR RETURN
@@ -142,14 +148,14 @@ module dispatch
   assign return_entry = read_entry[1];
 
   always_comb begin
-    link = next_trk_in[return_entry.chain[0]][return_entry.chain[1]];
+    link = next_trk_in[return_entry.chain[2]];
     own = link.follow;
     return_error = 1'b0;
-    if (next_double[return_entry.chain[0]]) begin
+    if (next_double) begin
       own = '0;
       return_error = 1'b1;
     end else if (own == 2'(STEPS) &&
-                 (!in_group(link.third, return_entry.chain[0]) || link.third <= return_entry.trk)) begin
+                 (link.third >= ROW_W'(HALF_TRACKS) || link.third <= return_entry.row)) begin
       own = 2'(STEPS - 1);
       return_error = 1'b1;
     end
@@ -158,7 +164,7 @@ module dispatch
     extension = '0;
     if (own == 2'(STEPS)) begin
       extend = 1'b1;
-      extension = '{trk: link.third, chain: return_entry.chain};
+      extension = '{chain: return_entry.chain, row: link.third};
     end else if (cont_count > 2'(STEPS - 1) - own) begin
       extend = 1'b1;
       extension = cont[2'(STEPS - 1) - own];
@@ -176,7 +182,7 @@ module dispatch
       cont_from = '0;
     end else begin
       cont_vtx  = return_vtx;
-      cont_from = 3'(return_entry.chain) + 3'd1;
+      cont_from = 4'(return_entry.chain) + 4'd1;
     end
   end
 
@@ -208,19 +214,6 @@ module dispatch
 
   always_comb begin
     logic [5:0] best;
-    any_close = 1'b0;
-    close_vtx = '0;
-    all_closed = 1'b1;
-    for (int v = NUM_VERTICES - 1; v >= 0; v--) begin
-      if (4'(v) < count) begin
-        if (!closed[v]) all_closed = 1'b0;
-        if (left[v] == '0 && !closed[v]) begin
-          any_close = 1'b1;
-          close_vtx = 3'(v);
-        end
-      end
-    end
-
     any_pick = 1'b0;
     pick = '0;
     best = '0;
@@ -233,6 +226,21 @@ module dispatch
         any_pick = 1'b1;
         pick = 3'(v);
         best = amount;
+      end
+    end
+  end
+
+  always_comb begin
+    any_close = 1'b0;
+    close_vtx = '0;
+    all_closed = 1'b1;
+    for (int v = NUM_VERTICES - 1; v >= 0; v--) begin
+      if (4'(v) < count) begin
+        if (!closed[v]) all_closed = 1'b0;
+        if (left[v] == '0 && !closed[v]) begin
+          any_close = 1'b1;
+          close_vtx = 3'(v);
+        end
       end
     end
 
@@ -256,7 +264,7 @@ module dispatch
         issue = 1'b1;
         item.kind = REQ_UPDATE;
         item.vtx = pick;
-        item.trk = window[pick][0].trk;
+        item.trk = track_of(first);
       end
     end
   end
@@ -268,13 +276,10 @@ module dispatch
   assign store_slot = slot;
   assign store_trk  = item.trk;
 
-  always_comb begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      next_en[g]   = update && window[pick][0].chain[0] == 1'(g);
-      next_slot[g] = slot;
-      next_trk[g]  = item.trk;
-    end
-  end
+  assign next_en    = update;
+  assign next_slot  = slot;
+  assign next_track = first.chain[1:0];
+  assign next_row   = first.row;
 
   // OUTPUT QUEUE
   // Requests wait two clocks for their track, then queue in issue order for the binder
@@ -319,6 +324,32 @@ module dispatch
       default:    work.payload = '0;
     endcase
   end
+
+  // SLOT MEMORIES
+  // A setup writes slots 0 to 2 of its vertex, a return writes the slot after the vertex's
+  // last entry, and the two never meet.
+  logic [1:0] push_slot;
+
+  assign push_slot = front[return_vtx] + fill[return_vtx];
+
+  for (genvar j = 0; j < 4; j++) begin : g_slots
+    entry_t     entries [NUM_VERTICES];
+    logic       write;
+    logic [2:0] write_vtx;
+    entry_t     write_entry;
+
+    assign write       = (setting_up && j < WINDOW) || (returned && extend && push_slot == 2'(j));
+    assign write_vtx   = setting_up ? setup[2:0] : return_vtx;
+    assign write_entry = setting_up ? cont[j % WINDOW] : extension;
+
+    always_ff @(posedge clk) begin
+      if (write) entries[write_vtx] <= write_entry;
+    end
+
+    assign slot_read[j] = entries[pick];
+  end
+
+  assign first = slot_read[front[pick]];
 
   // PROGRESS
   logic done;
@@ -378,7 +409,7 @@ module dispatch
         cut        <= result_cut;
         count      <= result.count;
         offered    <= result.offered;
-        head       <= result.head;
+        buffer     <= result.buffer;
         opens      <= '0;
         opened     <= '0;
         closed     <= '0;
@@ -393,38 +424,24 @@ module dispatch
       read_stage  <= {read_stage[0], update};
       read_vtx[0] <= pick;
       read_vtx[1] <= read_vtx[0];
-      read_entry[0] <= window[pick][0];
+      read_entry[0] <= first;
       read_entry[1] <= read_entry[0];
 
       if (active) begin
         // Window of one vertex set up a clock, then issues and returns
         if (setting_up) begin
           setup <= setup + 4'd1;
-          window[setup[2:0]] <= cont;
+          front[setup[2:0]] <= '0;
           fill[setup[2:0]] <= cont_count;
         end
 
         for (int v = 0; v < NUM_VERTICES; v++) begin
-          logic                  pop;
-          logic                  push;
-          logic [1:0]            kept;
-          entry_t [WINDOW-1:0]   next_window;
+          logic pop;
+          logic push;
           pop  = update && pick == 3'(v);
           push = returned && extend && return_vtx == 3'(v);
-          next_window = window[v];
-          kept = fill[v];
-          if (pop) begin
-            next_window = {entry_t'('0), window[v][WINDOW-1:1]};
-            kept = kept - 2'd1;
-          end
-          if (push) begin
-            next_window[kept] = extension;
-            kept = kept + 2'd1;
-          end
-          if (pop || push) begin
-            window[v] <= next_window;
-            fill[v] <= kept;
-          end
+          if (pop) front[v] <= front[v] + 2'd1;
+          if (pop != push) fill[v] <= push ? fill[v] + 2'd1 : fill[v] - 2'd1;
           pending[v] <= pending[v] + 2'(pop) - 2'(returned && return_vtx == 3'(v));
 
           // A vertex whose lists ran short gives up its remaining updates

@@ -177,8 +177,8 @@ module histogram
       base = read_word;
       if (recent_valid[1] && recent_addr[1] == fill_addr[1]) base = recent_word[1];
       if (recent_valid[0] && recent_addr[0] == fill_addr[1]) base = recent_word[0];
-      updated = base;
-      updated[fill_field[1]] = base[fill_field[1]] + BIN_W'(fill_weight[1]);
+      for (int b = 0; b < BINS_PER_WORD; b++)
+        updated[b] = base[b] + ((fill_field[1] == 3'(b)) ? BIN_W'(fill_weight[1]) : '0);
     end
 
     assign fill_write[g] = fill_stage[1];

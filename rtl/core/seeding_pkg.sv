@@ -25,11 +25,11 @@ package seeding_pkg;
 
   // ASSIGNMENT
   localparam int GROUP_TRACKS   = LANES_PER_GROUP * TRACKS_PER_LANE;   // 72
-  localparam int PAIRS          = GROUP_TRACKS / 2;                    // 36 per slot
-  localparam int PAIR_AW        = 8;
-  localparam int CHAINS         = 4;      // nearest g0, nearest g1, second g0, second g1
+  localparam int HALF_TRACKS    = GROUP_TRACKS / 2;                    // rows per slot
+  localparam int ROW_AW         = 8;
+  localparam int ROW_W          = 6;
+  localparam int CHAINS         = 8;      // list, group, half
   localparam int STEPS          = 3;      // heads held per chain, entries per dispatch window
-  localparam logic [TRK_W-1:0] NO_TRACK = '1;
 
   // TRACK STORE
   localparam int STORE_AW       = 9;      // 6 x 72 = 432 words
@@ -49,20 +49,26 @@ package seeding_pkg;
   // Vertex of a track in the vertex table, bit 3 set when there is one
   typedef logic [3:0] vtx_ref_t;
 
-  // Link of a track in one list: how many tracks follow it in its chain, up to three, and
-  // the third of them
+  // Link of a track in its chain: how many tracks follow it there, up to three, and the row
+  // of the third of them
   typedef struct packed {
     logic [1:0]       follow;
-    logic [TRK_W-1:0] third;
+    logic [ROW_W-1:0] third;
   } link_t;
+
+  // First entries of one chain, row[0] first
+  typedef struct packed {
+    logic [1:0]                  depth;
+    logic [STEPS-1:0][ROW_W-1:0] row;
+  } head_t;
 
   // Result of the assignment scan for one event
   typedef struct packed {
-    logic [SLOT_W-1:0]                                slot;
-    logic [3:0]                                       count;      // seeds
-    logic [NUM_VERTICES-1:0][5:0]                     offered;
-    logic [NUM_VERTICES-1:0]                          overflow;
-    logic [NUM_VERTICES-1:0][CHAINS-1:0][STEPS-1:0][TRK_W-1:0] head;
+    logic [SLOT_W-1:0]                slot;
+    logic [3:0]                       count;      // seeds
+    logic [NUM_VERTICES-1:0][5:0]     offered;
+    logic [NUM_VERTICES-1:0]          overflow;
+    logic                             buffer;     // chain heads of this event
   } assign_result_t;
 
   // Event a is older than event b when a - b is negative modulo 2^16

@@ -162,14 +162,18 @@ module seeding_top
   );
 
   // ASSIGNMENT
-  logic [NUM_GROUPS-1:0]                  next_en;
-  logic [SLOT_W-1:0]                      next_slot [NUM_GROUPS];
-  logic [TRK_W-1:0]                       next_trk [NUM_GROUPS];
-  link_t [1:0]                            next_links [NUM_GROUPS];
-  logic [NUM_GROUPS-1:0]                  next_double;
+  logic                                   next_en;
+  logic [SLOT_W-1:0]                      next_slot;
+  logic [1:0]                             next_track;
+  logic [ROW_W-1:0]                       next_row;
+  link_t [1:0]                            next_links;
+  logic                                   next_double;
+  logic                                   head_buffer;
+  logic [VTX_W-1:0]                       head_vtx;
+  head_t [CHAINS-1:0]                     head;
   logic [7:0]                             assign_sweep;
   logic [7:0]                             assign_err;
-  logic [PAIR_AW-1:0]                     assign_err_addr [8];
+  logic [ROW_AW-1:0]                      assign_err_addr [8];
   logic                                   assign_dropped;
 
 
@@ -178,7 +182,8 @@ module seeding_top
     .seeds_valid, .seeds_ready, .seeds_slot, .seeds_count, .seeds_bin,
     .near_window, .second_window, .cancel,
     .result_valid, .result_ready, .result, .result_double,
-    .next_en, .next_slot, .next_trk, .next_trk_out(next_links), .next_double,
+    .next_en, .next_slot, .next_track, .next_row, .next_trk_out(next_links), .next_double,
+    .head_buffer, .head_vtx, .head,
     .table_en, .table_slot, .table_trk, .table_valid, .table_nearest, .table_second, .table_double,
     .clear_request, .clear_pending(assign_pending),
     .scrub_en, .scrub_sweep_done(assign_sweep), .err_double(assign_err), .err_addr(assign_err_addr)
@@ -225,7 +230,8 @@ module seeding_top
     .clk, .rst,
     .result_valid, .result_ready, .result,
     .result_evt(dispatch_evt), .result_open_state(beam_state), .result_cut(cut), .cancel,
-    .next_en, .next_slot, .next_trk, .next_trk_in(next_links), .next_double,
+    .next_en, .next_slot, .next_track, .next_row, .next_trk_in(next_links), .next_double,
+    .head_buffer, .head_vtx, .head,
     .store_en, .store_slot, .store_trk, .store_valid, .store_upd, .store_bad,
     .work_valid, .work_ready, .work,
     .started(dispatch_started), .finished(dispatch_finished), .event_slot(dispatch_slot),

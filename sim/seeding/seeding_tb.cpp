@@ -82,6 +82,8 @@ constexpr int pay_w = state_w;
 constexpr int rec_w = 3 + 8 + upd_w + 16 + 4 + 16 + 16 + 16 + 6;
 constexpr int params_w = state_w + cut_w + 48;
 constexpr int work_w = 2 + 3 + 16 + 3 + 8 + pay_w;
+constexpr int result_tail = 1;                // head buffer below the overflow flags
+constexpr int result_w = 3 + 4 + 48 + 8 + result_tail;
 
 enum Kind { OPEN = 0, UPDATE = 1, CLOSE = 2 };
 
@@ -108,11 +110,14 @@ Work unpack_work(const Bits& b)
 struct Options {
     int events = 24;
     uint64_t seed = 1;
-    std::string load = "full";   // full, paired, random, overflow
+    std::string load = "full";   // full, paired, random, overflow, ties, crowded
+    int near_window = -1;        // z0 LSB, model default when negative
+    int second_window = -1;
     std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing
     int deadline_event = -1;     // event whose work the binder never takes
     double ready = 0.9;
     int spacing = 320;           // core clocks between event openings
+    bool trace = false;          // print every request taken, with its clock
 };
 
 Options parse(int argc, char** argv)
@@ -136,8 +141,14 @@ Options parse(int argc, char** argv)
             o.deadline_event = std::atoi(v);
         else if (const char* v = value("--ready="))
             o.ready = std::atof(v);
+        else if (a == "--trace")
+            o.trace = true;
         else if (const char* v = value("--spacing="))
             o.spacing = std::atoi(v);
+        else if (const char* v = value("--near-window="))
+            o.near_window = std::atoi(v);
+        else if (const char* v = value("--second-window="))
+            o.second_window = std::atoi(v);
         else {
             std::fprintf(stderr, "unknown option %s\n", a.c_str());
             std::exit(2);
@@ -155,11 +166,11 @@ struct Expected {
 };
 
 // Tracks built to give many peaks, ties and candidate overflow
-std::vector<InputTrack> random_tracks(Random& random, bool overflow)
+std::vector<InputTrack> random_tracks(Random& random, bool overflow, bool crowded = false)
 {
     std::vector<InputTrack> tracks;
     int count = 60 + random.below(85);
-    int positions = overflow ? 2 : 4 + random.below(40);
+    int positions = overflow ? 2 : crowded ? 40 + random.below(40) : 4 + random.below(40);
     std::vector<int> centre(positions);
     for (int& c : centre)
         c = random.below(256);
@@ -181,6 +192,62 @@ std::vector<InputTrack> random_tracks(Random& random, bool overflow)
         t.word.d0 = int16_t(random.below(400) - 200);
         t.word.rbin = uint8_t(random.below(64));
         tracks.push_back(t);
+    }
+    std::sort(tracks.begin(), tracks.end(), [](const InputTrack& a, const InputTrack& b) { return a.index < b.index; });
+    return tracks;
+}
+
+// Heavy seed bins with light tracks on the midpoints between seeds and on the window edges
+std::vector<InputTrack> tie_tracks(Random& random, const SeedConfig& config)
+{
+    std::vector<int> seeds;
+    int count = 2 + random.below(7);
+    for (int bin = 1 + random.below(40); int(seeds.size()) < count && bin < 255; bin += 3 + random.below(30))
+        seeds.push_back(bin);
+    auto centre = [](int bin) { return (bin - 128) * 256 + 128; };
+    auto clamp16 = [](int z) { return int16_t(std::clamp(z, -32768, 32767)); };
+
+    std::vector<int> index(max_tracks);
+    for (int i = 0; i < max_tracks; ++i)
+        index[i] = i;
+    for (int i = max_tracks - 1; i > 0; --i)
+        std::swap(index[i], index[random.below(i + 1)]);
+
+    std::vector<InputTrack> tracks;
+    auto add = [&](int z, int16_t qinvpt) {
+        InputTrack t;
+        t.index = index[tracks.size()];
+        t.word.z0 = clamp16(z);
+        t.word.qinvpt = qinvpt;
+        t.word.phi0 = uint16_t(random.below(65536));
+        t.word.cot = int16_t(random.below(16384) - 8192);
+        t.word.d0 = int16_t(random.below(400) - 200);
+        t.word.rbin = uint8_t(random.below(64));
+        tracks.push_back(t);
+    };
+    for (int bin : seeds)
+        for (int k = 5 + random.below(3); k > 0; --k)
+            add((bin - 128) * 256 + random.below(256), int16_t(random.below(4000) - 2000));
+    int total = 100 + random.below(max_tracks - 99);
+    while (int(tracks.size()) < total) {
+        int a = seeds[random.below(int(seeds.size()))];
+        int z = centre(a);
+        switch (random.below(4)) {
+        case 0: {
+            int b = seeds[random.below(int(seeds.size()))];
+            z = 128 * (a + b - 255) + random.below(5) - 2;
+            break;
+        }
+        case 1:
+            z += (random.below(2) ? 1 : -1) * config.near_window + random.below(3) - 1;
+            break;
+        case 2:
+            z += (random.below(2) ? 1 : -1) * config.second_window + random.below(3) - 1;
+            break;
+        default:
+            z += random.below(5) - 2;
+        }
+        add(z, -32768);
     }
     std::sort(tracks.begin(), tracks.end(), [](const InputTrack& a, const InputTrack& b) { return a.index < b.index; });
     return tracks;
@@ -310,6 +377,10 @@ int main(int argc, char** argv)
     fixed::LaneState open = fixed::open_state(beam);
     uint16_t cut = fixed::quantize_cut(default_chi2_cut);
     SeedConfig config = opt.load == "paired" ? double_assign_seed_config() : SeedConfig{};
+    if (opt.near_window >= 0)
+        config.near_window = uint16_t(opt.near_window);
+    if (opt.second_window >= 0)
+        config.second_window = uint16_t(opt.second_window);
 
     Bits open_payload(pay_w);
     open_payload.set_words(0, state_w, fixed::pack_state(open));
@@ -334,6 +405,10 @@ int main(int argc, char** argv)
             x.number = uint16_t(0xfff0 + e);   // crosses the 16-bit wrap
             if (opt.load == "random" || opt.load == "overflow") {
                 x.tracks = random_tracks(random, opt.load == "overflow");
+            } else if (opt.load == "crowded") {
+                x.tracks = random_tracks(random, false, true);
+            } else if (opt.load == "ties") {
+                x.tracks = tie_tracks(random, config);
             } else {
                 Event event = generator.next();
                 x.tracks = inputs_of(event);
@@ -540,15 +615,18 @@ planted:
             }
         }
         if (root->seeding_top__DOT__result_valid && root->seeding_top__DOT__result_ready) {
-            Bits result = read(root->seeding_top__DOT__result, 3 + 4 + 48 + 8 + 8 * 4 * 3 * 8);
-            int slot = int(result.get(8 * 4 * 3 * 8 + 8 + 48 + 4, 3));
+            uint64_t packed = root->seeding_top__DOT__result;
+            Bits result(result_w);
+            result.words[0] = uint32_t(packed);
+            result.words[1] = uint32_t(packed >> 32);
+            int slot = int(result.get(result_tail + 8 + 48 + 4, 3));
             if (running.count(slot)) {
                 Running& r = running[slot];
                 const Assignment& a = events[r.event].assignment;
                 bool ok = true;
                 for (size_t v = 0; v < a.vertices.size(); ++v) {
-                    int offered = int(result.get(8 * 4 * 3 * 8 + 8 + 6 * int(v), 6));
-                    bool overflow = result.bit(8 * 4 * 3 * 8 + int(v));
+                    int offered = int(result.get(result_tail + 8 + 6 * int(v), 6));
+                    bool overflow = result.bit(result_tail + int(v));
                     ok = ok && offered == int(a.vertices[v].tracks.size()) && overflow == a.vertices[v].overflow();
                 }
                 log.check(ok, "overflow", "offered count or overflow flag differs from the model");
@@ -560,6 +638,8 @@ planted:
 
         if (top->work_valid && top->work_ready) {
             Work w = unpack_work(read(top->work, work_w));
+            if (opt.trace)
+                std::printf("work %llu %d %d %d %d\n", (unsigned long long)cycle, w.slot, w.kind, w.vtx, w.trk);
             if (running.count(w.slot)) {
                 Running& r = running[w.slot];
                 r.got.push_back(w);

@@ -82,3 +82,81 @@ The SECDED encoders and decoders of the 12 RAMs take 4,390 LUT4 and the wrappers
 - `sim/seeding/synth.sh` with the default script was not run.
 - The runs used the committed SECDED decoder. The working copy of that file has changed since, and its effect on these figures was not measured.
 - The new collision handling, the scrub write-back skip and the error paths of the new dispatch window were not exercised, because the testbench injects no upsets.
+
+## Second reduction: assignment and dispatch
+
+We cut `seeding_top` from 22,832 to 18,165 logic cells (LUT4 plus two per CCU2C and per TRELLIS_DPR16X4) and from 30 to 28 block RAMs. The assignment went from 8,812 to 5,532 cells, dispatch from 3,084 to 1,789 and the histogram from 2,184 to 2,092. The other units are unchanged. Both columns were measured on the same day with the same flow, so the first column differs from the figures above, mostly because the shared SECDED decoder has changed since:
+
+```
+yosys -p "read_slang <files of sim/seeding/files.f> --top seeding_top --keep-hierarchy;
+  hierarchy -top seeding_top; scratchpad -set abc9.verify 0;
+  synth_ecp5 -top seeding_top -noflatten -run begin:map_luts;
+  techmap -map +/lattice/latches_map.v;
+  abc9 -W 300 -script \"+&st;&if,-W,300,-K,4;&mfs\"; clean;
+  synth_ecp5 -top seeding_top -noflatten -run map_cells:;
+  tee -o stat.txt stat -width"
+```
+
+Requests leave at the same clocks as before, with the same content. The scan still takes 41 clocks, the peak search 43 to 61 (64 on the new crowded load, as before the change), and a paired event of 304 requests is dispatched in 316 clocks.
+
+### Causes and fixes
+
+- **List heads in flip-flops.** Each of the four chains per vertex took two tracks a clock, so its three heads were flip-flops with a four-way shift, and the link of every track was an 8-way multiplexer over them (about 3,000 LUT4 with the counts). The z0 RAMs are now split by half of the local index instead of its parity, so the four tracks of a row belong to four different chains of each list and every chain takes at most one track a clock. A vertex now has eight chains. Their heads sit in 16-word distributed RAMs, read and written once per clock, with a second read port for dispatch. Dispatch no longer copies 768 bits of heads from the result, and the result is 64 bits wide.
+- **Ranking tree.** Each track merged eight seed keys in a tree of 13 comparators with record multiplexers. The seeds are now sorted by bin in the three clocks before the first z0 word arrives, and each track is compared with the 13 midpoints of neighbouring seeds and of seeds one apart. The nearest and second seeds follow from those comparisons, and only the two windows need the seed bin. Sorting by rank and gather cost 1,200 cells, and a merge network of 19 comparators cost 820.
+- **Dispatch windows.** The three-entry window of every vertex was a shift register with a variable-index push, and the continuation walked the chains in sequence. The windows now sit in four distributed-RAM slot memories with a head pointer, and the continuation places each chain's heads with prefix counts of the chains before it.
+- **Histogram update.** The read-modify-write picked the bin of the track, added its weight and wrote the bin back into the word. Each bin now has its own adder, and the weight goes to the bin of the track only.
+- **RAMs.** The two links RAMs are now one 64-bit RAM, since dispatch follows one track a clock, which saves two blocks. The two vertex-table RAMs are one 32-bit RAM read one track a clock. RAM numbers 7 and 9 are now unused.
+
+```
+=== before: seeding_top ===          === after: seeding_top ===
+    18774 LUT4  1892 CCU2C               14167 LUT4  1770 CCU2C
+     6411 TRELLIS_FF  137 DPR16X4         4561 TRELLIS_FF  229 DPR16X4
+       30 DP16KD                            28 DP16KD
+```
+
+| Unit | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after | DPR16X4 before | DPR16X4 after | BRAM before | BRAM after | Cells before | Cells after |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| assignment | 7,226 | 4,118 | 793 | 627 | 1,945 | 1,088 | 0 | 80 | 10 | 8 | 8,812 | 5,532 |
+| dispatch | 2,816 | 1,577 | 86 | 46 | 1,462 | 469 | 48 | 60 | 0 | 0 | 3,084 | 1,789 |
+| track store | 3,254 | 3,254 | 45 | 45 | 601 | 601 | 0 | 0 | 14 | 14 | 3,344 | 3,344 |
+| peak search | 1,990 | 1,990 | 643 | 643 | 1,197 | 1,197 | 24 | 24 | 0 | 0 | 3,324 | 3,324 |
+| histogram | 2,042 | 1,782 | 71 | 155 | 713 | 713 | 0 | 0 | 6 | 6 | 2,184 | 2,092 |
+| scheduler | 1,259 | 1,259 | 254 | 254 | 466 | 466 | 65 | 65 | 0 | 0 | 1,897 | 1,897 |
+| top level | 187 | 187 | 0 | 0 | 27 | 27 | 0 | 0 | 0 | 0 | 187 | 187 |
+| `seeding_top` | 18,774 | 14,167 | 1,892 | 1,770 | 6,411 | 4,561 | 137 | 229 | 30 | 28 | 22,832 | 18,165 |
+
+PFUMX, L6MUX21 and MULT18X18D are zero in both columns. The unit figures include each unit's RAM wrappers and SECDED cores.
+
+### Tests
+
+- Every line of `tests/ci.d/seeding.txt` passes, with the seven planted faults caught by their checks. Three lines were added: a ties load, a crowded load and a planted fault on the ties load.
+- The committed and the new RTL were run side by side with `--trace` on eight loads (full, paired with every request taken and with half, random twice, overflow, deadline, ties) and on the crowded load twice and a second ties seed. The request lines and the summaries were identical, clock for clock.
+- Two mutants of the final ranking were built to see that the tests reach its corner cases. With the tie rule of the midpoints reversed, the full load failed in one event, the random load passed, and the ties load failed in 51 events with the default windows and in 39 with windows of 2,100 and 700. With the edge r ≤ l of both windows made exclusive, the full and random loads failed in one event each and the ties loads in 32 and 154 events. A mutant that evicts the wrong shortlist entry failed in 10 to 14 events of the crowded load, but in 0 to 4 events of the random load (seeds 1 and 7 to 11). The ties and crowded loads were added for this reason.
+- `verilator --lint-only -Wall` is clean for `seeding_top`, and the lint of the whole design gives the same nine warnings (all in `sync_bit`) with and without these changes. Yosys `read_slang` elaborates `seeding_top`.
+
+### Timing
+
+`seeding_top` was placed and routed out of context for both versions with one seed, after the same fast mapping without kept hierarchy:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 96 --json seeding_top.json
+```
+
+| Figure | Before | After |
+|---|---:|---:|
+| TRELLIS_COMB | 24,326 | 19,910 |
+| TRELLIS_FF | 6,354 | 4,520 |
+| TRELLIS_RAMW | 137 | 229 |
+| DP16KD | 30 | 28 |
+| Fmax (MHz) | 18.45 | 19.20 |
+
+Both miss 96 MHz by a factor of five, on the same path. It starts at the dispatch counters (`left`, `opens`), runs through the selection of the next vertex, the track index and the store read address, and ends at the collision flag of a store bank (`collide_1`), 54.2 ns before and 52.1 ns after, about two thirds of it routing. A register between the issue of an UPDATE and the store and link reads would cut it. That was not done here.
+
+### What is left
+
+The target of 7,000 logic cells is out of reach with this RAM plan. The SECDED encoders and decoders of the 10 RAMs take 3,430 cells, the wrapper ports and scrubbers 1,584 and the scheduler 1,897, which is 6,911 before any unit logic. Of the rest, the peak search keeps 3,324 (its 22-entry shortlist alone about 1,900), the assignment 4,138 besides its RAMs (the windows about 900, the seed sort 820, the chain heads 450), dispatch 1,789, the histogram 992 and the store's response multiplexers 824.
+
+Tried and not kept: a shortlist whose entries keep their slots with a rank each (3,442 cells against 3,324, because the rank counters and the 22-way walk multiplexer cost more than the shifting), a peak search that compares each pair of neighbouring keys once (no change, Yosys already shares them), a sort network that compares the bin only (74 cells more), and seeds kept in bin order by insertion during the walk of the peak search (698 cells more there against 586 fewer in the assignment).
+
+- The scrubbers, the new error paths (a head row outside its half, the slot memories) and the distributed RAMs were not exercised under upsets, because the testbench injects none.
+- `sim/seeding/synth.sh` with the default ABC9 script was not run.
