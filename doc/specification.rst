@@ -436,7 +436,7 @@ Each clock domain has its own reset, released alone by a register write or by it
    * - core (``core_clk``)
      - Open events, the track store and the output queue are lost and no trailer is sent for them. The receiver FIFOs' write ports accept nothing until the core leaves reset. The lanes drop their open contexts and hold their queue pointers. The register file keeps its contents, because it has its own reset, released only at power-up or by a full reset.
    * - lane (``lane_clk``)
-     - The lane contexts are lost. The binder accepts no vertex for a lane in reset, flushes its queues, and reports the vertices bound to it with the lane time-out flag.
+     - The lane contexts are lost. The binder accepts no vertex for a lane in reset, flushes its queues, and reports the vertices bound to it with the lane time-out flag. When every lane is up again, the scheduler times out at once each event that is waiting for dispatch or being dispatched, because the work queued while the lanes were down would otherwise hold every later event past its deadline.
    * - transmit (``tx_clk``)
      - The output lanes send nothing. The formatter discards packets while the transmit domain is in reset, counts them, and never stalls the core.
    * - Ethernet (``eth_rx_clk``, ``eth_tx_clk``)

@@ -21,6 +21,9 @@ module scheduler
   input  evt_params_t                     params,
   input  logic [DEADLINE_W-1:0]           deadline_clocks,
 
+  // Lane links, all up
+  input  logic                            lanes_up,
+
   // Units of the event path
   output logic [NUM_SLOTS-1:0]            accept,           // slots taking tracks
   output logic [NUM_SLOTS-1:0]            cancel,           // slots whose work is abandoned
@@ -75,6 +78,7 @@ module scheduler
     logic [NUM_SLOTS-1:0]                      seeded;      // handed to the peak search
     logic [NUM_SLOTS-1:0]                      trailer;     // trailer sent, clears may be pending
     logic [TIME_W-1:0]                         now;
+    logic                                      lanes_up;    // last value seen
   } sched_state_t;
 
   typedef struct packed {
@@ -93,6 +97,7 @@ module scheduler
     logic [NUM_SLOTS-1:0]      clear_pending;
     logic                      trailer_valid;
     logic [SLOT_W-1:0]         trailer_slot;
+    logic                      lanes_up;
   } sched_in_t;
 
   typedef struct packed {
@@ -207,6 +212,14 @@ module scheduler
       endcase
     end
 
+    // Lanes back from reset
+    // Work queued while the lanes were down would hold every later event past its deadline,
+    // so the events waiting for or in dispatch are given a deadline of now and time out.
+    n.lanes_up = given.lanes_up;
+    if (given.lanes_up && !s.lanes_up)
+      for (int i = 0; i < NUM_SLOTS; i++)
+        if (s.state[i] == SLOT_SEEDING || s.state[i] == SLOT_FITTING) n.deadline[i] = s.now;
+
     // Deadline, one slot a clock
     found = 1'b0;
     for (int i = 0; i < NUM_SLOTS; i++)
@@ -251,6 +264,7 @@ module scheduler
     inputs.clear_pending     = clear_pending;
     inputs.trailer_valid     = trailer_valid;
     inputs.trailer_slot      = trailer_slot;
+    inputs.lanes_up          = lanes_up;
     step = sched_step(state, inputs);
   end
 

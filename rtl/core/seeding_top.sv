@@ -21,6 +21,7 @@ module seeding_top
   // Parameter registers
   input  evt_params_t                     params,
   input  logic [DEADLINE_W-1:0]           deadline_clocks,
+  input  logic                            lanes_up,
 
   // Unpack units
   input  logic [NUM_GROUPS-1:0]           trk_valid,
@@ -119,7 +120,7 @@ module seeding_top
     .clk, .rst,
     .open_valid, .open_slot, .open_evt,
     .complete_valid, .complete_slot, .complete_status, .complete_stamp,
-    .free, .now, .params, .deadline_clocks,
+    .free, .now, .params, .deadline_clocks, .lanes_up,
     .accept, .cancel, .seed_valid, .seed_ready, .seed_slot,
     .dispatch_started, .dispatch_finished, .dispatch_slot,
     .clear_request, .clear_pending(hist_pending | assign_pending),

@@ -372,12 +372,14 @@ module archerfish_top
   logic [NUM_VERTICES-1:0]           report_open_overflow;
   logic [EVT_STATUS_W-1:0]           report_open_status;
 
+  logic [LANES-1:0]         lane_up;
+
   seeding_top middle (
     .clk(core_clk), .rst(core_rst),
     .open_valid, .open_slot, .open_evt,
     .complete_valid, .complete_slot, .complete_status, .complete_stamp,
     .free(slot_free), .now(core_time),
-    .params, .deadline_clocks(output_deadline),
+    .params, .deadline_clocks(output_deadline), .lanes_up(&lane_up),
     .trk_valid(unpacked_valid), .trk(unpacked),
     .work_valid, .work_ready, .work, .abort_valid, .abort_slot,
     .report_valid, .report_slot(report_open_slot), .report_evt(report_open_evt),
@@ -402,7 +404,6 @@ module archerfish_top
   logic                     result_valid;
   logic                     result_ready;
   lane_tagged_t             result;
-  logic [LANES-1:0]         lane_up;
   logic                     drop_work;
   logic                     drop_lane_result;
   logic [LANES-1:0]         lane_sweep_done;

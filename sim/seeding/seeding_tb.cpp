@@ -460,6 +460,7 @@ planted:
     top->scrub_en = 1;
     load(top->params, params);
     top->deadline_clocks = 864;
+    top->lanes_up = 1;
     for (int i = 0; i < 8; ++i)
         tick();
     top->rst = 0;

@@ -585,6 +585,10 @@ Case build_case(const std::string& path, const CaseOptions& options)
                 first_start < disturbed_to + symbols_per_event * symbol_period_ps) {
                 planned.required = false;
                 planned.content_checked = false;
+
+                // Work lost in a lane reset leaves flagged timed out, still inside the limit
+                planned.timeout_allowed = true;
+                planned.timeout_bound_ps = std::max(planned.timeout_bound_ps, deadlines.back() + bound_after_deadline_ps);
             }
         }
         c.events_planned.push_back(planned);

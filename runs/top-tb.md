@@ -121,3 +121,24 @@ Some points remain open.
 - The k-th tracks of the eight lanes end within a few nanoseconds of each other, so near a cut every mix of k and k + 1 kept tracks is accepted. The window spans two track boundaries, so the cut event of each case has 511 allowed forms.
 - A frame that was complete when the hold acted may still match the group missing, because which events count as open is not defined.
 - `group_stop` still cuts every lane at the same track position within 0.3 µs of the clock stop. It passes, but it was not changed.
+
+## Lane reset backlog
+
+`reset_lane` failed because losing the lane PLL lock holds the lane domain in reset for 7.4 µs (1 µs without lock and the 6.4 µs lock filter). The events that arrived meanwhile were seeded and waited for dispatch, and when the lanes returned they took the lanes in order. At full load the lanes run at about 90 % of their capacity, so that backlog was never worked off. Every later event was cut at its deadline and left flagged timed out.
+
+The scheduler now watches the lane links (`lanes_up`, the AND of the binder's `lane_up`). When all four are up again it gives every event that is waiting for dispatch or being dispatched a deadline of the present time, so those events leave at once, flagged timed out, and the lanes start clean on the next event. The specification's reset table says so. The testbench's rule for the reset window now also allows a timed-out trailer for an event inside the window, which must still leave within 0.85 µs of its deadline. Events outside the window are judged as before.
+
+The case was run on a clone of commit 11cad9a with the change applied, and once with `lanes_up` tied high to show that the rule is what clears the backlog.
+
+| Run | Required events passed | Timed out | Latency, min to max |
+|---|---|---|---|
+| before, `lanes_up` tied high | 0 of 4 | 9 | 9.385 to 10.087 µs |
+| after | 4 of 4 | 1 (event 8000, inside the window) | 8.618 to 9.390 µs |
+
+```
+FAIL event 8007: trailer left 10.087 us after the last input word        (before)
+events: 4 required, 4 passed, 0 failed, 20 optional seen, 2 optional lost, 1 timed out     (after)
+PASS reset_lane: 0 failures
+```
+
+The run before the change also shows a timed-out trailer leaving 10.087 µs after its last input word, 87 ns past the limit, under sustained overload. That path is not exercised by any case after the change and is listed as a known issue. `toptb/reset-lane` is removed from tests/known_misses.txt.

@@ -68,7 +68,7 @@ Each case is a file in tests/cases/top/. Unless a case says otherwise the events
 | deadline | `OUTPUT_DEADLINE` cut to 200 core clocks (2.08 µs) ahead of the checked events | each trailer flagged timed out within 0.85 µs of the deadline, at least 3 time-outs | 2 |
 | long | 300 events | as full_load, time-outs counted | 2 in part |
 
-An event counts as inside a reset window when its frames start within 10 µs before the reset or up to one event period after the domain's release, which is the 1 µs hold, the 6.4 µs lock filter and 1 µs of margin.
+An event counts as inside a reset window when its frames start within 10 µs before the reset or up to one event period after the domain's release, which is the 1 µs hold, the 6.4 µs lock filter and 1 µs of margin. Such an event may also leave flagged timed out, because a lane reset loses the work of its vertices, but its trailer must still leave within 0.85 µs of the deadline.
 
 ## Resets
 
