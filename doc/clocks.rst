@@ -231,18 +231,18 @@ The crossings of the integrated design below were collected by reading the RTL o
    * - ``core_clk``
      - ``tx_clk``
      - output words
-     - ``dcfifo``, Gray pointers, core side writes
-     - ``link.u_fifo``
+     - 16-word distributed-RAM FIFO (``link.words``) behind a Gray write pointer, read asynchronously on the tx side
+     - ``link.u_w_ptr_sync``
    * - ``tx_clk``
      - ``core_clk``
-     - words taken by the encoders (``inflight``)
+     - read pointer, which gives the words in flight (``inflight``)
      - ``sync_gray``
-     - ``link.u_taken_sync``
+     - ``link.u_r_ptr_sync``
    * - ``core_clk`` and ``tx_clk``
      - each other
      - each side's reset
      - ``rst_sync``
-     - ``link.u_core_rst_tx``, ``link.u_tx_rst_core``, ``link.u_fifo``
+     - ``link.u_core_rst_tx``, ``link.u_tx_rst_core``
    * - ``eth_tx_clk``
      - ``core_clk``
      - register access, and its answer back
@@ -409,5 +409,6 @@ Weak points
 - The reference jitter at the lower-right and upper-left PLLs, which are fed through general routing, is not known.
 - The skew between the bank 2 and bank 3 edge-clock trees is not timed.
 - The PLL model locks after 32 PFD cycles. The silicon's lock time is far longer and is not modelled.
+- The output link's words cross through the asynchronous read of a distributed RAM, which nextpnr does not time, and the routed bound of that crossing in the table above was measured on the earlier block-RAM FIFO.
 - nextpnr cannot be told the one-period limit of a handshake data path, so the bounds above are read from the routed report after the fact and nothing keeps a later placement within them.
 - The register file reads the reset levels and PLL locks through two flops each, so ``RESET_STATUS`` and ``PLL_STATUS`` may lag the domains by two core clocks and are not coherent with each other.

@@ -384,9 +384,9 @@ Every SECDED RAM reports to the ECC monitor in ``core_clk`` through one of 32 so
    * - 18 to 21
      - request queue of update lane 0 to 3 (0)
    * - 22
-     - formatter packet RAM (0)
+     - formatter packet RAM, which also holds the vertex positions (0)
    * - 23
-     - output link FIFO (0)
+     - output link FIFO, never set, because the FIFO is distributed RAM without ECC
    * - 24 to 28
      - spare, tied low
    * - 29

@@ -4,7 +4,7 @@ Output side
 The output side turns lane results into the packets of the specification. ``report`` keeps, per event slot, the tracks each vertex accepted and the nearest seed's decision on every track. When a fit ends, ``formatter`` builds the vertex packet at once, with the momenta smoothed by two ``smoother`` units, and stores it in a packet RAM. A sender takes finished packets oldest event first and hands their words to ``tx_link``, which crosses to ``tx_clk`` and drives the eight bonded lanes.
 
 - ``report``, ``formatter`` and both smoothers run on ``core_clk``.
-- ``tx_link`` holds the word FIFO (``dcfifo`` on the SECDED RAM), the 8b/10b encoders and the 10:4 gearboxes, one ``tx_lane`` per lane.
+- ``tx_link`` holds a 16-word FIFO in distributed RAM, four 8b/10b encoders that each serve a pair of lanes, and the eight 10:4 gearboxes (``tx_lane``).
 - Packets are built store-and-forward. A vertex packet is complete in the packet RAM before its first word leaves.
 
 Reporting rule
@@ -25,11 +25,25 @@ Building
 
 For a vertex packet the builder merges the two parts of the list in track order. A second-seed track is kept when its nearest seed ended earlier and did not accept it. Deferred packets are built once every vertex of the event has been built. They walk the second-seed parts again and keep the tracks whose nearest seed ended later and did not accept them. Deferred packets go in vertex index order.
 
-The kept tracks are handed to the two smoothers in turn. Each smoother reads the track store and the G entry of the resolution table and accepts one track every second clock, so the pair smooths one track a clock when the track store grants every read. Entries are packed back to back into 64-bit words and written behind the start word and the record. The start word, with the entry count, is written last and the packet is then committed to its slot.
+The kept tracks are handed to the two smoothers in turn. Each smoother reads the track store and the G entry of the resolution table and accepts one track every second clock, so the pair smooths one track a clock when the track store grants every read. Both smoothers have the same fixed latency behind the track store's fixed two clocks, so the entries come back in the order the tracks were issued, at most one a clock, and the packer takes them as they come without a queue. Entries are packed back to back into 64-bit words and written behind the start word and the record. The start word, with the entry count, is written last and the packet is then committed to its slot.
 
-Each slot owns 160 words of the packet RAM. The largest event needs 8·3 + 8·1 + 108 + 12 = 152 words there, because the end words are not stored. A packet that would not fit its region (only after an upset) is dropped and flagged on ``build_drop``.
+Each slot owns 160 words of the packet RAM. The largest event needs 8·3 + 8·1 + 108 + 12 = 152 words there, because the end words are not stored. A packet that would not fit its region (only after an upset) is dropped and flagged on ``build_drop``. Above the six regions, words 960 to 1007 hold the position of every vertex of every slot. The builder writes it when a vertex packet starts and reads it back into a register at the start of every walk, so the smoothers take x, y and z from that register for vertex and deferred packets alike.
 
-The vertex record is ``to_vertex_record`` in integers. z is ⌊(z + 20)/40⌋, worked out as ⌊⌊(z + 20)/8⌋/5⌋ by a divider that takes five clocks. A variance of m·2\ :sup:`2s−22` µm² has the exponent max(0, msb(m) + 2s − 28), the mantissa rounded down, and saturates at exponent 31.
+The vertex record is ``to_vertex_record`` in integers. z is ⌊(z + 20)/40⌋, worked out as ⌊(⌊(z + 20)/8⌋ + 5·2\ :sup:`17`)/5⌋ − 2\ :sup:`17` by a divider that takes five clocks. The offset keeps the dividend positive, and the low 16 bits of the quotient are those of the result. A variance of m·2\ :sup:`2s−22` µm² has the exponent max(0, msb(m) + 2s − 28), the mantissa rounded down, and saturates at exponent 31. The mantissa is m·2\ :sup:`6` shifted right by max(msb(m), 28 − 2s), and one encoder takes the three variances in turn while the divider runs.
+
+Smoothing
+---------
+
+A smoother computes the model's ``smooth`` with seven 18×18 multipliers, four for H·x and three for G·r. Each stage holds a track for two clocks, which lets the three gain multipliers take the d0 column of G in the first clock and the z0 column in the second. Counted from the track store's response, a track goes through these clocks:
+
+- 0: the response arrives and G is requested. The track values are registered with the rounding halves of the entry fields added.
+- 1: the four H·x products, summed per row of H, and z − m1.
+- 2: the residuals, rounded and saturated to 18 bits, and the G entry are registered.
+- 3 and 4: the gain products of the d0 column, then of the z0 column.
+- 4 and 5: each product is shifted by its exponent and added to the sums of q/pT, φ and cotθ.
+- 6: the sums are truncated and saturated to the entry, which leaves in clock 7.
+
+A term round(G·r/2\ :sup:`k`) is taken as ⌊2·G·r/2\ :sup:`k`⌋ halved, and the bit shifted out is the carry into the sum, so the rounding needs no adder. The halves of the output shifts (2\ :sup:`5` for q/pT and φ, 2\ :sup:`7` for cotθ) are added to the track values, which enter the sums shifted left by 4, so the output stage only truncates. G·r stays below 2\ :sup:`34` in magnitude, so the sums of q/pT and cotθ are 37 bits wide. The φ sum is kept modulo 2\ :sup:`20`, because the entry keeps φ modulo 2\ :sup:`14`. res1 rounds the sum cc·x + cs·y, whose negation the model rounds, so its half is 2\ :sup:`12` − 1.
 
 Sending
 -------
@@ -39,7 +53,7 @@ At each packet boundary the sender picks, in this order:
 1. The trailer of the oldest event past its deadline.
 2. The oldest event with a committed packet or a finished trailer. Its packets leave in the order they were committed, and its trailer after the last of them.
 
-Events are ordered by the order in which they opened. The sender adds the CRC-32 and the end word as the words leave, so the packet RAM holds neither. The trailer status is the scheduler's bits 14:9, the candidate overflow of any vertex, any ECC double error seen on the event's data (bit 9), the vertex count, and at a deadline bit 15 and bit 8 when fewer vertex packets left than the event has vertices.
+Events are ordered by the order in which they opened. The sender adds the event number to each start word, the CRC-32 and the end word as the words leave, so the packet RAM holds none of them. The CRC takes eight bytes a clock. The seven bytes of a start word are taken with a leading zero byte from the preset 0x9BF1A90F, which that zero byte turns into all ones. The trailer status is the scheduler's bits 14:9, the candidate overflow of any vertex, any ECC double error seen on the event's data (bit 9), the vertex count, and at a deadline bit 15 and bit 8 when fewer vertex packets left than the event has vertices.
 
 At the deadline the event's unsent packets and unbuilt vertices are dropped. A packet already leaving is finished. The sender keeps at most ``INFLIGHT_LIMIT`` (6) words between itself and the encoders, counted with a Gray count returned from ``tx_clk``, so a trailer queued at the deadline is behind at most those words and the packet in progress. After the trailer the slot is released to the scheduler, once the builder has left it.
 
@@ -48,7 +62,11 @@ While the transmit domain is in reset the sender discards its words at full rate
 Link
 ----
 
-A word leaves every 2.5 ``tx_clk`` cycles. A five-phase counter shared by the lanes presents a symbol to the encoders in phases 4 and 1, and the gearboxes load it in phases 0 and 2. The lanes send K28.5 when the FIFO is empty. A start word carries K27.7 on lane 0 and an end word K29.7 on lanes 4 to 7, from the 2-bit kind that travels with each word.
+A word leaves every 2.5 ``tx_clk`` cycles, counted by a five-phase counter shared by the lanes. The word FIFO holds 16 words in distributed RAM, written on ``core_clk`` and read asynchronously on ``tx_clk`` behind Gray pointers. Sixteen words are enough because the formatter keeps at most six in flight. ``inflight`` is the write pointer less the read pointer seen on ``core_clk``.
+
+The FIFO is read in phases 2 and 4. An empty FIFO gives K28.5 on every lane, and a start word carries K27.7 on lane 0 and an end word K29.7 on lanes 4 to 7, from the 2-bit kind that travels with each word.
+
+Each of the four encoders serves two lanes, each lane with its own running disparity. Lane 2p + 1 is encoded in phases 3 and 0 and lane 2p in phases 4 and 1, so an encoder is busy in four phases of five. Both disparities are encoded ahead and the lane's disparity only picks one. The gearbox of an even lane loads its codes in phases 0 and 2. The code of an odd lane moves on a clock earlier, so its gearbox keeps the six bits still to leave in phase 0 and four in phase 3.
 
 Ports
 -----
@@ -106,7 +124,7 @@ Ports
 
 ``smoother``. The track store port is the ``sm_*`` port of ``track_store`` and the G port is the ``g_*`` port of ``restable``, both with data two clocks after the request. The position inputs are held by the formatter while the vertex's tracks are in flight.
 
-``tx_link``. The core side takes 66-bit words (kind in bits 65:64, 0 data, 1 start, 2 end) and returns ``down`` and ``inflight``. The transmit side drives ``data[group][lane]`` of ``tx_io`` with the first bit to leave in bit 0, byte 7 of a word on lane 0 of group 0.
+``tx_link``. The core side takes 66-bit words (kind in bits 65:64, 0 data, 1 start, 2 end) and returns ``down`` and ``inflight``. The transmit side drives ``data[group][lane]`` of ``tx_io`` with the first bit to leave in bit 0, byte 7 of a word on lane 0 of group 0. The scrub and ECC outputs are held low because the link has no block RAM.
 
 Resources
 ---------
@@ -127,53 +145,59 @@ Resources
      - 5 + 4
      - 1
    * - packet RAM
-     - 960
+     - 1,008
      - 64 + 8
      - 4
-   * - word FIFO to ``tx_clk``
-     - 512
-     - 66 + 8
-     - 5
 
-Each smoother has seven 18×18 multipliers, four for H·x and three that take the two gain columns in turn.
+The word FIFO of the link, the end queue, the list counts and the small queues of the formatter are distributed RAM without ECC, like datapath registers.
 
-Each unit was synthesized alone with ``synth_ecp5`` (``make -f Makefile -f sim/output/output.mk output-synth``).
+Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping (``make -f Makefile -f sim/output/output.mk output-synth``). Logic cells are LUT4 plus two for every CCU2C and every TRELLIS_DPR16X4.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - LUT4
+     - CCU2C
+     - Logic cells
      - Flip-flops
      - Distributed RAM (16×4)
      - Block RAMs
      - Multipliers
    * - ``smoother`` (one of two)
-     - 3,576
-     - 1,256
+     - 806
+     - 194
+     - 1,194
+     - 845
      - 0
      - 0
      - 7
    * - ``report``
-     - 1,297
-     - 773
-     - 83
+     - 761
+     - 38
+     - 977
+     - 685
+     - 70
      - 4
      - 0
    * - ``formatter``
-     - 4,226
-     - 1,129
-     - 92
+     - 3,037
+     - 182
+     - 3,443
+     - 940
+     - 21
      - 4
      - 0
    * - ``tx_link``
-     - 2,961
-     - 627
+     - 486
+     - 12
+     - 544
+     - 265
+     - 17
      - 0
-     - 5
-     - 1
+     - 0
 
-With two smoothers that is about 15,600 LUT4 and 13 block RAMs against the requirements' 8,000 LUTs and 16 blocks for the smoothers, formatter and transmitters. The LUT figure is about twice the estimate. Most of it is in the smoothers' variable shifts and 40-bit sums, the builder's merge and FIFOs, and the eight encoders with the SECDED coder of the word FIFO. The multiplier in ``tx_link`` is inferred inside the FIFO cells and has not been traced.
+With two smoothers the output side takes 7,352 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 4,964 against 4,000. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
 
 Verification
 ------------
@@ -193,8 +217,12 @@ The testbench (``sim/output``) drives ``report``, both smoothers, the formatter 
      - every third track in two windows names its far seed as nearest, so that seed rejects it and the other accepts it. The vertices end so that deferred packets are needed (14 in the run).
    * - ``deadline``, ``deadline-late``
      - one event is left unfinished behind another's packets and its deadline is given. At most one packet may start between the deadline and its trailer, the trailer status is checked, and the other event's words are compared.
+   * - ``smoother``, 200,000 tracks
+     - one smoother alone against ``fixed::smooth`` with random track words, positions, gains and exponents, half of them at the ends of their ranges, so that about two thirds of the entries have a saturated field. Every entry, its order and its bad flag.
+   * - ``smoother-rate``
+     - with every read granted, a track is taken every second clock
 
-Each check has a planted run that corrupts one expected value and must fail with that check's message. In a sweep of the deadline over 43 points the trailer's end word left the lanes at most 655 ns after the deadline. The bound by construction is the words in flight, one 40-word packet and the trailer, 48 words or 0.86 µs, against the specification's 0.85 µs after 9.0 µs.
+Each check has a planted run that corrupts one expected value and must fail with that check's message. In a sweep of the deadline over 43 points (delays of 40 to 124 core clocks, seed 3) the trailer's end word left the lanes at most 529 ns after the deadline. The bound by construction is the words in flight, one 40-word packet and the trailer, 48 words or 0.86 µs, against the specification's 0.85 µs after 9.0 µs.
 
 What was not run:
 
@@ -208,6 +236,7 @@ Open points
 
 - Vertex packets do not start while their entries are still being smoothed. Cut-through would need the track store to grant the smoothers a fixed share of its read port, since ``track_store`` serves dispatch first and a stalled smoother would leave a gap inside a packet. By count a 48-entry vertex can leave about 60 core clocks (0.6 µs) after its CLOSED, one track a clock and the smoother latency. This was not measured.
 - The deferral rule follows ``doc/model.rst`` (the nearest seed's fit has ended). The schedule model defers only until the decision on the track has arrived, which is earlier.
-- The word FIFO uses 5 blocks for the few words it ever holds, because ``dcfifo`` is true dual port. A distributed-RAM FIFO would free them.
+- The formatter, reporting rule and link take 4,964 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
+- The packer relies on the two smoothers having equal fixed latencies. A change to either must keep them equal, or the entries need a queue again.
 - The link phase counter and the sender's state are not triplicated.
 - The deadline bound of 48 words is one word-time over the specification's 0.85 µs.

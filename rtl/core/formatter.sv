@@ -62,7 +62,7 @@ module formatter
 
   localparam int REGION     = 160;            // packet words per slot
   localparam int PKT_AW     = 10;
-  localparam int PKT_DEPTH  = NUM_SLOTS * REGION;
+  localparam int PKT_DEPTH  = NUM_SLOTS * REGION + NUM_SLOTS * NUM_VERTICES;
   localparam int OFF_W      = 8;
   localparam logic [7:0] K27_7 = 8'hFB;
   localparam logic [31:0] K29_7X4 = 32'hFDFD_FDFD;
@@ -77,43 +77,46 @@ module formatter
     return PKT_AW'({slot, 7'b0}) + PKT_AW'({slot, 5'b0});
   endfunction
 
-  // Variance m 2^(2 scale - 22) um^2 as a 5-bit exponent and a 7-bit mantissa, rounding down.
-  // The exponent is chosen so that the mantissa fits its seven bits.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [11:0] encode_variance(logic signed [COV_W-1:0] m, logic [SCALE_W-1:0] scale);
-    int msb;
-    int k;
-    int e;
-    int shift;
-    logic [COV_W-1:0] magnitude;
-    logic [COV_W+8:0] mantissa;
-    if (m <= 0) return '0;
-    magnitude = m;
-    msb = 0;
-    for (int i = 0; i < COV_W; i++) if (magnitude[i]) msb = i;
-    k = 2 * int'(scale) - 22;
-    e = msb + k - 6;
-    if (e < 0) e = 0;
-    if (e > 31) return 12'hFFF;
-    shift = k - e;
-    if (shift >= 0) mantissa = (COV_W+9)'(magnitude) << shift;
-    else mantissa = (COV_W+9)'(magnitude) >> (-shift);
-    return {5'(e), mantissa[6:0]};
+  // Vertex positions are kept above the six regions, from word 960
+  function automatic logic [PKT_AW-1:0] position_addr(logic [SLOT_W-1:0] slot, logic [VTX_W-1:0] vtx);
+    return {4'b1111, slot, vtx};
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Variance m 2^(2 scale - 22) um^2 as a 5-bit exponent and a 7-bit mantissa, rounding down.
+  // With t = 28 - 2 scale, the mantissa is m 2^6 shifted right by max(msb, t), which puts the
+  // leading one at bit 6 whenever the exponent max(0, msb - t) is above zero.
+  function automatic logic [11:0] encode_variance(logic signed [COV_W-1:0] m, logic [SCALE_W-1:0] scale);
+    logic [4:0]        msb, right;
+    logic signed [6:0] floor_shift;
+    logic [6:0]        exponent, scaled;
+    msb = '0;
+    for (int i = 0; i < COV_W - 1; i++) if (m[i]) msb = 5'(i);
+    floor_shift = 7'sd28 - $signed({1'b0, scale, 1'b0});
+    if ($signed({2'b0, msb}) > floor_shift) begin
+      right    = msb;
+      exponent = {2'b0, msb} - 7'(floor_shift);
+    end else begin
+      right    = 5'(floor_shift);
+      exponent = '0;
+    end
+    scaled = 7'({m[COV_W-2:0], 6'b0} >> right);
+    if (m[COV_W-1] || m == '0) return '0;
+    if (exponent > 7'd31) return 12'hFFF;
+    return {exponent[4:0], scaled};
+  endfunction
 
   // Words taken by n momentum entries
   function automatic logic [5:0] entry_words(logic [6:0] count);
     return 6'(({1'b0, count, 1'b0} + 9'(count) + 9'd3) >> 2);
   endfunction
 
-  function automatic logic [15:0] saturate_position(logic signed [POS_W-1:0] value);
-    logic signed [POS_W:0] rounded;
-    rounded = (POS_W+1)'(value) + 2;
-    rounded = rounded >>> 2;
-    if (rounded > 32767) return 16'sd32767;
-    if (rounded < -32767) return -16'sd32767;
-    return rounded[15:0];
+  // round(x / 4) clamped to +-32767, given x without its low bit
+  function automatic logic [15:0] saturate_position(logic [POS_W-2:0] half);
+    logic [15:0] upper;
+    logic        increment;
+    upper     = half[POS_W-2:1];
+    increment = (half[0] || upper == 16'h8000) && upper != 16'h7FFF;
+    return upper + 16'(increment);
   endfunction
 
   // SLOT BOOKKEEPING
@@ -156,13 +159,6 @@ module formatter
   logic [11:0]         b_cov [3];
   logic                b_commit;
 
-  // Positions of the reporting vertices, kept for deferred packets
-  logic [POS_W+POS_W+POS_Z_W-1:0] position [NUM_SLOTS * NUM_VERTICES];
-  logic                            position_we;
-
-  always_ff @(posedge clk)
-    if (position_we) position[6'({cur.slot, cur.vtx})] <= {cur.state.x, cur.state.y, cur.state.z};
-
   // WALKER
   logic             w_start;
   logic             w_mode_deferred;
@@ -202,8 +198,12 @@ module formatter
   assign acc_en    = list_back_b;
   assign acc_raddr = acc_addr(b_slot, list_data.trk);
 
-  slot_view_t view;
-  assign view = slot_view[b_slot];
+  // One view serves both the end waiting in B_IDLE and the slot being built
+  slot_view_t       view;
+  logic [OFF_W-1:0] view_commit;
+
+  assign view        = slot_view[info_slot];
+  assign view_commit = commit[info_slot];
 
   always_comb begin
     logic [VTX_W-1:0] n;
@@ -272,9 +272,6 @@ module formatter
   logic [TRK_W-1:0] merged_trk;
   logic [6:0]       issued, packed_count;
   logic             target;
-  logic [3:0]       out_count [2];
-  logic [3:0]       out_flight [2];
-  logic [1:0]       out_room;
   logic             issue;
 
   assign take_a = a_count != 0 && (b_done || (b_count != 0 && a_head < b_head));
@@ -283,11 +280,8 @@ module formatter
   assign merged_trk   = take_a ? a_head : b_head;
   assign target       = issued[0];
 
-  always_comb
-    for (int i = 0; i < 2; i++) out_room[i] = 32'(out_count[i]) + 32'(out_flight[i]) < 8;
-
-  assign sm_valid[0] = merged_valid && !target && out_room[0];
-  assign sm_valid[1] = merged_valid && target && out_room[1];
+  assign sm_valid[0] = merged_valid && !target;
+  assign sm_valid[1] = merged_valid && target;
   assign sm_slot     = b_slot;
   assign sm_trk      = merged_trk;
   assign issue       = (sm_valid[0] && sm_ready[0]) || (sm_valid[1] && sm_ready[1]);
@@ -299,33 +293,33 @@ module formatter
     else if (issue) issued <= issued + 1'b1;
 
   // Vertex position for the smoothers
-  always_comb
-    if (b_deferred) {sm_x, sm_y, sm_z} = position[6'({b_slot, b_vtx})];
-    else {sm_x, sm_y, sm_z} = {cur.state.x, cur.state.y, cur.state.z};
+  // The position is written to the packet RAM in B_VERTEX and read back when each walk starts,
+  // so vertex and deferred packets take it from the same register. It is loaded three clocks
+  // after the read, and a smoother uses it seven clocks after the read at the earliest.
+  logic [POS_W+POS_W+POS_Z_W-1:0] walk_position;
+  logic [1:0]                      position_tag;
+  logic [63:0]                     pkt_rdata;
+  logic                            pkt_rdouble;
 
-  // SMOOTHED ENTRIES
-  logic [48:0] out_head [2];
-  logic [1:0]  out_pop;
-  logic        pack_sel;
-  logic        pack_take;
-  logic [47:0] pack_entry;
-
-  for (genvar i = 0; i < 2; i++) begin : g_out
-    formatter_fifo #(.WIDTH(49), .DEPTH_W(3)) u_out (
-      .clk, .rst, .push(sm_out_valid[i]), .push_data({sm_out_bad[i], sm_out_entry[i]}),
-      .pop(out_pop[i]), .head(out_head[i]), .count(out_count[i])
-    );
-
-    always_ff @(posedge clk)
-      if (rst) out_flight[i] <= '0;
-      else out_flight[i] <= out_flight[i] + 4'(sm_valid[i] && sm_ready[i]) - 4'(sm_out_valid[i]);
+  always_ff @(posedge clk) begin
+    if (rst) position_tag <= '0;
+    else position_tag <= {position_tag[0], w_start};
+    if (position_tag[1]) walk_position <= pkt_rdata[POS_W+POS_W+POS_Z_W-1:0];
   end
 
-  assign pack_sel   = packed_count[0];
-  assign pack_take  = walk_busy && packed_count != issued && out_count[pack_sel] != 0;
-  assign out_pop[0] = pack_take && !pack_sel;
-  assign out_pop[1] = pack_take && pack_sel;
-  assign pack_entry = out_head[pack_sel][47:0];
+  assign {sm_x, sm_y, sm_z} = walk_position;
+
+  // SMOOTHED ENTRIES
+  // The smoothers take tracks in turn, at most one a clock, and both have the same fixed latency
+  // behind the track store's fixed two clocks. Entries therefore arrive in issue order, never
+  // two in one clock, and are packed as they come without a queue.
+  logic        pack_take;
+  logic [47:0] pack_entry;
+  logic        pack_bad;
+
+  assign pack_take  = walk_busy && sm_out_valid != '0;
+  assign pack_entry = sm_out_valid[1] ? sm_out_entry[1] : sm_out_entry[0];
+  assign pack_bad   = sm_out_valid[1] ? sm_out_bad[1] : sm_out_bad[0];
 
   // PACKER
   // Entries are packed back to back, most significant byte first, four entries in three words.
@@ -374,13 +368,14 @@ module formatter
     end
 
   // Z OF THE RECORD
-  // floor((z + 20) / 40) as floor(floor((z + 20) / 8) / 5), four quotient bits a clock.
+  // floor((z + 20) / 40) as floor((floor((z + 20) / 8) + 5 2^17) / 5) - 2^17, four quotient bits
+  // a clock. The offset keeps the dividend positive, and the quotient less 2^17 has the same low
+  // sixteen bits.
   logic        div_busy;
   logic [2:0]  div_step;
   logic [19:0] div_value;
   logic [19:0] div_quotient;
   logic [2:0]  div_rem;
-  logic        div_neg;
   logic [15:0] z_record;
 
   always_ff @(posedge clk)
@@ -392,8 +387,7 @@ module formatter
       logic signed [POS_Z_W-3:0] eighths;
       biased  = (POS_Z_W+1)'(cur.state.z) + 20;
       eighths = (POS_Z_W-2)'(biased >>> 3);
-      div_neg <= eighths < 0;
-      div_value <= (eighths < 0) ? 20'(-(21'(eighths)) + 21'sd4) : 20'(eighths);
+      div_value <= 20'(eighths) + 20'hA0000;
       div_quotient <= '0;
       div_rem <= '0;
       div_busy <= 1'b1;
@@ -410,13 +404,30 @@ module formatter
       if (div_step == 3'd4) div_busy <= 1'b0;
     end
 
+  always_comb
+    if (div_quotient > 20'd163839) z_record = 16'h7FFF;
+    else if (div_quotient < 20'd98304) z_record = 16'h8000;
+    else z_record = div_quotient[15:0];
+
+  // VARIANCES OF THE RECORD
+  // One encoder takes cxx, cyy and czz in turn while the divider runs.
+  logic [2:0]              cov_step;
+  logic signed [COV_W-1:0] cov_value;
+  logic [SCALE_W-1:0]      cov_scale;
+
   always_comb begin
-    logic signed [20:0] q;
-    q = div_neg ? -$signed({1'b0, div_quotient}) : $signed({1'b0, div_quotient});
-    if (q > 21'sd32767) z_record = 16'h7FFF;
-    else if (q < -21'sd32768) z_record = 16'h8000;
-    else z_record = q[15:0];
+    cov_value = cur.state.czz;
+    if (cov_step[0]) cov_value = cur.state.cxx;
+    if (cov_step[1]) cov_value = cur.state.cyy;
+    cov_scale = cov_step[2] ? cur.state.scale_z : cur.state.scale_t;
   end
+
+  always_ff @(posedge clk)
+    if (rst) cov_step <= '0;
+    else cov_step <= (bstate == B_VERTEX) ? 3'b001 : {cov_step[1:0], 1'b0};
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++) if (cov_step[i]) b_cov[i] <= encode_variance(cov_value, cov_scale);
 
   // RECORD WORDS
   logic        ecc_build;
@@ -424,15 +435,17 @@ module formatter
   logic [11:0] chi2_record;
 
   assign chi2_record = (cur.state.chi2[15:3] > 13'd4095) ? 12'hFFF : cur.state.chi2[14:3];
-  assign record0 = {saturate_position(cur.state.x), saturate_position(cur.state.y), z_record, b_cov[0],
-                    b_cov[1][11:8]};
+  assign record0 = {saturate_position(cur.state.x[POS_W-1:1]), saturate_position(cur.state.y[POS_W-1:1]),
+                    z_record, b_cov[0], b_cov[1][11:8]};
   assign record1 = {b_cov[1][7:0], b_cov[2], chi2_record, cur.state.naccepted, info.offered,
                     info.overflow, 1'b0, cur.ecc | ecc_build, cur.lane_timeout, 16'b0};
 
   // START WORD
+  // The event number is left zero here and filled in by the sender, which selects the slot's
+  // view for the trailer anyway.
   logic [63:0] start_word;
 
-  assign start_word = {K27_7, b_deferred ? 8'h02 : 8'h01, view.evt, 5'b0, b_vtx, 1'b0, issued, 16'b0};
+  assign start_word = {K27_7, b_deferred ? 8'h02 : 8'h01, 16'b0, 5'b0, b_vtx, 1'b0, issued, 16'b0};
 
   // PACKET RAM WRITES
   logic              pkt_we;
@@ -449,6 +462,10 @@ module formatter
     pkt_wdata = pack_word;
     if (pack_write) begin
       pkt_we = 1'b1;
+    end else if (bstate == B_VERTEX) begin
+      pkt_we    = 1'b1;
+      pkt_waddr = position_addr(cur.slot, cur.vtx);
+      pkt_wdata = 64'({cur.state.x, cur.state.y, cur.state.z});
     end else if (bstate == B_RECORD0) begin
       pkt_we    = 1'b1;
       pkt_waddr = region_base(b_slot) + PKT_AW'(b_base) + PKT_AW'(1);
@@ -484,12 +501,12 @@ module formatter
   // Room in the slot region for the packet at its largest, from the list counts
   logic vertex_fits, deferred_fits;
 
-  assign vertex_fits   = 32'(commit[end_data.slot]) + 3 +
+  assign vertex_fits   = 32'(view_commit) + 3 +
                          32'(entry_words(7'(info.near_count) + 7'(info.second_count))) <= REGION;
-  assign deferred_fits = 32'(commit[b_slot]) + 1 + 32'(entry_words(7'(info.second_count))) <= REGION;
+  assign deferred_fits = 32'(view_commit) + 1 + 32'(entry_words(7'(info.second_count))) <= REGION;
 
-  assign end_usable = 32'(end_data.slot) < NUM_SLOTS && slot_view[end_data.slot].active &&
-                      !slot_view[end_data.slot].timed_out && slot_view[end_data.slot].gen == end_data.gen &&
+  assign end_usable = 32'(end_data.slot) < NUM_SLOTS && view.active &&
+                      !view.timed_out && view.gen == end_data.gen &&
                       !fresh[end_data.slot];
   assign end_ready  = bstate == B_IDLE && deferred_due == '0;
 
@@ -498,7 +515,6 @@ module formatter
 
   assign w_mode_deferred = b_deferred;
   assign walk_busy = (bstate == B_WALK || bstate == B_DEFERRED_WALK) && !w_start;
-  assign position_we = bstate == B_VERTEX;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -513,7 +529,8 @@ module formatter
       w_start    <= 1'b0;
       build_drop <= 1'b0;
       if (pack_write) b_words <= b_words + 1'b1;
-      if (walk_busy && pack_take && out_head[pack_sel][48]) ecc_build <= 1'b1;
+      if ((pack_take && pack_bad) || (position_tag[1] && pkt_rdouble))
+        ecc_build <= 1'b1;
 
       case (bstate)
         B_IDLE: begin
@@ -530,8 +547,8 @@ module formatter
             b_slot     <= end_data.slot;
             b_vtx      <= end_data.vtx;
             b_deferred <= 1'b0;
-            b_base     <= commit[end_data.slot];
-            b_rank     <= slot_view[end_data.slot].rank[end_data.vtx];
+            b_base     <= view_commit;
+            b_rank     <= view.rank[end_data.vtx];
             if (end_usable) begin
               bstate <= B_VERTEX;
               if (!vertex_fits) begin
@@ -543,10 +560,6 @@ module formatter
         end
 
         B_VERTEX: begin
-          for (int i = 0; i < 3; i++) b_cov[i] <= '0;
-          b_cov[0] <= encode_variance(cur.state.cxx, cur.state.scale_t);
-          b_cov[1] <= encode_variance(cur.state.cyy, cur.state.scale_t);
-          b_cov[2] <= encode_variance(cur.state.czz, cur.state.scale_z);
           w_start <= 1'b1;
           bstate  <= B_WALK;
         end
@@ -555,7 +568,7 @@ module formatter
           if (!w_start && walk_end && !flush) bstate <= B_RECORD0;
 
         B_RECORD0:
-          if (!div_busy) bstate <= B_RECORD1;
+          if (!div_busy && cov_step == '0) bstate <= B_RECORD1;
 
         B_RECORD1: begin
           bstate   <= B_START;
@@ -571,7 +584,7 @@ module formatter
           if (b_last || {1'b0, b_vtx} >= view.count) begin
             bstate <= B_IDLE;
           end else if (view.ok[b_vtx] && info.second_count != 0) begin
-            b_base  <= commit[b_slot];
+            b_base  <= view_commit;
             b_rank  <= view.rank[b_vtx];
             b_words <= '0;
             w_start <= 1'b1;
@@ -607,7 +620,7 @@ module formatter
   logic [OFF_W-1:0] commit_to;
 
   assign commit_now = (bstate == B_START || bstate == B_DEFERRED_START) && b_commit &&
-                      !slot_view[b_slot].timed_out;
+                      !view.timed_out;
   assign commit_to  = b_base + header_words + entry_word;
 
   // SENDER
@@ -630,8 +643,6 @@ module formatter
   logic              s_dropping;
   logic              pkt_re;
   logic [PKT_AW-1:0] pkt_raddr;
-  logic [63:0]       pkt_rdata;
-  logic              pkt_rdouble;
   logic              pkt_rvalid;
   logic [1:0]        read_flight;
   logic [1:0]        read_tag;
@@ -683,33 +694,45 @@ module formatter
   assign link_data   = {emit_kind, emit_data};
 
   // CRC over the bytes after the start symbol
-  logic        crc_clear;
-  logic        crc_en;
-  logic [63:0] crc_data;
-  logic [3:0]  crc_bytes;
+  // The start word is taken as eight bytes with a leading zero, from a preset that a zero byte
+  // turns into all ones, so the CRC always takes whole words.
+  localparam logic [31:0] CRC_PRESET = 32'h9BF1_A90F;
+
+  logic [63:0] crc_word;
+  logic [31:0] crc_state;
+  logic [31:0] crc_next;
   logic [31:0] crc;
 
-  assign crc_clear = emit_go && emit_kind == KIND_START;
-  assign crc_en    = emit_go && emit_kind != KIND_END;
-  assign crc_data  = (emit_kind == KIND_START) ? {emit_data[55:0], 8'b0} : emit_data;
-  assign crc_bytes = (emit_kind == KIND_START) ? 4'd7 : 4'd8;
+  assign crc_word = (emit_kind == KIND_START) ? {8'h00, emit_data[55:0]} : emit_data;
 
-  crc32 u_crc (
-    .clk, .rst, .clear(crc_clear), .en(crc_en), .data(crc_data), .bytes(crc_bytes), .crc
-  );
+  always_comb begin
+    crc_next = (emit_kind == KIND_START) ? CRC_PRESET : crc_state;
+    for (int i = 0; i < 8; i++) crc_next = crc_pkg::crc32_byte(crc_next, crc_word[63-8*i -: 8]);
+  end
 
-  // Packet reads, two clocks, into a four-word skid buffer
-  assign pkt_re    = (sstate == S_HEAD && read_flight == 0 && !read_tag[0] && !read_tag[1] && skid_count == 0) ||
-                     (sstate == S_STREAM && s_left != 0 && 32'(skid_count) + 32'(read_flight) < 4);
-  assign pkt_raddr = region_base(s_slot) + PKT_AW'(s_next);
+  always_ff @(posedge clk)
+    if (rst) crc_state <= '1;
+    else if (emit_go && emit_kind != KIND_END) crc_state <= crc_next;
+
+  assign crc = ~crc_state;
+
+  // Packet reads, two clocks, into a four-word skid buffer. The builder's position read takes
+  // the port first.
+  logic send_re;
+
+  assign send_re   = !w_start &&
+                     ((sstate == S_HEAD && read_flight == 0 && !read_tag[0] && !read_tag[1] && skid_count == 0) ||
+                      (sstate == S_STREAM && s_left != 0 && 32'(skid_count) + 32'(read_flight) < 4));
+  assign pkt_re    = send_re || w_start;
+  assign pkt_raddr = w_start ? position_addr(b_slot, b_vtx) : region_base(s_slot) + PKT_AW'(s_next);
 
   always_ff @(posedge clk)
     if (rst) begin
       read_flight <= '0;
       read_tag    <= '0;
     end else begin
-      read_tag    <= {read_tag[0], pkt_re};
-      read_flight <= read_flight + 2'(pkt_re) - 2'(read_tag[1]);
+      read_tag    <= {read_tag[0], send_re};
+      read_flight <= read_flight + 2'(send_re) - 2'(read_tag[1]);
     end
 
   formatter_fifo #(.WIDTH(65), .DEPTH_W(2)) u_skid (
@@ -742,8 +765,8 @@ module formatter
       release_valid <= 1'b0;
       tx_drop       <= 1'b0;
       if (emit_go) emit_valid <= 1'b0;
-      if (pkt_re) s_next <= s_next + 1'b1;
-      if (pkt_re && sstate == S_STREAM) s_left <= s_left - 1'b1;
+      if (send_re) s_next <= s_next + 1'b1;
+      if (send_re && sstate == S_STREAM) s_left <= s_left - 1'b1;
 
       case (sstate)
         S_IDLE:
@@ -758,7 +781,7 @@ module formatter
           if (skid_pop) begin
             emit_valid      <= 1'b1;
             emit_kind       <= KIND_START;
-            emit_data       <= skid_head[63:0];
+            emit_data       <= {skid_head[63:48], slot_view[s_slot].evt, skid_head[31:0]};
             s_left          <= head_words;
             s_emit          <= head_words;
             s_vertex_packet <= skid_head[55:48] == 8'h01;
@@ -845,19 +868,24 @@ module formatter
           end
         end
 
-      if (commit_now) commit[b_slot] <= commit_to;
-      if (bstate == B_START) built[b_slot] <= built[b_slot] + 1'b1;
-      if (bstate == B_IDLE && end_valid && end_ready && end_usable && !vertex_fits)
-        built[end_data.slot] <= built[end_data.slot] + 1'b1;
-      if (bstate == B_DEFERRED && (b_last || {1'b0, b_vtx} >= view.count)) deferred_done[b_slot] <= 1'b1;
-      if (packet_sent) begin
-        rptr[s_slot] <= s_next;
-        if (s_vertex_packet) sent_vertex[s_slot] <= sent_vertex[s_slot] + 1'b1;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (commit_now && b_slot == SLOT_W'(s)) commit[s] <= commit_to;
+        if ((bstate == B_START && b_slot == SLOT_W'(s)) ||
+            (bstate == B_IDLE && end_valid && end_ready && end_usable && !vertex_fits &&
+             end_data.slot == SLOT_W'(s)))
+          built[s] <= built[s] + 1'b1;
+        if (bstate == B_DEFERRED && (b_last || {1'b0, b_vtx} >= view.count) && b_slot == SLOT_W'(s))
+          deferred_done[s] <= 1'b1;
+        if (packet_sent && s_slot == SLOT_W'(s)) begin
+          rptr[s] <= s_next;
+          if (s_vertex_packet) sent_vertex[s] <= sent_vertex[s] + 1'b1;
+        end
+        if ((ecc_seen && ecc_slot == SLOT_W'(s)) ||
+            (walk_busy && (list_double || acc_double || ecc_build) && b_slot == SLOT_W'(s)) ||
+            (sstate == S_STREAM && skid_pop && skid_head[64] && s_slot == SLOT_W'(s)))
+          slot_ecc[s] <= 1'b1;
+        if (release_valid && s_slot == SLOT_W'(s)) seen[s] <= 1'b0;
       end
-      if (ecc_seen && 32'(ecc_slot) < NUM_SLOTS) slot_ecc[ecc_slot] <= 1'b1;
-      if (walk_busy && (list_double || acc_double || ecc_build)) slot_ecc[b_slot] <= 1'b1;
-      if (sstate == S_STREAM && skid_pop && skid_head[64]) slot_ecc[s_slot] <= 1'b1;
-      if (release_valid) seen[s_slot] <= 1'b0;
     end
 
   // PACKET RAM
@@ -878,7 +906,7 @@ module formatter
   );
 
   logic unused;
-  assign unused = ^{cur.state.cxy, cur.state.cxz, cur.state.cyz, cur.slot, cur.gen, s_dropping, pkt_rvalid,
+  assign unused = ^{cur.slot, cur.gen, s_dropping, pkt_rvalid,
                     view, skid_head[23]};
 
 endmodule

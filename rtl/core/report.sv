@@ -154,7 +154,10 @@ module report
     end_word.ok           = r.kind == RES_CLOSED;
     end_word.lane_timeout = r.kind != RES_CLOSED;
     end_word.ecc          = r.ecc;
-    end_word.state        = r.state;
+    end_word.state        = '{x: r.state.x, y: r.state.y, z: r.state.z, cxx: r.state.cxx,
+                              cyy: r.state.cyy, czz: r.state.czz, scale_t: r.state.scale_t,
+                              scale_z: r.state.scale_z, chi2: r.state.chi2,
+                              naccepted: r.state.naccepted};
   end
 
   always_ff @(posedge clk)
@@ -177,32 +180,37 @@ module report
   assign end_data  = end_mem[end_rptr[END_AW-1:0]];
 
   // SLOT UPDATES
+  // Written slot by slot, which gives each field its own enable in synthesis
   always_ff @(posedge clk)
     if (rst) begin
       slots     <= '0;
       end_count <= '0;
     end else begin
-      if (end_push) begin
-        slots[r_slot].ended[r.vtx] <= 1'b1;
-        slots[r_slot].ok[r.vtx]    <= r.kind == RES_CLOSED;
-        slots[r_slot].rank[r.vtx]  <= end_count[r_slot][2:0];
-        end_count[r_slot]          <= end_count[r_slot] + 1'b1;
-      end
-      if (deadline_valid && 32'(deadline_slot) < NUM_SLOTS && slots[deadline_slot].active)
-        slots[deadline_slot].timed_out <= 1'b1;
-      if (release_valid && 32'(release_slot) < NUM_SLOTS) slots[release_slot].active <= 1'b0;
-      if (open_valid && open_ready && 32'(open_slot) < NUM_SLOTS) begin
-        slots[open_slot].active    <= 1'b1;
-        slots[open_slot].timed_out <= 1'b0;
-        slots[open_slot].gen       <= slots[open_slot].gen + 1'b1;
-        slots[open_slot].evt       <= open_evt;
-        slots[open_slot].count     <= (open_count > 4'(NUM_VERTICES)) ? 4'(NUM_VERTICES) : open_count;
-        slots[open_slot].status    <= open_status;
-        slots[open_slot].overflow  <= |open_overflow;
-        slots[open_slot].ended     <= '0;
-        slots[open_slot].ok        <= '0;
-        slots[open_slot].rank      <= '0;
-        end_count[open_slot]       <= '0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (end_push && r_slot == SLOT_W'(s)) begin
+          for (int v = 0; v < NUM_VERTICES; v++)
+            if (r.vtx == VTX_W'(v)) begin
+              slots[s].ended[v] <= 1'b1;
+              slots[s].ok[v]    <= r.kind == RES_CLOSED;
+              slots[s].rank[v]  <= end_count[s][2:0];
+            end
+          end_count[s] <= end_count[s] + 1'b1;
+        end
+        if (deadline_valid && deadline_slot == SLOT_W'(s) && slots[s].active) slots[s].timed_out <= 1'b1;
+        if (release_valid && release_slot == SLOT_W'(s)) slots[s].active <= 1'b0;
+        if (open_valid && open_ready && open_slot == SLOT_W'(s)) begin
+          slots[s].active    <= 1'b1;
+          slots[s].timed_out <= 1'b0;
+          slots[s].gen       <= slots[s].gen + 1'b1;
+          slots[s].evt       <= open_evt;
+          slots[s].count     <= (open_count > 4'(NUM_VERTICES)) ? 4'(NUM_VERTICES) : open_count;
+          slots[s].status    <= open_status;
+          slots[s].overflow  <= |open_overflow;
+          slots[s].ended     <= '0;
+          slots[s].ok        <= '0;
+          slots[s].rank      <= '0;
+          end_count[s]       <= '0;
+        end
       end
     end
 
@@ -328,6 +336,7 @@ module report
     end
 
   logic unused;
-  assign unused = ^{pipe[STAGES-1], res.lane, r.ctx, r.gen, r.chi2_inc, list_valid, acc_valid};
+  assign unused = ^{pipe[STAGES-1], res.lane, r.ctx, r.gen, r.chi2_inc, r.state.cxy, r.state.cxz,
+                    r.state.cyz, list_valid, acc_valid};
 
 endmodule

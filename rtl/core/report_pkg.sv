@@ -40,6 +40,20 @@ package report_pkg;
   } vertex_info_t;
 
   // END OF A FIT
+  // The final state without the off-diagonal covariance, which no record carries
+  typedef struct packed {
+    logic signed [lane_fmt_pkg::POS_W-1:0]      x;
+    logic signed [lane_fmt_pkg::POS_W-1:0]      y;
+    logic signed [lane_fmt_pkg::POS_Z_W-1:0]    z;
+    logic signed [lane_fmt_pkg::COV_W-1:0]      cxx;
+    logic signed [lane_fmt_pkg::COV_W-1:0]      cyy;
+    logic signed [lane_fmt_pkg::COV_W-1:0]      czz;
+    logic [lane_fmt_pkg::SCALE_W-1:0]           scale_t;
+    logic [lane_fmt_pkg::SCALE_W-1:0]           scale_z;
+    logic [lane_fmt_pkg::CHI2_SUM_W-1:0]        chi2;
+    logic [lane_fmt_pkg::NACC_W-1:0]            naccepted;
+  } vertex_state_t;
+
   typedef struct packed {
     logic [SLOT_W-1:0]         slot;
     logic [GEN_W-1:0]          gen;
@@ -47,7 +61,7 @@ package report_pkg;
     logic                      ok;          // CLOSED
     logic                      lane_timeout;
     logic                      ecc;
-    lane_fmt_pkg::lane_state_t state;
+    vertex_state_t             state;
   } vertex_end_t;
 
   // SLOT VIEW FOR THE FORMATTER

@@ -39,25 +39,20 @@ module smoother
   output logic                     out_bad
 );
 
-  localparam int WIDE = 40;
+  // Sums of the saturating fields. |G r| < 2^34, so two terms and the track value fit 37 bits.
+  localparam int WIDE = 37;
 
   typedef logic signed [WIDE-1:0] wide_t;
 
-  // ARITHMETIC
-  function automatic wide_t round_shift(wide_t value, logic [4:0] k);
-    wide_t half;
-    half = (k == 5'd0) ? '0 : (wide_t'(1) <<< (k - 5'd1));
-    return (value + half) >>> k;
-  endfunction
-
-  function automatic logic signed [17:0] saturate18(wide_t value);
-    if (value > wide_t'(131071)) return 18'sd131071;
-    if (value < -wide_t'(131071)) return -18'sd131071;
-    return value[17:0];
+  // Symmetric saturation to 18 bits, tested on the upper bits to keep a carry chain out of it
+  function automatic logic signed [17:0] saturate18(logic signed [24:0] value);
+    if (value[24:17] == '0 || (value[24:17] == '1 && value[16:0] != '0)) return value[17:0];
+    return value[24] ? -18'sd131071 : 18'sd131071;
   endfunction
 
   // REQUESTS
-  // The G stage takes two clocks per track, so a transfer blocks the next clock.
+  // Every stage below holds a track for two clocks and shares its hardware between them, so a
+  // transfer blocks the next clock.
   logic gap;
 
   assign ts_valid = in_valid && !gap;
@@ -73,154 +68,164 @@ module smoother
   assign g_en   = ts_rsp_valid;
   assign g_addr = ts_rsp.rbin;
 
-  // STAGE 1 TRACK
-  logic                       v1;
-  logic                       bad1;
-  track_rec_t                 rec1;
+  // VALID PER CLOCK
+  // valid[n] marks the clock n after the track store response.
+  logic [6:1] valid;
 
-  always_ff @(posedge clk) begin
-    if (rst) v1 <= 1'b0;
-    else v1 <= ts_rsp_valid;
-    rec1 <= ts_rsp;
-    bad1 <= ts_rsp_bad;
-  end
+  always_ff @(posedge clk)
+    if (rst) valid <= '0;
+    else valid <= {valid[5:1], ts_rsp_valid};
 
-  // STAGE 2 H X PRODUCTS
-  logic                       v2;
-  logic                       bad2;
-  track_rec_t                 rec2;
-  logic signed [35:0]         sin_x, cos_y, cc_x, cs_y;
+  // TRACK
+  // The rounding halves of the output shifts (2^5 and 2^7) are added here to the track values,
+  // which enter the sums shifted by 4, so the output stage only truncates.
+  logic signed [H_W-1:0]    sin_1, cos_1, cot_cos_1, cot_sin_1;
+  logic signed [M0_W-1:0]   m0_1;
+  logic signed [M1_W-1:0]   m1_1;
+  logic signed [16:0]       qinvpt_1, cot_1;
+  logic [15:0]              phi_1;
+  logic [TRK_W-1:0]         trk_1;
+  logic                     bad_1;
 
-  always_ff @(posedge clk) begin
-    if (rst) v2 <= 1'b0;
-    else v2 <= v1;
-    rec2  <= rec1;
-    bad2  <= bad1;
-    sin_x <= rec1.upd.sin_phi * x;
-    cos_y <= rec1.upd.cos_phi * y;
-    cc_x  <= rec1.upd.cot_cos * x;
-    cs_y  <= rec1.upd.cot_sin * y;
-  end
-
-  // STAGE 3 RESIDUALS
-  logic                       v3;
-  logic                       bad3;
-  track_rec_t                 rec3;
-  logic signed [17:0]         res0, res1;
-  res_g_t                     gain3;
-  wide_t                      hx0, hx1, r0, r1;
-
-  always_comb begin
-    hx0 = wide_t'(sin_x) - wide_t'(cos_y);
-    hx1 = -(wide_t'(cc_x) + wide_t'(cs_y));
-    r0  = hx0 - (wide_t'(rec2.upd.m0) <<< 16);
-    r1  = hx1 + ((wide_t'(z) - wide_t'(rec2.upd.m1)) <<< 13);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) v3 <= 1'b0;
-    else v3 <= v2;
-    rec3  <= rec2;
-    bad3  <= bad2 | g_double;
-    res0  <= saturate18(round_shift(r0, 5'd16));
-    res1  <= saturate18(round_shift(r1, 5'd13));
-    gain3 <= g_data;
-  end
-
-  // STAGES 4 AND 5 GAIN PRODUCTS
-  // Three multipliers take the d0 column in stage 4 and the z0 column in stage 5. Stage 4 and
-  // stage 5 never hold a track at the same time because tracks arrive two clocks apart.
-  logic                       v4, v5;
-  logic                       bad4, bad5;
-  track_rec_t                 rec4, rec5;
-  logic signed [17:0]         res1_4;
-  res_g_t                     gain4, gain5;
-  logic signed [35:0]         col0 [3];
-  logic signed [35:0]         col1 [3];
-  logic signed [35:0]         product [3];
-  logic signed [17:0]         mul_a [3];
-  logic signed [17:0]         mul_b;
-
-  always_comb begin
-    mul_b = v4 ? res1_4 : res0;
-    for (int i = 0; i < 3; i++) mul_a[i] = v4 ? gain4[2*i+1].mantissa : gain3[2*i].mantissa;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) product[i] <= mul_a[i] * mul_b;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      v4 <= 1'b0;
-      v5 <= 1'b0;
-    end else begin
-      v4 <= v3;
-      v5 <= v4;
+  always_ff @(posedge clk)
+    if (ts_rsp_valid) begin
+      sin_1     <= ts_rsp.upd.sin_phi;
+      cos_1     <= ts_rsp.upd.cos_phi;
+      cot_cos_1 <= ts_rsp.upd.cot_cos;
+      cot_sin_1 <= ts_rsp.upd.cot_sin;
+      m0_1      <= ts_rsp.upd.m0;
+      m1_1      <= ts_rsp.upd.m1;
+      qinvpt_1  <= 17'(ts_rsp.qinvpt) + 17'sd2;
+      phi_1     <= ts_rsp.phi0 + 16'd2;
+      cot_1     <= 17'(ts_rsp.cot) + 17'sd8;
+      trk_1     <= ts_rsp.trk;
+      bad_1     <= ts_rsp_bad;
     end
-    rec4   <= rec3;
-    bad4   <= bad3;
-    res1_4 <= res1;
-    gain4  <= gain3;
-    rec5   <= rec4;
-    bad5   <= bad4;
-    gain5  <= gain4;
-    if (v4) for (int i = 0; i < 3; i++) col0[i] <= product[i];
+
+  // H X
+  // The two products of a row are summed in the clock of the multipliers.
+  logic signed [36:0] hx0, hx1_negated;
+  logic signed [23:0] z_offset;                            // z - m1
+
+  always_ff @(posedge clk) begin
+    hx0         <= 37'(sin_1 * x) - 37'(cos_1 * y);
+    hx1_negated <= 37'(cot_cos_1 * x) + 37'(cot_sin_1 * y);
+    z_offset    <= 24'(z) - 24'(m1_1);
   end
+
+  // RESIDUALS
+  // res0 = round(hx0 / 2^16) - m0. For res1 the sum cc x + cs y is rounded instead of its
+  // negation, so the half is 2^12 - 1 and the carry is taken when the low 13 bits exceed 2^12.
+  logic signed [24:0] res0_wide, res1_wide;
+  logic               res1_carry;
+  logic signed [17:0] res0, res1;
+
+  always_comb begin
+    res1_carry  = hx1_negated[12] && hx1_negated[11:0] != '0;
+    res0_wide   = 25'(hx0 >>> 16) + 25'(hx0[15]) - 25'(m0_1);
+    res1_wide   = 25'(z_offset) - 25'(hx1_negated >>> 13) - 25'(res1_carry);
+  end
+
+  // GAIN AND TRACK FOR THE SUMS
+  logic signed [17:0] gain_mantissa [6];
+  logic [4:0]         gain_shift [6];
+  logic [4:0]         shift_second [3];
+  logic signed [16:0] qinvpt_3, cot_3;
+  logic [15:0]        phi_3;
+  logic [TRK_W-1:0]   trk_3;
+  logic               bad_3;
+
+  always_ff @(posedge clk) begin
+    if (valid[2]) begin
+      res0     <= saturate18(res0_wide);
+      res1     <= saturate18(res1_wide);
+      qinvpt_3 <= qinvpt_1;
+      phi_3    <= phi_1;
+      cot_3    <= cot_1;
+      trk_3    <= trk_1;
+      bad_3    <= bad_1 | g_double;
+      for (int i = 0; i < 6; i++) begin
+        gain_mantissa[i] <= g_data[i].mantissa;
+        gain_shift[i]    <= g_data[i].shift;
+      end
+    end
+    if (valid[4])
+      for (int i = 0; i < 3; i++) shift_second[i] <= gain_shift[2*i+1];
+  end
+
+  // GAIN PRODUCTS
+  // Three multipliers take the d0 column in the first clock and the z0 column in the second.
+  logic signed [17:0] mul_gain [3];
+  logic signed [17:0] mul_res;
+  logic signed [35:0] product [3];
+
+  always_comb begin
+    mul_res = valid[4] ? res1 : res0;
+    for (int i = 0; i < 3; i++) mul_gain[i] = valid[4] ? gain_mantissa[2*i+1] : gain_mantissa[2*i];
+  end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++) product[i] <= mul_gain[i] * mul_res;
+
+  // SHIFTED TERMS
+  // A term is round(product / 2^k), taken as floor(2 product / 2^k) halved with its low bit as
+  // the carry into the sum.
+  logic [4:0]  shift [3];
+  logic [36:0] doubled [3];
+  wide_t       term [3];
+  logic [2:0]  term_carry;
 
   always_comb
-    for (int i = 0; i < 3; i++) col1[i] = product[i];
+    for (int i = 0; i < 3; i++) begin
+      shift[i]      = valid[5] ? shift_second[i] : gain_shift[2*i];
+      doubled[i]    = 37'($signed({product[i], 1'b0}) >>> shift[i]);
+      term[i]       = wide_t'($signed(doubled[i][36:1]));
+      term_carry[i] = doubled[i][0];
+    end
 
-  // STAGE 6 SUMS
-  logic                       v6;
-  logic                       bad6;
-  logic [TRK_W-1:0]           trk6;
-  wide_t                      sum [3];
-  wide_t                      base [3];
-
-  always_comb begin
-    base[0] = wide_t'(rec5.qinvpt) <<< 4;
-    base[1] = wide_t'($signed(rec5.phi0)) <<< 4;
-    base[2] = wide_t'(rec5.cot) <<< 4;
-  end
+  // SUMS
+  wide_t              first_qinvpt, first_cot, sum_qinvpt, sum_cot;
+  logic [19:0]        first_phi, sum_phi;
+  logic [TRK_W-1:0]   trk_5;
+  logic               bad_5;
 
   always_ff @(posedge clk) begin
-    if (rst) v6 <= 1'b0;
-    else v6 <= v5;
-    trk6 <= rec5.trk;
-    bad6 <= bad5;
-    for (int i = 0; i < 3; i++)
-      sum[i] <= base[i] + round_shift(wide_t'(col0[i]), gain5[2*i].shift)
-                        + round_shift(wide_t'(col1[i]), gain5[2*i+1].shift);
+    if (valid[4]) begin
+      first_qinvpt <= (wide_t'(qinvpt_3) <<< 4) + term[0] + wide_t'(term_carry[0]);
+      first_phi    <= {phi_3, 4'b0} + term[1][19:0] + 20'(term_carry[1]);
+      first_cot    <= (wide_t'(cot_3) <<< 4) + term[2] + wide_t'(term_carry[2]);
+      trk_5        <= trk_3;
+      bad_5        <= bad_3;
+    end
+    if (valid[5]) begin
+      sum_qinvpt <= first_qinvpt + term[0] + wide_t'(term_carry[0]);
+      sum_phi    <= first_phi + term[1][19:0] + 20'(term_carry[1]);
+      sum_cot    <= first_cot + term[2] + wide_t'(term_carry[2]);
+    end
   end
 
-  // STAGE 7 ENTRY
-  wide_t qinvpt_round, phi_round, cot_round;
+  // ENTRY
   logic signed [13:0] qinvpt_out;
   logic signed [11:0] cot_out;
 
   always_comb begin
-    qinvpt_round = round_shift(sum[0], 5'd6);
-    phi_round    = round_shift(sum[1], 5'd6);
-    cot_round    = round_shift(sum[2], 5'd8);
-    if (qinvpt_round > wide_t'(8191)) qinvpt_out = 14'sd8191;
-    else if (qinvpt_round < -wide_t'(8192)) qinvpt_out = -14'sd8192;
-    else qinvpt_out = qinvpt_round[13:0];
-    if (cot_round > wide_t'(2047)) cot_out = 12'sd2047;
-    else if (cot_round < -wide_t'(2048)) cot_out = -12'sd2048;
-    else cot_out = cot_round[11:0];
+    if (sum_qinvpt[WIDE-1:19] == '0 || sum_qinvpt[WIDE-1:19] == '1) qinvpt_out = sum_qinvpt[19:6];
+    else qinvpt_out = sum_qinvpt[WIDE-1] ? -14'sd8192 : 14'sd8191;
+    if (sum_cot[WIDE-1:19] == '0 || sum_cot[WIDE-1:19] == '1) cot_out = sum_cot[19:8];
+    else cot_out = sum_cot[WIDE-1] ? -12'sd2048 : 12'sd2047;
   end
 
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
-    else out_valid <= v6;
-    out_entry <= {trk6, qinvpt_out, phi_round[13:0], cot_out};
-    out_bad   <= bad6;
+    else out_valid <= valid[6];
+    out_entry <= {trk_5, qinvpt_out, sum_phi[19:6], cot_out};
+    out_bad   <= bad_5;
   end
 
-  // Rounding drops the low bits of the sums and of the phi sum above bit 13 by design
+  // Only the direction, offsets, angles and gain of the track record are used here
   logic unused;
-  assign unused = ^{qinvpt_round, phi_round, cot_round, rec5.slot, rec5.upd, rec5.z0, rec5.weight,
-                    rec5.rbin, gain5, rec3.trk, sum[0][WIDE-1:WIDE-1]};
+  assign unused = ^{ts_rsp.slot, ts_rsp.z0, ts_rsp.weight, ts_rsp.upd.v00, ts_rsp.upd.v01,
+                    ts_rsp.upd.v11, ts_rsp.upd.v_exp0, ts_rsp.upd.v_exp1, ts_rsp.upd.cut,
+                    sum_phi[5:0], sum_qinvpt[5:0], sum_cot[7:0]};
 
 endmodule

@@ -1,45 +1,49 @@
-// One output lane: 8b/10b encoder and the 10:4 gearbox into the serializer.
-module tx_lane (
+// One output lane: the 10:4 gearbox into the serializer.
+module tx_lane #(
+  parameter bit EARLY = 1'b0       // code presented one clock ahead of the bonded schedule
+) (
   input  logic       clk,
   input  logic       rst,
   input  logic [2:0] phase,        // shared by the bonded lanes, 0 to 4
-  input  logic       sym_valid,    // in phases 4 and 1
-  input  logic [7:0] sym_data,
-  input  logic       sym_k,
+  input  logic [9:0] code,         // bit 0 leaves first
   output logic [3:0] data          // bit 0 leaves first
 );
 
-  logic       code_valid;
-  logic [9:0] code;
-  logic [7:0] held;
+  // Two symbols leave in five clocks. A late lane holds its first code in phases 0 and 1 and
+  // its second in phases 2 to 4. An early lane holds them in phases 4 and 0 and in phases 1 to
+  // 3, so it keeps the bits still to leave when its code moves on.
+  if (EARLY) begin : g_early
+    logic [5:0] held;
 
-  enc8b10b u_enc (
-    .clk, .rst,
-    .in_valid (sym_valid),
-    .in_data  (sym_data),
-    .in_k     (sym_k),
-    .out_valid(code_valid),
-    .out_code (code)
-  );
+    always_ff @(posedge clk)
+      if (rst) begin
+        data <= '0;
+        held <= '0;
+      end else
+        case (phase)
+          3'd0: begin data <= code[3:0]; held <= code[9:4]; end
+          3'd1: data <= held[3:0];
+          3'd2: data <= {code[1:0], held[5:4]};
+          3'd3: begin data <= code[5:2]; held[3:0] <= code[9:6]; end
+          default: data <= held[3:0];
+        endcase
+  end else begin : g_late
+    logic [1:0] held;
 
-  // GEARBOX
-  // Two symbols leave in five clocks. A symbol is loaded in phases 0 and 2, and the bits held
-  // between loads are 6, 2, 8 and 4.
-  always_ff @(posedge clk)
-    if (rst) begin
-      data <= '0;
-      held <= '0;
-    end else begin
-      case (phase)
-        3'd0: begin data <= code[3:0]; held <= {2'b0, code[9:4]}; end
-        3'd1: begin data <= held[3:0]; held <= {6'b0, held[5:4]}; end
-        3'd2: begin data <= {code[1:0], held[1:0]}; held <= code[9:2]; end
-        3'd3: begin data <= held[3:0]; held <= {4'b0, held[7:4]}; end
-        default: begin data <= held[3:0]; held <= '0; end
-      endcase
-    end
-
-  logic unused;
-  assign unused = code_valid;
+    always_ff @(posedge clk)
+      if (rst) begin
+        data <= '0;
+        held <= '0;
+      end else begin
+        if (phase == 3'd1) held <= code[9:8];
+        case (phase)
+          3'd0:    data <= code[3:0];
+          3'd1:    data <= code[7:4];
+          3'd2:    data <= {code[1:0], held};
+          3'd3:    data <= code[5:2];
+          default: data <= code[9:6];
+        endcase
+      end
+  end
 
 endmodule

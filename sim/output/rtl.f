@@ -9,16 +9,8 @@ rtl/core/restable_pkg.sv
 rtl/core/report_pkg.sv
 rtl/common/secded_enc.sv
 rtl/common/secded_dec.sv
-rtl/common/secded_mem.sv
-rtl/common/secded_tdp.sv
 rtl/common/rst_sync.sv
 rtl/common/sync_gray.sv
-rtl/common/sync_handshake.sv
-rtl/common/sync_pulse.sv
-rtl/common/sync_bit.sv
-rtl/common/dcfifo.sv
-rtl/common/crc32.sv
-rtl/common/enc8b10b.sv
 rtl/core/seeding_ram.sv
 rtl/core/formatter_fifo.sv
 rtl/core/smoother.sv

@@ -3,6 +3,6 @@
 lint_off -rule SYMRSVDWORD -file "*secded_dec.sv"
 // Each unit reads only some constants of the shared packages
 lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
-// The CRC cell keeps an asynchronous reset, the rest of the core a synchronous one
-lint_off -rule SYNCASYNCNET -file "*formatter.sv"
+// The link resets its synchronizers and FIFO pointers asynchronously and its other registers
+// synchronously
 lint_off -rule SYNCASYNCNET -file "*tx_link.sv"
