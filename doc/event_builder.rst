@@ -5,6 +5,8 @@ The event builder reads the 16 receiver lane FIFOs in ``core_clk``, joins the la
 
 Both modules keep their control state in one packed struct (``builder_ctrl_t``, ``monitor_ctrl_t``) whose next value is computed from the current value and the inputs only, so the state can be triplicated and voted later without changes to the logic. Track words, time stamps and per-slot flags are datapath registers.
 
+The track word is not selected by stage 1. Each lane has a 128-bit capture register that takes the lane's head track when the lane is popped and is cleared when another lane of its group is popped, so the stage 2 track is the OR of the group's eight registers. The OR takes three LUT4 per bit where the eight-way select took five, at the cost of 1,792 flip-flops. The other fields of the word and the time stamp go through an eight-way select on the encoded lane number.
+
 Normal operation
 ----------------
 
@@ -143,7 +145,7 @@ Configuration
      - 19
      - 0.2 µs without a group clock toggle
 
-The timers are 12 bits wide and saturate, so a configuration value above 4,095 acts as 4,095.
+The timers are 12 bits wide and saturate, so a configuration value above 4,095 acts as 4,095. The missing window, the frame time and the rejoin lapse are not counters of their own. Each is the difference between a free-running 12-bit clock count in the control state and the count stored at its start. Each of them acts only until it first expires, which is within 4,095 clocks of its start, so the wrap of the difference is never seen. Only the age of the newest open, which drives ``newest_fresh`` at all times, is a saturating counter.
 
 Ports
 -----
@@ -328,13 +330,13 @@ Each counterexample is a case for the top-level testbench. The smoke test covers
 Checks and their status
 -----------------------
 
-- ``make model`` runs the three checks and the five planted faults, and fails when rumur is missing, a run takes longer than 300 s, or a check ends without "No error found". It was run once in full, and every run gave the result in the table above.
+- ``make model`` runs the three checks and the five planted faults, and fails when rumur is missing, a run takes longer than 300 s, or a check ends without "No error found". It was run once in full, and every run gave the result in the table above. After the size work it was run twice more with a load of 30 to 40 on 15 cores, and ``pipe`` was undecided at 300 s both times while the other runs gave the table's results. ``pipe`` alone then passed in 208 s. The models do not read the RTL.
 - The smoke test (``sim/builder_smoke``, Verilator) drives both groups with eight lanes each and checks every track, close order, status and stamp for normal events with 0.3 µs of skew, a missing group, a late group, a cut lane, a lost track, group 1 swept across the clock of the window expiry, a track-finder overflow flag that must not outlive its event, a sequence break, the number wrap, loss and rejoin of group 1 at the newest plus two with group 0 never stalled, the long stop of both clocks with rejoin from the first header and a sequence break on its first event, and a slot overflow. It passes with 5,187 checks. With ``+plant=1`` group 1 is skewed past the window and the test fails, as it must. The builder as it was before the sequence-break fix below fails one check, on the first event after the long stop.
 - The independent testbench (``sim/builder``, ``tests/ci.d/buildertb.txt``) was written from this document and the specification, with the RTL read only for its port lists. A C++ harness models the lanes, FIFOs, group clocks and scheduler around both modules, and a reference replays the event table. It runs 12 cases (one of them with three seeds), each check has a planted twin (33 in all), and every twin is caught. It found two misses.
 
   - After a rejoin from the first header (cases ``stop`` and ``silent``), the first event was 46,895 numbers past the newest but was not flagged as a sequence break. The builder left the flag off whenever the late test was skipped. The event table is right, since a number that breaks the sequence must be flagged however it was accepted, so the RTL was changed and both cases now pass for seeds 1 to 8.
   - In ``normal`` and ``unbalanced`` the stamp check fails when a group's last end word is taken more than 4 clocks after it reached its head. The builder is right here and the testbench's reference is not. The reference keeps only words taken within 4 clocks of the latest end-word head time, so the last word taken drops out and the stamp of an earlier word is expected. In event 65,500 the builder gave 172, the head time of lane 9's end word, which reached its head at clock 186 behind a FIFO bubble and was taken at 191. The reference expected 169, the stamp of lane 15's end word taken a clock earlier. A copy of the reference that applies the cut only to frames ended by a time-out or a group loss passes both cases for seeds 1 to 8, and still fails ``normal``, ``unbalanced`` and ``skew`` on the stamp when the builder stamps the clock of the pop. The two cases stay listed as known misses until the testbench is corrected.
 - Both modules pass ``verilator --lint-only -Wall``. The monitor is linted with ``-Wno-UNUSEDPARAM`` because it uses only two constants of the builder package.
-- Yosys ``read_slang`` and ``synth_ecp5`` of the builder alone give 10,113 LUT4, 3,838 PFUMX, 1,717 L6MUX21, 254 CCU2C and 1,557 flip-flops (10,136 LUT4 before the sequence-break fix), and of one monitor 85 LUT4 and 30 flip-flops. About 2,000 of the builder's LUT4 are the two 160-bit lane word muxes. The count moved between 7,300 and 10,500 LUT4 over small changes of the RTL, and its size has not been worked on.
-- An out-of-context place and route of the builder alone (nextpnr-ecp5, grade 7, seed 1) reaches 71.9 MHz against the 96 MHz target, so **timing is not met**. The critical path runs from the control state through the stall, the lane eligibility and the round-robin grant into the word mux and the stage 2 register, with 3.1 ns of logic and 10.8 ns of routing. The unplaced ports of an out-of-context run spread the logic, so the routing share is pessimistic. The intended fix is to register the eligibility as a request vector and pick from it a clock later. That adds a read-before-write hazard between the two stage 1 clocks, so the pipeline model must be extended with it first. This run was not repeated after the sequence-break fix.
+- Yosys ``read_slang`` and ``synth_ecp5`` of the builder alone give 3,885 LUT4, 961 PFUMX, 248 L6MUX21, 214 CCU2C and 3,361 flip-flops, and of one monitor 85 LUT4 and 30 flip-flops. Mapped with the hierarchy kept and the LUT4-only ABC script of ``runs/core-input-size.md``, the builder takes 3,153 LUT4 and 246 CCU2C, or 3,645 logic cells. The OR of the lane capture registers is 768 of them, and the select of the other word fields and the time stamps about 500.
+- An out-of-context place and route of the builder alone (nextpnr-ecp5, grade 7, ``--placer static``, ``--freq 96``) reaches 70.9, 70.3 and 72.6 MHz on seeds 1, 2 and 3, where the builder before the size work reached 70.6, 68.9 and 73.5 MHz, so **timing is not met**. The critical paths run from the control state through the frame-start decision (late test, slot lookup, open) into the slot table, the stamp enables and the slot flags, with about 3.5 to 4 ns of logic and 10 ns of routing. The unplaced ports of an out-of-context run spread the logic, so the routing share is pessimistic. Registering the eligibility as a request vector and picking from it a clock later would shorten the stage 1 paths, but it adds a read-before-write hazard between the two stage 1 clocks, so the pipeline model must be extended with it first.
 - In the top-level testbench (runs/top-tb.md) the unbalanced-group, skew and group-stop cases pass at the pins with the real receivers and I/O models. The cases listed above that stop both groups or silence one are not run at the top level. Upset injection and a four-state run are not run.

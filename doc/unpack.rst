@@ -9,8 +9,8 @@ Unpack
 The unit has no back-pressure and a fixed latency, so it keeps up with a track on every clock of both groups. The pipeline runs as follows:
 
 1. The track word, slot and track index are registered.
-2. The top 12 bits of φ0 select a phase bin, and its first-octant index addresses the sine and cosine table. The magnitude of q/pT is registered.
-3. The table's line is evaluated (two small products on MULT18X18D), and the weight is counted from the magnitude.
+2. The top 12 bits of φ0 select a phase bin, and its first-octant index addresses the sine and cosine table. q/pT is registered with its sign, as its ones' complement when it is negative.
+3. The table's line is evaluated (two small products on MULT18X18D), and the weight is found from the folded q/pT.
 4. The line and the correction are summed to the octant value.
 5. The octant value is folded into the right quadrant. The resolution table is read with ``rbin``.
 6. The two cotθ products are formed on two MULT18X18D and registered.
@@ -56,9 +56,9 @@ The unit has no back-pressure and a fixed latency, so it keeps up with a track o
      - 1
      - the V entry of this record had an uncorrectable error
 
-The model takes sin and cos from a 4,096-entry table at the phase bin centres, rounded to 2\ :sup:`-16`. With q the top two bits of the phase bin and j its low 10 bits, the first octant is read at j for j < 512 and at 1023 − j otherwise, where sin and cos swap. The quadrant then gives (sin, cos), (cos, −sin), (−sin, −cos) or (−cos, sin). Within the octant, each function is rebuilt per bin i = 16·s + o as base(s) + ⌊delta(s)·o/16⌋ + correction(i), with 32 segments and a 3-bit correction of at least zero. This needs about a third of the LUTs of a plain 512-entry table. The generator fits the segments to the model's own values, taken through ``fixed::linearize``, so each correction is the exact remainder. It stops with an error if the fold fails for any of the 4,096 phase bins or a correction does not fit in 3 bits.
+The model takes sin and cos from a 4,096-entry table at the phase bin centres, rounded to 2\ :sup:`-16`. With q the top two bits of the phase bin and j its low 10 bits, the first octant is read at j for j < 512 and at 1023 − j otherwise, where sin and cos swap. The quadrant then gives (sin, cos), (cos, −sin), (−sin, −cos) or (−cos, sin). Each output takes one octant value and, when it is negative, inverts it and adds one, so that the choice and the inversion share the LUT in front of the carry chain. Within the octant, each function is rebuilt per bin i = 16·s + o as base(s) + ⌊delta(s)·o/16⌋ + correction(i), with 32 segments and a 3-bit correction of at least zero. This needs about a third of the LUTs of a plain 512-entry table. The generator fits the segments to the model's own values, taken through ``fixed::linearize``, so each correction is the exact remainder. It stops with an error if the fold fails for any of the 4,096 phase bins or a correction does not fit in 3 bits.
 
-The measurement needs no multiplier. m0 = 8·d0 and m1 = 40·z0 = 32·z0 + 8·z0. The cotθ products need no saturation, because |cotθ·cosφ| ≤ 2\ :sup:`15`·2\ :sup:`16`, so the rounded value stays within 2\ :sup:`16`. The weight counts the k from 1 to 15 with |q/pT| ≤ ⌊2\ :sup:`15`/k⌋, which equals the model's k·|q/pT| ≤ 2\ :sup:`15` for integers and needs no product. It is split over two clocks because the negation and the 15 comparisons together limited the clock to about 110 MHz.
+The measurement needs no multiplier. m0 = 8·d0 and m1 = 40·z0 = 32·z0 + 8·z0. The cotθ products need no saturation, because |cotθ·cosφ| ≤ 2\ :sup:`15`·2\ :sup:`16`, so the rounded value stays within 2\ :sup:`16`. The weight is the largest k from 1 to 15 with |q/pT| ≤ ⌊2\ :sup:`15`/k⌋, or zero. The bounds fall with k, so this equals the model's count of k·|q/pT| ≤ 2\ :sup:`15`, and it needs no product. A negative q/pT is compared as its ones' complement against the bound less one, so no negation is needed. The 15 comparisons with constants are written bit by bit, because Yosys made each of them a carry chain of its own. They take the clock after the fold, as the negation and the comparisons together once limited the clock to about 110 MHz.
 
 The sine and cosine table and the default resolution table are generated SystemVerilog case statements (``rtl/core/unpack_sincos.sv`` and ``rtl/core/restable_rom.sv``), written by ``model/tools/restable_tables.cpp`` from the model's own functions. They carry ``rom_style = "logic"``, because Yosys otherwise infers a block RAM for a registered table, and such a RAM would have neither ECC nor a scrubber.
 
@@ -230,7 +230,17 @@ Every register is 16 bits wide in bits 15:0 of the data word. Addresses 16 to 30
 
 A scheduler that captures ``params`` on a single clock can tie ``capture_hold`` low. A capture longer than a few clocks delays the host by as much. The reset values are the defaults, with the OPEN state computed at elaboration by the same functions that the conversion steps use.
 
-The whole control state is one packed struct, ``param_state_t`` (671 bits), and its next value is ``param_next`` of that state, the host inputs and ``step_data_t``. The multiplier, the shifter, the scale search and the host read multiplexer form ``step_data_t`` and the read value from the state alone. A triplicated version keeps three copies of the struct and feeds the vote of the three to this shared datapath and to each copy's ``param_next``, so only the registers, their enables and the voters are built three times.
+The whole control state is one packed struct, ``param_state_t`` (671 bits), and its next value is ``param_next`` of that state, the host inputs and ``step_data_t``. The multiplier, the shifter and the scale search form ``step_data_t`` from the state alone. A triplicated version keeps three copies of the struct and feeds the vote of the three to this shared datapath and to each copy's ``param_next``, so only the registers, their enables and the voters are built three times.
+
+The shifter takes the round bit from the shifted word and adds it in a 17-bit incrementer, rather than adding the half LSB to the 49-bit word before the shift. The scale search takes the larger of the two leading-one positions instead of comparing the two 32-bit squares. Both forms were proven equal to the model's arithmetic by a Yosys SAT miter over all inputs.
+
+Host reads do not come from the flip-flops of the two sets, because a multiplexer over the 30 registers took about 400 LUT4. Two 16-word LUT RAMs (``read_copy_0``, ``read_copy_1``) repeat every staging write, and each register has one pointer to the copy or the default that holds its staged value and one for its active value.
+
+- A host write goes to the copy that does not hold the register's active value, and the staged pointer follows it.
+- The publish copies the staged pointers to the active pointers in the same clock as the active set.
+- The register-file reset points both at the defaults.
+
+The copies and pointers sit outside ``param_state_t``. An upset in a copy therefore shows in host reads only, and a triplicated version would have to vote the pointers.
 
 Resources and timing
 --------------------
@@ -242,33 +252,40 @@ Each unit was synthesized alone with Yosys ``synth_ecp5`` (``make -f Makefile -f
 
    * - Unit
      - LUT4
+     - CCU2C
      - Flip-flops
+     - DPR16X4
      - MULT18X18D
      - DP16KD
    * - ``unpack`` (one group)
-     - 722
-     - 1,065
+     - 742
+     - 82
+     - 1,064
+     - 0
      - 4
      - 0
    * - ``param_regs``
-     - 1,223
-     - 669
+     - 840
+     - 34
+     - 613
+     - 8
      - 1
      - 0
    * - ``restable`` (both groups)
-     - 5,351
-     - 1,769
+     - 4,137
+     - 9
+     - 1,799
+     - 0
      - 0
      - 14
-   * - two units and the table
-     - 6,795
-     - 3,899
-     - 8
-     - 14
 
-A plain 512-entry octant table took 1,391 to 2,408 LUT4 over small edits elsewhere in the unit, because ABC mapped it differently each time, and we replaced it with the segmented table. The routed clock of one unit is 148.9, 153.1 and 145.5 MHz on seeds 1, 2 and 3, against 96 MHz in the design and the 128 MHz aim. The critical paths run from the phase bits into the correction table and from the cosine into the cotθ multiplier. The table and the parameter registers have not been placed and routed.
+Mapped with the hierarchy kept and the LUT4-only ABC script of ``runs/core-input-size.md``, one unpack unit takes 684 logic cells (LUT4 plus two per CCU2C), ``restable`` 3,609 and ``param_regs`` 713, the last with two logic cells for each DPR16X4. The two units and the table thus take 4,977 of the 7,000 LUTs that the requirements give them, and they use 14 of 16 block RAMs and 8 of 24 multipliers.
 
-The requirements estimate 7,000 LUTs, 16 block RAMs and 24 multipliers for this pair, so the block RAMs and multipliers have room and the LUTs have 3 % left. Most of the table's LUTs are the SECDED encoders and decoders of the 138-bit G word on two ports. The default table costs about 600 LUTs of ``restable``, and it is registered before the encoders because ABC otherwise ran for over 20 minutes on the table and encoders as one cone.
+A plain 512-entry octant table took 1,391 to 2,408 LUT4 over small edits elsewhere in the unit, because ABC mapped it differently each time, and we replaced it with the segmented table. The routed clock of one unit is 158.8, 156.9 and 150.9 MHz on seeds 1, 2 and 3, against 96 MHz in the design and the 128 MHz aim. The critical paths run from the track word and the cosine into the cotθ multiplier and from the octant offset into the rise multiplier.
+
+The parameter registers placed and routed alone (``--freq 96``, seeds 1 and 2) reach 82.7 and 88.0 MHz, so **they miss 96 MHz**. The critical path runs from the conversion step through the shifter into the square registers. The table has not been placed and routed.
+
+Most of the table's LUTs are the SECDED encoders and decoders of the 138-bit G word on two ports, and the default table takes 966 LUT4 in the hierarchical mapping. The port B encoder of each RAM encodes a constant zero, so it disappears when the design is flattened, but with the hierarchy kept it still takes 253 LUT4. The default table is registered before the encoders because ABC otherwise ran for over 20 minutes on the table and encoders as one cone.
 
 Yosys maps each table RAM as two pseudo dual-port copies with a shared write port, one for each read port, so the V RAM takes 4 DP16KD and the G RAM 10. The scrubber reads only the port A copy. A flipped bit in the port B copy is corrected on every read but is written back only when the host or the scrubber rewrites that word for another reason.
 
@@ -298,6 +315,9 @@ The testbenches in ``sim/unpack`` run the RTL in Verilator against the model lib
    * - ``commit``
      - 4,000 openings, each capturing the active set over three clocks under ``capture_hold``, while the host rewrites the staging set one register at a time and commits at random. Every capture must equal one whole committed set, never an older set than one already seen or already active
      - the cut of one committed set
+   * - ``readback``
+     - in the same run, host reads of random staged and active registers (about 2,800) against the sets written and committed
+     - one bit of the 100th expected read
    * - ``tables``
      - the committed generated tables against a fresh run of the generator
      -

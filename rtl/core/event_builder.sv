@@ -50,11 +50,30 @@ module event_builder
     return GROUP_LANES'(1) << lane;
   endfunction
 
+  // Each half is two LUT4, the first passing sel[0] through when sel[1] is set, so the
+  // eight-way select maps to five LUT4 per bit instead of the seven of an AND-OR.
+  function automatic logic select_lane(logic [GROUP_LANES-1:0] bits, logic [2:0] sel);
+    logic low_first, low, high_first, high;
+    low_first  = sel[1] ? sel[0] : (sel[0] ? bits[1] : bits[0]);
+    low        = sel[1] ? (low_first ? bits[3] : bits[2]) : low_first;
+    high_first = sel[1] ? sel[0] : (sel[0] ? bits[5] : bits[4]);
+    high       = sel[1] ? (high_first ? bits[7] : bits[6]) : high_first;
+    return sel[2] ? high : low;
+  endfunction
+
   builder_ctrl_t state;
   builder_ctrl_t next;
 
+  logic [TIMER_W-1:0] window_limit, frame_limit, fresh_limit, lapse_limit;
+
+  assign window_limit = timer_limit(cfg_window);
+  assign frame_limit  = timer_limit(cfg_frame_time);
+  assign fresh_limit  = timer_limit(cfg_fresh);
+  assign lapse_limit  = timer_limit(cfg_rejoin_lapse);
+
   // STAGE 1 LANE SELECT
   logic [GROUPS-1:0]                  frame_start;
+  logic [GROUPS-1:0]                  start_go;        // a frame start acts, never both groups
   logic [GROUPS-1:0]                  stall;
   logic [GROUPS-1:0][GROUP_LANES-1:0] eligible;
   logic [GROUPS-1:0][GROUP_LANES-1:0] skip;
@@ -63,7 +82,11 @@ module event_builder
   logic [GROUPS-1:0][GROUP_LANES-1:0] grant;
   fifo_word_t [GROUPS-1:0]            picked_word;
   logic [GROUPS-1:0]                  picked_double;
-  logic [LANES-1:0][STAMP_W-1:0]      lane_arrival;
+  logic [LANES-1:0]                   head_old;
+  logic [LANES-1:0][STAMP_W-1:0]      head_time;
+  logic [STAMP_W-1:0]                 pin_time;
+  logic [GROUPS-1:0]                  picked_old;
+  logic [GROUPS-1:0][STAMP_W-1:0]     picked_head;
   logic [GROUPS-1:0][STAMP_W-1:0]     picked_time;
 
   always_comb begin
@@ -73,6 +96,7 @@ module event_builder
     end
     stall[0] = 1'b0;
     stall[1] = frame_start[0] && frame_start[1];
+    for (int g = 0; g < GROUPS; g++) start_go[g] = frame_start[g] && !stall[g] && !group_down[g];
 
     for (int g = 0; g < GROUPS; g++) begin
       for (int l = 0; l < GROUP_LANES; l++) begin
@@ -102,31 +126,40 @@ module event_builder
       end
     end
 
-    // Round robin as a one-hot grant from the lowest request above the last lane,
-    // so that the word mux is an AND-OR on the grant.
+    // Round robin, the lowest request above the last lane or else the lowest request. The
+    // mask and the lowest bit are plain logic, because as subtractions they became carry chains
+    // on the critical path.
     for (int g = 0; g < GROUPS; g++) begin
-      logic [GROUP_LANES-1:0] above;
-      logic [GROUP_LANES-1:0] masked;
-      above    = ~((GROUP_LANES'(2) << state.grp[g].last_lane) - 1'b1);
-      masked   = eligible[g] & above;
-      grant[g] = masked != '0 ? masked & (~masked + 1'b1) : eligible[g] & (~eligible[g] + 1'b1);
+      logic [GROUP_LANES-1:0] request;
+      logic                   seen;
+      for (int l = 0; l < GROUP_LANES; l++) request[l] = eligible[g][l] && 3'(l) > state.grp[g].last_lane;
+      if (request == '0) request = eligible[g];
+      seen    = 1'b0;
+      pick[g] = '0;
+      for (int l = 0; l < GROUP_LANES; l++) begin
+        grant[g][l] = request[l] && !seen;
+        if (request[l] && !seen) pick[g] = 3'(l);
+        seen = seen || request[l];
+      end
       pick_valid[g] = eligible[g] != '0;
-      pick[g]       = '0;
-      for (int l = 0; l < GROUP_LANES; l++) if (grant[g][l]) pick[g] = pick[g] | 3'(l);
     end
 
     for (int g = 0; g < GROUPS; g++) begin
-      picked_word[g]   = '0;
-      picked_double[g] = 1'b0;
-      picked_time[g]   = '0;
-      for (int l = 0; l < GROUP_LANES; l++) begin
-        lane_pop[g * GROUP_LANES + l] = grant[g][l];
-        if (grant[g][l]) begin
-          picked_word[g]   = picked_word[g] | lane_word[g * GROUP_LANES + l];
-          picked_double[g] = picked_double[g] | lane_double[g * GROUP_LANES + l];
-          picked_time[g]   = picked_time[g] | lane_arrival[g * GROUP_LANES + l];
-        end
+      for (int l = 0; l < GROUP_LANES; l++) lane_pop[g * GROUP_LANES + l] = grant[g][l];
+      picked_word[g] = '0;
+      for (int i = $bits(picked_word[g].track); i < $bits(fifo_word_t); i++) begin
+        logic [GROUP_LANES-1:0] column;
+        for (int l = 0; l < GROUP_LANES; l++) column[l] = lane_word[g * GROUP_LANES + l][i];
+        picked_word[g][i] = select_lane(column, pick[g]);
       end
+      for (int i = 0; i < STAMP_W; i++) begin
+        logic [GROUP_LANES-1:0] column;
+        for (int l = 0; l < GROUP_LANES; l++) column[l] = head_time[g * GROUP_LANES + l][i];
+        picked_head[g][i] = select_lane(column, pick[g]);
+      end
+      picked_double[g] = select_lane(lane_double[g * GROUP_LANES +: GROUP_LANES], pick[g]);
+      picked_old[g]    = select_lane(head_old[g * GROUP_LANES +: GROUP_LANES], pick[g]);
+      picked_time[g]   = picked_old[g] ? picked_head[g] : pin_time;
     end
   end
 
@@ -146,6 +179,12 @@ module event_builder
   sstate_e                    head_state;
   logic [EVT_W-1:0]           head_evt;
   gstat_e [GROUPS-1:0]        head_gstat;
+  logic                       start_group;
+  logic                       join_now;
+  logic [2:0]                 join_slot;
+  logic                       other_wait;
+  logic [GROUPS-1:0]          end_now;
+  gstat_e [GROUPS-1:0]        end_status;
 
   always_comb begin
     next                = state;
@@ -160,20 +199,22 @@ module event_builder
     mark_dropped        = '0;
     sequence_break_now  = 1'b0;
     stats_now           = '0;
+    start_group         = 1'b0;
+    join_now            = 1'b0;
+    join_slot           = '0;
+    other_wait          = 1'b0;
+    end_now             = '0;
+    end_status          = {G_INCOMPLETE, G_INCOMPLETE};
 
     // timers
+    // The missing window, the frame time and the rejoin lapse are the free-running clock less
+    // the clock at their start. Each acts only until it first expires, which is at most 4,095
+    // clocks after its start, so the wrap of the difference is never seen.
+    next.clock = state.clock + 1'b1;
     if (state.newest_age != TIMER_MAX) next.newest_age = state.newest_age + 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
-      if (state.grp[g].fstate != F_IDLE && state.grp[g].frame_timer != TIMER_MAX)
-        next.grp[g].frame_timer = state.grp[g].frame_timer + 1'b1;
-      if (state.grp[g].mode == M_REJOIN) begin
-        next.grp[g].rejoin_age = state.grp[g].rejoin_age + 1'b1;
-        if (expired(state.grp[g].rejoin_age, cfg_rejoin_lapse)) next.grp[g].mode = M_UP;
-      end
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      if (state.slot[s].state == S_OPEN && state.slot[s].window != TIMER_MAX)
-        next.slot[s].window = state.slot[s].window + 1'b1;
+      if (state.grp[g].mode == M_REJOIN && expired(state.clock - state.grp[g].rejoin_from, lapse_limit))
+        next.grp[g].mode = M_UP;
     end
 
     // stage 2 words
@@ -242,44 +283,73 @@ module event_builder
     end
 
     // frame start, at most one group per cycle
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [EVT_W-1:0] e;
-      logic             accept;
-      logic             any;
-      logic             found;
-      logic [2:0]       found_slot;
-      logic             found_wait;
-      logic             free_found;
-      logic [2:0]       free_slot;
-      logic [EVT_W-1:0] d;
-      logic             collect;
-      logic [2:0]       slot_index;
-      e          = state.grp[g].held_evt;
-      accept     = 1'b1;
-      any        = 1'b0;
-      collect    = 1'b0;
-      slot_index = '0;
-      found      = 1'b0;
-      found_slot = '0;
-      found_wait = 1'b0;
-      free_found = 1'b0;
-      free_slot  = '0;
-      for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (state.slot[s].state != S_FREE && state.slot[s].evt == e) begin
-          found      = 1'b1;
-          found_slot = 3'(s);
-          found_wait = state.slot[s].state == S_OPEN && state.slot[s].gstat[g] == G_WAIT;
+    // The table lookups of both groups are made in parallel from their own stage 2 registers,
+    // and the starting group picks its results late, because a select in front of the
+    // comparators lengthened the critical path.
+    begin
+      logic                         g;
+      logic                         h;
+      logic [EVT_W-1:0]             e;
+      logic                         accept;
+      logic                         any;
+      logic [GROUPS-1:0]            found_in;
+      logic [GROUPS-1:0][2:0]       found_slot_in;
+      logic [GROUPS-1:0]            found_wait_in;
+      logic [GROUPS-1:0]            late_in;
+      logic [GROUPS-1:0]            break_in;
+      logic [GROUPS-1:0]            before_own;
+      logic [GROUPS-1:0]            before_other;
+      logic                         found;
+      logic [2:0]                   found_slot;
+      logic                         found_wait;
+      logic                         free_found;
+      logic [2:0]                   free_slot;
+      logic                         collect;
+      logic [2:0]                   slot_index;
+      for (int k = 0; k < GROUPS; k++) begin
+        logic [EVT_W-1:0] number;
+        logic [EVT_W-1:0] d;
+        number           = state.grp[k].held_evt;
+        found_in[k]      = 1'b0;
+        found_slot_in[k] = '0;
+        found_wait_in[k] = 1'b0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+          if (state.slot[s].state != S_FREE && state.slot[s].evt == number) begin
+            found_in[k]      = 1'b1;
+            found_slot_in[k] = 3'(s);
+            found_wait_in[k] = state.slot[s].state == S_OPEN && state.slot[s].gstat[k] == G_WAIT;
+          end
         end
+        d               = evt_distance(number, state.newest);
+        late_in[k]      = d == '0 || d >= EVT_W'(-LATE_SPAN);
+        break_in[k]     = d != EVT_W'(1);
+        before_own[k]   = evt_before(number, state.grp[k].rejoin_evt);
+        before_other[k] = evt_before(number, state.grp[1 - k].rejoin_evt);
+      end
+
+      g           = start_go[1];
+      h           = !g;
+      start_group = g;
+      e           = state.grp[g].held_evt;
+      found       = found_in[g];
+      found_slot  = found_slot_in[g];
+      found_wait  = found_wait_in[g];
+      accept      = 1'b1;
+      any         = 1'b0;
+      collect     = 1'b0;
+      slot_index  = '0;
+      free_found  = 1'b0;
+      free_slot   = '0;
+      for (int s = SLOTS - 1; s >= 0; s--) begin
         if (state.slot[s].state == S_FREE) begin
           free_found = 1'b1;
           free_slot  = 3'(s);
         end
       end
-      d = evt_distance(e, state.newest);
 
-      if (frame_start[g] && !stall[g] && !group_down[g]) begin
+      if (start_go != '0) begin
         if (state.grp[g].mode == M_REJOIN) begin
-          if (!state.grp[g].rejoin_any && evt_before(e, state.grp[g].rejoin_evt)) begin
+          if (!state.grp[g].rejoin_any && before_own[g]) begin
             accept                = 1'b0;
             stats_now.rejoin_drop = 1'b1;
           end else begin
@@ -290,20 +360,19 @@ module event_builder
 
         if (accept && found) begin
           if (found_wait) begin
-            for (int s = 0; s < SLOTS; s++)
-              if (found_slot == 3'(s)) next.slot[s].gstat[g] = G_ACTIVE;
+            join_now   = 1'b1;
+            join_slot  = found_slot;
             collect    = 1'b1;
             slot_index = found_slot;
           end else begin
             stats_now.late_frame = 1'b1;
           end
-        end else if (accept && state.newest_valid && !any
-                     && (d == '0 || d >= EVT_W'(-LATE_SPAN))) begin
+        end else if (accept && state.newest_valid && !any && late_in[g]) begin
           stats_now.late_frame = 1'b1;
         end else if (accept) begin
           // A first header taken as it comes skips the late test because the newest
           // number is stale, but it still breaks the sequence and is flagged.
-          sequence_break_now       = state.newest_valid && d != EVT_W'(1);
+          sequence_break_now       = state.newest_valid && break_in[g];
           stats_now.sequence_break = sequence_break_now;
           next.newest              = e;
           next.newest_valid        = 1'b1;
@@ -313,22 +382,14 @@ module event_builder
               if (free_slot == 3'(s)) begin
                 next.slot[s].state    = S_OPEN;
                 next.slot[s].evt      = e;
-                next.slot[s].window   = '0;
-                next.slot[s].gstat[g] = G_ACTIVE;
-                for (int h = 0; h < GROUPS; h++) begin
-                  if (h != g) begin
-                    if (state.grp[h].mode == M_UP
-                        || (state.grp[h].mode == M_REJOIN
-                            && (state.grp[h].rejoin_any || !evt_before(e, state.grp[h].rejoin_evt))))
-                      next.slot[s].gstat[h] = G_WAIT;
-                    else
-                      next.slot[s].gstat[h] = G_DOWN;
-                  end
-                end
+                next.slot[s].opened   = next.clock;
               end
             end
             open_now      = 1'b1;
             open_slot_now = free_slot;
+            other_wait    = state.grp[h].mode == M_UP
+                            || (state.grp[h].mode == M_REJOIN
+                                && (state.grp[h].rejoin_any || !before_other[g]));
             collect       = 1'b1;
             slot_index    = free_slot;
           end else begin
@@ -342,7 +403,7 @@ module event_builder
         next.grp[g].started     = lane_bit(state.grp[g].held_lane);
         next.grp[g].done        = '0;
         next.grp[g].short_frame = 1'b0;
-        next.grp[g].frame_timer = '0;
+        next.grp[g].frame_from  = next.clock;
         lane_flags_load[g]      = 1'b1;
         if (collect) begin
           touch[g]      = 1'b1;
@@ -362,22 +423,12 @@ module event_builder
       if (state.grp[g].fstate != F_IDLE && !group_down[g]) begin
         next.grp[g].done        = done_now;
         next.grp[g].short_frame = short_now;
-        if (done_now == '1 || expired(state.grp[g].frame_timer, cfg_frame_time) || !slot_ok) begin
-          for (int s = 0; s < SLOTS; s++)
-            if (state.grp[g].fstate == F_COLLECT && state.grp[g].fslot == 3'(s))
-              next.slot[s].gstat[g] = (done_now == '1 && !short_now) ? G_DONE : G_INCOMPLETE;
+        if (done_now == '1 || expired(state.clock - state.grp[g].frame_from, frame_limit) || !slot_ok) begin
+          end_now[g]    = 1'b1;
+          end_status[g] = (done_now == '1 && !short_now) ? G_DONE : G_INCOMPLETE;
           next.grp[g].fstate  = F_IDLE;
           next.grp[g].started = '0;
           next.grp[g].done    = '0;
-        end
-      end
-    end
-
-    // missing windows, a join in the same cycle wins
-    for (int s = 0; s < SLOTS; s++) begin
-      if (state.slot[s].state == S_OPEN && expired(state.slot[s].window, cfg_window)) begin
-        for (int h = 0; h < GROUPS; h++) begin
-          if (next.slot[s].gstat[h] == G_WAIT) next.slot[s].gstat[h] = G_MISSING;
         end
       end
     end
@@ -441,12 +492,6 @@ module event_builder
     // group clock lost and rejoin
     for (int g = 0; g < GROUPS; g++) begin
       if (group_down[g]) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          if (state.grp[g].fstate == F_COLLECT && state.grp[g].fslot == 3'(s))
-            next.slot[s].gstat[g] = G_INCOMPLETE;
-          if (state.slot[s].state == S_OPEN && next.slot[s].gstat[g] == G_WAIT)
-            next.slot[s].gstat[g] = G_DOWN;
-        end
         next.grp[g].mode        = M_DOWN;
         next.grp[g].fstate      = F_IDLE;
         next.grp[g].started     = '0;
@@ -454,12 +499,34 @@ module event_builder
         next.grp[g].held        = 1'b0;
         next.grp[g].rejoin_any  = 1'b0;
         next.grp[g].rejoin_evt  = '0;
-        next.grp[g].rejoin_age  = '0;
+        next.grp[g].rejoin_from = next.clock;
       end else if (rejoin_valid[g] && state.grp[g].mode == M_DOWN) begin
-        next.grp[g].mode       = M_REJOIN;
-        next.grp[g].rejoin_any = rejoin_any[g];
-        next.grp[g].rejoin_evt = rejoin_evt[g];
-        next.grp[g].rejoin_age = '0;
+        next.grp[g].mode        = M_REJOIN;
+        next.grp[g].rejoin_any  = rejoin_any[g];
+        next.grp[g].rejoin_evt  = rejoin_evt[g];
+        next.grp[g].rejoin_from = next.clock;
+      end
+    end
+
+    // group status per slot, in the order join or open, frame end, missing window, group down
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int h = 0; h < GROUPS; h++) begin
+        gstat_e status;
+        logic   collecting;
+        status     = state.slot[s].gstat[h];
+        collecting = state.grp[h].fstate == F_COLLECT && state.grp[h].fslot == 3'(s);
+        if (join_now && join_slot == 3'(s) && start_group == 1'(h)) status = G_ACTIVE;
+        if (open_now && open_slot_now == 3'(s))
+          status = start_group == 1'(h) ? G_ACTIVE : other_wait ? G_WAIT : G_DOWN;
+        if (end_now[h] && collecting) status = end_status[h];
+        if (state.slot[s].state == S_OPEN && expired(state.clock - state.slot[s].opened, window_limit)
+            && status == G_WAIT)
+          status = G_MISSING;
+        if (group_down[h]) begin
+          if (collecting) status = G_INCOMPLETE;
+          if (state.slot[s].state == S_OPEN && status == G_WAIT) status = G_DOWN;
+        end
+        next.slot[s].gstat[h] = status;
       end
     end
   end
@@ -474,20 +541,18 @@ module event_builder
   end
 
   assign newest_evt   = state.newest;
-  assign newest_fresh = state.newest_valid && !expired(state.newest_age, cfg_fresh);
+  assign newest_fresh = state.newest_valid && !expired(state.newest_age, fresh_limit);
 
   // DATAPATH
   // A word is stamped with the clock it reached the head of its lane FIFO, not
   // the clock it was taken, so that the other lanes' words queued ahead of it at
   // the end of a frame do not make the stamp late.
-  logic [LANES-1:0]                    head_old;
-  logic [LANES-1:0][STAMP_W-1:0]       head_time;
   logic [GROUPS-1:0][STAMP_W-1:0]      held_time;
+  logic [LANES-1:0][127:0]             lane_track;
   logic [GROUPS-1:0][127:0]            held_track;
   logic [GROUPS-1:0][GROUP_LANES-1:0][1:0] lane_flags;
   logic [SLOTS-1:0][STAMP_W-1:0]       stamp;
   logic [SLOTS-1:0][3:0]               slot_flags;
-  logic [STAMP_W-1:0]                  pin_time;
 
   assign pin_time = time_now - STAMP_W'(RX_LATENCY);
 
@@ -505,6 +570,22 @@ module event_builder
     end
   end
 
+  // The track word of each lane is captured in its own register, which is cleared when another
+  // lane of the group is taken. The stage 2 track is then an OR of eight registers, about half
+  // the LUTs of an eight-way select, for 1,792 more flip-flops.
+  always_ff @(posedge clk)
+    for (int i = 0; i < LANES; i++)
+      if (!stall[i / GROUP_LANES] && pick_valid[i / GROUP_LANES]) begin
+        if (lane_pop[i]) lane_track[i] <= lane_word[i].track;
+        else lane_track[i] <= '0;
+      end
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      held_track[g] = '0;
+      for (int l = 0; l < GROUP_LANES; l++) held_track[g] = held_track[g] | lane_track[g * GROUP_LANES + l];
+    end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       head_old[i] <= lane_valid[i] && !lane_pop[i];
@@ -512,16 +593,9 @@ module event_builder
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) lane_arrival[i] = head_old[i] ? head_time[i] : pin_time;
-  end
-
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (!stall[g] && pick_valid[g]) begin
-        held_track[g] <= picked_word[g].track;
-        held_time[g]  <= picked_time[g];
-      end
+      if (!stall[g] && pick_valid[g]) held_time[g] <= picked_time[g];
       if (lane_flags_load[g]) lane_flags[g][state.grp[g].held_lane] <= state.grp[g].held_flags[1:0];
     end
 

@@ -38,21 +38,21 @@ package event_builder_pkg;
     sstate_e              state;
     logic [EVT_W-1:0]     evt;
     gstat_e [GROUPS-1:0]  gstat;
-    logic [TIMER_W-1:0]   window;
+    logic [TIMER_W-1:0]   opened;           // clock count one after the open
   } slot_t;
 
   typedef struct packed {
     mode_e                  mode;
     logic                   rejoin_any;
     logic [EVT_W-1:0]       rejoin_evt;
-    logic [TIMER_W-1:0]     rejoin_age;
+    logic [TIMER_W-1:0]     rejoin_from;
     fstate_e                fstate;
     logic [2:0]             fslot;
     logic [EVT_W-1:0]       fevt;
     logic [GROUP_LANES-1:0] started;
     logic [GROUP_LANES-1:0] done;
     logic                   short_frame;
-    logic [TIMER_W-1:0]     frame_timer;
+    logic [TIMER_W-1:0]     frame_from;
     logic [2:0]             last_lane;     // round robin
     logic                   held;          // stage 2 register
     logic [2:0]             held_lane;
@@ -71,6 +71,7 @@ package event_builder_pkg;
     logic [EVT_W-1:0]        newest;
     logic                    newest_valid;
     logic [TIMER_W-1:0]      newest_age;
+    logic [TIMER_W-1:0]      clock;            // free running, for the time-outs
   } builder_ctrl_t;
 
   // EVENT STATUS AT CLOSE
@@ -106,8 +107,13 @@ package event_builder_pkg;
     return evt_distance(a, b) >= (1 << (EVT_W - 1));
   endfunction
 
-  function automatic logic expired(logic [TIMER_W-1:0] timer, logic [CFG_W-1:0] limit);
-    return timer == '1 || CFG_W'(timer) >= limit;
+  // A limit beyond the timer range is met by the saturated timer
+  function automatic logic [TIMER_W-1:0] timer_limit(logic [CFG_W-1:0] limit);
+    return limit > CFG_W'({TIMER_W{1'b1}}) ? '1 : limit[TIMER_W-1:0];
+  endfunction
+
+  function automatic logic expired(logic [TIMER_W-1:0] timer, logic [TIMER_W-1:0] limit);
+    return timer >= limit;
   endfunction
 
   function automatic logic gstat_final(gstat_e s);

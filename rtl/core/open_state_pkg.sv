@@ -20,10 +20,10 @@ package open_state_pkg;
 
   // Scale of the transverse pair, floor((msb - 1) / 2) clamped at zero
   function automatic logic [4:0] transverse_scale(logic [31:0] sxx, logic [31:0] syy);
-    logic [31:0] larger;
-    logic [4:0]  msb;
-    larger = sxx > syy ? sxx : syy;
-    msb = msb_index(larger);
+    logic [4:0] msb_x, msb_y, msb;
+    msb_x = msb_index(sxx);
+    msb_y = msb_index(syy);
+    msb   = msb_x > msb_y ? msb_x : msb_y;
     return msb == 5'd0 ? 5'd0 : 5'((msb - 5'd1) >> 1);
   endfunction
 
@@ -33,14 +33,16 @@ package open_state_pkg;
   endfunction
 
   // Right shift by n - 16 with round half up, a left shift when n < 16, then saturation at
-  // 2^17 - 1. The value goes in at 2^16 so one shifter serves both directions.
+  // 2^17 - 1. The value goes in at 2^16 so one shifter serves both directions. The round bit is
+  // taken from the shifter rather than added before it, so the adder is 17 bits and not 49.
   function automatic logic signed [17:0] scale_square(logic [31:0] square, logic [5:0] n);
-    logic [48:0] wide;
     logic [48:0] shifted;
-    wide = {1'b0, square, 16'd0};
-    if (n != 6'd0) wide = wide + (49'd1 << (n - 6'd1));
-    shifted = wide >> n;
-    return shifted > 49'd131071 ? 18'sd131071 : 18'(shifted);
+    logic        round;
+    logic        above;
+    shifted = {1'b0, square, 16'd0} >> n;
+    round   = n > 6'd16 && n < 6'd49 && square[5'(n - 6'd17)];
+    above   = shifted[48:17] != '0 || (shifted[16:0] == '1 && round);
+    return above ? 18'sd131071 : 18'(shifted[16:0] + 17'(round));
   endfunction
 
   function automatic logic [5:0] transverse_shift(logic [4:0] scale);

@@ -75,10 +75,51 @@ module param_regs
     scale_z: longitudinal_scale(voted.square[2])
   };
 
-  always_comb
+  // HOST READ COPIES
+  // Host reads come from two 16-word LUT RAMs that repeat the staging writes, because a read
+  // multiplexer over the 30 registers in flip-flops took about 400 LUT4. Each register points
+  // at the copy, or the default, that holds its staged value and its active value. A write goes
+  // to the copy that does not hold the active value, and the publish only moves the pointers.
+  typedef enum logic [1:0] {FROM_DEFAULT, FROM_COPY_0, FROM_COPY_1} source_e;
+
+  source_e [PARAMS-1:0] staged_from;
+  source_e [PARAMS-1:0] active_from;
+  logic [15:0]          read_copy_0 [16];
+  logic [15:0]          read_copy_1 [16];
+  logic                 staging_write;
+  logic                 publish;
+  source_e              write_to;
+  logic [15:0]          write_value;
+  source_e              read_from;
+
+  assign staging_write = in.host_valid && host_we && host_addr < 5'(PARAMS);
+  assign publish       = voted.busy && voted.step == STEP_PUBLISH && !capture_hold;
+  assign write_to      = active_from[host_addr[3:0]] == FROM_COPY_0 ? FROM_COPY_1 : FROM_COPY_0;
+  assign write_value   = host_addr[3:0] == CHI2_CUT ? {2'd0, host_wdata[13:0]} : host_wdata[15:0];
+
+  always_ff @(posedge clk) begin
+    if (staging_write && write_to == FROM_COPY_0) read_copy_0[host_addr[3:0]] <= write_value;
+    if (staging_write && write_to == FROM_COPY_1) read_copy_1[host_addr[3:0]] <= write_value;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      staged_from <= {PARAMS{FROM_DEFAULT}};
+      active_from <= {PARAMS{FROM_DEFAULT}};
+    end else begin
+      if (staging_write) staged_from[host_addr[3:0]] <= write_to;
+      if (publish) active_from <= staged_from;
+    end
+
+  always_comb begin
+    read_from = host_addr[4] ? active_from[host_addr[3:0]] : staged_from[host_addr[3:0]];
+    case (read_from)
+      FROM_COPY_0: read_value = read_copy_0[host_addr[3:0]];
+      FROM_COPY_1: read_value = read_copy_1[host_addr[3:0]];
+      default:     read_value = DEFAULTS[host_addr[3:0]];
+    endcase
     if (host_addr[3:0] == PARAM_COMMIT) read_value = '0;
-    else if (host_addr[4]) read_value = voted.active[host_addr[3:0]];
-    else read_value = voted.staging[host_addr[3:0]];
+  end
 
   // NEXT STATE
   assign in = '{

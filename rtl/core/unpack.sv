@@ -33,20 +33,31 @@ module unpack
   } track_t;
 
   // HISTOGRAM WEIGHT
-  // k |qinvpt| <= 2^15 is |qinvpt| <= floor(2^15 / k), so the weight is a count of comparisons
-  // with constants. The magnitude is registered first.
-  function automatic logic [3:0] weight_of(logic [15:0] magnitude);
-    logic [3:0] count;
-    count = '0;
+  // k |qinvpt| <= 2^15 is |qinvpt| <= floor(2^15 / k), so the weight is the largest k that
+  // passes, the bounds falling with k. A negative value is kept as its ones' complement, which
+  // must then be below the bound. The comparisons are written bit by bit, because as subtractions
+  // they became fifteen carry chains.
+  function automatic logic at_most(logic [15:0] value, logic [16:0] bound);
+    logic above;
+    above = 1'b0;
+    for (int i = 0; i < 16; i++)
+      above = bound[i] ? value[i] && above : value[i] || above;
+    return bound[16] || !above;
+  endfunction
+
+  function automatic logic [3:0] weight_of(logic [15:0] folded, logic negative);
+    logic [3:0] weight;
+    weight = '0;
     for (int k = 1; k <= 15; k++)
-      if (17'(magnitude) <= 17'(32768 / k)) count = count + 1'b1;
-    return count;
+      if (at_most(folded, 17'(32768 / k) - 17'(negative))) weight = 4'(k);
+    return weight;
   endfunction
 
   // PIPELINE REGISTERS
   logic               valid_0, valid_1, valid_2, valid_3, valid_4, valid_5, valid_6;
   track_t             track_0, track_1, track_2, track_3, track_4, track_5, track_6;
-  logic [15:0]        magnitude_1;
+  logic [15:0]        folded_1;
+  logic               negative_1;
   logic [3:0]         weight_2, weight_3, weight_4, weight_5, weight_6;
   logic [1:0]         quadrant_1, quadrant_2, quadrant_3;
   logic               upper_1, upper_2, upper_3;
@@ -86,19 +97,18 @@ module unpack
   );
 
   // QUADRANT
-  logic signed [17:0] fold_sin_3, fold_cos_3;
+  // The quadrants give (sin, cos), (cos, -sin), (-sin, -cos) and (-cos, sin) of the folded
+  // octant. Each output is one octant value, chosen and negated as ones' complement plus one,
+  // so that the choice and the inversion share the LUT in front of the carry chain.
+  logic               swap_3;
+  logic               sin_negative_3, cos_negative_3;
   logic signed [17:0] sin_3, cos_3;
 
-  always_comb begin
-    fold_sin_3 = upper_3 ? octant_cos_3 : octant_sin_3;
-    fold_cos_3 = upper_3 ? octant_sin_3 : octant_cos_3;
-    case (quadrant_3)
-      2'd0:    begin sin_3 = fold_sin_3;  cos_3 = fold_cos_3;  end
-      2'd1:    begin sin_3 = fold_cos_3;  cos_3 = -fold_sin_3; end
-      2'd2:    begin sin_3 = -fold_sin_3; cos_3 = -fold_cos_3; end
-      default: begin sin_3 = -fold_cos_3; cos_3 = fold_sin_3;  end
-    endcase
-  end
+  assign swap_3         = upper_3 ^ quadrant_3[0];
+  assign sin_negative_3 = quadrant_3[1];
+  assign cos_negative_3 = quadrant_3[1] ^ quadrant_3[0];
+  assign sin_3 = ((swap_3 ? octant_cos_3 : octant_sin_3) ^ {18{sin_negative_3}}) + 18'(sin_negative_3);
+  assign cos_3 = ((swap_3 ? octant_sin_3 : octant_cos_3) ^ {18{cos_negative_3}}) + 18'(cos_negative_3);
 
   // COT PRODUCTS
   // The rounded products stay within 2^16 in magnitude, so they never saturate.
@@ -112,7 +122,8 @@ module unpack
     track_0 <= '{slot: in_slot, trk: in_trk, word: in_word};
 
     track_1          <= track_0;
-    magnitude_1      <= track_0.word.qinvpt[15] ? 16'(-track_0.word.qinvpt) : 16'(track_0.word.qinvpt);
+    folded_1         <= track_0.word.qinvpt ^ {16{track_0.word.qinvpt[15]}};
+    negative_1       <= track_0.word.qinvpt[15];
     quadrant_1       <= track_0.word.phi0[15:14];
     upper_1          <= quarter_0[9];
     offset_1         <= octant_index_0[3:0];
@@ -124,7 +135,7 @@ module unpack
     cos_correction_1 <= cos_correction_0;
 
     track_2     <= track_1;
-    weight_2    <= weight_of(magnitude_1);
+    weight_2    <= weight_of(folded_1, negative_1);
     quadrant_2  <= quadrant_1;
     upper_2     <= upper_1;
     sin_start_2 <= 18'(sin_base_1) + 18'(sin_correction_1);

@@ -347,6 +347,11 @@ void test_commit(Bench& bench, const Options& options)
     int write_register = 0;
     bool commit_busy_before = false;
 
+    // Host reads of staged and active registers, checked against the sets written and committed
+    RegisterSet active = staging;
+    int reads = 0, read_addr = -1;
+    uint32_t read_want = 0;
+
     while (opened < options.openings) {
         top.eval();
         bool busy = top.commit_busy;
@@ -368,10 +373,18 @@ void test_commit(Bench& bench, const Options& options)
             staging[r] = r == chi2_cut ? value & 0x3fff : value;
         } else if (choice == 3 && random() % 4 == 0) {
             bench.host(true, param_commit, 0);
+            active = staging;
             Captured expect = expected_of(staging);
             if (options.plant == "commit" && committed.size() == 3)
                 expect.cut ^= 1;
             committed.push_back(expect);
+        } else if (choice == 4 && top.host_ready) {
+            int r = int(random() % param_commit);
+            read_addr = random() % 2 ? active_base + r : r;
+            read_want = read_addr >= active_base ? active[r] : staging[r];
+            if (options.plant == "readback" && reads == 100)
+                read_want ^= 1u << (reads % 16);
+            bench.host(false, read_addr, 0);
         }
 
         // Scheduler: an opening every 5 to 12 clocks, captured over three clocks
@@ -393,6 +406,13 @@ void test_commit(Bench& bench, const Options& options)
             capture.incomplete = now.incomplete;
         }
         bench.tick();
+        if (read_addr >= 0) {
+            if (!top.host_rvalid || top.host_rdata != read_want)
+                fail("readback", "register " + std::to_string(read_addr) + " reads " +
+                                     std::to_string(top.host_rdata) + ", written " + std::to_string(read_want));
+            read_addr = -1;
+            ++reads;
+        }
         if (capture_clock >= 0 && ++capture_clock == 3) {
             top.capture_hold = 0;
             capture_clock = -1;
@@ -415,10 +435,12 @@ void test_commit(Bench& bench, const Options& options)
         }
     }
     bench.host_idle();
-    std::printf("commit: %d openings, %zu commits, %d changes of the active set, %d host accesses held off\n",
-                opened, committed.size() - 1, switches, held);
+    std::printf("commit: %d openings, %zu commits, %d changes of the active set, %d host accesses held off, "
+                "%d registers read back\n", opened, committed.size() - 1, switches, held, reads);
     if (switches < 10)
         fail("commit", "too few changes of the active set were seen to test anything");
+    if (reads < 200)
+        fail("readback", "too few register reads to test anything");
 }
 
 }  // namespace
@@ -448,7 +470,7 @@ int main(int argc, char** argv)
             return 2;
         }
     }
-    const std::string plants[] = {"", "defaults", "open", "commit"};
+    const std::string plants[] = {"", "defaults", "open", "commit", "readback"};
     bool known = false;
     for (const std::string& p : plants)
         known = known || p == options.plant;
