@@ -8,7 +8,7 @@ SECDED RAM
 
 ``secded_ram`` is a block RAM with a read and write port A, a read-only port B on its own clock, and a scrubber that uses the idle cycles of port A. Port A must be on the core side, whose clock never stops. Both ports return data two clocks after the request (``a_rvalid`` and ``b_rvalid``), with ``*_single`` for a corrected word and ``*_double`` for an uncorrectable one. ``secded_tdp`` is the same RAM with a writable port B, a ``b_rst`` and a ``scrub_rd_ok`` input, and is what ``dcfifo`` uses.
 
-The code is a Hsiao code built by ``secded_pkg`` for any ``DATA_W``. The check width is the smallest r whose odd-weight columns of weight 3 and up cover the data bits, and the columns are taken in order of weight, then value. Check bits are stored above the data bits. A zero syndrome is clean, a syndrome equal to a data column or of weight one is corrected, and any other syndrome is flagged double. The decoder looks both flags up from the syndrome in a constant table, and the encoder and decoder form each check bit with a reduction XOR, so synthesis starts from balanced trees.
+The code is a Hsiao code built by ``secded_pkg`` for ``DATA_W`` up to 502 (ten check bits). The check width is the smallest r whose odd-weight columns of weight 3 and up cover the data bits, and the columns are taken in order of weight, then value. Check bits are stored above the data bits. A zero syndrome is clean, a syndrome equal to a data column or of weight one is corrected, and any other syndrome is flagged double. With ``double`` set the decoder returns the stored data bits unchanged. That data is not valid, and no user relies on it: the lane queue marks the request with its ``ecc`` bit, the resolution table, the register engine, the receiver FIFO and the seeding RAMs act on the flag or pass it on with the word, and the spy buffers ignore the per-read flags and report the error through ``err_double`` only.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,19 @@ The code is a Hsiao code built by ``secded_pkg`` for any ``DATA_W``. The check w
 
 The array infers true dual-port DP16KD in ``synth_ecp5``, which is limited to 18 bits per port, so 18 stored bits per block RAM is the most a dual-port instance can use.
 
+Coder structure
+~~~~~~~~~~~~~~~
+
+Most of the logic of a SECDED RAM is in its two decoders, and most of a decoder is the XOR network that forms the syndrome. To keep it small, syndrome bits share XOR terms:
+
+- ``secded_pkg::share_plan`` groups up to four data columns of one weight that differ in a single row, for example four of the weight-5 columns that hold rows 0 to 3 and one other row. The XOR of a group is formed once and fed to every row the group has in common, so every member after the first saves one LUT4 input in each of those rows.
+- Groups are taken in order of the inputs they save, then by their rows in common, until no group saves more than the LUT4 it costs. At 212 data bits the plan has 52 groups and the rows drop from about 100 inputs each to at most 27 terms.
+- Each row is then built as a tree of 4-input XORs with the check bit as one more leaf. The data bits that feed a row on their own are XORed by fours and enter the tree at the same level as the shared terms, so a shared term adds no LUT level.
+
+The decoder compares the syndrome with each column and looks ``single`` and ``double`` up from the syndrome in a constant table. ABC maps the compare and the flags to about 1.3 LUT4 per data bit, close to the one LUT4 per bit that the final XOR needs, so they were left as they are.
+
+The encoder forms each check bit with one reduction XOR. The same shared terms made it a third smaller, but they lowered ``a_clk`` of a 212-bit ``secded_ram`` out of context by about 2.5 MHz, so the encoder was left as it was (runs/secded-timing.md). A read-only port B (``secded_ram``) has no encoder, which also keeps an unused encoder out of netlists that keep the hierarchy.
+
 Scrubber
 ~~~~~~~~
 
@@ -46,7 +59,7 @@ A scrub read needs one idle port A clock and an address takes at least three clo
 Timing
 ~~~~~~
 
-The block RAM output has no output register, and the DP16KD clock-to-output is then 4.85 ns at grade 7 (0.84 ns with ``REGMODE`` set to ``OUTREG``). Because both ports return registered, corrected data two clocks after the request, that 4.85 ns and the whole decoder share the second clock. The decoder is a syndrome tree of up to 120 inputs per check bit at 243 stored bits, the compare against each column and the final XOR, and each LUT level costs about 0.9 ns with its routing. This path does not meet 96 MHz out of context at 43 or 243 stored bits (runs/secded-timing.md).
+The block RAM output has no output register, and the DP16KD clock-to-output is then 4.85 ns at grade 7 (0.84 ns with ``REGMODE`` set to ``OUTREG``). Because both ports return registered, corrected data two clocks after the request, that 4.85 ns and the whole decoder share the second clock. The decoder is a syndrome tree, written as four levels of 4-input XORs at 221 stored bits and three at 43, followed by the compare against each column and the final XOR. Each LUT level costs about 0.9 ns with its routing, and the default ``synth_ecp5`` mapping reaches 8 to 9 LUT levels in all at 221 stored bits. This path does not meet 96 MHz out of context at 43 or 221 stored bits (runs/secded-timing.md).
 
 The output register of the DP16KD cannot help within two clocks, because it adds a clock in front of the decoder, and ``synth_ecp5`` does not set ``REGMODE`` when it infers the RAM. Splitting the decoder around the output flip-flops leaves the correction in front of the user's own logic. In a trial with the raw word registered and the decoder in a clock of its own, the decoder met 128 MHz at 43 stored bits but reached only 98 MHz at 243, so the widest RAMs would need a fourth clock with the syndrome registered.
 
@@ -299,8 +312,8 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - What it checks
      - Planted fault
    * - ``secded_tb``
-     - widths 36 and 12: column weights and uniqueness, every single-bit error corrected on both ports, every pair of bits flagged double on both ports and logged with its address, scrub write-back of 16 planted errors with one ``scrub_single`` pulse each, no write-back and no pulse without ``scrub_wb_ok``, no write-back over a write that lands on the scrubber's verdict or while its write-back waits, double errors found by the scrubber
-     - a third bit flipped beside a single error
+     - widths 36 and 12: column weights and uniqueness, every single-bit error corrected on both ports, every pair of bits flagged double on both ports and logged with its address, scrub write-back of 16 planted errors with one ``scrub_single`` pulse each, no write-back and no pulse without ``scrub_wb_ok``, no write-back over a write that lands on the scrubber's verdict or while its write-back waits, double errors found by the scrubber. Widths 5, 9, 16, 36, 212 and 232 on the encoder and decoder alone: check bits, every single and every double error and every syndrome on three words (all zeros, all ones, random), against data, ``single`` and ``double`` computed from the columns in the testbench
+     - a third bit flipped beside a single error, and beside one double error of each width
    * - ``code8b10b_tb``
      - a stream sending all 256 data codes and the twelve control codes from both disparities through encoder and decoder, and the decoder's verdict on all 1,024 codes from both disparities against an independent Python table (1,848 single-bit flips of valid codes leave the code set)
      - one line bit flipped on the way to the decoder
@@ -320,7 +333,7 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - ``synth_ecp5`` of ``secded_ram`` (3 DP16KD), ``rx_lane`` (1 DP16KD) and ``tmr_reset_sync`` with ``--keep-hierarchy`` (6 flip-flops)
      -
 
-The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUSEDSIGNAL`` on the port B write inputs of a read-only array and on a handshake ready that is not needed, ``PROCASSINIT`` on the training register kept through reset, and ``SYNCASYNCNET`` on the lane FIFO's flush.
+The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUSEDSIGNAL`` on the port B write inputs of a read-only array and on a handshake ready that is not needed, ``SYMRSVDWORD`` on the decoder's ``double`` port (a C++ keyword, reported when Verilator keeps the decoder as a module of its own), ``PROCASSINIT`` on the training register kept through reset, and ``SYNCASYNCNET`` on the lane FIFO's flush.
 
 Not yet done
 ~~~~~~~~~~~~

@@ -100,7 +100,16 @@ module secded_tdp #(
   assign mem_a_data = a_en ? a_wdata : scrub_data;
 
   secded_enc #(.DATA_W(DATA_W)) u_enc_a (.data(mem_a_data), .code(mem_a_wcode));
-  secded_enc #(.DATA_W(DATA_W)) u_enc_b (.data(b_wdata), .code(mem_b_wcode));
+
+  // A read-only port B gets no encoder, which would otherwise stay in every netlist that
+  // keeps the hierarchy.
+  if (B_WRITE) begin : g_enc_b
+    secded_enc #(.DATA_W(DATA_W)) u_enc_b (.data(b_wdata), .code(mem_b_wcode));
+  end else begin : g_no_enc_b
+    assign mem_b_wcode = '0;
+    logic unused_b_wdata;
+    assign unused_b_wdata = ^b_wdata;
+  end
 
   // ARRAY
   secded_mem #(

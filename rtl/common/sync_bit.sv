@@ -1,7 +1,7 @@
 // Two-flop synchronizer for level signals.
 module sync_bit #(
   parameter int              WIDTH       = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [63:0]     RESET_VALUE = '0   // low WIDTH bits used
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,8 +13,8 @@ module sync_bit #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      meta <= RESET_VALUE;
-      q    <= RESET_VALUE;
+      meta <= RESET_VALUE[WIDTH-1:0];
+      q    <= RESET_VALUE[WIDTH-1:0];
     end else begin
       meta <= d;
       q    <= meta;

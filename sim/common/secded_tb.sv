@@ -231,16 +231,127 @@ module secded_check #(parameter int DATA_W = 36, parameter int EXPECT_CHECK_W = 
 
 endmodule
 
+// Every single and double error and every syndrome of one width, on the coders alone.
+module secded_codec_check #(parameter int DATA_W = 212) (
+  output logic done,
+  output int   errors
+);
+
+  localparam int CHECK_W = secded_pkg::check_width(DATA_W);
+  localparam int CODE_W  = DATA_W + CHECK_W;
+
+  logic [DATA_W-1:0] data, fixed;
+  logic [CODE_W-1:0] code, received;
+  logic              single, double;
+  int                columns [DATA_W];
+  int                owner [2**CHECK_W];   // data bit of each syndrome, or -1
+  bit                plant;
+
+  secded_enc #(.DATA_W(DATA_W)) u_enc (.data(data), .code(code));
+  secded_dec #(.DATA_W(DATA_W)) u_dec (.code(received), .data(fixed), .single(single), .double(double));
+
+  task automatic fail(string what);
+    if (errors < 10) $display("FAIL codec width %0d: %s", DATA_W, what);
+    errors++;
+  endtask
+
+  // Column of a stored bit, the unit vector for a check bit
+  function automatic int syndrome_of(int position);
+    return (position < DATA_W) ? columns[position] : 1 << (position - DATA_W);
+  endfunction
+
+  // With no column hit the data bits come out as stored
+  task automatic expect_syndrome(string what, int syndrome);
+    logic [DATA_W-1:0] want = received[DATA_W-1:0];
+    bit want_single = $countones(syndrome) == 1 || owner[syndrome] >= 0;
+    bit want_double = syndrome != 0 && !want_single;
+    if (owner[syndrome] >= 0) want[owner[syndrome]] = ~want[owner[syndrome]];
+    #1;
+    if (fixed !== want || single !== want_single || double !== want_double)
+      fail($sformatf("%s: data %h single %b double %b, expected %h %b %b",
+                     what, fixed, single, double, want, want_single, want_double));
+  endtask
+
+  function automatic logic [DATA_W-1:0] random_data();
+    logic [DATA_W+31:0] result;
+    for (int i = 0; i < DATA_W; i += 32) result[i +: 32] = $urandom;
+    return result[DATA_W-1:0];
+  endfunction
+
+  initial begin
+    done = 0;
+    errors = 0;
+    plant = $test$plusargs("plant");
+    for (int s = 0; s < 2**CHECK_W; s++) owner[s] = -1;
+    for (int i = 0; i < DATA_W; i++) begin
+      columns[i] = secded_pkg::column(DATA_W, i);
+      owner[columns[i]] = i;
+    end
+
+    for (int n = 0; n < 3; n++) begin
+      data = (n == 0) ? '0 : (n == 1) ? '1 : random_data();
+      #1;
+
+      // ENCODER
+      begin
+        automatic logic [CHECK_W-1:0] check = '0;
+        for (int i = 0; i < DATA_W; i++) if (data[i]) check ^= CHECK_W'(columns[i]);
+        if (code !== {check, data}) fail($sformatf("check bits of %h", data));
+      end
+
+      // SINGLE ERRORS
+      for (int p = 0; p < CODE_W; p++) begin
+        received = code;
+        received[p] = ~received[p];
+        expect_syndrome($sformatf("single error at bit %0d", p), syndrome_of(p));
+      end
+
+      // DOUBLE ERRORS
+      for (int p = 0; p < CODE_W; p++)
+        for (int q = p + 1; q < CODE_W; q++) begin
+          received = code;
+          received[p] = ~received[p];
+          received[q] = ~received[q];
+          if (plant && n == 2 && p == 0 && q == CODE_W - 1) received[1] = ~received[1];
+          expect_syndrome($sformatf("double error at bits %0d and %0d", p, q), syndrome_of(p) ^ syndrome_of(q));
+        end
+
+      // EVERY SYNDROME
+      for (int s = 0; s < 2**CHECK_W; s++) begin
+        received = code;
+        received[CODE_W-1:DATA_W] ^= CHECK_W'(s);
+        expect_syndrome($sformatf("syndrome %h", s), s);
+      end
+    end
+
+    $display("codec width %0d: %0d check bits, %0d errors", DATA_W, CHECK_W, errors);
+    done = 1;
+  end
+
+endmodule
+
 module secded_tb;
+  localparam int CODECS = 6;
+  localparam int CODEC_W [CODECS] = '{5, 9, 16, 36, 212, 232};
+
   logic done_wide, done_narrow;
   int   errors_wide, errors_narrow;
+  logic [CODECS-1:0] done_codec;
+  int   errors_codec [CODECS];
 
   secded_check #(.DATA_W(36), .EXPECT_CHECK_W(7)) u_wide (.done(done_wide), .errors(errors_wide));
   secded_check #(.DATA_W(12), .EXPECT_CHECK_W(6)) u_narrow (.done(done_narrow), .errors(errors_narrow));
 
+  for (genvar k = 0; k < CODECS; k++) begin : g_codec
+    secded_codec_check #(.DATA_W(CODEC_W[k])) u_check (.done(done_codec[k]), .errors(errors_codec[k]));
+  end
+
   initial begin
-    wait (done_wide === 1'b1 && done_narrow === 1'b1);
-    if (errors_wide + errors_narrow != 0) $fatal(1, "FAIL secded_tb: %0d errors", errors_wide + errors_narrow);
+    int total;
+    wait (done_wide === 1'b1 && done_narrow === 1'b1 && &done_codec === 1'b1);
+    total = errors_wide + errors_narrow;
+    foreach (errors_codec[k]) total += errors_codec[k];
+    if (total != 0) $fatal(1, "FAIL secded_tb: %0d errors", total);
     $display("PASS secded_tb");
     $finish;
   end

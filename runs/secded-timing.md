@@ -84,3 +84,125 @@ In `tests/ci.d/common.txt` every line passes except `common_lint`. It fails beca
 - `scrub_single` is not connected anywhere. `dcfifo`, `restable`, `reg_engine`, `spy`, `lane_queue` and the units above them need the pin, and the top must OR it into `ecc_single`.
 - A scrub pass takes three clocks per address instead of two. The sweep bound in the specification, one idle clock per word, still holds.
 - No full-design place and route, and no gate-level simulation, was run.
+
+## Coder size
+
+The decoder of the SECDED cells was cut in size with the same Hsiao columns, ports, latency and behaviour. Every block RAM of the design sits behind these cells, and in the kept-hierarchy figures below they took about 18,900 logic cells (LUT4 + 2·CCU2C) at the widths the design instantiates.
+
+Sizes were measured two ways with Yosys 0.69. With the hierarchy kept and the fast mapping:
+
+```
+read_slang <secded sources> -G DATA_W=<w> --top <cell> --keep-hierarchy; hierarchy -top <cell>
+scratchpad -set abc9.verify 0; synth_ecp5 -top <cell> -noflatten -run begin:map_luts
+techmap -map +/lattice/latches_map.v; abc9 -W 300 -script "+&st;&if,-W,300,-K,4;&mfs"; clean
+synth_ecp5 -top <cell> -noflatten -run map_cells:; stat
+```
+
+and flat with the default `synth_ecp5`. Timing used the harness and the nextpnr command of the first section with both clocks constrained at 96 MHz, at `DATA_W` 36 and 212 (512 words), seeds 1 to 4 at 36 bits and 1 to 5 at 212.
+
+### Cause
+
+At 212 data bits a `secded_ram` took 1,991 logic cells with the hierarchy kept:
+
+| Part | Logic cells |
+|---|---|
+| `u_dec_a`, `u_dec_b` | 570 each |
+| `u_enc_a` | 285 |
+| `u_enc_b` (port B is read-only, input tied to zero) | 285 |
+| `secded_tdp` itself (write-back mux, scrubber, error log) | 273 |
+
+Each syndrome bit was a reduction XOR over its row, about 100 data bits at 212 bits, so the syndrome took close to a third of a LUT4 per row input. The rows have much in common, because a Hsiao column of weight 5 shares four rows with four other columns, but ABC does not find common XOR terms across outputs. The port B encoder of a read-only RAM disappears only when the design is flattened.
+
+### Fix
+
+- `secded_pkg::share_plan` groups up to four columns of one weight that differ in one row. The XOR of a group is formed once and fed to all its common rows. Groups are taken best saving first, where the saving is one input per shared row for every member after the first, less three inputs for the LUT4 of the group.
+- Each syndrome bit is a tree of 4-input XORs. The data bits that enter a row on their own are XORed by fours at the same level as the shared terms, so the tree keeps its depth (four levels at 221 stored bits, from 27 terms instead of 101 inputs). Without the explicit tree the 212-bit decoder mapped to 494 instead of 478 logic cells.
+- `secded_tdp` instantiates the port B encoder only when `B_WRITE` is set.
+- The plan is built once per width with integer tables, which keeps elaboration within the slang step limit. A first version that searched every key on each pass hit that limit at 212 bits.
+
+Three other changes were tried and not kept:
+
+- The same shared terms in the encoder took it from 285 to 191 logic cells at 212 bits, but `a_clk` of the 212-bit RAM fell on all five seeds (62.9, 64.3, 65.6, 66.1, 64.9 MHz, mean 64.8 against 67.6). The worst path stayed the port A decoder into `scrub_data` with about 0.7 ns more routing. With the encoder as it was and the new decoder, `a_clk` came back (mean 67.3 MHz).
+- An AND of the column's rows with a shared "weight is w" flag in place of the compare mapped to 590 against 494 logic cells at 212 bits, and a compare split in 4-bit slices to 504 against 478. ABC already maps the compare and the flags at about 1.3 LUT4 per data bit.
+- A `keep` on the syndrome, and a syndrome parity formed beside the tree, left the default mapping at 8 to 9 LUT levels for the decoder. A `keep` would also hold the syndrome of every decoder whose outputs a user leaves open.
+
+### Results
+
+With the hierarchy kept, per instance, in logic cells:
+
+| Cell and width | Instances | Before | After | Change |
+|---|---|---|---|---|
+| `secded_ram` 212, 256 words (lane queue) | 4 | 1,991 | 1,522 | −24 % |
+| `secded_ram` 138, 512 words | 1 | 1,345 | 1,052 | −22 % |
+| `secded_ram` 132, 1,024 words | 1 | 1,293 | 1,018 | −21 % |
+| `secded_ram` 64, 1,024 words | 2 | 695 | 585 | −16 % |
+| `secded_ram` 36, 512 words | 0 | 419 | 370 | −12 % |
+| `secded_tdp` 16, 512 words | 1 | 230 | 240 | +4 % |
+| `secded_tdp` 9, 1,024 words (receiver lane) | 16 | 175 | 171 | −2 % |
+| decoder 232 (seeding) | 2 | 622 | 529 | −15 % |
+| decoder 88 | 2 | 269 | 234 | −13 % |
+| decoder 64 | 1 | 200 | 183 | −9 % |
+| decoder 40 | 2 | 130 | 121 | −7 % |
+| decoder 17 | 4 | 71 | 64 | −10 % |
+| decoder 16 | 2 | 51 | 56 | +10 % |
+| decoder 11 | 1 | 40 | 37 | −8 % |
+| decoder 5 | 1 | 22 | 22 | 0 |
+| Sum over the instances, with the seeding encoders | | 18,883 | 15,853 | −16 % |
+
+The 212-bit RAM now has two decoders of 478, the port A encoder of 285 and 273 in `secded_tdp`. No cell uses more CCU2C or flip-flops than before. The encoder is unchanged, so the seeding encoders count the same before and after.
+
+Flat with the default `synth_ecp5`, in logic cells:
+
+| Cell and width | Before | After | Change |
+|---|---|---|---|
+| `secded_ram` 212, 256 words | 1,856 | 1,628 | −12 % |
+| `secded_ram` 138, 512 words | 1,418 | 1,136 | −20 % |
+| `secded_ram` 132, 1,024 words | 1,353 | 1,090 | −19 % |
+| `secded_ram` 64, 1,024 words | 752 | 676 | −10 % |
+| `secded_ram` 36, 512 words | 396 | 393 | −1 % |
+| `secded_tdp` 16, 512 words | 279 | 262 | −6 % |
+| `secded_tdp` 9, 1,024 words | 201 | 180 | −10 % |
+| decoder 232 | 917 | 599 | −35 % |
+| decoder 88 | 360 | 344 | −4 % |
+| decoder 64 | 290 | 250 | −14 % |
+| decoder 40 | 150 | 131 | −13 % |
+| decoder 17 | 92 | 95 | +3 % |
+| decoder 16 | 82 | 55 | −33 % |
+| decoder 11 | 50 | 53 | +6 % |
+| decoder 5 | 22 | 21 | −5 % |
+
+The default mapping varies by a few percent with names alone. `rx_lane` flat went from 855 to 877 LUT4, and a trial that kept the coders of the 9-bit RAM exactly as before, changing only generate names in `secded_tdp` and the package, gave 885. With the hierarchy kept `rx_lane` went from 1,105 to 1,101 logic cells.
+
+Out of context at 96 MHz, in MHz:
+
+| Width | Clock | Before | After |
+|---|---|---|---|
+| 36 | `a_clk` | 85.0, 86.7, 85.2, 87.6 (mean 86.1) | 86.3, 87.0, 88.8, 84.1 (mean 86.6) |
+| 36 | `b_clk` | 85.5, 89.8, 86.1, 86.8 (mean 87.1) | 82.5, 89.2, 85.1, 89.5 (mean 86.6) |
+| 212 | `a_clk` | 66.6, 68.1, 68.0, 67.3, 68.1 (mean 67.6) | 67.6, 66.1, 68.5, 68.4, 66.0 (mean 67.3) |
+| 212 | `b_clk` | 64.3, 66.2, 68.3, 65.4, 64.4 (mean 65.7) | 68.2, 68.2, 68.6, 67.5, 65.0 (mean 67.5) |
+
+The seeds spread by up to 7 MHz, and every mean after is within 0.5 MHz of its mean before or above it. The default mapping gives the decoders 8 to 9.75 LUT levels before and after, twice the depth of the trees as written, so the shallower syndrome does not show in the clock. The worst paths are still the decoders, for example at 212 bits with seed 2:
+
+```
+a_clk: clk-to-q 4.85 DOA14 -> u_dec_a -> scrub_data   15.12 ns (6.33 ns logic, 8.80 ns routing)
+b_clk: clk-to-q 5.05 DOB8  -> u_dec_b -> b_single     14.67 ns (7.52 ns logic, 7.15 ns routing)
+```
+
+### Checks run
+
+- The lines of `tests/ci.d/common.txt` for the cells (`common_lint`, `common_synth`, `secded`, `secded_planted`, `dcfifo`, `dcfifo_planted`) and `rx_lane` with its planted run pass on the new cells, run from lists under the build area.
+- `secded_tb` now also checks the encoder and decoder alone at widths 5, 9, 16, 36, 212 and 232: the check bits, every single and double error and every syndrome on three words, against flags and data computed from the columns in the testbench. Its planted run fails in every width, and a copy of the decoder with the compare of bit 150 removed at 212 bits failed it on the single error of that bit and on syndrome 0x135.
+- A comparison outside the repository ran the new and the committed encoder and decoder side by side at widths 5, 9, 11, 12, 16, 17, 36, 40, 64, 88, 132, 138, 212, 232 and 247, over every single and double error and every syndrome on three words. Data and flags agree everywhere, so the decoder returns exactly what it did before for every input.
+- `lane-tb-test-load` and `lane-tb-plant-ecc` of the lane testbench, and every line of `tests/ci.d/seeding.txt`, pass with the new cells.
+- `verilator --lint-only -Wall` of `secded_ram` and `secded_tdp` is clean at every width the design uses, and the coders are clean at 1, 2 and 4 bits. A width above 502 stops elaboration with an error.
+
+A full-design `verilator --lint-only` now takes 43 s and 758 MB instead of 67 s and 231 MB, because Verilator evaluates the plan functions on wide constants. Both runs report the same nine width warnings from instances of `sync_bit`.
+
+### Open
+
+- Neither width meets 96 MHz, as before.
+- The shared encoder would save about 850 more logic cells over the design with the hierarchy kept, at the cost in `a_clk` above.
+- A second level of shared terms, grouping the groups, would take the 212-bit syndrome from about 190 to about 160 LUT4 by an estimate of the XOR inputs. It was not built.
+- Decoders on ports that users leave open are counted with the hierarchy kept and removed by flattening: port B of both spy buffers (132 and 64 bits), port B of the register engine buffer (16 bits) and port B of each receiver lane FIFO (9 bits, 16 lanes).
+- No full-design synthesis, place and route or gate-level simulation was run.
