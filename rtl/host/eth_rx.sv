@@ -49,15 +49,17 @@ module eth_rx
   logic [47:0] source;
 
   // NEXT STATE
+  // The byte positions are tested for equality where a magnitude compare is not needed, so the
+  // state loop carries no adder but the count's own.
   logic        frame_end;
-  logic [10:0] payload;
   logic        address_byte;
   logic        type_byte;
+  logic        last_byte;     // the first byte past the longest frame
   logic [7:0]  expected;
 
-  assign payload      = state.count - 11'd14;
-  assign address_byte = state.count < 11'd6;
-  assign type_byte    = state.count == 11'd12 || state.count == 11'd13;
+  assign address_byte = state.count[10:3] == '0 && !(state.count[2] && state.count[1]);
+  assign type_byte    = state.count[10:1] == 10'd6;
+  assign last_byte    = state.count == 11'(MAX_FRAME + 4);
   assign expected     = address_byte ? mac[47 - 8*state.count[2:0] -: 8]
                       : state.count[0] ? ETHERTYPE[7:0] : ETHERTYPE[15:8];
   assign frame_end    = state.phase == RX_DATA && !rx_dv;
@@ -74,9 +76,10 @@ module eth_rx
       RX_DATA:
         if (!rx_dv) next.phase = RX_IDLE;
         else begin
-          if (state.count != '1) next.count = state.count + 11'd1;
+          // A frame this long is marked in error long before the count wraps
+          next.count = state.count + 11'd1;
           if ((address_byte || type_byte) && rx_data != expected) next.foreign = 1'b1;
-          if (rx_er || state.count >= 11'(MAX_FRAME + 4)) next.error = 1'b1;
+          if (rx_er || last_byte) next.error = 1'b1;
         end
       default:
         if (!rx_dv) next.phase = RX_IDLE;
@@ -106,10 +109,11 @@ module eth_rx
   end
 
   // BUFFER WRITES
-  // Every payload byte pair is written, FCS bytes included, so the engine never reads a stale byte
+  // Every payload byte pair is written, FCS bytes included, so the engine never reads a stale byte.
+  // The payload starts at byte 14, an even count, so a pair ends on an odd count.
   assign buf_en    = state.phase == RX_DATA && rx_dv && state.owned && !state.error
-                   && state.count >= 11'd15 && payload[0];
-  assign buf_addr  = payload[BUF_AW:1];
+                   && (state.count[10:4] != '0 || state.count[3:0] == 4'd15) && state.count[0];
+  assign buf_addr  = BUF_AW'((state.count - 11'd14) >> 1);
   assign buf_wdata = {high_byte, rx_data};
 
   // END OF FRAME

@@ -25,58 +25,65 @@ module eth_tx
   output logic              mismatch
 );
 
-  localparam int PREAMBLE = 8;
-  localparam int GAP      = 12;
+  localparam int GAP = 13;     // clocks with tx_en low after the FCS, the gap and the first idle byte
 
-  typedef enum logic [1:0] {TX_IDLE, TX_SEND, TX_GAP} phase_t;
+  typedef enum logic [2:0] {TX_IDLE, TX_PREAMBLE, TX_HEADER, TX_PAYLOAD, TX_PAD, TX_FCS, TX_GAP} phase_t;
 
+  // The count is the byte within the preamble, header, FCS or gap. In the payload and the padding
+  // it is the payload byte plus 2, so that a word is fetched at an even count and its address is
+  // the count over 2. Word n is then requested two bytes before it is sent.
   typedef struct packed {
     phase_t      phase;
-    logic [11:0] index;      // bytes from the first preamble byte
+    logic [10:0] count;
   } tx_state_t;
 
-  localparam tx_state_t RESET_STATE = '{phase: TX_IDLE, index: '0};
+  localparam tx_state_t RESET_STATE = '{phase: TX_IDLE, count: '0};
 
   tx_state_t state;
   tx_state_t next;
 
-  // FRAME POSITIONS
-  logic [11:0] frame_byte;     // byte after the SFD
-  logic [11:0] payload_byte;
-  logic [11:0] data_end;       // first byte after the payload
-  logic [11:0] frame_end;      // first FCS byte
-  logic        in_preamble;
-  logic        in_frame;
-  logic        in_fcs;
-
-  assign frame_byte   = state.index - 12'(PREAMBLE);
-  assign payload_byte = frame_byte - 12'd14;
-  assign data_end     = 12'd14 + {1'b0, words, 1'b0};
-  assign frame_end    = data_end < 12'(MIN_FRAME) ? 12'(MIN_FRAME) : data_end;
-  assign in_preamble  = state.index < 12'(PREAMBLE);
-  assign in_frame     = !in_preamble && frame_byte < frame_end;
-  assign in_fcs       = !in_preamble && !in_frame && frame_byte < frame_end + 12'd4;
-
   // NEXT STATE
+  logic [10:0] count_up;
+  logic        short_reply;      // padded to the minimum frame
+
+  assign count_up    = state.count + 11'd1;
+  assign short_reply = words < BUF_AW'((MIN_FRAME - 14) / 2);
+
   always_comb begin
-    next = state;
+    next       = state;
+    next.count = count_up;
     case (state.phase)
-      TX_IDLE:
-        if (start) begin
-          next.phase = TX_SEND;
-          next.index = '0;
+      TX_IDLE: begin
+        next.count = '0;
+        if (start) next.phase = TX_PREAMBLE;
+      end
+      TX_PREAMBLE:
+        if (state.count == 11'd7) begin
+          next.phase = TX_HEADER;
+          next.count = '0;
         end
-      TX_SEND: begin
-        next.index = state.index + 12'd1;
-        if (!in_preamble && !in_frame && !in_fcs) begin
+      TX_HEADER:
+        if (state.count == 11'd13) begin
+          next.phase = words == '0 ? TX_PAD : TX_PAYLOAD;
+          next.count = 11'd2;
+        end
+      TX_PAYLOAD:
+        if (state.count == {words, 1'b1}) begin
+          next.phase = short_reply ? TX_PAD : TX_FCS;
+          if (!short_reply) next.count = '0;
+        end
+      TX_PAD:
+        if (state.count == 11'(MIN_FRAME - 14 + 1)) begin
+          next.phase = TX_FCS;
+          next.count = '0;
+        end
+      TX_FCS:
+        if (state.count == 11'd3) begin
           next.phase = TX_GAP;
-          next.index = 12'd1;
+          next.count = '0;
         end
-      end
-      default: begin
-        next.index = state.index + 12'd1;
-        if (state.index >= 12'(GAP)) next.phase = TX_IDLE;
-      end
+      default:
+        if (state.count == 11'(GAP - 1)) next.phase = TX_IDLE;
     endcase
   end
 
@@ -85,29 +92,32 @@ module eth_tx
   );
 
   // BUFFER READS
-  // Word n is requested at payload byte 2n - 2, so it sits in rd_data for bytes 2n and 2n + 1
-  logic [11:0] fetch_byte;
-
-  assign fetch_byte = payload_byte + 12'd2;
-  assign rd_en      = state.phase == TX_SEND && !in_preamble && frame_byte >= 12'd12
-                   && !fetch_byte[0] && fetch_byte < {1'b0, words, 1'b0};
-  assign rd_addr    = fetch_byte[BUF_AW:1];
+  assign rd_en   = (state.phase == TX_HEADER && state.count == 11'd12 && words != '0)
+                || (state.phase == TX_PAYLOAD && !state.count[0] && state.count[10:1] != words);
+  assign rd_addr = state.phase == TX_HEADER ? '0 : state.count[10:1];
 
   // BYTE SELECT
-  logic [7:0]  frame_data;
-  logic [31:0] crc;
+  logic [13:0][7:0] header;
+  logic [13:0]      header_byte;
+  logic [7:0]       frame_data;
+  logic             in_frame;
+  logic [31:0]      crc;
 
-  always_comb
-    if (frame_byte < 12'd6) frame_data = destination[47 - 8*frame_byte[2:0] -: 8];
-    else if (frame_byte < 12'd12) frame_data = source[47 - 8*(32'(frame_byte) - 6) -: 8];
-    else if (frame_byte == 12'd12) frame_data = ETHERTYPE[15:8];
-    else if (frame_byte == 12'd13) frame_data = ETHERTYPE[7:0];
-    else if (frame_byte < data_end) frame_data = payload_byte[0] ? rd_data[7:0] : rd_data[15:8];
-    else frame_data = 8'h00;
+  assign header   = {destination, source, ETHERTYPE};
+  assign in_frame = state.phase inside {TX_HEADER, TX_PAYLOAD, TX_PAD};
+
+  always_comb begin
+    for (int i = 0; i < 14; i++) header_byte[i] = state.phase == TX_HEADER && state.count[3:0] == 4'(13 - i);
+    for (int b = 0; b < 8; b++) begin
+      logic [13:0] terms;
+      for (int i = 0; i < 14; i++) terms[i] = header_byte[i] & header[i][b];
+      frame_data[b] = |terms || (state.phase == TX_PAYLOAD && (state.count[0] ? rd_data[b] : rd_data[8 + b]));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (in_preamble) crc <= '1;
-    else if (state.phase == TX_SEND && in_frame) crc <= fcs_byte(crc, frame_data);
+    if (state.phase == TX_PREAMBLE) crc <= '1;
+    else if (in_frame) crc <= fcs_byte(crc, frame_data);
   end
 
   // OUTPUT REGISTERS
@@ -116,15 +126,17 @@ module eth_tx
       tx_data <= '0;
       tx_en   <= 1'b0;
     end else begin
-      tx_en <= state.phase == TX_SEND && (in_preamble || in_frame || in_fcs);
-      if (in_preamble) tx_data <= state.index == 12'(PREAMBLE - 1) ? 8'hD5 : 8'h55;
-      else if (in_frame) tx_data <= frame_data;
-      else tx_data <= ~crc[8*(frame_byte - frame_end) +: 8];
+      tx_en <= state.phase inside {TX_PREAMBLE, TX_HEADER, TX_PAYLOAD, TX_PAD, TX_FCS};
+      case (state.phase)
+        TX_PREAMBLE: tx_data <= state.count == 11'd7 ? 8'hD5 : 8'h55;
+        TX_FCS:      tx_data <= ~crc[8*state.count[1:0] +: 8];
+        default:     tx_data <= frame_data;
+      endcase
     end
 
   // Given with the last FCS byte, so the buffer goes back to the receiver before a host can
   // follow the reply with a new request. The gap still runs before the MAC can start again.
-  assign done  = state.phase == TX_SEND && in_fcs && frame_byte == frame_end + 12'd3;
+  assign done  = state.phase == TX_FCS && state.count == 11'd3;
   assign tx_er = 1'b0;
 
 endmodule

@@ -54,7 +54,8 @@ module host_regs
   input  logic [31:0]                       ecc_single_count,
   input  logic [31:0]                       ecc_double_count,
   input  logic [15:0]                       ecc_lost_count,
-  input  logic [ECC_LOG-1:0][31:0]          ecc_log,
+  output logic [3:0]                        ecc_log_index,
+  input  logic [31:0]                       ecc_log_entry,
   output logic [2:0]                        ecc_clear,       // single, double, lost
 
   // Status
@@ -76,7 +77,7 @@ module host_regs
   output logic                              mismatch
 );
 
-  typedef enum logic [1:0] {RG_IDLE, RG_UNIT, RG_ANSWER} phase_t;
+  typedef enum logic [1:0] {RG_IDLE, RG_EXECUTE, RG_UNIT, RG_ANSWER} phase_t;
   typedef enum logic [1:0] {UNIT_PARAM, UNIT_TABLE, UNIT_SPY} unit_t;
 
   // STATE
@@ -109,11 +110,24 @@ module host_regs
   regs_state_t state;
   regs_state_t next;
 
+  // GENERAL REGISTERS
+  localparam int GENERAL = 22;
+
+  localparam logic [15:0] GENERAL_ADDR [GENERAL] = '{
+    REG_ID, REG_VERSION, REG_SCRATCH, REG_MAC_HIGH, REG_MAC_LOW, REG_RESET_HOLD, REG_RESET_PULSE,
+    REG_PHY_CONTROL, REG_MDIO_COMMAND, REG_MDIO_STATUS, REG_PLL_STATUS, REG_GROUP_STATUS,
+    REG_LANE_STATUS, REG_RESET_STATUS, REG_SPY_RUN, REG_SPY_MODE, REG_SPY_EVENT, REG_SPY_PRESCALE,
+    REG_SPY_STATUS, REG_ECC_SINGLE, REG_ECC_DOUBLE, REG_ECC_LOST
+  };
+
   // DECODE
-  logic [15:0] addr;
-  logic        write;
-  logic        in_param, in_table, in_spy_in, in_spy_out, in_event, in_eth, in_tmr, in_log, in_lane;
-  logic        to_unit;
+  logic [15:0]        addr;
+  logic               write;
+  logic               in_param, in_table, in_spy_in, in_spy_out, in_event, in_eth, in_tmr, in_log, in_lane;
+  logic               in_counter, in_region, to_unit;
+  logic [GENERAL-1:0] general_match;
+  logic [4:0]         counter_number;
+  logic [1:0]         local_status;
 
   assign addr       = acc.addr;
   assign write      = acc.write;
@@ -126,129 +140,169 @@ module host_regs
   assign in_tmr     = addr[15:4] == TMR_COUNT_BASE[15:4];
   assign in_log     = addr[15:4] == ECC_LOG_BASE[15:4];
   assign in_lane    = addr[15:7] == LANE_BASE[15:7];
+  assign in_region  = addr[15:2] == REG_SPY_REGION[15:2];
+  assign in_counter = in_event || in_eth || in_tmr;
   assign to_unit    = in_param || in_table || ((in_spy_in || in_spy_out) && !write);
+
+  assign counter_number = addr[5] ? {1'b1, addr[3:0]} : {1'b0, addr[4], addr[2:0]};
+
+  always_comb begin
+    logic read_only;
+    for (int i = 0; i < GENERAL; i++) general_match[i] = addr == GENERAL_ADDR[i];
+    read_only = in_log || in_lane || in_region
+             || addr inside {REG_ID, REG_VERSION, REG_MDIO_STATUS, REG_PLL_STATUS, REG_GROUP_STATUS,
+                             REG_LANE_STATUS, REG_RESET_STATUS, REG_SPY_STATUS};
+    if (write && read_only) local_status = ACC_READ_ONLY;
+    else if (!(|general_match || in_region || in_counter || in_log || (in_lane && addr[2:0] < 3'd5)))
+      local_status = ACC_NO_REGISTER;
+    else local_status = ACC_OK;
+  end
+
+  // REQUEST
+  // An access is taken into local registers with its address decoded to one-hot selects, and is
+  // executed in the next clock. The read multiplexers are then driven from flip-flops, and no
+  // path runs from the handshake's hold register through the decode into the state.
+  logic [3:0]         request_tag;
+  logic               request_write;
+  logic [15:0]        request_addr;
+  logic [31:0]        request_data;
+  logic [1:0]         request_status;
+  logic               request_unit;
+  unit_t              request_unit_kind;
+  logic               request_spy_out;
+  logic [2:0]         unit_hot;        // parameter set, table, spy buffers
+  logic [GENERAL-1:0] general_hot;
+  logic [3:0]         region_hot;
+  logic [15:0]        lane_hot;
+  logic [4:0]         field_hot;
+  logic               counter_hot;
+  logic [31:0]        counter_select;
+  logic [4:0]         counter_index;
+  logic               log_hot;
+
+  always_ff @(posedge clk)
+    if (state.phase == RG_IDLE && acc_valid) begin
+      request_tag       <= acc.tag;
+      request_write     <= write;
+      request_addr      <= addr;
+      request_data      <= acc.data;
+      request_status    <= to_unit ? ACC_OK : (in_spy_in || in_spy_out) ? ACC_READ_ONLY : local_status;
+      request_unit      <= to_unit;
+      request_unit_kind <= in_param ? UNIT_PARAM : in_table ? UNIT_TABLE : UNIT_SPY;
+      request_spy_out   <= in_spy_out;
+      unit_hot          <= {3{to_unit}} & {!in_param && !in_table, in_table, in_param};
+      general_hot       <= general_match;
+      for (int r = 0; r < 4; r++) region_hot[r] <= in_region && addr[1:0] == 2'(r);
+      for (int l = 0; l < 16; l++) lane_hot[l] <= addr[6:3] == 4'(l);
+      for (int k = 0; k < 5; k++) field_hot[k] <= in_lane && addr[2:0] == 3'(k);
+      counter_hot       <= in_counter;
+      for (int i = 0; i < 32; i++) counter_select[i] <= in_counter && counter_number == 5'(i);
+      counter_index     <= counter_number;
+      log_hot           <= in_log;
+    end
 
   // COUNTERS
   // Statistics only, so they are kept in one copy. A write to a counter sets it to zero.
-  logic [EVENT_COUNTERS-1:0][31:0] event_count;
-  logic [ETH_COUNTERS-1:0][15:0]   eth_count;
-  logic [TMR_UNITS-1:0][15:0]      tmr_count;
-  logic                            counter_write;
+  logic        execute;
+  logic [31:0] counter_value;
 
-  assign counter_write = state.phase == RG_IDLE && acc_valid && write;
+  assign execute = state.phase == RG_EXECUTE;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      event_count <= '0;
-      eth_count   <= '0;
-      tmr_count   <= '0;
-    end else begin
-      for (int i = 0; i < EVENT_COUNTERS; i++)
-        if (counter_write && in_event && addr[2:0] == 3'(i)) event_count[i] <= '0;
-        else if (event_pulse[i] && event_count[i] != '1) event_count[i] <= event_count[i] + 32'd1;
-      for (int i = 0; i < ETH_COUNTERS; i++)
-        if (counter_write && in_eth && addr[2:0] == 3'(i)) eth_count[i] <= '0;
-        else if (eth_pulse[i] && eth_count[i] != '1) eth_count[i] <= eth_count[i] + 16'd1;
-      for (int i = 0; i < TMR_UNITS; i++)
-        if (counter_write && in_tmr && addr[3:0] == 4'(i)) tmr_count[i] <= '0;
-        else if (tmr_mismatch[i] && tmr_count[i] != '1) tmr_count[i] <= tmr_count[i] + 16'd1;
-    end
+  counter_bank u_counters (
+    .clk, .rst,
+    .pulse    ({tmr_mismatch, eth_pulse, event_pulse}),
+    .host     (execute && counter_hot),
+    .write    (request_write),
+    .index    (counter_index),
+    .selected (counter_select),
+    .value    (counter_value)
+  );
 
-  assign ecc_clear = {3{counter_write}} & {addr == REG_ECC_LOST, addr == REG_ECC_DOUBLE, addr == REG_ECC_SINGLE};
+  assign ecc_clear = {3{execute && request_write}}
+                   & {request_addr == REG_ECC_LOST, request_addr == REG_ECC_DOUBLE, request_addr == REG_ECC_SINGLE};
 
   // STATUS INPUTS
   logic [2:0] locked;
 
   sync_bit #(.WIDTH(3)) u_locked (.clk, .rst, .d(pll_locked), .q(locked));
 
-  // READ VALUES AND ACCESS RIGHTS
-  logic [31:0]  read_value;
-  logic [1:0]   local_status;
-  lane_status_t lane;
+  // READ VALUE
+  // Every multiplexer below is written as AND terms with one-hot selects and an OR reduction per
+  // bit, which maps to about half the LUTs of an indexed multiplexer or a case statement.
+  logic [31:0]      general_value [GENERAL];
+  logic [31:0]      lane_flags;
+  logic [4:0][15:0] field;
+  logic [31:0]      read_value;
+  logic             waiting;
 
-  assign lane = lane_status[addr[6:3]];
+  // The units answer while the access waits in RG_UNIT, and their data joins the same multiplexer
+  assign waiting       = state.phase == RG_UNIT;
+  assign ecc_log_index = request_addr[3:0];
 
   always_comb begin
-    read_value   = '0;
-    local_status = ACC_OK;
-    if (in_event) read_value = event_count[addr[2:0]];
-    else if (in_eth) read_value = {16'd0, eth_count[addr[2:0]]};
-    else if (in_tmr) read_value = {16'd0, tmr_count[addr[3:0]]};
-    else if (in_log) begin
-      read_value = ecc_log[addr[3:0]];
-      if (write) local_status = ACC_READ_ONLY;
-    end else if (in_lane)
-      case (addr[2:0])
-        3'd0: read_value = {16'd0, 7'd0, lane.tap, lane.trained, lane.locked};
-        3'd1: read_value = {16'd0, lane.code_errors};
-        3'd2: read_value = {16'd0, lane.crc_errors};
-        3'd3: read_value = {16'd0, lane.dropped};
-        3'd4: read_value = {16'd0, lane.lane_errors};
-        default: local_status = ACC_NO_REGISTER;
-      endcase
-    else if (addr[15:2] == REG_SPY_REGION[15:2])
-      read_value = {15'd0, spy_region[addr[1:0]]};
-    else
-      case (addr)
-        REG_ID:           read_value = ID_VALUE;
-        REG_VERSION:      read_value = VERSION_VALUE;
-        REG_SCRATCH:      read_value = state.scratch;
-        REG_MAC_HIGH:     read_value = {16'd0, state.mac[47:32]};
-        REG_MAC_LOW:      read_value = state.mac[31:0];
-        REG_RESET_HOLD:   read_value = {27'd0, state.reset_hold};
-        REG_RESET_PULSE:  read_value = {16'd0, state.reset_request};
-        REG_PHY_CONTROL:  read_value = {31'd0, state.phy_reset};
-        REG_MDIO_COMMAND: read_value = state.mdio_command;
-        REG_MDIO_STATUS:  read_value = {mdio_busy, 15'd0, mdio_read_data};
-        REG_PLL_STATUS:   read_value = {29'd0, locked};
-        REG_GROUP_STATUS: read_value = {30'd0, group_up};
-        REG_LANE_STATUS: begin
-          for (int i = 0; i < 16; i++) begin
-            read_value[i]      = lane_status[i].locked;
-            read_value[16 + i] = lane_status[i].trained;
-          end
-        end
-        REG_RESET_STATUS: read_value = {26'd0, domain_reset};
-        REG_SPY_RUN:      read_value = {16'd0, state.spy_run};
-        REG_SPY_MODE:     read_value = {31'd0, state.spy_mode};
-        REG_SPY_EVENT:    read_value = {16'd0, state.spy_event};
-        REG_SPY_PRESCALE: read_value = {16'd0, state.spy_prescale};
-        REG_SPY_STATUS:   read_value = spy_status;
-        REG_ECC_SINGLE:   read_value = ecc_single_count;
-        REG_ECC_DOUBLE:   read_value = ecc_double_count;
-        REG_ECC_LOST:     read_value = {16'd0, ecc_lost_count};
-        default:          local_status = ACC_NO_REGISTER;
-      endcase
+    for (int i = 0; i < 16; i++) begin
+      lane_flags[i]      = lane_status[i].locked;
+      lane_flags[16 + i] = lane_status[i].trained;
+    end
+    general_value = '{
+      ID_VALUE, VERSION_VALUE, state.scratch, {16'd0, state.mac[47:32]}, state.mac[31:0],
+      {27'd0, state.reset_hold}, {16'd0, state.reset_request}, {31'd0, state.phy_reset},
+      state.mdio_command, {mdio_busy, 15'd0, mdio_read_data}, {29'd0, locked}, {30'd0, group_up},
+      lane_flags, {26'd0, domain_reset}, {16'd0, state.spy_run}, {31'd0, state.spy_mode},
+      {16'd0, state.spy_event}, {16'd0, state.spy_prescale}, spy_status, ecc_single_count,
+      ecc_double_count, {16'd0, ecc_lost_count}
+    };
 
-    if (write && addr inside {REG_ID, REG_VERSION, REG_MDIO_STATUS, REG_PLL_STATUS, REG_GROUP_STATUS,
-                              REG_LANE_STATUS, REG_RESET_STATUS, REG_SPY_STATUS})
-      local_status = ACC_READ_ONLY;
-    if (write && addr[15:2] == REG_SPY_REGION[15:2]) local_status = ACC_READ_ONLY;
-    if (write && in_lane) local_status = ACC_READ_ONLY;
+    // Lane status, by lane within each field and then by field
+    for (int b = 0; b < 16; b++) begin
+      logic [15:0] terms [5];
+      for (int l = 0; l < 16; l++) begin
+        logic [15:0] first;
+        first = {7'd0, lane_status[l].tap, lane_status[l].trained, lane_status[l].locked};
+        terms[0][l] = lane_hot[l] & first[b];
+        terms[1][l] = lane_hot[l] & lane_status[l].code_errors[b];
+        terms[2][l] = lane_hot[l] & lane_status[l].crc_errors[b];
+        terms[3][l] = lane_hot[l] & lane_status[l].dropped[b];
+        terms[4][l] = lane_hot[l] & lane_status[l].lane_errors[b];
+      end
+      for (int k = 0; k < 5; k++) field[k][b] = |terms[k];
+    end
+
+    for (int b = 0; b < 32; b++) begin
+      logic [GENERAL-1:0] terms;
+      logic [3:0]         region_terms;
+      logic [4:0]         lane_terms;
+      logic [2:0]         unit_terms;
+      for (int i = 0; i < GENERAL; i++) terms[i] = general_hot[i] & general_value[i][b];
+      for (int r = 0; r < 4; r++) region_terms[r] = b < 17 && region_hot[r] & spy_region[r][b % 17];
+      for (int k = 0; k < 5; k++) lane_terms[k] = b < 16 && field_hot[k] & field[k][b % 16];
+      unit_terms = {3{waiting}} & unit_hot & {spy_rdata[b], res_rdata[b], par_rdata[b]};
+      read_value[b] = |terms || |region_terms || |lane_terms || |unit_terms
+                   || (counter_hot && counter_value[b]) || (log_hot && ecc_log_entry[b]);
+    end
   end
 
   // UNIT PORTS
   logic unit_take;
   logic unit_answer;
-  logic [31:0] unit_rdata;
 
   always_comb
     case (state.unit)
-      UNIT_PARAM: begin unit_take = par_ready; unit_answer = par_rvalid; unit_rdata = par_rdata; end
-      UNIT_TABLE: begin unit_take = res_ready; unit_answer = res_rvalid; unit_rdata = res_rdata; end
-      default:    begin unit_take = spy_ready; unit_answer = spy_rvalid; unit_rdata = spy_rdata; end
+      UNIT_PARAM: begin unit_take = par_ready; unit_answer = par_rvalid; end
+      UNIT_TABLE: begin unit_take = res_ready; unit_answer = res_rvalid; end
+      default:    begin unit_take = spy_ready; unit_answer = spy_rvalid; end
     endcase
 
   assign par_valid = state.phase == RG_UNIT && state.unit == UNIT_PARAM && !state.offered;
   assign res_valid = state.phase == RG_UNIT && state.unit == UNIT_TABLE && !state.offered;
   assign spy_valid = state.phase == RG_UNIT && state.unit == UNIT_SPY && !state.offered;
-  assign par_we    = write;
-  assign res_we    = write;
-  assign par_addr  = addr[4:0];
-  assign res_addr  = addr[3:0];
-  assign par_wdata = acc.data;
-  assign res_wdata = acc.data;
-  assign spy_addr  = in_spy_out ? {1'b1, 2'b00, addr[10:0]} : {1'b0, addr[12:0]};
+  assign par_we    = request_write;
+  assign res_we    = request_write;
+  assign par_addr  = request_addr[4:0];
+  assign res_addr  = request_addr[3:0];
+  assign par_wdata = request_data;
+  assign res_wdata = request_data;
+  assign spy_addr  = request_spy_out ? {1'b1, 2'b00, request_addr[10:0]} : {1'b0, request_addr[12:0]};
 
   // NEXT STATE
   logic timer_out;
@@ -262,47 +316,49 @@ module host_regs
 
     case (state.phase)
       RG_IDLE:
-        if (acc_valid) begin
-          next.offered = 1'b0;
-          if (to_unit) begin
-            next.phase = RG_UNIT;
-            next.unit  = in_param ? UNIT_PARAM : in_table ? UNIT_TABLE : UNIT_SPY;
-          end else begin
-            next.phase = RG_ANSWER;
-            if (write && local_status == ACC_OK)
-              case (addr)
-                REG_SCRATCH:     next.scratch = acc.data;
-                REG_MAC_HIGH:    next.mac[47:32] = acc.data[15:0];
-                REG_MAC_LOW:     next.mac[31:0] = acc.data;
-                REG_RESET_HOLD:  next.reset_hold = acc.data[4:0];
-                REG_RESET_PULSE:
-                  if (acc.data[15:0] != state.reset_request) begin
-                    next.reset_request = acc.data[15:0];
-                    if (acc.data[1:0] != 2'd0 && state.pulse == 2'd0) begin
-                      next.pulse       = acc.data[1:0];
-                      next.pulse_timer = '0;
-                    end
+        if (acc_valid) next.phase = RG_EXECUTE;
+      RG_EXECUTE: begin
+        next.offered = 1'b0;
+        if (request_unit) begin
+          next.phase = RG_UNIT;
+          next.unit  = request_unit_kind;
+        end else begin
+          next.phase = RG_ANSWER;
+          // Every writable register decodes to status OK, so the address alone selects the write
+          if (request_write)
+            case (request_addr)
+              REG_SCRATCH:     next.scratch = request_data;
+              REG_MAC_HIGH:    next.mac[47:32] = request_data[15:0];
+              REG_MAC_LOW:     next.mac[31:0] = request_data;
+              REG_RESET_HOLD:  next.reset_hold = request_data[4:0];
+              REG_RESET_PULSE:
+                if (request_data[15:0] != state.reset_request) begin
+                  next.reset_request = request_data[15:0];
+                  if (request_data[1:0] != 2'd0 && state.pulse == 2'd0) begin
+                    next.pulse       = request_data[1:0];
+                    next.pulse_timer = '0;
                   end
-                REG_PHY_CONTROL: next.phy_reset = acc.data[0];
-                REG_MDIO_COMMAND:
-                  if (acc.data != state.mdio_command) begin
-                    next.mdio_command = acc.data;
-                    next.mdio_start   = 1'b1;
-                  end
-                REG_SPY_RUN:      next.spy_run = acc.data[15:0];
-                REG_SPY_MODE:     next.spy_mode = acc.data[0];
-                REG_SPY_EVENT:    next.spy_event = acc.data[15:0];
-                REG_SPY_PRESCALE: next.spy_prescale = acc.data[15:0];
-                default: ;
-              endcase
-          end
+                end
+              REG_PHY_CONTROL: next.phy_reset = request_data[0];
+              REG_MDIO_COMMAND:
+                if (request_data != state.mdio_command) begin
+                  next.mdio_command = request_data;
+                  next.mdio_start   = 1'b1;
+                end
+              REG_SPY_RUN:      next.spy_run = request_data[15:0];
+              REG_SPY_MODE:     next.spy_mode = request_data[0];
+              REG_SPY_EVENT:    next.spy_event = request_data[15:0];
+              REG_SPY_PRESCALE: next.spy_prescale = request_data[15:0];
+              default: ;
+            endcase
         end
+      end
       RG_UNIT: begin
         next.timer = state.timer + 10'd1;
         if (!state.offered && unit_take) begin
           next.offered = 1'b1;
           next.timer   = '0;
-          if (write) next.phase = RG_ANSWER;
+          if (request_write) next.phase = RG_ANSWER;
         end else if ((state.offered && unit_answer) || timer_out) begin
           next.phase = RG_ANSWER;
         end
@@ -325,15 +381,16 @@ module host_regs
   );
 
   // ANSWER
-  // Held in one copy, because the handshake keeps its own copy from the clock it is taken
+  // Held in one copy, because the handshake keeps its own copy from the clock it is taken. The
+  // engine keeps the data of a write itself, so the answer carries the read value in every case.
   always_ff @(posedge clk or posedge rst)
     if (rst) ans <= '0;
-    else if (state.phase == RG_IDLE && acc_valid) begin
-      ans.tag    <= acc.tag;
-      ans.status <= to_unit ? ACC_OK : (in_spy_in || in_spy_out) ? ACC_READ_ONLY : local_status;
-      ans.data   <= write ? acc.data : read_value;
+    else if (execute) begin
+      ans.tag    <= request_tag;
+      ans.status <= request_status;
+      ans.data   <= read_value;
     end else if (state.phase == RG_UNIT) begin
-      if (state.offered && unit_answer) ans.data <= unit_rdata;
+      if (state.offered && unit_answer) ans.data <= read_value;
       else if (timer_out) ans.status <= ACC_TIMEOUT;
     end
 

@@ -79,8 +79,8 @@ module host_top
   logic [47:0] mac_tx;
 
   // Bits are synchronized alone, so a frame that meets a change of address may be filtered wrongly once
-  sync_bit #(.WIDTH(48), .RESET_VALUE(MAC_RESET)) u_mac_rx (.clk(eth_rx_clk), .rst(eth_rx_rst), .d(mac), .q(mac_rx));
-  sync_bit #(.WIDTH(48), .RESET_VALUE(MAC_RESET)) u_mac_tx (.clk(eth_tx_clk), .rst(eth_tx_rst), .d(mac), .q(mac_tx));
+  sync_bit #(.WIDTH(48), .RESET_VALUE(64'(MAC_RESET))) u_mac_rx (.clk(eth_rx_clk), .rst(eth_rx_rst), .d(mac), .q(mac_rx));
+  sync_bit #(.WIDTH(48), .RESET_VALUE(64'(MAC_RESET))) u_mac_tx (.clk(eth_tx_clk), .rst(eth_tx_rst), .d(mac), .q(mac_tx));
 
   // RECEIVE MAC
   logic              buf_en;
@@ -254,7 +254,8 @@ module host_top
   logic [31:0]              ecc_single_count;
   logic [31:0]              ecc_double_count;
   logic [15:0]              ecc_lost_count;
-  logic [ECC_LOG-1:0][31:0] ecc_log;
+  logic [3:0]               ecc_log_index;
+  logic [31:0]              ecc_log_entry;
   logic [2:0]               ecc_clear;
 
   ecc_monitor u_ecc (
@@ -270,7 +271,8 @@ module host_top
     .single_count (ecc_single_count),
     .double_count (ecc_double_count),
     .lost_count   (ecc_lost_count),
-    .log          (ecc_log)
+    .log_index    (ecc_log_index),
+    .log_entry    (ecc_log_entry)
   );
 
   // SPY BUFFERS
@@ -339,7 +341,7 @@ module host_top
     .event_pulse,
     .eth_pulse,
     .tmr_mismatch     ({host_mismatch, tmr_mismatch}),
-    .ecc_single_count, .ecc_double_count, .ecc_lost_count, .ecc_log, .ecc_clear,
+    .ecc_single_count, .ecc_double_count, .ecc_lost_count, .ecc_log_index, .ecc_log_entry, .ecc_clear,
     .pll_locked, .group_up, .lane_status, .domain_reset,
     .reset_hold, .eth_reset, .full_reset, .phy_reset, .mac,
     .mdio_start, .mdio_command, .mdio_busy, .mdio_read_data,

@@ -18,9 +18,9 @@ module mdio_master (
 
   localparam int HALF = 20;     // core clocks per MDC half period, 2.4 MHz at 96 MHz
 
-  logic [63:0] shift;
+  logic [31:0] frame;        // sent after the 32 preamble bits
   logic [6:0]  bit_count;
-  logic [4:0]  divider;
+  logic [5:0]  divider;
   logic        reading;
   logic        mdio_sync;
 
@@ -29,7 +29,7 @@ module mdio_master (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy        <= 1'b0;
-      shift       <= '0;
+      frame       <= '0;
       bit_count   <= '0;
       divider     <= '0;
       reading     <= 1'b0;
@@ -43,28 +43,28 @@ module mdio_master (
       if (start && command[31:30] inside {2'b01, 2'b10}) begin
         busy      <= 1'b1;
         reading   <= command[31];
-        shift     <= {32'hFFFF_FFFF, 2'b01, command[31:30], command[29:20], 2'b10, command[15:0]};
+        frame     <= {2'b01, command[31:30], command[29:20], 2'b10, command[15:0]};
         bit_count <= '0;
         divider   <= '0;
       end
     end else begin
-      divider <= divider + 5'd1;
+      divider <= divider + 6'd1;
 
       // Data changes with MDC low, and is sampled by both ends as MDC rises
-      if (divider == 5'd0) begin
-        mdio_out    <= shift[63];
+      if (divider == 6'd0) begin
+        mdio_out    <= bit_count < 7'd32 || frame[31];
         mdio_enable <= !(reading && bit_count >= 7'd46);
       end
 
-      if (divider == 5'(HALF - 1)) begin
+      if (divider == 6'(HALF - 1)) begin
         mdc <= 1'b1;
         if (reading && bit_count >= 7'd48) read_data <= {read_data[14:0], mdio_sync};
       end
 
-      if (divider == 5'(2 * HALF - 1)) begin
+      if (divider == 6'(2 * HALF - 1)) begin
         mdc       <= 1'b0;
         divider   <= '0;
-        shift     <= {shift[62:0], 1'b1};
+        if (bit_count >= 7'd32) frame <= {frame[30:0], 1'b1};
         bit_count <= bit_count + 7'd1;
         if (bit_count == 7'd63) busy <= 1'b0;
       end

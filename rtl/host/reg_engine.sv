@@ -98,10 +98,12 @@ module reg_engine
   logic [15:0]       a_wdata, a_rdata;
   logic              a_rvalid, a_double;
   logic              owned;
-  logic [BUF_AW-1:0] base;
+  logic [7:0]        op_next;
+  logic [7:0]        block;        // the header, then operation k at block k + 1 of four words
 
-  assign base  = state.header ? '0 : BUF_AW'(HEADER_WORDS + OP_WORDS * state.op);
-  assign owned = frame_valid;
+  assign op_next = state.op + 8'd1;
+  assign block   = state.header ? '0 : op_next;
+  assign owned   = frame_valid;
 
   /* verilator lint_off PINCONNECTEMPTY */
   secded_tdp #(.DATA_W(16), .ADDR_W(BUF_AW), .B_WRITE(1'b1)) u_buffer (
@@ -148,21 +150,21 @@ module reg_engine
   always_comb begin
     a_en    = 1'b0;
     a_we    = 1'b0;
-    a_addr  = base;
+    a_addr  = {block, 2'd0};
     a_wdata = '0;
     case (state.phase)
       EN_FETCH:
         if (state.step < 3'd4) begin
           a_en   = 1'b1;
-          a_addr = base + BUF_AW'(state.step);
+          a_addr = {block, state.step[1:0]};
         end
       EN_STORE: begin
         a_en = state.step == 3'd0 || reading;
         a_we = 1'b1;
         case (state.step)
           3'd0: a_wdata = {command, status};
-          3'd1: begin a_addr = base + BUF_AW'(2); a_wdata = data[31:16]; end
-          default: begin a_addr = base + BUF_AW'(3); a_wdata = data[15:0]; end
+          3'd1: begin a_addr = {block, 2'd2}; a_wdata = data[31:16]; end
+          default: begin a_addr = {block, 2'd3}; a_wdata = data[15:0]; end
         endcase
       end
       EN_CLOSE: begin
@@ -181,13 +183,12 @@ module reg_engine
 
   // NEXT STATE
   logic        header_good;
-  logic [10:0] needed;
   logic        answer_match;
   logic        timer_out;
 
-  assign needed       = 11'(HEADER_WORDS) + 11'(OP_WORDS) * 11'(fetched[23:16]);
+  // The announced operations fit when 4 + 4n words are at most frame_words, or 4n + 3 is below it
   assign header_good  = !fetch_double && fetched[63:56] == PROTOCOL_VERSION && fetched[55:48] == TYPE_REQUEST
-                     && fetched[31:16] <= 16'(MAX_OPS) && needed <= 11'(frame_words);
+                     && fetched[31:16] <= 16'(MAX_OPS) && {fetched[23:16], 2'b11} < frame_words;
   assign answer_match = ans_valid && ans.tag == state.tag;
   assign timer_out    = state.timer == 12'(WAIT_LIMIT);
 
@@ -242,8 +243,8 @@ module reg_engine
         next.step = state.step + 3'd1;
         if (state.step == 3'd2) begin
           next.step = '0;
-          next.op   = state.op + 8'd1;
-          next.phase = state.op + 8'd1 == state.ops ? EN_CLOSE : EN_FETCH;
+          next.op   = op_next;
+          next.phase = op_next == state.ops ? EN_CLOSE : EN_FETCH;
         end
       end
       EN_CLOSE:

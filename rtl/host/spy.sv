@@ -167,19 +167,22 @@ module spy
   // HOST READ PORT
   logic       rd_out;
   logic       in_read, out_read;
-  logic [2:0] rd_word_1, rd_word_2;
-  logic       rd_out_1, rd_out_2;
+  logic [6:0] rd_word, rd_word_1, rd_word_2;     // one-hot: input words 0 to 4, output high and low
 
   assign rd_out   = rd_addr[13];
   assign rd_ready = rd_out ? !out_write : !in_write;
   assign in_read  = rd_valid && !rd_out && !in_write;
   assign out_read = rd_valid && rd_out && !out_write;
 
+  always_comb begin
+    rd_word = '0;
+    if (rd_out) rd_word[5 + rd_addr[0]] = 1'b1;
+    else if (rd_addr[2:0] < 3'd5) rd_word[rd_addr[2:0]] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    rd_word_1 <= rd_addr[2:0];
+    rd_word_1 <= rd_word;
     rd_word_2 <= rd_word_1;
-    rd_out_1  <= rd_out;
-    rd_out_2  <= rd_out_1;
   end
 
   // RAMS
@@ -247,18 +250,17 @@ module spy
   assign err_single = single_a;
 
   // READ DATA
-  assign rd_rvalid = rd_out_2 ? out_rvalid : in_rvalid;
+  logic [6:0][31:0] rd_words;
+
+  assign rd_words  = {out_rdata[31:0], out_rdata[63:32], {28'd0, in_rdata[131:128]},
+                      in_rdata[31:0], in_rdata[63:32], in_rdata[95:64], in_rdata[127:96]};
+  assign rd_rvalid = |rd_word_2[6:5] ? out_rvalid : in_rvalid;
 
   always_comb
-    if (rd_out_2) rd_rdata = rd_word_2[0] ? out_rdata[31:0] : out_rdata[63:32];
-    else
-      case (rd_word_2)
-        3'd0: rd_rdata = in_rdata[127:96];
-        3'd1: rd_rdata = in_rdata[95:64];
-        3'd2: rd_rdata = in_rdata[63:32];
-        3'd3: rd_rdata = in_rdata[31:0];
-        3'd4: rd_rdata = {28'd0, in_rdata[131:128]};
-        default: rd_rdata = '0;
-      endcase
+    for (int b = 0; b < 32; b++) begin
+      logic [6:0] terms;
+      for (int w = 0; w < 7; w++) terms[w] = rd_word_2[w] & rd_words[w][b];
+      rd_rdata[b] = |terms;
+    end
 
 endmodule

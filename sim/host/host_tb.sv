@@ -177,7 +177,7 @@ module host_tb;
 
   // PHY RECEIVE SIDE
   // The PHY delays RXC by 2 ns (RGMII-ID), so each nibble is set up 2 ns before its clock edge
-  task automatic send_bytes(byte unsigned q[$]);
+  task automatic send_bytes(byte unsigned q[$], input int error_byte = -1);
     byte unsigned wire_bytes[$];
     wire_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
     foreach (q[i]) wire_bytes.push_back(q[i]);
@@ -189,7 +189,8 @@ module host_tb;
       @(posedge rxc);
       #(2.0);
       rxd = wire_bytes[i][7:4];
-      rx_ctl = 1'b1;
+      // RX_ER is sent as RX_DV xor RX_ER on the falling edge
+      rx_ctl = i != error_byte + 8;
     end
     @(negedge rxc);
     #(2.0);
@@ -355,6 +356,107 @@ module host_tb;
     transact("fcs", 16'h2004, {rd(REG_SCRATCH)}, ops);
   endtask
 
+  // Runt, oversized and RX_ER frames are dropped and counted as format errors
+  task automatic test_format();
+    byte unsigned q[$];
+    logic [31:0]  fcs, count;
+    op_t ops[$];
+    ops = {wr(REG_SCRATCH, 32'hDEAD_0002)};
+
+    request_frame(q, 16'h2101, ops, dut.mac, ETHERTYPE, 0);
+    q = q[0:58];
+    fcs = fcs_of(q);
+    for (int i = 0; i < 4; i++) q.push_back(fcs[8*i +: 8]);
+    expect_silence("format", q);
+
+    request_frame(q, 16'h2102, ops, dut.mac, ETHERTYPE, 0);
+    q = q[0:59];
+    while (q.size() < (plant == "format" ? MAX_FRAME : MAX_FRAME + 1)) q.push_back(8'd0);
+    fcs = fcs_of(q);
+    for (int i = 0; i < 4; i++) q.push_back(fcs[8*i +: 8]);
+    expect_silence("format", q);
+
+    request_frame(q, 16'h2103, ops, dut.mac, ETHERTYPE, 0);
+    send_bytes(q, 20);
+    for (int t = 0; t < 3000 && replies.size() == 0; t++) @(posedge eth_tx_clk);
+    if (replies.size() != 0) fail("format", "a frame with RX_ER was answered");
+
+    read_reg("format", ETH_COUNT_BASE + ETH_RX_FORMAT, count);
+    if (count != 3) fail("format", $sformatf("format error count %0d, expected 3", count));
+    transact("format", 16'h2104, {rd(REG_SCRATCH)}, {rd(REG_SCRATCH, 32'h1234_5678)});
+  endtask
+
+  // MDIO write and read: the frame bits at MDC rising edges and the read data. The PHY side is
+  // a pull-up, so a read returns all ones.
+  logic [63:0] mdio_bits;
+  int          mdio_count = 0;
+
+  always @(posedge mdc) begin
+    mdio_bits <= {mdio_bits[62:0], mdio_enable ? mdio_out : 1'b1};
+    mdio_count++;
+  end
+
+  task automatic test_mdio();
+    logic [31:0] command = {2'b01, 5'd3, 5'd9, 4'd0, 16'hA5C3};
+    logic [63:0] expected = {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd3, 5'd9, 2'b10, 16'hA5C3};
+    logic [31:0] value;
+    if (plant == "mdio") expected[20] = ~expected[20];
+    mdio_count = 0;
+    write_reg("mdio", REG_MDIO_COMMAND, command);
+    for (int t = 0; t < 200000 && mdio_count < 64; t++) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    if (mdio_count != 64) fail("mdio", $sformatf("%0d MDC cycles for a write, expected 64", mdio_count));
+    else if (mdio_bits != expected) fail("mdio", $sformatf("write frame %016x, expected %016x", mdio_bits, expected));
+    read_reg("mdio", REG_MDIO_STATUS, value);
+    if (value[31]) fail("mdio", "busy after the write frame");
+
+    mdio_count = 0;
+    write_reg("mdio", REG_MDIO_COMMAND, {2'b10, 5'd3, 5'd2, 4'd1, 16'h0});
+    for (int t = 0; t < 200000 && mdio_count < 64; t++) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    if (mdio_bits[63:18] != {32'hFFFF_FFFF, 2'b01, 2'b10, 5'd3, 5'd2})
+      fail("mdio", $sformatf("read frame %016x", mdio_bits));
+    read_reg("mdio", REG_MDIO_STATUS, value);
+    if (value != 32'h0000_FFFF) fail("mdio", $sformatf("MDIO status %08x after a read, expected 0000ffff", value));
+  endtask
+
+  // Headers the engine must refuse: a wrong version, and more operations than the frame holds.
+  // A 64-byte frame holds 23 payload words, so four operations fit and five do not.
+  function automatic void patch_frame(ref byte unsigned q[$], input int offset, input byte unsigned value);
+    logic [31:0] fcs;
+    q = q[0:q.size() - 5];
+    q[offset] = value;
+    fcs = fcs_of(q);
+    for (int i = 0; i < 4; i++) q.push_back(fcs[8*i +: 8]);
+  endfunction
+
+  task automatic test_malformed();
+    byte unsigned q[$], payload[$];
+    logic [31:0]  count;
+    bit           got;
+    op_t ops[$];
+    ops = {rd(REG_SCRATCH)};
+
+    request_frame(q, 16'h2201, ops, dut.mac, ETHERTYPE, 0);
+    patch_frame(q, 14, 8'h02);
+    expect_silence("malformed", q);
+
+    request_frame(q, 16'h2202, ops, dut.mac, ETHERTYPE, 0);
+    patch_frame(q, 19, plant == "malformed" ? 8'd4 : 8'd5);
+    expect_silence("malformed", q);
+
+    request_frame(q, 16'h2203, ops, dut.mac, ETHERTYPE, 0);
+    patch_frame(q, 19, 8'd4);
+    send_bytes(q);
+    take_reply("malformed", got, payload);
+    if (!got) fail("malformed", "no reply to four operations in a 64-byte frame");
+    else if (payload.size() < 40 || payload[9] != OP_OK || payload[17] != OP_BAD_COMMAND)
+      fail("malformed", "reply to four operations in a 64-byte frame");
+
+    read_reg("malformed", ETH_COUNT_BASE + ETH_MALFORMED, count);
+    if (count != 2) fail("malformed", $sformatf("malformed count %0d, expected 2", count));
+  endtask
+
   task automatic test_repeat();
     op_t ops[$], expect_ops[$];
     ops = {wr(REG_SCRATCH, 32'h5555_AAAA), rd(REG_SCRATCH), wr(REG_SPY_EVENT, 32'h42), rd(REG_SPY_EVENT)};
@@ -495,10 +597,13 @@ module host_tb;
 
     test_basic();
     test_drops();
+    test_format();
+    test_malformed();
     test_repeat();
     test_commit();
     test_ecc();
     test_spy();
+    test_mdio();
 
     if (errors == 0) $display("PASS host_tb");
     else $display("host_tb: %0d failures", errors);

@@ -13,6 +13,7 @@ rtl/host/host_tmr_copy.sv
 rtl/host/host_tmr.sv
 rtl/host/eth_rx.sv
 rtl/host/eth_tx.sv
+rtl/host/counter_bank.sv
 rtl/host/reg_engine.sv
 rtl/host/host_regs.sv
 rtl/host/ecc_monitor.sv
