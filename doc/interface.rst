@@ -495,66 +495,27 @@ Verification
    * - ``spy``
      - three events open, one is selected, both groups deliver in the same clock, three packets leave, and the track words, tag, output words, status and region are read back. Two bits flipped in a captured entry are logged as source 30
      - one expected track word
+   * - ``format``
+     - a runt, an oversized frame and a frame with RX_ER get no reply and are counted as ``RX_FORMAT``
+     - the oversized frame cut to the largest legal length
+   * - ``malformed``
+     - a frame with a wrong protocol version and one announcing five operations in a 64-byte frame that holds four get no reply
+     - the second frame announcing four operations
+   * - ``mdio``
+     - an MDIO write checked bit for bit at the pins, and a read whose data comes back in ``MDIO_STATUS``
+     - one bit of the expected write frame
+   * - ``counter_tb``
+     - the counter bank against a saturating model, with reads in every phase of its carry scan
+     - the pending carries forced to zero
 
-Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, frames with RX_ER, runts and oversized frames, a frame arriving while the buffer is held, ECC errors in the frame buffer, engine time-outs, MDIO transactions, upset injection into the triplicated state, and spy overrun and truncation.
+Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, a frame arriving while the buffer is held, ECC errors in the frame buffer, engine time-outs, upset injection into the triplicated state, 32-bit saturation of the event counters, and spy overrun and truncation.
 
 Resources
 ---------
 
-``sim/host/synth.sh`` synthesizes ``host_top`` alone with ``synth_ecp5`` and ``read_slang --keep-hierarchy``. The units were also synthesized alone to see where the logic goes. No placement or timing run has been made.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - LUT4
-     - CCU2C
-     - Flip-flops
-     - DP16KD
-   * - ``host_top``
-     - 8,622
-     - 578
-     - 4,319
-     - 14
-   * - ``host_regs``
-     - 5,169
-     - 334
-     - 1,338
-     - 0
-   * - ``spy``
-     - 2,440
-     - 39
-     - 881
-     - 12
-   * - ``ecc_monitor``
-     - 1,074
-     - 40
-     - 1,024
-     - 0
-   * - ``reg_engine`` with the frame buffer
-     - 629
-     - 37
-     - 362
-     - 2
-   * - ``eth_tx``
-     - 308
-     - 76
-     - 83
-     - 0
-   * - ``eth_rx``
-     - 228
-     - 38
-     - 199
-     - 0
-   * - ``mdio_master``
-     - 98
-     - 10
-     - 99
-     - 0
+The host block maps to 6,763 LUT4, 181 CCU2C, 3,780 flip-flops, 20 TRELLIS_DPR16X4 and 14 DP16KD in the flow's own synthesis of ``host_top`` (7,165 logic cells), against the requirements' 3,000 LUTs for MAC, protocol and spy buffers and 1,500 for the upset counters. runs/host-size.md gives the figures per unit and the causes. The largest parts are the lane status read, the voter of the 218-bit register-file state, the counter bank, the ECC report multiplexer and the SECDED codecs of the spy buffers. Wide reads are written as AND terms of one-hot selects held in flip-flops, which maps to about half the LUTs of an indexed read.
 
 The block RAMs are 2 for the frame buffer (22 stored bits), 8 for the input spy buffer (141 stored bits) and 4 for the output spy buffer (72 stored bits), 14 of the 32 that the requirements give the MAC, protocol and spy buffers.
-
-The LUTs are far above the requirements' estimate of 3,000 for MAC, protocol and spy buffers and 1,500 for the upset counters. Removing the counters from ``host_regs`` saves about 1,480 LUT4, and reading the lane status by a fixed lane saves about 1,080, because the index into the packed array of 73-bit lane records becomes a shifter. Selecting the lane and the log source with a loop instead made ``host_regs`` and ``ecc_monitor`` larger (6,160 and 1,449 LUT4), so it was not kept. The 132-bit SECDED codec of the input spy buffer is the largest part of ``spy``.
 
 Weak points
 -----------
