@@ -11,7 +11,7 @@ Every length in the lane is an integer number of L = 1/8 µm, so d0 (1 µm) and 
 The track covariance comes the same way, V = E·V̂·E with E = diag(2\ :sup:`e0`, 2\ :sup:`e1`) L. Each update is computed in a hat space whose row scales are
 
 - p = max(a, e0) for the d0 row,
-- q = max(b, e1, a + 3) for the z0 row,
+- q = max(b, f) for the z0 row, with f = max(e1, a + 3),
 
 so that every entry of Ĝ = diag(2\ :sup:`-p`, 2\ :sup:`-q`)·H·D has magnitude at most 1 (cotθ stays within ±8, which gives the a + 3). In this space P̂ = Ĉ·Ĝ\ :sup:`T`, R̂ = V̂' + Ĝ·P̂, the residual r̂ and the weighted residual ũ = adj(R̂)·r̂ are all of order one, and the update is
 
@@ -19,7 +19,7 @@ so that every entry of Ĝ = diag(2\ :sup:`-p`, 2\ :sup:`-q`)·H·D has magnitude
 - Ĉ' = Ĉ − K̃·P̂\ :sup:`T` / det R̂ with K̃ = P̂·adj(R̂), then renormalized,
 - χ² = r̂\ :sup:`T`·ũ / det R̂, accepted when r̂\ :sup:`T`·ũ ≤ cut·det R̂.
 
-The scale exponents only shift products, so they cost no multipliers.
+The row scales are known at issue, so the lane applies them to operands where it can. The entries of Ĝ are formed in the issue clock as sinφ and cosφ shifted right by p − a and cotθ·cosφ and cotθ·sinφ shifted right by q − a − 3, and multiply P̂ in S2, so every sum of S2 adds terms that are already aligned. Only the V terms and the z column of P̂, which come from registers, are shifted before they are added. A shift by many bits drops the low bits of an entry whose products are then small against the sum, so the precision of the sum is kept. S1 multiplies Ĉ by the unshifted H straight from the ports and shifts its two product sums per row by p − a and q − a − 3, because the exponent logic and a shifter in front of its multipliers would lengthen the issue path of the lane.
 
 The zz element without cancellation
 -----------------------------------
@@ -28,9 +28,9 @@ At the first update from the beam spot C\ :sub:`zz`/V\ :sub:`zz` reaches 1.5·10
 
   det·Ĉ'\ :sub:`zz` = n\ :sub:`z`·Ĉ\ :sub:`zz` − K̃\ :sub:`z0`·P̂\ :sub:`z0` − K̃\ :sub:`z1`·w\ :sub:`z`,
 
-where n\ :sub:`z` = R̂\ :sub:`00`·S\ :sub:`11` − R̂\ :sub:`01`·S\ :sub:`10` is det·(1 − K\ :sub:`z1`), S\ :sub:`11` and S\ :sub:`10` are the sums for R̂\ :sub:`11` and R̂\ :sub:`10` taken before the term that carries Ĉ\ :sub:`zz`, and w\ :sub:`z` is P̂\ :sub:`z1` without its Ĉ\ :sub:`zz` term. Nothing large is subtracted. S\ :sub:`11`, S\ :sub:`10` and R̂\ :sub:`01` are scaled up by 2\ :sup:`ks` and 2\ :sup:`ks/2` with ks = min(16, 2·max(0, b − max(e1, a + 3))), which is known at issue, so their products keep full precision while C\ :sub:`zz` still dominates. The form costs three multipliers more than Ĉ − M̃/det.
+where n\ :sub:`z` = R̂\ :sub:`00`·S\ :sub:`11` − R̂\ :sub:`01`·S\ :sub:`10` is det·(1 − K\ :sub:`z1`), S\ :sub:`11` and S\ :sub:`10` are the sums for R̂\ :sub:`11` and R̂\ :sub:`10` taken before the term that carries Ĉ\ :sub:`zz`, and w\ :sub:`z` is P̂\ :sub:`z1` without its Ĉ\ :sub:`zz` term. Nothing large is subtracted. S\ :sub:`11`, S\ :sub:`10` and R̂\ :sub:`01` are scaled up by 2\ :sup:`ks` and 2\ :sup:`ks/2` with ks = min(14, 2·max(0, b − f)), which is known at issue, so their products keep full precision while C\ :sub:`zz` still dominates. The form costs three multipliers more than Ĉ − M̃/det.
 
-The scaling by 2\ :sup:`ks/2` assumes that C\ :sub:`xz` and C\ :sub:`yz` are small while C\ :sub:`zz` ≫ V\ :sub:`zz`. That holds for a beam spot without tilt, which is why OPEN takes the widths and ignores the slope registers. A tilted beam spot would saturate R̂\ :sub:`01`·2\ :sup:`ks/2` and the update would be refused.
+The scaling by 2\ :sup:`ks/2` assumes that C\ :sub:`xz` and C\ :sub:`yz` are small while C\ :sub:`zz` ≫ V\ :sub:`zz`. That holds for a beam spot without tilt, which is why OPEN takes the widths and ignores the slope registers. A tilted beam spot would overflow R̂\ :sub:`01`·2\ :sup:`ks/2` and the update would be refused.
 
 Lane interface
 --------------
@@ -100,7 +100,7 @@ The datapath holds no state of its own besides the updates in flight.
 Formats
 -------
 
-All multiplier operands are 18-bit signed. A quantity marked "sat" that leaves its range marks the update bad, and a bad update is refused with the largest χ² increment, whatever the cut. The model saturates such a quantity, while the RTL lets it wrap and only raises the flag. A refused update returns its state unchanged, so the two agree at every output and differ only in the trace of a refused update. r̂\ :sup:`T`·ũ/2\ :sup:`E` and the renormalized Ĉ' saturate in both. Ranges are from ``build/model/fixed_study --events 2000`` (12,496 vertices, 258,291 updates of the default generator), as the largest magnitude over updates that the double-precision fit accepts, and over all updates where that differs.
+All multiplier operands are 18-bit signed. A quantity marked "checked" that leaves the two's-complement range of its width marks the update bad, and a bad update is refused with the largest χ² increment, whatever the cut. The model checks the value and keeps it, while the RTL lets it wrap and only raises the flag. A refused update returns its state unchanged, so the two agree at every output and differ only in the trace of a refused update. r̂\ :sup:`T`·ũ/2\ :sup:`E` and the renormalized Ĉ' saturate to ±131,071 in both. Ranges are from ``build/model/fixed_study --events 2000`` (12,496 vertices, 258,291 updates of the default generator), as the largest magnitude over updates that the double-precision fit accepts, and over all updates where that differs.
 
 .. list-table::
    :header-rows: 1
@@ -175,69 +175,84 @@ All multiplier operands are 18-bit signed. A quantity marked "sat" that leaves i
      - 2\ :sup:`-6`
      - 0 to 255.98
      - 9.203 (9.21 rounded)
+   * - Ĝ entries (sinφ, cosφ, cotθ·cosφ, cotθ·sinφ shifted)
+     - 18
+     - as the payload
+     - as the payload
+     -
    * - P̂
      - 18
      - 2\ :sup:`-14`
-     - ±8, sat
+     - ±8, checked (row 0 never leaves it)
      - 2.0
    * - r̂ (residual)
      - 18
      - 2\ :sup:`-11`
-     - ±64, sat
-     - 8.2 accepted, saturates on fakes
-   * - R̂, S\ :sub:`11`·2\ :sup:`ks`, S\ :sub:`10` and R̂\ :sub:`01` times 2\ :sup:`ks/2`
+     - ±64, checked
+     - 5.8 accepted, overflows on fakes
+   * - R̂, −R̂\ :sub:`01`, S\ :sub:`11`·2\ :sup:`ks`, S\ :sub:`10` and R̂\ :sub:`01` times 2\ :sup:`ks/2`
      - 18
      - 2\ :sup:`-14`
-     - ±8, sat
+     - ±8, checked
      - 3.9, 1.9, 0.2, 0.3
    * - det R̂
-     - 37
-     - 2\ :sup:`-28`
+     - 31
+     - 2\ :sup:`-23`
      - below 2\ :sup:`-6` refused
      - 0.32 to 9.5
    * - K̃
      - 18
      - 2\ :sup:`-13`
-     - ±16, sat
+     - ±16, checked
      - 5.3
    * - ũ
      - 18
      - 2\ :sup:`-9`
-     - ±256, sat
+     - ±256, checked
      - 13 accepted, 207 any
    * - n\ :sub:`z`·2\ :sup:`ks`
      - 18
      - 2\ :sup:`-12`
-     - ±32, sat
+     - ±32, checked
      - 4.6
    * - M̃/2\ :sup:`E` (det = m·2\ :sup:`E`, m in [1, 2))
      - 18
      - 2\ :sup:`-14`
-     - ±8, sat
+     - ±8, checked
      - 1.2
    * - n\ :sub:`z`·Ĉ\ :sub:`zz`/2\ :sup:`E`
      - 18
      - 2\ :sup:`-12`
-     - ±32, sat
+     - ±32, checked
      - 3.8
    * - P̂·ũ/2\ :sup:`E`
      - 18
      - 2\ :sup:`-11`
-     - ±64, sat
-     - 8.1 accepted, saturates on fakes
+     - ±64, checked
+     - 8.1 accepted, overflows on fakes
    * - r̂\ :sup:`T`·ũ/2\ :sup:`E`
      - 18
      - 2\ :sup:`-8`
      - ±512, saturates the increment only
-     - 70 accepted
+     - 27 accepted
    * - 1/m
      - 18
      - 2\ :sup:`-17`
      - (0.5, 1]
      -
-   * - Ĉ' before renormalization
-     - 44
-     - 2\ :sup:`-34`
+   * - Ĉ' before renormalization, xx, xy, yy
+     - 29
+     - 2\ :sup:`-23`
+     -
+     -
+   * - Ĉ' before renormalization, xz, yz
+     - 33
+     - 2\ :sup:`-28`
+     -
+     -
+   * - Ĉ' before renormalization, zz
+     - 41
+     - 2\ :sup:`-33`
      -
      -
    * - χ² increment (``chi2_inc``, ``CHI2_W``)
@@ -246,19 +261,31 @@ All multiplier operands are 18-bit signed. A quantity marked "sat" that leaves i
      - 0 to 255.98, saturating
      -
 
-Operands with little headroom in use were given wide ranges on purpose. P̂, R̂ and K̃ use at most a half of theirs, so a fit with a wider beam spot or resolution table is refused only well outside the generator's ranges. The residual r̂ is sized so that its saturation alone proves rejection: with R̂\ :sub:`ii` < 8, a component r̂\ :sub:`i` of ±64 gives χ² ≥ 64²/8 = 512, above the largest cut.
+Operands with little headroom in use were given wide ranges on purpose. P̂, R̂ and K̃ use at most a half of theirs, so a fit with a wider beam spot or resolution table is refused only well outside the generator's ranges. R̂\ :sub:`01` is carried negated, so that every product with it in S3 is added.
 
-Rounding is half up (add half an LSB, shift right) at every narrowing, and floor at every widening shift that aligns two terms. The position saturates instead of refusing the update, so the accept decision does not wait for the new position.
+Rounding
+--------
+
+Every product is floored to a few bits below the result before it enters a sum, so that the sums are 20 to 38 bits wide. Each result is then narrowed in one of two ways.
+
+- Half up, as a carry into the sum or as one increment after it: r̂, ũ, n\ :sub:`z`, the reciprocal and the new position. The residual keeps half-up rounding because at the first update its LSB is 16 µm in z.
+- Round to odd: the value is floored and its LSB is set when a dropped bit is set. The error is below one LSB and near zero on average, an exact value (zero in particular) stays exact, and no carry chain follows the shift. This is used for the Ĝ entries, P̂, R̂ and its scaled sums, K̃, the three quantities divided by det (M̃, n\ :sub:`z`·Ĉ\ :sub:`zz`, P̂·ũ), r̂\ :sup:`T`·ũ and the renormalized Ĉ'.
+
+Plain truncation would bias every narrowed value by half an LSB, and a set LSB without the sticky test would turn exact zeros such as P̂\ :sub:`z0` at the beam spot into one LSB, which the zz form then multiplies by the large K̃\ :sub:`z0`. The position saturates instead of refusing the update, so the accept decision does not wait for the new position.
+
+Updates outside the envelope p − a, q − b, p − e0 ≤ 7, q − a ≤ 18, q − e1 ≤ 15, p ≤ 15 and b ≤ 27 are refused, because the shifters are no wider. The renormalization moves a by at most one (sa in [−1, 1]) and b by at most eight (sb in [−1, 8]), so a transverse block that shrank by more than 4 in one update, or a z block by more than 4\ :sup:`8`, is left below 0.5 and the next update normalizes it.
 
 Reciprocal
 ----------
 
-det R̂ is normalized by a leading-one search to m·2\ :sup:`E` with m in [1, 2) (18 bits). 1/m comes from 64 segments indexed by the six bits below the leading one. Each segment holds a base (17 bits) and the drop over the segment (16 bits, LSB 2\ :sup:`-21`), and the remaining 11 bits interpolate linearly through one multiplier. The line of each segment is the secant lowered by half its largest gap to 1/x, so the error is split above and below. Over all 2\ :sup:`17` mantissas the result differs from 2\ :sup:`34`/m by at most 4.6 LSB (relative error 2\ :sup:`-14.8`). The table is a case statement in LUTs (``rtl/lane/lane_recip_table.sv``), written by ``model/tools/fixed_tables.cpp`` from the model's own table, so no block RAM needs ECC for it. The lane refuses an update whose det R̂ is below 2\ :sup:`-6`, which keeps E in [−6, 6] and every shift by E within four bits.
+det R̂ is normalized by a leading-one search to m·2\ :sup:`E` with m in [1, 2) (18 bits). 1/m comes from 64 segments indexed by the six bits below the leading one. Each segment holds a base (17 bits) and the drop over the segment (16 bits, LSB 2\ :sup:`-21`), and the remaining 11 bits interpolate linearly through one multiplier. The line of each segment is the secant lowered by half its largest gap to 1/x, so the error is split above and below. Over all 2\ :sup:`17` mantissas the result differs from 2\ :sup:`34`/m by at most 4.6 LSB (relative error 2\ :sup:`-14.8`). The table is a case statement in LUTs (``rtl/lane/lane_recip_table.sv``), written by ``model/tools/fixed_tables.cpp`` from the model's own table, so no block RAM needs ECC for it. The lane refuses an update whose det R̂ is below 2\ :sup:`-6`, which keeps E in [−6, 5] and every shift by E within four bits.
+
+The reciprocal is spread over two stages. S3 forms det R̂, finds its leading one and registers the mantissa and E. S4 reads the table from the registered mantissa, interpolates and subtracts, and the rounding by E in S4 and S5 takes E from a register.
 
 Stage schedule
 --------------
 
-The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage S\ *k* in clock t + k − 1 and returns its state in clock t + 6. Stages S1 and S4 run in phase 0, S2 and S5 in phase 1, S3 and S6 in phase 2, so each multiplier serves one stage in each phase. The operands of S2 to S6 are selected and registered a clock ahead from the results of the stage before. Those of S1 come straight from the ports in the issue clock, and those of the reciprocal's interpolation from the leading-one search inside S4. The overflow flags of each stage are registered with its results and ORed into the refusal in the next stage, which is still before the decision in S6.
+The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage S\ *k* in clock t + k − 1 and returns its state in clock t + 6. Stages S1 and S4 run in phase 0, S2 and S5 in phase 1, S3 and S6 in phase 2, so each multiplier serves one stage in each phase. The operands of S2 to S6 are selected and registered a clock ahead from the results of the stage before. Those of S1 come straight from the ports in the issue clock, and those of the reciprocal's interpolation from the table in S4. The overflow flags of each stage are registered with its results and ORed into the refusal in the next stage, which is still before the decision in S6.
 
 .. list-table::
    :header-rows: 1
@@ -267,16 +294,16 @@ The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage 
      - Work
      - Products
    * - S1
-     - P̂ = Ĉ·Ĝ\ :sup:`T` and w\ :sub:`z`, row scales and envelope checks
+     - P̂ = Ĉ·Ĝ\ :sup:`T` and w\ :sub:`z`, row scales, Ĝ entries for S2, envelope checks
      - 12
    * - S2
      - H·x (4), R̂, S\ :sub:`10`, S\ :sub:`11` (6), residual r̂
      - 10
    * - S3
-     - det R̂ (2), K̃ (12), ũ (4), n\ :sub:`z` (2)
+     - det R̂ (2) and its leading one, K̃ (12), ũ (4), n\ :sub:`z` (2)
      - 20
    * - S4
-     - leading one of det, reciprocal (1), M̃ for xx, xy, xz, yy, yz (10), zz correction K̃\ :sub:`z0`·P̂\ :sub:`z0` + K̃\ :sub:`z1`·w\ :sub:`z` (2), n\ :sub:`z`·Ĉ\ :sub:`zz` (1)
+     - reciprocal from the table (1), M̃ for xx, xy, xz, yy, yz (10), zz correction K̃\ :sub:`z0`·P̂\ :sub:`z0` + K̃\ :sub:`z1`·w\ :sub:`z` (2), n\ :sub:`z`·Ĉ\ :sub:`zz` (1)
      - 14
    * - S5
      - P̂·ũ (6), r̂\ :sup:`T`·ũ (2), M̃·(1/m) (6), n\ :sub:`z`·Ĉ\ :sub:`zz`·(1/m) (1), cut·m (1), Ĉ' in the old scale
@@ -286,6 +313,29 @@ The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage 
      - 4
 
 Phase 0 needs 12 + 14 = 26 multipliers, phase 1 10 + 16 = 26 and phase 2 20 + 4 = 24, so a lane has 26 MULT18X18D and the four lanes 104. With about 16 for the other units the design stays under 140 of the device's 156.
+
+The multipliers are assigned so that an operand that an update uses in consecutive stages stays in its register, and the sums that have the same format in different stages share their logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multipliers
+     - Stages served, in time order
+     - Operand kept between stages
+   * - 0 to 9
+     - S1, S2, S3 of one update
+     - a P̂ entry from S2 to S3 on 0 to 3
+   * - 10, 11
+     - S3, S1 of the next update, S5
+     - r̂\ :sub:`0`, r̂\ :sub:`1` from S3 to S5
+   * - 12 to 19
+     - S3, S4, S5 of one update
+     - a P̂ entry from S3 to S5 on 12 to 16, from S3 to S4 on 18 and 19
+   * - 20 to 25
+     - S4, S5, S6 of one update
+     - 1/m from S5 to S6 on 20 to 23
+
+The pairs 12-13 to 22-23 each have one adder and one rounding to odd by a variable amount, which gives M̃/2\ :sup:`E` in S4, four entries of K̃ in S3 on the pairs up to 18-19, and P̂·ũ/2\ :sup:`E` in S5 on the pairs up to 16-17. One more rounding by E gives n\ :sub:`z`·Ĉ\ :sub:`zz`/2\ :sup:`E` in S4 and r̂\ :sup:`T`·ũ/2\ :sup:`E` in S5. Eleven roundings by E would otherwise be needed.
 
 Multipliers against the requirements' estimate
 ----------------------------------------------
@@ -306,7 +356,7 @@ These run in the core and are given bit for bit by ``model/src/fixed_core.cpp``.
 Accuracy
 --------
 
-``fixed_study`` fits the candidates of each vertex with both the fixed-point path and the double-precision update, in the same order and from the same beam spot, and compares them per vertex. Of 258,291 updates of 2,000 full-load events, 118 decisions differ (all close to the cut), and 364 updates were refused as saturated, none of which the double fit accepts.
+``fixed_study`` fits the candidates of each vertex with both the fixed-point path and the double-precision update, in the same order and from the same beam spot, and compares them per vertex. Of 258,291 updates of 2,000 full-load events, 113 decisions differ (all close to the cut), and 364 updates were refused as overflowing, none of which the double fit accepts.
 
 .. list-table::
    :header-rows: 1
@@ -316,30 +366,29 @@ Accuracy
      - Largest
    * - final x, y, fixed − double, in σ of the double fit
      - 0.014
-     - 0.091
+     - 0.087
    * - final z, in σ
-     - 0.007
-     - 0.055
+     - 0.009
+     - 0.081
    * - final C\ :sub:`xx`, C\ :sub:`yy`, C\ :sub:`zz`, relative
-     - 1.5·10\ :sup:`-4`, 1.5·10\ :sup:`-4`, 2.8·10\ :sup:`-4`
-     - 1.4·10\ :sup:`-3`
+     - 2.3·10\ :sup:`-4`, 2.3·10\ :sup:`-4`, 5.0·10\ :sup:`-4`
+     - 3.0·10\ :sup:`-3`
    * - first update C'\ :sub:`zz`, relative
-     - 9·10\ :sup:`-5`
-     - 4·10\ :sup:`-4`
+     - 1.4·10\ :sup:`-4`
+     - 7.7·10\ :sup:`-4`
    * - first update z, in σ of the new z
-     - 0.023
-     - 0.12
+     - 0.028
+     - 0.18
    * - χ² increment of accepted updates
-     - 0.013
-     - 0.28
+     - 0.017
+     - 0.43
 
-A difference of 0.014 σ adds 0.01 % to the resolution in quadrature, far inside the 5 % target. The resolution and pull figures against the generated truth come from the model's fit study with the fixed-point path. The largest part of the x, y difference is the 1/8 µm grain of the stored position, which a random walk over 48 updates turns into about 0.1 µm.
+A difference of 0.014 σ adds 0.01 % to the resolution in quadrature, far inside the 5 % target. The resolution and pull figures against the generated truth come from the model's fit study with the fixed-point path (``fit_study --events 10000``): the fixed-point resolution is within −0.08, +0.12 and −0.06 % of double precision in x, y and z on every matched vertex at full load, and the pull widths on vertices at least 90 % pure are 1.017, 1.019 and 1.041. The largest part of the x, y difference is the 1/8 µm grain of the stored position, which a random walk over 48 updates turns into about 0.1 µm. Rounding to odd costs about half a bit against half-up rounding, which shows in the covariance (1.5·10\ :sup:`-4` to 2.3·10\ :sup:`-4` relative on the transverse diagonal).
 
 Limits and open points
 ----------------------
 
-- The lane does not yet meet the lane clock out of context. It routes at 38 to 40 MHz, and at about 13,200 LUT-equivalents per lane it is near three times the requirements' estimate. The routed figures and the cause are in runs/lane-ooc.md. About half of the LUTs sit in the alignment shifts after the multipliers, and on the worst path routing across the multiplier row now takes 60 % of the delay.
-- The lane_math testbench does not drive every overflow check on its own (three of five planted faults in the checks were missed, see runs/lane-ooc.md). Where the RTL wraps, such a check is not backed by saturation.
-- At the first update from the beam spot, r̂\ :sub:`1` and the z row of P̂ are quantized on the scale of the beam spot (2\ :sup:`18` L), so the new z carries up to 0.12 σ of error, which later updates dilute. Carrying the first update in the posterior scale would remove it.
-- Updates outside the envelope p − a, q − b, p − e0, q − e1 ≤ 15, q − a ≤ 18 and a, b ≤ 27 are refused. The default generator never comes near it.
+- The lane does not meet the lane clock out of context. It routes at 47.6 to 49.2 MHz, and at about 8,400 LUT-equivalents per lane it is still near twice the requirements' estimate. The routed figures and the cause are in runs/lane-ooc.md. The worst path runs through the det multiplier, the leading-one search and the reciprocal table of S3.
+- The lane_math testbench does not drive every overflow check on its own (see runs/lane-ooc.md for the planted faults). Where the RTL wraps, such a check is not backed by saturation.
+- At the first update from the beam spot, r̂\ :sub:`1` and the z row of P̂ are quantized on the scale of the beam spot (2\ :sup:`18` L), so the new z carries up to 0.18 σ of error, which later updates dilute. Carrying the first update in the posterior scale would remove it.
 - A beam spot with x–z or y–z correlation is not supported (see above).

@@ -4,7 +4,8 @@ NUMERICS_BUILD := $(BUILD)/numerics
 LANE_MATH_RTL := rtl/lane/lane_fmt_pkg.sv rtl/lane/lane_recip_table.sv rtl/lane/lane_math.sv
 VERILATOR ?= verilator
 
-.PHONY: lane-math-lint lane-math-check lane-math-plant fixed-tables-check fixed-tables-plant ooc-lane-math ooc-lane
+.PHONY: lane-math-lint lane-math-check lane-math-plant fixed-tables-check fixed-tables-plant ooc-lane-math ooc-lane \
+  lane-math-size
 
 lane-math-lint:
 	$(VERILATOR) --lint-only -Wall --top-module lane_math $(LANE_MATH_RTL)
@@ -47,6 +48,15 @@ ooc-lane-math:
 	    -l $(OOC_BUILD)/lane_math_pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	grep -h "Max frequency for clock" $(OOC_BUILD)/lane_math_pnr_*.log
+
+# Size with the hierarchy kept and the fast mapping, the measure the unit sizes are compared in
+lane-math-size:
+	@mkdir -p $(OOC_BUILD)
+	yosys -l $(OOC_BUILD)/lane_math_size.log -p "read_slang $(LANE_MATH_RTL) --top lane_math --keep-hierarchy; \
+	  hierarchy -top lane_math; scratchpad -set abc9.verify 0; \
+	  synth_ecp5 -top lane_math -noflatten -run begin:map_luts; techmap -map +/lattice/latches_map.v; \
+	  abc9 -W 300 -script \"+&st;&if,-W,300,-K,4;&mfs\"; clean; \
+	  synth_ecp5 -top lane_math -noflatten -run map_cells:; tee -o $(OOC_BUILD)/lane_math_size.txt stat"
 
 # Whole lane: queues, issue, datapath and results, with both of its clocks
 LANE_RTL := $(sort $(wildcard rtl/common/*_pkg.sv)) rtl/lane/lane_fmt_pkg.sv rtl/lane/lane_queue_pkg.sv \

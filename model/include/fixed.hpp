@@ -22,8 +22,9 @@ constexpr int chi2_fraction = 6;
 
 // LANE STATE (lane_state_t)
 // C = D Chat D with D = diag(2^scale_t, 2^scale_t, 2^scale_z) in L. After an accepted update
-// the larger of chat xx, yy and the value of chat zz lie in [0.5, 2), unless a block shrank
-// by more than 4^8 in one update, which leaves it smaller until the next one.
+// the larger of chat xx, yy and the value of chat zz lie in [0.5, 2), unless the transverse
+// block shrank by more than 4 or the z block by more than 4^8 in one update, which leaves it
+// smaller until the next one.
 struct LaneState {
     int32_t x = 0;                 // 18 bits, L
     int32_t y = 0;                 // 18 bits, L

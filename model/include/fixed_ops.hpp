@@ -29,6 +29,15 @@ inline i64 round_shift(i64 value, int k)
     return (value + (i64(1) << (k - 1))) >> k;
 }
 
+// Shift right by k > 0, setting the LSB of the result when a dropped bit is set (round to odd,
+// sticky). The error is below one LSB and near zero on average, exact values stay exact, and
+// no carry follows the shift.
+inline i64 jam_shift(i64 value, int k)
+{
+    i64 dropped = value & ((i64(1) << k) - 1);
+    return floor_shift(value, k) | (dropped != 0 ? 1 : 0);
+}
+
 // Symmetric saturation to a signed width, so that every result can be negated.
 inline i64 saturate(i64 value, int width, bool& flag)
 {
@@ -41,6 +50,15 @@ inline i64 saturate(i64 value, int width, bool& flag)
         flag = true;
         return -limit;
     }
+    return value;
+}
+
+// Flags a value outside the two's-complement range of a width and returns it unchanged. Used
+// where the flag refuses the update, so the value itself never reaches an output.
+inline i64 check_width(i64 value, int width, bool& flag)
+{
+    if (value >= (i64(1) << (width - 1)) || value < -(i64(1) << (width - 1)))
+        flag = true;
     return value;
 }
 

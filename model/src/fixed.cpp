@@ -67,12 +67,14 @@ UpdateResult update(LaneState& state, const UpdatePayload& u, FixedTrace* trace)
     bool bad = false;
     const int a = state.scale_t, b = state.scale_z, e0 = u.v_exp0, e1 = u.v_exp1;
     const int p = std::max(a, e0);
-    const int q = std::max({b, e1, a + 3});
-    const int ks = std::min(16, 2 * std::max(0, b - std::max(e1, a + 3)));
-    const int dpa = p - a, dqa = q - a, dqb = q - b, dpe = p - e0, dqe = q - e1;
+    const int zfloor = std::max(e1, a + 3);
+    const int q = std::max(b, zfloor);
+    const int ks = std::min(14, 2 * std::max(0, b - zfloor));
+    const int hk = ks / 2;
+    const int dpa = p - a, dqa = q - a - 3, dqb = q - b, dpe = p - e0, dqe = q - e1;
 
     // Outside this envelope the shifters of the lane are not wide enough, so the update is refused
-    if (dpa > 15 || dqa > 18 || dqb > 15 || dpe > 15 || dqe > 15 || a > 27 || b > 27)
+    if (dpa > 7 || dqa > 15 || dqb > 7 || dpe > 7 || dqe > 15 || p > 15 || b > 27)
         bad = true;
     const i64 sn = u.sin_phi, cs = u.cos_phi, hc = u.cot_cos, hs = u.cot_sin;
     i64 c[6];
@@ -80,88 +82,93 @@ UpdateResult update(LaneState& state, const UpdatePayload& u, FixedTrace* trace)
         c[k] = state.c[k];
     const i64 row[3][3] = {{c[cxx], c[cxy], c[cxz]}, {c[cxy], c[cyy], c[cyz]}, {c[cxz], c[cyz], c[czz]}};
 
-    // S1 P = C H^T in the hat space
+    // S1 P = C G^T, each product floored before the sum and each sum shifted to the hat space.
+    // Row 0 of P stays in range.
     i64 p0[3], p1[3], wz = 0;
     for (int i = 0; i < 3; ++i) {
-        i64 t0 = row[i][0] * sn - row[i][1] * cs;
-        i64 t1 = -(row[i][0] * hc + row[i][1] * hs);
-        i64 w1 = floor_shift(t1, 11 + dqa);
+        i64 t0 = floor_shift(row[i][0] * sn, 16) - floor_shift(row[i][1] * cs, 16);
+        i64 v1 = floor_shift(floor_shift(row[i][0] * hc, 12) + floor_shift(row[i][1] * hs, 12), 2 + dqa);
         i64 w2 = floor_shift(row[i][2], dqb - 2);
-        p0[i] = saturate(round_shift(t0, 18 + dpa), 18, bad);
-        p1[i] = saturate(round_shift(w1 + w2, 4), 18, bad);
+        p0[i] = jam_shift(t0, 2 + dpa);
+        p1[i] = check_width(jam_shift(w2 - v1, 4), 18, bad);
         if (i == 2)
-            wz = saturate(round_shift(w1, 4), 18, bad);
+            wz = check_width(jam_shift(-v1, 4), 18, bad);
     }
 
-    // S2 residual and R = V + H P
-    i64 hx0 = sn * state.x - cs * state.y;
-    i64 hx1 = -(hc * state.x + hs * state.y);
-    i64 r0 = i64(u.m0) * 65536 - hx0;
-    i64 r1 = (i64(u.m1) - state.z) * 8192 - hx1;
-    i64 rh0 = saturate(round_shift(r0, 5 + p), 18, bad);
-    i64 rh1 = saturate(round_shift(r1, 2 + q), 18, bad);
+    // H shifted to the hat space at issue, for the products of S2
+    const i64 sn_p = jam_shift(sn, dpa), cs_p = jam_shift(cs, dpa);
+    const i64 hc_q = jam_shift(hc, dqa), hs_q = jam_shift(hs, dqa);
 
-    i64 q00 = sn * p0[0] - cs * p0[1];
-    i64 q10 = -(hc * p0[0] + hs * p0[1]);
-    i64 q11 = -(hc * p1[0] + hs * p1[1]);
-    i64 r00w = floor_shift(u.v[0], 2 * dpe - 16) + floor_shift(q00, dpa - 2);
-    i64 s10w = floor_shift(u.v[1], dpe + dqe - 16) + floor_shift(q10, dqa - 5);
-    i64 s11w = floor_shift(u.v[2], 2 * dqe - 16) + floor_shift(q11, dqa - 5);
-    i64 r01w = s10w + floor_shift(p0[2], dqb - 18);
-    i64 r11w = s11w + floor_shift(p1[2], dqb - 18);
-    i64 rr00 = saturate(round_shift(r00w, 18), 18, bad);
-    i64 rr01 = saturate(round_shift(r01w, 18), 18, bad);
-    i64 rr11 = saturate(round_shift(r11w, 18), 18, bad);
-    i64 s11s = saturate(round_shift(s11w, 18 - ks), 18, bad);
-    i64 s10s = saturate(round_shift(s10w, 18 - ks / 2), 18, bad);
-    i64 r01s = saturate(round_shift(r01w, 18 - ks / 2), 18, bad);
+    // V terms of the sums of S2
+    const i64 ve00 = floor_shift(u.v[0], 2 * dpe);
+    const i64 ve01k = floor_shift(u.v[1], dpe + dqe - hk), ve01 = floor_shift(ve01k, hk);
+    const i64 ve11k = floor_shift(u.v[2], 2 * dqe - ks), ve11 = floor_shift(ve11k, ks);
+
+    // S2 residual and R = V + G P
+    i64 r0 = i64(u.m0) * 4096 - floor_shift(sn * state.x, 4) + floor_shift(cs * state.y, 4);
+    i64 r1 = (i64(u.m1) - state.z) * 2048 + floor_shift(hc * state.x, 2) + floor_shift(hs * state.y, 2);
+    i64 rh0 = check_width(round_shift(r0, 1 + p), 18, bad);
+    i64 rh1 = check_width(round_shift(r1, q), 18, bad);
+
+    i64 q00 = floor_shift(sn_p * p0[0], 14) - floor_shift(cs_p * p0[1], 14);
+    i64 q10w = floor_shift(hc_q * p0[0], 7) + floor_shift(hs_q * p0[1], 7);
+    i64 q11w = hc_q * p1[0] + hs_q * p1[1];
+    i64 q10 = floor_shift(q10w, 7), q10k = floor_shift(q10w, 7 - hk);
+    i64 q11 = floor_shift(q11w, 14), q11k = floor_shift(q11w, 14 - ks);
+    i64 tz0 = floor_shift(p0[2], dqb - 2), tz1 = floor_shift(p1[2], dqb - 2);
+    i64 tz0k = floor_shift(p0[2], dqb - 2 - hk);
+    // R01 is formed negated, so that the products with it in S3 are added
+    i64 rr00 = check_width(jam_shift(ve00 + q00, 2), 18, bad);
+    i64 rr01 = -check_width(jam_shift(q10 - ve01 - tz0, 2), 18, bad);
+    i64 rr11 = check_width(jam_shift(ve11 + tz1 - q11, 2), 18, bad);
+    i64 s11s = check_width(jam_shift(ve11k - q11k, 2), 18, bad);
+    i64 s10s = check_width(jam_shift(ve01k - q10k, 2), 18, bad);
+    i64 r01s = check_width(jam_shift(ve01k + tz0k - q10k, 2), 18, bad);
 
     // S3 determinant, gain, weighted residual, zz numerator
-    i64 det = rr00 * rr11 - rr01 * rr01;
+    i64 det = floor_shift(rr00 * rr11, 5) - floor_shift(rr01 * rr01, 5);
     i64 k0[3], k1[3];
     for (int i = 0; i < 3; ++i) {
-        k0[i] = saturate(round_shift(p0[i] * rr11 - p1[i] * rr01, 15), 18, bad);
-        k1[i] = saturate(round_shift(p1[i] * rr00 - p0[i] * rr01, 15), 18, bad);
+        k0[i] = check_width(jam_shift(floor_shift(p0[i] * rr11, 5) + floor_shift(p1[i] * -rr01, 5), 10), 18, bad);
+        k1[i] = check_width(jam_shift(floor_shift(p1[i] * rr00, 5) + floor_shift(p0[i] * -rr01, 5), 10), 18, bad);
     }
-    i64 u0 = saturate(round_shift(rr11 * rh0 - rr01 * rh1, 16), 18, bad);
-    i64 u1 = saturate(round_shift(rr00 * rh1 - rr01 * rh0, 16), 18, bad);
-    i64 nzs = saturate(round_shift(rr00 * s11s - r01s * s10s, 16), 18, bad);
+    i64 u0 = check_width(floor_shift(floor_shift(rr11 * rh0, 15) + floor_shift(-rr01 * rh1, 15) + 1, 1), 18, bad);
+    i64 u1 = check_width(floor_shift(floor_shift(rr00 * rh1, 15) + floor_shift(-rr01 * rh0, 15) + 1, 1), 18, bad);
+    i64 nzs = check_width(round_shift(floor_shift(rr00 * s11s, 14) - floor_shift(r01s * s10s, 14), 2), 18, bad);
 
     // S4 normalized determinant, reciprocal, correction
-    if (det < (i64(1) << 22)) {
+    if (det < (i64(1) << 17)) {
         bad = true;
-        det = i64(1) << 22;
+        det = i64(1) << 17;
     }
     int msb = msb_index(det);
     i64 dm = floor_shift(det, msb - 17);
-    int e = msb - 28;
+    int e = msb - 23;
     i64 inv = reciprocal(uint32_t(dm));
 
-    i64 mm[6];
-    mm[cxx] = k0[0] * p0[0] + k1[0] * p1[0];
-    mm[cxy] = k0[0] * p0[1] + k1[0] * p1[1];
-    mm[cxz] = k0[0] * p0[2] + k1[0] * p1[2];
-    mm[cyy] = k0[1] * p0[1] + k1[1] * p1[1];
-    mm[cyz] = k0[1] * p0[2] + k1[1] * p1[2];
-    mm[czz] = k0[2] * p0[2] + k1[2] * wz;
-    i64 z1 = nzs * c[czz];
-    i64 mn[6];
-    for (int k = 0; k < 6; ++k)
-        mn[k] = saturate(round_shift(mm[k], 13 + e), 18, bad);
-    i64 z1n = saturate(round_shift(z1, 16 + e), 18, bad);
+    const int pair[6][2] = {{0, 0}, {0, 1}, {0, 2}, {1, 1}, {1, 2}, {2, 2}};
+    i64 mm[6], mn[6];
+    for (int k = 0; k < 6; ++k) {
+        int i = pair[k][0], j = pair[k][1];
+        i64 second = (k == czz) ? wz : p1[j];
+        mm[k] = floor_shift(k0[i] * p0[j], 5) + floor_shift(k1[i] * second, 5);
+        mn[k] = check_width(jam_shift(mm[k], 8 + e), 18, bad);
+    }
+    i64 z1n = check_width(jam_shift(floor_shift(nzs * c[czz], 9), 7 + e), 18, bad);
 
     // S5 step, chi-square, corrected covariance in the old scale
     i64 pun[3];
     for (int i = 0; i < 3; ++i)
-        pun[i] = saturate(round_shift(p0[i] * u0 + p1[i] * u1, 12 + e), 18, bad);
-    i64 rtu = rh0 * u0 + rh1 * u1;
+        pun[i] = check_width(jam_shift(floor_shift(p0[i] * u0, 5) + floor_shift(p1[i] * u1, 5), 7 + e), 18, bad);
+    i64 rtu = floor_shift(rh0 * u0, 5) + floor_shift(rh1 * u1, 5);
     bool chi2_over = false;
-    i64 rtun = saturate(round_shift(rtu, 12 + e), 18, chi2_over);
+    i64 rtun = saturate(jam_shift(rtu, 7 + e), 18, chi2_over);
     i64 cp[6];
-    for (int k = 0; k < 6; ++k)
-        if (k != czz)
-            cp[k] = c[k] * 262144 - mn[k] * inv * 8;
-    cp[czz] = floor_shift(z1n * inv, ks - 5) - mn[czz] * inv * 8;
+    for (int k : {cxx, cxy, cyy})
+        cp[k] = c[k] * 128 - floor_shift(mn[k] * inv, 8);
+    for (int k : {cxz, cyz})
+        cp[k] = c[k] * 4096 - floor_shift(mn[k] * inv, 3);
+    cp[czz] = floor_shift(z1n * inv, ks - 4) - mn[czz] * inv * 4;
 
     // S6 decision, new position, renormalized covariance
     i64 dxh[3];
@@ -179,18 +186,18 @@ UpdateResult update(LaneState& state, const UpdatePayload& u, FixedTrace* trace)
         transverse = std::max<i64>(transverse, 1);
         cp[czz] = std::max<i64>(cp[czz], 1);
     }
-    int sa = floor_div2(34 - msb_index(transverse));
-    int sb = floor_div2(34 - msb_index(cp[czz]));
-    sa = std::clamp(sa, -1, std::min(8, a));
+    int sa = floor_div2(23 - msb_index(transverse));
+    int sb = floor_div2(33 - msb_index(cp[czz]));
+    sa = std::clamp(sa, -1, std::min(1, a));
     sb = std::clamp(sb, -1, std::min(8, b));
     std::array<int32_t, 6> nc;
     bool ignored = false;
-    nc[cxx] = int32_t(saturate(round_shift(cp[cxx], 18 - 2 * sa), 18, ignored));
-    nc[cxy] = int32_t(saturate(round_shift(cp[cxy], 18 - 2 * sa), 18, ignored));
-    nc[cyy] = int32_t(saturate(round_shift(cp[cyy], 18 - 2 * sa), 18, ignored));
-    nc[cxz] = int32_t(saturate(round_shift(cp[cxz], 18 - sa - sb), 18, ignored));
-    nc[cyz] = int32_t(saturate(round_shift(cp[cyz], 18 - sa - sb), 18, ignored));
-    nc[czz] = int32_t(saturate(round_shift(cp[czz], 18 - 2 * sb), 18, ignored));
+    nc[cxx] = int32_t(saturate(jam_shift(cp[cxx], 7 - 2 * sa), 18, ignored));
+    nc[cxy] = int32_t(saturate(jam_shift(cp[cxy], 7 - 2 * sa), 18, ignored));
+    nc[cyy] = int32_t(saturate(jam_shift(cp[cyy], 7 - 2 * sa), 18, ignored));
+    nc[cxz] = int32_t(saturate(jam_shift(cp[cxz], 12 - sa - sb), 18, ignored));
+    nc[cyz] = int32_t(saturate(jam_shift(cp[cyz], 12 - sa - sb), 18, ignored));
+    nc[czz] = int32_t(saturate(jam_shift(cp[czz], 17 - 2 * sb), 18, ignored));
 
     i64 cut_dm = i64(u.cut) * dm;
     bool accepted = !bad && rtun * 32768 <= cut_dm;
@@ -213,13 +220,13 @@ UpdateResult update(LaneState& state, const UpdatePayload& u, FixedTrace* trace)
         trace->rr[0] = std::ldexp(double(rr00), -14);
         trace->rr[1] = std::ldexp(double(rr01), -14);
         trace->rr[2] = std::ldexp(double(rr11), -14);
-        trace->det = std::ldexp(double(det), -28);
+        trace->det = std::ldexp(double(det), -23);
         trace->inv_det = std::ldexp(double(inv), -17 - e);
         trace->u[0] = std::ldexp(double(u0), -9);
         trace->u[1] = std::ldexp(double(u1), -9);
         for (int k = 0; k < 6; ++k)
-            trace->m[k] = std::ldexp(double(mm[k]), -27);
-        trace->chi2_scaled = std::ldexp(double(rtu), -20);
+            trace->m[k] = std::ldexp(double(mm[k]), -22);
+        trace->chi2_scaled = std::ldexp(double(rtu), -15);
         trace->cut_det = std::ldexp(double(cut_dm), -23 + e);
         trace->zz_numerator = std::ldexp(double(nzs), -12 - ks);
         trace->saturated = bad;

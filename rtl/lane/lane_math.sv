@@ -15,59 +15,70 @@ module lane_math
 );
 
   // ARITHMETIC HELPERS
-  // Every shift that drops bits is floored to one bit above the result LSB and then rounded
-  // half up by wrap18 or rnd18, so the carry chain is only 19 bits long whatever the source
-  // width.
   typedef logic signed [47:0] wide_t;
   typedef logic signed [35:0] prod_t;
   typedef logic signed [17:0] op_t;
-  typedef logic signed [43:0] cov_wide_t;
 
   localparam int NMUL = 26;
 
-  // Rounded value overflows 18 bits, symmetric range
-  function automatic logic over18(input wide_t floored);
-    logic fits19;
-    fits19 = (&floored[47:18]) || !(|floored[47:18]);
-    return !fits19 || floored[18:0] == 19'h3ffff || floored[18:0] == 19'h40000;
+  // Bits of value from position base + amount upward are not all copies of the sign. The
+  // suffix OR is shared by every amount, so the check costs one multiplexer, not a shifter.
+  function automatic logic high_differs(input wide_t value, input int base, input logic [4:0] amount);
+    logic [47:0] differ, suffix, shifted;
+    differ = value ^ {48{value[47]}};
+    suffix[47] = 1'b0;
+    for (int k = 46; k >= 0; k--)
+      suffix[k] = suffix[k+1] | differ[k];
+    shifted = suffix >> base;
+    return shifted[6'(amount)];
   endfunction
 
-  // Rounding without the saturation, for a value whose overflow refuses the update anyway.
-  // A refused update leaves the state unchanged and reports the largest increment, so the
-  // wrapped value never reaches an output.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic op_t wrap18(input wide_t floored);
+  // Some bit of value below position base + amount is set, the sticky bit of round to odd
+  function automatic logic low_any(input wide_t value, input int base, input logic [4:0] amount);
+    logic [47:0] prefix, shifted;
+    prefix[0] = 1'b0;
+    for (int k = 1; k < 48; k++)
+      prefix[k] = prefix[k-1] | value[k-1];
+    shifted = prefix >> base;
+    return shifted[6'(amount)];
+  endfunction
+
+  // Half-up rounding of a value already floored to one bit below the result LSB
+  function automatic op_t round19(input logic [18:0] floored);
     logic signed [18:0] sum;
-    sum = floored[18:0] + 19'sd1;
+    sum = floored + 19'sd1;
     return op_t'(sum >>> 1);
+  endfunction
+
+  // Round to odd: value >> (base + amount) with the sticky bit, and its overflow of 18 bits
+  function automatic op_t round_odd(input wide_t value, input int base, input logic [3:0] amount,
+                                    output logic over);
+    op_t floored;
+    logic sticky;
+    floored = op_t'((value >>> base) >>> amount);
+    sticky = low_any(value, base, 5'(amount));
+    over = high_differs(value, base + 17, 5'(amount));
+    return floored | op_t'(sticky);
+  endfunction
+
+  // Value fits 18 bits, or 19, the width of a floored value before its rounding
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic fits18(input wide_t value);
+    return (&value[47:17]) || !(|value[47:17]);
+  endfunction
+
+  function automatic logic fits19(input wide_t value);
+    return (&value[47:18]) || !(|value[47:18]);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Overflow of value >>> (first - 18) before its rounding, from a mask on the unshifted
-  // value, so that the check does not wait for the shifter. The one case that only the
-  // rounding overflows is caught by is_min18 on the wrapped result.
-  function automatic logic high_bits_over(input logic signed [55:0] value, input logic [5:0] first);
-    return |((value ^ {56{value[55]}}) & ({56{1'b1}} << first));
+  // The only floored value whose rounding leaves the range
+  function automatic logic round_overflows(input logic [18:0] floored);
+    return floored == 19'h3ffff;
   endfunction
 
-  function automatic logic is_min18(input op_t value);
-    return value == 18'sh20000;
-  endfunction
-
-  // Overflow of a value already rounded, the symmetric 18-bit range
-  function automatic logic over_rounded(input wide_t rounded);
-    logic upper_ones, upper_zeros;
-    upper_ones  = &rounded[47:17];
-    upper_zeros = !(|rounded[47:17]);
-    return !(upper_ones || upper_zeros) || (upper_ones && !(|rounded[16:0]));
-  endfunction
-
-  function automatic op_t rnd18(input wide_t floored);
-    logic signed [18:0] sum;
-    if (over18(floored))
-      return floored[47] ? -18'sd131071 : 18'sd131071;
-    sum = floored[18:0] + 19'sd1;
-    return op_t'(sum >>> 1);
+  function automatic op_t saturate18(input logic negative);
+    return negative ? -18'sd131071 : 18'sd131071;
   endfunction
 
   // Value lies in the symmetric range of a signed width
@@ -85,16 +96,6 @@ module lane_math
       end
     end
     return upper_zeros || (upper_ones && !lower_zeros);
-  endfunction
-
-  // floor((34 - msb) / 2) of a non-negative value, limited to [-1, 8], from pairs of bits
-  function automatic logic signed [6:0] block_shift(input logic [43:0] value);
-    logic signed [6:0] shift;
-    shift = 7'sd8;
-    for (int k = 8; k >= 0; k--)
-      if (|value[34-2*k -: 2]) shift = 7'(k);
-    if (|value[43:35]) shift = -7'sd1;
-    return shift;
   endfunction
 
   // PHASE AND VALID
@@ -125,101 +126,31 @@ module lane_math
     end
   end
 
-  // MULTIPLIER BANK
-  // Each multiplier serves one stage in each phase: S1 and S4 in phase 0, S2 and S5 in
-  // phase 1, S3 and S6 in phase 2.
-  op_t   s1_a [12], s1_b [12];
-  op_t   s4_a [13], s4_b [13];
-  op_t   recip_a, recip_b;
-  op_t   s2_a [10], s2_b [10];
-  op_t   s5_a [16], s5_b [16];
-  op_t   s3_a [20], s3_b [20];
-  op_t   s6_a [4],  s6_b [4];
-  op_t   bank_a [NMUL], bank_b [NMUL];
-  prod_t product [NMUL];
-
-  // Operands are registered a clock ahead from the stage results that feed them, except
-  // those of S1, which come from the ports in the issue cycle, and the reciprocal's, which
-  // follow a leading-one search inside S4.
-  op_t op_a [NMUL], op_b [NMUL];
-
-  // Each multiplier has its own one-hot copy of the phase, kept apart in synthesis. A single
-  // phase register drives about 2,000 select inputs spread along the multiplier row.
-  (* keep *) logic [2:0] phase_copy [NMUL];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < NMUL; k++) begin
-      if (rst)
-        phase_copy[k] <= 3'b001;
-      else
-        phase_copy[k] <= {phase_copy[k][1:0], phase_copy[k][2]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < NMUL; k++) begin
-      if (phase_copy[k][0]) begin
-        op_a[k] <= (k < 10) ? s2_a[k] : s5_a[k-10];
-        op_b[k] <= (k < 10) ? s2_b[k] : s5_b[k-10];
-      end else if (phase_copy[k][1]) begin
-        op_a[k] <= (k < 20) ? s3_a[k] : ((k < 24) ? s6_a[k-20] : '0);
-        op_b[k] <= (k < 20) ? s3_b[k] : ((k < 24) ? s6_b[k-20] : '0);
-      end else begin
-        op_a[k] <= (k >= 12 && k < 25) ? s4_a[k-12] : '0;
-        op_b[k] <= (k >= 12 && k < 25) ? s4_b[k-12] : '0;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < NMUL; k++) begin
-      bank_a[k] = op_a[k];
-      bank_b[k] = op_b[k];
-      if (k < 12 && phase_copy[k][0]) begin
-        bank_a[k] = s1_a[k];
-        bank_b[k] = s1_b[k];
-      end
-      if (k == 25 && phase_copy[k][0]) begin
-        bank_a[k] = recip_a;
-        bank_b[k] = recip_b;
-      end
-    end
-  end
-
-  for (genvar k = 0; k < NMUL; k++) begin : g_mul
-    assign product[k] = bank_a[k] * bank_b[k];
-  end
-
   // STAGE REGISTERS
   typedef struct packed {
     lane_state_t      state;
-    lane_upd_t        upd;
-    logic [4:0]       p;
+    logic signed [19:0] m0;
+    logic signed [21:0] m1;
+    logic [CUT_W-1:0] cut;
+    logic [3:0]       p;
     logic [4:0]       q3;    // q - 3
-    logic [4:0]       ks;
-    logic [3:0]       dpa;
-    logic [3:0]       dqa3;  // q - a - 3
-    logic [3:0]       dqb;
-    logic [3:0]       dpe;
-    logic [3:0]       dqe;
-    logic signed [34:0] ve00, ve01, ve11;  // V terms of R, aligned
+    logic [2:0]       hk;    // ks / 2
+    logic [2:0]       dqb;
+    op_t              ve00, ve01k, ve11k;  // V terms of R, LSB 2^-16
     op_t [2:0]        p0;
     op_t [2:0]        p1;
     op_t              wz;
-    logic [6:0]       over;  // overflow flags, ORed into bad a stage later
+    logic [3:0]       over;  // overflow flags, ORed into bad a stage later
     logic             bad;
   } s1_t;
 
   typedef struct packed {
     lane_state_t      state;
     logic [CUT_W-1:0] cut;
-    logic [4:0]       ks;
+    logic [2:0]       hk;
     op_t [2:0]        p0;
     op_t [2:0]        p1;
     op_t              wz;
-    op_t              rh0, rh1;
-    op_t              rr00, rr01, rr11;
-    op_t              s11s, s10s, r01s;
     logic [7:0]       over;
     logic             bad;
   } s2_t;
@@ -227,16 +158,11 @@ module lane_math
   typedef struct packed {
     lane_state_t      state;
     logic [CUT_W-1:0] cut;
-    logic [4:0]       ks;
-    op_t [2:0]        p0;
-    op_t [2:0]        p1;
-    op_t              wz;
-    op_t              rh0, rh1;
-    logic signed [36:0] det;
-    op_t [2:0]        k0;
-    op_t [2:0]        k1;
+    logic [2:0]       hk;
     op_t              u0, u1;
-    op_t              nzs;
+    op_t              p1z;
+    logic [16:0]      dm;     // det below its leading one
+    logic [3:0]       shift;  // det exponent plus 6
     logic [8:0]       over;
     logic             bad;
   } s3_t;
@@ -244,16 +170,8 @@ module lane_math
   typedef struct packed {
     lane_state_t      state;
     logic [CUT_W-1:0] cut;
-    logic [4:0]       ks;
-    op_t [2:0]        p0;
-    op_t [2:0]        p1;
-    op_t              rh0, rh1;
-    op_t              u0, u1;
-    logic [3:0]       ee;    // det exponent plus 6
-    logic [16:0]      dm_fraction;
-    op_t              inv;
-    op_t [5:0]        mn;
-    op_t              z1n;
+    logic [2:0]       hk;
+    logic [3:0]       shift;
     logic [6:0]       over;
     logic             bad;
   } s4_t;
@@ -261,11 +179,11 @@ module lane_math
   typedef struct packed {
     lane_state_t      state;
     logic [31:0]      cut_dm;  // cut times det mantissa, LSB 2^-23
-    op_t              inv;
-    op_t [2:0]        pun;
     op_t              rtun;
     logic             chi2_over;
-    cov_wide_t [5:0]  cp;
+    logic [2:0][28:0] cpt;     // xx, xy, yy in the old scale, LSB 2^-23
+    logic [1:0][32:0] cpx;     // xz, yz, LSB 2^-28
+    logic [40:0]      cpz;     // zz, LSB 2^-33
     logic [2:0]       over;
     logic             bad;
   } s5_t;
@@ -310,8 +228,137 @@ module lane_math
       accepted <= accepted_next;
   end
 
-  // S1 P = C H^T IN THE HAT SPACE
+  // MULTIPLIER BANK
+  // Multipliers 0 to 9 serve S1, S2 and S3 of one update in turn, 10 and 11 serve S1, S5
+  // and S3, 12 to 19 serve S3, S4 and S5 of one update, and 20 to 25 serve S4, S5 and S6.
+  // An operand register that keeps its value from one stage of an update to the next is
+  // not loaded, so most registers choose between two sources at most.
+  op_t   op_a [NMUL], op_b [NMUL];
+  op_t   bank_a [NMUL], bank_b [NMUL];
+  prod_t product [NMUL];
+
+  // Operands of each load, valid in the clock of its phase
+  op_t   s1_a [12], s1_b [12];           // ports, used directly in phase 0
+  op_t   s2_a [10], s2_b [10];           // loaded in phase 0
+  op_t   s5_a [10:25], s5_b [10:25];     // loaded in phase 0
+  op_t   s3_a [20], s3_b [20];           // loaded in phase 1
+  op_t   s6_a [20:23];                   // loaded in phase 1
+  op_t   s4_a [12:24], s4_b [12:24];     // loaded in phase 2
+  op_t   recip_a, recip_b;               // interpolation in phase 0
+
+  // Each multiplier has its own one-hot copy of the phase, kept apart in synthesis. A single
+  // phase register drives several hundred select inputs spread along the multiplier row.
+  (* keep *) logic [2:0] phase_copy [NMUL];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NMUL; k++) begin
+      if (rst)
+        phase_copy[k] <= 3'b001;
+      else
+        phase_copy[k] <= {phase_copy[k][1:0], phase_copy[k][2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NMUL; k++) begin
+      if (phase_copy[k][0]) begin
+        if (k < 10) begin
+          op_a[k] <= s2_a[k];
+          op_b[k] <= s2_b[k];
+        end else begin
+          op_a[k] <= s5_a[k];
+          // rh0 and rh1 stay from S3, and so do the P entries of 12 to 16
+          if (k >= 17)
+            op_b[k] <= s5_b[k];
+        end
+      end else if (phase_copy[k][1]) begin
+        if (k < 20) begin
+          op_a[k] <= s3_a[k];
+          // the P entries of S2 stay for S3
+          if (k >= 4)
+            op_b[k] <= s3_b[k];
+        end else if (k < 24) begin
+          op_a[k] <= s6_a[k];
+        end
+      end else begin
+        if (k >= 12 && k < 25) begin
+          op_a[k] <= s4_a[k];
+          // the P entries of S3 stay for S4 on 12 to 16, 18 and 19
+          if (k >= 20 || k == 17)
+            op_b[k] <= s4_b[k];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NMUL; k++) begin
+      bank_a[k] = op_a[k];
+      bank_b[k] = op_b[k];
+      if (k < 12 && phase_copy[k][0]) begin
+        bank_a[k] = s1_a[k];
+        bank_b[k] = s1_b[k];
+      end
+      if (k == 25 && phase_copy[k][0]) begin
+        bank_a[k] = recip_a;
+        bank_b[k] = recip_b;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < NMUL; k++) begin : g_mul
+    assign product[k] = bank_a[k] * bank_b[k];
+  end
+
+  // S1 EXPONENTS OF THE HAT SPACE
+  logic [3:0] dpa;
+  logic [3:0] dqa;    // q - a - 3
+  logic [2:0] dqb_issue;
+  logic [2:0] dpe;
+  logic [3:0] dqe;
+  logic [2:0] hk_issue;
+  logic [3:0] p_issue;
+  logic [4:0] q3_issue;
+  logic       envelope_bad;
+
+  always_comb begin
+    logic [6:0] a, b, e0, e1, p, zfloor, q, dz;
+
+    a  = 7'(state_in.scale_t);
+    b  = 7'(state_in.scale_z);
+    e0 = 7'(upd_in.v_exp0);
+    e1 = 7'(upd_in.v_exp1);
+    p  = (a > e0) ? a : e0;
+    zfloor = (e1 > a + 7'd3) ? e1 : a + 7'd3;
+    q  = (b > zfloor) ? b : zfloor;
+    dz = (b > zfloor) ? b - zfloor : 7'd0;
+    envelope_bad = (p - a > 7'd7) || (q - a > 7'd18) || (q - b > 7'd7) || (p - e0 > 7'd7) ||
+                   (q - e1 > 7'd15) || (p > 7'd15) || (b > 7'd27);
+    dpa = 4'(p - a);
+    dqa = 4'(q - a - 7'd3);
+    dqb_issue = 3'(q - b);
+    dpe = 3'(p - e0);
+    dqe = 4'(q - e1);
+    hk_issue = (dz > 7'd7) ? 3'd7 : 3'(dz);
+    p_issue = 4'(p);
+    q3_issue = 5'(q - 7'd3);
+  end
+
+  // S1 P = C G^T
+  // The two product sums of each row are shifted to the hat space after the multipliers, so
+  // that the exponent logic stays off the path from the ports into them.
   op_t s1_row [3][3];
+  op_t sin_hat, cos_hat, cot_cos_hat, cot_sin_hat;
+
+  // G entries for S2, shifted at issue so that every sum of S2 is aligned. A large shift loses
+  // the low bits of a term that is then small.
+  always_comb begin
+    logic unused;
+    sin_hat     = round_odd(wide_t'(upd_in.sin_phi), 0, dpa, unused);
+    cos_hat     = round_odd(wide_t'(upd_in.cos_phi), 0, dpa, unused);
+    cot_cos_hat = round_odd(wide_t'(upd_in.cot_cos), 0, dqa, unused);
+    cot_sin_hat = round_odd(wide_t'(upd_in.cot_sin), 0, dqa, unused);
+  end
 
   always_comb begin
     s1_row[0][0] = state_in.cxx; s1_row[0][1] = state_in.cxy; s1_row[0][2] = state_in.cxz;
@@ -326,360 +373,369 @@ module lane_math
   end
 
   always_comb begin
-    logic signed [6:0] a, b, e0, e1, p, q, floor_q, ks;
-    logic signed [36:0] t0, t1;
-    logic signed [22:0] w1;
-    logic signed [19:0] w2;
-    logic signed [24:0] w2_round, w12_round;
-    logic signed [36:0] f0;
-    logic signed [22:0] fz;
-    logic bad;
-
-    a  = 7'(state_in.scale_t);
-    b  = 7'(state_in.scale_z);
-    e0 = 7'(upd_in.v_exp0);
-    e1 = 7'(upd_in.v_exp1);
-    p  = (a > e0) ? a : e0;
-    floor_q = (e1 > a + 7'sd3) ? e1 : a + 7'sd3;
-    q  = (b > floor_q) ? b : floor_q;
-    ks = (b > floor_q) ? (b - floor_q) <<< 1 : 7'sd0;
-    if (ks > 7'sd16) ks = 7'sd16;
-    bad = (p - a > 7'sd15) || (q - a > 7'sd18) || (q - b > 7'sd15) || (p - e0 > 7'sd15) ||
-          (q - e1 > 7'sd15) || (a > 7'sd27) || (b > 7'sd27);
+    logic signed [20:0] t0;
+    logic signed [24:0] v_sum;
+    logic signed [22:0] v1;
+    logic signed [20:0] w2;
+    logic signed [23:0] w12, wz_sum;
+    logic unused_p0 [3];
 
     next1 = '0;
     next1.state = state_in;
-    next1.upd   = upd_in;
-    next1.p     = 5'(p);
-    next1.q3    = 5'(q - 7'sd3);
-    next1.ks    = 5'(ks);
-    next1.dpa   = 4'(p - a);
-    next1.dqa3  = 4'(q - a - 7'sd3);
-    next1.dqb   = 4'(q - b);
-    next1.dpe   = 4'(p - e0);
-    next1.dqe   = 4'(q - e1);
-    next1.ve00  = (35'(upd_in.v00) <<< 16) >>> {next1.dpe, 1'b0};
-    next1.ve01  = (35'(upd_in.v01) <<< 16) >>> (5'(next1.dpe) + 5'(next1.dqe));
-    next1.ve11  = (35'(upd_in.v11) <<< 16) >>> {next1.dqe, 1'b0};
+    next1.m0    = upd_in.m0;
+    next1.m1    = upd_in.m1;
+    next1.cut   = upd_in.cut;
+    next1.p     = p_issue;
+    next1.q3    = q3_issue;
+    next1.hk    = hk_issue;
+    next1.dqb   = dqb_issue;
+    next1.ve00  = upd_in.v00 >>> {1'b0, dpe, 1'b0};
+    next1.ve01k = upd_in.v01 >>> (5'(dpe) + 5'(dqe) - 5'(hk_issue));
+    next1.ve11k = upd_in.v11 >>> ({dqe, 1'b0} - {1'b0, hk_issue, 1'b0});
+
     for (int i = 0; i < 3; i++) begin
-      t0  = 37'(product[4*i+0]) - 37'(product[4*i+1]);
-      t1  = -(37'(product[4*i+2]) + 37'(product[4*i+3]));
-      w1  = 23'((t1 >>> 14) >>> next1.dqa3);
-      w2  = 20'((20'(s1_row[i][2]) <<< 2) >>> next1.dqb);
-      // The rounding half goes to the z-column term, which is ready before the products
-      w2_round = 25'(w2) + 25'sd8;
-      w12_round = 25'(w1) + w2_round;
-      f0 = (t0 >>> 17) >>> next1.dpa;
-      next1.p0[i] = wrap18(wide_t'(f0));
-      next1.p1[i] = op_t'(w12_round >>> 4);
-      next1.over[2*i]   = over18(wide_t'(f0));
-      next1.over[2*i+1] = over_rounded(wide_t'(w12_round) >>> 4);
+      t0 = 21'(product[4*i+0] >>> 16) - 21'(product[4*i+1] >>> 16);
+      v_sum = 25'(product[4*i+2] >>> 12) + 25'(product[4*i+3] >>> 12);
+      v1 = 23'((v_sum >>> 2) >>> dqa);
+      w2 = (21'(s1_row[i][2]) <<< 2) >>> dqb_issue;
+      w12 = 24'(w2) - 24'(v1);
+      // Row 0 of P stays in range
+      next1.p0[i] = round_odd(wide_t'(t0), 2, dpa, unused_p0[i]);
+      next1.p1[i] = round_odd(wide_t'(w12), 4, 4'd0, next1.over[i]);
+      if (i == 2) begin
+        wz_sum = -24'(v1);
+        next1.wz = round_odd(wide_t'(wz_sum), 4, 4'd0, next1.over[3]);
+      end
     end
-    fz = w1 >>> 3;
-    next1.wz = wrap18(wide_t'(fz));
-    next1.over[6] = over18(wide_t'(fz));
-    next1.bad = bad;
+    next1.bad = envelope_bad;
   end
 
-  // S2 RESIDUAL AND R = V + H P
+  // S2 operands, H shifted to the hat space
   always_comb begin
-    s2_a[0] = next1.upd.sin_phi; s2_b[0] = next1.state.x;
-    s2_a[1] = next1.upd.cos_phi; s2_b[1] = next1.state.y;
-    s2_a[2] = next1.upd.cot_cos; s2_b[2] = next1.state.x;
-    s2_a[3] = next1.upd.cot_sin; s2_b[3] = next1.state.y;
-    s2_a[4] = next1.upd.sin_phi; s2_b[4] = next1.p0[0];
-    s2_a[5] = next1.upd.cos_phi; s2_b[5] = next1.p0[1];
-    s2_a[6] = next1.upd.cot_cos; s2_b[6] = next1.p0[0];
-    s2_a[7] = next1.upd.cot_sin; s2_b[7] = next1.p0[1];
-    s2_a[8] = next1.upd.cot_cos; s2_b[8] = next1.p1[0];
-    s2_a[9] = next1.upd.cot_sin; s2_b[9] = next1.p1[1];
+    s2_a[0] = sin_hat;                            s2_b[0] = next1.p0[0];
+    s2_a[1] = cos_hat;                            s2_b[1] = next1.p0[1];
+    s2_a[2] = cot_cos_hat;                        s2_b[2] = next1.p1[0];
+    s2_a[3] = cot_sin_hat;                        s2_b[3] = next1.p1[1];
+    s2_a[4] = s2_a[2];                            s2_b[4] = next1.p0[0];
+    s2_a[5] = s2_a[3];                            s2_b[5] = next1.p0[1];
+    s2_a[6] = upd_in.sin_phi;                     s2_b[6] = state_in.x;
+    s2_a[7] = upd_in.cos_phi;                     s2_b[7] = state_in.y;
+    s2_a[8] = upd_in.cot_cos;                     s2_b[8] = state_in.x;
+    s2_a[9] = upd_in.cot_sin;                     s2_b[9] = state_in.y;
   end
 
+  // S2 RESIDUAL AND R = V + G P
   always_comb begin
-    logic signed [36:0] hx0, hx1, q00, q10, q11;
-    logic signed [38:0] res0, res1;
-    logic signed [34:0] ve00, ve01, ve11;
-    logic signed [39:0] t00, t10, t11;
-    logic signed [36:0] tz0, tz1;
-    logic signed [41:0] r00w, s10w, s11w, r01w, r11w;
-    logic signed [5:0] half_ks;
-    logic signed [38:0] f_rh0, f_rh1;
-    logic signed [41:0] f_r00, f_r01, f_r11, f_s11, f_s10, f_r01s;
-    logic bad;
+    logic signed [33:0] r0;
+    logic signed [35:0] r1;
+    logic signed [22:0] q00;
+    logic signed [29:0] q10w;
+    logic signed [36:0] q11w;
+    logic signed [22:0] q10, q11;
+    logic signed [29:0] q10k;
+    logic signed [36:0] q11k;
+    logic signed [19:0] tz0, tz1;
+    logic signed [26:0] tz0k;
+    logic signed [23:0] sum00, sum01, sum11;
+    logic signed [30:0] sum10k, sum01k;
+    logic signed [37:0] sum11k;
+    op_t ve01, ve11;
+    op_t rr00, nrr01, rr11, s11s, s10s, r01s;
+    logic [5:0] sum_over;
+    logic [18:0] rh0_floor, rh1_floor;
+    logic rh0_high, rh1_high;
 
-    hx0  = 37'(product[0]) - 37'(product[1]);
-    hx1  = -(37'(product[2]) + 37'(product[3]));
-    res0 = (39'(stage1.upd.m0) <<< 16) - 39'(hx0);
-    res1 = ((39'(stage1.upd.m1) - 39'(stage1.state.z)) <<< 13) - 39'(hx1);
-    q00  = 37'(product[4]) - 37'(product[5]);
-    q10  = -(37'(product[6]) + 37'(product[7]));
-    q11  = -(37'(product[8]) + 37'(product[9]));
+    r0 = (34'(stage1.m0) <<< 12) - 34'(product[6] >>> 4) + 34'(product[7] >>> 4);
+    r1 = ((36'(stage1.m1) - 36'(stage1.state.z)) <<< 11) + 36'(product[8] >>> 2) + 36'(product[9] >>> 2);
+    rh0_floor = 19'(r0 >>> stage1.p);
+    rh1_floor = 19'((r1 >>> 2) >>> stage1.q3);
+    rh0_high = high_differs(wide_t'(r0), 18, 5'(stage1.p));
+    rh1_high = high_differs(wide_t'(r1), 20, stage1.q3);
 
-    ve00 = stage1.ve00;
-    ve01 = stage1.ve01;
-    ve11 = stage1.ve11;
-    t00  = (40'(q00) <<< 2) >>> stage1.dpa;
-    t10  = (40'(q10) <<< 2) >>> stage1.dqa3;
-    t11  = (40'(q11) <<< 2) >>> stage1.dqa3;
-    tz0  = (37'(stage1.p0[2]) <<< 18) >>> stage1.dqb;
-    tz1  = (37'(stage1.p1[2]) <<< 18) >>> stage1.dqb;
-    r00w = 42'(ve00) + 42'(t00);
-    s10w = 42'(ve01) + 42'(t10);
-    s11w = 42'(ve11) + 42'(t11);
-    r01w = (42'(ve01) + 42'(tz0)) + 42'(t10);
-    r11w = (42'(ve11) + 42'(tz1)) + 42'(t11);
-    half_ks = 6'(stage1.ks >> 1);
+    q00  = 23'(product[0] >>> 14) - 23'(product[1] >>> 14);
+    q10w = 30'(product[4] >>> 7) + 30'(product[5] >>> 7);
+    q11w = 37'(product[2]) + 37'(product[3]);
+    q10  = 23'(q10w >>> 7);
+    q11  = 23'(q11w >>> 14);
+    q10k = q10w >>> (3'd7 - stage1.hk);
+    q11k = q11w >>> {3'd7 - stage1.hk, 1'b0};
+    tz0  = (20'(stage1.p0[2]) <<< 2) >>> stage1.dqb;
+    tz1  = (20'(stage1.p1[2]) <<< 2) >>> stage1.dqb;
+    // hk and dqb are never both nonzero, b above the floor of q sets q = b
+    tz0k = (stage1.hk == 3'd0) ? 27'(tz0) : (27'(stage1.p0[2]) <<< 2) <<< stage1.hk;
 
-    bad = stage1.bad | (|stage1.over);
+    ve01   = stage1.ve01k >>> stage1.hk;
+    ve11   = stage1.ve11k >>> {stage1.hk, 1'b0};
+    sum00  = 24'(stage1.ve00) + 24'(q00);
+    // R01 is formed negated, so that every product with it in S3 is added
+    sum01  = 24'(q10) - (24'(ve01) + 24'(tz0));
+    sum11  = 24'(ve11) + 24'(tz1) - 24'(q11);
+    sum10k = 31'(stage1.ve01k) - 31'(q10k);
+    sum01k = 31'(stage1.ve01k) + 31'(tz0k) - 31'(q10k);
+    sum11k = 38'(stage1.ve11k) - 38'(q11k);
+
     next2 = '0;
     next2.state = stage1.state;
-    next2.cut   = stage1.upd.cut;
-    next2.ks    = stage1.ks;
+    next2.cut   = stage1.cut;
+    next2.hk    = stage1.hk;
     next2.p0    = stage1.p0;
     next2.p1    = stage1.p1;
     next2.wz    = stage1.wz;
-    f_rh0 = (res0 >>> 4) >>> stage1.p;
-    f_rh1 = (res1 >>> 4) >>> stage1.q3;
-    f_r00 = r00w >>> 17;
-    f_r01 = r01w >>> 17;
-    f_r11 = r11w >>> 17;
-    f_s11 = (s11w >>> 1) >>> (5'd16 - stage1.ks);
-    f_s10 = (s10w >>> 9) >>> (6'd8 - half_ks);
-    f_r01s = (r01w >>> 9) >>> (6'd8 - half_ks);
-    next2.rh0   = wrap18(wide_t'(f_rh0));
-    next2.rh1   = wrap18(wide_t'(f_rh1));
-    next2.rr00  = wrap18(wide_t'(f_r00));
-    next2.rr01  = wrap18(wide_t'(f_r01));
-    next2.rr11  = wrap18(wide_t'(f_r11));
-    next2.s11s  = wrap18(wide_t'(f_s11));
-    next2.s10s  = wrap18(wide_t'(f_s10));
-    next2.r01s  = wrap18(wide_t'(f_r01s));
-    next2.over = {high_bits_over(56'(res0), 6'd22 + 6'(stage1.p)) | is_min18(next2.rh0),
-                  high_bits_over(56'(res1), 6'd22 + 6'(stage1.q3)) | is_min18(next2.rh1),
-                  over18(wide_t'(f_r00)), over18(wide_t'(f_r01)), over18(wide_t'(f_r11)),
-                  high_bits_over(56'(s11w), 6'd35 - 6'(stage1.ks)) | is_min18(next2.s11s),
-                  high_bits_over(56'(s10w), 6'd35 - 6'(half_ks)) | is_min18(next2.s10s),
-                  high_bits_over(56'(r01w), 6'd35 - 6'(half_ks)) | is_min18(next2.r01s)};
-    next2.bad = bad;
+    rr00  = round_odd(wide_t'(sum00), 2, 4'd0, sum_over[0]);
+    nrr01 = round_odd(wide_t'(sum01), 2, 4'd0, sum_over[1]);
+    rr11  = round_odd(wide_t'(sum11), 2, 4'd0, sum_over[2]);
+    s10s  = round_odd(wide_t'(sum10k), 2, 4'd0, sum_over[3]);
+    r01s  = round_odd(wide_t'(sum01k), 2, 4'd0, sum_over[4]);
+    s11s  = round_odd(wide_t'(sum11k), 2, 4'd0, sum_over[5]);
+    next2.over  = {rh0_high || round_overflows(rh0_floor), rh1_high || round_overflows(rh1_floor), sum_over};
+    next2.bad = stage1.bad || (|stage1.over);
+
+    // S3 operands
+    s3_a[0] = nrr01;        s3_b[0] = stage1.p0[0];          // k1
+    s3_a[1] = nrr01;        s3_b[1] = stage1.p0[1];
+    s3_a[2] = rr00;         s3_b[2] = stage1.p1[0];
+    s3_a[3] = rr00;         s3_b[3] = stage1.p1[1];
+    s3_a[4] = rr00;         s3_b[4] = rr11;                  // det
+    s3_a[5] = nrr01;        s3_b[5] = nrr01;
+    s3_a[6] = nrr01;        s3_b[6] = round19(rh1_floor);    // u0
+    s3_a[7] = nrr01;        s3_b[7] = round19(rh0_floor);    // u1
+    s3_a[8] = rr00;         s3_b[8] = s11s;                  // nz
+    s3_a[9] = r01s;         s3_b[9] = s10s;
+    s3_a[10] = rr11;        s3_b[10] = round19(rh0_floor);   // u0
+    s3_a[11] = rr00;        s3_b[11] = round19(rh1_floor);   // u1
+    s3_a[12] = rr11;        s3_b[12] = stage1.p0[0];         // k0
+    s3_a[13] = nrr01;       s3_b[13] = stage1.p1[0];
+    s3_a[14] = rr11;        s3_b[14] = stage1.p0[1];
+    s3_a[15] = nrr01;       s3_b[15] = stage1.p1[1];
+    s3_a[16] = rr11;        s3_b[16] = stage1.p0[2];
+    s3_a[17] = nrr01;       s3_b[17] = stage1.p1[2];
+    s3_a[18] = nrr01;       s3_b[18] = stage1.p0[2];         // k1 z
+    s3_a[19] = rr00;        s3_b[19] = stage1.p1[2];
   end
 
-  // S3 DETERMINANT, GAIN, WEIGHTED RESIDUAL, ZZ NUMERATOR
+  // SHARED ROUNDING UNITS
+  // The sums of the multiplier pairs 12-13 to 22-23 are formed in the same format in S3, S4
+  // and S5, so each pair has one adder and one rounding by a variable amount: the gain in S3,
+  // the correction by the det exponent in S4, and for 12 to 17 the step in S5.
+  op_t  unit_value [6];
+  logic unit_over [6];
+
   always_comb begin
-    s3_a[0] = next2.rr00; s3_b[0] = next2.rr11;
-    s3_a[1] = next2.rr01; s3_b[1] = next2.rr01;
-    for (int i = 0; i < 3; i++) begin
-      s3_a[2+4*i] = next2.p0[i]; s3_b[2+4*i] = next2.rr11;
-      s3_a[3+4*i] = next2.p1[i]; s3_b[3+4*i] = next2.rr01;
-      s3_a[4+4*i] = next2.p1[i]; s3_b[4+4*i] = next2.rr00;
-      s3_a[5+4*i] = next2.p0[i]; s3_b[5+4*i] = next2.rr01;
+    logic [3:0] amount;
+    logic signed [31:0] sum;
+
+    for (int j = 0; j < 6; j++) begin
+      if (phase_copy[12+2*j][2])
+        amount = 4'd9;
+      else if (phase_copy[12+2*j][0])
+        amount = stage3.shift + 4'd1;
+      else
+        amount = stage4.shift;
+      sum = 32'(product[12+2*j] >>> 5) + 32'(product[13+2*j] >>> 5);
+      unit_value[j] = round_odd(wide_t'(sum), 1, amount, unit_over[j]);
     end
-    s3_a[14] = next2.rr11; s3_b[14] = next2.rh0;
-    s3_a[15] = next2.rr01; s3_b[15] = next2.rh1;
-    s3_a[16] = next2.rr00; s3_b[16] = next2.rh1;
-    s3_a[17] = next2.rr01; s3_b[17] = next2.rh0;
-    s3_a[18] = next2.rr00; s3_b[18] = next2.s11s;
-    s3_a[19] = next2.r01s; s3_b[19] = next2.s10s;
   end
 
+  // z1 in S4 and r u in S5 share one more rounding by the det exponent
+  op_t  exponent_value;
+  logic exponent_over, exponent_negative;
+
   always_comb begin
-    logic signed [36:0] k0w [3], k1w [3];
-    logic signed [36:0] u0w, u1w, nzw, f0, f1, f2;
-    logic bad;
+    wide_t value;
+    logic signed [31:0] sum;
+    sum = 32'(product[10] >>> 5) + 32'(product[11] >>> 5);
+    if (phase_copy[24][0])
+      value = wide_t'(product[24]) >>> 9;
+    else
+      value = wide_t'(sum);
+    exponent_value = round_odd(value, 1, phase_copy[24][0] ? stage3.shift : stage4.shift, exponent_over);
+    exponent_negative = value[47];
+  end
 
-    for (int i = 0; i < 3; i++) begin
-      k0w[i] = 37'(product[2+4*i]) - 37'(product[3+4*i]);
-      k1w[i] = 37'(product[4+4*i]) - 37'(product[5+4*i]);
-    end
-    u0w = 37'(product[14]) - 37'(product[15]);
-    u1w = 37'(product[16]) - 37'(product[17]);
-    nzw = 37'(product[18]) - 37'(product[19]);
+  // S3 DETERMINANT, GAIN, WEIGHTED RESIDUAL, ZZ NUMERATOR, LEADING ONE OF DET
+  // The det of an update that passes the checks lies in [2^17, 2^29), so its exponent
+  // plus 6 fits four bits. A smaller det refuses the update.
+  always_comb begin
+    logic signed [30:0] det;
+    logic [11:0] lead;
+    logic signed [31:0] k1w [2];
+    logic signed [21:0] u0w, u1w;
+    logic signed [21:0] nzw;
+    logic [16:0] dm;
+    logic [3:0] shift;
+    op_t k0 [3], k1 [3];
+    op_t nzs;
+    logic det_small;
 
-    bad = stage2.bad | (|stage2.over);
+    det = 31'(product[4] >>> 5) - 31'(product[5] >>> 5);
+    det_small = det[30] || !(|det[28:17]);
+    for (int k = 0; k < 12; k++)
+      lead[k] = det[17+k] && !(|(det[28:17] >> (k + 1)));
+    shift = '0;
+    dm = '0;
+    for (int k = 1; k < 12; k++)
+      if (lead[k]) shift = 4'(k);
+    for (int k = 0; k < 12; k++)
+      dm = dm | ({17{lead[k]}} & det[16+k -: 17]);
+
+    k1w[0] = 32'(product[2] >>> 5) + 32'(product[0] >>> 5);
+    k1w[1] = 32'(product[3] >>> 5) + 32'(product[1] >>> 5);
+    // Half-up rounding as the carry into each sum
+    u0w = 22'(product[10] >>> 15) + 22'(product[6] >>> 15) + 22'sd1;
+    u1w = 22'(product[11] >>> 15) + 22'(product[7] >>> 15) + 22'sd1;
+    nzw = 22'(product[8] >>> 14) - 22'(product[9] >>> 14);
+
     next3 = '0;
     next3.state = stage2.state;
     next3.cut   = stage2.cut;
-    next3.ks    = stage2.ks;
-    next3.p0    = stage2.p0;
-    next3.p1    = stage2.p1;
-    next3.wz    = stage2.wz;
-    next3.rh0   = stage2.rh0;
-    next3.rh1   = stage2.rh1;
-    next3.det   = 37'(product[0]) - 37'(product[1]);
+    next3.hk    = stage2.hk;
+    next3.dm    = dm;
+    next3.p1z   = stage2.p1[2];
+    next3.shift = shift;
     for (int i = 0; i < 3; i++) begin
-      f0 = k0w[i] >>> 14;
-      f1 = k1w[i] >>> 14;
-      next3.k0[i] = wrap18(wide_t'(f0));
-      next3.k1[i] = wrap18(wide_t'(f1));
-      next3.over[2*i]   = over18(wide_t'(f0));
-      next3.over[2*i+1] = over18(wide_t'(f1));
+      k0[i] = unit_value[i];
+      next3.over[2*i] = unit_over[i];
     end
-    f0 = u0w >>> 15;
-    f1 = u1w >>> 15;
-    f2 = nzw >>> 15;
-    next3.u0  = wrap18(wide_t'(f0));
-    next3.u1  = wrap18(wide_t'(f1));
-    next3.nzs = wrap18(wide_t'(f2));
-    next3.over[8:6] = {over18(wide_t'(f0)), over18(wide_t'(f1)), over18(wide_t'(f2))};
-    next3.bad = bad;
+    k1[0] = round_odd(wide_t'(k1w[0]), 10, 4'd0, next3.over[1]);
+    k1[1] = round_odd(wide_t'(k1w[1]), 10, 4'd0, next3.over[3]);
+    k1[2] = unit_value[3];
+    next3.over[5] = unit_over[3];
+    next3.u0 = op_t'(u0w >>> 1);
+    next3.u1 = op_t'(u1w >>> 1);
+    nzs = round19(19'(nzw >>> 1));
+    next3.over[6] = !fits18(wide_t'(u0w) >>> 1);
+    next3.over[7] = !fits18(wide_t'(u1w) >>> 1);
+    next3.over[8] = !fits19((wide_t'(nzw) >>> 1)) || round_overflows(19'(nzw >>> 1));
+    next3.bad = stage2.bad || (|stage2.over) || det_small;
+
+    // S4 operands
+    s4_a[12] = k0[0]; s4_b[12] = stage2.p0[0];
+    s4_a[13] = k1[0]; s4_b[13] = stage2.p1[0];
+    s4_a[14] = k0[1]; s4_b[14] = stage2.p0[1];
+    s4_a[15] = k1[1]; s4_b[15] = stage2.p1[1];
+    s4_a[16] = k0[2]; s4_b[16] = stage2.p0[2];
+    s4_a[17] = k1[2]; s4_b[17] = stage2.wz;
+    s4_a[18] = k0[0]; s4_b[18] = stage2.p0[2];
+    s4_a[19] = k1[0]; s4_b[19] = stage2.p1[2];
+    s4_a[20] = k0[0]; s4_b[20] = stage2.p0[1];
+    s4_a[21] = k1[0]; s4_b[21] = stage2.p1[1];
+    s4_a[22] = k0[1]; s4_b[22] = stage2.p0[2];
+    s4_a[23] = k1[1]; s4_b[23] = stage2.p1[2];
+    s4_a[24] = nzs;   s4_b[24] = stage2.state.czz;
   end
 
-  // S4 NORMALIZED DETERMINANT, RECIPROCAL, CORRECTION
-  logic [5:0]  recip_index;
+  // S4 RECIPROCAL, CORRECTION
   logic [16:0] recip_base;
   logic [15:0] recip_slope;
 
   lane_recip_table u_recip_table (
-    .index (recip_index),
+    .index (stage3.dm[16:11]),
     .base  (recip_base),
     .slope (recip_slope)
   );
 
-  // The det of an update that passes the checks lies in [2^22, 2^34), so its exponent
-  // plus 6 fits four bits. A smaller det refuses the update, so the leading one is only
-  // searched above bit 22 and the floor of the model is not built.
-  logic        det_small;
-  logic [3:0]  ee;
-  logic [16:0] dm;     // det mantissa below its leading one
-
   always_comb begin
-    logic [12:0] lead;
-
-    det_small = stage3.det[36] || !(|stage3.det[35:22]);
-    for (int k = 0; k < 13; k++)
-      lead[k] = stage3.det[22+k] && !(|(stage3.det[35:22] >> (k + 1)));
-    ee = '0;
-    dm = '0;
-    for (int k = 1; k < 13; k++)
-      if (lead[k]) ee = 4'(k);
-    for (int k = 0; k < 13; k++)
-      dm = dm | ({17{lead[k]}} & stage3.det[21+k -: 17]);
-    recip_index = dm[16:11];
-
     recip_a = op_t'({2'b0, recip_slope});
-    recip_b = op_t'({7'b0, dm[10:0]});
+    recip_b = op_t'({7'b0, stage3.dm[10:0]});
   end
 
   always_comb begin
-    s4_a[0]  = next3.k0[0]; s4_b[0]  = next3.p0[0];
-    s4_a[1]  = next3.k1[0]; s4_b[1]  = next3.p1[0];
-    s4_a[2]  = next3.k0[0]; s4_b[2]  = next3.p0[1];
-    s4_a[3]  = next3.k1[0]; s4_b[3]  = next3.p1[1];
-    s4_a[4]  = next3.k0[0]; s4_b[4]  = next3.p0[2];
-    s4_a[5]  = next3.k1[0]; s4_b[5]  = next3.p1[2];
-    s4_a[6]  = next3.k0[1]; s4_b[6]  = next3.p0[1];
-    s4_a[7]  = next3.k1[1]; s4_b[7]  = next3.p1[1];
-    s4_a[8]  = next3.k0[1]; s4_b[8]  = next3.p0[2];
-    s4_a[9]  = next3.k1[1]; s4_b[9]  = next3.p1[2];
-    s4_a[10] = next3.k0[2]; s4_b[10] = next3.p0[2];
-    s4_a[11] = next3.k1[2]; s4_b[11] = next3.wz;
-    s4_a[12] = next3.nzs;   s4_b[12] = next3.state.czz;
-  end
+    op_t z1n, inv;
 
-  always_comb begin
-    logic signed [36:0] mm;
-    logic signed [30:0] mm_floor;
-    logic signed [26:0] z1_floor;
-    logic bad;
-
-    bad = stage3.bad | (|stage3.over) | det_small;
     next4 = '0;
     next4.state = stage3.state;
     next4.cut   = stage3.cut;
-    next4.ks    = stage3.ks;
-    next4.p0    = stage3.p0;
-    next4.p1    = stage3.p1;
-    next4.rh0   = stage3.rh0;
-    next4.rh1   = stage3.rh1;
-    next4.u0    = stage3.u0;
-    next4.u1    = stage3.u1;
-    next4.ee    = ee;
-    next4.dm_fraction = dm;
+    next4.hk    = stage3.hk;
+    next4.shift = stage3.shift;
+    for (int k = 0; k < 6; k++)
+      next4.over[k] = unit_over[k];
+    z1n = exponent_value;
+    next4.over[6] = exponent_over;
+    next4.bad = stage3.bad || (|stage3.over);
+
     // base - round(slope fraction / 2^15) as one subtraction
-    next4.inv = op_t'(({1'b0, recip_base, 1'b0, 14'h3fff} - 33'(product[25][27:0])) >>> 15);
-    for (int k = 0; k < 6; k++) begin
-      mm = 37'(product[12+2*k]) + 37'(product[13+2*k]);
-      mm_floor = 31'((mm >>> 6) >>> ee);
-      next4.mn[k] = wrap18(wide_t'(mm_floor));
-      next4.over[k] = over18(wide_t'(mm_floor));
+    inv = op_t'(({1'b0, recip_base, 1'b0, 14'h3fff} - 33'(product[25][27:0])) >>> 15);
+
+    // S5 operands
+    s5_a[10] = stage3.u0; s5_b[10] = '0;
+    s5_a[11] = stage3.u1; s5_b[11] = '0;
+    for (int k = 12; k < 18; k++) begin
+      s5_a[k] = (k % 2 == 0) ? stage3.u0 : stage3.u1;
+      s5_b[k] = '0;
     end
-    z1_floor = 27'((product[24] >>> 9) >>> ee);
-    next4.z1n = wrap18(wide_t'(z1_floor));
-    next4.over[6] = over18(wide_t'(z1_floor));
-    next4.bad = bad;
+    s5_b[17] = stage3.p1z;
+    s5_a[18] = unit_value[3]; s5_b[18] = inv;     // xz
+    s5_a[19] = unit_value[5]; s5_b[19] = inv;     // yz
+    s5_a[20] = unit_value[0]; s5_b[20] = inv;     // xx
+    s5_a[21] = unit_value[4]; s5_b[21] = inv;     // xy
+    s5_a[22] = unit_value[1]; s5_b[22] = inv;     // yy
+    s5_a[23] = unit_value[2]; s5_b[23] = inv;     // zz
+    s5_a[24] = z1n;           s5_b[24] = inv;
+    s5_a[25] = op_t'({4'b0, stage3.cut}); s5_b[25] = op_t'({1'b0, stage3.dm});
   end
 
   // S5 STEP, CHI-SQUARE, CORRECTED COVARIANCE IN THE OLD SCALE
   always_comb begin
-    s5_a[0] = next4.p0[0]; s5_b[0] = next4.u0;
-    s5_a[1] = next4.p1[0]; s5_b[1] = next4.u1;
-    s5_a[2] = next4.p0[1]; s5_b[2] = next4.u0;
-    s5_a[3] = next4.p1[1]; s5_b[3] = next4.u1;
-    s5_a[4] = next4.p0[2]; s5_b[4] = next4.u0;
-    s5_a[5] = next4.p1[2]; s5_b[5] = next4.u1;
-    s5_a[6] = next4.rh0;   s5_b[6] = next4.u0;
-    s5_a[7] = next4.rh1;   s5_b[7] = next4.u1;
-    for (int k = 0; k < 6; k++) begin
-      s5_a[8+k] = next4.mn[k]; s5_b[8+k] = next4.inv;
-    end
-    s5_a[14] = next4.z1n; s5_b[14] = next4.inv;
-    s5_a[15] = op_t'({4'b0, next4.cut}); s5_b[15] = op_t'({1'b0, next4.dm_fraction});
-  end
+    op_t rtun;
+    logic rtun_over;
+    lane_state_t s;
 
-  always_comb begin
-    op_t c [6];
-    logic signed [36:0] sum;
-    logic signed [31:0] sum_floor;
-    logic signed [40:0] z1_term;
-    logic bad, over;
-
-    c[0] = stage4.state.cxx; c[1] = stage4.state.cxy; c[2] = stage4.state.cxz;
-    c[3] = stage4.state.cyy; c[4] = stage4.state.cyz; c[5] = stage4.state.czz;
-
-    bad  = stage4.bad | (|stage4.over);
-    over = 1'b0;
+    s = stage4.state;
     next5 = '0;
-    next5.state = stage4.state;
+    next5.state  = s;
     next5.cut_dm = 32'(({18'b0, stage4.cut} <<< 17) + 32'(product[25]));
-    next5.inv   = stage4.inv;
-    for (int i = 0; i < 3; i++) begin
-      sum = 37'(product[10+2*i]) + 37'(product[11+2*i]);
-      sum_floor = 32'((sum >>> 5) >>> stage4.ee);
-      next5.pun[i] = wrap18(wide_t'(sum_floor));
-      next5.over[i] = over18(wide_t'(sum_floor));
-    end
-    sum = 37'(product[16]) + 37'(product[17]);
-    sum_floor = 32'((sum >>> 5) >>> stage4.ee);
-    next5.rtun = rnd18(wide_t'(sum_floor));
-    over = over18(wide_t'(sum_floor));
-    next5.chi2_over = over;
-    for (int k = 0; k < 5; k++)
-      next5.cp[k] = (44'(c[k]) <<< 18) - (44'(product[18+k]) <<< 3);
-    z1_term = (41'(product[24]) <<< 5) >>> stage4.ks;
-    next5.cp[5] = 44'(z1_term) - (44'(product[23]) <<< 3);
-    next5.bad = bad;
+    for (int i = 0; i < 3; i++)
+      next5.over[i] = unit_over[i];
+    rtun = exponent_value;
+    rtun_over = exponent_over;
+    // The increment saturates symmetrically, so its most negative value counts as over
+    rtun_over = rtun_over || rtun == -18'sd131072;
+    if (rtun_over)
+      rtun = saturate18(exponent_negative);
+    next5.rtun = rtun;
+    next5.chi2_over = rtun_over;
+    next5.cpt[0] = 29'((29'(s.cxx) <<< 7) - 29'(product[20] >>> 8));
+    next5.cpt[1] = 29'((29'(s.cxy) <<< 7) - 29'(product[21] >>> 8));
+    next5.cpt[2] = 29'((29'(s.cyy) <<< 7) - 29'(product[22] >>> 8));
+    next5.cpx[0] = 33'((33'(s.cxz) <<< 12) - 33'(product[18] >>> 3));
+    next5.cpx[1] = 33'((33'(s.cyz) <<< 12) - 33'(product[19] >>> 3));
+    next5.cpz = 41'(((41'(product[24]) <<< 4) >>> {stage4.hk, 1'b0}) - (41'(product[23]) <<< 2));
+    next5.bad = stage4.bad || (|stage4.over);
+
+    // S6 operands
+    s6_a[20] = unit_value[0];
+    s6_a[21] = unit_value[1];
+    s6_a[22] = unit_value[2];
+    s6_a[23] = rtun[17] ? '0 : rtun;
   end
 
   // S6 DECISION, NEW POSITION, RENORMALIZED COVARIANCE
-  always_comb begin
-    s6_a[0] = next5.pun[0];             s6_b[0] = next5.inv;
-    s6_a[1] = next5.pun[1];             s6_b[1] = next5.inv;
-    s6_a[2] = next5.pun[2];             s6_b[2] = next5.inv;
-    s6_a[3] = next5.rtun[17] ? '0 : next5.rtun;
-    s6_b[3] = next5.inv;
-  end
+  // Shift of each block, floor((msb0 - msb) / 2) from pairs of bits, -1 above the top pair
+  function automatic logic signed [4:0] block_shift(input logic [40:0] value, input int top, input int pairs);
+    logic signed [4:0] shift;
+    shift = 5'(pairs);
+    for (int k = pairs - 1; k >= 0; k--)
+      if (|value[top-2*k -: 2]) shift = 5'(k);
+    if (|(value >> (top + 1))) shift = -5'sd1;
+    return shift;
+  endfunction
 
-  // Shift of a corrected element to its new scale, amount in [2, 20]
-  function automatic op_t renormalize(input cov_wide_t value, input logic [4:0] amount);
-    cov_wide_t floored;
-    floored = value >>> (amount - 5'd1);
-    return rnd18(wide_t'(floored));
+  // Saturating round to odd of value >> (base + amount + 1)
+  function automatic op_t renormalize(input wide_t value, input int base, input logic [4:0] amount);
+    op_t floored;
+    logic sticky;
+    floored = op_t'((value >>> (base + 1)) >>> amount);
+    sticky = low_any(value, base + 1, amount);
+    if (high_differs(value, base + 18, amount) || (floored == -18'sd131072 && !sticky))
+      return saturate18(value[47]);
+    return floored | op_t'(sticky);
   endfunction
 
   always_comb begin
     logic signed [37:0] x_new, y_new, z_new;
-    logic signed [36:0] rtun_scaled;
+    prod_t step_x, step_y, step_z;
     logic [17:0] chi2;
-    cov_wide_t transverse, zz;
+    logic [40:0] transverse, zz;
     logic signed [6:0] a, b, sa, sb, limit_a, limit_b;
     logic [4:0] amount_t, amount_x, amount_z;
     logic bad;
@@ -688,47 +744,50 @@ module lane_math
     s = stage5.state;
     a = 7'(s.scale_t);
     b = 7'(s.scale_z);
-    bad = stage5.bad | (|stage5.over);
+    bad = stage5.bad || (|stage5.over);
 
     // x + round(step) as one adder, (2x + 1 + floor(2 step)) / 2
-    x_new = (38'($signed({s.x, 1'b1})) + 38'(product[20] >>> (7'sd27 - a))) >>> 1;
-    y_new = (38'($signed({s.y, 1'b1})) + 38'(product[21] >>> (7'sd27 - a))) >>> 1;
-    z_new = (38'($signed({s.z, 1'b1})) + 38'(product[22] >>> (7'sd27 - b))) >>> 1;
+    step_x = (product[20] >>> 12) >>> (4'd15 - a[3:0]);
+    step_y = (product[21] >>> 12) >>> (4'd15 - a[3:0]);
+    step_z = product[22] >>> (5'd27 - b[4:0]);
+    x_new = (38'($signed({s.x, 1'b1})) + 38'(step_x)) >>> 1;
+    y_new = (38'($signed({s.y, 1'b1})) + 38'(step_y)) >>> 1;
+    z_new = (38'($signed({s.z, 1'b1})) + 38'(step_z)) >>> 1;
     if (!fits_symmetric(x_new, 18)) x_new = x_new[37] ? -38'sd131071 : 38'sd131071;
     if (!fits_symmetric(y_new, 18)) y_new = y_new[37] ? -38'sd131071 : 38'sd131071;
     if (!fits_symmetric(z_new, 22)) z_new = z_new[37] ? -38'sd2097151 : 38'sd2097151;
 
     // The leading one of the larger transverse diagonal is that of the OR of the positive ones
-    transverse = (stage5.cp[0][43] ? '0 : stage5.cp[0]) | (stage5.cp[3][43] ? '0 : stage5.cp[3]);
-    zz = stage5.cp[5][43] ? '0 : stage5.cp[5];
+    transverse = {12'b0, (stage5.cpt[0][28] ? 29'b0 : stage5.cpt[0]) | (stage5.cpt[2][28] ? 29'b0 : stage5.cpt[2])};
+    zz = stage5.cpz[40] ? '0 : stage5.cpz;
     if (!(|transverse) || !(|zz)) bad = 1'b1;
 
-    // Shift of each block, floor((34 - msb) / 2), clamped to [-1, min(8, scale)]
-    sa = block_shift(transverse);
-    sb = block_shift(zz);
-    limit_a = (a < 7'sd8) ? a : 7'sd8;
+    sa = 7'(block_shift(transverse, 23, 1));
+    sb = 7'(block_shift(zz, 33, 8));
+    limit_a = (a < 7'sd1) ? a : 7'sd1;
     limit_b = (b < 7'sd8) ? b : 7'sd8;
     sa = (sa > limit_a) ? limit_a : sa;
     sb = (sb > limit_b) ? limit_b : sb;
-    amount_t = 5'(7'sd18 - (sa <<< 1));
-    amount_x = 5'(7'sd18 - sa - sb);
-    amount_z = 5'(7'sd18 - (sb <<< 1));
 
     state_next = s;
     state_next.x   = 18'(x_new);
     state_next.y   = 18'(y_new);
     state_next.z   = 22'(z_new);
-    state_next.cxx = renormalize(stage5.cp[0], amount_t);
-    state_next.cxy = renormalize(stage5.cp[1], amount_t);
-    state_next.cyy = renormalize(stage5.cp[3], amount_t);
-    state_next.cxz = renormalize(stage5.cp[2], amount_x);
-    state_next.cyz = renormalize(stage5.cp[4], amount_x);
-    state_next.czz = renormalize(stage5.cp[5], amount_z);
+    // Shift amounts over their own ranges, sa in [-1, 1] and sb in [-1, 8]
+    amount_t = {2'b0, 2'(7'sd1 - sa), 1'b0};
+    amount_x = 5'(7'sd9 - sa - sb);
+    amount_z = {4'(7'sd8 - sb), 1'b0};
+    state_next.cxx = renormalize(wide_t'($signed(stage5.cpt[0])), 4, amount_t);
+    state_next.cxy = renormalize(wide_t'($signed(stage5.cpt[1])), 4, amount_t);
+    state_next.cyy = renormalize(wide_t'($signed(stage5.cpt[2])), 4, amount_t);
+    state_next.cxz = renormalize(wide_t'($signed(stage5.cpx[0])), 2, amount_x);
+    state_next.cyz = renormalize(wide_t'($signed(stage5.cpx[1])), 2, amount_x);
+    state_next.czz = renormalize(wide_t'($signed(stage5.cpz)), 0, amount_z);
     state_next.scale_t = 5'(a - sa);
     state_next.scale_z = 5'(b - sb);
 
-    rtun_scaled = 37'(stage5.rtun) <<< 15;
-    accepted_next = !bad && rtun_scaled <= $signed({5'b0, stage5.cut_dm});
+    // rtun 2^15 <= cut_dm for an integer rtun
+    accepted_next = !bad && stage5.rtun <= $signed({1'b0, stage5.cut_dm[31:15]});
     chi2 = 18'((product[23][35:18] + 18'd1) >> 1);
     if (bad || stage5.chi2_over || chi2 > 18'd16383) chi2 = 18'd16383;
     chi2_next = CHI2_W'(chi2);

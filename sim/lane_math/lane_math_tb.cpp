@@ -1,5 +1,7 @@
 // Drives lane_math at full rate and compares every result with the fixed-point model.
+#include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <deque>
 #include <memory>
@@ -113,6 +115,14 @@ struct Tally {
                 field("chi2", got_state.chi2, expected_state.chi2);
                 field("naccepted", got_state.naccepted, expected_state.naccepted);
                 std::printf("\n");
+                if (std::getenv("LANE_MATH_DUMP")) {
+                    const fixed::LaneState& st = work.state;
+                    const fixed::UpdatePayload& pl = work.payload;
+                    std::printf("  state x %d y %d z %d c %d %d %d %d %d %d a %d b %d\n", st.x, st.y, st.z, st.c[0],
+                                st.c[1], st.c[2], st.c[3], st.c[4], st.c[5], st.scale_t, st.scale_z);
+                    std::printf("  payload m %d %d h %d %d %d %d v %d %d %d e %d %d cut %d\n", pl.m0, pl.m1, pl.sin_phi,
+                                pl.cos_phi, pl.cot_cos, pl.cot_sin, pl.v[0], pl.v[1], pl.v[2], pl.v_exp0, pl.v_exp1, pl.cut);
+                }
             }
             ++mismatched;
         }
@@ -221,10 +231,9 @@ void run_fits(Bench& bench, const std::vector<Fit>& fits, const fixed::LaneState
     }
 }
 
-// Bit flips in real inputs and wholly random inputs, one update at a time.
-void run_fuzz(Bench& bench, const std::vector<Fit>& fits, const fixed::LaneState& open, Tally& tally, long count)
+// Every update of the fits with the state it starts from
+std::vector<Work> make_seeds(const std::vector<Fit>& fits, const fixed::LaneState& open)
 {
-    std::mt19937_64 random(7);
     std::vector<Work> seeds;
     for (const Fit& fit : fits) {
         fixed::LaneState state = open;
@@ -233,6 +242,13 @@ void run_fuzz(Bench& bench, const std::vector<Fit>& fits, const fixed::LaneState
             fixed::update(state, payload);
         }
     }
+    return seeds;
+}
+
+// Bit flips in real inputs and wholly random inputs, one update at a time.
+void run_fuzz(Bench& bench, const std::vector<Work>& seeds, Tally& tally, long count)
+{
+    std::mt19937_64 random(7);
     for (long n = 0; n < count; ++n) {
         Work work = seeds[random() % seeds.size()];
         fixed::StateBits s = fixed::pack_state(work.state);
@@ -276,6 +292,69 @@ void run_fuzz(Bench& bench, const std::vector<Fit>& fits, const fixed::LaneState
     }
 }
 
+// Real updates with up to most_fields fields set to an end of their range or to zero, so that
+// single overflow checks are reached without the others.
+void run_edges(Bench& bench, const std::vector<Work>& seeds, Tally& tally, long count, int most_fields,
+               uint64_t seed)
+{
+    std::mt19937_64 random(seed);
+    for (long n = 0; n < count; ++n) {
+        Work work = seeds[random() % seeds.size()];
+        int fields = 1 + int(random() % most_fields);
+        for (int f = 0; f < fields; ++f) {
+            int choice = int(random() % 6);
+            auto pick = [&](int width, bool is_signed) -> int32_t {
+                int32_t high = is_signed ? (1 << (width - 1)) - 1 : (1 << width) - 1;
+                int32_t low = is_signed ? -(1 << (width - 1)) : 0;
+                int32_t near = std::min(64, high / 4 + 1);
+                switch (choice) {
+                case 0: return high;
+                case 1: return low;
+                case 2: return high - int32_t(random() % near);
+                case 3: return low + int32_t(random() % near);
+                case 4: return 0;
+                default: return low + int32_t(random() % (uint64_t(high) - low + 1));
+                }
+            };
+            fixed::LaneState& st = work.state;
+            fixed::UpdatePayload& pl = work.payload;
+            switch (random() % 20) {
+            case 0: st.x = pick(18, true); break;
+            case 1: st.z = pick(22, true); break;
+            case 2: case 3: case 4: st.c[random() % 6] = pick(18, true); break;
+            case 5: st.scale_t = uint8_t(pick(5, false)); break;
+            case 6: st.scale_z = uint8_t(pick(5, false)); break;
+            case 7: pl.m0 = pick(20, true); break;
+            case 8: pl.m1 = pick(22, true); break;
+            case 9: pl.sin_phi = pick(18, true); break;
+            case 10: pl.cos_phi = pick(18, true); break;
+            case 11: case 12: pl.cot_cos = pick(18, true); break;
+            case 13: case 14: pl.cot_sin = pick(18, true); break;
+            case 15: case 16: pl.v[random() % 3] = pick(18, true); break;
+            case 17: pl.v_exp0 = uint8_t(pick(5, false)); break;
+            case 18: pl.v_exp1 = uint8_t(pick(5, false)); break;
+            default: pl.cut = uint16_t(pick(14, false)); break;
+            }
+        }
+
+        while (bench.phase() != 0) {
+            bench.drive(false, work.state, work.payload);
+            bench.tick();
+        }
+        bench.drive(true, work.state, work.payload);
+        bench.tick();
+        for (int k = 0; k < 5; ++k) {
+            bench.drive(false, {}, {});
+            bench.tick();
+        }
+        if (!bench.done()) {
+            ++tally.protocol;
+            return;
+        }
+        tally.compare("edge", work, bench.state_out(), bench.result());
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -301,19 +380,26 @@ int main(int argc, char** argv)
     const fixed::LaneState open = fixed::open_state(fixed::beam_spot_registers(config.beam_spot));
     std::vector<Fit> fits = make_fits(events, 11);
 
+    std::vector<Work> seeds = make_seeds(fits, open);
+
     Bench bench;
-    Tally fit_tally, fuzz_tally;
+    Tally fit_tally, fuzz_tally, edge_tally;
     run_fits(bench, fits, open, fit_tally, plant);
-    run_fuzz(bench, fits, open, fuzz_tally, fuzz);
+    run_fuzz(bench, seeds, fuzz_tally, fuzz);
+    run_edges(bench, seeds, edge_tally, fuzz, 3, 13);
+    run_edges(bench, seeds, edge_tally, fuzz, 8, 17);
 
     std::printf("fits: %zu vertices, %ld updates compared (%ld accepted), %ld mismatched, %ld protocol errors\n",
                 fits.size(), fit_tally.compared, fit_tally.accepted, fit_tally.mismatched, fit_tally.protocol);
     std::printf("fuzz: %ld updates compared (%ld accepted), %ld mismatched, %ld protocol errors\n",
                 fuzz_tally.compared, fuzz_tally.accepted, fuzz_tally.mismatched, fuzz_tally.protocol);
+    std::printf("edges: %ld updates compared (%ld accepted), %ld mismatched, %ld protocol errors\n",
+                edge_tally.compared, edge_tally.accepted, edge_tally.mismatched, edge_tally.protocol);
     std::printf("%ld clocks\n", bench.cycle());
 
-    bool clean = fit_tally.mismatched == 0 && fuzz_tally.mismatched == 0 && fit_tally.protocol == 0 &&
-                 fuzz_tally.protocol == 0 && fit_tally.compared > 1000 && fuzz_tally.compared == fuzz;
+    bool clean = fit_tally.mismatched == 0 && fuzz_tally.mismatched == 0 && edge_tally.mismatched == 0 &&
+                 fit_tally.protocol == 0 && fuzz_tally.protocol == 0 && edge_tally.protocol == 0 &&
+                 fit_tally.compared > 1000 && fuzz_tally.compared == fuzz && edge_tally.compared == 2 * fuzz;
     if (plant) {
         bool caught = fit_tally.mismatched > 0;
         std::printf("%s planted fault %s\n", caught ? "PASS" : "FAIL", caught ? "caught" : "missed");

@@ -79,7 +79,7 @@ The worst lane_clk path (40.8 ns, 13.5 ns logic and 27.3 ns routing) starts at t
 
 ## Bit-exact restructuring
 
-A change to the arithmetic of the model changes the committed test cases (tests/cases/model) and needs the fit study again, so we first took what the RTL can gain while computing exactly the model's integers. The model, the test cases and the fit study are unchanged. The datapath in the repository is the last row of the table below (v8). Each version passed the lane_math testbench with no mismatch (3,916 updates of 196 vertices and 20,000 fuzzed updates), and v7 and v8 also passed every line of the fixed, lanetb, model, unpack and output lists.
+A change to the arithmetic of the model changes the committed test cases (tests/cases/model) and needs the fit study again, so we first took what the RTL can gain while computing exactly the model's integers. The model, the test cases and the fit study are unchanged. Until the next section, the datapath in the repository was v8, the last row of the table below. Each version passed the lane_math testbench with no mismatch (3,916 updates of 196 vertices and 20,000 fuzzed updates), and v7 and v8 also passed every line of the fixed, lanetb, model, unpack and output lists.
 
 - v1. Intermediates whose overflow refuses the update wrap instead of saturating. A refused update returns its state unchanged with the largest increment, so a wrapped value never reaches an output. r̂ᵀ·ũ/2^E, which decides acceptance, and the renormalized Ĉ' keep their saturation. The leading one of det is searched only over bits 22 to 34 (a smaller det is refused), and the renormalization takes the leading one of the OR of the positive transverse diagonals, by pairs of bits, instead of a 44-bit compare and a full leading-one search. The V terms of R are formed in S1.
 - v2 and v3. The alignment shift of the S2 products and the ks scaling after the sum folded into one floor, with the V and z-column terms shifted beside the multipliers. The 56-bit sums and their shifters cost 1,900 to 2,700 LUT4 and gained nothing. Dropped.
@@ -123,3 +123,113 @@ The lane_math testbench did not catch three of five faults planted in copies of 
 - A testbench run that drives every overflow check of the datapath on its own.
 - Routed figures of the whole lane on more than one seed.
 - A timing report per stage. nextpnr reports only the worst path, so the other stages were judged from that path and the logic they hold.
+
+## Operands in the hat space, shared rounding
+
+This version changes the arithmetic, so the model, the committed test cases and the fit study changed with it. doc/numerics.rst describes the result. The changes, in the order we made them:
+
+- The entries of Ĝ (sinφ and cosφ shifted right by p − a, cotθ·cosφ and cotθ·sinφ by q − a − 3) are formed in the issue clock and used as the multiplier operands of S2, and from n3 to n4 of S1 too. No sum of S2 needs an alignment shift any more. Only the V terms and the z column of P̂, from registers, are shifted beside the multipliers. n5 returned S1 to the unshifted H and one shift of each product sum, to keep the exponent logic off the issue path (see Whole lane).
+- Every product is floored a few bits below its result before the sum, which takes the sums from 37 to 48 bits down to 20 to 38.
+- Most narrowings round to odd with a sticky bit instead of rounding half up, so no 19-bit increment follows them. The residual, ũ, n\_z, the reciprocal and the position keep half-up rounding, where it costs only a carry in. R̂01 is carried negated so that the products with it in S3 are added.
+- The leading one of det R̂ is found in S3 and registered with E, so the roundings by E in S4 and S5 no longer wait for it.
+- The multipliers are assigned so that an operand stays in its register while an update uses it in consecutive stages, and the pairs 12-13 to 22-23 each have one adder and one rounding by a variable amount that serve K̃ in S3, M̃/2^E in S4 and P̂·ũ/2^E in S5. One more rounding by E serves n\_z·Ĉzz in S4 and r̂ᵀ·ũ in S5. Seven roundings by E remain of eleven.
+- The overflow checks that only refuse the update test the two's-complement range, and the envelope and the renormalization of the transverse block were narrowed to what the shifters need (doc/numerics.rst, Rounding).
+
+Sizes are from the hierarchy-kept fast mapping that the other units use (`make lane-math-size`, also the commands of the size table of this round: `read_slang ... --keep-hierarchy`, `scratchpad -set abc9.verify 0`, `synth_ecp5 -noflatten` up to `map_luts`, `abc9 -W 300` with `&st; &if -K 4; &mfs`, then `map_cells`), so they include the reciprocal table (195 LUT4). Fmax is from `make ooc-lane-math` (flat synthesis, three seeds side by side, one core each), on a shared machine at a load of about 16.
+
+| Version | LUT4 | CCU2C | LUT4 + 2·CCU2C | FF | MULT18X18D | Fmax, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|---|
+| v8 (before) | 9,438 | 1,267 | 11,972 | 3,297 | 26 | 38.6 / 39.6 / 38.2 |
+| n1: Ĝ for S2, products floored, E registered | 7,634 | 1,261 | 10,156 | 2,977 | 26 | not run |
+| n2: round to odd by E, pairs shared by S4 and S5, R̂01 negated | 7,282 | 935 | 9,152 | 3,013 | 26 | 45.6 / 46.5 / 45.1 |
+| n3: Ĝ for S1, K̃ from the shared pairs, two's-complement checks | 6,624 | 749 | 8,122 | 2,972 | 26 | 48.0 / 47.4 / 48.2 |
+| n4 | 6,434 | 742 | 7,918 | 2,957 | 26 | 48.95 / 48.84 / 48.83 |
+| n5: S1 on the unshifted H (in the repository) | 6,883 | 772 | 8,427 | 2,957 | 26 | 48.67 / 49.24 / 47.61 |
+
+n4 adds to n3 the renormalization shifts over their own ranges, the accept test on 18 bits, one rounding shared by n\_z·Ĉzz and r̂ᵀ·ũ, and a select instead of a second shifter for the scaled z term of R̂01. n5 gives back 509 LUT-equivalents of n4 for the issue path of the whole lane. The flat synthesis of the out-of-context run gives 7,339 LUT4, 753 CCU2C and 2,988 registers for n5 against 10,638, 1,259 and 3,297 for v8. The datapath is 30 % smaller and 25 % faster, but still 40 % above the 6,000 LUT-equivalents aimed at and at 65 % of the 75 MHz lane clock.
+
+Measured by tying shift amounts to constants in copies of n3 (arithmetic wrong, area only), the remaining shifters cost about 1,100 LUT4 for the seven roundings by E, 830 in S2 (residual by p and q, the ks scalings, the z terms), 730 in S1 (Ĝ entries, V terms, z column) and 500 in the renormalization. The overflow checks take about 400 LUT4. The operand selects, at two to four LUT4 per operand bit by count, come to an estimated 1,400, which we did not measure.
+
+### Worst path
+
+The worst path of n4 is the same on the three seeds (20.4 ns, 8.0 ns logic and 12.5 ns routing), and so is that of n5 on seeds 2 and 3 (20.3 and 21.0 ns). On seed 1 the worst path of n5 (20.6 ns) runs from an operand register of multiplier 10 through the multiplier into the sums of S1, their shift and an operand register of S2, which nextpnr times although the register feeds the multiplier only in the other phases. The path of n4 starts at a phase copy, runs through an operand select into the det multiplier of S3, the subtraction, the leading-one search and the mantissa select, and ends at registers behind the reciprocal table. Synthesis moved the index register of the table (the mantissa of S3) through the table, because Yosys turns the case statement into a ROM and merges its address register, so the table lookup now sits at the end of S3 and S4 starts from its outputs. The worst path of n3 was in S2 (21.5 ns), through the sum of R̂01·2^(ks/2), its three-term sum and its overflow check.
+
+Two variants of n4 were bit-exact and not taken:
+
+| Variant | LUT4 | CCU2C | FF | Fmax, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|
+| n4 | 6,434 | 742 | 2,957 | 48.95 / 48.84 / 48.83 |
+| det and the one-hot leading one registered in S3, mantissa select and table in S4 | 6,441 | 742 | 2,980 | 49.72 / 48.40 / 49.78 |
+| shifts of the Ĝ entries from differences in parallel | 6,449 | 752 | 2,957 | 47.61 / 47.50 / 47.77 |
+
+The first keeps the table in S4 as intended, but the gain is within the spread of the seeds. The second was meant to shorten the path from the ports into S1 and was slower out of context.
+
+### Accuracy
+
+| Figure | v8 | n5 |
+|---|---|---|
+| Resolution, fixed against double, x / y / z, every matched vertex at full load | −0.03 / +0.20 / −0.03 % | −0.08 / +0.12 / −0.06 % |
+| Pull width, vertices at least 90 % pure, fixed, x / y / z | 1.017 / 1.019 / 1.041 | 1.017 / 1.019 / 1.041 |
+| Final x, y against double, RMS / largest, in σ | 0.014 / 0.091 | 0.014 / 0.087 |
+| Final Cxx relative, RMS | 1.5·10⁻⁴ | 2.3·10⁻⁴ |
+| First update z, RMS / largest, in σ | 0.023 / 0.12 | 0.028 / 0.18 |
+| χ² increment of accepted updates, RMS / largest | 0.013 / 0.28 | 0.017 / 0.43 |
+| Decisions that differ from double, of 258,291 updates | 118 | 113 |
+
+The first two rows come from `build/model/fit_study --events 10000 --require` and the others from `build/model/fixed_study --events 2000`. Rounding to odd costs about half a bit, which shows in the covariance and the χ² increment, and every target is still met with a wide margin. We tried rounding ũ to odd as well: the first update in z went to 0.045 σ RMS and 0.21 σ at most, so ũ keeps half-up rounding. Plain rounding to odd without the sticky test turned the exact zero of P̂\_z0 at the beam spot into one LSB and put C'zz of the first update 2 to 37 % off, so every rounding to odd uses the sticky bit.
+
+### Tests
+
+The datapath is bit-exact with the new model in `make lane-math-check`: 3,916 updates of 196 vertices at full rate with forwarding, 20,000 updates with flipped or random bits, and 40,000 new edge updates, which set one to three and one to eight fields of a real update to an end of their range or to zero. The edge updates found a fault of the testbench itself on their first run (values outside a 5-bit field), not of the datapath.
+
+We planted 20 faults in copies of n4, each forcing one overflow flag, the envelope check or the det check to zero, and ran the same testbench. n5 has the same checks.
+
+| Fault | Caught |
+|---|---|
+| Envelope check of S1 | yes |
+| det R̂ below 2^-6 | yes |
+| r̂0, r̂1 | yes, yes |
+| R̂00, R̂01·2^(ks/2), S11·2^ks | yes, yes, yes |
+| ũ0 | yes |
+| M̃xx/2^E (shared pair 12-13) | yes |
+| n\_z·Ĉzz/2^E, r̂ᵀ·ũ/2^E (their shared rounding) | yes, yes |
+| P̂x1, w\_z | no, no |
+| R̂01, S10·2^(ks/2) | no, no |
+| K̃x0 (shared pair 12-13), K̃x1 | no, no |
+| n\_z | no |
+| M̃xz/2^E (shared pair 18-19) | no |
+| P̂x·ũ/2^E (shared pair 12-13 in S5) | no |
+
+The fuzzed updates alone caught 6 of the 20, the edge updates 5 more (R̂00, ũ0, n\_z·Ĉzz, r̂ᵀ·ũ and the det check). The 9 that are missed need two or three fields at an end of their range at once, and then another check of the same update overflows as well. A pass that raised a to put cotθ into P̂ unshifted and set the cot products and covariance entries to their ends caught none of P̂x1, w\_z and R̂01, so it is not in the testbench. These checks rest on review, as before.
+
+Every line of tests/ci.d/fixed.txt, model.txt, unpack.txt, output.txt, lanectl.txt and lanetb.txt passed (96 tests, `scripts/run_ci.py` on those six lists) on a copy of the working tree with n5, its model and the regenerated tests/cases/model (and before that with n4), and each planted-fault line among them still caught its fault. The reciprocal table is unchanged, so the committed file still matches the model's. No planted-fault line of the CI lists targets a line of the datapath, so none lost its target.
+
+### Whole lane
+
+`make ooc-lane` on one copy of the working tree, with the lane control of that copy and either datapath, seeds 1 and 2:
+
+| Datapath | LUT4 | CCU2C | TRELLIS_DPR16X4 | FF | lane_clk, seeds 1 / 2 (MHz) | core_clk, seeds 1 / 2 (MHz) |
+|---|---|---|---|---|---|---|
+| v8 | 13,104 | 1,459 | 161 | 4,490 | 22.35 / 22.79 | 55.22 / 58.18 |
+| n4 | 10,209 | 918 | 161 | 4,181 | 21.16 / 21.17 | 57.05 / 57.57 |
+| n5 | 11,017 | 945 | 161 | 4,181 | 25.42 / 26.72 | 56.60 / 56.30 |
+
+With n4 the whole lane was 3,977 LUT-equivalents smaller than with v8 (16,344 to 12,367, with 2 per DPR16X4), but its lane_clk was 6 % slower. Its worst path (47.3 ns, seed 1) ran from the result queue's read pointer through the issue and the context state into `state_in`, through the exponent logic and the shifter of a Ĝ entry into an S1 multiplier, and on through the rounding that S5 shares into an operand register. The last part is a false path (the multipliers of S1 feed S5 logic only in other phases), but nextpnr times it. n5 takes the exponent logic off that path: the whole lane is 3,115 LUT-equivalents smaller than with v8 (13,229) and 14 to 17 % faster, and its worst lane_clk path (39.3 ns, seed 1) runs from the result queue's read pointer to an error address of the lane control.
+
+## Not done in this version
+
+- The aim of 6,000 LUT-equivalents and 100 MHz. The operand selects, the seven roundings by E and the S2 shifts are the next candidates, and each needs a change of the schedule rather than of the formats.
+- The directed edge updates do not reach every overflow check on its own (table above).
+- Rebalancing S3 and S4 around the reciprocal table (see Worst path).
+
+## Post-processing shared by phase, not taken
+
+Beside the new arithmetic above, a second datapath was built that keeps the arithmetic of v8 bit for bit and shares the post-processing the way the multipliers are shared. Each pair of multipliers (2j, 2j+1) got one adder, one shifter with its amount selected by the phase, one rounding and one overflow check, serving the three stages that the pair serves, with the products reassigned so that the sums line up across phases. Negated sums were taken as the complement of the floored sum plus a carry-in, the leading one of det moved to S3, and operands reused by the next stage were held. It was checked in a clone of commit 0863e4c with `make lane-math-check` (3,916 updates and 20,000 fuzzed updates, no mismatch), every line of tests/ci.d/fixed.txt and lanetb.txt, and six faults planted in the new logic, each caught.
+
+| Version | Logic cells, fast script | Logic cells, `make ooc-lane-math` | Fmax, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|
+| v8 | 11,972 | 13,156 | 38.64 / 39.63 / 38.24 |
+| shared post-processing, bit-exact | 9,764 | 10,705 | 39.56 / 39.56 / 39.62 |
+| hat-space operands and shared rounding (taken) | 8,427 | | 48.67 / 49.24 / 47.61 |
+
+It cut 18 % of the logic cells at the same speed (six seeds gave a mean of 39.07 MHz against 38.68), against 30 % and a quarter more speed for the new arithmetic, so it was not taken. Its worst path ran through a unit's bank select, the pair sum and the five-level shared shifter into S2 (25.2 ns on three seeds). Moving more work onto shifters that are idle in a phase joins a long path of one phase to a long tail of another, and the one such move tried set the worst path.
