@@ -80,7 +80,7 @@ Histogram
 
 Each group has its own histogram in one SECDED RAM of 8 bins per word (88 data bits), 32 words per slot and 192 words in all. A bin of one group holds at most 72 × 15 = 1,080, so 11 bits are enough, and the two groups are added when the histogram is read. A track's bin is (z0 >> 8) + 128, which is z0 bits 15:8 with bit 15 inverted, and its weight comes from the unpack unit.
 
-Each track is a read-modify-write. The word is read in the clock the track arrives, the weight is added two clocks later, and the word is written back in that clock. The two latest writes of the group are forwarded into the addition, because a word read up to two clocks after the write to it gives the old value. Fills can arrive in every clock and always take the read port.
+Each track is a read-modify-write. The word is read in the clock the track arrives. In the next clock the weight is added to the word as it leaves the SECDED decoder, and the word is written back in that clock. Only a write in the clock of the read can be missing from a word read this way, so the write of the clock before, if there was one, is forwarded into the addition and no older one. The peak search takes its words from a register a clock later, as from a plain two-clock read. Fills can arrive in every clock and always take the read port.
 
 Peak search
 -----------
@@ -119,7 +119,7 @@ The ranking uses the order of the seeds along z. In the three clocks before the 
      - lower seed
      - r ≤ 128
 
-Each track is tested against the 7 midpoints of neighbouring seeds and the 6 midpoints of seeds one apart, each a 9-bit comparison. The count of neighbour midpoints passed gives the nearest seed, and the midpoint of the two seeds around it gives the second. The windows are tested for these two seeds only. With c = X − B for the seed's bin B counted from 128, and a = c for c ≥ 0 or a = −c − 1 for c < 0, the distance |256·c + r| is within W = 256·h + l when a < h, or when a = h and r ≤ l (c ≥ 0) or r ≥ 256 − l (c < 0).
+The offsets r are sorted into four classes: r = 0, 0 < r < 128, r = 128 and r > 128. Numbering the rows of the table 0 to 3 from the top, a track at X = m stays with the lower seed when its class is below the row number. The midpoint test is then a single comparison of {X, class} with {m, row} in offset binary, 11 bits wide. An absent seed sets a twelfth bit of the midpoint's key so that no track passes it. Each track is compared with the 7 midpoints of neighbouring seeds, and the count passed gives the nearest seed. In the next clock the midpoint of the two seeds on either side of the nearest is selected and compared, which gives the second. The windows are tested for these two seeds only. With c = X − B for the seed's bin B counted from 128, and a = c for c ≥ 0 or a = −c − 1 for c < 0, the distance |256·c + r| is within W = 256·h + l when a < h, or when a = h and r ≤ l (c ≥ 0) or r ≥ 256 − l (c < 0).
 
 The candidate lists are held as successor chains. A chain holds the tracks of one list (nearest or second), one group and one half, so the four tracks of a row go to four different chains of each list, and a chain takes at most one track per clock. A vertex has eight chains, in offer order: nearest-seed tracks of group 0 half 0, group 0 half 1, group 1 half 0, group 1 half 1, then second-seed tracks in the same order. Since the scan runs downwards, the current heads of a chain are the tracks that follow a new track in it. Each chain keeps its latest three rows and how many tracks it holds, up to three. These heads sit in distributed RAM, one 16-word memory of 20 bits per chain, addressed by buffer and vertex, and each track reads and writes the heads of its two chains in one clock. A track stores, for both of its chains, how many tracks follow it there (up to three) and the row of the third of them, which is all that dispatch needs (see below).
 
@@ -216,9 +216,9 @@ A linked row that lies outside its half or does not rise, and a link word with a
 Block RAMs
 ----------
 
-Every block RAM is a ``seeding_ram``, with SECDED over each word and a scrubber that reads one word in every idle clock of the read port.
+Every block RAM is a ``seeding_ram``, with SECDED over each word and a scrubber that reads one word in every idle clock of the read port. Read data normally comes from a register two clocks after the read. With the ``EARLY`` parameter set, as in the histogram, it comes straight from the decoder one clock after the read, and the register only holds the word for the scrub write-back.
 
-The array carries the ``no_rw_check`` attribute. Without it Yosys keeps the read-old-data behaviour of the RTL with a registered copy of every write and a bypass multiplexer, about one flip-flop and one LUT per code bit. A port read of the word written in the same clock therefore returns undefined data on the device. The histogram forwards its last two writes over such reads, no other user reads a word while it is written, and the wrapper ignores a double error on a read that met a write. A scrub write-back waits for a clock in which the read port does not take the same word. The corrected word is held in the read data register, so a port read that arrives before the write-back makes it stale and the write-back is skipped. The next sweep then corrects the word.
+The array carries the ``no_rw_check`` attribute. Without it Yosys keeps the read-old-data behaviour of the RTL with a registered copy of every write and a bypass multiplexer, about one flip-flop and one LUT per code bit. A port read of the word written in the same clock therefore returns undefined data on the device. The histogram forwards the write of the clock before over such reads, no other user reads a word while it is written, and the wrapper ignores a double error on a read that met a write. A scrub write-back waits for a clock in which the read port does not take the same word. The corrected word is held in the read data register, so a port read that arrives before the write-back makes it stale and the write-back is skipped. The next sweep then corrects the word.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ That is 28 blocks. The busiest read port is a store bank at up to 70 % use, so a
 Resources
 ---------
 
-``sim/seeding/synth.sh`` synthesizes ``seeding_top`` alone with ``synth_ecp5`` and checks the block RAM count. It runs outside CI, because technology mapping with the default ABC9 script took longer than 35 minutes on the shared machine. The figures below come from a run with the hierarchy kept and the lighter ABC9 script ``&st; &if -W 300 -K 4; &mfs``, which maps to LUT4 only and so reports no PFUMX or L6MUX21. A logic cell is a LUT4, and a CCU2C or a TRELLIS_DPR16X4 counts as two. The run and the figures of each unit are recorded in ``runs/seeding-size.md``.
+The figures below come from the synthesis that the FPGA flow runs for ``seeding_top`` as one of its parts (``build/flow/part_seeding_top.json``). It reads the design with the hierarchy kept, flattens it in ``synth_ecp5`` and maps it with the default ABC9 script, with the ABC9 equivalence check switched off. A run takes about two minutes. ``sim/seeding/synth.sh`` runs the same synthesis with the check left on, which took longer than 35 minutes on the shared machine, so it runs outside CI. A logic cell is a LUT4, and a CCU2C or a TRELLIS_DPR16X4 counts as two. The runs are recorded in ``runs/seeding-size.md``.
 
 .. list-table::
    :header-rows: 1
@@ -272,26 +272,29 @@ Resources
      - 28 (DP16KD)
    * - LUT4
      - 3,000
-     - 14,167
+     - 12,359
    * - carry cells (CCU2C)
      -
-     - 1,770
+     - 1,855
+   * - PFUMX, L6MUX21
+     -
+     - 1,030, 88
    * - distributed RAM (TRELLIS_DPR16X4)
      -
      - 229
    * - logic cells
      -
-     - 18,165
+     - 16,527
    * - flip-flops
      -
-     - 4,561
+     - 4,459
 
-Neither requirements estimate is met. The block RAMs are set by width, not depth (192 to 432 of 512 words): the scan's four tracks per clock need the four z0 RAMs, and the two store banks need 7 blocks each for 241-bit words. Of the 18,165 logic cells, the SECDED encoders and decoders of the 10 RAMs take 3,430 and the wrapper ports and scrubbers 1,584, so ECC alone is more than the whole LUT estimate. The scheduler takes 1,897, the peak search 3,324 (most of it the 22-entry shortlist), the assignment 4,138 besides its RAMs, dispatch 1,789, the histogram 992 and the store's response multiplexers 824. The distributed RAM holds the captured parameters of the six slots (read by three units), the chain heads, the dispatch windows and output queue, and the word FIFO of the peak search. It carries no ECC, like a datapath register.
+Neither requirements estimate is met. The block RAMs are set by width, not depth (192 to 432 of 512 words): the scan's four tracks per clock need the four z0 RAMs, and the two store banks need 7 blocks each for 241-bit words. Counted by the names that the flattened netlist gives its cells, which is approximate, the SECDED encoders and decoders of the 10 RAMs take about 2,650 logic cells and the wrapper ports and scrubbers about 1,950. The peak search's shortlist takes about 1,450 and the store's response multiplexers about 640. The distributed RAM holds the captured parameters of the six slots (read by three units), the chain heads, the dispatch windows and output queue, and the word FIFO of the peak search. It carries no ECC, like a datapath register.
 
 Verification
 ------------
 
-The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilator and links the model library. It plays builder, unpack units, binder and formatter: it opens each event on the next free slot in turn, writes its tracks in random order with gaps on both groups, completes it, takes requests with random refusals (20 % of the OPENs, and a given share of all requests), reads the vertex table of every track once the event is dispatched, and then sends the trailer. Events cross the 16-bit event-number wrap. The windows can be set with ``--near-window`` and ``--second-window``, and ``--trace`` prints every request taken with its clock, so two versions of the RTL can be compared clock by clock.
+The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilator and links the model library. It plays builder, unpack units, binder and formatter: it opens each event on the next free slot in turn (or on the lowest free slot with ``--lowest-slot``), writes its tracks in random order with gaps on both groups, completes it, takes requests with random refusals (20 % of the OPENs, and a given share of all requests), reads the vertex table of every track once the event is dispatched, and then sends the trailer. Events cross the 16-bit event-number wrap. The windows can be set with ``--near-window`` and ``--second-window``, and ``--trace`` prints every request taken with its clock, so two versions of the RTL can be compared clock by clock.
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +314,9 @@ The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilat
    * - ``deadline``
      - abort in the exact clock of stamp plus 864 for an event the binder never takes, nothing else aborted, requests before it in the expected order
    * - ``reuse``
-     - every event leaves its slot, all six slots used, all free at the end
+     - every event leaves its slot, all six slots used (not with ``--lowest-slot``), all free at the end
 
-Each check has a planted fault (``--plant``), a corrupted expected value that must make that check fail. The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then.
+Each check has a planted fault (``--plant``), a corrupted expected value that must make that check fail. The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then. The slot reuse load clears and refills one slot with no other fills in between, so the first histogram fill of an event meets the forwarding registers as the last event left them.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +343,9 @@ Each check has a planted fault (``--plant``), a corrupted expected value that mu
      - 200
      - pass
    * - crowded (40 to 80 peak positions, shortlist full)
+     - 200
+     - pass
+   * - slot reuse (random tracks, one event at a time, every event on slot 0)
      - 200
      - pass
 

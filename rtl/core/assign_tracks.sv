@@ -305,49 +305,47 @@ module assign_tracks
   end
 
   // SIDES
-  // Tracks in the order of the z0 RAMs
-  typedef struct packed {
-    logic centre;         // r = 0
-    logic lower;          // r < 128
-    logic half;           // r <= 128
-  } fine_bits_t;
+  // The offsets r are put in four classes (r = 0, 0 < r < 128, r = 128, r > 128), and every tie
+  // rule passes the classes from its fine code on. A track is then above a midpoint when
+  // {X, class} >= {m, fine} in offset binary. An absent midpoint sets the top bit of its key,
+  // so that no track is above it.
+  typedef logic [11:0] side_key_t;
 
-  function automatic logic above_midpoint(midpoint_t point, bin_t track, fine_bits_t bits);
-    logic stays;
-    case (point.fine)
-      FINE_CENTRE: stays = bits.centre;
-      FINE_LOWER:  stays = bits.lower;
-      FINE_HALF:   stays = bits.half;
-      default:     stays = 1'b0;
-    endcase
-    return point.present && (track > point.middle || (track == point.middle && !stays));
+  function automatic side_key_t midpoint_key(midpoint_t point);
+    return {!point.present, ~point.middle[8], point.middle[7:0], point.fine};
   endfunction
+
+  side_key_t [NUM_VERTICES-2:0] gap1_key;
+  side_key_t [NUM_VERTICES-3:0] gap2_key;
+
+  always_comb begin
+    for (int k = 0; k < NUM_VERTICES - 1; k++) gap1_key[k] = midpoint_key(gap1[k]);
+    for (int k = 0; k < NUM_VERTICES - 2; k++) gap2_key[k] = midpoint_key(gap2[k]);
+  end
 
   logic [3:0]                          present;
   bin_t [3:0]                          track_bin;
   logic [3:0][1:0]                     near_edge;     // r <= l, r >= 256 - l
   logic [3:0][1:0]                     second_edge;
   logic [3:0][NUM_VERTICES-2:0]        past1;         // above the gap-1 midpoints
-  logic [3:0][NUM_VERTICES-3:0]        past2;         // above the gap-2 midpoints
+  side_key_t [3:0]                     track_side;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       logic [Z0_W-1:0] word;
       bin_t            bin;
-      fine_bits_t      bits;
+      side_key_t       side;
       logic [7:0]      rest;
       word = z0_read[t];
       bin = signed'({word[15], word[15:8]}) - 9'(!word[7]);
-      bits.centre = word[7:0] == 8'h80;
-      bits.lower = word[7];
-      bits.half = word[7] || word[7:0] == 8'h00;
+      side = {1'b0, ~bin[8], bin[7:0], !word[7], word[6:0] != '0};
       present[t] <= word[16];
       track_bin[t] <= bin;
       rest = {~word[7], word[6:0]};
       near_edge[t] <= {9'(rest) + 9'(near_limit[7:0]) >= 9'd256, rest <= near_limit[7:0]};
       second_edge[t] <= {9'(rest) + 9'(second_limit[7:0]) >= 9'd256, rest <= second_limit[7:0]};
-      for (int k = 0; k < NUM_VERTICES - 1; k++) past1[t][k] <= above_midpoint(gap1[k], bin, bits);
-      for (int k = 0; k < NUM_VERTICES - 2; k++) past2[t][k] <= above_midpoint(gap2[k], bin, bits);
+      track_side[t] <= side;
+      for (int k = 0; k < NUM_VERTICES - 1; k++) past1[t][k] <= side >= gap1_key[k];
     end
   end
 
@@ -361,7 +359,7 @@ module assign_tracks
     logic [8:0]        a;
     c = 10'(track) - 10'(seed);
     a = c[9] ? ~c[8:0] : c[8:0];
-    return a < 9'(high) || (a == 9'(high) && edge_ok[c[9]]);
+    return {a, !edge_ok[c[9]]} < {9'(high), 1'b1};
   endfunction
 
   vtx_ref_t [3:0] nearest;
@@ -375,6 +373,8 @@ module assign_tracks
       bin_t                    second_bin;
       logic [2:0]              first_vtx;
       logic [2:0]              second_vtx;
+      side_key_t               around;
+      logic                    upper;
       for (int k = 0; k < NUM_VERTICES; k++) begin
         logic over_lower;
         logic under_upper;
@@ -382,12 +382,17 @@ module assign_tracks
         under_upper = (k == NUM_VERTICES - 1) || !past1[t][k];
         first_at[k] = sorted_valid[k] && over_lower && under_upper;
       end
+      // Only the gap-2 midpoint around the nearest seed decides the second
+      around = '0;
+      for (int k = 1; k < NUM_VERTICES - 1; k++)
+        if (first_at[k]) around |= gap2_key[k-1];
+      upper = track_side[t] >= around;
       for (int k = 0; k < NUM_VERTICES; k++) begin
         logic from_above;
         logic from_below;
         from_above = (k < NUM_VERTICES - 1) && first_at[k+1] &&
-                     (k + 2 >= NUM_VERTICES || !sorted_valid[k+2] || !past2[t][k]);
-        from_below = (k > 0) && first_at[k-1] && (k < 2 || past2[t][k-2]);
+                     (k + 2 >= NUM_VERTICES || !sorted_valid[k+2] || !upper);
+        from_below = (k > 0) && first_at[k-1] && (k < 2 || upper);
         second_at[k] = sorted_valid[k] && (from_above || from_below);
       end
       first_bin = '0;

@@ -124,16 +124,16 @@ module histogram
   // GROUP RAMS
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     logic [7:0]         bin;
-    logic [HIST_AW-1:0] fill_addr [2];
-    logic [2:0]         fill_field [2];
-    logic [3:0]         fill_weight [2];
-    logic [1:0]         fill_stage;
+    logic [HIST_AW-1:0] fill_addr;
+    logic [2:0]         fill_field;
+    logic [3:0]         fill_weight;
+    logic               fill_stage;
     hist_word_t         read_word;
     hist_word_t         base;
     hist_word_t         updated;
-    logic [HIST_AW-1:0] recent_addr [2];
-    hist_word_t         recent_word [2];
-    logic [1:0]         recent_valid;
+    logic [HIST_AW-1:0] recent_addr;
+    hist_word_t         recent_word;
+    logic               recent_valid;
     /* verilator lint_off UNUSEDSIGNAL */
     logic               r_valid;      // reads have a fixed latency
     /* verilator lint_on UNUSEDSIGNAL */
@@ -146,48 +146,42 @@ module histogram
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        fill_stage   <= '0;
-        recent_valid <= '0;
+        fill_stage   <= 1'b0;
+        recent_valid <= 1'b0;
       end else begin
-        fill_stage[0] <= fill_go[g];
-        fill_stage[1] <= fill_stage[0];
-        if (fill_stage[1]) recent_valid <= {recent_valid[0], 1'b1};
+        fill_stage   <= fill_go[g];
+        recent_valid <= fill_stage;
       end
     end
 
     always_ff @(posedge clk) begin
-      fill_addr[0]   <= word_addr(trk[g].slot, bin[7:3]);
-      fill_field[0]  <= bin[2:0];
-      fill_weight[0] <= trk[g].weight;
-      fill_addr[1]   <= fill_addr[0];
-      fill_field[1]  <= fill_field[0];
-      fill_weight[1] <= fill_weight[0];
-      if (fill_stage[1]) begin
-        recent_addr[0] <= fill_addr[1];
-        recent_word[0] <= updated;
-        recent_addr[1] <= recent_addr[0];
-        recent_word[1] <= recent_word[0];
+      fill_addr   <= word_addr(trk[g].slot, bin[7:3]);
+      fill_field  <= bin[2:0];
+      fill_weight <= trk[g].weight;
+      if (fill_stage) begin
+        recent_addr <= fill_addr;
+        recent_word <= updated;
       end
     end
 
     // Read-modify-write
-    // The two latest writes may not be in the array when the word was read, so they are
-    // forwarded, the newer first.
+    // The word comes straight from the decoder, one clock after its read, and is written back
+    // in the same clock. Only a write in the clock of the read can be missing from it, so the
+    // write of the clock before is forwarded and no older one. An older one may since have been
+    // cleared by a sweep.
     always_comb begin
-      base = read_word;
-      if (recent_valid[1] && recent_addr[1] == fill_addr[1]) base = recent_word[1];
-      if (recent_valid[0] && recent_addr[0] == fill_addr[1]) base = recent_word[0];
+      base = (recent_valid && recent_addr == fill_addr) ? recent_word : read_word;
       for (int b = 0; b < BINS_PER_WORD; b++)
-        updated[b] = base[b] + ((fill_field[1] == 3'(b)) ? BIN_W'(fill_weight[1]) : '0);
+        updated[b] = base[b] + ((fill_field == 3'(b)) ? BIN_W'(fill_weight) : '0);
     end
 
-    assign fill_write[g] = fill_stage[1];
-    assign w_addr = fill_stage[1] ? fill_addr[1] : word_addr(sweep_slot, sweep_word);
-    assign w_data = fill_stage[1] ? WORD_W'(updated) : '0;
+    assign fill_write[g] = fill_stage;
+    assign w_addr = fill_stage ? fill_addr : word_addr(sweep_slot, sweep_word);
+    assign w_data = fill_stage ? WORD_W'(updated) : '0;
 
-    seeding_ram #(.DATA_W(WORD_W), .ADDR_W(HIST_AW), .DEPTH(NUM_SLOTS * HIST_WORDS)) u_ram (
+    seeding_ram #(.DATA_W(WORD_W), .ADDR_W(HIST_AW), .DEPTH(NUM_SLOTS * HIST_WORDS), .EARLY(1'b1)) u_ram (
       .clk, .rst,
-      .w_en(fill_stage[1] | sweep_write), .w_addr, .w_data,
+      .w_en(fill_stage | sweep_write), .w_addr, .w_data,
       .r_en(fill_go[g] | (search_en & search_ready)),
       .r_addr(fill_go[g] ? word_addr(trk[g].slot, bin[7:3]) : word_addr(search_slot, search_word)),
       .r_data(read_word), .r_valid, .r_double,
@@ -195,8 +189,11 @@ module histogram
       .err_double(err_double[g]), .err_addr(err_addr[g])
     );
 
-    assign search_data[g] = read_word;
-    assign search_err[g] = r_double;
+    // The peak search takes its words a clock later, as from a plain read
+    always_ff @(posedge clk) begin
+      search_data[g] <= read_word;
+      search_err[g]  <= r_double;
+    end
   end
 
 endmodule

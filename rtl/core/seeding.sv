@@ -100,11 +100,15 @@ module seeding
   assign evaluate = phase == SCAN && have_current && !serial_busy &&
                     (fifo_count != 0 || last_word) && evaluated < 6'(HIST_WORDS);
 
+  // The pair sums at odd bins serve two 3-bin sums each, so the ten sums take 15 adders
   always_comb begin
-    logic [S_W-1:0] s;
+    logic [BINS_PER_WORD+2:0][S_W-1:0] pair;
+    logic [S_W-1:0]                    s;
     h = {next_word[1:0], current, previous};
+    pair = '0;
+    for (int j = 1; j < BINS_PER_WORD + 2; j += 2) pair[j] = S_W'(h[j]) + S_W'(h[j+1]);
     for (int i = 0; i < BINS_PER_WORD + 2; i++) begin
-      s = S_W'(h[i]) + S_W'(h[i+1]) + S_W'(h[i+2]);
+      s = (i % 2 == 0) ? S_W'(h[i]) + pair[i+1] : pair[i] + S_W'(h[i+2]);
       k[i] = {s, h[i+1]};
     end
     for (int b = 0; b < BINS_PER_WORD; b++) begin

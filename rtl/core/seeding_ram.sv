@@ -2,7 +2,8 @@
 module seeding_ram #(
   parameter int DATA_W = 36,
   parameter int ADDR_W = 9,
-  parameter int DEPTH  = 512
+  parameter int DEPTH  = 512,
+  parameter bit EARLY  = 1'b0     // read data one clock after r_en, straight from the decoder
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -13,7 +14,7 @@ module seeding_ram #(
 
   input  logic              r_en,
   input  logic [ADDR_W-1:0] r_addr,
-  output logic [DATA_W-1:0] r_data,    // two clocks after r_en
+  output logic [DATA_W-1:0] r_data,    // two clocks after r_en, or one when EARLY
   output logic              r_valid,
   output logic              r_double,
 
@@ -39,6 +40,7 @@ module seeding_ram #(
   logic [DATA_W-1:0] mem_wdata;
   logic              mem_re;
   logic [ADDR_W-1:0] mem_raddr;
+  logic [DATA_W-1:0] held;            // corrected word, for late reads and the write-back
 
   initial for (int word = 0; word < DEPTH; word++) mem[word] = '0;
 
@@ -74,12 +76,14 @@ module seeding_ram #(
   // PORT MUX
   assign mem_we    = w_en | scrub_write;
   assign mem_waddr = w_en ? w_addr : scrub_ptr;
-  assign mem_wdata = w_en ? w_data : r_data;
+  assign mem_wdata = w_en ? w_data : held;
   assign mem_re    = r_en | scrub_read;
   assign mem_raddr = r_en ? r_addr : scrub_ptr;
 
   // READ PATH
   logic [DATA_W-1:0] fixed;
+  logic              late_valid;
+  logic              late_double;
   logic              fix_single;
   logic              fix_double;
   logic              read_1;
@@ -93,13 +97,13 @@ module seeding_ram #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_1   <= 1'b0;
-      r_valid  <= 1'b0;
-      r_double <= 1'b0;
+      read_1      <= 1'b0;
+      late_valid  <= 1'b0;
+      late_double <= 1'b0;
     end else begin
-      read_1   <= r_en;
-      r_valid  <= read_1;
-      r_double <= read_1 & fix_double;
+      read_1      <= r_en;
+      late_valid  <= read_1;
+      late_double <= read_1 & fix_double;
     end
   end
 
@@ -108,8 +112,12 @@ module seeding_ram #(
   always_ff @(posedge clk) begin
     r_addr_1  <= r_addr;
     collide_1 <= r_en && mem_we && mem_waddr == r_addr;
-    if (read_1 || scrub_state == SCRUB_CHECK) r_data <= fixed;
+    if (read_1 || scrub_state == SCRUB_CHECK) held <= fixed;
   end
+
+  assign r_data   = EARLY ? fixed : held;
+  assign r_valid  = EARLY ? read_1 : late_valid;
+  assign r_double = EARLY ? read_1 & fix_double : late_double;
 
   // SCRUBBER
   // A write to the word from its read on makes the corrected copy stale, and so does a port

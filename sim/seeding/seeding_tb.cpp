@@ -118,6 +118,7 @@ struct Options {
     double ready = 0.9;
     int spacing = 320;           // core clocks between event openings
     bool trace = false;          // print every request taken, with its clock
+    bool lowest_slot = false;    // open every event on the lowest free slot
 };
 
 Options parse(int argc, char** argv)
@@ -143,6 +144,8 @@ Options parse(int argc, char** argv)
             o.ready = std::atof(v);
         else if (a == "--trace")
             o.trace = true;
+        else if (a == "--lowest-slot")
+            o.lowest_slot = true;
         else if (const char* v = value("--spacing="))
             o.spacing = std::atoi(v);
         else if (const char* v = value("--near-window="))
@@ -497,12 +500,12 @@ planted:
         top->table_en = 0;
         top->trk_valid = 0;
 
-        // Open the next event on the lowest free slot
+        // Open the next event on the next free slot in turn, or on the lowest one
         if (next_event < opt.events && cycle >= next_open && pending_complete < 0) {
             int free = top->free;
             int slot = -1;
             for (int k = 1; k <= 6 && slot < 0; ++k) {
-                int s = (last_slot + k) % 6;
+                int s = opt.lowest_slot ? k - 1 : (last_slot + k) % 6;
                 if (((free >> s) & 1) && !running.count(s))
                     slot = s;
             }
@@ -758,7 +761,7 @@ planted:
     // SUMMARY
     log.check(finished_events == opt.events, "reuse", "not every event left its slot");
     log.check(top->free == (opt.plant == "reuse" ? 0x1f : 0x3f), "reuse", "slots not all free at the end");
-    log.check(opt.events <= 6 || used_slots.size() == 6, "reuse", "the pool was not cycled");
+    log.check(opt.events <= 6 || opt.lowest_slot || used_slots.size() == 6, "reuse", "the pool was not cycled");
     if (opt.deadline_event >= 0) {
         bool seen = false;
         for (int e = 0; e < opt.events; ++e)

@@ -160,3 +160,75 @@ Tried and not kept: a shortlist whose entries keep their slots with a rank each 
 
 - The scrubbers, the new error paths (a head row outside its half, the slot memories) and the distributed RAMs were not exercised under upsets, because the testbench injects none.
 - `sim/seeding/synth.sh` with the default ABC9 script was not run.
+
+## Third reduction: midpoint keys, histogram read and peak-search sums
+
+We cut `seeding_top` from 16,913 to 16,069 logic cells (LUT4 plus two per CCU2C) in the flow's own synthesis, or from 17,371 to 16,527 with two cells per TRELLIS_DPR16X4. The block RAMs stay at 28. Requests leave in the same clocks with the same content. The aim of 12,000 logic cells was not reached.
+
+Both columns come from the command that `mk/flow.mk` runs for the part, on the same day, with the shared files as they stood in the working tree:
+
+```
+yosys -p "read_slang -f sources.f --top seeding_top --keep-hierarchy;
+  hierarchy -check -top seeding_top; scratchpad -set abc9.verify 0; synth_ecp5 -top seeding_top;
+  tee -q -o stat.txt stat"
+```
+
+A run took two to three minutes. We measured every change in this synthesis of the whole block, because the same synthesis of single units disagreed with it in sign on two of the changes below.
+
+### Causes and fixes
+
+- **Midpoint tests.** Each of the 13 midpoint tests per track was a 9-bit greater-than, a 9-bit equality and a four-way choice of fine bit. The offsets r now fall into four classes (r = 0, 0 < r < 128, r = 128, r > 128) whose order matches the four tie rules, so a test is one 12-bit comparison of `{X, class}` with `{!present, m, fine}` in offset binary. The window test became one comparison of `{a, !edge}` with `{h, 1}` in the same way. 16,913 to 16,455.
+- **Second seed.** The six gap-2 tests per track were made in the first clock, though only the one around the nearest seed is used. The second clock now selects that midpoint by the nearest seed and compares it once. 16,455 to 16,325.
+- **3-bin sums.** The peak search formed its 10 sums of three bins with 20 adders. Pair sums at odd bins now serve two sums each, 15 adders in all. 16,325 to 16,246.
+- **Histogram read-modify-write.** The addition took the word from the wrapper's read register two clocks after the read, so the two latest writes had to be forwarded with two 88-bit registers, two address compares and a three-way multiplexer. The wrapper has a new parameter `EARLY` that gives the decoder output one clock after the read. The histogram adds the weight to it and writes the word back in that clock, so only the write of the clock before is forwarded. The peak search takes its words from a new register in the histogram a clock later, as before. 16,246 to 16,069.
+
+The old forwarding also had a fault. It used the two latest writes of the group however old they were, so when a slot was cleared and reused with no fill of the group in between, the first fill of the new event that fell in the same word as one of the last two fills took that word as the last event had left it. The new forwarding only takes the write of the clock before. The testbench could not show this, because it took the six slots in turn and other events filled the histogram in between. It now has an option `--lowest-slot` that opens every event on the lowest free slot, and a CI line `slot-reuse` runs 200 random events one at a time on slot 0. The RTL before this change fails it in 23 events of 200 on `seeds` (22 on `list` and `stream`, 784 table entries), and in 28 events when the full load is run the same way. The new RTL passes both.
+
+```
+=== before: seeding_top ===          === after: seeding_top ===
+    13153 LUT4   1880 CCU2C              12359 LUT4   1855 CCU2C
+     1404 PFUMX   107 L6MUX21             1030 PFUMX    88 L6MUX21
+     4521 TRELLIS_FF  229 DPR16X4         4459 TRELLIS_FF  229 DPR16X4
+       28 DP16KD                            28 DP16KD
+```
+
+| Figure | Before | After |
+|---|---:|---:|
+| LUT4 | 13,153 | 12,359 |
+| CCU2C | 1,880 | 1,855 |
+| PFUMX | 1,404 | 1,030 |
+| L6MUX21 | 107 | 88 |
+| TRELLIS_FF | 4,521 | 4,459 |
+| TRELLIS_DPR16X4 | 229 | 229 |
+| DP16KD | 28 | 28 |
+| MULT18X18D | 0 | 0 |
+| Logic cells (LUT4 + 2·CCU2C) | 16,913 | 16,069 |
+| With 2 per DPR16X4 | 17,371 | 16,527 |
+
+The same synthesis run on single units as top, which keeps their ports from being optimized against their neighbours, gave the assignment 5,710 before and 5,049 after, the histogram 2,986 and 3,065, and the peak search 3,822 and 3,930 logic cells. Only the whole block was taken as the measure.
+
+Tried and not kept, each against the version it was tried on: a pairwise tree for the dispatch choice of vertex (+109), track store addresses from a slot offset table and one adder (+70), the dispatch continuation as a tree of run joins (+22), sort comparators on the bin alone (+43), the nearest seed by a three-step binary search of the midpoints (+8), gap-2 keys in registers (+215), one adder per histogram word instead of one per bin (+140), and the vertex counts from one hit bit per track with table-based z0 addresses (−9, not worth the change).
+
+### Tests
+
+- Every line of `tests/ci.d/seeding.txt` passes with the testbench built by the command of `sim/seeding/build.sh` into a private folder, the new `slot-reuse` line included, and the eight planted faults are caught by their checks. The lint line is clean.
+- The RTL before and after this change was run side by side with `--trace` on 13 loads: full, paired with every request taken and with half, random with three seeds, overflow, deadline, ties with three seeds and both window settings, and crowded twice. The request lines and summaries are identical. The paired load with half the requests taken fails `deadline` in both, as noted in the verification section of the seeding document. The slot-reuse load was not compared, because the RTL before fails it.
+- Three mutants were built to see that the tests reach the new logic. Without histogram forwarding, every check failed on the full, random, ties and crowded loads. With the two class bits swapped, all those loads failed in 5 to 136 events. With the gap-2 compare made strict, only the ties load with windows of 2,100 and 700 failed, in one event of 200. That load is a CI line, but the edge of the second-seed choice is reached by that one event only.
+
+### Timing
+
+The whole block was placed and routed out of context from the flow netlists (`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 96`):
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---:|---:|
+| 1 | 22.60 | 21.97 |
+| 2 | 22.65 | 22.71 |
+| 3 | 22.18 | 23.33 |
+
+With every seed both versions fail on the same path, from the dispatch counters (`count`, `opens`) through the choice of vertex to the address of a store bank, 43 to 46 ns with about two thirds of it routing. These changes do not touch that path, and the spread between seeds is larger than the difference between the versions. The units on their own are slower, though. The histogram went from 70.4 to 49.0 MHz, because its critical path now runs from the block RAM through the decoder, the adder and the encoder back into the block RAM (20.4 ns). The assignment went from 66.9 to 57.8 MHz, because the second seed now waits for the nearest. Both are still more than twice the block's figure. If the histogram must keep its own speed, the change can be undone in `histogram.sv` alone at a cost of 177 logic cells, but the two forwarded writes must then be limited to the two clocks before, or the fault above comes back.
+
+### What is left
+
+- The largest costs were not touched. Counted by cell names in the flattened netlist, the SECDED encoders and decoders take about 2,650 logic cells, the wrapper ports and scrubbers about 1,950, the shortlist about 1,450 and the store's response multiplexers about 640.
+- `sim/seeding/synth.sh` was not run.
+- The scrubbers, the error paths and the new early read under upsets were not exercised, because the testbench injects none.
