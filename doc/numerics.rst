@@ -285,7 +285,7 @@ The reciprocal is spread over two stages. S3 forms det R̂, finds its leading on
 Stage schedule
 --------------
 
-The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage S\ *k* in clock t + k − 1 and returns its state in clock t + 6. Stages S1 and S4 run in phase 0, S2 and S5 in phase 1, S3 and S6 in phase 2, so each multiplier serves one stage in each phase. The operands of S2 to S6 are selected and registered a clock ahead from the results of the stage before. Those of S1 come straight from the ports in the issue clock, and those of the reciprocal's interpolation from the table in S4. The overflow flags of each stage are registered with its results and ORed into the refusal in the next stage, which is still before the decision in S6.
+The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage S\ *k* in clock t + k − 1 and returns its state in clock t + 6. Stages S1 and S4 run in phase 0, S2 and S5 in phase 1, S3 and S6 in phase 2, so each multiplier serves one stage in each phase. The operands of S2 to S6 are registered a clock ahead from the results of the stage before. Those of S1 come straight from the ports in the issue clock, and those of the reciprocal's interpolation from the table in S4. An operand that changes in every stage has one register per loading phase, which is cleared in the other phases, and the multiplier input is the OR of these registers. The overflow flags of each stage are registered with its results and ORed into the refusal in the next stage, which is still before the decision in S6.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The lane issues in phase 0 of a 3-clock phase counter. An update occupies stage 
 
 Phase 0 needs 12 + 14 = 26 multipliers, phase 1 10 + 16 = 26 and phase 2 20 + 4 = 24, so a lane has 26 MULT18X18D and the four lanes 104. With about 16 for the other units the design stays under 140 of the device's 156.
 
-The multipliers are assigned so that an operand that an update uses in consecutive stages stays in its register, and the sums that have the same format in different stages share their logic.
+The multipliers are assigned so that an operand that an update uses in consecutive stages stays in its register, and the sums that have the same format in different stages share their logic. Multipliers 20 and 22 take their first operand from the same shared rounding in S4, S5 and S6 (K̃\ :sub:`x0`, M̃\ :sub:`xx` and the step of x on 20, K̃\ :sub:`y0`, M̃\ :sub:`yy` and the step of y on 22), so that operand is loaded in every clock without a select.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +388,7 @@ A difference of 0.014 σ adds 0.01 % to the resolution in quadrature, far inside
 Limits and open points
 ----------------------
 
-- The lane does not meet the lane clock out of context. It routes at 47.6 to 49.2 MHz, and at about 8,400 LUT-equivalents per lane it is still near twice the requirements' estimate. The routed figures and the cause are in runs/lane-ooc.md. The worst path runs through the det multiplier, the leading-one search and the reciprocal table of S3.
+- The lane does not meet the lane clock out of context. It routes at 49.3 to 50.7 MHz, and at about 7,750 LUT-equivalents per lane it is still near twice the requirements' estimate. The routed figures and the cause are in runs/lane-ooc.md. The worst paths run in S1 and S2, from an operand register through a multiplier, the sums and the alignment shift.
 - The lane_math testbench does not drive every overflow check on its own (see runs/lane-ooc.md for the planted faults). Where the RTL wraps, such a check is not backed by saturation.
 - At the first update from the beam spot, r̂\ :sub:`1` and the z row of P̂ are quantized on the scale of the beam spot (2\ :sup:`18` L), so the new z carries up to 0.18 σ of error, which later updates dilute. Carrying the first update in the posterior scale would remove it.
 - A beam spot with x–z or y–z correlation is not supported (see above).

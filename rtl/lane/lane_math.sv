@@ -232,8 +232,11 @@ module lane_math
   // Multipliers 0 to 9 serve S1, S2 and S3 of one update in turn, 10 and 11 serve S1, S5
   // and S3, 12 to 19 serve S3, S4 and S5 of one update, and 20 to 25 serve S4, S5 and S6.
   // An operand register that keeps its value from one stage of an update to the next is
-  // not loaded, so most registers choose between two sources at most.
-  op_t   op_a [NMUL], op_b [NMUL];
+  // not loaded again. An operand that changes in every stage has one register per loading
+  // phase instead, cleared in the other phases, so the multiplier input is the OR of its
+  // registers. That costs one LUT per bit, where a select in front of one register took two.
+  op_t   op_a [NMUL], op_b [NMUL];              // held, or loaded from two sources
+  op_t   split_a [3][NMUL], split_b [3][NMUL];  // by loading phase
   op_t   bank_a [NMUL], bank_b [NMUL];
   prod_t product [NMUL];
 
@@ -245,6 +248,8 @@ module lane_math
   op_t   s6_a [20:23];                   // loaded in phase 1
   op_t   s4_a [12:24], s4_b [12:24];     // loaded in phase 2
   op_t   recip_a, recip_b;               // interpolation in phase 0
+  op_t   unit_value [6];                 // shared roundings, below
+  logic  unit_over [6];
 
   // Each multiplier has its own one-hot copy of the phase, kept apart in synthesis. A single
   // phase register drives several hundred select inputs spread along the multiplier row.
@@ -259,42 +264,86 @@ module lane_math
     end
   end
 
+  // Split operands: A of 0 to 23 but 20 and 22, B of 4 to 9 and 17
   always_ff @(posedge clk) begin
     for (int k = 0; k < NMUL; k++) begin
+      // zero unless loaded
+      split_a[0][k] <= '0;
+      split_a[1][k] <= '0;
+      split_a[2][k] <= '0;
+      split_b[0][k] <= '0;
+      split_b[1][k] <= '0;
+      split_b[2][k] <= '0;
+
       if (phase_copy[k][0]) begin
         if (k < 10) begin
-          op_a[k] <= s2_a[k];
-          op_b[k] <= s2_b[k];
-        end else begin
-          op_a[k] <= s5_a[k];
-          // rh0 and rh1 stay from S3, and so do the P entries of 12 to 16
-          if (k >= 17)
-            op_b[k] <= s5_b[k];
-        end
-      end else if (phase_copy[k][1]) begin
-        if (k < 20) begin
-          op_a[k] <= s3_a[k];
-          // the P entries of S2 stay for S3
+          split_a[0][k] <= s2_a[k];
           if (k >= 4)
-            op_b[k] <= s3_b[k];
-        end else if (k < 24) begin
-          op_a[k] <= s6_a[k];
+            split_b[0][k] <= s2_b[k];
+        end else if (k < 24 && k != 20 && k != 22) begin
+          split_a[0][k] <= s5_a[k];
+          if (k == 17)
+            split_b[0][k] <= s5_b[k];
         end
+      end
+
+      if (phase_copy[k][1]) begin
+        if (k < 20) begin
+          split_a[1][k] <= s3_a[k];
+          if ((k >= 4 && k < 10) || k == 17)
+            split_b[1][k] <= s3_b[k];
+        end else if (k == 21 || k == 23) begin
+          split_a[1][k] <= s6_a[k];
+        end
+      end
+
+      if (phase_copy[k][2]) begin
+        if (k >= 12 && k < 24 && k != 20 && k != 22) begin
+          split_a[2][k] <= s4_a[k];
+          if (k == 17)
+            split_b[2][k] <= s4_b[k];
+        end
+      end
+    end
+  end
+
+  // Held operands: A of 20, 22, 24 and 25, B of the others
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NMUL; k++) begin
+      // 20 and 22 multiply the output of one shared unit in S4, S5 and S6
+      if (k == 20 || k == 22)
+        op_a[k] <= unit_value[(k - 20) / 2];
+      else if (k < 24)
+        op_a[k] <= '0;
+      if ((k >= 4 && k < 10) || k == 17)
+        op_b[k] <= '0;
+
+      if (phase_copy[k][0]) begin
+        if (k >= 24)
+          op_a[k] <= s5_a[k];
+        if (k < 4)
+          op_b[k] <= s2_b[k];
+        // rh0 and rh1 stay from S3, and so do the P entries of 12 to 16
+        else if (k >= 18)
+          op_b[k] <= s5_b[k];
+      end else if (phase_copy[k][1]) begin
+        // the P entries of S2 stay for S3 on 0 to 3
+        if (k >= 10 && k < 20 && k != 17)
+          op_b[k] <= s3_b[k];
       end else begin
-        if (k >= 12 && k < 25) begin
+        if (k == 24)
           op_a[k] <= s4_a[k];
-          // the P entries of S3 stay for S4 on 12 to 16, 18 and 19
-          if (k >= 20 || k == 17)
-            op_b[k] <= s4_b[k];
-        end
+        // the P entries of S3 stay for S4 on 12 to 16, 18 and 19
+        if (k >= 20 && k < 25)
+          op_b[k] <= s4_b[k];
       end
     end
   end
 
   always_comb begin
     for (int k = 0; k < NMUL; k++) begin
-      bank_a[k] = op_a[k];
-      bank_b[k] = op_b[k];
+      bank_a[k] = op_a[k] | split_a[0][k] | split_a[1][k] | split_a[2][k];
+      bank_b[k] = op_b[k] | split_b[0][k] | split_b[1][k] | split_b[2][k];
       if (k < 12 && phase_copy[k][0]) begin
         bank_a[k] = s1_a[k];
         bank_b[k] = s1_b[k];
@@ -311,7 +360,7 @@ module lane_math
   end
 
   // S1 EXPONENTS OF THE HAT SPACE
-  logic [3:0] dpa;
+  logic [2:0] dpa;    // p - a, above 7 refuses the update
   logic [3:0] dqa;    // q - a - 3
   logic [2:0] dqb_issue;
   logic [2:0] dpe;
@@ -334,7 +383,7 @@ module lane_math
     dz = (b > zfloor) ? b - zfloor : 7'd0;
     envelope_bad = (p - a > 7'd7) || (q - a > 7'd18) || (q - b > 7'd7) || (p - e0 > 7'd7) ||
                    (q - e1 > 7'd15) || (p > 7'd15) || (b > 7'd27);
-    dpa = 4'(p - a);
+    dpa = 3'(p - a);
     dqa = 4'(q - a - 7'd3);
     dqb_issue = 3'(q - b);
     dpe = 3'(p - e0);
@@ -354,8 +403,8 @@ module lane_math
   // the low bits of a term that is then small.
   always_comb begin
     logic unused;
-    sin_hat     = round_odd(wide_t'(upd_in.sin_phi), 0, dpa, unused);
-    cos_hat     = round_odd(wide_t'(upd_in.cos_phi), 0, dpa, unused);
+    sin_hat     = round_odd(wide_t'(upd_in.sin_phi), 0, 4'(dpa), unused);
+    cos_hat     = round_odd(wide_t'(upd_in.cos_phi), 0, 4'(dpa), unused);
     cot_cos_hat = round_odd(wide_t'(upd_in.cot_cos), 0, dqa, unused);
     cot_sin_hat = round_odd(wide_t'(upd_in.cot_sin), 0, dqa, unused);
   end
@@ -400,7 +449,7 @@ module lane_math
       w2 = (21'(s1_row[i][2]) <<< 2) >>> dqb_issue;
       w12 = 24'(w2) - 24'(v1);
       // Row 0 of P stays in range
-      next1.p0[i] = round_odd(wide_t'(t0), 2, dpa, unused_p0[i]);
+      next1.p0[i] = round_odd(wide_t'(t0), 2, 4'(dpa), unused_p0[i]);
       next1.p1[i] = round_odd(wide_t'(w12), 4, 4'd0, next1.over[i]);
       if (i == 2) begin
         wz_sum = -24'(v1);
@@ -433,12 +482,13 @@ module lane_math
     logic signed [36:0] q11w;
     logic signed [22:0] q10, q11;
     logic signed [29:0] q10k;
-    logic signed [36:0] q11k;
+    logic signed [21:0] q11k;   // low bits, exact unless q11k_big
+    logic q11k_big, s11_over;
     logic signed [19:0] tz0, tz1;
     logic signed [26:0] tz0k;
     logic signed [23:0] sum00, sum01, sum11;
     logic signed [30:0] sum10k, sum01k;
-    logic signed [37:0] sum11k;
+    logic signed [21:0] sum11k;
     op_t ve01, ve11;
     op_t rr00, nrr01, rr11, s11s, s10s, r01s;
     logic [5:0] sum_over;
@@ -458,7 +508,9 @@ module lane_math
     q10  = 23'(q10w >>> 7);
     q11  = 23'(q11w >>> 14);
     q10k = q10w >>> (3'd7 - stage1.hk);
-    q11k = q11w >>> {3'd7 - stage1.hk, 1'b0};
+    // A term beyond 21 bits overflows S11 whatever V is, so the sum is formed on 22 bits
+    q11k = 22'(q11w >>> {3'd7 - stage1.hk, 1'b0});
+    q11k_big = high_differs(wide_t'(q11w), 20, {1'b0, 3'd7 - stage1.hk, 1'b0});
     tz0  = (20'(stage1.p0[2]) <<< 2) >>> stage1.dqb;
     tz1  = (20'(stage1.p1[2]) <<< 2) >>> stage1.dqb;
     // hk and dqb are never both nonzero, b above the floor of q sets q = b
@@ -472,7 +524,7 @@ module lane_math
     sum11  = 24'(ve11) + 24'(tz1) - 24'(q11);
     sum10k = 31'(stage1.ve01k) - 31'(q10k);
     sum01k = 31'(stage1.ve01k) + 31'(tz0k) - 31'(q10k);
-    sum11k = 38'(stage1.ve11k) - 38'(q11k);
+    sum11k = 22'(stage1.ve11k) - q11k;
 
     next2 = '0;
     next2.state = stage1.state;
@@ -486,7 +538,8 @@ module lane_math
     rr11  = round_odd(wide_t'(sum11), 2, 4'd0, sum_over[2]);
     s10s  = round_odd(wide_t'(sum10k), 2, 4'd0, sum_over[3]);
     r01s  = round_odd(wide_t'(sum01k), 2, 4'd0, sum_over[4]);
-    s11s  = round_odd(wide_t'(sum11k), 2, 4'd0, sum_over[5]);
+    s11s  = round_odd(wide_t'(sum11k), 2, 4'd0, s11_over);
+    sum_over[5] = s11_over || q11k_big;
     next2.over  = {rh0_high || round_overflows(rh0_floor), rh1_high || round_overflows(rh1_floor), sum_over};
     next2.bad = stage1.bad || (|stage1.over);
 
@@ -517,9 +570,6 @@ module lane_math
   // The sums of the multiplier pairs 12-13 to 22-23 are formed in the same format in S3, S4
   // and S5, so each pair has one adder and one rounding by a variable amount: the gain in S3,
   // the correction by the det exponent in S4, and for 12 to 17 the step in S5.
-  op_t  unit_value [6];
-  logic unit_over [6];
-
   always_comb begin
     logic [3:0] amount;
     logic signed [31:0] sum;
@@ -628,8 +678,10 @@ module lane_math
   logic [16:0] recip_base;
   logic [15:0] recip_slope;
 
+  // The index is gated by the phase, so that synthesis cannot take the stage register into
+  // the table as a ROM address, which would put the table at the end of S3.
   lane_recip_table u_recip_table (
-    .index (stage3.dm[16:11]),
+    .index (stage3.dm[16:11] & {6{phase_copy[25][0]}}),
     .base  (recip_base),
     .slope (recip_slope)
   );
@@ -702,10 +754,10 @@ module lane_math
     next5.cpz = 41'(((41'(product[24]) <<< 4) >>> {stage4.hk, 1'b0}) - (41'(product[23]) <<< 2));
     next5.bad = stage4.bad || (|stage4.over);
 
-    // S6 operands
+    // S6 operands, y on 22 after yy and z on 21
     s6_a[20] = unit_value[0];
-    s6_a[21] = unit_value[1];
-    s6_a[22] = unit_value[2];
+    s6_a[21] = unit_value[2];
+    s6_a[22] = unit_value[1];
     s6_a[23] = rtun[17] ? '0 : rtun;
   end
 
@@ -732,8 +784,10 @@ module lane_math
   endfunction
 
   always_comb begin
-    logic signed [37:0] x_new, y_new, z_new;
-    prod_t step_x, step_y, step_z;
+    logic signed [25:0] x_new, y_new;   // |step| <= 2^22
+    logic signed [37:0] z_new;
+    logic signed [23:0] step_x, step_y;
+    prod_t step_z;
     logic [17:0] chi2;
     logic [40:0] transverse, zz;
     logic signed [6:0] a, b, sa, sb, limit_a, limit_b;
@@ -747,14 +801,14 @@ module lane_math
     bad = stage5.bad || (|stage5.over);
 
     // x + round(step) as one adder, (2x + 1 + floor(2 step)) / 2
-    step_x = (product[20] >>> 12) >>> (4'd15 - a[3:0]);
-    step_y = (product[21] >>> 12) >>> (4'd15 - a[3:0]);
-    step_z = product[22] >>> (5'd27 - b[4:0]);
-    x_new = (38'($signed({s.x, 1'b1})) + 38'(step_x)) >>> 1;
-    y_new = (38'($signed({s.y, 1'b1})) + 38'(step_y)) >>> 1;
+    step_x = 24'(product[20] >>> 12) >>> (4'd15 - a[3:0]);
+    step_y = 24'(product[22] >>> 12) >>> (4'd15 - a[3:0]);
+    step_z = product[21] >>> (5'd27 - b[4:0]);
+    x_new = (26'($signed({s.x, 1'b1})) + 26'(step_x)) >>> 1;
+    y_new = (26'($signed({s.y, 1'b1})) + 26'(step_y)) >>> 1;
     z_new = (38'($signed({s.z, 1'b1})) + 38'(step_z)) >>> 1;
-    if (!fits_symmetric(x_new, 18)) x_new = x_new[37] ? -38'sd131071 : 38'sd131071;
-    if (!fits_symmetric(y_new, 18)) y_new = y_new[37] ? -38'sd131071 : 38'sd131071;
+    if (!fits_symmetric(38'(x_new), 18)) x_new = x_new[25] ? -26'sd131071 : 26'sd131071;
+    if (!fits_symmetric(38'(y_new), 18)) y_new = y_new[25] ? -26'sd131071 : 26'sd131071;
     if (!fits_symmetric(z_new, 22)) z_new = z_new[37] ? -38'sd2097151 : 38'sd2097151;
 
     // The leading one of the larger transverse diagonal is that of the OR of the positive ones
@@ -775,7 +829,7 @@ module lane_math
     state_next.z   = 22'(z_new);
     // Shift amounts over their own ranges, sa in [-1, 1] and sb in [-1, 8]
     amount_t = {2'b0, 2'(7'sd1 - sa), 1'b0};
-    amount_x = 5'(7'sd9 - sa - sb);
+    amount_x = {1'b0, 4'(7'sd9 - sa - sb)};
     amount_z = {4'(7'sd8 - sb), 1'b0};
     state_next.cxx = renormalize(wide_t'($signed(stage5.cpt[0])), 4, amount_t);
     state_next.cxy = renormalize(wide_t'($signed(stage5.cpt[1])), 4, amount_t);

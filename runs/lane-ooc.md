@@ -233,3 +233,55 @@ Beside the new arithmetic above, a second datapath was built that keeps the arit
 | hat-space operands and shared rounding (taken) | 8,427 | | 48.67 / 49.24 / 47.61 |
 
 It cut 18 % of the logic cells at the same speed (six seeds gave a mean of 39.07 MHz against 38.68), against 30 % and a quarter more speed for the new arithmetic, so it was not taken. Its worst path ran through a unit's bank select, the pair sum and the five-level shared shifter into S2 (25.2 ns on three seeds). Moving more work onto shifters that are idle in a phase joins a long path of one phase to a long tail of another, and the one such move tried set the worst path.
+
+## Operand registers by loading phase, table at the start of S4
+
+The datapath was cut further with the arithmetic of n5 unchanged. Every output bit, the ports, the issue rule, the 26 MULT18X18D and the model are as before. We call the result n6.
+
+- An operand that changes in every stage (A of multipliers 0 to 23, B of 4 to 9 and 17) has one register per loading phase instead of one register behind a select. Each register is cleared in the phases that do not load it, so it reads as zero except in the clock after its load, and the multiplier input is the OR of the registers. On multipliers 0 to 11 the port select of S1 goes into the same LUT. This saved 456 LUT4 for 773 flip-flops.
+- The step of y in S6 moved from product 21 to 22 and the step of z to 21. Multipliers 20 and 22 then multiply the output of one shared rounding in S4, S5 and S6 (K̃x0, M̃xx and the step of x on 20, K̃y0, M̃yy and the step of y on 22), so their A registers load in every clock without a select.
+- p − a is carried on 3 bits. A larger value fails the envelope check, and a refused update returns its state unchanged, so the shifts of sinφ, cosφ and row 0 of P̂ in S1 lose a level. The shift amount of the renormalization of xz and yz is 4 bits wide, because 9 − sa − sb lies in [0, 11]. The new x and y are summed on 26 bits, because the step is at most 2^22 in magnitude.
+- The scaled S11 sum is formed on 22 bits. Its G·P term needs a separate flag when it does not fit 21 bits, because V̂11·2^ks is below 2^17 in magnitude and such a term puts the sum outside 20 bits, which marks the update bad.
+- The index of the reciprocal table is ANDed with the phase. Without the gate, Yosys took the mantissa register of S3 into the table as a ROM address and placed the table at the end of S3, behind the det multiplier and the leading-one search. That was the worst path of n5 on seeds 2 and 3 and of seven of the nine runs of the versions in between. With the gate the table sits at the start of S4, as the stage table of doc/numerics.rst describes. A separate index register with a keep attribute did not stop the merge: synthesis kept the register and merged a second copy of it into the table.
+
+| Version | Logic cells, fast mapping | LUT4 / CCU2C / FF, fast mapping | Logic cells, `make ooc-lane-math` | Fmax, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|
+| n5 | 8,427 | 6,883 / 772 / 2,957 | 8,845 | 48.67 / 49.24 / 47.61 |
+| operands by loading phase | 7,971 | 6,427 / 772 / 3,730 | 8,392 | 47.72 / 49.39 / 50.25 |
+| and narrower ranges, 20 and 22 on one unit | 7,766 | 6,250 / 758 / 3,658 | 8,161 | 49.41 / 47.46 / 48.20 |
+| and S11 on 22 bits, index register kept | 7,742 | 6,242 / 750 / 3,664 | 8,305 | 49.68 / 46.55 / 47.25 |
+| n6: and the table index gated (taken) | 7,748 | 6,248 / 750 / 3,658 | 8,214 | 50.70 / 49.31 / 49.30 |
+
+Logic cells are LUT4 + 2·CCU2C. The fast mapping is `make lane-math-size` and the flattened flow is `make ooc-lane-math`, both with no PFUMX, L6MUX21, DPR16X4 or DP16KD. n6 is 8.1 % smaller in the fast mapping and 7.1 % in the flow, and faster on each seed (mean 49.77 against 48.51 MHz). The versions between n5 and n6 were within the spread of the seeds on speed. The aim of 7,000 logic cells was not reached.
+
+The worst paths of n6 are in S1 and S2:
+
+```
+seed 1  19.72 ns  phase_copy[8] -> bank_a (S1 select) -> MULT18X18D -> row sums, shift by p - a -> split_b[0] (P̂ operand of S2)
+seed 2  20.28 ns  phase_copy[7] -> bank_a (S1 select) -> MULT18X18D -> row sums, shift by p - a -> split_b[0]
+seed 3  20.28 ns  split_b[0] -> MULT18X18D (S2) -> sums and rounding of S2 -> stage2
+```
+
+The register count grows by 701 per lane (2,957 to 3,658 in the fast mapping), about 2,800 for four lanes. The design is short of logic cells, and its register total was not checked against the device.
+
+### Checks
+
+- `make lane-math-check` passed on every version in the table: 3,916 updates of 196 vertices at full rate, 20,000 fuzzed updates and 40,000 edge updates, no mismatch.
+- Every line of tests/ci.d/fixed.txt and lanetb.txt passed on a copy of the working tree with n6 (43 tests, `scripts/run_ci.py` on those two lists), lint included, and each planted-fault line still caught its fault.
+- Three faults were planted in copies of n6 and run through the same testbench. A phase-1 operand register that holds instead of clearing gave 12,297 mismatches among the fuzzed updates, and the S6 operands swapped without the matching step gave 10,227. The S11 flag with its term check removed passed the testbench, like the overflow checks listed as missed above.
+- The S11 change is also proved with `sat -prove` in Yosys on the old and the new logic side by side, over every value of the 37-bit product sum, the 18-bit V term and ks/2. The flags agree, and the rounded values agree wherever the flag is clear. The same proof found a counterexample when the term check was removed.
+- The range arguments for p − a, the renormalization amount and the width of x and y rest on review and on the testbench.
+- `make ooc-lane` was run on copies of the working tree with n5 and with n6 (seeds 1 and 2, table below).
+
+| Datapath in `make ooc-lane` | LUT4 | CCU2C | TRELLIS_DPR16X4 | FF | lane_clk, seeds 1 / 2 (MHz) | core_clk, seeds 1 / 2 (MHz) |
+|---|---|---|---|---|---|---|
+| n5 | 10,864 | 945 | 161 | 4,181 | 26.10 / 27.28 | 58.94 / 50.13 |
+| n6 | 10,281 | 938 | 161 | 4,851 | 28.06 / 28.18 | 58.54 / 58.33 |
+
+The whole lane is 597 LUT-equivalents smaller with n6 (13,076 to 12,479, with 2 per DPR16X4). On both datapaths and both seeds the worst lane_clk path runs from the result queue of the lane control to an error address, not through the datapath.
+
+### Not done
+
+- The aim of 7,000 logic cells. The operand selects left are the S1 port select of multipliers 0 to 11 and the two-way loads of B on 18 to 24, at one LUT per bit each. The roundings by E and the S2 shifts are unchanged.
+- The range arguments above were not proved formally, and the testbench still does not reach every overflow check on its own.
+- The top-level and TMR testbenches, `fit_study` and the 2,000-event `fixed_study` were not run again (the 50-event study of tests/ci.d/fixed.txt was). The model is unchanged and the datapath is bit-exact with it in the checks above.
