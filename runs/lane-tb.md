@@ -92,3 +92,7 @@ Two earlier versions of lane_math.sv, met while the testbench was being built, d
 - The lane array and the lane binder.
 - Whether an update in flight when an abort reaches the lane is discarded, since that moment is not visible at the ports.
 - Requests accepted in the window after `lane_rst` rises are discarded as doc/lane.rst allows. The requirements say that no port accepts a transfer while the logic behind it is in reset, and this window does not meet that wording.
+
+## Long run on the reworked lane
+
+`make lane-tb-long` was run again in a clean clone of commit c942a16, with the reworked datapath (runs/lane-ooc.md) and lane control (runs/lane-size.md). Seeds 7 to 10 passed with 0 failures in 80 s, about 25,000 load updates each compared with the model, for example on seed 7 1,220 fits with 25,018 updates (18,939 accepted, 6,079 rejected), none lost, and the 48-track spacing case at 288 lane clocks with no gap other than 6.

@@ -142,3 +142,21 @@ PASS reset_lane: 0 failures
 ```
 
 The run before the change also shows a timed-out trailer leaving 10.087 µs after its last input word, 87 ns past the limit, under sustained overload. That path is not exercised by any case after the change and is listed as a known issue. `toptb/reset-lane` is removed from tests/known_misses.txt.
+
+## Long run at full load
+
+`make top-tb-long` (300 checked events at full load after 30 warm-up events, 1,067.5 µs simulated, time-outs counted rather than failed) was run on the whole design for the first time, in clean clones of commits 11cad9a and c942a16. Every event's content matches the model, but most events leave flagged timed out, against the requirements' limit of 0.5 % at full load.
+
+| Commit | Timed out | Latency min / mean / p99 / max (µs) | Trailers later than 10 µs | Wall time |
+|---|---|---|---|---|
+| 11cad9a | 236 of 300 | 7.560 / 9.396 / 10.322 / 10.559 | 14 | 4.5 min |
+| c942a16 | 178 of 300 | 7.034 / 8.936 / 9.947 / 10.012 | 1 | 3.5 min |
+
+```
+events: 300 required, 300 passed, 0 failed, 18 optional seen, 0 optional lost, 178 timed out, 0 trailers after a newer event's
+latency, last input word to trailer end: 300 events, min 7.034, mean 8.936, p99 9.947, max 10.012 us
+FAIL event 12095: trailer left 10.012 us after the last input word
+FAIL 178 of 300 events timed out, above 0.5 %
+```
+
+The schedule model gives no time-out and a worst latency of 7.29 µs for the same load (runs/schedule-latency.md), while the four-event full_load case already shows 8.06 to 8.71 µs at the pins. So the RTL takes longer per event than the model assumes, and at about 90 % lane load the difference builds up until events are cut at their deadline. Where the time goes (seeding, dispatch, the binder, the lanes' issue gaps or the output queue) has not been measured. A timed-out event can also leave after the 10 µs limit, by up to 0.56 µs on the older commit.
