@@ -109,7 +109,9 @@ After the table reset (the register-file reset, released only at power-up or by 
      - out
      - scrubber sweep and double-error log of the V and G RAMs
 
-The host works through holding registers. It writes an entry into them and then writes ``RES_CMD`` to store them in a bin, or it writes ``RES_CMD`` with the read bit and reads them back. While a command is under way ``host_ready`` is low.
+The host works through holding registers. It writes an entry into them and then writes ``RES_CMD`` to store them in a bin, or it writes ``RES_CMD`` with the read bit and reads them back. While a command is under way ``host_ready`` is low. The holding registers are not cleared by the table reset, so after a reset they still read back what they held before it.
+
+Port A takes its write data from one register per RAM. While the table loads, this register holds the default entry of the next bin, and otherwise it copies the holding registers on every clock. A command reaches the RAMs at least one clock after the ``RES_CMD`` write, and the holding registers cannot change in between, so the register always holds the entry that the command stores.
 
 .. list-table::
    :header-rows: 1
@@ -272,22 +274,24 @@ Each unit was synthesized alone with Yosys ``synth_ecp5`` (``make -f Makefile -f
      - 1
      - 0
    * - ``restable`` (both groups)
-     - 4,137
+     - 2,971
      - 9
-     - 1,799
+     - 1,189
      - 0
      - 0
-     - 14
+     - 13
 
-Mapped with the hierarchy kept and the LUT4-only ABC script of ``runs/core-input-size.md``, one unpack unit takes 684 logic cells (LUT4 plus two per CCU2C), ``restable`` 3,609 and ``param_regs`` 713, the last with two logic cells for each DPR16X4. The two units and the table thus take 4,977 of the 7,000 LUTs that the requirements give them, and they use 14 of 16 block RAMs and 8 of 24 multipliers.
+Mapped with the hierarchy kept and the LUT4-only ABC script of ``runs/core-input-size.md``, one unpack unit takes 684 logic cells (LUT4 plus two per CCU2C), ``restable`` 3,204 and ``param_regs`` 713, the last with two logic cells for each DPR16X4. The two units and the table thus take 4,572 of the 7,000 LUTs that the requirements give them, and they use 13 of 16 block RAMs and 8 of 24 multipliers.
 
 A plain 512-entry octant table took 1,391 to 2,408 LUT4 over small edits elsewhere in the unit, because ABC mapped it differently each time, and we replaced it with the segmented table. The routed clock of one unit is 158.8, 156.9 and 150.9 MHz on seeds 1, 2 and 3, against 96 MHz in the design and the 128 MHz aim. The critical paths run from the track word and the cosine into the cotθ multiplier and from the octant offset into the rise multiplier.
 
-The parameter registers placed and routed alone (``--freq 96``, seeds 1 and 2) reach 82.7 and 88.0 MHz, so **they miss 96 MHz**. The critical path runs from the conversion step through the shifter into the square registers. The table has not been placed and routed.
+The parameter registers placed and routed alone (``--freq 96``, seeds 1 and 2) reach 82.7 and 88.0 MHz, so **they miss 96 MHz**. The critical path runs from the conversion step through the shifter into the square registers.
 
-Most of the table's LUTs are the SECDED encoders and decoders of the 138-bit G word on two ports, and the default table takes 966 LUT4 in the hierarchical mapping. The port B encoder of each RAM encodes a constant zero, so it disappears when the design is flattened, but with the hierarchy kept it still takes 253 LUT4. The default table is registered before the encoders because ABC otherwise ran for over 20 minutes on the table and encoders as one cone.
+The table placed and routed alone (``--freq 96``, seeds 1 to 3) reaches 68.1, 71.2 and 68.8 MHz, so **it misses 96 MHz** as well. The critical path runs from the G RAM output through the port A decoder of ``secded_tdp`` into ``a_double``, with 14 levels of logic after a block RAM clock-to-output of about 5 ns.
 
-Yosys maps each table RAM as two pseudo dual-port copies with a shared write port, one for each read port, so the V RAM takes 4 DP16KD and the G RAM 10. The scrubber reads only the port A copy. A flipped bit in the port B copy is corrected on every read but is written back only when the host or the scrubber rewrites that word for another reason.
+The default table and both SECDED RAMs are kept as netlists of their own (``keep_hierarchy``). The flow reads the design with the hierarchy kept and flattens every other instance. With these three flattened too, the table took 3,707 LUT4 and 1,799 flip-flops, against 2,971 and 1,189 now. Most of the remaining LUTs are in the two RAMs (1,108 LUT4 in ``u_g`` and 601 in ``u_v``), mainly the encoders and decoders of the 138-bit G word on two ports. The default table takes 583 LUT4. Of its 202 bits, 149 vary between bins and all but one of these depend on all six bin bits. Such a bit costs four LUT4 with a PFUMX and an L6MUX21, so the 583 LUT4 are about the least that these bits can take as a lookup table. The LUT4-only script cannot use the wide multiplexers and takes 966 LUT4 for the same table. The write word is registered before the encoders, because ABC once ran for over 20 minutes on the table and encoders as one cone.
+
+Kept as its own netlist, each table RAM maps as one true dual-port array (4 DP16KD for the V RAM and 9 for the G RAM), so the scrubber also covers the data that port B reads. Flattened, Yosys made two pseudo dual-port copies with a shared write port (4 and 10 DP16KD), and a flipped bit in the port B copy was written back only when the host or the scrubber rewrote that word for another reason.
 
 Verification
 ------------
@@ -322,7 +326,7 @@ The testbenches in ``sim/unpack`` run the RTL in Verilator against the model lib
      - the committed generated tables against a fresh run of the generator
      -
    * - ``synth``
-     - Yosys ``synth_ecp5`` of ``unpack``, ``restable`` and ``param_regs`` alone. Fails on a missing report, more than 12 multipliers in ``unpack``, or any block RAM outside the table
+     - Yosys ``synth_ecp5`` of ``unpack`` and ``param_regs`` alone (``restable`` has its own target, ``unpack-synth-table``, which is not in this list). Fails on a missing report, more than 12 multipliers in ``unpack``, or any block RAM outside the table
      -
 
 Upsets in the table RAMs are not injected by these testbenches, so ``out_ecc``, ``v_double`` and ``g_double`` have only been seen low.

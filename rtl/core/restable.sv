@@ -36,7 +36,7 @@ module restable
   // CONTROL
   logic             loading;
   logic [BIN_W-1:0] load_bin;
-  logic             load_primed;  // rom_v_q and rom_g_q hold load_bin
+  logic             load_primed;  // op_v and op_g hold the default of load_bin
   logic             cmd_pending;
   logic [BIN_W-1:0] cmd_bin;
   logic             cmd_write_v, cmd_write_g, cmd_read;
@@ -46,20 +46,28 @@ module restable
   res_g_t           hold_g;
 
   // DEFAULTS
-  // The table output is registered before the ECC encoders. Without the register ABC spent over
-  // 20 minutes on the table and encoders as one cone.
-  res_v_t rom_v, rom_v_q;
-  res_g_t rom_g, rom_g_q;
+  // The default table and both SECDED RAMs keep their own netlists. Flattened into this module,
+  // they mapped to about 650 more LUT4 and 600 more flip-flops with synth_ecp5.
+  res_v_t rom_v;
+  res_g_t rom_g;
 
+  (* keep_hierarchy *)
   restable_rom u_rom (
     .bin (load_bin),
     .v   (rom_v),
     .g   (rom_g)
   );
 
+  // WRITE WORD
+  // Registered, so that ABC never sees the table and the encoders as one cone (it ran for over
+  // 20 minutes on that). Outside loading the register copies the holding registers, which stay
+  // unchanged from the RES_CMD write until the command has gone to the RAMs.
+  res_v_t op_v;
+  res_g_t op_g;
+
   always_ff @(posedge clk) begin
-    rom_v_q <= rom_v;
-    rom_g_q <= rom_g;
+    op_v <= loading ? rom_v : hold_v;
+    op_g <= loading ? rom_g : hold_g;
   end
 
   // PORT A SHARING
@@ -69,16 +77,12 @@ module restable
   logic             op_go;
   logic             op_write_v, op_write_g, op_read;
   logic [BIN_W-1:0] op_bin;
-  res_v_t           op_v;
-  res_g_t           op_g;
 
   assign op_go      = ((loading & load_primed) | cmd_pending) & ~v_en[1] & ~g_en[1];
   assign op_write_v = loading | cmd_write_v;
   assign op_write_g = loading | cmd_write_g;
   assign op_read    = ~loading & cmd_read & ~cmd_write_v & ~cmd_write_g;
   assign op_bin     = loading ? load_bin : cmd_bin;
-  assign op_v       = loading ? rom_v_q : hold_v;
-  assign op_g       = loading ? rom_g_q : hold_g;
 
   logic             v_a_en, v_a_we, g_a_en, g_a_we;
   logic [BIN_W-1:0] v_a_addr, g_a_addr;
@@ -96,6 +100,7 @@ module restable
 
   // RAMS
   /* verilator lint_off PINCONNECTEMPTY */
+  (* keep_hierarchy *)
   secded_ram #(.DATA_W(V_W), .ADDR_W(BIN_W)) u_v (
     .a_clk            (clk),
     .a_rst            (rst),
@@ -123,6 +128,7 @@ module restable
     .err_addr         (err_addr[0])
   );
 
+  (* keep_hierarchy *)
   secded_ram #(.DATA_W(G_W), .ADDR_W(BIN_W)) u_g (
     .a_clk            (clk),
     .a_rst            (rst),
@@ -170,19 +176,17 @@ module restable
   assign host_read  = host_take & ~host_we;
 
   always_ff @(posedge clk) begin
-    if (host_write)
-      case (host_addr)
-        RES_V00:  hold_v.v00 <= host_wdata[17:0];
-        RES_V01:  hold_v.v01 <= host_wdata[17:0];
-        RES_V11:  hold_v.v11 <= host_wdata[17:0];
-        RES_VEXP: begin
-          hold_v.v_exp0 <= host_wdata[4:0];
-          hold_v.v_exp1 <= host_wdata[12:8];
-        end
-        default:
-          if (host_addr >= RES_G0 && host_addr < RES_G0 + 4'd6)
-            hold_g[host_addr - RES_G0] <= '{mantissa: host_wdata[17:0], shift: host_wdata[28:24]};
-      endcase
+    if (host_write) begin
+      if (host_addr == RES_V00) hold_v.v00 <= host_wdata[17:0];
+      if (host_addr == RES_V01) hold_v.v01 <= host_wdata[17:0];
+      if (host_addr == RES_V11) hold_v.v11 <= host_wdata[17:0];
+      if (host_addr == RES_VEXP) begin
+        hold_v.v_exp0 <= host_wdata[4:0];
+        hold_v.v_exp1 <= host_wdata[12:8];
+      end
+      for (int i = 0; i < 6; i++)
+        if (host_addr == RES_G0 + 4'(i)) hold_g[i] <= '{mantissa: host_wdata[17:0], shift: host_wdata[28:24]};
+    end
 
     if (read_wait[1]) begin
       hold_v <= v_a_rdata;
@@ -190,20 +194,22 @@ module restable
     end
   end
 
-  always_ff @(posedge clk) begin
-    host_rdata <= '0;
-    case (host_addr)
-      RES_V00:    host_rdata[17:0] <= hold_v.v00;
-      RES_V01:    host_rdata[17:0] <= hold_v.v01;
-      RES_V11:    host_rdata[17:0] <= hold_v.v11;
-      RES_VEXP:   host_rdata <= {19'd0, hold_v.v_exp1, 3'd0, hold_v.v_exp0};
-      RES_CMD:    host_rdata[BIN_W-1:0] <= cmd_bin;
-      RES_STATUS: host_rdata <= {30'd0, read_double, ~loading};
-      default:
-        if (host_addr >= RES_G0 && host_addr < RES_G0 + 4'd6)
-          host_rdata <= {3'd0, hold_g[host_addr - RES_G0].shift, 6'd0, hold_g[host_addr - RES_G0].mantissa};
-    endcase
+  // Read select
+  logic [31:0] read_word [16];
+
+  always_comb begin
+    read_word = '{default: '0};
+    read_word[RES_V00][17:0] = hold_v.v00;
+    read_word[RES_V01][17:0] = hold_v.v01;
+    read_word[RES_V11][17:0] = hold_v.v11;
+    read_word[RES_VEXP]      = {19'd0, hold_v.v_exp1, 3'd0, hold_v.v_exp0};
+    for (int i = 0; i < 6; i++)
+      read_word[RES_G0 + 4'(i)] = {3'd0, hold_g[i].shift, 6'd0, hold_g[i].mantissa};
+    read_word[RES_CMD][BIN_W-1:0] = cmd_bin;
+    read_word[RES_STATUS][1:0]    = {read_double, ~loading};
   end
+
+  always_ff @(posedge clk) host_rdata <= read_word[host_addr];
 
   // LOADER AND COMMANDS
   always_ff @(posedge clk or posedge rst)

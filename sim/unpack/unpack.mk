@@ -55,7 +55,6 @@ $(PARAM_TB): $(PARAM_RTL) sim/unpack/param_tb.cpp sim/unpack/wide.hpp $(UNPACK_M
 	  || { tail -30 $(dir $@)build.log; exit 1; }
 
 # SYNTHESIS
-# The table's SECDED codecs keep ABC busy for many minutes, so it is synthesized outside CI.
 unpack-synth:
 	@mkdir -p $(UNPACK_BUILD)/synth
 	yosys -q -l $(UNPACK_BUILD)/synth/unpack.log -p "read_slang $(UNPACK_RTL) --top unpack; \
@@ -64,9 +63,11 @@ unpack-synth:
 	  synth_ecp5 -top param_regs -json $(UNPACK_BUILD)/synth/param_regs.json; tee -q -o $(UNPACK_BUILD)/synth/param_regs.stat stat"
 	sh sim/unpack/synth_figures.sh $(UNPACK_BUILD)/synth unpack param_regs
 
+# The table is not in CI. It is read with the hierarchy kept, as in the flow, so that the default
+# table and the RAMs stay netlists of their own.
 unpack-synth-table:
 	@mkdir -p $(UNPACK_BUILD)/synth
-	yosys -q -l $(UNPACK_BUILD)/synth/restable.log -p "read_slang $(RESTABLE_RTL) --top restable; \
+	yosys -q -l $(UNPACK_BUILD)/synth/restable.log -p "read_slang $(RESTABLE_RTL) --top restable --keep-hierarchy; \
 	  synth_ecp5 -top restable -json $(UNPACK_BUILD)/synth/restable.json; tee -q -o $(UNPACK_BUILD)/synth/restable.stat stat"
 	sh sim/unpack/synth_figures.sh $(UNPACK_BUILD)/synth restable
 

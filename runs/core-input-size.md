@@ -74,3 +74,70 @@ An intermediate builder that selected the starting group's event number in front
 - The builder now has 1,804 more flip-flops than before, for about 500 fewer logic cells in the track path. The whole design used 70 % of the flip-flops at its last packing.
 - The builder and the parameter registers still miss 96 MHz out of context. The builder is no slower than before on average over three seeds, but seed 3 is 0.9 MHz below its old figure.
 - The read copies of the parameter registers sit outside `param_state_t`, so a triplicated register file would have to vote their pointers, and an upset in a copy shows in host reads only.
+
+# Resolution table size
+
+The resolution table took 3,725 logic cells (3,707 LUT4, 9 CCU2C) and 1,799 flip-flops with 14 DP16KD when `synth_ecp5` mapped it as the flow does, reading the design with the hierarchy kept and flattening it. It now takes 2,989 logic cells and 1,189 flip-flops with 13 DP16KD. In the top-level synthesis of `syn/synth.ys`, run twice on the same working tree with only `restable.sv` changed, the design lost 658 LUT4, 596 flip-flops and one DP16KD, with the same 2,478 CCU2C. The ports behave exactly as before, checked clock by clock against the old module. The aim of 2,000 logic cells is missed by 989. The two SECDED RAMs alone take 1,721 logic cells in this mapping and the default table 583, so the aim cannot be reached without changes in `rtl/common` or in the flow.
+
+## Commands
+
+```
+yosys -p "read_slang <packages> <rtl/common SECDED files> restable_rom.sv restable.sv --top restable --keep-hierarchy;
+  hierarchy -top restable; scratchpad -set abc9.verify 0; synth_ecp5 -top restable; stat"
+```
+
+This is the flow's own reading and script. `unpack-synth-table` in `sim/unpack/unpack.mk` now reads with `--keep-hierarchy` as well, and gives the same 2,971 LUT4. We also report the table read without `--keep-hierarchy`, which flattens every instance, and the LUT4-only mapping with the hierarchy kept from the first part of this record. Timing came from `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 96` on the flow-style netlist.
+
+## Causes and fixes
+
+- **Flattened SECDED codecs.** The flow flattens the table into the top level, and ABC then mapped the encoders and decoders of both RAMs together with the write multiplexers, the holding registers and the default table. That cost about 650 LUT4 and 610 flip-flops more than mapping each RAM and the default table alone. Yosys also split each flattened RAM into two pseudo dual-port copies (`via $__PDPW16KD_`), while a kept RAM maps as one true dual-port array (`via $__DP16KD_`). The instances `u_rom`, `u_v` and `u_g` now carry `keep_hierarchy`, and their names are unchanged for the testbenches.
+- **Write word.** The default table went through a register and then through a multiplexer against the holding registers. The multiplexer now sits in front of the register, which copies the holding registers on every clock outside loading. The holding registers cannot change between the `RES_CMD` write and the clock in which the command reaches the RAMs, so the word written is the same. This saved about 30 LUT4.
+- **Host access.** The holding registers were written and read through an index computed as `host_addr - RES_G0`. Each register now has its own decoded write enable, and reads go through one 16-way select of the formatted words. This saved about 20 LUT4.
+
+The generator and the default table are unchanged. Of the table's 202 bits, 149 vary between bins and 148 of these depend on all six bin bits, so each costs four LUT4 with a PFUMX and an L6MUX21, and the 583 LUT4 are close to that bound. Splitting the fields further would not help without arithmetic that reproduces the model's rounding exactly.
+
+```
+=== before, flow mapping ===
+restable                      3707 LUT4  9 CCU2C  1799 TRELLIS_FF  14 DP16KD
+=== after, flow mapping ===
+secded_ram$restable.u_g       1108 LUT4  3 CCU2C   481 TRELLIS_FF   9 DP16KD
+secded_ram$restable.u_v        601 LUT4  3 CCU2C   259 TRELLIS_FF   4 DP16KD
+restable_rom$restable.u_rom    583 LUT4
+restable                       679 LUT4  3 CCU2C   449 TRELLIS_FF
+```
+
+## Figures
+
+Logic cells are LUT4 plus two per CCU2C. No DPR16X4 or MULT18X18D is used.
+
+| Mapping | Before LUT4 | Before CCU2C | Before FF | Before DP16KD | Before cells | After LUT4 | After CCU2C | After FF | After DP16KD | After cells |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| `synth_ecp5`, hierarchy read and flattened as in the flow | 3,707 | 9 | 1,799 | 14 | 3,725 | 2,971 | 9 | 1,189 | 13 | 2,989 |
+| `synth_ecp5`, read flat | 3,768 | 9 | 1,799 | 14 | 3,786 | 3,707 | 9 | 1,854 | 14 | 3,725 |
+| LUT4-only ABC script, hierarchy kept | 3,188 | 9 | 1,189 | 13 | 3,206 | 3,186 | 9 | 1,189 | 13 | 3,204 |
+
+With the hierarchy kept the LUT4-only script maps the default table to 966 LUT4, because it cannot use PFUMX and L6MUX21, and the figure barely moves. Read flat, the new module keeps all 202 bits of the write register, since outside loading it copies the holding registers, so it has 55 more flip-flops than the old one in that mapping. PFUMX and L6MUX21, which take no logic cells of their own, went from 494 and 44 to 530 and 207 in the flow mapping.
+
+| Out of context, `--freq 96` | Seed 1 | Seed 2 | Seed 3 |
+|---|---:|---:|---:|
+| `restable` before, MHz | 66.7 | 65.7 | 66.4 |
+| `restable` after, MHz | 68.1 | 71.2 | 68.8 |
+
+The table misses 96 MHz before and after. The critical path runs from the G RAM through the port A decoder of `secded_tdp` into `a_double`:
+
+```
+Info:   clk-to-q  4.85  4.85 Source u_g.u_tdp.u_array.mem.0.0.DOA2
+Info:      setup  0.00 14.05 Source u_g.a_double_TRELLIS_FF_Q.M
+```
+
+## Checks
+
+- The old module, renamed, and the new one ran side by side in Verilator on the same random inputs, with every output compared before and after every clock edge. Eight runs of 3,000,000 clocks each had about 1,500 clocks of table reset, 190,000 host commands and 1,000 upsets that `flip_bit` placed at the same bit in both copies. All eight matched. In the four runs that counted them, uncorrectable errors were flagged on 6 V reads and 100 G reads, and `err_double` was high on 722 clocks. A copy of the new module that takes `v_exp1` from bits 13:9 failed at clock 2,085 on `v_data[0]`. The bench needs the old module as its reference, so it is not part of the repository.
+- Every line of `tests/ci.d/unpack.txt` passes, the planted ones included, with `BUILD` pointed at a private folder.
+- The host testbench, which instantiates the table, passes.
+- The top-level synthesis ran to the end with both versions. The link of the separately mapped units, placement and routing of the whole design, the top-level testbench and `sim/tmr` were not run.
+
+## Open
+
+- The aim of 2,000 logic cells is out of reach while the table holds two SECDED RAMs of 64 and 138 bits with a decoder on each port. The two RAMs take 1,589 LUT4 with the LUT4-only script and 1,709 with the flow's script, which maps the decoders' XOR trees partly to LUT5 and LUT6 functions.
+- The table misses 96 MHz in the `secded_tdp` read path. Registering the block RAM output or splitting the decoder would need a change in `rtl/common` and would add a clock of read latency on every port.
