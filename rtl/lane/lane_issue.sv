@@ -142,7 +142,10 @@ module lane_issue
     logic [4:0]          reserved;
 
     k = '0;
-    returning = in.phase_zero ? s.flight[s.turn] : '0;
+
+    // Flight entries are picked with explicit selects and the aborted sets go through
+    // one-hot masks. Variable indexes into the packed state mapped about 200 cells larger.
+    returning = !in.phase_zero ? '0 : s.turn ? s.flight[1] : s.flight[0];
     k.returns = returning.valid && !returning.kill && in.done;
 
     reserved = 5'(in.result_used);
@@ -154,9 +157,11 @@ module lane_issue
       logic open_update;
       k.busy[c] = (s.flight[0].valid && s.flight[0].ctx == c[1:0]) ||
                   (s.flight[1].valid && s.flight[1].ctx == c[1:0]);
-      busy_now[c] = s.flight[!s.turn].valid && s.flight[!s.turn].ctx == c[1:0];
+      busy_now[c] = s.turn ? s.flight[0].valid && s.flight[0].ctx == c[1:0]
+                           : s.flight[1].valid && s.flight[1].ctx == c[1:0];
       k.captured[c] = in.abort_toggle[c] != s.ctx[c].toggle_seen;
-      k.fresh_open[c] = in.head_kind[c] == REQ_OPEN && !s.ctx[c].aborted[in.head_gen[c]];
+      k.fresh_open[c] = in.head_kind[c] == REQ_OPEN &&
+                        (s.ctx[c].aborted & (16'd1 << in.head_gen[c])) == '0;
       k.wants_load[c] = !k.captured[c] && in.head_valid[c] && !in.head_ecc[c] && k.fresh_open[c] &&
                         (s.ctx[c].mode == IDLE ||
                          (s.ctx[c].mode == OPEN && in.head_gen[c] != s.ctx[c].gen && !k.busy[c]));
@@ -222,9 +227,10 @@ module lane_issue
       return o;
     end
 
-    returning = s.flight[s.turn];
+    returning = s.turn ? s.flight[1] : s.flight[0];
     if (in.phase_zero) begin
-      n.flight[s.turn] = '0;
+      if (s.turn) n.flight[1] = '0;
+      else n.flight[0] = '0;
       n.turn = !s.turn;
     end
 
@@ -252,7 +258,7 @@ module lane_issue
     for (int c = 0; c < CONTEXTS; c++) begin
       if (k.captured[c]) begin
         n.ctx[c].toggle_seen = in.abort_toggle[c];
-        n.ctx[c].aborted[in.abort_gen[c]] = 1'b1;
+        n.ctx[c].aborted = s.ctx[c].aborted | (16'd1 << in.abort_gen[c]);
         n.ctx[c].mode = ENDING;
         n.ctx[c].end_kind = RES_ABORTED;
         n.ctx[c].end_gen = in.abort_gen[c];
@@ -314,10 +320,14 @@ module lane_issue
       o.issue = 1'b1;
       o.issue_ctx = k.issue_ctx;
       o.forward = k.returns && returning.ctx == k.issue_ctx;
-      n.flight[s.turn].valid = 1'b1;
-      n.flight[s.turn].kill = 1'b0;
-      n.flight[s.turn].ctx = k.issue_ctx;
-      n.flight[s.turn].trk = body_trk;
+      for (int i = 0; i < 2; i++) begin
+        if (s.turn == i[0]) begin
+          n.flight[i].valid = 1'b1;
+          n.flight[i].kill = 1'b0;
+          n.flight[i].ctx = k.issue_ctx;
+          n.flight[i].trk = body_trk;
+        end
+      end
       for (int c = 0; c < CONTEXTS; c++) begin
         if (k.issue_ctx == c[1:0]) begin
           o.pop[c] = 1'b1;

@@ -176,7 +176,12 @@ module update_lane
   lane_res_t write_result;
 
   always_comb begin
+    // The header already carries zeros here. Setting them again keeps the state
+    // multiplexer at three inputs where the control is mapped as its own module.
     write_result = res_header;
+    write_result.accepted = 1'b0;
+    write_result.chi2_inc = '0;
+    write_result.state = '0;
     case (res_source)
       2'd1: begin
         write_result.accepted = accepted;

@@ -101,3 +101,76 @@ The smoke test's back-pressure step now raises `res_ready` just after a rising c
 ## Withdrawn
 
 An earlier reduction chose the winner of a slot in phase 1 and read its UPDATE again from the block RAM for phase 0. The short CI runs passed, but the long run failed with 39 priority failures, such as "ctx 2 (evt 12317, 12 left) issued ahead of ctx 1 (evt 12317, 14 left)", and idle slots while a context could issue. A likely cause, which we did not reproduce, is that the body read of each phase-1 choice took the read port in the clock where the context that had just issued would have had its head refilled, so that context missed the choice of its next slot. That version was not committed, and its figures are not repeated here.
+
+## Lane control in the part synthesis
+
+The image flow maps `update_lane` as a part of its own, flattened, with the stock `synth_ecp5` script (`mk/flow.mk`, target `build/flow/part_update_lane.json`). In that view the lane control came out larger than its modules mapped apart. We measured it with the part command of `mk/flow.mk`, run on a private copy of the sources, in two ways:
+
+- the whole part, less `lane_math` mapped alone with the same command;
+- the part with `blackbox lane_math*` after `read_slang` (black-box view).
+
+### Cause
+
+In the black-box view the lane came to 5,899 cells with 1,116 PFUMX and 646 L6MUX21, although its modules mapped apart with the same script (`-noflatten`) add up to 4,973. Blackboxing one instance at a time put most of the excess into `lane_issue`, which took 1,483 cells mapped alone but about 2,600 inside the flattened lane. The rewrite brings it to 1,276 alone.
+
+`lane_issue` selected and wrote its two flight entries through `s.turn` and read and set the aborted-generation sets through a bit index (`aborted[head_gen]`, `aborted[abort_gen]`), all variable indexes into the packed state. After the rewrite below, the flattened view has 283 PFUMX and 51 L6MUX21, so these indexes were the main source of the wide multiplexers. We did not find out why they cost so much more in the flattened lane than in the module alone.
+
+### Fix
+
+- The flight entries are picked with `s.turn ? ... : ...` and written in a loop over both entries.
+- The aborted sets are read through a one-hot mask of the head generation and set by OR-ing in a one-hot of the abort generation.
+- `update_lane` zeroes `accepted`, `chi2_inc` and `state` of the result word itself before the source case. The control already sends zeros there, but where it is mapped as its own module the constant does not cross the boundary and the state multiplexer took a fifth input (198 LUT4 and 198 PFUMX more in the kept-hierarchy view).
+
+The state encoding of `lane_issue` is unchanged. A Yosys equivalence run (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq 2`, `equiv_status -assert`) proved all 1,061 compared signals of the old and new module equal. The same run on a copy with the `busy_now` select inverted failed with 4 unproven signals.
+
+We also tried `keep_hierarchy` on the `queue` and `control` instances. It gave 4,690 cells in the black-box view, but in the whole part it saved nothing (13,000 with the kept instances and the fix above, against 12,825 for the fix alone), so it is not used.
+
+### Results
+
+Flow part command, flattened, stock mapping. Logic cells (LC) are LUT4 + 2·CCU2C + 2·DPR16X4. `lane_math` is the committed one in every row.
+
+| Run | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | DPR16X4 | DP16KD | MULT18X18D | LC |
+|---|---|---|---|---|---|---|---|---|---|
+| Part before | 10,758 | 962 | 1,354 | 199 | 4,181 | 161 | 13 | 26 | 13,004 |
+| Part after | 10,583 | 960 | 1,411 | 198 | 4,181 | 161 | 13 | 26 | 12,825 |
+| `lane_math` alone | 7,390 | 753 | 1,305 | 268 | 2,988 | 0 | 0 | 26 | 8,896 |
+| Black-box view before | 5,181 | 198 | 1,116 | 646 | 1,193 | 161 | 13 | 0 | 5,899 |
+| Black-box view after | 3,460 | 195 | 283 | 51 | 1,193 | 161 | 13 | 0 | 4,172 |
+
+The part less the datapath goes from 4,108 to 3,929 cells. That saving of 179 is within the spread that small edits cause in this mapping, while the black-box view moves by 1,727. The two views do not agree, and the whole part is the one that has to fit.
+
+With the hierarchy kept and the fast 4-input mapping (datapath as a black box), the lane goes from 4,996 to 4,223 cells, `lane_issue` from 1,832 to 1,258 and the lane's own logic from 966 to 767.
+
+### Where the rest goes
+
+Kept-hierarchy module figures after the fix, in logic cells:
+
+| Block | LC |
+|---|---|
+| SECDED RAM of the queue (two decoders 478 each, encoder 285, port-A multiplexer, scrubber and error log 279) | 1,522 |
+| `lane_issue` | 1,258 |
+| `update_lane` own logic (50 DPR16X4 of context state, three 198-bit multiplexers) | 767 |
+| `lane_queue` own logic (52 DPR16X4 of head storage, pointers, read arbiter) | 483 |
+| `lane_result` (59 DPR16X4) | 169 |
+| two `lane_queue_link` | 24 |
+
+The SECDED RAM, the 161 DPR16X4 cells and the three state multiplexers come to about 2,440 cells before any pointer or control logic, so the aim of 3,000 is out of reach with the present queue word and RAM wrapper.
+
+- The three multiplexers choose the context-state write data (returned state or OPEN), the state forwarded into `state_in` when a context issues in the clock its update returns, and the result state (returned, stored or zero). Each is one LUT4 per bit.
+- The 52 DPR16X4 of head storage cost 104 cells. Holding the four head bodies in registers would need 824 FF and a 206-bit 4-way multiplexer of about 400 LUT4, and reading the UPDATE again from the block RAM at issue broke the priority rule (see Withdrawn). They stay.
+- In `lane_issue`, the four 10-bit time-out counters cost about 200 cells in the flow's mapping of the module, the six pairwise priority comparisons about 210, and the `left` and `completed` counters about 120.
+- The port-A decoder of `secded_ram` serves only the scrubber here, because the queue never reads port A. A scrubber that corrects through a lighter path, or that only detects, would save part of its 478 cells and of the 212-bit write-back multiplexer and register. That needs a change in `rtl/common`.
+
+### Checks
+
+The checks ran on a private tree with these files and the committed `lane_math`.
+
+- `make lane-tb-long` (seeds 7 to 10) passed with 0 failures on every seed, with 140,325 to 142,424 priority checks per seed. The load test issued 25,018 updates in 26,009 slots on seed 7, as before.
+- Every line of `tests/ci.d/lanetb.txt` (12 tests and 21 planted faults) and of `tests/ci.d/lanectl.txt` (lint, `read_slang` elaboration, smoke test and its seven planted runs) passed.
+- The top-level cases `full_load`, `lane_counts`, `hold_lane`, `unbalanced_0`, `deadline` and `reset_lane` passed.
+- The lane was not placed and routed, so its clock rates were not measured again. The logic of `lane_issue` is proven equal to the old one, but it maps to new paths whose speed was not checked.
+
+### Open
+
+- The lane misses the aim of 3,000 cells by about 930 in the whole part. A further cut needs a lighter scrubber path in `rtl/common` or a narrower queue word.
+- The whole-part and black-box views differ by more than 1,500 cells on the same control, so a saving in one view says little about the other.
