@@ -196,7 +196,7 @@ The decoder output is two clocks behind its input.
 Receiver lane
 -------------
 
-``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO of 20 beats of 8 bits with the drop flag and 1,024 entries (51 words) in one DP16KD, with the core on the read side. The lane builds this FIFO itself on ``secded_tdp``, ``sync_gray`` and ``rst_sync`` with the pointer, reset, room and scrub rules of ``dcfifo``, and assembles the read word in a shift register, because the indexed beat write of ``dcfifo`` maps to a barrel shifter across the 160-bit word.
+``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO of 20 beats of 8 bits with the drop flag and 1,024 entries in one DP16KD, with the core on the read side. The writer checks the room in steps of 16 entries, so the FIFO takes at least 48 whole words. The lane builds this FIFO itself on ``secded_tdp``, ``sync_gray`` and ``rst_sync`` with the pointer, reset, room and scrub rules of ``dcfifo``, and assembles the read word in a shift register, because the indexed beat write of ``dcfifo`` maps to a barrel shifter across the 160-bit word.
 
 Alignment
 ~~~~~~~~~

@@ -69,6 +69,17 @@ module rx_align (
 
   assign comma = span_low & span_middle & span_high;
 
+  // PENDING COUNT
+  // The count steps by +4, or by -6 in a clock that emits a symbol, through a
+  // constant table of the sixteen counts.
+  function automatic logic [15:0][3:0] pending_table();
+    logic [15:0][3:0] table_out;
+    for (int i = 0; i < 16; i++) table_out[i] = 4'(i >= 6 ? i - 6 : i + 4);
+    return table_out;
+  endfunction
+
+  localparam logic [15:0][3:0] PENDING_NEXT = pending_table();
+
   // SYMBOL OUTPUT
   // The symbol ends depth bits below the top of the window. The mux is split over
   // two clocks, with the low bit of the depth in the first.
@@ -127,9 +138,8 @@ module rx_align (
       emit_kept_1 <= emit && !realign;
       emit_kept_2 <= emit_kept_1;
       sym_valid   <= emit_kept_2;
-      if (realign) pending <= 4'd4 + 4'(comma_depth_1);
-      else if (emit) pending <= pending - 4'd6;
-      else pending <= pending + 4'd4;
+      if (realign) pending <= {2'b01, comma_depth_1};
+      else pending <= PENDING_NEXT[pending];
 
       if (relock) begin
         state <= HUNT;

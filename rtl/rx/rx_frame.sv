@@ -39,6 +39,16 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
     logic [1:0] data;
   } token_t;
 
+  // Small counts step through LUTs, because a short carry chain takes more cells
+  // than the LUTs it replaces.
+  function automatic logic [4:0] step_up(logic [4:0] value);
+    logic carry = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      step_up[i] = value[i] ^ carry;
+      carry &= value[i];
+    end
+  endfunction
+
   // INPUT STAGE
   // Symbols are classed as they are registered, so that the parser decides from
   // flip-flops.
@@ -228,7 +238,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       if (header_good) junk <= 1'b0;
       else if (skip_byte && !in_idle) junk <= 1'b1;
 
-      if (push_start) frame_number <= frame_number + 1'b1;
+      if (push_start) frame_number <= 2'(step_up(5'(frame_number)));
       if (push_track) track_slot <= ~track_slot;
 
       // Verdicts per track parity, a track cut short is dropped
@@ -298,8 +308,8 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
       queue_space <= 1'b1;
     end else begin
       queue_empty <= !push && queue_used == 4'(pop);
-      if (push) queue_write <= queue_write + 1'b1;
-      if (pop) queue_read <= queue_read + 1'b1;
+      if (push) queue_write <= 4'(step_up(5'(queue_write)));
+      if (pop) queue_read <= 4'(step_up(5'(queue_read)));
       queue_space <= queue_used < 4'(QUEUE_ROOM);
     end
 
@@ -446,7 +456,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
           KIND_TRACK: begin
             word_pos   <= track_pos;
             word_flags <= '0;
-            track_pos  <= track_pos + 1'b1;
+            track_pos  <= 4'(step_up(5'(track_pos)));
             word_slot  <= ~word_slot;
             if (frame_lost) begin
               write      <= W_IDLE;
@@ -467,7 +477,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
         w_drop       <= track_drop;
         w_first      <= beat == 5'd12;
         word_overrun <= word_overrun | (data_beat && overrun);
-        beat         <= beat + 1'b1;
+        beat         <= step_up(beat);
         data_beat    <= word_kind == KIND_TRACK && (beat[4] || beat == 5'd15);
         last_beat    <= beat == 5'd30;
         if (last_beat) write <= W_IDLE;
@@ -478,7 +488,7 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
             frame_dropped <= 1'b1;
             write_lost    <= 1'b1;
           end else begin
-            frame_kept <= frame_kept + 1'b1;
+            frame_kept <= 4'(step_up(5'(frame_kept)));
           end
         end
       end
@@ -504,14 +514,18 @@ module rx_frame #(parameter logic [3:0] LANE = 4'd0) (
     end
 
   // LOST TRACKS
-  // Losses are paid out one per clock, so that the status counter only increments.
-  logic [3:0] lost_pending;
-
-  assign track_dropped = lost_pending != 4'd0;
+  // Losses are paid out every other clock at most, so that the status counters,
+  // which share an incrementer between two of them, only ever take one at a time.
+  logic [4:0] lost_pending;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) lost_pending <= '0;
-    else lost_pending <= lost_pending + 4'(parse_lost) + 4'(write_lost) - 4'(track_dropped);
+    if (rst) begin
+      lost_pending  <= '0;
+      track_dropped <= 1'b0;
+    end else begin
+      lost_pending  <= lost_pending + 5'(parse_lost) + 5'(write_lost) - 5'(track_dropped);
+      track_dropped <= lost_pending != 5'd0 && !track_dropped;
+    end
 
   assign overflow = (header_good && !queue_space) || (refused && w_first);
 

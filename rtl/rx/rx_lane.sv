@@ -216,17 +216,24 @@ module rx_lane #(
   // Write side
   // The writer flags the first beat of each word, and only that beat needs room
   // for the whole word. It sets the drop flag only on the last beat.
-  logic [10:0] w_ptr;
-  logic [10:0] w_gray;
-  logic [10:0] r_gray;
-  logic [10:0] unused_r_gray_in_w;
-  logic [10:0] r_ptr_in_w;
-  logic [10:0] r_ptr_seen;
-  logic        w_room;
-  logic        w_push;
+  // The room check takes the pointers in 16-entry steps and assumes the worst
+  // case for the low bits, so a word can be refused from 977 entries on.
+  localparam int ROOM_STEP  = 4;
+  localparam int ROOM_LIMIT = (DEPTH - BEATS - (1 << ROOM_STEP)) >> ROOM_STEP;
 
-  assign w_ready = !w_flush && (!w_first || w_room);
-  assign w_push  = w_valid && w_ready;
+  logic [10:0]           w_ptr;
+  logic [10:0]           w_gray;
+  logic [10-ROOM_STEP:0] r_gray;        // read pointer in 16-entry steps, Gray coded
+  logic [10-ROOM_STEP:0] unused_r_gray_in_w;
+  logic [10-ROOM_STEP:0] r_ptr_in_w;
+  logic [10-ROOM_STEP:0] r_ptr_seen;
+  logic [10-ROOM_STEP:0] room_steps;    // entries in use, rounded down
+  logic                  w_room;
+  logic                  w_push;
+
+  assign room_steps = w_ptr[10:ROOM_STEP] - r_ptr_seen;
+  assign w_ready    = !w_flush && (!w_first || w_room);
+  assign w_push     = w_valid && w_ready;
 
   always_ff @(posedge rx_clk or posedge w_flush)
     if (w_flush) begin
@@ -236,14 +243,15 @@ module rx_lane #(
       w_gray     <= '0;
     end else begin
       r_ptr_seen <= r_ptr_in_w;
-      w_room     <= 11'(w_ptr - r_ptr_seen) <= 11'(DEPTH - BEATS - 1);
+      w_room     <= room_steps < (11 - ROOM_STEP)'(ROOM_LIMIT + 1);
       if (w_push) begin
         w_ptr  <= w_ptr + 1'b1;
         w_gray <= 11'(w_ptr + 1'b1) ^ (11'(w_ptr + 1'b1) >> 1);
       end
     end
 
-  sync_gray #(.WIDTH(11)) u_r_ptr_sync (
+  // The top bits of a Gray count are the Gray count of the top bits
+  sync_gray #(.WIDTH(11 - ROOM_STEP)) u_r_ptr_sync (
     .dst_clk    (rx_clk),
     .dst_rst    (w_flush),
     .gray_in    (r_gray),
@@ -307,7 +315,7 @@ module rx_lane #(
 
       if (r_pull) begin
         r_ptr  <= r_ptr + 1'b1;
-        r_gray <= 11'(r_ptr + 1'b1) ^ (11'(r_ptr + 1'b1) >> 1);
+        r_gray <= (11 - ROOM_STEP)'((11'(r_ptr + 1'b1) ^ (11'(r_ptr + 1'b1) >> 1)) >> ROOM_STEP);
       end
 
       if (fifo_valid && fifo_ready) fifo_valid <= 1'b0;
@@ -388,26 +396,43 @@ module rx_lane #(
   );
 
   // STATUS COUNTERS
-  // Each counter steps by one and stops at all ones, taking its enable from the
-  // carry out of its own increment.
-  logic [3:0]       count_event;
-  logic [3:0][15:0] counts;
-  logic [3:0][16:0] counts_next;
+  // The counters go in pairs, and each pair shares one incrementer. The two swap
+  // between the adder and a resting register every clock. The step for the
+  // resting counter is decided and registered a clock ahead, together with its
+  // stop at all ones. An event that cannot join the step waits in a flag, which
+  // holds exactly one, so a source must not fire in three clocks in a row.
+  // Symbols and the parser's paced loss payout come at most every other clock.
+  logic             count_phase;    // the first counter of each pair is at the adder
+  logic [3:0]       count_event;    // first of a pair in the odd bit
+  logic [3:0]       count_wait;
+  logic [3:0]       count_at_adder;
+  logic [1:0][15:0] count_adding;
+  logic [1:0][15:0] count_resting;
+  logic [1:0]       count_step;     // for the counter entering the adder
 
-  assign count_event = {trained & dec_valid & dec_error, crc_error, track_dropped, lane_error};
-
-  always_comb
-    for (int i = 0; i < 4; i++) counts_next[i] = {1'b0, counts[i]} + 17'd1;
+  assign count_event    = {trained & dec_valid & dec_error, crc_error, track_dropped, lane_error};
+  assign count_at_adder = count_phase ? 4'b0101 : 4'b1010;
 
   always_ff @(posedge rx_clk or posedge rx_rst)
     if (rx_rst) begin
-      counts <= '0;
+      count_phase   <= 1'b0;
+      count_wait    <= '0;
+      count_step    <= '0;
+      count_adding  <= '0;
+      count_resting <= '0;
     end else begin
-      for (int i = 0; i < 4; i++)
-        if (count_event[i] && !counts_next[i][16]) counts[i] <= counts_next[i][15:0];
+      count_phase <= ~count_phase;
+      count_wait  <= (~count_at_adder & count_wait & count_event) | (count_at_adder & (count_wait | count_event));
+      for (int pair = 0; pair < 2; pair++) begin
+        count_step[pair]    <= |((count_event[2*pair +: 2] | count_wait[2*pair +: 2]) & ~count_at_adder[2*pair +: 2])
+                            && !(&count_resting[pair]);
+        count_adding[pair]  <= count_resting[pair];
+        count_resting[pair] <= count_adding[pair] + 16'(count_step[pair]);
+      end
     end
 
   // STATUS CROSSING
+  // Taken while the first counter of each pair is at the adder, which fixes the order
   localparam int STATUS_W = 2 + 7 + 4 * 16;
 
   logic                status_ready;
@@ -415,12 +440,12 @@ module rx_lane #(
   logic [STATUS_W-1:0] status_rx;
   logic [STATUS_W-1:0] status_core;
 
-  assign status_rx = {aligned, trained, tap, counts};
+  assign status_rx = {aligned, trained, tap, count_adding[1], count_resting[1], count_adding[0], count_resting[0]};
 
   sync_handshake #(.WIDTH(STATUS_W)) u_status (
     .src_clk   (rx_clk),
     .src_rst   (rx_rst),
-    .src_valid (status_ready),
+    .src_valid (status_ready && !count_phase),
     .src_ready (status_ready),
     .src_data  (status_rx),
     .dst_clk   (core_clk),

@@ -79,6 +79,7 @@ module rx_train #(
   logic [6:0]         split_high;
   logic [6:0]         split;           // halfway between the eye edge and the bound
   logic               adjacent;        // the eye edge and the bound are neighbours
+  logic               split_held;      // the second clock of SPLIT
 
   // Kept through a group reset, so that training resumes from the last good tap.
   // The power-up value stands in for a reset.
@@ -117,7 +118,18 @@ module rx_train #(
   // scan it is the next stride, except where the scan down has found its edge
   // and the step is the first stride up from the starting tap. The base is
   // registered in DECIDE, with the bound that DECIDE is setting, and the step
-  // in SPLIT.
+  // in SPLIT. Strides of eight taps only move the top four bits, so a single
+  // 4-bit step up or down serves all three cases.
+  if (TAPS != 128 || STEP != 8 || STRIDE != 8) begin : gen_step_check
+    $error("rx_train: the probe step assumes 128 taps and strides of 8");
+  end
+
+  logic       step_wrap;    // retry tap, which wraps around
+  logic       step_down;
+  logic [3:0] step_high;
+  logic       step_top;     // the stride up would pass the last tap
+  logic       step_bottom;  // the stride down would pass tap 0
+
   assign turn = phase == SCAN_DOWN && (bounded || tap_bottom || (state == DECIDE && !clean));
 
   always_ff @(posedge clk) begin
@@ -125,10 +137,18 @@ module rx_train #(
     step_up   <= turn || phase == SCAN_UP;
   end
 
+  always_comb begin
+    step_wrap   = state == ALIGN || state == MEASURE;
+    step_down   = !step_wrap && !step_up;
+    step_high   = (step_wrap ? tap[6:3] : step_base[6:3]) + (step_down ? 4'hF : 4'h1);
+    step_top    = step_base[6:3] == 4'hF || (step_base[6:3] == 4'hE && step_base[2:0] == 3'h7);
+    step_bottom = step_base[6:3] == 4'h0 || (step_base[6:3] == 4'h1 && step_base[2:0] == 3'h0);
+  end
+
   always_ff @(posedge clk)
-    if (state == ALIGN || state == MEASURE) step_tap <= 7'((int'(tap) + STEP) % TAPS);
-    else if (step_up) step_tap <= int'(step_base) >= TAPS - 1 - STRIDE ? 7'(TAPS - 1) : 7'(int'(step_base) + STRIDE);
-    else step_tap <= int'(step_base) <= STRIDE ? 7'd0 : 7'(int'(step_base) - STRIDE);
+    if (!step_wrap && step_up && step_top) step_tap <= 7'(TAPS - 1);
+    else if (step_down && step_bottom) step_tap <= 7'd0;
+    else step_tap <= {step_high, step_wrap ? tap[2:0] : step_base[2:0]};
 
   // The split is between the eye edge and the bound of the scan, and between the
   // two eye edges once both are known. The midpoint of neighbouring taps is the
@@ -136,10 +156,10 @@ module rx_train #(
   assign split_low  = phase == SCAN_DOWN ? eye_low : eye_high;
   assign split_high = phase == VERIFY ? eye_low : bound;
 
-  always_ff @(posedge clk)
-    split <= 7'(({1'b0, split_low} + {1'b0, split_high}) >> 1);
-
-  assign adjacent = split == (phase == SCAN_UP ? eye_high : bound);
+  always_ff @(posedge clk) begin
+    split    <= 7'(({1'b0, split_low} + {1'b0, split_high}) >> 1);
+    adjacent <= split == (phase == SCAN_UP ? eye_high : bound);
+  end
 
   // SYMBOL COUNT
   // The clear conditions are registered a clock ahead. The end of a move is
@@ -208,6 +228,7 @@ module rx_train #(
       first           <= 1'b0;
       bound           <= '0;
       bounded         <= 1'b0;
+      split_held      <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
       delay_loadn     <= 1'b1;
@@ -249,7 +270,7 @@ module rx_train #(
               end
             2'd1: begin
               delay_move <= 1'b1;
-              tap        <= delay_direction ? tap - 1'b1 : tap + 1'b1;
+              tap        <= tap + {{6{delay_direction}}, 1'b1};
             end
             2'd2: delay_move <= 1'b0;
             default: ;
@@ -296,7 +317,8 @@ module rx_train #(
         // the first tap with errors. The alignment is held, so a probe that has
         // jumped past the edge into the next bit shows errors as well. The
         // verdict is recorded first, and the midpoint of the eye edge and the
-        // bound is registered in SPLIT before NEXT uses it.
+        // bound and the neighbour test are registered in SPLIT before NEXT uses
+        // them.
         DECIDE: begin
           first <= 1'b0;
           state <= SPLIT;
@@ -330,8 +352,12 @@ module rx_train #(
           end
         end
 
-        SPLIT:
-          state <= NEXT;
+        // The midpoint is registered in the first clock and the neighbour test
+        // in the second
+        SPLIT: begin
+          split_held <= !split_held;
+          if (split_held) state <= NEXT;
+        end
 
         // The eye middle is taken in the NEXT after VERIFY began
         NEXT: begin

@@ -244,6 +244,24 @@ module rx_lane_tb;
     return check == stored[13:9];
   endfunction
 
+  // STATUS COUNT MONITOR
+  // Every event offered to the status counters is counted here and must reach
+  // the core side, sampled mid-cycle to stay clear of the clock edge.
+  int events_seen [4];
+
+  always @(negedge rx_clk or posedge rx_rst)
+    if (rx_rst) events_seen = '{default: 0};
+    else foreach (events_seen[i]) if (dut.count_event[i]) events_seen[i]++;
+
+  task automatic check_counts(string where);
+    #2000;
+    if (status_code_errors != 16'(events_seen[3]) || status_crc_errors != 16'(events_seen[2])
+        || status_dropped != 16'(events_seen[1]) || status_lane_errors != 16'(events_seen[0]))
+      fail($sformatf("%s: counts %0d %0d %0d %0d, events %0d %0d %0d %0d", where, status_code_errors,
+                     status_crc_errors, status_dropped, status_lane_errors, events_seen[3], events_seen[2],
+                     events_seen[1], events_seen[0]));
+  endtask
+
   task automatic wait_trained(int limit_us);
     int waited = 0;
     @(posedge rx_clk);
@@ -287,6 +305,7 @@ module rx_lane_tb;
     if (status_dropped != 16'd5) fail($sformatf("%0d dropped tracks counted", status_dropped));
     if (status_code_errors == 16'd0) fail("code error not counted");
     if (status_lane_errors != 16'd0) fail("lane number mismatch reported");
+    check_counts("clean frames");
 
     // RANDOM READ STALLS
     // The reader stalls for random stretches while dropped tracks are discarded
@@ -346,6 +365,7 @@ module rx_lane_tb;
       if (status_dropped != dropped_before + lost) fail($sformatf("%0d tracks lost, %0d counted", lost, status_dropped - dropped_before));
       for (int f = 0; f < 2; f++) send_frame(16'(1420 + f), 4, -1, -1);
       wait_drained(200);
+      check_counts("overflow");
     end
 
     // CORE RESET IN MID-TRAFFIC
@@ -407,6 +427,8 @@ module rx_lane_tb;
       lossy = 0;
     end
 
+    check_counts("scrub");
+
     // CLOCK STOPPED IN MID-TRACK
     send_frame(16'd1200, 6, -1, -1);
     while (symbols.size() > 50) @(posedge rx_clk);
@@ -429,6 +451,7 @@ module rx_lane_tb;
     for (int f = 0; f < 3; f++) send_frame(16'(1300 + f), 2, -1, -1);
     wait_drained(200);
     $display("after relock tap %0d", dut.tap);
+    check_counts("after the clock stop");
 
     $display("%0d frames sent, %0d words read", frames_sent, words_read);
     if (errors != 0) $fatal(1, "FAIL rx_lane_tb: %0d errors", errors);

@@ -171,3 +171,85 @@ The eye sweep of runs/rx-lock.md locks every phase as before (power-up slowest 3
 - `dcfifo_tb` no longer covers the lane FIFO. `rx_lane_tb` covers overflow, random read stalls, a core reset at two points, a stopped clock with a group reset and the scrub window, but not drifting clock ratios or upsets seen by the reader.
 - The training takes two more clocks per probe, and the pipeline from the pins is unchanged. The latency was not measured.
 - The full device, the top-level testbench and a gate-level simulation were not run.
+
+## Second size cut
+
+The lane had to come down from 1,087 logic cells in the flat netlist to 800. We reached 1,007. The before column was measured again with `sim/rx/ooc.sh` on the sources before this cut. Its flat LUT4 count is 22 above the figure recorded for the first cut, and we did not trace the difference.
+
+ABC9 maps the flat netlist for delay with LUTs of up to seven inputs, and each is then split into LUT4, PFUMX and L6MUX21 cells. A seven-input LUT costs eight LUT4, so the flat count moves by up to about 25 cells between netlists that differ only in structure. Two versions with the same kept-hierarchy count gave 1,013 and 1,036 cells flat. Each change below was therefore measured both ways.
+
+### Cause
+
+- Each of the four status counters had its own 16-bit incrementer, 36 CCU2C in all.
+- The FIFO room check synchronized the whole read pointer into `rx_clk` and compared an 11-bit difference with a constant in carry chains.
+- The training computed its three probe steps (retry, stride up, stride down) in separate 7-bit adders, and moved the tap through two more.
+
+### Fix
+
+- The status counters work in pairs (code and CRC errors, dropped tracks and lane errors), and each pair shares one incrementer. The two counters of a pair swap between the adder and a resting register every clock. The step of the resting counter and its stop at all ones are registered a clock ahead, so the adder starts from flip-flops. An event that cannot join a step waits in a flag, which holds one event. A source must therefore never fire in three clocks in a row. Symbols come at most every other clock, and the parser now pays out lost tracks at most every other clock from a 5-bit count. The status handshake takes its value only while the first counter of each pair is at the adder, so the order at the ports is unchanged. A count reaches the handshake a few `rx_clk` cycles later than before.
+- The room check works in steps of 16 entries. Only the top seven bits of the read pointer cross into `rx_clk`, as a 7-bit Gray count (the top bits of a Gray count are a Gray count themselves). A word is refused when the rounded difference exceeds 61. This happens at the earliest at 977 entries in use and always from 992, against 1,004 before, so the FIFO holds at least 48 words where it held 51.
+- Strides of eight taps only change the top four bits of the tap, so the training takes all three probe steps from one 4-bit step up or down with two saturation tests. The tap moves through one adder that adds +1 or -1. The neighbour test is registered in a second clock of SPLIT, so every probe takes one more clock.
+- The aligner steps its pending bit count through a constant table, and the parser's frame number, queue pointers, beat, track position and kept count step through LUT logic instead of carry chains.
+
+### Results
+
+| Per lane, flat `synth_ecp5` | Before | After |
+|---|---|---|
+| LUT4 | 877 | 859 |
+| CCU2C | 100 | 69 |
+| TRELLIS_DPR16X4 | 5 | 5 |
+| Logic cells (LUT4 + 2 CCU2C + 2 DPR16X4) | 1,087 | 1,007 |
+| PFUMX, L6MUX21 | 94, 25 | 86, 22 |
+| Flip-flops | 1,179 | 1,174 |
+| DP16KD, MULT18X18D | 1, 0 | 1, 0 |
+| Logic cells, hierarchy kept, fast mapping | 1,101 | 1,058 |
+| Flip-flops, hierarchy kept | 1,205 | 1,200 |
+
+| Part, hierarchy kept, fast mapping | Logic cells before | after | Flip-flops before | after |
+|---|---|---|---|---|
+| `rx_lane` with FIFO control, status counters and lock monitor | 207 | 173 | 557 | 556 |
+| `rx_train` | 231 | 226 | 117 | 119 |
+| `rx_frame` | 281 | 281 | 177 | 179 |
+| `dec8b10b` | 118 | 118 | 29 | 29 |
+| `rx_align` | 67 | 67 | 74 | 74 |
+| `sync_gray` of the read pointer | 10 | 6 | 22 | 14 |
+
+The aligner's table gave 6 cells in the flat netlist and none with the hierarchy kept, which is within the mapping noise. The parser's LUT counters saved 6 cells with the hierarchy kept, and the paced loss payout took them back.
+
+Both versions were placed with the commands of `sim/rx/ooc.sh` on seeds 1 to 8, four side by side at a time.
+
+| Seed | `rx_clk` before (MHz) | after | `core_clk` before (MHz) | after |
+|---|---|---|---|---|
+| 1 | 172.8 | 176.7 | 104.4 | 109.5 |
+| 2 | 168.3 | 190.1 | 108.3 | 106.5 |
+| 3 | 175.5 | 192.8 | 109.7 | 104.3 |
+| 4 | 171.3 | 191.2 | 106.6 | 106.7 |
+| 5 | 183.0 | 176.7 | 105.8 | 111.8 |
+| 6 | 170.4 | 193.6 | 107.6 | 107.5 |
+| 7 | 164.5 | 187.9 | 105.5 | 105.5 |
+| 8 | 170.1 | 196.6 | 104.2 | 110.0 |
+| Mean | 172.0 | 188.2 | 106.5 | 107.7 |
+
+The previous sources no longer reach the 174 to 199 MHz recorded after the first cut, and we did not trace why. Their worst `rx_clk` path, like that of the new sources on seeds 1 and 5, runs through the training's next-state logic:
+
+```
+before rx_clk: u_train.start_top -> NEXT decision -> tap_above_target enable   5.94 ns (seed 2)
+after  rx_clk: aligned -> ALIGN decision -> training state                      5.66 ns (seed 1)
+after  rx_clk: u_train.adjacent -> NEXT decision -> training state              5.66 ns (seed 5)
+```
+
+In a first placement of the paired counters without the registered step, the worst `rx_clk` path on three of four seeds ran from the all-ones test through the 16-bit adder (172 to 184 MHz). With the neighbour test left in NEXT, seed 3 reached 163.9 MHz (`u_train.split` to the neighbour compare and the target, 6.1 ns), and with it registered straight from the midpoint adder a 5.8 ns path remained. The registered step and the second SPLIT clock removed these paths. The `core_clk` path is unchanged in `secded_tdp`.
+
+### Checks run
+
+- `rx_lane_tb` gained a monitor that counts every event offered to the status counters and compares the counts with the four status ports after the clean frames, the overflow, the scrub passes and the stopped clock. With the waiting flag removed it failed with 5 errors, and with the loss payout every clock instead of every other clock it failed with 4. The previous sources pass it.
+- `rx_lane_tb` and its planted run, `rx_sweep_tb` and its planted run, `verilator --lint-only -Wall` of `rx_lane` and the DP16KD count of the flat netlist pass on the new sources. The testbenches ran from the same scripts with their build folders moved, and `sim/common/lint.sh` and `sim/common/synth_check.sh` were not run as a whole. The overflow phase now reads 43 of 63 tracks instead of 44, because the FIFO refuses a word earlier.
+- The eye sweep results are in runs/rx-lock.md.
+
+### Open
+
+- The target of 800 logic cells is missed by about 200. With the hierarchy kept, the parser takes 281, the training 226, the FIFO control and counters 173, the SECDED RAM with its coders, synchronizers and handshakes about 190, the decoder 118 and the aligner 67.
+- We estimate that a rewrite of `dec8b10b` that registers only sub-block flags and checks the disparity in the second stage would save 10 to 20 cells, because the ones count and the 4b checks still need most of the ten inputs. It is a shared cell and was not changed.
+- The two 160-bit words of the FIFO read side (320 flip-flops) remain. Merging them needs the event builder's timing for back-to-back words from one lane, which was not examined.
+- doc/cells.rst still gives the lane FIFO as 51 words.
+- The full device, the top-level testbench and a gate-level simulation were not run.

@@ -89,3 +89,16 @@ The training was made smaller (runs/rx-lane-ooc.md). It makes the same decisions
 | after, after a group hold | 101 of 101 | 22.1 µs | 20.4 µs | 0.44 bit |
 
 The phases 0.10 and 0.11 bit now lock after 34.6 µs instead of 30.5 and 24.1 µs, like their neighbours 0.08 to 0.12 that wait out one lock time-out at tap 64. The probes fall on slightly different stretches of the random stream, and the chosen taps are the same apart from one phase that moved by one tap. `rx_lane_tb` still trains to tap 59. The planted twin still fails.
+
+## After the second size cut
+
+The second size cut (runs/rx-lane-ooc.md) changed the training again. Its probe steps come from one 4-bit step on the top bits of the tap, and the neighbour test is registered in a second SPLIT clock, so every probe takes one more clock. It should make the same decisions. The sweep was run on the previous sources and on the new ones.
+
+| Sources | Locked within 60 µs | Slowest lock | Mean lock | Smallest margin |
+|---|---|---|---|---|
+| before, power-up | 101 of 101 | 34.6 µs | 21.0 µs | 0.44 bit |
+| after, power-up | 101 of 101 | 33.9 µs | 20.9 µs | 0.44 bit |
+| before, after a group hold | 101 of 101 | 22.1 µs | 20.4 µs | 0.44 bit |
+| after, after a group hold | 101 of 101 | 22.1 µs | 20.6 µs | 0.44 bit |
+
+Every one of the 202 lock results chose the same tap as before. The lock times moved by up to 0.7 µs, because the probes fall on other stretches of the random stream, except at phase 0.08, which now locks after 23.3 µs instead of 34.5 µs at power-up. `rx_lane_tb` still trains to tap 59. The planted twin still fails with 75 errors after power-up.
