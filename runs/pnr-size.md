@@ -1,0 +1,45 @@
+# Whole design against the device: size after the unit cuts
+
+The whole design packed to 149,854 logic cells (179 %) in the last synthesis before this work, so no place and route of it was possible. Every large unit was cut in size, each by its own change with its own tests, and the whole design was synthesized and packed again. It still does not fit. The figures are from the CI run of commit 5029c0c in a clean clone (`make -j5 synth`, `make pack`), with Yosys 0.69 and nextpnr-ecp5 0.11.1, unless a line names another commit.
+
+## Packing
+
+```
+before:   TRELLIS_COMB: 149854/ 83640   179%      TRELLIS_FF: 48374/ 83640    57%
+after:    TRELLIS_COMB: 115930/ 83640   138%      TRELLIS_FF: 57783/ 83640    69%
+          DP16KD:          131/   208    62%      MULT18X18D:   129/   156    82%
+```
+
+The "before" flip-flop figure comes from the pack log of an earlier netlist than the table below (the pack was not rerun on the last netlist of that work).
+
+## By unit
+
+`pnr/unit_resources.py` on the linked netlist, logic cells counted as LUT4 + 2·CCU2C + 2·TRELLIS_DPR16X4. The before column is the last whole-design netlist before these changes.
+
+| Instance | Logic cells before | after | Flip-flops before | after | DP16KD before | after | Requirements' LUTs |
+|---|---|---|---|---|---|---|---|
+| `lanes` (four update lanes and the binder) | 69,138 | 51,254 | 18,580 | 19,874 | 52 | 52 | 17,600 |
+| `middle` (`seeding_top`) | 21,612 | 16,527 | 6,354 | 4,459 | 30 | 28 | 3,000 |
+| `gen_rx` (16 receiver lanes) | 20,828 | 15,626 | 18,949 | 18,561 | 16 | 16 | 10,400 |
+| `host` | 9,008 | 6,982 | 4,360 | 3,780 | 14 | 14 | 4,500 |
+| `gen_smoother` (two) | 8,484 | 2,490 | 2,512 | 1,690 | 0 | 0 | 4,000 |
+| `packets`, `reporting`, `link` | 7,392 | 4,617 | 2,242 | 1,870 | 13 | 8 | 4,000 |
+| `builder` | 4,092 | 2,931 | 1,495 | 3,302 | 0 | 0 | |
+| `resolution`, `gen_unpack`, `parameters` | 6,955 | 5,143 | 4,564 | 3,930 | 14 | 13 | 7,000 |
+| rest of the top level | 997 | 985 | 336 | 317 | 0 | 0 | |
+| total | 148,506 | 106,555 | 59,392 | 57,783 | 139 | 131 | 54,700 |
+
+nextpnr counts 110,911 LUTs before packing (87,997 logic, 16,380 in carry chains and 4,356 in distributed RAM, four for each TRELLIS_DPR16X4) and 115,930 logic cells after it. The table's sum of 106,555 counts two for each TRELLIS_DPR16X4. The rest of the difference is logic LUTs that the table does not attribute to a unit and about 5,000 that packing adds, neither of which we have traced.
+
+In the flow's synthesis one update lane went from 16,544 to 12,180 logic cells, its datapath from 12,447 to 8,242 (runs/lane-ooc.md). The first rework of the lane control made the part larger in the flow (4,097 to 4,857 around the datapath at commit c942a16), although the kept-hierarchy view of the same change showed a cut from 9,181 to 5,465 (runs/lane-size.md), and the second brought it back to about 3,900. Flattening had already removed most of what that view counted. The same gap showed on the seeding block, where the kept-hierarchy view gave 22,832 before the change against 21,612 in the flow. From here on a unit's size is judged by the flow's own synthesis.
+
+## What is left
+
+At commit c942a16, where the whole design packed to 122,164 logic cells, the design without the update lanes packed to 65,716 (78 %), so the four lanes took about 56,400. A fit at about 85 % of the device, which leaves the placer room, needs about 45,000 logic cells fewer than now, so no single unit can close the gap. The lanes are three times the requirements' estimate and the seeding block more than five times. The largest remaining parts are:
+
+- the lane datapath, 8,242 per lane, about 110 logic cells per product of the update, spent in operand selects, roundings by the reciprocal's exponent, alignment shifts and overflow checks around the 26 multipliers (runs/lane-ooc.md);
+- the lane request queue, 2,346 per lane, mostly the encoder, read decoder and scrubber decoder of the 212-bit SECDED RAM, whose port A is read only by the scrubber (runs/lane-size.md);
+- the seeding block's SECDED encoders and decoders (about 2,650) and RAM wrappers and scrubbers (about 1,950), its assignment and its 22-entry shortlist (runs/seeding-size.md);
+- the receiver lanes at about 1,000 each, of which about 190 are the SECDED FIFO cells (runs/rx-lane-ooc.md).
+
+A fit therefore needs a leaner lane datapath and queue word and a cheaper RAM and scrub plan, for example scrubbers that detect on the idle port and correct through the read port's decoder, rather than further cuts of the same designs.
