@@ -101,7 +101,7 @@ ERROR: Max frequency for clock                '$glbnet$core_clk': 34.20 MHz (FAI
 
 Two handshake data paths exceed one destination period: `eth_tx_clk` to `core_clk` (12.67 and 14.51 ns against 10.4 ns, the held register access used through the register file's next state) and `eth_rx_clk` to `eth_tx_clk` on seed 4 (8.64 ns against 8.0 ns). The other routed crossing bounds are listed in `doc/clocks.rst`.
 
-`runs/placement.png` is the placement of seed 2 of the partial run. The receivers (red) fill the left half, the host block (green) the top, the smoothers (yellow) the right edge, the resolution table (blue), the formatter (orange), the output link (cyan) and the lane binder (magenta) lie between them, and the empty lane and seeding cells take no sites.
+The placement picture of seed 2 of this partial run has since been replaced in `runs/placement.png` by that of a later partial run (runs/pnr-size.md).
 
 ## Triplicated copies
 

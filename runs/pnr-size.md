@@ -43,3 +43,37 @@ At commit c942a16, where the whole design packed to 122,164 logic cells, the des
 - the receiver lanes at about 1,000 each, of which about 190 are the SECDED FIFO cells (runs/rx-lane-ooc.md).
 
 A fit therefore needs a leaner lane datapath and queue word and a cheaper RAM and scrub plan, for example scrubbers that detect on the idle port and correct through the read port's decoder, rather than further cuts of the same designs.
+
+## Partial place and route without the update lanes
+
+To time every clock but the lanes on the reduced design, `make pnr-partial PARTIAL_EMPTY=update_lane PNR_SEEDS="1 2 3"` linked the netlist of commit c942a16 with the four update lanes as empty cells and placed and routed it on three seeds side by side (`--placer static`, router1, committed LPF). The binder, the seeding block and every other unit are in place. These figures are not those of the design: nothing on `lane_clk` beyond its reset synchronizers is timed, and every path into or out of the empty lanes is cut.
+
+```
+Info: 	        TRELLIS_COMB:   65716/  83640    78%
+Info: 	          TRELLIS_FF:   39117/  83640    46%
+Info: 	              DP16KD:      80/    208    38%
+Info: 	          MULT18X18D:      25/    156    16%
+```
+
+Seed 2 routed in 3,809 s. Seeds 1 and 3 were still in the router after about 3,000 s with 262,000 and 218,000 overused wires and were stopped. A fourth run of seed 2 with `--router router2` was started to compare the routers and was stopped before it finished. On the older partial netlist of runs/pnr-main-path.md (65 % full) router2 routed in 242 s against 393 s for router1 from the same placement, but every clock came out 5 to 16 % slower, so the flow keeps router1.
+
+| Clock | Target MHz | Seed 2 MHz | Before (runs/pnr-main-path.md, seed 2) | Worst path |
+|---|---|---|---|---|
+| `core_clk` | 96 | 22.8 | 34.2 (seeding block empty) | dispatch's open count through the next-vertex choice to the track store's bank address, 43.8 ns of which 28.8 ns routing |
+| `rx0_clk` | 140 | 114.9 | 66.5 | a receiver's FIFO read pointer seen on the write side into the block RAM enable, 8.7 ns |
+| `rx1_clk` | 140 | 91.8 | 68.0 | a group reset copy into a receiver's track-drop flag, 10.9 ns of which 9.2 ns routing |
+| `tx_clk` | 140 | 129.7 | 56.7 | the output link's pair data into the code register, 7.7 ns |
+| `eth_tx_clk` | 125 | 87.5 | 64.6 | the engine buffer's block RAM output through its SECDED decoder, 11.4 ns |
+| `eth_rx_clk` | 125 | 103.3 | 95.1 | one copy of the receive MAC state to another bit of itself, 9.7 ns |
+| `ref_clk` | 40 | 184.8 | 214.3 | reset control into the tx start sequencer |
+
+Every clock but the reference still misses. The receivers and the output link gained most, from the rework of their FIFOs. `core_clk` is now set by the seeding block's dispatch, which was empty in the earlier run, at about a quarter of its target. `runs/placement.png` is the placement of seed 2: the receivers (red) fill the left third, the host block (yellow) the top middle, the seeding block (green) the right and the middle, the event builder (blue), the resolution table (orange), the smoothers (purple), the formatter (cyan) and the binder (pink) lie between them, and the empty lanes take no sites.
+
+nextpnr reported no hold violation on seed 2. `scripts/pnr_report.py` read its crossings too. The longest routed crossing into `core_clk` is now 8.44 ns from `eth_tx_clk` (the held register access into the register file's request status), inside one core period of 10.4 ns, where the earlier run had 12.67 to 14.51 ns. The register file's access executed a clock after its decode removed that path's logic.
+
+```
+| posedge core_clk | posedge core_clk | 43.78 | middle.u_dispatch.opens_TRELLIS_FF_Q_2 | middle.u_store.g_bank[1].u_ram.mem.0.6 |
+| posedge eth_tx_clk | posedge core_clk | 8.44 | host.u_access.hold_TRELLIS_FF_Q_43 | host.u_regs.request_status_TRELLIS_FF_Q |
+```
+
+Not checked in this run: the lanes and their crossings were not placed, and only one seed routed, so the release rule of a committed seed and one other is not met.
