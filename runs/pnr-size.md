@@ -55,7 +55,7 @@ Info: 	              DP16KD:      80/    208    38%
 Info: 	          MULT18X18D:      25/    156    16%
 ```
 
-Seed 2 routed in 3,809 s. Seeds 1 and 3 were still in the router after about 3,000 s with 262,000 and 218,000 overused wires and were stopped. A fourth run of seed 2 with `--router router2` was started to compare the routers and was stopped before it finished. On the older partial netlist of runs/pnr-main-path.md (65 % full) router2 routed in 242 s against 393 s for router1 from the same placement, but every clock came out 5 to 16 % slower, so the flow keeps router1.
+Seed 2 routed in 3,809 s. Seeds 1 and 3 were still in the router after about 3,000 s with 262,000 and 218,000 overused wires and were stopped. A fourth run of seed 2 with `--router router2` was started to compare the routers and was stopped after 25 iterations, with 12,755 overused wires and rising. On the older partial netlist of runs/pnr-main-path.md (65 % full) router2 routed in 242 s against 393 s for router1 from the same placement, but every clock came out 5 to 16 % slower, so the flow keeps router1.
 
 | Clock | Target MHz | Seed 2 MHz | Before (runs/pnr-main-path.md, seed 2) | Worst path |
 |---|---|---|---|---|
