@@ -202,14 +202,26 @@ The plan puts the store in true dual-port RAM through ``secded_ram``. We use the
 Dispatch
 --------
 
-Dispatch takes an event's candidate lists when it is idle and sends, in this order, as the schedule model does:
+Dispatch takes an event's candidate lists as soon as it has issued every request of the event before, and sends, in this order, as the schedule model does:
 
 - the OPENs, most tracks offered first, lower vertex index on a tie, each with the event's beam-spot state and ``trk`` set to the tracks offered,
 - then in every clock the CLOSE of the lowest vertex that has sent all its UPDATEs, or else an UPDATE of the vertex with most UPDATEs left, lower index on a tie.
 
-A vertex with no tracks offered gets its OPEN and CLOSE. An OPEN that the binder does not take holds the work port, and everything behind it waits, which is the model's default (``open_blocks``). The order therefore depends only on the candidate lists, and not on when the binder takes each request. The next event starts when the last CLOSE of the event before it has been taken.
+A vertex with no tracks offered gets its OPEN and CLOSE. An OPEN that the binder does not take holds the work port, and everything behind it waits, which is the model's default (``open_blocks``). The order therefore depends only on the candidate lists, and not on when the binder takes each request.
 
-Each vertex holds a window of its next three list entries, each a chain and a row. The windows sit in four slot memories of distributed RAM, addressed by vertex, and a vertex's entries run from its head slot on, modulo four. At the start of an event the windows are filled from the chain heads, one vertex per clock, while the OPENs go out. Issuing an UPDATE reads the link of its track in the clock of the issue, and two clocks later the entry three places on joins the window. That entry is the link's third row when the chain goes on that far, and otherwise the first, second or third entry of the later chains' heads, so one vertex alone can send an UPDATE in every clock. The heads are read through the assignment's head port, for the vertex being set up or the one whose link returns, because only one link returns per clock. The links of all four tracks of a row are in one RAM word. An UPDATE reads its track from the store in the clock it is issued and enters a 4-entry output queue two clocks later. An event of the paired 288-update load (304 requests) was dispatched in 316 clocks with a binder that refuses 20 % of the OPENs it sees and takes every other request.
+Each vertex holds a window of its next three list entries, each a chain and a row. The windows sit in four slot memories of distributed RAM, addressed by vertex, and a vertex's entries run from its head slot on, modulo four. At the start of an event the windows are filled from the chain heads, one vertex per clock, while the OPENs go out. Issuing an UPDATE reads the link of its track in the clock of the issue, and two clocks later the entry three places on joins the window. That entry is the link's third row when the chain goes on that far, and otherwise the first, second or third entry of the later chains' heads, so one vertex alone can send an UPDATE in every clock. The heads are read through the assignment's head port, for the vertex being set up or the one whose link returns, because only one link returns per clock. The links of all four tracks of a row are in one RAM word. An UPDATE reads its track from the store in the clock it is issued and enters a 4-entry output queue two clocks later.
+
+With 288 updates per event the work port must carry 304 requests (288 UPDATEs, 8 OPENs and 8 CLOSEs) in every event period of 307.2 core clocks (3.2 µs at 96 MHz), so dispatch can lose at most 3 clocks per event. The issue, store read and output queue take 3 clocks between the issue of a request and its arrival at the port, and starting an event takes 2 more. If each event waited for its last CLOSE to be taken, the port would stand idle for 5 clocks between events, which is more than the margin. Dispatch therefore overlaps events:
+
+- In the clock after the last CLOSE of an event is issued, that event becomes the tail and the next event's candidate lists are taken, so the next event's first OPEN is issued two clocks after the last CLOSE and the port is idle for one clock.
+- The tail's last requests leave the queue ahead of the next event's. Every request carries a tag bit that alternates between events, and the slot, event number and cut of both events are held by tag. ``finished`` pulses for the tail one clock after its last request is taken, with ``event_slot`` giving the tail's slot. ``started`` never falls in the same clock.
+- An OPEN takes the beam-spot state of the event that is issuing, so the next event is not taken while an OPEN of any event is still in flight. That happens only for events of a few requests.
+- A cancel of either event drops its requests unsent, and they leave the queue one per clock without reaching the port. A new event takes a tag only when no request of that tag is left.
+- ``vertex_error_slot`` comes from the request for an UPDATE with a bad store read, and from the event that is issuing for every other vertex error.
+
+The successor reads of the tail's last UPDATEs return by the clock the next event is taken, so the head port and the windows are free when its setup begins. With a binder that takes every request, back-to-back events of the paired load reach the port 305 clocks apart (one idle clock), against 309 before the overlap. An event still takes 308 clocks from the taking of its lists to ``finished``.
+
+The testbench checks this rate with ``--rate-slack``, for an event whose lists were offered at least 8 clocks before the last request of the event ahead of it. From the last request of the event ahead to its own last request it may take its own number of requests plus the slack. The binder must take every request (``--ready=1 --open-refusal=0``), at least half the events must qualify, and an event that follows an aborted event is left out. The ``rate`` line of the CI list runs 60 paired events 300 clocks apart with a slack of 2 and passes with 59 events checked and at most one clock over. The dispatch before the overlap fails it in 51 events of 51, each 5 clocks over. ``--plant=rate`` holds the port for three clocks in the middle of every event and must fail the check.
 
 A linked row that lies outside its half or does not rise, and a link word with an uncorrectable error, end the chain at that point, and the list goes on with the next chain. A head row outside its half pulses ``vertex_error_valid`` and is used as it is. A spoiled entry of a later chain can pulse ``vertex_error_valid`` again on each return that looks past it. If a vertex's chains end before its offered count, its remaining UPDATEs are dropped, its CLOSE follows, and ``vertex_error_valid`` pulses with the slot and vertex, as it does for an UPDATE whose store read had an uncorrectable error. A histogram or z0 read with an uncorrectable error pulses ``event_error_valid`` for the slot.
 

@@ -49,6 +49,7 @@ module dispatch
   output logic                              finished,
   output logic [SLOT_W-1:0]                 event_slot,
   output logic                              error_valid,   // bad track or list, per vertex
+  output logic [SLOT_W-1:0]                 error_slot,
   output logic [VTX_W-1:0]                  error_vtx
 );
 
@@ -69,9 +70,8 @@ module dispatch
   // EVENT REGISTERS
   logic                                  active;
   logic [SLOT_W-1:0]                     slot;
-  logic [EVT_W-1:0]                      evt;
   lane_fmt_pkg::lane_state_t             beam_state;
-  logic [lane_fmt_pkg::CUT_W-1:0]        cut;
+  logic                                  tag;           // alternates from event to event
   logic [3:0]                            count;
   logic [NUM_VERTICES-1:0][5:0]          offered;
   logic                                  buffer;
@@ -81,7 +81,19 @@ module dispatch
   logic [NUM_VERTICES-1:0]               closed;        // CLOSE issued
   logic                                  cancelled;
 
-  assign cancelled = active && cancel[slot];
+  // Tail event, whose last requests still drain behind the event that issues
+  logic                                  tail;
+  logic                                  tail_tag;
+  logic [SLOT_W-1:0]                     tail_slot;
+  logic [1:0][SLOT_W-1:0]                tag_slot;
+  logic [1:0][EVT_W-1:0]                 tag_evt;
+  logic [1:0][lane_fmt_pkg::CUT_W-1:0]   tag_cut;
+  logic [1:0]                            killed;        // cancelled, requests dropped unsent
+  logic [1:0]                            held;          // requests of a tag in flight
+  logic                                  open_held;
+  logic                                  issued_all;
+  logic                                  handoff;
+  logic                                  tail_cancelled;
 
   // TRACK WINDOWS
   // Each vertex holds its next three list entries. Issuing an entry reads that track's
@@ -191,6 +203,7 @@ module dispatch
   // vertex with nothing left to send, or else an UPDATE of the vertex with most left. A
   // lower vertex index wins every tie.
   typedef struct packed {
+    logic       tag;
     req_kind_t  kind;
     logic [2:0] vtx;
     logic [7:0] trk;
@@ -250,6 +263,7 @@ module dispatch
 
     issue = 1'b0;
     item = '0;
+    item.tag = tag;
     if (active && room_out) begin
       if (opening) begin
         issue = 1'b1;
@@ -292,6 +306,8 @@ module dispatch
   item_t [1:0] pipe;
   logic  [1:0] pipe_valid;
   out_t        out_queue [OUT_DEPTH];
+  logic [OUT_DEPTH-1:0] queue_tag;    // copies in flip-flops, so the queue stays in LUT RAM
+  logic [OUT_DEPTH-1:0] queue_open;
   logic [1:0]  out_head;
   logic        out_push;
   logic        out_pop;
@@ -299,7 +315,7 @@ module dispatch
   out_t        out_next;
 
   assign out_push = pipe_valid[1];
-  assign out_pop  = work_valid && work_ready;
+  assign out_pop  = out_count != '0 && (killed[out_word.item.tag] || work_ready);
 
   always_comb begin
     out_next.item = pipe[1];
@@ -308,14 +324,14 @@ module dispatch
   end
 
   assign out_word = out_queue[out_head];
-  assign work_valid = active && out_count != '0;
+  assign work_valid = out_count != '0 && !killed[out_word.item.tag];
 
   always_comb begin
     lane_fmt_pkg::lane_upd_t upd;
-    upd = lane_fmt_pkg::lane_upd_t'({out_word.upd, cut});
+    upd = lane_fmt_pkg::lane_upd_t'({out_word.upd, tag_cut[out_word.item.tag]});
     work.kind = out_word.item.kind;
-    work.slot = slot;
-    work.evt  = evt;
+    work.slot = tag_slot[out_word.item.tag];
+    work.evt  = tag_evt[out_word.item.tag];
     work.vtx  = out_word.item.vtx;
     work.trk  = out_word.item.trk;
     case (out_word.item.kind)
@@ -351,32 +367,60 @@ module dispatch
 
   assign first = slot_read[front[pick]];
 
-  // PROGRESS
-  logic done;
-  assign done = active && opens == count && all_closed && out_count == '0 && inflight == '0;
-  assign result_ready = !active;
-  assign started = result_valid && result_ready && !cancel[result.slot];
-  assign finished = done;
-  assign event_slot = active ? slot : result.slot;
+  // EVENT OVERLAP
+  // Once the last request of an event is issued, the event becomes the tail while its last
+  // requests drain, and the next event starts issuing behind them. A tag per request picks its
+  // slot, number and cut. OPENs read the beam state of the event that is issuing, so the next
+  // event waits while an OPEN is in flight, which only happens for events of a few requests.
+  always_comb begin
+    held = '0;
+    open_held = 1'b0;
+    for (int p = 0; p < 2; p++)
+      if (pipe_valid[p]) begin
+        held[pipe[p].tag] = 1'b1;
+        if (pipe[p].kind == REQ_OPEN) open_held = 1'b1;
+      end
+    for (int q = 0; q < OUT_DEPTH; q++)
+      if (3'(2'(2'(q) - out_head)) < out_count) begin
+        held[queue_tag[q]] = 1'b1;
+        if (queue_open[q]) open_held = 1'b1;
+      end
+  end
+
+  assign issued_all     = active && opens == count && all_closed;
+  assign handoff        = issued_all && !tail && !cancelled;
+  assign finished       = tail && !held[tail_tag] && !tail_cancelled;
+  assign tail_cancelled = tail && cancel[tail_slot];
+  assign cancelled      = active && cancel[slot];
+
+  assign result_ready = !open_held && !held[!tag] && !finished &&
+                        (tail ? !active && tail_tag == tag : !active || issued_all);
+  assign started      = result_valid && result_ready && !cancel[result.slot];
+  assign event_slot   = finished ? tail_slot : result.slot;
 
   always_comb begin
     error_valid = 1'b0;
+    error_slot = slot;
     error_vtx = '0;
-    if (out_pop && out_word.bad) begin
+    if (work_valid && work_ready && out_word.bad) begin
       error_valid = 1'b1;
+      error_slot = tag_slot[out_word.item.tag];
       error_vtx = out_word.item.vtx;
     end
     if (setting_up && cont_error) begin
       error_valid = 1'b1;
+      error_slot = slot;
       error_vtx = setup[2:0];
     end
     if (returned && (return_error || (own != 2'(STEPS) && cont_error))) begin
       error_valid = 1'b1;
+      error_slot = slot;
       error_vtx = return_vtx;
     end
     for (int v = NUM_VERTICES - 1; v >= 0; v--)
       if (starved[v]) begin
         error_valid = 1'b1;
+        error_slot = slot;
         error_vtx = 3'(v);
       end
   end
@@ -385,6 +429,9 @@ module dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       active      <= 1'b0;
+      tag         <= 1'b0;
+      tail        <= 1'b0;
+      killed      <= '0;
       slot        <= '0;
       count       <= '0;
       opens       <= '0;
@@ -402,20 +449,23 @@ module dispatch
     end else begin
       // Event start
       if (started) begin
-        active     <= 1'b1;
-        slot       <= result.slot;
-        evt        <= result_evt;
-        beam_state <= result_open_state;
-        cut        <= result_cut;
-        count      <= result.count;
-        offered    <= result.offered;
-        buffer     <= result.buffer;
-        opens      <= '0;
-        opened     <= '0;
-        closed     <= '0;
-        fill       <= '0;
-        pending    <= '0;
-        setup      <= '0;
+        active         <= 1'b1;
+        tag            <= !tag;
+        slot           <= result.slot;
+        beam_state     <= result_open_state;
+        tag_slot[!tag] <= result.slot;
+        tag_evt[!tag]  <= result_evt;
+        tag_cut[!tag]  <= result_cut;
+        killed[!tag]   <= 1'b0;
+        count          <= result.count;
+        offered        <= result.offered;
+        buffer         <= result.buffer;
+        opens          <= '0;
+        opened         <= '0;
+        closed         <= '0;
+        fill           <= '0;
+        pending        <= '0;
+        setup          <= '0;
         for (int v = 0; v < NUM_VERTICES; v++)
           left[v] <= (4'(v) < result.count) ? result.offered[v] : '0;
       end
@@ -427,7 +477,7 @@ module dispatch
       read_entry[0] <= first;
       read_entry[1] <= read_entry[0];
 
-      if (active) begin
+      if (active && !started) begin
         // Window of one vertex set up a clock, then issues and returns
         if (setting_up) begin
           setup <= setup + 4'd1;
@@ -464,18 +514,31 @@ module dispatch
       pipe_valid <= {pipe_valid[0], issue};
       pipe <= {pipe[0], item};
       inflight <= inflight + 3'(issue) - 3'(pipe_valid[1]);
-      if (out_push) out_queue[2'(out_head + 2'(out_count))] <= out_next;
+      if (out_push) begin
+        out_queue[2'(out_head + 2'(out_count))]  <= out_next;
+        queue_tag[2'(out_head + 2'(out_count))]  <= pipe[1].tag;
+        queue_open[2'(out_head + 2'(out_count))] <= pipe[1].kind == REQ_OPEN;
+      end
       out_count <= out_count + 3'(out_push) - 3'(out_pop);
       if (out_pop) out_head <= out_head + 2'd1;
 
-      if (done) active <= 1'b0;
+      // Tail and cancels
+      if (handoff) begin
+        tail      <= 1'b1;
+        tail_tag  <= tag;
+        tail_slot <= slot;
+        if (!started) active <= 1'b0;
+      end
+      if (finished) tail <= 1'b0;
 
+      if (tail_cancelled) begin
+        tail             <= 1'b0;
+        killed[tail_tag] <= 1'b1;
+      end
       if (cancelled) begin
-        active     <= 1'b0;
-        pipe_valid <= '0;
-        inflight   <= '0;
-        out_count  <= '0;
-        read_stage <= '0;
+        if (!started) active <= 1'b0;
+        killed[tag] <= 1'b1;
+        read_stage  <= '0;
       end
     end
   end

@@ -217,6 +217,7 @@ module seeding_top
   // has the event's vertex counts before the first OPEN leaves. It has no ready, because its
   // 11-clock open sequence is shorter than the 41-clock scan that makes the next result.
   logic              error_valid;
+  logic [SLOT_W-1:0] error_slot;
   logic [VTX_W-1:0]  error_vtx;
 
   assign report_valid    = result_valid && result_ready;
@@ -236,11 +237,11 @@ module seeding_top
     .store_en, .store_slot, .store_trk, .store_valid, .store_upd, .store_bad,
     .work_valid, .work_ready, .work,
     .started(dispatch_started), .finished(dispatch_finished), .event_slot(dispatch_slot),
-    .error_valid, .error_vtx
+    .error_valid, .error_slot, .error_vtx
   );
 
   assign vertex_error_valid = error_valid;
-  assign vertex_error_slot  = dispatch_slot;
+  assign vertex_error_slot  = error_slot;
   assign vertex_error_vtx   = error_vtx;
 
   // A double error in the histogram or in a z0 read spoils the seeds of the whole event

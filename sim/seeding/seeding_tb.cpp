@@ -85,6 +85,10 @@ constexpr int work_w = 2 + 3 + 16 + 3 + 8 + pay_w;
 constexpr int result_tail = 1;                // head buffer below the overflow flags
 constexpr int result_w = 3 + 4 + 48 + 8 + result_tail;
 
+// A result offered this many clocks before the last request of the event ahead of it counts as
+// waiting for the rate check. The margin covers the issue and output stages of dispatch.
+constexpr int rate_lead = 8;
+
 enum Kind { OPEN = 0, UPDATE = 1, CLOSE = 2 };
 
 struct Work {
@@ -113,9 +117,11 @@ struct Options {
     std::string load = "full";   // full, paired, random, overflow, ties, crowded
     int near_window = -1;        // z0 LSB, model default when negative
     int second_window = -1;
-    std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing
+    std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing, rate
     int deadline_event = -1;     // event whose work the binder never takes
     double ready = 0.9;
+    double open_refusal = 0.2;   // chance that the binder holds back a waiting OPEN in a clock
+    int rate_slack = -1;         // clocks allowed beyond one request a clock, no rate check when negative
     int spacing = 320;           // core clocks between event openings
     bool trace = false;          // print every request taken, with its clock
     bool lowest_slot = false;    // open every event on the lowest free slot
@@ -142,6 +148,10 @@ Options parse(int argc, char** argv)
             o.deadline_event = std::atoi(v);
         else if (const char* v = value("--ready="))
             o.ready = std::atof(v);
+        else if (const char* v = value("--open-refusal="))
+            o.open_refusal = std::atof(v);
+        else if (const char* v = value("--rate-slack="))
+            o.rate_slack = std::atoi(v);
         else if (a == "--trace")
             o.trace = true;
         else if (a == "--lowest-slot")
@@ -362,6 +372,12 @@ struct Running {
     int table_returned = 0;
     bool seeds_checked = false;
     bool result_checked = false;
+    uint64_t result_cycle = 0;        // first clock its assignment result was offered
+    bool result_offered = false;
+    uint64_t last_cycle = 0;          // last request taken
+    uint64_t previous_last = 0;       // last request of the event dispatched before it
+    int previous_event = -1;
+    int planted_holds = 0;
 };
 
 }  // namespace
@@ -490,6 +506,11 @@ planted:
     std::map<int, int> dispatch_requests;
     int stall_open_clocks = 0;
     int max_slots_used = 0;
+    uint64_t last_request_cycle = 0;
+    int last_request_event = -1;
+    std::set<int> aborted_events;
+    int rate_events = 0;
+    int worst_rate_excess = -1000;
     uint64_t limit = 2000 + uint64_t(opt.events) * (opt.spacing + 900);
 
     while (finished_events < opt.events && cycle < limit) {
@@ -557,8 +578,17 @@ planted:
             Work w = unpack_work(word);
             if (running.count(w.slot) && running[w.slot].event == opt.deadline_event)
                 ready = false;
-            if (w.kind == OPEN && random.uniform() < 0.2)
+            if (w.kind == OPEN && opt.open_refusal > 0 && random.uniform() < opt.open_refusal)
                 ready = false;
+
+            // Planted rate fault: three clocks held in the middle of every event
+            if (opt.plant == "rate" && running.count(w.slot)) {
+                Running& r = running[w.slot];
+                if (r.got.size() == 20 && r.planted_holds < 3) {
+                    ready = false;
+                    ++r.planted_holds;
+                }
+            }
         }
         top->work_ready = ready;
 
@@ -618,6 +648,17 @@ planted:
                 r.seeds_checked = true;
             }
         }
+        if (root->seeding_top__DOT__result_valid) {
+            uint64_t packed = root->seeding_top__DOT__result;
+            Bits result(result_w);
+            result.words[0] = uint32_t(packed);
+            result.words[1] = uint32_t(packed >> 32);
+            int slot = int(result.get(result_tail + 8 + 48 + 4, 3));
+            if (running.count(slot) && !running[slot].result_offered) {
+                running[slot].result_offered = true;
+                running[slot].result_cycle = cycle;
+            }
+        }
         if (root->seeding_top__DOT__result_valid && root->seeding_top__DOT__result_ready) {
             uint64_t packed = root->seeding_top__DOT__result;
             Bits result(result_w);
@@ -646,7 +687,14 @@ planted:
                 std::printf("work %llu %d %d %d %d\n", (unsigned long long)cycle, w.slot, w.kind, w.vtx, w.trk);
             if (running.count(w.slot)) {
                 Running& r = running[w.slot];
+                if (r.got.empty()) {
+                    r.previous_event = last_request_event;
+                    r.previous_last = last_request_cycle;
+                }
                 r.got.push_back(w);
+                r.last_cycle = cycle;
+                last_request_cycle = cycle;
+                last_request_event = r.event;
                 dispatch_requests[w.slot]++;
             } else {
                 log.check(false, "stream", "request for a slot with no open event");
@@ -664,6 +712,7 @@ planted:
                 Running& r = running[slot];
                 r.aborted = true;
                 r.abort_cycle = cycle;
+                aborted_events.insert(r.event);
                 bool planned = r.event == opt.deadline_event;
                 uint64_t expected = r.stamp_cycle + 864 + (opt.plant == "deadline" ? 1 : 0);
                 log.check(planned, "deadline", "abort of an event that was not held back");
@@ -714,6 +763,20 @@ planted:
                 }
                 log.check(lists, "list", "candidate list differs from the model");
                 log.check(r.seeds_checked && r.result_checked, "seeds", "event passed without its seeds");
+
+                // Dispatch rate, for events whose result waited while the event before was still sent.
+                // An abort of the event before stops its requests early, so the event after it is left out.
+                if (opt.rate_slack >= 0 && r.previous_event >= 0 && !aborted_events.count(r.previous_event) &&
+                    r.result_offered &&
+                    r.result_cycle + rate_lead <= r.previous_last) {
+                    int excess = int(r.last_cycle - r.previous_last) - int(r.got.size());
+                    worst_rate_excess = std::max(worst_rate_excess, excess);
+                    ++rate_events;
+                    if (excess > opt.rate_slack)
+                        std::printf("event %d: %zu requests sent in %d clocks after the event before\n", r.event,
+                                    r.got.size(), int(r.last_cycle - r.previous_last));
+                    log.check(excess <= opt.rate_slack, "rate", "dispatch slower than one request a clock");
+                }
                 if (int(r.got.size()) > most_requests || (int(r.got.size()) == most_requests &&
                                                          int(cycle - dispatch_start[slot]) > worst_dispatch)) {
                     most_requests = int(r.got.size());
@@ -760,6 +823,12 @@ planted:
 
     // SUMMARY
     log.check(finished_events == opt.events, "reuse", "not every event left its slot");
+    if (opt.rate_slack >= 0) {
+        log.check(opt.ready >= 1.0 && opt.open_refusal <= 0.0, "rate", "rate check needs a binder that is always ready");
+        log.check(rate_events >= opt.events / 2, "rate", "too few events found waiting for dispatch");
+        std::printf("rate: %d events waited for dispatch, worst %d clocks beyond one request a clock\n",
+                    rate_events, worst_rate_excess);
+    }
     log.check(top->free == (opt.plant == "reuse" ? 0x1f : 0x3f), "reuse", "slots not all free at the end");
     log.check(opt.events <= 6 || opt.lowest_slot || used_slots.size() == 6, "reuse", "the pool was not cycled");
     if (opt.deadline_event >= 0) {

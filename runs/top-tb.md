@@ -160,3 +160,67 @@ FAIL 178 of 300 events timed out, above 0.5 %
 ```
 
 The schedule model gives no time-out and a worst latency of 7.29 µs for the same load (runs/schedule-latency.md), while the four-event full_load case already shows 8.06 to 8.71 µs at the pins. So the RTL takes longer per event than the model assumes, and at about 90 % lane load the difference builds up until events are cut at their deadline. Where the time goes (seeding, dispatch, the binder, the lanes' issue gaps or the output queue) has not been measured. A timed-out event can also leave after the 10 µs limit, by up to 0.56 µs on the older commit.
+
+## Dispatch rate and the long run
+
+The long run was expected to time out because dispatch loses clocks between events, and the binder's work port has only 3.2 clocks of margin per event at 288 updates. We measured dispatch in the seeding testbench and the work port in the long run. Dispatch did lose 5 clocks between back-to-back events, and it now loses one. The long run does not change, because in this case neither dispatch nor the binder limits the rate.
+
+### Dispatch between events
+
+With a binder that takes every request (`--ready=1 --open-refusal=0`), a paired event of 304 requests already went out in 304 consecutive clocks. The 316 clocks recorded in runs/seeding-size.md include the testbench's refusal of 20 % of the OPENs and run from the taking of the lists to `finished`. With every request taken, that span is 308 clocks. The loss was between events. Dispatch took the next event's lists only when the last CLOSE of the event before had been taken, so the port stood idle for 5 clocks, and back-to-back events took 309 clocks each against an event period of 307.2.
+
+Dispatch now takes the next lists in the clock after the last CLOSE is issued, while the last requests drain, as described in the Dispatch section of the seeding document. The requests, their order and content are unchanged. Run side by side with `--trace` and a binder that takes every request, on eight loads (full, paired, random with two seeds, overflow, ties, crowded, slot reuse), the new dispatch sends every request in the same clock or earlier, by up to 8 clocks on the paired load. With the default random binder the sequences are the same on ten loads, and the clocks move both ways because the testbench's random draws follow the port. On two overloaded runs (paired 300 clocks apart with every request taken, and paired with half the requests taken) the two versions cut different events at their deadlines, and each event's requests are the same or one is a prefix of the other.
+
+| Seeding testbench, paired load, binder takes every request | Before | After |
+|---|---:|---:|
+| Idle port clocks between back-to-back events | 5 | 1 |
+| Clocks per 304-request event, last request to last request | 309 | 305 |
+| Lists taken to `finished` | 308 | 308 |
+| `rate` line (60 events 300 clocks apart, slack 2) | fails, 51 of 51 events 5 clocks over | passes, 59 events, at most 1 over |
+
+The new `rate` check fails on the dispatch before the change, as in the table, and on the new dispatch with `--plant=rate` (55 events over, by up to 4 clocks). Every line of `tests/ci.d/seeding.txt` passes, and the lint is clean. With the fast mapping and kept hierarchy, dispatch went from 1,575 to 1,689 LUT4, 469 to 523 flip-flops and 60 to 61 TRELLIS_DPR16X4 (31 CCU2C in both), and `seeding_top` from 16,835 to 16,949 logic cells (LUT4 + 2·CCU2C).
+
+### Work port in the long run
+
+We added a counter probe on the work port and the slot states to a private copy of the testbench (not committed). The long case (`tests/cases/top/long.txt`) uses the generator's full load, about 128 requests per event, and not the 288-update load:
+
+```
+PROBE clocks 101445 taken 42350 stall_open 0 stall_other 0 idle_with_result_waiting 318 idle_active 918 idle_nothing 57859
+PROBE3 draining: 318 events (18 with no CLOSED inside), dispatch end to last CLOSED mean 197 max 300, last CLOSED to trailer mean 355 max 552 clocks
+```
+
+The port carried a request in 42 % of the core clocks, and the binder never held one back. In 57 % of the clocks dispatch had no event, and it took every event's lists in the clock they were offered, so no event waited for dispatch. The time of an event is spent as follows, in core clocks over 318 events:
+
+| Slot state | Mean | Max |
+|---|---:|---:|
+| arriving | 269 | 284 |
+| seeding (peak search and scan) | 84 | 88 |
+| fitting (at dispatch) | 137 | 163 |
+| draining, to the last CLOSED | 197 | 300 |
+| draining, last CLOSED to trailer | 355 | 552 |
+
+Most of the latency lies after dispatch. The lanes return the last CLOSED about 2 µs after the last request, and the trailer leaves about 3.7 µs after that (5.75 µs at worst). The smoothers, the formatter and the output link are where the time should be looked for next.
+
+### Long run
+
+| Tree | Timed out | Latency min / mean / p99 / max (µs) |
+|---|---|---|
+| c8a6b60 | 178 of 300 | 7.034 / 8.936 / 9.947 / 10.012 |
+| c8a6b60 with the new dispatch | 178 of 300 | 7.034 / 8.936 / 9.947 / 10.012 |
+| f31185d | 178 of 300 | 7.034 / 8.936 / 9.947 / 10.012 |
+| f31185d with the new dispatch | 178 of 300 | 7.034 / 8.936 / 9.947 / 10.012 |
+
+```
+events: 300 required, 300 passed, 0 failed, 18 optional seen, 0 optional lost, 178 timed out, 0 trailers after a newer event's
+latency, last input word to trailer end: 300 events, min 7.034, mean 8.936, p99 9.947, max 10.012 us
+FAIL 178 of 300 events timed out, above 0.5 %
+```
+
+Each run took about 2.5 minutes of simulation after a 2-minute build, in clean clones. The time-out count stays far above the requirements' 0.5 %.
+
+Some points remain open.
+
+- The cause of the time-outs is downstream of the binder and was not found. The split above comes from the probe only.
+- A 288-update load was not run at the top level. Only there does the dispatch change matter, with one idle clock per event against 3.2 clocks of margin.
+- A cancel of an event whose last requests are still draining behind the next event was not exercised, because the testbench's held-back event never issues all its requests.
+- The out-of-context timing of the new dispatch was not run. Its start condition adds logic from the queue state to `result_ready`.
