@@ -26,7 +26,7 @@ Test command (CI runs it from a clean clone through `.ci/run`):
 make ci
 ```
 
-It runs every line of `tests/ci.d/*.txt` and ends with a line `N passed, N failed`. Tests listed in `tests/known_misses.txt` still run and are reported apart as misses, and a listed miss that passes fails the run.
+It runs every line of `tests/ci.d/*.txt` and ends with a line `N passed, N failed`. The `prepare` list builds the shared model library first, and the other lists then run side by side, the triplication and planted-fault lists after the flow list whose netlist they read. Tests listed in `tests/known_misses.txt` still run and are reported apart as misses, and a listed miss that passes fails the run.
 
 Other targets, outside CI:
 
@@ -38,44 +38,49 @@ Other targets, outside CI:
 | `make ooc-lane-math` | out-of-context place and route of the lane datapath |
 | `make synth`, `make pack`, `make pins` | whole-design synthesis, packing and pin check (also in CI) |
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, or four seeds side by side |
+| `make pnr-partial PARTIAL_EMPTY="update_lane"` | place and route with the named parts left as empty cells, a diagnostic while the design does not fit |
+| `make ooc-lane`, `make lane-math-size` | out-of-context place and route of a whole update lane, and the datapath's size with the hierarchy kept |
 | `make top-tb-long` | long run of the top-level testbench |
 | `make -k release` | every full-size run above, from committed files |
 
 ## Status
 
-The figures below come from the run records in `runs/`, each of which names its command and sources. This README was last brought up to date at the commit that changed it, and its figures hold for the sources of that commit unless a record says otherwise.
+The figures below come from the run records in `runs/`, each of which names its command and sources. This README was last brought up to date at commit a4e6587. Its figures hold for the sources of that commit unless the record it cites names another.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
-| Fixed-point vertex resolution within 5 % of double precision | −0.03 %, +0.20 %, −0.03 % in x, y, z at full load (10,000 events) | runs/model-fit.md |
-| Pull widths 0.9 to 1.1 (vertices at least 90 % pure, see doc/model.rst) | 1.017, 1.019, 1.041 at full load | runs/model-fit.md |
-| Time-outs at most 0.5 % of events at full load | 0 of 9,984 events, worst latency 7.29 µs, in the schedule model | runs/schedule-latency.md |
-| Lane matches the model bit for bit | 264,000 UPDATE_DONE and 12,000 CLOSED compared, no mismatch | runs/lane-tb.md |
+| Fixed-point vertex resolution within 5 % of double precision | −0.08 %, +0.12 %, −0.06 % in x, y, z at full load (10,000 events) | runs/lane-ooc.md |
+| Pull widths 0.9 to 1.1 (vertices at least 90 % pure, see doc/model.rst) | 1.017, 1.019, 1.041 at full load | runs/lane-ooc.md |
+| Time-outs at most 0.5 % of events at full load, in the schedule model | 0 of 9,984 events, worst latency 7.29 µs | runs/schedule-latency.md |
+| Lane matches the model bit for bit | 0 failures on the long lane run (seeds 7 to 10) and in every lane list of CI, with the present datapath | runs/lane-ooc.md, runs/lane-tb.md |
 | A 48-track vertex issues every 6 lane clocks | 288 lane clocks from first issue to last return | runs/lane-tb.md |
 | Every used track reported exactly once | 1,152,145 used, 1,152,145 reported (model); formatter two-seed test | runs/model-fit.md, tests/ci.d/output.txt |
 | Event builder protocol model-checked | three rumur runs under 3 minutes each, five planted faults found | doc/event_builder.rst |
 | Every port has its pin and I/O standard | pin check passes, and fails on a planted bad LPF | doc/pins.rst |
-| Multipliers under 140 | 120 in the synthesized design | runs/pnr-main-path.md |
-| Self-checking top-level testbench against the model | 17 of 18 board cases pass at the pins, bit for bit, with lane skew and drifting clocks (full-load latency 8.06 to 8.71 µs) | runs/top-tb.md |
-| Receiver eye training over any data-to-clock phase | 101 of 101 phases lock within 34.5 µs | runs/rx-lock.md |
+| Multipliers under 140 | 129 in the synthesized design | runs/pnr-size.md |
+| Self-checking top-level testbench against the model | 18 of 18 board cases pass at the pins, bit for bit, with lane skew and drifting clocks | runs/top-tb.md |
+| Receiver eye training over any data-to-clock phase | 101 of 101 phases lock within 33.9 µs | runs/rx-lock.md |
+| CI within 20 minutes | 10.9 minutes from a clean clone of commit a4e6587, with the test lists run side by side (261 passed, 0 failed, 4 known misses) | this README |
 
 ### Known issues
 
 Each item is open, with its reason. Tests that fail for these reasons run in CI and are listed in `tests/known_misses.txt`.
 
-- **The design does not fit the device.** It packs to about 175,500 logic cells on 83,640 sites (runs/pnr-main-path.md), so no place and route of the whole design has been made and `make pack` fails. The update lanes take about 85,500 LUT-equivalents against the requirements' 17,600 (each lane datapath about 12,700, of which about 6,300 LUT4 are shifters), the seeding block 19,600 LUT4 after one reduction (runs/seeding-size.md) against 3,000, the host 9,800 against 4,500, and the smoothers 8,500 against 4,000. The receivers were halved to 961 LUT4 per lane (runs/rx-lane-ooc.md). A reduction of the lane control to 4,478 LUT4 was withdrawn because its long testbench run broke the issue priority (runs/lane-size.md).
-- **The lane recursion does not close in 6 clocks at 75 MHz.** The datapath routes at 38 to 40 MHz out of context, because each stage carries about 20 ns of alignment shifts, sums and rounding after its multiplier and routing along the multiplier row takes most of the rest (runs/lane-ooc.md). A faster datapath needs a change of the arithmetic and so of the model. Three of five faults planted in the datapath's overflow checks are not caught by its testbench. A 9-clock recursion would take a 48-track vertex to 5.76 µs and miss the 10 µs limit.
-- **Every clock misses in the partial place and route** (lanes and seeding block left empty, two of four seeds routed): receivers 66 to 68 MHz against 140, tx 57 to 59 against 140, core 34 against 96, Ethernet 65 and 95 to 108 against 125 (runs/pnr-main-path.md). Out of context the receiver lane reaches 106 to 116 MHz, the SECDED read path 66 to 86 MHz against 96 (runs/secded-timing.md), and the event builder 71.9 MHz against 96 (doc/event_builder.rst).
-- **One of 18 top-level board cases fails** (runs/top-tb.md). A 7.4 µs lane-domain reset leaves a backlog that the lanes, at about 90 % load, never clear, so later events time out.
+- **The design does not fit the device, so it has not been placed and routed whole.** It packs to 115,930 logic cells on 83,640 sites (138 %), down from 149,854 (runs/pnr-size.md), and `make pack` fails. In the flow's synthesis an update lane takes 12,180 (its datapath 8,242) against the requirements' 4,400 per lane, the seeding block 16,527 against 3,000, the 16 receivers 15,626 against 10,400, and the host 6,982 against 4,500. A fit with room for the placer needs about 45,000 fewer logic cells, which calls for a leaner lane datapath and queue and a different RAM and ECC plan for the seeding block, not further cuts of the same designs.
+- **Events time out at full load.** The long top-level run (300 events) times out 178 of them against a limit of 0.5 %, and one trailer leaves 10.012 µs after its last input word (runs/top-tb.md). The schedule model gives none, so the RTL spends more time per event than the model assumes. A probe of the slot states shows that dispatch and the binder are not the limit at this load (about 128 requests per event), and that an event's trailer leaves on average 3.7 µs after the lanes' last result, against 3.24 µs that the latency budget gives smoothing and the whole output queue. The cause in the output path is not found, and no 288-update load has been run at the top level.
+- **The lane recursion does not close in 6 clocks at 75 MHz.** The datapath routes at 49.3 to 50.7 MHz out of context after the arithmetic was reworked (runs/lane-ooc.md), and the whole lane at about 28 MHz, limited in the lane control. Nine of 20 faults planted in the datapath's overflow checks are not caught by its testbench. A 9-clock recursion would take a 48-track vertex to 5.76 µs and miss the 10 µs limit.
+- **No clock meets its target.** In a place and route of the design without the update lanes (commit c942a16, one of three seeds routed), `core_clk` reaches 22.8 MHz against 96, set by the seeding block's dispatch into the track store, the receivers 115 and 92 MHz against 140, the output link 130 against 140, and the Ethernet clocks 87 and 103 against 125, with no hold violation (runs/pnr-size.md). Out of context: the seeding block 22 to 23 MHz against 96 (dispatch counters to the track store's bank address, runs/seeding-size.md), the lane binder 35 MHz, the event builder about 71 MHz, the parameter registers 83 to 88 MHz, the SECDED read path 65 to 87 MHz, the host 86 to 92 MHz on `eth_tx_clk` against 125, while the receiver lane (177 to 197 MHz), the smoother (102 to 108 MHz) and the output link (164 to 170 MHz) meet theirs alone.
 - **The z pull width on every matched vertex is 1.23 at full load**, outside 0.9 to 1.1, from vertices that absorb tracks of an unresolved neighbour (runs/model-fit.md). The target is met on vertices at least 90 % pure, which is the measure doc/model.rst defines.
 - **The multiplier estimate of the requirements cannot carry the load.** 64 multipliers give 53 multiplier-cycles per update at 288 updates per event, against 76 products per update. The lanes use 26 each, 104 in all (doc/numerics.rst). The external load is kept.
-- **Block RAMs exceed the estimate**: 143 against 128 (device 208), mostly the lane queues (13 per lane) and the seeding block (30).
-- **Triplication is partial.** Reset synchronizers, reset control, the host register file and the MAC and engine state have three copies, checked in the netlist. The event scheduler, lane binder, issue selectors and link state machines are single copies written for triplication. No placement regions constrain the copies, and no routed check exists. The reset upset tests (runs/tmr-reset.md) found a full reset that did not reset the input groups, now fixed, and two weaknesses still listed: a register-file reset copy released early by one upset before the core PLL locks, and single-copy edge-clock start sequencers.
+- **Block RAMs exceed the estimate**: 131 against 128 (device 208), mostly the lane queues (13 per lane) and the seeding block (28).
+- **Distributed RAM carries no ECC.** 1,089 TRELLIS_DPR16X4 hold lane queue heads and context states, the seeding block's chain heads and dispatch windows, the output link FIFO, the host's counters and error log, and parameter read-back copies. An upset there spoils one event's data or one count, and the requirement that single-bit errors in every RAM word leave the results unchanged is not met for them. The output link's words cross from the core to the tx clock through an asynchronous read of such a RAM, which nextpnr does not time.
+- **Triplication is partial.** Reset synchronizers, reset control, the host register file and the MAC and engine state have three copies, checked in the netlist. The event scheduler, lane binder, issue selectors and link state machines are single copies written for triplication. No placement regions constrain the copies, and no routed check exists. The reset upset tests (runs/tmr-reset.md) found two weaknesses still listed: a register-file reset copy released early by one upset before the core PLL locks, and single-copy edge-clock start sequencers. The parameter registers' read-back copies sit outside their state and would need a vote in a triplicated version.
 - **Upset injection into every triplicated register and every RAM word of the whole design has not been run.** The SECDED cells, FIFOs and reset synchronizers are tested alone.
-- **Not yet run or built:** line coverage, the gate-level smoke test, the Icarus four-state run, the bitstream of the whole design, timing budgets of the external interfaces, routed bounds of the core-to-lane crossings, the summed pT² field of the vertex record, and a top-level test of the spy buffers.
+- **Not yet run or built:** line coverage, the gate-level smoke test, the Icarus four-state run (Icarus does not compile the receiver files), the bitstream of the whole design, timing budgets of the external interfaces, routed bounds of the core-to-lane crossings, the summed pT² field of the vertex record, and a top-level test of the spy buffers.
 - The rejoin after both groups were lost is tested at unit level only (runs/builder-tb.md). No top-level case stops both groups, and none forces a track to be reported by its second seed.
-- A Verilator race in the lane smoke test's back-pressure check makes that check pass by the timing of its clocks, not by construction (sim/lanectl_smoke).
-- ABC's own closing equivalence check is switched off in synthesis (runs/pnr-main-path.md), and no equivalence check replaces it.
-- CI takes about 30 minutes from a clean clone (243 passed, 0 failed, 5 known misses in the last run), against an aim of 20. Whole-design synthesis (about 6 minutes), the top-level board cases (about 7) and the receiver phase sweep (about 3.5) take most of it.
+- Under sustained overload a timed-out trailer can leave after the 10 µs limit (10.087 µs in the reset case before the scheduler change, up to 10.56 µs in the long run of an earlier commit, runs/top-tb.md).
+- The seeding testbench reaches the second-seed strict compare in one event of 200 only, and the new histogram read path is slower alone (49 MHz, runs/seeding-size.md). Dispatch now takes the next event while the last requests of one drain, and a cancel of an event in that state is not exercised by any test (runs/top-tb.md).
+- ABC's own closing equivalence check is switched off in synthesis (runs/pnr-main-path.md), and no equivalence check replaces it. Sizes measured with the hierarchy kept differed from the flow's flattened synthesis by up to a third, so unit figures in the older records are not comparable with runs/pnr-size.md.
+- The CRC-32 cell of rtl/common is no longer used by the image (the formatter computes its CRC itself) and is kept with its cell test.
