@@ -27,6 +27,15 @@ For a vertex packet the builder merges the two parts of the list in track order.
 
 The kept tracks are handed to the two smoothers in turn. Each smoother reads the track store and the G entry of the resolution table and accepts one track every second clock, so the pair smooths one track a clock when the track store grants every read. Both smoothers have the same fixed latency behind the track store's fixed two clocks, so the entries come back in the order the tracks were issued, at most one a clock, and the packer takes them as they come without a queue. Entries are packed back to back into 64-bit words and written behind the start word and the record. The start word, with the entry count, is written last and the packet is then committed to its slot.
 
+The builder is split into a walker and a finisher, so that a vertex does not wait for the smoothers to return the entries of the vertex before it. The walker hands a packet to the finisher in the clock after its last track is issued, and then takes the next end or deferred vertex. The finisher keeps the packet's slot, base, vertex, track count and both record words, waits for the last entries, flushes the packer and writes the record and the start word. The record is taken at the handover because the next vertex reuses the divider and the variance encoder.
+
+- The first track of a walk is held until ``ISSUE_GAP`` (6) clocks have passed since the last track of the walk before. Both walks see the same fixed smoother latency, so the next packet's first entry reaches the packer only after the finisher has written its tail (flush, two record words and the start word, at most five clocks after the last entry).
+- A packet in the finisher has not yet moved its slot's commit pointer. The next packet of the same slot is placed behind it, at the end given by its track count, and the region check uses the same end.
+- The position of the next vertex is written in a clock that the packer and the finisher leave free.
+- A deferred scan ends, and the trailer can be chosen, only when the finisher has committed the scan's last packet. A slot is not released while the finisher holds one of its packets.
+
+By count the walker spends about 7 clocks on a vertex besides its tracks, where the builder spent about 20 when it waited for its own entries.
+
 Each slot owns 160 words of the packet RAM. The largest event needs 8·3 + 8·1 + 108 + 12 = 152 words there, because the end words are not stored. A packet that would not fit its region (only after an upset) is dropped and flagged on ``build_drop``. Above the six regions, words 960 to 1007 hold the position of every vertex of every slot. The builder writes it when a vertex packet starts and reads it back into a register at the start of every walk, so the smoothers take x, y and z from that register for vertex and deferred packets alike.
 
 The vertex record is ``to_vertex_record`` in integers. z is ⌊(z + 20)/40⌋, worked out as ⌊(⌊(z + 20)/8⌋ + 5·2\ :sup:`17`)/5⌋ − 2\ :sup:`17` by a divider that takes five clocks. The offset keeps the dividend positive, and the low 16 bits of the quotient are those of the result. A variance of m·2\ :sup:`2s−22` µm² has the exponent max(0, msb(m) + 2s − 28), the mantissa rounded down, and saturates at exponent 31. The mantissa is m·2\ :sup:`6` shifted right by max(msb(m), 28 − 2s), and one encoder takes the three variances in turn while the divider runs.
@@ -173,18 +182,18 @@ Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping 
      - 0
      - 7
    * - ``report``
-     - 761
+     - 758
      - 38
-     - 977
+     - 974
      - 685
      - 70
      - 4
      - 0
    * - ``formatter``
-     - 3,037
-     - 182
-     - 3,443
-     - 940
+     - 3,080
+     - 194
+     - 3,510
+     - 1,078
      - 21
      - 4
      - 0
@@ -197,7 +206,7 @@ Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping 
      - 0
      - 0
 
-With two smoothers the output side takes 7,352 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 4,964 against 4,000. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
+With two smoothers the output side takes 7,416 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 5,028 against 4,000. The finisher's copy of the record and its state take about 84 logic cells and 138 flip-flops of the formatter's figure. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
 
 Verification
 ------------
@@ -222,7 +231,7 @@ The testbench (``sim/output``) drives ``report``, both smoothers, the formatter 
    * - ``smoother-rate``
      - with every read granted, a track is taken every second clock
 
-Each check has a planted run that corrupts one expected value and must fail with that check's message. In a sweep of the deadline over 43 points (delays of 40 to 124 core clocks, seed 3) the trailer's end word left the lanes at most 529 ns after the deadline. The bound by construction is the words in flight, one 40-word packet and the trailer, 48 words or 0.86 µs, against the specification's 0.85 µs after 9.0 µs.
+Each check has a planted run that corrupts one expected value and must fail with that check's message. In a sweep of the deadline over 43 points (delays of 40 to 124 core clocks, seed 3) the trailer's end word left the lanes at most 445 ns after the deadline. The bound by construction is the words in flight, one 40-word packet and the trailer, 48 words or 0.86 µs, against the specification's 0.85 µs after 9.0 µs.
 
 What was not run:
 
@@ -235,8 +244,9 @@ Open points
 -----------
 
 - Vertex packets do not start while their entries are still being smoothed. Cut-through would need the track store to grant the smoothers a fixed share of its read port, since ``track_store`` serves dispatch first and a stalled smoother would leave a gap inside a packet. By count a 48-entry vertex can leave about 60 core clocks (0.6 µs) after its CLOSED, one track a clock and the smoother latency. This was not measured.
+- The two smoothers serve one vertex at a time and take one track a clock between them, fewer when the track store serves dispatch first. In the whole design at full load the walker spends about 35 clocks on a vertex of about 18 entries and is busy in 75 % of the clocks. The schedule model gives each smoother a vertex of its own at one track a clock. A heavier load, such as 288 updates per event, was not run at the top level and may fill the walker again.
 - The deferral rule follows ``doc/model.rst`` (the nearest seed's fit has ended). The schedule model defers only until the decision on the track has arrived, which is earlier.
-- The formatter, reporting rule and link take 4,964 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
+- The formatter, reporting rule and link take 5,028 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
 - The packer relies on the two smoothers having equal fixed latencies. A change to either must keep them equal, or the entries need a queue again.
 - The link phase counter and the sender's state are not triplicated.
 - The deadline bound of 48 words is one word-time over the specification's 0.85 µs.

@@ -64,6 +64,7 @@ module formatter
   localparam int PKT_AW     = 10;
   localparam int PKT_DEPTH  = NUM_SLOTS * REGION + NUM_SLOTS * NUM_VERTICES;
   localparam int OFF_W      = 8;
+  localparam int ISSUE_GAP  = 6;              // clocks from a walk's last track to the next walk's first
   localparam logic [7:0] K27_7 = 8'hFB;
   localparam logic [31:0] K29_7X4 = 32'hFDFD_FDFD;
 
@@ -140,12 +141,8 @@ module formatter
     B_IDLE,
     B_VERTEX,
     B_WALK,
-    B_RECORD0,
-    B_RECORD1,
-    B_START,
     B_DEFERRED,
-    B_DEFERRED_WALK,
-    B_DEFERRED_START
+    B_DEFERRED_WALK
   } build_state_t;
 
   build_state_t        bstate;
@@ -157,7 +154,29 @@ module formatter
   logic [OFF_W-1:0]    b_base;
   logic [5:0]          b_words;
   logic [11:0]         b_cov [3];
-  logic                b_commit;
+
+  // FINISHER STATE
+  typedef enum logic [2:0] {
+    F_IDLE,
+    F_WAIT,
+    F_RECORD0,
+    F_RECORD1,
+    F_START
+  } finish_state_t;
+
+  finish_state_t       finish_state;
+  logic                finish_busy;
+  logic                handover;
+  logic [SLOT_W-1:0]   f_slot;
+  logic [VTX_W-1:0]    f_vtx;
+  logic                f_deferred;
+  logic [OFF_W-1:0]    f_base;
+  logic [OFF_W-1:0]    f_header;
+  logic [OFF_W-1:0]    f_next;        // slot commit once this packet is in
+  logic                f_commit;
+  logic [6:0]          f_issued;
+  logic [63:0]         f_record0, f_record1;
+  logic                f_ecc;
 
   // WALKER
   logic             w_start;
@@ -202,8 +221,9 @@ module formatter
   slot_view_t       view;
   logic [OFF_W-1:0] view_commit;
 
+  // A packet still being finished has not yet moved its slot's commit pointer
   assign view        = slot_view[info_slot];
-  assign view_commit = commit[info_slot];
+  assign view_commit = (finish_busy && f_slot == info_slot) ? f_next : commit[info_slot];
 
   always_comb begin
     logic [VTX_W-1:0] n;
@@ -273,10 +293,11 @@ module formatter
   logic [6:0]       issued, packed_count;
   logic             target;
   logic             issue;
+  logic [2:0]       issue_age;
 
   assign take_a = a_count != 0 && (b_done || (b_count != 0 && a_head < b_head));
   assign take_b = b_count != 0 && (a_done || (a_count != 0 && b_head < a_head));
-  assign merged_valid = walk_busy && (take_a || take_b);
+  assign merged_valid = walk_busy && (take_a || take_b) && (issued != 0 || 32'(issue_age) >= ISSUE_GAP);
   assign merged_trk   = take_a ? a_head : b_head;
   assign target       = issued[0];
 
@@ -291,6 +312,15 @@ module formatter
   always_ff @(posedge clk)
     if (rst || w_start) issued <= '0;
     else if (issue) issued <= issued + 1'b1;
+
+  // The first track of a walk is held until ISSUE_GAP clocks have passed since the last track of
+  // the walk before, so that its entry arrives after the finisher has written that packet's tail.
+  // Both walks see the same fixed smoother latency, so the gap carries over to the entries.
+
+  always_ff @(posedge clk)
+    if (rst) issue_age <= 3'd7;
+    else if (issue) issue_age <= '0;
+    else if (issue_age != 3'd7) issue_age <= issue_age + 1'b1;
 
   // Vertex position for the smoothers
   // The position is written to the packet RAM in B_VERTEX and read back when each walk starts,
@@ -317,7 +347,7 @@ module formatter
   logic [47:0] pack_entry;
   logic        pack_bad;
 
-  assign pack_take  = walk_busy && sm_out_valid != '0;
+  assign pack_take  = sm_out_valid != '0;
   assign pack_entry = sm_out_valid[1] ? sm_out_entry[1] : sm_out_entry[0];
   assign pack_bad   = sm_out_valid[1] ? sm_out_bad[1] : sm_out_bad[0];
 
@@ -329,6 +359,8 @@ module formatter
   logic [63:0] pack_word;
   logic        flush;
   logic        walk_end;
+  logic        pack_done;
+  logic        pack_clear;
 
   always_comb begin
     pack_write = 1'b0;
@@ -346,11 +378,16 @@ module formatter
     end
   end
 
-  assign walk_end = walk_busy && a_done && b_done && packed_count == issued && !pack_take;
-  assign flush    = walk_end && fill != 0;
+  always_ff @(posedge clk)
+    if (rst || pack_clear) b_words <= '0;
+    else if (pack_write) b_words <= b_words + 1'b1;
+
+  assign walk_end  = walk_busy && a_done && b_done;
+  assign pack_done = finish_state == F_WAIT && packed_count == f_issued && !pack_take;
+  assign flush     = pack_done && fill != 0;
 
   always_ff @(posedge clk)
-    if (rst || w_start) begin
+    if (rst || pack_clear) begin
       hold         <= '0;
       fill         <= '0;
       packed_count <= '0;
@@ -445,43 +482,89 @@ module formatter
   // view for the trailer anyway.
   logic [63:0] start_word;
 
-  assign start_word = {K27_7, b_deferred ? 8'h02 : 8'h01, 16'b0, 5'b0, b_vtx, 1'b0, issued, 16'b0};
+  assign start_word = {K27_7, f_deferred ? 8'h02 : 8'h01, 16'b0, 5'b0, f_vtx, 1'b0, f_issued, 16'b0};
+
+  // FINISHER
+  // A walk hands its packet over once its last track is issued, and the walker moves on to the
+  // next vertex while the finisher waits for the last entries, flushes the packer and writes the
+  // record and the start word. The record is taken at the handover, because the next vertex
+  // reuses the divider and the variance encoder.
+  assign finish_busy = finish_state != F_IDLE;
+  assign handover    = walk_end && !finish_busy && (b_deferred || (!div_busy && cov_step == '0));
+  assign f_header    = f_deferred ? OFF_W'(1) : OFF_W'(3);
+  assign f_commit    = !f_deferred || f_issued != 0;
+  assign pack_clear  = finish_state == F_START;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      finish_state <= F_IDLE;
+      f_ecc        <= 1'b0;
+    end else begin
+      if (finish_busy && pack_take && pack_bad) f_ecc <= 1'b1;
+
+      case (finish_state)
+        F_IDLE:
+          if (handover) begin
+            f_slot       <= b_slot;
+            f_vtx        <= b_vtx;
+            f_deferred   <= b_deferred;
+            f_base       <= b_base;
+            f_issued     <= issued;
+            f_next       <= (b_deferred && issued == 0) ? b_base :
+                            b_base + (b_deferred ? OFF_W'(1) : OFF_W'(3)) + OFF_W'(entry_words(issued));
+            f_record0    <= record0;
+            f_record1    <= record1;
+            f_ecc        <= pack_take && pack_bad;
+            finish_state <= F_WAIT;
+          end
+
+        F_WAIT:
+          if (pack_done && fill == 0) finish_state <= f_deferred ? F_START : F_RECORD0;
+
+        F_RECORD0: finish_state <= F_RECORD1;
+        F_RECORD1: finish_state <= F_START;
+        default:   finish_state <= F_IDLE;
+      endcase
+    end
 
   // PACKET RAM WRITES
   logic              pkt_we;
   logic [PKT_AW-1:0] pkt_waddr;
   logic [63:0]       pkt_wdata;
-  logic [OFF_W-1:0]  header_words;
-  logic [OFF_W-1:0]  entry_word;
+  logic [SLOT_W-1:0] pack_slot;
+  logic [OFF_W-1:0]  pack_base;
+  logic              position_write;
 
-  assign header_words = b_deferred ? OFF_W'(1) : OFF_W'(3);
+  // Entries belong to the finisher's packet while it has one, otherwise to the walk
+  assign pack_slot = finish_busy ? f_slot : b_slot;
+  assign pack_base = finish_busy ? f_base + f_header : b_base + (b_deferred ? OFF_W'(1) : OFF_W'(3));
 
   always_comb begin
-    pkt_we    = 1'b0;
-    pkt_waddr = region_base(b_slot) + PKT_AW'(b_base) + PKT_AW'(header_words) + PKT_AW'(b_words);
-    pkt_wdata = pack_word;
+    pkt_we         = 1'b0;
+    pkt_waddr      = region_base(pack_slot) + PKT_AW'(pack_base) + PKT_AW'(b_words);
+    pkt_wdata      = pack_word;
+    position_write = 1'b0;
     if (pack_write) begin
       pkt_we = 1'b1;
-    end else if (bstate == B_VERTEX) begin
+    end else if (finish_state == F_RECORD0) begin
       pkt_we    = 1'b1;
-      pkt_waddr = position_addr(cur.slot, cur.vtx);
-      pkt_wdata = 64'({cur.state.x, cur.state.y, cur.state.z});
-    end else if (bstate == B_RECORD0) begin
+      pkt_waddr = region_base(f_slot) + PKT_AW'(f_base) + PKT_AW'(1);
+      pkt_wdata = f_record0;
+    end else if (finish_state == F_RECORD1) begin
       pkt_we    = 1'b1;
-      pkt_waddr = region_base(b_slot) + PKT_AW'(b_base) + PKT_AW'(1);
-      pkt_wdata = record0;
-    end else if (bstate == B_RECORD1) begin
+      pkt_waddr = region_base(f_slot) + PKT_AW'(f_base) + PKT_AW'(2);
+      pkt_wdata = {f_record1[63:18], f_record1[17] | f_ecc, f_record1[16:0]};
+    end else if (finish_state == F_START && f_commit) begin
       pkt_we    = 1'b1;
-      pkt_waddr = region_base(b_slot) + PKT_AW'(b_base) + PKT_AW'(2);
-      pkt_wdata = record1;
-    end else if ((bstate == B_START || bstate == B_DEFERRED_START) && b_commit) begin
-      pkt_we    = 1'b1;
-      pkt_waddr = region_base(b_slot) + PKT_AW'(b_base);
+      pkt_waddr = region_base(f_slot) + PKT_AW'(f_base);
       pkt_wdata = start_word;
+    end else if (bstate == B_VERTEX) begin
+      pkt_we         = 1'b1;
+      pkt_waddr      = position_addr(cur.slot, cur.vtx);
+      pkt_wdata      = 64'({cur.state.x, cur.state.y, cur.state.z});
+      position_write = 1'b1;
     end
   end
-
-  assign entry_word = OFF_W'(b_words);
 
   // BUILD CONTROL
   logic [NUM_SLOTS-1:0] deferred_due;
@@ -520,21 +603,17 @@ module formatter
     if (rst) begin
       bstate     <= B_IDLE;
       b_deferred <= 1'b0;
-      b_words    <= '0;
-      b_commit   <= 1'b0;
       w_start    <= 1'b0;
       build_drop <= 1'b0;
       ecc_build  <= 1'b0;
     end else begin
       w_start    <= 1'b0;
       build_drop <= 1'b0;
-      if (pack_write) b_words <= b_words + 1'b1;
-      if ((pack_take && pack_bad) || (position_tag[1] && pkt_rdouble))
+      if ((pack_take && pack_bad && !finish_busy) || (position_tag[1] && pkt_rdouble))
         ecc_build <= 1'b1;
 
       case (bstate)
         B_IDLE: begin
-          b_words   <= '0;
           ecc_build <= 1'b0;
           if (deferred_due != '0) begin
             b_slot     <= deferred_slot;
@@ -559,34 +638,23 @@ module formatter
           end
         end
 
-        B_VERTEX: begin
-          w_start <= 1'b1;
-          bstate  <= B_WALK;
-        end
+        // The position write waits for a free port, since the finisher may still be writing
+        B_VERTEX:
+          if (position_write) begin
+            w_start <= 1'b1;
+            bstate  <= B_WALK;
+          end
 
         B_WALK:
-          if (!w_start && walk_end && !flush) bstate <= B_RECORD0;
+          if (handover) bstate <= B_IDLE;
 
-        B_RECORD0:
-          if (!div_busy && cov_step == '0) bstate <= B_RECORD1;
-
-        B_RECORD1: begin
-          bstate   <= B_START;
-          b_commit <= 1'b1;
-        end
-
-        B_START: begin
-          b_commit <= 1'b0;
-          bstate   <= B_IDLE;
-        end
-
+        // The scan ends only when its last packet is committed, so the trailer cannot pass it
         B_DEFERRED:
           if (b_last || {1'b0, b_vtx} >= view.count) begin
-            bstate <= B_IDLE;
+            if (!finish_busy) bstate <= B_IDLE;
           end else if (view.ok[b_vtx] && info.second_count != 0) begin
             b_base  <= view_commit;
             b_rank  <= view.rank[b_vtx];
-            b_words <= '0;
             w_start <= 1'b1;
             bstate  <= B_DEFERRED_WALK;
             if (!deferred_fits) begin
@@ -600,16 +668,10 @@ module formatter
           end
 
         B_DEFERRED_WALK:
-          if (!w_start && walk_end && !flush) begin
-            bstate   <= B_DEFERRED_START;
-            b_commit <= issued != 0;
+          if (handover) begin
+            {b_last, b_vtx} <= {1'b0, b_vtx} + 1'b1;
+            bstate <= B_DEFERRED;
           end
-
-        B_DEFERRED_START: begin
-          b_commit <= 1'b0;
-          {b_last, b_vtx} <= {1'b0, b_vtx} + 1'b1;
-          bstate   <= B_DEFERRED;
-        end
 
         default: bstate <= B_IDLE;
       endcase
@@ -619,9 +681,8 @@ module formatter
   logic             commit_now;
   logic [OFF_W-1:0] commit_to;
 
-  assign commit_now = (bstate == B_START || bstate == B_DEFERRED_START) && b_commit &&
-                      !view.timed_out;
-  assign commit_to  = b_base + header_words + entry_word;
+  assign commit_now = finish_state == F_START && f_commit && !slot_view[f_slot].timed_out;
+  assign commit_to  = f_next;
 
   // SENDER
   typedef enum logic [2:0] {
@@ -825,7 +886,7 @@ module formatter
 
         S_RELEASE:
           // The slot is handed back only when the builder has left it
-          if (!emit_valid && !(bstate != B_IDLE && b_slot == s_slot)) begin
+          if (!emit_valid && !(bstate != B_IDLE && b_slot == s_slot) && !(finish_busy && f_slot == s_slot)) begin
             release_valid <= 1'b1;
             sstate        <= S_IDLE;
           end
@@ -869,12 +930,13 @@ module formatter
         end
 
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (commit_now && b_slot == SLOT_W'(s)) commit[s] <= commit_to;
-        if ((bstate == B_START && b_slot == SLOT_W'(s)) ||
+        if (commit_now && f_slot == SLOT_W'(s)) commit[s] <= commit_to;
+        if ((finish_state == F_START && !f_deferred && f_slot == SLOT_W'(s)) ||
             (bstate == B_IDLE && end_valid && end_ready && end_usable && !vertex_fits &&
              end_data.slot == SLOT_W'(s)))
           built[s] <= built[s] + 1'b1;
-        if (bstate == B_DEFERRED && (b_last || {1'b0, b_vtx} >= view.count) && b_slot == SLOT_W'(s))
+        if (bstate == B_DEFERRED && (b_last || {1'b0, b_vtx} >= view.count) && !finish_busy &&
+            b_slot == SLOT_W'(s))
           deferred_done[s] <= 1'b1;
         if (packet_sent && s_slot == SLOT_W'(s)) begin
           rptr[s] <= s_next;
@@ -882,6 +944,7 @@ module formatter
         end
         if ((ecc_seen && ecc_slot == SLOT_W'(s)) ||
             (walk_busy && (list_double || acc_double || ecc_build) && b_slot == SLOT_W'(s)) ||
+            (finish_busy && f_ecc && f_slot == SLOT_W'(s)) ||
             (sstate == S_STREAM && skid_pop && skid_head[64] && s_slot == SLOT_W'(s)))
           slot_ecc[s] <= 1'b1;
         if (release_valid && s_slot == SLOT_W'(s)) seen[s] <= 1'b0;

@@ -98,3 +98,61 @@ The top-level testbench was built from the present tree into a private folder an
 - Of the whole design only the top-level synthesis with the parts as black boxes was run. The parts, packing and place and route were not.
 - The cross of the link's data from `core_clk` to `tx_clk` now goes through an asynchronous read of distributed RAM. It is safe by the Gray pointers, but nextpnr does not time it.
 - The output testbench still runs no resets, no `tx_drop`, no upsets and no ECC errors. At the board's pins reset_core, reset_tx and hold_tx cover the resets in mid-traffic.
+
+## Builder rate at full load
+
+The whole-design long run at full load timed out 178 of 300 events. The time was lost in the formatter's builder, which could not keep up with the event rate, so the ends of the fits waited for it and each event's packets were built later than those of the event before.
+
+We added `$display` probes to a private copy of the formatter (not committed) and ran 120 events of `tests/cases/top/long.txt` in a private top-level build. The builder took an end, built its vertex packet and only then took the next end. It was busy in 98 % of the core clocks between the first and the last event, and spent 48 clocks per vertex packet on average (a packet of about 18 entries). Short packets show the fixed part best:
+
+| Entry words of the packet | Packets | Clocks, mean | Clocks, min |
+|---:|---:|---:|---:|
+| 4 to 7 | 42 | 31.9 | 25 |
+| 8 to 11 | 210 | 36.5 | 29 |
+| 12 to 15 | 148 | 44.9 | 34 |
+| 28 to 31 | 28 | 90.4 | 56 |
+
+About 20 of these clocks per vertex are fixed, by count and by the shortest packets. The builder waited for its own entries to come back through the track store and the smoother (about 10 clocks) before it flushed the packer and wrote the record and the start word, and the next walk started only after that. The rest is one clock per track when the track store grants every read and more when it serves dispatch first. At about 6.3 vertices per event the builder needed about 300 of the 307 clocks between events, so any burst put it behind for good. The output link was not the limit, since about 117 words per event use 65 % of its rate. Idle words between the words of a packet were not counted.
+
+The schedule model (`doc/schedule.rst`, Settings) assumes two smoothers that each take a vertex of its own at one track a clock with 12 clocks of latency, and vertex packets that start while their entries are smoothed. The RTL breaks both. Its two smoothers serve one vertex at a time at one track a clock together, and the builder did not take the next vertex until the previous packet was written.
+
+### Fix
+
+The builder is now a walker and a finisher. The walker hands the packet to the finisher in the clock after its last track is issued, with a copy of the record, the slot, the base and the track count, and takes the next end at once. The finisher waits for the last entries, flushes the packer and writes the record and the start word. The first track of the next walk is held until `ISSUE_GAP` (6) clocks have passed since the last track of the walk before, so its first entry reaches the packer after the finisher's five tail clocks. A packet in the finisher has not yet moved its slot's commit pointer, so the next packet of the same slot is placed from the finisher's end. Packets, their order, the deferral rule and the deadline rule are unchanged.
+
+In the same probe on the new RTL the walker is busy in 75 % of the clocks and spends 35 clocks per vertex, and no event of the 120 timed out.
+
+| Long run, 300 events | Timed out | Latency min / mean / p99 / max (µs) |
+|---|---|---|
+| committed RTL | 178 of 300 | 7.034 / 8.936 / 9.947 / 10.012 |
+| walker and finisher | 0 of 300 | 6.052 / 7.182 / 7.879 / 7.916 |
+
+```
+events: 300 required, 300 passed, 0 failed, 18 optional seen, 0 optional lost, 0 timed out, 0 trailers after a newer event's
+latency, last input word to trailer end: 300 events, min 6.052, mean 7.182, p99 7.879, max 7.916 us
+PASS long: 0 failures
+```
+
+| Board case | Before, latency min / max (µs) | After, latency min / max (µs) | Result after |
+|---|---|---|---|
+| full_load | 6.938 / 7.936 | 6.224 / 7.293 | PASS |
+| corrupt_track | 6.955 / 7.097 | 6.955 / 7.097 | PASS |
+| deadline, 3 events cut as intended | 2.453 / 2.456 | 2.453 / 2.456 | PASS |
+| params_change | 6.729 / 7.959 | 6.426 / 7.150 | PASS |
+
+The formatter grows from 3,426 to 3,510 logic cells (LUT4 + 2·CCU2C + 2·DPR16X4, both measured on the same tree with `output-synth`) and from 940 to 1,078 flip-flops, mostly the finisher's copy of the two record words.
+
+### Tests
+
+Every line of `tests/ci.d/output.txt` passes, planted runs included, and `output-lint` is clean. `make top-tb` passes in a clean clone with the new formatter, all 18 board cases and every planted fault included. In the deadline sweep (43 points, delays 40 to 124, seed 3) the trailer left the lanes at most 445 ns after the deadline, against 529 ns for the committed RTL on the same points.
+
+The issue gap does not bind in these runs, because the walker's own restart (end, position write, list read) already takes about seven clocks. To show that the testbench sees a gap that is too short, we lengthened the finisher's tail by five clocks in a throwaway copy. With no gap, the events test failed on the words and once checks on three of four runs (for example `FAIL words: event 0: 10 words, model 109`), and with the gap raised by the same five clocks every run passed again.
+
+Planted fault 2 of `tests/planted/faults.tsv` names `rtl/core/formatter.sv` line 259, and the line (`b_left <= b_left - 1'b1;`) is now line 279. With the mutation applied by hand on line 279 the fault's check fails as it must (`FAIL words: event 4: 157 words, model 91`). The table's line number must be changed to 279, or `scripts/plant_bugs.py run` reports the line as gone.
+
+### Not done or not checked
+
+- The walker is still busy in 75 % of the clocks at the generator's full load. The 288-update load was not run at the top level.
+- The smoothers still take one vertex at a time, fewer than one track a clock when dispatch holds the track store. Giving each smoother its own vertex, as the schedule model does, was not tried.
+- Out-of-context timing of the formatter was not run. The finisher adds a select between its own and the walker's slot and base in front of the packet RAM's write address.
+- Cut-through vertex packets were not attempted.

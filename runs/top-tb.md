@@ -224,3 +224,20 @@ Some points remain open.
 - A 288-update load was not run at the top level. Only there does the dispatch change matter, with one idle clock per event against 3.2 clocks of margin.
 - A cancel of an event whose last requests are still draining behind the next event was not exercised, because the testbench's held-back event never issues all its requests.
 - The out-of-context timing of the new dispatch was not run. Its start condition adds logic from the queue state to `result_ready`.
+
+## Long run with the split builder
+
+Most of the time between the lanes' last CLOSED and the trailer was spent waiting for the formatter's builder. It built one vertex packet at a time and took the next end only when the packet was written, about 20 fixed clocks per vertex on top of its tracks, so at full load it was busy in 98 % of the clocks and fell behind the events (runs/output-size.md, Builder rate at full load). The builder now hands each packet to a finisher once its tracks are issued and moves on to the next vertex.
+
+| Tree | Timed out | Latency min / mean / p99 / max (µs) |
+|---|---|---|
+| a4e6587 | 178 of 300 | 7.034 / 8.936 / 9.947 / 10.012 |
+| a4e6587 with the split builder | 0 of 300 | 6.052 / 7.182 / 7.879 / 7.916 |
+
+```
+events: 300 required, 300 passed, 0 failed, 18 optional seen, 0 optional lost, 0 timed out, 0 trailers after a newer event's
+latency, last input word to trailer end: 300 events, min 6.052, mean 7.182, p99 7.879, max 7.916 us
+PASS long: 0 failures
+```
+
+Both runs were made in clean clones, about 2 minutes of build and 2 of simulation each. The worst latency of 7.92 µs is above the schedule model's 7.29 µs. `make top-tb` passes on the same tree, with all 18 board cases and every planted fault caught.
