@@ -18,7 +18,7 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - The recursion closes in 6 lane clocks by applying 1/det last and testing χ² as rᵀ·adj(R)·r against cut·det. Issue priority is oldest event, then largest remaining vertex.
      - Lane testbench (48-track vertex in 288 lane clocks, bit-exact). Lane out-of-context timing. Schedule model at full load and 288 updates.
-     - open: the lane testbench shows 288 lane clocks and bit-exact results (runs/lane-tb.md) and the schedule model no time-out at full load (runs/schedule-latency.md), but the datapath routes at 47.6 to 49.2 MHz against 75 MHz out of context (runs/lane-ooc.md), and the whole-design long run at full load times out 178 of 300 events (runs/top-tb.md).
+     - open: the lane testbench shows 288 lane clocks and bit-exact results (runs/lane-tb.md) and the schedule model no time-out at full load (runs/schedule-latency.md), but the datapath routes at 47.6 to 49.2 MHz against 75 MHz out of context (runs/lane-ooc.md). The whole-design long run at full load times out none of 300 events, worst latency 7.92 µs (runs/top-tb.md).
    * - 2
      - With an 8.8 µs abort a fit ending at 8.75 µs left at 10.35 µs, and a flagged trailer in completion order could wait behind 148 words of the next event.
      - serious

@@ -45,7 +45,7 @@ Other targets, outside CI:
 
 ## Status
 
-The figures below come from the run records in `runs/`, each of which names its command and sources. This README was last brought up to date at commit a4e6587. Its figures hold for the sources of that commit unless the record it cites names another.
+The figures below come from the run records in `runs/`, each of which names its command and sources. This README was last brought up to date at commit 07a4031. Its figures hold for the sources of that commit unless the record it cites names another.
 
 ### Met
 
@@ -53,7 +53,7 @@ The figures below come from the run records in `runs/`, each of which names its 
 |---|---|---|
 | Fixed-point vertex resolution within 5 % of double precision | −0.08 %, +0.12 %, −0.06 % in x, y, z at full load (10,000 events) | runs/lane-ooc.md |
 | Pull widths 0.9 to 1.1 (vertices at least 90 % pure, see doc/model.rst) | 1.017, 1.019, 1.041 at full load | runs/lane-ooc.md |
-| Time-outs at most 0.5 % of events at full load, in the schedule model | 0 of 9,984 events, worst latency 7.29 µs | runs/schedule-latency.md |
+| Time-outs at most 0.5 % of events at full load | 0 of 300 events in the long top-level run at the pins, worst latency 7.92 µs; 0 of 9,984 events in the schedule model, worst 7.29 µs | runs/top-tb.md, runs/schedule-latency.md |
 | Lane matches the model bit for bit | 0 failures on the long lane run (seeds 7 to 10) and in every lane list of CI, with the present datapath | runs/lane-ooc.md, runs/lane-tb.md |
 | A 48-track vertex issues every 6 lane clocks | 288 lane clocks from first issue to last return | runs/lane-tb.md |
 | Every used track reported exactly once | 1,152,145 used, 1,152,145 reported (model); formatter two-seed test | runs/model-fit.md, tests/ci.d/output.txt |
@@ -62,20 +62,20 @@ The figures below come from the run records in `runs/`, each of which names its 
 | Multipliers under 140 | 129 in the synthesized design | runs/pnr-size.md |
 | Self-checking top-level testbench against the model | 18 of 18 board cases pass at the pins, bit for bit, with lane skew and drifting clocks | runs/top-tb.md |
 | Receiver eye training over any data-to-clock phase | 101 of 101 phases lock within 33.9 µs | runs/rx-lock.md |
-| CI within 20 minutes | 10.9 minutes from a clean clone of commit a4e6587, with the test lists run side by side (261 passed, 0 failed, 4 known misses) | this README |
+| CI within 20 minutes | 9.6 minutes from a clean clone of commit 07a4031, with the test lists run side by side (261 passed, 0 failed, 4 known misses) | this README |
 
 ### Known issues
 
 Each item is open, with its reason. Tests that fail for these reasons run in CI and are listed in `tests/known_misses.txt`.
 
-- **The design does not fit the device, so it has not been placed and routed whole.** It packs to 115,930 logic cells on 83,640 sites (138 %), down from 149,854 (runs/pnr-size.md), and `make pack` fails. In the flow's synthesis an update lane takes 12,180 (its datapath 8,242) against the requirements' 4,400 per lane, the seeding block 16,527 against 3,000, the 16 receivers 15,626 against 10,400, and the host 6,982 against 4,500. A fit with room for the placer needs about 45,000 fewer logic cells, which calls for a leaner lane datapath and queue and a different RAM and ECC plan for the seeding block, not further cuts of the same designs.
-- **Events time out at full load.** The long top-level run (300 events) times out 178 of them against a limit of 0.5 %, and one trailer leaves 10.012 µs after its last input word (runs/top-tb.md). The schedule model gives none, so the RTL spends more time per event than the model assumes. A probe of the slot states shows that dispatch and the binder are not the limit at this load (about 128 requests per event), and that an event's trailer leaves on average 3.7 µs after the lanes' last result, against 3.24 µs that the latency budget gives smoothing and the whole output queue. The cause in the output path is not found, and no 288-update load has been run at the top level.
+- **The design does not fit the device, so it has not been placed and routed whole.** It packs to 116,329 logic cells on 83,640 sites (139 %) at commit 07a4031, down from 149,854 (runs/pnr-size.md), and `make pack` fails. In the flow's synthesis an update lane takes 12,180 (its datapath 8,242) against the requirements' 4,400 per lane, the seeding block 16,527 against 3,000, the 16 receivers 15,626 against 10,400, and the host 6,982 against 4,500. A fit with room for the placer needs about 45,000 fewer logic cells, which calls for a leaner lane datapath and queue and a different RAM and ECC plan for the seeding block, not further cuts of the same designs.
+- **The full-load margin of the output path is small and the 288-update load is not run at the top level.** The long top-level run (300 events of about 128 requests each) times out none of them since the formatter's packet builder overlaps one vertex's wrap-up with the next (178 of 300 before, runs/top-tb.md), but its walker is still busy about 75 % of the clocks at that load, the worst latency of 7.92 µs is above the schedule model's 7.29 µs because the two smoothers serve one vertex at a time, and no top-level run has the 288 updates per event of the requirements (runs/output-size.md).
 - **The lane recursion does not close in 6 clocks at 75 MHz.** The datapath routes at 49.3 to 50.7 MHz out of context after the arithmetic was reworked (runs/lane-ooc.md), and the whole lane at about 28 MHz, limited in the lane control. Nine of 20 faults planted in the datapath's overflow checks are not caught by its testbench. A 9-clock recursion would take a 48-track vertex to 5.76 µs and miss the 10 µs limit.
 - **No clock meets its target.** In a place and route of the design without the update lanes (commit c942a16, one of three seeds routed), `core_clk` reaches 22.8 MHz against 96, set by the seeding block's dispatch into the track store, the receivers 115 and 92 MHz against 140, the output link 130 against 140, and the Ethernet clocks 87 and 103 against 125, with no hold violation (runs/pnr-size.md). Out of context: the seeding block 22 to 23 MHz against 96 (dispatch counters to the track store's bank address, runs/seeding-size.md), the lane binder 35 MHz, the event builder about 71 MHz, the parameter registers 83 to 88 MHz, the SECDED read path 65 to 87 MHz, the host 86 to 92 MHz on `eth_tx_clk` against 125, while the receiver lane (177 to 197 MHz), the smoother (102 to 108 MHz) and the output link (164 to 170 MHz) meet theirs alone.
 - **The z pull width on every matched vertex is 1.23 at full load**, outside 0.9 to 1.1, from vertices that absorb tracks of an unresolved neighbour (runs/model-fit.md). The target is met on vertices at least 90 % pure, which is the measure doc/model.rst defines.
 - **The multiplier estimate of the requirements cannot carry the load.** 64 multipliers give 53 multiplier-cycles per update at 288 updates per event, against 76 products per update. The lanes use 26 each, 104 in all (doc/numerics.rst). The external load is kept.
 - **Block RAMs exceed the estimate**: 131 against 128 (device 208), mostly the lane queues (13 per lane) and the seeding block (28).
-- **Distributed RAM carries no ECC.** 1,089 TRELLIS_DPR16X4 hold lane queue heads and context states, the seeding block's chain heads and dispatch windows, the output link FIFO, the host's counters and error log, and parameter read-back copies. An upset there spoils one event's data or one count, and the requirement that single-bit errors in every RAM word leave the results unchanged is not met for them. The output link's words cross from the core to the tx clock through an asynchronous read of such a RAM, which nextpnr does not time.
+- **Distributed RAM carries no ECC.** 1,090 TRELLIS_DPR16X4 hold lane queue heads and context states, the seeding block's chain heads and dispatch windows, the output link FIFO, the host's counters and error log, and parameter read-back copies. An upset there spoils one event's data or one count, and the requirement that single-bit errors in every RAM word leave the results unchanged is not met for them. The output link's words cross from the core to the tx clock through an asynchronous read of such a RAM, which nextpnr does not time.
 - **Triplication is partial.** Reset synchronizers, reset control, the host register file and the MAC and engine state have three copies, checked in the netlist. The event scheduler, lane binder, issue selectors and link state machines are single copies written for triplication. No placement regions constrain the copies, and no routed check exists. The reset upset tests (runs/tmr-reset.md) found two weaknesses still listed: a register-file reset copy released early by one upset before the core PLL locks, and single-copy edge-clock start sequencers. The parameter registers' read-back copies sit outside their state and would need a vote in a triplicated version.
 - **Upset injection into every triplicated register and every RAM word of the whole design has not been run.** The SECDED cells, FIFOs and reset synchronizers are tested alone.
 - **Not yet run or built:** line coverage, the gate-level smoke test, the Icarus four-state run (Icarus does not compile the receiver files), the bitstream of the whole design, timing budgets of the external interfaces, routed bounds of the core-to-lane crossings, the summed pT² field of the vertex record, and a top-level test of the spy buffers.

@@ -10,6 +10,8 @@ after:    TRELLIS_COMB: 115930/ 83640   138%      TRELLIS_FF: 57783/ 83640    69
           DP16KD:          131/   208    62%      MULT18X18D:   129/   156    82%
 ```
 
+The CI run of commit 07a4031, after the formatter's rework, packed to 116,329 logic cells (139 %) and 57,983 flip-flops with the same block RAMs and multipliers.
+
 The "before" flip-flop figure comes from the pack log of an earlier netlist than the table below (the pack was not rerun on the last netlist of that work).
 
 ## By unit
