@@ -122,3 +122,8 @@ A fitted vertex is matched to the true vertex that gave most of its accepted tra
 - Fixed-point and double-precision resolutions are compared on the vertices matched to the same true vertex in both fits. The target is a fixed-point resolution within 5 % of the double-precision one on each axis.
 - The pull target of 0.9 to 1.1 is applied to vertices of which at least 90 % of the accepted tracks come from the matched true vertex. Pulls on every matched vertex are recorded beside it, because a vertex that absorbs tracks of an unresolved neighbour is biased by more than its own C, which is a limit of seeding and not of the fit.
 - The χ² increments of genuine tracks (those of the matched true vertex, offered to their own vertex) are histogrammed in unit bins and compared with exp(−a/2) − exp(−(a+1)/2).
+
+Test cases
+----------
+
+The files under ``tests/cases/model`` are written by ``make model-cases`` (``model/tools/write_cases.cpp``, four full-load events of seed 1) and are never edited by hand. The CI line ``model/cases-current`` writes them again and fails when they differ from the committed ones, so a change of the model's arithmetic must come with the regenerated files.
