@@ -162,7 +162,7 @@ The three copies carry ``(* keep_hierarchy *)`` and ``(* keep *)``. Note that ``
 CRC
 ---
 
-``crc8`` is the CRC-8 of the input lane frame (0x07, preset 0xFF, no reflection, no final inversion), one byte per clock. Because there is no final inversion, running a message and then its CRC byte through the cell leaves zero, which the frame parser uses as its check. ``crc32`` is the IEEE 802.3 CRC-32 without reflection (preset all ones, output inverted, most significant bit first), taking up to eight bytes per clock from bits 63:56 down. ``bytes`` gives the number of leading bytes used in a partial last word. Both restart from the preset with ``clear``, and with ``clear`` and ``en`` together the byte or word is the first of the message.
+``crc8`` is the CRC-8 of the input lane frame (0x07, preset 0xFF, no reflection, no final inversion), one byte per clock. Because there is no final inversion, running a message and then its CRC byte through the cell leaves zero, which the frame parser uses as its check. ``crc32`` is the IEEE 802.3 CRC-32 without reflection (preset all ones, output inverted, most significant bit first), taking up to eight bytes per clock from bits 63:56 down. ``bytes`` gives the number of leading bytes used in each word (1 to 8, and 0 or any value above 8 taken as 8). Both restart from the preset with ``clear``, and with ``clear`` and ``en`` together the byte or word is the first of the message.
 
 8b/10b
 ------
@@ -201,7 +201,7 @@ Receiver lane
 Alignment
 ~~~~~~~~~
 
-The gearbox packs the 4-bit groups into 10-bit chunks, one every 2.5 clocks. The aligner shifts the incoming bits through a 13-bit register and tests four comma positions per clock for K28.5 of either disparity. In the hunt it takes the first offset where K28.5 appears, and it declares lock after three more K28.5 at that offset. Once locked it keeps its offset until it is told to relock, so a stray comma in corrupted data cannot move it. Lock is dropped when the lane sees 8 symbol errors in a window of 64 symbols (``LOSS_ERRORS``, ``LOSS_WINDOW``), and the lane then retrains.
+The gearbox packs the 4-bit groups into 10-bit chunks, one every 2.5 clocks. The aligner shifts the incoming bits through a 13-bit register and tests four comma positions per clock for K28.5 of either disparity. In the hunt it takes the first offset where K28.5 appears, and it declares lock after three more K28.5 at that offset. Once locked it keeps its offset until it is told to relock, so a stray comma in corrupted data cannot move it. Lock is dropped when 8 symbol errors fall within one of the successive 64-symbol windows that follow the end of training, whose count restarts at each window's end (``LOSS_ERRORS``, ``LOSS_WINDOW``), and the lane then retrains.
 
 Eye training
 ~~~~~~~~~~~~
@@ -217,7 +217,7 @@ The parser runs only while the lane is trained and locked. It follows the specif
 
 - K27.7 starts a header. The five header bytes must be data symbols without error and must leave the CRC at zero. A good header writes a frame start word. A bad header is counted as a CRC error, and the whole frame is ignored up to the next K27.7, so the event builder sees no words of that frame from this lane.
 - Each track is 16 bytes and its CRC. A track with a CRC failure, a code or disparity error, or any K symbol inside it is dropped, and the tracks around it are kept. Positions count every track sent, so a dropped track leaves a gap.
-- A track count above 9 is clipped to 9 and flagged in the start word. The symbols of further tracks, and any data between the last track and K29.7, are skipped and flag the end word.
+- A track count above 9 is clipped to 9 and flagged in the start word, and the announced tracks above 9 (count − 9) are added to ``status_dropped`` when the header passes, whether they are sent or not. The symbols of further tracks, and any data between the last track and K29.7, are skipped and flag the end word. Tracks sent beyond the header's count are not counted in ``status_dropped``.
 - K29.7 writes the frame end word. A K27.7 or K29.7 inside a track drops that track and ends the frame, and losing lock inside a frame also writes an end word with its drop flag.
 - The lane number in the header is compared with the ``LANE`` parameter, and a mismatch is counted in ``status_lane_errors``. The frame is kept.
 
@@ -288,7 +288,7 @@ The status is collected in ``rx_clk`` and carried to ``core_clk`` through a hand
      - header and track CRC failures
    * - ``status_dropped``
      - 16
-     - tracks dropped for any cause, including tracks above 9 and tracks left out of a full FIFO
+     - tracks dropped for any cause, including announced tracks above 9 and tracks left out of a full FIFO
    * - ``status_lane_errors``
      - 16
      - headers naming another lane
