@@ -152,7 +152,7 @@ General registers
      - ``MAC_HIGH``
      - RW
      - 0x000002AF
-     - bits 15:0, the first two address bytes sent
+     - bits 15:0, the first two address bytes sent. The address must be an individual one, with bit 0 of the first byte (bit 8 here) zero, because the reply leaves from it and a source address may not be a group address (IEEE 802.3, 3.2.3)
    * - 0x0004
      - ``MAC_LOW``
      - RW
@@ -265,7 +265,7 @@ Windows
      - R
      - output spy buffer
 
-Any address outside these ranges and the general registers returns status 0x02. The parameter and table windows are reached through the units' own host ports, which may hold an access off (during a commit or the table's reload). An access that is not taken within 1,023 core clocks returns status 0x04.
+Any address outside these ranges and the general registers returns status 0x02. Inside the windows, 0x011F and 0x012C to 0x012F answer 0x00, read as zero and ignore a write. A read of an input spy entry at offset k = 5 to 7 answers 0x00 with zero, and a write answers 0x03 as anywhere in the spy buffers. The counter window's addresses without a counter (0x0208 to 0x020F and 0x0218 to 0x021F) answer 0x02. The parameter and table windows are reached through the units' own host ports, which may hold an access off (during a commit or the table's reload). An access that is not taken within 1,023 core clocks returns status 0x04.
 
 Counters
 ~~~~~~~~
@@ -280,7 +280,7 @@ Counters saturate at all ones. A write of any value to a counter sets it to zero
      - Counts
    * - 0x0200 + i
      - 32
-     - event counter input i: 0 group 0 missing, 1 group 1 missing, 2 group 0 incomplete, 3 group 1 incomplete, 4 events timed out, 5 candidate overflows, 6 packets discarded while the transmit domain was down, 7 tracks dropped in the core
+     - event counter input i: 0 group 0 missing, 1 group 1 missing, 2 group 0 incomplete, 3 group 1 incomplete, 4 events timed out, 5 events with a candidate overflow, 6 packets discarded while the transmit domain was down, 7 tracks dropped in the core
    * - 0x0210
      - 16
      - ``RX_GOOD``, requests handed to the engine
@@ -363,7 +363,7 @@ Lane L (8·group + lane) has eight addresses from 0x0400 + 8·L. They show the l
    * - 4
      - headers naming another lane
    * - 5 to 7
-     - no register (status 0x02)
+     - no register (a read answers 0x02, a write 0x03)
 
 Double-error log
 ----------------
