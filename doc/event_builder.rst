@@ -14,7 +14,7 @@ Each group has a two-stage pipeline.
 
 - Stage 1 picks one lane of the group per clock by round robin among the lanes whose head word may be taken, pops it and loads the stage 2 register.
 - Stage 2 acts on the word. A frame start with no group frame in progress starts the group frame and looks up the event table. A track of a lane that has started the current frame goes to the unpack stream, and a frame end marks its lane done.
-- The group frame ends when all eight lanes are done. Its status in the slot becomes done, or incomplete when a lane skipped the frame or was cut off.
+- The group frame ends when all eight lanes are done. Its status in the slot becomes done, or incomplete when a lane skipped the frame or lost its end word. A lane frame that the receiver ends itself (a K27.7 or K29.7 inside a track, lock lost) counts as done, and the drop flag of its end word sets close status bit 1.
 
 Stage 1 reads the frame state that stage 2 is about to change, so it follows three rules.
 
@@ -43,7 +43,7 @@ A group frame start with event number *e* is resolved against the slots and the 
    * - otherwise, a slot is free
      - open *e* in the lowest free slot, and flag a sequence break when *d* ≠ 1
    * - otherwise, no slot is free
-     - discard the frame, count an overflow, and still take *e* as the newest
+     - discard the frame and still take *e* as the newest. The overflow is not counted
 
 On an open, the other group waits in the slot when it is up, or when it is rejoining and *e* is not before its rejoin number. Otherwise it is marked down for that event. A number far behind the newest opens as a sequence break, so a restart of the track finders' numbering or an upset in the newest number costs at most one event. The first open after reset has no newest number and is never flagged.
 
@@ -57,7 +57,7 @@ Each word carries the clock at which it reached the head of its lane FIFO, less 
 Lane frames that disagree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane whose head is a frame start of another number while the group frame is in progress has skipped the frame (its header failed) or was cut off inside it (its end was lost). The lane is marked done at once and the frame is flagged short, so the group does not wait for the frame time-out. Its frame start stays in the FIFO until the group frame has ended. A frame start of a lane that has already ended the current frame is held in the same way.
+A lane whose head is a frame start of another number while the group frame is in progress has skipped the frame (its header failed) or lost its end word. The lane is marked done at once and the frame is flagged short, so the group does not wait for the frame time-out. Its frame start stays in the FIFO until the group frame has ended. A frame start of a lane that has already ended the current frame is held in the same way.
 
 Special cases
 -------------
@@ -105,6 +105,8 @@ The group monitor divides the group clock by four in the group domain with a fre
      -
 
 A gap of ``LOSS_CYCLES`` in any phase after lost returns the monitor to lost. A lock phase that ends with no lane locked goes back to lost and counts a retry. The group rejoins at the latest 6 + 2 + 60 + 10 µs after its clock returns, and its first event follows within two event periods (6.4 µs), 84.4 µs in all against the specification's 100 µs.
+
+A pause of the group clock shorter than ``LOSS_CYCLES`` is not a loss, and the group stays up. A track whose symbols were in flight on a lane during the pause may be dropped as a code error, and a lane that slips bits in the pause loses its lock after 8 symbol errors within a window and retrains.
 
 Rejoin number
 ~~~~~~~~~~~~~
