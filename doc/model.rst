@@ -75,7 +75,7 @@ Assignment
      - Default
      - Paired load
    * - threshold, on S
-     - 13 bits
+     - 16 bits
      - 12
      - 12
    * - near window

@@ -259,7 +259,7 @@ The output is one bonded channel of 8 lanes, each 8b/10b at 56 Msymbol/s, so one
 
 The CRC-32 is the IEEE 802.3 polynomial over the data bytes of the packet after the start symbol (preset all ones, result inverted, sent most significant byte first, no reflection). The status field of the trailer holds the event flags (bit 15 timed out, bit 14 group 0 missing, bit 13 group 1 missing, bit 12 group 0 incomplete, bit 11 group 1 incomplete, bit 10 candidate overflow, bit 9 ECC double error, bit 8 vertex packets dropped at the deadline, bits 3:0 vertex count). In vertex and deferred packets the status field is zero.
 
-Every used track is reported exactly once, in the packet of the nearest-seed vertex that accepted it. If that vertex is not yet known when a vertex packet leaves, the entry waits and leaves in a deferred packet under its vertex's index. Deferred packets follow the event's vertex packets and precede its trailer. An event's packets leave oldest event first and, within an event, in completion order.
+Every used track is reported exactly once, in the packet of the nearest-seed vertex that accepted it. If that vertex is not yet known when a vertex packet leaves, the entry waits and leaves in a deferred packet under its vertex's index. Deferred packets follow the event's vertex packets and precede its trailer. At each packet boundary the oldest event with a packet or its trailer ready goes first, so packets of different events can interleave and a receiver collects them by event number. Within an event, packets leave in completion order.
 
 Core-to-lane requests and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
