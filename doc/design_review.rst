@@ -18,7 +18,7 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - The recursion closes in 6 lane clocks by applying 1/det last and testing χ² as rᵀ·adj(R)·r against cut·det. Issue priority is oldest event, then largest remaining vertex.
      - Lane testbench (48-track vertex in 288 lane clocks, bit-exact). Lane out-of-context timing. Schedule model at full load and 288 updates.
-     - open: the lane testbench shows 288 lane clocks and bit-exact results (runs/lane-tb.md) and the schedule model no time-out at full load (runs/schedule-latency.md), but the datapath routes at 47.6 to 49.2 MHz against 75 MHz out of context (runs/lane-ooc.md). The whole-design long run at full load times out none of 300 events, worst latency 7.92 µs (runs/top-tb.md).
+     - open: the lane testbench shows 288 lane clocks and bit-exact results (runs/lane-tb.md) and the schedule model no time-out at full load (runs/schedule-latency.md), but the datapath routes at 49.3 to 50.7 MHz against 75 MHz out of context (runs/lane-ooc.md). The whole-design long run at full load times out none of 300 events, worst latency 7.92 µs (runs/top-tb.md).
    * - 2
      - With an 8.8 µs abort a fit ending at 8.75 µs left at 10.35 µs, and a flagged trailer in completion order could wait behind 148 words of the next event.
      - serious
@@ -48,7 +48,7 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - C = D·Ĉ·D with separate power-of-two scales for the transverse pair and for z.
      - Range study, then the resolution and pull run.
-     - closed: fixed-point resolution within 0.2 % of double, pull widths 1.02 to 1.04 on vertices at least 90 % pure (runs/model-fit.md). The z pull on every matched vertex (1.23) is listed as a miss.
+     - closed: fixed-point resolution within 0.2 % of double, pull widths 1.02 to 1.04 on vertices at least 90 % pure (runs/model-fit.md). The z pull on every matched vertex (1.23) is listed as a known issue.
    * - 7
      - Group 1 lags group 0, so after a clock return group 0 has opened every number first and the rule "first number not yet opened" never lets group 1 rejoin.
      - serious
@@ -60,7 +60,7 @@ The plan was read against the requirements before design work by reviews that ha
      - serious
      - Requests and results carry the event slot and a context generation. Aborted contexts drain before reuse, stale results are discarded, and the lane times out its own contexts.
      - Lane testbench aborting at every recursion stage. Top-level core reset in mid-traffic.
-     - closed: the lane testbench's abort at every stage and the top-level core-reset cases pass. The top-level lane-reset case fails on lane capacity after a 7.4 µs lane reset and is listed as a miss.
+     - closed: the lane testbench's abort at every stage and the top-level core-reset cases pass. The top-level lane-reset cases (``reset_lane``, ``hold_lane``) pass as well (runs/top-tb.md, tests/ci.d/toptb.txt).
    * - 9
      - A χ² cut written mid-traffic switched part-way through a vertex at a time set by the crossing, and a lane reset returned its copy to the default.
      - moderate
