@@ -22,7 +22,7 @@ Stage 1 reads the frame state that stage 2 is about to change, so it follows thr
 - A frame start is taken when no group frame is in progress, or when it carries the frame's number and its lane has not yet started. It is never taken while stage 2 holds another frame start, so a lane's next frame cannot slip in behind the start that opens the group frame.
 - When both groups hold a frame start in stage 2 in the same clock, group 1 waits one clock, so the event table resolves one frame start per clock.
 
-A track leaves on the unpack stream as (slot, track index, track word, lane flags), with the track index 72·group + 9·lane + position. Positions above 8 are dropped and counted. The unpack stream has no ready, so the builder never pushes back on a receiver. It takes one word per clock per group, about 3.6 times the word rate of a group at full load.
+A track leaves on the unpack stream as (slot, track index, track word, lane flags), with the track index 72·group + 9·lane + position. Positions above 8 are dropped. The unpack stream has no ready, so the builder never pushes back on a receiver. It takes one word per clock per group, about 3.6 times the word rate of a group at full load.
 
 Event table
 ~~~~~~~~~~~
@@ -63,9 +63,11 @@ Special cases
 -------------
 
 - **Incomplete.** A group frame not ended within ``cfg_frame_time`` after its start is abandoned and marked incomplete. Later words of that frame are dropped.
-- **Lost words.** A word flagged uncorrectable by the FIFO is dropped and counted. A lost track sets the event's track-dropped flag. A lost start or end is handled by the skip rule or the frame time-out.
-- **Stray words.** Tracks and ends outside a lane frame are dropped and counted. They are expected only after a flush or a time-out.
-- **Bad slot index.** Every slot index taken from the control state is range-checked. A bad entry at the head of the order queue is removed and counted.
+- **Lost words.** A word flagged uncorrectable by the FIFO is dropped. A lost track sets the event's track-dropped flag. A lost start or end is handled by the skip rule or the frame time-out.
+- **Stray words.** Tracks and ends outside a lane frame are dropped. They are expected only after a flush or a time-out.
+- **Bad slot index.** Every slot index taken from the control state is range-checked. A bad entry at the head of the order queue is removed.
+
+The builder pulses one ``stats`` flag for each of these drops, but the top level connects ``stats`` to no counter, so the host sees none of them.
 
 Group loss and relock
 ---------------------
