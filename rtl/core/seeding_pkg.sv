@@ -34,7 +34,8 @@ package seeding_pkg;
   // TRACK STORE
   localparam int STORE_AW       = 9;      // 6 x 72 = 432 words
   localparam int UPD_KEEP_W     = lane_fmt_pkg::UPD_W - lane_fmt_pkg::CUT_W;
-  localparam int STORE_W        = UPD_KEEP_W + 16 + 16 + 16 + 6;
+  localparam int SMOOTH_W       = lane_fmt_pkg::M0_W + lane_fmt_pkg::M1_W + 4 * lane_fmt_pkg::H_W +
+                                  16 + 16 + 16 + 6;                  // smoother copy, 168 bits
 
   // SLOT LIFE CYCLE
   typedef enum logic [2:0] {

@@ -197,9 +197,9 @@ module seeding_top
   logic                      store_valid;
   lane_fmt_pkg::lane_upd_t   store_upd;
   logic                      store_bad;
-  logic [NUM_GROUPS-1:0]     store_sweep;
-  logic [NUM_GROUPS-1:0]     store_err;
-  logic [STORE_AW-1:0]       store_err_addr [NUM_GROUPS];
+  logic [2*NUM_GROUPS-1:0]   store_sweep;
+  logic [2*NUM_GROUPS-1:0]   store_err;
+  logic [STORE_AW-1:0]       store_err_addr [2*NUM_GROUPS];
   logic                      store_dropped;
 
   track_store u_store (
@@ -250,7 +250,7 @@ module seeding_top
   assign event_error_slot  = (seeds_valid && seeds_ready && seeds_double) ? seeds_slot : result.slot;
 
   // SCRUB SWEEPS AND ERRORS
-  localparam int RAMS = 2 + 8 + 2;
+  localparam int RAMS = 2 + 8 + 4;
 
   logic [RAMS-1:0] swept;
   logic [RAMS-1:0] sweep_pulse;
@@ -262,7 +262,7 @@ module seeding_top
     err_pulse   = {store_err, assign_err, hist_err};
     for (int g = 0; g < NUM_GROUPS; g++) err_addr_of[g] = STORE_AW'(hist_err_addr[g]);
     for (int r = 0; r < 8; r++) err_addr_of[2 + r] = STORE_AW'(assign_err_addr[r]);
-    for (int g = 0; g < NUM_GROUPS; g++) err_addr_of[10 + g] = store_err_addr[g];
+    for (int r = 0; r < 2 * NUM_GROUPS; r++) err_addr_of[10 + r] = store_err_addr[r];
   end
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Track store of every open event, one SECDED block RAM bank per input group.
+// Track store of every open event, one SECDED bank per input group and a smoother copy of each.
 module track_store
   import vtx_pkg::*;
   import seeding_pkg::*;
@@ -12,7 +12,7 @@ module track_store
   input  logic [NUM_SLOTS-1:0]            accept,
   output logic                            trk_dropped,
 
-  // Dispatch reads, served first
+  // Dispatch reads
   input  logic                            disp_en,
   input  logic [SLOT_W-1:0]               disp_slot,
   input  logic [TRK_W-1:0]                disp_trk,
@@ -29,11 +29,11 @@ module track_store
   output track_rec_t                      sm_rsp [2],
   output logic [1:0]                      sm_rsp_bad,
 
-  // Scrubbing
+  // Scrubbing, dispatch banks first and then the smoother copies
   input  logic                            scrub_en,
-  output logic [NUM_GROUPS-1:0]           scrub_sweep_done,
-  output logic [NUM_GROUPS-1:0]           err_double,
-  output logic [STORE_AW-1:0]             err_addr [NUM_GROUPS]
+  output logic [2*NUM_GROUPS-1:0]         scrub_sweep_done,
+  output logic [2*NUM_GROUPS-1:0]         err_double,
+  output logic [STORE_AW-1:0]             err_addr [2*NUM_GROUPS]
 );
 
   localparam int DEPTH = NUM_SLOTS * GROUP_TRACKS;
@@ -44,8 +44,13 @@ module track_store
 
   // The slot, index, z0 and weight are not stored, and the cut is filled at dispatch
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [STORE_W-1:0] pack_record(track_rec_t rec);
-    return {rec.upd[lane_fmt_pkg::UPD_W-1:lane_fmt_pkg::CUT_W], rec.qinvpt, rec.phi0, rec.cot, rec.rbin};
+  function automatic logic [UPD_KEEP_W-1:0] dispatch_word(track_rec_t rec);
+    return rec.upd[lane_fmt_pkg::UPD_W-1:lane_fmt_pkg::CUT_W];
+  endfunction
+
+  function automatic logic [SMOOTH_W-1:0] smoother_word(track_rec_t rec);
+    return {rec.upd.m0, rec.upd.m1, rec.upd.sin_phi, rec.upd.cos_phi, rec.upd.cot_cos, rec.upd.cot_sin,
+            rec.qinvpt, rec.phi0, rec.cot, rec.rbin};
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
@@ -74,9 +79,10 @@ module track_store
   assign trk_dropped = (trk_valid & ~write) != '0;
 
   // READ ARBITRATION
-  // Dispatch takes its bank in every clock it asks. A smoother takes a bank that dispatch
-  // leaves free, and the two smoothers alternate on a bank they both want.
+  // Dispatch has the read port of its bank to itself, and the smoothers read the copies. The
+  // two smoothers alternate on a copy that both want in the same clock.
   logic       turn;
+  logic       clash;
   logic [1:0] sm_grant;
   logic       disp_ok;
   logic [1:0] sm_ok;
@@ -85,59 +91,67 @@ module track_store
 
   always_comb begin
     for (int i = 0; i < 2; i++) sm_ok[i] = in_range(sm_slot[i], sm_trk[i]);
-    sm_grant = '0;
-    for (int i = 0; i < 2; i++) begin
-      logic mine;
-      logic other;
-      mine = sm_valid[i] && !(disp_en && disp_ok && sm_ok[i] && group_of(disp_trk) == group_of(sm_trk[i]));
-      other = sm_valid[1-i] && sm_ok[i] && sm_ok[1-i] && group_of(sm_trk[i]) == group_of(sm_trk[1-i]) &&
-              !(disp_en && disp_ok && group_of(disp_trk) == group_of(sm_trk[1-i]));
-      sm_grant[i] = mine && !(other && turn != 1'(i));
-    end
+    clash = sm_valid == 2'b11 && sm_ok == 2'b11 && group_of(sm_trk[0]) == group_of(sm_trk[1]);
+    for (int i = 0; i < 2; i++) sm_grant[i] = sm_valid[i] && !(clash && turn != 1'(i));
   end
 
   assign sm_ready = sm_grant;
 
   always_ff @(posedge clk) begin
     if (rst) turn <= 1'b0;
-    else if (sm_grant == 2'b11 || (sm_grant != '0 && sm_valid == 2'b11)) turn <= ~turn;
+    else if (clash) turn <= ~turn;
   end
 
   // BANKS
-  logic [NUM_GROUPS-1:0]  read;
-  logic [STORE_AW-1:0]    read_addr [NUM_GROUPS];
-  logic [STORE_W-1:0]     read_data [NUM_GROUPS];
-  logic [NUM_GROUPS-1:0]  read_double;
+  logic [NUM_GROUPS-1:0]  disp_read;
+  logic [STORE_AW-1:0]    disp_addr [NUM_GROUPS];
+  logic [UPD_KEEP_W-1:0]  disp_data [NUM_GROUPS];
+  logic [NUM_GROUPS-1:0]  disp_double;
+  logic [NUM_GROUPS-1:0]  sm_read;
+  logic [STORE_AW-1:0]    sm_addr [NUM_GROUPS];
+  logic [SMOOTH_W-1:0]    sm_data [NUM_GROUPS];
+  logic [NUM_GROUPS-1:0]  sm_double;
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      read[g] = 1'b0;
-      read_addr[g] = '0;
-      if (disp_en && disp_ok && group_of(disp_trk) == 1'(g)) begin
-        read[g] = 1'b1;
-        read_addr[g] = store_addr(disp_slot, local_of(disp_trk));
-      end else begin
-        for (int i = 1; i >= 0; i--)
-          if (sm_grant[i] && sm_ok[i] && group_of(sm_trk[i]) == 1'(g)) begin
-            read[g] = 1'b1;
-            read_addr[g] = store_addr(sm_slot[i], local_of(sm_trk[i]));
-          end
-      end
+      disp_read[g] = disp_en && disp_ok && group_of(disp_trk) == 1'(g);
+      disp_addr[g] = store_addr(disp_slot, local_of(disp_trk));
+      sm_read[g] = 1'b0;
+      sm_addr[g] = '0;
+      for (int i = 1; i >= 0; i--)
+        if (sm_grant[i] && sm_ok[i] && group_of(sm_trk[i]) == 1'(g)) begin
+          sm_read[g] = 1'b1;
+          sm_addr[g] = store_addr(sm_slot[i], local_of(sm_trk[i]));
+        end
     end
   end
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_bank
+    logic [STORE_AW-1:0] w_addr;
+
     /* verilator lint_off UNUSEDSIGNAL */
-    logic unused_valid;
+    logic disp_unused_valid;
+    logic sm_unused_valid;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    seeding_ram #(.DATA_W(STORE_W), .ADDR_W(STORE_AW), .DEPTH(DEPTH)) u_ram (
+    assign w_addr = store_addr(trk[g].slot, local_of(trk[g].trk));
+
+    seeding_ram #(.DATA_W(UPD_KEEP_W), .ADDR_W(STORE_AW), .DEPTH(DEPTH)) u_ram (
       .clk, .rst,
-      .w_en(write[g]), .w_addr(store_addr(trk[g].slot, local_of(trk[g].trk))), .w_data(pack_record(trk[g])),
-      .r_en(read[g]), .r_addr(read_addr[g]),
-      .r_data(read_data[g]), .r_valid(unused_valid), .r_double(read_double[g]),
+      .w_en(write[g]), .w_addr, .w_data(dispatch_word(trk[g])),
+      .r_en(disp_read[g]), .r_addr(disp_addr[g]),
+      .r_data(disp_data[g]), .r_valid(disp_unused_valid), .r_double(disp_double[g]),
       .scrub_en, .scrub_sweep_done(scrub_sweep_done[g]),
       .err_double(err_double[g]), .err_addr(err_addr[g])
+    );
+
+    seeding_ram #(.DATA_W(SMOOTH_W), .ADDR_W(STORE_AW), .DEPTH(DEPTH)) u_copy (
+      .clk, .rst,
+      .w_en(write[g]), .w_addr, .w_data(smoother_word(trk[g])),
+      .r_en(sm_read[g]), .r_addr(sm_addr[g]),
+      .r_data(sm_data[g]), .r_valid(sm_unused_valid), .r_double(sm_double[g]),
+      .scrub_en, .scrub_sweep_done(scrub_sweep_done[NUM_GROUPS+g]),
+      .err_double(err_double[NUM_GROUPS+g]), .err_addr(err_addr[NUM_GROUPS+g])
     );
   end
 
@@ -173,33 +187,33 @@ module track_store
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic track_rec_t unpack_record(logic [STORE_W-1:0] bits, request_t req);
+  function automatic track_rec_t smoother_record(logic [SMOOTH_W-1:0] bits, request_t req);
     track_rec_t rec;
     rec = '0;
     rec.slot = req.slot;
     rec.trk = req.trk;
     if (req.ok) begin
-      {rec.upd[lane_fmt_pkg::UPD_W-1:lane_fmt_pkg::CUT_W], rec.qinvpt, rec.phi0, rec.cot, rec.rbin} = bits;
+      {rec.upd.m0, rec.upd.m1, rec.upd.sin_phi, rec.upd.cos_phi, rec.upd.cot_cos, rec.upd.cot_sin,
+       rec.qinvpt, rec.phi0, rec.cot, rec.rbin} = bits;
     end
     return rec;
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  track_rec_t disp_rec;              // dispatch takes the update payload only
-  /* verilator lint_on UNUSEDSIGNAL */
+  always_comb begin
+    disp_upd = '0;
+    if (request_2[0].ok) disp_upd[lane_fmt_pkg::UPD_W-1:lane_fmt_pkg::CUT_W] = disp_data[request_2[0].group];
+  end
 
-  assign disp_rec   = unpack_record(read_data[request_2[0].group], request_2[0]);
   assign disp_valid = request_2[0].valid;
-  assign disp_upd   = disp_rec.upd;
-  assign disp_bad   = request_2[0].valid && (!request_2[0].ok || read_double[request_2[0].group]);
+  assign disp_bad   = request_2[0].valid && (!request_2[0].ok || disp_double[request_2[0].group]);
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       sm_rsp_valid[i] = request_2[i+1].valid;
-      sm_rsp[i] = unpack_record(read_data[request_2[i+1].group], request_2[i+1]);
-      sm_rsp_bad[i] = request_2[i+1].valid && (!request_2[i+1].ok || read_double[request_2[i+1].group]);
+      sm_rsp[i] = smoother_record(sm_data[request_2[i+1].group], request_2[i+1]);
+      sm_rsp_bad[i] = request_2[i+1].valid && (!request_2[i+1].ok || sm_double[request_2[i+1].group]);
     end
   end
 
