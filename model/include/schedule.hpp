@@ -59,6 +59,8 @@ struct Parameters {
     int smooth_per_track = 1;
     int format_latency = 4;
     bool cut_through = true;         // a vertex packet starts while its entries are smoothed
+    bool smoother_copy = true;       // smoothers read their own copy of the track store, else a
+                                     // bank in a clock when dispatch does not read it
 
     // output
     Tick serializer_latency = from_ns(100.0);
@@ -151,6 +153,8 @@ struct RunResult {
     std::vector<LaneStats> lanes;
     int64_t dispatch_cycles = 0;     // core clocks with a request written
     int64_t dispatch_stalls = 0;     // core clocks with a request waiting for a context
+    int64_t store_waits = 0;         // smoother reads put off by a busy track store port
+    int64_t store_reads[2] = {0, 0}; // dispatch and smoother reads of the track store
     int64_t core_cycles = 0;
     int max_slots = 0;
     int max_queued_words = 0;

@@ -86,6 +86,7 @@ struct VertexState {
     Tick packet_ready = never;
     bool packet_sent = false;
     int accepted = 0;
+    std::vector<int> accepted_tracks;   // track indices, for the smoother's store reads
     int trace = -1;
     std::vector<int> deferred;    // tracks waiting for their nearest seed's decision
 };
@@ -110,7 +111,15 @@ struct EventState {
 struct Smoother {
     Tick busy_until = 0;
     int event = -1;
+    int vertex = -1;
+    Tick start = 0;
+    std::vector<int> tracks;         // in index order, as the formatter walks them
+    std::vector<Tick> reads;         // store reads of the tracks so far
+    Tick next_read = 0;
 };
+
+// Tracks 0 to 71 are in the bank of group 0, 72 to 143 in that of group 1
+int store_bank(int index) { return index / 72; }
 
 // FRONT END
 // Arrival, unpacking and the histogram never wait on the back end, so each event's
@@ -234,7 +243,8 @@ private:
     bool dispatch_one(Tick now, int e);
     bool free_context(int& lane, int& context) const;
     bool send_packet(Tick now, int e);
-    Tick packet_ready(Tick start, int accepted) const;
+    Tick packet_ready(const Smoother& unit, Tick next) const;
+    void smoother_reads(Tick now);
 
     const Parameters& p;
     bool trace;
@@ -244,6 +254,8 @@ private:
     std::vector<Smoother> smoother;
     std::vector<std::deque<Result>> results;   // per lane
     int result_turn = 0;
+    int smoother_turn = 0;
+    int dispatch_bank = -1;        // store bank read by dispatch in this clock
     std::deque<std::pair<int, int>> smoothing;   // (event, vertex) closed, not yet smoothed
     RunResult out;
     size_t oldest = 0;             // oldest event not done
@@ -281,8 +293,10 @@ void Simulator::core_edge(Tick now)
                 ++out.discarded_results;
             } else {
                 event.decided[r.track][r.candidate] = now;
-                if (event.load->tracks[r.track].accepted[r.candidate])
+                if (event.load->tracks[r.track].accepted[r.candidate]) {
                     ++vertex.accepted;
+                    vertex.accepted_tracks.push_back(event.load->tracks[r.track].index());
+                }
                 --context.remaining;
             }
         } else {
@@ -297,9 +311,24 @@ void Simulator::core_edge(Tick now)
         break;
     }
 
+    // dispatch, ahead of the smoothers because it may hold a store bank
+    dispatch_bank = -1;
+    for (int n = 0; n < p.requests_per_clock; ++n) {
+        while (dispatching < events.size() &&
+               (events[dispatching].dispatched || events[dispatching].expired))
+            ++dispatching;
+        if (dispatching >= events.size() || events[dispatching].dispatch_ready > now)
+            break;
+        if (!dispatch_one(now, static_cast<int>(dispatching))) {
+            ++out.dispatch_stalls;
+            break;
+        }
+        ++out.dispatch_cycles;
+    }
+
     // smoothers, oldest event first, then in CLOSED order
     for (Smoother& unit : smoother) {
-        if (unit.event >= 0 && unit.busy_until <= now)
+        if (unit.event >= 0 && unit.reads.size() == unit.tracks.size() && unit.busy_until <= now)
             unit.event = -1;
         if (unit.event >= 0 || smoothing.empty())
             continue;
@@ -314,25 +343,18 @@ void Simulator::core_edge(Tick now)
             continue;
         VertexState& vertex = event.vertex[v];
         unit.event = e;
-        unit.busy_until = now + (p.smooth_latency + p.smooth_per_track * vertex.accepted) * core_period;
-        vertex.packet_ready = packet_ready(now, vertex.accepted);
+        unit.vertex = v;
+        unit.start = now;
+        unit.tracks = vertex.accepted_tracks;
+        std::sort(unit.tracks.begin(), unit.tracks.end());
+        unit.reads.clear();
+        unit.next_read = now;
+        unit.busy_until = unit.tracks.empty() ? now + p.smooth_latency * core_period : never;
+        vertex.packet_ready = packet_ready(unit, now);
         Tick& ready = event.times.last_packet_ready;
         ready = ready == never ? vertex.packet_ready : std::max(ready, vertex.packet_ready);
     }
-
-    // dispatch
-    for (int n = 0; n < p.requests_per_clock; ++n) {
-        while (dispatching < events.size() &&
-               (events[dispatching].dispatched || events[dispatching].expired))
-            ++dispatching;
-        if (dispatching >= events.size() || events[dispatching].dispatch_ready > now)
-            break;
-        if (!dispatch_one(now, static_cast<int>(dispatching))) {
-            ++out.dispatch_stalls;
-            break;
-        }
-        ++out.dispatch_cycles;
-    }
+    smoother_reads(now);
 }
 
 // Least remaining work, then the lowest lane and context. A lane's work is the issue slots
@@ -420,6 +442,8 @@ bool Simulator::dispatch_one(Tick now, int e)
     int candidate = 0;
     if (kind == Kind::update) {
         std::tie(track, candidate) = vertex.offer[vertex.sent++];
+        dispatch_bank = store_bank(event.load->tracks[track].index());
+        ++out.store_reads[0];
     } else if (kind == Kind::close) {
         vertex.close_sent = true;
         if (++event.closes_sent == count)
@@ -462,18 +486,58 @@ void Simulator::apply_deadline(Tick now, EventState& event)
     event.times.timed_out = dropped;
 }
 
-// A cut-through packet may start once the smoother keeps ahead of the link for every entry.
-// Otherwise it waits for the whole vertex.
-Tick Simulator::packet_ready(Tick start, int accepted) const
+// One store read a clock for each group. Without the smoother copy, dispatch holds the bank it
+// reads, and the smoothers alternate on a bank that both want.
+void Simulator::smoother_reads(Tick now)
 {
-    Tick first = start + (p.smooth_latency + p.format_latency) * core_period;
+    std::array<bool, 2> taken{false, false};
+    if (!p.smoother_copy && dispatch_bank >= 0)
+        taken[dispatch_bank] = true;
+    bool clash = false;
+    for (int n = 0; n < p.smoothers; ++n) {
+        Smoother& unit = smoother[(smoother_turn + n) % p.smoothers];
+        if (unit.event < 0 || unit.reads.size() == unit.tracks.size() || unit.next_read > now)
+            continue;
+        int bank = store_bank(unit.tracks[unit.reads.size()]);
+        if (taken[bank]) {
+            clash = clash || dispatch_bank != bank || p.smoother_copy;
+            ++out.store_waits;
+            unit.next_read = now + core_period;
+            Tick& ready = events[unit.event].vertex[unit.vertex].packet_ready;
+            ready = std::max(ready, packet_ready(unit, unit.next_read));
+            Tick& last = events[unit.event].times.last_packet_ready;
+            last = std::max(last, ready);
+            continue;
+        }
+        taken[bank] = true;
+        ++out.store_reads[1];
+        unit.reads.push_back(now);
+        unit.next_read = now + p.smooth_per_track * core_period;
+        if (unit.reads.size() == unit.tracks.size())
+            unit.busy_until = now + (p.smooth_per_track + p.smooth_latency) * core_period;
+    }
+    if (clash)
+        smoother_turn = (smoother_turn + 1) % p.smoothers;
+}
+
+// A cut-through packet may start once the smoother keeps ahead of the link for every entry.
+// Otherwise it waits for the whole vertex. Entries not yet read are taken at the full rate
+// from the clock given.
+Tick Simulator::packet_ready(const Smoother& unit, Tick next) const
+{
+    Tick first = unit.start + (p.smooth_latency + p.format_latency) * core_period;
+    int accepted = static_cast<int>(unit.tracks.size());
+    int done = static_cast<int>(unit.reads.size());
+    auto produced = [&](int i) {
+        Tick read = i <= done ? unit.reads[i - 1] : next + (i - 1 - done) * p.smooth_per_track * core_period;
+        return read + (p.smooth_latency + p.format_latency + p.smooth_per_track) * core_period;
+    };
     if (!p.cut_through)
-        return first + p.smooth_per_track * accepted * core_period;
+        return accepted == 0 ? first : produced(accepted);
     Tick ready = first;
     for (int i = 1; i <= accepted; ++i) {
-        Tick produced = first + p.smooth_per_track * i * core_period;
         Tick needed = (2 + packet_words(i)) * symbol_period;
-        ready = std::max(ready, produced - needed);
+        ready = std::max(ready, produced(i) - needed);
     }
     return ready;
 }

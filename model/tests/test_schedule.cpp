@@ -1,4 +1,4 @@
-// Unit tests of the schedule model: issue rate, lane sharing and the output deadline.
+// Unit tests of the schedule model: issue rate, lane sharing, the output deadline and store reads.
 #include "schedule.hpp"
 
 #include <cstdio>
@@ -125,6 +125,55 @@ void late_event(const Parameters& base)
            "flagged trailer starts within one packet of its deadline, worst " + us(slowest_trailer));
 }
 
+// TRACK STORE READS
+// Four pairs of 36-track vertices, each track offered to both vertices of its pair and accepted
+// by its nearest, half of each pair's tracks in either group: 288 updates and 144 smoother reads.
+EventLoad paired_event()
+{
+    EventLoad event;
+    event.vertices = 8;
+    for (int k = 0; k < 144; ++k) {
+        TrackLoad track;
+        track.lane = k / tracks_per_lane;
+        track.position = k % tracks_per_lane;
+        int pair = k % 4;
+        int near = 2 * pair + (k / 4) % 2;
+        track.vertex = {near, near ^ 1};
+        track.accepted = {true, false};
+        event.tracks.push_back(track);
+    }
+    return event;
+}
+
+void store_reads(const Parameters& base)
+{
+    std::vector<EventLoad> load(16, paired_event());
+
+    // Served after dispatch, the smoothers wait on the bank that dispatch streams from.
+    Parameters shared = base;
+    shared.smoother_copy = false;
+    RunResult starved = simulate(shared, load);
+    int flagged = 0;
+    for (const EventTimes& times : starved.events)
+        flagged += times.timed_out;
+    expect(starved.store_waits > 0 && flagged > 8,
+           "smoothers behind dispatch: " + std::to_string(flagged) + " of 16 events timed out");
+
+    // With their own copy one smoother never waits, and two wait only for each other.
+    Parameters single = base;
+    single.smoothers = 1;
+    RunResult alone = simulate(single, load);
+    expect(alone.store_waits == 0, "one smoother on the copy waits " + std::to_string(alone.store_waits) + " times");
+    expect(alone.store_reads[0] == 16 * 288 && alone.store_reads[1] == 16 * 144,
+           "store reads: dispatch " + std::to_string(alone.store_reads[0]) + ", smoothers " +
+               std::to_string(alone.store_reads[1]));
+    RunResult copy = simulate(base, load);
+    int late = 0;
+    for (const EventTimes& times : copy.events)
+        late += times.timed_out || times.latency() > base.limit;
+    expect(late == 0, "smoother copy: " + std::to_string(late) + " of 16 events late or timed out");
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -147,6 +196,7 @@ int main(int argc, char** argv)
         shared_lane(base);
         open_order(base);
         late_event(base);
+        store_reads(base);
     } catch (const std::exception& error) {
         std::printf("FAIL exception: %s\n", error.what());
         return 1;

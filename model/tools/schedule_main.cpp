@@ -84,7 +84,7 @@ std::vector<EventLoad> make_load(const Options& options)
                  "usage: schedule_main [--events N] [--source generator|synthetic] [--load full|shared]\n"
                  "                     [--seed N] [--recursion N]\n"
                  "                     [--peak-search N] [--assign-rate N] [--requests-per-clock N]\n"
-                 "                     [--smooth-per-track N] [--store-and-forward] [--open-bypass]\n"
+                 "                     [--smooth-per-track N] [--store-and-forward] [--shared-store] [--open-bypass]\n"
                  "                     [--open-in-index-order] [--sum-work] [--deadline-ns N]\n"
                  "                     [--group-skew-ns N] [--check]\n");
     std::exit(2);
@@ -122,6 +122,10 @@ Options parse(int argc, char** argv)
         }
         if (name == "--store-and-forward") {
             options.parameters.cut_through = false;
+            continue;
+        }
+        if (name == "--shared-store") {
+            options.parameters.smoother_copy = false;
             continue;
         }
         if (i + 1 >= argc)
@@ -292,6 +296,10 @@ int main(int argc, char** argv)
         std::printf(" %lld", static_cast<long long>(lane.result_stalls));
     std::printf("\ndispatcher busy %.1f %%, stalled %.1f %% of core clocks\n",
                 100.0 * run.dispatch_cycles / run.core_cycles, 100.0 * run.dispatch_stalls / run.core_cycles);
+    std::printf("track store reads per event: dispatch %.1f, smoothers %.1f; smoother reads put off %.1f per event\n",
+                static_cast<double>(run.store_reads[0]) / run.events.size(),
+                static_cast<double>(run.store_reads[1]) / run.events.size(),
+                static_cast<double>(run.store_waits) / run.events.size());
     std::printf("event slots held at most %d, output queue at most %d words, lane time-outs %d, discarded results %d\n",
                 run.max_slots, run.max_queued_words, run.lane_timeouts, run.discarded_results);
 
