@@ -25,7 +25,7 @@ Building
 
 For a vertex packet the builder merges the two parts of the list in track order. A second-seed track is kept when its nearest seed ended earlier and did not accept it. Deferred packets are built once every vertex of the event has been built. They walk the second-seed parts again and keep the tracks whose nearest seed ended later and did not accept them. Deferred packets go in vertex index order.
 
-The kept tracks are handed to the two smoothers in turn. Each smoother reads the track store and the G entry of the resolution table and accepts one track every second clock, so the pair smooths one track a clock when the track store grants every read. Both smoothers have the same fixed latency behind the track store's fixed two clocks, so the entries come back in the order the tracks were issued, at most one a clock, and the packer takes them as they come without a queue. Entries are packed back to back into 64-bit words and written behind the start word and the record. The start word, with the entry count, is written last and the packet is then committed to its slot.
+The kept tracks are handed to the two smoothers in turn. Each smoother reads the track store's smoother copy and the G entry of the resolution table and accepts one track every second clock, so the pair smooths one track a clock. Dispatch has its own bank and never holds a smoother read (``doc/seeding.rst``, Track store). Both smoothers have the same fixed latency behind the track store's fixed two clocks, so the entries come back in the order the tracks were issued, at most one a clock, and the packer takes them as they come without a queue. Entries are packed back to back into 64-bit words and written behind the start word and the record. The start word, with the entry count, is written last and the packet is then committed to its slot.
 
 The builder is split into a walker and a finisher, so that a vertex does not wait for the smoothers to return the entries of the vertex before it. The walker hands a packet to the finisher in the clock after its last track is issued, and then takes the next end or deferred vertex. The finisher keeps the packet's slot, base, vertex, track count and both record words, waits for the last entries, flushes the packer and writes the record and the start word. The record is taken at the handover because the next vertex reuses the divider and the variance encoder.
 
@@ -243,8 +243,8 @@ What was not run:
 Open points
 -----------
 
-- Vertex packets do not start while their entries are still being smoothed. Cut-through would need the track store to grant the smoothers a fixed share of its read port, since ``track_store`` serves dispatch first and a stalled smoother would leave a gap inside a packet. By count a 48-entry vertex can leave about 60 core clocks (0.6 µs) after its CLOSED, one track a clock and the smoother latency. This was not measured.
-- The two smoothers serve one vertex at a time and take one track a clock between them, fewer when the track store serves dispatch first. In the whole design at full load the walker spends about 35 clocks on a vertex of about 18 entries and is busy in 75 % of the clocks. The schedule model gives each smoother a vertex of its own at one track a clock. A heavier load, such as 288 updates per event, was not run at the top level and may fill the walker again.
+- Vertex packets do not start while their entries are still being smoothed. By count a 48-entry vertex can leave about 60 core clocks (0.6 µs) after its CLOSED, one track a clock and the smoother latency. This was not measured.
+- The two smoothers serve one vertex at a time and take one track a clock between them. The schedule model gives each smoother a vertex of its own at one track a clock. In the top-level paired-load case (288 updates per event every 3.2 µs) the walker spends 20 to 27 clocks on a vertex of 16 to 19 entries (runs/store-arbitration.md).
 - The deferral rule follows ``doc/model.rst`` (the nearest seed's fit has ended). The schedule model defers only until the decision on the track has arrived, which is earlier.
 - The formatter, reporting rule and link take 5,028 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
 - The packer relies on the two smoothers having equal fixed latencies. A change to either must keep them equal, or the entries need a queue again.

@@ -42,7 +42,7 @@ Event path
      - every UPDATE_DONE, CLOSED and ABORTED is seen by the core 4 core clocks after the lane writes it. The binder takes one result per core clock from the four 16-word result queues in turn, and a lane issues only with room in its queue for every update in flight.
    * - Smoothers
      - core
-     - two, each taking the oldest event's vertices in CLOSED order, 12 clocks of latency and one accepted track per clock
+     - two, each taking the oldest event's vertices in CLOSED order, 12 clocks of latency and one accepted track per clock, read in index order from the track store's smoother copy of its group
    * - Formatter and link
      - core, tx
      - vertex packets start while their entries are smoothed, and every word reaches the pins 0.1 µs after it leaves the formatter
@@ -62,10 +62,15 @@ The OPEN of a vertex carries the number of tracks offered, so dispatch of an eve
 
 A vertex's updates are sent in the model's offer order, its nearest-seed tracks by index and then its second-seed tracks, so the lane sees each vertex's tracks in the order the bit-exact fit uses.
 
+Track store
+~~~~~~~~~~~
+
+Each UPDATE reads its track from the dispatch bank of its group in the clock it is sent. A smoother reads each track from the smoother copy of the track's group, and each copy gives one read per clock, so the two smoothers alternate on a copy that both want. With ``smoother_copy`` off (``--shared-store``) the model has the single read port per bank that dispatch takes in every clock it asks, and a smoother read waits for a clock in which dispatch reads the other bank or nothing. Every generated 288-update event but two then times out, against none with the copy (see Sensitivity). The design's formatter hands one track per clock to the two smoothers for one vertex at a time, so they never ask for one copy in the same clock. The model's two smoothers each take a vertex of their own and can.
+
 The order of the OPENs and the measure of lane work decide the worst case:
 
 - With the OPENs in vertex index order, 79 % of the synthetic 288-update events timed out. Opening the largest vertex first, the usual longest-first rule for balancing, brought this down to 1.0 %.
-- The binder's max(S, 2·M) counts the time a lane needs to finish its own work. A new vertex on a lane with one large fit still gets every second slot at once, so that lane is better than it looks. Binding by the plain sum S removed the remaining time-outs and cut the worst latency of the generator's 288-update events from 9.42 to 7.63 µs.
+- The binder's max(S, 2·M) counts the time a lane needs to finish its own work. A new vertex on a lane with one large fit still gets every second slot at once, so that lane is better than it looks. Binding by the plain sum S removed the remaining time-outs and cut the worst latency of the generator's 288-update events from 9.42 to 7.67 µs.
 
 We recommend the plain sum for the binder. The figures below use the binder as it is specified, with the sum as a separate row.
 
@@ -119,25 +124,25 @@ Each row is the part of one event's latency spent in that step, over 9,984 gener
      - 0.44
    * - Smoothing latency
      - 0.20
-     - 0.17
-     - 0.89
+     - 0.38
+     - 1.11
    * - Output queue
      - 2.64
-     - 1.44
-     - 1.63
+     - 1.25
+     - 1.60
    * - Serializer and pins
      - 0.10
      - 0.10
      - 0.10
    * - **Total**
      - **8.63**
-     - **7.29**
+     - **7.30**
      -
 
 Two rows are over the plan and are paid for by the output queue:
 
 - Assignment to first dispatch takes 0.75 µs. The scan of 144 tracks at 4 per clock takes 0.375 µs, and the OPENs, the binder and the queue crossing (up to 12 lane clocks and 3 core clocks) and the context load (up to the fourth slot) add 0.37 µs. A scan of 16 tracks per clock would take 0.29 µs off the worst event.
-- Smoothing latency reaches 0.89 µs when several vertices close together, because the two smoothers take them one at a time. When the smoothers are slow, less is left in the output queue, since packets of vertices that finished earlier have already left.
+- Smoothing latency reaches 1.11 µs when several vertices close together, because the two smoothers take them one at a time and share a copy's read port. When the smoothers are slow, less is left in the output queue, since packets of vertices that finished earlier have already left.
 
 At 288 updates the sharing row is not met. The generator's 288-update events spend 2.56 µs sharing lanes with the binder as specified, and 0.36 µs with the plain sum.
 
@@ -162,28 +167,28 @@ Every run has 10,000 events, and the first 16 are left out while the pipeline fi
      - 6.18
      - 6.65
      - 7.06
-     - 7.29
+     - 7.30
      - 0
      - 34 to 47 %
    * - generated, full
      - 7
-     - 7.82
-     - 8.84
+     - 7.83
+     - 8.87
      - 9.10
-     - 9.38
+     - 9.64
      - 0
      - 39 to 44 %
    * - generated, full
      - 8
-     - 7.83
-     - 8.84
-     - 9.08
-     - 9.38
+     - 7.84
+     - 8.88
+     - 9.15
+     - 9.64
      - 0
      - 38 to 44 %
    * - generated, 288 updates
      - 6
-     - 7.94
+     - 7.95
      - 9.41
      - 9.42
      - 9.42
@@ -192,9 +197,9 @@ Every run has 10,000 events, and the first 16 are left out while the pipeline fi
    * - generated, 288 updates
      - 7
      - 9.40
-     - 9.43
      - 9.44
-     - 9.46
+     - 9.45
+     - 9.47
      - 100 %
      - 90 %
    * - generated, 288 updates
@@ -208,7 +213,7 @@ Every run has 10,000 events, and the first 16 are left out while the pipeline fi
    * - synthetic, full
      - 6
      - 6.75
-     - 7.25
+     - 7.26
      - 7.53
      - 7.79
      - 0
@@ -217,24 +222,24 @@ Every run has 10,000 events, and the first 16 are left out while the pipeline fi
      - 7
      - 8.29
      - 9.18
-     - 9.42
-     - 9.70
-     - 1.14 %
+     - 9.45
+     - 9.71
+     - 1.18 %
      - 53 to 54 %
    * - synthetic, full
      - 8
      - 8.30
      - 9.18
-     - 9.41
+     - 9.44
      - 9.70
-     - 1.28 %
+     - 1.32 %
      - 53 to 54 %
    * - synthetic, 288 updates
      - 6
      - 7.88
      - 9.15
-     - 9.47
-     - 9.54
+     - 9.46
+     - 9.53
      - 1.01 %
      - 80 to 97 %
    * - synthetic, 288 updates
@@ -257,16 +262,16 @@ Every run has 10,000 events, and the first 16 are left out while the pipeline fi
      - 6
      - 6.13
      - 6.65
-     - 7.06
-     - 7.29
+     - 7.10
+     - 7.30
      - 0
-     - 
+     - 39 to 42 %
    * - generated, 288 updates, plain sum
      - 6
-     - 7.60
-     - 7.63
-     - 7.63
-     - 7.63
+     - 7.61
+     - 7.65
+     - 7.67
+     - 7.67
      - 0
      - 90 %
    * - synthetic, full, plain sum
@@ -276,19 +281,19 @@ Every run has 10,000 events, and the first 16 are left out while the pipeline fi
      - 7.36
      - 7.79
      - 0
-     - 
+     - 52 to 55 %
    * - synthetic, 288 updates, plain sum
      - 6
      - 7.69
-     - 8.24
-     - 8.45
+     - 8.25
+     - 8.47
      - 8.62
      - 0
      - 90 %
 
-Every event in every run left within 10 µs. At full load no event timed out with the 6-clock recursion, against the specification's limit of 0.5 %. At most 4 of the 6 event slots were held at once. With the 6-clock recursion at most 109 words waited in the output queue, and 138 with a 7- or 8-clock recursion. No issue slot was lost to a full result queue at full load, and 5 were lost in the synthetic 288-update run.
+Every event in every run left within 10 µs. At full load no event timed out with the 6-clock recursion, against the specification's limit of 0.5 %. At most 4 of the 6 event slots were held at once. With the 6-clock recursion at most 102 words waited in the output queue, and 127 with a 7- or 8-clock recursion. No issue slot was lost to a full result queue at full load, and 5 were lost in the synthetic 288-update run. The figures were made at the commit named in runs/store-arbitration.md.
 
-A 7- or 8-clock recursion costs a third issue slot per update, so each update of a vertex takes 9 lane clocks. At full load this adds about 2.1 µs to the worst latency, which reaches 9.38 µs, and 1.1 to 1.3 % of the synthetic full-load events time out, above the specification's 0.5 %. At 288 updates every event times out.
+A 7- or 8-clock recursion costs a third issue slot per update, so each update of a vertex takes 9 lane clocks. At full load this adds about 2.3 µs to the worst latency, which reaches 9.64 µs, and 1.2 to 1.3 % of the synthetic full-load events time out, above the specification's 0.5 %. At 288 updates every event times out.
 
 Sensitivity
 ~~~~~~~~~~~
@@ -303,59 +308,63 @@ We varied one setting at a time from the 6-clock runs above.
      - Synthetic 288 updates, max (µs), timed out
      - Generated 288 updates, max (µs), timed out
    * - none
-     - 7.29
-     - 9.54, 1.0 %
+     - 7.30
+     - 9.53, 1.0 %
      - 9.42, 0
    * - vertex packet waits for the whole vertex to be smoothed
-     - 7.77
-     - 9.55, 1.0 %
-     - 9.33, 17 %
+     - 8.16
+     - 9.58, 1.2 %
+     - 9.44, 17 %
    * - smoother at 2 core clocks per track
      - 7.59
-     - 9.59, 1.0 %
+     - 9.55, 1.0 %
      - 9.48, 14 %
+   * - smoothers read a store bank in the clocks dispatch leaves it free
+     - 7.32
+     - 9.68, 97 %
+     - 9.48, 100 %
    * - peak search in 256 clocks, one bin per clock
-     - 9.46
-     - 9.67, 100 %
+     - 9.48
+     - 9.69, 100 %
      - 9.48, 100 %
    * - assignment at 1 track per clock
-     - 8.39
-     - 9.63, 9.3 %
-     - 9.34, 17 %
+     - 8.41
+     - 9.69, 9.4 %
+     - 9.36, 17 %
    * - assignment at 16 tracks per clock
-     - 7.00
+     - 7.02
      - 9.58, 1.0 %
      - 9.14, 0
    * - group 1 starts 0.3 µs after group 0
-     - 7.29
+     - 7.33
      - 9.59, 2.5 %
-     - 9.44, 0
+     - 9.46, 0.69 %
    * - OPENs in vertex index order
-     - 7.29
+     - 7.30
      - 9.65, 79 %
      - 9.42, 0
    * - bound vertices go ahead of a waiting OPEN
-     - 7.29
+     - 7.30
      - 9.61, 7.1 %
      - 9.42, 0
    * - plain sum for lane work
-     - 7.29
+     - 7.30
      - 8.62, 0
-     - 7.63, 0
+     - 7.67, 0
    * - plain sum, whole-vertex packets
      - 
-     - 9.01, 0
-     - 7.84, 0
+     - 9.26, 0
+     - 8.01, 0
    * - plain sum, smoother at 2 core clocks per track
      - 
      - 8.94, 0
      - 7.73, 0
    * - plain sum, assignment at 1 track per clock
      - 
-     - 9.54, 0.23 %
-     - 8.76, 0
+     - 9.54, 0.27 %
+     - 8.79, 0
 
-The full load has margin against every change. The 288-update loads have little with the binder as specified, and the peak search must stay near its 48-clock budget and the assignment scan must take several tracks per clock in any case.
+The full load has margin against every change. The 288-update loads have little with the binder as specified, and the peak search must stay near its 48-clock budget and the assignment scan must take several tracks per clock in any case. With group 1 starting 0.3 µs late, 0.69 % of the generated 288-update events time out, above the specification's 0.5 %. They are lost where the model's two smoothers, each on a vertex of its own, want one copy in the same clock, and with a copy port per smoother none times out.
 
 Settings
 ~~~~~~~~
@@ -398,6 +407,9 @@ The lane settings come from the update-lane sections (Issue, Results, Lane binde
    * - ``abort_latency``
      - 4 lane clocks
      - assumed
+   * - ``smoother_copy``
+     - on, one read per clock on each group's dispatch bank and smoother copy
+     - Track store (``doc/seeding.rst``)
    * - ``smooth_latency``, ``smooth_per_track``
      - 12 and 1 core clocks
      - assumed
@@ -420,3 +432,4 @@ Limits of the model
 - A cut-through vertex packet is timed as if its reported entries came from the smoother in order. Entries that go to another vertex or are deferred can make the real smoother a little later.
 - The binder's work port is 98.9 % busy at 288 updates (304 requests in 307.2 core clocks per event). A lost dispatch clock every 100 clocks would let the backlog grow, and this margin is not tested.
 - The result queue occupancy is seen by the lane at once, without the pointer crossing.
+- A smoother reads every accepted offer of its vertex, second-seed tracks included, which is more than the design's walker reads (each reported track once). A smoother read that is put off after its cut-through packet has started leaves no gap in the model's packet.

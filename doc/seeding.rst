@@ -163,9 +163,9 @@ An entry is valid from the end of the slot's scan until the slot is opened again
 Track store
 -----------
 
-The store has one bank per group, each 432 words (6 slots × 72 tracks), addressed by slot·72 + local index. A word holds 232 data bits and 9 check bits: the update payload without its cut (178 bits), q/pT, φ0, cotθ and the resolution bin. The cut is filled from the event's captured parameters at dispatch. The z0 and weight fields of ``track_rec_t`` are not stored and read back as zero.
+Each group has a dispatch bank and a smoother copy, both 432 words (6 slots × 72 tracks) and addressed by slot·72 + local index. The unpack unit of the group writes both in the same clock. The dispatch bank holds the update payload without its cut (178 data bits and 9 check bits), and the cut is filled from the event's captured parameters at dispatch. The smoother copy holds the fields that the smoothers use (168 data bits and 9 check bits): m0, m1, sin φ, cos φ, the two cot products, q/pT, φ0, cotθ and the resolution bin. The z0 and weight fields of ``track_rec_t`` are not stored and read back as zero.
 
-Each bank is written by its unpack unit on the write port and read on the read port. Dispatch takes the read port of a bank in every clock it asks. A smoother takes a bank that dispatch leaves free, and the two smoothers alternate on a bank that both want. The scrubber reads in the remaining idle clocks.
+Dispatch has the read port of its bank to itself, and the smoothers read the copies. The two smoothers alternate on a copy that both want in the same clock. Each RAM's scrubber reads in the idle clocks of its read port.
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +189,23 @@ Each bank is written by its unpack unit on the write port and read on the read p
    * - ``sm_rsp[i]``
      - out
      - ``track_rec_t``
-     - the stored record, with ``slot`` and ``trk`` of the request, cut, z0 and weight zero
+     - the copy's fields, with ``slot`` and ``trk`` of the request and every other field zero
    * - ``sm_rsp_bad[i]``
      - out
      - 1
      - uncorrectable error, or an index outside the store (the record is then zero)
 
-A smoother read has a fixed latency of two clocks and a rate of one per clock per smoother while dispatch reads the other bank. Dispatch reads the tracks of a vertex in offer order, group 0 before group 1, so it can hold one bank for up to 48 clocks at a time. At the full rate of 304 requests per event period a bank is free in at least 30 % of the clocks, which covers the 72 smoother reads a bank needs per event.
+Read rates
+~~~~~~~~~~
 
-The plan puts the store in true dual-port RAM through ``secded_ram``. We use the simple dual-port wrapper ``seeding_ram`` instead, because its read-only and write-only ports let each block be 36 bits wide (PDPW16KD) rather than 18, which halves the store from 28 blocks to 14. Its scrubber reads on the read port and writes back on the write port in their idle clocks, and skips the write-back when the word was written after the scrub read.
+We size the ports for the worst event, not the average one. An event period is 307.2 core clocks (3.2 µs at 96 MHz).
+
+- A group holds at most 72 tracks of an event, and each is offered to at most two vertices, so dispatch reads a bank at most 144 times per event. Dispatch issues at most one request per clock, so it never asks for more than its own port gives, and a dispatch read never waits.
+- The smoothers smooth each reported track once, so they read a copy at most 72 times per event, 23 % of the period. The formatter hands tracks to the two smoothers in turn, at most one per clock, so the pair asks for at most one read per clock. Two requests for one copy in the same clock wait at most one clock for the alternation, and a smoother read is otherwise granted in the clock it is made, whatever dispatch does.
+
+One read port per bank for both readers would carry these counts (216 reads in 307 clocks) on average but not in time. Dispatch reads a vertex's tracks in offer order, group 0 before group 1, so at 288 updates it reads one bank in nearly every clock for long stretches, while the formatter walks a vertex's tracks in index order. A smoother served after dispatch then waits for most of a walk, and the formatter falls behind the event rate. The schedule model with such a port (``--shared-store``) times out all but 2 of 9,984 generated 288-update events (doc/schedule.rst). Serving a smoother ahead of dispatch does not work either, because at 288 updates dispatch needs 304 of the 307 clocks of the work port and cannot give up 72 of them.
+
+The plan puts the store in true dual-port RAM through ``secded_ram``. We use the simple dual-port wrapper ``seeding_ram`` instead, because its read-only and write-only ports let each block be 36 bits wide (PDPW16KD) rather than 18. A second read port in true dual-port RAM would need 14 blocks for a bank of 241-bit words and a write port shared with the unpack writes. The copy costs 5 blocks per group, and the dispatch bank needs 6 rather than 7 because q/pT, φ0, cotθ and the bin are kept only in the copy, so the store takes 22 blocks against 14 for a single bank per group. Each scrubber reads on its read port and writes back on its write port in their idle clocks, and skips the write-back when the word was written after the scrub read.
 
 Dispatch
 --------
@@ -260,18 +268,23 @@ The array carries the ``no_rw_check`` attribute. Without it Yosys keeps the read
      - 32
      - 216
      - 2
-   * - track store
+   * - track store, dispatch banks
      - 2
-     - 232
+     - 178
      - 432
-     - 7
+     - 6
+   * - track store, smoother copies
+     - 2
+     - 168
+     - 432
+     - 5
 
-That is 28 blocks. The busiest read port is a store bank at up to 70 % use, so a sweep of its 432 words takes at most 432 / (0.3 · 96 MHz) = 15 µs, far inside the 10 ms limit. ``scrub_sweep_done`` pulses when every RAM has finished a sweep since the last pulse. ``ram_error`` gives the RAM number (histogram 0 and 1, z0 2 to 5, links 6, vertex table 8, store 10 and 11, with 7 and 9 unused) and address of an uncorrectable error found by a port read or the scrubber.
+That is 36 blocks. The busiest read port is a dispatch bank, read in at most 144 of the 307 clocks of an event period, so a sweep of its 432 words, at most two clocks each, takes at most 2 · 432 / (0.53 · 96 MHz) = 17 µs, far inside the 10 ms limit. ``scrub_sweep_done`` pulses when every RAM has finished a sweep since the last pulse. ``ram_error`` gives the RAM number (histogram 0 and 1, z0 2 to 5, links 6, vertex table 8, dispatch banks 10 and 11, smoother copies 12 and 13, with 7 and 9 unused) and address of an uncorrectable error found by a port read or the scrubber.
 
 Resources
 ---------
 
-The figures below come from the synthesis that the FPGA flow runs for ``seeding_top`` as one of its parts (``build/flow/part_seeding_top.json``). It reads the design with the hierarchy kept, flattens it in ``synth_ecp5`` and maps it with the default ABC9 script, with the ABC9 equivalence check switched off. A run takes about two minutes. ``sim/seeding/synth.sh`` runs the same synthesis with the check left on, which took longer than 35 minutes on the shared machine, so it runs outside CI. A logic cell is a LUT4, and a CCU2C or a TRELLIS_DPR16X4 counts as two. The runs are recorded in ``runs/seeding-size.md``.
+The figures below come from the synthesis that the FPGA flow runs for ``seeding_top`` as one of its parts (``build/flow/part_seeding_top.json``). It reads the design with the hierarchy kept, flattens it in ``synth_ecp5`` and maps it with the default ABC9 script, with the ABC9 equivalence check switched off. A run takes about two minutes. ``sim/seeding/synth.sh`` runs the same synthesis with the check left on, which took longer than 35 minutes on the shared machine, so it runs outside CI. A logic cell is a LUT4, and a CCU2C or a TRELLIS_DPR16X4 counts as two. The runs are recorded in ``runs/seeding-size.md``, and the figures of the table in ``runs/store-arbitration.md``.
 
 .. list-table::
    :header-rows: 1
@@ -281,27 +294,27 @@ The figures below come from the synthesis that the FPGA flow runs for ``seeding_
      - ``seeding_top``
    * - block RAM
      - 24
-     - 28 (DP16KD)
+     - 36 (DP16KD)
    * - LUT4
      - 3,000
-     - 12,359
+     - 13,523
    * - carry cells (CCU2C)
      -
-     - 1,855
+     - 1,865
    * - PFUMX, L6MUX21
      -
-     - 1,030, 88
+     - 1,077, 94
    * - distributed RAM (TRELLIS_DPR16X4)
      -
-     - 229
+     - 230
    * - logic cells
      -
-     - 16,527
+     - 17,713
    * - flip-flops
      -
-     - 4,459
+     - 4,806
 
-Neither requirements estimate is met. The block RAMs are set by width, not depth (192 to 432 of 512 words): the scan's four tracks per clock need the four z0 RAMs, and the two store banks need 7 blocks each for 241-bit words. Counted by the names that the flattened netlist gives its cells, which is approximate, the SECDED encoders and decoders of the 10 RAMs take about 2,650 logic cells and the wrapper ports and scrubbers about 1,950. The peak search's shortlist takes about 1,450 and the store's response multiplexers about 640. The distributed RAM holds the captured parameters of the six slots (read by three units), the chain heads, the dispatch windows and output queue, and the word FIFO of the peak search. It carries no ECC, like a datapath register.
+Neither requirements estimate is met. The block RAMs are set by width, not depth (192 to 432 of 512 words): the scan's four tracks per clock need the four z0 RAMs, and the store's dispatch banks and smoother copies need 6 and 5 blocks for 187- and 177-bit words. The smoother copies cost 8 blocks, 1,009 logic cells and 293 flip-flops against the single bank per group, mostly their SECDED encoders, decoders and scrubbers. Counted by the names that the flattened netlist gives its cells, which is approximate, the SECDED encoders and decoders of the 10 RAMs before the copies took about 2,650 logic cells and the wrapper ports and scrubbers about 1,950. The peak search's shortlist takes about 1,450. The distributed RAM holds the captured parameters of the six slots (read by three units), the chain heads, the dispatch windows and output queue, and the word FIFO of the peak search. It carries no ECC, like a datapath register.
 
 Verification
 ------------

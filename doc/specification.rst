@@ -340,7 +340,7 @@ Event flow
 
 1. Each receiver lane aligns to the commas of its 8b/10b stream, decodes it and parses frames. A frame header is committed to the lane FIFO once its CRC-8 passes, and each track once its own CRC-8 passes, so unpacking starts while the frame is still arriving.
 2. The event builder joins the 16 lane frames of one event number and gives the event one of six slots. It time-stamps the event's last input word, referred back to the pins by the fixed receiver latency. A group whose start of frame has not arrived within the missing window (0.5 µs by default) after the other group's is marked missing. A group that started but does not finish within the longest frame time is marked incomplete and its committed tracks are kept.
-3. Two unpack units, one per group, read the resolution table and form the UPDATE payload of each track. The tracks go into the track store, one bank per group, and into the pT-weighted z0 histogram.
+3. Two unpack units, one per group, read the resolution table and form the UPDATE payload of each track. The tracks go into the track store, one bank per group for dispatch and a copy of the smoothers' fields beside it, and into the pT-weighted z0 histogram.
 4. When the event is complete, the peak search gives up to eight seeds, and each track is assigned to its nearest seed and, inside the assignment window, to the second-nearest as well. A vertex takes at most 48 tracks.
 5. The lane binder binds each vertex to a free lane context and streams OPEN, one UPDATE per track and CLOSE into its queue. The lanes return one result per update and the final state at CLOSE.
 6. The smoothers refit the momenta of the used tracks to their final vertex, and the formatter sends vertex packets, deferred packets and the event trailer.
@@ -359,7 +359,7 @@ At 56 Msymbol/s a lane carries 179 symbols per 3.2 µs event period. A full fram
 Core throughput
 ~~~~~~~~~~~~~~~
 
-An event period is 307 core clocks at 96 MHz. Each unpack unit takes the 72 tracks of its group, one every 4.3 clocks on average. Each track-store bank takes 72 writes on port A. Port B serves up to 144 dispatch reads (every track in two windows) and 72 smoother reads, 70 % of the period. Dispatch streams up to 288 UPDATE requests and 16 OPEN and CLOSE requests at one per core clock, 99 % of the period at the 288-update maximum, so its rate is the first throughput limit after the lanes. The schedule model runs with this rate.
+An event period is 307 core clocks at 96 MHz. Each unpack unit takes the 72 tracks of its group, one every 4.3 clocks on average. Each track-store bank and its smoother copy take 72 writes. The bank's read port serves up to 144 dispatch reads (every track in two windows), 47 % of the period, and the copy's up to 72 smoother reads, 23 %. Dispatch streams up to 288 UPDATE requests and 16 OPEN and CLOSE requests at one per core clock, 99 % of the period at the 288-update maximum, so its rate is the first throughput limit after the lanes. The schedule model runs with this rate.
 
 Event slots
 ~~~~~~~~~~~

@@ -66,6 +66,7 @@ Each case is a file in tests/cases/top/. Unless a case says otherwise the events
 | hold_core, hold_lane, hold_tx | the domain held in reset by `RESET_HOLD` for 2 µs | as reset_core, and the `RESET_STATUS` bit read back while held | 8, 9 in part |
 | params_change | χ² cut 4.0 and `BEAM_X` 220 written with `PARAM_COMMIT` in traffic | each event equal to the model with the old or the new set, the new set required from 10 µs after the request | 9 |
 | deadline | `OUTPUT_DEADLINE` cut to 200 core clocks (2.08 µs) ahead of the checked events | each trailer flagged timed out within 0.85 µs of the deadline, at least 3 time-outs | 2 |
+| paired_load | 14 paired-load events (288 updates each) every 3.2 µs, `NEAR_WINDOW` and `SECOND_WINDOW` 2,560 written with `PARAM_COMMIT` ahead of them | every event bit for bit, latency, no time-out | |
 | long | 300 events | as full_load, time-outs counted | 2 in part |
 
 An event counts as inside a reset window when its frames start within 10 µs before the reset or up to one event period after the domain's release, which is the 1 µs hold, the 6.4 µs lock filter and 1 µs of margin. Such an event may also leave flagged timed out, because a lane reset loses the work of its vertices, but its trailer must still leave within 0.85 µs of the deadline.
