@@ -62,11 +62,6 @@ The OPEN of a vertex carries the number of tracks offered, so dispatch of an eve
 
 A vertex's updates are sent in the model's offer order, its nearest-seed tracks by index and then its second-seed tracks, so the lane sees each vertex's tracks in the order the bit-exact fit uses.
 
-Track store
-~~~~~~~~~~~
-
-Each UPDATE reads its track from the dispatch bank of its group in the clock it is sent. A smoother reads each track from the smoother copy of the track's group, and each copy gives one read per clock, so the two smoothers alternate on a copy that both want. With ``smoother_copy`` off (``--shared-store``) the model has the single read port per bank that dispatch takes in every clock it asks, and a smoother read waits for a clock in which dispatch reads the other bank or nothing. Every generated 288-update event but two then times out, against none with the copy (see Sensitivity). The design's formatter hands one track per clock to the two smoothers for one vertex at a time, so they never ask for one copy in the same clock. The model's two smoothers each take a vertex of their own and can.
-
 The order of the OPENs and the measure of lane work decide the worst case:
 
 - With the OPENs in vertex index order, 79 % of the synthetic 288-update events timed out. Opening the largest vertex first, the usual longest-first rule for balancing, brought this down to 1.0 %.
@@ -74,10 +69,15 @@ The order of the OPENs and the measure of lane work decide the worst case:
 
 We recommend the plain sum for the binder. The figures below use the binder as it is specified, with the sum as a separate row.
 
+Track store
+~~~~~~~~~~~
+
+Each UPDATE reads its track from the dispatch bank of its group in the clock it is sent. A smoother reads each track from the smoother copy of the track's group, and each copy gives one read per clock, so the two smoothers alternate on a copy that both want. With ``smoother_copy`` off (``--shared-store``) the model has the single read port per bank that dispatch takes in every clock it asks, and a smoother read waits for a clock in which dispatch reads the other bank or nothing. Every generated 288-update event but two then times out, against none with the copy (see Sensitivity). The design's formatter hands one track per clock to the two smoothers for one vertex at a time, so they never ask for one copy in the same clock. The model's two smoothers each take a vertex of their own and can.
+
 Output and deadline
 ~~~~~~~~~~~~~~~~~~~
 
-A vertex packet becomes ready when its vertex starts smoothing, 16 core clocks later, and later still if the smoother would fall behind the link. The count in its start word is fixed when it starts to leave. An accepted track whose nearest seed is this vertex is counted. A track accepted here as second seed is counted if its nearest seed has returned a rejection, and is deferred if that decision has not yet reached the core. When the event's last vertex packet has left, each vertex with deferred entries that its nearest seed rejected sends a deferred packet, and then the trailer goes.
+A vertex packet becomes ready when its vertex starts smoothing, 16 core clocks later, and later still if the smoother would fall behind the link, counting any of its store reads that were put off. The count in its start word is fixed when it starts to leave. An accepted track whose nearest seed is this vertex is counted. A track accepted here as second seed is counted if its nearest seed has returned a rejection, and is deferred if that decision has not yet reached the core. When the event's last vertex packet has left, each vertex with deferred entries that its nearest seed rejected sends a deferred packet, and then the trailer goes.
 
 At each word boundary with the link free, the formatter picks, in this order:
 

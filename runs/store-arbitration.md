@@ -40,7 +40,7 @@ after  paired_load: latency, last input word to trailer end: 14 events, min 8.22
 | deadline (3 forced time-outs) | 3 flagged, 2.456 µs | 3 flagged, 2.456 µs |
 | long (300 full-load events) | 0 of 300, 7.92 µs (mean 7.18, p99 7.88) | 0 of 300, 7.60 µs (mean 6.70, p99 7.25) |
 
-The `paired_load` case takes about 15 s to run in CI (153 µs simulated).
+The `paired_load` case takes about 15 s to run in CI (153 µs simulated). The same case with 150 events (a private copy of the case file, `--allow-timeouts`, 85 s) also timed out none, with latencies of 8.22 to 8.77 µs (mean 8.51, p99 8.75), so the backlog does not grow over the run.
 
 ## Schedule model
 
