@@ -67,10 +67,18 @@ The flow's part synthesis of `seeding_top` (the command of `mk/flow.mk`, `synth_
 | logic cells (LUT4 + 2·CCU2C + 2·DPR) | 16,704 | 17,713 |
 | flip-flops | 4,513 | 4,806 |
 
-The whole design goes from 131 to 139 block RAMs (208 on the device) and by about 1,000 logic cells, 0.9 % of the 116,329 it packs to.
+`make synth` and `make pack` on 30022eb (the pack is a listed miss, over capacity as before):
+
+```
+over capacity: TRELLIS_COMB: 117346 of 83640
+Info: 	              DP16KD:     139/    208    66%
+Info: 	          TRELLIS_FF:   58276/  83640    69%
+```
+
+Against 116,329 logic cells, 131 block RAMs and 57,983 flip-flops at 07a4031 (runs/pnr-size.md, same RTL as 9cc67bf), the mend costs 1,017 logic cells (0.9 %), 8 block RAMs and 293 flip-flops.
 
 ## Tests
 
 The CI lists `seeding`, `schedule`, `output` and `toptb` were run from copies of `tests/ci.d` with `scripts/run_ci.py` on the fix and the model change: seeding, schedule and output 39 passed and 0 failed (1.5 minutes side by side), schedule again after the new unit test 4 passed, toptb 39 passed and 0 failed, with the new `paired-load` line among them (8 minutes in one list, with the board top already built). `make flow-lint` is clean. The new unit test `store_reads` of `test_schedule` runs 16 synthetic paired events both ways: 15 of 16 time out with the shared port, none with the copy. It cannot run on the model before the change, which has no store to set.
 
-Not run: the whole-design synthesis and pack (`make synth`, `make pack`), place and route, and the ABC9-checked synthesis of `sim/seeding/synth.sh`. No test injects an error into the smoother copies, and the seeding testbench does not read through the smoother port.
+Not run: place and route, and the ABC9-checked synthesis of `sim/seeding/synth.sh`. No test injects an error into the smoother copies, and the seeding testbench does not read through the smoother port.
