@@ -11,7 +11,7 @@ PNR_OPTIONS := --placer static
 PNR_SEED    := 1
 PNR_SEEDS   := 1 2 3 4
 
-.PHONY: flow-lint synth copies-plant pack pins pnr pnr-seeds pnr-partial bit prims-sim FORCE
+.PHONY: flow-lint synth copies-plant pack pack-plant pins pnr pnr-seeds pnr-partial bit prims-sim FORCE
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten only then, so
 # its date moves only with the content.
@@ -70,19 +70,27 @@ copies-plant:
 	  --require u_copy# --report $(FLOW)/plant/copies.txt
 
 # PACK
-# nextpnr packs a design larger than the device without complaint, so every cell type is checked
-# against its capacity here.
-pack: $(FLOW)/pack.log
-	@awk '/^Info:[ \t]+[A-Za-z0-9_]+:[ \t]+[0-9]+\/[ \t]+[0-9]+[ \t]/ { seen++; used = $$3; sub("/", "", used); \
-	  if (used + 0 > $$4 + 0) { print "over capacity: " $$2 " " used " of " $$4; over = 1 } } \
-	  END { if (!seen) { print "no utilization table in $<"; exit 1 } exit over }' $<
+# scripts/check_pack.py reports nextpnr's errors and every cell type over the device's capacity.
+# The stamp holds nextpnr's exit status, so a failed run is reported again, not rerun, until its
+# inputs change. PACK and PACK_LPF let a planted constraint be packed in a folder of its own.
+PACK     ?= $(FLOW)
+PACK_LPF ?= $(FLOW_LPF)
 
-$(FLOW)/pack.hash: $(FLOW)/archerfish.json FORCE
-	$(call input_hash,$(FLOW)/archerfish.json $(FLOW_LPF),nextpnr-ecp5 --version)
+pack: $(PACK)/pack.status
+	$(PYTHON) scripts/check_pack.py $(PACK)
 
-$(FLOW)/pack.log: $(FLOW)/pack.hash
-	$(NEXTPNR) --json $(FLOW)/archerfish.json --lpf $(FLOW_LPF) --pack-only -q -l $@.tmp
-	mv $@.tmp $@
+$(PACK)/pack.hash: $(FLOW)/archerfish.json FORCE
+	$(call input_hash,$(FLOW)/archerfish.json $(PACK_LPF),nextpnr-ecp5 --version)
+
+$(PACK)/pack.status: $(PACK)/pack.hash
+	rm -f $@ $(PACK)/pack.log
+	$(NEXTPNR) --json $(FLOW)/archerfish.json $(addprefix --lpf ,$(PACK_LPF)) --pack-only -q \
+	  -l $(PACK)/pack.log; echo $$? > $@
+
+# Two data lanes of other groups moved into bank 6, which then needs three edge clocks
+pack-plant:
+	$(MAKE) --no-print-directory pack PACK=$(FLOW)/plant/pack \
+	  PACK_LPF="$(FLOW_LPF) tests/cases/pack/eclk_bank.lpf"
 
 # PIN CHECK
 pins: $(FLOW)/archerfish.json

@@ -41,23 +41,62 @@ def read_misses(path):
     return misses
 
 
+# KNOWN FAILURES
+# A known miss counts as such only when it fails with exactly the FAIL lines listed for it, so
+# a new failure, a harness error or a crash in a listed test still fails the run.
+def failures_folder(folder):
+    return Path(folder).parent / "cases" / "misses"
+
+
+def failures_file(folder, name):
+    return failures_folder(folder) / f"{name}.txt"
+
+
+def read_failures(path):
+    if not path.exists():
+        return None
+    return {line.strip() for line in path.read_text().splitlines()
+            if line.strip() and not line.startswith("#")}
+
+
+def compare_failures(expected, returncode, text):
+    """Differences from a failure with exactly the EXPECTED lines, empty if there are none."""
+    if returncode == 0:
+        return ["listed as a known miss but passed"]
+    seen = {line.strip() for line in text.splitlines() if line.startswith("FAIL")}
+    problems = [] if 0 < returncode < 128 else [f"ended with status {returncode}"]
+    problems += [f"new: {line}" for line in sorted(seen - expected)]
+    problems += [f"gone: {line}" for line in sorted(expected - seen)]
+    return problems
+
+
 class Results:
-    def __init__(self, misses):
+    def __init__(self, misses, expected):
         self.misses = misses
+        self.expected = expected
         self.passed, self.failed, self.missed = [], [], []
         self.lock = threading.Lock()
 
     def record(self, name, returncode, seconds, log, message=""):
         with self.lock:
+            text = log.read_text(errors="replace") if log else message
+            tail = "".join(text.splitlines(keepends=True)[-30:])
             if name in self.misses:
-                # A known miss still runs. It is reported apart, and a pass fails the run
-                # so that the list is kept true.
-                if returncode == 0:
-                    print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss but passed", flush=True)
-                    self.failed.append(name)
-                else:
+                # A known miss still runs. It is reported apart, and a pass or any other
+                # outcome fails the run so that the list is kept true.
+                path, expected = self.expected[name]
+                problems = compare_failures(expected, returncode, text)
+                if not problems:
                     print(f"MISS {name} ({seconds:.0f} s): {self.misses[name]}", flush=True)
                     self.missed.append(name)
+                    return
+                print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss, "
+                      f"but not with exactly the failures in {path}", flush=True)
+                shown = "".join(f"  {problem}\n" for problem in problems[:40])
+                if len(problems) > 40:
+                    shown += f"  ... {len(problems) - 40} more\n"
+                print(shown + tail, flush=True)
+                self.failed.append(name)
                 return
             status = "PASS" if returncode == 0 else "FAIL"
             print(f"{status} {name} ({seconds:.0f} s)", flush=True)
@@ -65,8 +104,7 @@ class Results:
                 self.passed.append(name)
             else:
                 self.failed.append(name)
-                tail = log.read_text().splitlines(keepends=True)[-30:] if log else [message + "\n"]
-                print("".join(tail), flush=True)
+                print(tail, flush=True)
 
 
 def run_list(tests, results, log_dir):
@@ -78,15 +116,36 @@ def run_list(tests, results, log_dir):
         results.record(name, result.returncode, time.time() - start, log)
 
 
+def match(folder, name, log):
+    """Compare the FAIL lines of one log with those listed for the known miss NAME."""
+    path = failures_file(folder, name)
+    expected = read_failures(path)
+    if expected is None:
+        print(f"FAIL no failures listed for {name} in {path}")
+        return 1
+    problems = compare_failures(expected, 1, Path(log).read_text(errors="replace"))
+    for problem in problems[:40]:
+        print(f"  {problem}")
+    if problems:
+        print(f"FAIL {log}: {len(problems)} differences from the failures listed for {name}")
+        return 1
+    print(f"{log}: exactly the failures listed for {name}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", nargs="?", default="tests/ci.d")
+    parser.add_argument("--match", nargs=2, metavar=("LIST/NAME", "LOG"),
+                        help="only compare LOG with the failures listed for a known miss")
     parser.add_argument("--jobs", type=int, default=1, help="lists run side by side")
     parser.add_argument("--after", action="append", default=[], metavar="LIST=EARLIER",
                         help="LIST starts only when EARLIER has finished")
     parser.add_argument("--early", action="append", default=[], metavar="LIST",
                         help="long lists that take the first free slots")
     args = parser.parse_args()
+    if args.match:
+        return match(args.folder, *args.match)
 
     lists = read_tests(args.folder)
     misses = read_misses(Path(args.folder).parent / "known_misses.txt")
@@ -94,6 +153,17 @@ def main():
     unknown = sorted(set(misses) - names)
     if unknown and args.folder == "tests/ci.d":
         raise SystemExit(f"known misses name no test: {', '.join(unknown)}")
+    expected = {}
+    for name in misses:
+        path = failures_file(args.folder, name)
+        expected[name] = (path, read_failures(path))
+        if expected[name][1] is None:
+            raise SystemExit(f"known miss {name} has no list of its failures in {path}")
+    folder = failures_folder(args.folder)
+    stale = sorted(str(path) for path in folder.rglob("*.txt")
+                   if str(path.relative_to(folder).with_suffix("")) not in misses)
+    if stale and args.folder == "tests/ci.d":
+        raise SystemExit(f"failure lists of no known miss: {', '.join(stale)}")
     after = {}
     for pair in args.after:
         later, sep, earlier = pair.partition("=")
@@ -101,7 +171,7 @@ def main():
             raise SystemExit(f"--after {pair}: expected LIST=EARLIER with two test lists")
         after.setdefault(later, []).append(earlier)
 
-    results = Results(misses)
+    results = Results(misses, expected)
     log_dir = Path("build/ci")
     log_dir.mkdir(parents=True, exist_ok=True)
 

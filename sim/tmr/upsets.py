@@ -60,7 +60,7 @@ def run(command, log):
     return result.returncode
 
 
-def flop_table(build, lock_cycles):
+def flop_table(build, lock_cycles, unhooked=()):
     """Flop bits of the harness from Yosys, as (unit, copy, register, bit)."""
     netlist = build / "harness_proc.json"
     script = (f"read_slang --keep-hierarchy -D LOCK_CYCLES={lock_cycles} {' '.join(RTL)} "
@@ -104,7 +104,7 @@ def flop_table(build, lock_cycles):
         if match and match.group(1) in SYNCS and name == "chain":
             table.append((UNITS.index(match.group(1)), int(match.group(2)), 0, index))
             continue
-        if path in ("tx_start", "rx_start") and name in START_REGISTERS:
+        if path in ("tx_start", "rx_start") and name in START_REGISTERS and name not in unhooked:
             table.append((UNITS.index(path), -1, START_REGISTERS.index(name), index))
             continue
         fail(f"flop {path}.{name}[{index}] has no upset hook")
@@ -241,7 +241,7 @@ def judge(text, phase, when, bound, locks, results):
                                 "released until the others")
         released = "released early, " if early else ""
         if last > bound:
-            problems.append(f"{released}agreement after {last:.0f} ns")
+            problems.append(f"{released}no agreement within the bound")
         if still:
             problems.append(f"{released}still differs at the end")
         results.append((flop_label(unit, copy, register, index), UNITS[unit], phase, when, copies,
@@ -254,10 +254,11 @@ def main():
     parser.add_argument("--scope", choices=["copies", "start"], default="copies",
                         help="copies: reset_copy and every tmr_reset_sync chain; "
                              "start: the single-copy eclk_start sequencers")
-    parser.add_argument("--plant", choices=["fanout", "swap"],
+    parser.add_argument("--plant", choices=["fanout", "swap", "unhooked"],
                         help="fanout: copy 0 of the core hold drives all three core chains of "
                              "every upset harness; swap: copy 2 of the core chain takes the "
-                             "register-file hold, in the twin as well")
+                             "register-file hold, in the twin as well; unhooked: the driver "
+                             "takes the start sequencers' ready flop to have no upset hook")
     parser.add_argument("--request", action="store_true", help="run the reset request test")
     parser.add_argument("--lock-cycles", type=int, default=256,
                         help="LOCK_CYCLES of reset_ctrl, shortened to keep CI runs short")
@@ -269,7 +270,7 @@ def main():
 
     build = Path(args.build) / f"lock{args.lock_cycles}"
     build.mkdir(parents=True, exist_ok=True)
-    table = flop_table(build, args.lock_cycles)
+    table = flop_table(build, args.lock_cycles, ["ready"] if args.plant == "unhooked" else [])
     table_file = build / "flops.txt"
     table_file.write_text("".join(f"{u} {c} {r} {b}\n" for u, c, r, b in table))
     binary = build_bench(build, len(table), args.lock_cycles)
@@ -296,12 +297,14 @@ def main():
     locks = [lock_of(events, pll) for pll in range(3)]
     results = []
     runs = 0
-    # Each run ends one bound after its upset, so a copy that has not agreed by then fails
+    # Each run ends one bound after its upset, so a copy that has not agreed by then fails. A
+    # phase with several upset times numbers them, so the FAIL lines do not move with the times.
     jobs = []
     for phase, moments in times.items():
-        for when in moments:
+        for number, when in enumerate(moments, 1):
+            name = phase if len(moments) == 1 else f"{phase}, upset {number} of {len(moments)}"
             arguments = [f"+inject={when:.3f}", f"+end={when + bound + 100.0:.0f}"] + plant
-            jobs.append((phase, when, arguments, build / f"upset_{when:.0f}.log"))
+            jobs.append((name, when, arguments, build / f"upset_{when:.0f}.log"))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         texts = list(pool.map(lambda job: simulate_or_stop(binary, table_file, job[2], job[3]),
                               jobs))
@@ -318,10 +321,8 @@ def main():
              for label, _, phase, when, copies, voted, last, problems in in_scope]
     if args.report:
         Path(args.report).write_text("\n".join(lines) + "\n")
-    for label, _, phase, when, copies, voted, last, problems in failures[:40]:
-        print(f"FAIL {label}, {phase} at {when:.0f} ns: " + "; ".join(problems))
-    if len(failures) > 40:
-        print(f"... {len(failures) - 40} more")
+    for label, _, phase, when, copies, voted, last, problems in failures:
+        print(f"FAIL {label}, {phase}: " + "; ".join(problems))
     # A flop whose upset never shows at the outputs may also be a hook that flips nothing
     hidden = sorted({r[0] for r in in_scope} - {r[0] for r in in_scope if r[4] != "000" or "1" in r[5]})
     if hidden:
@@ -331,6 +332,7 @@ def main():
           f"{len(failures)} failed, longest disagreement {worst[6]:.0f} ns ({worst[0]}, {worst[2]}), "
           f"bound {bound:.0f} ns")
     if failures:
+        print(f"FAIL upsets {args.scope}: {len(failures)} upsets failed")
         return 1
     print(f"PASS upsets {args.scope}")
     return 0
