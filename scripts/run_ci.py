@@ -124,7 +124,7 @@ def match(folder, name, log):
         print(f"FAIL no failures listed for {name} in {path}")
         return 1
     problems = compare_failures(expected, 1, Path(log).read_text(errors="replace"))
-    for problem in problems[:40]:
+    for problem in problems:
         print(f"  {problem}")
     if problems:
         print(f"FAIL {log}: {len(problems)} differences from the failures listed for {name}")
