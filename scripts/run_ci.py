@@ -120,8 +120,8 @@ def match(folder, name, log):
     """Compare the FAIL lines of one log with those listed for the known miss NAME."""
     path = failures_file(folder, name)
     expected = read_failures(path)
-    if expected is None:
-        print(f"FAIL no failures listed for {name} in {path}")
+    if not expected:
+        print(f"FAIL no FAIL lines listed for {name} in {path}")
         return 1
     problems = compare_failures(expected, 1, Path(log).read_text(errors="replace"))
     for problem in problems:
@@ -157,8 +157,9 @@ def main():
     for name in misses:
         path = failures_file(args.folder, name)
         expected[name] = (path, read_failures(path))
-        if expected[name][1] is None:
-            raise SystemExit(f"known miss {name} has no list of its failures in {path}")
+        # An empty list would let any failure without FAIL lines pass as the miss
+        if not expected[name][1]:
+            raise SystemExit(f"known miss {name} has no FAIL lines listed in {path}")
     folder = failures_folder(args.folder)
     stale = sorted(str(path) for path in folder.rglob("*.txt")
                    if str(path.relative_to(folder).with_suffix("")) not in misses)

@@ -4,7 +4,7 @@
 
 ## Fix
 
-Each listed miss now has a file `tests/cases/misses/LIST/NAME.txt` with the exact set of FAIL lines its run must print. The run counts as the miss only if it exits with a status from 1 to 127 and its FAIL lines, as a set, equal the listed ones. A pass, a status from a signal, any FAIL line not listed (`new:`) and any listed line that did not appear (`gone:`) fail the run and are printed. A listed miss without its file stops the run before any test, and in `tests/ci.d` so does a file without a listed miss. `scripts/run_ci.py --match LIST/NAME LOG` makes the same comparison for one log, and the planted lines use it.
+Each listed miss now has a file `tests/cases/misses/LIST/NAME.txt` with the exact set of FAIL lines its run must print. The run counts as the miss only if it exits with a status from 1 to 127 and its FAIL lines, as a set, equal the listed ones. A pass, a status from a signal, any FAIL line not listed (`new:`) and any listed line that did not appear (`gone:`) fail the run and are printed. A listed miss whose file is missing or lists no FAIL line stops the run before any test, because an empty list would again accept any failure that prints none. In `tests/ci.d` a file without a listed miss stops it too. `scripts/run_ci.py --match LIST/NAME LOG` makes the same comparison for one log, and the planted lines use it.
 
 We chose the listed set over a cause class because the same check then serves all four tests and needs no knowledge of their causes. A crash, a time-out inside the test or a missing report section changes the set, because each test prints its failures only when it has finished, and `upsets.py` closes them with a line of its own. The cost is that a change which moves any listed failure (a partial fix, a renamed flop, a shifted phase) fails CI until the file is written again with the command in its first line. That is intended, so the list stays true.
 
