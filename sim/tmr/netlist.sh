@@ -29,21 +29,22 @@ case $case in
   tied)
     synth tied_reset_sync --keep-hierarchy $sync sim/tmr/tied_reset_sync.sv
     check --top tied_reset_sync --require 'u_sync.u_copy#' --drivers rst_copy --fan-in ;;
-  rx_io)
-    # The group's three chains share one start sequencer, so the fan-in check is expected to fail
-    synth rx_io --keep-hierarchy "-v $(yosys-config --datdir)/ecp5/cells_bb.v" $sync \
-      rtl/io/eclk_start.sv rtl/rx/rx_io.sv
-    check --top rx_io --require 'reset_sync.u_copy#' --drivers rst_copy --fan-in ;;
-  rx_io-shared)
-    # Planted: a flop on the group's reset source, shared by all three chains
+  rx_io|tx_io)
+    # The three chains share one start sequencer, so the fan-in check is expected to fail
+    synth $case --keep-hierarchy "-v $(yosys-config --datdir)/ecp5/cells_bb.v" $sync \
+      rtl/io/eclk_start.sv rtl/${case%%_*}/$case.sv
+    check --top $case --require 'reset_sync.u_copy#' --drivers rst_copy --fan-in ;;
+  rx_io-shared|tx_io-shared)
+    # Planted: a flop on the reset source, shared by all three chains
+    unit=${case%-shared}
     sed -e 's/\.rst_in({3{!ready}})/.rst_in({3{!ready_late}})/' \
-      -e 's|^  // GROUP RESET$|&\n  logic ready_late;\n  always_ff @(posedge clk) ready_late <= ready;\n|' \
-      rtl/rx/rx_io.sv > $out/rx_io_shared.sv
-    grep -q '!ready_late' $out/rx_io_shared.sv && grep -q 'ready_late <= ready' $out/rx_io_shared.sv \
-      || { echo "FAIL $case: the plant no longer applies to rtl/rx/rx_io.sv"; exit 1; }
-    synth rx_io --keep-hierarchy "-v $(yosys-config --datdir)/ecp5/cells_bb.v" $sync \
-      rtl/io/eclk_start.sv $out/rx_io_shared.sv
-    check --top rx_io --require 'reset_sync.u_copy#' --drivers rst_copy --fan-in ;;
+      -e 's|^  tmr_reset_sync reset_sync ($|  logic ready_late;\n  always_ff @(posedge clk) ready_late <= ready;\n\n&|' \
+      rtl/${unit%%_*}/$unit.sv > $out/$case.sv
+    grep -q '!ready_late' $out/$case.sv && grep -q 'ready_late <= ready' $out/$case.sv \
+      || { echo "FAIL $case: the plant no longer applies to rtl/${unit%%_*}/$unit.sv"; exit 1; }
+    synth $unit --keep-hierarchy "-v $(yosys-config --datdir)/ecp5/cells_bb.v" $sync \
+      rtl/io/eclk_start.sv $out/$case.sv
+    check --top $unit --require 'reset_sync.u_copy#' --drivers rst_copy --fan-in ;;
   merged)
     # Read without --keep-hierarchy, the chains of a synchronizer with one source merge
     synth tied_reset_sync "" $sync sim/tmr/tied_reset_sync.sv

@@ -19,6 +19,9 @@ The tests were changed so that their FAIL lines are complete and stable.
 | `tmr/upsets-copies` | 45 and the closing line | `hold[1]`, `regs[0]` and `gen_pll[1].steady[5]` of each copy, at the 5 upset times before the core PLL locks |
 | `tmr/upsets-start` | 567 and the closing line | 567 of 962 upsets of the 26 start-sequencer flop bits |
 | `tmr/netlist-rx-io` | 48 | 16 flops (15 in `eclk_start`, and `hold_TRELLIS_FF_LSR`) in the fan-in of each of the 3 copies |
+| `tmr/netlist-tx-io` | 48 | the same 16 flops in `tx_io` |
+
+`tx_io` had no netlist check, so a new shared flop there was seen by nothing beyond the direct drivers that `netlist-top` follows. `sim/tmr/netlist.sh tx_io` now checks its fan-in as `rx_io` is checked. It fails for the same shared start sequencer and is listed as `tmr/netlist-tx-io` (on commit 9cc67bf the script answered `FAIL unknown case tx_io`).
 
 The reset upset figures differ from runs/tmr-reset.md (72 and 610 failed, 482 for the fanout plant), which ran before the reset RTL changed in commit 1c394b1.
 
@@ -31,6 +34,7 @@ Each check was run once on a plant of another cause. "Before" is the `run_ci.py`
 | `tmr/upsets-copies` | `--plant fanout`: copy 0 of the core hold drives all three core chains | MISS, 0 failed | FAIL, 503 new, 11 gone |
 | `tmr/upsets-start` | `--plant unhooked`: the driver takes the `ready` flop of each start sequencer to have no upset hook, a harness error | MISS, 0 failed | FAIL, 1 new, 568 gone |
 | `tmr/netlist-rx-io` | `netlist.sh rx_io-shared`: a flop on `clk` ahead of the group's three reset chains | MISS, 0 failed | FAIL, 3 new |
+| `tmr/netlist-tx-io` | `netlist.sh tx_io-shared`, the same flop in `tx_io` | no such check | FAIL, 3 new |
 | `flow/pack` | `make pack-plant`: `tests/cases/pack/eclk_bank.lpf` moves a lane of `rx0` and of `tx0` into bank 6 | MISS, 0 failed | FAIL, 4 new, 1 gone |
 | `tmr/upsets-copies` | the same run under `timeout 3` | MISS | FAIL, 46 gone |
 | `tmr/upsets-start` | the same run with `--jobs 0`, a Python traceback | MISS | FAIL, 568 gone |
@@ -52,16 +56,17 @@ FAIL tmr/netlist-rx-io (2 s): listed as a known miss, but not with exactly the f
   new: FAIL rst_copy[2]: ready_late_TRELLIS_FF_Q in the fan-in is not in copy 2
 ```
 
-The first four plants are CI lines. Each must fail in the expected way and its `--match` output must hold the `new:` line of the plant, so a comparison that cannot run does not pass them.
+The first five plants are CI lines. Each must fail in the expected way and its `--match` output must hold the `new:` line of the plant, so a comparison that cannot run does not pass them.
 
 | CI line | Time |
 |---|---|
 | `tmr/upsets-copies-planted` (changed) | 12 s |
 | `tmr/upsets-start-planted` | under 1 s |
 | `tmr/netlist-rx-io-planted` | 1 s |
+| `tmr/netlist-tx-io` and `tmr/netlist-tx-io-planted` | 2 s each |
 | `planted/pack-eclk-bank` | 13 s |
 
-The four lines fail with the `run_ci.py` of 9cc67bf (`run_ci.py: error: unrecognized arguments: --match`), and pass with the present one.
+The planted lines fail with the `run_ci.py` of 9cc67bf (`run_ci.py: error: unrecognized arguments: --match`), and pass with the present one.
 
 ## CI lists
 
@@ -72,7 +77,7 @@ The prepare, flow, tmr and planted lists were run through `run_ci.py` as `make c
 | clean clone, synthesis with `make -j4 synth` in place of the list's `-j5` | 5aa3668 | 7 min 36 s (synthesis 364 s, pack 24 s) | 2 min 36 s | 1 min 24 s | 10 min 25 s |
 | working clone, synthesis up to date, every other build removed | 3fd427e | 1 min 21 s | 2 min 39 s | 1 min 30 s | 4 min 8 s |
 
-The new lines add about 2 s to the tmr list and 13 s to the planted list. Both lists start when the flow list ends and take less time than it does. Commit 3fd427e changed only the four planted lines against 5aa3668.
+The new lines add about 6 s to the tmr list and 13 s to the planted list. The tmr list alone at commit TXCOMMIT, with the bench built and `tmr/netlist-tx-io` added, gave 15 passed, 0 failed and 5 known misses in 62 s. Both lists start when the flow list ends and take less time than it does. Commit 3fd427e changed only the four planted lines against 5aa3668.
 
 ## Not checked
 
