@@ -70,12 +70,13 @@ The planted lines fail with the `run_ci.py` of 9cc67bf (`run_ci.py: error: unrec
 
 ## CI lists
 
-The prepare, flow, tmr and planted lists were run through `run_ci.py` as `make ci` runs them (`--jobs 8 --early flow --after tmr=flow --after planted=flow`), on a folder holding those four lists, `tests/known_misses.txt` and `tests/cases`. Both runs gave 24 passed, 0 failed and 4 known misses. A list's time is the sum of its tests' times, the whole run's is wall time.
+The prepare, flow, tmr and planted lists were run through `run_ci.py` as `make ci` runs them (`--jobs 8 --early flow --after tmr=flow --after planted=flow`), on a folder holding those four lists, `tests/known_misses.txt` and `tests/cases`. The first two runs gave 24 passed, 0 failed and 4 known misses. A list's time is the sum of its tests' times, the whole run's is wall time.
 
 | Run | Commit | Flow list | Tmr list | Planted list | Whole run |
 |---|---|---|---|---|---|
 | clean clone, synthesis with `make -j4 synth` in place of the list's `-j5` | 5aa3668 | 7 min 36 s (synthesis 364 s, pack 24 s) | 2 min 36 s | 1 min 24 s | 10 min 25 s |
 | working clone, synthesis up to date, every other build removed | 3fd427e | 1 min 21 s | 2 min 39 s | 1 min 30 s | 4 min 8 s |
+| the same, with `tmr/netlist-tx-io`: 25 passed, 0 failed, 5 known misses | 4ce946a | 1 min 12 s | 2 min 37 s | 1 min 21 s | 3 min 51 s |
 
 The new lines add about 6 s to the tmr list and 13 s to the planted list. The tmr list alone at commit e525f7b, with the bench built and `tmr/netlist-tx-io` added, gave 15 passed, 0 failed and 5 known misses in 62 s. Both lists start when the flow list ends and take less time than it does. Commit 3fd427e changed only the four planted lines against 5aa3668.
 
