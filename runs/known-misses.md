@@ -78,7 +78,7 @@ The prepare, flow, tmr and planted lists were run through `run_ci.py` as `make c
 | working clone, synthesis up to date, every other build removed | 3fd427e | 1 min 21 s | 2 min 39 s | 1 min 30 s | 4 min 8 s |
 | the same, with `tmr/netlist-tx-io`: 25 passed, 0 failed, 5 known misses | 4ce946a | 1 min 12 s | 2 min 37 s | 1 min 21 s | 3 min 51 s |
 
-The new lines add about 6 s to the tmr list and 13 s to the planted list. The tmr list alone at commit e525f7b, with the bench built and `tmr/netlist-tx-io` added, gave 15 passed, 0 failed and 5 known misses in 62 s. Both lists start when the flow list ends and take less time than it does. Commit 3fd427e changed only the four planted lines against 5aa3668.
+The new lines add about 6 s to the tmr list and 13 s to the planted list. Both lists start when the flow list ends and take less time than it does. Commit 3fd427e changed only the four planted lines against 5aa3668. The tmr list alone at commit e525f7b, with the bench built, gave 15 passed, 0 failed and 5 known misses in 62 s.
 
 ## Not checked
 
