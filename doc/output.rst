@@ -30,13 +30,13 @@ The kept tracks are handed to the two smoothers in turn. Each smoother reads the
 The builder is split into a walker and a finisher, so that a vertex does not wait for the smoothers to return the entries of the vertex before it. The walker hands a packet to the finisher in the clock after its last track is issued, and then takes the next end or deferred vertex. The finisher keeps the packet's slot, base, vertex, track count and both record words, waits for the last entries, flushes the packer and writes the record and the start word. The record is taken at the handover because the next vertex reuses the divider and the variance encoder.
 
 - The first track of a walk is held until ``ISSUE_GAP`` (6) clocks have passed since the last track of the walk before. Both walks see the same fixed smoother latency, so the next packet's first entry reaches the packer only after the finisher has written its tail (flush, two record words and the start word, at most five clocks after the last entry).
-- A packet in the finisher has not yet moved its slot's commit pointer. The next packet of the same slot is placed behind it, at the end given by its track count, and the region check uses the same end.
+- A packet in the finisher has not yet moved its slot's commit pointer. The next packet of the same slot is placed behind it, at the end given by its entry count.
 - The position of the next vertex is written in a clock that the packer and the finisher leave free.
 - A deferred scan ends, and the trailer can be chosen, only when the finisher has committed the scan's last packet. A slot is not released while the finisher holds one of its packets.
 
 By count the walker spends about 7 clocks on a vertex besides its tracks, where the builder spent about 20 when it waited for its own entries.
 
-Each slot owns 160 words of the packet RAM. The largest event needs 8·3 + 8·1 + 108 + 12 = 152 words there, because the end words are not stored. A packet that would not fit its region (only after an upset) is dropped and flagged on ``build_drop``. Above the six regions, words 960 to 1007 hold the position of every vertex of every slot. The builder writes it when a vertex packet starts and reads it back into a register at the start of every walk, so the smoothers take x, y and z from that register for vertex and deferred packets alike.
+Each slot owns 160 words of the packet RAM. The largest event needs 8·3 + 8·1 + 108 + 12 = 152 words there, because the end words are not stored and every used track is an entry of exactly one packet. The region check is made at the handover on the entries the walk issued, which are the entries the packet holds. A list count is no bound for it, since the second-seed tracks that their nearest vertex reports are in the list but not in the packet. Entry words that would fall beyond the region are not written, and a packet whose end is beyond the region is not committed and is flagged on ``build_drop``. With the regions sized for the largest event that happens only after an upset. Above the six regions, words 960 to 1007 hold the position of every vertex of every slot. The builder writes it when a vertex packet starts and reads it back into a register at the start of every walk, so the smoothers take x, y and z from that register for vertex and deferred packets alike.
 
 The vertex record is ``to_vertex_record`` in integers. z is ⌊(z + 20)/40⌋, worked out as ⌊(⌊(z + 20)/8⌋ + 5·2\ :sup:`17`)/5⌋ − 2\ :sup:`17` by a divider that takes five clocks. The offset keeps the dividend positive, and the low 16 bits of the quotient are those of the result. A variance of m·2\ :sup:`2s−22` µm² has the exponent max(0, msb(m) + 2s − 28), the mantissa rounded down, and saturates at exponent 31. The mantissa is m·2\ :sup:`6` shifted right by max(msb(m), 28 − 2s), and one encoder takes the three variances in turn while the divider runs.
 
@@ -64,16 +64,27 @@ At each packet boundary the sender picks, in this order:
 
 Events are ordered by the order in which they opened. The sender adds the event number to each start word, the CRC-32 and the end word as the words leave, so the packet RAM holds none of them. The CRC takes eight bytes a clock. The seven bytes of a start word are taken with a leading zero byte from the preset 0x9BF1A90F, which that zero byte turns into all ones. The trailer status is the scheduler's bits 14:9, the candidate overflow of any vertex, any ECC double error seen on the event's data (bit 9), the vertex count, and at a deadline bit 15 and bit 8 when fewer vertex packets left than the event has vertices.
 
-At the deadline the event's unsent packets and unbuilt vertices are dropped. A packet already leaving is finished. The sender keeps at most ``INFLIGHT_LIMIT`` (6) words between itself and the encoders, counted with a Gray count returned from ``tx_clk``, so a trailer queued at the deadline is behind at most those words and the packet in progress. After the trailer the slot is released to the scheduler, once the builder has left it.
+The sender reads a packet from the packet RAM ahead of the words it emits, through a four-word skid buffer. It reads the start word and the first data word at once, because every stored packet has a data word, takes the length from the start word while it waits in the buffer, and reads on. A start word is handed to ``tx_link`` only when fewer than ``INFLIGHT_LIMIT`` (6) words are in flight, counted with a Gray count returned from ``tx_clk``, and when its next two data words, or all of them if there are fewer, are in the buffer. The rest of the packet follows at up to one word a core clock, and the end word with the CRC is loaded in the clock the last data word leaves. Inside a packet the sender waits only for room in the link FIFO. A trailer's two words leave in consecutive clocks under the same rule for its start word.
 
-While the transmit domain is in reset the sender discards its words at full rate and pulses ``tx_drop`` per packet, so the core never stalls.
+At the deadline the event's unsent packets and unbuilt vertices are dropped. A packet already picked is finished. Its start word went in behind at most five words, so a trailer queued at the deadline is behind at most 5 + 40 words and leaves after 47 word times (0.84 µs) plus the serializer. After the trailer the slot is released to the scheduler, once the builder has left it.
+
+While the transmit domain is in reset the sender discards its words at full rate, so the core never stalls. Once a word of a packet has been discarded the rest of that packet is discarded too, even if the domain leaves reset meanwhile, so no part of a packet reaches the lanes. ``tx_drop`` pulses once for every packet discarded, trailers included.
 
 Link
 ----
 
-A word leaves every 2.5 ``tx_clk`` cycles, counted by a five-phase counter shared by the lanes. The word FIFO holds 16 words in distributed RAM, written on ``core_clk`` and read asynchronously on ``tx_clk`` behind Gray pointers. Sixteen words are enough because the formatter keeps at most six in flight. ``inflight`` is the write pointer less the read pointer seen on ``core_clk``.
+A word leaves every 2.5 ``tx_clk`` cycles (17.86 ns), counted by a five-phase counter shared by the lanes. The word FIFO holds 16 words in distributed RAM, written on ``core_clk`` and read asynchronously on ``tx_clk`` behind Gray pointers. ``inflight`` is the write pointer less the read pointer seen on ``core_clk``.
 
-The FIFO is read in phases 2 and 4. An empty FIFO gives K28.5 on every lane, and a start word carries K27.7 on lane 0 and an end word K29.7 on lanes 4 to 7, from the 2-bit kind that travels with each word.
+The FIFO is read in phases 2 and 4, so two reads are 2 or 3 clocks apart. A start word is read only when the word behind it is in the FIFO too, and any other word whenever the FIFO holds one. When no word is read every lane sends K28.5. A start word carries K27.7 on lane 0 and an end word K29.7 on lanes 4 to 7, from the 2-bit kind that travels with each word.
+
+The words of a packet leave back to back, and K28.5 is sent only between packets. This follows from the rates across the crossing:
+
+- The formatter writes a packet at up to one word a core clock (10.42 ns), while the lanes take one every 17.86 ns. Its start word and next two data words are written in consecutive clocks.
+- A write pointer that changes just after a ``tx_clk`` edge can be seen up to two cycles (14.29 ns) later than one that changed just before it, one cycle for the edge and one for a metastable first stage.
+- The start word is read once word 2 is seen. Word k (k > 2) is written (k − 2)·10.42 ns after word 2 and is read at least (k − 1)·17.86 − 3.57 ns after the start word. It is seen in time when (k − 2)·10.42 + 14.29 ≤ (k − 1)·17.86 − 3.57, which holds with 7.4 ns to spare at k = 3, and the spare grows by 7.44 ns a word.
+- The formatter loses a write clock when the builder's position read takes the packet RAM port, once per walk, and when the FIFO is full. The spare allows one lost clock in every two words, and walks started at least nine clocks apart in the unit runs (runs/output-packets.md). A full FIFO holds at least 13 words, because the read pointer reaches ``core_clk`` about three clocks late.
+
+Between packets a ready packet usually follows without a gap. Its start word goes in when fewer than six words are in flight, which leaves about two words (36 ns) to cover the write and the crossing.
 
 Each of the four encoders serves two lanes, each lane with its own running disparity. Lane 2p + 1 is encoded in phases 3 and 0 and lane 2p in phases 4 and 1, so an encoder is busy in four phases of five. Both disparities are encoded ahead and the lane's disparity only picks one. The gearbox of an even lane loads its codes in phases 0 and 2. The code of an odd lane moves on a clock earlier, so its gearbox keeps the six bits still to leave in phase 0 and four in phase 3.
 
@@ -190,23 +201,23 @@ Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping 
      - 4
      - 0
    * - ``formatter``
-     - 3,080
-     - 194
-     - 3,510
-     - 1,078
+     - 3,258
+     - 185
+     - 3,670
+     - 1,087
      - 21
      - 4
      - 0
    * - ``tx_link``
-     - 486
-     - 12
-     - 544
+     - 487
+     - 17
+     - 555
      - 265
      - 17
      - 0
      - 0
 
-With two smoothers the output side takes 7,416 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 5,028 against 4,000. The finisher's copy of the record and its state take about 84 logic cells and 138 flip-flops of the formatter's figure. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
+The ``formatter`` and ``tx_link`` rows come from runs/output-packets.md. The other rows predate it and were not measured again. With two smoothers the output side takes 7,587 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 5,199 against 4,000. The finisher's copy of the record and its state take about 84 logic cells and 138 flip-flops of the formatter's figure. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
 
 Verification
 ------------
@@ -219,23 +230,29 @@ The testbench (``sim/output``) drives ``report``, both smoothers, the formatter 
    * - Run
      - Checks
    * - ``events``, 12 full-load events
-     - every word of every event, every used track exactly once, packet order within an event, lane decode
+     - every word of every event, every used track exactly once, packet order within an event, lane decode, no K28.5 between a start word and its end word (``gaps``), no ``build_drop`` (``fit``)
    * - ``events-stalled-store``
      - as above with the track store granting 30 % of reads
    * - ``two-seed``, 8 paired events
      - every third track in two windows names its far seed as nearest, so that seed rejects it and the other accepts it. The vertices end so that deferred packets are needed (14 in the run).
    * - ``deadline``, ``deadline-late``
      - one event is left unfinished behind another's packets and its deadline is given. At most one packet may start between the deadline and its trailer, the trailer status is checked, and the other event's words are compared.
+   * - ``crowded``, 4 events
+     - 7 generated vertices without fakes and one more vertex that takes a track of the largest vertex as its own and that vertex's other tracks as second-seed candidates. Both accept them, and the largest reports them. The added vertex ends last, after about 130 words of its region are committed, so its packet has one entry but about 48 accepted tracks in its list. Checks as for ``events``.
+   * - ``crowded-deferred``, 4 events
+     - as ``crowded``, with the added vertex ending first and one of its second-seed tracks offered last to the vertex farthest from it, which rejects it. That track leaves in a deferred packet behind every vertex packet.
+   * - ``tx-down``, 4 events
+     - the transmit domain held in reset throughout. No word reaches the link, and ``tx_drop`` counts every packet, trailers included.
    * - ``smoother``, 200,000 tracks
      - one smoother alone against ``fixed::smooth`` with random track words, positions, gains and exponents, half of them at the ends of their ranges, so that about two thirds of the entries have a saturated field. Every entry, its order and its bad flag.
    * - ``smoother-rate``
      - with every read granted, a track is taken every second clock
 
-Each check has a planted run that corrupts one expected value and must fail with that check's message. In a sweep of the deadline over 43 points (delays of 40 to 124 core clocks, seed 3) the trailer's end word left the lanes at most 445 ns after the deadline. The bound by construction is the words in flight, one 40-word packet and the trailer, 48 words or 0.86 µs, against the specification's 0.85 µs after 9.0 µs.
+Each check has a planted run that corrupts one expected value and must fail with that check's message. In a sweep of the deadline over 43 points (delays of 40 to 124 core clocks, seed 3) the trailer's end word left the lanes at most 442 ns after the deadline (runs/output-packets.md). The bound by construction is 47 words (0.84 µs), see Sending.
 
 What was not run:
 
-- Resets of the core or transmit domain, in mid-traffic or otherwise, and the ``tx_drop`` path.
+- Resets of the core or transmit domain in mid-traffic. The transmit domain is held in reset only for a whole run (``tx-down``).
 - Lane time-outs and lost contexts, ECC errors and upsets.
 - A check that older events go first across events. Only the order within an event is checked.
 - The track store, assignment and resolution table themselves. The testbench plays their ports from the model.
@@ -246,7 +263,7 @@ Open points
 - Vertex packets do not start while their entries are still being smoothed. By count a 48-entry vertex can leave about 60 core clocks (0.6 µs) after its CLOSED, one track a clock and the smoother latency. This was not measured.
 - The two smoothers serve one vertex at a time and take one track a clock between them. The schedule model gives each smoother a vertex of its own at one track a clock. In the top-level paired-load case (288 updates per event every 3.2 µs) the walker spends 20 to 27 clocks on a vertex of 16 to 19 entries (runs/store-arbitration.md).
 - The deferral rule follows ``doc/model.rst`` (the nearest seed's fit has ended). The schedule model defers only until the decision on the track has arrived, which is earlier.
-- The formatter, reporting rule and link take 5,028 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
+- The formatter, reporting rule and link take 5,199 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
 - The packer relies on the two smoothers having equal fixed latencies. A change to either must keep them equal, or the entries need a queue again.
 - The link phase counter and the sender's state are not triplicated.
-- The deadline bound of 48 words is one word-time over the specification's 0.85 µs.
+- A trailer queued at the deadline can leave 47 word times (0.84 µs) and the serializer after it, about 0.94 µs, where the specification allows 0.85 µs for one packet and the trailer. It then leaves by about 9.94 µs, inside the 10 µs limit.

@@ -227,7 +227,7 @@ Momentum entry
 Output packets
 ~~~~~~~~~~~~~~
 
-The output is one bonded channel of 8 lanes, each 8b/10b at 56 Msymbol/s, so one 64-bit word leaves every 17.86 ns. Byte 7 of a word (bits 63:56) goes on lane 0 and byte 0 on lane 7. Between packets every lane sends K28.5.
+The output is one bonded channel of 8 lanes, each 8b/10b at 56 Msymbol/s, so one 64-bit word leaves every 17.86 ns. Byte 7 of a word (bits 63:56) goes on lane 0 and byte 0 on lane 7. The words of a packet leave back to back, and between packets every lane sends K28.5.
 
 .. list-table::
    :header-rows: 1

@@ -489,17 +489,30 @@ module formatter
   // next vertex while the finisher waits for the last entries, flushes the packer and writes the
   // record and the start word. The record is taken at the handover, because the next vertex
   // reuses the divider and the variance encoder.
+
+  // The region check counts the entries actually issued. The regions hold every packet of a
+  // legal event, so a packet is refused only after an upset.
+  logic [OFF_W-1:0] walk_next;
+  logic             walk_fits;
+  logic             f_fits;
+
+  assign walk_next   = b_base + (b_deferred ? OFF_W'(1) : OFF_W'(3)) + OFF_W'(entry_words(issued));
+  assign walk_fits   = (b_deferred && issued == 0) ||
+                       32'(b_base) + (b_deferred ? 1 : 3) + 32'(entry_words(issued)) <= REGION;
+
   assign finish_busy = finish_state != F_IDLE;
   assign handover    = walk_end && !finish_busy && (b_deferred || (!div_busy && cov_step == '0));
   assign f_header    = f_deferred ? OFF_W'(1) : OFF_W'(3);
-  assign f_commit    = !f_deferred || f_issued != 0;
+  assign f_commit    = f_fits && (!f_deferred || f_issued != 0);
   assign pack_clear  = finish_state == F_START;
 
   always_ff @(posedge clk)
     if (rst) begin
       finish_state <= F_IDLE;
       f_ecc        <= 1'b0;
+      build_drop   <= 1'b0;
     end else begin
+      build_drop <= finish_state == F_START && !f_fits;
       if (finish_busy && pack_take && pack_bad) f_ecc <= 1'b1;
 
       case (finish_state)
@@ -510,8 +523,8 @@ module formatter
             f_deferred   <= b_deferred;
             f_base       <= b_base;
             f_issued     <= issued;
-            f_next       <= (b_deferred && issued == 0) ? b_base :
-                            b_base + (b_deferred ? OFF_W'(1) : OFF_W'(3)) + OFF_W'(entry_words(issued));
+            f_fits       <= walk_fits;
+            f_next       <= ((b_deferred && issued == 0) || !walk_fits) ? b_base : walk_next;
             f_record0    <= record0;
             f_record1    <= record1;
             f_ecc        <= pack_take && pack_bad;
@@ -519,7 +532,7 @@ module formatter
           end
 
         F_WAIT:
-          if (pack_done && fill == 0) finish_state <= f_deferred ? F_START : F_RECORD0;
+          if (pack_done && fill == 0) finish_state <= (f_deferred || !f_fits) ? F_START : F_RECORD0;
 
         F_RECORD0: finish_state <= F_RECORD1;
         F_RECORD1: finish_state <= F_START;
@@ -545,7 +558,7 @@ module formatter
     pkt_wdata      = pack_word;
     position_write = 1'b0;
     if (pack_write) begin
-      pkt_we = 1'b1;
+      pkt_we = 32'(pack_base) + 32'(b_words) < REGION;
     end else if (finish_state == F_RECORD0) begin
       pkt_we    = 1'b1;
       pkt_waddr = region_base(f_slot) + PKT_AW'(f_base) + PKT_AW'(1);
@@ -581,13 +594,6 @@ module formatter
     end
   end
 
-  // Room in the slot region for the packet at its largest, from the list counts
-  logic vertex_fits, deferred_fits;
-
-  assign vertex_fits   = 32'(view_commit) + 3 +
-                         32'(entry_words(7'(info.near_count) + 7'(info.second_count))) <= REGION;
-  assign deferred_fits = 32'(view_commit) + 1 + 32'(entry_words(7'(info.second_count))) <= REGION;
-
   assign end_usable = 32'(end_data.slot) < NUM_SLOTS && view.active &&
                       !view.timed_out && view.gen == end_data.gen &&
                       !fresh[end_data.slot];
@@ -604,11 +610,9 @@ module formatter
       bstate     <= B_IDLE;
       b_deferred <= 1'b0;
       w_start    <= 1'b0;
-      build_drop <= 1'b0;
       ecc_build  <= 1'b0;
     end else begin
       w_start    <= 1'b0;
-      build_drop <= 1'b0;
       if ((pack_take && pack_bad && !finish_busy) || (position_tag[1] && pkt_rdouble))
         ecc_build <= 1'b1;
 
@@ -628,13 +632,7 @@ module formatter
             b_deferred <= 1'b0;
             b_base     <= view_commit;
             b_rank     <= view.rank[end_data.vtx];
-            if (end_usable) begin
-              bstate <= B_VERTEX;
-              if (!vertex_fits) begin
-                bstate     <= B_IDLE;
-                build_drop <= 1'b1;
-              end
-            end
+            if (end_usable) bstate <= B_VERTEX;
           end
         end
 
@@ -657,12 +655,6 @@ module formatter
             b_rank  <= view.rank[b_vtx];
             w_start <= 1'b1;
             bstate  <= B_DEFERRED_WALK;
-            if (!deferred_fits) begin
-              w_start    <= 1'b0;
-              {b_last, b_vtx} <= {1'b0, b_vtx} + 1'b1;
-              bstate     <= B_DEFERRED;
-              build_drop <= 1'b1;
-            end
           end else begin
             {b_last, b_vtx} <= {1'b0, b_vtx} + 1'b1;
           end
@@ -689,7 +681,6 @@ module formatter
     S_IDLE,
     S_HEAD,
     S_STREAM,
-    S_END,
     S_TRAILER,
     S_TRAILER_END,
     S_RELEASE
@@ -697,11 +688,12 @@ module formatter
 
   send_state_t       sstate;
   logic [SLOT_W-1:0] s_slot;
-  logic [5:0]        s_left;        // words still to read after the start word
-  logic [5:0]        s_emit;        // words still to emit
+  logic [5:0]        s_left;        // packet words still to read
+  logic [5:0]        s_emit;        // data words still to emit
+  logic              s_sized;       // s_left and s_emit taken from the start word
   logic [OFF_W-1:0]  s_next;
   logic              s_vertex_packet;
-  logic              s_dropping;
+  logic              s_dropping;    // a word of this packet was discarded
   logic              pkt_re;
   logic [PKT_AW-1:0] pkt_raddr;
   logic              pkt_rvalid;
@@ -743,16 +735,23 @@ module formatter
   assign pick_any     = (due | ready_slot) != '0;
 
   // Output register
+  // A start word waits until fewer than INFLIGHT_LIMIT words are in flight and its next two
+  // data words, or all of them, are in the skid buffer. The rest of the packet then follows at
+  // up to one word a clock, which keeps the link FIFO from running dry inside the packet.
   logic        emit_valid;
   logic        emit_go;
   kind_t       emit_kind;
   logic [63:0] emit_data;
-  logic        inflight_ok;
+  logic        discard;
+  logic        lead_ok;
+  logic        start_ok;
 
-  assign inflight_ok = 32'(link_inflight) < INFLIGHT_LIMIT;
-  assign emit_go     = emit_valid && (link_down || (link_ready && inflight_ok));
-  assign link_valid  = emit_valid && !link_down && inflight_ok;
-  assign link_data   = {emit_kind, emit_data};
+  assign discard    = s_dropping || link_down;
+  assign lead_ok    = sstate != S_STREAM || skid_count >= 3'd2 || 6'(skid_count) >= s_emit;
+  assign start_ok   = emit_kind != KIND_START || (32'(link_inflight) < INFLIGHT_LIMIT && lead_ok);
+  assign emit_go    = emit_valid && (discard || (link_ready && start_ok));
+  assign link_valid = emit_valid && !discard && start_ok;
+  assign link_data  = {emit_kind, emit_data};
 
   // CRC over the bytes after the start symbol
   // The start word is taken as eight bytes with a leading zero, from a preset that a zero byte
@@ -775,15 +774,16 @@ module formatter
     if (rst) crc_state <= '1;
     else if (emit_go && emit_kind != KIND_END) crc_state <= crc_next;
 
-  assign crc = ~crc_state;
+  // The end word is loaded in the clock its last word leaves, so its CRC is taken ahead
+  assign crc = emit_go ? ~crc_next : ~crc_state;
 
   // Packet reads, two clocks, into a four-word skid buffer. The builder's position read takes
-  // the port first.
+  // the port first. The start word and the first data word are read before the length is known,
+  // since every stored packet has at least one data word.
   logic send_re;
 
-  assign send_re   = !w_start &&
-                     ((sstate == S_HEAD && read_flight == 0 && !read_tag[0] && !read_tag[1] && skid_count == 0) ||
-                      (sstate == S_STREAM && s_left != 0 && 32'(skid_count) + 32'(read_flight) < 4));
+  assign send_re   = !w_start && (sstate == S_HEAD || sstate == S_STREAM) && s_left != 0 &&
+                     32'(skid_count) + 32'(read_flight) < 4;
   assign pkt_re    = send_re || w_start;
   assign pkt_raddr = w_start ? position_addr(b_slot, b_vtx) : region_base(s_slot) + PKT_AW'(s_next);
 
@@ -812,7 +812,8 @@ module formatter
                            slot_view[s_slot].timed_out && sent_vertex[s_slot] != slot_view[s_slot].count,
                            4'b0, slot_view[s_slot].count};
 
-  assign skid_pop = (sstate == S_HEAD || sstate == S_STREAM) && skid_count != 0 && (!emit_valid || emit_go);
+  assign skid_pop = ((sstate == S_HEAD && s_sized) || (sstate == S_STREAM && s_emit != 0)) &&
+                    skid_count != 0 && (!emit_valid || emit_go);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -822,50 +823,56 @@ module formatter
       tx_drop       <= 1'b0;
       s_left        <= '0;
       s_emit        <= '0;
+      s_sized       <= 1'b0;
+      s_dropping    <= 1'b0;
     end else begin
       release_valid <= 1'b0;
-      tx_drop       <= 1'b0;
+      tx_drop       <= emit_go && emit_kind == KIND_END && discard;
       if (emit_go) emit_valid <= 1'b0;
       if (send_re) s_next <= s_next + 1'b1;
-      if (send_re && sstate == S_STREAM) s_left <= s_left - 1'b1;
+      if (send_re) s_left <= s_left - 1'b1;
+      if (link_down) s_dropping <= 1'b1;
 
       case (sstate)
         S_IDLE:
           if (pick_any && !emit_valid && !release_valid) begin
             s_slot     <= pick;
             s_next     <= rptr[pick];
+            s_left     <= 6'd2;
+            s_sized    <= 1'b0;
             s_dropping <= link_down;
             sstate     <= pick_trailer ? S_TRAILER : S_HEAD;
           end
 
+        // The length is taken while the start word waits in the skid buffer, so the reads run on
         S_HEAD:
-          if (skid_pop) begin
+          if (!s_sized) begin
+            if (skid_count != 0) begin
+              s_left  <= s_left - 6'(send_re) + head_words - 1'b1;
+              s_emit  <= head_words;
+              s_sized <= 1'b1;
+            end
+          end else if (skid_pop) begin
             emit_valid      <= 1'b1;
             emit_kind       <= KIND_START;
             emit_data       <= {skid_head[63:48], slot_view[s_slot].evt, skid_head[31:0]};
-            s_left          <= head_words;
-            s_emit          <= head_words;
             s_vertex_packet <= skid_head[55:48] == 8'h01;
             sstate          <= S_STREAM;
           end
 
         S_STREAM:
           if (s_emit == 0) begin
-            if (!emit_valid || emit_go) sstate <= S_END;
+            if (!emit_valid || emit_go) begin
+              emit_valid <= 1'b1;
+              emit_kind  <= KIND_END;
+              emit_data  <= {crc, K29_7X4};
+              sstate     <= S_IDLE;
+            end
           end else if (skid_pop) begin
             emit_valid <= 1'b1;
             emit_kind  <= KIND_DATA;
             emit_data  <= skid_head[63:0];
             s_emit     <= s_emit - 1'b1;
-          end
-
-        S_END:
-          if (!emit_valid) begin
-            emit_valid <= 1'b1;
-            emit_kind  <= KIND_END;
-            emit_data  <= {crc, K29_7X4};
-            sstate     <= S_IDLE;
-            if (s_dropping || link_down) tx_drop <= 1'b1;
           end
 
         S_TRAILER:
@@ -877,7 +884,7 @@ module formatter
           end
 
         S_TRAILER_END:
-          if (!emit_valid) begin
+          if (!emit_valid || emit_go) begin
             emit_valid <= 1'b1;
             emit_kind  <= KIND_END;
             emit_data  <= {crc, K29_7X4};
@@ -899,7 +906,7 @@ module formatter
 
   // SLOT REGISTERS
   logic packet_sent;
-  assign packet_sent = sstate == S_END && !emit_valid;
+  assign packet_sent = sstate == S_STREAM && s_emit == 0 && (!emit_valid || emit_go);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -931,9 +938,7 @@ module formatter
 
       for (int s = 0; s < NUM_SLOTS; s++) begin
         if (commit_now && f_slot == SLOT_W'(s)) commit[s] <= commit_to;
-        if ((finish_state == F_START && !f_deferred && f_slot == SLOT_W'(s)) ||
-            (bstate == B_IDLE && end_valid && end_ready && end_usable && !vertex_fits &&
-             end_data.slot == SLOT_W'(s)))
+        if (finish_state == F_START && !f_deferred && f_slot == SLOT_W'(s))
           built[s] <= built[s] + 1'b1;
         if (bstate == B_DEFERRED && (b_last || {1'b0, b_vtx} >= view.count) && !finish_busy &&
             b_slot == SLOT_W'(s))
@@ -969,7 +974,6 @@ module formatter
   );
 
   logic unused;
-  assign unused = ^{cur.slot, cur.gen, s_dropping, pkt_rvalid,
-                    view, skid_head[23]};
+  assign unused = ^{cur.slot, cur.gen, pkt_rvalid, view, skid_head[23]};
 
 endmodule

@@ -40,9 +40,9 @@ module tx_link #(
   assign r_flush = tx_rst | core_rst_tx;
 
   // WORD FIFO
-  // The formatter keeps at most six words in flight, so sixteen words of distributed RAM are
-  // enough and no block RAM is needed. The RAM is written on core_clk and read asynchronously on
-  // tx_clk, behind the Gray pointers.
+  // Distributed RAM written on core_clk and read asynchronously on tx_clk, behind the Gray
+  // pointers. Inside a packet the formatter writes faster than the lanes read, so the FIFO
+  // fills and holds it back.
   logic [65:0] words [16];
   logic [4:0]  w_ptr, w_gray, r_ptr, r_gray;
   logic [4:0]  r_ptr_core, w_ptr_tx;
@@ -84,6 +84,8 @@ module tx_link #(
   logic       take;
   logic       early;
   logic       late;
+  logic [4:0] level;
+  logic [1:0] kind;
 
   always_ff @(posedge tx_clk)
     if (tx_rst) phase <= '0;
@@ -92,7 +94,11 @@ module tx_link #(
   assign fetch      = phase == 3'd2 || phase == 3'd4;
   assign early      = phase == 3'd3 || phase == 3'd0;
   assign late       = phase == 3'd4 || phase == 3'd1;
-  assign take       = fetch && !r_flush && r_ptr != w_ptr_tx;
+  // A start word is taken only once the word behind it is visible too. The pointer of the next
+  // word may cross a tx_clk later than its own, and the formatter writes the start word and
+  // its next two data words in consecutive core clocks, so a packet never waits for a word.
+  assign level      = w_ptr_tx - r_ptr;
+  assign take       = fetch && !r_flush && level != 0 && (kind != 2'd1 || level > 5'd1);
   assign word_taken = take;
 
   always_ff @(posedge tx_clk or posedge r_flush)
@@ -106,14 +112,13 @@ module tx_link #(
 
   // SYMBOLS
   // Byte 7 of a word goes on lane 0. A start word carries K27.7 on lane 0 and an end word K29.7
-  // on lanes 4 to 7. An empty FIFO loads K28.5 on every lane through the register's set.
+  // on lanes 4 to 7. K28.5 is loaded on every lane when no word is taken.
   // The fetch loads the early lane of each pair into the encoder input and holds the late lane,
   // which follows a clock later, so that no select sits between the register and the encoder.
   logic [7:0] pair_data [4];
   logic [3:0] pair_k;
   logic [7:0] held_data [4];
   logic [3:0] held_k;
-  logic [1:0] kind;
 
   assign kind = words[r_ptr[3:0]][65:64];
 

@@ -32,8 +32,9 @@ struct Options {
     uint64_t seed = 1;
     double ready = 0.7;  // probability that the track store grants a smoother read
     double cut = 9.21;
-    bool second_first = false;
-    int delay = 40;  // core clocks from the last result to the deadline  // reporting vertices end before the nearest seeds that rejected their tracks
+    bool second_first = false;  // reporting vertices end before the nearest seeds that rejected their tracks
+    bool tx_down = false;       // transmit domain held in reset throughout
+    int delay = 40;             // core clocks from the last result to the deadline
 };
 
 Options parse(int argc, char** argv)
@@ -63,6 +64,8 @@ Options parse(int argc, char** argv)
             o.delay = std::atoi(v);
         else if (a == "--second-first")
             o.second_first = true;
+        else if (a == "--tx-down")
+            o.tx_down = true;
         else if (a.rfind("+verilator", 0) == 0)
             continue;
         else {
@@ -139,6 +142,8 @@ struct Bench {
     };
     std::vector<Word> words;
     std::vector<std::pair<int, uint64_t>> releases;  // slot, cycle
+    long tx_drops = 0;
+    long build_drops = 0;
     std::vector<uint64_t> lane_bits[8];
     std::vector<uint64_t> lane_time;                   // ps at each tx clock
 
@@ -213,6 +218,10 @@ struct Bench {
         }
         if (dut->release_valid)
             releases.push_back({dut->release_slot, cycle});
+        if (dut->tx_drop)
+            ++tx_drops;
+        if (dut->build_drop)
+            ++build_drops;
 
         dut->core_clk = 1;
         dut->eval();
@@ -297,19 +306,91 @@ struct Bench {
         dut->tx_rst = 1;
         run_cycles(8);
         dut->core_rst = 0;
-        dut->tx_rst = 0;
+        dut->tx_rst = options.tx_down;
         run_cycles(8);
     }
 };
 
+// Candidate lists rebuilt from nearest and second, nearest-seed tracks first, each part in
+// track order except that the tracks in last_offered go to the end of their nearest's part
+void rebuild_candidates(Assignment& a, const std::set<int>& last_offered = {})
+{
+    for (size_t v = 0; v < a.vertices.size(); ++v) {
+        VertexCandidates& c = a.vertices[v];
+        c.tracks.clear();
+        for (int pass = 0; pass < 2; ++pass)
+            for (int t = 0; t < max_tracks; ++t)
+                if (a.nearest[t] == int(v) && (last_offered.count(t) != 0) == (pass == 1))
+                    c.tracks.push_back(t);
+        c.primaries = int(c.tracks.size());
+        for (int t = 0; t < max_tracks; ++t)
+            if (a.second[t] == int(v))
+                c.tracks.push_back(t);
+        c.dropped = std::max(0, int(c.tracks.size()) - max_candidates);
+        if (c.tracks.size() > size_t(max_candidates))
+            c.tracks.resize(max_candidates);
+    }
+}
+
+// Crowded event. A vertex C is added that takes the first track of the largest vertex W as its
+// own and W's other tracks as second-seed candidates. C accepts them, and so does W, which
+// reports them, so C's vertex packet has one entry. For the deferred form one more track of W
+// is offered last to the vertex farthest from W, which rejects it, and C reports it in a
+// deferred packet because C ends first.
+bool crowd(Assignment& a, bool deferred)
+{
+    int vertices = int(a.vertices.size());
+    if (vertices < 4 || vertices >= max_seeds)
+        return false;
+    for (int t = 0; t < max_tracks; ++t)
+        a.second[t] = -1;
+    int largest = 0, farthest = 0;
+    for (int v = 0; v < vertices; ++v)
+        if (a.vertices[v].primaries > a.vertices[largest].primaries)
+            largest = v;
+    for (int v = 0; v < vertices; ++v)
+        if (std::abs(a.vertices[v].seed.z - a.vertices[largest].seed.z) >
+            std::abs(a.vertices[farthest].seed.z - a.vertices[largest].seed.z))
+            farthest = v;
+    std::vector<int> own;
+    for (int t = 0; t < max_tracks; ++t)
+        if (a.nearest[t] == largest)
+            own.push_back(t);
+    if (own.size() < 40 || farthest == largest)
+        return false;
+
+    int crowded = vertices;
+    VertexCandidates added;
+    added.seed = a.vertices[largest].seed;
+    a.vertices.push_back(added);
+    a.nearest[own[0]] = int8_t(crowded);
+    size_t offered = std::min(own.size(), size_t(max_candidates));
+    for (size_t i = 1; i < offered; ++i)
+        a.second[own[i]] = int8_t(crowded);
+    std::set<int> last_offered;
+    if (deferred) {
+        a.nearest[own[offered - 1]] = int8_t(farthest);
+        last_offered.insert(own[offered - 1]);
+    }
+    rebuild_candidates(a, last_offered);
+    return true;
+}
+
 ModelEvent make_event(Generator& generator, const SeedConfig& seeds, const BitExactConfig& config,
-                      const fixed::FixedResolutionTable& table, std::mt19937_64& random, bool second_first)
+                      const fixed::FixedResolutionTable& table, std::mt19937_64& random, bool second_first,
+                      const std::string& load = "")
 {
     ModelEvent e;
-    Event event = generator.next();
-    e.number = event.number;
-    e.inputs = inputs_of(event);
-    e.assignment = assign(e.inputs, seeds);
+    bool crowded = load == "crowded" || load == "crowded-deferred";
+    Event event;
+    for (;;) {
+        event = generator.next();
+        e.number = event.number;
+        e.inputs = inputs_of(event);
+        e.assignment = assign(e.inputs, seeds);
+        if (!crowded || crowd(e.assignment, load == "crowded-deferred"))
+            break;
+    }
 
     // Two-seed case: every third track in two windows names its far seed as nearest, so the
     // nearest vertex rejects it and the second one accepts it
@@ -369,12 +450,21 @@ ModelEvent make_event(Generator& generator, const SeedConfig& seeds, const BitEx
         }
         return e;
     }
+
+    // A crowded vertex (the last index) ends after all others, or before all others when its
+    // deferred packet is wanted
+    int last = crowded && load == "crowded" ? int(vertices) - 1 : -1;
+    int first = load == "crowded-deferred" ? int(vertices) - 1 : -1;
     std::vector<size_t> next(vertices, 0);
     std::vector<int> live;
     for (size_t v = 0; v < vertices; ++v)
         live.push_back(int(v));
     while (!live.empty()) {
         size_t pick = std::uniform_int_distribution<size_t>(0, live.size() - 1)(random);
+        if (first >= 0)
+            pick = size_t(std::find(live.begin(), live.end(), first) - live.begin());
+        else if (live[pick] == last && live.size() > 1)
+            continue;
         int v = live[pick];
         const BitExactVertex& vertex = e.fit.vertices[v];
         Result r;
@@ -392,6 +482,8 @@ ModelEvent make_event(Generator& generator, const SeedConfig& seeds, const BitEx
             r.state = vertex.state;
             e.completion.push_back(v);
             live.erase(live.begin() + pick);
+            if (v == first)
+                first = -1;
         }
         e.results.push_back(r);
     }
@@ -430,8 +522,9 @@ std::string hex(uint64_t v)
 }
 
 // LANE DECODE
-// Finds the symbol boundary from the first comma, decodes every lane, and rebuilds the words
-std::vector<OutputWord> decode_lanes(const Bench& bench, std::vector<uint64_t>* word_time)
+// Finds the symbol boundary from the first comma, decodes every lane, and rebuilds the words.
+// K28.5 is dropped between packets and fails the gaps check inside one.
+std::vector<OutputWord> decode_lanes(const Bench& bench, std::vector<uint64_t>* word_time, const Options& options)
 {
     std::vector<OutputWord> out;
     std::vector<uint8_t> bits[8];
@@ -459,6 +552,8 @@ std::vector<OutputWord> decode_lanes(const Bench& bench, std::vector<uint64_t>* 
             code |= uint16_t(bits[lane][start + b]) << b;
         positive[lane] = code == 0x283;
     }
+    bool in_packet = false, planted = false;
+    long idle_inside = 0;
     for (size_t at = start; at + 10 <= total; at += 10) {
         OutputWord w;
         bool error = false;
@@ -476,12 +571,30 @@ std::vector<OutputWord> decode_lanes(const Bench& bench, std::vector<uint64_t>* 
             fail("lanes", "code or disparity error at bit " + std::to_string(at));
             break;
         }
-        if (w.control == 0xff && w.data == 0xbcbcbcbcbcbcbcbcull)
+        bool idle = w.control == 0xff && w.data == 0xbcbcbcbcbcbcbcbcull;
+        if (options.plant == "gaps" && in_packet && !idle && w.control == 0 && !planted) {
+            idle = true;
+            planted = true;
+        }
+        if (idle) {
+            if (in_packet) {
+                ++idle_inside;
+                if (idle_inside == 1)
+                    fail("gaps", "K28.5 inside a packet at bit " + std::to_string(at) + ", word " +
+                                     std::to_string(out.size()));
+            }
             continue;
+        }
+        if (w.control == 0x80)
+            in_packet = true;
+        else if (w.control == 0x0f)
+            in_packet = false;
         out.push_back(w);
         if (word_time)
             word_time->push_back(bench.lane_time[(at + 9) / 4]);
     }
+    if (idle_inside != 0)
+        fail("gaps", std::to_string(idle_inside) + " K28.5 words inside packets");
     return out;
 }
 
@@ -569,7 +682,7 @@ void compare_event(const std::string& check, const ModelEvent& e, const std::vec
 
 void compare_lanes(const Bench& bench, const Options& options)
 {
-    std::vector<OutputWord> decoded = decode_lanes(bench, nullptr);
+    std::vector<OutputWord> decoded = decode_lanes(bench, nullptr, options);
     std::vector<OutputWord> pushed;
     for (const Bench::Word& w : bench.words)
         pushed.push_back({w.data, control_of(w.kind)});
@@ -601,6 +714,10 @@ Setup setup(const Options& o)
     } else {
         s.generator.load = Load::full;
     }
+    if (o.load == "crowded" || o.load == "crowded-deferred") {
+        s.generator.vertices = max_seeds - 1;
+        s.generator.fake_fraction = 0.0;
+    }
     FitConfig fit;
     fit.chi2_cut = o.cut;
     s.config = bit_exact_config(fit);
@@ -619,7 +736,7 @@ void test_events(const Options& o, const fixed::FixedResolutionTable& table)
 
     std::vector<ModelEvent> events(o.events);
     for (ModelEvent& e : events)
-        e = make_event(generator, s.seeds, s.config, table, bench.random, o.second_first);
+        e = make_event(generator, s.seeds, s.config, table, bench.random, o.second_first, o.load);
 
     struct Feed {
         int slot;
@@ -675,6 +792,27 @@ void test_events(const Options& o, const fixed::FixedResolutionTable& table)
     if (bench.releases.size() != events.size())
         fail("events", std::to_string(bench.releases.size()) + " trailers of " + std::to_string(events.size()) +
                            " events left");
+    long expected_drops = o.plant == "fit" ? 1 : 0;
+    if (bench.build_drops != expected_drops)
+        fail("fit", std::to_string(bench.build_drops) + " packets did not fit their region");
+
+    // With the transmit domain down every packet, trailers included, is counted on tx_drop
+    if (o.tx_down) {
+        long packets = 0;
+        for (const ModelEvent& e : events)
+            for (const OutputWord& w : expected_words(e, 0))
+                packets += w.control == 0x80;
+        if (o.plant == "drop")
+            --packets;
+        if (!bench.words.empty())
+            fail("drop", std::to_string(bench.words.size()) + " words reached the link while it was down");
+        if (bench.tx_drops != packets)
+            fail("drop", std::to_string(bench.tx_drops) + " packets counted on tx_drop, " + std::to_string(packets) +
+                             " discarded");
+        std::printf("drop: %zu events, %ld packets discarded, %ld counted\n", events.size(), packets, bench.tx_drops);
+        return;
+    }
+
     auto by_event = split_by_event(bench.words);
     size_t entries = 0, deferred = 0, second = 0;
     for (const ModelEvent& e : events) {
@@ -803,7 +941,7 @@ void test_deadline(const Options& o, const fixed::FixedResolutionTable& table)
 
     // Time from the deadline to the last symbol of A's trailer at the lanes
     std::vector<uint64_t> times;
-    std::vector<OutputWord> decoded = decode_lanes(bench, &times);
+    std::vector<OutputWord> decoded = decode_lanes(bench, &times, o);
     compare_lanes(bench, o);
     if (trailer && trailer_end_index < times.size() + 0) {
         double ns = (times[trailer_end_index] - deadline_ps) / 1000.0;

@@ -64,7 +64,8 @@ module output_tb
   output logic                          word_valid,
   output logic [65:0]                   word,
   output logic [31:0]                   lanes,
-  output logic                          tx_drop
+  output logic                          tx_drop,
+  output logic                          build_drop
 );
 
   // REPORT
@@ -157,7 +158,7 @@ module output_tb
     .sm_valid, .sm_ready, .sm_slot, .sm_trk, .sm_x, .sm_y, .sm_z,
     .sm_out_valid, .sm_out_entry, .sm_out_bad,
     .link_valid, .link_ready, .link_data, .link_down, .link_inflight,
-    .tx_drop, .build_drop (),
+    .tx_drop, .build_drop,
     .scrub_en (1'b1), .scrub_sweep_done (), .err_double (), .err_addr ()
   );
 

@@ -98,8 +98,12 @@ void OutputMonitor::take_word(double time_ps, uint64_t data, uint8_t control, bo
         return;
     }
     if (idle_word(data, control)) {
-        if (in_packet_)
+        if (in_packet_) {
+            if (current_.idle_words == 0)
+                error(time_ps, "K28.5 idle word inside a packet of event " + std::to_string(current_.event));
+            ++current_.idle_words;
             ++idle_in_packets_;
+        }
         return;
     }
 

@@ -18,6 +18,7 @@ struct ObservedPacket {
     int count = 0;
     uint16_t status = 0;
     std::vector<uint64_t> data;     // words between the start and end words
+    int idle_words = 0;             // K28.5 words between the start and end words
     uint64_t start_word = 0;
     uint32_t crc = 0;
     bool crc_ok = false;

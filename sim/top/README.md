@@ -29,7 +29,7 @@ Each output group is captured against its own forwarded clock, with lanes 0 to 3
 - Symbols of the eight lanes are paired into a 64-bit word when they lie within half a symbol of each other. Byte 7 is lane 0.
 - Packets are rebuilt from the start word (K27.7 on lane 0) to the end word (K29.7 on lanes 4 to 7). The CRC-32 is recomputed and the length is checked against the type and entry count. A line code error, a stray control word or a lane that falls out of step breaks the packet, which is then reported and not checked further.
 
-Idle words inside a packet are accepted and counted, because the specification does not say whether they may occur.
+A K28.5 word between a start word and its end word is a link error and fails the case, because the specification sends K28.5 only between packets. The report counts such words.
 
 ## Checks
 
