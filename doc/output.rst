@@ -209,15 +209,15 @@ Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping 
      - 4
      - 0
    * - ``tx_link``
-     - 487
-     - 17
-     - 555
-     - 265
+     - 490
+     - 12
+     - 548
+     - 270
      - 17
      - 0
      - 0
 
-The ``formatter`` and ``tx_link`` rows come from runs/output-packets.md. The other rows predate it and were not measured again. With two smoothers the output side takes 7,587 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 5,199 against 4,000. The finisher's copy of the record and its state take about 84 logic cells and 138 flip-flops of the formatter's figure. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
+The ``formatter`` and ``tx_link`` rows come from runs/output-packets.md. The other rows predate it and were not measured again. With two smoothers the output side takes 7,580 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 5,192 against 4,000. The finisher's copy of the record and its state take about 84 logic cells and 138 flip-flops of the formatter's figure. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
 
 Verification
 ------------
@@ -263,7 +263,7 @@ Open points
 - Vertex packets do not start while their entries are still being smoothed. By count a 48-entry vertex can leave about 60 core clocks (0.6 µs) after its CLOSED, one track a clock and the smoother latency. This was not measured.
 - The two smoothers serve one vertex at a time and take one track a clock between them. The schedule model gives each smoother a vertex of its own at one track a clock. In the top-level paired-load case (288 updates per event every 3.2 µs) the walker spends 20 to 27 clocks on a vertex of 16 to 19 entries (runs/store-arbitration.md).
 - The deferral rule follows ``doc/model.rst`` (the nearest seed's fit has ended). The schedule model defers only until the decision on the track has arrived, which is earlier.
-- The formatter, reporting rule and link take 5,199 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
+- The formatter, reporting rule and link take 5,192 logic cells against the requirements' 4,000. The rest of the formatter is spread over many parts (slot views, walker, packer, record, sender), none above about 250.
 - The packer relies on the two smoothers having equal fixed latencies. A change to either must keep them equal, or the entries need a queue again.
 - The link phase counter and the sender's state are not triplicated.
 - A trailer queued at the deadline can leave 47 word times (0.84 µs) and the serializer after it, about 0.94 µs, where the specification allows 0.85 µs for one packet and the trailer. It then leaves by about 9.94 µs, inside the 10 µs limit.

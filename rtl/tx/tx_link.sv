@@ -84,7 +84,7 @@ module tx_link #(
   logic       take;
   logic       early;
   logic       late;
-  logic [4:0] level;
+  logic [4:0] r_ahead;      // r_ptr + 1
   logic [1:0] kind;
 
   always_ff @(posedge tx_clk)
@@ -97,17 +97,18 @@ module tx_link #(
   // A start word is taken only once the word behind it is visible too. The pointer of the next
   // word may cross a tx_clk later than its own, and the formatter writes the start word and
   // its next two data words in consecutive core clocks, so a packet never waits for a word.
-  assign level      = w_ptr_tx - r_ptr;
-  assign take       = fetch && !r_flush && level != 0 && (kind != 2'd1 || level > 5'd1);
+  assign take       = fetch && !r_flush && r_ptr != w_ptr_tx && (kind != 2'd1 || r_ahead != w_ptr_tx);
   assign word_taken = take;
 
   always_ff @(posedge tx_clk or posedge r_flush)
     if (r_flush) begin
-      r_ptr  <= '0;
-      r_gray <= '0;
+      r_ptr   <= '0;
+      r_ahead <= 5'd1;
+      r_gray  <= '0;
     end else if (take) begin
-      r_ptr  <= r_ptr + 1'b1;
-      r_gray <= (r_ptr + 1'b1) ^ ((r_ptr + 1'b1) >> 1);
+      r_ptr   <= r_ahead;
+      r_ahead <= r_ahead + 1'b1;
+      r_gray  <= r_ahead ^ (r_ahead >> 1);
     end
 
   // SYMBOLS

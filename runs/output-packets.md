@@ -1,6 +1,6 @@
 # Output packets: region check, back-to-back words and discard count
 
-Three faults of the output path were mended together, because all three sit in the formatter's builder and sender. The runs below were made on commit 9cc67bf (before) and on the sources of this record (after), with the new testbench in both.
+Three faults of the output path were mended together, because all three sit in the formatter's builder and sender. The runs below were made on commit 9cc67bf (before) and on the commit that adds this record (after), with the new testbench and output monitor in both.
 
 ## Region check of the builder
 
@@ -8,7 +8,7 @@ The builder refused a packet before building it when `view_commit + 3 + entry_wo
 
 The check is now made at the handover from the walker to the finisher, on the entries the walk issued, which are the entries the packet holds. Entry words that would land beyond the region are not written, and a packet whose end passes the region is not committed and pulses `build_drop`. A legal event stores at most 8·3 + 8·1 + 108 + 12 = 152 words, since every used track is the entry of exactly one packet, so the check can fail only after an upset.
 
-The new `crowded` run (4 events) adds an eighth vertex to 7 generated vertices without fakes. It takes the first track of the largest vertex as its own and that vertex's other tracks (about 40) as second-seed candidates, which both vertices accept, and it ends last. `crowded-deferred` lets the added vertex end first and offers one of its tracks last to the vertex farthest away, which rejects it, so it leaves in a deferred packet. Both runs also check that `build_drop` never pulses (`fit`).
+The new `crowded` run (4 events) adds one vertex to the 4 to 7 seeds of an event of 7 generated vertices without fakes. It takes the first track of the largest vertex as its own and that vertex's other tracks (up to 47) as second-seed candidates, which both vertices accept, and it ends last. `crowded-deferred` lets the added vertex end first and offers one of its tracks last to the vertex farthest away, which rejects it, so it leaves in a deferred packet. Both runs also check that `build_drop` never pulses (`fit`).
 
 ```
 before, crowded:
@@ -56,7 +56,7 @@ FAIL full_load: 24 failures
 
 With a temporary probe in the formatter (not committed) every clock in which the sender had no word ready inside a packet came four clocks after a position read of the builder, 18 in `events`, and position reads were at least 9 clocks apart in `events`, `events-stalled-store`, `two-seed` and `crowded-deferred`. None of these holes reached the lanes.
 
-Between packets, 38 of 85 packet boundaries of `events` with every track store read granted had no K28.5 word, 27 had 1 to 6 and 20 more. The counts of gaps up to 5 words did not change with `INFLIGHT_LIMIT` at 4, 8 or 12 (rebuilt for this run only), so the limit is not what leaves them. A deadline sweep over 43 points (delays of 40 to 124 core clocks, seed 3) gave at most 442 ns from the deadline to the trailer's end word at the lanes, against 445 ns before. The delay of `deadline-late` and of its planted run moved from 63 to 57 core clocks, the point where a packet now starts between the deadline and the trailer.
+Between packets, 38 of 85 packet boundaries of `events` with every track store read granted had no K28.5 word, 27 had 1 to 6 and 20 more. The counts of gaps up to 5 words did not change with `INFLIGHT_LIMIT` at 4, 8 or 12 (rebuilt for this run only), so the limit is not what leaves them. A deadline sweep over 43 points (delays of 40 to 124 core clocks, seed 3) gave at most 442 ns from the deadline to the trailer's end word at the lanes, where doc/output.rst gave 445 ns from an earlier sweep. The delay of `deadline-late` and of its planted run moved from 63 to 57 core clocks, the point where a packet now starts between the deadline and the trailer.
 
 ## Trailers missing from tx_drop
 
@@ -78,7 +78,17 @@ drop: 4 events, 29 packets discarded, 29 counted
 | `formatter`, before | 3,083 | 194 | 3,513 | 1,086 |
 | `formatter`, after | 3,258 | 185 | 3,670 | 1,087 |
 | `tx_link`, before | 486 | 12 | 544 | 265 |
-| `tx_link`, after | 487 | 17 | 555 | 265 |
+| `tx_link`, after | 490 | 12 | 548 | 270 |
+
+The start-word rule of `tx_link` first compared the FIFO level (write pointer less read pointer) with 1, and the link then routed out of context at 135.9 to 141.7 MHz on `tx_clk` (seeds 1 to 3, 140 MHz wanted), the path running from the write pointer's synchronizer through the subtraction into `take`. It now compares the write pointer with a registered read pointer plus one:
+
+| `tx_link` out of context, seeds 1, 2, 3 | `tx_clk` (MHz) | `core_clk` (MHz) |
+|---|---|---|
+| 9cc67bf | 170.13, 163.59, 170.30 | 168.12, 165.95, 169.38 |
+| level compared with 1 | 137.67, 141.68, 135.87 | 159.57, 152.86, 157.06 |
+| after, read pointer plus one | 167.87, 163.48, 162.44 | 171.67, 163.35, 164.99 |
+
+These come from the yosys and nextpnr-ecp5 commands of `output-ooc`, run for `tx_link` alone.
 
 ## Runs
 
@@ -88,10 +98,17 @@ Commands: every line of tests/ci.d/output.txt and tests/ci.d/toptb.txt (three at
 
 | List | Before | After |
 |---|---|---|
-| tests/ci.d/output.txt, 24 lines | 8 of the run lines fail (every event and deadline run on `gaps`, plus `crowded`, `crowded-deferred`, `tx-down`) | all pass, each run under 2 s |
-| tests/ci.d/toptb.txt, 38 lines | 17 of the 18 board cases fail on K28.5 inside packets, and board-plant-hold fails for the same reason instead of its planted one. deadline passes, since its 3 such words fall in the warm-up. | all pass, 2 min 46 s with the build done |
-| planted fault 2 | caught | caught |
+| tests/ci.d/output.txt, 24 lines | 8 of the run lines fail (every event and deadline run on `gaps`, and `crowded`, `crowded-deferred`, `tx-down` on their own checks too), and plant-deadline, whose delay was moved for the new timing | all pass, each run under 2 s |
+| tests/ci.d/toptb.txt, 38 lines | 17 of the 18 board cases fail on K28.5 inside packets, and board-plant-hold fails for the same reason instead of its planted one. deadline passes, since its 3 such words fall in the warm-up. | all pass, 2 min 14 s with the build done |
+| planted fault 2 | not run | caught |
+
+The long top-level run (`make top-tb-long`, 300 full-load events, outside CI):
+
+| Long run | Events passed | Timed out | K28.5 inside packets | Latency min / mean / p99 / max (µs) |
+|---|---|---|---|---|
+| 9cc67bf, strict monitor | 300 of 300 in content, the case fails with 1,800 link errors | 0 | 3,987 in 2,185 packets | 6.052 / 7.182 / 7.879 / 7.916 |
+| after | 300 of 300, passes | 0 | 0 | 6.070 / 7.156 / 7.791 / 7.820 |
 
 The new output lines add about 3 s to CI. The top-level cases cost nothing more, since the monitor only checks what it already captured.
 
-Not checked: a transmit reset in the middle of a packet at unit level (the top-level reset_tx and hold_tx cases pass but do not count `tx_drop`), the counter behind `tx_drop` (counter input 6) at the top level, and the crossing argument against a metastable synchronizer, which the simulations do not model. No place and route was run for the changed link.
+Not checked: a transmit reset in the middle of a packet at unit level (the top-level reset_tx and hold_tx cases pass but do not count `tx_drop`), the counter behind `tx_drop` (counter input 6) at the top level, and the crossing argument against a metastable synchronizer, which the simulations do not model. The whole design was not placed and routed, and `make ci` was not run as a whole.
