@@ -238,7 +238,7 @@ The testbench (``sim/output``) drives ``report``, both smoothers, the formatter 
    * - ``deadline``, ``deadline-late``
      - one event is left unfinished behind another's packets and its deadline is given. At most one packet may start between the deadline and its trailer, the trailer status is checked, and the other event's words are compared.
    * - ``crowded``, 4 events
-     - 7 generated vertices without fakes and one more vertex that takes a track of the largest vertex as its own and that vertex's other tracks as second-seed candidates. Both accept them, and the largest reports them. The added vertex ends last, after about 130 words of its region are committed, so its packet has one entry but about 48 accepted tracks in its list. Checks as for ``events``.
+     - 7 generated vertices without fakes and one more vertex that takes a track of the largest vertex as its own and that vertex's other tracks as second-seed candidates. Both accept them, and the largest reports them. The added vertex ends last, after about 130 words of its region are committed, so its packet has one entry but up to 48 accepted tracks in its list. Checks as for ``events``.
    * - ``crowded-deferred``, 4 events
      - as ``crowded``, with the added vertex ending first and one of its second-seed tracks offered last to the vertex farthest from it, which rejects it. That track leaves in a deferred packet behind every vertex packet.
    * - ``tx-down``, 4 events

@@ -109,6 +109,8 @@ The long top-level run (`make top-tb-long`, 300 full-load events, outside CI):
 | 9cc67bf, strict monitor | 300 of 300 in content, the case fails with 1,800 link errors | 0 | 3,987 in 2,185 packets | 6.052 / 7.182 / 7.879 / 7.916 |
 | after | 300 of 300, passes | 0 | 0 | 6.070 / 7.156 / 7.791 / 7.820 |
 
+Whole-design synthesis (`make -j4 synth`, 5 min 42 s), `make flow-lint` and `make pins` pass on the mended sources. `make pack` was not run, because the design does not fit the device (a listed miss).
+
 The new output lines add about 3 s to CI. The top-level cases cost nothing more, since the monitor only checks what it already captured.
 
 Not checked: a transmit reset in the middle of a packet at unit level (the top-level reset_tx and hold_tx cases pass but do not count `tx_drop`), the counter behind `tx_drop` (counter input 6) at the top level, and the crossing argument against a metastable synchronizer, which the simulations do not model. The whole design was not placed and routed, and `make ci` was not run as a whole.
