@@ -117,7 +117,7 @@ struct Options {
     std::string load = "full";   // full, paired, random, overflow, ties, crowded
     int near_window = -1;        // z0 LSB, model default when negative
     int second_window = -1;
-    std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing, rate
+    std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing, rate, reset
     int deadline_event = -1;     // event whose work the binder never takes
     double ready = 0.9;
     double open_refusal = 0.2;   // chance that the binder holds back a waiting OPEN in a clock
@@ -125,6 +125,8 @@ struct Options {
     int spacing = 320;           // core clocks between event openings
     bool trace = false;          // print every request taken, with its clock
     bool lowest_slot = false;    // open every event on the lowest free slot
+    int reset_event = -1;        // reset 100 clocks after this event opens
+    int late_trailer_event = -1; // trailer held back to the clock of this event's deadline
 };
 
 Options parse(int argc, char** argv)
@@ -162,6 +164,10 @@ Options parse(int argc, char** argv)
             o.near_window = std::atoi(v);
         else if (const char* v = value("--second-window="))
             o.second_window = std::atoi(v);
+        else if (const char* v = value("--reset-event="))
+            o.reset_event = std::atoi(v);
+        else if (const char* v = value("--late-trailer-event="))
+            o.late_trailer_event = std::atoi(v);
         else {
             std::fprintf(stderr, "unknown option %s\n", a.c_str());
             std::exit(2);
@@ -378,6 +384,7 @@ struct Running {
     uint64_t previous_last = 0;       // last request of the event dispatched before it
     int previous_event = -1;
     int planted_holds = 0;
+    bool spoiled = false;             // opened while its slot was still being cleared after a reset
 };
 
 }  // namespace
@@ -492,7 +499,7 @@ planted:
     int next_event = 0;
     int last_slot = 5;
     int finished_events = 0;
-    uint64_t next_open = 10;
+    uint64_t next_open = 240;         // a reset clears the tables of all six slots first
     int pending_complete = -1;        // slot waiting for its last track
     int table_slot = -1;
     std::deque<int> table_queue;
@@ -511,9 +518,16 @@ planted:
     std::set<int> aborted_events;
     int rate_events = 0;
     int worst_rate_excess = -1000;
+    uint64_t reset_cycle = 0;         // 0 when no reset is due
+    bool after_reset = false;         // the next event is opened in the first clock after the reset
+    int lost_events = 0;
+    std::deque<int> trailers;         // slots whose trailer is due, one a clock
+    int late_slot = -1;
+    uint64_t late_cycle = 0;
+    bool late_sent = false;
     uint64_t limit = 2000 + uint64_t(opt.events) * (opt.spacing + 900);
 
-    while (finished_events < opt.events && cycle < limit) {
+    while (finished_events + lost_events < opt.events && cycle < limit) {
         // Inputs for this clock
         top->open_valid = 0;
         top->complete_valid = 0;
@@ -522,7 +536,7 @@ planted:
         top->trk_valid = 0;
 
         // Open the next event on the next free slot in turn, or on the lowest one
-        if (next_event < opt.events && cycle >= next_open && pending_complete < 0) {
+        if (next_event < opt.events && (cycle >= next_open || after_reset) && pending_complete < 0) {
             int free = top->free;
             int slot = -1;
             for (int k = 1; k <= 6 && slot < 0; ++k) {
@@ -537,7 +551,11 @@ planted:
                 Running r;
                 r.slot = slot;
                 r.event = next_event;
+                r.spoiled = after_reset;
+                after_reset = false;
                 running[slot] = r;
+                if (next_event == opt.reset_event)
+                    reset_cycle = cycle + 100;
                 last_slot = slot;
                 used_slots.insert(slot);
                 for (const InputTrack& t : events[next_event].tracks)
@@ -605,8 +623,20 @@ planted:
 
         // Trailer
         if (trailer_slot >= 0) {
+            trailers.push_back(trailer_slot);
+            trailer_slot = -1;
+        }
+        if (late_slot >= 0 && cycle == late_cycle) {
             top->trailer_valid = 1;
-            top->trailer_slot = trailer_slot;
+            top->trailer_slot = late_slot;
+            trailer_slot = late_slot;
+            late_slot = -1;
+            late_sent = true;
+        } else if (!trailers.empty()) {
+            top->trailer_valid = 1;
+            top->trailer_slot = trailers.front();
+            trailer_slot = trailers.front();
+            trailers.pop_front();
         }
 
         top->eval();
@@ -708,7 +738,19 @@ planted:
 
         if (top->abort_valid) {
             int slot = top->abort_slot;
-            if (running.count(slot) && !running[slot].stream_done) {
+            if (!running.count(slot))
+                log.check(false, "deadline", "abort of a slot whose trailer has been sent");
+            if (running.count(slot) && running[slot].spoiled) {
+                // No tracks were taken, so the event goes straight to its trailer
+                Running& r = running[slot];
+                log.check(!r.aborted && cycle == r.stamp_cycle + (opt.plant == "reset" ? 2 : 1), "reset",
+                          "event opened during the clear not aborted in the clock after its complete");
+                log.check(r.got.empty() && !r.result_offered, "reset", "event opened during the clear was dispatched");
+                r.aborted = true;
+                r.stream_done = true;
+                aborted_events.insert(r.event);
+                trailers.push_back(slot);
+            } else if (running.count(slot) && !running[slot].stream_done) {
                 Running& r = running[slot];
                 r.aborted = true;
                 r.abort_cycle = cycle;
@@ -724,7 +766,6 @@ planted:
                     prefix = r.got[i].kind == exp[i].kind && r.got[i].vtx == exp[i].vtx;
                 log.check(prefix, "deadline", "requests before the abort differ from the expected order");
                 r.stream_done = true;
-                trailer_slot = -1;
                 table_queue.push_back(slot);
             }
         }
@@ -800,7 +841,14 @@ planted:
             log.check(ok, "table", "vertex table differs from the model");
             if (r.table_returned == max_tracks) {
                 r.table_done = true;
-                trailer_slot = table_slot;
+                if (r.event == opt.late_trailer_event) {
+                    // The trailer lands in the clock of the deadline, which must then not abort the slot
+                    late_slot = table_slot;
+                    late_cycle = r.stamp_cycle + 864;
+                    log.check(late_cycle > cycle, "deadline", "late trailer event finished after its deadline");
+                } else {
+                    trailer_slot = table_slot;
+                }
                 table_slot = -1;
             }
         }
@@ -810,6 +858,43 @@ planted:
         top->clk = 0;
         top->eval();
         ++cycle;
+
+        // CORE RESET
+        // Every open event is lost. The next event is opened in the first clock after the reset
+        // on the lowest slot that was open, while its clear is still running, and the events after
+        // it go on through the slots that were open, which must show no trace of the lost events.
+        if (reset_cycle != 0 && cycle == reset_cycle) {
+            int lowest = 6;
+            for (const auto& [slot, r] : running) {
+                lowest = std::min(lowest, slot);
+                ++lost_events;
+            }
+            running.clear();
+            for (auto& queue : feed)
+                queue.clear();
+            pending_complete = -1;
+            table_slot = -1;
+            table_queue.clear();
+            trailers.clear();
+            trailer_slot = -1;
+            late_slot = -1;
+            seeds_seen = result_seen = true;
+            top->open_valid = 0;
+            top->complete_valid = 0;
+            top->trailer_valid = 0;
+            top->table_en = 0;
+            top->trk_valid = 0;
+            top->work_ready = 0;
+            top->rst = 1;
+            for (int i = 0; i < 4; ++i)
+                tick();
+            top->rst = 0;
+            last_slot = (lowest + 5) % 6;
+            after_reset = true;
+            reset_cycle = 0;
+            std::printf("reset at clock %llu, %d events lost, next event on slot %d\n",
+                        (unsigned long long)cycle, lost_events, lowest);
+        }
     }
 
     // Clears finish and the last slots come free
@@ -822,7 +907,11 @@ planted:
         tick();
 
     // SUMMARY
-    log.check(finished_events == opt.events, "reuse", "not every event left its slot");
+    log.check(finished_events + lost_events == opt.events, "reuse", "not every event left its slot");
+    if (opt.reset_event >= 0)
+        log.check(lost_events > 0 && aborted_events.size() == 1, "reset", "no reset with events open, or no event opened during the clear");
+    if (opt.late_trailer_event >= 0)
+        log.check(late_sent, "deadline", "late trailer never sent");
     if (opt.rate_slack >= 0) {
         log.check(opt.ready >= 1.0 && opt.open_refusal <= 0.0, "rate", "rate check needs a binder that is always ready");
         log.check(rate_events >= opt.events / 2, "rate", "too few events found waiting for dispatch");

@@ -162,6 +162,8 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
     size_t link_seen = 0;
     size_t exchanges_taken = 0;
     std::vector<std::string> hold_notes;
+    std::vector<std::string> count_errors;
+    long counter_reads = 0;
 
     long sent_tracks = 0, second_seed = 0;
     for (const PlannedEvent& event : planned.events_planned) {
@@ -221,6 +223,18 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
         for (; exchanges_taken < host.exchanges().size(); ++exchanges_taken) {
             const HostExchange& exchange = host.exchanges()[exchanges_taken];
             const HostRequest& request = host.request(exchange.request);
+            if (request.timeout_count) {
+                // Every flagged trailer has left by the time of the read, so the two counts must agree
+                long counted = exchange.values.empty() ? -1 : long(exchange.values[0]);
+                long seen = checker.figures().timed_out;
+                char text[160];
+                std::snprintf(text, sizeof text, "counter 4 reads %ld at %.3f us, %ld trailers flagged timed out seen",
+                              counted, exchange.reply_start_ps / microsecond, seen);
+                hold_notes.push_back(text);
+                if (counted != seen)
+                    count_errors.push_back(text);
+                ++counter_reads;
+            }
             if (request.hold < 0)
                 continue;
             checker.hold_seen(request.hold, exchange.sent_end_ps, exchange.reply_start_ps);
@@ -314,6 +328,14 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
         failures.push_back(e);
     for (const std::string& e : checker.errors())
         failures.push_back(e);
+    for (const std::string& e : count_errors)
+        failures.push_back(e);
+    long counter_requests = 0;
+    for (const HostRequest& request : planned.requests)
+        counter_requests += request.timeout_count;
+    if (counter_reads != counter_requests)
+        failures.push_back("counter 4 read " + std::to_string(counter_reads) + " times, the case asks " +
+                           std::to_string(counter_requests));
     if (monitor.words() == 0)
         failures.push_back("no word was captured on the output lanes");
     if (f.events_required == 0 || (f.events_passed == 0 && failures.empty()))

@@ -236,8 +236,11 @@ void Checker::evaluate(PlannedEvent& event, const Seen& seen)
 
     if (!event.required)
         ++figures_.optional_seen;
-    if (!event.content_checked)
+    if (!event.content_checked) {
+        if (event.required)
+            ++figures_.events_passed;
         return;
+    }
 
     std::vector<int> order;
     for (const ObservedPacket& packet : seen.packets)

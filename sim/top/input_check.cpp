@@ -96,9 +96,10 @@ void InputCheck::finish()
                 disturbed = disturbed || (event.frame_start_ps[group] + 4.0 * microsecond > stop.from_ps &&
                                           event.frame_start_ps[group] < stop.to_ps + microsecond);
         int frames = frames_of_event_.count(event.index) ? frames_of_event_.at(event.index) : 0;
-        if (!disturbed && frames != 16)
+        int expected = 16 - event.silent_lanes;
+        if (!disturbed && frames != expected)
             errors_.push_back("event " + std::to_string(event.number) + ": " + std::to_string(frames) +
-                              " input frames captured, expected 16");
+                              " input frames captured, expected " + std::to_string(expected));
     }
     long planted = long(case_.corrupted.size());
     if (figures_.track_crc_failures != planted)

@@ -189,11 +189,13 @@ void RgmiiHost::reply(const std::vector<uint8_t>& bytes, double time_ps)
         errors_.push_back(where + "reply tag or count wrong");
     else {
         size_t errors_before = errors_.size();
+        std::vector<uint32_t> values;
         for (size_t k = 0; k < count; ++k) {
             const uint8_t* operation = payload + 8 + 8 * k;
             const RegisterAccess& access = request.accesses[k];
             uint32_t data = uint32_t(operation[4]) << 24 | uint32_t(operation[5]) << 16 |
                             uint32_t(operation[6]) << 8 | operation[7];
+            values.push_back(data);
             char address[8];
             std::snprintf(address, sizeof address, "%04x", access.address);
             if (operation[1] != 0)
@@ -209,7 +211,7 @@ void RgmiiHost::reply(const std::vector<uint8_t>& bytes, double time_ps)
             }
         }
         if (errors_.size() == errors_before)
-            exchanges_.push_back({next_request_, sent_end_ps_, reply_start_ps_});
+            exchanges_.push_back({next_request_, sent_end_ps_, reply_start_ps_, values});
     }
     figures_.longest_reply_ps = std::max(figures_.longest_reply_ps, time_ps - sent_ps_);
     ++figures_.replies;

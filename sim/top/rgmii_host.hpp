@@ -20,6 +20,7 @@ struct HostRequest {
     std::vector<RegisterAccess> accesses;
     std::string label;
     int hold = -1;             // index of the domain hold this request sets
+    bool timeout_count = false;   // reads counter 4, compared with the flagged trailers seen
 };
 
 // A request answered without error: the end of its frame at RXD and the start of the reply at TXD
@@ -27,6 +28,7 @@ struct HostExchange {
     size_t request = 0;
     double sent_end_ps = 0.0;
     double reply_start_ps = 0.0;
+    std::vector<uint32_t> values;   // data of each access, in request order
 };
 
 struct HostFigures {

@@ -55,6 +55,7 @@ constexpr uint16_t parameter_base = 0x0100;
 constexpr uint16_t parameter_commit = 0x010f;
 constexpr uint16_t reset_hold = 0x0008;
 constexpr uint16_t reset_status = 0x0013;
+constexpr uint16_t timeout_counter = 0x0204;
 constexpr double bound_after_deadline_ps = 0.85 * microsecond;
 
 const std::map<std::string, uint16_t>& parameter_offsets()
@@ -153,6 +154,7 @@ Case build_case(const std::string& path, const CaseOptions& options)
     double tail_ps = 12.0 * microsecond;
     std::vector<TrackLimit> limits;
     std::vector<Corruption> corruptions;
+    std::vector<std::pair<int, int>> silences;   // checked event, group
     std::array<bool, 2> expect_missing{false, false};
     std::vector<std::array<double, 3>> stop_lines;   // group, from, to in us
     std::vector<ParameterChange> changes;
@@ -226,6 +228,11 @@ Case build_case(const std::string& path, const CaseOptions& options)
             corruption.mask = int(integer());
             if (corruption.byte < 0 || corruption.byte > 16 || corruption.mask <= 0 || corruption.mask > 255) fail();
             corruptions.push_back(corruption);
+        } else if (key == "silent") {
+            int event = int(integer());
+            int group = int(integer());
+            if (event < 0 || group < 0 || group > 1) fail();
+            silences.push_back({event, group});
         } else if (key == "stop") {
             double group = double(integer());
             double from = real();
@@ -280,7 +287,10 @@ Case build_case(const std::string& path, const CaseOptions& options)
             reset.at_ps = real() * microsecond;
             reset.length_ps = real() * microsecond;
             c.resets.push_back(reset);
-            uint32_t bit = 1u << int(reset.domain);
+            // RESET_HOLD and RESET_STATUS order the domains core, lane, tx, rx0, rx1
+            static const std::map<Domain, int> register_bit = {
+                {Domain::core, 0}, {Domain::lane, 1}, {Domain::tx, 2}, {Domain::rx0, 3}, {Domain::rx1, 4}};
+            uint32_t bit = 1u << register_bit.at(reset.domain);
             Timed set;
             set.at_us = reset.at_ps / microsecond;
             set.request.accesses = {write_of(reset_hold, bit), read_of(reset_status, bit)};
@@ -316,6 +326,19 @@ Case build_case(const std::string& path, const CaseOptions& options)
             changes.push_back(change);
         } else if (key == "expect_timeouts") {
             c.timeouts_expected = integer();
+        } else if (key == "count_timeouts") {
+            Timed timed;
+            timed.at_us = real();
+            RegisterAccess access;
+            access.address = timeout_counter;
+            timed.request.accesses.push_back(access);
+            timed.request.label = line;
+            timed.request.timeout_count = true;
+            host_lines.push_back(timed);
+        } else if (key == "require_trailers") {
+            c.require_trailers = true;
+        } else if (key == "checked_after") {
+            c.checked_after_ps = real() * microsecond;
         } else if (key == "expect_missing") {
             int group = int(integer());
             if (group < 0 || group > 1) fail();
@@ -347,6 +370,8 @@ Case build_case(const std::string& path, const CaseOptions& options)
             {c.checked_start_ps + line_values[1] * microsecond, c.checked_start_ps + line_values[2] * microsecond});
     for (DomainReset& reset : c.resets)
         reset.at_ps += c.checked_start_ps;
+    if (c.checked_after_ps >= 0.0)
+        c.checked_after_ps += c.checked_start_ps;
     for (ParameterChange& change : changes)
         change.at_ps += c.checked_start_ps;
     for (Timed& timed : host_lines) {
@@ -433,10 +458,21 @@ Case build_case(const std::string& path, const CaseOptions& options)
 
         // LANE STREAMS
         std::set<int> lost;
+        std::array<bool, 2> silent{false, false};
+        for (const auto& [event, group] : silences)
+            if (!planned.warmup && event == checked)
+                silent[group] = true;
         std::vector<vtx::LaneFrame> frames = vtx::lane_frames_of(planned.number, sent);
         for (int lane = 0; lane < vtx::lanes; ++lane) {
             LaneStream& stream = c.streams[lane / 8][lane % 8];
             int64_t base = int64_t(stream.symbols.size());
+            if (silent[lane / 8]) {
+                // Commas for the whole event period, with the group's clock running
+                stream.symbols.insert(stream.symbols.end(), symbols_per_event, LineSymbol{k28_5, true});
+                planned.word_end_ps[lane].clear();
+                ++planned.silent_lanes;
+                continue;
+            }
             std::vector<vtx::Symbol> symbols = vtx::encode_lane_frame(frames[lane]);
             if (int(symbols.size()) != symbols_per_event)
                 throw std::runtime_error("lane frame is not one event period long");
@@ -474,6 +510,15 @@ Case build_case(const std::string& path, const CaseOptions& options)
             if (!lost.count(track.index))
                 received.push_back(track);
         uint16_t fixed_bits = 0;
+        for (int g = 0; g < 2; ++g)
+            if (silent[g]) {
+                // The event waits for the silent group until its missing window or the scheduler's
+                // arrive limit, so either the group is missing or the event times out
+                received = without_group(received, g, 0);
+                fixed_bits |= missing_bit(g);
+                planned.timeout_allowed = true;
+                planned.timeout_bound_ps = event_limit_ps;
+            }
         for (int g = 0; g < 2; ++g)
             if (expect_missing[g]) {
                 received = without_group(received, g, 0);
@@ -581,9 +626,11 @@ Case build_case(const std::string& path, const CaseOptions& options)
             if (reset.domain == Domain::rx0 || reset.domain == Domain::rx1)
                 continue;
             double disturbed_to = reset.at_ps + reset.length_ps + pll_lock_filter_ps + 1.0 * microsecond;
+            if (c.checked_after_ps >= 0.0 && first_start >= c.checked_after_ps)
+                continue;
             if (first_start + event_limit_ps > reset.at_ps &&
                 first_start < disturbed_to + symbols_per_event * symbol_period_ps) {
-                planned.required = false;
+                planned.required = c.require_trailers;
                 planned.content_checked = false;
 
                 // Work lost in a lane reset leaves flagged timed out, still inside the limit

@@ -44,6 +44,7 @@ struct PlannedEvent {
     bool timeout_allowed = false;     // after a shortened deadline
     double timeout_bound_ps = 0.0;    // a flagged trailer must leave by then after the last input word
     int sent_tracks = 0;
+    int silent_lanes = 0;             // lanes that send idle symbols instead of this event's frame
     std::vector<HoldCut> hold_cuts;
     // End at the pins of each lane word (header, tracks, frame end), filled in as the words are sent
     std::array<std::vector<double>, vtx::lanes> word_end_ps;
@@ -87,6 +88,8 @@ struct Case {
     std::vector<DomainReset> resets;
     std::vector<HostRequest> requests;
     long timeouts_expected = 0;
+    bool require_trailers = false;       // events inside a reset window must still leave a trailer
+    double checked_after_ps = -1.0;      // events starting from then on are checked in full, if set
     std::vector<Window> quiet_windows;   // link errors allowed here
     double end_ps = 0.0;
     std::vector<PlannedEvent> events_planned;

@@ -42,7 +42,7 @@ An event is checked when its trailer arrives.
 | Presence | Every required event must leave a trailer. Packets of an event that was never sent, or after its trailer, are failures. |
 | Latency | From the end of the last K29.7 of the event on any input lane to the last end-word symbol of its trailer, at most 10 µs. |
 | Time-out | A trailer flagged timed out fails a short case, unless the case shortened the deadline. Then it must leave within 0.85 µs of the deadline, and the case may require a number of time-outs. The long run counts them and fails above 0.5 % of its events. |
-| Registers | Every reply as above. |
+| Registers | Every reply as above. A read of counter 4 asked for by the case must equal the number of trailers flagged timed out seen by then. |
 | Link | Any output link error outside the warm-up and outside a transmit reset fails the case. |
 
 ## Cases
@@ -67,6 +67,10 @@ Each case is a file in tests/cases/top/. Unless a case says otherwise the events
 | params_change | χ² cut 4.0 and `BEAM_X` 220 written with `PARAM_COMMIT` in traffic | each event equal to the model with the old or the new set, the new set required from 10 µs after the request | 9 |
 | deadline | `OUTPUT_DEADLINE` cut to 200 core clocks (2.08 µs) ahead of the checked events | each trailer flagged timed out within 0.85 µs of the deadline, at least 3 time-outs | 2 |
 | paired_load | 14 paired-load events (288 updates each) every 3.2 µs, `NEAR_WINDOW` and `SECOND_WINDOW` 2,560 written with `PARAM_COMMIT` ahead of them | every event bit for bit, latency, no time-out | |
+| deadline_short | `OUTPUT_DEADLINE` cut to 30 core clocks, which falls in peak search or assignment | one trailer flagged timed out per event, counter 4 | 2 |
+| hold_lane_long | the lane domain held by `RESET_HOLD` for 4 µs while an event waits for dispatch, 16 events | every event leaves a trailer, those outside the window bit for bit, counter 4 | 9 in part |
+| arrive_timeout | `MISSING_WINDOW` 2,000 core clocks and commas in place of the last event's group 1 frames | that event's trailer flagged timed out, the others bit for bit, counter 4 | |
+| hold_core_reuse | the core domain held by `RESET_HOLD` for 3 µs from 1.5 µs into the second event | every event starting from 9.5 µs bit for bit, on the slots that were open at the reset | 8 |
 | long | 300 events | as full_load, time-outs counted | 2 in part |
 
 An event counts as inside a reset window when its frames start within 10 µs before the reset or up to one event period after the domain's release, which is the 1 µs hold, the 6.4 µs lock filter and 1 µs of margin. Such an event may also leave flagged timed out, because a lane reset loses the work of its vertices, but its trailer must still leave within 0.85 µs of the deadline.
@@ -144,6 +148,10 @@ The harness options are `--case=FILE`, `--events=N`, `--plant=NAME` and `--allow
 | `params AT_US NAME=VALUE ...` | staging writes and `PARAM_COMMIT` in one frame, and the expectation from then on (`beam_x`, `beam_y`, `beam_z`, `sigma_x`, `sigma_y`, `sigma_z`, `cut`, `threshold`, `near`, `second`, `deadline`, `missing`, `incomplete`, in register units) |
 | `probe AT_US ADDR ...` | reads printed in the report, not checked |
 | `expect_timeouts N` | at least N events must time out |
+| `count_timeouts AT_US` | read counter 4 (0x0204), which must equal the trailers flagged timed out seen by the reply. The read must come after the last trailer |
+| `require_trailers` | events inside a reset window must still leave a trailer, flagged timed out or not |
+| `checked_after US` | events whose frames start from then on are required and compared in full, even inside a reset window |
+| `silent E GROUP` | commas in place of checked event E's frames on every lane of the group, with its clock running. The event may leave with the group missing or flagged timed out |
 | `expect_missing GROUP` | the group is expected missing in every event |
 | `tail US` | time run after the last frame, 12 µs by default |
 
