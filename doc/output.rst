@@ -102,9 +102,9 @@ Ports
    * - ``open_valid``, ``open_ready``, ``open_slot``, ``open_evt``, ``open_count``, ``open_offered``, ``open_overflow``, ``open_status``
      - in, out
      - an event's vertex count, candidates offered and overflow per vertex, and trailer status bits 14:9, given before its first OPEN. The slot takes 11 clocks to clear, and results wait meanwhile.
-   * - ``deadline_valid``, ``deadline_slot``
+   * - ``deadline_valid``, ``deadline_slot``, ``deadline_evt``, ``deadline_status``
      - in
-     - the scheduler's deadline of a slot
+     - the scheduler's deadline of a slot, with the event number and trailer status bits 14:9. A slot not yet opened is opened here with no vertices and flagged timed out.
    * - ``release_valid``, ``release_slot``
      - in
      - from the formatter, the slot's trailer has left
@@ -138,6 +138,9 @@ Ports
    * - ``release_valid``, ``release_slot``
      - out
      - the trailer has left and the slot may be reused
+   * - ``trailer_timed_out``
+     - out
+     - a trailer flagged timed out is taken by the sender, one pulse per trailer (event counter 4)
    * - ``tx_drop``, ``build_drop``
      - out
      - a packet discarded while the link was down, or one that did not fit its region

@@ -67,11 +67,15 @@ A slot is free, arriving, closing, seeding, fitting or draining. The scheduler k
 
 The scheduler accepts tracks for a slot only while it is arriving or closing (``accept``). The 16-clock closing wait assumes that the unpack units write every track of an event within 16 core clocks of the builder's ``complete``, which holds for their 12-clock pipeline. A track for a slot that does not accept tracks, a slot above 5, or an index outside its group is dropped and ``track_dropped`` pulses.
 
-The core time ``now`` is a free-running 16-bit count of core clocks. The builder stamps the event's last input word in this time, referred back to the pins, and the deadline falls at stamp plus ``deadline_clocks``. Times are compared modulo 2\ :sup:`16`, so the deadline must stay below 32,768 clocks (the default is 864, 9.0 µs). In the first clock with ``now`` at or past the deadline of a slot that is not free or arriving, the scheduler pulses ``abort_valid`` with the slot, once per event and one slot per clock. The pulse goes to the binder's abort input and to the formatter as the time-out. The slot goes to draining, and every stage working on it stops. Dispatch flushes its unsent requests in the same clock, so nothing of the slot reaches the binder after its abort.
+The core time ``now`` is a free-running 16-bit count of core clocks. The builder stamps the event's last input word in this time, referred back to the pins, and the deadline falls at stamp plus ``deadline_clocks``. Times are compared modulo 2\ :sup:`16`, so the deadline must stay below 32,768 clocks (the default is 864, 9.0 µs). In the first clock with ``now`` at or past the deadline of a slot that is not free or arriving and whose trailer has not been taken, the scheduler pulses ``abort_valid`` with the slot, once per event. When several slots are due, the oldest event number goes first, one slot per clock. The pulse goes to the binder's abort input and to the reporting rule as the time-out, with the event number and status of the slot (``abort_evt``, ``abort_status``). The slot goes to draining, and every stage working on it stops. Dispatch flushes its unsent requests in the same clock, so nothing of the slot reaches the binder after its abort.
+
+The reporting rule normally opens an event when dispatch takes its candidate lists. An event aborted before that, while closing or seeding, is opened there by the abort itself, with no vertices and flagged timed out. Every event the scheduler opens therefore leaves exactly one trailer, flagged timed out when it was aborted, and its slot is freed after that trailer. A trailer taken in the clock of the deadline, or before it, was sent unflagged, so that slot is not aborted.
 
 An event that stays arriving for 1,024 clocks takes the current time as its deadline and is aborted in the next clock (``arrive_timeout``). A draining slot whose trailer never comes is freed after 8,191 clocks (``drain_timeout``). An open of a slot that is not free, a complete of a slot that is not arriving, and a trailer of a free or arriving slot are ignored and pulse ``bad_request``.
 
 Entering draining requests the clearing of the slot's histogram and z0 table. The slot is freed only when both clears are done, which takes about 40 clocks in the idle cycles of the write ports.
+
+A reset requests the clearing of all six slots, because the block RAMs keep the counts and z0 words of the events that were open. The sweeps take the lowest slot first, so with no fills competing slot 0 is clear 37 clocks after the reset and all six after 222 clocks (2.3 µs). The builder may open a slot before its clear has ended. Such an event takes no tracks (``accept`` stays low), gets the current time as its deadline at its complete, and leaves flagged timed out. After the sweeps no unit of the seeding block depends on the zeros that the bitstream loads into its block RAMs. The chain links, the vertex table and the track store are read only where the current event of the slot has written them.
 
 ``capture_hold`` of ``param_regs`` should be driven by ``open_valid``, because the parameters are captured in the clock of the open.
 
@@ -337,9 +341,11 @@ The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilat
    * - ``table``
      - nearest and second vertex of all 144 tracks
    * - ``deadline``
-     - abort in the exact clock of stamp plus 864 for an event the binder never takes, nothing else aborted, requests before it in the expected order
+     - abort in the exact clock of stamp plus 864 for an event the binder never takes, nothing else aborted, requests before it in the expected order, no abort of a slot whose trailer has been taken (``--late-trailer-event`` holds one event's trailer back to the clock of its deadline)
    * - ``reuse``
      - every event leaves its slot, all six slots used (not with ``--lowest-slot``), all free at the end
+   * - ``reset``
+     - with ``--reset-event``, a reset 100 clocks after that event opens loses the open events, the next event is opened in the first clock after the reset on the lowest slot that was open and must be aborted in the clock after its complete without being dispatched, and the events after it must pass every other check on the slots that were open
 
 Each check has a planted fault (``--plant``), a corrupted expected value that must make that check fail. The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then. The slot reuse load clears and refills one slot with no other fills in between, so the first histogram fill of an event meets the forwarding registers as the last event left them.
 
@@ -373,5 +379,13 @@ Each check has a planted fault (``--plant``), a corrupted expected value that mu
    * - slot reuse (random tracks, one event at a time, every event on slot 0)
      - 200
      - pass
+   * - reset while events 5 and 6 are open
+     - 16
+     - pass
+   * - trailer of event 4 in the clock of its deadline
+     - 12
+     - pass
 
-Not run: upset injection into the scheduler register, the block RAMs or the distributed RAM of the chain heads and dispatch windows, resets in mid-traffic, cancellation during the peak search or the scan, the arrive and drain time-outs, smoother reads of the store, and any run with the real builder, unpack units or binder. The paired load with a binder taking 90 % of requests builds a backlog of dispatch work and aborts events at their deadlines, which the testbench reports as failures of ``deadline``. That is a limit of the binder's rate and not of these units.
+The testbench opens its first event 240 clocks after the reset, once the clears of all six slots have ended.
+
+Not run: upset injection into the scheduler register, the block RAMs or the distributed RAM of the chain heads and dispatch windows, resets other than the one above, cancellation during the peak search or the scan, the arrive and drain time-outs, smoother reads of the store, and any run with the real builder, unpack units or binder. The paired load with a binder taking 90 % of requests builds a backlog of dispatch work and aborts events at their deadlines, which the testbench reports as failures of ``deadline``. That is a limit of the binder's rate and not of these units.

@@ -346,6 +346,8 @@ Event flow
 6. The smoothers refit the momenta of the used tracks to their final vertex, and the formatter sends vertex packets, deferred packets and the event trailer.
 7. At 9.0 µs (programmable) after the event's last input word at the pins, the formatter drops the event's unsent packets and deferred entries, the scheduler aborts its unfinished fits, and a trailer flagged timed out goes next.
 
+Every event that is given a slot leaves exactly one trailer, unless a core reset loses it, and the slot is free again after that trailer. An event aborted before its fits start, at its deadline, after 1,024 core clocks without completing or when the lanes return from reset, leaves a trailer flagged timed out with no vertex packets. Event counter 4 counts the trailers flagged timed out.
+
 Fit and seeding parameters (beam spot, χ² cut, seed threshold, assignment window) are captured when an event opens and travel with its work. They are written by the host into a staging set, and a write to ``PARAM_COMMIT`` copies the whole set into the active set between two event openings, so no event starts from a half-written beam spot.
 
 Derived sizes and margins
@@ -434,9 +436,9 @@ Each clock domain has its own reset, released alone by a register write or by it
    * - group (``rx0_clk`` or ``rx1_clk``)
      - The group's receivers restart alignment and eye training. The group is marked down and its lane FIFOs are flushed as a whole. An event whose frame from that group was in progress closes with the group incomplete and keeps the tracks already committed, and later events report the group missing until it rejoins. The core side empties the FIFOs and holds their read pointers, and the group side leaves reset only after the core side acknowledges the flush. The group rejoins at the rejoin number.
    * - core (``core_clk``)
-     - Open events, the track store and the output queue are lost and no trailer is sent for them. The receiver FIFOs' write ports accept nothing until the core leaves reset. The lanes drop their open contexts and hold their queue pointers. The register file keeps its contents, because it has its own reset, released only at power-up or by a full reset.
+     - Open events, the track store and the output queue are lost and no trailer is sent for them. The histogram and z0 table of every slot are cleared before the slot takes tracks again, and an event given a slot whose clear has not ended takes no tracks and leaves flagged timed out. The receiver FIFOs' write ports accept nothing until the core leaves reset. The lanes drop their open contexts and hold their queue pointers. The register file keeps its contents, because it has its own reset, released only at power-up or by a full reset.
    * - lane (``lane_clk``)
-     - The lane contexts are lost. The binder accepts no vertex for a lane in reset, flushes its queues, and reports the vertices bound to it with the lane time-out flag. When every lane is up again, the scheduler times out at once each event that is waiting for dispatch or being dispatched, because the work queued while the lanes were down would otherwise hold every later event past its deadline.
+     - The lane contexts are lost. The binder accepts no vertex for a lane in reset, flushes its queues, and reports the vertices bound to it with the lane time-out flag. When every lane is up again, the scheduler times out at once each event that is waiting for dispatch or being dispatched, because the work queued while the lanes were down would otherwise hold every later event past its deadline. Each of these events leaves a trailer flagged timed out.
    * - transmit (``tx_clk``)
      - The output lanes send nothing. The formatter discards packets while the transmit domain is in reset, counts them, and never stalls the core.
    * - Ethernet (``eth_rx_clk``, ``eth_tx_clk``)

@@ -103,7 +103,7 @@ module assign_tracks
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending    <= '0;
+      pending    <= '1;     // tracks of events open at a reset stay behind
       sweeping   <= 1'b0;
       sweep_slot <= '0;
       sweep_row  <= '0;

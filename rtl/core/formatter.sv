@@ -31,6 +31,7 @@ module formatter
   // Trailer sent, the slot may be reused
   output logic                              release_valid,
   output logic [SLOT_W-1:0]                 release_slot,
+  output logic                              trailer_timed_out,   // flagged trailer taken by the sender
 
   // Smoothers
   output logic [1:0]                        sm_valid,
@@ -903,6 +904,7 @@ module formatter
     end
 
   assign release_slot = s_slot;
+  assign trailer_timed_out = sstate == S_TRAILER && !emit_valid && slot_view[s_slot].timed_out;
 
   // SLOT REGISTERS
   logic packet_sent;

@@ -21,6 +21,8 @@ module report
   // Deadline and release
   input  logic                              deadline_valid,
   input  logic [SLOT_W-1:0]                 deadline_slot,
+  input  logic [EVT_W-1:0]                  deadline_evt,
+  input  logic [EVT_STATUS_W-1:0]           deadline_status,
   input  logic                              release_valid,
   input  logic [SLOT_W-1:0]                 release_slot,
 
@@ -196,11 +198,31 @@ module report
             end
           end_count[s] <= end_count[s] + 1'b1;
         end
-        if (deadline_valid && deadline_slot == SLOT_W'(s) && slots[s].active) slots[s].timed_out <= 1'b1;
+
+        // An event aborted before dispatch took its lists is opened here with no vertices, so
+        // that the formatter sends its flagged trailer and releases the slot as for any other
+        if (deadline_valid && deadline_slot == SLOT_W'(s)) begin
+          slots[s].timed_out <= 1'b1;
+          if (!slots[s].active) begin
+            slots[s].active   <= 1'b1;
+            slots[s].gen      <= slots[s].gen + 1'b1;
+            slots[s].evt      <= deadline_evt;
+            slots[s].count    <= '0;
+            slots[s].status   <= deadline_status;
+            slots[s].overflow <= 1'b0;
+            slots[s].ended    <= '0;
+            slots[s].ok       <= '0;
+            slots[s].rank     <= '0;
+            end_count[s]      <= '0;
+          end
+        end
+
         if (release_valid && release_slot == SLOT_W'(s)) slots[s].active <= 1'b0;
+
+        // A deadline in the clock of the open still counts
         if (open_valid && open_ready && open_slot == SLOT_W'(s)) begin
           slots[s].active    <= 1'b1;
-          slots[s].timed_out <= 1'b0;
+          slots[s].timed_out <= deadline_valid && deadline_slot == SLOT_W'(s);
           slots[s].gen       <= slots[s].gen + 1'b1;
           slots[s].evt       <= open_evt;
           slots[s].count     <= (open_count > 4'(NUM_VERTICES)) ? 4'(NUM_VERTICES) : open_count;

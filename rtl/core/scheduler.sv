@@ -77,6 +77,7 @@ module scheduler
     logic [NUM_SLOTS-1:0]                      fired;
     logic [NUM_SLOTS-1:0]                      seeded;      // handed to the peak search
     logic [NUM_SLOTS-1:0]                      trailer;     // trailer sent, clears may be pending
+    logic [NUM_SLOTS-1:0]                      spoiled;     // opened before its reset clear ended
     logic [TIME_W-1:0]                         now;
     logic                                      lanes_up;    // last value seen
   } sched_state_t;
@@ -138,6 +139,7 @@ module scheduler
         n.fired[given.open_slot]   = 1'b0;
         n.seeded[given.open_slot]  = 1'b0;
         n.trailer[given.open_slot] = 1'b0;
+        n.spoiled[given.open_slot] = given.clear_pending[given.open_slot];
         o.capture = 1'b1;
       end else begin
         o.bad_request = 1'b1;
@@ -150,6 +152,8 @@ module scheduler
         n.status[given.complete_slot]   = given.complete_status;
         n.deadline[given.complete_slot] = given.complete_stamp + TIME_W'(s.allowed[given.complete_slot]);
         n.timer[given.complete_slot]    = '0;
+        // A slot opened while its tables were still being cleared after a reset took no tracks
+        if (s.spoiled[given.complete_slot]) n.deadline[given.complete_slot] = s.now;
       end else begin
         o.bad_request = 1'b1;
       end
@@ -220,17 +224,22 @@ module scheduler
       for (int i = 0; i < NUM_SLOTS; i++)
         if (s.state[i] == SLOT_SEEDING || s.state[i] == SLOT_FITTING) n.deadline[i] = s.now;
 
-    // Deadline, one slot a clock
+    // Deadline, oldest event first, one slot a clock
+    // A slot whose trailer has been taken, in this clock or before, is left alone, because that
+    // trailer left without the flag.
     found = 1'b0;
     for (int i = 0; i < NUM_SLOTS; i++)
-      if (!found && !s.fired[i] && s.state[i] != SLOT_FREE && s.state[i] != SLOT_ARRIVING &&
-          !time_before(s.now, s.deadline[i])) begin
+      if (!s.fired[i] && !s.trailer[i] && !(given.trailer_valid && given.trailer_slot == SLOT_W'(i)) &&
+          s.state[i] != SLOT_FREE && s.state[i] != SLOT_ARRIVING && !time_before(s.now, s.deadline[i]) &&
+          (!found || time_before(s.evt[i], s.evt[o.abort_slot]))) begin
         found = 1'b1;
-        o.abort_valid = 1'b1;
         o.abort_slot = SLOT_W'(i);
-        n.fired[i] = 1'b1;
-        if (n.state[i] != SLOT_FREE) n.state[i] = SLOT_DRAINING;
       end
+    if (found) begin
+      o.abort_valid = 1'b1;
+      n.fired[o.abort_slot] = 1'b1;
+      if (n.state[o.abort_slot] != SLOT_FREE) n.state[o.abort_slot] = SLOT_DRAINING;
+    end
 
     // Entry to draining clears the slot's tables
     for (int i = 0; i < NUM_SLOTS; i++)
@@ -277,7 +286,7 @@ module scheduler
   always_comb begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
       free[i]   = state.state[i] == SLOT_FREE;
-      accept[i] = state.state[i] == SLOT_ARRIVING || state.state[i] == SLOT_CLOSING;
+      accept[i] = (state.state[i] == SLOT_ARRIVING || state.state[i] == SLOT_CLOSING) && !state.spoiled[i];
       cancel[i] = state.state[i] == SLOT_FREE || state.state[i] == SLOT_DRAINING || state.fired[i];
     end
   end

@@ -33,6 +33,8 @@ module seeding_top
   output lane_work_t                      work,
   output logic                            abort_valid,
   output logic [SLOT_W-1:0]               abort_slot,
+  output logic [EVT_W-1:0]                abort_evt,
+  output logic [STATUS_W-1:0]             abort_status,
 
   // Reporting rule, one pulse per assignment result taken by the dispatcher
   output logic                            report_valid,
@@ -211,6 +213,10 @@ module seeding_top
   );
 
   assign track_dropped = hist_dropped | assign_dropped | store_dropped;
+
+  // The reporting rule opens an event aborted before dispatch from these
+  assign abort_evt    = 32'(abort_slot) < NUM_SLOTS ? slot_evt[abort_slot] : '0;
+  assign abort_status = 32'(abort_slot) < NUM_SLOTS ? slot_status[abort_slot] : '0;
 
   // DISPATCH
   // The reporting rule sees the assignment result in the clock the dispatcher takes it, so it

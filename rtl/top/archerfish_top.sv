@@ -329,6 +329,8 @@ module archerfish_top
   lane_work_t                        work;
   logic                              abort_valid;
   logic [SLOT_W-1:0]                 abort_slot;
+  logic [EVT_W-1:0]                  abort_evt;
+  logic [STATUS_W-1:0]               abort_status;
   logic                              release_valid;
   logic [SLOT_W-1:0]                 release_slot;
   slot_state_t [NUM_SLOTS-1:0]       slot_state;
@@ -381,7 +383,7 @@ module archerfish_top
     .free(slot_free), .now(core_time),
     .params, .deadline_clocks(output_deadline), .lanes_up(&lane_up),
     .trk_valid(unpacked_valid), .trk(unpacked),
-    .work_valid, .work_ready, .work, .abort_valid, .abort_slot,
+    .work_valid, .work_ready, .work, .abort_valid, .abort_slot, .abort_evt, .abort_status,
     .report_valid, .report_slot(report_open_slot), .report_evt(report_open_evt),
     .report_count(report_open_count), .report_offered(report_open_offered),
     .report_overflow(report_open_overflow), .report_status,
@@ -453,6 +455,7 @@ module archerfish_top
     .open_offered(report_open_offered), .open_overflow(report_open_overflow),
     .open_status(report_open_status),
     .deadline_valid(abort_valid), .deadline_slot(abort_slot),
+    .deadline_evt(abort_evt), .deadline_status({abort_status[7:4], 2'b00}),
     .release_valid, .release_slot,
     .res_valid(result_valid), .res_ready(result_ready), .res(result),
     .table_en(vtable_en), .table_slot(vtable_slot), .table_trk(vtable_trk),
@@ -484,6 +487,7 @@ module archerfish_top
   logic                      link_down;
   logic [7:0]                link_inflight;
   logic                      tx_drop;
+  logic                      trailer_timed_out;
   logic                      build_drop;
   logic                      formatter_sweep_done;
   logic                      formatter_err_double;
@@ -494,7 +498,7 @@ module archerfish_top
     .end_valid, .end_ready, .end_data, .slot_view, .info_slot, .info_vtx, .info,
     .list_en, .list_raddr, .list_data, .list_double,
     .acc_en, .acc_raddr, .acc_data, .acc_double, .ecc_seen, .ecc_slot,
-    .release_valid, .release_slot,
+    .release_valid, .release_slot, .trailer_timed_out,
     .sm_valid(smooth_valid), .sm_ready(smooth_ready), .sm_slot(smooth_slot),
     .sm_trk(smooth_trk), .sm_x(smooth_x), .sm_y(smooth_y), .sm_z(smooth_z),
     .sm_out_valid(smoothed_valid), .sm_out_entry(smoothed_entry), .sm_out_bad(smoothed_bad),
@@ -623,7 +627,7 @@ module archerfish_top
   assign event_pulse[1] = close_valid && close_status.missing_1;
   assign event_pulse[2] = close_valid && close_status.incomplete_0;
   assign event_pulse[3] = close_valid && close_status.incomplete_1;
-  assign event_pulse[4] = abort_valid;
+  assign event_pulse[4] = trailer_timed_out;
   assign event_pulse[5] = report_open_valid && report_open_ready && report_open_overflow != '0;
   assign event_pulse[6] = tx_drop;
   assign event_pulse[7] = track_dropped;
@@ -802,7 +806,7 @@ module archerfish_top
                            event_error_slot, seeding_sweep_done, seeding_ram_error_id[4],
                            bad_request, arrive_timeout, drain_timeout, lane_up, drop_work,
                            drop_lane_result, lane_sweep_done, lane_result_resync,
-                           lane_queue_resync, drop_report_result, report_status[3:0],
+                           lane_queue_resync, drop_report_result, report_status[3:0], abort_status[3:0],
                            report_sweep_done, build_drop, formatter_sweep_done, tx_word_taken,
                            tx_sweep_done, trk_flags, close_evt, builder_stats, monitor_phase,
                            monitor_lost, monitor_retry, monitor_flush_timeout,
