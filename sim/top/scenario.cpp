@@ -335,6 +335,8 @@ Case build_case(const std::string& path, const CaseOptions& options)
             timed.request.label = line;
             timed.request.timeout_count = true;
             host_lines.push_back(timed);
+        } else if (key == "repeat_content") {
+            c.repeat_content = true;
         } else if (key == "require_trailers") {
             c.require_trailers = true;
         } else if (key == "checked_after") {
@@ -415,6 +417,8 @@ Case build_case(const std::string& path, const CaseOptions& options)
     } else
         throw std::runtime_error(path + ": unknown load " + c.load);
     vtx::Generator generator(generator_config);
+    vtx::Event first_content;
+    bool have_content = false;
 
     // One parameter set per change, each applied on top of the one before
     std::sort(changes.begin(), changes.end(),
@@ -441,6 +445,15 @@ Case build_case(const std::string& path, const CaseOptions& options)
             planned.number = uint16_t(c.first_event - c.warmup + index);
         } else {
             vtx::Event event = generator.next();
+            if (c.repeat_content) {
+                if (!have_content) {
+                    first_content = event;
+                    have_content = true;
+                }
+                uint16_t own_number = event.number;
+                event = first_content;
+                event.number = own_number;
+            }
             planned.number = event.number;
             std::array<int, vtx::lanes> keep;
             keep.fill(vtx::tracks_per_lane);

@@ -89,6 +89,7 @@ struct Case {
     std::vector<HostRequest> requests;
     long timeouts_expected = 0;
     bool require_trailers = false;       // events inside a reset window must still leave a trailer
+    bool repeat_content = false;         // every checked event carries the first one's tracks
     double checked_after_ps = -1.0;      // events starting from then on are checked in full, if set
     std::vector<Window> quiet_windows;   // link errors allowed here
     double end_ps = 0.0;

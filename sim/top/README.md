@@ -70,6 +70,7 @@ Each case is a file in tests/cases/top/. Unless a case says otherwise the events
 | deadline_short | `OUTPUT_DEADLINE` cut to 30 core clocks, which falls in peak search or assignment | one trailer flagged timed out per event, counter 4 | 2 |
 | hold_lane_long | the lane domain held by `RESET_HOLD` for 4 µs while an event waits for dispatch, 16 events | every event leaves a trailer, those outside the window bit for bit, counter 4 | 9 in part |
 | arrive_timeout | `MISSING_WINDOW` 2,000 core clocks and commas in place of the last event's group 1 frames | that event's trailer flagged timed out, the others bit for bit, counter 4 | |
+| deadline_steps | one event content 40 times, `OUTPUT_DEADLINE` stepped by one core clock per event from 640 to 679, across the trailer's departure | every event leaves one trailer, bit for bit unless flagged, counter 4 | |
 | hold_core_reuse | the core domain held by `RESET_HOLD` for 3 µs from 1.5 µs into the second event | every event starting from 9.5 µs bit for bit, on the slots that were open at the reset | 8 |
 | long | 300 events | as full_load, time-outs counted | 2 in part |
 
@@ -151,6 +152,7 @@ The harness options are `--case=FILE`, `--events=N`, `--plant=NAME` and `--allow
 | `count_timeouts AT_US` | read counter 4 (0x0204), which must equal the trailers flagged timed out seen by the reply. The read must come after the last trailer |
 | `require_trailers` | events inside a reset window must still leave a trailer, flagged timed out or not |
 | `checked_after US` | events whose frames start from then on are required and compared in full, even inside a reset window |
+| `repeat_content` | every checked event carries the tracks of the first, under its own event number |
 | `silent E GROUP` | commas in place of checked event E's frames on every lane of the group, with its clock running. The event may leave with the group missing or flagged timed out |
 | `expect_missing GROUP` | the group is expected missing in every event |
 | `tail US` | time run after the last frame, 12 µs by default |
