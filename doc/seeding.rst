@@ -75,7 +75,7 @@ An event that stays arriving for 1,024 clocks takes the current time as its dead
 
 Entering draining requests the clearing of the slot's histogram and z0 table. The slot is freed only when both clears are done, which takes about 40 clocks in the idle cycles of the write ports.
 
-A reset requests the clearing of all six slots, because the block RAMs keep the counts and z0 words of the events that were open. The sweeps take the lowest slot first, so with no fills competing slot 0 is clear 37 clocks after the reset and all six after 222 clocks (2.3 µs). The builder may open a slot before its clear has ended. Such an event takes no tracks (``accept`` stays low), gets the current time as its deadline at its complete, and leaves flagged timed out. After the sweeps no unit of the seeding block depends on the zeros that the bitstream loads into its block RAMs. The chain links, the vertex table and the track store are read only where the current event of the slot has written them.
+A reset requests the clearing of all six slots, because the block RAMs keep the counts and z0 words of the events that were open. The sweeps take the lowest slot first, so with no fills competing slot 0 is clear 37 clocks after the reset and all six after 222 clocks (2.3 µs). The builder may open a slot before its clear has ended. Such an event takes no tracks (``accept`` stays low), gets the current time as its deadline at its complete, and leaves flagged timed out. Apart from the scrubbers (``doc/cells.rst``, SECDED RAM), no unit of the seeding block depends on the zeros that the bitstream loads into its block RAMs. The chain links, the vertex table and the track store are read only where the current event of the slot has written them.
 
 ``capture_hold`` of ``param_regs`` should be driven by ``open_valid``, because the parameters are captured in the clock of the open.
 
