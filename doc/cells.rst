@@ -118,11 +118,13 @@ Dual-clock FIFO
      - 1
      - the read side is the core side, whose clock never stops
 
-The writer offers beats one at a time. ``w_ready`` for the first beat of a word needs room for the whole word, and once a word has started ``w_ready`` stays high for its remaining beats unless the FIFO is flushed. The writer must always complete a word. The reader reads every entry as soon as its write pointer has crossed, so the reads of a word overlap its writes, and ``r_valid`` rises about four read clocks after the last beat crosses. The reader holds one word in ``r_data`` and assembles the next behind it, so up to two words sit outside the RAM.
+The writer offers beats one at a time. ``w_ready`` for the first beat of a word needs room for the whole word, and once a word has started ``w_ready`` stays high for its remaining beats unless the FIFO is flushed. The writer must always complete a word. The reader reads one entry per read clock as soon as its write pointer has crossed, so the reads of a word overlap its writes, and ``r_valid`` rises about four read clocks after the last beat crosses. The reader holds one word in ``r_data`` and assembles the next behind it.
+
+A read returns two clocks after it is issued, and the reader sees a stall only when ``r_ready`` falls, so the beats still in flight then wait in a skid register of three beats. The reader issues a read in every clock in which an entry waits and fewer than ``BEATS`` + 3 beats are out of the RAM and not yet in ``r_data``. With ``r_ready`` held high a word therefore leaves every ``BEATS`` read clocks (every clock at ``BEATS`` = 1), and a reader whose beat rate is above the writer's never holds the writer off. Up to two words and three beats sit outside the RAM.
 
 The scrubber runs on port A, which sits on the core side:
 
-- With ``CORE_READ`` set, port A reads and scrubs and port B only writes. Scrub reads and write-backs are allowed only on entries written and not yet read, which the writer cannot reach before the read pointer passes them. Every other entry is rewritten before use.
+- With ``CORE_READ`` set, port A reads and scrubs and port B only writes. Scrub reads and write-backs are allowed only on entries written and not yet read, which the writer cannot reach before the read pointer passes them. Every other entry is rewritten before use. A reader that reads in every clock leaves the scrubber no idle clock, so the sweep waits until the FIFO runs empty or the reader stalls.
 - With ``CORE_READ`` clear, port A writes and scrubs and port B reads. The reader may be reading any committed entry, so the scrubber only checks and logs, and singles are corrected on the read path. A FIFO whose read clock never stops should take the core side on the read side so that its entries are also written back.
 
 Either side's reset flushes both sides. Each reset reaches the other side through a reset synchronizer, so it is applied there asynchronously and released on that side's clock. Neither port moves a beat until both sides have left reset, which keeps the rule that no port accepts a transfer while the logic behind it is in reset.
@@ -323,7 +325,7 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - 203 messages for each CRC against a Python reference, the published check value 0xFC891918 of "123456789", partial last words, and a zero CRC-8 after the check byte
      - one message bit flipped
    * - ``dcfifo_tb``
-     - the lane configuration (20 beats of 8 bits, core on the read side) and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO
+     - 16 beats of 10 bits with the drop flag and the core on the read side, and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO. The read rate with the default parameters and with 16 beats: a writer at 140 MHz fills the FIFO while the 96 MHz reader stalls, after which every read clock (every 16th at 16 beats) must deliver a word, and a writer at 96 MHz offering a beat in every clock for 20,000 clocks must never be held off by a faster reader (140 MHz, 105 MHz at 16 beats)
      - two bits flipped in one stored entry
    * - ``rx_lane_tb``
      - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, relock after a group reset, scrubbing of a stalled FIFO including a window that wraps past the top address, and random reader stalls while tracks are dropped

@@ -101,10 +101,17 @@ module dcfifo #(
   );
 
   // READ SIDE
+  // A read returns two clocks after it is issued, and the reader learns of a stall only
+  // when r_ready falls, so beats still in flight when the word ahead cannot move wait in a
+  // skid of three beats. Reads go on while the beats out of the RAM fit the assembly and
+  // the skid, which keeps one read in every clock with the word ahead moving.
+  localparam int SKID   = 3;
+  localparam int HELD_W = $clog2(BEATS + SKID + 1);
+
   logic [ADDR_W:0]    r_ptr;
   logic [ADDR_W:0]    unused_w_gray_in_r;
   logic [ADDR_W:0]    w_ptr_in_r;
-  logic [BEAT_I:0]    r_issued;
+  logic [HELD_W-1:0]  r_held;          // beats read and not yet moved to r_data
   logic [BEAT_I:0]    r_received;
   logic               r_pull;
   logic               r_move;
@@ -112,6 +119,13 @@ module dcfifo #(
   logic [MEM_W-1:0]   r_entry;
   logic               r_entry_single;
   logic               r_entry_double;
+  logic [1:0]         r_skid_count;
+  logic [SKID-1:0][MEM_W+1:0] r_skid;  // entry with its single and double flags
+  logic               r_skid_out;
+  logic               r_skid_in;
+  logic               r_take;
+  logic [MEM_W+1:0]   r_beat;
+  logic [BEAT_I:0]    r_slot;
   logic [BEATS*BEAT_W-1:0] r_assembly;
   logic               r_assembly_single;
   logic               r_assembly_double;
@@ -129,15 +143,23 @@ module dcfifo #(
   always_ff @(posedge r_clk or posedge r_flush)
     if (r_flush) w_ptr_seen <= '0;
     else w_ptr_seen <= w_ptr_in_r;
-  assign r_pull = !r_flush && r_issued != (BEAT_I+1)'(BEATS) && r_ptr != w_ptr_seen;
+  assign r_pull = !r_flush && r_held < HELD_W'(BEATS + SKID) && r_ptr != w_ptr_seen;
   assign r_move = r_received == (BEAT_I+1)'(BEATS) && (!r_valid || r_ready || r_assembly_drop);
+
+  // Assembly input, oldest beat first
+  assign r_take     = (r_received != (BEAT_I+1)'(BEATS) || r_move) && (r_skid_count != 2'd0 || r_return);
+  assign r_skid_out = r_take && r_skid_count != 2'd0;
+  assign r_skid_in  = r_return && !(r_take && r_skid_count == 2'd0);
+  assign r_beat     = r_skid_count != 2'd0 ? r_skid[0] : {r_entry_single, r_entry_double, r_entry};
+  assign r_slot     = r_move ? '0 : r_received;
 
   always_ff @(posedge r_clk or posedge r_flush)
     if (r_flush) begin
       r_ptr             <= '0;
       r_gray            <= '0;
-      r_issued          <= '0;
+      r_held            <= '0;
       r_received        <= '0;
+      r_skid_count      <= '0;
       r_assembly_single <= 1'b0;
       r_assembly_double <= 1'b0;
       r_assembly_drop   <= 1'b0;
@@ -146,15 +168,15 @@ module dcfifo #(
       r_double          <= 1'b0;
     end else begin
       if (r_pull) begin
-        r_ptr    <= r_ptr + 1'b1;
-        r_gray   <= (r_ptr + 1'b1) ^ ((r_ptr + 1'b1) >> 1);
-        r_issued <= r_issued + 1'b1;
+        r_ptr  <= r_ptr + 1'b1;
+        r_gray <= (r_ptr + 1'b1) ^ ((r_ptr + 1'b1) >> 1);
       end
+      r_held       <= r_held + HELD_W'(r_pull) - (r_move ? HELD_W'(BEATS) : '0);
+      r_skid_count <= r_skid_count + 2'(r_skid_in) - 2'(r_skid_out);
 
       if (r_valid && r_ready) r_valid <= 1'b0;
 
       if (r_move) begin
-        r_issued          <= '0;
         r_received        <= '0;
         r_assembly_single <= 1'b0;
         r_assembly_double <= 1'b0;
@@ -164,17 +186,22 @@ module dcfifo #(
           r_single <= r_assembly_single;
           r_double <= r_assembly_double;
         end
-      end else if (r_return) begin
-        r_received        <= r_received + 1'b1;
-        r_assembly_single <= r_assembly_single | r_entry_single;
-        r_assembly_double <= r_assembly_double | r_entry_double;
-        if (DROP && r_received == (BEAT_I+1)'(BEATS - 1)) r_assembly_drop <= r_entry[MEM_W-1];
+      end
+
+      if (r_take) begin
+        r_received        <= r_slot + 1'b1;
+        r_assembly_single <= (r_assembly_single && !r_move) || r_beat[MEM_W+1];
+        r_assembly_double <= (r_assembly_double && !r_move) || r_beat[MEM_W];
+        if (DROP && r_slot == (BEAT_I+1)'(BEATS - 1)) r_assembly_drop <= r_beat[MEM_W-1];
       end
     end
 
   always_ff @(posedge r_clk) begin
-    if (r_return && !r_move)
-      r_assembly[(BEATS-1-int'(r_received[BEAT_I-1:0]))*BEAT_W +: BEAT_W] <= r_entry[BEAT_W-1:0];
+    if (r_skid_out)
+      for (int i = 0; i < SKID - 1; i++) r_skid[i] <= r_skid[i + 1];
+    if (r_skid_in) r_skid[r_skid_count - 2'(r_skid_out)] <= {r_entry_single, r_entry_double, r_entry};
+    if (r_take)
+      r_assembly[(BEATS-1-int'(r_slot[BEAT_I-1:0]))*BEAT_W +: BEAT_W] <= r_beat[BEAT_W-1:0];
     if (r_move && !r_assembly_drop) r_data <= r_assembly;
   end
 

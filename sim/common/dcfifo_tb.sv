@@ -177,10 +177,10 @@ module dcfifo_check #(
     // SCRUB OF A STALLED FIFO
     read_rate = 0;
     #200;
-    for (int n = 0; n < 4; n++) write_word(random_word(), 0);
+    for (int n = 0; n < 7; n++) write_word(random_word(), 0);
     #300;
-    // The reader holds up to two words in its registers, and only the entries
-    // still in the RAM are scrub candidates.
+    // The reader holds up to two words and three beats in its registers, and only
+    // the entries still in the RAM are scrub candidates.
     stalled = int'(dut.w_ptr_in_r - dut.r_ptr);
     if (stalled < BEATS) fail($sformatf("only %0d entries held in the RAM", stalled));
     for (int e = 0; e < stalled; e++) begin
@@ -207,9 +207,120 @@ module dcfifo_check #(
 
 endmodule
 
+module dcfifo_rate #(
+  parameter int  BEATS  = 1,
+  parameter int  ADDR_W = 9,
+  parameter real W_HALF = 3.571,
+  parameter real R_HALF = 5.208,
+  parameter bit  STALL  = 1'b1,    // reader stalls until the FIFO is full, else it never stalls
+  parameter int  CLOCKS = 400      // read clocks counted after the stall, or write clocks offered
+) (
+  output logic done,
+  output int   errors
+);
+
+  localparam int WORD_W = BEATS * 10;
+
+  logic w_clk = 0, r_clk = 0, w_rst = 1, r_rst = 1;
+  logic w_valid = 0, w_ready, w_drop = 0;
+  logic [9:0] w_data = '0;
+  logic r_valid, r_ready = 0, r_single, r_double;
+  logic [WORD_W-1:0] r_data;
+  logic scrub_en = 1, scrub_sweep_done, scrub_single, err_double;
+  logic [ADDR_W-1:0] err_addr;
+
+  dcfifo #(.BEATS(BEATS), .ADDR_W(ADDR_W)) dut (.*);
+
+  always #(W_HALF) w_clk = ~w_clk;
+  always #(R_HALF) r_clk = ~r_clk;
+
+  logic [WORD_W-1:0] expected [$];
+  logic [WORD_W-1:0] word = '0;
+  int  beat = 0;
+  int  held_off = 0, offered = 0, taken = 0, counted = 0, stored = 0;
+  bit  counting = 0;
+
+  task automatic fail(string what);
+    $display("FAIL dcfifo rate, %0d beats, %s: %s", BEATS, STALL ? "after a stall" : "faster reader", what);
+    errors++;
+  endtask
+
+  // WRITER
+  always @(posedge w_clk) begin
+    if (w_valid && w_ready) begin
+      automatic logic [WORD_W-1:0] next = word;
+      next[(BEATS-1-beat)*10 +: 10] = w_data;
+      word <= next;
+      if (beat == BEATS - 1) expected.push_back(next);
+      beat = beat == BEATS - 1 ? 0 : beat + 1;
+      w_data <= 10'($urandom);
+    end
+    if (w_valid && !w_ready && !STALL) held_off++;
+    if (w_valid && !STALL) offered++;
+  end
+
+  // READER
+  always @(posedge r_clk) begin
+    if (r_valid && r_ready) begin
+      if (expected.size() == 0) fail("word read from an empty scoreboard");
+      else begin
+        logic [WORD_W-1:0] want;
+        want = expected.pop_front();
+        if (r_data !== want) fail($sformatf("word %0d: %h, expected %h", taken, r_data, want));
+      end
+      taken++;
+    end
+    if (counting) begin
+      counted++;
+      if (r_valid && r_ready) stored++;
+    end
+  end
+
+  initial begin
+    done   = 0;
+    errors = 0;
+    #40;
+    w_rst = 0;
+    r_rst = 0;
+    @(negedge w_clk);
+    while (!w_ready) @(negedge w_clk);
+    w_valid = 1;
+
+    if (STALL) begin
+      // Writer until the FIFO refuses a word, then the reader alone
+      while (w_ready || beat != 0) @(negedge w_clk);
+      w_valid = 0;
+      repeat (4) @(negedge r_clk);
+      r_ready = 1;
+      counting = 1;
+      while (counted < CLOCKS) @(negedge r_clk);
+      counting = 0;
+      if (stored < CLOCKS / BEATS)
+        fail($sformatf("%0d words in %0d read clocks, expected %0d", stored, CLOCKS, CLOCKS / BEATS));
+      while (expected.size() != 0) @(negedge r_clk);
+      $display("dcfifo rate, %0d beats, after a stall: %0d words in the FIFO, %0d words in %0d read clocks",
+               BEATS, taken, stored, CLOCKS);
+    end else begin
+      // Reader ready in every clock, writer offering a beat in every clock
+      r_ready = 1;
+      while (offered < CLOCKS || beat != 0) @(negedge w_clk);
+      w_valid = 0;
+      repeat (20 + BEATS) @(negedge r_clk);
+      if (held_off != 0) fail($sformatf("writer held off in %0d of %0d write clocks", held_off, offered));
+      if (expected.size() != 0) fail($sformatf("%0d words never arrived", expected.size()));
+      $display("dcfifo rate, %0d beats, with a faster reader: %0d words, writer held off in %0d of %0d write clocks",
+               BEATS, taken, held_off, offered);
+    end
+    done = 1;
+  end
+
+endmodule
+
 module dcfifo_tb;
-  logic done_lane, done_plain;
-  int   errors_lane, errors_plain;
+  logic       done_lane, done_plain;
+  int         errors_lane, errors_plain;
+  logic [3:0] done_rate;
+  int         errors_rate [4];
 
   dcfifo_check #(
     .BEAT_W(10), .BEATS(16), .ADDR_W(10), .DROP(1'b1), .CORE_READ(1'b1),
@@ -221,9 +332,25 @@ module dcfifo_tb;
     .W_HALF(5.21), .R_HALF(6.67), .WORDS(20000)
   ) u_plain (.done(done_plain), .errors(errors_plain));
 
+  // Default parameters and 16-beat words, writer at 140 MHz and reader at 96 MHz, then a
+  // writer at 96 MHz and a faster reader (140 MHz, and 105 MHz for 16 beats)
+  dcfifo_rate #(.W_HALF(3.571), .R_HALF(5.208), .STALL(1'b1), .CLOCKS(400)) u_stall (
+    .done(done_rate[0]), .errors(errors_rate[0]));
+
+  dcfifo_rate #(.W_HALF(5.208), .R_HALF(3.571), .STALL(1'b0), .CLOCKS(20000)) u_faster (
+    .done(done_rate[1]), .errors(errors_rate[1]));
+
+  dcfifo_rate #(.BEATS(16), .ADDR_W(10), .W_HALF(3.571), .R_HALF(5.208), .STALL(1'b1), .CLOCKS(400)) u_stall_16 (
+    .done(done_rate[2]), .errors(errors_rate[2]));
+
+  dcfifo_rate #(.BEATS(16), .ADDR_W(10), .W_HALF(5.208), .R_HALF(4.762), .STALL(1'b0), .CLOCKS(20000)) u_faster_16 (
+    .done(done_rate[3]), .errors(errors_rate[3]));
+
   initial begin
-    wait (done_lane === 1'b1 && done_plain === 1'b1);
-    if (errors_lane + errors_plain != 0) $fatal(1, "FAIL dcfifo_tb: %0d errors", errors_lane + errors_plain);
+    int total;
+    wait (done_lane === 1'b1 && done_plain === 1'b1 && done_rate === 4'hF);
+    total = errors_lane + errors_plain + errors_rate.sum();
+    if (total != 0) $fatal(1, "FAIL dcfifo_tb: %0d errors", total);
     $display("PASS dcfifo_tb");
     $finish;
   end
