@@ -437,7 +437,13 @@ The spy buffers capture the input tracks and the output words of up to four sele
 
 An input entry belongs to the present capture only when its tag equals ``SPY_STATUS`` bits 11:8, because entries are not cleared. A track that was never delivered leaves an older entry in place. The output buffer takes every packet whose start word (bits 47:32) names an event in the region table, from its start word to its end word, until the buffer is full. The K bytes of start and end words are kept as the formatter gives them. ``SPY_STATUS`` bits 26:16 give the number of valid words, and bit 5 shows that a packet was cut off when the buffer filled.
 
-The taps are in ``core_clk``. The opening of an event (``spy_open_valid``, ``spy_open_evt``) must come before its tracks. Each group delivers at most one track per clock (``spy_trk_*``). Each group has one holding register in front of the input RAM, which takes one track per clock, so the two groups together are kept up with at one track per clock. A track that finds its group's register still full is lost and sets the overrun flag.
+The taps are in ``core_clk``. The opening of an event (``spy_open_valid``, ``spy_open_evt``) must come before its tracks. Each group delivers at most one track per clock (``spy_trk_*``), and both groups can deliver in every clock of an event, because each group's unpack stream takes one word per clock (``doc/event_builder.rst``). The input RAM is written on both ports, group 0 on port A and group 1 on port B, each one clock after the track arrives, so the two groups together are kept up with at two tracks per clock:
+
+- A full-load event of 144 tracks, 72 per group, is written in 72 clocks with both groups in step, against 307 core clocks between events.
+- No track waits, so none is lost, and the overrun flag (``SPY_STATUS`` bit 4) is never set.
+- A track is captured only when its index lies in its own group's range (72·g to 72·g + 71, as the event builder numbers them), so the two ports never write one entry in the same clock.
+
+Host reads and the scrubber use port A in clocks without a capture write. A scrub read that meets a port B write of its entry is skipped, and a write-back is dropped when port B has written the entry since the scrub read, so a corrected old word never overwrites a new track.
 
 Requests that meet
 ------------------
@@ -504,11 +510,14 @@ Verification
    * - ``mdio``
      - an MDIO write checked bit for bit at the pins, and a read whose data comes back in ``MDIO_STATUS``
      - one bit of the expected write frame
+   * - ``spy_tb``
+     - ``spy`` alone (``sim/host/spy_tb.sv``) with both groups in step in every clock: an event of 64 tracks (four on each lane) between two events that are not selected, then four full-load events of 144 tracks back to back in mode 1. Every track and tag, every entry left unwritten, the output words, regions and the overrun flag are checked. Before each full-load event a single error is planted in the entry that group 1 writes first, and the event starts just after the scrubber has read it. Single errors on captured entries of both ports are scrubbed, and no double error is reported
+     - ``in_step``: one expected track word. ``full_load``: the scrubber's write-back allowed over port B writes
    * - ``counter_tb``
      - the counter bank against a saturating model, with reads in every phase of its carry scan
      - the pending carries forced to zero
 
-Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, a frame arriving while the buffer is held, ECC errors in the frame buffer, engine time-outs, upset injection into the triplicated state, 32-bit saturation of the event counters, and spy overrun and truncation.
+Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, a frame arriving while the buffer is held, ECC errors in the frame buffer, engine time-outs, upset injection into the triplicated state, 32-bit saturation of the event counters, and spy truncation.
 
 Resources
 ---------

@@ -79,18 +79,17 @@ module spy
       end
     end
 
-  // INPUT HOLDING REGISTERS
-  // One track per group waits here, and the RAM takes one track per clock
-  logic [1:0]                hold_valid;
-  logic [1:0][9:0]           hold_addr;
-  logic [1:0][127:0]         hold_word;
+  // INPUT CAPTURE
+  // Group 0 writes port A of the input RAM and group 1 port B, each in the clock after
+  // its track, so no track waits and none is lost.
+  logic [1:0]                write;
+  logic [1:0][9:0]           write_addr;
+  logic [1:0][127:0]         write_word;
   logic [1:0]                hit;
   logic [1:0][1:0]           hit_region;
-  logic                      turn;
-  logic                      in_write;
-  logic                      in_group;
-  logic [1:0]                taken;
 
+  // A group is captured only inside its own index range, so the two ports never write
+  // one entry in the same clock, which a DP16KD leaves undefined.
   always_comb
     for (int g = 0; g < 2; g++) begin
       hit[g]        = 1'b0;
@@ -100,39 +99,21 @@ module spy
           hit[g]        = 1'b1;
           hit_region[g] = 2'(r);
         end
-      hit[g] = hit[g] && trk_valid[g] && trk_index[g] < 8'd144 && !arm;
+      hit[g] = hit[g] && trk_valid[g] && trk_index[g] >= 8'(72 * g) && trk_index[g] < 8'(72 * g + 72) && !arm;
     end
-
-  assign in_group = hold_valid[1] && (!hold_valid[0] || turn);
-  assign in_write = |hold_valid;
-  assign taken    = in_write ? (in_group ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      hold_valid <= '0;
-      turn       <= 1'b0;
-      overrun    <= 1'b0;
-    end else begin
-      if (in_write) turn <= ~in_group;
-      for (int g = 0; g < 2; g++) begin
-        if (taken[g]) hold_valid[g] <= 1'b0;
-        if (hit[g]) begin
-          if (hold_valid[g] && !taken[g]) overrun <= 1'b1;
-          else hold_valid[g] <= 1'b1;
-        end
-      end
-      if (arm) begin
-        hold_valid <= '0;
-        overrun    <= 1'b0;
-      end
-    end
+    if (rst) write <= '0;
+    else write <= hit;
 
   always_ff @(posedge clk)
     for (int g = 0; g < 2; g++)
-      if (hit[g] && (!hold_valid[g] || taken[g])) begin
-        hold_addr[g] <= {hit_region[g], trk_index[g]};
-        hold_word[g] <= trk_word[g];
+      if (hit[g]) begin
+        write_addr[g] <= {hit_region[g], trk_index[g]};
+        write_word[g] <= trk_word[g];
       end
+
+  assign overrun = 1'b0;
 
   // OUTPUT CAPTURE
   logic       out_hit;
@@ -170,8 +151,8 @@ module spy
   logic [6:0] rd_word, rd_word_1, rd_word_2;     // one-hot: input words 0 to 4, output high and low
 
   assign rd_out   = rd_addr[13];
-  assign rd_ready = rd_out ? !out_write : !in_write;
-  assign in_read  = rd_valid && !rd_out && !in_write;
+  assign rd_ready = rd_out ? !out_write : !(|write);
+  assign in_read  = rd_valid && !rd_out && !(|write);
   assign out_read = rd_valid && rd_out && !out_write;
 
   always_comb begin
@@ -191,33 +172,69 @@ module spy
   logic            in_rvalid, out_rvalid;
   logic [1:0]      single_a;
 
+  // Port B writes behind the scrubber's back, so a scrub read that meets a port B write
+  // of its address is skipped, and a write-back over a port B write is dropped.
+  logic [9:0] scrub_addr;
+  logic [9:0] scrub_last;
+  logic       scrub_written;   // port B wrote scrub_last while the scrubber held it
+  logic       scrub_met;
+  logic       scrub_stale;
+
+  assign scrub_met   = write[1] && write_addr[1] == scrub_addr;
+  assign scrub_stale = scrub_written && scrub_addr == scrub_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scrub_last    <= '0;
+      scrub_written <= 1'b0;
+    end else begin
+      scrub_last    <= scrub_addr;
+      scrub_written <= scrub_stale || scrub_met;
+    end
+
   /* verilator lint_off PINCONNECTEMPTY */
-  secded_ram #(.DATA_W(IN_W), .ADDR_W(10)) u_input (
-    .a_clk            (clk),
-    .a_rst            (rst),
-    .a_en             (in_write | in_read),
-    .a_we             (in_write),
-    .a_addr           (in_write ? hold_addr[in_group] : rd_addr[12:3]),
-    .a_wdata          ({tag, hold_word[in_group]}),
-    .a_rdata          (in_rdata),
-    .a_rvalid         (in_rvalid),
-    .a_single         (single_a[0]),
-    .a_double         (),
-    .b_clk            (clk),
-    .b_en             (1'b0),
-    .b_addr           ('0),
-    .b_rdata          (),
-    .b_rvalid         (),
-    .b_single         (),
-    .b_double         (),
-    .scrub_en         (1'b1),
-    .scrub_addr       (),
-    .scrub_wb_ok      (1'b1),
-    .scrub_sweep_done (),
-    .scrub_single     (),
-    .err_double       (err_double[0]),
-    .err_addr         (err_addr[0])
-  );
+  // A named block in place of an instance, so the array and its upset task sit where
+  // they sit in a secded_ram
+  if (1) begin : u_input
+    secded_tdp #(.DATA_W(IN_W), .ADDR_W(10), .B_WRITE(1'b1)) u_tdp (
+      .a_clk            (clk),
+      .a_rst            (rst),
+      .a_en             (write[0] | in_read),
+      .a_we             (write[0]),
+      .a_addr           (write[0] ? write_addr[0] : rd_addr[12:3]),
+      .a_wdata          ({tag, write_word[0]}),
+      .a_rdata          (in_rdata),
+      .a_rvalid         (in_rvalid),
+      .a_single         (single_a[0]),
+      .a_double         (),
+      .b_clk            (clk),
+      .b_rst            (rst),
+      .b_en             (write[1]),
+      .b_we             (1'b1),
+      .b_addr           (write_addr[1]),
+      .b_wdata          ({tag, write_word[1]}),
+      .b_rdata          (),
+      .b_rvalid         (),
+      .b_single         (),
+      .b_double         (),
+      .scrub_en         (1'b1),
+      .scrub_addr       (scrub_addr),
+      .scrub_rd_ok      (!scrub_met),
+      .scrub_wb_ok      (!scrub_stale && !scrub_met),
+      .scrub_sweep_done (),
+      .scrub_single     (),
+      .err_double       (err_double[0]),
+      .err_addr         (err_addr[0])
+    );
+
+`ifndef SYNTHESIS
+    // UPSET INJECTION
+    task automatic flip_bit(input logic [9:0] addr,
+                            input logic [$clog2(IN_W + secded_pkg::check_width(IN_W))-1:0] index);
+      u_input.u_tdp.u_array.flip_bit(addr, index);
+    endtask
+`endif
+  end
 
   secded_ram #(.DATA_W(64), .ADDR_W(10)) u_output (
     .a_clk            (clk),
