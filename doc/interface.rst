@@ -443,7 +443,7 @@ The taps are in ``core_clk``. The opening of an event (``spy_open_valid``, ``spy
 - No track waits, so none is lost, and the overrun flag (``SPY_STATUS`` bit 4) is never set.
 - A track is captured only when its index lies in its own group's range (72·g to 72·g + 71, as the event builder numbers them), so the two ports never write one entry in the same clock.
 
-Host reads and the scrubber use port A in clocks without a capture write. A scrub read that meets a port B write of its entry is skipped, and a write-back is dropped when port B has written the entry since the scrub read, so a corrected old word never overwrites a new track.
+Host reads use port A in clocks without a capture write on either port, and the scrubber uses port A in clocks without a host read or a group 0 write. A scrub read that meets a port B write of its entry is skipped, and a write-back is dropped when port B has written the entry since the scrub read, so a corrected old word never overwrites a new track.
 
 Requests that meet
 ------------------

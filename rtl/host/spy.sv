@@ -173,7 +173,10 @@ module spy
   logic [1:0]      single_a;
 
   // Port B writes behind the scrubber's back, so a scrub read that meets a port B write
-  // of its address is skipped, and a write-back over a port B write is dropped.
+  // of its address is skipped, and a write-back over a port B write is dropped. Port A
+  // must never read an entry in the clock that port B writes it, here and in the host read
+  // above: synthesis then maps the array to DP16KD, and otherwise builds it of flip-flops
+  // to keep the read-before-write order between the ports.
   logic [9:0] scrub_addr;
   logic [9:0] scrub_last;
   logic       scrub_written;   // port B wrote scrub_last while the scrubber held it

@@ -62,13 +62,27 @@ The held-off count for one beat is higher than the 8,292 in the first report of 
 
 The spy mend costs no block RAM. It adds the port B encoder and the scrub guard, and it removes the 138-bit multiplexer between the two holding registers. The image does not instantiate `dcfifo`.
 
+The flow's own part synthesis of `host_top` (`make build/flow/part_host_top.json`, flattened, stock mapping) moves more than `spy` alone does:
+
+| Figure | 9cc67bf | After | After, `u_spy` kept |
+|---|---:|---:|---:|
+| LUT4, whole `host_top` | 6,584 | 7,216 | 6,986 |
+| PFUMX | 736 | 950 | 879 |
+| L6MUX21 | 130 | 340 | 270 |
+| LUT4 of `u_spy`, kept as its own module | 2,362 | | 2,282 |
+| DP16KD | 14 | 14 | 14 |
+
+With `u_spy` kept as its own module (`setattr -mod -set keep_hierarchy 1 spy$host_top.u_spy` before `synth_ecp5`), the rest of `host_top` maps to 4,704 LUT4 on both commits, and `spy` itself shrinks by 80 LUT4. The 632 extra LUT4 of the flattened run therefore come from how the flattened netlist maps, not from logic added to `spy`, and we did not find which cross-boundary saving of the old netlist was lost.
+
+A trial with the scrub guard tied off showed that the guard also decides the block RAM mapping. `memory_libmap` then reports port B as "non-transparent" against the port A read instead of "don't care on collision", finds no DP16KD candidate and builds the 1,024 × 141 array of flip-flops (899,036 AND gates handed to ABC in the flattened `host_top`). The committed design maps to 8 DP16KD because port A never reads an entry in the clock that port B writes it.
+
 ## CI
 
 `tests/ci.d/host.txt` and `tests/ci.d/common.txt` were run through `scripts/run_ci.py --jobs 2` on the after sources: 32 passed, 0 failed. The new lines `spy`, `plant-spy-in-step` and `plant-spy-full-load` take 14 s together, most of it the build. `dcfifo` went from about 15 s to 22 s.
 
 ## Not checked
 
-- No place and route or timing run of `spy` or `dcfifo` was made. The scrub guard puts a 10-bit compare in front of the port A enable of the input spy RAM.
+- No place and route or timing run of `spy` or `dcfifo` was made, and no CI check counts the block RAMs of `spy` or `host_top`, so a change that lets port A read alongside a port B write would pass CI with the input array in flip-flops. The scrub guard puts a 10-bit compare in front of the port A enable of the input spy RAM.
 - With `CORE_READ` set, a reader that reads in every clock leaves the scrubber no idle clock until the FIFO runs empty or the reader stalls.
 - The receiver lane builds its own FIFO with the same read rule (`r_issued` cleared only on a move), so each 20-beat word costs its 20 reads plus the return and the move, a few read clocks more (not measured). At 96 MHz that is still well above a lane's 2.8 million words per second, and the lane was left as it is.
 - No top-level run exercises the spy buffers.
