@@ -78,7 +78,7 @@ A trial with the scrub guard tied off showed that the guard also decides the blo
 
 ## CI
 
-`tests/ci.d/host.txt` and `tests/ci.d/common.txt` were run through `scripts/run_ci.py --jobs 2` on the after sources: 32 passed, 0 failed. The new lines `spy`, `plant-spy-in-step` and `plant-spy-full-load` take 14 s together, most of it the build. `dcfifo` went from about 15 s to 22 s.
+`tests/ci.d/host.txt` and `tests/ci.d/common.txt` were run through `python3 scripts/run_ci.py --jobs 2` on a copy of the two lists, on commit ed2b618: 32 passed, 0 failed, in 5.2 minutes. The new lines `spy`, `plant-spy-in-step` and `plant-spy-full-load` take 10 to 14 s together, most of it the build, and `dcfifo` with its rate checks takes 15 to 22 s (two runs on a shared machine).
 
 ## Not checked
 
