@@ -1,6 +1,6 @@
 # Spy input capture and dual-clock FIFO read rate
 
-Two rate faults were found and mended. The input spy buffer lost tracks whenever both groups delivered in the same clocks. `dcfifo` read one word in four read clocks with single-beat words. Both mends keep the block RAM count and add some logic. The before runs were made on commit 9cc67bf with the new testbenches, and the after runs on the commit that adds this record.
+Two rate faults were found and mended. The input spy buffer lost tracks whenever both groups delivered in the same clocks. `dcfifo` read one word in four read clocks with single-beat words. Both mends keep the block RAM count and add some logic. The before runs were made on the RTL of commit 9cc67bf with the new testbenches, and the after runs on the RTL of commit bcdcf5b (comments changed since).
 
 ## Spy input capture
 
