@@ -143,18 +143,25 @@ Synchronizers
      - two flops, bits are not coherent with each other
    * - ``sync_pulse``
      - single-cycle pulse
-     - toggle and two flops, pulses must be at least three destination clocks apart
+     - toggle and two flops, pulses must be at least three destination clocks apart, none is given while ``dst_rst`` is asserted
    * - ``sync_gray``
      - Gray pointer
      - two flops, with the binary value of the synchronized code
    * - ``sync_handshake``
      - multi-bit value
-     - toggle request and acknowledge, ``dst_data`` is held from the request until the acknowledge returns
+     - toggle request and acknowledge, ``dst_data`` is held from the request until the acknowledge returns, both ports shut while either side is in reset
    * - ``rst_sync``
      - reset
      - asynchronous assert, release after ``STAGES`` clocks
 
-The data path of ``sync_handshake`` is not synchronized and needs a maximum-delay constraint of one destination clock period. A reset of only one side of a ``sync_handshake`` can deliver one stale or repeated value. The synchronizer flops carry ``async_reg`` and are named ``meta`` and ``chain`` (``stage`` in ``sync_pulse``) for the crossing list.
+The data path of ``sync_handshake`` is not synchronized and needs a maximum-delay constraint of one destination clock period. The synchronizer flops carry ``async_reg`` and are named ``meta`` and ``chain`` (``stage`` in ``sync_pulse``) for the crossing list.
+
+The toggles of both cells, the held value and the synchronizer flops have no reset and start from their power-up values. A reset therefore never moves a toggle, and a reset of either side alone cannot make a pulse or a transfer on the other side. The rules are:
+
+- ``sync_pulse`` has no source reset. A source in reset sends no pulse, and pulses that arrive while ``dst_rst`` is asserted are dropped.
+- In ``sync_handshake`` each side's reset reaches the other side through flops on that side's clock, asserted there one to three clocks later and released there. ``src_ready`` is low while either side is in reset, and ``dst_valid`` is low as well. While it is shut, the destination takes the synchronized request as acknowledged, so after the resets the two toggles agree and the source opens only once that acknowledge has crossed back.
+- A transfer that meets a reset of either side is delivered once or dropped. It is never repeated, and no value appears that the source did not send.
+- These hold for resets of at least four clocks of the other side, which every reset of the design exceeds.
 
 Triplication
 ------------
@@ -267,7 +274,7 @@ A frame start is always followed by that frame's tracks and then its end, except
 Status
 ~~~~~~
 
-The status is collected in ``rx_clk`` and carried to ``core_clk`` through a handshake, so it lags by a few clocks. The counters saturate and clear with ``rx_rst``.
+The status is collected in ``rx_clk`` and carried to ``core_clk`` through a handshake, so it lags by a few clocks. The counters saturate and clear with ``rx_rst``. The core-side outputs clear as soon as ``rx_rst`` or ``core_rst`` is asserted, through the reset synchronizer of the FIFO's core side, and read zero until the first status after the reset has crossed.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +335,11 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - 16 beats of 10 bits with the drop flag and the core on the read side, and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO. The read rate with the default parameters and with 16 beats: a writer at 140 MHz fills the FIFO while the 96 MHz reader stalls, after which every read clock (every 16th at 16 beats) must deliver a word, and a writer at 96 MHz offering a beat in every clock for 20,000 clocks must never be held off by a faster reader (140 MHz, 105 MHz at 16 beats)
      - two bits flipped in one stored entry
    * - ``rx_lane_tb``
-     - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, relock after a group reset, scrubbing of a stalled FIFO including a window that wraps past the top address, and random reader stalls while tracks are dropped
+     - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, relock after a group reset, scrubbing of a stalled FIFO including a window that wraps past the top address, random reader stalls while tracks are dropped, and four lane resets (two after a clock stop) met by the status handshake idle with its toggles at 0 and at 1, with every core-side status output zero throughout the reset
      - one track byte spoiled without the testbench expecting the drop
+   * - ``sync_tb``
+     - ``sync_pulse`` and ``sync_handshake`` with a 125 MHz source and 96 MHz destination and with a 96 MHz source and 140 MHz destination: twelve resets of the source, the destination or both between transfers, with the toggles at either value, then twelve in mid-traffic. No pulse is counted that was not sent, every value taken was sent and is newer than the last, nothing is lost between resets, and both ports stay shut while the other side is in reset
+     - one pulse left out of the count of pulses sent
    * - ``lint.sh``
      - ``verilator --lint-only -Wall`` of every cell and of ``rx_lane``, and ``read_slang`` of all cells
      -
@@ -337,7 +347,7 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - ``synth_ecp5`` of ``secded_ram`` (3 DP16KD), ``rx_lane`` (1 DP16KD) and ``tmr_reset_sync`` with ``--keep-hierarchy`` (6 flip-flops)
      -
 
-The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUSEDSIGNAL`` on the port B write inputs of a read-only array and on a handshake ready that is not needed, ``SYMRSVDWORD`` on the decoder's ``double`` port (a C++ keyword, reported when Verilator keeps the decoder as a module of its own), ``PROCASSINIT`` on the training register kept through reset, and ``SYNCASYNCNET`` on the lane FIFO's flush.
+The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUSEDSIGNAL`` on the port B write inputs of a read-only array and on a handshake ready that is not needed, ``SYMRSVDWORD`` on the decoder's ``double`` port (a C++ keyword, reported when Verilator keeps the decoder as a module of its own), ``PROCASSINIT`` on the training register kept through reset and on the flops of ``sync_pulse`` and ``sync_handshake`` that have no reset, and ``SYNCASYNCNET`` on the lane FIFO's flush.
 
 Not yet done
 ~~~~~~~~~~~~
@@ -345,4 +355,4 @@ Not yet done
 - ``rx_lane`` takes 855 LUT4, 100 CCU2C and 1,179 flip-flops in ``synth_ecp5`` (1,105 logic cells with the hierarchy kept), against 650 LUTs per lane in the requirements' estimate. The SECDED RAM with its coders and the pointer synchronizers take about 313 logic cells of it (runs/rx-lane-ooc.md).
 - The receiver latency above is an estimate, and no timing run of the cells has been made.
 - The eye model in ``rx_lane_tb`` flips bits at random outside the eye and does not shift bits, so a training that slides into the next bit is not exercised.
-- ``sync_pulse``, ``sync_handshake`` and ``tmr_vote`` have no unit test of their own. They are exercised only inside the FIFO, RAM and lane tests.
+- ``tmr_vote`` has no unit test of its own.

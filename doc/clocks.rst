@@ -178,7 +178,7 @@ The monitors take the register-file reset and keep their phase through a core re
 Clock crossings
 ---------------
 
-The crossings of the integrated design below were collected by reading the RTL of every unit, and no tool has checked that the list is complete. A dual-clock FIFO passes its pointers as Gray codes through two-flop synchronizers, and its data are read from the RAM only after the pointer has crossed. A handshake (``sync_handshake``) holds its data from the request toggle until the acknowledge returns, so the data path needs a maximum delay of one destination period. A level goes through two flops (``sync_bit``), a pulse through a toggle and two flops (``sync_pulse``), and a reset through ``rst_sync`` or ``tmr_reset_sync``.
+The crossings of the integrated design below were collected by reading the RTL of every unit, and no tool has checked that the list is complete. A dual-clock FIFO passes its pointers as Gray codes through two-flop synchronizers, and its data are read from the RAM only after the pointer has crossed. A handshake (``sync_handshake``) holds its data from the request toggle until the acknowledge returns, so the data path needs a maximum delay of one destination period. Each handshake also carries each side's reset to the other side through flops of its own (``doc/cells.rst``). A level goes through two flops (``sync_bit``), a pulse through a toggle and two flops (``sync_pulse``), and a reset through ``rst_sync`` or ``tmr_reset_sync``.
 
 .. list-table::
    :header-rows: 1

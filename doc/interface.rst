@@ -33,7 +33,7 @@ The pins, banks and I/O standards are in the pin-out (``doc/pins.rst``) and the 
      - PHY management, MDC at 2.4 MHz
    * - ``phy_reset_n``
      - out
-     - PHY reset, asserted while the Ethernet domain is in reset or ``PHY_CONTROL`` bit 0 is set
+     - PHY reset, asserted while the Ethernet domain is in reset and during the reset that ``PHY_CONTROL`` requests
 
 Only 1000 Mb/s is supported. The MAC sends a 7-byte preamble, the SFD, the frame, padding to 60 bytes and the FCS, and leaves a gap of 12 byte times after every frame.
 
@@ -172,7 +172,7 @@ General registers
      - ``PHY_CONTROL``
      - RW
      - 0
-     - bit 0 holds the PHY in reset
+     - bit 0. A write of 1 resets the PHY for 1,048,576 core clocks (10.9 ms), starting 65,536 core clocks (683 µs) after the write, and the bit reads 1 from the write until that reset has ended. A write of 0, or of 1 while the bit reads 1, does nothing
    * - 0x000B
      - ``MDIO_COMMAND``
      - RW, C
@@ -245,10 +245,10 @@ Windows
      - Contents
    * - 0x0100 to 0x011F
      - as the unit
-     - fit and seeding parameters, ``param_regs`` address = address − 0x0100, including ``PARAM_COMMIT`` at 0x010F and the active set at 0x0110 to 0x011E (``doc/unpack.rst``)
+     - fit and seeding parameters, ``param_regs`` address = address − 0x0100, including ``PARAM_COMMIT`` at 0x010F and the read-only active set at 0x0110 to 0x011F (``doc/unpack.rst``)
    * - 0x0120 to 0x012F
      - as the unit
-     - resolution table, ``restable`` address = address − 0x0120 (``doc/unpack.rst``)
+     - resolution table, ``restable`` address = address − 0x0120, with the read-only ``RES_STATUS`` at 0x012B (``doc/unpack.rst``)
    * - 0x0200 to 0x0232
      - RW
      - counters, below
@@ -265,7 +265,7 @@ Windows
      - R
      - output spy buffer
 
-Any address outside these ranges and the general registers returns status 0x02. Inside the windows, 0x011F and 0x012C to 0x012F answer 0x00, read as zero and ignore a write. A read of an input spy entry at offset k = 5 to 7 answers 0x00 with zero, and a write answers 0x03 as anywhere in the spy buffers. The counter window's addresses without a counter (0x0208 to 0x020F and 0x0218 to 0x021F) answer 0x02. The parameter and table windows are reached through the units' own host ports, which may hold an access off (during a commit or the table's reload). An access that is not taken within 1,023 core clocks returns status 0x04.
+Any address outside these ranges and the general registers returns status 0x02. Inside the windows, 0x012C to 0x012F answer 0x00, read as zero and ignore a write. A read of an input spy entry at offset k = 5 to 7 answers 0x00 with zero, and a write answers 0x03 as anywhere in the spy buffers. The counter window's addresses without a counter (0x0208 to 0x020F and 0x0218 to 0x021F) answer 0x02. The parameter and table windows are reached through the units' own host ports, which may hold an access off (during a commit or the table's reload). An access that is not taken within 1,023 core clocks returns status 0x04. Each unit names its read-only registers on ``host_read_only`` (addresses 16 to 31 of the parameter window, 0x011F among them, and ``RES_STATUS``), and a write to one of them is taken by the unit, writes nothing and returns status 0x03.
 
 Counters
 ~~~~~~~~
@@ -345,7 +345,7 @@ Counters saturate at all ones. A write of any value to a counter sets it to zero
 Receiver lanes
 ~~~~~~~~~~~~~~
 
-Lane L (8·group + lane) has eight addresses from 0x0400 + 8·L. They show the lane's status outputs (``doc/cells.rst``), which saturate and clear with the group's reset.
+Lane L (8·group + lane) has eight addresses from 0x0400 + 8·L. They show the lane's status outputs (``doc/cells.rst``), which saturate. While the group's receivers are in reset, its lanes read zero here and in ``LANE_STATUS``: no lock, no training, tap 0 and no counts.
 
 .. list-table::
    :header-rows: 1
@@ -455,19 +455,21 @@ Requests that meet
 - A spy read in the clock of a capture write waits for the write, so it returns either the old or the new entry. The order is free. Arming a new capture while the host reads returns entries of either capture, which the tag tells apart.
 - A change of ``MAC_HIGH`` or ``MAC_LOW`` takes effect in each Ethernet domain through a two-flop synchronizer per bit. The reply to the frame that changed it is sent from the new address, and a frame that arrives during the change may be dropped once.
 - ``RESET_PULSE`` with bit 0 or 1 resets the Ethernet domain or the device after 683 µs, so the reply to the request leaves first. A full reset restores every register, counter and log to its reset value.
+- ``PHY_CONTROL`` bit 0 resets the PHY after 683 µs for the same reason. No frame passes while the PHY is in reset, and the host must also allow for the PHY's own start-up and link time after it.
 
 Special cases
 -------------
 
 - While the core domain is in reset the register file, counters and spy buffers keep working. The units behind the parameter and table windows are on the register-file reset too.
-- While the Ethernet domain is in reset no frame is answered. The register file keeps its contents.
+- While the Ethernet domain is in reset no frame is answered. The register file keeps its contents, and the reset adds no count, access or log entry on the register-file side.
+- The PHY reset that ``PHY_CONTROL`` requests lasts 10.9 ms to cover the 10 ms minimum reset pulse that common gigabit PHYs state. This is an assumed figure, because the board's PHY is not named.
 - When the register file does not take or answer an access within 4,095 ``eth_tx_clk`` cycles (33 µs), the engine marks the operation with status 0x04 and every later operation of the frame too, without executing them, and still sends the reply. An access that was taken may still complete later, so a timed-out write can take effect after its reply. A late answer carries an old tag and is discarded.
 - A reply whose words meet an uncorrectable error while the MAC sends them leaves with the corrupt words and a correct FCS. The error is logged as source 29.
 
 Integration
 -----------
 
-``host_top`` takes the byte streams of ``rgmii_io`` and the clocks and resets of the three domains, each reset as three copies and a vote (``tmr_reset_sync``). The parameter and table ports connect directly to the ``host_*`` ports of ``param_regs`` and ``restable``. The outputs ``reset_hold``, ``eth_reset`` and ``full_reset`` are levels in ``core_clk`` that the top level must OR into the reset inputs of the domains, and ``full_reset`` must also assert the register-file reset. ``phy_reset`` must be ORed into ``phy_reset_n``.
+``host_top`` takes the byte streams of ``rgmii_io`` and the clocks and resets of the three domains, each reset as three copies and a vote (``tmr_reset_sync``). The parameter and table ports connect directly to the ``host_*`` ports of ``param_regs`` and ``restable``, ``host_read_only`` included. The outputs ``reset_hold``, ``eth_reset`` and ``full_reset`` are levels in ``core_clk`` that the top level must OR into the reset inputs of the domains, and ``full_reset`` must also assert the register-file reset. ``phy_reset`` is a level in ``core_clk`` that must be ORed into ``phy_reset_n``.
 
 Verification
 ------------
@@ -513,11 +515,20 @@ Verification
    * - ``spy_tb``
      - ``spy`` alone (``sim/host/spy_tb.sv``) with both groups in step in every clock: an event of 64 tracks (four on each lane) between two events that are not selected, then four full-load events of 144 tracks back to back in mode 1. Every track and tag, every entry left unwritten, the output words, regions and the overrun flag are checked. Before each full-load event a single error is planted in the entry that group 1 writes first, and the event starts just after the scrubber has read it. Single errors on captured entries of both ports are scrubbed, and no double error is reported
      - ``in_step``: one expected track word. ``full_load``: the scrubber's write-back allowed over port B writes
+   * - ``read_only``
+     - writes to the active set at 0x0110, 0x011E and 0x011F and to ``RES_STATUS`` return 0x03 and change nothing, and a staging write beside them returns 0x00
+     - the first write expected to return 0x00
+   * - ``eth_reset``
+     - one frame-buffer double error, then two Ethernet resets by ``RESET_PULSE`` with the crossings' toggles at opposite values. ``RX_GOOD`` and ``REPLIES`` move by exactly the requests sent, and ``ECC_DOUBLE`` and the log do not move
+     - one more request expected
+   * - ``phy``
+     - a write of ``PHY_CONTROL`` bit 0 is answered, reads back 1, and the PHY reset starts 683 µs later and lasts exactly 1,048,576 core clocks. The testbench's PHY passes no frame meanwhile. Afterwards the bit reads 0, requests are answered and no second reset starts
+     - the reset expected to end after a sixteenth of its length
    * - ``counter_tb``
      - the counter bank against a saturating model, with reads in every phase of its carry scan
      - the pending carries forced to zero
 
-Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, a frame arriving while the buffer is held, ECC errors in the frame buffer, engine time-outs, upset injection into the triplicated state, 32-bit saturation of the event counters, and spy truncation.
+The ``eth_reset`` and ``phy`` checks take about 13 ms of simulated time and run only in the full run and in their own planted runs. Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, a frame arriving while the buffer is held, ECC errors in the frame buffer, engine time-outs, upset injection into the triplicated state, 32-bit saturation of the event counters, and spy truncation.
 
 Resources
 ---------
@@ -532,4 +543,6 @@ Weak points
 - The counters, the double-error log, the spy buffers' control, the MDIO master and the datapath registers of the MACs and engine are single copies. An upset there spoils a count, a log entry, a capture or one reply. The request toggles of the three handshakes are single copies too.
 - A disagreement is counted through ``sync_pulse`` from the Ethernet domains, so two disagreements within three ``core_clk`` cycles count once.
 - ``ECC_SINGLE`` counts clocks, so corrected errors of several sources in one clock count once. The scrubbers of ``secded_ram`` correct single errors without reporting them, so scrubbed singles are not counted at all.
+- At power-up and in an Ethernet reset the PHY is held in reset only as long as the Ethernet domain, about 2.7 µs for a ``RESET_PULSE`` reset, far shorter than the reset pulse that common PHYs need.
+- An MDIO write can power down or isolate the PHY through its own control register. Register access then ends until reconfiguration, because the host has no other path to the board.
 - Words of the frame buffer outside a request being served are not scrubbed, because the receive MAC may be writing them. Every word is rewritten by the next request before it is read.

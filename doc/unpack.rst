@@ -102,6 +102,9 @@ After the table reset (the register-file reset, released only at power-up or by 
    * - ``host_rdata[32]``, ``host_rvalid``
      - out
      - read data, one clock after the access
+   * - ``host_read_only``
+     - out
+     - ``host_addr`` names a read-only register. A write there is taken and writes nothing
    * - ``loaded``
      - out
      - defaults loaded, the table may be read
@@ -206,7 +209,7 @@ The host writes the staging set. A write to ``PARAM_COMMIT`` starts the conversi
      - write: commit. Reads as zero
      -
 
-Every register is 16 bits wide in bits 15:0 of the data word. Addresses 16 to 30 read the active set in the same order. The OPEN state is formed as in the model: x = 4·``BEAM_X``, y = 4·``BEAM_Y``, z = 40·``BEAM_Z`` in L, and the covariance from the squared widths with the scales of ``fixed::open_state``. As in the model, the slopes are stored but do not enter the OPEN state.
+Every register is 16 bits wide in bits 15:0 of the data word. Addresses 16 to 31 are read only. Addresses 16 to 30 read the active set in the same order, and 31 reads as zero. The OPEN state is formed as in the model: x = 4·``BEAM_X``, y = 4·``BEAM_Y``, z = 40·``BEAM_Z`` in L, and the covariance from the squared widths with the scales of ``fixed::open_state``. As in the model, the slopes are stored but do not enter the OPEN state.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +217,7 @@ Every register is 16 bits wide in bits 15:0 of the data word. Addresses 16 to 30
    * - Port
      - Dir.
      - Meaning
-   * - ``host_valid``, ``host_ready``, ``host_we``, ``host_addr[5]``, ``host_wdata[32]``, ``host_rdata[32]``, ``host_rvalid``
+   * - ``host_valid``, ``host_ready``, ``host_we``, ``host_addr[5]``, ``host_wdata[32]``, ``host_rdata[32]``, ``host_rvalid``, ``host_read_only``
      - 
      - host access as for the table, not ready during a commit
    * - ``capture_hold``

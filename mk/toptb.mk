@@ -43,7 +43,7 @@ top-tb-build: $(TOPTB_SIM)
 # CASES
 # Each case prints its figures and ends with a PASS or FAIL line. The full output stays in the log.
 TOPTB_CASES := full_load corrupt_track lane_counts unbalanced_0 unbalanced_2 skew_inside skew_outside \
-	reset_core reset_lane reset_tx group_stop hold_rx0 hold_rx1 hold_core hold_lane hold_tx params_change deadline \
+	reset_core reset_lane reset_tx group_stop hold_rx0 hold_rx1 stop_status hold_core hold_lane hold_tx params_change deadline \
 	paired_load deadline_short hold_lane_long hold_core_reuse arrive_timeout deadline_steps
 
 top-tb-case-%: $(TOPTB_SIM)

@@ -13,44 +13,62 @@ module sync_handshake #(parameter int WIDTH = 8) (
   output logic [WIDTH-1:0] dst_data
 );
 
-  logic             request;
-  logic             acknowledge;
-  logic [WIDTH-1:0] hold;
-  logic             request_sync;
-  logic             acknowledge_sync;
+  // The toggles, the held value and the synchronizer flops are never reset, so a reset of
+  // either side alone cannot make an edge for the other side. They start from their power-up
+  // values. Each side's reset reaches the other side through flops and shuts both ports, and
+  // the destination takes the request as acknowledged until both sides are out of reset.
+  /* verilator lint_off PROCASSINIT */
+  logic                                 request = 1'b0;
+  logic                                 acknowledge = 1'b0;
+  logic [WIDTH-1:0]                     hold = '0;
+  (* async_reg = "true" *) logic        request_meta = 1'b0;
+  (* async_reg = "true" *) logic        request_chain = 1'b0;
+  (* async_reg = "true" *) logic        acknowledge_meta = 1'b0;
+  (* async_reg = "true" *) logic        acknowledge_chain = 1'b0;
+  (* async_reg = "true" *) logic        src_rst_meta = 1'b1;
+  (* async_reg = "true" *) logic [1:0]  src_rst_chain = '1;
+  (* async_reg = "true" *) logic        dst_down_meta = 1'b1;
+  (* async_reg = "true" *) logic [1:0]  dst_down_chain = '1;
+  /* verilator lint_on PROCASSINIT */
+  logic                                 src_down;
+  logic                                 dst_down;
+
+  // RESETS
+  // The source's reset sets the first flop at once, and both ports shut and open on their own
+  // clocks, so a port that is not in reset never sees an asynchronous change
+  always_ff @(posedge dst_clk or posedge src_rst)
+    if (src_rst) src_rst_meta <= 1'b1;
+    else src_rst_meta <= 1'b0;
+
+  always_ff @(posedge dst_clk) src_rst_chain <= {src_rst_chain[0], src_rst_meta};
+
+  assign dst_down = dst_rst || src_rst_chain[1];
+
+  // One flop more than the acknowledge path, so the source opens only after the acknowledge
+  // that the destination set while down has arrived
+  always_ff @(posedge src_clk) {dst_down_chain, dst_down_meta} <= {dst_down_chain[0], dst_down_meta, dst_down};
+
+  assign src_down = src_rst || dst_down_chain[1];
 
   // SOURCE SIDE
-  always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) begin
-      request <= 1'b0;
-      hold    <= '0;
-    end else if (src_valid && src_ready) begin
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready) begin
       request <= ~request;
       hold    <= src_data;
     end
 
-  sync_bit u_ack_sync (
-    .clk (src_clk),
-    .rst (src_rst),
-    .d   (acknowledge),
-    .q   (acknowledge_sync)
-  );
+  always_ff @(posedge src_clk) {acknowledge_chain, acknowledge_meta} <= {acknowledge_meta, acknowledge};
 
-  assign src_ready = (request == acknowledge_sync);
+  assign src_ready = !src_down && request == acknowledge_chain;
 
   // DESTINATION SIDE
-  sync_bit u_req_sync (
-    .clk (dst_clk),
-    .rst (dst_rst),
-    .d   (request),
-    .q   (request_sync)
-  );
+  always_ff @(posedge dst_clk) {request_chain, request_meta} <= {request_meta, request};
 
-  always_ff @(posedge dst_clk or posedge dst_rst)
-    if (dst_rst) acknowledge <= 1'b0;
+  always_ff @(posedge dst_clk)
+    if (dst_down) acknowledge <= request_chain;
     else if (dst_valid && dst_ready) acknowledge <= ~acknowledge;
 
-  assign dst_valid = (request_sync != acknowledge);
+  assign dst_valid = !dst_down && request_chain != acknowledge;
 
   // Held stable from the request toggle until the acknowledge returns
   assign dst_data = hold;

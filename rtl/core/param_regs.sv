@@ -16,6 +16,7 @@ module param_regs
   input  logic [31:0]            host_wdata,
   output logic [31:0]            host_rdata,
   output logic                   host_rvalid,
+  output logic                   host_read_only,   // host_addr names a read-only register
 
   // Active set
   input  logic                   capture_hold,  // an event opening is capturing params
@@ -160,6 +161,7 @@ module param_regs
   assign missing_window  = voted.active[MISSING_WINDOW];
   assign incomplete_time = voted.active[INCOMPLETE_TIME];
   assign commit_busy     = voted.busy;
+  assign host_read_only  = host_addr[4];
   assign host_rdata      = {16'd0, voted.rdata};
   assign host_rvalid     = voted.rvalid;
 

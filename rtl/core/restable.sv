@@ -25,6 +25,7 @@ module restable
   input  logic [31:0]            host_wdata,
   output logic [31:0]            host_rdata,
   output logic                   host_rvalid,
+  output logic                   host_read_only,   // host_addr names a read-only register
 
   // Status
   output logic                   loaded,
@@ -170,10 +171,11 @@ module restable
   logic host_take;
   logic host_write, host_read;
 
-  assign host_ready = ~rst & ~loading & ~cmd_pending & ~|read_wait;
-  assign host_take  = host_valid & host_ready;
-  assign host_write = host_take & host_we;
-  assign host_read  = host_take & ~host_we;
+  assign host_ready     = ~rst & ~loading & ~cmd_pending & ~|read_wait;
+  assign host_take      = host_valid & host_ready;
+  assign host_write     = host_take & host_we;
+  assign host_read      = host_take & ~host_we;
+  assign host_read_only = host_addr == RES_STATUS;
 
   always_ff @(posedge clk) begin
     if (host_write) begin

@@ -4,7 +4,8 @@ module host_regs
 #(
   parameter int WAIT_LIMIT   = 1023,       // core clocks for a unit to take or answer an access
   parameter int PULSE_DELAY  = 65536,      // core clocks from a reset request to the reset
-  parameter int PULSE_LENGTH = 256
+  parameter int PULSE_LENGTH = 256,
+  parameter int PHY_LENGTH   = 1048576     // core clocks of a requested PHY reset
 ) (
   input  logic                              clk,             // core_clk
   input  logic [2:0]                        rst_copy,        // register-file reset
@@ -26,6 +27,7 @@ module host_regs
   output logic [31:0]                       par_wdata,
   input  logic [31:0]                       par_rdata,
   input  logic                              par_rvalid,
+  input  logic                              par_read_only,
   output logic                              res_valid,
   input  logic                              res_ready,
   output logic                              res_we,
@@ -33,6 +35,7 @@ module host_regs
   output logic [31:0]                       res_wdata,
   input  logic [31:0]                       res_rdata,
   input  logic                              res_rvalid,
+  input  logic                              res_read_only,
 
   // Spy buffers
   output logic                              spy_valid,
@@ -81,6 +84,8 @@ module host_regs
   typedef enum logic [1:0] {UNIT_PARAM, UNIT_TABLE, UNIT_SPY} unit_t;
 
   // STATE
+  localparam int PHY_TIMER_W = $clog2(PULSE_DELAY + PHY_LENGTH);
+
   typedef struct packed {
     phase_t      phase;
     unit_t       unit;
@@ -92,7 +97,8 @@ module host_regs
     logic [15:0] reset_request;
     logic [16:0] pulse_timer;
     logic [1:0]  pulse;         // full, eth
-    logic        phy_reset;
+    logic        phy_reset;     // requested or under way
+    logic [PHY_TIMER_W-1:0] phy_timer;
     logic [31:0] mdio_command;
     logic        mdio_start;
     logic [15:0] spy_run;
@@ -104,7 +110,7 @@ module host_regs
   localparam regs_state_t RESET_STATE = '{
     phase: RG_IDLE, unit: UNIT_PARAM, offered: 1'b0, timer: '0, scratch: '0, mac: MAC_RESET,
     reset_hold: '0, reset_request: '0, pulse_timer: '0, pulse: '0, phy_reset: 1'b0,
-    mdio_command: '0, mdio_start: 1'b0, spy_run: '0, spy_mode: 1'b0, spy_event: '0, spy_prescale: 16'd1
+    phy_timer: '0, mdio_command: '0, mdio_start: 1'b0, spy_run: '0, spy_mode: 1'b0, spy_event: '0, spy_prescale: 16'd1
   };
 
   regs_state_t state;
@@ -285,12 +291,13 @@ module host_regs
   // UNIT PORTS
   logic unit_take;
   logic unit_answer;
+  logic unit_read_only;
 
   always_comb
     case (state.unit)
-      UNIT_PARAM: begin unit_take = par_ready; unit_answer = par_rvalid; end
-      UNIT_TABLE: begin unit_take = res_ready; unit_answer = res_rvalid; end
-      default:    begin unit_take = spy_ready; unit_answer = spy_rvalid; end
+      UNIT_PARAM: begin unit_take = par_ready; unit_answer = par_rvalid; unit_read_only = par_read_only; end
+      UNIT_TABLE: begin unit_take = res_ready; unit_answer = res_rvalid; unit_read_only = res_read_only; end
+      default:    begin unit_take = spy_ready; unit_answer = spy_rvalid; unit_read_only = 1'b0; end
     endcase
 
   assign par_valid = state.phase == RG_UNIT && state.unit == UNIT_PARAM && !state.offered;
@@ -339,7 +346,11 @@ module host_regs
                     next.pulse_timer = '0;
                   end
                 end
-              REG_PHY_CONTROL: next.phy_reset = request_data[0];
+              REG_PHY_CONTROL:
+                if (request_data[0] && !state.phy_reset) begin
+                  next.phy_reset = 1'b1;
+                  next.phy_timer = '0;
+                end
               REG_MDIO_COMMAND:
                 if (request_data != state.mdio_command) begin
                   next.mdio_command = request_data;
@@ -374,6 +385,12 @@ module host_regs
       next.pulse_timer = state.pulse_timer + 17'd1;
       if (state.pulse_timer == 17'(PULSE_DELAY + PULSE_LENGTH - 1)) next.pulse = 2'd0;
     end
+
+    // The PHY reset ends by itself, because register access runs through the PHY
+    if (state.phy_reset) begin
+      next.phy_timer = state.phy_timer + 1'b1;
+      if (state.phy_timer == PHY_TIMER_W'(PULSE_DELAY + PHY_LENGTH - 1)) next.phy_reset = 1'b0;
+    end
   end
 
   host_tmr #(.WIDTH($bits(regs_state_t)), .RESET_VALUE(RESET_STATE)) u_state (
@@ -390,7 +407,8 @@ module host_regs
       ans.status <= request_status;
       ans.data   <= read_value;
     end else if (state.phase == RG_UNIT) begin
-      if (state.offered && unit_answer) ans.data <= read_value;
+      if (!state.offered && unit_take && request_write && unit_read_only) ans.status <= ACC_READ_ONLY;
+      else if (state.offered && unit_answer) ans.data <= read_value;
       else if (timer_out) ans.status <= ACC_TIMEOUT;
     end
 
@@ -404,7 +422,7 @@ module host_regs
   assign reset_hold   = state.reset_hold;
   assign eth_reset    = state.pulse[0] && pulse_on;
   assign full_reset   = state.pulse[1] && pulse_on;
-  assign phy_reset    = state.phy_reset;
+  assign phy_reset    = state.phy_reset && state.phy_timer >= PHY_TIMER_W'(PULSE_DELAY);
   assign mac          = state.mac;
   assign mdio_start   = state.mdio_start;
   assign mdio_command = state.mdio_command;

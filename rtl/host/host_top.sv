@@ -36,6 +36,7 @@ module host_top
   output logic [31:0]                            par_wdata,
   input  logic [31:0]                            par_rdata,
   input  logic                                   par_rvalid,
+  input  logic                                   par_read_only,
   output logic                                   res_valid,
   input  logic                                   res_ready,
   output logic                                   res_we,
@@ -43,6 +44,7 @@ module host_top
   output logic [31:0]                            res_wdata,
   input  logic [31:0]                            res_rdata,
   input  logic                                   res_rvalid,
+  input  logic                                   res_read_only,
 
   // SPY TAPS, core_clk
   input  logic                                   spy_open_valid,
@@ -189,7 +191,7 @@ module host_top
 
   for (genvar i = 0; i < 5; i++) begin : g_rx_pulse
     sync_pulse u_pulse (
-      .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .src_pulse (rx_pulse[i]),
+      .src_clk (eth_rx_clk), .src_pulse (rx_pulse[i]),
       .dst_clk (core_clk), .dst_rst (regs_rst), .dst_pulse (eth_pulse[i])
     );
   end
@@ -199,18 +201,18 @@ module host_top
 
   for (genvar i = 0; i < 3; i++) begin : g_tx_pulse
     sync_pulse u_pulse (
-      .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .src_pulse (tx_pulse[i]),
+      .src_clk (eth_tx_clk), .src_pulse (tx_pulse[i]),
       .dst_clk (core_clk), .dst_rst (regs_rst), .dst_pulse (eth_pulse[5 + i])
     );
   end
 
   sync_pulse u_rx_mismatch (
-    .src_clk (eth_rx_clk), .src_rst (eth_rx_rst), .src_pulse (rx_mismatch),
+    .src_clk (eth_rx_clk), .src_pulse (rx_mismatch),
     .dst_clk (core_clk), .dst_rst (regs_rst), .dst_pulse (host_mismatch[1])
   );
 
   sync_pulse u_tx_mismatch (
-    .src_clk (eth_tx_clk), .src_rst (eth_tx_rst), .src_pulse (engine_mismatch | tx_mismatch),
+    .src_clk (eth_tx_clk), .src_pulse (engine_mismatch | tx_mismatch),
     .dst_clk (core_clk), .dst_rst (regs_rst), .dst_pulse (host_mismatch[2])
   );
 
@@ -333,8 +335,8 @@ module host_top
     .rst_copy         (regs_rst_copy),
     .rst              (regs_rst),
     .acc_valid, .acc_ready, .acc, .ans_valid, .ans_ready, .ans,
-    .par_valid, .par_ready, .par_we, .par_addr, .par_wdata, .par_rdata, .par_rvalid,
-    .res_valid, .res_ready, .res_we, .res_addr, .res_wdata, .res_rdata, .res_rvalid,
+    .par_valid, .par_ready, .par_we, .par_addr, .par_wdata, .par_rdata, .par_rvalid, .par_read_only,
+    .res_valid, .res_ready, .res_we, .res_addr, .res_wdata, .res_rdata, .res_rvalid, .res_read_only,
     .spy_valid, .spy_ready, .spy_addr, .spy_rvalid, .spy_rdata,
     .spy_run, .spy_mode, .spy_event, .spy_prescale, .spy_status,
     .spy_region       (spy_region),

@@ -455,8 +455,9 @@ module rx_lane #(
     .dst_data  (status_core)
   );
 
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
+  // The group reset clears them too, because no transfer arrives while the group is in reset
+  always_ff @(posedge core_clk or posedge r_flush)
+    if (r_flush) begin
       {status_locked, status_trained, status_tap, status_code_errors, status_crc_errors,
        status_dropped, status_lane_errors} <= '0;
     end else if (status_arrived) begin

@@ -259,6 +259,7 @@ module archerfish_top
   logic [31:0]                         par_wdata;
   logic [31:0]                         par_rdata;
   logic                                par_rvalid;
+  logic                                par_read_only;
   evt_params_t                         params;
   logic [15:0]                         output_deadline;
   logic [15:0]                         missing_window;
@@ -269,7 +270,7 @@ module archerfish_top
   param_regs parameters (
     .clk(core_clk), .rst(regs_rst),
     .host_valid(par_valid), .host_ready(par_ready), .host_we(par_we), .host_addr(par_addr),
-    .host_wdata(par_wdata), .host_rdata(par_rdata), .host_rvalid(par_rvalid),
+    .host_wdata(par_wdata), .host_rdata(par_rdata), .host_rvalid(par_rvalid), .host_read_only(par_read_only),
     .capture_hold(open_valid), .params, .output_deadline, .missing_window, .incomplete_time,
     .commit_busy
   );
@@ -290,6 +291,7 @@ module archerfish_top
   logic [31:0]                   res_wdata;
   logic [31:0]                   res_rdata;
   logic                          res_rvalid;
+  logic                          res_read_only;
   logic                          table_loaded;
   logic [1:0]                    tbl_sweep_done;
   logic [1:0]                    tbl_err_double;
@@ -300,7 +302,7 @@ module archerfish_top
     .v_en(tbl_v_en), .v_addr(tbl_v_addr), .v_data(tbl_v_data), .v_double(tbl_v_double),
     .g_en(tbl_g_en), .g_addr(tbl_g_addr), .g_data(tbl_g_data), .g_double(tbl_g_double),
     .host_valid(res_valid), .host_ready(res_ready), .host_we(res_we), .host_addr(res_addr),
-    .host_wdata(res_wdata), .host_rdata(res_rdata), .host_rvalid(res_rvalid),
+    .host_wdata(res_wdata), .host_rdata(res_rdata), .host_rvalid(res_rvalid), .host_read_only(res_read_only),
     .loaded(table_loaded), .sweep_done(tbl_sweep_done), .err_double(tbl_err_double),
     .err_addr(tbl_err_addr)
   );
@@ -604,8 +606,8 @@ module archerfish_top
     .rx_data(eth_rx_data), .rx_dv(eth_rx_dv), .rx_er(eth_rx_er),
     .tx_data(eth_tx_data), .tx_en(eth_tx_en), .tx_er(eth_tx_er),
     .mdc, .mdio_out, .mdio_enable, .mdio_in, .phy_reset,
-    .par_valid, .par_ready, .par_we, .par_addr, .par_wdata, .par_rdata, .par_rvalid,
-    .res_valid, .res_ready, .res_we, .res_addr, .res_wdata, .res_rdata, .res_rvalid,
+    .par_valid, .par_ready, .par_we, .par_addr, .par_wdata, .par_rdata, .par_rvalid, .par_read_only,
+    .res_valid, .res_ready, .res_we, .res_addr, .res_wdata, .res_rdata, .res_rvalid, .res_read_only,
     .spy_open_valid, .spy_open_evt, .spy_trk_valid, .spy_trk_evt,
     .spy_trk_index(unpack_trk), .spy_trk_word({unpack_word[1], unpack_word[0]}),
     .spy_out_valid(link_valid && link_ready), .spy_out_kind(link_data[65:64]),

@@ -35,10 +35,10 @@ module host_tb;
     .tx_clk(eth_tx_clk), .tx_clk90(eth_tx_clk90), .tx_data, .tx_en, .tx_er
   );
 
-  logic        par_valid, par_ready, par_we, par_rvalid;
+  logic        par_valid, par_ready, par_we, par_rvalid, par_read_only;
   logic [4:0]  par_addr;
   logic [31:0] par_wdata, par_rdata;
-  logic        res_valid, res_ready, res_we, res_rvalid;
+  logic        res_valid, res_ready, res_we, res_rvalid, res_read_only;
   logic [3:0]  res_addr;
   logic [31:0] res_wdata, res_rdata;
 
@@ -67,8 +67,8 @@ module host_tb;
     .core_clk, .regs_rst_copy({3{regs_rst}}), .regs_rst,
     .rx_data, .rx_dv, .rx_er, .tx_data, .tx_en, .tx_er,
     .mdc, .mdio_out, .mdio_enable, .mdio_in(1'b1), .phy_reset,
-    .par_valid, .par_ready, .par_we, .par_addr, .par_wdata, .par_rdata, .par_rvalid,
-    .res_valid, .res_ready, .res_we, .res_addr, .res_wdata, .res_rdata, .res_rvalid,
+    .par_valid, .par_ready, .par_we, .par_addr, .par_wdata, .par_rdata, .par_rvalid, .par_read_only,
+    .res_valid, .res_ready, .res_we, .res_addr, .res_wdata, .res_rdata, .res_rvalid, .res_read_only,
     .spy_open_valid, .spy_open_evt, .spy_trk_valid, .spy_trk_evt, .spy_trk_index, .spy_trk_word,
     .spy_out_valid, .spy_out_kind, .spy_out_word,
     .event_pulse, .tmr_mismatch, .ecc_single, .ecc_double, .ecc_ram, .ecc_addr,
@@ -84,7 +84,7 @@ module host_tb;
   param_regs u_params (
     .clk(core_clk), .rst(regs_rst),
     .host_valid(par_valid), .host_ready(par_ready), .host_we(par_we), .host_addr(par_addr),
-    .host_wdata(par_wdata), .host_rdata(par_rdata), .host_rvalid(par_rvalid),
+    .host_wdata(par_wdata), .host_rdata(par_rdata), .host_rvalid(par_rvalid), .host_read_only(par_read_only),
     .capture_hold(1'b0), .params, .output_deadline, .missing_window, .incomplete_time, .commit_busy
   );
 
@@ -98,7 +98,7 @@ module host_tb;
     .v_en(2'b00), .v_addr('{6'd0, 6'd0}), .v_data, .v_double,
     .g_en(2'b00), .g_addr('{6'd0, 6'd0}), .g_data, .g_double,
     .host_valid(res_valid), .host_ready(res_ready), .host_we(res_we), .host_addr(res_addr),
-    .host_wdata(res_wdata), .host_rdata(res_rdata), .host_rvalid(res_rvalid),
+    .host_wdata(res_wdata), .host_rdata(res_rdata), .host_rvalid(res_rvalid), .host_read_only(res_read_only),
     .loaded(table_loaded), .sweep_done, .err_double(table_err), .err_addr(table_err_addr)
   );
 
@@ -176,12 +176,18 @@ module host_tb;
   endfunction
 
   // PHY RECEIVE SIDE
-  // The PHY delays RXC by 2 ns (RGMII-ID), so each nibble is set up 2 ns before its clock edge
+  // The PHY delays RXC by 2 ns (RGMII-ID), so each nibble is set up 2 ns before its clock edge.
+  // A PHY held in reset passes no frame.
   task automatic send_bytes(byte unsigned q[$], input int error_byte = -1);
     byte unsigned wire_bytes[$];
+    bit           in_reset = phy_reset;
     wire_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
     foreach (q[i]) wire_bytes.push_back(q[i]);
     foreach (wire_bytes[i]) begin
+      if (in_reset) begin
+        repeat (2) @(posedge rxc);
+        continue;
+      end
       @(negedge rxc);
       #(2.0);
       rxd = wire_bytes[i][3:0];
@@ -211,7 +217,7 @@ module host_tb;
   end
 
   always @(negedge txc) begin
-    if (low_ctl) current.push_back({txd, low_nibble});
+    if (low_ctl && !phy_reset) current.push_back({txd, low_nibble});
     else if (current.size() != 0) begin
       replies.push_back(current);
       current = {};
@@ -580,6 +586,169 @@ module host_tb;
       fail("spy", $sformatf("log entry of the spy RAM double error is %08x", value));
   endtask
 
+  // Writes to the read-only registers of the parameter and table windows, and the staging
+  // register beside them
+  task automatic test_read_only();
+    op_t ops[$], expect_ops[$];
+    string check = "read_only";
+    ops = {wr(PARAM_BASE + 16'h10, 32'h0000_0055), wr(PARAM_BASE + 16'h1E, 32'h0000_0055),
+           wr(RESTABLE_BASE + 16'hB, 32'h0000_0003), wr(PARAM_BASE + 16'h1F, 32'h0000_0001),
+           rd(PARAM_BASE + 16'h10), rd(PARAM_BASE + 16'h1E), rd(RESTABLE_BASE + 16'hB),
+           wr(PARAM_BASE + 16'h0E, 32'h0000_0123), rd(PARAM_BASE + 16'h0E)};
+    expect_ops = {wr(PARAM_BASE + 16'h10, 32'h0000_0055, OP_READ_ONLY),
+                  wr(PARAM_BASE + 16'h1E, 32'h0000_0055, OP_READ_ONLY),
+                  wr(RESTABLE_BASE + 16'hB, 32'h0000_0003, OP_READ_ONLY),
+                  wr(PARAM_BASE + 16'h1F, 32'h0000_0001, OP_READ_ONLY),
+                  rd(PARAM_BASE + 16'h10, 32'd200), rd(PARAM_BASE + 16'h1E, 32'd288),
+                  rd(RESTABLE_BASE + 16'hB, 32'd1),
+                  wr(PARAM_BASE + 16'h0E, 32'h0000_0123), rd(PARAM_BASE + 16'h0E, 32'h0000_0123)};
+    if (plant == "read_only") expect_ops[0].status = OP_OK;
+    transact(check, 16'h6001, ops, expect_ops);
+    if (params.open_state.x != 800 || incomplete_time != 16'd288)
+      fail(check, "active parameters changed by a write to the active set");
+  endtask
+
+  // Ethernet reset alone: counters and the error log of the register file must not move for
+  // it. The crossings' toggles meet the two resets at opposite values, and the frame buffer has
+  // logged one double error before them.
+  task automatic read_eth_counts(string check, output logic [31:0] good, output logic [31:0] replies,
+                                 output logic [31:0] doubles);
+    byte unsigned q[$], payload[$];
+    bit got;
+    op_t ops[$];
+    ops = {rd(ETH_COUNT_BASE + ETH_RX_GOOD), rd(ETH_COUNT_BASE + ETH_REPLIES), rd(REG_ECC_DOUBLE)};
+    request_frame(q, 16'h7000, ops, dut.mac, ETHERTYPE, 0);
+    send_bytes(q);
+    take_reply(check, got, payload);
+    good = '0;
+    replies = '0;
+    doubles = '0;
+    if (!got) fail(check, "no reply to the counter read");
+    else begin
+      good    = {payload[12], payload[13], payload[14], payload[15]};
+      replies = {payload[20], payload[21], payload[22], payload[23]};
+      doubles = {payload[28], payload[29], payload[30], payload[31]};
+    end
+  endtask
+
+  // The Ethernet domains are reset by the register file's request, as at the top level
+  task automatic eth_reset_by_register(string check, logic [15:0] request);
+    time start;
+    write_reg(check, REG_RESET_PULSE, 32'(request));
+    start = $time;
+    while (!eth_reset && $time - start < 1ms) @(posedge core_clk);
+    if (!eth_reset) begin
+      fail(check, "no Ethernet reset after RESET_PULSE");
+      return;
+    end
+    eth_tx_rst = 1;
+    eth_rx_rst = 1;
+    while (eth_reset) @(posedge core_clk);
+    fork
+      begin repeat (2) @(posedge eth_tx_clk); eth_tx_rst = 0; end
+      begin repeat (2) @(posedge eth_rx_clk); eth_rx_rst = 0; end
+    join
+    repeat (20) @(posedge eth_tx_clk);
+  endtask
+
+  // Two bits flipped in the data word of a read while the engine waits for the frame end, so
+  // its fetch finds one double error and the store rewrites the word
+  task automatic frame_buffer_error(string check);
+    byte unsigned q[$], payload[$];
+    bit got;
+    op_t ops[$];
+    ops = {rd(REG_SCRATCH)};
+    request_frame(q, 16'h7100, ops, dut.mac, ETHERTYPE, 0);
+    fork
+      send_bytes(q);
+      begin
+        while (!(dut.buf_en && dut.buf_addr == BUF_AW'(12))) @(posedge eth_rx_clk);
+        dut.u_engine.u_buffer.u_array.flip_bit(BUF_AW'(6), 5'd1);
+        dut.u_engine.u_buffer.u_array.flip_bit(BUF_AW'(6), 5'd9);
+      end
+    join
+    take_reply(check, got, payload);
+    if (!got) fail(check, "no reply to the read with a frame-buffer error");
+    else if (payload[9] != OP_ECC) fail(check, $sformatf("status %02x for a read with a frame-buffer error", payload[9]));
+  endtask
+
+  task automatic test_eth_reset();
+    string       check = "eth_reset";
+    logic [31:0] good [3], replies [3], doubles [3];
+    logic [31:0] last_entry, log_before, log_after;
+    int          first = plant == "eth_reset" ? 5 : 4;
+
+    // The spy entry spoiled by the spy check is repaired, or its scrubber logs it on every sweep
+    dut.u_spy.u_input.flip_bit(10'd5, 8'd3);
+    dut.u_spy.u_input.flip_bit(10'd5, 8'd60);
+    repeat (8000) @(posedge core_clk);
+
+    frame_buffer_error(check);
+    read_eth_counts(check, good[0], replies[0], doubles[0]);
+    read_reg(check, ECC_LOG_BASE + 16'((doubles[0] - 1) % 16), last_entry);
+    if (last_entry[24:16] != 9'(HOST_ECC_SOURCE * 16) || last_entry[11:0] != 12'd6)
+      fail(check, $sformatf("log entry %08x for the frame-buffer error", last_entry));
+    read_reg(check, ECC_LOG_BASE + 16'(doubles[0] % 16), log_before);
+    eth_reset_by_register(check, 16'h0001);
+    read_eth_counts(check, good[1], replies[1], doubles[1]);
+    write_reg(check, REG_SCRATCH, 32'h0BAD_F00D);
+    eth_reset_by_register(check, 16'h0101);
+    read_eth_counts(check, good[2], replies[2], doubles[2]);
+    read_reg(check, ECC_LOG_BASE + 16'(doubles[0] % 16), log_after);
+    $display("eth_reset: RX_GOOD %0d %0d %0d, REPLIES %0d %0d %0d, ECC_DOUBLE %0d %0d %0d", good[0], good[1],
+             good[2], replies[0], replies[1], replies[2], doubles[0], doubles[1], doubles[2]);
+    // Four and three requests from one counter read to the next: RX_GOOD takes the later read
+    // itself, REPLIES the reply to the earlier one
+    if (good[1] - good[0] != 32'(first) || good[2] - good[1] != 32'd3)
+      fail(check, $sformatf("RX_GOOD moved by %0d and %0d, expected %0d and 3", good[1] - good[0], good[2] - good[1],
+                            first));
+    if (replies[1] - replies[0] != 32'(first) || replies[2] - replies[1] != 32'd3)
+      fail(check, $sformatf("REPLIES moved by %0d and %0d, expected %0d and 3", replies[1] - replies[0],
+                            replies[2] - replies[1], first));
+    if (doubles[1] != doubles[0] || doubles[2] != doubles[0])
+      fail(check, $sformatf("ECC_DOUBLE moved from %0d to %0d and %0d over Ethernet resets", doubles[0],
+                            doubles[1], doubles[2]));
+    if (log_after != log_before) fail(check, $sformatf("log entry %08x written over Ethernet resets", log_after));
+  endtask
+
+  // PHY_CONTROL bit 0: the reply leaves first, the PHY reset ends by itself after its length,
+  // and requests are answered again afterwards
+  localparam int PHY_DELAY  = 65536;
+  localparam int PHY_LENGTH = 1048576;
+
+  task automatic test_phy();
+    string       check = "phy";
+    logic [31:0] value;
+    time         written, start, stop;
+    longint      clocks;
+    longint      want = plant == "phy" ? PHY_LENGTH / 16 : PHY_LENGTH;
+    write_reg(check, REG_PHY_CONTROL, 32'd1);
+    written = $time;
+    read_reg(check, REG_PHY_CONTROL, value);
+    if (value != 32'd1) fail(check, $sformatf("PHY_CONTROL reads %08x while the reset is pending", value));
+    write_reg(check, REG_PHY_CONTROL, 32'd0);
+
+    while (!phy_reset && $time - written < 2ms) @(posedge core_clk);
+    start = $time;
+    if (start - written < PHY_DELAY * 9ns || start - written > PHY_DELAY * 11ns)
+      fail(check, $sformatf("PHY reset started %0t after the reply to its write", start - written));
+    clocks = 0;
+    while (phy_reset && clocks < want + 1000) begin
+      @(posedge core_clk);
+      clocks++;
+    end
+    stop = $time;
+    if (phy_reset) fail(check, $sformatf("PHY still in reset %0d core clocks after it started", clocks));
+    else if (clocks < want || clocks > want + 2)
+      fail(check, $sformatf("PHY reset of %0d core clocks, expected %0d", clocks, want));
+    $display("phy: reset from %0t to %0t after the write, %0d core clocks", start - written, stop - written, clocks);
+
+    read_reg(check, REG_PHY_CONTROL, value);
+    if (value != 32'd0) fail(check, $sformatf("PHY_CONTROL reads %08x after the reset", value));
+    transact(check, 16'h8001, {rd(REG_ID)}, {rd(REG_ID, ID_VALUE)});
+    if (phy_reset) fail(check, "PHY reset started again");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
@@ -604,14 +773,20 @@ module host_tb;
     test_ecc();
     test_spy();
     test_mdio();
+    test_read_only();
 
+    // Long runs, left out of the planted runs of the other checks
+    if (plant inside {"", "eth_reset"}) test_eth_reset();
+    if (plant inside {"", "phy"}) test_phy();
+
+    $display("simulated %0t", $time);
     if (errors == 0) $display("PASS host_tb");
     else $display("host_tb: %0d failures", errors);
     $finish;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("FAIL timeout: testbench did not finish");
     $finish;
   end

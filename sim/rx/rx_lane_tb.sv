@@ -453,6 +453,46 @@ module rx_lane_tb;
     $display("after relock tap %0d", dut.tap);
     check_counts("after the clock stop");
 
+    // STATUS OF A LANE IN RESET
+    // The core side must show no lock, no training and zero counts from the reset on, whatever
+    // the status crossing held. The resets meet the crossing idle with its toggles at either
+    // value, and the last two follow a clock stop, as the group monitor's reset does.
+    for (int hold = 0; hold < 4; hold++) begin
+      automatic int bad = 0;
+      send_frame(16'(1320 + hold), 3, 1, -1);
+      wait_drained(200);
+      #2000;
+      if (!status_locked || !status_trained || status_crc_errors == 0)
+        fail($sformatf("reset %0d: status %0d %0d %0d before the reset", hold, status_locked, status_trained,
+                       status_crc_errors));
+      do @(negedge rx_clk);
+      while (dut.u_status.request != hold[0] || dut.u_status.acknowledge != hold[0]);
+      if (hold >= 2) begin
+        rx_run = 0;
+        #500;
+      end
+      rx_rst = 1;
+      #100;
+      repeat (40) begin
+        #50;
+        if (status_locked || status_trained || status_tap != 0 || status_code_errors != 0 || status_crc_errors != 0
+            || status_dropped != 0 || status_lane_errors != 0)
+          bad++;
+      end
+      if (bad != 0)
+        fail($sformatf("reset %0d: lane in reset shows locked %0d, trained %0d, tap %0d, CRC errors %0d", hold,
+                       status_locked, status_trained, status_tap, status_crc_errors));
+      rx_run = 1;
+      #100;
+      rx_rst = 0;
+      symbols.delete();
+      wait_trained(400);
+      #2000;
+      if (!status_locked || !status_trained || status_tap != dut.tap)
+        fail($sformatf("reset %0d: status not carried after the reset", hold));
+    end
+    check_counts("after the lane resets");
+
     $display("%0d frames sent, %0d words read", frames_sent, words_read);
     if (errors != 0) $fatal(1, "FAIL rx_lane_tb: %0d errors", errors);
     $display("PASS rx_lane_tb");

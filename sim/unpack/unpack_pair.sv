@@ -73,6 +73,7 @@ module unpack_pair
     .host_wdata  (host_wdata),
     .host_rdata  (host_rdata),
     .host_rvalid (host_rvalid),
+    .host_read_only (),
     .loaded      (loaded),
     .sweep_done  (),
     .err_double  (),

@@ -63,6 +63,7 @@ Each case is a file in tests/cases/top/. Unless a case says otherwise the events
 | reset_tx | tx PLL lock held low for 1 µs in traffic | as reset_core, link errors allowed in the window | |
 | group_stop | group 1 clock stopped mid-track for 6 µs, event number wrapping through 0, Poisson load | 40 events all required: the cut event as incomplete, later ones as missing, then missing or complete until 100 µs after the return, complete from then on | 7 |
 | hold_rx0, hold_rx1 | the group domain held in reset by `RESET_HOLD` for 5 µs, Poisson load | as group_stop, for the held group, with the cut taken at the time the hold acted (see Resets), and the `RESET_STATUS` bit read back while held | 7 in part |
+| stop_status | group 0 clock stopped for 22 µs, Poisson load, and `GROUP_STATUS`, `LANE_STATUS`, `RESET_STATUS` and the receiver registers of lanes 0 and 7 read 20 µs into the stop | as group_stop, for group 0, and the registers: group 0 down and in reset, its lanes without lock, training or counts, group 1's lanes locked and trained | |
 | hold_core, hold_lane, hold_tx | the domain held in reset by `RESET_HOLD` for 2 µs | as reset_core, and the `RESET_STATUS` bit read back while held | 8, 9 in part |
 | params_change | χ² cut 4.0 and `BEAM_X` 220 written with `PARAM_COMMIT` in traffic | each event equal to the model with the old or the new set, the new set required from 10 µs after the request | 9 |
 | deadline | `OUTPUT_DEADLINE` cut to 200 core clocks (2.08 µs) ahead of the checked events | each trailer flagged timed out within 0.85 µs of the deadline, at least 3 time-outs | 2 |
