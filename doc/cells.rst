@@ -159,9 +159,9 @@ The data path of ``sync_handshake`` is not synchronized and needs a maximum-dela
 The toggles of both cells, the held value and the synchronizer flops have no reset and start from their power-up values. A reset therefore never moves a toggle, and a reset of either side alone cannot make a pulse or a transfer on the other side. The rules are:
 
 - ``sync_pulse`` has no source reset. A source in reset sends no pulse, and pulses that arrive while ``dst_rst`` is asserted are dropped.
-- In ``sync_handshake`` each side's reset reaches the other side through flops on that side's clock, asserted there one to three clocks later and released there. ``src_ready`` is low while either side is in reset, and ``dst_valid`` is low as well. While it is shut, the destination takes the synchronized request as acknowledged, so after the resets the two toggles agree and the source opens only once that acknowledge has crossed back.
+- In ``sync_handshake`` each side's reset reaches the other side through flops on that side's clock, so it is asserted there two to four clocks later and released on that clock. ``src_ready`` is low while either side is in reset, and ``dst_valid`` is low as well. While it is shut, the destination takes the synchronized request as acknowledged, so after the resets the two toggles agree and the source opens only once that acknowledge has crossed back.
 - A transfer that meets a reset of either side is delivered once or dropped. It is never repeated, and no value appears that the source did not send.
-- These hold for resets of at least four clocks of the other side, which every reset of the design exceeds.
+- The acknowledge is re-aligned cleanly when a reset lasts at least four clocks of the other side, which every reset of the design exceeds.
 
 Triplication
 ------------

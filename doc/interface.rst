@@ -528,7 +528,7 @@ Verification
      - the counter bank against a saturating model, with reads in every phase of its carry scan
      - the pending carries forced to zero
 
-The ``eth_reset`` and ``phy`` checks take about 13 ms of simulated time and run only in the full run and in their own planted runs. Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, a frame arriving while the buffer is held, ECC errors in the frame buffer, engine time-outs, upset injection into the triplicated state, 32-bit saturation of the event counters, and spy truncation.
+The ``eth_reset`` and ``phy`` checks take about 13 ms of simulated time and run only in the full run and in their own planted runs. Not run: resets of each domain alone in mid-traffic and an access in the first clock after each reset, a frame arriving while the buffer is held, ECC errors in the frame buffer's header words and in a reply being sent, engine time-outs, upset injection into the triplicated state, 32-bit saturation of the event counters, and spy truncation.
 
 Resources
 ---------
