@@ -533,7 +533,7 @@ The ``eth_reset`` and ``phy`` checks take about 13 ms of simulated time and run 
 Resources
 ---------
 
-The host block maps to 6,763 LUT4, 181 CCU2C, 3,780 flip-flops, 20 TRELLIS_DPR16X4 and 14 DP16KD in the flow's own synthesis of ``host_top`` (7,165 logic cells), against the requirements' 3,000 LUTs for MAC, protocol and spy buffers and 1,500 for the upset counters. runs/host-size.md gives the figures per unit and the causes. The largest parts are the lane status read, the voter of the 218-bit register-file state, the counter bank, the ECC report multiplexer and the SECDED codecs of the spy buffers. Wide reads are written as AND terms of one-hot selects held in flip-flops, which maps to about half the LUTs of an indexed read.
+The host block maps to 6,803 LUT4, 194 CCU2C, 3,864 flip-flops, 20 TRELLIS_DPR16X4 and 14 DP16KD in the flow's own synthesis of ``host_top`` (7,191 logic cells, runs/host-status.md), against the requirements' 3,000 LUTs for MAC, protocol and spy buffers and 1,500 for the upset counters. runs/host-size.md breaks an earlier synthesis of 7,165 logic cells down by unit and gives the causes. The largest parts are the lane status read, the voter of the 218-bit register-file state, the counter bank, the ECC report multiplexer and the SECDED codecs of the spy buffers. Wide reads are written as AND terms of one-hot selects held in flip-flops, which maps to about half the LUTs of an indexed read.
 
 The block RAMs are 2 for the frame buffer (22 stored bits), 8 for the input spy buffer (141 stored bits) and 4 for the output spy buffer (72 stored bits), 14 of the 32 that the requirements give the MAC, protocol and spy buffers.
 

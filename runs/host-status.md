@@ -49,6 +49,17 @@ PASS host_tb
 
 The `eth_reset` check first repairs the double error that the `spy` check plants in the input spy buffer, because the scrubber logs it again on every sweep and `ECC_DOUBLE` would move by itself.
 
+## Other lists and size
+
+The lists `host`, `common`, `unpack`, `lanectl`, `lanetb` and `toptb` were run whole on the changed sources, and every line passed, the new ones included. `sim/host/synth.sh` (host_top alone in `synth_ecp5`) gives:
+
+| host_top | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|
+| commit 9cc67bf | 6,584 | 179 | 3,780 |
+| after | 6,803 | 194 | 3,864 |
+
+`make synth` gives the same figures for its `host_top` part, 7,191 logic cells (LUT4 plus two per CCU2C), and 88,640 LUT4, 8,229 CCU2C and 58,121 flip-flops for the whole design. The growth of 219 LUT4 and 84 flip-flops was not broken down by unit. It comes from the PHY timer with its three copies, vote and compares, the read-only answer, and the added flops and gates of the seven handshakes in the host block (three in `host_top`, the frame hand-over, and the port B error logs of the frame buffer and both spy RAMs).
+
 ## CI cost
 
 The `host_tb` line grows from about 35 s to about 4.5 minutes, nearly all of it the 10.9 ms PHY reset. The planted runs of the other checks leave out the two long checks. New lines: `plant-read-only` 5 s, `plant-eth-reset` 26 s, `plant-phy` 35 s (host), `sync` 7 s and `sync_planted` 1 s (common), `stop-status` 30 s (toptb).
@@ -56,6 +67,5 @@ The `host_tb` line grows from about 35 s to about 4.5 minutes, nearly all of it 
 ## Not checked
 
 - No top-level case writes `PHY_CONTROL`. At the top level the reset and its delay take about 25 minutes of simulation, and the harness does not model a PHY that passes nothing while `phy_reset_n` is low. The `phy_reset_n` logic of the top level is unchanged.
-- The host block was not synthesized again, so the size in runs/host-size.md does not include the 21-bit PHY timer (three copies) or the flops that carry the resets across each handshake.
 - `stop_status` failed on the old design because group 0's toggles stood at 0 when the clock stopped in this seed. It would pass on that design for a seed where they stood at 1, so `rx_lane_tb` is the test that decides.
 - Commands: `sh sim/common/run_tb.sh host_tb sim/host/host_tb.f`, `sh sim/common/run_tb.sh sync_tb sim/common/sync_tb.f`, `sh sim/common/run_tb.sh rx_lane_tb sim/rx/rx_lane_tb.f`, `make top-tb-case-stop_status`, on the sources of this record's commit and on a worktree of 9cc67bf.
