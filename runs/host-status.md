@@ -67,5 +67,7 @@ The `host_tb` line grows from about 35 s to about 4.5 minutes, nearly all of it 
 ## Not checked
 
 - No top-level case writes `PHY_CONTROL`. At the top level the reset and its delay take about 25 minutes of simulation, and the harness does not model a PHY that passes nothing while `phy_reset_n` is low. The `phy_reset_n` logic of the top level is unchanged.
-- `stop_status` failed on the old design because group 0's toggles stood at 0 when the clock stopped in this seed. It would pass on that design for a seed where they stood at 1, so `rx_lane_tb` is the test that decides.
-- Commands: `sh sim/common/run_tb.sh host_tb sim/host/host_tb.f`, `sh sim/common/run_tb.sh sync_tb sim/common/sync_tb.f`, `sh sim/common/run_tb.sh rx_lane_tb sim/rx/rx_lane_tb.f`, `make top-tb-case-stop_status`, on the sources of this record's commit and on a worktree of 9cc67bf.
+- The old design shows the lane fault only for a lane whose request toggle stands at 0 when the reset comes, so `stop_status` would pass on it for a seed where every lane of group 0 stood at 1. `rx_lane_tb` sets both values on purpose and is the test that decides.
+- `make synth`, `make pins`, `make flow-lint` and the `netlist-top` check of the `tmr` list passed. The other lines of the `tmr` and `flow` lists, `make pack` among them, were not run.
+- The abort toggle of the update lanes (`update_lane`, `lane_issue`) is cleared on each side when the lane link goes down. Whether a core-side clear can be seen as an abort before the lane sees the link down was not examined.
+- Commands: `sh sim/common/run_tb.sh host_tb sim/host/host_tb.f`, `sh sim/common/run_tb.sh sync_tb sim/common/sync_tb.f`, `sh sim/common/run_tb.sh rx_lane_tb sim/rx/rx_lane_tb.f`, `make top-tb-case-stop_status`, `sh sim/host/synth.sh` and `make -j4 synth`, on commit c6df0fe (the RTL of this record, unchanged since) and on a worktree of 9cc67bf.
