@@ -519,7 +519,7 @@ Verification
      - writes to the active set at 0x0110, 0x011E and 0x011F and to ``RES_STATUS`` return 0x03 and change nothing, and a staging write beside them returns 0x00
      - the first write expected to return 0x00
    * - ``eth_reset``
-     - one frame-buffer double error, then two Ethernet resets by ``RESET_PULSE`` with the crossings' toggles at opposite values. ``RX_GOOD`` and ``REPLIES`` move by exactly the requests sent, and ``ECC_DOUBLE`` and the log do not move
+     - one frame-buffer double error and one upset in each of units 14 and 15, then two Ethernet resets by ``RESET_PULSE`` with the crossings' toggles at opposite values. ``RX_GOOD`` and ``REPLIES`` move by exactly the requests sent, and ``ECC_DOUBLE``, the log and the disagreement counts of units 14 and 15 do not move
      - one more request expected
    * - ``phy``
      - a write of ``PHY_CONTROL`` bit 0 is answered, reads back 1, and the PHY reset starts 683 µs later and lasts exactly 1,048,576 core clocks. The testbench's PHY passes no frame meanwhile. Afterwards the bit reads 0, requests are answered and no second reset starts

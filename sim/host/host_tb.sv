@@ -676,12 +676,22 @@ module host_tb;
     string       check = "eth_reset";
     logic [31:0] good [3], replies [3], doubles [3];
     logic [31:0] last_entry, log_before, log_after;
+    logic [31:0] upsets_before [2], upsets_after [2];
     int          first = plant == "eth_reset" ? 5 : 4;
 
     // The spy entry spoiled by the spy check is repaired, or its scrubber logs it on every sweep
     dut.u_spy.u_input.flip_bit(10'd5, 8'd3);
     dut.u_spy.u_input.flip_bit(10'd5, 8'd60);
     repeat (8000) @(posedge core_clk);
+
+    // One upset in each Ethernet unit, counted as units 14 and 15
+    dut.u_rx.u_state.flip_bit(0, 0);
+    dut.u_engine.u_state.flip_bit(1, 0);
+    repeat (20) @(posedge core_clk);
+    read_reg(check, TMR_COUNT_BASE + 16'd14, upsets_before[0]);
+    read_reg(check, TMR_COUNT_BASE + 16'd15, upsets_before[1]);
+    if (upsets_before[0] != 1 || upsets_before[1] != 1)
+      fail(check, $sformatf("disagreement counts %0d and %0d after one upset each", upsets_before[0], upsets_before[1]));
 
     frame_buffer_error(check);
     read_eth_counts(check, good[0], replies[0], doubles[0]);
@@ -695,6 +705,11 @@ module host_tb;
     eth_reset_by_register(check, 16'h0101);
     read_eth_counts(check, good[2], replies[2], doubles[2]);
     read_reg(check, ECC_LOG_BASE + 16'(doubles[0] % 16), log_after);
+    read_reg(check, TMR_COUNT_BASE + 16'd14, upsets_after[0]);
+    read_reg(check, TMR_COUNT_BASE + 16'd15, upsets_after[1]);
+    if (upsets_after != upsets_before)
+      fail(check, $sformatf("disagreement counts %0d and %0d after the Ethernet resets, %0d and %0d before",
+                            upsets_after[0], upsets_after[1], upsets_before[0], upsets_before[1]));
     $display("eth_reset: RX_GOOD %0d %0d %0d, REPLIES %0d %0d %0d, ECC_DOUBLE %0d %0d %0d", good[0], good[1],
              good[2], replies[0], replies[1], replies[2], doubles[0], doubles[1], doubles[2]);
     // Four and three requests from one counter read to the next: RX_GOOD takes the later read

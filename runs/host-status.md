@@ -16,7 +16,7 @@ Four faults gave the host a wrong answer or cut it off: a write of `PHY_CONTROL`
 
 | Test | Commit 9cc67bf | After |
 |---|---|---|
-| `host_tb` (all checks, 13.4 ms simulated) | 16 failures in `read_only`, `eth_reset` and `phy` | PASS |
+| `host_tb` (all checks, 13.4 ms simulated) | 17 failures in `read_only`, `eth_reset` and `phy` | PASS |
 | `sync_tb` | 479 failures (488 with the old `src_rst` connected) | PASS |
 | `rx_lane_tb` | 2 failures, the two resets met with the toggles at 0 | PASS |
 | top-level `stop_status` | 3 failures | PASS, 29 s |
@@ -26,7 +26,8 @@ On the old design `host_tb` was run with the new port connections (`par_read_onl
 
 ```
 FAIL read_only: op 0: got cmd 02 status 00 addr 0110 data 00000055, expected 02 03 0110 00000055
-eth_reset: RX_GOOD 30 35 39, REPLIES 27 32 36, ECC_DOUBLE 6 7 7
+FAIL eth_reset: disagreement counts 2 and 2 after the Ethernet resets, 1 and 1 before
+eth_reset: RX_GOOD 32 37 41, REPLIES 29 34 38, ECC_DOUBLE 6 7 7
 FAIL eth_reset: RX_GOOD moved by 5 and 4, expected 4 and 3
 FAIL eth_reset: ECC_DOUBLE moved from 6 to 7 and 7 over Ethernet resets
 FAIL eth_reset: log entry 81d00000 written over Ethernet resets
@@ -42,12 +43,12 @@ FAIL register request 'read 25.0 ...': address 0x0400 read 0x0000010f, expected 
 After the change:
 
 ```
-eth_reset: RX_GOOD 30 34 37, REPLIES 27 31 34, ECC_DOUBLE 6 6 6
-phy: reset from 681965000 to 11603933000 after the write, 1048576 core clocks
+eth_reset: RX_GOOD 32 36 39, REPLIES 29 33 36, ECC_DOUBLE 6 6 6
+phy: reset from 681966000 to 11603934000 after the write, 1048576 core clocks
 PASS host_tb
 ```
 
-The `eth_reset` check first repairs the double error that the `spy` check plants in the input spy buffer, because the scrubber logs it again on every sweep and `ECC_DOUBLE` would move by itself.
+The `eth_reset` check first repairs the double error that the `spy` check plants in the input spy buffer, because the scrubber logs it again on every sweep and `ECC_DOUBLE` would move by itself. It then flips one bit in one copy of the receive MAC's and of the engine's state, so that the disagreement counts of units 14 and 15 stand at 1 and their toggles at 1 before the first reset.
 
 ## Other lists and size
 
@@ -70,4 +71,4 @@ The `host_tb` line grows from about 35 s to about 4.5 minutes, nearly all of it 
 - The old design shows the lane fault only for a lane whose request toggle stands at 0 when the reset comes, so `stop_status` would pass on it for a seed where every lane of group 0 stood at 1. `rx_lane_tb` sets both values on purpose and is the test that decides.
 - `make synth`, `make pins`, `make flow-lint` and the `netlist-top` check of the `tmr` list passed. The other lines of the `tmr` and `flow` lists, `make pack` among them, were not run.
 - The abort toggle of the update lanes (`update_lane`, `lane_issue`) is cleared on each side when the lane link goes down. Whether a core-side clear can be seen as an abort before the lane sees the link down was not examined.
-- Commands: `sh sim/common/run_tb.sh host_tb sim/host/host_tb.f`, `sh sim/common/run_tb.sh sync_tb sim/common/sync_tb.f`, `sh sim/common/run_tb.sh rx_lane_tb sim/rx/rx_lane_tb.f`, `make top-tb-case-stop_status`, `sh sim/host/synth.sh` and `make -j4 synth`, on commit c6df0fe (the RTL of this record, unchanged since) and on a worktree of 9cc67bf.
+- Commands: `sh sim/common/run_tb.sh host_tb sim/host/host_tb.f`, `sh sim/common/run_tb.sh sync_tb sim/common/sync_tb.f`, `sh sim/common/run_tb.sh rx_lane_tb sim/rx/rx_lane_tb.f`, `make top-tb-case-stop_status`, `sh sim/host/synth.sh` and `make -j4 synth`, on the RTL of commit c6df0fe, unchanged since, with the testbenches of this record's commit and on a worktree of 9cc67bf.
