@@ -1,7 +1,7 @@
 Common cells and the input receiver lane
 ========================================
 
-The shared cells live in ``rtl/common`` and the receiver lane behind each input lane's I/O cells lives in ``rtl/rx``. Every block RAM of the design goes through the SECDED wrapper, every clock crossing uses one of the synchronizers below, and the triplicated units take their resets from ``tmr_reset_sync``. Resets are active high, asserted asynchronously and released on the clock (the output of ``rst_sync``), and every flip-flop with a reset uses it asynchronously.
+The shared cells live in ``rtl/common`` and the receiver lane behind each input lane's I/O cells lives in ``rtl/rx``. Every block RAM of the design goes through the SECDED wrapper, every clock crossing uses one of the synchronizers below, and the triplicated units take their resets from ``tmr_reset_sync``. Resets are active high, asserted asynchronously and released on the clock (the output of ``rst_sync``). The shared cells and most of the receiver take them asynchronously, while most units of the core, the lanes and the output link (the seeding RAMs, the formatter and the lane datapath among them) take them on the clock.
 
 SECDED RAM
 ----------
