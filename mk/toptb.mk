@@ -10,7 +10,7 @@ TOPTB_LOOPBACK := $(TOPTB_BUILD)/loopback
 TOPTB_CODES := $(TOPTB_BUILD)/line_code_test
 TOPTB_SIM := $(TOPTB_BUILD)/obj/Vtoptb
 
-.PHONY: top-tb top-tb-long top-tb-loopback top-tb-build
+.PHONY: top-tb top-tb-long top-tb-long-full top-tb-long-paired top-tb-loopback top-tb-build
 
 $(TOPTB_LOOPBACK): $(TOPTB_COMMON) sim/top/loopback.cpp $(TOPTB_HEADERS) $(TOPTB_MODEL_LIB)
 	@mkdir -p $(dir $@)
@@ -91,6 +91,10 @@ top-tb: $(TOPTB_SIM) $(TOPTB_LOOPBACK) $(TOPTB_CODES)
 
 # LONG RUN
 # Time-outs are counted rather than failed here, because the requirement allows 0.5 % of events.
-top-tb-long: $(TOPTB_SIM)
-	$(TOPTB_SIM) --case=tests/cases/top/long.txt --allow-timeouts --progress=100 > $(TOPTB_BUILD)/long.log 2>&1; \
-	  status=$$?; grep -vE "^  [0-9]+ us simulated" $(TOPTB_BUILD)/long.log | head -60; exit $$status
+top-tb-long: top-tb-long-full top-tb-long-paired
+
+top-tb-long-full: TOPTB_LONG_CASE := long
+top-tb-long-paired: TOPTB_LONG_CASE := paired_long
+top-tb-long-full top-tb-long-paired: $(TOPTB_SIM)
+	$(TOPTB_SIM) --case=tests/cases/top/$(TOPTB_LONG_CASE).txt --allow-timeouts --progress=100 > $(TOPTB_BUILD)/$(TOPTB_LONG_CASE).log 2>&1; \
+	  status=$$?; grep -vE "^  [0-9]+ us simulated" $(TOPTB_BUILD)/$(TOPTB_LONG_CASE).log | head -60; exit $$status
