@@ -79,3 +79,31 @@ nextpnr reported no hold violation on seed 2. `scripts/pnr_report.py` read its c
 ```
 
 Not checked in this run: the lanes and their crossings were not placed, and only one seed routed, so the release rule of a committed seed and one other is not met.
+
+## Size after the store copies and the output, host and reset mends
+
+`make pack` in a clean clone of commit 5823d38 (the CI run of the README) still stops over capacity. The growth since 07a4031 is mostly the track store's smoother copies (8 blocks and about 1,000 logic cells, runs/store-arbitration.md), the slot clears at reset and the abort trailers in the seeding block (runs/event-abort.md), the PHY timer and handshake reset crossings in the host (runs/host-status.md) and the sender's prefetch (runs/output-packets.md).
+
+```
+over capacity: TRELLIS_COMB 118486 of 83640 (142 %)
+Info: 	          TRELLIS_IO:      44/    365    12%
+Info: 	              DP16KD:     139/    208    66%
+Info: 	          MULT18X18D:     129/    156    82%
+Info: 	          TRELLIS_FF:   58438/  83640    69%
+Info: 	        TRELLIS_COMB:  118486/  83640   141%
+Info: 	        TRELLIS_RAMW:    1090/  10455    10%
+```
+
+`pnr/unit_resources.py --json build/flow/archerfish.json` on the same synthesis, largest units (LUT4 + 2·CCU2C, distributed RAM not counted):
+
+| Instance | LUT4 | CCU2C | FF | DP16KD | MULT18X18D | LUT4 + 2·CCU2C |
+|---|---|---|---|---|---|---|
+| lanes (4) | 42,128 | 3,803 | 19,898 | 52 | 104 | 49,734 |
+| middle (seeding block) | 13,701 | 1,905 | 4,812 | 36 | 0 | 17,511 |
+| gen_rx (16) | 13,371 | 1,128 | 18,586 | 16 | 0 | 15,627 |
+| host | 6,612 | 196 | 3,876 | 14 | 0 | 7,004 |
+| packets (formatter) | 3,183 | 179 | 1,093 | 4 | 0 | 3,541 |
+| resolution | 2,839 | 9 | 1,195 | 13 | 0 | 2,857 |
+| builder | 2,453 | 198 | 3,302 | 0 | 2 | 2,849 |
+| gen_smoother (2) | 1,718 | 386 | 1,690 | 0 | 14 | 2,490 |
+| total | 90,349 | 8,261 | 58,438 | 139 | 129 | 106,871 |

@@ -241,3 +241,26 @@ PASS long: 0 failures
 ```
 
 Both runs were made in clean clones, about 2 minutes of build and 2 of simulation each. The worst latency of 7.92 µs is above the schedule model's 7.29 µs. `make top-tb` passes on the same tree, with all 18 board cases and every planted fault caught.
+
+## Long runs with the smoother copies and the back-to-back sender
+
+`make top-tb-long` now runs two cases side by side: the 300-event full-load case as before and a new 150-event paired-load case (`tests/cases/top/paired_long.txt`, 288 updates an event every 3.2 µs with the paired seeding windows committed first). Both ran on the sources of commit 5823d38, which hold the track store's smoother copies (runs/store-arbitration.md), the sender that keeps a packet's words back to back (runs/output-packets.md) and the trailer of every aborted event (runs/event-abort.md), with the case files of 5ed5d56.
+
+| Case | Timed out | Latency min / mean / p99 / max (µs) | Idle words inside packets |
+|---|---|---|---|
+| long, a4e6587 with the split builder | 0 of 300 | 6.052 / 7.182 / 7.879 / 7.916 | not counted |
+| long, 5823d38 | 0 of 300 | 5.789 / 6.626 / 7.199 / 7.510 | 0 |
+| paired_long, 5823d38 | 0 of 150 | 8.008 / 8.219 / 8.427 / 8.446 | 0 |
+
+```
+case paired_long on archerfish_top: 30 warm-up and 150 checked events, plant none, until 588.0 us
+output: 32468 words, 1373 packets, 5 deferred packets, 0 unpaired lane symbols, 0 idle words inside packets
+events: 150 required, 150 passed, 0 failed, 18 optional seen, 0 optional lost, 0 timed out, 0 trailers after a newer event's
+latency, last input word to trailer end: 150 events, min 8.008, mean 8.219, p99 8.427, max 8.446 us
+PASS paired_long: 0 failures
+events: 300 required, 300 passed, 0 failed, 18 optional seen, 0 optional lost, 0 timed out, 0 trailers after a newer event's
+latency, last input word to trailer end: 300 events, min 5.789, mean 6.626, p99 7.199, max 7.510 us
+PASS long: 0 failures
+```
+
+The two cases took 64 s and 124 s of simulation after a 2-minute build. The paired load leaves 1.55 µs of margin to the 10 µs limit at its worst, against 2.49 µs at full load, and only one seed of each load was run.
