@@ -178,7 +178,7 @@ The monitors take the register-file reset and keep their phase through a core re
 Clock crossings
 ---------------
 
-The crossings of the integrated design below were collected by reading the RTL of every unit, and no tool has checked that the list is complete. A dual-clock FIFO passes its pointers as Gray codes through two-flop synchronizers, and its data are read from the RAM only after the pointer has crossed. A handshake (``sync_handshake``) holds its data from the request toggle until the acknowledge returns, so the data path needs a maximum delay of one destination period. Each handshake also carries each side's reset to the other side through flops of its own (``doc/cells.rst``). A level goes through two flops (``sync_bit``), a pulse through a toggle and two flops (``sync_pulse``), and a reset through ``rst_sync`` or ``tmr_reset_sync``.
+The crossings of the integrated design below were collected by reading the RTL of every unit, and no tool has checked that the list is complete. A dual-clock FIFO passes its pointers as Gray codes through two-flop synchronizers, and its data are read from the RAM only after the pointer has crossed. A handshake (``sync_handshake``) holds its data from the request toggle until the acknowledge returns, so the data path needs a maximum delay of one destination period. A level goes through two flops (``sync_bit``), a pulse through a toggle and two flops (``sync_pulse``), and a reset through ``rst_sync`` or ``tmr_reset_sync``.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,11 @@ The crossings of the integrated design below were collected by reading the RTL o
      - each side's reset into the other side of a lane FIFO
      - ``rst_sync``
      - 32, ``receiver.u_core_flush_in_rx``, ``receiver.u_rx_flush_in_core``
+   * - ``core_clk``
+     - ``rx0_clk``, ``rx1_clk``
+     - core reset level for the frame parser, which then drops the rest of the open frame
+     - ``sync_bit``
+     - 16, ``receiver.u_core_rst_sync``
    * - ``core_clk``
      - ``lane_clk``
      - request queue of each context
@@ -268,6 +273,11 @@ The crossings of the integrated design below were collected by reading the RTL o
      - board MAC address, a static register
      - ``sync_bit``, 48 bits, not coherent while it changes
      - ``host.u_mac_rx``, ``host.u_mac_tx``
+   * - ``core_clk``
+     - every domain, ``ref_clk``
+     - ``reset_hold`` and ``eth_reset`` from the register file
+     - ``rst_in`` of the domain's ``tmr_reset_sync``, or ``hold`` of ``eclk_start`` (bits 2 to 4), asserted asynchronously and released on the domain's or the reference clock
+     - ``core_reset``, ``lane_reset``, ``eth_tx_reset``, ``eth_rx_reset``, ``tx_io``, ``rx0_io``, ``rx1_io``
    * - ``core_clk``
      - ``eth_tx_clk``
      - PHY reset request
@@ -335,6 +345,21 @@ The crossings of the integrated design below were collected by reading the RTL o
      - ``group_reset_sync``, ``domain_reset_sync``
 
 The event builder itself runs entirely in ``core_clk`` and reads the lane FIFOs on their core side, so it adds no crossing of its own.
+
+Resets of one side
+~~~~~~~~~~~~~~~~~~
+
+A reset of one side of a crossing alone never gives the other side a pulse, a transfer, an abort or a pointer step that was not sent. The crossings keep this rule as follows:
+
+- The toggles of ``sync_pulse`` and ``sync_handshake`` have no reset, and each handshake carries each side's reset to the other side and shuts both ports until both sides are out of reset (``doc/cells.rst``).
+- In the receiver lane FIFOs and the output word FIFO, each side's reset reaches the other side through ``rst_sync``, which asserts at once. The pointers and pointer synchronizers of both sides therefore clear together, and neither side moves a pointer until both have left reset. ``dcfifo`` follows the same rule.
+- No reset acts on the queue pointers, link states or abort toggles of the update lanes. Each side clears its own half while it sees the link down. The reader takes over the writer's pointer, the core clears its abort toggles and the lane clears the copies it compares them with. A side comes up only after the other side has acknowledged the down state and at least 4 more of its own clocks have passed, so both halves agree before either side uses them (``doc/lane.rst``).
+- A level (``sync_bit``) carries no event and reads its reset value while its own domain is in reset.
+
+Two effects of a one-sided reset stay inside the unit that sees them:
+
+- A core reset clears the abort toggles in the clock in which the core's link state falls. If a toggle bit resolves one lane clock before the link state bit, the lane takes the clear as an abort in its last clock before it sees the link down. The context is flushed in the next clock, and an ABORTED written that late is discarded, because the core's result reader follows the write pointer until the link is up again.
+- The group monitor compares the group clock watch with a copy that ``regs_rst`` clears. After that reset it can see one change of a stopped clock, which moves it from P_LOST to P_STABLE for at most 20 core clocks while the receivers stay in reset.
 
 Routed delay bounds
 ~~~~~~~~~~~~~~~~~~~
@@ -411,4 +436,5 @@ Weak points
 - The PLL model locks after 32 PFD cycles. The silicon's lock time is far longer and is not modelled.
 - The output link's words cross through the asynchronous read of a distributed RAM, which nextpnr does not time, and the routed bound of that crossing in the table above was measured on the earlier block-RAM FIFO.
 - nextpnr cannot be told the one-period limit of a handshake data path, so the bounds above are read from the routed report after the fact and nothing keeps a later placement within them.
+- The crossings between ``core_clk`` and ``lane_clk`` have no routed bound. After a lane reset the core's clear of an abort toggle must reach the lane within 5 lane clocks of the link acknowledge sent with it, or the lane takes it as an abort once it is up again (runs/crossing-resets.md).
 - The register file reads the reset levels and PLL locks through two flops each, so ``RESET_STATUS`` and ``PLL_STATUS`` may lag the domains by two core clocks and are not coherent with each other.
