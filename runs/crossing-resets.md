@@ -61,7 +61,12 @@ The lists below were run with `python3 scripts/run_ci.py --jobs 3` on a folder h
 | lanetb (34 lines) | 34 passed, 0 failed (build 40 s, each test and plant 0 to 2 s) |
 | toptb `reset-core`, `reset-lane`, `hold-lane`, `hold-lane-long` | 4 passed, 0 failed (19, 18, 17 and 20 s after a 151 s build) |
 
-The run ended with `49 passed, 0 failed`.
+The run ended with `49 passed, 0 failed`. Two more runs on the same sources covered the FIFOs and the remaining reset cases:
+
+| List | Result |
+|---|---|
+| common (16 lines, `dcfifo`, `sync` and `rx_lane` among them) | 16 passed, 0 failed, 6.9 minutes |
+| toptb `reset-tx`, `hold-tx`, `hold-core`, `group-stop`, `hold-rx0`, `stop-status` | 6 passed, 0 failed (15 to 27 s each) |
 
 The skew simulation was built with `verilator --binary --timing` from `sim/lanectl_smoke/rtl.f` with the modified copy of `update_lane.sv` in place of the original. It is not part of CI.
 
