@@ -349,7 +349,7 @@ The event builder itself runs entirely in ``core_clk`` and reads the lane FIFOs 
 Resets of one side
 ~~~~~~~~~~~~~~~~~~
 
-A reset of one side of a crossing alone never gives the other side a pulse, a transfer, an abort or a pointer step that was not sent. The crossings keep this rule as follows:
+A reset of one side of a crossing alone never makes a pulse, a transfer, an abort or a pointer step that was not sent reach a port, a result or a register of the other side. The crossings keep this rule as follows:
 
 - The toggles of ``sync_pulse`` and ``sync_handshake`` have no reset, and each handshake carries each side's reset to the other side and shuts both ports until both sides are out of reset (``doc/cells.rst``).
 - In the receiver lane FIFOs and the output word FIFO, each side's reset reaches the other side through ``rst_sync``, which asserts at once. The pointers and pointer synchronizers of both sides therefore clear together, and neither side moves a pointer until both have left reset. ``dcfifo`` follows the same rule.
