@@ -93,3 +93,4 @@ Each item is open, with its reason. Tests that fail for these reasons run in CI 
 - An MDIO write can power down or isolate the PHY through its own control register, which ends register access until reconfiguration. At power-up and in an Ethernet reset the PHY is held in reset only about as long as the Ethernet domain (about 2.7 µs), shorter than many PHYs need. The MAC address registers must hold an individual address, and the design does not check this.
 - The event builder's drop flags reach no host counter. Packets already in the output link's FIFO when the transmit domain resets are lost without a `tx_drop` count. `SPY_STATUS` bit 4 (input overrun) can no longer be set. The input spy RAM maps to block RAM only because its scrubber never reads an entry while port B writes it, and no CI check counts the spy's block RAMs.
 - The handshake crossings carry each side's reset to the other through flops, and a source reset that asserts exactly at the edge where it offers a value could hand over a partly updated value. The host's disagreement flags are combinational and can glitch, and be counted once, as the three copies' resets assert.
+- A reset of one side of a clock crossing makes no phantom event on the other side's ports (runs/crossing-resets.md), but for the abort toggles between the core and the update lanes this holds only while the core's clear reaches the lane within 5 lane clocks of the link acknowledge. Those crossings have not been placed, so no routed bound confirms it, and no test can show the skew in simulation.
