@@ -378,7 +378,7 @@ The requirements estimate 64 multipliers for the four lanes. At 75 MHz those giv
 Output link
 ~~~~~~~~~~~
 
-One 64-bit word leaves every 17.86 ns, 179 words per event period. With every entry in its vertex packet the worst event (8 vertices, 144 entries, rounding in every packet) is 8·4 + 108 + 6 + 2 = 148 words. With every vertex also sending a deferred packet it is 8·4 + 8·2 + 2 + 108 + 12 = 170 words (3.04 µs, 95 % of the period). The longest packet is a 48-entry vertex packet of 40 words (0.71 µs), so a flagged trailer queued at the deadline leaves at most 0.71 + 0.04 + 0.10 µs later, by 9.85 µs.
+One 64-bit word leaves every 17.86 ns, 179 words per event period. With every entry in its vertex packet the worst event (8 vertices, 144 entries, rounding in every packet) is 8·4 + 108 + 6 + 2 = 148 words. With every vertex also sending a deferred packet it is 8·4 + 8·2 + 2 + 108 + 12 = 170 words (3.04 µs, 95 % of the period). The longest packet is a 48-entry vertex packet of 40 words (0.71 µs), and a packet starts behind at most five words still in the link FIFO (0.09 µs), so a flagged trailer queued at the deadline leaves at most 0.09 + 0.71 + 0.04 + 0.10 µs later, by 9.94 µs.
 
 Latency
 ~~~~~~~
@@ -411,7 +411,7 @@ Worst case at full load, from the event's last input word at the pins:
    * - total
      - 9.03 µs
 
-The total exceeds the 9.0 µs deadline only when every vertex of an event also sends a deferred packet and everything else is at its worst too. Such an event leaves flagged as timed out by 9.85 µs. The sharing and queue rows are bounds, and the schedule model gives the distribution and the time-out rate.
+The total exceeds the 9.0 µs deadline only when every vertex of an event also sends a deferred packet and everything else is at its worst too. Such an event leaves flagged as timed out by 9.94 µs. The sharing and queue rows are bounds, and the schedule model gives the distribution and the time-out rate.
 
 Scrub sweep
 ~~~~~~~~~~~

@@ -72,7 +72,7 @@ Each item is open, with its reason. Tests that fail for these reasons run in CI 
 
 - **The design does not fit the device, so it has not been placed and routed whole.** It packs to 118,486 logic cells on 83,640 sites (142 %) at commit 5823d38, from 149,854 at the first packing (runs/pnr-size.md), and `make pack` fails. In the flow's synthesis (LUT4 plus two per CCU2C) the four update lanes take 49,734 against the requirements' 17,600, the seeding block 17,511 against 3,000, the 16 receivers 15,627 against 10,400, the host 7,004 against 4,500, and the formatter, output link and smoothers 6,443 against 8,000. A fit with room for the placer (about 85 %) needs about 47,000 fewer logic cells, which calls for a leaner lane datapath and queue and a different RAM and ECC plan for the seeding block, not further cuts of the same designs.
 - **The 288-update load has a small margin.** The paired load of 288 updates every 3.2 µs times out none of 150 events at the pins, worst 8.45 µs (runs/top-tb.md), with one seed run. In the schedule model 1.01 % of the synthetic 288-update events still time out with the binder as specified (0 with the plain sum), and 0.69 % of the generated ones when group 1 starts 0.3 µs late, because the model's two smoothers can want one store copy in the same clock (doc/schedule.rst, runs/store-arbitration.md).
-- **A trailer queued at the deadline can leave up to about 0.94 µs after it**, beyond the 0.85 µs that the specification's deadline bound gives, though within the 10 µs limit (doc/output.rst, runs/output-packets.md). Under sustained overload a timed-out trailer could leave after the 10 µs limit in earlier commits (10.087 µs in the reset case, up to 10.56 µs in an older long run, runs/top-tb.md), and no present run has shown it.
+- **A trailer queued at the deadline can leave up to about 0.94 µs after it**, by 9.94 µs, within the 10 µs limit but with 0.06 µs to spare, because a packet starts behind up to five words still in the link FIFO (doc/specification.rst, Output link). The top-level testbench holds trailers to 0.85 µs after the deadline, tighter than that bound. Under sustained overload a timed-out trailer could leave after the 10 µs limit in earlier commits (10.087 µs in the reset case, up to 10.56 µs in an older long run, runs/top-tb.md), and no present run has shown it.
 - **The lane recursion does not close in 6 clocks at 75 MHz.** The datapath routes at 49.3 to 50.7 MHz out of context after the arithmetic was reworked (runs/lane-ooc.md), and the whole lane at about 28 MHz, limited in the lane control. Nine of 20 faults planted in the datapath's overflow checks are not caught by its testbench. A 9-clock recursion would take a 48-track vertex to 5.76 µs and miss the 10 µs limit.
 - **No clock meets its target.** In a place and route of the design without the update lanes (commit c942a16, one of three seeds routed), `core_clk` reaches 22.8 MHz against 96, set by the seeding block's dispatch into the track store, the receivers 115 and 92 MHz against 140, the output link 130 against 140, and the Ethernet clocks 87 and 103 against 125, with no hold violation (runs/pnr-size.md). Out of context: the seeding block 22 to 23 MHz against 96 (dispatch counters to the track store's bank address, runs/seeding-size.md), the lane binder 35 MHz, the event builder about 71 MHz, the parameter registers 83 to 88 MHz, the SECDED read path 65 to 87 MHz, the host 86 to 92 MHz on `eth_tx_clk` against 125, while the receiver lane (177 to 197 MHz), the smoother (102 to 108 MHz) and the output link (164 to 170 MHz) meet theirs alone.
 - **The z pull width on every matched vertex is 1.23 at full load**, outside 0.9 to 1.1, from vertices that absorb tracks of an unresolved neighbour (runs/model-fit.md). The target is met on vertices at least 90 % pure, which is the measure doc/model.rst defines.
