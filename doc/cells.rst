@@ -207,7 +207,7 @@ The decoder output is two clocks behind its input.
 Receiver lane
 -------------
 
-``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO of 20 beats of 8 bits with the drop flag and 1,024 entries in one DP16KD, with the core on the read side. The writer checks the room in steps of 16 entries, so the FIFO takes at least 48 whole words. The lane builds this FIFO itself on ``secded_tdp``, ``sync_gray`` and ``rst_sync`` with the pointer, reset, room and scrub rules of ``dcfifo``, and assembles the read word in a shift register, because the indexed beat write of ``dcfifo`` maps to a barrel shifter across the 160-bit word.
+``rx_lane`` takes the 4 bits per ``rx_clk`` cycle from the lane's IDDRX2F (oldest bit in bit 0) and drives the lane's DELAYF. Behind it are the gearbox and comma aligner (``rx_align``), the decoder, the eye training (``rx_train``), the frame parser and FIFO writer (``rx_frame``), and the lane FIFO of 20 beats of 8 bits with the drop flag and 1,024 entries in one DP16KD, with the core on the read side. The writer checks the room in steps of 16 entries, so the FIFO takes at least 48 whole words. The lane builds this FIFO itself on ``secded_tdp``, ``sync_gray`` and ``rst_sync`` with the pointer, reset, room and scrub rules of ``dcfifo``, and assembles the read word in a shift register, because the indexed beat write of ``dcfifo`` maps to a barrel shifter across the 160-bit word. The reader issues one read per ``core_clk`` cycle while entries wait and fewer than 20 beats are out of the RAM and not yet in ``fifo_word``. It reads on into the next word while ``fifo_word`` is empty, because the assembled word then moves no later than the clock in which the first of those beats returns, so no beat meets a full assembly and no skid is needed. With ``fifo_ready`` held high a word leaves every 20 ``core_clk`` cycles. After a stall the reads of the next word start one clock after the stalled word moves, and up to two words sit outside the RAM.
 
 Alignment
 ~~~~~~~~~
@@ -335,7 +335,7 @@ The unit tests are listed in ``tests/ci.d/common.txt``. Each runs in Verilator w
      - 16 beats of 10 bits with the drop flag and the core on the read side, and a 36-bit FIFO with the core on the write side, between clocks whose ratio drifts, with dropped words, random stalls, upsets on stored entries, a reset of each side alone in mid-traffic with a write offered as reset ends, and scrubbing of a stalled FIFO. The read rate with the default parameters and with 16 beats: a writer at 140 MHz fills the FIFO while the 96 MHz reader stalls, after which every read clock (every 16th at 16 beats) must deliver a word, and a writer at 96 MHz offering a beat in every clock for 20,000 clocks must never be held off by a faster reader (140 MHz, 105 MHz at 16 beats)
      - two bits flipped in one stored entry
    * - ``rx_lane_tb``
-     - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, relock after a group reset, scrubbing of a stalled FIFO including a window that wraps past the top address, random reader stalls while tracks are dropped, and four lane resets (two after a clock stop) met by the status handshake idle with its toggles at 0 and at 1, with every core-side status output zero throughout the reset
+     - training from a bit phase of 7 bits with a modelled eye of taps 38 to 81, a track with a bad CRC dropped alone, a track with a code error dropped alone, a count of 12 clipped to 9, a 3-bit slip while locked with relock, a clock stopped inside a track, relock after a group reset, scrubbing of a stalled FIFO including a window that wraps past the top address, random reader stalls while tracks are dropped, the read rate (after a stall with 44 words waiting, word k must be taken within 4 + 20·k ``core_clk`` cycles of ``fifo_ready`` rising, and frames of nine tracks without idles must lose no word to a reader stalled for 160 of every 1,000 clocks, with no beat ever returning to a full assembly that cannot move), and four lane resets (two after a clock stop) met by the status handshake idle with its toggles at 0 and at 1, with every core-side status output zero throughout the reset
      - one track byte spoiled without the testbench expecting the drop
    * - ``sync_tb``
      - ``sync_pulse`` and ``sync_handshake`` with a 125 MHz source and 96 MHz destination and with a 96 MHz source and 140 MHz destination: twelve resets of the source, the destination or both between transfers, with the toggles at either value, then twelve in mid-traffic. No pulse is counted that was not sent, every value taken was sent and is newer than the last, nothing is lost between resets, and both ports stay shut while the other side is in reset

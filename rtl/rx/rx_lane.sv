@@ -202,7 +202,7 @@ module rx_lane #(
   logic core_flush_in_rx;   // asynchronous assertion, for the FIFO write side
   logic rx_flush_in_core;
   logic w_flush;
-  // The read beat counts take the flush synchronously, together with their clear
+  // The read beat count takes the flush synchronously, together with its clear
   /* verilator lint_off SYNCASYNCNET */
   logic r_flush;
   /* verilator lint_on SYNCASYNCNET */
@@ -260,14 +260,18 @@ module rx_lane #(
   );
 
   // Read side
+  // A read returns two clocks after it is issued. The reads of the next word run ahead of a
+  // full assembly only while fifo_word is empty, because the assembled word then moves no
+  // later than their beats return, so every returning beat is taken without a skid.
   localparam logic [6:0] COUNT_WORD = count_after(BEATS);
 
   logic [10:0]  r_ptr;
   logic [10:0]  unused_w_gray_in_r;
   logic [10:0]  w_ptr_in_r;
   logic [10:0]  w_ptr_seen;
-  logic [6:0]   r_issued;
+  logic [4:0]   r_held;          // beats read and not yet moved to fifo_word, at most 23
   logic [6:0]   r_received;
+  logic         r_full;
   logic         r_pull;
   logic         r_move;
   logic         r_return;
@@ -287,23 +291,21 @@ module rx_lane #(
     .binary_out (w_ptr_in_r)
   );
 
-  assign r_pull = !r_flush && r_issued != COUNT_WORD && r_ptr != w_ptr_seen;
-  assign r_move = r_received == COUNT_WORD && (!fifo_valid || fifo_ready || r_assembly_drop);
+  assign r_full = r_received == COUNT_WORD;
+  assign r_pull = !r_flush && r_ptr != w_ptr_seen && (r_held < 5'(BEATS) || !fifo_valid);
+  assign r_move = r_full && (!fifo_valid || fifo_ready || r_assembly_drop);
 
   always_ff @(posedge core_clk)
-    if (r_flush || r_move) begin
-      r_issued   <= COUNT_START;
-      r_received <= COUNT_START;
-    end else begin
-      if (r_pull) r_issued <= count_next(r_issued);
-      if (r_return) r_received <= count_next(r_received);
-    end
+    if (r_flush) r_received <= COUNT_START;
+    else if (r_return) r_received <= count_next(r_move ? COUNT_START : r_received);
+    else if (r_move) r_received <= COUNT_START;
 
   always_ff @(posedge core_clk or posedge r_flush)
     if (r_flush) begin
       w_ptr_seen        <= '0;
       r_ptr             <= '0;
       r_gray            <= '0;
+      r_held            <= '0;
       r_assembly_single <= 1'b0;
       r_assembly_double <= 1'b0;
       r_assembly_drop   <= 1'b0;
@@ -317,28 +319,30 @@ module rx_lane #(
         r_ptr  <= r_ptr + 1'b1;
         r_gray <= (11 - ROOM_STEP)'((11'(r_ptr + 1'b1) ^ (11'(r_ptr + 1'b1) >> 1)) >> ROOM_STEP);
       end
+      r_held <= r_held + 5'(r_pull) - (r_move ? 5'(BEATS) : 5'd0);
 
       if (fifo_valid && fifo_ready) fifo_valid <= 1'b0;
 
-      if (r_move) begin
+      if (r_move && !r_assembly_drop) begin
+        fifo_valid  <= 1'b1;
+        fifo_single <= r_assembly_single;
+        fifo_double <= r_assembly_double;
+      end
+
+      if (r_return) begin
+        r_assembly_single <= (r_assembly_single && !r_move) || r_entry_single;
+        r_assembly_double <= (r_assembly_double && !r_move) || r_entry_double;
+        r_assembly_drop   <= (r_assembly_drop && !r_move) || r_entry[8];
+      end else if (r_move) begin
         r_assembly_single <= 1'b0;
         r_assembly_double <= 1'b0;
         r_assembly_drop   <= 1'b0;
-        if (!r_assembly_drop) begin
-          fifo_valid  <= 1'b1;
-          fifo_single <= r_assembly_single;
-          fifo_double <= r_assembly_double;
-        end
-      end else if (r_return) begin
-        r_assembly_single <= r_assembly_single | r_entry_single;
-        r_assembly_double <= r_assembly_double | r_entry_double;
-        r_assembly_drop   <= r_assembly_drop | r_entry[8];
       end
     end
 
   // Beat 0 ends in the top bits
   always_ff @(posedge core_clk) begin
-    if (r_return && !r_move) r_assembly <= {r_assembly[151:0], r_entry[7:0]};
+    if (r_return) r_assembly <= {r_assembly[151:0], r_entry[7:0]};
     if (r_move && !r_assembly_drop) fifo_word <= r_assembly;
   end
 

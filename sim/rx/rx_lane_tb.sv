@@ -228,6 +228,26 @@ module rx_lane_tb;
     end
 
   bit random_ready = 0;
+  bit stalling_ready = 0;
+  int core_clocks = 0;
+  int take_clock [$];
+
+  always @(posedge core_clk) begin
+    core_clocks++;
+    if (fifo_valid && fifo_ready) take_clock.push_back(core_clocks);
+  end
+
+  // A beat that returns to a full assembly that cannot move would be lost
+  always @(posedge core_clk)
+    if (dut.r_return && dut.r_received == dut.COUNT_WORD && !dut.r_move) fail("FIFO beat returned to a full assembly");
+
+  // Stalls of STALL_CLOCKS in every STALL_PERIOD leave a reader at one word per 20 clocks
+  // 7 % above the rate of a lane that sends frames of nine tracks without idles, and one at
+  // 23 clocks per word 7 % below it.
+  localparam int STALL_PERIOD = 1000;
+  localparam int STALL_CLOCKS = 160;
+
+  always @(posedge core_clk) if (stalling_ready) fifo_ready <= core_clocks % STALL_PERIOD >= STALL_CLOCKS;
 
   // Stalls last 40 clocks on average, longer than a word takes to assemble
   always @(posedge core_clk) if (random_ready && $urandom_range(39) == 0) fifo_ready <= !fifo_ready;
@@ -341,6 +361,69 @@ module rx_lane_tb;
       #2000;
       if (status_dropped != dropped_before + 1) fail($sformatf("%0d tracks dropped for the cut frame", status_dropped - dropped_before));
       if (status_crc_errors != crc_before) fail("CRC error counted for a cut track");
+    end
+
+    // READ RATE AFTER A STALL
+    // The 44 words fit the FIFO. Once the reader is ready, word k must be taken within
+    // RATE_LATENCY + 20 k clocks, one word per 20 beats after the first.
+    begin
+      localparam int RATE_LATENCY = 4;
+      automatic int ready_at;
+      automatic int late = 0;
+      automatic int first_late = -1;
+      fifo_ready = 0;
+      for (int f = 0; f < 4; f++) send_frame(16'(1600 + f), 9, -1, -1);
+      while (symbols.size() != 0) #100;
+      #2000;
+      @(negedge core_clk);
+      take_clock.delete();
+      ready_at = core_clocks;
+      fifo_ready = 1;
+      wait_drained(200);
+      if (take_clock.size() != 44) fail($sformatf("read rate: %0d words taken, 44 expected", take_clock.size()));
+      foreach (take_clock[k])
+        if (take_clock[k] - ready_at > RATE_LATENCY + 20 * k) begin
+          late++;
+          if (first_late < 0) first_late = k;
+        end
+      if (late != 0)
+        fail($sformatf("read rate: %0d of %0d words late, the first word %0d at clock %0d against %0d", late,
+                       take_clock.size(), first_late, take_clock[first_late] - ready_at, RATE_LATENCY + 20 * first_late));
+      if (take_clock.size() != 0)
+        $display("read rate: %0d words in %0d core clocks after the stall", take_clock.size(),
+                 take_clock[take_clock.size() - 1] - ready_at);
+    end
+
+    // FULL LANE RATE AGAINST A STALLING READER
+    // Frames of nine tracks without idles bring a word every 25 core clocks on average. The
+    // reader stalls in every period, and no word may be lost.
+    begin
+      localparam int FRAMES = 96;
+      automatic int dropped_before = status_dropped;
+      automatic int read_before = tracks_read;
+      automatic int sent_before = tracks_sent;
+      automatic int words_before = words_read;
+      lossy = 1;
+      stalling_ready = 1;
+      idles = 0;
+      for (int f = 0; f < FRAMES; f++) send_frame(16'(1620 + f), 9, -1, -1);
+      idles = 20;
+      while (symbols.size() != 0) #100;
+      #20000;
+      stalling_ready = 0;
+      @(negedge core_clk);
+      fifo_ready = 1;
+      #2000;
+      $display("stalling reader: %0d of %0d words read, %0d tracks counted dropped", words_read - words_before,
+               11 * FRAMES, status_dropped - dropped_before);
+      if (words_read - words_before != 11 * FRAMES || tracks_read - read_before != tracks_sent - sent_before
+          || status_dropped != dropped_before)
+        fail($sformatf("stalling reader: %0d of %0d words read, %0d of %0d tracks, %0d counted dropped",
+                       words_read - words_before, 11 * FRAMES, tracks_read - read_before, tracks_sent - sent_before,
+                       status_dropped - dropped_before));
+      expected.delete();
+      lossy = 0;
+      check_counts("stalling reader");
     end
 
     // CORE SIDE STALLED UNTIL THE FIFO OVERFLOWS
