@@ -352,7 +352,7 @@ The lint waivers are: ``MULTIDRIVEN`` on the RAM array (two write ports), ``UNUS
 Not yet done
 ~~~~~~~~~~~~
 
-- ``rx_lane`` takes 855 LUT4, 100 CCU2C and 1,179 flip-flops in ``synth_ecp5`` (1,105 logic cells with the hierarchy kept), against 650 LUTs per lane in the requirements' estimate. The SECDED RAM with its coders and the pointer synchronizers take about 313 logic cells of it (runs/rx-lane-ooc.md).
+- ``rx_lane`` takes 876 LUT4, 72 CCU2C and 1,181 flip-flops in ``synth_ecp5`` (1,074 logic cells with the hierarchy kept, runs/rx-fifo-rate.md), against 650 LUTs per lane in the requirements' estimate. The SECDED RAM with its coders and the pointer synchronizers take about 313 logic cells of it (runs/rx-lane-ooc.md).
 - The receiver latency above is an estimate, and no timing run of the cells has been made.
 - The eye model in ``rx_lane_tb`` flips bits at random outside the eye and does not shift bits, so a training that slides into the next bit is not exercised.
 - ``tmr_vote`` has no unit test of its own.
