@@ -125,7 +125,7 @@ The training was not changed here. A flat mapping that gives that enable six lev
 | `hold_rx0` | PASS, mean 4.880 µs, max 6.728 µs | PASS, mean 4.851 µs, max 6.675 µs |
 | `stop_status` | PASS, mean 4.877 µs, max 7.124 µs | PASS, mean 4.854 µs, max 7.141 µs |
 
-The after runs took 13, 28 and 25 s once the testbench was built (2 min 16 s with four jobs).
+The after runs took 13, 28 and 25 s once the testbench was built (2 min 16 s with four jobs). On the after sources only, `hold_rx1` (mean 5.072 µs, max 7.042 µs) and `group_stop` (mean 5.031 µs, max 6.972 µs) pass, and the planted run of `board-plant-hold` fails as it must (`no form of group 1 cut by a hold`).
 
 ## CI
 
