@@ -74,7 +74,7 @@ Each item is open, with its reason. Tests that fail for these reasons run in CI 
 - **The 288-update load has a small margin.** The paired load of 288 updates every 3.2 µs times out none of 150 events at the pins, worst 8.45 µs (runs/top-tb.md), with one seed run. In the schedule model 1.01 % of the synthetic 288-update events still time out with the binder as specified (0 with the plain sum), and 0.69 % of the generated ones when group 1 starts 0.3 µs late, because the model's two smoothers can want one store copy in the same clock (doc/schedule.rst, runs/store-arbitration.md).
 - **A trailer queued at the deadline can leave up to about 0.94 µs after it**, by 9.94 µs, within the 10 µs limit but with 0.06 µs to spare, because a packet starts behind up to five words still in the link FIFO (doc/specification.rst, Output link). The top-level testbench holds trailers to 0.85 µs after the deadline, tighter than that bound. Under sustained overload a timed-out trailer could leave after the 10 µs limit in earlier commits (10.087 µs in the reset case, up to 10.56 µs in an older long run, runs/top-tb.md), and no present run has shown it.
 - **The lane recursion does not close in 6 clocks at 75 MHz.** The datapath routes at 49.3 to 50.7 MHz out of context after the arithmetic was reworked (runs/lane-ooc.md), and the whole lane at about 28 MHz, limited in the lane control. Nine of 20 faults planted in the datapath's overflow checks are not caught by its testbench. A 9-clock recursion would take a 48-track vertex to 5.76 µs and miss the 10 µs limit.
-- **No clock meets its target.** In a place and route of the design without the update lanes (commit c942a16, one of three seeds routed), `core_clk` reaches 22.8 MHz against 96, set by the seeding block's dispatch into the track store, the receivers 115 and 92 MHz against 140, the output link 130 against 140, and the Ethernet clocks 87 and 103 against 125, with no hold violation (runs/pnr-size.md). Out of context: the seeding block 22 to 23 MHz against 96 (dispatch counters to the track store's bank address, runs/seeding-size.md), the lane binder 35 MHz, the event builder about 71 MHz, the parameter registers 83 to 88 MHz, the SECDED read path 65 to 87 MHz, the host 86 to 92 MHz on `eth_tx_clk` against 125, while the receiver lane (177 to 197 MHz), the smoother (102 to 108 MHz) and the output link (164 to 170 MHz) meet theirs alone.
+- **No clock meets its target.** In a place and route of the design without the update lanes (commit c942a16, one of three seeds routed), `core_clk` reaches 22.8 MHz against 96, set by the seeding block's dispatch into the track store, the receivers 115 and 92 MHz against 140, the output link 130 against 140, and the Ethernet clocks 87 and 103 against 125, with no hold violation (runs/pnr-size.md). Out of context: the seeding block 22 to 23 MHz against 96 (dispatch counters to the track store's bank address, runs/seeding-size.md), the lane binder 35 MHz, the event builder about 71 MHz, the parameter registers 83 to 88 MHz, the SECDED read path 65 to 87 MHz, the host 86 to 92 MHz on `eth_tx_clk` against 125, while the receiver lane (164.7 to 190.8 MHz on `rx_clk` over 12 seeds, a third of margin on 4 of them, because the eye training's enable now maps to six LUT levels, runs/rx-fifo-rate.md), the smoother (102 to 108 MHz) and the output link (162 to 168 MHz, runs/output-packets.md) meet theirs alone. The receiver lane's `core_clk` side reaches 102.7 to 110.9 MHz, short of a third of margin on 96 MHz.
 - **The z pull width on every matched vertex is 1.23 at full load**, outside 0.9 to 1.1, from vertices that absorb tracks of an unresolved neighbour (runs/model-fit.md). The target is met on vertices at least 90 % pure, which is the measure doc/model.rst defines.
 - **The multiplier estimate of the requirements cannot carry the load.** 64 multipliers give 53 multiplier-cycles per update at 288 updates per event, against 76 products per update. The lanes use 26 each, 104 in all (doc/numerics.rst). The external load is kept.
 - **Block RAMs exceed the estimate**: 139 against 128 (device 208), mostly the lane queues (13 per lane) and the seeding block (36, of which 10 are the track store's smoother copies).
