@@ -16,14 +16,14 @@ An entry reported by the second seed's vertex V goes in V's vertex packet when i
 
 Each UPDATE_DONE looks up the track in the assignment's vertex table. The result then goes through a two-clock pipeline.
 
-- A result of the track's nearest seed writes the decision to the acceptance RAM, tagged with the slot's generation.
+- A result of the track's nearest seed writes the decision to the acceptance RAM and sets the vertex's nearest-seed bound to one past the track index.
 - An accepted result is appended to the vertex's list. Nearest-seed tracks fill the list from index 0 upward and second-seed tracks from index 63 downward, each with the track's nearest seed. Both parts are in track order because the lane returns results in the order they were offered.
 - The end of a fit (CLOSED, TIMED_OUT, lost ABORTED) takes the next rank of the slot and enters a 16-word queue. It is made visible to the formatter three clocks later, after the updates ahead of it have left the pipeline.
 
 Building
 --------
 
-For a vertex packet the builder merges the two parts of the list in track order. A second-seed track is kept when its nearest seed ended earlier and did not accept it. Deferred packets are built once every vertex of the event has been built. They walk the second-seed parts again and keep the tracks whose nearest seed ended later and did not accept them. Deferred packets go in vertex index order.
+For a vertex packet the builder merges the two parts of the list in track order. A second-seed track is kept when its nearest seed ended earlier and did not accept it. The nearest seed accepted the track only when its fit closed, the track lies below that vertex's nearest-seed bound and the acceptance entry is set. A vertex is offered its nearest-seed tracks first and in track order, so every nearest-seed track below the bound was offered and its entry was written in this event. A nearest-seed track at or above the bound was never offered (candidate overflow) and may hold an entry of an earlier event of the slot, so its entry is not consulted. The bounds are cleared with the vertex counts when the slot opens. Deferred packets are built once every vertex of the event has been built. They walk the second-seed parts again and keep the tracks whose nearest seed ended later and did not accept them. Deferred packets go in vertex index order.
 
 The kept tracks are handed to the two smoothers in turn. Each smoother reads the track store's smoother copy and the G entry of the resolution table and accepts one track every second clock, so the pair smooths one track a clock. Dispatch has its own bank and never holds a smoother read (``doc/seeding.rst``, Track store). Both smoothers have the same fixed latency behind the track store's fixed two clocks, so the entries come back in the order the tracks were issued, at most one a clock, and the packer takes them as they come without a queue. Entries are packed back to back into 64-bit words and written behind the start word and the record. The start word, with the entry count, is written last and the packet is then committed to its slot.
 
@@ -165,14 +165,14 @@ Resources
      - 3
    * - acceptance of the nearest seed
      - 864
-     - 5 + 4
+     - 1 + 3
      - 1
    * - packet RAM
      - 1,008
      - 64 + 8
      - 4
 
-The word FIFO of the link, the end queue, the list counts and the small queues of the formatter are distributed RAM without ECC, like datapath registers.
+The word FIFO of the link, the end queue, the list counts, the nearest-seed bounds and the small queues of the formatter are distributed RAM without ECC, like datapath registers.
 
 Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping (``make -f Makefile -f sim/output/output.mk output-synth``). Logic cells are LUT4 plus two for every CCU2C and every TRELLIS_DPR16X4.
 
@@ -196,18 +196,18 @@ Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping 
      - 0
      - 7
    * - ``report``
-     - 758
-     - 38
-     - 974
-     - 685
-     - 70
+     - 1,381
+     - 42
+     - 1,617
+     - 681
+     - 76
      - 4
      - 0
    * - ``formatter``
-     - 3,258
-     - 185
-     - 3,670
-     - 1,087
+     - 3,259
+     - 189
+     - 3,679
+     - 1,095
      - 21
      - 4
      - 0
@@ -220,7 +220,7 @@ Each unit was synthesized alone with the hierarchy kept and a fast LUT4 mapping 
      - 0
      - 0
 
-The ``formatter`` and ``tx_link`` rows come from runs/output-packets.md. The other rows predate it and were not measured again. With two smoothers the output side takes 7,580 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 5,192 against 4,000. The finisher's copy of the record and its state take about 84 logic cells and 138 flip-flops of the formatter's figure. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
+The ``report`` and ``formatter`` rows come from runs/nearest-bound.md and the ``tx_link`` row from runs/output-packets.md. The smoother row predates them and was not measured again. With two smoothers the output side takes 8,232 logic cells and 8 block RAMs. The smoothers take 2,388 against the requirements' 4,000 LUTs, and the formatter, reporting rule and link 5,844 against 4,000. The finisher's copy of the record and its state take about 84 logic cells and 138 flip-flops of the formatter's figure. Of the formatter's figure, 428 are the SECDED wrapper of the packet RAM and about 350 the CRC, which takes eight bytes a clock to keep up with the link.
 
 Verification
 ------------

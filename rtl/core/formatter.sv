@@ -25,6 +25,9 @@ module formatter
   output logic [ACC_AW-1:0]                 acc_raddr,
   input  acc_entry_t                        acc_data,
   input  logic                              acc_double,
+  output logic [SLOT_W-1:0]                 near_slot,
+  output logic [VTX_W-1:0]                  near_vtx,
+  input  logic [TRK_W-1:0]                  near_bound,
   input  logic                              ecc_seen,
   input  logic [SLOT_W-1:0]                 ecc_slot,
 
@@ -190,6 +193,7 @@ module formatter
   logic             list_back_a, list_back_b;
   logic             acc_tag [2];
   list_entry_t      acc_entry [2];
+  logic [TRK_W-1:0] acc_bound;
   logic             decide;
   logic             keep_entry;
   logic [2:0]       a_count;
@@ -217,6 +221,8 @@ module formatter
   // Acceptance of the nearest seed for a second-seed track
   assign acc_en    = list_back_b;
   assign acc_raddr = acc_addr(b_slot, list_data.trk);
+  assign near_slot = b_slot;
+  assign near_vtx  = acc_entry[0].nearest;
 
   // One view serves both the end waiting in B_IDLE and the slot being built
   slot_view_t       view;
@@ -230,7 +236,7 @@ module formatter
     logic [VTX_W-1:0] n;
     logic near_accepted;
     n = acc_entry[1].nearest;
-    near_accepted = view.ok[n] && acc_data.gen == view.gen && acc_data.accepted;
+    near_accepted = view.ok[n] && acc_entry[1].trk < acc_bound && acc_data.accepted;
     if ({1'b0, n} >= view.count || n == b_vtx) keep_entry = 1'b0;
     else if (w_mode_deferred) keep_entry = view.rank[n] > b_rank && !near_accepted;
     else keep_entry = view.ended[n] && view.rank[n] < b_rank && !near_accepted;
@@ -272,6 +278,7 @@ module formatter
       acc_tag[1]  <= acc_tag[0];
       acc_entry[0] <= list_data;
       acc_entry[1] <= acc_entry[0];
+      acc_bound    <= near_bound;
       if (read_a) begin
         a_left <= a_left - 1'b1;
         a_next <= a_next + 1'b1;

@@ -58,6 +58,9 @@ module report
   input  logic [ACC_AW-1:0]                 acc_raddr,
   output acc_entry_t                        acc_data,        // two clocks after acc_en
   output logic                              acc_double,
+  input  logic [SLOT_W-1:0]                 near_slot,
+  input  logic [VTX_W-1:0]                  near_vtx,
+  output logic [TRK_W-1:0]                  near_bound,      // one past the last nearest-seed offer
 
   // Status
   output logic                              drop_result,     // result that matched no open vertex
@@ -305,6 +308,26 @@ module report
 
   assign info = info_mem[info_index(info_slot, info_vtx)];
 
+  // NEAREST-SEED BOUND
+  // A vertex is offered its nearest-seed tracks first and in track order, so a nearest-seed
+  // track below the bound of an ended fit was offered and has an acceptance entry of this
+  // event. One above it was never offered (candidate overflow) and keeps an older entry.
+  logic             near_write;
+  logic             bound_we;
+  logic [5:0]       bound_waddr;
+  logic [TRK_W-1:0] bound_wdata;
+  logic [TRK_W-1:0] bound_mem [NUM_SLOTS * NUM_VERTICES];
+
+  assign near_write  = u_live && is_near && 32'(u.trk) < MAX_TRACKS;
+  assign bound_we    = init_write || near_write;
+  assign bound_waddr = init_write ? info_index(init_slot, init_vtx) : info_index(u.slot, u.vtx);
+  assign bound_wdata = init_write ? '0 : u.trk + 1'b1;
+
+  always_ff @(posedge clk)
+    if (bound_we) bound_mem[bound_waddr] <= bound_wdata;
+
+  assign near_bound = bound_mem[info_index(near_slot, near_vtx)];
+
   // LIST AND ACCEPTANCE RAMS
   logic list_valid, acc_valid;
 
@@ -328,9 +351,9 @@ module report
 
   seeding_ram #(.DATA_W($bits(acc_entry_t)), .ADDR_W(ACC_AW), .DEPTH(ACC_DEPTH)) u_acc (
     .clk, .rst,
-    .w_en     (u_live && is_near && 32'(u.trk) < MAX_TRACKS),
+    .w_en     (near_write),
     .w_addr   (acc_addr(u.slot, u.trk)),
-    .w_data   (acc_entry_t'({slots[u.slot].gen, u.accepted})),
+    .w_data   (acc_entry_t'(u.accepted)),
     .r_en     (acc_en),
     .r_addr   (acc_raddr),
     .r_data   (acc_data),

@@ -27,7 +27,6 @@ package report_pkg;
 
   // ACCEPTANCE BY THE NEAREST SEED
   typedef struct packed {
-    logic [GEN_W-1:0] gen;
     logic             accepted;
   } acc_entry_t;
 

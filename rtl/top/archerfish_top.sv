@@ -443,6 +443,9 @@ module archerfish_top
   logic [ACC_AW-1:0]                  acc_raddr;
   acc_entry_t                         acc_data;
   logic                               acc_double;
+  logic [SLOT_W-1:0]                  near_slot;
+  logic [VTX_W-1:0]                   near_vtx;
+  logic [TRK_W-1:0]                   near_bound;
   logic                               drop_report_result;
   logic                               ecc_seen;
   logic [SLOT_W-1:0]                  ecc_slot;
@@ -466,7 +469,7 @@ module archerfish_top
     .end_valid, .end_ready, .end_data,
     .slot_view, .info_slot, .info_vtx, .info,
     .list_en, .list_raddr, .list_data, .list_double,
-    .acc_en, .acc_raddr, .acc_data, .acc_double,
+    .acc_en, .acc_raddr, .acc_data, .acc_double, .near_slot, .near_vtx, .near_bound,
     .drop_result(drop_report_result), .ecc_seen, .ecc_slot,
     .scrub_en, .scrub_sweep_done(report_sweep_done), .err_double(report_err_double),
     .err_addr(report_err_addr)
@@ -499,7 +502,7 @@ module archerfish_top
     .clk(core_clk), .rst(core_rst),
     .end_valid, .end_ready, .end_data, .slot_view, .info_slot, .info_vtx, .info,
     .list_en, .list_raddr, .list_data, .list_double,
-    .acc_en, .acc_raddr, .acc_data, .acc_double, .ecc_seen, .ecc_slot,
+    .acc_en, .acc_raddr, .acc_data, .acc_double, .near_slot, .near_vtx, .near_bound, .ecc_seen, .ecc_slot,
     .release_valid, .release_slot, .trailer_timed_out,
     .sm_valid(smooth_valid), .sm_ready(smooth_ready), .sm_slot(smooth_slot),
     .sm_trk(smooth_trk), .sm_x(smooth_x), .sm_y(smooth_y), .sm_z(smooth_z),

@@ -82,6 +82,9 @@ module output_tb
   list_entry_t   list_data;
   acc_entry_t    acc_data;
   logic          list_double, acc_double;
+  logic [SLOT_W-1:0] near_slot;
+  logic [VTX_W-1:0]  near_vtx;
+  logic [TRK_W-1:0]  near_bound;
   logic          ecc_seen;
   logic [SLOT_W-1:0] ecc_slot;
 
@@ -108,7 +111,7 @@ module output_tb
     .end_valid, .end_ready, .end_data,
     .slot_view, .info_slot, .info_vtx, .info,
     .list_en, .list_raddr, .list_data, .list_double,
-    .acc_en, .acc_raddr, .acc_data, .acc_double,
+    .acc_en, .acc_raddr, .acc_data, .acc_double, .near_slot, .near_vtx, .near_bound,
     .drop_result (), .ecc_seen, .ecc_slot,
     .scrub_en (1'b1), .scrub_sweep_done (), .err_double (), .err_addr ()
   );
@@ -154,7 +157,7 @@ module output_tb
     .clk (core_clk), .rst (core_rst),
     .end_valid, .end_ready, .end_data, .slot_view, .info_slot, .info_vtx, .info,
     .list_en, .list_raddr, .list_data, .list_double,
-    .acc_en, .acc_raddr, .acc_data, .acc_double, .ecc_seen, .ecc_slot,
+    .acc_en, .acc_raddr, .acc_data, .acc_double, .near_slot, .near_vtx, .near_bound, .ecc_seen, .ecc_slot,
     .release_valid, .release_slot, .trailer_timed_out (),
     .sm_valid, .sm_ready, .sm_slot, .sm_trk, .sm_x, .sm_y, .sm_z,
     .sm_out_valid, .sm_out_entry, .sm_out_bad,
