@@ -47,30 +47,48 @@ module spy
 
   localparam int IN_W = 132;     // track word and capture tag
 
-  // ARMING AND SELECTION
+  // ARMING, CLEARING AND SELECTION
+  // An arming zeroes every input entry before the capture starts, and the tag skips 0, so
+  // an entry left from an earlier capture never carries the present tag.
   logic [15:0] run_seen;
   logic [15:0] countdown;
   logic        arm;
   logic        selected;
+  logic        clearing;
+  logic [1:0]  clear_region;
+  logic [6:0]  clear_index;    // 0 to 71, the group 0 track index
 
   assign arm      = run != run_seen;
   assign selected = mode ? countdown == '0 : open_evt == event_number;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      run_seen   <= '0;
-      countdown  <= '0;
-      armed      <= 1'b0;
-      regions    <= '0;
-      region_evt <= '0;
-      tag        <= '0;
+      run_seen     <= '0;
+      countdown    <= '0;
+      armed        <= 1'b0;
+      regions      <= '0;
+      region_evt   <= '0;
+      tag          <= '0;
+      clearing     <= 1'b0;
+      clear_region <= '0;
+      clear_index  <= '0;
     end else if (arm) begin
-      run_seen   <= run;
-      countdown  <= '0;
-      armed      <= 1'b1;
-      regions    <= '0;
-      region_evt <= '0;
-      tag        <= tag + 4'd1;
+      run_seen     <= run;
+      countdown    <= '0;
+      armed        <= 1'b0;
+      regions      <= '0;
+      region_evt   <= '0;
+      tag          <= &tag ? 4'd1 : tag + 4'd1;
+      clearing     <= 1'b1;
+      clear_region <= '0;
+      clear_index  <= '0;
+    end else if (clearing) begin
+      clear_index <= clear_index == 7'd71 ? '0 : clear_index + 7'd1;
+      if (clear_index == 7'd71) begin
+        clear_region <= clear_region + 2'd1;
+        clearing     <= clear_region != 2'd3;
+        armed        <= clear_region == 2'd3;
+      end
     end else if (open_valid && armed && regions < 3'd4) begin
       countdown <= countdown == '0 ? prescale - 16'(prescale != '0) : countdown - 16'd1;
       if (selected) begin
@@ -85,6 +103,8 @@ module spy
   logic [1:0]                write;
   logic [1:0][9:0]           write_addr;
   logic [1:0][127:0]         write_word;
+  logic                      write_clear;
+  logic [3:0]                write_tag;
   logic [1:0]                hit;
   logic [1:0][1:0]           hit_region;
 
@@ -102,18 +122,29 @@ module spy
       hit[g] = hit[g] && trk_valid[g] && trk_index[g] >= 8'(72 * g) && trk_index[g] < 8'(72 * g + 72) && !arm;
     end
 
+  // While clearing, both ports write zeros, each over its own group's index range, and no
+  // track hits because the region table is empty.
   always_ff @(posedge clk or posedge rst)
-    if (rst) write <= '0;
-    else write <= hit;
+    if (rst) begin
+      write       <= '0;
+      write_clear <= 1'b0;
+    end else begin
+      write       <= hit | {2{clearing}};
+      write_clear <= clearing;
+    end
 
   always_ff @(posedge clk)
     for (int g = 0; g < 2; g++)
-      if (hit[g]) begin
+      if (clearing) begin
+        write_addr[g] <= {clear_region, 8'(clear_index) + 8'(72 * g)};
+        write_word[g] <= '0;
+      end else if (hit[g]) begin
         write_addr[g] <= {hit_region[g], trk_index[g]};
         write_word[g] <= trk_word[g];
       end
 
-  assign overrun = 1'b0;
+  assign write_tag = write_clear ? 4'd0 : tag;
+  assign overrun   = 1'b0;
 
   // OUTPUT CAPTURE
   logic       out_hit;
@@ -147,12 +178,13 @@ module spy
 
   // HOST READ PORT
   logic       rd_out;
-  logic       in_read, out_read;
+  logic       in_busy, in_read, out_read;
   logic [6:0] rd_word, rd_word_1, rd_word_2;     // one-hot: input words 0 to 4, output high and low
 
   assign rd_out   = rd_addr[13];
-  assign rd_ready = rd_out ? !out_write : !(|write);
-  assign in_read  = rd_valid && !rd_out && !(|write);
+  assign in_busy  = |write || clearing;
+  assign rd_ready = rd_out ? !out_write : !in_busy;
+  assign in_read  = rd_valid && !rd_out && !in_busy;
   assign out_read = rd_valid && rd_out && !out_write;
 
   always_comb begin
@@ -205,7 +237,7 @@ module spy
       .a_en             (write[0] | in_read),
       .a_we             (write[0]),
       .a_addr           (write[0] ? write_addr[0] : rd_addr[12:3]),
-      .a_wdata          ({tag, write_word[0]}),
+      .a_wdata          ({write_tag, write_word[0]}),
       .a_rdata          (in_rdata),
       .a_rvalid         (in_rvalid),
       .a_single         (single_a[0]),
@@ -215,7 +247,7 @@ module spy
       .b_en             (write[1]),
       .b_we             (1'b1),
       .b_addr           (write_addr[1]),
-      .b_wdata          ({tag, write_word[1]}),
+      .b_wdata          ({write_tag, write_word[1]}),
       .b_rdata          (),
       .b_rvalid         (),
       .b_single         (),

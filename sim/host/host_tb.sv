@@ -530,6 +530,11 @@ module host_tb;
     write_reg("spy", REG_SPY_EVENT, 32'h0042);
     write_reg("spy", REG_SPY_RUN, 32'd1);
 
+    // The capture is armed once the input buffer is cleared
+    value = '0;
+    for (int poll = 0; poll < 8 && !value[3]; poll++) read_reg("spy", REG_SPY_STATUS, value);
+    if (!value[3]) fail("spy", $sformatf("not armed after a change of SPY_RUN, status %08x", value));
+
     // Three events open, the middle one is selected, and both groups deliver in the same clock
     for (int e = 0; e < 3; e++) begin
       @(negedge core_clk);

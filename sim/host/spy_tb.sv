@@ -72,11 +72,19 @@ module spy_tb;
   endtask
 
   // CAPTURE CONTROL AND TRAFFIC
-  task automatic arm(logic [15:0] value, logic select_mode, logic [15:0] number);
+  // Events are opened only once the input buffer is cleared and the capture is armed
+  task automatic arm(string check, logic [15:0] value, logic select_mode, logic [15:0] number);
+    int clocks = 0;
     @(negedge clk);
     mode         = select_mode;
     event_number = number;
     run          = value;
+    @(negedge clk);
+    while (!armed && clocks < 400) begin
+      @(negedge clk);
+      clocks++;
+    end
+    if (!armed) fail(check, "not armed 400 clocks after the change of SPY_RUN");
     repeat (4) @(negedge clk);
   endtask
 
@@ -134,7 +142,7 @@ module spy_tb;
 
   // CHECKS
   // Every entry of the regions filled is read back: tracks sent carry the present tag and
-  // their word, the others an older tag.
+  // their word, the others tag 0 and a zero word.
   task automatic check_tracks(string check, int filled_regions, logic [3:0] want_tag);
     int missing = 0, wrong = 0, stray = 0;
     for (int entry = 0; entry < 256 * filled_regions; entry++) begin
@@ -154,10 +162,10 @@ module spy_tb;
           if (wrong <= 4) fail(check, $sformatf("region %0d track %0d reads %h, sent %h",
                                                 entry / 256, entry % 256, word, want));
         end
-      end else if (entry_tag == want_tag) begin
+      end else if (entry_tag !== 4'd0 || word !== '0) begin
         stray++;
-        if (stray <= 4) fail(check, $sformatf("region %0d entry %0d written with no track",
-                                              entry / 256, entry % 256));
+        if (stray <= 4) fail(check, $sformatf("region %0d entry %0d reads tag %0d word %h with no track",
+                                              entry / 256, entry % 256, entry_tag, word));
       end
     end
     if (missing + wrong + stray != 0)
@@ -199,7 +207,7 @@ module spy_tb;
     repeat (10) @(negedge clk);
 
     // An ordinary event: 64 tracks, four per lane, between two events that are not selected
-    arm(16'd1, 1'b0, 16'h0105);
+    arm("in_step", 16'd1, 1'b0, 16'h0105);
     for (int e = 0; e < 3; e++) begin
       automatic logic [15:0] number = 16'h0104 + 16'(e);
       open(number);
@@ -216,7 +224,7 @@ module spy_tb;
     // group 1 half of the next region just read by the scrubber as group 1 writes it
     clear_model();
     if (plant == "full_load") force dut.u_input.u_tdp.scrub_wb_ok = 1'b1;
-    arm(16'd2, 1'b1, 16'h0000);
+    arm("full_load", 16'd2, 1'b1, 16'h0000);
     for (int e = 0; e < 4; e++) begin
       automatic logic [15:0] number = 16'h0200 + 16'(e);
       automatic int target = 256 * e + 72;
@@ -254,6 +262,18 @@ module spy_tb;
         if (syndrome != stored[140:132]) fail("scrub", $sformatf("entry %0d not scrubbed", entry));
       end
     if (double_errors != 0) fail("scrub", $sformatf("%0d double errors reported", double_errors));
+
+    // A smaller capture over the full-load one, which leaves 112 entries of region 0 and
+    // all of regions 1 to 3 unwritten
+    clear_model();
+    arm("rearm", 16'd3, 1'b0, 16'h0301);
+    open(16'h0301);
+    deliver(16'h0301, 2, 0);
+    packet(16'h0301, 5, 1'b1);
+    repeat (8) @(negedge clk);
+    check_status("rearm", 1, 1'b0);
+    check_tracks("rearm", 4, 4'd3);
+    check_packets("rearm");
 
     if (errors == 0) $display("PASS spy_tb");
     else $display("FAIL spy_tb: %0d errors", errors);
