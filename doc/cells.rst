@@ -32,7 +32,7 @@ The code is a Hsiao code built by ``secded_pkg`` for ``DATA_W`` up to 502 (ten c
 
 The array infers true dual-port DP16KD in ``synth_ecp5``, which is limited to 18 bits per port, so 18 stored bits per block RAM is the most a dual-port instance can use.
 
-Every scrubber except the receiver lane FIFO's relies on the zeros that the bitstream loads into each block RAM, which form a clean word, because it also sweeps words not written since configuration. In the histogram, the z0 tables and the resolution table, which are rewritten at each reset, that is only word 0, scrubbed once before its first write. A spy buffer relies on the zeros as well, because it returns zeros for an entry that no capture has written.
+The input spy buffer relies on the zeros as well, because it returns them for every entry until its first arming. After that each arming clears the entries that captures can write.
 
 Coder structure
 ~~~~~~~~~~~~~~~

@@ -227,7 +227,7 @@ General registers
      - ``SPY_STATUS``
      - R
      - 0
-     - bits 2:0 regions filled, 3 armed, 4 input overrun, 5 output truncated, 11:8 capture tag, 26:16 output words captured
+     - bits 2:0 regions filled, 3 armed (set when the input buffer has been cleared), 4 input overrun, 5 output truncated, 11:8 capture tag (1 to 15, 0 from a reset to the next change of ``SPY_RUN``), 26:16 output words captured
    * - 0x0028 to 0x002B
      - ``SPY_REGION0`` to ``3``
      - R
@@ -417,7 +417,7 @@ Each source holds one pending report until the log takes it. The log takes one r
 Spy buffers
 -----------
 
-The spy buffers capture the input tracks and the output words of up to four selected events. A change of ``SPY_RUN`` arms a new capture. It clears the region table and the output buffer and advances the capture tag. While armed, each event opening is checked against the selection. In mode 0 the event numbered ``SPY_EVENT`` is taken, and in mode 1 the first event after arming and then every ``SPY_PRESCALE``-th opening. A taken event gets the next free region, up to four.
+The spy buffers capture the input tracks and the output words of up to four selected events. A change of ``SPY_RUN`` starts a new capture. It clears the region table and the output buffer, advances the capture tag and clears the input buffer, and the capture is armed when the input buffer is clear. While armed, each event opening is checked against the selection. In mode 0 the event numbered ``SPY_EVENT`` is taken, and in mode 1 the first event after arming and then every ``SPY_PRESCALE``-th opening. A taken event gets the next free region, up to four.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +435,7 @@ The spy buffers capture the input tracks and the output words of up to four sele
      - in order of capture, from word 0
      - 0xA000 + 2·word + k: k = 0 bits 63:32, k = 1 bits 31:0
 
-An input entry belongs to the present capture only when its tag equals ``SPY_STATUS`` bits 11:8, because entries are not cleared. A track that was never delivered leaves an older entry in place. The output buffer takes every packet whose start word (bits 47:32) names an event in the region table, from its start word to its end word, until the buffer is full. The K bytes of start and end words are kept as the formatter gives them. ``SPY_STATUS`` bits 26:16 give the number of valid words, and bit 5 shows that a packet was cut off when the buffer filled.
+Once a capture is armed, an input entry written by it carries the present tag, and every other entry reads tag 0 and a zero track word. The output buffer takes every packet whose start word (bits 47:32) names an event in the region table, from its start word to its end word, until the buffer is full. The K bytes of start and end words are kept as the formatter gives them. ``SPY_STATUS`` bits 26:16 give the number of valid words, and bit 5 shows that a packet was cut off when the buffer filled.
 
 The taps are in ``core_clk``. The opening of an event (``spy_open_valid``, ``spy_open_evt``) must come before its tracks. Each group delivers at most one track per clock (``spy_trk_*``), and both groups can deliver in every clock of an event, because each group's unpack stream takes one word per clock (``doc/event_builder.rst``). The input RAM is written on both ports, group 0 on port A and group 1 on port B, each one clock after the track arrives, so the two groups together are kept up with at two tracks per clock:
 
@@ -443,7 +443,14 @@ The taps are in ``core_clk``. The opening of an event (``spy_open_valid``, ``spy
 - No track waits, so none is lost, and the overrun flag (``SPY_STATUS`` bit 4) is never set.
 - A track is captured only when its index lies in its own group's range (72·g to 72·g + 71, as the event builder numbers them), so the two ports never write one entry in the same clock.
 
-Host reads use port A in clocks without a capture write on either port, and the scrubber uses port A in clocks without a host read or a group 0 write. A scrub read that meets a port B write of its entry is skipped, and a write-back is dropped when port B has written the entry since the scrub read, so a corrected old word never overwrites a new track.
+Host reads use port A in clocks without a write on either port, and the scrubber uses port A in clocks without a host read or a port A write. A scrub read that meets a port B write of its entry is skipped, and a write-back is dropped when either port has written the entry since the scrub read, so a corrected old word never overwrites a cleared entry or a new track.
+
+Clearing
+~~~~~~~~
+
+The clearing writes a zero track word and tag 0, with their check bits, to every entry 256·r + t of regions 0 to 3 and track indices 0 to 143. Port A clears group 0's indices (0 to 71) and port B group 1's (72 to 143), one entry per port per clock, so the clearing takes 288 core clocks. ``SPY_STATUS`` bit 3 (armed) is set when it has ended. Until then event openings are not checked against the selection, no track or output word is captured, and host reads of the input buffer are held off. Output buffer reads are not held off. A change of ``SPY_RUN`` during the clearing starts it again from the first entry with the next tag.
+
+The tag counts from 1 to 15 and then starts again at 1, so a cleared entry never carries the present tag. A register-file reset sets the tag to 0 and leaves the entries as they are. Until the next change of ``SPY_RUN`` nothing is captured, and the entries of earlier captures still read with their own tags.
 
 Requests that meet
 ------------------
@@ -452,7 +459,7 @@ Requests that meet
 - A read after a write in the same frame returns the written value, because each operation finishes before the next.
 - A write to the staging set and ``PARAM_COMMIT`` in one frame commit the written values if the writes come first in the list. The active set changes in one clock between event openings (``doc/unpack.rst``).
 - A read of a counter in the clock of an increment returns the value before that increment. A write that clears a counter wins over an increment in the same clock.
-- A spy read in the clock of a capture write waits for the write, so it returns either the old or the new entry. The order is free. Arming a new capture while the host reads returns entries of either capture, which the tag tells apart.
+- A spy read in the clock of a capture write waits for the write, so it returns either the old or the new entry. The order is free. A read of the input buffer after a write of ``SPY_RUN`` waits for the clearing and returns a zero entry or one of the new capture, and a read before that write returns the entry of the earlier capture. The five words of an entry must therefore be read with no change of ``SPY_RUN`` between them.
 - A change of ``MAC_HIGH`` or ``MAC_LOW`` takes effect in each Ethernet domain through a two-flop synchronizer per bit. The reply to the frame that changed it is sent from the new address, and a frame that arrives during the change may be dropped once.
 - ``RESET_PULSE`` with bit 0 or 1 resets the Ethernet domain or the device after 683 µs, so the reply to the request leaves first. A full reset restores every register, counter and log to its reset value.
 - ``PHY_CONTROL`` bit 0 resets the PHY after 683 µs for the same reason. No frame passes while the PHY is in reset, and the host must also allow for the PHY's own start-up and link time after it.
@@ -501,7 +508,7 @@ Verification
      - two sources report double errors in the same clock, both logged in order with identifier and address
      - a single error in place of one double error
    * - ``spy``
-     - three events open, one is selected, both groups deliver in the same clock, three packets leave, and the track words, tag, output words, status and region are read back. Two bits flipped in a captured entry are logged as source 30
+     - ``SPY_STATUS`` is polled until armed after ``SPY_RUN`` is written, three events open, one is selected, both groups deliver in the same clock, three packets leave, and the track words, tag, output words, status and region are read back. Two bits flipped in a captured entry are logged as source 30
      - one expected track word
    * - ``format``
      - a runt, an oversized frame and a frame with RX_ER get no reply and are counted as ``RX_FORMAT``
@@ -513,7 +520,7 @@ Verification
      - an MDIO write checked bit for bit at the pins, and a read whose data comes back in ``MDIO_STATUS``
      - one bit of the expected write frame
    * - ``spy_tb``
-     - ``spy`` alone (``sim/host/spy_tb.sv``) with both groups in step in every clock: an event of 64 tracks (four on each lane) between two events that are not selected, then four full-load events of 144 tracks back to back in mode 1. Every track and tag, every entry left unwritten, the output words, regions and the overrun flag are checked. Before each full-load event a single error is planted in the entry that group 1 writes first, and the event starts just after the scrubber has read it. Single errors on captured entries of both ports are scrubbed, and no double error is reported
+     - ``spy`` alone (``sim/host/spy_tb.sv``) with both groups in step in every clock: an event of 64 tracks (four on each lane) between two events that are not selected, then four full-load events of 144 tracks back to back in mode 1, then an event of 32 tracks in a third capture. Each capture waits for armed. Every track and tag, the output words, regions and the overrun flag are checked, and every entry left unwritten must read tag 0 and a zero word. Before each full-load event a single error is planted in the entry that group 1 writes first, and the event starts just after the scrubber has read it. Single errors on captured entries of both ports are scrubbed, and no double error is reported
      - ``in_step``: one expected track word. ``full_load``: the scrubber's write-back allowed over port B writes
    * - ``read_only``
      - writes to the active set at 0x0110, 0x011E and 0x011F and to ``RES_STATUS`` return 0x03 and change nothing, and a staging write beside them returns 0x00
