@@ -522,6 +522,9 @@ Verification
    * - ``spy_tb``
      - ``spy`` alone (``sim/host/spy_tb.sv``) with both groups in step in every clock: an event of 64 tracks (four on each lane) between two events that are not selected, then four full-load events of 144 tracks back to back in mode 1, then an event of 32 tracks in a third capture. Each capture waits for armed. Every track and tag, the output words, regions and the overrun flag are checked, and every entry left unwritten must read tag 0 and a zero word. Before each full-load event a single error is planted in the entry that group 1 writes first, and the event starts just after the scrubber has read it. Single errors on captured entries of both ports are scrubbed, and no double error is reported
      - ``in_step``: one expected track word. ``full_load``: the scrubber's write-back allowed over port B writes
+   * - ``spy_tag_tb``
+     - ``spy`` alone (``sim/host/spy_tag_tb.sv``) through 26 captures: one event of 144 tracks, four full events in mode 1, then 24 events in mode 0 with tracks 5 and 100 held back and a register-file reset after the eighth of them, so the tag runs from 1 to 10 and, after the reset, from 1 to 15 and on to 1. After every change of ``run``, ``armed`` must stay low for the 288 clocks of the clearing and rise at most 8 clocks after it, and an input read held up meanwhile must not be taken. Every delivered track must carry the present tag and its word, while tracks 5 and 100 of region 0 and six entries of each other region must read tag 0 and zero. In three captures an event opened before ``armed`` must take no region and leave region 0 at zero. The reset must set the tag to 0 and leave six entries as they were
+     - none
    * - ``read_only``
      - writes to the active set at 0x0110, 0x011E and 0x011F and to ``RES_STATUS`` return 0x03 and change nothing, and a staging write beside them returns 0x00
      - the first write expected to return 0x00
