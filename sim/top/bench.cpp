@@ -5,7 +5,9 @@
 #include <chrono>
 #include <cstdio>
 #include <cstring>
+#include <map>
 #include <memory>
+#include <set>
 #include <stdexcept>
 
 #include "checker.hpp"
@@ -178,6 +180,9 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
                 planned.end_ps / microsecond);
     std::printf("%ld tracks sent, %ld expected entries reported by the second seed's vertex\n", sent_tracks,
                 second_seed);
+    for (const PlannedEvent& event : planned.events_planned)
+        for (const std::string& seeds : event.premise)
+            std::printf("model seeds, %s\n", seeds.c_str());
     std::printf("input lane skew in bits:");
     for (const auto& group : planned.lane_skew_ps)
         for (double skew : group)
@@ -312,6 +317,38 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
                     sorted.back() / microsecond);
     }
 
+    // SLOT REUSE
+    std::vector<std::string> slot_errors;
+    if (planned.same_slot) {
+        std::map<uint16_t, const SlotOpen*> opened;
+        for (const SlotOpen& open : device.slot_opens())
+            opened.emplace(open.event, &open);
+        std::set<int> slots;
+        std::string line = "slots:";
+        for (const PlannedEvent& event : planned.events_planned) {
+            if (event.warmup)
+                continue;
+            auto found = opened.find(event.number);
+            if (found == opened.end()) {
+                line += " " + std::to_string(event.number) + " none";
+                if (device.shows_slots())
+                    slot_errors.push_back("event " + std::to_string(event.number) + ": no opening seen by the slot probe");
+                continue;
+            }
+            char text[64];
+            std::snprintf(text, sizeof text, " %u in %d at %.2f us", event.number, found->second->slot,
+                          found->second->time_ps / microsecond);
+            line += text;
+            slots.insert(found->second->slot);
+        }
+        std::printf("%s\n", line.c_str());
+        if (!device.shows_slots())
+            slot_errors.push_back(device.name() + " has no slot probe, so one slot for every event cannot be checked");
+        else if (slots.size() > 1)
+            slot_errors.push_back("the checked events opened in " + std::to_string(slots.size()) + " slots, the case "
+                                  "needs one");
+    }
+
     std::printf("registers: %ld requests, %ld replies, longest reply %.1f us\n", host.figures().requests,
                 host.figures().replies, host.figures().longest_reply_ps / microsecond);
     for (const std::string& probe : host.probes())
@@ -329,6 +366,8 @@ int run_bench(Device& device, Case& planned, const BenchOptions& options)
     for (const std::string& e : checker.errors())
         failures.push_back(e);
     for (const std::string& e : count_errors)
+        failures.push_back(e);
+    for (const std::string& e : slot_errors)
         failures.push_back(e);
     long counter_requests = 0;
     for (const HostRequest& request : planned.requests)

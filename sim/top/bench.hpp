@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <limits>
 #include <string>
+#include <vector>
 
 #include "scenario.hpp"
 
@@ -28,6 +29,13 @@ struct OutputPins {
 
 constexpr int64_t never = std::numeric_limits<int64_t>::max();
 
+// An event opened by the design's builder, seen through the testbench's slot probe
+struct SlotOpen {
+    double time_ps = 0.0;
+    int slot = 0;
+    uint16_t event = 0;
+};
+
 class Device {
 public:
     virtual ~Device() = default;
@@ -37,7 +45,13 @@ public:
     virtual void hold_unlocked(Domain, bool) {}
     // Loopback only: the event's inputs have all been sent
     virtual void event_sent(const PlannedEvent&, double) {}
+    // Board top only: the builder's openings, or none where the device has no probe
+    virtual bool shows_slots() const { return false; }
+    virtual const std::vector<SlotOpen>& slot_opens() const { return no_opens_; }
     virtual std::string name() const = 0;
+
+private:
+    std::vector<SlotOpen> no_opens_;
 };
 
 struct BenchOptions {

@@ -46,6 +46,19 @@ const char* type_name(int type)
     return type == 1 ? "vertex" : type == 2 ? "deferred" : type == 3 ? "trailer" : "unknown";
 }
 
+// Type, vertex and entry count of a start word, or the status of a trailer
+std::string describe(uint64_t start)
+{
+    int type = int(start >> 48) & 0xff;
+    char text[48];
+    if (type == 3)
+        std::snprintf(text, sizeof text, "trailer 0x%04x", unsigned(start & 0xffff));
+    else
+        std::snprintf(text, sizeof text, "%s %d with %d entries", type_name(type), int(start >> 24) & 0xff,
+                      int(start >> 16) & 0xff);
+    return text;
+}
+
 }  // namespace
 
 Checker::Checker(Case& planned, const CheckSettings& settings) : case_(planned), settings_(settings)
@@ -115,8 +128,15 @@ std::string Checker::compare(const PlannedEvent& event, const ExpectedVariant& v
         expected.erase(expected.begin());
 
     std::string where = "event " + std::to_string(event.number) + " (" + variant.name + "): ";
-    if (expected.size() != packets.size())
-        return where + std::to_string(packets.size()) + " packets, expected " + std::to_string(expected.size());
+    if (expected.size() != packets.size()) {
+        std::string seen_list, expected_list;
+        for (const ObservedPacket& packet : packets)
+            seen_list += (seen_list.empty() ? "" : ", ") + describe(packet.start_word);
+        for (const ExpectedPacket& packet : expected)
+            expected_list += (expected_list.empty() ? "" : ", ") + describe(packet.start);
+        return where + std::to_string(packets.size()) + " packets, expected " + std::to_string(expected.size()) +
+               " (seen " + seen_list + "; expected " + expected_list + ")";
+    }
     for (size_t p = 0; p < packets.size(); ++p) {
         const ObservedPacket& seen = packets[p];
         const ExpectedPacket& want = expected[p];
@@ -246,6 +266,25 @@ void Checker::evaluate(PlannedEvent& event, const Seen& seen)
     for (const ObservedPacket& packet : seen.packets)
         if (packet.type == 1)
             order.push_back(packet.vertex);
+
+    // The case's premise that the model defers some entries holds only in the order the design chose
+    if (event.deferred_entries >= 0 && !event.variants.empty()) {
+        const ExpectedVariant& variant = event.variants.front();
+        std::vector<int> position(variant.records.size(), -1);
+        for (size_t p = 0; p < order.size(); ++p)
+            if (order[p] >= 0 && order[p] < int(position.size()))
+                position[order[p]] = int(p);
+        bool complete = std::none_of(position.begin(), position.end(), [](int p) { return p < 0; });
+        int deferred = 0;
+        for (const vtx::ReportedTrack& track : variant.tracks)
+            deferred += complete && track.nearest != track.vertex && position[track.nearest] > position[track.vertex];
+        if (complete && deferred != event.deferred_entries) {
+            ++figures_.events_failed;
+            error("event " + std::to_string(event.number) + ": in the vertex order seen the model defers " +
+                  std::to_string(deferred) + " entries, the case expects " + std::to_string(event.deferred_entries));
+            return;
+        }
+    }
 
     std::vector<ExpectedVariant> variants = event.variants;
     std::string cut_note;

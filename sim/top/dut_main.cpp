@@ -2,6 +2,7 @@
 #include <cstdio>
 #include <memory>
 #include <stdexcept>
+#include <vector>
 
 #include "Vtoptb.h"
 #include "bench.hpp"
@@ -46,7 +47,16 @@ public:
         top_->rgmii_rxd = pins.rgmii_rxd;
         top_->unlock = unlock_;
         top_->eval();
+
+        // One open per clock at most, so a new slot or number in a high pulse is a second open
+        bool open = top_->open_valid;
+        if (open && (!open_before_ || top_->open_slot != opens_.back().slot || top_->open_evt != opens_.back().event))
+            opens_.push_back({double(time_ps), int(top_->open_slot), uint16_t(top_->open_evt)});
+        open_before_ = open;
     }
+
+    bool shows_slots() const override { return true; }
+    const std::vector<SlotOpen>& slot_opens() const override { return opens_; }
 
     OutputPins outputs() override
     {
@@ -71,6 +81,8 @@ private:
     VerilatedContext* context_;
     std::unique_ptr<Vtoptb> top_;
     uint8_t unlock_ = 0;
+    std::vector<SlotOpen> opens_;
+    bool open_before_ = false;
 };
 
 }  // namespace

@@ -69,7 +69,7 @@ void InputCheck::frame(int lane, const std::vector<CapturedSymbol>& symbols)
         return;
     }
     const LaneStream& stream = case_.streams[lane / 8][lane % 8];
-    size_t base = lead_symbols + size_t(symbols_per_event) * found->second;
+    size_t base = size_t(case_.events_planned[found->second].first_symbol);
     for (size_t s = 0; s < symbols.size(); ++s) {
         const LineSymbol& want = stream.symbols[base + s];
         if (want.value != symbols[s].decoded.symbol.value || want.control != symbols[s].decoded.symbol.control) {

@@ -1,6 +1,8 @@
 // Test cases: input streams from the model's events and the results expected of them.
 #include "scenario.hpp"
 
+#include <algorithm>
+#include <cstdio>
 #include <fstream>
 #include <limits>
 #include <map>
@@ -37,6 +39,42 @@ struct Corruption {
     int mask = 0;
 };
 
+// Checked events first to last, inclusive
+struct EventRange {
+    int first = 0;
+    int last = 0;
+    bool contains(int event) const { return event >= first && event <= last; }
+};
+
+// Tracks first to last by index, every field but these three at zero
+struct ContentRange {
+    EventRange events;
+    int first = 0;
+    int last = 0;
+    int16_t z0 = 0;
+    uint8_t rbin = 0;
+    int16_t qinvpt = 0;
+};
+
+struct IdleGap {
+    EventRange events;
+    int periods = 0;
+};
+
+struct VertexPremise {
+    EventRange events;
+    int bin = 0;
+    int nearest = 0;
+    int candidates = 0;
+    int accepted = 0;
+    int dropped = 0;
+};
+
+struct DeferredPremise {
+    EventRange events;
+    int entries = 0;
+};
+
 struct Model {
     vtx::SeedConfig seeds;
     vtx::BitExactConfig fit = vtx::bit_exact_config(vtx::FitConfig());
@@ -51,6 +89,9 @@ struct ParameterChange {
     std::map<std::string, long> values;
 };
 
+constexpr uint16_t table_base = 0x0120;
+constexpr uint16_t table_command = 0x012a;
+constexpr uint32_t table_read = 0x400;
 constexpr uint16_t parameter_base = 0x0100;
 constexpr uint16_t parameter_commit = 0x010f;
 constexpr uint16_t reset_hold = 0x0008;
@@ -139,6 +180,50 @@ int parse_event(const std::string& text)
     return text == "all" ? -1 : std::stoi(text);
 }
 
+// N, N-M or all
+EventRange parse_events(const std::string& text)
+{
+    if (text == "all")
+        return {0, std::numeric_limits<int>::max()};
+    size_t dash = text.find('-');
+    if (dash == std::string::npos)
+        return {std::stoi(text), std::stoi(text)};
+    return {std::stoi(text.substr(0, dash)), std::stoi(text.substr(dash + 1))};
+}
+
+// The model's seeds of one event, as a report line, and whether they are the ones the case names
+std::string seeds_of(const Model& model, uint16_t number, const std::vector<vtx::InputTrack>& received,
+                     const std::vector<VertexPremise>& wanted, bool& holds)
+{
+    vtx::Assignment assignment = vtx::assign(received, model.seeds);
+    vtx::BitExactEvent fit = vtx::fit_event_bit_exact(number, received, assignment, model.fit, model.table);
+    std::string text = "event " + std::to_string(number) + ":";
+    std::vector<bool> matched(wanted.size(), false);
+    for (size_t v = 0; v < assignment.vertices.size(); ++v) {
+        const vtx::VertexCandidates& vertex = assignment.vertices[v];
+        int nearest = 0;
+        for (int8_t owner : assignment.nearest)
+            nearest += owner == int8_t(v);
+        int candidates = int(vertex.tracks.size());
+        int accepted = fit.vertices[v].record.naccepted;
+        char line[160];
+        std::snprintf(line, sizeof line, " vertex %zu at bin %d, %d nearest, %d candidates, %d accepted, %d dropped;", v,
+                      vertex.seed.bin, nearest, candidates, accepted, vertex.dropped);
+        text += line;
+        for (size_t w = 0; w < wanted.size(); ++w)
+            if (!matched[w] && wanted[w].bin == vertex.seed.bin && wanted[w].nearest == nearest &&
+                wanted[w].candidates == candidates && wanted[w].accepted == accepted &&
+                wanted[w].dropped == vertex.dropped)
+                matched[w] = true;
+    }
+    char status[48];
+    std::snprintf(status, sizeof status, " trailer status 0x%04x", fit.status);
+    text += status;
+    holds = assignment.vertices.size() == wanted.size() &&
+            std::all_of(matched.begin(), matched.end(), [](bool m) { return m; });
+    return text;
+}
+
 }  // namespace
 
 Case build_case(const std::string& path, const CaseOptions& options)
@@ -153,6 +238,10 @@ Case build_case(const std::string& path, const CaseOptions& options)
     c.drift[1] = {250.0, 150.0, 53.0 * microsecond, 1.0};
     double tail_ps = 12.0 * microsecond;
     std::vector<TrackLimit> limits;
+    std::vector<ContentRange> contents;
+    std::vector<IdleGap> gaps;
+    std::vector<VertexPremise> premises;
+    std::vector<DeferredPremise> deferrals;
     std::vector<Corruption> corruptions;
     std::vector<std::pair<int, int>> silences;   // checked event, group
     std::array<bool, 2> expect_missing{false, false};
@@ -192,6 +281,29 @@ Case build_case(const std::string& path, const CaseOptions& options)
             if (!(words >> value)) fail();
             return value;
         };
+        // Decimal or 0x hexadecimal
+        auto value = [&]() {
+            std::string word = text();
+            size_t used = 0;
+            long result = 0;
+            try {
+                result = std::stol(word, &used, 0);
+            } catch (const std::exception&) {
+                fail();
+            }
+            if (used != word.size()) fail();
+            return result;
+        };
+        auto events = [&]() {
+            EventRange range;
+            try {
+                range = parse_events(text());
+            } catch (const std::exception&) {
+                fail();
+            }
+            if (range.first < 0 || range.last < range.first) fail();
+            return range;
+        };
         if (key == "seed") c.seed = uint64_t(integer());
         else if (key == "load") c.load = text();
         else if (key == "warmup") c.warmup = int(integer());
@@ -219,6 +331,66 @@ Case build_case(const std::string& path, const CaseOptions& options)
             if (group < 0 || group > 1 || count < 0 || count > 9) fail();
             for (int lane = 0; lane < group_lanes; ++lane)
                 limits.push_back({event, 8 * group + lane, count});
+        } else if (key == "content") {
+            ContentRange content;
+            content.events = events();
+            content.first = int(value());
+            content.last = int(value());
+            long z0 = value(), rbin = value(), qinvpt = value();
+            if (content.first < 0 || content.last < content.first || content.last >= vtx::max_tracks) fail();
+            if (z0 < -32768 || z0 > 32767 || rbin < 0 || rbin >= vtx::resolution_bins || qinvpt < -32768 ||
+                qinvpt > 32767)
+                fail();
+            content.z0 = int16_t(z0);
+            content.rbin = uint8_t(rbin);
+            content.qinvpt = int16_t(qinvpt);
+            contents.push_back(content);
+        } else if (key == "idle") {
+            IdleGap gap;
+            gap.events = events();
+            gap.periods = int(value());
+            if (gap.periods < 0) fail();
+            gaps.push_back(gap);
+        } else if (key == "expect_vertex") {
+            VertexPremise premise;
+            premise.events = events();
+            premise.bin = int(value());
+            premise.nearest = int(value());
+            premise.candidates = int(value());
+            premise.accepted = int(value());
+            premise.dropped = int(value());
+            premises.push_back(premise);
+        } else if (key == "expect_deferred") {
+            DeferredPremise deferral;
+            deferral.events = events();
+            deferral.entries = int(value());
+            if (deferral.entries < 0) fail();
+            deferrals.push_back(deferral);
+        } else if (key == "table_check") {
+            // RES_CMD copies the bin into the holding registers, which the second request reads
+            double at_us = real();
+            long bin = value();
+            if (bin < 0 || bin >= vtx::resolution_bins) fail();
+            const vtx::fixed::ResolutionEntry entry = Model().table[size_t(bin)];
+            Timed command;
+            command.at_us = at_us;
+            command.request.accesses = {write_of(table_command, table_read | uint32_t(bin))};
+            command.request.label = line;
+            Timed check;
+            check.at_us = at_us + 1.0;
+            check.request.label = line;
+            for (int i = 0; i < 3; ++i)
+                check.request.accesses.push_back(read_of(uint16_t(table_base + i), uint32_t(entry.v[i]) & 0x3ffff));
+            check.request.accesses.push_back(
+                read_of(uint16_t(table_base + 3), uint32_t(entry.v_exp1) << 8 | entry.v_exp0));
+            for (int k = 0; k < 6; ++k)
+                check.request.accesses.push_back(
+                    read_of(uint16_t(table_base + 4 + k), uint32_t(entry.gain_shift[k / 2][k % 2]) << 24 |
+                                                              (uint32_t(entry.gain[k / 2][k % 2]) & 0x3ffff)));
+            host_lines.push_back(command);
+            host_lines.push_back(check);
+        } else if (key == "same_slot") {
+            c.same_slot = true;
         } else if (key == "corrupt") {
             Corruption corruption;
             corruption.event = int(integer());
@@ -454,6 +626,29 @@ Case build_case(const std::string& path, const CaseOptions& options)
                 event = first_content;
                 event.number = own_number;
             }
+            std::vector<const ContentRange*> written;
+            for (const ContentRange& content : contents)
+                if (content.events.contains(checked))
+                    written.push_back(&content);
+            if (!written.empty()) {
+                std::set<int> indices;
+                event.tracks.clear();
+                event.vertices.clear();
+                for (const ContentRange* content : written)
+                    for (int index = content->first; index <= content->last; ++index) {
+                        if (!indices.insert(index).second)
+                            throw std::runtime_error(path + ": track " + std::to_string(index) + " of event " +
+                                                     std::to_string(checked) + " is written twice");
+                        vtx::GeneratedTrack track;
+                        track.index = index;
+                        track.word.z0 = content->z0;
+                        track.word.rbin = content->rbin;
+                        track.word.qinvpt = content->qinvpt;
+                        event.tracks.push_back(track);
+                    }
+                std::sort(event.tracks.begin(), event.tracks.end(),
+                          [](const vtx::GeneratedTrack& a, const vtx::GeneratedTrack& b) { return a.index < b.index; });
+            }
             planned.number = event.number;
             std::array<int, vtx::lanes> keep;
             keep.fill(vtx::tracks_per_lane);
@@ -465,9 +660,9 @@ Case build_case(const std::string& path, const CaseOptions& options)
                     sent.push_back(track);
         }
         planned.sent_tracks = int(sent.size());
+        planned.first_symbol = int64_t(c.streams[0][0].symbols.size());
         for (int g = 0; g < 2; ++g)
-            planned.frame_start_ps[g] =
-                c.group_start_ps[g] + (lead_symbols + symbols_per_event * index) * symbol_period_ps;
+            planned.frame_start_ps[g] = c.group_start_ps[g] + double(planned.first_symbol) * symbol_period_ps;
 
         // LANE STREAMS
         std::set<int> lost;
@@ -517,6 +712,15 @@ Case build_case(const std::string& path, const CaseOptions& options)
             }
         }
 
+        // Commas on every lane of both groups, with the clocks running and no event number used
+        if (!planned.warmup)
+            for (const IdleGap& gap : gaps)
+                if (gap.events.contains(checked))
+                    for (auto& group : c.streams)
+                        for (LaneStream& stream : group)
+                            stream.symbols.insert(stream.symbols.end(), size_t(symbols_per_event) * gap.periods,
+                                                  LineSymbol{k28_5, true});
+
         // EXPECTED RESULTS
         std::vector<vtx::InputTrack> received;
         for (const vtx::InputTrack& track : sent)
@@ -552,9 +756,26 @@ Case build_case(const std::string& path, const CaseOptions& options)
             sure += change.at_ps + 10.0 * microsecond <= opens;
             possible += change.at_ps <= opens + symbols_per_event * symbol_period_ps;
         }
+        std::vector<VertexPremise> wanted;
+        for (const VertexPremise& premise : premises)
+            if (premise.events.contains(checked))
+                wanted.push_back(premise);
+        for (const DeferredPremise& deferral : deferrals)
+            if (deferral.events.contains(checked))
+                planned.deferred_entries = deferral.entries;
         for (size_t set = sure; set <= possible; ++set) {
             const Model& model = models[set];
             std::string suffix = set == 0 ? "" : ", parameter set " + std::to_string(set);
+
+            // A case that names its seeds fails before it runs when the model does not give them
+            if (!wanted.empty()) {
+                bool holds = false;
+                std::string seeds = seeds_of(model, planned.number, received, wanted, holds);
+                if (!holds)
+                    throw std::runtime_error(path + ": the model's seeds differ from the case's expect_vertex lines, " +
+                                             seeds);
+                planned.premise.push_back(seeds + suffix);
+            }
             if (set > 0 && deadlines[set] != deadlines[0]) {
                 planned.timeout_allowed = true;
                 planned.timeout_bound_ps =

@@ -45,6 +45,9 @@ struct PlannedEvent {
     double timeout_bound_ps = 0.0;    // a flagged trailer must leave by then after the last input word
     int sent_tracks = 0;
     int silent_lanes = 0;             // lanes that send idle symbols instead of this event's frame
+    int64_t first_symbol = 0;         // position of its frames in every lane stream
+    int deferred_entries = -1;        // entries the model must defer in the observed order, if set
+    std::vector<std::string> premise; // the model's seeds, printed with the report
     std::vector<HoldCut> hold_cuts;
     // End at the pins of each lane word (header, tracks, frame end), filled in as the words are sent
     std::array<std::vector<double>, vtx::lanes> word_end_ps;
@@ -90,6 +93,7 @@ struct Case {
     long timeouts_expected = 0;
     bool require_trailers = false;       // events inside a reset window must still leave a trailer
     bool repeat_content = false;         // every checked event carries the first one's tracks
+    bool same_slot = false;              // every checked event must open in one event slot
     double checked_after_ps = -1.0;      // events starting from then on are checked in full, if set
     std::vector<Window> quiet_windows;   // link errors allowed here
     double end_ps = 0.0;

@@ -17,7 +17,10 @@ module toptb (
   output logic [3:0] rgmii_txd,
   output logic       mdc,
   output logic       phy_reset_n,
-  input  logic [2:0] unlock        // tx, core and lane PLL lock held low
+  input  logic [2:0] unlock,       // tx, core and lane PLL lock held low
+  output logic        open_valid,  // event builder openings, watched for slot reuse
+  output logic [2:0]  open_slot,
+  output logic [15:0] open_evt
 );
   timeunit 1ps;
   timeprecision 1ps;
@@ -34,6 +37,13 @@ module toptb (
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .mdc, .mdio, .phy_reset_n
   );
+
+  // SLOT PROBE
+  // The slot of an event is not visible at the pins, so the builder's open request is taken out
+  // by hierarchical reference for cases that need one slot reused.
+  assign open_valid = dut.open_valid;
+  assign open_slot  = dut.open_slot;
+  assign open_evt   = dut.open_evt;
 
   // DOMAIN RESETS
   // A PLL losing lock is the only cause of a core, lane or tx reset that the pins can reach

@@ -2,7 +2,7 @@
 
 The testbench runs `archerfish_top` under Verilator with timing, with the behavioural ECP5 primitives of sim/prims, and works only at its pins. A C++ harness owns simulated time. It drives the reference clock, both input groups and the RGMII receive clock, steps the model to the next pin change or the next time slot of the design, and watches the output pins after every step. Expected results come from the reference model, linked in from build/model/libvtxmodel.a and run in the same process.
 
-`toptb.sv` is a thin shell around the top. Its only addition is the `unlock` input, which forces the LOCK output of the tx, core or lane PLL model low to reset that domain (see Resets).
+`toptb.sv` is a thin shell around the top. It adds the `unlock` input, which forces the LOCK output of the tx, core or lane PLL model low to reset that domain (see Resets), and the `open_valid`, `open_slot` and `open_evt` outputs, which copy the event builder's open request by hierarchical reference. The slot of an event cannot be seen at the pins, so a case that must reuse one slot reads it there. The loopback has no such probe.
 
 ## Register port
 
@@ -12,7 +12,7 @@ The harness is also the host on the RGMII link (`rgmii_host`). It drives RXC at 
 
 Each input group is a forwarded 280 MHz clock and eight lanes at 560 Mb/s, with bit k of every lane starting on clock edge k plus that lane's skew.
 
-- Lane symbols are the model's lane frames (`lane_frames_of`, `encode_lane_frame`), one 179-symbol period per event, encoded to 10-bit codes by the testbench's own encoder with the running disparity carried through the whole run.
+- Lane symbols are the model's lane frames (`lane_frames_of`, `encode_lane_frame`), one 179-symbol period per event, followed by any idle periods of the case, encoded to 10-bit codes by the testbench's own encoder with the running disparity carried through the whole run.
 - The clock frequency is offset from 280 MHz by 250 ppm, plus a 150 ppm sine wander with a period of 37 µs on group 0 and 53 µs on group 1. The offset is against the 40 MHz reference, which is exact.
 - Lane skew is drawn per lane between 0.2 and 3.5 bits (a case can change the range). Group 1 starts its stream 0.1 µs after group 0 unless the case sets another group skew.
 - A clock stop freezes the clock and data pins of the group, while its streams go on in time, so the track finder is back on the same event schedule when the clock returns.
@@ -42,12 +42,14 @@ An event is checked when its trailer arrives.
 | Presence | Every required event must leave a trailer. Packets of an event that was never sent, or after its trailer, are failures. |
 | Latency | From the end of the last K29.7 of the event on any input lane to the last end-word symbol of its trailer, at most 10 µs. |
 | Time-out | A trailer flagged timed out fails a short case, unless the case shortened the deadline. Then it must leave within 0.85 µs of the deadline, and the case may require a number of time-outs. The long run counts them and fails above 0.5 % of its events. |
+| Premise | A case may name the seeds that the model must find in an event, and the number of entries that the model must defer in the vertex order the design chose. Where the seeds differ the case fails before it runs. |
+| Slot | With `same_slot`, every checked event must be opened in one slot, as the slot probe shows. On the loopback this check fails. |
 | Registers | Every reply as above. A read of counter 4 asked for by the case must equal the number of trailers flagged timed out seen by then. |
 | Link | Any output link error outside the warm-up and outside a transmit reset fails the case. |
 
 ## Cases
 
-Each case is a file in tests/cases/top/. Unless a case says otherwise the events are full load (144 tracks, 9 a lane) from the model's generator.
+Each case is a file in tests/cases/top/. Unless a case says otherwise the events are full load (144 tracks, 9 a lane) from the model's generator. A case can also write an event's tracks itself (`content`).
 
 | Case | Drives | Compares | Review |
 |---|---|---|---|
@@ -73,6 +75,8 @@ Each case is a file in tests/cases/top/. Unless a case says otherwise the events
 | arrive_timeout | `MISSING_WINDOW` 2,000 core clocks and commas in place of the last event's group 1 frames | that event's trailer flagged timed out, the others bit for bit, counter 4 | |
 | deadline_steps | one event content 40 times, `OUTPUT_DEADLINE` stepped by one core clock per event from 640 to 679, across the trailer's departure | every event leaves one trailer, bit for bit unless flagged, counter 4 | |
 | hold_core_reuse | the core domain held by `RESET_HOLD` for 3 µs from 1.5 µs into the second event | every event starting from 9.5 µs bit for bit, on the slots that were open at the reset | 8 |
+| stale_accept | written content, threshold 1, χ² cut 16,383, near window 5,000, second window 900. One event with tracks 0 to 47 at bin 100 and 48 to 89 at bin 104, then 16 events with tracks 48 to 59 moved to bin 101, three idle periods after each. Bin 10 of the resolution table read back | the seeds at bins 100 and 104, the overflow of the vertex at bin 100, 12 deferred entries in every later event, every event in one slot, every event bit for bit, the bin read back and counter 7 (tracks dropped in the core) zero | |
+| stale_accept_reset | as stale_accept, with the core domain held by `RESET_HOLD` for 3 µs after the first event's trailer and bin 10 read again after the release | as stale_accept, all 17 events in one slot | |
 | long | 300 events | as full_load, time-outs counted | 2 in part |
 
 An event counts as inside a reset window when its frames start within 10 µs before the reset or up to one event period after the domain's release, which is the 1 µs hold, the 6.4 µs lock filter and 1 µs of margin. Such an event may also leave flagged timed out, because a lane reset loses the work of its vertices, but its trailer must still leave within 0.85 µs of the deadline.
@@ -157,6 +161,12 @@ The harness options are `--case=FILE`, `--events=N`, `--plant=NAME` and `--allow
 | `silent E GROUP` | commas in place of checked event E's frames on every lane of the group, with its clock running. The event may leave with the group missing or flagged timed out |
 | `expect_missing GROUP` | the group is expected missing in every event |
 | `tail US` | time run after the last frame, 12 µs by default |
+| `content E FIRST LAST Z0 BIN QINVPT` | tracks FIRST to LAST by index (72·group + 9·lane + position) with that z0, resolution bin and q/pT, and φ0, cotθ, d0 and quality zero. An event with content lines has no generated tracks. E is a checked event, a range `N-M` or `all`, and values may be hexadecimal |
+| `idle E PERIODS` | event periods of commas on every lane of both groups after the event, with the clocks running and no event number used |
+| `expect_vertex E BIN NEAREST CANDIDATES ACCEPTED DROPPED` | the model must seed a vertex at that histogram bin with that many nearest-seed tracks, offered candidates, accepted tracks and candidates dropped past 48, and no vertex beyond those listed |
+| `expect_deferred E COUNT` | in the vertex order seen, the model must put COUNT entries in deferred packets |
+| `same_slot` | every checked event must open in one slot |
+| `table_check AT_US BIN` | `RES_CMD` reads the bin into the holding registers, and a second request 1 µs later reads them, each checked against the model's default table |
 
 ## Open points
 
