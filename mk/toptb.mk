@@ -44,11 +44,12 @@ top-tb-build: $(TOPTB_SIM)
 # Each case prints its figures and ends with a PASS or FAIL line. The full output stays in the log.
 TOPTB_CASES := full_load corrupt_track lane_counts unbalanced_0 unbalanced_2 skew_inside skew_outside \
 	reset_core reset_lane reset_tx group_stop hold_rx0 hold_rx1 stop_status hold_core hold_lane hold_tx params_change deadline \
-	paired_load deadline_short hold_lane_long hold_core_reuse arrive_timeout deadline_steps
+	paired_load deadline_short hold_lane_long hold_core_reuse arrive_timeout deadline_steps stale_accept \
+	stale_accept_reset
 
 top-tb-case-%: $(TOPTB_SIM)
 	@$(TOPTB_SIM) --case=tests/cases/top/$*.txt > $(TOPTB_BUILD)/$*.log 2>&1; status=$$?; \
-	  grep -E "^(case|PASS|FAIL|events|latency|output:|input:|simulated|registers|  register)" $(TOPTB_BUILD)/$*.log | head -40; exit $$status
+	  grep -E "^(case|PASS|FAIL|events|latency|output:|input:|simulated|slots|registers|  register)" $(TOPTB_BUILD)/$*.log | head -40; exit $$status
 
 top-tb-loopback-%: $(TOPTB_LOOPBACK)
 	@$(TOPTB_LOOPBACK) --case=tests/cases/top/$*.txt > $(TOPTB_BUILD)/loopback_$*.log 2>&1; status=$$?; \
