@@ -396,7 +396,7 @@ Every SECDED RAM reports to the ECC monitor in ``core_clk`` through one of 32 so
    * - 31
      - output spy buffer (0)
 
-The log is a ring of 16 entries at 0x0300 to 0x030F. The error counted as number n (from zero, in ``ECC_DOUBLE``) is written to entry n modulo 16. The host reads ``ECC_DOUBLE`` and then the entries, and nothing is removed by reading. Writing ``ECC_DOUBLE`` to zero also restarts the ring at entry 0.
+The log is a ring of 16 entries at 0x0300 to 0x030F. The error counted as number n (from zero, in ``ECC_DOUBLE``) is written to entry n modulo 16. The host reads ``ECC_DOUBLE`` and then the entries, and nothing is removed by reading. Clearing ``ECC_DOUBLE`` also empties the log, so the ring restarts at entry 0 and every entry reads zero until an error is written to it.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ Each source holds one pending report until the log takes it. The log takes one r
 Spy buffers
 -----------
 
-The spy buffers capture the input tracks and the output words of up to four selected events. A change of ``SPY_RUN`` starts a new capture. It clears the region table and the output buffer, advances the capture tag and clears the input buffer, and the capture is armed when the input buffer is clear. While armed, each event opening is checked against the selection. In mode 0 the event numbered ``SPY_EVENT`` is taken, and in mode 1 the first event after arming and then every ``SPY_PRESCALE``-th opening. A taken event gets the next free region, up to four.
+The spy buffers capture the input tracks and the output words of up to four selected events. A change of ``SPY_RUN`` starts a new capture. It clears the region table and the output buffer, advances the capture tag and clears the input buffer, and the capture is armed when the input buffer is clear. While armed, each event opening is checked against the selection. In mode 0 the event numbered ``SPY_EVENT`` is taken, and in mode 1 the first event after arming and then every ``SPY_PRESCALE``-th opening. A taken event gets the next free region, up to four. A region takes the tracks and packets of the opening that selected it and of no later one. A later opening of the same event number, 65,536 events on, closes the region, and in mode 0 that opening may take a new region.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +435,7 @@ The spy buffers capture the input tracks and the output words of up to four sele
      - in order of capture, from word 0
      - 0xA000 + 2·word + k: k = 0 bits 63:32, k = 1 bits 31:0
 
-Once a capture is armed, an input entry written by it carries the present tag, and every other entry reads tag 0 and a zero track word. The output buffer takes every packet whose start word (bits 47:32) names an event in the region table, from its start word to its end word, until the buffer is full. The K bytes of start and end words are kept as the formatter gives them. ``SPY_STATUS`` bits 26:16 give the number of valid words, and bit 5 shows that a packet was cut off when the buffer filled.
+Once a capture is armed, an input entry written by it carries the present tag, and every other entry reads tag 0 and a zero track word. The output buffer takes every packet whose start word (bits 47:32) names the event of an open region, from its start word to its end word, until the buffer is full. The K bytes of start and end words are kept as the formatter gives them. ``SPY_STATUS`` bits 26:16 give the number of valid words, and bit 5 shows that a packet was cut off when the buffer filled.
 
 The taps are in ``core_clk``. The opening of an event (``spy_open_valid``, ``spy_open_evt``) must come before its tracks. Each group delivers at most one track per clock (``spy_trk_*``), and both groups can deliver in every clock of an event, because each group's unpack stream takes one word per clock (``doc/event_builder.rst``). The input RAM is written on both ports, group 0 on port A and group 1 on port B, each one clock after the track arrives, so the two groups together are kept up with at two tracks per clock:
 

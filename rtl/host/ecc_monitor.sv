@@ -100,6 +100,7 @@ module ecc_monitor
 
   always_ff @(posedge clk or posedge rst)
     if (rst) written <= '0;
+    else if (clear_double) written <= '0;
     else if (any) written[write_index] <= 1'b1;
 
   always_ff @(posedge clk)

@@ -97,6 +97,19 @@ module spy
       end
     end
 
+  // A region takes the tracks and packets of the opening that selected it only. A later
+  // opening of the same event number, 65,536 events on, closes it.
+  logic [3:0] region_live;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) region_live <= '0;
+    else if (arm) region_live <= '0;
+    else if (open_valid) begin
+      for (int r = 0; r < 4; r++)
+        if (region_evt[r][16] && region_evt[r][15:0] == open_evt) region_live[r] <= 1'b0;
+      if (armed && regions < 3'd4 && selected) region_live[regions[1:0]] <= 1'b1;
+    end
+
   // INPUT CAPTURE
   // Group 0 writes port A of the input RAM and group 1 port B, each in the clock after
   // its track, so no track waits and none is lost.
@@ -115,7 +128,7 @@ module spy
       hit[g]        = 1'b0;
       hit_region[g] = '0;
       for (int r = 0; r < 4; r++)
-        if (region_evt[r][16] && region_evt[r][15:0] == trk_evt[g]) begin
+        if (region_live[r] && region_evt[r][15:0] == trk_evt[g]) begin
           hit[g]        = 1'b1;
           hit_region[g] = 2'(r);
         end
@@ -154,7 +167,7 @@ module spy
   always_comb begin
     out_hit = 1'b0;
     for (int r = 0; r < 4; r++)
-      if (region_evt[r][16] && region_evt[r][15:0] == out_word[47:32]) out_hit = 1'b1;
+      if (region_live[r] && region_evt[r][15:0] == out_word[47:32]) out_hit = 1'b1;
   end
 
   assign out_write = out_valid && !arm && !out_words[10]
