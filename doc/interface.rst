@@ -525,6 +525,9 @@ Verification
    * - ``spy_tag_tb``
      - ``spy`` alone (``sim/host/spy_tag_tb.sv``) through 26 captures: one event of 144 tracks, four full events in mode 1, then 24 events in mode 0 with tracks 5 and 100 held back and a register-file reset after the eighth of them, so the tag runs from 1 to 10 and, after the reset, from 1 to 15 and on to 1. After every change of ``run``, ``armed`` must stay low for the 288 clocks of the clearing and rise at most 8 clocks after it, and an input read held up meanwhile must not be taken. Every delivered track must carry the present tag and its word, while tracks 5 and 100 of region 0 and six entries of each other region must read tag 0 and zero. In three captures an event opened before ``armed`` must take no region and leave region 0 at zero. The reset must set the tag to 0 and leave six entries as they were
      - none
+   * - ``spy_region_tb``
+     - ``spy`` alone (``sim/host/spy_region_tb.sv``) on the rule that a region takes only the opening that selected it. In mode 1 with prescale 1, four events take the four regions with 16 tracks and a packet of four words each, and the first event number then opens again with 18 tracks and a packet. In mode 0 the selected number opens twice, then twice more, then a fifth time with every region held. After each step the region table, 18 entries of every filled region and every output word are read back. Every entry must hold the word and tag of the opening that selected its region, entries that opening did not write must read tag 0 and zero, and the output buffer must hold only the packets of selecting openings
+     - none
    * - ``read_only``
      - writes to the active set at 0x0110, 0x011E and 0x011F and to ``RES_STATUS`` return 0x03 and change nothing, and a staging write beside them returns 0x00
      - the first write expected to return 0x00
