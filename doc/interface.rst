@@ -528,6 +528,9 @@ Verification
    * - ``spy_region_tb``
      - ``spy`` alone (``sim/host/spy_region_tb.sv``) on the rule that a region takes only the opening that selected it. In mode 1 with prescale 1, four events take the four regions with 16 tracks and a packet of four words each, and the first event number then opens again with 18 tracks and a packet. In mode 0 the selected number opens twice, then twice more, then a fifth time with every region held. After each step the region table, 18 entries of every filled region and every output word are read back. Every entry must hold the word and tag of the opening that selected its region, entries that opening did not write must read tag 0 and zero, and the output buffer must hold only the packets of selecting openings
      - none
+   * - ``ecc_log_tb``
+     - ``ecc_monitor`` alone (``sim/host/ecc_log_tb.sv``). Three double errors from sources 3, 17 and 30 must fill entries 0 to 2. A one-clock clear of ``ECC_DOUBLE`` must then bring the count to 0 and all 16 entries to zero, and one more error must go to entry 0 while entries 1 to 15 read zero
+     - none
    * - ``read_only``
      - writes to the active set at 0x0110, 0x011E and 0x011F and to ``RES_STATUS`` return 0x03 and change nothing, and a staging write beside them returns 0x00
      - the first write expected to return 0x00
