@@ -16,6 +16,8 @@ module dispatch
   input  lane_fmt_pkg::lane_state_t         result_open_state,
   input  logic [lane_fmt_pkg::CUT_W-1:0]    result_cut,
   input  logic [NUM_SLOTS-1:0]              cancel,
+  input  logic                              abort_valid,
+  input  logic [SLOT_W-1:0]                 abort_slot,
 
   // Successors of a track
   output logic                              next_en,
@@ -447,6 +449,14 @@ module dispatch
       out_head    <= '0;
       out_count   <= '0;
     end else begin
+      // Aborts
+      // cancel rises a clock after the binder takes the abort, so the abort itself kills the
+      // tags of its slot. Otherwise one request of the slot passes after the abort and can bind
+      // a context that nothing aborts. A free tag whose old slot matches is cleared again when
+      // it is next taken.
+      for (int k = 0; k < 2; k++)
+        if (abort_valid && abort_slot == tag_slot[k]) killed[k] <= 1'b1;
+
       // Event start
       if (started) begin
         active         <= 1'b1;
@@ -456,7 +466,7 @@ module dispatch
         tag_slot[!tag] <= result.slot;
         tag_evt[!tag]  <= result_evt;
         tag_cut[!tag]  <= result_cut;
-        killed[!tag]   <= 1'b0;
+        killed[!tag]   <= abort_valid && abort_slot == result.slot;
         count          <= result.count;
         offered        <= result.offered;
         buffer         <= result.buffer;

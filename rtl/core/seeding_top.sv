@@ -238,6 +238,7 @@ module seeding_top
     .clk, .rst,
     .result_valid, .result_ready, .result,
     .result_evt(dispatch_evt), .result_open_state(beam_state), .result_cut(cut), .cancel,
+    .abort_valid, .abort_slot,
     .next_en, .next_slot, .next_track, .next_row, .next_trk_in(next_links), .next_double,
     .head_buffer, .head_vtx, .head,
     .store_en, .store_slot, .store_trk, .store_valid, .store_upd, .store_bad,
