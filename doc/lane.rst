@@ -404,7 +404,7 @@ The binder accepts one work item and passes one result in every core clock, so t
 Aborts
 ~~~~~~
 
-An abort of a slot turns every bound context of that slot into aborting. A work item accepted in the same clock is handled first, so an OPEN of that slot in that clock is bound and then aborted. The binder then sends one abort per lane per clock, lowest context first, with the context's generation. An aborting context becomes free when its ABORTED arrives. Later work of the slot matches no bound context and is dropped.
+An abort of a slot turns every bound context of that slot into aborting. A work item accepted in the same clock is handled first, so an OPEN of that slot in that clock is bound and then aborted. The binder then sends one abort per lane per clock, lowest context first, with the context's generation. An aborting context becomes free when its ABORTED arrives. Dispatch sends no work of the slot after the abort clock (doc/seeding.rst, Dispatch), so every context that took an OPEN of the slot is aborted, and the next event in the slot binds its own OPENs.
 
 Results
 ~~~~~~~

@@ -67,7 +67,7 @@ A slot is free, arriving, closing, seeding, fitting or draining. The scheduler k
 
 The scheduler accepts tracks for a slot only while it is arriving or closing (``accept``). The 16-clock closing wait assumes that the unpack units write every track of an event within 16 core clocks of the builder's ``complete``, which holds for their 12-clock pipeline. A track for a slot that does not accept tracks, a slot above 5, or an index outside its group is dropped and ``track_dropped`` pulses.
 
-The core time ``now`` is a free-running 16-bit count of core clocks. The builder stamps the event's last input word in this time, referred back to the pins, and the deadline falls at stamp plus ``deadline_clocks``. Times are compared modulo 2\ :sup:`16`, so the deadline must stay below 32,768 clocks (the default is 864, 9.0 µs). In the first clock with ``now`` at or past the deadline of a slot that is not free or arriving and whose trailer has not been taken, the scheduler pulses ``abort_valid`` with the slot, once per event. When several slots are due, the oldest event number goes first, one slot per clock. The pulse goes to the binder's abort input and to the reporting rule as the time-out, with the event number and status of the slot (``abort_evt``, ``abort_status``). The slot goes to draining, and every stage working on it stops. Dispatch flushes its unsent requests in the same clock, so nothing of the slot reaches the binder after its abort.
+The core time ``now`` is a free-running 16-bit count of core clocks. The builder stamps the event's last input word in this time, referred back to the pins, and the deadline falls at stamp plus ``deadline_clocks``. Times are compared modulo 2\ :sup:`16`, so the deadline must stay below 32,768 clocks (the default is 864, 9.0 µs). In the first clock with ``now`` at or past the deadline of a slot that is not free or arriving and whose trailer has not been taken, the scheduler pulses ``abort_valid`` with the slot, once per event. When several slots are due, the oldest event number goes first, one slot per clock. The pulse goes to the binder's abort input and to the reporting rule as the time-out, with the event number and status of the slot (``abort_evt``, ``abort_status``). The slot goes to draining, and every stage working on it stops. Dispatch sends nothing of the slot to the binder after the abort clock (see Dispatch).
 
 The reporting rule normally opens an event when dispatch takes its candidate lists. An event aborted before that, while closing or seeding, is opened there by the abort itself, with no vertices and flagged timed out. Every event the scheduler opens therefore leaves exactly one trailer, flagged timed out when it was aborted, and its slot is freed after that trailer. A trailer taken in the clock of the deadline, or before it, was sent unflagged, so that slot is not aborted.
 
@@ -228,7 +228,7 @@ With 288 updates per event the work port must carry 304 requests (288 UPDATEs, 8
 - In the clock after the last CLOSE of an event is issued, that event becomes the tail and the next event's candidate lists are taken, so the next event's first OPEN is issued two clocks after the last CLOSE and the port is idle for one clock.
 - The tail's last requests leave the queue ahead of the next event's. Every request carries a tag bit that alternates between events, and the slot, event number and cut of both events are held by tag. ``finished`` pulses for the tail one clock after its last request is taken, with ``event_slot`` giving the tail's slot. ``started`` never falls in the same clock.
 - An OPEN takes the beam-spot state of the event that is issuing, so the next event is not taken while an OPEN of any event is still in flight. That happens only for events of a few requests.
-- A cancel of either event drops its requests unsent, and they leave the queue one per clock without reaching the port. A new event takes a tag only when no request of that tag is left.
+- From the clock after the scheduler's abort of a slot, no request of that slot is offered at the port. Dispatch takes ``abort_valid`` and ``abort_slot`` itself and kills the tag of every event in that slot at the end of the abort clock. It does not wait for ``cancel``, which rises a clock later, because the binder aborts only the contexts bound up to the abort clock, and an OPEN passed after it would bind a context that nothing aborts. A cancel without an abort kills the tag from the clock after it rises. Killed requests leave the queue one per clock without reaching the port. A new event takes a tag only when no request of that tag is left.
 - ``vertex_error_slot`` comes from the request for an UPDATE with a bad store read, and from the event that is issuing for every other vertex error.
 
 The successor reads of the tail's last UPDATEs return by the clock the next event is taken, so the head port and the windows are free when its setup begins. With a binder that takes every request, back-to-back events of the paired load reach the port 305 clocks apart (one idle clock), against 309 before the overlap. An event still takes 308 clocks from the taking of its lists to ``finished``.
