@@ -7,10 +7,11 @@
 #include <memory>
 #include <set>
 #include <string>
+#include <tuple>
 #include <vector>
 
-#include "Vseeding_top.h"
-#include "Vseeding_top___024root.h"
+#include "Vseeding_lanes.h"
+#include "Vseeding_lanes___024root.h"
 #include "verilated.h"
 
 #include "event.hpp"
@@ -19,6 +20,9 @@
 #include "seeding.hpp"
 
 using namespace vtx;
+
+// Internal signals of seeding_top made public by probes.vlt
+#define CORE(name) root->seeding_lanes__DOT__core__DOT__##name
 
 namespace {
 
@@ -117,7 +121,7 @@ struct Options {
     std::string load = "full";   // full, paired, random, overflow, ties, crowded
     int near_window = -1;        // z0 LSB, model default when negative
     int second_window = -1;
-    std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing, rate, reset
+    std::string plant;           // seeds, list, overflow, stream, table, deadline, reuse, timing, rate, reset, sweep
     int deadline_event = -1;     // event whose work the binder never takes
     double ready = 0.9;
     double open_refusal = 0.2;   // chance that the binder holds back a waiting OPEN in a clock
@@ -127,6 +131,8 @@ struct Options {
     bool lowest_slot = false;    // open every event on the lowest free slot
     int reset_event = -1;        // reset 100 clocks after this event opens
     int late_trailer_event = -1; // trailer held back to the clock of this event's deadline
+    bool lanes = false;          // work goes through the lane binder to lanes played here
+    bool open_sweep = false;     // deadline aborts swept over the OPEN phase of one repeated event
 };
 
 Options parse(int argc, char** argv)
@@ -168,6 +174,10 @@ Options parse(int argc, char** argv)
             o.reset_event = std::atoi(v);
         else if (const char* v = value("--late-trailer-event="))
             o.late_trailer_event = std::atoi(v);
+        else if (a == "--lanes")
+            o.lanes = true;
+        else if (a == "--open-sweep")
+            o.open_sweep = o.lanes = true;
         else {
             std::fprintf(stderr, "unknown option %s\n", a.c_str());
             std::exit(2);
@@ -349,6 +359,63 @@ Bits track_record(int slot, const InputTrack& t, const fixed::FixedResolutionTab
     return b;
 }
 
+// LANES
+constexpr int lane_count = 4;
+constexpr int context_count = 4;
+constexpr int queue_depth = 64;
+constexpr int default_deadline = 864;
+
+enum ResultKind { UPDATE_DONE = 0, CLOSED = 1, ABORTED = 2 };
+
+const char* kind_name(int kind)
+{
+    return kind == OPEN ? "OPEN" : kind == UPDATE ? "UPDATE" : kind == CLOSE ? "CLOSE" : "NONE";
+}
+
+// One OPEN written to a lane context, and what became of that context
+struct Binding {
+    int lane = 0, context = 0, gen = 0, slot = 0, evt = 0, vtx = 0;
+    uint64_t open_cycle = 0;
+    uint64_t close_cycle = 0;    // CLOSE written, 0 before
+    bool aborted = false;        // abort with this generation handed to the lane
+    bool returned = false;       // ABORTED taken back by the binder
+};
+
+struct LaneRequest {
+    int kind = 0, gen = 0, binding = -1;
+};
+
+struct LaneResult {
+    int kind = 0, context = 0, gen = 0, slot = 0, vtx = 0, binding = -1;
+};
+
+struct LaneContext {
+    std::deque<LaneRequest> queue;
+    int binding = -1;            // latest OPEN written here
+};
+
+struct Lane {
+    LaneContext context[context_count];
+    std::deque<LaneResult> results;
+    int turn = 0;
+};
+
+// UPDATEs and CLOSEs of one vertex written to a context that its own OPEN did not open
+struct Misroute {
+    int count = 0;
+    bool reported = false;
+    std::string first;
+};
+
+// Latest deadline abort of a slot
+struct SlotAbort {
+    bool valid = false;
+    bool reopened = false;       // next event opened on the slot
+    bool checked = false;        // contexts of the aborted event checked
+    uint64_t cycle = 0;
+    int evt = 0;
+};
+
 // CHECK LOG
 struct Log {
     std::map<std::string, int> failures;
@@ -362,6 +429,17 @@ struct Log {
                 std::printf("FAIL %s: %s\n", name.c_str(), what);
         }
     }
+    template <typename... Args>
+    void check(bool ok, const std::string& name, const char* format, Args... args)
+    {
+        if (ok) {
+            passes[name]++;
+            return;
+        }
+        char text[400];
+        std::snprintf(text, sizeof text, format, args...);
+        check(false, name, text);
+    }
 };
 
 struct Running {
@@ -370,6 +448,8 @@ struct Running {
     uint64_t stamp_cycle = 0;
     uint16_t stamp = 0;
     std::vector<Work> got;
+    std::vector<uint64_t> got_cycle;
+    int deadline = default_deadline;
     bool stream_done = false;
     bool table_done = false;
     bool aborted = false;
@@ -393,7 +473,7 @@ int main(int argc, char** argv)
 {
     Options opt = parse(argc, argv);
     Verilated::commandArgs(argc, argv);
-    auto top = std::make_unique<Vseeding_top>();
+    auto top = std::make_unique<Vseeding_lanes>();
     auto* root = top->rootp;
     Log log;
 
@@ -442,6 +522,30 @@ int main(int argc, char** argv)
             x.assignment = assign(x.tracks, config);
             x.stream = expected_stream(x, open_payload, table, cut);
         }
+    }
+
+    // OPEN PHASE SWEEP
+    // The event with the most vertices is repeated. Event 0 is the reference, each odd event is
+    // aborted at its own offset from the reference's first OPEN at the lanes, and the even event
+    // after it must open again on the same slot.
+    constexpr int sweep_before = 3;   // offsets start this many clocks before the first OPEN
+    int sweep_points = 0;
+    if (opt.open_sweep) {
+        size_t best = 0;
+        for (size_t e = 1; e < events.size(); ++e)
+            if (events[e].assignment.vertices.size() > events[best].assignment.vertices.size())
+                best = e;
+        Expected chosen = events[best];
+        sweep_points = int(chosen.assignment.vertices.size()) + sweep_before + 1;
+        opt.events = 1 + 2 * sweep_points;
+        events.assign(opt.events, chosen);
+        for (int e = 0; e < opt.events; ++e) {
+            events[e].number = uint16_t(0xfff0 + e);
+            for (Work& w : events[e].stream)
+                w.evt = events[e].number;
+        }
+        std::printf("open sweep: %zu vertices, %d abort offsets, %d events\n", chosen.assignment.vertices.size(),
+                    sweep_points, opt.events);
     }
 
     // Planted faults in the expectation
@@ -527,6 +631,61 @@ planted:
     bool late_sent = false;
     uint64_t limit = 2000 + uint64_t(opt.events) * (opt.spacing + 900);
 
+    // Lane side
+    Lane lanes[lane_count];
+    std::vector<Binding> bindings;
+    std::map<std::pair<int, int>, std::map<int, int>> opened;   // (slot, event number): vertex to binding
+    SlotAbort slot_abort[6];
+    std::map<std::tuple<int, int, int>, Misroute> misroutes;    // by slot, event number and vertex
+    std::vector<int> event_slot(opt.events, -1);
+    int work_dropped = 0;
+    int reopened_checked = 0;
+
+    // Reference schedule of the sweep, clocks counted from the stamp
+    std::vector<Work> reference;
+    std::vector<int64_t> reference_at;
+    bool reference_ready = false;
+    int64_t first_open = 0, last_open = 0;
+    int sweep_aborts = 0, sweep_aligned = 0, sweep_in_phase = 0, sweep_before_open = 0;
+
+    auto holder = [&](int slot, int vtx, int evt) {
+        for (int i = int(bindings.size()) - 1; i >= 0; --i) {
+            const Binding& b = bindings[i];
+            if (b.slot == slot && b.vtx == vtx && b.evt != evt && lanes[b.lane].context[b.context].binding == i &&
+                !b.returned) {
+                char text[160];
+                std::snprintf(text, sizeof text,
+                              ", lane %d context %d still holds event %d vertex %d opened at clock %llu", b.lane,
+                              b.context, b.evt, b.vtx, (unsigned long long)b.open_cycle);
+                return std::string(text);
+            }
+        }
+        return std::string();
+    };
+
+    // Every context opened for the aborted event, before or after the abort, must be aborted with its
+    // own generation and return ABORTED. One that took its CLOSE before the abort is finished.
+    auto check_unbound = [&](int slot) {
+        SlotAbort& a = slot_abort[slot];
+        if (!a.valid || a.checked)
+            return;
+        a.checked = true;
+        for (const Binding& b : bindings) {
+            if (b.slot != slot || b.evt != a.evt || (b.close_cycle != 0 && b.close_cycle <= a.cycle))
+                continue;
+            log.check(b.aborted, "unbound",
+                      "slot %d vertex %d: lane %d context %d generation %d, opened at clock %llu, got no abort after "
+                      "the abort at clock %llu",
+                      slot, b.vtx, b.lane, b.context, b.gen, (unsigned long long)b.open_cycle,
+                      (unsigned long long)a.cycle);
+            if (b.aborted)
+                log.check(b.returned, "unbound",
+                          "slot %d vertex %d: lane %d context %d generation %d, opened at clock %llu, aborted but "
+                          "returned no ABORTED",
+                          slot, b.vtx, b.lane, b.context, b.gen, (unsigned long long)b.open_cycle);
+        }
+    };
+
     while (finished_events + lost_events < opt.events && cycle < limit) {
         // Inputs for this clock
         top->open_valid = 0;
@@ -552,6 +711,20 @@ planted:
                 r.slot = slot;
                 r.event = next_event;
                 r.spoiled = after_reset;
+                if (opt.open_sweep && next_event % 2 == 1) {
+                    log.check(reference_ready, "sweep", "reference event not dispatched before the sweep began");
+                    r.deadline = int(first_open) + (next_event - 1) / 2 - sweep_before;
+
+                    // Planted sweep fault: every abort lands among the UPDATEs
+                    if (opt.plant == "sweep")
+                        r.deadline += 40;
+                }
+                top->deadline_clocks = r.deadline;
+                event_slot[next_event] = slot;
+                if (opt.lanes) {
+                    check_unbound(slot);
+                    slot_abort[slot].reopened = true;
+                }
                 after_reset = false;
                 running[slot] = r;
                 if (next_event == opt.reset_event)
@@ -639,6 +812,39 @@ planted:
             trailers.pop_front();
         }
 
+        // Lanes: one request a clock per lane, every abort taken at once
+        if (opt.lanes) {
+            uint32_t full = 0, empty = 0, valid_results = 0;
+            uint32_t kinds = 0, contexts = 0, gens = 0, slots = 0, vertices = 0;
+            for (int l = 0; l < lane_count; ++l) {
+                for (int c = 0; c < context_count; ++c) {
+                    const LaneContext& context = lanes[l].context[c];
+                    full |= uint32_t(context.queue.size() >= queue_depth) << (l * context_count + c);
+                    empty |= uint32_t(context.queue.empty()) << (l * context_count + c);
+                }
+                if (!lanes[l].results.empty()) {
+                    const LaneResult& result = lanes[l].results.front();
+                    valid_results |= 1u << l;
+                    kinds |= uint32_t(result.kind) << (2 * l);
+                    contexts |= uint32_t(result.context) << (2 * l);
+                    gens |= uint32_t(result.gen) << (4 * l);
+                    slots |= uint32_t(result.slot) << (3 * l);
+                    vertices |= uint32_t(result.vtx) << (3 * l);
+                }
+            }
+            top->bind_lanes = 1;
+            top->lane_up = 0xf;
+            top->lane_ctx_full = full;
+            top->lane_ctx_empty = empty;
+            top->lane_abort_ready = 0xf;
+            top->lane_res_valid = valid_results;
+            top->lane_res_kind = kinds;
+            top->lane_res_ctx = contexts;
+            top->lane_res_gen = gens;
+            top->lane_res_slot = slots;
+            top->lane_res_vtx = vertices;
+        }
+
         top->eval();
 
         // OBSERVE
@@ -648,38 +854,38 @@ planted:
             trailer_slot = -1;
         }
 
-        if (root->seeding_top__DOT__seed_valid && root->seeding_top__DOT__seed_ready) {
+        if (CORE(seed_valid) && CORE(seed_ready)) {
             seed_start = cycle;
             seeds_seen = false;
-            seed_slot = root->seeding_top__DOT__seed_slot;
+            seed_slot = CORE(seed_slot);
         }
-        if (root->seeding_top__DOT__seeds_valid && !seeds_seen) {
+        if (CORE(seeds_valid) && !seeds_seen) {
             seeds_seen = true;
             worst_seed = std::max(worst_seed, int(cycle - seed_start));
         }
-        if (root->seeding_top__DOT__result_valid && !result_seen) {
+        if (CORE(result_valid) && !result_seen) {
             result_seen = true;
             worst_assign = std::max(worst_assign, int(cycle - assign_start));
         }
-        if (root->seeding_top__DOT__seeds_valid && root->seeding_top__DOT__seeds_ready) {
-            int slot = root->seeding_top__DOT__seeds_slot;
+        if (CORE(seeds_valid) && CORE(seeds_ready)) {
+            int slot = CORE(seeds_slot);
             assign_start = cycle;
             result_seen = false;
             if (running.count(slot) && slot == seed_slot) {
                 Running& r = running[slot];
                 const Assignment& a = events[r.event].assignment;
-                int count = root->seeding_top__DOT__seeds_count;
+                int count = CORE(seeds_count);
                 bool ok = count == int(a.vertices.size());
                 for (int v = 0; v < count && ok; ++v) {
-                    int bin = int((root->seeding_top__DOT__seeds_bin >> (8 * v)) & 0xff);
+                    int bin = int((CORE(seeds_bin) >> (8 * v)) & 0xff);
                     ok = bin == a.vertices[v].seed.bin;
                 }
                 log.check(ok, "seeds", "seed count or bins differ from the model");
                 r.seeds_checked = true;
             }
         }
-        if (root->seeding_top__DOT__result_valid) {
-            uint64_t packed = root->seeding_top__DOT__result;
+        if (CORE(result_valid)) {
+            uint64_t packed = CORE(result);
             Bits result(result_w);
             result.words[0] = uint32_t(packed);
             result.words[1] = uint32_t(packed >> 32);
@@ -689,8 +895,8 @@ planted:
                 running[slot].result_cycle = cycle;
             }
         }
-        if (root->seeding_top__DOT__result_valid && root->seeding_top__DOT__result_ready) {
-            uint64_t packed = root->seeding_top__DOT__result;
+        if (CORE(result_valid) && CORE(result_ready)) {
+            uint64_t packed = CORE(result);
             Bits result(result_w);
             result.words[0] = uint32_t(packed);
             result.words[1] = uint32_t(packed >> 32);
@@ -711,7 +917,7 @@ planted:
             }
         }
 
-        if (top->work_valid && top->work_ready) {
+        if (top->work_valid && top->work_accept) {
             Work w = unpack_work(read(top->work, work_w));
             if (opt.trace)
                 std::printf("work %llu %d %d %d %d\n", (unsigned long long)cycle, w.slot, w.kind, w.vtx, w.trk);
@@ -722,6 +928,7 @@ planted:
                     r.previous_last = last_request_cycle;
                 }
                 r.got.push_back(w);
+                r.got_cycle.push_back(cycle);
                 r.last_cycle = cycle;
                 last_request_cycle = cycle;
                 last_request_event = r.event;
@@ -730,14 +937,121 @@ planted:
                 log.check(false, "stream", "request for a slot with no open event");
             }
         }
-        if (top->work_valid && !top->work_ready) {
+        if (top->work_valid && !top->work_accept) {
             Work w = unpack_work(read(top->work, work_w));
             if (w.kind == OPEN)
                 ++stall_open_clocks;
         }
 
+        if (opt.lanes) {
+            // Requests written to a lane
+            for (int l = 0; l < lane_count; ++l) {
+                if (!((top->lane_req_valid >> l) & 1))
+                    continue;
+                int kind = int((top->lane_req_kind >> (2 * l)) & 3);
+                int ctx = int((top->lane_req_ctx >> (2 * l)) & 3);
+                int gen = int((top->lane_req_gen >> (4 * l)) & 15);
+                int slot = int((top->lane_req_slot >> (3 * l)) & 7);
+                int evt = int((top->lane_req_evt >> (16 * l)) & 0xffff);
+                int vtx = int((top->lane_req_vtx >> (3 * l)) & 7);
+                LaneContext& context = lanes[l].context[ctx];
+
+                const SlotAbort& a = slot_abort[slot < 6 ? slot : 0];
+                log.check(!(a.valid && cycle > a.cycle && (evt == a.evt || !a.reopened)), "aborted",
+                          "slot %d vertex %d: %s of event %d written to lane %d context %d at clock %llu, after the "
+                          "abort at clock %llu",
+                          slot, vtx, kind_name(kind), evt, l, ctx, (unsigned long long)cycle,
+                          (unsigned long long)a.cycle);
+
+                if (kind == OPEN) {
+                    Binding b;
+                    b.lane = l;
+                    b.context = ctx;
+                    b.gen = gen;
+                    b.slot = slot;
+                    b.evt = evt;
+                    b.vtx = vtx;
+                    b.open_cycle = cycle;
+                    context.binding = int(bindings.size());
+                    opened[{slot, evt}][vtx] = context.binding;
+                    bindings.push_back(b);
+                } else {
+                    int held = context.binding;
+                    bool same = held >= 0 && bindings[held].gen == gen && bindings[held].slot == slot &&
+                                bindings[held].evt == evt && bindings[held].vtx == vtx;
+                    Misroute& m = misroutes[{slot, evt, vtx}];
+                    if (!same && m.count++ == 0) {
+                        char text[200] = "";
+                        int n = std::snprintf(text, sizeof text,
+                                              "%s to lane %d context %d generation %d at clock %llu, which holds ",
+                                              kind_name(kind), l, ctx, gen, (unsigned long long)cycle);
+                        if (held >= 0)
+                            std::snprintf(text + n, sizeof text - n,
+                                          "event %d vertex %d generation %d opened at clock %llu", bindings[held].evt,
+                                          bindings[held].vtx, bindings[held].gen,
+                                          (unsigned long long)bindings[held].open_cycle);
+                        else
+                            std::snprintf(text + n, sizeof text - n, "no OPEN");
+                        m.first = text;
+                    }
+                    if (kind == CLOSE && held >= 0)
+                        bindings[held].close_cycle = cycle;
+                }
+                LaneRequest request;
+                request.kind = kind;
+                request.gen = gen;
+                request.binding = context.binding;
+                context.queue.push_back(request);
+            }
+
+            // Aborts handed to a lane, which drops the context's queue and answers ABORTED
+            for (int l = 0; l < lane_count; ++l) {
+                if (!((top->lane_abort_valid >> l) & 1))
+                    continue;
+                int ctx = int((top->lane_abort_ctx >> (2 * l)) & 3);
+                int gen = int((top->lane_abort_gen >> (4 * l)) & 15);
+                LaneContext& context = lanes[l].context[ctx];
+                int held = context.binding;
+                if (held >= 0 && bindings[held].gen == gen)
+                    bindings[held].aborted = true;
+                auto& queue = context.queue;
+                queue.erase(std::remove_if(queue.begin(), queue.end(),
+                                           [&](const LaneRequest& q) { return q.gen == gen; }),
+                            queue.end());
+                LaneResult result;
+                result.kind = ABORTED;
+                result.context = ctx;
+                result.gen = gen;
+                result.binding = held;
+                if (held >= 0) {
+                    result.slot = bindings[held].slot;
+                    result.vtx = bindings[held].vtx;
+                }
+                lanes[l].results.push_back(result);
+            }
+
+            // Results taken by the binder
+            for (int l = 0; l < lane_count; ++l) {
+                if (lanes[l].results.empty() || !((top->lane_res_ready >> l) & 1))
+                    continue;
+                LaneResult result = lanes[l].results.front();
+                lanes[l].results.pop_front();
+                if (result.kind == ABORTED && result.binding >= 0 && bindings[result.binding].gen == result.gen)
+                    bindings[result.binding].returned = true;
+            }
+            if (top->binder_drop_work)
+                ++work_dropped;
+        }
+
         if (top->abort_valid) {
             int slot = top->abort_slot;
+            if (opt.lanes && slot < 6) {
+                check_unbound(slot);
+                slot_abort[slot] = SlotAbort();
+                slot_abort[slot].valid = true;
+                slot_abort[slot].cycle = cycle;
+                slot_abort[slot].evt = top->abort_evt;
+            }
             if (!running.count(slot))
                 log.check(false, "deadline", "abort of a slot whose trailer has been sent");
             if (running.count(slot) && running[slot].spoiled) {
@@ -755,8 +1069,8 @@ planted:
                 r.aborted = true;
                 r.abort_cycle = cycle;
                 aborted_events.insert(r.event);
-                bool planned = r.event == opt.deadline_event;
-                uint64_t expected = r.stamp_cycle + 864 + (opt.plant == "deadline" ? 1 : 0);
+                bool planned = r.event == opt.deadline_event || (opt.open_sweep && r.event % 2 == 1);
+                uint64_t expected = r.stamp_cycle + r.deadline + (opt.plant == "deadline" ? 1 : 0);
                 log.check(planned, "deadline", "abort of an event that was not held back");
                 log.check(cycle == expected, "deadline", "abort not in the clock the deadline falls");
                 // Everything sent must be a prefix of the expected stream
@@ -765,14 +1079,38 @@ planted:
                 for (size_t i = 0; prefix && i < r.got.size(); ++i)
                     prefix = r.got[i].kind == exp[i].kind && r.got[i].vtx == exp[i].vtx;
                 log.check(prefix, "deadline", "requests before the abort differ from the expected order");
+
+                // Sweep point: requests up to the abort must follow the reference clock for clock
+                if (opt.open_sweep && reference_ready && planned) {
+                    int64_t at = int64_t(cycle - r.stamp_cycle);
+                    size_t due = 0;
+                    bool open_next = false;
+                    for (size_t i = 0; i < reference.size(); ++i) {
+                        due += reference_at[i] <= at;
+                        open_next = open_next || (reference[i].kind == OPEN && reference_at[i] == at + 1);
+                    }
+                    bool aligned = due == r.got.size();
+                    for (size_t i = 0; aligned && i < due; ++i)
+                        aligned = r.got[i].kind == reference[i].kind && r.got[i].vtx == reference[i].vtx &&
+                                  int64_t(r.got_cycle[i] - r.stamp_cycle) == reference_at[i];
+                    bool in_phase = at >= first_open - 1 && at <= last_open;
+                    ++sweep_aborts;
+                    sweep_aligned += aligned;
+                    sweep_in_phase += aligned && in_phase;
+                    sweep_before_open += aligned && open_next;
+                    std::printf("sweep: event %d aborted %+d clocks from the first OPEN, %zu requests passed, %s%s\n",
+                                r.event, int(at - first_open), r.got.size(),
+                                aligned ? "as the reference" : "NOT as the reference",
+                                open_next ? ", one clock before an OPEN" : "");
+                }
                 r.stream_done = true;
                 table_queue.push_back(slot);
             }
         }
 
         // Stream complete when the event leaves the dispatcher
-        if (top->rootp->seeding_top__DOT__dispatch_finished) {
-            int slot = root->seeding_top__DOT__dispatch_slot;
+        if (CORE(dispatch_finished)) {
+            int slot = CORE(dispatch_slot);
             if (running.count(slot) && !running[slot].stream_done) {
                 Running& r = running[slot];
                 const auto& exp = events[r.event].stream;
@@ -803,6 +1141,44 @@ planted:
                     lists = lists && tracks == a.vertices[v].tracks;
                 }
                 log.check(lists, "list", "candidate list differs from the model");
+
+                if (opt.open_sweep && r.event == 0) {
+                    reference = r.got;
+                    bool any = false;
+                    for (size_t i = 0; i < r.got.size(); ++i) {
+                        int64_t at = int64_t(r.got_cycle[i] - r.stamp_cycle);
+                        reference_at.push_back(at);
+                        if (r.got[i].kind == OPEN) {
+                            first_open = any ? std::min(first_open, at) : at;
+                            last_open = any ? std::max(last_open, at) : at;
+                            any = true;
+                        }
+                    }
+                    reference_ready = any;
+                    std::printf("sweep: reference OPENs at %lld to %lld clocks after the stamp\n",
+                                (long long)first_open, (long long)last_open);
+                }
+
+                // Every vertex opened on a lane by this event's own OPEN
+                if (opt.lanes) {
+                    int evt = events[r.event].number;
+                    const auto& vertices = opened[{slot, evt}];
+                    for (int v = 0; v < int(events[r.event].assignment.vertices.size()); ++v) {
+                        log.check(vertices.count(v) > 0, "reopen",
+                                  "slot %d vertex %d: event %d left dispatch at clock %llu with no OPEN written to a "
+                                  "lane%s",
+                                  slot, v, evt, (unsigned long long)cycle, holder(slot, v, evt).c_str());
+                        Misroute& m = misroutes[{slot, evt, v}];
+                        m.reported = true;
+                        log.check(m.count == 0, "reopen",
+                                  "slot %d vertex %d: %d UPDATE and CLOSE of event %d went to a context it did not "
+                                  "open, the first %s",
+                                  slot, v, m.count, evt, m.first.c_str());
+                    }
+                    const SlotAbort& a = slot_abort[slot];
+                    if (a.valid && a.reopened && a.evt != evt)
+                        ++reopened_checked;
+                }
                 log.check(r.seeds_checked && r.result_checked, "seeds", "event passed without its seeds");
 
                 // Dispatch rate, for events whose result waited while the event before was still sent.
@@ -859,6 +1235,31 @@ planted:
         top->eval();
         ++cycle;
 
+        if (opt.lanes)
+            for (Lane& lane : lanes)
+                for (int k = 0; k < context_count; ++k) {
+                    int c = (lane.turn + k) % context_count;
+                    LaneContext& context = lane.context[c];
+                    if (context.queue.empty())
+                        continue;
+                    LaneRequest request = context.queue.front();
+                    context.queue.pop_front();
+                    if (request.kind != OPEN) {
+                        LaneResult result;
+                        result.kind = request.kind == UPDATE ? UPDATE_DONE : CLOSED;
+                        result.context = c;
+                        result.gen = request.gen;
+                        result.binding = request.binding;
+                        if (request.binding >= 0) {
+                            result.slot = bindings[request.binding].slot;
+                            result.vtx = bindings[request.binding].vtx;
+                        }
+                        lane.results.push_back(result);
+                    }
+                    lane.turn = (c + 1) % context_count;
+                    break;
+                }
+
         // CORE RESET
         // Every open event is lost. The next event is opened in the first clock after the reset
         // on the lowest slot that was open, while its clear is still running, and the events after
@@ -872,6 +1273,8 @@ planted:
             running.clear();
             for (auto& queue : feed)
                 queue.clear();
+            for (Lane& lane : lanes)
+                lane = Lane();
             pending_complete = -1;
             table_slot = -1;
             table_queue.clear();
@@ -920,6 +1323,38 @@ planted:
     }
     log.check(top->free == (opt.plant == "reuse" ? 0x1f : 0x3f), "reuse", "slots not all free at the end");
     log.check(opt.events <= 6 || opt.lowest_slot || used_slots.size() == 6, "reuse", "the pool was not cycled");
+    if (opt.lanes) {
+        for (int slot = 0; slot < 6; ++slot)
+            check_unbound(slot);
+        for (const auto& [key, m] : misroutes)
+            if (!m.reported)
+                log.check(m.count == 0, "reopen",
+                          "slot %d vertex %d: %d UPDATE and CLOSE of event %d went to a context it did not open, "
+                          "the first %s",
+                          std::get<0>(key), std::get<2>(key), m.count, std::get<1>(key), m.first.c_str());
+        std::printf("lanes: %zu contexts opened, %d work items dropped by the binder\n", bindings.size(),
+                    work_dropped);
+    }
+    if (opt.open_sweep) {
+        int last_offset = sweep_points - sweep_before - 1;
+        std::printf("open sweep: %d aborts, %d as the reference, %d in the OPEN phase, %d one clock before an OPEN, "
+                    "%d events checked after an abort on their slot\n",
+                    sweep_aborts, sweep_aligned, sweep_in_phase, sweep_before_open, reopened_checked);
+        log.check(reference_ready, "sweep", "reference event never dispatched");
+        log.check(sweep_aborts == sweep_points, "sweep", "%d of %d sweep aborts seen", sweep_aborts, sweep_points);
+        log.check(sweep_aligned == sweep_aborts, "sweep", "%d of %d aborts fell off the reference schedule",
+                  sweep_aborts - sweep_aligned, sweep_aborts);
+        log.check(last_open - first_open < last_offset, "sweep",
+                  "sweep ends %d clocks after the first OPEN, not past the last OPEN at %lld", last_offset,
+                  (long long)(last_open - first_open));
+        log.check(sweep_before_open > 0, "sweep", "no abort landed one clock before an OPEN");
+        for (int e = 1; e + 1 < opt.events; e += 2)
+            log.check(event_slot[e + 1] == event_slot[e], "sweep",
+                      "event %d opened on slot %d, not on slot %d of the aborted event %d", e + 1, event_slot[e + 1],
+                      event_slot[e], e);
+        log.check(reopened_checked == sweep_points, "sweep", "%d of %d events after an abort checked on their slot",
+                  reopened_checked, sweep_points);
+    }
     if (opt.deadline_event >= 0) {
         bool seen = false;
         for (int e = 0; e < opt.events; ++e)
