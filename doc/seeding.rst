@@ -325,6 +325,8 @@ Verification
 
 The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilator and links the model library. It plays builder, unpack units, binder and formatter: it opens each event on the next free slot in turn (or on the lowest free slot with ``--lowest-slot``), writes its tracks in random order with gaps on both groups, completes it, takes requests with random refusals (20 % of the OPENs, and a given share of all requests), reads the vertex table of every track once the event is dispatched, and then sends the trailer. Events cross the 16-bit event-number wrap. The windows can be set with ``--near-window`` and ``--second-window``, and ``--trace`` prints every request taken with its clock, so two versions of the RTL can be compared clock by clock.
 
+The testbench top is ``sim/seeding/seeding_lanes.sv``, which holds ``seeding_top`` and the lane binder (``lane_binder.sv``). Normally the testbench takes the work port itself and the binder sees no work. With ``--lanes`` the work port drives the binder, and the testbench plays the four lanes of four contexts each. A lane takes one request per clock from its contexts in turn, answers UPDATE_DONE and CLOSED, takes every abort at once, drops the queued requests of the aborted generation and answers ABORTED. The lane checks below are made where the binder writes to the lanes.
+
 .. list-table::
    :header-rows: 1
 
@@ -341,13 +343,21 @@ The testbench in ``sim/seeding`` drives ``seeding_top`` from C++ through Verilat
    * - ``table``
      - nearest and second vertex of all 144 tracks
    * - ``deadline``
-     - abort in the exact clock of stamp plus 864 for an event the binder never takes, nothing else aborted, requests before it in the expected order, no abort of a slot whose trailer has been taken (``--late-trailer-event`` holds one event's trailer back to the clock of its deadline)
+     - abort in the exact clock of stamp plus 864 for an event the binder never takes (in the OPEN-phase sweep, stamp plus the event's own deadline), nothing else aborted, requests before it in the expected order, no abort of a slot whose trailer has been taken (``--late-trailer-event`` holds one event's trailer back to the clock of its deadline)
    * - ``reuse``
      - every event leaves its slot, all six slots used (not with ``--lowest-slot``), all free at the end
    * - ``reset``
      - with ``--reset-event``, a reset 100 clocks after that event opens loses the open events, the next event is opened in the first clock after the reset on the lowest slot that was open and must be aborted in the clock after its complete without being dispatched, and the events after it must pass every other check on the slots that were open
+   * - ``aborted``
+     - with ``--lanes``, no OPEN, UPDATE or CLOSE of an aborted slot written to a lane from the clock after the abort until the slot opens again, and none of the aborted event after that
+   * - ``unbound``
+     - with ``--lanes``, every context that got an OPEN of the aborted event, before or after the abort, gets an abort with its own generation and returns ABORTED before the slot opens again (a context that took its CLOSE before the abort is left out)
+   * - ``reopen``
+     - with ``--lanes``, every vertex of every dispatched event opened on a lane by an OPEN of that event, and all its UPDATEs and its CLOSE written to that context
+   * - ``sweep``
+     - with ``--open-sweep``, every abort where the reference event places it, at least one exactly one clock before an OPEN, the sweep past the last OPEN, and the slot opened again by the next event
 
-Each check has a planted fault (``--plant``), a corrupted expected value that must make that check fail. The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then. The slot reuse load clears and refills one slot with no other fills in between, so the first histogram fill of an event meets the forwarding registers as the last event left them.
+Each check up to ``reset`` has a planted fault (``--plant``), a corrupted expected value that must make that check fail. ``--plant=sweep`` moves every abort of the sweep 40 clocks later, among the UPDATEs, and must fail ``sweep``. The three lane checks have no planted fault and were seen to fail on the design as it stands (below). The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then. The slot reuse load clears and refills one slot with no other fills in between, so the first histogram fill of an event meets the forwarding registers as the last event left them.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +395,28 @@ Each check has a planted fault (``--plant``), a corrupted expected value that mu
    * - trailer of event 4 in the clock of its deadline
      - 12
      - pass
+   * - deadline aborts swept over the OPEN phase, through the binder
+     - 25
+     - fail (``aborted``, ``unbound``, ``reopen``)
 
 The testbench opens its first event 240 clocks after the reset, once the clears of all six slots have ended.
 
-Not run: upset injection into the scheduler register, the block RAMs or the distributed RAM of the chain heads and dispatch windows, resets other than the one above, cancellation during the peak search or the scan, the arrive and drain time-outs, smoother reads of the store, and any run with the real builder, unpack units or binder. The paired load with a binder taking 90 % of requests builds a backlog of dispatch work and aborts events at their deadlines, which the testbench reports as failures of ``deadline``. That is a limit of the binder's rate and not of these units.
+Not run: upset injection into the scheduler register, the block RAMs or the distributed RAM of the chain heads and dispatch windows, resets other than the one above, cancellation during the peak search or the scan, the arrive and drain time-outs, smoother reads of the store, and any run with the real builder, unpack units or update lanes. The binder runs only with ``--lanes``, and only the OPEN-phase sweep uses it in CI. The paired load with a binder taking 90 % of requests builds a backlog of dispatch work and aborts events at their deadlines, which the testbench reports as failures of ``deadline``. That is a limit of the binder's rate and not of these units.
+
+OPEN-phase sweep
+~~~~~~~~~~~~~~~~
+
+``--open-sweep`` runs the lanes through the binder and repeats the generated event of the most vertices. The CI line opens every event on the lowest free slot, 1,000 clocks apart, so each event runs alone on slot 0. Event 0 is the reference and gives the clock of its first OPEN at the lanes, counted from its stamp. Each odd event is given the deadline that puts its abort at its own offset from that clock, from 3 clocks before the first OPEN to 1 clock after the last, and the even event after it opens the slot again. The requests of an aborted event up to its abort must match the reference clock for clock, so the offsets are known to land where planned. The event of the full load with seed 1 has 8 vertices and its OPENs reach the lanes 90 to 97 clocks after the stamp, so the sweep makes 12 aborts, 9 in the OPEN phase and 8 of them exactly one clock before an OPEN.
+
+On the design as it stands the run fails at those 8 aborts. Dispatch stops passing the slot's work only two clocks after the abort, so the OPEN passed in the clock after it is bound and never aborted. The next event on the slot then has its OPEN of that vertex dropped as a bound pair, and its UPDATEs and CLOSE go to the old context, which holds the old event's OPEN.
+
+.. code-block:: text
+
+   FAIL aborted: slot 0 vertex 0: OPEN of event 65525 written to lane 0 context 0 at clock 5461, after the abort at clock 5460
+   FAIL unbound: slot 0 vertex 0: lane 0 context 0 generation 4, opened at clock 5461, got no abort after the abort at clock 5460
+   FAIL reopen: slot 0 vertex 0: event 65526 left dispatch at clock 6603 with no OPEN written to a lane, lane 0 context 0 still holds event 65525 vertex 0 opened at clock 5461
+   check aborted    8 FAILED
+   check reopen     16 FAILED
+   check unbound    8 FAILED
+
+With the aborts moved among the UPDATEs (``--plant=sweep``) the lane checks pass, because the binder drops an UPDATE or CLOSE of a vertex whose context is being aborted.
