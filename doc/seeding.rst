@@ -357,7 +357,7 @@ The testbench top is ``sim/seeding/seeding_lanes.sv``, which holds ``seeding_top
    * - ``sweep``
      - with ``--open-sweep``, every abort where the reference event places it, at least one exactly one clock before an OPEN, the sweep past the last OPEN, and the slot opened again by the next event
 
-Each check up to ``reset`` has a planted fault (``--plant``), a corrupted expected value that must make that check fail. ``--plant=sweep`` moves every abort of the sweep 40 clocks later, among the UPDATEs, and must fail ``sweep``. The three lane checks have no planted fault and were seen to fail on the design as it stands (below). The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then. The slot reuse load clears and refills one slot with no other fills in between, so the first histogram fill of an event meets the forwarding registers as the last event left them.
+Each check up to ``reset`` has a planted fault (``--plant``), a corrupted expected value that must make that check fail. ``--plant=sweep`` moves every abort of the sweep 40 clocks later, among the UPDATEs, and must fail ``sweep``. The three lane checks have no planted fault. They were seen to fail when dispatch still passed work of a slot in the clock after its abort (runs/abort-binding.md). The CI list in ``tests/ci.d/seeding.txt`` lints the units, builds the testbench, and runs the loads below and every planted fault. The ties load puts tracks exactly on the midpoints between seeds and on the window edges, which the generated loads reach only now and then. The slot reuse load clears and refills one slot with no other fills in between, so the first histogram fill of an event meets the forwarding registers as the last event left them.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ Each check up to ``reset`` has a planted fault (``--plant``), a corrupted expect
      - pass
    * - deadline aborts swept over the OPEN phase, through the binder
      - 25
-     - fail (``aborted``, ``unbound``, ``reopen``)
+     - pass
 
 The testbench opens its first event 240 clocks after the reset, once the clears of all six slots have ended.
 
@@ -408,15 +408,6 @@ OPEN-phase sweep
 
 ``--open-sweep`` runs the lanes through the binder and repeats the generated event of the most vertices. The CI line opens every event on the lowest free slot, 1,000 clocks apart, so each event runs alone on slot 0. Event 0 is the reference and gives the clock of its first OPEN at the lanes, counted from its stamp. Each odd event is given the deadline that puts its abort at its own offset from that clock, from 3 clocks before the first OPEN to 1 clock after the last, and the even event after it opens the slot again. The requests of an aborted event up to its abort must match the reference clock for clock, so the offsets are known to land where planned. The event of the full load with seed 1 has 8 vertices and its OPENs reach the lanes 90 to 97 clocks after the stamp, so the sweep makes 12 aborts, 9 in the OPEN phase and 8 of them exactly one clock before an OPEN.
 
-On the design as it stands the run fails at those 8 aborts. Dispatch stops passing the slot's work only two clocks after the abort, so the OPEN passed in the clock after it is bound and never aborted. The next event on the slot then has its OPEN of that vertex dropped as a bound pair, and its UPDATEs and CLOSE go to the old context, which holds the old event's OPEN.
-
-.. code-block:: text
-
-   FAIL aborted: slot 0 vertex 0: OPEN of event 65525 written to lane 0 context 0 at clock 5461, after the abort at clock 5460
-   FAIL unbound: slot 0 vertex 0: lane 0 context 0 generation 4, opened at clock 5461, got no abort after the abort at clock 5460
-   FAIL reopen: slot 0 vertex 0: event 65526 left dispatch at clock 6603 with no OPEN written to a lane, lane 0 context 0 still holds event 65525 vertex 0 opened at clock 5461
-   check aborted    8 FAILED
-   check reopen     16 FAILED
-   check unbound    8 FAILED
+Every one of those aborts leaves no context bound to the slot, and the next event on the slot opens each vertex with its own OPEN.
 
 With the aborts moved among the UPDATEs (``--plant=sweep``) the lane checks pass, because the binder drops an UPDATE or CLOSE of a vertex whose context is being aborted.

@@ -88,8 +88,8 @@ Each item is open, with its reason. Tests that fail for these reasons run in CI 
 - The CRC-32 cell of rtl/common is no longer used by the image (the formatter computes its CRC itself) and is kept with its cell test.
 - Packing does not find every illegal edge-clock or divider placement, which would show only in place and route (runs/known-misses.md). `scripts/run_ci.py` sets no time limit on a test, so a test that hangs holds the CI run until it is stopped. The FAIL lines listed for a known miss name netlist flops, so a change to the reset control or the I/O start sequencers needs those lists regenerated.
 - After a core reset the seeding block clears every slot's histogram and z0 table (2.3 µs for all six), and an event given a slot still being cleared takes no tracks and leaves flagged timed out (doc/seeding.rst).
-- The acceptance entries of the reporting rule carry a 4-bit slot generation that restarts at a core reset and are never cleared, so an old entry can pass for a current one and drop a second-seed momentum whose nearest vertex was not offered the track. The 4-bit spy capture tag repeats in the same way, so an entry never written or left from an earlier capture can carry the current tag (runs/configured-zeros.md).
-- The scrubbers, the acceptance RAM and the spy buffers rely on the zeros that configuration loads into the block RAMs (doc/cells.rst). The resolution table and the lane queue allow a scrub write-back while port B reads, against the scrubber rule of doc/cells.rst, which matters only after an upset. Reads of the resolution table are not held off while it loads after a reset. Some upsets of a lane-queue read pointer are not caught by its range check.
+- After an uncorrectable error in a lane's request queue the lane drops that update and the fit can still close. The dropped track lies below its vertex's nearest-seed bound, so its acceptance entry, which may be left from an earlier event of the slot, decides whether its second seed reports it. That event's trailer carries the ECC flag (bit 9). No run plants such an error (runs/nearest-bound.md).
+- The scrubbers, and the input spy buffer until its first arming, rely on the zeros that configuration loads into the block RAMs (doc/cells.rst). The resolution table and the lane queue allow a scrub write-back while port B reads, against the scrubber rule of doc/cells.rst, which matters only after an upset. Reads of the resolution table are not held off while it loads after a reset. Some upsets of a lane-queue read pointer are not caught by its range check.
 - An MDIO write can power down or isolate the PHY through its own control register, which ends register access until reconfiguration. At power-up and in an Ethernet reset the PHY is held in reset only about as long as the Ethernet domain (about 2.7 µs), shorter than many PHYs need. The MAC address registers must hold an individual address, and the design does not check this.
 - The event builder's drop flags reach no host counter. Packets already in the output link's FIFO when the transmit domain resets are lost without a `tx_drop` count. `SPY_STATUS` bit 4 (input overrun) can no longer be set. The input spy RAM maps to block RAM only because its scrubber never reads an entry while port B writes it, and no CI check counts the spy's block RAMs.
 - The handshake crossings carry each side's reset to the other through flops, and a source reset that asserts exactly at the edge where it offers a value could hand over a partly updated value. The host's disagreement flags are combinational and can glitch, and be counted once, as the three copies' resets assert.
