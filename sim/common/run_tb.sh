@@ -8,9 +8,10 @@ dir=build/$area/$top
 mkdir -p "$dir"
 
 stale=1
-if [ -x "$dir/obj/V$top" ]; then
+if [ -x "$dir/obj/V$top" ] && [ -f "$dir/obj/V${top}__ver.d" ]; then
   stale=0
-  for f in sim/common/run_tb.sh $list $(cat "$list"); do
+  # Included headers appear only in the dependency list Verilator writes
+  for f in sim/common/run_tb.sh $list $(cat "$list") $(sed 's/.*://' "$dir/obj/V${top}__ver.d"); do
     [ "$f" -nt "$dir/obj/V$top" ] && stale=1
   done
 fi

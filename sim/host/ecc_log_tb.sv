@@ -29,40 +29,8 @@ module ecc_log_tb;
   );
 
   // CHECK BOOKKEEPING
-  string check_name = "";
-  int    faults = 0;
-  int    checks = 0;
-  int    failed = 0;
-
-  task automatic start_check(string name);
-    check_name = name;
-    faults     = 0;
-  endtask
-
-  task automatic fail(string what);
-    if (faults < 4) $display("FAIL %s: %s", check_name, what);
-    faults++;
-  endtask
-
-  task automatic end_check(string summary);
-    checks++;
-    if (faults == 0) $display("PASS %s: %s", check_name, summary);
-    else begin
-      if (faults == 1) $display("FAIL %s: 1 fault", check_name);
-      else $display("FAIL %s: %0d faults", check_name, faults);
-      failed++;
-    end
-  endtask
-
-  task automatic finish_run();
-    if (failed == 0) begin
-      $display("PASS ecc_log_tb");
-      $finish;
-    end else begin
-      $display("FAIL ecc_log_tb: %0d of %0d checks failed", failed, checks);
-      $fatal(1, "ecc_log_tb: %0d checks failed", failed);
-    end
-  endtask
+  localparam string BENCH = "ecc_log_tb";
+  `include "tb_checks.svh"
 
   // MODEL
   // Entry layout: bit 31 written, 30:28 bits 6:4 of n, 24:16 RAM identifier, 11:0 address

@@ -1,3 +1,4 @@
++incdir+sim/host
 rtl/common/secded_pkg.sv
 rtl/common/secded_enc.sv
 rtl/common/secded_dec.sv

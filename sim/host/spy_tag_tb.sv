@@ -52,87 +52,11 @@ module spy_tag_tb;
   );
 
   // CHECK BOOKKEEPING
-  string check_name = "";
-  int    faults = 0;
-  int    checks = 0;
-  int    failed = 0;
-  int    read_timeouts = 0;
-
-  task automatic start_check(string name);
-    check_name = name;
-    faults     = 0;
-  endtask
-
-  task automatic fail(string what);
-    if (faults < 4) $display("FAIL %s: %s", check_name, what);
-    faults++;
-  endtask
-
-  task automatic end_check(string summary);
-    checks++;
-    if (faults == 0) $display("PASS %s: %s", check_name, summary);
-    else begin
-      if (faults == 1) $display("FAIL %s: 1 fault", check_name);
-      else $display("FAIL %s: %0d faults", check_name, faults);
-      failed++;
-    end
-  endtask
-
-  task automatic finish_run();
-    if (failed == 0) begin
-      $display("PASS spy_tag_tb");
-      $finish;
-    end else begin
-      $display("FAIL spy_tag_tb: %0d of %0d checks failed", failed, checks);
-      $fatal(1, "spy_tag_tb: %0d checks failed", failed);
-    end
-  endtask
+  localparam string BENCH = "spy_tag_tb";
+  `include "tb_checks.svh"
 
   // HOST READS
-  task automatic read_word(logic [13:0] address, output logic [31:0] data);
-    int waited = 0;
-    data = 'x;
-    @(negedge clk);
-    rd_valid = 1;
-    rd_addr  = address;
-    #0.1;
-    while (!rd_ready && waited < READ_TIMEOUT) begin
-      @(negedge clk);
-      #0.1;
-      waited++;
-    end
-    if (!rd_ready) begin
-      rd_valid = 0;
-      fail($sformatf("read of offset 0x%h not taken in %0d clocks", address, READ_TIMEOUT));
-      // A spy that never takes a read would run the bench for hours
-      read_timeouts++;
-      if (read_timeouts == 4) begin
-        $display("FAIL %s: reads stopped after four time-outs", check_name);
-        failed++;
-        finish_run();
-      end
-      return;
-    end
-    @(negedge clk);
-    rd_valid = 0;
-    waited   = 0;
-    while (!rd_rvalid && waited < 16) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (!rd_rvalid) fail($sformatf("no read data for offset 0x%h in 16 clocks", address));
-    else data = rd_rdata;
-  endtask
-
-  task automatic read_entry(int entry, output logic [127:0] word, output logic [3:0] entry_tag);
-    logic [31:0] data;
-    for (int k = 0; k < 4; k++) begin
-      read_word(14'(8 * entry + k), data);
-      word[127 - 32 * k -: 32] = data;
-    end
-    read_word(14'(8 * entry + 4), data);
-    entry_tag = data[3:0];
-  endtask
+  `include "spy_reads.svh"
 
   // TRAFFIC
   // Every capture and every region gets words of its own, so an entry left over from an
