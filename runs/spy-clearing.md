@@ -21,8 +21,17 @@ The whole host list (tests/ci.d/host.txt, with the eth_reset and phy runs) passe
 
 ## Size
 
-`spy` alone with the flow's part command, before (2d72b63) and after the clearing (5b9c68a): LUT4 2,224 and 2,074, CCU2C 34 and 43, flip-flops 930 and 941, DP16KD 12 and 12. The drop in LUT4 comes from a different wide-multiplexer mapping (PFUMX 379 to 264), not from a saving. The region change adds 4 flip-flops and four 16-bit compares, and was not synthesized alone.
+`host_top` with the flow's part command (`read_slang --keep-hierarchy`, `synth_ecp5`), with the spy and the ECC monitor of each version:
+
+| Sources | LUT4 | PFUMX | L6MUX21 | CCU2C | FF |
+|---|---|---|---|---|---|
+| 2d72b63 | 6,612 | 595 | 87 | 196 | 3,876 |
+| 9cfc8fa with the spy of 2d72b63 (only the ECC log changed) | 6,939 | 732 | 194 | 198 | 3,876 |
+| 9cfc8fa with the spy of 5b9c68a (clearing, no region change) | 6,677 | 600 | 68 | 205 | 3,887 |
+| 9cfc8fa (752b350 has the same host sources) | 7,070 | 781 | 190 | 203 | 3,891 |
+
+The one-line change of the ECC log alone moves the mapping by 327 LUT4, so differences of a few hundred LUT4 here are the mapper's variation between nearly equal sources rather than the cost of the logic. The clearing adds 11 flip-flops and the region change 4. `spy` alone, before and after the clearing: LUT4 2,224 and 2,074, DP16KD 12 and 12, so the input RAM still maps to block RAM.
 
 ## Not covered
 
-No test changes `SPY_RUN` during the clearing or lands a scrub write-back in it. The recurrence in the testbench follows the first opening at once rather than 65,536 events later. A clear of `ECC_DOUBLE` in the clock of a new report is not tested. The host block's size in doc/interface.rst predates these changes.
+No test changes `SPY_RUN` during the clearing or lands a scrub write-back in it. The recurrence in the testbench follows the first opening at once rather than 65,536 events later. A clear of `ECC_DOUBLE` in the clock of a new report is not tested. The host block's size in doc/interface.rst names runs/host-status.md and was not measured again.
