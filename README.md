@@ -53,7 +53,7 @@ The figures below come from the run records in `runs/`, each of which names its 
 |---|---|---|
 | Fixed-point vertex resolution within 5 % of double precision | −0.08 %, +0.12 %, −0.06 % in x, y, z at full load (10,000 events) | runs/lane-ooc.md |
 | Pull widths 0.9 to 1.1 (vertices at least 90 % pure, see doc/model.rst) | 1.017, 1.019, 1.041 at full load | runs/lane-ooc.md |
-| Time-outs at most 0.5 % of events at full load, results within 10 µs | At the pins: 0 of 300 full-load events in the long run, worst latency 7.51 µs, and 0 of 150 paired-load events of 288 updates every 3.2 µs, worst 8.45 µs (0 of 14 in the CI case `paired_load`). In the schedule model: 0 of 9,984 generated full-load and 0 of 9,984 generated 288-update events, worst 7.30 and 9.42 µs | runs/top-tb.md, runs/store-arbitration.md |
+| Time-outs at most 0.5 % of events at full load, results within 10 µs | At the pins (commit 752b350): 0 of 300 full-load events in the long run, worst latency 7.49 µs, and 0 of 150 paired-load events of 288 updates every 3.2 µs, worst 8.41 µs (0 of 14 in the CI case `paired_load`). In the schedule model: 0 of 9,984 generated full-load and 0 of 9,984 generated 288-update events, worst 7.30 and 9.42 µs | runs/top-tb.md, runs/store-arbitration.md |
 | Lane matches the model bit for bit | 0 failures on the long lane run (seeds 7 to 10) and in every lane list of CI, with the present datapath | runs/lane-ooc.md, runs/lane-tb.md |
 | A 48-track vertex issues every 6 lane clocks | 288 lane clocks from first issue to last return | runs/lane-tb.md |
 | Every used track reported exactly once | 1,152,145 used, 1,152,145 reported (model); formatter two-seed test; at the pins a second-seed track that its overflowing nearest vertex was never offered, over 16 reuses of one slot and across a core hold | runs/model-fit.md, tests/ci.d/output.txt, runs/nearest-bound.md |
@@ -70,8 +70,8 @@ The figures below come from the run records in `runs/`, each of which names its 
 
 Each item is open, with its reason. Tests that fail for these reasons run in CI and are listed in `tests/known_misses.txt`.
 
-- **The design does not fit the device, so it has not been placed and routed whole.** It packs to 119,241 logic cells on 83,640 sites (143 %) at commit 752b350 (118,725 at 4afd75b, 118,486 at 5823d38, runs/pnr-size.md), from 149,854 at the first packing, and `make pack` fails. In the flow's synthesis of 5823d38 (LUT4 plus two per CCU2C) the four update lanes take 49,734 against the requirements' 17,600, the seeding block 17,511 against 3,000, the 16 receivers 15,627 against 10,400, the host 7,004 against 4,500, and the formatter, output link and smoothers 6,443 against 8,000. A fit with room for the placer (about 85 %) needs about 48,000 fewer logic cells, which calls for a leaner lane datapath and queue and a different RAM and ECC plan for the seeding block, not further cuts of the same designs.
-- **The 288-update load has a small margin.** The paired load of 288 updates every 3.2 µs times out none of 150 events at the pins, worst 8.45 µs (runs/top-tb.md), with one seed run. In the schedule model 1.01 % of the synthetic 288-update events still time out with the binder as specified (0 with the plain sum), and 0.69 % of the generated ones when group 1 starts 0.3 µs late, because the model's two smoothers can want one store copy in the same clock (doc/schedule.rst, runs/store-arbitration.md).
+- **The design does not fit the device, so it has not been placed and routed whole.** It packs to 119,241 logic cells on 83,640 sites (143 %) at commit 752b350 (runs/pnr-size.md, 118,725 at 4afd75b and 118,486 at 5823d38), from 149,854 at the first packing, and `make pack` fails. In the flow's synthesis of 5823d38 (LUT4 plus two per CCU2C) the four update lanes take 49,734 against the requirements' 17,600, the seeding block 17,511 against 3,000, the 16 receivers 15,627 against 10,400, the host 7,004 against 4,500, and the formatter, output link and smoothers 6,443 against 8,000. A fit with room for the placer (about 85 %) needs about 48,000 fewer logic cells, which calls for a leaner lane datapath and queue and a different RAM and ECC plan for the seeding block, not further cuts of the same designs.
+- **The 288-update load has a small margin.** The paired load of 288 updates every 3.2 µs times out none of 150 events at the pins, worst 8.41 µs at commit 752b350 (runs/top-tb.md), with one seed run. In the schedule model 1.01 % of the synthetic 288-update events still time out with the binder as specified (0 with the plain sum), and 0.69 % of the generated ones when group 1 starts 0.3 µs late, because the model's two smoothers can want one store copy in the same clock (doc/schedule.rst, runs/store-arbitration.md).
 - **A trailer queued at the deadline can leave up to about 0.94 µs after it**, by 9.94 µs, within the 10 µs limit but with 0.06 µs to spare, because a packet starts behind up to five words still in the link FIFO (doc/specification.rst, Output link). The top-level testbench holds trailers to 0.85 µs after the deadline, tighter than that bound. Under sustained overload a timed-out trailer could leave after the 10 µs limit in earlier commits (10.087 µs in the reset case, up to 10.56 µs in an older long run, runs/top-tb.md), and no present run has shown it.
 - **The lane recursion does not close in 6 clocks at 75 MHz.** The datapath routes at 49.3 to 50.7 MHz out of context after the arithmetic was reworked (runs/lane-ooc.md), and the whole lane at about 28 MHz, limited in the lane control. Nine of 20 faults planted in the datapath's overflow checks are not caught by its testbench. A 9-clock recursion would take a 48-track vertex to 5.76 µs and miss the 10 µs limit.
 - **No clock meets its target.** In a place and route of the design without the update lanes (commit c942a16, one of three seeds routed), `core_clk` reaches 22.8 MHz against 96, set by the seeding block's dispatch into the track store, the receivers 115 and 92 MHz against 140, the output link 130 against 140, and the Ethernet clocks 87 and 103 against 125, with no hold violation (runs/pnr-size.md). Out of context: the seeding block 22 to 23 MHz against 96 (dispatch counters to the track store's bank address, runs/seeding-size.md), the lane binder 35 MHz, the event builder about 71 MHz, the parameter registers 83 to 88 MHz, the SECDED read path 65 to 87 MHz, the host 86 to 92 MHz on `eth_tx_clk` against 125, while the receiver lane (164.7 to 190.8 MHz on `rx_clk` over 12 seeds, a third of margin on 4 of them, because the eye training's enable now maps to six LUT levels, runs/rx-fifo-rate.md), the smoother (102 to 108 MHz) and the output link (162 to 168 MHz, runs/output-packets.md) meet theirs alone. The receiver lane's `core_clk` side reaches 102.7 to 110.9 MHz, short of a third of margin on 96 MHz.

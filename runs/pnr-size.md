@@ -107,3 +107,20 @@ Info: 	        TRELLIS_RAMW:    1090/  10455    10%
 | builder | 2,453 | 198 | 3,302 | 0 | 2 | 2,849 |
 | gen_smoother (2) | 1,718 | 386 | 1,690 | 0 | 14 | 2,490 |
 | total | 90,349 | 8,261 | 58,438 | 139 | 129 | 106,871 |
+
+## Packing at 752b350
+
+`make synth pack` on the sources of commit 752b350 (the nearest-seed bound of the reporting rule, the spy clearing and regions, the ECC log clear and the abort at dispatch) against 2d72b63, whose RTL is that of 4afd75b:
+
+| Figure | 2d72b63 | 752b350 |
+|---|---|---|
+| TRELLIS_COMB | 118,725 | 119,241 |
+| TRELLIS_FF | 58,406 | 58,425 |
+| TRELLIS_RAMW | 1,090 | 1,096 |
+| DP16KD, MULT18X18D | 139, 129 | 139, 129 |
+| host, LUT4 + 2·CCU2C | 7,004 | 7,476 |
+| middle (seeding block) | 17,511 | 17,615 |
+| reporting + packets | 700 + 3,555 | 956 + 3,282 |
+| lanes, gen_rx (sources unchanged) | 50,578, 15,694 | 50,538, 15,849 |
+
+The lanes and receivers did not change, yet moved by 40 and 155, and the reporting rule and formatter traded about 260 cells between them. Most of the host's 472 come from the mapping as well (runs/spy-clearing.md). `make pack` still stops over capacity.

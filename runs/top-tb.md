@@ -264,3 +264,19 @@ PASS long: 0 failures
 ```
 
 The two cases took 64 s and 124 s of simulation after a 2-minute build. The paired load leaves 1.55 µs of margin to the 10 µs limit at its worst, against 2.49 µs at full load, and only one seed of each load was run.
+
+## Long runs after the reporting and dispatch mends
+
+Both long cases ran again on the sources of commit 752b350, which add the nearest-seed bound of the reporting rule (runs/nearest-bound.md), the abort at dispatch (runs/abort-binding.md) and the spy clearing (runs/spy-clearing.md).
+
+| Case | Timed out | Latency min / mean / p99 / max (µs) | Idle words inside packets |
+|---|---|---|---|
+| long, 752b350 | 0 of 300 | 5.736 / 6.606 / 7.188 / 7.492 | 0 |
+| paired_long, 752b350 | 0 of 150 | 7.982 / 8.197 / 8.409 / 8.411 | 0 |
+
+```
+latency, last input word to trailer end: 300 events, min 5.736, mean 6.606, p99 7.188, max 7.492 us
+PASS long: 0 failures
+latency, last input word to trailer end: 150 events, min 7.982, mean 8.197, p99 8.409, max 8.411 us
+PASS paired_long: 0 failures
+```
